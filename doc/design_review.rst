@@ -375,8 +375,9 @@ Found by the tests
        as one that may go either way and add a lane beyond 8 crossings that
        must be missing.
      - ``short_skew_beyond``
-     - exists, fails (known miss)
-     - open
+     - passes, with lane 27 at 5.5 crossings either way and lane 14 at
+       8.5 crossings missing from every frame
+     - closed
    * - n
      - The latest lane arrives 2 bits later than the arrival that set its
        stored latency and sits in the guard band, so its stamp names the

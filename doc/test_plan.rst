@@ -248,9 +248,9 @@ the harness, each of which must make its run fail.
      - exists
      - 8
    * - ``short_skew_beyond``
-     - lane 3 at 4.5 crossings (either outcome) and lane 27 at 5.5
-       crossings, which the scenario requires to be missing
-     - exists, fails (known miss)
+     - lanes 3 and 27 at 4.5 and 5.5 crossings (either outcome) and lane 14
+       at 8.5 crossings, which must be missing from every frame
+     - exists
      - m
    * - ``short_idle_rotations``
      - frames full of idle rotations

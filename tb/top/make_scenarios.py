@@ -74,7 +74,7 @@ def scenarios():
         "frames 4", "disable 6", "disable 22", "frames 6", "enable 6", "enable 22", "wait_up 300", "frames 6"]
     cases["short_bunch_mismatch"] = prologue("short_bunch_mismatch") + ["frames 4", "bunch_error 9 2", "frames 6"]
     beyond = ["lane_delay all " + delay(0), "lane_delay 3 " + delay(4.5), "lane_delay 27 " + delay(5.5),
-              "lane 3 loose", "lane 27 missing"]
+              "lane_delay 14 " + delay(8.5), "lane 3 loose", "lane 27 loose", "lane 14 missing"]
     cases["short_skew_beyond"] = prologue("short_skew_beyond", extra=beyond) + ["frames 12"]
     cases["short_crc_errors"] = prologue("short_crc_errors") + [
         "frames 4", "crc 3 2", "crc 20 1", "frames 4", "crc 31 3", "crc 0 1", "frames 6"]
