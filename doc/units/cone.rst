@@ -4,7 +4,7 @@ Tower store and cone engines
 The cone unit (``cone_engines``) turns the settled seeds of a frame into jet
 records. Four engines run in lock step, one per phi sector, and each engine
 reads its own 16 banks of the tiled tower store. Engine *s* gathers the
-surviving seeds of sector *s* in table order, one per round of 10 core
+surviving seeds of sector *s* in table order, one per round of 9 core
 cycles. A gather keeps the towers of its cone that lie outside the cone of
 every survivor with a smaller rank in sectors *s* - 1, *s* and *s* + 1 (modulo
 4). Ownership is therefore settled by geometry, and no removal mask is kept.
@@ -79,23 +79,34 @@ testbench checks this on every cycle.
 Rounds
 ------
 
-The round controller starts when ``settle_done`` arrives and the unit is
-idle. Each engine keeps a pending mask of its surviving entries and takes the
-lowest set entry in phase 8 of a round. In phase 9 it loads the round
-context and the offsets of the 42 entries of its three sectors relative to
-the candidate. An entry is relevant when it survives, has a smaller rank than
-the candidate and lies within 8 rows and 8 columns of it. Columns 0 to 8 of
-the 9 x 9 box enter the pipeline in phases 0 to 8 of the next round.
+A round has 9 phases, and columns 0 to 8 of the 9 x 9 box enter the
+pipeline in phases 0 to 8, so a column enters in every cycle while the rounds
+run. The candidate and the context of the next round are prepared during the
+last two columns of the current one.
 
-When no engine has a candidate in phase 9, the controller stops and gives
-``frame_done`` and ``engines_done`` 7 cycles later, once the last gather has
-left the pipeline.
+The round controller starts when ``settle_done`` arrives and the unit is
+idle. Each engine keeps a mask of the entries that it has taken and picks the
+lowest surviving entry not yet taken. The first candidate is picked in the
+``settle_done`` cycle itself, from the settled entries as they arrive, and
+every later one in phase 7. In phase 8 the engine loads the round context,
+and the relevance and phi offset of the 42 entries of its three sectors
+relative to the candidate. An entry is relevant when it survives, has a
+smaller rank than the candidate and lies within 8 rows and 8 columns of it.
+
+The eta offsets are loaded one cycle later, in phase 0, because stage s1
+reads them, and in phase 0 it still holds column 8 of the previous round.
+The candidate does not change before phase 7, so both loads use the same
+one.
+
+When no engine has a candidate in phase 8, the controller stops and gives
+``frame_done`` and ``engines_done`` 8 cycles later, one cycle after the last
+records, and clears the masks of taken entries.
 
 Gather pipeline
 ---------------
 
 Column *c* of round *r* enters stage s0 in cycle R + *c*, with
-R = 3 + 10 *r* counted from the ``settle_done`` cycle.
+R = 2 + 9 *r* counted from the ``settle_done`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +141,10 @@ as missing, so the aliased rows of the other half never count.
 
 The round context (candidate, window, upper-half bits of each bank, existing
 rows and lane flag) travels down the pipeline with each column. The next
-round may therefore load its context in phase 9 while the last columns of
-the current round are still in the pipeline.
+round may therefore load its context in phase 8 while the last columns of
+the current round are still in the pipeline. Only the relevance and the
+offsets of the neighbours are shared by all columns, which is why their
+loads follow the stages that read them.
 
 The window constants are read from a 32-entry table indexed by the candidate
 eta, so the context register sees one LUT level after the candidate register.
@@ -151,18 +164,19 @@ Counted in core cycles from the cycle in which ``settle_done`` is asserted.
    * - Event
      - Cycle
    * - first jet records (round 0)
-     - 18
+     - 17
    * - jet records of round *r*
-     - 18 + 10 *r*
+     - 17 + 9 *r*
    * - ``frame_done`` after *n* rounds
-     - 9 + 10 *n*
+     - 9 + 9 *n*
    * - ``frame_done`` after 14 rounds
-     - 149
+     - 135
    * - ``frame_done`` with no survivor
      - 9
 
-The unit is busy for at most 149 cycles, so a frame every 162 cycles never
-waits for the engines.
+The unit is busy for at most 135 cycles, so a frame every 162 cycles never
+waits for the engines. The jet groups of one frame come exactly 9 cycles
+apart, the least that the rule of the merge allows.
 
 Jet record
 ----------
@@ -215,19 +229,20 @@ gives the commands, the critical paths and the earlier attempts.
      - FF
      - DP16KD
    * - one engine with its 16 banks
-     - 144.93 MHz
-     - 4,770
-     - 2,012
+     - 151.10 MHz
+     - 4,726
+     - 2,013
      - 16
    * - four engines and the controller
-     - 136.37 MHz
-     - 19,755
-     - 6,539
+     - 137.85 MHz
+     - 19,404
+     - 6,540
      - 64
 
-The slowest path of the unit runs from a bank output (4.26 ns clock to
-output without the output register) to the column register of stage s3. The
-row test of the 42 neighbours is the largest block of an engine.
+The slowest path of the unit runs from the phase counter of the controller,
+which is the column index of every neighbour subtractor, to the stage s1
+register of engine 0, with 4.15 ns of its 7.25 ns in one route. The row test
+of the 42 neighbours is the largest block of an engine.
 
 Verification
 ------------
@@ -238,9 +253,10 @@ the files with slang and Icarus. The testbench ``tb_cone`` streams the
 columns of each frame of a model vector file into the store while the
 previous frame is still being clustered, drives the ``settle`` lines into the
 seed inputs, and compares every jet record bit for bit. It also checks the
-cycle of every record and of ``frame_done`` against the table above, the
-status counters, a reset in mid-frame with an access in the first cycle after
-it, and the absence of reads from a slot that is being written.
+cycle of every record and of ``frame_done`` against the table above, a frame
+without survivors, the status counters, a reset in mid-frame with an access
+in the first cycle after it, and the absence of reads from a slot that is
+being written.
 
 .. list-table::
    :header-rows: 1

@@ -76,10 +76,13 @@ compares in one cycle and shifts in the next, because the next compare must
 see the shifted entries.
 
 The batch sets the rule for the engines. Jet groups must be at least 9 cycles
-apart, which the engines' rounds of 10 cycles meet. A group that comes
-earlier overwrites jets that are still waiting, and ``overrun`` is pulsed and
-held in ``MERGE_STATUS``. A ``frame_done`` alone may follow a group in the
-next cycle.
+apart, and the engines' rounds of 9 cycles give exactly that. Groups of one
+frame would fit 8 cycles apart, but the done marker of a frame takes one more
+pick, so the first group of a frame must come at least 9 cycles after the
+last group of the frame before. A group that comes earlier overwrites jets
+that are still waiting, and ``overrun`` is pulsed and held in
+``MERGE_STATUS``. A ``frame_done`` alone may follow a group in the next
+cycle.
 
 The decision entry (``decision_valid`` with the 15 lower decision bits, the
 stamp and the stamp-valid flag) is written at most 14 cycles after the last

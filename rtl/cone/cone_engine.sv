@@ -24,6 +24,7 @@ module cone_engine
   input  logic                        start,
   input  logic                        select,
   input  logic                        load,
+  input  logic                        finish,
   input  logic [3:0]                  round,
   input  logic [1:0]                  read_slot,
   input  logic [LANES-1:0]            lane_spread,
@@ -116,8 +117,9 @@ module cone_engine
     return group_sector * ENTRIES + j % ENTRIES;
   endfunction
 
-  logic [ENTRIES-1:0]     pending;
   logic [ENTRIES-1:0]     own_survivors;
+  logic [ENTRIES-1:0]     taken;
+  logic [ENTRIES-1:0]     remaining;
   logic [ENTRIES-1:0]     pick;
 
   logic                   cand_valid;
@@ -143,7 +145,10 @@ module cone_engine
     assign own_survivors[e] = seed_valid[SECTOR*ENTRIES+e] && seed_survive[SECTOR*ENTRIES+e];
   end
 
-  assign pick = pending & (~pending + 1'b1);
+  // Keep a mask of the entries taken, so that the start cycle picks from the
+  // fresh survivors without a mux. The mask is cleared when the rounds finish.
+  assign remaining = own_survivors & ~taken;
+  assign pick      = remaining & (~remaining + 1'b1);
 
   always_comb begin
     pick_eta  = '0;
@@ -161,18 +166,17 @@ module cone_engine
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pending    <= '0;
+      taken      <= '0;
       cand_valid <= 1'b0;
-    end else if (start) begin
-      pending    <= own_survivors;
-      cand_valid <= 1'b0;
-    end else if (select) begin
-      pending    <= pending & ~pick;
-      cand_valid <= |pending;
+    end else if (finish) begin
+      taken      <= '0;
+    end else if (start || select) begin
+      taken      <= taken | pick;
+      cand_valid <= |remaining;
     end
 
   always_ff @(posedge clk)
-    if (select) begin
+    if (start || select) begin
       cand_eta  <= pick_eta;
       cand_phi  <= pick_phi;
       cand_et   <= pick_et;
@@ -227,6 +231,15 @@ module cone_engine
   always_ff @(posedge clk)
     if (load) round_context <= next_context;
 
+  // Load the eta offsets one cycle after the round context, because stage s1
+  // still reads them for the last column of the round before. The candidate
+  // holds until phase 7, so both loads see the same one.
+  logic load_rows;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) load_rows <= 1'b0;
+    else     load_rows <= load;
+
   // measure the other survivors from the candidate
   for (genvar j = 0; j < NEIGHBORS; j++) begin : g_neighbor
     localparam int INDEX = neighbor_index(j);
@@ -237,14 +250,16 @@ module cone_engine
     assign deta = 6'(seed_eta[INDEX*ETA_W +: ETA_W]) - 6'(cand_eta);
     assign dphi = seed_phi[INDEX*PHI_W +: PHI_W] - cand_phi;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
       if (load) begin
         relevant[j]   <= cand_valid && seed_valid[INDEX] && seed_survive[INDEX]
                          && (seed_rank[INDEX*6 +: 6] < cand_rank)
                          && in_box(deta) && in_box(dphi);
-        offset_eta[j] <= 5'(deta);
         offset_phi[j] <= 5'(dphi);
       end
+      if (load_rows)
+        offset_eta[j] <= 5'(deta);
+    end
   end
 
   // pipeline registers

@@ -40,9 +40,9 @@ module cone_engines
   output logic                  reg_err
 );
 
-  // Give frame_done 7 cycles after the last phase 9, which is one cycle after
+  // Give frame_done 8 cycles after the last phase 8, which is one cycle after
   // the last record leaves the gather pipeline.
-  localparam int DRAIN_CYCLES = 7;
+  localparam int DRAIN_CYCLES = 8;
 
   logic [LANES-1:0]  lane_error_slot [4];
   logic [LANES-1:0]  lane_error;
@@ -68,11 +68,12 @@ module cone_engines
   always_ff @(posedge clk)
     if (frame_end) lane_error_slot[frame_slot] <= frame_lane_error;
 
-  // sequence the rounds
+  // Sequence rounds of 9 cycles. The start cycle selects the first
+  // candidate, and every later one is selected in phase 7.
   assign start  = settle_done && !busy;
-  assign select = running && phase == 4'd8;
-  assign load   = running && phase == 4'd9 && (|candidate_valid);
-  assign finish = running && phase == 4'd9 && !(|candidate_valid);
+  assign select = running && phase == 4'd7;
+  assign load   = running && phase == 4'd8 && (|candidate_valid);
+  assign finish = running && phase == 4'd8 && !(|candidate_valid);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -91,7 +92,7 @@ module cone_engines
         phase   <= 4'd8;
         round   <= '0;
       end else if (running) begin
-        phase <= (phase == 4'd9) ? 4'd0 : phase + 4'd1;
+        phase <= (phase == 4'd8) ? 4'd0 : phase + 4'd1;
       end
 
       if (load) begin
@@ -153,10 +154,11 @@ module cone_engines
       .start           (start),
       .select          (select),
       .load            (load),
+      .finish          (finish),
       .round           (round),
       .read_slot       (read_slot),
       .lane_spread     (lane_spread),
-      .column_valid    (gathering && phase <= 4'd8),
+      .column_valid    (gathering),
       .column          (phase),
       .candidate_valid (candidate_valid[s]),
       .jet_valid       (jet_valid[s]),

@@ -28,7 +28,7 @@ package jet_pkg;
   localparam int COLUMN_SEED_CAP = 4;
   localparam int SECTOR_SEED_CAP = 14;
   localparam int ROUNDS          = 14;
-  localparam int ROUND_CYCLES    = 10;
+  localparam int ROUND_CYCLES    = 9;
   localparam int CONE_RADIUS_SQ  = 20;
 
   // widths

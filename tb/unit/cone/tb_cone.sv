@@ -8,8 +8,9 @@ module tb_cone;
   localparam int MAX_FRAMES   = 64;
   localparam int FRAME_CYCLES = 162;
   localparam int SETTLE_DELAY = 20;
-  localparam int FIRST_JET    = 18;
+  localparam int FIRST_JET    = 17;
   localparam int DONE_BASE    = 9;
+  localparam int ROUND_LENGTH = 9;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -277,17 +278,38 @@ module tb_cone;
         if (got_record[s][r] !== expect_record[frame][r][s])
           fail($sformatf("frame %0d engine %0d round %0d: jet %016h, expected %016h",
                          frame, s, r, got_record[s][r], expect_record[frame][r][s]));
-        if (got_cycle[s][r] != settle_cycle + FIRST_JET + 10 * r)
+        if (got_cycle[s][r] != settle_cycle + FIRST_JET + ROUND_LENGTH * r)
           fail($sformatf("frame %0d engine %0d round %0d: jet at cycle +%0d, expected +%0d",
-                         frame, s, r, got_cycle[s][r] - settle_cycle, FIRST_JET + 10 * r));
+                         frame, s, r, got_cycle[s][r] - settle_cycle, FIRST_JET + ROUND_LENGTH * r));
         checked_jets++;
       end
     end
-    if (done_cycle != settle_cycle + DONE_BASE + 10 * rounds)
+    if (done_cycle != settle_cycle + DONE_BASE + ROUND_LENGTH * rounds)
       fail($sformatf("frame %0d: frame_done at +%0d, expected +%0d for %0d rounds",
-                     frame, done_cycle - settle_cycle, DONE_BASE + 10 * rounds, rounds));
+                     frame, done_cycle - settle_cycle, DONE_BASE + ROUND_LENGTH * rounds, rounds));
     $display("tb_cone: frame %0d slot %0d: %0d rounds, frame_done at settle_done + %0d cycles",
              frame, slot_of[frame], rounds, done_cycle - settle_cycle);
+  endtask
+
+  // settle a frame without survivors
+  task automatic empty_frame();
+    for (int s = 0; s < SECTORS; s++) got_count[s] = 0;
+    @(posedge clk);
+    seed_valid   <= '0;
+    seed_survive <= '0;
+    settle_slot  <= 2'd1;
+    settle_done  <= 1'b1;
+    settle_first = 1'b1;
+    @(posedge clk);
+    settle_done  <= 1'b0;
+    @(posedge clk);
+    while (!frame_done) @(posedge clk);
+    @(negedge clk);
+    for (int s = 0; s < SECTORS; s++)
+      if (got_count[s] != 0) fail($sformatf("empty frame: engine %0d gave %0d jets", s, got_count[s]));
+    if (done_cycle != settle_cycle + DONE_BASE)
+      fail($sformatf("empty frame: frame_done at +%0d, expected +%0d", done_cycle - settle_cycle, DONE_BASE));
+    $display("tb_cone: empty frame: frame_done at settle_done + %0d cycles", done_cycle - settle_cycle);
   endtask
 
   // reads and writes must never meet on one bank address
@@ -335,7 +357,7 @@ module tb_cone;
       fail($sformatf("jet counter %0d, expected %0d", value, jets_expected));
     register_access(1'b0, 16'h1104, '0, value, error);
     $display("tb_cone: longest frame %0d cycles from settle_done to frame_done", value);
-    if (error || value > 32'(DONE_BASE + 10 * ROUNDS)) fail("longest frame exceeds the 14-round budget");
+    if (error || value > 32'(DONE_BASE + ROUND_LENGTH * ROUNDS)) fail("longest frame exceeds the 14-round budget");
     register_access(1'b0, 16'h1105, '0, value, error);
     if (error || value != 0) fail("settle overrun counted");
     register_access(1'b0, 16'h1106, '0, value, error);
@@ -439,17 +461,18 @@ module tb_cone;
       stream_frame(0, 1);
       cluster_frame(0, 1'b1);
     join
+    empty_frame();
     register_access(1'b0, 16'h1105, '0, value, error);
     if (error || value != 1) fail($sformatf("settle overrun counter %0d, expected 1", value));
     register_access(1'b0, 16'h1103, '0, value, error);
     if (error || value != 32'(done_cycle - settle_cycle))
       fail($sformatf("last frame took %0d cycles by register, %0d by testbench", value, done_cycle - settle_cycle));
     register_access(1'b0, 16'h1100, '0, value, error);
-    if (error || value[1:0] != 2'b00 || value[11:8] != 4'((done_cycle - settle_cycle - DONE_BASE) / 10))
+    if (error || value[1:0] != 2'b00 || value[11:8] != 4'((done_cycle - settle_cycle - DONE_BASE) / ROUND_LENGTH))
       fail($sformatf("status %08h after the last frame", value));
 
     if (errors != 0) $fatal(1, "tb_cone: FAIL, %0d errors", errors);
-    $display("tb_cone: PASS, %0d frames, %0d jets checked", frames * passes + 1, checked_jets);
+    $display("tb_cone: PASS, %0d frames, %0d jets checked", frames * passes + 2, checked_jets);
     $finish;
   end
 

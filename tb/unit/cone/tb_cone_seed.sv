@@ -8,8 +8,9 @@ module tb_cone_seed;
   localparam int MAX_FRAMES   = 64;
   localparam int FRAME_CYCLES = 162;
   localparam int SETTLE_DELAY = 20;
-  localparam int FIRST_JET    = 18;
+  localparam int FIRST_JET    = 17;
   localparam int DONE_BASE    = 9;
+  localparam int ROUND_LENGTH = 9;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -315,15 +316,15 @@ module tb_cone_seed;
         if (got_record[s][r] !== expect_record[frame][r][s])
           fail($sformatf("frame %0d engine %0d round %0d: jet %016h, expected %016h",
                          frame, s, r, got_record[s][r], expect_record[frame][r][s]));
-        if (got_cycle[s][r] != settle_cycle + FIRST_JET + 10 * r)
+        if (got_cycle[s][r] != settle_cycle + FIRST_JET + ROUND_LENGTH * r)
           fail($sformatf("frame %0d engine %0d round %0d: jet at cycle +%0d, expected +%0d",
-                         frame, s, r, got_cycle[s][r] - settle_cycle, FIRST_JET + 10 * r));
+                         frame, s, r, got_cycle[s][r] - settle_cycle, FIRST_JET + ROUND_LENGTH * r));
         checked_jets++;
       end
     end
-    if (done_cycle != settle_cycle + DONE_BASE + 10 * rounds)
+    if (done_cycle != settle_cycle + DONE_BASE + ROUND_LENGTH * rounds)
       fail($sformatf("frame %0d: frame_done at +%0d, expected +%0d for %0d rounds",
-                     frame, done_cycle - settle_cycle, DONE_BASE + 10 * rounds, rounds));
+                     frame, done_cycle - settle_cycle, DONE_BASE + ROUND_LENGTH * rounds, rounds));
     $display("tb_cone_seed: frame %0d slot %0d: %0d rounds, frame_done at settle_done + %0d cycles",
              frame, slot_of[frame], rounds, done_cycle - settle_cycle);
   endtask

@@ -300,7 +300,7 @@ module tb_core_vectors;
       end
       @(posedge clk);
       jet_valid <= '0;
-      repeat (9) @(posedge clk);
+      if (r != last_round) repeat (8) @(posedge clk);
     end
     frame_done       <= 1'b1;
     done_slot        <= 2'(frame_slot_file);

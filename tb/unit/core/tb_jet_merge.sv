@@ -6,6 +6,7 @@ module tb_jet_merge;
   import jet_pkg::*;
 
   localparam int CAP = 56;
+  localparam int GROUP_SPACING = 9;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -210,6 +211,40 @@ module tb_jet_merge;
     end
   endtask
 
+  // send 14 full groups exactly one spacing apart, as the engines do, and
+  // leave the same spacing to the first group of the next frame
+  task automatic send_full_groups(input int slot, input int spacing, input logic done_with_last);
+    for (int g = 0; g < CAP / SECTORS; g++) begin
+      jet_valid <= '1;
+      jet_data  <= {jets[4*g+3], jets[4*g+2], jets[4*g+1], jets[4*g]};
+      if (g == CAP / SECTORS - 1 && done_with_last) begin
+        frame_done       <= 1'b1;
+        done_slot        <= 2'(slot);
+        done_overflow    <= expected_overflow;
+        done_error       <= expected_error;
+        done_stamp       <= expected_stamp;
+        done_stamp_valid <= expected_stamp_valid;
+      end
+      @(posedge clk);
+      jet_valid  <= '0;
+      jet_data   <= {SECTORS*JET_W{1'b1}};
+      frame_done <= 1'b0;
+      if (g == CAP / SECTORS - 1 && !done_with_last) begin
+        frame_done       <= 1'b1;
+        done_slot        <= 2'(slot);
+        done_overflow    <= expected_overflow;
+        done_error       <= expected_error;
+        done_stamp       <= expected_stamp;
+        done_stamp_valid <= expected_stamp_valid;
+        @(posedge clk);
+        frame_done <= 1'b0;
+        repeat (spacing - 2) @(posedge clk);
+      end else begin
+        repeat (spacing - 1) @(posedge clk);
+      end
+    end
+  endtask
+
   // wait for the decision of the last frame sent, then read its list
   task automatic finish_frame(input int slot);
     int waited;
@@ -326,6 +361,17 @@ module tb_jet_merge;
     $display("tb_jet_merge: lists of the last four frames still readable");
     for (int s = 0; s < 4; s++) check_list(s);
 
+    $display("tb_jet_merge: full groups exactly %0d cycles apart, frames back to back", GROUP_SPACING);
+    for (int f = 0; f < 4; f++) begin
+      make_jets(CAP, 0);
+      expect_frame(slot, 1'($urandom), 1'($urandom));
+      send_full_groups(slot, GROUP_SPACING, f[0]);
+      slot = (slot + 1) % 4;
+    end
+    repeat (30) @(posedge clk);
+    check(expected_queue.size() == 0, "decisions missing");
+    for (int s = 0; s < 4; s++) check_list(s);
+
     $display("tb_jet_merge: groups too close are flagged");
     check(overruns == 0, $sformatf("%0d overruns in legal traffic", overruns));
     make_jets(8, 0);
@@ -344,7 +390,7 @@ module tb_jet_merge;
     check(overruns == 1, $sformatf("%0d overruns flagged, expected 1", overruns));
 
     $display("tb_jet_merge: %0d decisions checked", frames_checked);
-    check(frames_checked == 21, $sformatf("%0d decisions, expected 21", frames_checked));
+    check(frames_checked == 25, $sformatf("%0d decisions, expected 25", frames_checked));
     if (errors == 0) $display("tb_jet_merge: 1 passed, 0 failed");
     else             $display("tb_jet_merge: 0 passed, 1 failed (%0d errors)", errors);
     $finish;

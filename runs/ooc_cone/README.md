@@ -61,3 +61,39 @@ The window constants (upper-half bit of each bank, existing rows, window start, 
 ## Not checked
 
 Out of context, the paths from the input ports (the settled seed vectors, the column stream and the register bus) are not timed. The seed inputs feed the 42 offset subtractors of each engine and the candidate mux, so these paths must be read again in the full-device run. Hold was not reviewed and only one placer seed was run. The routed slack of 1.0 ns at 120 MHz is therefore a single-seed figure, and the placement estimate before routing (96.48 MHz) was well below it.
+
+## Rounds of 9 cycles
+
+The rounds were shortened from 10 to 9 cycles, so that a column enters the gather pipeline in every cycle, and the first candidate is now picked in the `settle_done` cycle. `frame_done` after 14 rounds moved from cycle 149 to cycle 135 after `settle_done`. Both units were placed and routed again with the same commands and tools, and the committed RTL before the change was run beside them as the baseline.
+
+| Unit | RTL | Fmax routed | LUT4 (Yosys) | CCU2C | FF | TRELLIS_COMB (nextpnr) | DP16KD | Place and route |
+|---|---|---|---|---|---|---|---|---|
+| `cone_engine` | 10-cycle rounds | 144.93 MHz | 3,612 | 579 | 2,012 | 5,484 | 16 | 82 s, 478 MB |
+| `cone_engine` | 9-cycle rounds | 151.10 MHz | 3,568 | 579 | 2,013 | 5,440 | 16 | 80 s, 478 MB |
+| `cone_engines` | 10-cycle rounds | 136.37 MHz | 14,931 | 2,388 | 6,539 | 22,629 | 64 | 459 s, 940 MB |
+| `cone_engines` | 9-cycle rounds | 137.85 MHz | 14,596 | 2,388 | 6,540 | 22,294 | 64 | 323 s, 933 MB |
+
+The first attempt picked the first candidate through a mux in front of the pending mask, selected by `start`. That net runs from the controller to all four engines, and the four-engine run failed:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engines_done_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI.Q
+Info:    routing  2.45  4.38 Net lane_spread_TRELLIS_FF_Q_11_LSR_LUT4_Z_C[0] (73,75) -> (96,53)
+Info:                          Sink g_engine[1].u_engine.pick_eta_LUT4_Z_3_D_LUT4_Z_C_LUT4_Z.D
+ERROR: Max frequency for clock 'clk': 107.60 MHz (FAIL at 120.00 MHz)
+```
+
+Each engine now keeps a mask of the entries that it has taken, and picks from the survivors less that mask. The start cycle then needs no mux, because the mask is cleared when the rounds finish. A variant that kept the pending mask and gave `frame_done` with the last records, instead of one cycle after them, also met 9 + 9 *n* but reached only 133.42 MHz for the four engines, and was not kept.
+
+The eta offsets of the neighbours are now loaded one cycle after the round context. Loaded together with it, they changed under column 8 of the previous round in stage s1, and the unit testbench failed on the directed vectors (8 wrong records). The extra register is one flip-flop per engine, and Yosys merges the four copies.
+
+The slowest path of the four engines now runs from the phase counter of the controller, which is the column index of all 168 neighbour subtractors, across the die to engine 0:
+
+```
+Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_2.Q
+Info:    routing  4.15  4.55 Net phase[1] (77,48) -> (42,7)
+Info:      setup  0.29  7.25 Source g_engine[0].u_engine.s1_height[2]_TRELLIS_FF_Q_13.LSR
+Info: 1.78 ns logic, 5.47 ns routing
+Info: Max frequency for clock 'clk': 137.85 MHz (PASS at 120.00 MHz)
+```
+
+The slowest path of one engine is the candidate pick (taken mask, lowest set bit, 14-entry mux into `cand_phi`), 6.62 ns. The path from the settled seed inputs into the pick is new in the start cycle and, like every input path, is not timed out of context. Only the default seed was run, and hold was not reviewed.
