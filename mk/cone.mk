@@ -74,7 +74,9 @@ unit-cone: unit-cone-verilator unit-cone-icarus
 	@echo "unit-cone: passed"
 
 # the seed unit feeding the engines, against the same vectors, outside CI
-$(CONE_BUILD)/verilator_seed/tb_cone_seed: tb/unit/cone/tb_cone_seed.sv $(RTL_SEED) $(RTL_CONE) rtl/pkg/jet_pkg.sv
+# the seed unit's file list is defined in a fragment read after this one
+.SECONDEXPANSION:
+$(CONE_BUILD)/verilator_seed/tb_cone_seed: tb/unit/cone/tb_cone_seed.sv $$(RTL_SEED) $(RTL_CONE) rtl/pkg/jet_pkg.sv
 	@mkdir -p $(@D)
 	@echo "unit-cone-seed: verilating tb_cone_seed"
 	@verilator --binary --timing -Wno-fatal -CFLAGS -O0 -o tb_cone_seed --Mdir $(@D) --top-module tb_cone_seed \

@@ -1,7 +1,7 @@
 # Seed finder, caps, sector tables and settle
 
 RTL_SEED := rtl/seed/seed_finder.sv rtl/seed/seed_column_cap.sv rtl/seed/seed_tables.sv \
-            rtl/seed/seed_settle.sv rtl/seed/seed_unit.sv
+            rtl/seed/seed_premerge.sv rtl/seed/seed_settle.sv rtl/seed/seed_unit.sv
 
 SEED_BUILD := $(BUILD)/seed
 SEED_WAIVE := rtl/seed/seed.vlt
@@ -9,7 +9,7 @@ SEED_TB    := tb/unit/seed/tb_seed_unit.sv
 SEED_CASES := tests/cases/model/directed.vec tests/cases/model/random_low.vec \
               tests/cases/model/random_max.vec tests/cases/model/random_cal.vec \
               tests/cases/seed/directed.vec
-SEED_LIMIT ?= 24
+SEED_LIMIT ?= 32
 
 .PHONY: lint-seed unit-seed unit-seed-verilator unit-seed-icarus latency-seed ooc-seed seed-cases
 
@@ -40,10 +40,11 @@ $(SEED_BUILD)/icarus/simulation.vvp: $(SEED_TB) $(RTL_SEED) rtl/pkg/jet_pkg.sv
 
 # Every vector file runs with the 2.25-cycle column spacing, the model's
 # high-occupancy frames also at one column every second cycle, one file with
-# a reset in the middle of a frame and one with engines that hold a frame so
-# long that a frame is lost. The cycle limit is checked by latency-seed.
+# a reset in the middle of a frame and one with engines that hold the first
+# frame so long that the frame behind it is lost (177 to 338 cycles lose
+# exactly that one). The cycle limit is checked by latency-seed.
 SEED_RUN = run() { name=$$1; shift; \
-	  echo "unit-seed: verilator $$name"; \
+	  echo "$@: verilator $$name"; \
 	  $(SEED_BUILD)/verilator/simulation "$$@" > $(SEED_BUILD)/verilator/$$name.log 2>&1 || true; \
 	  grep -E "^(worst|PASS|FAIL)" $(SEED_BUILD)/verilator/$$name.log | sed "s/^/  /"; \
 	  grep -q "^PASS" $(SEED_BUILD)/verilator/$$name.log; }
@@ -55,13 +56,17 @@ unit-seed-verilator: $(SEED_BUILD)/verilator/simulation
 	done; \
 	run model_random_max_burst +vectors=tests/cases/model/random_max.vec +spacing=2 +limit=1000 || status=1; \
 	run model_random_low_reset +vectors=tests/cases/model/random_low.vec +reset_frame=2 +limit=1000 || status=1; \
-	run model_directed_lost +vectors=tests/cases/model/directed.vec +hold_first=420 +lost_frame=2 +limit=100000 || status=1; \
+	run model_directed_lost +vectors=tests/cases/model/directed.vec +hold_first=240 +lost_frame=1 +limit=100000 || status=1; \
 	exit $$status
 
-# the specification's limit from column 63 to settle_done, on frames with 56 seeds
+# the specification's limit from column 63 to settle_done, on the directed
+# frames with 56 seeds, among them frames whose column 0 pushes seeds out of
+# the sector 0 table
 latency-seed: $(SEED_BUILD)/verilator/simulation
-	@set -e; $(SEED_RUN); \
-	run latency_model_directed +vectors=tests/cases/model/directed.vec +limit=$(SEED_LIMIT)
+	@set -e; $(SEED_RUN); status=0; \
+	run latency_model_directed +vectors=tests/cases/model/directed.vec +limit=$(SEED_LIMIT) || status=1; \
+	run latency_seed_directed +vectors=tests/cases/seed/directed.vec +limit=$(SEED_LIMIT) || status=1; \
+	exit $$status
 
 unit-seed-icarus: $(SEED_BUILD)/icarus/simulation.vvp
 	@echo "unit-seed: icarus seed_directed"
@@ -93,8 +98,8 @@ ooc-seed:
 	  --freq $(OOC_SEED_FREQ) --json $(SEED_BUILD)/ooc/seed_unit.json \
 	  --report $(SEED_BUILD)/ooc/report.json > $(SEED_BUILD)/ooc/pnr.log 2>&1 || true
 	@grep "Max frequency" $(SEED_BUILD)/ooc/pnr.log | tail -1
-	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW): " $(SEED_BUILD)/ooc/pnr.log
-	@echo "ooc-seed: synthesis $$(cat $(SEED_BUILD)/ooc/synth_time.txt), place and route $$(cat $(SEED_BUILD)/ooc/pnr_time.txt)"
+	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW): " $(SEED_BUILD)/ooc/pnr.log
+	@echo "ooc-seed: synthesis $$(cat $(SEED_BUILD)/ooc/synth_time.txt), place and route $$(tail -1 $(SEED_BUILD)/ooc/pnr_time.txt)"
 	@grep -q "PASS at $(OOC_SEED_FREQ)" $(SEED_BUILD)/ooc/pnr.log
 
 TEST_STEPS += lint-seed unit-seed latency-seed

@@ -7,7 +7,7 @@ global rank of every capped seed. It hands the result to the cone engines on
 the settled seed interface and holds it there until ``engines_done``. All of
 its logic runs on the core clock and is reset by the core reset.
 
-The unit is a pipeline of four parts.
+The unit is a pipeline of five parts.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +21,15 @@ The unit is a pipeline of four parts.
    * - ``seed_column_cap``
      - keeps the four highest-key seeds of a column, in key order
    * - ``seed_tables``
-     - inserts each column's seeds into the sorted table of its sector, with
-       one set of comparators for all four tables
+     - inserts each column's seeds into the sorted table of its sector, two
+       seeds per cycle, and keeps the seeds of column 0 aside
+   * - ``seed_premerge``
+     - merges the finished tables of sectors 0 to 2 into one list while the
+       frame streams in
    * - ``seed_settle``
-     - merges the four tables four seeds per cycle in global key order,
-       settles survival in that order and holds the settled seeds for the
-       engines
+     - merges that list with sector 3 and column 0 in global key order,
+       three seeds per cycle, settles survival in that order and holds the
+       settled seeds for the engines
 
 Ports
 -----
@@ -74,12 +77,26 @@ the successor of the previous one stops the frame, which then gets no
 Seed finder
 -----------
 
-When a column arrives, the finder compares it with the column before it
-(94 tower pairs) and its towers with their upper neighbours (31 pairs). In
-the same cycle it decides the seeds of the column before, because all eight
-neighbours of those towers have now been compared. Each comparison is one
-subtraction of the Et values. The tie goes to the tower with the higher
-priority key, which is fixed by the position of the pair.
+A column is registered as the newest column when it arrives, together with
+the compare of each tower with the tower below it (31 compares) and the 16
+candidates, the stronger tower of each row pair (2 *k*, 2 *k* + 1). Two seeds
+can never be vertical neighbours, so a pair holds at most one seed, and only
+its candidate can be it. The column is also written to a block RAM of 15
+DP16KD, which holds column 0 at its own address and the last two columns at
+two others. By the time the next column is registered, the RAM has given it
+back as the older column, with its candidates picked again.
+
+In the cycle after a column arrives, the finder compares it with the older
+column and decides the seeds of the older column. A tower beats both towers
+of a row pair exactly when it beats the stronger one, so the two candidates
+of each pair are compared with each other (16 compares, with the row parity
+as the lowest bit of the key). A candidate must also beat the one tower of the other column next
+to it that is outside its pair, the one above an even row or below an odd
+row. These are the diagonals across the boundaries between row pairs, and
+all 30 of them are compared. The candidates of the newest column are
+compared with the threshold (16 compares). Every compare is one carry chain.
+The tie goes to the tower with the higher priority key, which is fixed by
+the position of the pair.
 
 .. list-table::
    :header-rows: 1
@@ -96,116 +113,212 @@ priority key, which is fixed by the position of the pair.
    * - rows differ by one, columns differ by one
      - the lower row
 
-Two seeds can never be vertical neighbours, so each pair of rows (2 *k*,
-2 *k* + 1) holds at most one seed. For every column the finder forms 16
-candidates, the stronger tower of each pair, and compares only the
-candidates with the threshold (16 comparators). It passes the candidates on
-with their 120 pairwise comparisons.
+A candidate is a seed when it reaches the threshold, beats the towers next
+to it in its own column and beats its neighbours in both columns beside it.
+The result against the column on its left is kept from the decision before.
+
+While a column is the newest one, which lasts at least two cycles, the
+finder orders the candidates inside each group of eight pairs (rows 0 to 15
+and rows 16 to 31). Each candidate is compared with the next two of its
+group in the first cycle and with the two after those in the second,
+counted around the group, so 32 comparators give all 28 orders of a group.
+With the decision it passes the cap one bit for every candidate *a* and
+member *b* of its group, at ``out_cand_beats[16a + b]``. The bit is set when
+*b* is a seed with a higher key than *a*, or when *a* is no seed.
 
 Column 0 is decided last, because its left neighbour is column 63. The
-finder keeps column 0, its comparisons, its threshold results and the result
-of its compare with column 1. In the cycle after column 63 it compares
-column 63 with the kept column 0 and decides columns 63 and 0 together.
-Column 0 leaves the finder before column 63, so that the three columns that
-follow each other closest in the tables (62, 0 and 63) never send two
-columns of one table through the table pipeline back to back.
+finder keeps the flags of column 0 against column 1 and its order bits. In
+the cycle after column 62 is decided, the RAM gives back column 0, and the
+finder compares it with column 63, which is still the newest column, and
+decides columns 0 and 63 together. Column 0 leaves first. Column 63 leaves
+one cycle later, after the RAM has given it back, and is then compared with
+itself, which passes every candidate that beats its own column, so that its
+kept flags go through the same logic. Column 0 leaves before column 63 so
+that the three columns that follow each other closest in the tables (62, 0
+and 63) never send two columns of one table through the table pipeline back
+to back.
+
+The finder relies on two rules of the column stream. Columns come at least
+two cycles apart, and column 0 of the next frame comes at least three cycles
+after column 63, so that column 63 is still the newest column when it
+leaves. The frame format leaves eight slots without towers between them,
+at least 18 cycles. A RAM read never meets a write on the same address under
+these rules, so the RAM has no collision logic.
+
+A column is decided, and leaves the finder, in the cycle after the next
+column arrives. Counted from the cycle that carries column 63 (``c63``),
+column 62 leaves in cycle 1, columns 0 and 63 are decided in cycle 2,
+column 0 leaves in cycle 2 and column 63 in cycle 3.
 
 Column cap
 ----------
 
-For each candidate that is a seed, the cap counts the seeds of the column
-with a higher key, in a tree that stops counting at four. A seed with fewer
-than four above it is kept, in the slot given by that count. A seed with four
-or more above it is dropped and sets the frame's overflow flag. The count
-takes one cycle and the ordering of the kept seeds into four slots a second.
+The cap takes two cycles per column and a new column in every cycle.
+
+1. Rank. Each candidate counts its set bits among the seven of its group,
+   in parts of four and three. A seed with *k* stronger seeds in its group
+   goes to place *k* of the group's list for *k* below 4, and every other
+   candidate has seven bits set. The two lists of four hold the strongest
+   seeds of each group in key order. A candidate with exactly four bits set
+   is the fifth seed of its group.
+2. Merge. The member *i* of the lower list is compared with the member *j* of
+   the upper list for *i* + *j* below 4 (10 compares). A member lands after
+   its own list position and after the members of the other list that beat
+   it. A tie in Et goes to the lower list, whose rows are lower. The first
+   four of the merged lists are the kept seeds of the column, slot 0
+   highest.
+
+The cap reads the seeds only through the bits from the finder, not through
+its row flags (``out_seed``).
+
+The column drops a seed, and sets the frame's overflow flag, when a group
+has a fifth seed or when the two lists hold five or more seeds together.
+Column 62 leaves the cap in cycle 3 after ``c63``, column 0 in cycle 4 and
+column 63 in cycle 5, and ``out_valid`` is high in the cycle after. The other
+columns leave at the spacing of the column stream, three cycles after the
+next column arrives.
 
 Sector tables
 -------------
 
-Only one sector receives seeds at a time, so the unit has one insertion
-datapath. It works on two live tables: the sector 0 table, and a work table
-that holds sectors 1, 2 and 3 one after the other. The sector 0 table is
-kept live because column 0, the last column of the frame, belongs to it.
+Only one sector receives seeds at a time, so the unit has one live table,
+the work table. It holds sector 0 (columns 1 to 15), then sectors 1, 2 and 3,
+each entry with its valid bit, Et, eta and local column. Column 0 arrives
+after column 62, when the work table already holds sector 3, so its four
+seeds are kept aside in a register of their own.
+
+A column passes the table as two halves of two seeds: slots 0 and 1 in the
+cycle in which the column arrives and slots 2 and 3 in the next one. Each
+half takes two cycles.
+
+1. Compare. Both seeds of the half are compared with the 14 entries of the
+   work table (28 comparators on Et and eta) and with the two seeds of the
+   half in the merge stage (4 comparators). Earlier columns win ties. Each
+   seed of the half in the merge stage that lies above a seed moves that
+   seed's place down by one, so the results against the table are shifted by
+   0, 1 or 2 places instead of being compared again.
+2. Merge. The half is merged into the table. Entries pushed past entry 13 and
+   seeds that do not fit set the overflow flag. Entries past the last seed
+   hold zeros. The first column of a sector (1, 16, 32, 48) clears the table.
+
+Columns arrive at least two cycles apart, so no column reaches the table
+while the lower half of the one before still waits. The testbench checks this
+in every cycle.
+
+When the first column of sectors 1, 2 and 3 is merged, the finished table of
+the sector before goes to the pre-merge. Only the positions (eta and local
+column) of its entries are kept, for the cone tests of the settle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 50 26
 
-   * - Table
+   * - Copy
      - Contents
-   * - sector 0
-     - columns 1 to 15, then column 0
-   * - work
-     - sector 1 from column 16, sector 2 from column 32, sector 3 from
-       column 48
-   * - snapshot 1
-     - copy of the work table when column 32 is merged
-   * - snapshot 2
-     - copy of the work table when column 48 is merged
+     - Written
+   * - work table
+     - the sector being built, sector 3 at the end of the frame
+     - every column
+   * - column 0
+     - the four seeds of column 0
+     - column 0
+   * - positions 0, 1, 2
+     - eta and local column of the entries of sectors 0 to 2
+     - columns 16, 32 and 48
 
-A column is placed in two cycles.
+The frame is final when the lower half of column 63 has been merged. The
+settle takes sector 3 in that cycle from the next-state side of the work
+table.
 
-1. Its four seeds are compared with the 14 entries of the live table of its
-   sector (56 comparators on Et and eta). The first column of a sector (1,
-   16, 32, 48) finds its table empty. Every earlier column wins a tie against
-   the new one, except that column 0 wins every tie, because it has the
-   lowest phi of sector 0. The positions of the old entries and of the new
-   seeds follow from these results.
-2. The seeds are merged into the live table. Entries pushed past entry 13 or
-   seeds that do not fit set the overflow flag. Entries past the last seed of
-   a table hold zeros.
+Pre-merge
+---------
 
-Column 0 is compared with the sector 0 table while column 62 is merged into
-the work table, and column 63 is compared with the work table while column 0
-is merged into the sector 0 table. Each of these columns therefore sees the
-table it reads after the merge that precedes it. No other columns follow each
-other that closely. The testbench checks on every cycle that no column is
-compared with a live table while a column is merged into it.
+The pre-merge builds the list of sectors 0 to 2 in key order while the frame
+streams in, one entry per cycle with one comparator. A finished table is
+shifted out of a register one entry at a time and merged with the list built
+so far. A tie goes to the list, which holds the lower sectors.
 
-The tables of a frame are final when column 63 has been merged. The settle
-takes them in that cycle from the next-state side of the live tables. The
-tables stay in place until column 1 of the next frame is merged.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20
+
+   * - Phase
+     - Starts at
+     - Work
+     - Cycles at most
+   * - 0
+     - column 16
+     - copies sector 0 into list A
+     - 14
+   * - 1
+     - column 32
+     - merges list A with sector 1 into list B
+     - 28
+   * - 2
+     - column 48
+     - merges list B with sector 2 into list A
+     - 42
+
+The lists are in distributed RAM (40 DPR16X4). List A is split into three
+banks (entry *k* in bank *k* mod 3), so that the settle can read three
+entries per cycle. An entry holds Et, eta, local column, sector and its
+index in the sector table. The settle owns the read ports of list A except
+in phase 1, when no frame can be settling.
+
+Phase 2 can still run when the settle starts. It begins at least 30 cycles
+before column 63 and writes one entry per cycle, and the settle reads about
+three entries per cycle from cycle 9 after column 63, so every entry is
+written before the settle needs it. The settle would wait for an unwritten
+entry, and the testbench fails on any cycle in which it waits.
 
 Settle
 ------
 
-The settle copies the four tables into its work registers and merges them in
-global key order, four seeds per cycle. Each table is split into four banks
-(bank *j* holds entries *j*, *j* + 4, *j* + 8 and *j* + 12), and a one-hot
-depth pointer per bank selects its head. The four remaining entries of a
-table with the highest keys are always the heads of its four banks, starting
-at the bank given by a two-bit turn register. Every head is compared with the
-twelve heads of the other tables (96 comparators on valid, Et and eta). A tie
-in Et and eta goes to the lower sector, which has the lower phi.
+The settle merges three sorted lists in global key order: the pre-merged
+list of sectors 0 to 2, sector 3 and the seeds of column 0. Sector 3 is read
+from the interface registers, where it is loaded when the settle takes the
+frame. Only the first three remaining entries of a list can be taken in a
+cycle, so they are its heads. The list and sector 3 have one head per bank
+(entry *k* in bank *k* mod 3), and a one-hot turn register marks the bank
+that holds the highest remaining entry. The seeds of column 0 that are left
+are moved to the front of a window of four, so their places are fixed and
+only the first three are compared.
 
-A head is taken when its position in its own table plus the number of heads
-of the other tables before it is less than four. That sum is also its member
-slot. The taken heads advance their bank pointers, and the turn of each table
-moves on by the number of heads it gave. The rank of a seed is its group
-times four plus its member slot.
+Every head is compared with the heads of the other two lists (27
+comparators on valid, Et and eta). A tie in Et and eta goes to the lower
+phi: column 0 wins against everything, and sectors 0 to 2 win against
+sector 3. A head is taken when its place in its own list plus the number of
+heads of the other two lists above it is less than three. That sum is also
+its member slot. An empty head loses every compare.
 
-The merge stops after the group that takes the last valid entry. That group
-is known from the heads alone, without the compares. The heads hold the
-first four remaining entries of every table, so a table holds more than
-four only when the entry behind the head at its turn is valid. The group is
-the last one when no table holds more than four and at most four heads are
-valid.
+Sector 0 keeps its 14 highest seeds of columns 1 to 15 and column 0
+together. The settle counts the members of sector 0 in key order and drops
+those past the 14th. A dropped member still takes its slot in the group,
+and it sets the overflow flag of the frame.
 
 Each group passes four stages, and every stage takes a new group each cycle.
 
 1. Pick. The heads are compared and the members of the group are chosen.
-2. Place. The members are put into their slots, their one-hot entry select
-   is formed and their rank is written.
-3. Test. Every entry is tested against the cone of each member, the members
-   against each other, and the members against the members of the group
-   before.
+2. Place. The members are put into their slots.
+3. Test. Members of sector 0 past the 14th are dropped and the rank is
+   counted. Every entry that a member can reach is tested against its cone,
+   the members are tested against each other, and against the members of the
+   group before.
 4. Resolve. The members are resolved in key order. A member survives unless
    it was killed earlier or a surviving member before it in the group, or a
    surviving member of the group before, has it in its cone. The cones of the
-   survivors mark the entries they kill.
+   survivors mark the entries they kill. The rank and survival of each
+   member, and for sectors 0 to 2 its fields, are written into the interface
+   registers.
 
 The killed bits that the test stage reads lag one group behind, and the test
 against the members of the group before closes that gap.
+
+A member can reach only its own sector and, next to a sector edge, the
+neighbour on that side. It therefore tests one sector of each pair (0, 2)
+and (1, 3), and the seeds of column 0 when it can reach sector 0. That is 32
+entry tests per member, and with the 3 tests among the members and the 9
+against the group before, 108 cone tests per cycle.
 
 The cone test takes the member's position moved down by 4 in eta and phi, so
 the cone's 9 x 9 box lies at 0 to 8 of both differences. Both differences are
@@ -213,82 +326,137 @@ formed modulo 64 in 6 bits. This is exact for eta too, because eta minus the
 moved member eta lies within -27 to 35. A 5-bit eta difference would alias
 (eta 31 against a member at eta 0) and is not used.
 
+The merge stops when no head is left, which is found in the cycle after the
+last group is picked.
+
 Hand-over
 ---------
 
-The settled seeds are shown on the interface when the settle of the last
-group ends, if the engines have released the previous frame. Otherwise they
-wait in the work registers until ``engines_done``, and the status register
-shows that a frame waits. The interface outputs change only together with
-``settle_done``.
+The settle takes a frame when the frame is final in the tables and the
+engines have released the frame before (``engines_done`` since the last
+``settle_done``). It loads sector 3 into the interface registers, clears the
+other entries and then writes the entries of sectors 0 to 2 group by group.
+The interface registers are therefore also the work registers of the settle,
+and the unit holds two frames: one on the interface and one in the tables.
+The outputs are valid from ``settle_done`` until ``engines_done``. Between
+``engines_done`` and the next ``settle_done`` they change while the settle
+works.
 
-Three frames can therefore be held: one on the interface, one settled in the
-work registers and one in the tables. A frame that is still in the tables
-when column 1 of the next frame is merged is dropped without a
-``settle_done`` and counted in ``SEED_LOST``. With one frame every 162
-cycles, a frame is therefore lost only when the engines hold one frame for
-about two frame periods. The testbench measured the limit with the model's
-directed frames: a first frame held for 339 cycles after ``settle_done``
-loses nothing, and one held for 340 cycles loses the frame two behind it.
+While the engines hold a frame, the next one waits in the tables and bit 2
+of ``SEED_STATUS`` is set. The tables keep it until column 1 of the
+following frame is merged. A frame that the settle has not taken by then is
+dropped without a ``settle_done`` and counted in ``SEED_LOST``. The
+testbench measured the limits with the model's directed frames: a first
+frame held for 176 cycles after its ``settle_done`` loses nothing, 177 to
+338 cycles lose exactly the frame behind it, and 339 cycles lose the second
+frame behind it too.
+
+A frame is taken as soon as it is final only if the engines have released
+the frame before by cycle 7 after its column 63. With 162 cycles per frame
+that is 137 cycles after the latest ``settle_done`` (cycle 32), and the
+engines' 135 cycles fit. A later release delays the settle of that frame by
+the difference.
 
 Schedule
 --------
 
 Counted in core cycles from the cycle that carries column 63 (``c63``), for
-a frame with 56 valid seeds.
+the frame of ``tests/cases/model/directed.vec`` with 56 valid seeds, with the
+engines free.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 16 84
 
    * - Cycle
      - Work
    * - 0
-     - column 63 arrives, column 62 is decided
-   * - 1
-     - columns 63 and 0 are decided, column 62 is counted
+     - column 63 arrives
    * - 2
-     - column 0 is counted, column 62 is ordered
+     - column 62 is decided
    * - 3
-     - column 63 is counted, column 0 is ordered, column 62 is compared with
-       the work table
+     - column 0 is decided
    * - 4
-     - column 63 is ordered, column 0 is compared, column 62 is merged
+     - column 63 is decided, column 62 leaves the cap and its upper half is
+       compared
    * - 5
-     - column 63 is compared, column 0 is merged
+     - column 0 leaves the cap and is kept aside, the upper half of column
+       62 is merged and its lower half compared
    * - 6
-     - column 63 is merged and the settle takes the frame
+     - column 63 leaves the cap, the lower half of column 62 is merged and
+       the upper half of column 63 compared
    * - 7
-     - group 0 is picked
+     - the upper half of column 63 is merged and its lower half compared
    * - 8
-     - group 0 is placed
+     - the lower half of column 63 is merged and the settle takes the frame
    * - 9
+     - group 0 is picked
+   * - 10
+     - group 0 is placed, group 1 is picked
+   * - 11
      - group 0 is tested
-   * - 10 to 23
-     - groups 0 to 13 are resolved
-   * - 24
+   * - 12
+     - group 0 is resolved
+   * - 9 to 27
+     - groups 0 to 18 are picked
+   * - 28
+     - no head is left
+   * - 31
      - ``settle_done``
 
-With *n* valid seeds, ``settle_done`` comes in cycle 10 + ceil(*n* / 4), and
-in cycle 8 when the frame has no seed. This assumes that the engines have
-released the previous frame. The limit checked by ``make latency-seed`` is
-24 cycles.
+A frame whose merge takes *G* groups gives ``settle_done`` in cycle 12 + *G*.
+*G* is the number of merged seeds divided by three and rounded up. The merged
+seeds are the kept seeds of the frame plus the members of sector 0 past the
+14th, which column 0 can push out of sector 0. There are at most 60, so
+``settle_done`` comes at most 32 cycles after column 63. ``make
+latency-seed`` checks 32 cycles on the model's and the unit's directed
+frames, which reach 31 and 32 cycles.
 
-Three columns (62, 63 and 0) can only be decided after column 63 has
-arrived, and they pass the cap and the tables one after another. The merge
-needs the place stage between pick and test, because the pick is the longest
-loop of the unit.
+A frame is settled between its column 63 and column 16 of the next frame.
+The settle must be idle when column 16 is merged, because the pre-merge then
+overwrites list A and the positions of sector 0, and the testbench checks
+this.
 
 Resources and timing
 --------------------
 
-The unit takes about 12,500 LUT4 and 5,600 carry cells after synthesis
-(23,700 LUT4 plus two per carry cell, 27,400 TRELLIS_COMB after packing) and
-9,200 flip-flops, and no block RAM or multiplier. The run record Seed unit
-out of context gives the figures by part, the critical paths and what
-remains to be done. The unit does not meet 120 MHz out of context. The whole
-unit reaches 58.7 MHz routed, and its worst path is the pick loop of the
-merge (depth pointer, head read, compare, count and take).
+The tables, the pre-merge, the settle and the register bank, placed without
+the finder and the cap, take 6,254 LUT4 and 1,408 carry cells after
+synthesis (9,070 LUT4 plus two per carry cell, 10,480 TRELLIS_COMB after
+packing), 4,458 flip-flops and 40 DPR16X4 for the lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - Part
+     - LUT4 + 2 CCU2C
+     - FF
+     - Main contents
+   * - ``seed_tables``
+     - 1,301 + 2 x 341 = 1,983
+     - 974
+     - 32 comparators, the work table, the positions of sectors 0 to 2 and
+       the seeds of column 0
+   * - ``seed_premerge``
+     - 600 + 2 x 26 = 652
+     - 445
+     - one comparator, the shift register of a finished table and the lists
+       in 40 DPR16X4
+   * - ``seed_settle``
+     - 4,142 + 2 x 993 = 6,128
+     - 2,889
+     - 27 merge comparators, 108 cone tests and the interface registers
+
+The whole unit, with the finder and the cap, takes 15,961 TRELLIS_COMB,
+6,887 flip-flops, 15 DP16KD and 44 DPR16X4 after packing, and no
+multiplier. It does not meet 120 MHz out of context. Two runs of ``make
+ooc-seed`` on the same sources reached 90.8 and 93.4 MHz routed, and the
+settle alone reaches 96 to 105 MHz. The worst
+path is the pick loop of the settle: a head register, one compare, three LUT
+levels and the enable of the head registers. Routing takes 8.8 ns of its
+11.0 ns. The run record Seed unit out of context gives the figures by part
+and the paths.
 
 Registers
 ---------
@@ -306,23 +474,44 @@ applies from the next ``frame_start``.
 Reset
 -----
 
-The core reset empties the tables and the settle and drops the frame that
-is on its way, which gets no ``settle_done``. The interface outputs keep
-their last values and ``settle_done`` stays low until the next frame is
-settled. The threshold returns to 20. A register access in the first cycle
-after the reset is answered.
+The core reset empties the tables, the pre-merge and the settle and drops
+the frame that is on its way, which gets no ``settle_done``. The interface
+outputs keep their values, which can be those of a frame that was being
+settled, and ``settle_done`` stays low until the next frame is settled. The
+threshold returns to 20. A register access in the first cycle after the
+reset is answered.
 
 Verification
 ------------
 
 The testbench (``tb/unit/seed/tb_seed_unit.sv``) drives the columns of a
 vector file into the unit with the column spacing of the stream (2, 2, 2 and
-3 cycles), releases each settled frame 149 cycles after ``settle_done`` and
+3 cycles), releases each settled frame 135 cycles after ``settle_done`` and
 compares every entry, the slot and the overflow flag with the reference
 model. It also checks the registers, that the settled entries do not change
-before ``engines_done``, that no ``settle_done`` comes while the engines
-hold a frame, and the order of the table pipeline. You run it with
-``make unit-seed``, and the cycle limit with ``make latency-seed``.
+before ``engines_done`` and that no ``settle_done`` comes while the engines
+hold a frame. In every cycle it checks the hazards of the structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Fails when
+   * - table order
+     - a column reaches the work table while the lower half of the one
+       before waits
+   * - pre-merge order
+     - a finished table is loaded while the pre-merge still runs
+   * - settle before column 16
+     - sector 0 of the next frame is loaded while a frame settles
+   * - read ports
+     - the settle runs while sector 1 is merged
+   * - pre-merge ahead
+     - the settle waits for a list entry in any cycle
+
+You run it with ``make unit-seed``, and the cycle limit with
+``make latency-seed``.
 
 .. list-table::
    :header-rows: 1
@@ -348,43 +537,64 @@ hold a frame, and the order of the table pipeline. You run it with
      - a core reset during column 30 of a frame, with a register read in the
        first cycle after it
    * - lost frame
-     - the engines hold the first frame for 420 cycles, so the third frame
+     - the engines hold the first frame for 240 cycles, so the second frame
        is lost and counted
 
 The frames of ``tests/cases/seed/directed.vec`` are written by
 ``tests/cases/seed/make_cases.py``, which runs them through the model. If
 you change the model, rerun ``make seed-cases`` and review the difference.
 
-The checks were seen to fail on copies of the unit with a planted fault.
-Each copy ran ``model/directed.vec``, ``seed/directed.vec`` and
-``random_max.vec``.
+The checks were seen to fail on copies of the tables, the pre-merge and the
+settle with a planted fault. Each copy ran ``model/directed.vec``,
+``seed/directed.vec``, ``random_max.vec``, the burst run and the lost-frame
+run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 48
+   :widths: 55 45
 
    * - Fault
      - Failing runs
-   * - merge gives ties in Et and eta to the higher sector
-     - all three
-   * - column 63 leaves the finder before column 0
-     - both table order checks, all three
-   * - turn ignores the upper bit of the count of taken heads
-     - all three
-   * - last group found without the entry behind the turn head
-     - both directed files, not ``random_max.vec``
-   * - 5-bit eta difference in the cone test
-     - ``seed/directed.vec`` and ``random_max.vec``, not
-       ``model/directed.vec``
-   * - column 0 loses its ties in the sector 0 table
-     - ``random_max.vec`` only
-   * - threshold compare that needs Et above the threshold
-     - ``random_max.vec`` only
+   * - the results of a half are not shifted by the half before it
+     - all five
+   * - the pre-merge gives ties to the sector table
+     - all five
+   * - a member tests the neighbour on the wrong side of its sector
+     - all five
+   * - column 0 loses its ties against sector 3
+     - both directed files and the lost-frame run
+   * - the settle takes the frame before the lower half of column 63 is
+       merged
+     - all five
+   * - the interface writes ignore the row of the entry
+     - all five
+   * - the settle stays busy until ``engines_done``
+     - all five, by the column 16 and read port checks
+   * - sector 0 keeps 15 seeds
+     - ``seed/directed.vec``, ``random_max.vec`` and the burst run
+   * - no test against the group before
+     - all five
+   * - the pre-merge counts only every second entry of the list
+     - all five
+   * - the merge of sector 1 never ends
+     - all five, by the pre-merge order check
+   * - a lower half is held for two cycles
+     - all five, by the table order check
+   * - a frame is never dropped
+     - the lost-frame run
+   * - the settle waits until eight more rows of the list are written
+     - the burst run by the pre-merge ahead check, ``seed/directed.vec`` by
+       the column 16 and read port checks
+   * - the window of column 0 moves by two when three of its seeds are
+       taken
+     - none
 
-Of these three files, only ``random_max.vec`` has a seed at exactly the
-threshold and a column-0 seed that ties in Et and eta with another seed of
-sector 0, so the directed frames should gain both cases.
+The last fault is not found. The only group of these runs that takes three
+seeds of column 0 lies in a frame of ``seed/directed.vec`` whose sector 0 is
+full, so the repeated seed is dropped as the 15th seed of sector 0 and
+changes nothing. The directed frames should gain a frame that takes three
+seeds of column 0 in one group while sector 0 has room.
 
-The runs do not cover a reset while a frame waits in the work registers, an
+The runs do not cover a reset while a frame waits in the tables, an
 ``engines_done`` without a held frame, columns out of order, or occupancies
 above 50 percent.

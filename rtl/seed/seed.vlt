@@ -3,5 +3,3 @@
 lint_off -rule UNUSEDPARAM -file "*jet_pkg.sv"
 // Only the threshold field and the clear bit of the register write data are defined.
 lint_off -rule UNUSEDSIGNAL -file "*seed_unit.sv" -match "*reg_wdata*"
-// The testbench reads close_now to check the order of the table pipeline.
-lint_off -rule UNUSEDSIGNAL -file "*seed_tables.sv" -match "*close_now*"

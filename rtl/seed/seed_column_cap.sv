@@ -9,7 +9,12 @@ module seed_column_cap
   input  logic                  in_valid,
   input  logic [PHI_W-1:0]      in_phi,
   input  logic [1:0]            in_slot,
+  // The stronger bits already carry the seed flags, so the row flags are
+  // not needed here. Leaving them out keeps their logic off the finder's
+  // decision path.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ETA_ROWS-1:0]   in_seed,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [16*ET_W-1:0]    in_cand_et,
   input  logic [15:0]           in_cand_odd,
   input  logic [16*16-1:0]      in_cand_beats,
@@ -24,94 +29,142 @@ module seed_column_cap
 );
 
   localparam int PAIRS = ETA_ROWS / 2;
+  localparam int GROUP = 8;
 
-  // Counts are kept as thermometer codes that stop at four (bit i is set when
-  // the count exceeds i), and are added in a tree to keep the stage shallow.
-  function automatic logic [3:0] add_counts(input logic [3:0] a, input logic [3:0] b);
-    logic [4:0] a_at_least, b_at_least;
-    logic [3:0] sum;
-    a_at_least = {a, 1'b1};
-    b_at_least = {b, 1'b1};
-    for (int level = 1; level <= 4; level++) begin
-      sum[level-1] = 1'b0;
-      for (int part = 0; part <= level; part++)
-        if (a_at_least[part] && b_at_least[level - part])
-          sum[level-1] = 1'b1;
-    end
-    return sum;
-  endfunction
-
-  function automatic logic [3:0] count_bits(input logic [15:0] bits);
-    logic [8*4-1:0] pairs;
-    logic [4*4-1:0] quads;
-    logic [2*4-1:0] octets;
-    for (int pair = 0; pair < 8; pair++)
-      pairs[pair*4 +: 4] = {2'b00, bits[2*pair] && bits[2*pair + 1], bits[2*pair] || bits[2*pair + 1]};
-    for (int quad = 0; quad < 4; quad++)
-      quads[quad*4 +: 4] = add_counts(pairs[quad*8 +: 4], pairs[quad*8 + 4 +: 4]);
-    for (int octet = 0; octet < 2; octet++)
-      octets[octet*4 +: 4] = add_counts(quads[octet*8 +: 4], quads[octet*8 + 4 +: 4]);
-    return add_counts(octets[3:0], octets[7:4]);
-  endfunction
-
-  // count the stronger seeds of the column above each candidate
-  logic [PAIRS-1:0]   cand_seed;
-  logic [PAIRS-1:0]   keep;
-  logic [PAIRS*2-1:0] place;
-  logic               drop;
+  // Rank each candidate in its group of eight. Bit 16a + b of
+  // in_cand_beats is set when candidate b of the same group is a stronger
+  // seed or candidate a is no seed, so a seed with k stronger seeds has k
+  // bits set and every other candidate seven. The seven bits are counted in
+  // parts of four and three, which are combined for the four places. The
+  // fifth seed of a group has exactly four stronger seeds.
+  logic [PAIRS*4-1:0] place;
+  logic               crowded;
 
   always_comb begin
-    drop = 1'b0;
-    for (int pair = 0; pair < PAIRS; pair++)
-      cand_seed[pair] = in_seed[2*pair] || in_seed[2*pair + 1];
+    crowded = 1'b0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      logic [15:0] stronger;
-      logic [3:0]  above;
-      for (int other = 0; other < PAIRS; other++)
-        if (other < pair)
-          stronger[other] = cand_seed[other] && in_cand_beats[other*16 + pair];
-        else if (other > pair)
-          stronger[other] = cand_seed[other] && !in_cand_beats[pair*16 + other];
+      logic [6:0] stronger;
+      logic [4:0] in_four;
+      logic [3:0] in_three;
+      int base;
+      base = pair - pair % GROUP;
+      for (int member = 0; member < GROUP; member++)
+        if (base + member < pair)
+          stronger[member] = in_cand_beats[pair*16 + base + member];
+        else if (base + member > pair)
+          stronger[member - 1] = in_cand_beats[pair*16 + base + member];
+      for (int count = 0; count <= 4; count++)
+        in_four[count] = $countones(stronger[3:0]) == count;
+      for (int count = 0; count <= 3; count++)
+        in_three[count] = $countones(stronger[6:4]) == count;
+      for (int rank = 0; rank <= 4; rank++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int part = 0; part <= 4; part++)
+          if (part <= rank && rank - part <= 3)
+            hit |= in_four[part] && in_three[rank - part];
+        if (rank < 4)
+          place[pair*4 + rank] = hit;
         else
-          stronger[other] = 1'b0;
-      above = count_bits(stronger);
-      keep[pair]          = cand_seed[pair] && !above[3];
-      place[pair*2 +: 2]  = {above[1], (above[0] && !above[1]) || above[2]};
-      if (cand_seed[pair] && above[3])
-        drop = 1'b1;
+          crowded |= hit;
+      end
     end
   end
 
-  logic                  count_valid;
-  logic [PHI_W-1:0]      count_phi;
-  logic [1:0]            count_slot;
-  logic                  count_drop;
-  logic [PAIRS-1:0]      count_keep;
-  logic [PAIRS*2-1:0]    count_place;
-  logic [16*ET_W-1:0]    count_et;
-  logic [PAIRS-1:0]      count_odd;
+  // the four strongest seeds of each group in key order
+  logic [2*4-1:0]      list_valid;
+  logic [2*4*ET_W-1:0] list_et;
+  logic [2*4*4-1:0]    list_eta;
+
+  always_comb begin
+    list_valid = '0;
+    list_et    = '0;
+    list_eta   = '0;
+    for (int group = 0; group < 2; group++)
+      for (int slot = 0; slot < 4; slot++)
+        for (int member = 0; member < GROUP; member++) begin
+          int   pair;
+          int   entry;
+          logic chosen;
+          pair   = group*GROUP + member;
+          entry  = group*4 + slot;
+          chosen = place[pair*4 + slot];
+          list_valid[entry]              = list_valid[entry] | chosen;
+          list_et[entry*ET_W +: ET_W]    = list_et[entry*ET_W +: ET_W]
+                                           | ({ET_W{chosen}} & in_cand_et[pair*ET_W +: ET_W]);
+          list_eta[entry*4 +: 4]         = list_eta[entry*4 +: 4]
+                                           | ({4{chosen}} & {3'(member), in_cand_odd[pair]});
+        end
+  end
+
+  logic                list_run;
+  logic [PHI_W-1:0]    list_phi;
+  logic [1:0]          list_slot;
+  logic                list_crowded;
+  logic [2*4-1:0]      held_valid;
+  logic [2*4*ET_W-1:0] held_et;
+  logic [2*4*4-1:0]    held_eta;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      count_valid <= 1'b0;
-      out_valid   <= 1'b0;
+      list_run  <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      count_valid <= in_valid;
-      out_valid   <= count_valid;
+      list_run  <= in_valid;
+      out_valid <= list_run;
     end
   end
 
   always_ff @(posedge clk) begin
-    count_phi   <= in_phi;
-    count_slot  <= in_slot;
-    count_drop  <= drop;
-    count_keep  <= keep;
-    count_place <= place;
-    count_et    <= in_cand_et;
-    count_odd   <= in_cand_odd;
+    list_phi     <= in_phi;
+    list_slot    <= in_slot;
+    list_crowded <= crowded;
+    held_valid   <= list_valid;
+    held_et      <= list_et;
+    held_eta     <= list_eta;
   end
 
-  // put the kept candidates in key order
+  // lower list beats upper list, which wins no tie because its rows are higher
+  function automatic logic lower_wins(input logic low_valid, input logic [ET_W-1:0] low_et,
+                                      input logic high_valid, input logic [ET_W-1:0] high_et);
+    logic [ET_W+2:0] diff;
+    diff = {1'b0, high_valid, high_et, 1'b0} - {1'b0, low_valid, low_et, 1'b1};
+    return diff[ET_W+2];
+  endfunction
+
+  // Merge the two sorted lists. A member lands after its own list position
+  // and after the members of the other list that beat it, which are a
+  // prefix of that list, so only members i and j with i + j < 4 are
+  // compared.
+  logic [3:0] low_wins [4];
+  logic [3:0] low_slot [4];
+  logic [3:0] high_slot [4];
+
+  always_comb begin
+    for (int low = 0; low < 4; low++)
+      for (int high = 0; high < 4; high++)
+        low_wins[low][high] = low + high < 4
+                              && lower_wins(held_valid[low], held_et[low*ET_W +: ET_W],
+                                            held_valid[4 + high], held_et[(4 + high)*ET_W +: ET_W]);
+
+    for (int member = 0; member < 4; member++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        low_slot[member][slot]  = 1'b0;
+        high_slot[member][slot] = 1'b0;
+      end
+      low_slot[member][member]  = held_valid[member] && low_wins[member][0];
+      high_slot[member][member] = held_valid[4 + member] && !low_wins[0][member];
+      for (int slot = 1; slot < 4; slot++)
+        if (slot > member) begin
+          low_slot[member][slot]  = held_valid[member] && !low_wins[member][slot - member - 1]
+                                    && low_wins[member][slot - member];
+          high_slot[member][slot] = held_valid[4 + member] && low_wins[slot - member - 1][member]
+                                    && !low_wins[slot - member][member];
+        end
+    end
+  end
+
+  // put the merged seeds in their slots
   logic [3:0]         slot_seed;
   logic [4*ET_W-1:0]  slot_et;
   logic [4*ETA_W-1:0] slot_eta;
@@ -121,18 +174,26 @@ module seed_column_cap
     slot_et   = '0;
     slot_eta  = '0;
     for (int slot = 0; slot < 4; slot++)
-      for (int pair = 0; pair < PAIRS; pair++)
-        if (count_keep[pair] && count_place[pair*2 +: 2] == 2'(slot)) begin
-          slot_seed[slot]               = 1'b1;
-          slot_et[slot*ET_W +: ET_W]    |= count_et[pair*ET_W +: ET_W];
-          slot_eta[slot*ETA_W +: ETA_W] |= {4'(pair), count_odd[pair]};
-        end
+      for (int member = 0; member < 4; member++) begin
+        logic from_low, from_high;
+        from_low  = low_slot[member][slot];
+        from_high = high_slot[member][slot];
+        slot_seed[slot] = slot_seed[slot] | from_low | from_high;
+        slot_et[slot*ET_W +: ET_W] = slot_et[slot*ET_W +: ET_W]
+                                     | ({ET_W{from_low}} & held_et[member*ET_W +: ET_W])
+                                     | ({ET_W{from_high}} & held_et[(4 + member)*ET_W +: ET_W]);
+        slot_eta[slot*ETA_W +: ETA_W] = slot_eta[slot*ETA_W +: ETA_W]
+                                        | ({ETA_W{from_low}} & {1'b0, held_eta[member*4 +: 4]})
+                                        | ({ETA_W{from_high}} & {1'b1, held_eta[(4 + member)*4 +: 4]});
+      end
   end
 
+  // Drop when one group has a fifth seed or both lists hold five together.
   always_ff @(posedge clk) begin
-    out_phi  <= count_phi;
-    out_slot <= count_slot;
-    out_drop <= count_drop;
+    out_phi  <= list_phi;
+    out_slot <= list_slot;
+    out_drop <= list_crowded || (held_valid[0] && held_valid[7]) || (held_valid[1] && held_valid[6])
+                || (held_valid[2] && held_valid[5]) || (held_valid[3] && held_valid[4]);
     out_seed <= slot_seed;
     out_et   <= slot_et;
     out_eta  <= slot_eta;

@@ -14,196 +14,253 @@ module seed_tables
   input  logic [4*ET_W-1:0]     new_et,
   input  logic [4*ETA_W-1:0]    new_eta,
 
+  // finished table of sector 0, 1 or 2 towards the pre-merge
+  output logic                  sector_load,
+  output logic [1:0]            sector_index,
+  output logic [14*26-1:0]      sector_entries,
+
+  // closed frame towards the settle
   output logic                  final_valid,
+  output logic                  final_coming,
   input  logic                  final_ready,
   output logic [1:0]            final_slot,
   output logic                  final_overflow,
-  output logic [55:0]           final_seed,
-  output logic [56*ET_W-1:0]    final_et,
-  output logic [56*ETA_W-1:0]   final_eta,
-  output logic [56*PHI_W-1:0]   final_phi,
+  output logic [14*9-1:0]       final_one_pos,
+  output logic [14*26-1:0]      final_three,
+  output logic [14*9-1:0]       final_zero_pos,
+  output logic [14*9-1:0]       final_two_pos,
+  output logic [4*22-1:0]       final_first,
   output logic                  frame_lost
 );
 
   localparam int DEPTH   = SECTOR_SEED_CAP;
-  localparam int ORDER_W = ET_W + ETA_W;
-  // entry data {et, eta, local column}
-  localparam int DATA_W  = ET_W + ETA_W + 4;
+  // entry {valid, et, eta, local column}
+  localparam int ENTRY_W = 1 + ET_W + ETA_W + 4;
+  localparam int ORDER_W   = ET_W + ETA_W;
 
-  // new beats old, ties go to new when tie_to_new is set
-  function automatic logic wins(input logic [ORDER_W-1:0] new_key, input logic [ORDER_W-1:0] old_key,
-                                input logic tie_to_new);
+  // the work table holds the sector that is being built
+  logic [DEPTH*ENTRY_W-1:0] work;
+
+  function automatic logic [ENTRY_W-1:0] slot_of(input logic [DEPTH*ENTRY_W-1:0] table_bits, input int place);
+    return (place >= 0 && place < DEPTH) ? table_bits[place*ENTRY_W +: ENTRY_W] : '0;
+  endfunction
+
+  // Column 0 is decided after column 63, so its seeds are kept aside and
+  // merged with sector 0 by the settle.
+  logic [4*22-1:0] first_seeds;
+  logic            first_drop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_seeds <= '0;
+      first_drop  <= 1'b0;
+    end else if (col_valid && col_phi == '0) begin
+      for (int seed = 0; seed < 4; seed++)
+        first_seeds[seed*22 +: 22] <= {new_seed[seed], new_et[seed*ET_W +: ET_W], new_eta[seed*ETA_W +: ETA_W]};
+      first_drop <= col_drop;
+    end
+  end
+
+  // Each column passes the table as two halves of two seeds, the upper
+  // half in the cycle of the column and the lower half in the next one.
+  logic             column_now;
+  logic             hold_valid;
+  logic [1:0]       hold_seed;
+  logic [2*ET_W-1:0]  hold_et;
+  logic [2*ETA_W-1:0] hold_eta;
+  logic [PHI_W-1:0] hold_phi;
+  logic [1:0]       hold_slot;
+
+  assign column_now = col_valid && col_phi != '0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      hold_valid <= 1'b0;
+    else
+      hold_valid <= column_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_now) begin
+      hold_seed <= new_seed[3:2];
+      hold_et   <= new_et[2*ET_W +: 2*ET_W];
+      hold_eta  <= new_eta[2*ETA_W +: 2*ETA_W];
+      hold_phi  <= col_phi;
+      hold_slot <= col_slot;
+    end
+  end
+
+  // half in the compare stage
+  logic               c_valid;
+  logic [1:0]         c_seed;
+  logic [2*ET_W-1:0]  c_et;
+  logic [2*ETA_W-1:0] c_eta;
+  logic [PHI_W-1:0]   c_phi;
+  logic [1:0]         c_slot;
+  logic               c_first;
+
+  assign c_valid = column_now || hold_valid;
+  assign c_seed  = column_now ? new_seed[1:0] : hold_seed;
+  assign c_et    = column_now ? new_et[0 +: 2*ET_W] : hold_et;
+  assign c_eta   = column_now ? new_eta[0 +: 2*ETA_W] : hold_eta;
+  assign c_phi   = column_now ? col_phi : hold_phi;
+  assign c_slot  = column_now ? col_slot : hold_slot;
+  // the first column of a sector finds its table empty
+  assign c_first = c_phi == PHI_W'(1) || c_phi[3:0] == 4'd0;
+
+  // half in the merge stage
+  logic               m_valid;
+  logic               m_lower;
+  logic               m_first;
+  logic [1:0]         m_seed;
+  logic [2*ET_W-1:0]  m_et;
+  logic [2*ETA_W-1:0] m_eta;
+  logic [PHI_W-1:0]   m_phi;
+  logic [1:0]         m_slot;
+  logic               m_drop;
+  logic [2*DEPTH-1:0] m_beat;
+  logic [2*3-1:0]     m_shift;
+
+  // a beats b: a above b, or equal and the tie goes to a
+  // The eta fields swap operands instead of being inverted, so the compare
+  // needs no LUT in front of its carry chain.
+  function automatic logic beats(input logic [ET_W-1:0] et_a, input logic [ETA_W-1:0] eta_a,
+                                 input logic [ET_W-1:0] et_b, input logic [ETA_W-1:0] eta_b,
+                                 input logic tie_to_a);
     logic [ORDER_W+1:0] diff;
-    diff = {1'b0, old_key, 1'b0} - {1'b0, new_key, tie_to_new};
+    diff = {1'b0, et_b, eta_a, 1'b0} - {1'b0, et_a, eta_b, tie_to_a};
     return diff[ORDER_W+1];
   endfunction
 
-  // Sector 0 has its own live table because its column 0 comes after
-  // sector 3. Sectors 1 to 3 are built one after the other in the work table,
-  // which is copied to its snapshot when the next sector starts.
-  logic [DEPTH-1:0]        zero_valid;
-  logic [DEPTH*DATA_W-1:0] zero_data;
-  logic [DEPTH-1:0]        work_valid;
-  logic [DEPTH*DATA_W-1:0] work_data;
-  logic [DEPTH-1:0]        one_valid;
-  logic [DEPTH*DATA_W-1:0] one_data;
-  logic [DEPTH-1:0]        two_valid;
-  logic [DEPTH*DATA_W-1:0] two_data;
-
-  // column in the merge stage
-  logic                 y_valid;
-  logic [PHI_W-1:0]     y_phi;
-  logic [1:0]           y_slot;
-  logic                 y_drop;
-  logic                 y_zero;
-  logic                 y_first;
-  logic [4*ET_W-1:0]    y_et;
-  logic [4*ETA_W-1:0]   y_eta;
-  logic [DEPTH*5-1:0]   y_take_old;
-  logic [DEPTH*4-1:0]   y_take_new;
-  logic                 y_table_drop;
-
-  // compare the column's seeds with the table of its sector
-  logic [1:0]              target_now;
-  logic                    zero_now;
-  logic                    empty_now;
-  logic                    late;
-  logic                    close_now;
-  logic [DEPTH-1:0]        src_valid;
-  logic [DEPTH*DATA_W-1:0] src_data;
-  logic [DEPTH*4-1:0]      src_beat;
-
-  assign target_now = col_phi[PHI_W-1 -: 2];
-  assign zero_now   = target_now == 2'd0;
-  assign late       = col_phi == '0;
-  assign close_now  = col_valid && y_valid;
-  // the first column of a sector finds its table empty
-  assign empty_now  = col_phi == PHI_W'(1) || (!zero_now && col_phi[3:0] == 4'd0);
-
-  // Column 0 has the lowest phi of sector 0 but comes last, so its seeds win
-  // the ties. Every other column loses the ties to the stored entries.
-  always_comb begin
-    src_valid = empty_now ? '0 : (zero_now ? zero_valid : work_valid);
-    src_data  = zero_now ? zero_data : work_data;
-    for (int entry = 0; entry < DEPTH; entry++)
-      for (int seed = 0; seed < 4; seed++)
-        src_beat[entry*4 + seed] = wins({new_et[seed*ET_W +: ET_W], ~new_eta[seed*ETA_W +: ETA_W]},
-                                        {src_data[entry*DATA_W + 9 +: ET_W], ~src_data[entry*DATA_W + 4 +: ETA_W]}, late);
-  end
-
-  // where each old entry and each new seed lands
-  logic [DEPTH*5-1:0] take_old;
-  logic [DEPTH*4-1:0] take_new;
-  logic               table_drop;
+  // Compare the half with the registered table. Earlier columns win ties.
+  // The half merged in this cycle, if any, puts its seeds into the table
+  // before this one is merged. Each of them that lies above a seed moves
+  // the seed's place down by one, so the seeds are compared with them too.
+  logic [2*DEPTH-1:0] beat;
+  logic [2*3-1:0]     shift;
 
   always_comb begin
-    take_old = '0;
-    take_new = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      for (int shift = 0; shift < 5; shift++)
-        if (slot >= shift)
-          take_old[slot*5 + shift] = src_valid[slot - shift]
-              && (shift == 0 || (new_seed[shift-1] && src_beat[(slot - shift)*4 + shift - 1]))
-              && (shift == 4 || !(new_seed[shift] && src_beat[(slot - shift)*4 + shift]));
-      for (int seed = 0; seed < 4; seed++)
-        if (slot >= seed)
-          take_new[slot*4 + seed] = new_seed[seed]
-              && (slot == seed || (src_valid[slot - seed - 1] && !src_beat[(slot - seed - 1)*4 + seed]))
-              && !(src_valid[slot - seed] && !src_beat[(slot - seed)*4 + seed]);
+    for (int seed = 0; seed < 2; seed++) begin
+      logic [1:0] above;
+      for (int slot = 0; slot < DEPTH; slot++)
+        beat[seed*DEPTH + slot] = c_first || !work[slot*ENTRY_W + ENTRY_W-1]
+                                  || beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
+                                           work[slot*ENTRY_W + 9 +: ET_W], work[slot*ENTRY_W + 4 +: ETA_W], 1'b0);
+      for (int old = 0; old < 2; old++)
+        above[old] = m_valid && m_seed[old]
+                     && !beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
+                               m_et[old*ET_W +: ET_W], m_eta[old*ETA_W +: ETA_W], 1'b0);
+      // one-hot shift of 0, 1 or 2 places
+      shift[seed*3 +: 3] = {above[0] && above[1], above[0] ^ above[1], !above[0] && !above[1]};
     end
-
-    // entries pushed past the cap and seeds that do not fit
-    table_drop = 1'b0;
-    for (int entry = DEPTH - 4; entry < DEPTH; entry++)
-      if (src_valid[entry] && new_seed[DEPTH-1-entry] && src_beat[entry*4 + DEPTH-1-entry])
-        table_drop = 1'b1;
-    for (int seed = 0; seed < 4; seed++)
-      if (new_seed[seed] && src_valid[DEPTH-1-seed] && !src_beat[(DEPTH-1-seed)*4 + seed])
-        table_drop = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
-      y_valid <= 1'b0;
+      m_valid <= 1'b0;
     else
-      y_valid <= col_valid;
+      m_valid <= c_valid;
   end
 
   always_ff @(posedge clk) begin
-    y_phi        <= col_phi;
-    y_slot       <= col_slot;
-    y_drop       <= col_drop;
-    y_zero       <= zero_now;
-    y_first      <= col_phi == PHI_W'(1);
-    y_et         <= new_et;
-    y_eta        <= new_eta;
-    y_take_old   <= take_old;
-    y_take_new   <= take_new;
-    y_table_drop <= table_drop;
+    m_lower <= !column_now;
+    m_first <= c_first;
+    m_seed  <= c_seed;
+    m_et    <= c_et;
+    m_eta   <= c_eta;
+    m_phi   <= c_phi;
+    m_slot  <= c_slot;
+    m_drop  <= column_now && col_drop;
+    m_beat  <= beat;
+    m_shift <= shift;
   end
 
-  // merge the column's seeds into the table of its sector
-  logic [DEPTH*DATA_W-1:0] merge_src;
-  logic [DEPTH-1:0]        merged_valid;
-  logic [DEPTH*DATA_W-1:0] merged_data;
+  // merge the half into the table
+  logic               clear;
+  logic [DEPTH-1:0]   upper;
+  logic [DEPTH-1:0]   lower;
+  logic [DEPTH*ENTRY_W-1:0] merged;
+  logic               table_drop;
 
   always_comb begin
-    merge_src   = y_zero ? zero_data : work_data;
-    merged_data = '0;
+    logic [DEPTH+1:0] up_pad, low_pad;
+    logic [(DEPTH+2)*ENTRY_W-1:0] work_pad;
+    logic [2*(DEPTH+2)-1:0] beat_pad;
+
+    clear    = m_first && !m_lower;
+    beat_pad = {m_beat[DEPTH +: DEPTH], 2'b00, m_beat[0 +: DEPTH], 2'b00};
+    // the seed beats entry k of the table now where it beat entry k - shift
     for (int slot = 0; slot < DEPTH; slot++) begin
-      merged_valid[slot] = |y_take_old[slot*5 +: 5] || |y_take_new[slot*4 +: 4];
-      for (int shift = 0; shift < 5; shift++)
-        if (slot >= shift && y_take_old[slot*5 + shift])
-          merged_data[slot*DATA_W +: DATA_W] |= merge_src[(slot - shift)*DATA_W +: DATA_W];
-      for (int seed = 0; seed < 4; seed++)
-        if (slot >= seed && y_take_new[slot*4 + seed])
-          merged_data[slot*DATA_W +: DATA_W] |= {y_et[seed*ET_W +: ET_W], y_eta[seed*ETA_W +: ETA_W],
-                                                 y_phi[3:0]};
+      upper[slot] = m_seed[0] && (clear || (m_shift[0] && beat_pad[slot+2])
+                                        || (m_shift[1] && beat_pad[slot+1]) || (m_shift[2] && beat_pad[slot]));
+      lower[slot] = m_seed[1] && (clear || (m_shift[3] && beat_pad[DEPTH+2 + slot+2])
+                                        || (m_shift[4] && beat_pad[DEPTH+2 + slot+1]) || (m_shift[5] && beat_pad[DEPTH+2 + slot]));
     end
+
+    up_pad   = {upper, 2'b00};
+    low_pad  = {lower, 2'b00};
+    work_pad = {work, {2*ENTRY_W{1'b0}}};
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      logic put0, put1, from1, from2, held;
+      // index slot + 2 of a padded vector is the slot itself
+      put0  = m_valid && up_pad[slot+2] && !up_pad[slot+1];
+      put1  = m_valid && low_pad[slot+1] && !low_pad[slot];
+      from1 = m_valid && !clear && up_pad[slot+1] && !low_pad[slot+1];
+      from2 = m_valid && !clear && low_pad[slot];
+      held  = !m_valid || (!clear && !up_pad[slot+2]);
+      // Holding is a source of the merge rather than a clock enable, so the
+      // register input is also the next state that the settle takes.
+      merged[slot*ENTRY_W +: ENTRY_W] =
+          (put0  ? {1'b1, m_et[0 +: ET_W], m_eta[0 +: ETA_W], m_phi[3:0]} : '0)
+        | (put1  ? {1'b1, m_et[ET_W +: ET_W], m_eta[ETA_W +: ETA_W], m_phi[3:0]} : '0)
+        | (from1 ? work_pad[(slot+1)*ENTRY_W +: ENTRY_W] : '0)
+        | (from2 ? work_pad[slot*ENTRY_W +: ENTRY_W] : '0)
+        | (held  ? work_pad[(slot+2)*ENTRY_W +: ENTRY_W] : '0);
+    end
+
+    // entries pushed past the cap and seeds that do not fit
+    table_drop = (m_seed[0] && !upper[DEPTH-1]) || (m_seed[1] && !lower[DEPTH-2])
+                 || (!clear && work[(DEPTH-1)*ENTRY_W + ENTRY_W-1] && upper[DEPTH-1])
+                 || (!clear && work[(DEPTH-2)*ENTRY_W + ENTRY_W-1] && lower[DEPTH-2]);
   end
 
-  // next state of the live tables, also taken by the settle
-  logic                    zero_write;
-  logic                    work_write;
-  logic [DEPTH-1:0]        zero_valid_next;
-  logic [DEPTH*DATA_W-1:0] zero_data_next;
-  logic [DEPTH-1:0]        work_valid_next;
-  logic [DEPTH*DATA_W-1:0] work_data_next;
-
-  assign zero_write      = y_valid && y_zero;
-  assign work_write      = y_valid && !y_zero;
-  assign zero_valid_next = zero_write ? merged_valid : zero_valid;
-  assign zero_data_next  = zero_write ? merged_data : zero_data;
-  assign work_valid_next = work_write ? merged_valid : work_valid;
-  assign work_data_next  = work_write ? merged_data : work_data;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      zero_valid <= '0;
-      work_valid <= '0;
-      one_valid  <= '0;
-      two_valid  <= '0;
-    end else begin
-      zero_valid <= zero_valid_next;
-      work_valid <= work_valid_next;
-      if (y_valid && y_phi == PHI_W'(32))
-        one_valid <= work_valid;
-      if (y_valid && y_phi == PHI_W'(48))
-        two_valid <= work_valid;
-    end
-  end
-
-  // Entries past the last seed of a table hold zeros, so the tables can be
+  // The table needs no reset, because the first column of every frame
+  // clears it. Entries past the last seed hold zeros, so the tables can be
   // handed over without masking every field.
+  always_ff @(posedge clk)
+    work <= merged;
+
+  // copy a finished sector when the first column of the next one is merged
+  logic starts_sector;
+  logic [DEPTH*9-1:0]       one_pos;
+  logic [DEPTH*9-1:0]       zero_pos;
+  logic [DEPTH*9-1:0]       two_pos;
+
+  assign starts_sector  = m_valid && clear && m_phi != PHI_W'(1);
+  assign sector_entries = work;
+
+  // The load of the pre-merge is a register, set from the half in the
+  // compare stage, because it drives the read ports of the lists.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      sector_load <= 1'b0;
+    else
+      sector_load <= column_now && c_first && c_phi != PHI_W'(1);
+  end
+
+  always_ff @(posedge clk)
+    sector_index <= c_phi[5:4] - 2'd1;
+
   always_ff @(posedge clk) begin
-    if (zero_write)
-      zero_data <= merged_data;
-    if (work_write)
-      work_data <= merged_data;
-    if (y_valid && y_phi == PHI_W'(32))
-      one_data <= work_data;
-    if (y_valid && y_phi == PHI_W'(48))
-      two_data <= work_data;
+    if (starts_sector && m_phi[5:4] == 2'd1)
+      for (int slot = 0; slot < DEPTH; slot++)
+        zero_pos[slot*9 +: 9] <= work[slot*ENTRY_W +: 9];
+    if (starts_sector && m_phi[5:4] == 2'd2)
+      for (int slot = 0; slot < DEPTH; slot++)
+        one_pos[slot*9 +: 9] <= work[slot*ENTRY_W +: 9];
+    if (starts_sector && m_phi[5:4] == 2'd3)
+      for (int slot = 0; slot < DEPTH; slot++)
+        two_pos[slot*9 +: 9] <= work[slot*ENTRY_W +: 9];
   end
 
   // frame bookkeeping
@@ -212,8 +269,8 @@ module seed_tables
   logic closing;
   logic restart;
 
-  assign closing = y_valid && y_phi == PHI_W'(PHI_COLS - 1);
-  assign restart = y_valid && y_first;
+  assign closing = m_valid && m_lower && m_phi == PHI_W'(PHI_COLS - 1);
+  assign restart = m_valid && !m_lower && m_phi == PHI_W'(1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -222,8 +279,8 @@ module seed_tables
       frame_lost <= 1'b0;
     end else begin
       frame_lost <= restart && pending;
-      if (y_valid)
-        overflow <= (y_first ? 1'b0 : overflow) || y_drop || y_table_drop;
+      if (m_valid)
+        overflow <= (restart ? 1'b0 : overflow) || m_drop || table_drop;
       if (closing)
         pending <= !final_ready;
       else if (restart || final_ready)
@@ -236,31 +293,31 @@ module seed_tables
 
   always_ff @(posedge clk) begin
     if (closing) begin
-      held_slot     <= y_slot;
-      held_overflow <= overflow || y_drop || y_table_drop;
+      held_slot     <= m_slot;
+      held_overflow <= overflow || m_drop || table_drop || first_drop;
     end
   end
 
-  // The settle takes the tables from the cycle of the last merge on. They are
-  // handed over from the next-state side, so the frame is lost in the cycle
-  // in which column 1 of the next frame is merged.
+  // The settle takes the frame from the cycle of the last merge on, from
+  // the next-state side of the work table. A frame still pending when
+  // column 1 of the next frame is merged is lost.
   assign final_valid    = closing || (pending && !restart);
-  assign final_slot     = closing ? y_slot : held_slot;
-  assign final_overflow = closing ? (overflow || y_drop || y_table_drop) : held_overflow;
 
-  always_comb begin
-    logic [4*DEPTH-1:0]        valid_all;
-    logic [4*DEPTH*DATA_W-1:0] data_all;
-    valid_all = {work_valid_next, two_valid, one_valid, zero_valid_next};
-    data_all  = {work_data_next, two_data, one_data, zero_data_next};
-    for (int entry = 0; entry < 4*DEPTH; entry++) begin
-      logic [DATA_W-1:0] data;
-      data = data_all[entry*DATA_W +: DATA_W];
-      final_seed[entry]               = valid_all[entry];
-      final_et[entry*ET_W +: ET_W]    = data[DATA_W-1 -: ET_W];
-      final_eta[entry*ETA_W +: ETA_W] = data[4 +: ETA_W];
-      final_phi[entry*PHI_W +: PHI_W] = {valid_all[entry] ? 2'(entry / DEPTH) : 2'd0, data[3:0]};
-    end
-  end
+  // the same in the next cycle, from the half in the compare stage
+  logic closing_next;
+  logic restart_next;
+  logic pending_next;
+
+  assign closing_next = hold_valid && !column_now && hold_phi == PHI_W'(PHI_COLS - 1);
+  assign restart_next = column_now && col_phi == PHI_W'(1);
+  assign pending_next = closing ? !final_ready : (pending && !restart && !final_ready);
+  assign final_coming = closing_next || (pending_next && !restart_next);
+  assign final_slot     = closing ? m_slot : held_slot;
+  assign final_overflow = closing ? (overflow || m_drop || table_drop || first_drop) : held_overflow;
+  assign final_one_pos  = one_pos;
+  assign final_three    = merged;
+  assign final_zero_pos = zero_pos;
+  assign final_two_pos  = two_pos;
+  assign final_first    = first_seeds;
 
 endmodule

@@ -112,16 +112,21 @@ module seed_unit
     .out_eta       (capped_eta)
   );
 
-  // sector tables and ranks
+  // sector tables and column 0
   logic                    final_valid;
+  logic                    final_coming;
   logic                    final_ready;
   logic [1:0]              final_slot;
   logic                    final_overflow;
-  logic [55:0]             final_seed;
-  logic [56*ET_W-1:0]      final_et;
-  logic [56*ETA_W-1:0]     final_eta;
-  logic [56*PHI_W-1:0]     final_phi;
+  logic [14*9-1:0]         final_one_pos;
+  logic [14*26-1:0]        final_three;
+  logic [14*9-1:0]         final_zero_pos;
+  logic [14*9-1:0]         final_two_pos;
+  logic [4*22-1:0]         final_first;
   logic                    frame_lost;
+  logic                    sector_load;
+  logic [1:0]              sector_index;
+  logic [14*26-1:0]        sector_entries;
 
   seed_tables tables (
     .clk            (clk),
@@ -133,31 +138,60 @@ module seed_unit
     .new_seed       (capped_seed),
     .new_et         (capped_et),
     .new_eta        (capped_eta),
+    .sector_load    (sector_load),
+    .sector_index   (sector_index),
+    .sector_entries (sector_entries),
     .final_valid    (final_valid),
+    .final_coming   (final_coming),
     .final_ready    (final_ready),
     .final_slot     (final_slot),
     .final_overflow (final_overflow),
-    .final_seed     (final_seed),
-    .final_et       (final_et),
-    .final_eta      (final_eta),
-    .final_phi      (final_phi),
+    .final_one_pos  (final_one_pos),
+    .final_three    (final_three),
+    .final_zero_pos (final_zero_pos),
+    .final_two_pos  (final_two_pos),
+    .final_first    (final_first),
     .frame_lost     (frame_lost)
   );
 
-  // survival in key order
+  // sectors 0 to 2 merged in key order while the frame streams in
+  logic [3*4-1:0]  list_address;
+  logic [3*31-1:0] list_data;
+  logic [5:0]      list_count;
+  logic            list_done;
+
+  seed_premerge premerge (
+    .clk            (clk),
+    .rst            (rst),
+    .sector_load    (sector_load),
+    .sector_index   (sector_index),
+    .sector_entries (sector_entries),
+    .read_address   (list_address),
+    .read_data      (list_data),
+    .list_count     (list_count),
+    .list_done      (list_done)
+  );
+
+  // survival and rank in key order
   logic result_waiting;
 
   seed_settle settle (
     .clk             (clk),
     .rst             (rst),
     .final_valid     (final_valid),
+    .final_coming    (final_coming),
     .final_ready     (final_ready),
     .final_slot      (final_slot),
     .final_overflow  (final_overflow),
-    .final_seed      (final_seed),
-    .final_et        (final_et),
-    .final_eta       (final_eta),
-    .final_phi       (final_phi),
+    .final_one_pos   (final_one_pos),
+    .final_three     (final_three),
+    .final_zero_pos  (final_zero_pos),
+    .final_two_pos   (final_two_pos),
+    .final_first     (final_first),
+    .list_address    (list_address),
+    .list_data       (list_data),
+    .list_count      (list_count),
+    .list_done       (list_done),
     .settle_done     (settle_done),
     .settle_slot     (settle_slot),
     .settle_overflow (settle_overflow),

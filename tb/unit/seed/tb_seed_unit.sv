@@ -271,19 +271,33 @@ module tb_seed_unit;
     $display("frame %0d settled, latency %0d cycles, overflow %b", index, latency, settle_overflow);
   endtask
 
-  // Two columns compared and merged in the same cycle must belong to
-  // different sectors, because the tables only move the results of the
-  // table being merged.
+  // A column of the work table must not arrive while the lower half of the
+  // column before is still waiting for the compare stage.
   always @(negedge clk)
-    if (!rst && dut.tables.close_now && dut.tables.target_now == dut.tables.y_phi[5:4])
-      fail("two columns of one sector follow each other in the tables");
+    if (!rst && dut.tables.column_now && dut.tables.hold_valid)
+      fail("a column reaches the work table while the half before waits");
 
-  // Sectors 1 to 3 share one live table, so a column that reads it must not
-  // be compared while another column is merged into it.
+  // The pre-merge of one sector must end before the next sector is loaded.
   always @(negedge clk)
-    if (!rst && dut.tables.close_now && !dut.tables.empty_now
-        && dut.tables.zero_now == dut.tables.y_zero)
-      fail("a column reads a live table that is being merged");
+    if (!rst && dut.premerge.sector_load && dut.premerge.running)
+      fail("a sector is loaded while the pre-merge still runs");
+
+  // The settle of a frame must end before the next frame loads sector 0,
+  // which overwrites the merged list and the positions of sector 0, and it
+  // must not need the read ports while sector 1 is merged.
+  always @(negedge clk)
+    if (!rst && dut.settle.busy && dut.premerge.sector_load && dut.premerge.sector_index == 2'd0)
+      fail("sector 0 of the next frame is loaded while a frame settles");
+  always @(negedge clk)
+    if (!rst && dut.settle.busy && dut.premerge.running && dut.premerge.phase == 2'd1)
+      fail("the settle runs while sector 1 is merged");
+
+  // The pre-merge must stay ahead of the settle, which otherwise stalls and
+  // misses the cycle limit.
+  int stalls = 0;
+  always @(negedge clk)
+    if (!rst && dut.settle.picking && dut.settle.stall)
+      stalls++;
 
   // engines: hold the seeds, then release them
   logic [55:0]     held_survive;
@@ -332,7 +346,7 @@ module tb_seed_unit;
     if (!$value$plusargs("spacing=%d", spacing))
       spacing = 0;
     if (!$value$plusargs("engines=%d", engine_cycles))
-      engine_cycles = 149;
+      engine_cycles = 135;
     if (!$value$plusargs("hold_first=%d", hold_first))
       hold_first = 0;
     if (!$value$plusargs("limit=%d", limit))
@@ -386,8 +400,10 @@ module tb_seed_unit;
     expect_write(16'h1005, 32'h1, 1'b0);
     expect_read(16'h1002, 32'd0, 1'b0);
 
-    $display("worst latency from column 63 to settle_done: %0d cycles (limit %0d)",
-             latency_max, limit);
+    $display("worst latency from column 63 to settle_done: %0d cycles (limit %0d), %0d stalls",
+             latency_max, limit, stalls);
+    if (stalls != 0)
+      fail($sformatf("the settle waited %0d cycles for the pre-merge", stalls));
     if (latency_max > limit)
       fail($sformatf("latency %0d cycles is over the limit of %0d", latency_max, limit));
     if (errors == 0)

@@ -93,3 +93,92 @@ The unit takes more than twice the 11,000 TRELLIS_COMB that the image can spare,
 3. The flip-flops cannot go below about 5,300 while three frames are held (interface, work registers and tables), which the lost-frame case of the unit test requires.
 
 Every Fmax figure comes from one placer seed. Two routed runs of the settle that differed only in the count logic and the last-group test gave 63.00 and 56.62 MHz, so differences of about 10 percent are within the spread.
+
+## Second area cut: tables, pre-merge and settle
+
+The four-way merge of the settle (96 comparators, 256 cone tests) and the three frame copies were most of the back of the unit. The tables now keep one live table that takes two seeds per cycle (32 comparators), and a new part, `seed_premerge`, merges sectors 0 to 2 into one list in distributed RAM while the frame streams in, one entry per cycle with one comparator. The settle merges that list with sector 3 and the seeds of column 0, three seeds per cycle (27 comparators), and each member tests one sector of each pair (0, 2) and (1, 3), which gives 108 cone tests. The interface registers are also the work registers of the settle, so the unit holds two frames instead of three. The settled outputs are unchanged. `settle_done` now comes at most 32 cycles after column 63 (31 and 32 measured on the directed frames), and a frame is lost when the engines hold the previous one for 177 cycles or more after its `settle_done`.
+
+### By part
+
+Each part synthesized alone (LUT4 + 2 CCU2C), placed and routed alone with the same options.
+
+| Part | Before | After | Before, FF | After, FF | TRELLIS_COMB, after | Fmax alone, after |
+|---|---|---|---|---|---|---|
+| `seed_tables` | 3,457 + 2 x 600 = 4,657 | 1,301 + 2 x 341 = 1,983 | 1,669 | 974 | 2,109 | 112.40 MHz |
+| `seed_premerge` | none | 600 + 2 x 26 = 652, 40 DPR16X4 | none | 445 | 918 | 142.25 MHz |
+| `seed_settle` | 5,688 + 2 x 2,628 = 10,944 | 4,142 + 2 x 993 = 6,128 | 5,171 | 2,889 | 7,138 | 96.13 MHz |
+| back with the register bank, placed without the finder and the cap | not run | 6,254 + 2 x 1,408 = 9,070 | not run | 4,458 | 10,480 | 91.27 MHz |
+| whole unit, `make ooc-seed` | 12,481 + 2 x 5,628 = 23,737 | 8,879 + 2 x 2,550 = 13,979, 15 DP16KD, 44 DPR16X4 | 9,246 | 6,887 | 15,961 (27,351 before) | 90.83 and 93.36 MHz in two runs (58.74 before) |
+
+The back-only run put a register stage for the column-cap outputs in place of the finder and the cap and counts its 98 flip-flops out. The whole-unit figures include the new finder and cap of the front of the unit. Two runs of `make ooc-seed` on the same sources gave 90.83 and 93.36 MHz, with synthesis in 86 and 84 s and place and route in 207 and 273 s.
+
+### Attempts that decided the structure
+
+- A compare written as `a > b` on the 21-bit key mapped to 40 cells, written as the borrow of `b - a` to 22 (one comparator synthesized alone), so every compare is a borrow.
+- Swapping the eta fields between the operands, instead of inverting eta, removed the LUT in front of each carry chain: the tables went from 2,066 to 1,978 cells and the pick loop lost one LUT level.
+- The tables first remapped the compare results of a half through a thermometer of the places taken by the half before (about 700 LUT4). Shifting the registered results by 0, 1 or 2 places replaced it.
+- Holding the table as a fifth term of the merge, instead of a clock enable, makes the register input the next state that the settle takes, and saved the 737 LUT4 of a separate next-state mux.
+- The tables alone reached 132.8 MHz in a routed run of an earlier version and 112.4 MHz in the final one, whose worst path is the merge of a half into the work table (`m_shift` to the places, the merge terms and the table register, 8.90 ns with 4.9 ns of routing). In the whole unit the settle is slower.
+- Counting the members of sector 0 in the place stage gave a 49 MHz path. The count moved to the test stage and the writes to the resolve stage. Later the count was rewritten as the count so far plus the members of sector 0 before each slot, and the interface write enables are registered one per entry (56 flip-flops), which removed a 10.5 ns test-stage path.
+- Divisions and remainders by 3 of entry numbers had become carry chains. They are lookups now.
+- The pick loop went from 66 MHz (settle alone) to about 100 MHz. The counts of heads above each head are kept binary, the place of a head in its own list is added into those counts, and the seeds of column 0 move down a window of four so that their places are fixed and only three are compared. The take is then two LUT levels after the compare and the head enable one more.
+- In the whole unit the load of a frame into the settle fanned out to about 1,800 flip-flops (7.85 ns on one net, 77.6 MHz). The load is now decided a cycle early and registered in eight copies. Yosys merged identical copies (65 instead of 68 flip-flops in a small test) until the `keep` attribute was put on each copy's `always_ff`. The whole unit then reached 83.9 MHz with its worst path in the front.
+- The load of the pre-merge was combinational from the merge stage of the tables and drove the list read ports (11.0 ns, 90.8 MHz). It is a register now.
+- Selecting the half in the compare stage by the registered hold flag, instead of the column decode, cost 558 LUT4 in the tables, and with the registered outputs of the new cap the path it shortened is no longer critical, so it was not kept.
+- Unwritten list rows reached the settle as unknown values in Icarus, which then stopped one frame short. The lists are cleared at configuration.
+
+### Report lines
+
+Whole unit, first run of `make ooc-seed`:
+
+```
+Info: Max frequency for clock 'clk': 90.83 MHz (FAIL at 120.00 MHz)
+clk-to-q 0.40   settle.three_head
+routing  2.96   to the compare
+carry    1.24   compare of a sector 3 head with a column 0 seed
+routing and logic 1.46   count of the heads above
+routing and logic 0.66   fit
+routing and logic 1.45   load of the head
+routing  2.84   to the 26 head enables
+setup            11.01 ns in all, 8.83 ns of it routing
+```
+
+The second run ended in the pick of column 0 instead: a list head, the compare with a seed of column 0, the count, the fit and the place-stage register of the seeds of column 0 taken (10.71 ns).
+
+The settle alone ends in the same loop (list head, compare, count, fit, load, 9.9 to 10.4 ns in the last runs). Its Fmax moved between 96.1 and 104.5 MHz over the last five routed runs with small changes of the logic, so differences of that size are within the spread of the placer.
+
+### Open
+
+The back takes 10,480 TRELLIS_COMB against the goal of about 7,000, and the whole unit 15,961 against about 12,000. Estimated from the counts, the cone tests take about 3,300 cells (108 tests at about 20 plus the pair selection), the tables about 2,000, the merge compares and counts about 700, the interface writes about 550, the rank and sector 0 count about 300 and the sector 3 head reads about 275. The cone tests follow from three members per cycle against the 32 entries each can reach. Two members per cycle would halve them but give 30 groups and miss the 32-cycle limit.
+
+The flip-flops of the back (4,458) meet the goal of 4,500, and the whole unit (6,887) misses 6,000.
+
+The unit misses 120 MHz. Every loop of the settle is now one compare and three LUT levels, and routing is four fifths of the worst paths, so a further gain needs a placement constraint for the pick logic or a structure that precomputes the compares of the next heads (about three times the merge comparators). Neither was tried.
+
+Not checked: a second placer seed of the final netlists, and a frame that takes three seeds of column 0 in one group while sector 0 has room (no unit test run has one).
+
+## Second area cut: finder and column cap
+
+The finder keeps the older column in 15 DP16KD and compares row-pair candidates, which takes 16 candidate compares and 30 diagonals instead of 94 tower pairs. It orders candidates only inside groups of eight, 28 orders from 32 comparators used in two cycles. The cap ranks each seed in its group and merges two lists of four with 10 compares. Comparators went from 261 to 135. Every column leaves the cap one cycle later (62, 0 and 63 in cycles 3, 4 and 5 after column 63), and the capped stream is otherwise the same on every cycle, which a side-by-side run of the old and new front showed on all five vector files at both column spacings, in Verilator and Icarus.
+
+Each part was run alone and then the two together, with the same options as the unit.
+
+| Part | LUT4 + 2 CCU2C, before → after | FF | TRELLIS_COMB | DP16KD | Fmax (seed 1) |
+|---|---|---|---|---|---|
+| `seed_finder` | 1,500 + 2 x 2,353 = 6,206 → 1,254 + 2 x 1,052 = 3,358 | 2,036 → 2,169 | 7,256 → 3,892 | 0 → 15 | 100.48 → 143.25 MHz |
+| `seed_column_cap` | 1,806 → 1,393 + 2 x 90 = 1,573 | 428 → 276 | 1,807 → 1,615 | 0 | 159.36 → 138.24 MHz |
+| together | 7,928 → 4,986 | 2,464 → 2,413 | 8,978 → 5,560 | 0 → 15 | 83.86 → 131.16 MHz |
+
+Placer seeds 2 to 5 gave 123.81, 124.83, 123.90 and 121.68 MHz for the two together. The cap alone has untimed input ports, so its rank stage is timed only in the run of the two together, where the worst path is the merge:
+
+```
+clk-to-q 0.40  column_cap.held_et
+routing  2.54  to the merge compare
+carry    0.64
+routing  1.29, logic and routing 2.59  decode and slot multiplexer
+setup          7.62 ns in all
+```
+
+Attempts that were not taken: keeping the 94 tower compares (5,650 cells, 101.7 MHz), multiplexing the remaining neighbour row (448 more LUTs), forming the stronger bits in the cap (106 to 117 MHz), no keep attributes (synthesis shares the seed flags and adds a level, 109 to 118 MHz), counting in the finder (118.9 to 121.0 MHz), the `>=` form on the diagonals (126 cells fewer but 118.1 MHz), a duplicated register copy for the merge compares (merged by synthesis), a clock enable on the finder outputs (6.6 ns of routing).
+
+The front reads the older column from block RAM, so column 0 of a frame must come at least three core cycles after column 63 of the frame before. With two cycles a check showed one wrong column. The unit testbench does not cover this spacing. No committed vector file has five or more seeds in one group of eight with none in the other, and a planted fault in the drop rule passed every committed file; only generated dense frames caught it.
