@@ -320,12 +320,13 @@ Found by the tests
        enters the FIFO 186 core cycles after column 63, against a schedule
        of 185.
      - minor
-     - The schedule is re-derived from the measured unit latencies (24, 149
-       and 13 cycles, 186 in all), with a margin of 0.25 core cycles in the
-       latency budget. The testbench's schedule limit must move to 186.
-     - ``short_full_tables``
-     - exists, fails (known miss)
-     - open
+     - The schedule is re-derived from the measured unit latencies. The
+       engine rounds were then cut from 10 to 9 cycles and the settle grew
+       to 32 cycles for area, which gives 32, 135 and 13 cycles, 180 in all,
+       and the testbench checks 180.
+     - ``short_full_tables``, ``latency-seed``, ``unit-cone``
+     - exists
+     - closed
    * - j
      - Lane 9 carries a bunch counter 2 higher than the other lanes, with a
        good CRC, for two frames. The frame start carries the OR of the
@@ -385,10 +386,12 @@ Found by the tests
        0.29 crossings earlier than the latency budget assumed, and the budget
        margin is -0.18 crossings.
      - major
-     - None in the design yet. The steps before column 63 must be measured,
-       with a stalled lane and the latest lane in the guard band, and the
-       budget derived again. Until then the top-level slack of 4.5 core
-       cycles against *E(k+93)* decides.
+     - The engine rounds were cut from 10 to 9 cycles, which with the
+       longer settle leaves a budget margin of 2.49 crossings in this case.
+       The steps before column 63 must still be measured, with a stalled
+       lane and the latest lane in the guard band, and the budget derived
+       again. Until then the top-level slack of 4.5 core cycles against
+       *E(k+93)* decides.
      - ``short_full_tables`` (slack 13.2 core cycles) and a planned case with
        56 seeds, a lane that stalls in the frame and the latest lane in the
        guard band

@@ -474,9 +474,12 @@ hold zeros, and all Et values stay zero until you load a buffer and switch to
 it. The tables keep their contents through a core reset.
 
 The calibrated columns leave the calibration as the column stream, one column
-of 32 towers (phi = 0 to 63), at least two core cycles apart. The stream feeds
-the tower store and the seed finder, and the raw 12-bit words of the same
-column go to the event buffer.
+of 32 towers (phi = 0 to 63), at least two core cycles apart. Column 0 of a
+frame must also come at least three core cycles after column 63 of the frame
+before, because the seed finder reads the older column from block RAM (the
+frame format leaves at least 18 cycles). The stream feeds the tower store and
+the seed finder, and the raw 12-bit words of the same column go to the event
+buffer.
 
 Seeds and caps
 --------------
@@ -511,32 +514,40 @@ Settle
 ~~~~~~
 
 When the sector tables of a frame are final, the seed unit settles the
-survival of all valid seeds (at most 56) in global key order, four seeds per
-core cycle, which takes at most 14 cycles. A seed survives unless it lies
-inside the cone of a surviving seed with a higher key. Inside a group of four,
-a seed is also killed by a survivor with a higher key in the same group. The
-seed unit also gives each valid seed its global rank, 0 for the highest key of
-the frame.
+survival of all valid seeds (at most 56) in global key order, three seeds per
+core cycle, which takes at most 20 cycles. A seed survives unless it lies
+inside the cone of a surviving seed with a higher key. Inside a group of
+three, a seed is also killed by a survivor with a higher key in the same
+group. The seed unit also gives each valid seed its global rank, 0 for the
+highest key of the frame. Sector 0 keeps its 14 highest seeds of columns 1 to
+15 and column 0 together, and this cap is applied in the settle.
 
 The result is the settled seed interface. Its entries are valid in the cycle
 in which ``settle_done`` is asserted and stay unchanged until the engines
 assert ``engines_done`` for that frame. The engines assert ``engines_done`` in
 the same cycle as ``frame_done``.
 
-With *n* valid seeds (*n* >= 1), ``settle_done`` comes 10 + ceil(*n* / 4)
-core cycles after ``c63``, the cycle that carries column 63 on the column
-stream, so at most 24 cycles after it. A frame without seeds settles sooner.
-This assumes that the engines have released the previous frame.
+The settle takes *m* seeds, the valid seeds of the frame plus the seeds of
+sector 0 past the 14th that column 0 pushes out, at most 60. With *m* >= 1,
+``settle_done`` comes 12 + ceil(*m* / 3) core cycles after ``c63``, the cycle
+that carries column 63 on the column stream, so at most 32 cycles after it. A
+frame without seeds settles sooner. This assumes that the engines have
+released the previous frame.
 
-The seed unit holds up to three frames: one on the interface, one settled and
-waiting for ``engines_done``, and one in the sector tables. A frame that is
-still in the tables when column 1 of the next frame is merged is dropped
-without a ``settle_done`` and counted in ``SEED_LOST`` (``0x1004``). With one
-frame every 162 cycles, that happens only when the engines hold a frame for
-about two frame periods. In the seed unit test a frame held for 339 cycles
-after ``settle_done`` loses nothing, and one held for 340 cycles loses the
-frame two behind it. A core reset drops the frames in progress, and they get
-no ``settle_done``.
+The seed unit holds two frames: one on the interface and one in the sector
+tables. The interface registers are also the settle's work registers, so the
+outputs change between ``engines_done`` and the next ``settle_done`` while the
+settle works. The settle takes a frame in cycle ``c63`` + 8, or later once
+``engines_done`` has released the previous frame, and ``SEED_STATUS`` bit 2 is
+set while a frame waits. A frame that is still in the tables when column 1 of
+the next frame is merged is dropped without a ``settle_done`` and counted in
+``SEED_LOST`` (``0x1004``). No frame waits when ``engines_done`` comes by cycle
+7 after the next column 63, which is 137 cycles after ``settle_done`` at one
+frame every 162 cycles, and the engines take at most 135. In the seed unit
+test a frame held for 176 cycles after ``settle_done`` loses nothing, one held
+for 177 to 338 cycles loses the frame behind it, and one held for 339 cycles
+loses the second frame behind it as well. A core reset drops the frames in
+progress, and they get no ``settle_done``.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +595,7 @@ Gather
 ~~~~~~
 
 Engine *s* gathers the entries of sector *s* with survive set, in entry
-order, one per round. The four engines run in lock-step rounds of 10 core
+order, one per round. The four engines run in lock-step rounds of 9 core
 cycles, at most 14 rounds per frame. Rounds stop early when no engine has a
 survivor left.
 
@@ -666,25 +677,27 @@ rounds on every engine.
      - After the step before
      - After ``c63``
    * - ``settle_done``, 56 seeds
-     - 24
-     - 24
+     - 32
+     - 32
    * - first jet records (round 0)
-     - 18
-     - 42
+     - 17
+     - 49
    * - jet records of round 13, the last group
-     - 130
-     - 172
+     - 117
+     - 166
    * - ``frame_done`` and ``engines_done``
      - 1
-     - 173
+     - 167
    * - decision entry into the decision FIFO
      - 13
-     - 186
+     - 180
 
-The engines give the four records of round *r* together, in cycle 18 + 10 *r*
-after ``settle_done``, and ``frame_done`` one cycle after the last record. After
-*n* rounds ``frame_done`` comes in cycle 9 + 10 *n*, which is 149 for 14 rounds
-and 9 when the frame has no survivor. The merge needs jet groups at least 9
+The settled entries must be valid in the ``settle_done`` cycle itself,
+because the engines pick their first candidates in that cycle. The engines
+give the four records of round *r* together, in cycle 17 + 9 *r* after
+``settle_done``, and ``frame_done`` one cycle after the last record. After *n*
+rounds ``frame_done`` comes in cycle 9 + 9 *n*, which is 135 for 14 rounds and
+9 when the frame has no survivor. The merge needs jet groups at least 9
 cycles apart. Its decision entry comes at most 14 cycles after the last group
 of the frame, or 6 cycles after a ``frame_done`` that comes later than the
 cycle after the last group.
@@ -695,11 +708,9 @@ figure from ``tb_jet_merge`` in ``make unit-core``. The design notes
 `Seed unit <units/seed.rst>`_, `Tower store and cone engines
 <units/cone.rst>`_ and `Calibration, merge and decision output
 <units/core.rst>`_ give the cycle of each step. The top-level testbench
-measured 186 cycles in ``short_full_tables``, the directed frame that uses all
-14 rounds on every engine, and its schedule check must use 186. These replace
-the budget shares of 20, 149 and 16 cycles (185 in all) set before the units
-were built. The margin that the schedule leaves is derived in Sizes and
-margins.
+checks the 180 cycles of this table on every frame. ``short_full_tables`` is
+its directed frame that uses all 14 rounds on every engine. The margin that
+the schedule leaves is derived in Sizes and margins.
 
 Merge, scale, sort and trigger
 ------------------------------
@@ -1095,6 +1106,20 @@ and with a count in range. The domains are then released in this order, with
 The transfers run and the lanes retrain by themselves. No reconfiguration is
 needed.
 
+Floorplan
+---------
+
+The pins fix the lane receivers to the left and right edges (lanes 0 to 15 on
+the left, 16 to 31 on the right) and the decision, Ethernet and oscillator
+pins to the top edge. The flow adds one placement rule of its own
+(``flow/floorplan.py``, run by nextpnr before placement). Each engine's 16
+tower-store banks are locked to 16 neighbouring block RAM sites, engines 0
+and 1 in the block RAM row at tile row 22 (sites 3 to 18 and 35 to 50 of 52,
+counted from the left) and engines 3 and 2 at the same sites of row 46. Every
+other cell is left to the placer. Without the rule the placer put 48 of the
+64 banks in one row, and the routing next to that row could not be resolved.
+The placement pictures of the run records show where each unit went.
+
 Sizes and margins
 -----------------
 
@@ -1126,48 +1151,50 @@ The output register must take the decision at that edge.
    * - calibration, 5 cycles, column 63 on the stream (``c63``)
      - 2.2
      - 75.2
-   * - seed tables and settle, 24 cycles
-     - 10.7
-     - 85.9
-   * - 14 rounds to ``frame_done``, 149 cycles
-     - 66.2
-     - 152.1
+   * - seed tables and settle, 32 cycles
+     - 14.2
+     - 89.4
+   * - 14 rounds to ``frame_done``, 135 cycles
+     - 60.0
+     - 149.4
    * - merge, scale and sort into the decision FIFO, 13 cycles
      - 5.8
-     - 157.9
+     - 155.2
    * - core-to-bx FIFO (3 bx cycles) and release pipeline (*D* = 2)
      - 5
-     - 162.9
+     - 160.2
    * - decision crossing starts (worst case)
      -
      - 163
 
-The cycle counts after ``c63`` are the measured ones of the Schedule (186
-cycles, 82.7 crossings). For a frame whose stamp is exact, the margin is
-0.11 crossings (0.25 core cycles). Any cycle added to the settle, the engines
-or the merge makes it negative.
+The cycle counts after ``c63`` are the measured ones of the Schedule (180
+cycles, 80.0 crossings). For a frame whose stamp is exact, the margin is
+2.78 crossings (6.25 core cycles).
 
 The stamp can also name an earlier crossing than the arrival of this frame
 gives. The latest lane may arrive up to 2 bits later than the arrival that
 set its stored latency (keep range), and within the guard band of 1.5 bits
 the stamp may name the crossing before. The decision crossing then starts as
-early as *t0* + 162.71, which leaves a margin of -0.18 crossings
-(-0.41 core cycles). The table therefore does not close on its own figures.
+early as *t0* + 162.71, which leaves a margin of 2.49 crossings
+(5.59 core cycles). The table closes on its own figures since the engine
+rounds were cut from 10 to 9 cycles. Six more cycles in the settle, the
+engines or the merge would open it again.
 
 The allowances before ``c63`` (9.2 crossings) are not measured. The smallest
 slack measured by the top-level testbench was 13.2 core cycles against
 *E(k+93)* in ``short_full_tables`` (section Verification of the latency),
-which is 8.7 core cycles against the bound of 5 crossings. With the 186 cycles
-of that run after ``c63``, the steps before ``c63`` took about 3 crossings
-less than the table allows. That run gave no lane a delay of its own and
+which is 8.7 core cycles against the bound of 5 crossings, when the schedule
+after ``c63`` took 186 cycles. The steps before ``c63`` then took about 3
+crossings less than the table allows. That run gave no lane a delay of its own and
 stalled none. A release needs the steps before ``c63`` measured, with a lane
 that stalls for the deskew timeout of 12 cycles and the latest lane inside
 the guard band, and this table derived again from them.
 
 Frames are at least 72 crossings (162 core cycles) apart. The engines are
-busy for at most 149 cycles per frame and the settle for at most 24, and the
-settle of a frame overlaps the rounds of the previous one through the double
-buffer. No frame waits for the engines.
+busy for at most 135 cycles per frame and the settle for at most 24 after it
+takes a frame, which it does once the engines have released the previous one.
+With 162 cycles per frame the release comes before the settle needs it, so no
+frame waits for the engines.
 
 Tower store
 ~~~~~~~~~~~
@@ -1177,11 +1204,11 @@ of the 24 local columns. Columns come at most every second core cycle, which
 keeps port B busy at most one cycle in two, and 2 / 2.25 = 89 % of cycles over
 a frame.
 
-Port A serves the gathers. A round of 10 cycles reads 9 columns, one word per
-bank per cycle, and port A is busy 90 % of cycles at most.
+Port A serves the gathers. A round of 9 cycles reads 9 columns, one word per
+bank per cycle, so port A is busy in every cycle of a round.
 
 A frame slot is first written at about *t0* + 10 and last read by
-*t0* + 152, a life of 142 crossings. That is less than two frame periods. At
+*t0* + 150, a life of 140 crossings. That is less than two frame periods. At
 most two of the four slots are in use at once, and no slot is written while it
 is read.
 
@@ -1344,5 +1371,6 @@ other. These were checked:
      - 16 x 2,048 x 12 = 393,216 bits in 24 x 18,432 = 442,368 bits
    * - block RAM estimate
      - The table in the requirements sums to 134. The jet lists need four
-       block RAMs (1K x 72) where the table gives the merge two, which makes
-       136. Both are estimates.
+       block RAMs (1K x 72) where the table gives the merge two, and the seed
+       finder keeps the older column in 15, which makes 151. All are
+       estimates.

@@ -100,8 +100,10 @@ was done.
      - ``tb_seed_unit`` in Verilator and Icarus on the model's directed and
        random vectors and on ``tests/cases/seed/directed.vec``, every
        settled entry, slot and overflow flag against the model, a burst of
-       columns, a core reset in mid-frame, a lost frame. ``latency-seed``
-       checks ``settle_done`` at most 24 cycles after ``c63``.
+       columns, a core reset in mid-frame, a frame held for 240 cycles
+       that loses the frame behind it. ``latency-seed`` checks
+       ``settle_done`` at most 32 cycles after ``c63`` on both directed
+       files.
      - exists
      - 2, 9, a
    * - ``unit-cone``
@@ -324,8 +326,8 @@ the harness, each of which must make its run fail.
 The harness does not check bit 15 (busy), accepts, the event buffer or the
 readout, because the event buffer is not built. It does not yet fail on a
 decision slack below 4.5 core cycles, the bound of the specification (section
-Verification of the latency). Its schedule limit is still 185 cycles where the
-specification gives 186.
+Verification of the latency). Its schedule limit is the specification's 180
+cycles.
 
 The same testbench gives three release checks, all planned: line coverage of
 the RTL of 90 % or more, the smoke test on the synthesized netlist, and a

@@ -1569,7 +1569,7 @@ void Bench::decision_write(int word, int stamp_valid, double now)
         fail(frame_name(frame) + text);
     }
 
-    // the specification's schedule puts the decision into the FIFO by column 63 + 185 cycles
+    // the specification's schedule puts the decision into the FIFO by column 63 + 180 cycles
     if (frame.last_column_time >= 0) {
         int cycles = int(std::lround((now - frame.last_column_time) / kCorePeriod));
         stats_.schedule_max = std::max(stats_.schedule_max, cycles);

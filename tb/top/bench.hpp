@@ -23,7 +23,7 @@ constexpr double kGuardBits = 1.5;
 constexpr int kFrameCrossings = 72;
 constexpr int kDecisionDelay = 96;
 constexpr int kInFlight = 180;                          // crossings from header to decision, with margin
-constexpr int kScheduleCycles = 185;                    // column 63 to the decision FIFO, in core cycles
+constexpr int kScheduleCycles = 180;                    // column 63 to the decision FIFO, in core cycles
 
 // commands for the SystemVerilog side
 enum Command { kFinish = 0, kWait = 1, kEdges = 2, kRegister = 3, kReset = 4, kPllDelay = 5, kDivider = 6, kBus = 7, kEye = 8 };
