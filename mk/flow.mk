@@ -6,6 +6,7 @@ LPF        := constraints/jet_top.lpf
 DEVICE     := --85k --package CABGA554 --speed 8
 PNR_SEED   ?= 1
 PNR_ROUTER ?= router2
+PNR_PLACER ?= heap
 SEEDS      ?= 1 2 3 4
 RUN_NAME   ?= full_seed$(PNR_SEED)
 
@@ -37,13 +38,17 @@ pack: $(FLOW)/$(TOP).json $(LPF)
 	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(FLOW)/pack.log || true
 	@echo "pack: passed"
 
+# Diagnostic runs of the rest of the image put the seed unit's stand-in in
+# place of the unit: RTL_SEED=flow/stand_ins/seed_unit_stand_in.sv
+# FLOW=build/flow_stand_in.
+
 # full place and route of one seed, outside CI; nextpnr fails on a missed clock
 # after writing its outputs, so the summary is made before the status is returned
 full: $(FLOW)/$(TOP).json $(LPF)
 	@mkdir -p $(FLOW)/$(RUN_NAME)
 	@echo "full: nextpnr-ecp5 seed $(PNR_SEED), log in $(FLOW)/$(RUN_NAME)/pnr.log"
 	@/usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  --placer static --router $(PNR_ROUTER) --seed $(PNR_SEED) \
+	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --seed $(PNR_SEED) --pre-place flow/floorplan.py \
 	  --report $(FLOW)/$(RUN_NAME)/report.json --detailed-timing-report \
 	  --write $(FLOW)/$(RUN_NAME)/routed.json --textcfg $(FLOW)/$(RUN_NAME)/$(TOP).config \
 	  > $(FLOW)/$(RUN_NAME)/pnr.log 2>&1; echo $$? > $(FLOW)/$(RUN_NAME)/pnr.status
