@@ -255,10 +255,11 @@ in Icarus too. Each prints its progress and ends with a pass line.
        ``frame_start`` cycle, frame slots wrapping, slow and fast slot rates,
        a reset between frames
    * - ``tb_jet_merge``
-     - 21 frames against a reference in the testbench: empty and 56-jet
+     - 25 frames against a reference in the testbench: empty and 56-jet
        frames, random energy scales with saturation, the cone-Et clamp, ties
        on scaled Et, a count of zero and an HT sum of zero, groups 9 to 14
-       cycles apart with and without ``frame_done`` in the last group, the
+       cycles apart with and without ``frame_done`` in the last group, four
+       back-to-back frames of 14 full groups exactly 9 cycles apart, the
        lists of the last four frames read back, and an overrun
    * - ``tb_decision_output``
      - 50 decisions across clocks whose phase drifts, ages 0 to 88 crossings,

@@ -65,24 +65,31 @@ What is met:
 - The whole main path runs end to end at full width in the top-level testbench: 32 lanes
   trained on live traffic, deskew, calibration, seeds, the four engines, merge and the decision
   pins, compared with the model on every frame, with every decision's latency measured pin to pin.
-  On `8c7184f`, 30 of 32 short scenarios pass and the other two are listed misses
-  (`tb/top/known_misses.txt`; the run record of `20d2582` is in `runs/sim_short/`).
+  On `8e93814` all 32 short scenarios pass, every decision lands exactly 96 crossings after its
+  stamp, and the 56-seed frame of `short_full_tables` reaches the decision FIFO 179 core cycles
+  after column 63 with 20.2 core cycles of slack.
+- The schedule after column 63 is 180 core cycles (settle 32, engines 135 with rounds of
+  9 cycles, merge 13), and the latency budget closes on the specification's own worst-case
+  figures with 2.49 crossings to spare.
 - The crossing-count transfer holds over a whole sclk period of right-PLL phase in 100 ps
   steps, with the capture at least 4.055 ns from the strobe transition (`unit-lane-transfer`,
   `f1effd9`).
-- Every unit meets its out-of-context clock target except the seed unit (`runs/ooc_*`).
+- Every unit except the seed unit meets its out-of-context clock target (`runs/ooc_*`; cone
+  engines 137.9 MHz for all four on `35a4fb4`).
 - Every port has its pin and I/O standard, generated from the Trellis database.
 
 What is open (the known issues):
 
 | Item | State |
 |---|---|
-| Full place and route | on `8dd4410` the image places on two seeds but does not route: router2 stalls at about 21,000 overused wires (`runs/full_pnr/`), so no routed clock figure exists; placement estimates are core 52.9 MHz against 90.18, sclk_l 86.7 against 120.24, sys 110.3 against 125 |
-| Seed unit | about 27,400 logic cells and 58.7 MHz out of context against 120 MHz; its four-per-cycle merge loop limits the core clock |
-| Logic use | 69,915 of 83,640 logic cells after packing (83.6 %) on `8dd4410`, against the requirements' estimate of 52,400 LUTs; this is what stops routing |
-| Latency budget | closes in simulation (smallest slack 13.2 core cycles) but not on the specification's own worst-case figures (margin -0.18 crossings with the keep range and guard band) |
-| Top-level known misses | `short_full_tables` (the testbench still checks the old 185-cycle schedule, where the specification now derives 186) and `short_skew_beyond` (a lane 5.5 and 6.2 crossings late is taken into the frame), with reasons in `tb/top/known_misses.txt` |
-| Duplicated code | the testbenches repeat their set-up code (the unit testbenches of core and cone, and the register polling loops of `tb/top/bench.cpp`) |
+| Full place and route | does not route. On `338dee8` (flow of `05bd655`) the image takes 58,114 of 83,640 logic cells (69 %) and places on two seeds, but router2 stalls (`runs/full_pnr_routing/`). With the seed unit replaced by a small stand-in (52 %) the best of eleven trials still left 520 overused wires. So no routed clock figure, crossing report or bitstream exists. Placement estimates on seed 1 are core 49.9 MHz against 90.18, sclk_l 85.8 against 120.24, sys 120.7 against 125 |
+| Routing congestion | the congestion sits where the engines, the calibration and the seed unit share the upper half of the die, and at the deskew; the placer also puts the left lane side in the middle of the die, far from its pins, which is what limits sclk_l |
+| Seed unit | 15,961 logic cells (27,351 before) and 90.8 to 93.4 MHz out of context against 120 MHz; its three-per-cycle pick loop limits it, with four fifths of the path in routing (`runs/ooc_seed/`) |
+| Logic use | 58,114 logic cells after packing on `338dee8`, against the requirements' estimate of 52,400 LUTs; the seed unit (not in the requirements' table) and the lane sides (13,800 against 9,600) are above their shares |
+| Duplicated code | the testbenches repeat their set-up code (the unit testbenches of core and cone, and the register polling loops of `tb/top/bench.cpp`), and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
+| bx reset | the rule that marks decisions unstamped after a reset of bx stays in force too long if the first unstamped decision after the reset is lost |
+| Deskew | the stalls of one frame are not yet capped at one time-out (review row o) |
+| Seed unit coverage | no committed frame has five or more seeds in one group of eight with none in the other, or three seeds of column 0 taken in one group while sector 0 has room; planted faults in those rules pass the committed vectors |
 | Event buffer, accept window, readout, UDP/IP/ARP, flash controller | specified, not built; busy is driven from a register |
 | Register transport | runs over raw Ethernet frames (EtherType 0x88B5) until the UDP stack exists |
 | Crossing report | `scripts/crossing_report.py` exists; the bounds of every crossing on a routed design are not yet checked |
