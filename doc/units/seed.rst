@@ -530,7 +530,9 @@ You run it with ``make unit-seed``, and the cycle limit with
      - a full sector table that receives a late hard seed, full tables in
        sectors 3 and 0 with four seeds in each of columns 62, 63 and 0, ties
        across the wrap, one plateau over the whole map, 16 seeds in columns
-       62 and 0, and dense maps with many ties
+       62 and 0, dense maps with many ties, columns with five or six seeds
+       in one group of eight and none in the other, and a frame whose three
+       hardest seeds lie in column 0 while sector 0 has room
    * - burst
      - the 50 percent frames with one column every second cycle
    * - reset
@@ -587,13 +589,15 @@ run.
        the column 16 and read port checks
    * - the window of column 0 moves by two when three of its seeds are
        taken
-     - none
+     - ``seed/directed.vec``, by its frame whose three hardest seeds lie in
+       column 0
 
-The last fault is not found. The only group of these runs that takes three
-seeds of column 0 lies in a frame of ``seed/directed.vec`` whose sector 0 is
-full, so the repeated seed is dropped as the 15th seed of sector 0 and
-changes nothing. The directed frames should gain a frame that takes three
-seeds of column 0 in one group while sector 0 has room.
+The last fault passed every run until that frame was added, because the
+only other group that takes three seeds of column 0 lies in a frame whose
+sector 0 is full. A copy of the column cap that sets the drop flag only for
+seeds that fall outside both groups of eight fails ``seed/directed.vec`` on
+its columns with five or six seeds in one group, and passed every committed
+file before them.
 
 The runs do not cover a reset while a frame waits in the tables, an
 ``engines_done`` without a held frame, columns out of order, or occupancies

@@ -80,6 +80,29 @@ def column_sixteen():
     return towers
 
 
+def one_sided_groups():
+    # five and six seeds in the upper group of eight of a column and none in the lower
+    towers = empty()
+    for phi, rows in ((5, (0, 2, 4, 6, 8)), (21, (1, 3, 5, 7, 9, 11)), (37, (0, 4, 8, 12, 14)),
+                      (53, (2, 6, 10, 12, 14))):
+        for rank, eta in enumerate(rows):
+            towers[eta][phi] = 300 - 20 * rank + phi
+    for phi, rows in ((10, (16, 18, 20, 22, 24)), (45, (17, 19, 21, 23, 25, 27))):
+        for rank, eta in enumerate(rows):
+            towers[eta][phi] = 200 + 15 * rank + phi
+    return towers
+
+
+def column_zero_first():
+    # the three hardest seeds of the frame lie in column 0 while sector 0 has room
+    towers = empty()
+    for eta, et in ((4, 900), (12, 880), (20, 860), (28, 300)):
+        towers[eta][0] = et
+    for eta, phi, et in ((8, 8, 500), (24, 12, 450), (16, 30, 850), (6, 40, 400), (26, 58, 600)):
+        towers[eta][phi] = et
+    return towers
+
+
 def random_map(seed, values, occupancy):
     rng = random.Random(seed)
     towers = empty()
@@ -99,6 +122,8 @@ CASES = [
     ("dense_ties", random_map(7, [20, 21, 22], 0.6)),
     ("dense_wide", random_map(11, list(range(0, 4096)), 0.6)),
     ("sparse_ties", random_map(13, [11, 12], 0.3)),
+    ("one_sided_groups", one_sided_groups()),
+    ("column_zero_first", column_zero_first()),
 ]
 
 

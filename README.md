@@ -89,7 +89,7 @@ What is open (the known issues):
 | Duplicated code | the testbenches repeat their set-up code (the unit testbenches of core and cone, and the register polling loops of `tb/top/bench.cpp`), and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | bx reset | the rule that marks decisions unstamped after a reset of bx stays in force too long if the first unstamped decision after the reset is lost |
 | Deskew | the stalls of one frame are not yet capped at one time-out (review row o) |
-| Seed unit coverage | no committed frame has five or more seeds in one group of eight with none in the other, or three seeds of column 0 taken in one group while sector 0 has room; planted faults in those rules pass the committed vectors |
+| Seed unit coverage | the rule that column 0 of a frame comes at least three core cycles after column 63 of the frame before is not exercised by the unit test; the settle's two schedule hazards (pre-merge ahead of the settle, settle idle by column 16 of the next frame) are checked by the testbench, not interlocked |
 | Event buffer, accept window, readout, UDP/IP/ARP, flash controller | specified, not built; busy is driven from a register |
 | Register transport | runs over raw Ethernet frames (EtherType 0x88B5) until the UDP stack exists |
 | Crossing report | `scripts/crossing_report.py` exists; the bounds of every crossing on a routed design are not yet checked |

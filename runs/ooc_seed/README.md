@@ -155,7 +155,7 @@ The flip-flops of the back (4,458) meet the goal of 4,500, and the whole unit (6
 
 The unit misses 120 MHz. Every loop of the settle is now one compare and three LUT levels, and routing is four fifths of the worst paths, so a further gain needs a placement constraint for the pick logic or a structure that precomputes the compares of the next heads (about three times the merge comparators). Neither was tried.
 
-Not checked: a second placer seed of the final netlists, and a frame that takes three seeds of column 0 in one group while sector 0 has room (no unit test run has one).
+Not checked: a second placer seed of the final netlists. A frame that takes three seeds of column 0 in one group while sector 0 has room was added to `tests/cases/seed/directed.vec` afterwards, and the planted fault in the column-0 window then fails it.
 
 ## Second area cut: finder and column cap
 
@@ -181,4 +181,4 @@ setup          7.62 ns in all
 
 Attempts that were not taken: keeping the 94 tower compares (5,650 cells, 101.7 MHz), multiplexing the remaining neighbour row (448 more LUTs), forming the stronger bits in the cap (106 to 117 MHz), no keep attributes (synthesis shares the seed flags and adds a level, 109 to 118 MHz), counting in the finder (118.9 to 121.0 MHz), the `>=` form on the diagonals (126 cells fewer but 118.1 MHz), a duplicated register copy for the merge compares (merged by synthesis), a clock enable on the finder outputs (6.6 ns of routing).
 
-The front reads the older column from block RAM, so column 0 of a frame must come at least three core cycles after column 63 of the frame before. With two cycles a check showed one wrong column. The unit testbench does not cover this spacing. No committed vector file has five or more seeds in one group of eight with none in the other, and a planted fault in the drop rule passed every committed file; only generated dense frames caught it.
+The front reads the older column from block RAM, so column 0 of a frame must come at least three core cycles after column 63 of the frame before. With two cycles a check showed one wrong column. The unit testbench does not cover this spacing. No committed vector file had five or more seeds in one group of eight with none in the other, and a planted fault in the drop rule passed every committed file; only generated dense frames caught it. Such columns were then added to `tests/cases/seed/directed.vec`, and the fault fails it in the side-by-side run (6 mismatching cycles) and in the unit test (overflow flag of that frame).
