@@ -70,6 +70,17 @@ package jet_pkg;
     return {et, ~eta, ~phi};
   endfunction
 
+  // Seed a beats seed b: higher Et, or equal Et and lower eta, or equal and
+  // the tie goes to a. The eta fields swap operands instead of being
+  // inverted, so the compare needs no LUT in front of its carry chain.
+  function automatic logic seed_beats(input logic [ET_W-1:0] et_a, input logic [ETA_W-1:0] eta_a,
+                                      input logic [ET_W-1:0] et_b, input logic [ETA_W-1:0] eta_b,
+                                      input logic tie_to_a);
+    logic [ET_W+ETA_W+1:0] diff;
+    diff = {1'b0, et_b, eta_a, 1'b0} - {1'b0, et_a, eta_b, tie_to_a};
+    return diff[ET_W+ETA_W+1];
+  endfunction
+
   // next CRC after one 12-bit word, MSB first
   function automatic logic [11:0] crc12_word(input logic [11:0] crc, input logic [11:0] word);
     logic [11:0] c;

@@ -101,13 +101,9 @@ module seed_premerge
   logic              take_source;
   logic [LIST_W-1:0] chosen;
 
-  // a beats b: a above b, or equal and the tie goes to a
-  // The eta fields swap operands instead of being inverted, so the compare
-  // needs no LUT in front of its carry chain.
+  // a beats b, each given as {et, eta}
   function automatic logic beats(input logic [ORDER_W-1:0] a, input logic [ORDER_W-1:0] b, input logic tie_to_a);
-    logic [ORDER_W+1:0] diff;
-    diff = {1'b0, b[ORDER_W-1 -: ET_W], a[ETA_W-1:0], 1'b0} - {1'b0, a[ORDER_W-1 -: ET_W], b[ETA_W-1:0], tie_to_a};
-    return diff[ORDER_W+1];
+    return seed_beats(a[ORDER_W-1 -: ET_W], a[ETA_W-1:0], b[ORDER_W-1 -: ET_W], b[ETA_W-1:0], tie_to_a);
   endfunction
 
   always_comb begin

@@ -36,7 +36,6 @@ module seed_tables
   localparam int DEPTH   = SECTOR_SEED_CAP;
   // entry {valid, et, eta, local column}
   localparam int ENTRY_W = 1 + ET_W + ETA_W + 4;
-  localparam int ORDER_W   = ET_W + ETA_W;
 
   // the work table holds the sector that is being built
   logic [DEPTH*ENTRY_W-1:0] work;
@@ -121,17 +120,6 @@ module seed_tables
   logic [2*DEPTH-1:0] m_beat;
   logic [2*3-1:0]     m_shift;
 
-  // a beats b: a above b, or equal and the tie goes to a
-  // The eta fields swap operands instead of being inverted, so the compare
-  // needs no LUT in front of its carry chain.
-  function automatic logic beats(input logic [ET_W-1:0] et_a, input logic [ETA_W-1:0] eta_a,
-                                 input logic [ET_W-1:0] et_b, input logic [ETA_W-1:0] eta_b,
-                                 input logic tie_to_a);
-    logic [ORDER_W+1:0] diff;
-    diff = {1'b0, et_b, eta_a, 1'b0} - {1'b0, et_a, eta_b, tie_to_a};
-    return diff[ORDER_W+1];
-  endfunction
-
   // Compare the half with the registered table. Earlier columns win ties.
   // The half merged in this cycle, if any, puts its seeds into the table
   // before this one is merged. Each of them that lies above a seed moves
@@ -144,12 +132,12 @@ module seed_tables
       logic [1:0] above;
       for (int slot = 0; slot < DEPTH; slot++)
         beat[seed*DEPTH + slot] = c_first || !work[slot*ENTRY_W + ENTRY_W-1]
-                                  || beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
-                                           work[slot*ENTRY_W + 9 +: ET_W], work[slot*ENTRY_W + 4 +: ETA_W], 1'b0);
+                                  || seed_beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
+                                                work[slot*ENTRY_W + 9 +: ET_W], work[slot*ENTRY_W + 4 +: ETA_W], 1'b0);
       for (int old = 0; old < 2; old++)
         above[old] = m_valid && m_seed[old]
-                     && !beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
-                               m_et[old*ET_W +: ET_W], m_eta[old*ETA_W +: ETA_W], 1'b0);
+                     && !seed_beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
+                                    m_et[old*ET_W +: ET_W], m_eta[old*ETA_W +: ETA_W], 1'b0);
       // one-hot shift of 0, 1 or 2 places
       shift[seed*3 +: 3] = {above[0] && above[1], above[0] ^ above[1], !above[0] && !above[1]};
     end
