@@ -168,6 +168,16 @@ module tb_jet_merge;
     end
   endtask
 
+  // drive frame_done with the expected frame fields, released by the caller
+  task automatic present_done(input int slot);
+    frame_done       <= 1'b1;
+    done_slot        <= 2'(slot);
+    done_overflow    <= expected_overflow;
+    done_error       <= expected_error;
+    done_stamp       <= expected_stamp;
+    done_stamp_valid <= expected_stamp_valid;
+  endtask
+
   // send the jets in groups of up to four, one group per round
   task automatic send_frame(input int slot, input int round_cycles, input logic done_with_last);
     int next;
@@ -186,12 +196,7 @@ module tb_jet_merge;
       jet_valid <= mask;
       jet_data  <= group;
       if (next == jet_total && done_with_last) begin
-        frame_done       <= 1'b1;
-        done_slot        <= 2'(slot);
-        done_overflow    <= expected_overflow;
-        done_error       <= expected_error;
-        done_stamp       <= expected_stamp;
-        done_stamp_valid <= expected_stamp_valid;
+        present_done(slot);
       end
       @(posedge clk);
       jet_valid  <= '0;
@@ -200,12 +205,7 @@ module tb_jet_merge;
       repeat (round_cycles - 1) @(posedge clk);
     end
     if (jet_total == 0 || !done_with_last) begin
-      frame_done       <= 1'b1;
-      done_slot        <= 2'(slot);
-      done_overflow    <= expected_overflow;
-      done_error       <= expected_error;
-      done_stamp       <= expected_stamp;
-      done_stamp_valid <= expected_stamp_valid;
+      present_done(slot);
       @(posedge clk);
       frame_done <= 1'b0;
     end
@@ -218,24 +218,14 @@ module tb_jet_merge;
       jet_valid <= '1;
       jet_data  <= {jets[4*g+3], jets[4*g+2], jets[4*g+1], jets[4*g]};
       if (g == CAP / SECTORS - 1 && done_with_last) begin
-        frame_done       <= 1'b1;
-        done_slot        <= 2'(slot);
-        done_overflow    <= expected_overflow;
-        done_error       <= expected_error;
-        done_stamp       <= expected_stamp;
-        done_stamp_valid <= expected_stamp_valid;
+        present_done(slot);
       end
       @(posedge clk);
       jet_valid  <= '0;
       jet_data   <= {SECTORS*JET_W{1'b1}};
       frame_done <= 1'b0;
       if (g == CAP / SECTORS - 1 && !done_with_last) begin
-        frame_done       <= 1'b1;
-        done_slot        <= 2'(slot);
-        done_overflow    <= expected_overflow;
-        done_error       <= expected_error;
-        done_stamp       <= expected_stamp;
-        done_stamp_valid <= expected_stamp_valid;
+        present_done(slot);
         @(posedge clk);
         frame_done <= 1'b0;
         repeat (spacing - 2) @(posedge clk);
