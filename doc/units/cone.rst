@@ -67,9 +67,15 @@ rows *b* and *b* + 16 of the 24 local columns of the engine, at address
 (phi - 16 *s* + 4) mod 64 when that is below 24. The four halo columns on each
 side are written into both engines that need them.
 
-A column is written in two cycles. The cycle after ``col_valid`` writes the
-lower rows from a copy of the column, and the next cycle writes the upper
-rows. A new column can then arrive in the second write cycle.
+The unit sends each column to the four stores as two halves of 16 rows on
+one 256-bit bus, the lower rows in the cycle after ``col_valid`` and the
+upper rows in the next cycle. Each store registers the halves that belong to
+its columns next to its banks and writes them one cycle later, so the lower
+rows are written two cycles after ``col_valid`` and the upper rows three
+cycles after it. A new column can arrive while the upper rows of the last
+one are on the bus. The halves take half the wires of a whole column across
+the die, and the enable of each store's register depends on its sector, so
+synthesis cannot merge the four copies into one.
 
 The banks have no read-during-write logic (``no_rw_check``). Reads and writes
 always address different frame slots, because a slot is read only after its

@@ -135,16 +135,48 @@ module cone_engines
   assign frame_done_slot = read_slot;
   assign engines_done    = frame_done;
 
+  // Send each column to the stores as two halves in the two cycles after
+  // col_valid, lower rows first. The stores then need half the wires of a
+  // whole column, and each registers the halves next to its own banks.
+  logic                 half_valid;
+  logic                 half_high;
+  logic [PHI_W-1:0]     half_phi;
+  logic [1:0]           half_slot;
+  logic [1:0]           current_slot;
+  logic [16*ET_W-1:0]   half_rows;
+  logic [16*ET_W-1:0]   upper_rows;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      current_slot <= '0;
+      half_valid   <= 1'b0;
+      half_high    <= 1'b0;
+    end else begin
+      if (frame_start) current_slot <= frame_slot;
+      half_valid <= col_valid || (half_valid && !half_high);
+      half_high  <= half_valid && !half_high;
+    end
+
+  always_ff @(posedge clk)
+    if (col_valid) begin
+      half_phi   <= col_phi;
+      half_slot  <= current_slot;
+      half_rows  <= col_et[16*ET_W-1:0];
+      upper_rows <= col_et[32*ET_W-1:16*ET_W];
+    end else if (half_valid && !half_high) begin
+      half_rows  <= upper_rows;
+    end
+
   // four engines in lock step
   for (genvar s = 0; s < SECTORS; s++) begin : g_engine
     cone_engine #(.SECTOR(s)) u_engine (
       .clk             (clk),
       .rst             (rst),
-      .col_valid       (col_valid),
-      .col_phi         (col_phi),
-      .col_et          (col_et),
-      .frame_start     (frame_start),
-      .frame_slot      (frame_slot),
+      .half_valid      (half_valid),
+      .half_high       (half_high),
+      .half_phi        (half_phi),
+      .half_slot       (half_slot),
+      .half_rows       (half_rows),
       .seed_valid      (seed_valid),
       .seed_survive    (seed_survive),
       .seed_eta        (seed_eta),

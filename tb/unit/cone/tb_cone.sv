@@ -316,8 +316,8 @@ module tb_cone;
   for (genvar s = 0; s < SECTORS; s++) begin : g_hazard
     always @(posedge clk)
       if (!rst && dut.g_engine[s].u_engine.s2_valid
-          && (dut.g_engine[s].u_engine.u_store.write_low || dut.g_engine[s].u_engine.u_store.write_high)
-          && dut.g_engine[s].u_engine.s2_read_slot == dut.g_engine[s].u_engine.u_store.write_slot)
+          && dut.g_engine[s].u_engine.u_store.write_enable
+          && dut.g_engine[s].u_engine.s2_read_slot == dut.g_engine[s].u_engine.u_store.write_address[7:6])
         fail($sformatf("engine %0d reads frame slot %0d while it is written", s,
                        dut.g_engine[s].u_engine.s2_read_slot));
   end
