@@ -1111,14 +1111,27 @@ Floorplan
 
 The pins fix the lane receivers to the left and right edges (lanes 0 to 15 on
 the left, 16 to 31 on the right) and the decision, Ethernet and oscillator
-pins to the top edge. The flow adds one placement rule of its own
-(``flow/floorplan.py``, run by nextpnr before placement). Each engine's 16
-tower-store banks are locked to 16 neighbouring block RAM sites, engines 0
-and 1 in the block RAM row at tile row 22 (sites 3 to 18 and 35 to 50 of 52,
-counted from the left) and engines 3 and 2 at the same sites of row 46. Every
-other cell is left to the placer. Without the rule the placer put 48 of the
-64 banks in one row, and the routing next to that row could not be resolved.
-The placement pictures of the run records show where each unit went.
+pins to the top edge. The flow adds two placement rules of its own
+(``flow/floorplan.py``, run by nextpnr before placement).
+
+Each engine's 16 tower-store banks are locked to 16 neighbouring block RAM
+sites, engines 0 and 1 in the block RAM row at tile row 22 (sites 3 to 18 and
+35 to 50 of 52, counted from the left) and engines 3 and 2 at the same sites
+of row 46. Without the rule the placer put 48 of the 64 banks in one row, and
+the routing next to that row could not be resolved.
+
+The calibration path is laid out lane by lane in the lower rows. The
+multiplier of lane *k* is locked to site 11 + *k* of the multiplier row at
+tile row 58, the table of each lane pair to the nearest free block RAM site of
+row 70 below its two multipliers, and each of the 15 slices of the seed
+finder's column store to the nearest free site of row 82 below the
+multipliers of the lanes that it holds. The four merge multipliers go to
+sites 3 to 6 of row 10, next to the decision pins. Without the order the
+tables, the multipliers and the finder were joined by crossing buses of 576
+and 512 bits.
+
+Every other cell is left to the placer. The placement pictures of the run
+records show where each unit went.
 
 Sizes and margins
 -----------------

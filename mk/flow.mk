@@ -42,13 +42,26 @@ pack: $(FLOW)/$(TOP).json $(LPF)
 # place of the unit: RTL_SEED=flow/stand_ins/seed_unit_stand_in.sv
 # FLOW=build/flow_stand_in.
 
-# full place and route of one seed, outside CI; nextpnr fails on a missed clock
-# after writing its outputs, so the summary is made before the status is returned
+# full place and route of one seed, outside CI, in two nextpnr runs so that
+# the router settings can be set on the placed design; nextpnr fails on a
+# missed clock after writing its outputs, so the summary is made before the
+# status is returned
+PNR_THREADS        ?= 4
+PNR_ROUTE_SETTINGS ?= router2/currCongWeightMult=1.1
+
 full: $(FLOW)/$(TOP).json $(LPF)
 	@mkdir -p $(FLOW)/$(RUN_NAME)
-	@echo "full: nextpnr-ecp5 seed $(PNR_SEED), log in $(FLOW)/$(RUN_NAME)/pnr.log"
-	@/usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
-	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --seed $(PNR_SEED) --pre-place flow/floorplan.py \
+	@echo "full: placing seed $(PNR_SEED), log in $(FLOW)/$(RUN_NAME)/place.log"
+	@set -o pipefail; /usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
+	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --seed $(PNR_SEED) --threads $(PNR_THREADS) \
+	  --pre-place flow/floorplan.py --no-route --write $(FLOW)/$(RUN_NAME)/placed.json \
+	  > $(FLOW)/$(RUN_NAME)/place.log 2>&1 || { tail -5 $(FLOW)/$(RUN_NAME)/place.log; exit 1; }
+	@grep -E "floorplan:|Max frequency" $(FLOW)/$(RUN_NAME)/place.log
+	@$(PYTHON) scripts/pnr_settings.py $(FLOW)/$(RUN_NAME)/placed.json $(FLOW)/$(RUN_NAME)/placed_route.json \
+	  $(PNR_ROUTE_SETTINGS)
+	@echo "full: routing, log in $(FLOW)/$(RUN_NAME)/pnr.log"
+	@/usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(RUN_NAME)/placed_route.json --lpf $(LPF) \
+	  --no-pack --no-place --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
 	  --report $(FLOW)/$(RUN_NAME)/report.json --detailed-timing-report \
 	  --write $(FLOW)/$(RUN_NAME)/routed.json --textcfg $(FLOW)/$(RUN_NAME)/$(TOP).config \
 	  > $(FLOW)/$(RUN_NAME)/pnr.log 2>&1; echo $$? > $(FLOW)/$(RUN_NAME)/pnr.status

@@ -31,7 +31,7 @@ Other targets, run outside CI:
 | `make transport-faults` | planted faults against the transport tests |
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
-| `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`), with timing summary, placement picture and bitstream |
+| `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (4) with the router settings of `PNR_ROUTE_SETTINGS`, then the timing summary, placement picture, crossing report and bitstream |
 | `make full-seeds` | the same on four seeds side by side |
 | `make ooc-cone`, `ooc-seed`, `ooc-core`, `ooc-lane`, `ooc-sys` | each unit placed and routed alone |
 
@@ -82,8 +82,8 @@ What is open (the known issues):
 
 | Item | State |
 |---|---|
-| Full place and route | does not route. On `338dee8` (flow of `05bd655`) the image takes 58,114 of 83,640 logic cells (69 %) and places on two seeds, but router2 stalls (`runs/full_pnr_routing/`). With the seed unit replaced by a small stand-in (52 %) the best of eleven trials still left 520 overused wires. So no routed clock figure, crossing report or bitstream exists. Placement estimates on seed 1 are core 49.9 MHz against 90.18, sclk_l 85.8 against 120.24, sys 120.7 against 125 |
-| Routing congestion | the congestion sits where the engines, the calibration and the seed unit share the upper half of the die, and at the deskew; the placer also puts the left lane side in the middle of the die, far from its pins, which is what limits sclk_l |
+| Full place and route | does not route. On `1704d67` the image takes 57,387 of 83,640 logic cells (68.6 %) and places in 12.5 minutes, and with the committed floorplan router2 gets down to 786 overused wires on seed 1 (1,421 on seed 2) before the overuse grows again (`runs/full_pnr_floorplan/`). So no routed clock figure, crossing report or bitstream exists. Placement estimates on seed 1 are core 58.2 MHz against 90.18, sclk_l 91.7 and sclk_r 85.8 against 120.24, sys 116.9 against 125 |
+| Routing congestion | what remains lies around the deskew, where the FIFO data of both lane sides (960 bits) meets its per-lane state; the seed unit and the column buses, which held most of it before, are now clear. The placer also keeps the lane sides away from their pins, which limits sclk_l and sclk_r |
 | Seed unit | 15,961 logic cells (27,351 before) and 90.8 to 93.4 MHz out of context against 120 MHz; its three-per-cycle pick loop limits it, with four fifths of the path in routing (`runs/ooc_seed/`) |
 | Logic use | 58,114 logic cells after packing on `338dee8`, against the requirements' estimate of 52,400 LUTs; the seed unit (not in the requirements' table) and the lane sides (13,800 against 9,600) are above their shares |
 | Duplicated code | the testbenches repeat their set-up code (the unit testbenches of core and cone, and the register polling loops of `tb/top/bench.cpp`), and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
