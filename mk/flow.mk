@@ -61,7 +61,7 @@ full: $(FLOW)/$(TOP).json $(LPF)
 	  $(PNR_ROUTE_SETTINGS)
 	@echo "full: routing, log in $(FLOW)/$(RUN_NAME)/pnr.log"
 	@/usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(RUN_NAME)/placed_route.json --lpf $(LPF) \
-	  --no-pack --no-place --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
+	  --no-pack --no-place --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-route flow/route_clocks.py \
 	  --report $(FLOW)/$(RUN_NAME)/report.json --detailed-timing-report \
 	  --write $(FLOW)/$(RUN_NAME)/routed.json --textcfg $(FLOW)/$(RUN_NAME)/$(TOP).config \
 	  > $(FLOW)/$(RUN_NAME)/pnr.log 2>&1; echo $$? > $(FLOW)/$(RUN_NAME)/pnr.status
