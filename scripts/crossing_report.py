@@ -42,7 +42,7 @@ def clock_of(event):
 def load_bounds(path):
     # each line: source clock, destination clock, and a bound: a delay in ns, 'period'
     # for the destination period, or 'skew:<ns>' for the spread between the fastest
-    # and slowest endpoint
+    # and slowest endpoint; a fourth field gives the bound of one net of the pair
     bounds = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -50,9 +50,9 @@ def load_bounds(path):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) != 3:
-                fail(f"{path}:{number}: expected 'source destination bound'")
-            bounds[(fields[0], fields[1])] = fields[2]
+            if len(fields) not in (3, 4):
+                fail(f"{path}:{number}: expected 'source destination bound [net]'")
+            bounds[tuple(fields[:2] + fields[3:])] = fields[2]
     return bounds
 
 
@@ -70,7 +70,8 @@ def main():
     bounds = load_bounds(args.bounds)
     periods = dict(PERIODS)
 
-    # collect nets whose sinks are clocked by another domain
+    # collect nets whose sinks are clocked by another domain, by clock pair or
+    # by net where a net has a bound of its own
     crossings = defaultdict(list)
     for net in nets:
         source = clock_of(net["event"])
@@ -80,19 +81,22 @@ def main():
             destination = clock_of(endpoint["event"])
             if destination is None or destination == source:
                 continue
-            crossings[(source, destination)].append((max(endpoint["delay"]), min(endpoint["delay"]),
-                                                     net["net"], endpoint["cell"]))
+            key = (source, destination, net["net"])
+            if key not in bounds:
+                key = (source, destination)
+            crossings[key].append((max(endpoint["delay"]), min(endpoint["delay"]), net["net"], endpoint["cell"]))
 
     # compare each pair with its bound
     print("| Source | Destination | Endpoints | Routed delay (ns) | Bound | Result |")
     print("|---|---|---|---|---|---|")
     failures = 0
-    for (source, destination), items in sorted(crossings.items()):
+    for key, items in sorted(crossings.items()):
+        source, destination = key[:2]
         worst = max(items)
         best = min(item[1] for item in items)
-        if (source, destination) not in bounds:
+        if key not in bounds:
             fail(f"crossing {source} -> {destination} has no bound in {args.bounds}")
-        text = bounds[(source, destination)]
+        text = bounds[key]
         if text.startswith("skew:"):
             bound = float(text[5:])
             value = worst[0] - best
@@ -105,7 +109,8 @@ def main():
             limit = f"{bound:.2f} ns"
         met = value <= bound
         failures += not met
-        print(f"| {source} | {destination} | {len(items)} | {shown} (worst {worst[0]:.2f} at {worst[2]}) | "
+        destination_text = destination if len(key) == 2 else f"{destination} ({key[2]})"
+        print(f"| {source} | {destination_text} | {len(items)} | {shown} (worst {worst[0]:.2f} at {worst[2]}) | "
               f"{limit} | {'within' if met else 'EXCEEDED'} |")
     if not crossings:
         fail("no clock-domain crossings found; the report cannot be right for this design")
