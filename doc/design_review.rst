@@ -75,9 +75,9 @@ Findings of the plan review
        ``short_right_pll_steps``, ``short_lane_phases``,
        ``short_reset_sclk_l``, ``short_reset_sclk_r``, ``short_reset_bx``,
        crossing report of the routed design
-     - exists, ``short_reset_bx`` fails (known miss), crossing report
-       planned
-     - open
+     - exists and passes, and on the routed seed 3 image every crossing is
+       within its bound
+     - closed
    * - 5
      - The event buffer was fed the calibrated 16-bit stream, which needs
        524,288 bits against 442,368 in 24 block RAMs.

@@ -424,16 +424,18 @@ Timing, crossings and build
      -
    * - ``make full``, ``make full-seeds``
      - all clocks met, hold too, on the committed seed and on at least one
-       of three others, all four reported. No run is recorded. The last
-       whole-design figure in the run records is 138 % of the device's
-       TRELLIS_COMB, from before the lane sides were halved.
-     - exists, not run
+       of three others, all four reported. Seed 3 routes, with core at
+       56.73 MHz, sclk_l at 96.85 MHz, sclk_r at 104.91 MHz and sys at
+       113.11 MHz routed, and seeds 1, 2 and 5 do not route. Hold is not
+       reported.
+     - run, fails
      -
    * - crossing report (``scripts/crossing_report.py``)
      - each clock crossing listed, synchronized, and its routed delay
        bounded, with the routed skew of ``bx_count`` and both strobes into
-       each side below 2 ns. It has no make target and needs a routed design.
-     - planned
+       each side below 2 ns. ``make full`` runs it on the routed design. On
+       the routed seed 3 image every crossing is within its bound.
+     - passes on seed 3
      - 4, c
    * - synthesis report with the event buffer
      - block RAM count, with four block RAMs for the jet lists

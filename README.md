@@ -77,21 +77,24 @@ What is met:
 - Every unit except the seed unit meets its out-of-context clock target (`runs/ooc_*`; cone
   engines 137.9 MHz for all four on `35a4fb4`).
 - Every port has its pin and I/O standard, generated from the Trellis database.
+- The whole image places and routes on seed 3 with its real pins and clock constraints
+  (`10ecf67`, `runs/full_pnr_routed/`), every clock crossing is within its bound in the
+  routed delays, and the bitstream packs. The clocks do not meet their targets yet (see below).
 
 What is open (the known issues):
 
 | Item | State |
 |---|---|
-| Full place and route | does not route. On `1704d67` the image takes 57,387 of 83,640 logic cells (68.6 %) and places in 12.5 minutes, and with the committed floorplan router2 gets down to 786 overused wires on seed 1 (1,421 on seed 2) before the overuse grows again (`runs/full_pnr_floorplan/`). So no routed clock figure, crossing report or bitstream exists. Placement estimates on seed 1 are core 58.2 MHz against 90.18, sclk_l 91.7 and sclk_r 85.8 against 120.24, sys 116.9 against 125 |
-| Routing congestion | what remains lies around the deskew, where the FIFO data of both lane sides (960 bits) meets its per-lane state; the seed unit and the column buses, which held most of it before, are now clear. The placer also keeps the lane sides away from their pins, which limits sclk_l and sclk_r |
+| Timing closure | the whole image routes on seed 3 with `make full PNR_SEED=3` on `10ecf67` (`runs/full_pnr_routed/`), and the bitstream packs. Routed, core reaches 56.73 MHz against 90.18, sclk_l 96.85 and sclk_r 104.91 against 120.24, sys 113.11 against 125, and rx and bx are met. The worst core path runs from a lane FIFO's unregistered head through the deskew's read logic to the FIFO read pointers of the other side, with 14.1 of its 17.6 ns in routing. Hold is not checked |
+| Routing | seeds 3 and 4 route and seeds 1, 2 and 5 do not (best 786 overused wires on seed 1), so routing is not yet robust. What remains of the congestion lies around the deskew, where the FIFO data of both lane sides (960 bits) meets its per-lane state (`runs/full_pnr_floorplan/`). The placer keeps the lane sides away from their pins, which limits sclk_l and sclk_r |
 | Seed unit | 15,961 logic cells (27,351 before) and 90.8 to 93.4 MHz out of context against 120 MHz; its three-per-cycle pick loop limits it, with four fifths of the path in routing (`runs/ooc_seed/`) |
-| Logic use | 58,114 logic cells after packing on `338dee8`, against the requirements' estimate of 52,400 LUTs; the seed unit (not in the requirements' table) and the lane sides (13,800 against 9,600) are above their shares |
+| Logic use | 57,387 logic cells after packing on `1704d67`, against the requirements' estimate of 52,400 LUTs; the seed unit (not in the requirements' table) and the lane sides (13,800 against 9,600) are above their shares |
 | Duplicated code | the testbenches repeat their set-up code (the unit testbenches of core and cone, and the register polling loops of `tb/top/bench.cpp`), and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | bx reset | the rule that marks decisions unstamped after a reset of bx stays in force too long if the first unstamped decision after the reset is lost |
 | Deskew | the stalls of one frame are not yet capped at one time-out (review row o) |
 | Seed unit coverage | the rule that column 0 of a frame comes at least three core cycles after column 63 of the frame before is not exercised by the unit test; the settle's two schedule hazards (pre-merge ahead of the settle, settle idle by column 16 of the next frame) are checked by the testbench, not interlocked |
 | Event buffer, accept window, readout, UDP/IP/ARP, flash controller | specified, not built; busy is driven from a register |
 | Register transport | runs over raw Ethernet frames (EtherType 0x88B5) until the UDP stack exists |
-| Crossing report | `scripts/crossing_report.py` exists; the bounds of every crossing on a routed design are not yet checked |
+| Crossing report | on the routed seed 3 image every crossing is within its bound (`runs/full_pnr_routed/`). The report measures net delays, so the skew between the bx and bx_quarter clock networks is not in the quarter strobe's figure |
 | Release items | line coverage, the netlist smoke test, the four-state Icarus run at the top, planted faults in CI, four-seed timing sign-off and the 20 ms long run are not done |
 | Review | the independent review of the clustering change (review row 9) has not been held |

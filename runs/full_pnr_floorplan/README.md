@@ -1,11 +1,11 @@
 # Column buses, hard-block floorplan and router settings
 
-The whole image still does not route, but the overuse that router2 cannot resolve fell from
+These trials led to the first routed image, recorded in `runs/full_pnr_routed/`. On seeds 1
+and 2 the whole image still does not route, but the overuse that router2 cannot resolve fell from
 about 6,100 wires to about 790, and it now lies in one area around the deskew. Two changes
 did most of it: the column stream reaches the tower stores as two 256-bit halves (`1704d67`),
 and the calibration multipliers, the calibration tables and the seed finder's column store are
-locked lane by lane under each other (`flow/floorplan.py`). There is still no routed clock
-figure, hold check, crossing report or bitstream.
+locked lane by lane under each other (`flow/floorplan.py`).
 
 ## How the runs were made
 
@@ -18,6 +18,12 @@ minutes on one thread in `runs/full_pnr_routing/`.
 
 router2 wrote its congestion by net, by wire type and by tile (`--router2-heatmap`) in three
 of the runs. Those files located the congestion in each round and decided the next change.
+
+The routing runs of this record loaded the placed design without its clock constraints, which
+nextpnr derives while it packs and does not keep in the JSON. This was found afterwards
+(`runs/full_pnr_routed/`). Their router2 timed every clock against the 12 MHz default, so the
+timing weights had little effect and the trials compare routing under little timing pressure.
+The placement runs had the constraints. `flow/route_clocks.py` now sets them for routing.
 
 ## Congestion before the changes
 
@@ -118,8 +124,8 @@ from density: the 960 bits of FIFO data of both lane sides meet in it, the right
 the other edge of the die, and it keeps 77 bits of state per lane with 32-way gathers over it.
 
 The next step is therefore the deskew: place it in the middle between the two lane sides, or
-narrow what it takes from the lane FIFOs, and then route again with the committed floorplan
-and `currCongWeightMult` 1.1.
+narrow what it takes from the lane FIFOs. Seeds 3 and 4 of the same image routed with the
+committed floorplan and `currCongWeightMult` 1.1 (`runs/full_pnr_routed/`).
 
-Not checked in these runs: routed timing of any clock, hold, the crossing report and the
-bitstream.
+Not checked in these runs: routed timing, hold, the crossing report and the bitstream, which
+the routed image of `runs/full_pnr_routed/` gives for seed 3.
