@@ -426,8 +426,8 @@ Timing, crossings and build
      - all clocks met, hold too, on the committed seed and on at least one
        of three others, all four reported. Seed 3 routes, with core at
        56.73 MHz, sclk_l at 96.85 MHz, sclk_r at 104.91 MHz and sys at
-       113.11 MHz routed, and seeds 1, 2 and 5 do not route. Hold is not
-       reported.
+       113.11 MHz routed, seed 4 routes with sys at 70.06 MHz, and seeds 1, 2
+       and 5 do not route. Hold is not reported.
      - run, fails
      -
    * - crossing report (``scripts/crossing_report.py``)

@@ -96,6 +96,7 @@ bx_quarter clock is not part of the strobe's figure.
 |---|---|---|
 | seed 3, as above but without timing weights (`timing_driven=0`) | `currCongWeightMult` 1.1 | routed at iteration 68 in 6 min 55 s; core 46.70, sclk_l 98.08, sclk_r 103.87, sys 112.13 MHz |
 | seed 3, routing run without clock constraints | `currCongWeightMult` 1.1 | routed at iteration 157; core 57.20, sclk_l 103.32, sclk_r 112.73, sys 124.22 MHz |
+| seed 4, `make full PNR_SEED=4` on `b6f3407` | `currCongWeightMult` 1.1 | routed at iteration 119 (placement 15 min 20 s, routing 9 min 17 s); core 58.33, sclk_l 109.25, sclk_r 96.12, sys 70.06, rx 215.47, bx 71.36 MHz; every crossing within its bound, and the bitstream packs |
 | seed 4, routing run without clock constraints | `currCongWeightMult` 1.1 | routed at iteration 270; core 58.19, sclk_l 109.37, sclk_r 103.47, sys 123.99 MHz |
 | seed 5, routing run without clock constraints | `currCongWeightMult` 1.1 | best 1,338 overused wires at iteration 28, then grew, stopped |
 | seeds 1 and 2 | see `runs/full_pnr_floorplan/` | did not route |
@@ -106,7 +107,9 @@ JSON keeps no clock constraints, so their routing runs timed every clock against
 the achieved ones, and the table compares them with nothing else. `flow/route_clocks.py` now
 sets the constraints again before routing.
 
-Two of the five seeds routed, so routing is not yet robust. The three placements of seed 3
+On seed 4 the worst sys path is one net, the sys reset from `rgmii.sys_rst` into a register
+bridge's synchronizer, with 13.59 ns of routing, so the reset needs a tree of its own
+registers. Two of the five seeds routed, so routing is not yet robust. The three placements of seed 3
 reached the same wire length at every reported iteration, so a seed's placement repeats.
 
 ![Placement of the whole image, seed 3](placement_seed3.png)
