@@ -23,6 +23,7 @@ FINDER_ROW = 82
 FINDER_SLICES = 15
 FINDER_SLICE_BITS = 36
 ET_BITS = 16
+RAW_BITS = 12
 MERGE_ROW, MERGE_FIRST, MERGE_MULTS = 10, 2, 4
 
 # list the sites of each hard block row from the left
@@ -67,7 +68,7 @@ for name, cell in ctx.cells:
     elif cell.type == "DP16KD" and slice_name.match(name):
         slices[int(slice_name.match(name).group(1))] = cell
     elif cell.type == "MULT18X18D" and name.startswith("core.calibration."):
-        mults[net_index(cell, "A0", "core.calibration.above") // 12] = cell
+        mults[net_index(cell, "A0", "core.calibration.above") // RAW_BITS] = cell
     elif cell.type == "MULT18X18D" and name.startswith("core.merge."):
         merge.append(cell)
 

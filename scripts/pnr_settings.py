@@ -22,9 +22,9 @@ def main():
     if settings is None or settings.get("place") is None:
         sys.exit("pnr_settings: %s is not a placed design" % args.placed)
 
-    # nextpnr keeps the settings of the placement run in the JSON, and they
-    # take precedence over its command line when the design is loaded again
-    settings["router"] = "router2"
+    # nextpnr keeps the settings of the placement run in the JSON, router
+    # included, and they take precedence over its command line when the design
+    # is loaded again
     for item in args.setting:
         name, equals, value = item.partition("=")
         if not equals or not name:
