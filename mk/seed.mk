@@ -9,7 +9,7 @@ SEED_TB    := tb/unit/seed/tb_seed_unit.sv
 SEED_CASES := tests/cases/model/directed.vec tests/cases/model/random_low.vec \
               tests/cases/model/random_max.vec tests/cases/model/random_cal.vec \
               tests/cases/seed/directed.vec
-SEED_LIMIT ?= 32
+SEED_LIMIT ?= 34
 
 .PHONY: lint-seed unit-seed unit-seed-verilator unit-seed-icarus latency-seed ooc-seed seed-cases
 
@@ -39,14 +39,17 @@ $(SEED_BUILD)/icarus/simulation.vvp: $(SEED_TB) $(RTL_SEED) rtl/pkg/jet_pkg.sv
 	  || { cat $(@D)/build.log; exit 1; }
 
 # Every vector file runs with the 2.25-cycle column spacing, the model's
-# high-occupancy frames also at one column every second cycle, one file with
+# high-occupancy frames and the unit's directed frames also at one column
+# every second cycle, the directed frames once more with column 0 three
+# cycles after column 63 of the frame before (the closest the stream
+# allows) and engines that take 40 cycles, one file with
 # a reset in the middle of a frame and one with engines that hold the first
-# frame so long that the frame behind it is lost (177 to 338 cycles lose
+# frame so long that the frame behind it is lost (175 to 336 cycles lose
 # exactly that one). The cycle limit is checked by latency-seed.
 SEED_RUN = run() { name=$$1; shift; \
 	  echo "$@: verilator $$name"; \
 	  $(SEED_BUILD)/verilator/simulation "$$@" > $(SEED_BUILD)/verilator/$$name.log 2>&1 || true; \
-	  grep -E "^(worst|PASS|FAIL)" $(SEED_BUILD)/verilator/$$name.log | sed "s/^/  /"; \
+	  grep -E "^(worst|smallest|PASS|FAIL)" $(SEED_BUILD)/verilator/$$name.log | sed "s/^/  /"; \
 	  grep -q "^PASS" $(SEED_BUILD)/verilator/$$name.log; }
 
 unit-seed-verilator: $(SEED_BUILD)/verilator/simulation
@@ -55,6 +58,8 @@ unit-seed-verilator: $(SEED_BUILD)/verilator/simulation
 	  run $$(basename $$(dirname $$file))_$$(basename $$file .vec) +vectors=$$file +limit=1000 || status=1; \
 	done; \
 	run model_random_max_burst +vectors=tests/cases/model/random_max.vec +spacing=2 +limit=1000 || status=1; \
+	run seed_directed_burst +vectors=tests/cases/seed/directed.vec +spacing=2 +limit=1000 || status=1; \
+	run seed_directed_follow +vectors=tests/cases/seed/directed.vec +spacing=2 +follow=3 +engines=40 +limit=1000 || status=1; \
 	run model_random_low_reset +vectors=tests/cases/model/random_low.vec +reset_frame=2 +limit=1000 || status=1; \
 	run model_directed_lost +vectors=tests/cases/model/directed.vec +hold_first=240 +lost_frame=1 +limit=100000 || status=1; \
 	exit $$status
@@ -82,8 +87,10 @@ unit-seed: unit-seed-verilator unit-seed-icarus
 seed-cases: $(JETMODEL)
 	$(PYTHON) tests/cases/seed/make_cases.py $(JETMODEL) tests/cases/seed/directed.vec
 
-# out-of-context timing of the whole unit, outside CI
-OOC_SEED_FREQ ?= 120
+# out-of-context timing of the whole unit on two placer seeds side by side,
+# outside CI
+OOC_SEED_FREQ  ?= 120
+OOC_SEED_SEEDS ?= 1 2
 
 ooc-seed:
 	@mkdir -p $(SEED_BUILD)/ooc
@@ -92,14 +99,20 @@ ooc-seed:
 	  yosys -q -l $(SEED_BUILD)/ooc/synth.log -p "read_slang rtl/pkg/jet_pkg.sv $(RTL_SEED) --top seed_unit; \
 	  synth_ecp5 -nowidelut -top seed_unit -json $(SEED_BUILD)/ooc/seed_unit.json; \
 	  tee -o $(SEED_BUILD)/ooc/stat.txt stat" > /dev/null
-	@echo "ooc-seed: placing and routing at $(OOC_SEED_FREQ) MHz"
-	@/usr/bin/time -f "%e s" -o $(SEED_BUILD)/ooc/pnr_time.txt \
-	  nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static --router router2 --seed 1 \
-	  --freq $(OOC_SEED_FREQ) --json $(SEED_BUILD)/ooc/seed_unit.json \
-	  --report $(SEED_BUILD)/ooc/report.json > $(SEED_BUILD)/ooc/pnr.log 2>&1 || true
-	@grep "Max frequency" $(SEED_BUILD)/ooc/pnr.log | tail -1
-	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW): " $(SEED_BUILD)/ooc/pnr.log
-	@echo "ooc-seed: synthesis $$(cat $(SEED_BUILD)/ooc/synth_time.txt), place and route $$(tail -1 $(SEED_BUILD)/ooc/pnr_time.txt)"
-	@grep -q "PASS at $(OOC_SEED_FREQ)" $(SEED_BUILD)/ooc/pnr.log
+	@echo "ooc-seed: synthesis $$(cat $(SEED_BUILD)/ooc/synth_time.txt)"
+	@echo "ooc-seed: placing and routing at $(OOC_SEED_FREQ) MHz with placer seeds $(OOC_SEED_SEEDS)"
+	@for seed in $(OOC_SEED_SEEDS); do \
+	  /usr/bin/time -f "%e s" -o $(SEED_BUILD)/ooc/pnr_time_$$seed.txt \
+	    nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static --router router2 \
+	    --seed $$seed --freq $(OOC_SEED_FREQ) --json $(SEED_BUILD)/ooc/seed_unit.json \
+	    --report $(SEED_BUILD)/ooc/report_$$seed.json > $(SEED_BUILD)/ooc/pnr_$$seed.log 2>&1 & \
+	done; wait
+	@status=0; for seed in $(OOC_SEED_SEEDS); do \
+	  log=$(SEED_BUILD)/ooc/pnr_$$seed.log; \
+	  echo "ooc-seed: placer seed $$seed, place and route $$(tail -1 $(SEED_BUILD)/ooc/pnr_time_$$seed.txt)"; \
+	  grep "Max frequency" $$log | tail -1 | sed "s/^/  /" || { echo "  no timing report"; status=1; }; \
+	  grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW): " $$log | sed "s/^/  /"; \
+	  grep -q "PASS at $(OOC_SEED_FREQ)" $$log || status=1; \
+	done; exit $$status
 
 TEST_STEPS += lint-seed unit-seed latency-seed

@@ -145,10 +145,11 @@ leaves. The frame format leaves eight slots without towers between them,
 at least 18 cycles. A RAM read never meets a write on the same address under
 these rules, so the RAM has no collision logic.
 
-A column is decided, and leaves the finder, in the cycle after the next
-column arrives. Counted from the cycle that carries column 63 (``c63``),
-column 62 leaves in cycle 1, columns 0 and 63 are decided in cycle 2,
-column 0 leaves in cycle 2 and column 63 in cycle 3.
+A column is decided in the cycle after the next column arrives and leaves
+the finder, with ``out_valid`` high, in the cycle after that. Counted from
+the cycle that carries column 63 (``c63``), column 62 is decided in cycle 1
+and leaves in cycle 2. Columns 0 and 63 are decided together in cycle 2,
+column 0 leaves in cycle 3 and column 63 in cycle 4.
 
 Column cap
 ----------
@@ -173,10 +174,9 @@ its row flags (``out_seed``).
 
 The column drops a seed, and sets the frame's overflow flag, when a group
 has a fifth seed or when the two lists hold five or more seeds together.
-Column 62 leaves the cap in cycle 3 after ``c63``, column 0 in cycle 4 and
-column 63 in cycle 5, and ``out_valid`` is high in the cycle after. The other
-columns leave at the spacing of the column stream, three cycles after the
-next column arrives.
+Column 62 leaves the cap, with ``out_valid`` high, in cycle 4 after ``c63``,
+column 0 in cycle 5 and column 63 in cycle 6. The other columns leave at the
+spacing of the column stream, four cycles after the next column arrives.
 
 Sector tables
 -------------
@@ -189,14 +189,18 @@ seeds are kept aside in a register of their own.
 
 A column passes the table as two halves of two seeds: slots 0 and 1 in the
 cycle in which the column arrives and slots 2 and 3 in the next one. Each
-half takes two cycles.
+half takes two cycles. The comparators are split into four quarters of the
+table, and each quarter takes its operands from its own register copies:
+the cap's flag for a column other than column 0, the cap's first two slots
+and the held lower half. This keeps every operand net short.
 
 1. Compare. Both seeds of the half are compared with the 14 entries of the
    work table (28 comparators on Et and eta) and with the two seeds of the
    half in the merge stage (4 comparators). Earlier columns win ties. Each
    seed of the half in the merge stage that lies above a seed moves that
    seed's place down by one, so the results against the table are shifted by
-   0, 1 or 2 places instead of being compared again.
+   0, 1 or 2 places instead of being compared again. The shifted results,
+   the places of both seeds in the table after the merge, are registered.
 2. Merge. The half is merged into the table. Entries pushed past entry 13 and
    seeds that do not fit set the overflow flag. Entries past the last seed
    hold zeros. The first column of a sector (1, 16, 32, 48) clears the table.
@@ -265,31 +269,71 @@ entries per cycle. An entry holds Et, eta, local column, sector and its
 index in the sector table. The settle owns the read ports of list A except
 in phase 1, when no frame can be settling.
 
-Phase 2 can still run when the settle starts. It begins at least 30 cycles
-before column 63 and writes one entry per cycle, and the settle reads about
-three entries per cycle from cycle 9 after column 63, so every entry is
-written before the settle needs it. The settle would wait for an unwritten
-entry, and the testbench fails on any cycle in which it waits.
+Phase 2 can still run when the settle starts, and it decides how far ahead
+of the settle the list is. The finished table of sector 2 goes to the
+pre-merge only when column 48 is merged, not when column 47 is, because the
+work table holds it complete only in that cycle. At one column every second
+cycle, column 48 arrives 30 cycles before ``c63``, the table is loaded in
+cycle ``c63`` - 23, and entry *k* is written in cycle ``c63`` - 22 + *k*, so
+entry 41 is written in cycle 19. When the 42 hardest seeds of the frame lie
+in sectors 0 to 2, every group takes three list entries, and group *g* is
+picked in cycle 11 + *g* while the banks read entries up to 3 *g* + 11 for the
+row behind the window. Entry 3 *g* + 11 is written 20 - 2 *g* cycles before
+it is read, which leaves 1 cycle for entry 41 (group 10). At the spacing of
+the column stream (2, 2, 2 and 3 cycles) column 48 comes 3 cycles earlier
+and the lead is 4 cycles. The settle reads an entry again until it is
+written and waits while one is missing, so a late list costs cycles, not a
+wrong result. The testbench reports the smallest lead and fails on any cycle
+in which the settle waits.
 
 Settle
 ------
 
-The settle merges three sorted lists in global key order: the pre-merged
-list of sectors 0 to 2, sector 3 and the seeds of column 0. Sector 3 is read
-from the interface registers, where it is loaded when the settle takes the
-frame. Only the first three remaining entries of a list can be taken in a
-cycle, so they are its heads. The list and sector 3 have one head per bank
-(entry *k* in bank *k* mod 3), and a one-hot turn register marks the bank
-that holds the highest remaining entry. The seeds of column 0 that are left
-are moved to the front of a window of four, so their places are fixed and
-only the first three are compared.
+The settle merges two sorted lists in global key order: the pre-merged list
+of sectors 0 to 2 and the late list, which holds sector 3 and the seeds of
+column 0. Sector 3 is read from the interface registers, where it is loaded
+when the settle takes the frame.
 
-Every head is compared with the heads of the other two lists (27
-comparators on valid, Et and eta). A tie in Et and eta goes to the lower
-phi: column 0 wins against everything, and sectors 0 to 2 win against
-sector 3. A head is taken when its place in its own list plus the number of
-heads of the other two lists above it is less than three. That sum is also
-its member slot. An empty head loses every compare.
+1. Order. In the cycle after the load, every seed of column 0 is compared
+   with every entry of sector 3 (56 comparators). A tie in Et and eta goes
+   to column 0, which has the lower phi. Seed *i* of column 0 then has late
+   place *i* + *k*, where *k* entries of sector 3 beat it, and entry *j* of
+   sector 3 has place *j* + *k*, where *k* seeds of column 0 beat it. Both
+   counts are read off where a row or a column of the compares changes.
+2. Place. In the next cycle every entry is written to its late place.
+
+Each list is read through a window of six registers that hold its next six
+entries in key order, so the compares start from registers. Behind the
+window a list is kept in three banks (entry *k* in bank *k* mod 3), and a
+one-hot turn marks the bank of the entry that follows the window. The list of
+sectors 0 to 2 keeps the next entry of each bank in a register and reads the
+row after it from the distributed RAM when the bank gives its entry to the
+window. An entry that the pre-merge has not written yet is read again in
+every cycle, and the windows wait while one is missing. The late list is
+four registers per bank behind its window, which shift up when the bank
+gives an entry.
+
+A group takes the first three entries of both windows together. With list
+entry *a* + *i* and late entry *b* + *j* compared as (*i*, *j*), the three pairs
+with *i* + *j* = 2 say how many of the three come from the list: (0, 2) for
+one or more, (1, 1) for two or more and (2, 0) for three. Because both lists
+are sorted, the three bits are a thermometer. The pair (0, 0) decides the
+first member, and (0, 1) and (1, 0) the second. A tie in Et and eta goes to
+the list against sector 3 and to column 0 against the list. Empty entries
+hold zeros, lose every compare and stay behind all seeds.
+
+Those six compares come from registers. While a group is picked, the 15
+pairs with *i* + *j* from 3 to 5 are compared, which holds the six pairs of
+the next group whatever this group takes. The thermometer of the group then
+selects the next six from the 15 through a two-level multiplexer, and moves
+each window on by its count through a multiplexer of the same form. The
+pick loop is a register, that multiplexer and the bank enables. The counts
+of the group and the decision to go on are kept in several register copies,
+because they drive about a thousand multiplexer inputs and enables, and the
+decision is registered from the next state of the banks. The six compares of
+the first group are formed in the ordering cycles from 12 compares of the
+first three list entries with the first three seeds of sector 3 and of
+column 0.
 
 Sector 0 keeps its 14 highest seeds of columns 1 to 15 and column 0
 together. The settle counts the members of sector 0 in key order and drops
@@ -298,7 +342,8 @@ and it sets the overflow flag of the frame.
 
 Each group passes four stages, and every stage takes a new group each cycle.
 
-1. Pick. The heads are compared and the members of the group are chosen.
+1. Pick. The window heads and the group's compares are registered, and the
+   compares of the next group are formed.
 2. Place. The members are put into their slots.
 3. Test. Members of sector 0 past the 14th are dropped and the rank is
    counted. Every entry that a member can reach is tested against its cone,
@@ -320,21 +365,26 @@ and (1, 3), and the seeds of column 0 when it can reach sector 0. That is 32
 entry tests per member, and with the 3 tests among the members and the 9
 against the group before, 108 cone tests per cycle.
 
-The cone test takes the member's position moved down by 4 in eta and phi, so
+The cone test takes the member's position moved down by 4 in eta and phi,
+held in three register copies, one per group of tests, so
 the cone's 9 x 9 box lies at 0 to 8 of both differences. Both differences are
 formed modulo 64 in 6 bits. This is exact for eta too, because eta minus the
 moved member eta lies within -27 to 35. A 5-bit eta difference would alias
 (eta 31 against a member at eta 0) and is not used.
 
-The merge stops when no head is left, which is found in the cycle after the
-last group is picked.
+The merge stops when no entry is left in either window, which is found in
+the cycle after the last group is picked.
 
 Hand-over
 ---------
 
-The settle takes a frame when the frame is final in the tables and the
+The settle takes a frame when the frame is final in the tables, the
 engines have released the frame before (``engines_done`` since the last
-``settle_done``). It loads sector 3 into the interface registers, clears the
+``settle_done``) and the pre-merge has written eight entries of its list or
+finished it. The last condition is always met by cycle 8 after ``c63`` at the
+column spacing of the stream, and it keeps the rows that the settle reads in
+its first three cycles from being read before they are written. It loads
+sector 3 into the interface registers, clears the
 other entries and then writes the entries of sectors 0 to 2 group by group.
 The interface registers are therefore also the work registers of the settle,
 and the unit holds two frames: one on the interface and one in the tables.
@@ -347,22 +397,23 @@ of ``SEED_STATUS`` is set. The tables keep it until column 1 of the
 following frame is merged. A frame that the settle has not taken by then is
 dropped without a ``settle_done`` and counted in ``SEED_LOST``. The
 testbench measured the limits with the model's directed frames: a first
-frame held for 176 cycles after its ``settle_done`` loses nothing, 177 to
-338 cycles lose exactly the frame behind it, and 339 cycles lose the second
+frame held for 174 cycles after its ``settle_done`` loses nothing, 175 to
+336 cycles lose exactly the frame behind it, and 337 cycles lose the second
 frame behind it too.
 
 A frame is taken as soon as it is final only if the engines have released
 the frame before by cycle 7 after its column 63. With 162 cycles per frame
-that is 137 cycles after the latest ``settle_done`` (cycle 32), and the
-engines' 135 cycles fit. A later release delays the settle of that frame by
-the difference.
+that is 135 cycles after the latest ``settle_done`` (cycle 34), and the
+engines take exactly 135 cycles for 14 rounds, so no cycle is left to spare.
+A later release delays the settle of that frame by the difference.
 
 Schedule
 --------
 
 Counted in core cycles from the cycle that carries column 63 (``c63``), for
 the frame of ``tests/cases/model/directed.vec`` with 56 valid seeds, with the
-engines free.
+engines free. A part's output is counted in the cycle in which its valid bit
+is high.
 
 .. list-table::
    :header-rows: 1
@@ -373,12 +424,12 @@ engines free.
    * - 0
      - column 63 arrives
    * - 2
-     - column 62 is decided
+     - column 62 leaves the finder
    * - 3
-     - column 0 is decided
+     - column 0 leaves the finder
    * - 4
-     - column 63 is decided, column 62 leaves the cap and its upper half is
-       compared
+     - column 63 leaves the finder, column 62 leaves the cap and its upper
+       half is compared
    * - 5
      - column 0 leaves the cap and is kept aside, the upper half of column
        62 is merged and its lower half compared
@@ -388,29 +439,35 @@ engines free.
    * - 7
      - the upper half of column 63 is merged and its lower half compared
    * - 8
-     - the lower half of column 63 is merged and the settle takes the frame
+     - the lower half of column 63 is merged, the settle takes the frame and
+       reads the first row of the list
    * - 9
-     - group 0 is picked
+     - sector 3 and column 0 are compared, the second row of the list is
+       read
    * - 10
-     - group 0 is placed, group 1 is picked
+     - the late list is written and the compares of group 0 are formed
    * - 11
-     - group 0 is tested
+     - group 0 is picked
    * - 12
+     - group 0 is placed, group 1 is picked
+   * - 13
+     - group 0 is tested
+   * - 14
      - group 0 is resolved
-   * - 9 to 27
+   * - 11 to 29
      - groups 0 to 18 are picked
-   * - 28
-     - no head is left
-   * - 31
+   * - 30
+     - no entry is left
+   * - 33
      - ``settle_done``
 
-A frame whose merge takes *G* groups gives ``settle_done`` in cycle 12 + *G*.
+A frame whose merge takes *G* groups gives ``settle_done`` in cycle 14 + *G*.
 *G* is the number of merged seeds divided by three and rounded up. The merged
 seeds are the kept seeds of the frame plus the members of sector 0 past the
 14th, which column 0 can push out of sector 0. There are at most 60, so
-``settle_done`` comes at most 32 cycles after column 63. ``make
-latency-seed`` checks 32 cycles on the model's and the unit's directed
-frames, which reach 31 and 32 cycles.
+``settle_done`` comes at most 34 cycles after column 63. ``make
+latency-seed`` checks 34 cycles on the model's and the unit's directed
+frames, which reach 33 and 34 cycles.
 
 A frame is settled between its column 63 and column 16 of the next frame.
 The settle must be idle when column 16 is merged, because the pre-merge then
@@ -448,15 +505,24 @@ packing), 4,458 flip-flops and 40 DPR16X4 for the lists.
      - 2,889
      - 27 merge comparators, 108 cone tests and the interface registers
 
-The whole unit, with the finder and the cap, takes 15,961 TRELLIS_COMB,
-6,887 flip-flops, 15 DP16KD and 44 DPR16X4 after packing, and no
-multiplier. It does not meet 120 MHz out of context. Two runs of ``make
-ooc-seed`` on the same sources reached 90.8 and 93.4 MHz routed, and the
-settle alone reaches 96 to 105 MHz. The worst
-path is the pick loop of the settle: a head register, one compare, three LUT
-levels and the enable of the head registers. Routing takes 8.8 ns of its
-11.0 ns. The run record Seed unit out of context gives the figures by part
-and the paths.
+The table above gives the parts before the settle was rebuilt on two lists.
+The rebuilt settle alone synthesized to 7,047 LUT4 and 1,666 carry cells
+(7,047 + 2 x 1,666 = 10,379) and 3,508 flip-flops in its first version,
+with 83 comparators (56 that order the late list, 15 look-ahead compares
+and 12 for the first group) and the same 108 cone tests. The parts were not
+synthesized alone again after the register copies of the later runs.
+
+The whole unit, with the finder and the cap, takes 12,538 LUT4 and 3,216
+carry cells after synthesis (18,970 LUT4 plus two per carry cell), 21,164
+TRELLIS_COMB and 7,946 flip-flops after packing, 15 DP16KD and 44 DPR16X4,
+and no multiplier (``make ooc-seed`` on ``edd7f07``). It does not meet 120
+MHz out of context: placer seeds 1 and 2 reach 104.99 and 98.63 MHz routed,
+against 90.8 and 93.4 MHz with the three-way pick. The pick loop no longer
+sets the limit. The worst paths of that run lie in the cap's merge (9.52
+ns) and in the tables' compare stage, where a half is compared with the
+half being merged and its places are formed (10.14 ns), and routing takes
+about four fifths of both. The run record Seed unit out of context gives
+every run and its paths.
 
 Registers
 ---------
@@ -509,6 +575,12 @@ hold a frame. In every cycle it checks the hazards of the structure.
      - the settle runs while sector 1 is merged
    * - pre-merge ahead
      - the settle waits for a list entry in any cycle
+   * - column 0 after column 63
+     - column 0 of a frame comes less than three cycles after column 63 of
+       the frame before
+
+The testbench also reports the smallest lead of the pre-merge over the
+settle, the cycles from the write of a list entry to its read.
 
 You run it with ``make unit-seed``, and the cycle limit with
 ``make latency-seed``.
@@ -531,10 +603,16 @@ You run it with ``make unit-seed``, and the cycle limit with
        sectors 3 and 0 with four seeds in each of columns 62, 63 and 0, ties
        across the wrap, one plateau over the whole map, 16 seeds in columns
        62 and 0, dense maps with many ties, columns with five or six seeds
-       in one group of eight and none in the other, and a frame whose three
-       hardest seeds lie in column 0 while sector 0 has room
+       in one group of eight and none in the other, a frame whose three
+       hardest seeds lie in column 0 while sector 0 has room, and a frame
+       whose 42 hardest seeds lie in sectors 0 to 2 (``list_first``)
    * - burst
-     - the 50 percent frames with one column every second cycle
+     - the 50 percent frames and the unit's directed frames with one column
+       every second cycle. ``list_first`` gives the smallest lead, 1 cycle.
+   * - follow
+     - the unit's directed frames with one column every second cycle, column
+       0 three cycles after column 63 of the frame before and engines that
+       take 40 cycles
    * - reset
      - a core reset during column 30 of a frame, with a register read in the
        first cycle after it
@@ -549,7 +627,12 @@ you change the model, rerun ``make seed-cases`` and review the difference.
 The checks were seen to fail on copies of the tables, the pre-merge and the
 settle with a planted fault. Each copy ran ``model/directed.vec``,
 ``seed/directed.vec``, ``random_max.vec``, the burst run and the lost-frame
-run.
+run. The faults of the first table were planted in the settle with a
+three-way pick, before its pick was rebuilt on two lists. Those of the test
+and resolve stages concern code that did not change. The faults of the
+second table were planted in the rebuilt settle and tables, the last two on
+``edd7f07`` and the others on earlier commits of the same structure, with the
+burst run of ``seed/directed.vec`` in place of the model's burst run.
 
 .. list-table::
    :header-rows: 1
@@ -592,7 +675,31 @@ run.
      - ``seed/directed.vec``, by its frame whose three hardest seeds lie in
        column 0
 
-The last fault passed every run until that frame was added, because the
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault in the rebuilt settle
+     - Failing runs
+   * - a tie in Et and eta goes to sector 3 against the list
+     - all five
+   * - the late window moves on by the count of the list
+     - all five
+   * - column 0 loses its ties against sector 3 when the late list is
+       ordered
+     - all but ``random_max.vec``
+   * - the compares of the first group take sector 3 in place of column 0
+     - all but ``random_max.vec``
+   * - the settle reads a list entry again until five more are written
+     - the burst run of ``seed/directed.vec``, by the pre-merge ahead check
+   * - the tables ignore a shift by two places of the lower seed of a half,
+       in the compare stage where the places are now formed
+     - all but ``random_max.vec``
+   * - column 0 comes two cycles after column 63 (run ``follow`` with a
+       gap of two)
+     - the follow run, by the column 0 check on every frame
+
+The fault of the column 0 window passed every run until its frame was added, because the
 only other group that takes three seeds of column 0 lies in a frame whose
 sector 0 is full. A copy of the column cap that sets the drop flag only for
 seeds that fall outside both groups of eight fails ``seed/directed.vec`` on

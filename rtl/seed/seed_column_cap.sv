@@ -23,6 +23,9 @@ module seed_column_cap
   output logic [PHI_W-1:0]      out_phi,
   output logic [1:0]            out_slot,
   output logic                  out_drop,
+  output logic [3:0]            out_middle,
+  output logic [4*2*ET_W-1:0]   out_pair_et,
+  output logic [4*2*ETA_W-1:0]  out_pair_eta,
   output logic [3:0]            out_seed,
   output logic [4*ET_W-1:0]     out_et,
   output logic [4*ETA_W-1:0]    out_eta
@@ -115,6 +118,28 @@ module seed_column_cap
     end
   end
 
+  // A column other than column 0 goes to the sector tables. The flag is a
+  // register in four copies, so that each drives a quarter of the tables'
+  // compare operands, and the keep attribute stops synthesis from merging
+  // them.
+  for (genvar copy = 0; copy < 4; copy++) begin : middle_register
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)
+        out_middle[copy] <= 1'b0;
+      else
+        out_middle[copy] <= list_run && list_phi != '0;
+  end
+
+  // The merge compares read their own copy of the held Et, so that the
+  // slot multiplexer and the compares can be placed apart.
+  logic [7:0]          key_valid;
+  logic [8*ET_W-1:0]   key_et;
+
+  (* keep *) always_ff @(posedge clk) begin
+    key_valid <= list_valid;
+    key_et    <= list_et;
+  end
+
   always_ff @(posedge clk) begin
     list_phi     <= in_phi;
     list_slot    <= in_slot;
@@ -144,8 +169,8 @@ module seed_column_cap
     for (int low = 0; low < 4; low++)
       for (int high = 0; high < 4; high++)
         low_wins[low][high] = low + high < 4
-                              && lower_wins(held_valid[low], held_et[low*ET_W +: ET_W],
-                                            held_valid[4 + high], held_et[(4 + high)*ET_W +: ET_W]);
+                              && lower_wins(key_valid[low], key_et[low*ET_W +: ET_W],
+                                            key_valid[4 + high], key_et[(4 + high)*ET_W +: ET_W]);
 
     for (int member = 0; member < 4; member++) begin
       for (int slot = 0; slot < 4; slot++) begin
@@ -197,6 +222,15 @@ module seed_column_cap
     out_seed <= slot_seed;
     out_et   <= slot_et;
     out_eta  <= slot_eta;
+  end
+
+  // The first two slots also go to the four quarters of the table compares,
+  // each from its own register copy.
+  for (genvar copy = 0; copy < 4; copy++) begin : pair_register
+    (* keep *) always_ff @(posedge clk) begin
+      out_pair_et[copy*2*ET_W +: 2*ET_W]    <= slot_et[0 +: 2*ET_W];
+      out_pair_eta[copy*2*ETA_W +: 2*ETA_W] <= slot_eta[0 +: 2*ETA_W];
+    end
   end
 
 endmodule

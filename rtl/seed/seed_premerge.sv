@@ -72,9 +72,10 @@ module seed_premerge
   logic [LIST_W-1:0] next_entry;
 
   always_comb begin
+    // The settle is idle when sector 1 is loaded and drives row 0, which
+    // gives the first entry of list A to the head.
     for (int bank = 0; bank < 3; bank++)
-      address[bank] = (running && phase == 2'd1) || (sector_load && sector_index == 2'd1)
-                      ? (sector_load ? 4'd0 : read_row) : read_address[bank*4 +: 4];
+      address[bank] = running && phase == 2'd1 ? read_row : read_address[bank*4 +: 4];
     bank_data[0] = bank0[address[0]];
     bank_data[1] = bank1[address[1]];
     bank_data[2] = bank2[address[2]];
@@ -106,9 +107,22 @@ module seed_premerge
     return seed_beats(a[ORDER_W-1 -: ET_W], a[ETA_W-1:0], b[ORDER_W-1 -: ET_W], b[ETA_W-1:0], tie_to_a);
   endfunction
 
+  // The table is not shifted but read through a one-hot pointer into a head
+  // register, which keeps the take off the enables of the whole table.
+  logic [ENTRY_W-1:0] source_now;
+  logic [DEPTH:0]     source_after;
+  logic [ENTRY_W-1:0] source_next;
+
   always_comb begin
-    source_valid = running && source[ENTRY_W-1];
-    source_head  = {source[ENTRY_W-2:0], source_sector, source_entry};
+    source_next = '0;
+    for (int entry = 1; entry < DEPTH; entry++)
+      if (source_after[entry])
+        source_next |= source[entry*ENTRY_W +: ENTRY_W];
+  end
+
+  always_comb begin
+    source_valid = running && source_now[ENTRY_W-1];
+    source_head  = {source_now[ENTRY_W-2:0], source_sector, source_entry};
     // the list holds lower sectors, so it wins ties
     take_list    = running && head_valid && (!source_valid || beats(head[LIST_W-1 -: ORDER_W], source_head[LIST_W-1 -: ORDER_W], 1'b1));
     take_source  = source_valid && !take_list;
@@ -138,6 +152,8 @@ module seed_premerge
   always_ff @(posedge clk) begin
     if (sector_load) begin
       source        <= sector_entries;
+      source_now    <= sector_entries[0 +: ENTRY_W];
+      source_after  <= (DEPTH+1)'(2);
       source_sector <= sector_index;
       source_entry  <= '0;
       phase         <= sector_index;
@@ -151,8 +167,9 @@ module seed_premerge
       write_row     <= '0;
     end else if (running) begin
       if (take_source) begin
-        source       <= {{ENTRY_W{1'b0}}, source[DEPTH*ENTRY_W-1:ENTRY_W]};
         source_entry <= source_entry + 4'd1;
+        source_now   <= source_next;
+        source_after <= {source_after[DEPTH-1:0], 1'b0};
       end
       if (take_list) begin
         head       <= next_entry;

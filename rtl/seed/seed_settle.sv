@@ -151,9 +151,12 @@ module seed_settle
   logic shown;
   logic load;
   logic drop_zero;
+  logic sort_one;
+  logic sort_two;
 
-  // The frame is taken when it is in the tables and the settle and the
-  // interface are free. The decision is made a cycle ahead from the state
+  // The frame is taken when it is in the tables, the settle and the
+  // interface are free, and the pre-merge has written eight list entries or
+  // finished the list. The decision is made a cycle ahead from the state
   // that the tables and the settle will have, so that the load is a
   // register. Each copy of it drives a share of the interface registers,
   // and the keep attribute stops synthesis from merging the copies.
@@ -162,11 +165,13 @@ module seed_settle
   logic             busy_next;
   logic             shown_next;
   logic             load_next;
+  logic             list_ready;
   logic [LOADS-1:0] load_copy;
 
   assign busy_next  = !settle_done && (load || busy);
   assign shown_next = (r_valid && r_last) || (shown && !engines_done);
-  assign load_next  = final_coming && !busy_next && !shown_next;
+  assign list_ready = list_done || list_count >= 6'd8;
+  assign load_next  = final_coming && !busy_next && !shown_next && list_ready;
 
   for (genvar copy = 0; copy < LOADS; copy++) begin : load_register
     logic taken;
@@ -184,347 +189,398 @@ module seed_settle
   assign final_ready    = load;
   assign result_waiting = final_valid && !final_ready;
 
-  // heads of the merged list, one per bank (bank b holds entries b, b + 3, ...)
-  logic [3*LIST_W-1:0] list_head;
-  logic [2:0]          list_valid;
-  logic [3*4-1:0]      list_row;
-  logic [3*6-1:0]      list_index;
-  // one-hot bank that holds the highest remaining entry
-  logic [2:0]          list_turn;
+  // Entries of both merged lists share one format. The tie bit gives a tie
+  // in Et and eta to the list of sectors 0 to 2, which holds for a valid
+  // seed of sector 3 and not for a seed of column 0 or an empty entry.
+  localparam int PE_W      = 34;
+  localparam int PE_TIE    = 33;
+  localparam int PE_FIRST  = 32;
+  localparam int PE_VALID  = 31;
+  localparam int PE_ET     = 15;
+  localparam int PE_ETA    = 10;
+  localparam int PE_COL    = 6;
+  localparam int PE_SECTOR = 4;
 
-  // heads of sector 3, one per bank
-  logic [3*ENTRY_W-1:0] three_head;
-  logic [3*5-1:0]       three_depth;
-  logic [2:0]           three_turn;
+  // an entry of the list of sectors 0 to 2 beats an entry of the late list
+  function automatic logic list_beats(input logic [PE_W-1:0] a, input logic [PE_W-1:0] b);
+    return beats(a[PE_VALID], a[PE_ET +: ET_W], a[PE_ETA +: ETA_W],
+                 b[PE_VALID], b[PE_ET +: ET_W], b[PE_ETA +: ETA_W], b[PE_TIE]);
+  endfunction
 
-  // Read the next list entry of a bank whose head is valid, and the head
-  // itself while it waits for the pre-merge to write it.
+  // empty entries hold zeros, so that they lose every compare
+  function automatic logic [PE_W-1:0] list_entry(input logic valid, input logic [LIST_W-1:0] data);
+    return {2'b00, valid, valid ? data : LIST_W'(0)};
+  endfunction
+
+  // seeds of sector 3 from the interface registers, loaded with the frame
+  logic [DEPTH*PE_W-1:0] three_entry;
+  // seeds of column 0
+  logic [4*PE_W-1:0]     first_entry;
+
+  always_comb begin
+    for (int seed = 0; seed < DEPTH; seed++)
+      three_entry[seed*PE_W +: PE_W] = {if_valid[3*DEPTH + seed], 1'b0, if_valid[3*DEPTH + seed],
+                                        if_et[(3*DEPTH + seed)*ET_W +: ET_W],
+                                        if_eta[(3*DEPTH + seed)*ETA_W +: ETA_W],
+                                        if_col[(3*DEPTH + seed)*4 +: 4], 2'd3, 4'(seed)};
+    for (int seed = 0; seed < 4; seed++)
+      first_entry[seed*PE_W +: PE_W] = {1'b0, 1'b1, first_valid[seed],
+                                        first_valid[seed] ? first_et[seed*ET_W +: ET_W] : ET_W'(0),
+                                        first_valid[seed] ? first_eta[seed*ETA_W +: ETA_W] : ETA_W'(0),
+                                        4'd0, 2'd0, 4'(seed)};
+  end
+
+  // Both lists are read through windows of six entries in key order, which
+  // feed the compares straight from registers. Behind each window a list is
+  // kept in three banks (entry k in bank k mod 3), the list of sectors 0 to
+  // 2 in the distributed RAM with its next entry per bank in a register,
+  // the late list in registers, four rows per bank. A one-hot turn marks
+  // the bank of the entry that follows a window.
+  logic [6*PE_W-1:0]    list_window;
+  logic [6*PE_W-1:0]    late_window;
+  logic [3*PE_W-1:0]    list_next;
+  logic [3*4-1:0]       list_fetch;
+  logic [3*7-1:0]       list_index;
+  logic [2:0]           list_turn;
+  logic [2:0]           list_held;
+  logic [3*4*PE_W-1:0]  late_row;
+  logic [2:0]           late_turn;
+
+  // The next entry of a bank is read again until the pre-merge has written
+  // it, and the windows wait while any of them is missing.
+
+  // entries that follow the windows, in key order
+  logic [3*PE_W-1:0] list_follow;
+  logic [3*PE_W-1:0] late_follow;
+
+  always_comb begin
+    list_follow = '0;
+    late_follow = '0;
+    for (int place = 0; place < 3; place++)
+      for (int turn = 0; turn < 3; turn++) begin
+        if (list_turn[turn])
+          list_follow[place*PE_W +: PE_W] = list_next[((turn + place) % 3)*PE_W +: PE_W];
+        if (late_turn[turn])
+          late_follow[place*PE_W +: PE_W] = late_row[((turn + place) % 3)*4*PE_W +: PE_W];
+      end
+  end
+
+  // Read the next row of each bank. The first three rows are read in the
+  // cycle of the load and the two after it.
   always_comb
     for (int bank = 0; bank < 3; bank++)
-      list_address[bank*4 +: 4] = list_row[bank*4 +: 4] + {3'd0, list_valid[bank]};
+      list_address[bank*4 +: 4] = busy ? list_fetch[bank*4 +: 4] : 4'd0;
 
-  // head fields
-  logic [2:0]         list_key_valid;
-  logic [3*ET_W-1:0]  list_et;
-  logic [3*ETA_W-1:0] list_eta;
-  logic [2:0]         three_key_valid;
-  logic [3*ET_W-1:0]  three_et;
-  logic [3*ETA_W-1:0] three_eta;
+  // Order sector 3 and column 0 in the cycle after the load. Column 0 wins
+  // ties, because its phi is the lowest. The first entries of the list are
+  // also compared with the first seeds of both, which gives the compares of
+  // the first group without a cycle of its own.
+  logic [4*DEPTH-1:0] first_over_three;
+  logic [5:0]         list_over_three;
+  logic [5:0]         list_over_first;
 
-  always_comb
-    for (int bank = 0; bank < 3; bank++) begin
-      list_key_valid[bank]          = list_valid[bank];
-      list_et[bank*ET_W +: ET_W]    = list_head[bank*LIST_W + 15 +: ET_W];
-      list_eta[bank*ETA_W +: ETA_W] = list_head[bank*LIST_W + 10 +: ETA_W];
-      three_key_valid[bank]          = three_head[bank*ENTRY_W + 25];
-      three_et[bank*ET_W +: ET_W]    = three_head[bank*ENTRY_W + 9 +: ET_W];
-      three_eta[bank*ETA_W +: ETA_W] = three_head[bank*ENTRY_W + 4 +: ETA_W];
-    end
-
-  // The seeds of column 0 that are left move down to the front of a window
-  // of four, so only the first three are compared and their places are
-  // fixed. The fourth can never be taken before the first three are.
-  logic [3:0]         window_open;
-  logic [4*ET_W-1:0]  window_et;
-  logic [4*ETA_W-1:0] window_eta;
-  logic [1:0]         window_base;
-
-  // Compare the heads of different lists. On equal Et and eta the lower
-  // phi wins: column 0 against everything, sectors 0 to 2 against sector 3.
-  logic [8:0] list_over_three;
-  logic [8:0] first_over_list;
-  logic [8:0] first_over_three;
-
-  always_comb begin
-    for (int a = 0; a < 3; a++)
-      for (int b = 0; b < 3; b++)
-        list_over_three[a*3 + b] = beats(list_key_valid[a], list_et[a*ET_W +: ET_W], list_eta[a*ETA_W +: ETA_W],
-                                         three_key_valid[b], three_et[b*ET_W +: ET_W], three_eta[b*ETA_W +: ETA_W], 1'b1);
-    for (int place = 0; place < 3; place++)
-      for (int b = 0; b < 3; b++) begin
-        first_over_list[place*3 + b]  = beats(window_open[place], window_et[place*ET_W +: ET_W],
-                                              window_eta[place*ETA_W +: ETA_W], list_key_valid[b],
-                                              list_et[b*ET_W +: ET_W], list_eta[b*ETA_W +: ETA_W], 1'b1);
-        first_over_three[place*3 + b] = beats(window_open[place], window_et[place*ET_W +: ET_W],
-                                              window_eta[place*ETA_W +: ETA_W], three_key_valid[b],
-                                              three_et[b*ET_W +: ET_W], three_eta[b*ETA_W +: ETA_W], 1'b1);
-      end
-  end
-
-  // Pick the three highest heads. A head is taken when its place in its
-  // own list plus the heads of the other two lists above it is below
-  // three. The place of a list head is one-hot by bank: bank b comes first
-  // when the turn is at b and third when it is at the bank after b. The
-  // place is added into the two counts, which keeps the take at two LUT
-  // levels after the compares. An empty head loses every compare, and the
-  // members are masked with the valid bits later.
-  logic stall;
-  logic advance;
-
-  // set bits plus an extra one, saturated at 3
-  function automatic logic [1:0] count_of_three(input logic [2:0] bits, input logic extra);
-    logic [2:0] count;
-    count = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(extra);
-    return count[2] ? 2'd3 : count[1:0];
+  // pairs (list entry, late entry) of one group, whose places add up to at
+  // most two: (0, 0), (0, 1), (1, 0), (0, 2), (1, 1), (2, 0)
+  function automatic int pair_list(input int pair);
+    return pair == 2 || pair == 4 ? 1 : pair == 5 ? 2 : 0;
   endfunction
 
-  (* keep *) logic [3*2-1:0] list_by_three, list_by_first, three_by_list, three_by_first;
-  (* keep *) logic [3*2-1:0] first_by_list, first_by_three;
-
-  always_comb begin
-    for (int bank = 0; bank < 3; bank++) begin
-      logic [2:0] other;
-      logic [2:0] first;
-      logic       second_or_third;
-      logic       third;
-      for (int index = 0; index < 3; index++) begin
-        other[index] = !list_over_three[bank*3 + index];
-        first[index] = first_over_list[index*3 + bank];
-      end
-      second_or_third = !list_turn[bank];
-      third           = list_turn[(bank + 1) % 3];
-      list_by_three[bank*2 +: 2] = count_of_three(other, third);
-      list_by_first[bank*2 +: 2] = count_of_three(first, second_or_third);
-      for (int index = 0; index < 3; index++) begin
-        other[index] = list_over_three[index*3 + bank];
-        first[index] = first_over_three[index*3 + bank];
-      end
-      second_or_third = !three_turn[bank];
-      third           = three_turn[(bank + 1) % 3];
-      three_by_list[bank*2 +: 2]  = count_of_three(other, third);
-      three_by_first[bank*2 +: 2] = count_of_three(first, second_or_third);
-    end
-    for (int place = 0; place < 3; place++) begin
-      logic [2:0] lists;
-      logic [2:0] threes;
-      for (int index = 0; index < 3; index++) begin
-        lists[index]  = !first_over_list[place*3 + index];
-        threes[index] = !first_over_three[place*3 + index];
-      end
-      first_by_list[place*2 +: 2]  = count_of_three(lists, place == 2);
-      first_by_three[place*2 +: 2] = count_of_three(threes, place >= 1);
-    end
-  end
-
-  // a head is taken when both counts add up to at most two
-  function automatic logic fits(input logic [1:0] a, input logic [1:0] b);
-    return 3'(a) + 3'(b) <= 3'd2;
+  function automatic int pair_late(input int pair);
+    return pair == 1 || pair == 4 ? 1 : pair == 3 ? 2 : 0;
   endfunction
-
-  (* keep *) logic [2:0] list_fits, three_fits, first_fits;
-  logic [2:0] take_list;
-  logic [2:0] take_three;
-  logic [2:0] take_first;
-  (* keep *) logic [2:0] list_load;
-  (* keep *) logic [2:0] three_load;
-  logic [5:0] slot_list;
-  logic [5:0] slot_three;
-  logic [5:0] slot_first;
-
-  always_comb begin
-    for (int bank = 0; bank < 3; bank++) begin
-      list_fits[bank]  = fits(list_by_three[bank*2 +: 2], list_by_first[bank*2 +: 2]);
-      three_fits[bank] = fits(three_by_list[bank*2 +: 2], three_by_first[bank*2 +: 2]);
-      first_fits[bank] = fits(first_by_list[bank*2 +: 2], first_by_three[bank*2 +: 2]);
-      // A head that waits for the pre-merge reloads itself. The takes are
-      // formed from the loads, so that each load stays one LUT after the fit.
-      list_load[bank]  = (advance && list_fits[bank]) || !list_valid[bank];
-      three_load[bank] = (advance && three_fits[bank]) || load;
-      take_list[bank]  = list_load[bank] && list_valid[bank];
-      take_three[bank] = three_load[bank] && !load;
-      take_first[bank] = advance && first_fits[bank];
-      // the member slot is the sum of both counts
-      slot_list[bank*2 +: 2]  = list_by_three[bank*2 +: 2] + list_by_first[bank*2 +: 2];
-      slot_three[bank*2 +: 2] = three_by_list[bank*2 +: 2] + three_by_first[bank*2 +: 2];
-      slot_first[bank*2 +: 2] = first_by_list[bank*2 +: 2] + first_by_three[bank*2 +: 2];
-    end
-  end
-
-  // Shift the seeds taken out of the window. An empty place can also fit,
-  // so the shift counts only the places up to the first one that does not.
-  (* keep *) logic window_load;
-
-  assign window_load = load || (advance && first_fits[0]);
 
   always_ff @(posedge clk)
-    if (window_load) begin
-      if (load) begin
-        window_open <= first_valid;
-        window_et   <= first_et;
-        window_eta  <= first_eta;
-        window_base <= '0;
-      end else if (first_fits[1] && first_fits[2]) begin
-        window_open <= {3'b0, window_open[3]};
-        window_et   <= {(3*ET_W)'(0), window_et[4*ET_W-1:3*ET_W]};
-        window_eta  <= {(3*ETA_W)'(0), window_eta[4*ETA_W-1:3*ETA_W]};
-        window_base <= window_base + 2'd3;
-      end else if (first_fits[1]) begin
-        window_open <= {2'b0, window_open[3:2]};
-        window_et   <= {(2*ET_W)'(0), window_et[4*ET_W-1:2*ET_W]};
-        window_eta  <= {(2*ETA_W)'(0), window_eta[4*ETA_W-1:2*ETA_W]};
-        window_base <= window_base + 2'd2;
-      end else begin
-        window_open <= {1'b0, window_open[3:1]};
-        window_et   <= {ET_W'(0), window_et[4*ET_W-1:ET_W]};
-        window_eta  <= {ETA_W'(0), window_eta[4*ETA_W-1:ETA_W]};
-        window_base <= window_base + 2'd1;
+    if (sort_one) begin
+      for (int seed = 0; seed < 4; seed++)
+        for (int entry = 0; entry < DEPTH; entry++)
+          first_over_three[seed*DEPTH + entry] <= beats(first_valid[seed], first_entry[seed*PE_W + PE_ET +: ET_W],
+                                                        first_entry[seed*PE_W + PE_ETA +: ETA_W],
+                                                        if_valid[3*DEPTH + entry], if_et[(3*DEPTH + entry)*ET_W +: ET_W],
+                                                        if_eta[(3*DEPTH + entry)*ETA_W +: ETA_W], 1'b1);
+      for (int pair = 0; pair < 6; pair++) begin
+        list_over_three[pair] <= list_beats(list_window[pair_list(pair)*PE_W +: PE_W],
+                                            three_entry[pair_late(pair)*PE_W +: PE_W]);
+        list_over_first[pair] <= list_beats(list_window[pair_list(pair)*PE_W +: PE_W],
+                                            first_entry[pair_late(pair)*PE_W +: PE_W]);
       end
     end
 
-  // seeds of column 0 taken in this pick, by their entry in the table
-  logic [3:0] pick_first;
-  logic [7:0] pick_first_slot;
+  // Seed i of column 0 takes late place i + k, where k seeds of sector 3
+  // beat it, and entry j of sector 3 takes place j + k, where k seeds of
+  // column 0 beat it. Both lists are sorted, so each count is where a row
+  // or a column of the compares changes.
+  logic [4*15-1:0]    first_at;
+  logic [DEPTH*5-1:0] three_at;
 
   always_comb begin
-    pick_first      = '0;
-    pick_first_slot = '0;
-    for (int place = 0; place < 3; place++)
-      for (int seed = 0; seed < 4; seed++)
-        if (window_base + 2'(place) == 2'(seed) && take_first[place] && window_open[place]) begin
-          pick_first[seed]              = 1'b1;
-          pick_first_slot[seed*2 +: 2]  = slot_first[place*2 +: 2];
-        end
+    for (int seed = 0; seed < 4; seed++)
+      for (int above = 0; above < 15; above++)
+        first_at[seed*15 + above] = (above == 0 || !first_over_three[seed*DEPTH + above - 1])
+                                    && (above == DEPTH || first_over_three[seed*DEPTH + (above == DEPTH ? 0 : above)]);
+    for (int entry = 0; entry < DEPTH; entry++)
+      for (int above = 0; above < 5; above++)
+        three_at[entry*5 + above] = (above == 0 || first_over_three[(above == 0 ? 0 : above - 1)*DEPTH + entry])
+                                    && (above == 4 || !first_over_three[(above == 4 ? 0 : above)*DEPTH + entry]);
   end
 
-  // the bank after the last one taken comes first in the next group
-  function automatic logic [2:0] next_turn(input logic [2:0] turn, input logic [2:0] take);
-    logic [2:0] turn_next;
-    for (int bank = 0; bank < 3; bank++)
-      turn_next[bank] = (!take[bank] && (turn[bank] || take[(bank + 2) % 3])) || (&take && turn[bank]);
-    return turn_next;
+  // late list in key order
+  logic [18*PE_W-1:0] late_sorted;
+
+  always_comb begin
+    late_sorted = '0;
+    for (int place = 0; place < 18; place++) begin
+      for (int entry = 0; entry < DEPTH; entry++)
+        if (place - entry >= 0 && place - entry < 5 && three_at[entry*5 + ((place - entry) % 5)])
+          late_sorted[place*PE_W +: PE_W] |= three_entry[entry*PE_W +: PE_W];
+      for (int seed = 0; seed < 4; seed++)
+        if (place - seed >= 0 && place - seed < 15 && first_at[seed*15 + ((place - seed) % 15)])
+          late_sorted[place*PE_W +: PE_W] |= first_entry[seed*PE_W +: PE_W];
+    end
+  end
+
+  // index of the pair (list entry, late entry)
+  function automatic int pair_of(input int list_place, input int late_place);
+    return list_place + late_place == 0 ? 0 : list_place + late_place == 1 ? 1 + list_place : 3 + list_place;
   endfunction
 
-  // the group in the place stage is the last when no head is left
+  // compares of the first group
+  logic [5:0] pairs_first;
+
+  always_comb
+    for (int pair = 0; pair < 6; pair++) begin
+      pairs_first[pair] = 1'b0;
+      for (int prior = 0; prior < 3; prior++)
+        if (prior <= pair_late(pair)) begin
+          if (three_at[prior*5 + pair_late(pair) - prior]
+              && list_over_three[pair_of(pair_list(pair), prior)])
+            pairs_first[pair] = 1'b1;
+          if (first_at[prior*15 + pair_late(pair) - prior]
+              && list_over_first[pair_of(pair_list(pair), prior)])
+            pairs_first[pair] = 1'b1;
+        end
+    end
+
+  // Compare, for the group after this one, every pair of entries whose
+  // places in the two windows add up to 3, 4 or 5. Whatever this group
+  // takes, the pairs of the next group are among them, so the pick itself
+  // holds no compare.
+  logic [6*6-1:0] next_pairs;
+
+  always_comb begin
+    next_pairs = '0;
+    for (int list_place = 0; list_place < 6; list_place++)
+      for (int late_place = 0; late_place < 6; late_place++)
+        if (list_place + late_place >= 3 && list_place + late_place <= 5)
+          next_pairs[list_place*6 + late_place] = list_beats(list_window[list_place*PE_W +: PE_W],
+                                                             late_window[late_place*PE_W +: PE_W]);
+  end
+
+  // The group takes the first three entries of both lists together. Its
+  // pairs with places adding up to two decide how many come from the list
+  // (take_one, take_two and take_three are a thermometer), and the others
+  // order the members.
+  logic [5:0] pairs;
+  logic       take_one;
+  logic       take_two;
+  logic       take_three;
+  logic       stall;
+  logic       advance;
+  logic [5:0] pairs_next;
+
+  assign take_one   = pairs[3];
+  assign take_two   = pairs[4];
+  assign take_three = pairs[5];
+
+  // The counts of the group drive some 500 multiplexer inputs. They are
+  // kept in three more register copies, one for each window and one for
+  // the banks, and the keep attribute stops synthesis from merging them.
+  logic [3*3-1:0] take_copy;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : take_register
+    (* keep *) always_ff @(posedge clk)
+      if (sort_two)
+        take_copy[copy*3 +: 3] <= pairs_first[5:3];
+      else if (advance)
+        take_copy[copy*3 +: 3] <= pairs_next[5:3];
+  end
+
+  // one of four sources chosen by a thermometer of three bits
+  function automatic logic [PE_W-1:0] by_count(input logic one, input logic two, input logic three,
+                                                input logic [PE_W-1:0] zero_source, input logic [PE_W-1:0] one_source,
+                                                input logic [PE_W-1:0] two_source, input logic [PE_W-1:0] three_source);
+    return two ? (three ? three_source : two_source) : (one ? one_source : zero_source);
+  endfunction
+
+  always_comb
+    for (int pair = 0; pair < 6; pair++) begin
+      logic zero_taken, one_taken, two_taken, three_taken;
+      zero_taken  = next_pairs[pair_list(pair)*6 + 3 + pair_late(pair)];
+      one_taken   = next_pairs[(1 + pair_list(pair))*6 + 2 + pair_late(pair)];
+      two_taken   = next_pairs[(2 + pair_list(pair))*6 + 1 + pair_late(pair)];
+      three_taken = next_pairs[(3 + pair_list(pair))*6 + pair_late(pair)];
+      pairs_next[pair] = take_two ? (take_three ? three_taken : two_taken) : (take_one ? one_taken : zero_taken);
+    end
+
+  // The pick goes on when every bank holds its next entry. The decision is
+  // registered from the next state of the banks in four copies, because it
+  // enables about a thousand flip-flops, and the keep attribute stops
+  // synthesis from merging them.
+  logic [3:0] go_copy;
+  logic [2:0] list_step;
+  logic [2:0] late_step;
+  logic [1:0] taken;
+  logic [2:0] bank_read;
+  logic [2:0] bank_written;
+  logic [2:0] held_next;
+  logic       picking_next;
+
+  assign advance = go_copy[0];
+  assign stall   = picking && !go_copy[3];
+
+  always_comb
+    for (int bank = 0; bank < 3; bank++) begin
+      bank_read[bank]    = sort_two || list_step[bank] || (picking && !list_held[bank]);
+      bank_written[bank] = list_done || list_index[bank*7 +: 7] < {1'b0, list_count};
+      held_next[bank]    = !load && !sort_one && bank_read[bank] ? bank_written[bank] : list_held[bank];
+    end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : go_register
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)
+        go_copy[copy] <= 1'b0;
+      else
+        go_copy[copy] <= picking_next && &held_next;
+  end
+
+  // Banks that give an entry: the list gives the first one to three of its
+  // followers, the late list the rest.
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      list_step[bank] = go_copy[1] && ((list_turn[bank] && take_copy[6]) || (list_turn[(bank + 2) % 3] && take_copy[7])
+                                    || (list_turn[(bank + 1) % 3] && take_copy[8]));
+      late_step[bank] = go_copy[1] && ((late_turn[bank] && !take_copy[8]) || (late_turn[(bank + 2) % 3] && !take_copy[7])
+                                    || (late_turn[(bank + 1) % 3] && !take_copy[6]));
+    end
+    taken = 2'(take_copy[6]) + 2'(take_copy[7]) + 2'(take_copy[8]);
+  end
+
+  // windows after the group, the list moved on by the entries taken from it
+  // and the late list by the rest
+  logic [6*PE_W-1:0] list_shifted;
+  logic [6*PE_W-1:0] late_shifted;
+
+  always_comb begin
+    logic [9*PE_W-1:0] list_all;
+    logic [9*PE_W-1:0] late_all;
+    list_all = {list_follow, list_window};
+    late_all = {late_follow, late_window};
+    for (int place = 0; place < 6; place++) begin
+      list_shifted[place*PE_W +: PE_W] = by_count(take_copy[0], take_copy[1], take_copy[2],
+                                                  list_all[place*PE_W +: PE_W], list_all[(place + 1)*PE_W +: PE_W],
+                                                  list_all[(place + 2)*PE_W +: PE_W], list_all[(place + 3)*PE_W +: PE_W]);
+      late_shifted[place*PE_W +: PE_W] = by_count(take_copy[3], take_copy[4], take_copy[5],
+                                                  late_all[(place + 3)*PE_W +: PE_W], late_all[(place + 2)*PE_W +: PE_W],
+                                                  late_all[(place + 1)*PE_W +: PE_W], late_all[place*PE_W +: PE_W]);
+    end
+  end
+
+  // one-hot turn moved on by a number of banks
+  function automatic logic [2:0] turn_after(input logic [2:0] turn, input logic [1:0] step);
+    case (step)
+      2'd1:    return {turn[1:0], turn[2]};
+      2'd2:    return {turn[0], turn[2:1]};
+      default: return turn;
+    endcase
+  endfunction
+
+  // Fill the windows and the rows behind them in the cycle of the load and
+  // the two after it, then move them on with each group.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      list_turn <= 3'b001;
+      late_turn <= 3'b001;
+      for (int bank = 0; bank < 3; bank++) begin
+        list_window[bank*PE_W +: PE_W] <= list_entry(6'(bank) < list_count, list_data[bank*LIST_W +: LIST_W]);
+        list_fetch[bank*4 +: 4]        <= 4'd1;
+        list_index[bank*7 +: 7]        <= 7'(3 + bank);
+      end
+    end else if (sort_one) begin
+      for (int bank = 0; bank < 3; bank++) begin
+        list_window[(3 + bank)*PE_W +: PE_W] <= list_entry(list_index[bank*7 +: 7] < {1'b0, list_count},
+                                                           list_data[bank*LIST_W +: LIST_W]);
+        list_fetch[bank*4 +: 4] <= 4'd2;
+        list_index[bank*7 +: 7] <= list_index[bank*7 +: 7] + 7'd3;
+      end
+    end else begin
+      if (advance) begin
+        list_turn   <= turn_after(list_turn, taken);
+        late_turn   <= turn_after(late_turn, 2'd3 - taken);
+        list_window <= list_shifted;
+      end
+      for (int bank = 0; bank < 3; bank++)
+        if (bank_read[bank]) begin
+          list_next[bank*PE_W +: PE_W] <= list_entry(list_index[bank*7 +: 7] < {1'b0, list_count},
+                                                     list_data[bank*LIST_W +: LIST_W]);
+          list_held[bank] <= bank_written[bank];
+          if (bank_written[bank]) begin
+            list_fetch[bank*4 +: 4] <= list_fetch[bank*4 +: 4] + 4'd1;
+            list_index[bank*7 +: 7] <= list_index[bank*7 +: 7] + 7'd3;
+          end
+        end
+    end
+
+    // late list, and the compares of the first group
+    if (sort_two) begin
+      late_window <= late_sorted[0 +: 6*PE_W];
+      for (int bank = 0; bank < 3; bank++)
+        for (int row = 0; row < 4; row++)
+          late_row[(bank*4 + row)*PE_W +: PE_W] <= late_sorted[(6 + 3*row + bank)*PE_W +: PE_W];
+    end else if (go_copy[2])
+      late_window <= late_shifted;
+    for (int bank = 0; bank < 3; bank++)
+      if (!sort_two && late_step[bank])
+        late_row[bank*4*PE_W +: 4*PE_W] <= {PE_W'(0), late_row[(bank*4 + 1)*PE_W +: 3*PE_W]};
+    if (sort_two)
+      pairs <= pairs_first;
+    else if (go_copy[3])
+      pairs <= pairs_next;
+  end
+
+  // the group in the place stage is the last when no entry is left
   logic any_pick;
   logic first_pick;
   logic none_left;
 
-  logic [2:0] three_valid;
+  assign any_pick     = list_window[PE_VALID] || late_window[PE_VALID];
+  assign none_left    = !stall && !any_pick;
+  assign picking_next = sort_two || (picking && !(!first_pick && none_left));
 
-  always_comb
-    for (int bank = 0; bank < 3; bank++)
-      three_valid[bank] = three_head[bank*ENTRY_W + 25];
-
-  // wait for a list head that the pre-merge has not written yet
-  always_comb begin
-    stall = 1'b0;
-    for (int bank = 0; bank < 3; bank++)
-      if (!list_valid[bank] && !list_done)
-        stall = 1'b1;
-  end
-
-  assign advance   = picking && !stall;
-  assign any_pick  = |{list_valid, three_valid, window_open};
-  assign none_left = list_done && !(|list_valid) && !(|three_valid) && !(|window_open);
-
-  // pick stage registers and the merge state
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy       <= 1'b0;
       picking    <= 1'b0;
       first_pick <= 1'b0;
+      sort_one   <= 1'b0;
+      sort_two   <= 1'b0;
     end else begin
-      first_pick <= load;
-      if (load) begin
-        busy    <= 1'b1;
-        picking <= 1'b1;
-      end else if (picking && !first_pick && none_left) begin
-        picking <= 1'b0;
-      end
+      sort_one   <= load;
+      sort_two   <= sort_one;
+      first_pick <= sort_two;
+      if (load)
+        busy <= 1'b1;
+      picking <= picking_next;
       if (settle_done)
         busy <= 1'b0;
     end
   end
 
-  // next entry of each sector 3 bank, read before the pick
-  logic [3*ENTRY_W-1:0] three_next;
-
-  function automatic logic [ENTRY_W-1:0] three_entry(input int seed);
-    return {if_valid[seed], if_et[seed*ET_W +: ET_W], if_eta[seed*ETA_W +: ETA_W], if_col[seed*4 +: 4]};
-  endfunction
-
-  always_comb
-    for (int bank = 0; bank < 3; bank++) begin
-      three_next[bank*ENTRY_W +: ENTRY_W] = '0;
-      for (int depth = 0; depth < 4; depth++)
-        if (3*(depth + 1) + bank < DEPTH && three_depth[bank*5 + depth])
-          three_next[bank*ENTRY_W +: ENTRY_W] = three_entry(3*DEPTH + 3*(depth + 1) + bank);
-    end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      list_turn   <= 3'b001;
-      three_turn  <= 3'b001;
-      for (int bank = 0; bank < 3; bank++) begin
-        list_row[bank*4 +: 4]    <= '0;
-        list_index[bank*6 +: 6]  <= 6'(bank);
-        three_depth[bank*5 +: 5] <= 5'b00001;
-      end
-    end else if (advance) begin
-      list_turn   <= next_turn(list_turn, list_fits);
-      three_turn  <= next_turn(three_turn, three_fits);
-      for (int bank = 0; bank < 3; bank++) begin
-        if (take_list[bank]) begin
-          list_row[bank*4 +: 4]   <= list_row[bank*4 +: 4] + 4'd1;
-          list_index[bank*6 +: 6] <= list_index[bank*6 +: 6] + 6'd3;
-        end
-        if (take_three[bank])
-          three_depth[bank*5 +: 5] <= {three_depth[bank*5 +: 4], 1'b0};
-      end
-    end
-    for (int bank = 0; bank < 3; bank++)
-      if (three_load[bank])
-        three_head[bank*ENTRY_W +: ENTRY_W] <= load ? final_three[bank*ENTRY_W +: ENTRY_W]
-                                                    : three_next[bank*ENTRY_W +: ENTRY_W];
-    if (!busy)
-      list_row <= '0;
-  end
-
-  // The list heads follow the read port. A taken head loads the next entry
-  // of its bank, and a head that waits for the pre-merge reloads itself.
-  // Both outcomes of the valid bit are formed before the pick.
-  logic [2:0] valid_if_taken;
-  logic [2:0] valid_if_kept;
-
-  always_comb
-    for (int bank = 0; bank < 3; bank++) begin
-      valid_if_taken[bank] = list_index[bank*6 +: 6] + 6'd3 < list_count;
-      valid_if_kept[bank]  = list_index[bank*6 +: 6] < list_count;
-    end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      list_valid <= '0;
-    else
-      for (int bank = 0; bank < 3; bank++)
-        if (load)
-          list_valid[bank] <= 6'(bank) < list_count;
-        else if (!busy)
-          list_valid[bank] <= 1'b0;
-        else if (take_list[bank])
-          list_valid[bank] <= valid_if_taken[bank];
-        else if (!list_valid[bank])
-          list_valid[bank] <= valid_if_kept[bank];
-  end
-
-  // Without a frame the heads wait, so the read port points at entry 0 when
-  // the frame is loaded.
-  always_ff @(posedge clk)
-    for (int bank = 0; bank < 3; bank++)
-      if (list_load[bank])
-        list_head[bank*LIST_W +: LIST_W] <= list_data[bank*LIST_W +: LIST_W];
-
-  // place stage: the heads of the pick, in their member slots
-  logic                 p_valid;
-  logic [2:0]           p_take_list;
-  logic [2:0]           p_take_three;
-  logic [3:0]           p_take_first;
-  logic [5:0]           p_slot_list;
-  logic [5:0]           p_slot_three;
-  logic [7:0]           p_slot_first;
-  logic [3*LIST_W-1:0]  p_list_head;
-  logic [3*9-1:0]       p_three_pos;
-  logic [3*4-1:0]       p_three_entry;
+  // place stage: the first three entries of both windows and the compares
+  // of the group
+  logic                p_valid;
+  logic [3*PE_W-1:0]   p_list;
+  logic [3*PE_W-1:0]   p_late;
+  logic [5:0]          p_pairs;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -536,21 +592,33 @@ module seed_settle
   end
 
   always_ff @(posedge clk) begin
-    p_take_list  <= take_list;
-    p_take_three <= take_three & three_valid;
-    p_take_first <= pick_first;
-    p_slot_list  <= slot_list;
-    p_slot_three <= slot_three;
-    p_slot_first <= pick_first_slot;
-    p_list_head  <= list_head;
-    for (int bank = 0; bank < 3; bank++)
-      p_three_pos[bank*9 +: 9] <= three_head[bank*ENTRY_W +: 9];
-    for (int bank = 0; bank < 3; bank++) begin
-      p_three_entry[bank*4 +: 4] <= 4'(bank);
-      for (int depth = 0; depth < 5; depth++)
-        if (three_depth[bank*5 + depth])
-          p_three_entry[bank*4 +: 4] <= 4'(3*depth + bank);
-    end
+    p_list  <= list_window[0 +: 3*PE_W];
+    p_late  <= late_window[0 +: 3*PE_W];
+    p_pairs <= pairs;
+  end
+
+  // Members in key order. Member k is the next list entry when more list
+  // entries are among the first k + 1 than among the first k.
+  logic [3*PE_W-1:0] member;
+
+  always_comb begin
+    logic [1:0] before_two;
+    logic [1:0] before_three;
+    member[0 +: PE_W] = p_pairs[0] ? p_list[0 +: PE_W] : p_late[0 +: PE_W];
+    if (p_pairs[0])
+      member[PE_W +: PE_W] = p_pairs[2] ? p_list[PE_W +: PE_W] : p_late[0 +: PE_W];
+    else
+      member[PE_W +: PE_W] = p_pairs[1] ? p_list[0 +: PE_W] : p_late[PE_W +: PE_W];
+    before_two   = 2'(p_pairs[1]) + 2'(p_pairs[2]);
+    before_three = 2'(p_pairs[3]) + 2'(p_pairs[4]) + 2'(p_pairs[5]);
+    case ({before_three > before_two, before_two})
+      3'b100:  member[2*PE_W +: PE_W] = p_list[0 +: PE_W];
+      3'b101:  member[2*PE_W +: PE_W] = p_list[PE_W +: PE_W];
+      3'b110:  member[2*PE_W +: PE_W] = p_list[2*PE_W +: PE_W];
+      3'b000:  member[2*PE_W +: PE_W] = p_late[2*PE_W +: PE_W];
+      3'b001:  member[2*PE_W +: PE_W] = p_late[PE_W +: PE_W];
+      default: member[2*PE_W +: PE_W] = p_late[0 +: PE_W];
+    endcase
   end
 
   // members of the group in key order
@@ -562,42 +630,16 @@ module seed_settle
   logic [3*ET_W-1:0]  m_et;
   logic [2:0]         m_first;
 
-  always_comb begin
-    m_present = '0;
-    m_sector  = '0;
-    m_entry   = '0;
-    m_eta     = '0;
-    m_col     = '0;
-    m_et      = '0;
-    m_first   = '0;
+  always_comb
     for (int slot = 0; slot < 3; slot++) begin
-      for (int bank = 0; bank < 3; bank++) begin
-        if (p_take_list[bank] && p_slot_list[bank*2 +: 2] == 2'(slot)) begin
-          m_present[slot]            = 1'b1;
-          m_sector[slot*2 +: 2]      |= p_list_head[bank*LIST_W + 4 +: 2];
-          m_entry[slot*4 +: 4]       |= p_list_head[bank*LIST_W +: 4];
-          m_eta[slot*ETA_W +: ETA_W] |= p_list_head[bank*LIST_W + 10 +: ETA_W];
-          m_col[slot*4 +: 4]         |= p_list_head[bank*LIST_W + 6 +: 4];
-          m_et[slot*ET_W +: ET_W]    |= p_list_head[bank*LIST_W + 15 +: ET_W];
-        end
-        if (p_take_three[bank] && p_slot_three[bank*2 +: 2] == 2'(slot)) begin
-          m_present[slot]            = 1'b1;
-          m_sector[slot*2 +: 2]      |= 2'd3;
-          m_entry[slot*4 +: 4]       |= p_three_entry[bank*4 +: 4];
-          m_eta[slot*ETA_W +: ETA_W] |= p_three_pos[bank*9 + 4 +: ETA_W];
-          m_col[slot*4 +: 4]         |= p_three_pos[bank*9 +: 4];
-        end
-      end
-      for (int seed = 0; seed < 4; seed++)
-        if (p_take_first[seed] && p_slot_first[seed*2 +: 2] == 2'(slot)) begin
-          m_present[slot]            = 1'b1;
-          m_first[slot]              = 1'b1;
-          m_entry[slot*4 +: 4]       |= 4'(seed);
-          m_eta[slot*ETA_W +: ETA_W] |= first_eta[seed*ETA_W +: ETA_W];
-          m_et[slot*ET_W +: ET_W]    |= first_et[seed*ET_W +: ET_W];
-        end
+      m_present[slot]            = member[slot*PE_W + PE_VALID];
+      m_first[slot]              = member[slot*PE_W + PE_FIRST];
+      m_sector[slot*2 +: 2]      = member[slot*PE_W + PE_SECTOR +: 2];
+      m_entry[slot*4 +: 4]       = member[slot*PE_W +: 4];
+      m_eta[slot*ETA_W +: ETA_W] = member[slot*PE_W + PE_ETA +: ETA_W];
+      m_col[slot*4 +: 4]         = member[slot*PE_W + PE_COL +: 4];
+      m_et[slot*ET_W +: ET_W]    = member[slot*PE_W + PE_ET +: ET_W];
     end
-  end
 
   // test stage
   logic                 t_valid;
@@ -612,6 +654,29 @@ module seed_settle
   logic [3*PHI_W-1:0]   t_phi;
   logic [3*6-1:0]       t_eta_low;
   logic [3*PHI_W-1:0]   t_phi_low;
+  logic [3*6-1:0]       t_eta_even;
+  logic [3*PHI_W-1:0]   t_phi_even;
+  logic [3*6-1:0]       t_eta_odd;
+  logic [3*PHI_W-1:0]   t_phi_odd;
+
+  // The moved position of each member feeds 36 cone tests. It is kept in
+  // three register copies, one for the tests of each table and one for the
+  // rest, and the keep attribute stops synthesis from merging them.
+  logic [3*3*12-1:0] low_copy;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : low_register
+    (* keep *) always_ff @(posedge clk)
+      for (int slot = 0; slot < 3; slot++)
+        low_copy[(copy*3 + slot)*12 +: 12] <= {{1'b0, m_eta[slot*ETA_W +: ETA_W]} - 6'd4,
+                                               {m_sector[slot*2 +: 2], m_col[slot*4 +: 4]} - 6'd4};
+  end
+
+  always_comb
+    for (int slot = 0; slot < 3; slot++) begin
+      {t_eta_low[slot*6 +: 6], t_phi_low[slot*PHI_W +: PHI_W]}   = low_copy[slot*12 +: 12];
+      {t_eta_even[slot*6 +: 6], t_phi_even[slot*PHI_W +: PHI_W]} = low_copy[(3 + slot)*12 +: 12];
+      {t_eta_odd[slot*6 +: 6], t_phi_odd[slot*PHI_W +: PHI_W]}   = low_copy[(6 + slot)*12 +: 12];
+    end
   logic [2:0]           upper_even;
   logic [2:0]           upper_odd;
   logic [2:0]           t_zero;
@@ -636,8 +701,6 @@ module seed_settle
     t_et      <= m_et;
     for (int slot = 0; slot < 3; slot++) begin
       t_phi[slot*PHI_W +: PHI_W]     <= {m_sector[slot*2 +: 2], m_col[slot*4 +: 4]};
-      t_eta_low[slot*6 +: 6]         <= {1'b0, m_eta[slot*ETA_W +: ETA_W]} - 6'd4;
-      t_phi_low[slot*PHI_W +: PHI_W] <= {m_sector[slot*2 +: 2], m_col[slot*4 +: 4]} - 6'd4;
     end
     // members of sector 0, and how many come before each
     for (int slot = 0; slot < 3; slot++) begin
@@ -751,9 +814,9 @@ module seed_settle
         odd_eta  = upper_odd[slot] ? if_eta[(3*DEPTH + seed)*ETA_W +: ETA_W] : final_one_pos[seed*9 + 4 +: ETA_W];
         odd_col  = upper_odd[slot] ? if_col[(3*DEPTH + seed)*4 +: 4] : final_one_pos[seed*9 +: 4];
         hit_even[slot*DEPTH + seed] = near_cone(even_pos[8:4], {upper_even[slot], 1'b0, even_pos[3:0]},
-                                                t_eta_low[slot*6 +: 6], t_phi_low[slot*PHI_W +: PHI_W]);
+                                                t_eta_even[slot*6 +: 6], t_phi_even[slot*PHI_W +: PHI_W]);
         hit_odd[slot*DEPTH + seed]  = near_cone(odd_eta, {upper_odd[slot], 1'b1, odd_col},
-                                                t_eta_low[slot*6 +: 6], t_phi_low[slot*PHI_W +: PHI_W]);
+                                                t_eta_odd[slot*6 +: 6], t_phi_odd[slot*PHI_W +: PHI_W]);
       end
       for (int seed = 0; seed < 4; seed++)
         hit_first[slot*4 + seed] = !upper_even[slot]

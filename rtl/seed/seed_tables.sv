@@ -10,6 +10,9 @@ module seed_tables
   input  logic [PHI_W-1:0]      col_phi,
   input  logic [1:0]            col_slot,
   input  logic                  col_drop,
+  input  logic [3:0]            col_middle,
+  input  logic [4*2*ET_W-1:0]   pair_et,
+  input  logic [4*2*ETA_W-1:0]  pair_eta,
   input  logic [3:0]            new_seed,
   input  logic [4*ET_W-1:0]     new_et,
   input  logic [4*ETA_W-1:0]    new_eta,
@@ -70,7 +73,8 @@ module seed_tables
   logic [PHI_W-1:0] hold_phi;
   logic [1:0]       hold_slot;
 
-  assign column_now = col_valid && col_phi != '0;
+  // column other than column 0, a register of the cap
+  assign column_now = col_middle[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -102,6 +106,30 @@ module seed_tables
   assign c_seed  = column_now ? new_seed[1:0] : hold_seed;
   assign c_et    = column_now ? new_et[0 +: 2*ET_W] : hold_et;
   assign c_eta   = column_now ? new_eta[0 +: 2*ETA_W] : hold_eta;
+
+  // Each quarter of the table is compared with its own copy of the seeds
+  // of the half, from its own copies of the cap registers and of the held
+  // half, which keeps every operand net short.
+  logic [4*2*ET_W-1:0]  hold_pair_et;
+  logic [4*2*ETA_W-1:0] hold_pair_eta;
+  logic [4*2*ET_W-1:0]  c_et_copy;
+  logic [4*2*ETA_W-1:0] c_eta_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : hold_register
+    (* keep *) always_ff @(posedge clk)
+      if (column_now) begin
+        hold_pair_et[copy*2*ET_W +: 2*ET_W]    <= new_et[2*ET_W +: 2*ET_W];
+        hold_pair_eta[copy*2*ETA_W +: 2*ETA_W] <= new_eta[2*ETA_W +: 2*ETA_W];
+      end
+  end
+
+  always_comb
+    for (int copy = 0; copy < 4; copy++) begin
+      c_et_copy[copy*2*ET_W +: 2*ET_W]    = col_middle[copy] ? pair_et[copy*2*ET_W +: 2*ET_W]
+                                                             : hold_pair_et[copy*2*ET_W +: 2*ET_W];
+      c_eta_copy[copy*2*ETA_W +: 2*ETA_W] = col_middle[copy] ? pair_eta[copy*2*ETA_W +: 2*ETA_W]
+                                                             : hold_pair_eta[copy*2*ETA_W +: 2*ETA_W];
+    end
   assign c_phi   = column_now ? col_phi : hold_phi;
   assign c_slot  = column_now ? col_slot : hold_slot;
   // the first column of a sector finds its table empty
@@ -117,8 +145,8 @@ module seed_tables
   logic [PHI_W-1:0]   m_phi;
   logic [1:0]         m_slot;
   logic               m_drop;
-  logic [2*DEPTH-1:0] m_beat;
-  logic [2*3-1:0]     m_shift;
+  logic [DEPTH-1:0]   m_up;
+  logic [DEPTH-1:0]   m_low;
 
   // Compare the half with the registered table. Earlier columns win ties.
   // The half merged in this cycle, if any, puts its seeds into the table
@@ -132,7 +160,8 @@ module seed_tables
       logic [1:0] above;
       for (int slot = 0; slot < DEPTH; slot++)
         beat[seed*DEPTH + slot] = c_first || !work[slot*ENTRY_W + ENTRY_W-1]
-                                  || seed_beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
+                                  || seed_beats(c_et_copy[(slot/4)*2*ET_W + seed*ET_W +: ET_W],
+                                                c_eta_copy[(slot/4)*2*ETA_W + seed*ETA_W +: ETA_W],
                                                 work[slot*ENTRY_W + 9 +: ET_W], work[slot*ENTRY_W + 4 +: ETA_W], 1'b0);
       for (int old = 0; old < 2; old++)
         above[old] = m_valid && m_seed[old]
@@ -140,6 +169,25 @@ module seed_tables
                                     m_et[old*ET_W +: ET_W], m_eta[old*ETA_W +: ETA_W], 1'b0);
       // one-hot shift of 0, 1 or 2 places
       shift[seed*3 +: 3] = {above[0] && above[1], above[0] ^ above[1], !above[0] && !above[1]};
+    end
+  end
+
+  // The seed beats entry k of the table after the merge where it beat entry
+  // k - shift before. The places are formed here, so that the merge stage
+  // starts from registers.
+  logic [DEPTH-1:0] place_up;
+  logic [DEPTH-1:0] place_low;
+
+  always_comb begin
+    logic clear_now;
+    clear_now = c_first && column_now;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      place_up[slot]  = c_seed[0] && (clear_now || (shift[0] && beat[slot])
+                                      || (shift[1] && slot >= 1 && beat[(slot + DEPTH - 1) % DEPTH])
+                                      || (shift[2] && slot >= 2 && beat[(slot + DEPTH - 2) % DEPTH]));
+      place_low[slot] = c_seed[1] && (clear_now || (shift[3] && beat[DEPTH + slot])
+                                      || (shift[4] && slot >= 1 && beat[DEPTH + (slot + DEPTH - 1) % DEPTH])
+                                      || (shift[5] && slot >= 2 && beat[DEPTH + (slot + DEPTH - 2) % DEPTH]));
     end
   end
 
@@ -159,8 +207,8 @@ module seed_tables
     m_phi   <= c_phi;
     m_slot  <= c_slot;
     m_drop  <= column_now && col_drop;
-    m_beat  <= beat;
-    m_shift <= shift;
+    m_up    <= place_up;
+    m_low   <= place_low;
   end
 
   // merge the half into the table
@@ -173,17 +221,10 @@ module seed_tables
   always_comb begin
     logic [DEPTH+1:0] up_pad, low_pad;
     logic [(DEPTH+2)*ENTRY_W-1:0] work_pad;
-    logic [2*(DEPTH+2)-1:0] beat_pad;
 
-    clear    = m_first && !m_lower;
-    beat_pad = {m_beat[DEPTH +: DEPTH], 2'b00, m_beat[0 +: DEPTH], 2'b00};
-    // the seed beats entry k of the table now where it beat entry k - shift
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      upper[slot] = m_seed[0] && (clear || (m_shift[0] && beat_pad[slot+2])
-                                        || (m_shift[1] && beat_pad[slot+1]) || (m_shift[2] && beat_pad[slot]));
-      lower[slot] = m_seed[1] && (clear || (m_shift[3] && beat_pad[DEPTH+2 + slot+2])
-                                        || (m_shift[4] && beat_pad[DEPTH+2 + slot+1]) || (m_shift[5] && beat_pad[DEPTH+2 + slot]));
-    end
+    clear = m_first && !m_lower;
+    upper = m_up;
+    lower = m_low;
 
     up_pad   = {upper, 2'b00};
     low_pad  = {lower, 2'b00};

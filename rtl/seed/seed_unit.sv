@@ -89,6 +89,9 @@ module seed_unit
   logic [PHI_W-1:0]        capped_phi;
   logic [1:0]              capped_slot;
   logic                    capped_drop;
+  logic [3:0]              capped_middle;
+  logic [4*2*ET_W-1:0]     capped_pair_et;
+  logic [4*2*ETA_W-1:0]    capped_pair_eta;
   logic [3:0]              capped_seed;
   logic [4*ET_W-1:0]       capped_et;
   logic [4*ETA_W-1:0]      capped_eta;
@@ -107,6 +110,9 @@ module seed_unit
     .out_phi       (capped_phi),
     .out_slot      (capped_slot),
     .out_drop      (capped_drop),
+    .out_middle    (capped_middle),
+    .out_pair_et   (capped_pair_et),
+    .out_pair_eta  (capped_pair_eta),
     .out_seed      (capped_seed),
     .out_et        (capped_et),
     .out_eta       (capped_eta)
@@ -135,6 +141,9 @@ module seed_unit
     .col_phi        (capped_phi),
     .col_slot       (capped_slot),
     .col_drop       (capped_drop),
+    .col_middle     (capped_middle),
+    .pair_et        (capped_pair_et),
+    .pair_eta       (capped_pair_eta),
     .new_seed       (capped_seed),
     .new_et         (capped_et),
     .new_eta        (capped_eta),

@@ -190,6 +190,7 @@ module tb_seed_unit;
   int     limit;
   int     reset_frame;
   int     lost_frame;
+  int     follow_gap;
 
   // schedule of the frames
   longint c63_cycle [MAX_FRAMES];
@@ -200,6 +201,8 @@ module tb_seed_unit;
   int     overflowed;
   int     latency_max;
   int     threshold_now;
+
+  longint last_c63 = -1;
 
   task automatic drive_frame(input int index, input longint start);
     int gap;
@@ -225,18 +228,25 @@ module tb_seed_unit;
         // access in the first cycle after the reset
         expect_read(16'h1000, 32'd20, 1'b0);
       end
+      // the stream rule for column 0 after column 63 of the frame before
+      if (phi == 0 && last_c63 >= 0 && cycle - last_c63 < 3)
+        fail($sformatf("column 0 comes %0d cycles after column 63 of the frame before, the stream needs 3",
+                       cycle - last_c63));
       col_valid = 1'b1;
       col_phi   = 6'(phi);
       for (int row = 0; row < 32; row++)
         col_et[row*ET_W +: ET_W] = tower[index][phi][row];
-      if (phi == 63)
+      if (phi == 63) begin
         c63_cycle[index] = cycle;
+        last_c63         = cycle;
+      end
       @(negedge clk);
       col_valid = 1'b0;
       col_et    = '0;
       // 2, 2, 2, 3 cycles per column gives the 2.25 of the column stream
       gap = (spacing == 2 || phi % 4 != 3) ? 2 : 3;
-      repeat (gap - 1) @(negedge clk);
+      if (!(follow_gap > 0 && phi == 63))
+        repeat (gap - 1) @(negedge clk);
     end
   endtask
 
@@ -294,10 +304,37 @@ module tb_seed_unit;
 
   // The pre-merge must stay ahead of the settle, which otherwise stalls and
   // misses the cycle limit.
-  int stalls = 0;
-  always @(negedge clk)
+  int     stalls = 0;
+  int     lead_min = 99;
+  longint written_at [64];
+  int     written = 0;
+  always @(negedge clk) begin
     if (!rst && dut.settle.picking && dut.settle.stall)
       stalls++;
+    // Cycles from the write of a list entry by the pre-merge to its read by
+    // the settle. An entry read before it is written counts as -1.
+    if (!rst && dut.premerge.sector_load && dut.premerge.sector_index == 2'd2)
+      written = 0;
+    if (!rst && dut.settle.picking)
+      for (int bank = 0; bank < 3; bank++)
+        if (dut.settle.list_step[bank] || !dut.settle.list_held[bank]) begin
+          int index;
+          int lead;
+          index = int'(dut.settle.list_index[bank*7 +: 7]);
+          lead  = 99;
+          if (index < written)
+            lead = int'(cycle - written_at[index]) - 1;
+          else if (!dut.premerge.list_done)
+            lead = -1;
+          if (lead < lead_min)
+            lead_min = lead;
+        end
+    if (!rst && dut.premerge.running && dut.premerge.phase == 2'd2
+        && (dut.premerge.take_list || dut.premerge.take_source)) begin
+      written_at[written] = cycle;
+      written++;
+    end
+  end
 
   // engines: hold the seeds, then release them
   logic [55:0]     held_survive;
@@ -355,6 +392,10 @@ module tb_seed_unit;
       reset_frame = -1;
     if (!$value$plusargs("lost_frame=%d", lost_frame))
       lost_frame = -1;
+    // Column 0 of each frame follows column 63 of the frame before by this
+    // many cycles, instead of one frame every 162 cycles.
+    if (!$value$plusargs("follow=%d", follow_gap))
+      follow_gap = 0;
 
     load_vectors(vectors);
     expected_count = 0;
@@ -386,7 +427,10 @@ module tb_seed_unit;
     $display("frames from %s, spacing %0s, engines %0d cycles", vectors,
              spacing == 2 ? "2" : "2.25", engine_cycles);
     for (int index = 0; index < frames; index++)
-      drive_frame(index, 100 + longint'(index) * FRAME_CYCLES);
+      if (follow_gap > 0 && index > 0)
+        drive_frame(index, c63_cycle[index - 1] + follow_gap - 1);
+      else
+        drive_frame(index, 100 + longint'(index) * FRAME_CYCLES);
 
     // let the last frames settle and leave the engines
     repeat (FRAME_CYCLES + engine_cycles + 40) @(negedge clk);
@@ -402,6 +446,8 @@ module tb_seed_unit;
 
     $display("worst latency from column 63 to settle_done: %0d cycles (limit %0d), %0d stalls",
              latency_max, limit, stalls);
+    if (lead_min < 99)
+      $display("smallest lead of the pre-merge over the settle: %0d cycles", lead_min);
     if (stalls != 0)
       fail($sformatf("the settle waited %0d cycles for the pre-merge", stalls));
     if (latency_max > limit)

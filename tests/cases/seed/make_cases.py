@@ -103,6 +103,26 @@ def column_zero_first():
     return towers
 
 
+def list_first():
+    # the 42 hardest seeds fill sectors 0 to 2, so the settle takes the list
+    # of sectors 0 to 2 three entries per group while the pre-merge writes it
+    towers = empty()
+    et = 2000
+    for sector in range(3):
+        for phi in range(16 * sector + 2, 16 * sector + 15, 2):
+            for eta in (4, 20):
+                towers[eta][phi] = et
+                et -= 7
+    et = 400
+    for phi in range(48, 61, 2):
+        for eta in (8, 24):
+            towers[eta][phi] = et
+            et -= 5
+    for eta, value in ((12, 90), (28, 80)):
+        towers[eta][0] = value
+    return towers
+
+
 def random_map(seed, values, occupancy):
     rng = random.Random(seed)
     towers = empty()
@@ -124,6 +144,7 @@ CASES = [
     ("sparse_ties", random_map(13, [11, 12], 0.3)),
     ("one_sided_groups", one_sided_groups()),
     ("column_zero_first", column_zero_first()),
+    ("list_first", list_first()),
 ]
 
 

@@ -1,6 +1,6 @@
 # Seed unit out of context
 
-The seed unit (`seed_unit`) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static --seed 1 --freq 120`. You repeat the whole-unit run with `make ooc-seed`. Input ports are not timed out of context, so the paths from the column stream into the first comparators are left to the full-device run. Block runs took one part as the top, with the same options. The unit does not meet 120 MHz.
+The seed unit (`seed_unit`) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static --router router2 --freq 120`, on placer seed 1 in the earlier runs and on seeds 1 and 2 side by side since the settle was rebuilt on two lists. You repeat the whole-unit run with `make ooc-seed` (`OOC_SEED_SEEDS` picks the seeds). Input ports are not timed out of context, so the paths from the column stream into the first comparators are left to the full-device run. Block runs took one part as the top, with the same options. The unit does not meet 120 MHz.
 
 ## Structure change
 
@@ -182,3 +182,58 @@ setup          7.62 ns in all
 Attempts that were not taken: keeping the 94 tower compares (5,650 cells, 101.7 MHz), multiplexing the remaining neighbour row (448 more LUTs), forming the stronger bits in the cap (106 to 117 MHz), no keep attributes (synthesis shares the seed flags and adds a level, 109 to 118 MHz), counting in the finder (118.9 to 121.0 MHz), the `>=` form on the diagonals (126 cells fewer but 118.1 MHz), a duplicated register copy for the merge compares (merged by synthesis), a clock enable on the finder outputs (6.6 ns of routing).
 
 The front reads the older column from block RAM, so column 0 of a frame must come at least three core cycles after column 63 of the frame before. With two cycles a check showed one wrong column. The unit testbench does not cover this spacing. No committed vector file had five or more seeds in one group of eight with none in the other, and a planted fault in the drop rule passed every committed file; only generated dense frames caught it. Such columns were then added to `tests/cases/seed/directed.vec`, and the fault fails it in the side-by-side run (6 mismatching cycles) and in the unit test (overflow flag of that frame).
+
+## Settle on two lists
+
+The settle's three-way pick was a single-cycle loop: a head register, one compare, three LUT levels and the enables of the heads. It held the whole unit at 90.83 and 93.36 MHz, and two seeds per cycle, the only fallback, would have put the decision 4.4 cycles past its bound. The settle now merges two lists, the list of sectors 0 to 2 from the pre-merge and a late list of sector 3 and column 0, which it orders in the two cycles after it takes the frame (56 comparators). A group takes the first three entries of both lists together, and how many come from each list follows from the three compares whose places add up to two. While one group is picked, the 15 compares whose places add up to 3, 4 or 5 are formed from the windows, and the counts of the group select the six of the next group. The pick loop holds no compare: it is the count register, a two-level multiplexer and the window enables. `settle_done` comes two cycles later, in cycle 34 after column 63 for 56 seeds, which the specification's latency budget absorbs with 3.59 core cycles left in the guard band. The settled outputs are unchanged on every unit vector file, and `unit-cone-seed` passes.
+
+With the pick loop gone, the worst paths moved to the rest of the unit, most of them long operand routes that had been hidden behind the pick loop. Each run below is `make ooc-seed` on placer seeds 1 and 2, and each fix went into the next run.
+
+| Run | Commit | Seed 1 | Seed 2 | TRELLIS_COMB | Worst paths and the fix that followed |
+|---|---|---|---|---|---|
+| before | `736590c` | 90.83 and 93.36 MHz in two runs | not run | 15,961 | the pick loop |
+| 1 | `2811e33` | 62.77 MHz | 63.93 MHz | 20,816 | the member multiplexer of the place stage was mapped to a multiplier, rewritten as a case |
+| 2 | `2811e33` and that case | 88.65 MHz | 93.98 MHz | 20,464 | the rotation of the windows by the turn in front of the look-ahead compares (11.28 ns), and the tables' operand multiplexer with 5.07 ns of routing. The windows now hold their entries in key order, and the tables take the middle-column flag from a cap register in two copies |
+| 3 | `76f5236` | 89.29 MHz | 98.17 MHz | 21,176 | the tables' compare and places (11.20 ns, 5.06 ns of operand routing), and three LUT levels in front of the pre-merge's list RAM (10.19 ns). Four operand copies, and a read address from the pre-merge's own row only in phase 1 |
+| 4 | `5b7a234` | 88.68 MHz | 95.21 MHz | 21,300 | the members' moved position feeding 36 cone tests (6.30 ns of routing), and the take of the pre-merge on the enables of its 364-bit source (10.50 ns). Three copies of the position, the source read by index |
+| 5 | `5a42f04` | 89.88 MHz | 81.08 MHz | 21,098 | the 14-way index multiplexer in front of the pre-merge compare and the list write (12.3 ns). A one-hot pointer into a head register |
+| 6 | `d36770a` | 107.37 MHz | 100.73 MHz | 21,113 | the cap's merge (9.31 ns) and the tables' compare (9.93 ns), both behind long operand routes. Register copies of the cap's first two slots and of the held half, one per quarter of the table compares |
+| 7 | `03eedf2` | 103.26 MHz | 104.72 MHz | 21,175 | the cap's merge again (9.68 ns, 3.97 ns from its compare copy) and the settle's stall, four LUT levels to the enables of about a thousand flip-flops (9.55 ns). The go decision is registered in four copies |
+| 8 | `edd7f07` | 104.99 MHz | 98.63 MHz | 21,164 | the cap's merge (9.52 ns) and the tables' compare of a half with the half in the merge stage, followed by the three LUT levels of the places (10.14 ns) |
+
+Report lines of the last run:
+
+```
+Info: Max frequency for clock 'clk': 104.99 MHz (FAIL at 120.00 MHz)     placer seed 1
+clk-to-q 0.40  column_cap.key_valid
+routing  2.72  to the merge compare
+carry    0.64
+routing  1.42, logic 0.18, routing 1.55   slot decode
+logic and routing 0.81   slot multiplexer
+routing  1.80  to out_pair_et
+setup           9.52 ns in all, 7.94 ns of it routing
+
+Info: Max frequency for clock 'clk': 98.63 MHz (FAIL at 120.00 MHz)      placer seed 2
+clk-to-q 0.40  tables.column_now (the cap's middle-column flag, copy 0)
+routing  2.56, logic 0.18, routing 1.10   operand multiplexer
+carry    0.64  compare with the half in the merge stage
+routing and logic 4.91   three LUT levels of the places
+setup           10.14 ns in all, 8.31 ns of it routing
+```
+
+Synthesis took 98 to 136 s and place and route 318 to 456 s per seed over these runs.
+
+### Tests on the final sources
+
+On the sources of `0fc5937` all 32 scenarios of `make sim-short` pass (229 s on three jobs). Its 56-seed frame `short_full_tables` reaches the decision FIFO 181 core cycles after column 63 with 18.2 core cycles of slack, against 179 and 20.2 before the settle was rebuilt, and the limit of the testbench is now the specification's 182. On `df559e9` `lint-seed`, `unit-seed`, `latency-seed` (33 and 34 cycles against the limit of 34, no cycle of waiting), `unit-cone-seed` and `unit-core` pass. The smallest lead of the pre-merge over the settle is 1 cycle, in the burst and follow runs of `seed/directed.vec` (frame `list_first`), and 4 cycles at the stream's spacing.
+
+### Area
+
+The unit grew from 15,961 to about 21,100 TRELLIS_COMB. The settle alone synthesized to 7,047 LUT4 and 1,666 CCU2C in the first version, against 4,142 and 993 before. The 56 comparators that order sector 3 and column 0 account for the carry cells, and the placement of the late list (18 entries from up to nine sources each), the windows and their shift multiplexers for most of the LUTs. The register copies of the later runs added about 600 flip-flops.
+
+### Not done or not checked
+
+- The unit does not meet 120 MHz on either placer seed of the last run: 104.99 and 98.63 MHz. The pick loop no longer limits it. Fewer than 150 endpoints on each seed still miss, the worst by 1.19 and 1.81 ns, and the last runs put the worst paths in the cap's merge and the tables' compare stage, behind long routes. Moving the places of a half back into the merge stage, or comparing the column's and the held half's seeds with the table separately (28 more comparators), are the next steps, and neither was tried.
+- The whole image was not placed and routed with the new unit, so its effect on the full-device timing and routing congestion is not known.
+- Placer seeds 3 and 4 were placed and routed on the netlist of run 8 afterwards and gave 97.78 and 101.26 MHz. Their worst paths lie in the settle's test stage, from the count of the members of sector 0 to the interface write enables (10.23 ns, 7.78 ns of it routing), and in the tables' compare stage (9.88 ns). Placer seed 5 was not run.
+- The area of the settle was not cut again. Ordering the late list with the tables' own comparators after column 63 would save the 56 comparators but add two cycles, which the engines' release (no cycle to spare) does not allow.
