@@ -70,7 +70,7 @@ unit-lane-side: $(LANE_BUILD)/side/tb
 	  if [ $$run = full ]; then args="$(LANE_RUN_FULL)"; else args="$(LANE_RUN_SHORT)"; fi; \
 	  echo "unit-lane: tb_lane $$run run ($$args)"; \
 	  $(LANE_BUILD)/side/tb $$args > $(LANE_BUILD)/side_$$run.log 2>&1; \
-	  grep -E "^[a-z].* after |worst latency|frames checked" $(LANE_BUILD)/side_$$run.log | sed "s/^/unit-lane:   /"; \
+	  grep -E "^[a-z].* after |worst latency|frames checked|behind its pace|FIFO fill" $(LANE_BUILD)/side_$$run.log | sed "s/^/unit-lane:   /"; \
 	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/side_$$run.log; then \
 	    echo "unit-lane: tb_lane $$run: $$(grep '^[0-9]* passed' $(LANE_BUILD)/side_$$run.log)"; \
 	  else echo "unit-lane: tb_lane $$run FAILED"; grep -E "FAIL|passed|limit" $(LANE_BUILD)/side_$$run.log | head -20; failed=1; fi; \
@@ -131,6 +131,24 @@ mutants-lane-transfer:
 	  else echo "mutants-lane-transfer: $$fault detected, $$(grep '^[0-9]* passed' $(LANE_BUILD)/casec/$$fault.log)"; fi; \
 	done; exit $$missed
 
+# outside CI: the lane test must fail on a deskew without the pace rule
+mutant-deskew-pace: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
+	@mkdir -p $(LANE_BUILD)/pace
+	@sed "s/leave = timed_out || overdue;/leave = timed_out;/" rtl/lane/deskew.sv > $(LANE_BUILD)/pace/deskew.sv
+	@! cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/pace/deskew.sv || { echo "mutant-deskew-pace: the rule was not found"; exit 1; }
+	@echo "mutant-deskew-pace: verilating tb_lane with a deskew without the pace rule"
+	@verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
+	  rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(LANE_BUILD)/pace/deskew.sv \
+	  $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(LANE_BUILD)/pace -o tb > $(LANE_BUILD)/pace/build.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/pace/build.log; exit 1; }
+	@$(LANE_BUILD)/pace/tb $(LANE_RUN_FULL) > $(LANE_BUILD)/pace/run.log 2>&1; \
+	  grep -E "FAIL|stalled frame" $(LANE_BUILD)/pace/run.log | head -5 | sed "s/^ */mutant-deskew-pace:   /"; \
+	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/pace/run.log; then echo "mutant-deskew-pace: not detected"; exit 1; \
+	  elif grep -q "behind its pace (at" $(LANE_BUILD)/pace/run.log; then echo "mutant-deskew-pace: detected by the pace check"; \
+	  else echo "mutant-deskew-pace: the run failed without the pace check"; exit 1; fi
+
+.PHONY: mutant-deskew-pace
+
 # out-of-context timing, outside CI; the input cells become fabric registers
 # because nextpnr places DELAYF and IDDRX2F only behind a real pad
 $(LANE_BUILD)/ooc_%/netlist.json: rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/ooc_io_cells.v
@@ -156,5 +174,41 @@ $(LANE_BUILD)/ooc_%/report.json: $(LANE_BUILD)/ooc_%/netlist.json
 .PRECIOUS: $(LANE_BUILD)/ooc_%/netlist.json
 
 ooc-lane: $(LANE_BUILD)/ooc_lane_rx/report.json $(LANE_BUILD)/ooc_lane_side/report.json $(LANE_BUILD)/ooc_deskew/report.json
+
+# The deskew with its 32 lane FIFOs, out of context and outside CI, with the
+# core clock at 120 MHz and both write clocks at 160 MHz, on two placer seeds
+# side by side. OOC_DESKEW_ROOT and OOC_DESKEW_TOP read the sources and the
+# wrapper from another checkout.
+OOC_DESKEW_ROOT  ?= .
+OOC_DESKEW_TOP   ?= tb/unit/lane/ooc_deskew.sv
+OOC_DESKEW_BUILD ?= $(LANE_BUILD)/ooc_deskew_fifos
+OOC_DESKEW_SEEDS ?= 1 2
+OOC_DESKEW_RTL    = $(addprefix $(OOC_DESKEW_ROOT)/,rtl/pkg/jet_pkg.sv $(LANE_SHARED) rtl/lane/lane_fifo.sv rtl/lane/deskew.sv)
+
+.PHONY: ooc-deskew
+
+$(OOC_DESKEW_BUILD)/netlist.json: $(OOC_DESKEW_RTL) $(OOC_DESKEW_TOP)
+	@mkdir -p $(@D)
+	@echo "ooc-deskew: yosys synth_ecp5 -nowidelut, deskew and 32 lane FIFOs from $(OOC_DESKEW_ROOT)"
+	@yosys -l $(@D)/synth.log -p "read_slang $(OOC_DESKEW_RTL) $(OOC_DESKEW_TOP) --top ooc_deskew; \
+	  synth_ecp5 -nowidelut -top ooc_deskew -json $@.tmp; tee -o $(@D)/stat.txt stat" > /dev/null \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@mv $@.tmp $@
+
+ooc-deskew-seed-%: $(OOC_DESKEW_BUILD)/netlist.json
+	@echo "ooc-deskew: nextpnr-ecp5 --out-of-context, seed $*"
+	@/usr/bin/time -o $(OOC_DESKEW_BUILD)/time_$*.txt -f "%e s, peak memory %M kB" \
+	  nextpnr-ecp5 --out-of-context $(LANE_DEVICE) --json $< --pre-pack tb/unit/lane/ooc_deskew_clocks.py \
+	  --placer heap --seed $* --threads 1 --report $(OOC_DESKEW_BUILD)/report_$*.json --detailed-timing-report \
+	  > $(OOC_DESKEW_BUILD)/pnr_$*.log 2>&1; echo $$? > $(OOC_DESKEW_BUILD)/status_$*.txt
+	@test -s $(OOC_DESKEW_BUILD)/report_$*.json || { tail -5 $(OOC_DESKEW_BUILD)/pnr_$*.log; exit 1; }
+	@$(PYTHON) tb/unit/lane/ooc_deskew_check.py $(OOC_DESKEW_BUILD)/report_$*.json "seed $*"
+	@echo "ooc-deskew: seed $* took $$(cat $(OOC_DESKEW_BUILD)/time_$*.txt)"
+	@test "$$(cat $(OOC_DESKEW_BUILD)/status_$*.txt)" = 0 || { echo "ooc-deskew: nextpnr failed on seed $*"; exit 1; }
+
+ooc-deskew: $(OOC_DESKEW_BUILD)/netlist.json
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DPR16X4|MULT18X18D)" $(OOC_DESKEW_BUILD)/stat.txt \
+	  | tail -6 | sed "s/^ */ooc-deskew: /"
+	@$(MAKE) --no-print-directory -j2 --output-sync=target $(addprefix ooc-deskew-seed-,$(OOC_DESKEW_SEEDS))
 
 TEST_STEPS += lint-lane unit-lane unit-lane-transfer

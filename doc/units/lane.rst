@@ -90,6 +90,9 @@ the next record is written back and passed to the lane. The record holds:
    * - ``crc_errors``, ``frames``, ``losses``
      - 16 + 16 + 16
      - the counters of the status registers
+   * - ``retrains``, ``missed``
+     - 16 + 16
+     - the counters of the monitor registers
 
 The RAM cannot be reset, so a bit per lane marks a record that has not been
 written since the sclk reset, and such a record reads as zero (state off,
@@ -166,7 +169,18 @@ Lane FIFO entry
 The FIFO is 16 entries of 30 bits in distributed RAM, with gray pointers
 through two flops each way. Each side of it is held in reset while either
 domain is in reset (asserted at once, released on its own clock), so both
-pointers start together. The read side is first-word-fall-through.
+pointers start together.
+
+The read side keeps its head word and valid flag in registers. The FIFO loads
+the next word from its RAM into the head when the head is empty or is being
+read, so a word reaches the head one core cycle after its write pointer has
+passed the synchronizer. The deskew registers its reads, and the FIFO takes a
+read one cycle after the deskew decided it. A read therefore replaces the head
+two cycles after the decision, and the deskew masks the head of a lane in the
+cycle after it read it. ``more`` compares the two pointer registers of the
+read side and tells the deskew whether a head that it reads now will be
+replaced at once. The deskew uses it to register its readiness one cycle
+ahead, so that the FIFO flags of both sides stay off its wide issue logic.
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +348,34 @@ The deskew reads the FIFOs in three states.
    cannot take the frame.
 3. Read. It reads one entry from every lane in the frame when all of them
    hold one, at most every second cycle, and gives it as the next slot. A lane
-   that stalls for 12 cycles, or shows a header before slot 67, leaves the
-   frame. A lane that stalls while it is down leaves at once, because lanes
-   that go down together still run dry at different slots when their skews
-   differ, and each would otherwise cost a time-out of its own. Lanes outside
-   the frame drop their entries, and also their headers up to slot 55,
-   because a header that early belongs to the frame being read. Slot 67 waits
-   for the stamp.
+   that stalls for 12 cycles at one slot, or shows a header before slot 67,
+   leaves the frame. A lane that stalls while it is down leaves at once,
+   because lanes that go down together still run dry at different slots when
+   their skews differ, and each would otherwise cost a time-out of its own.
+   Lanes outside the frame drop their entries, and also their headers up to
+   slot 55, because a header that early belongs to the frame being read.
+   Slot 67 waits for the stamp.
+
+The window registers its lanes when it ends and counts them in the next
+cycle, and closes in the cycle after that. This adds two cycles after the last
+header but leaves the lanes that it takes as they were, and reads make the
+two cycles up within a few slots. Reads of dropped entries are registered like the others, so a lane
+outside the frame drops one entry every second cycle, faster than its FIFO
+fills.
+
+The deskew keeps the pace of the frame in ``behind``, the number of quarter
+cycles by which the read lags the due time of its slot. When the window
+closes it is set from the age of the last header of the frame, which is zero
+when every lane showed its header and positive when the window ran out. It
+then grows by 4 in each cycle and falls by 9 at each read. Once it
+reaches four times the time-out, every lane that stalls leaves at once. A lane
+that stops writing therefore costs one time-out, and a second one later in
+the same frame costs only what the first left unused. In the unit test two
+lanes that stop at slots 20 and 45 of one frame cost one wait of 15 cycles
+between two slots, and the frame ends 13 cycles behind its pace, which is the
+bound. Without the pace rule (``make mutant-deskew-pace``) the same frame ends
+16 cycles behind its pace, and its slot 65 leaves 10.12 crossings after the
+last tower word instead of 8.78.
 
 The FIFO of a lane sees its header between 0 and 1 sclk cycle after the
 fixed pipeline, and the gray-pointer synchronizer adds up to one core cycle.
@@ -484,6 +519,19 @@ The registers are listed in ``doc/registers/lane.csv`` and in the register
 map. The tap step used by the stamp is a deskew register (``0x5002``),
 because only the deskew uses it.
 
+Each lane also has three monitor words at ``0x50`` + 4 *n* of its side. The
+retrain count goes up whenever the trainer sends the lane back to the start
+of a scan, except from the off state, so the first training after a reset or
+an enable is not counted. A loss of alignment is counted in both the losses
+and the retrains. The missed count goes up when a lane that has written the
+header of a frame to its FIFO stops before the CRC word, by a retrain or a
+disable, because the deskew then lacks the rest of that frame. The lane
+holds that event as a flag until its next visit, like the CRC error. The
+window word repeats the tap and the bit slip beside the window width, which
+is last less first plus one, or 0 while no window is chosen. Frames that a
+lane misses while it is down, and the lane error mask of each frame, are seen
+only by the deskew.
+
 A side answers in three cycles. In the first it reads the record of the
 addressed lane from the trainer RAM, which holds the trainer sweep for that
 cycle, and the slip from the lane itself. The lane status and the three
@@ -535,20 +583,96 @@ the pins.
        lane with a foreign bunch counter, the latest lane lost and retrained,
        a reset of ``sclk_r`` alone, of core alone and of bx alone in
        mid-traffic, a register access in the first cycle after each of the
-       sclk and core resets
+       sclk and core resets, lanes 10 and 21 stopped from slots 20 and 45 of
+       one frame
    * - short
      - right PLL 11 ns late, right divider on its second edge, latest lane
        11.6 bits into its crossing (inside the guard band): training, clean
-       frames, and a retrain of lanes 1 to 31 at once during a frame
+       frames, a retrain of lanes 1 to 31 at once during a frame, lane 21
+       stopped from slot 58 of a frame, and lanes 10 and 21 stopped from
+       slots 20 and 45 of another
+
+Both runs read the monitor words. The window word of every lane must match
+its status word. In the full run only lane 5, the lane that is lost, may add
+to its retrain count on the left side. In the short run every lane but lane
+0 must add at least one retrain, and each lane whose pins were more than
+150 ns inside a frame when the retrain was written must add exactly one
+missed frame, while a lane outside a frame adds none. In the run of the commit
+that added the monitors, the retrain cut 31 lanes inside a frame. Three
+planted faults were run once by hand, each with the short run, and each
+failed: retrains never counted (31 failures), the missed flag never set (31
+failures) and the window width one too small (32 failures).
 
 Both runs use 2 frames per tap and a scan step of 8, skew at the limit (4
 crossings less 0.4 ns), a lane 2.5 crossings late, drifting phases (300 ps)
 on every fourth lane and towers full of idle rotations in every third frame.
 In every checked frame exactly one lane, or none for bunch counter 0, may
 carry a word in slot 1, and slot 67 must leave the deskew less than 10
-crossings after the last CRC bit of the latest lane reaches its pins. Clean
-frames and the frame of the retrain take up to 3.8 crossings, and the limit
-leaves room for one 12-cycle stall time-out.
+crossings after the last CRC bit of the latest lane reaches its pins. The
+limit leaves room for one 12-cycle stall time-out.
+
+A lane is stopped by holding off its FIFO writes while it stays up, which is
+what a lane that stops delivering in mid-frame looks like to the deskew. It
+writes again after slot 67 of that frame. These checks run in every frame of
+both runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Rule
+   * - pace
+     - every slot *s* leaves at most ceil(9\ *s*/4) + 13 cycles after slot 0
+   * - wait
+     - no slot leaves more than 15 cycles (the time-out, the cycle in which
+       the lane leaves and the two cycles of a read) after the one before
+   * - issue
+     - no slot is issued while a lane of the frame lacks its head, except
+       within 200 ns of a reset of a lane side
+   * - stopped lanes
+     - exactly the stopped lanes are in error in that frame
+   * - FIFO fill
+     - no lane FIFO holds more than 15 words in its RAM, seen from the write
+       side
+
+The figures of ``make unit-lane`` on ``72e0aed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - full run
+     - short run
+   * - slot 65 after the last tower word, clean frame (crossings)
+     - 3.46
+     - 3.92
+   * - slot 65, frame with stopped lanes
+     - 8.78
+     - 9.03 and 9.47
+   * - slot 65, frame after it
+     - 5.23
+     - 5.47 and 3.81
+   * - slot 67 after the last CRC bit, worst frame
+     - 8.6
+     - 9.3
+   * - latest slot 65 that the pace allows
+     - 10.90
+     - 11.25
+   * - most cycles behind the pace, longest wait for one slot
+     - 13, 15
+     - 13, 15
+   * - largest FIFO fill (words in the RAM)
+     - 14
+     - 15
+   * - checks passed
+     - 10,725
+     - 5,195
+
+``make mutant-deskew-pace`` (outside CI) builds ``tb_lane`` with a deskew
+that lacks the pace rule and passes only when the pace check of the full run
+fails.
 
 Crossing transfer sweep
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -702,6 +826,19 @@ Known limits
 * A lane whose sampling point drifts towards the edge of the eye shows CRC
   errors before it loses alignment. The unit test drifts by 300 ps, which
   stays inside the eye of the model, and so does not reach that case.
+* A frame that ends one time-out behind its pace leaves up to 7 more words in
+  the lane FIFOs when the next frame starts. The unit test sees 15 of 16 at
+  the skew limit. A lane more than about 5 crossings ahead of the latest
+  lane of that next frame can overflow its FIFO. Its overflow bit is then set,
+  its words are shifted from the lost one on, and its next header appears in
+  place of a slot, so it leaves the frame and is flagged in the lane error
+  mask. This case is not simulated. A FIFO of 32 words, or a shorter
+  time-out, would remove it.
+* The pace of a frame starts with the frame. A frame that follows a stalled
+  one starts late and catches up by 0.25 cycle per slot, so its slot 65 can
+  still be late (5.23 crossings after the last tower word in the full run,
+  against 3.46 for other clean frames), and a stall in that frame adds its
+  own time-out on top.
 * The deskew does not check that the lanes of a frame carry the same
   multiplicity.
 * The majority rule of the window (a lane far ahead of the others) is not

@@ -9,6 +9,7 @@ module deskew
 
   input  logic [LANES-1:0]       lane_up,
   input  logic [LANES-1:0]       fifo_valid,
+  input  logic [LANES-1:0]       fifo_more,
   input  logic [LANES*30-1:0]    fifo_data,
   output logic [LANES-1:0]       fifo_read,
 
@@ -54,6 +55,12 @@ module deskew
   logic [31:0] frame_count, error_frames;
   logic [15:0] mismatch_frames, abandoned_windows;
 
+  // Mask the heads whose read is in flight. The FIFO takes the registered
+  // read one cycle later, so such a head is stale for that cycle.
+  logic [LANES-1:0] present;
+
+  assign present = fifo_valid & ~fifo_read;
+
   // Split the heads of the lane FIFOs into fields
   logic [LANES-1:0] head_start, head_done, head_crc;
   logic [11:0]      head_word [LANES];
@@ -63,7 +70,7 @@ module deskew
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      head_start[i] = fifo_valid[i] && fifo_data[i*ENTRY_W + 29];
+      head_start[i] = present[i] && fifo_data[i*ENTRY_W + 29];
       head_done[i]  = fifo_data[i*ENTRY_W + 28];
       head_crc[i]   = fifo_data[i*ENTRY_W + 27];
       head_slip[i]  = fifo_data[i*ENTRY_W + 23 +: 4];
@@ -90,11 +97,6 @@ module deskew
   logic             mismatch_ready;
   logic             clear_seen;
 
-  // Close the window, with the majority rule against a lane that runs early
-  logic [LANES-1:0] candidates;
-  logic [5:0]       count_in, count_up;
-  logic             close, abandon;
-
   // Count set bits as a tree of small adders
   function automatic logic [5:0] count_ones(input logic [31:0] x);
     logic [2:0] quad [8];
@@ -105,86 +107,175 @@ module deskew
     return sum;
   endfunction
 
+  // Close the window two cycles after its end, with the majority rule
+  // against a lane that runs early. The lanes are registered at the end and
+  // counted in the next cycle, to keep the FIFO heads off the adders. A header
+  // stays at its head until it is read, so the registered lanes still show it.
+  // The two cycles are made up within a few slots, because reads are faster
+  // than the writes of the latest lane.
+  logic [LANES-1:0] candidates, window_lanes;
+  logic [5:0]       window_in, window_up;
+  logic [7:0]       last_header;
+  logic             window_ends, closing, deciding, abandon;
+
   always_comb begin
-    candidates = head_start & lane_up;
-    count_in   = count_ones(candidates);
-    count_up   = count_ones(lane_up);
-    close   = state == WINDOW && ((lane_up & ~head_start) == '0 || timer >= window_cycles);
-    abandon = close && (candidates == '0 || {count_in, 1'b0} < {1'b0, count_up});
+    candidates  = head_start & lane_up;
+    window_ends = (lane_up & ~head_start) == '0 || timer >= window_cycles;
+    abandon     = deciding && (window_lanes == '0 || {window_in, 1'b0} < {1'b0, window_up});
   end
 
-  // Read the lanes of the frame in lock step. Readiness is registered to keep
-  // the FIFO flags of both sides off the long path. Reads are at least two
-  // cycles apart, and a FIFO head only goes away when it is read or when a
-  // reset empties the FIFO, so only the lanes still valid at the read give
-  // their words.
-  logic [LANES-1:0] restart, active, stalled, delivered, bunch_lane;
-  logic             ready, issue;
+  // Read the lanes of the frame in lock step, at most every second cycle. A
+  // lane waits while its FIFO holds no entry for the slot. The head of a lane
+  // read in the previous cycle is not judged until it has been replaced.
+  logic [LANES-1:0]   restart, active, waiting, delivered, bunch_lane, read_next;
+  logic [LANES-1:0]   frame_next, lane_ready;
+  logic               ready, issue, leave;
+  // Quarter cycles by which the read is behind the pace of the frame, one slot
+  // per 9 quarters from the last header of the frame
+  logic signed [11:0] behind, behind_next;
+  logic [7:0]         timer_next;
+  // Compare the timer and the pace with the time-out a cycle ahead, to keep
+  // both compares off the readiness of the lanes
+  logic               timed_out, overdue;
+
+  // Find the lowest lane of the frame in groups of four and keep it in a
+  // register, to keep the search off the slot path. The register is a cycle
+  // late, so slot 1 waits a cycle after a lane has left the frame.
+  logic [LANES-1:0] in_frame_next;
+  logic [7:0]       group_any, group_below;
+  logic             frame_shrank;
 
   always_comb begin
-    restart = !at_header ? (in_frame & head_start) : '0;
-    active  = in_frame & ~restart;
-    stalled = active & ~fifo_valid;
-    delivered = active & fifo_valid;
-    bunch_lane = delivered & (~delivered + 1'b1);
-    issue   = state == READ && ready && !issued_last && (!at_crc || stamp_ready) &&
-              (!at_tower0 || mismatch_ready);
+    restart   = !at_header ? (in_frame & head_start) : '0;
+    active    = in_frame & ~restart;
+    // A lane that restarts shows a head, so it never waits
+    waiting   = in_frame & ~fifo_valid;
+    delivered = active & present;
+    leave = timed_out || overdue;
 
-    if (state == READ) fifo_read = (issue ? active : '0) |
-                                   (fifo_valid & ~in_frame & ~(early ? '0 : head_start));
-    else               fifo_read = fifo_valid & ~head_start;
-    if (abandon) fifo_read = fifo_read | candidates;
+    // Readiness for the next cycle is registered to keep the FIFO heads off
+    // the wide issue. A lane is ready when its head stays, when its FIFO
+    // replaces the head, or when it leaves the frame in this cycle.
+    frame_next = deciding ? window_lanes : active;
+    lane_ready = present | fifo_more | (~fifo_valid & (~lane_up | {LANES{leave}}));
+
+    issue = state == READ && ready && !issued_last && (!at_crc || stamp_ready) &&
+            (!at_tower0 || mismatch_ready) && !(at_bunch && frame_shrank);
+
+    if (state == READ) read_next = (issue ? active : '0) |
+                                   (present & ~in_frame & ~(early ? '0 : head_start));
+    else               read_next = present & ~head_start;
+    if (abandon) read_next = read_next | (window_lanes & head_start);
+
+    // Drop the lanes that restart, that run dry while down, or that wait
+    // past the time-out or the pace. A lane that runs dry after it went down
+    // leaves at once. Waiting out the time-out for each such lane would add
+    // one stall for every slot at which lanes of different skew ran dry.
+    // Once the read is one time-out behind the pace of the frame, a lane that
+    // waits leaves at once too, so the stalls of a frame add up to one
+    // time-out at most.
+    in_frame_next = in_frame;
+    if (state == WINDOW && deciding && !abandon) in_frame_next = window_lanes;
+    if (state == READ) begin
+      in_frame_next = in_frame & ~restart & ~(waiting & ~lane_up);
+      if (!issue && waiting != '0 && leave) in_frame_next = in_frame_next & ~waiting;
+    end
+    for (int g = 0; g < 8; g++) group_any[g] = |in_frame[4*g +: 4];
+    for (int g = 0; g < 8; g++) group_below[g] = g == 0 ? 1'b0 : |(group_any & ((8'd1 << g) - 8'd1));
+
+    // Count the window, and in a frame the cycles that a lane waits
+    timer_next  = timer;
+    behind_next = behind;
+    case (state)
+      WAIT: timer_next = 8'd0;
+      WINDOW: begin
+        timer_next = timer + 8'd1;
+        // Start the pace from the last header of the frame. When every lane
+        // shows its header, that header came two cycles before this one, and
+        // the pace starts at zero in the first read cycle.
+        if (deciding && !abandon) begin
+          timer_next  = 8'd0;
+          behind_next = 12'(signed'({2'b00, last_header - 8'd1, 2'b00}));
+        end
+      end
+      default: begin
+        if (issue)                   behind_next = behind - 12'sd5;
+        else if (behind < 12'sd2040) behind_next = behind + 12'sd4;
+        if (issue)                   timer_next = 8'd0;
+        else if (waiting != '0)      timer_next = leave ? 8'd0 : timer + 8'd1;
+      end
+    endcase
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state             <= WAIT;
-      ready             <= 1'b0;
       timer             <= 8'd0;
+      behind            <= 12'sd0;
+      timed_out         <= 1'b0;
+      overdue           <= 1'b0;
       in_frame          <= '0;
+      bunch_lane        <= '0;
+      frame_shrank      <= 1'b0;
+      window_lanes      <= '0;
+      window_up         <= 6'd0;
+      closing           <= 1'b0;
+      deciding          <= 1'b0;
+      window_in         <= 6'd0;
+      last_header        <= 8'd0;
+      ready             <= 1'b0;
+      fifo_read         <= '0;
       next_slot         <= 7'd0;
       {at_header, at_bunch, at_tower0, at_crc, towers_on, early} <= decode_slot(7'd0);
       issued_last       <= 1'b0;
       abandoned_windows <= 16'd0;
     end else begin
+      fifo_read   <= read_next;
       issued_last <= issue;
-      ready       <= stalled == '0;
+      timer       <= timer_next;
+      behind      <= behind_next;
+      timed_out   <= timer_next >= timeout_cycles;
+      overdue     <= behind_next >= 12'(signed'({2'b00, timeout_cycles, 2'b00}));
+      ready       <= (frame_next & ~lane_ready) == '0;
+      in_frame    <= in_frame_next;
+      for (int i = 0; i < LANES; i++)
+        bunch_lane[i] <= in_frame[i] && !group_below[i/4] &&
+                         (in_frame[4*(i/4) +: 4] & ((4'd1 << (i % 4)) - 4'd1)) == 4'd0;
+      frame_shrank <= state == READ && ((restart | (waiting & ~lane_up)) != '0 ||
+                                        (!issue && waiting != '0 && leave));
+      closing     <= 1'b0;
+      deciding    <= 1'b0;
       case (state)
         WAIT: begin
-          timer <= 8'd0;
+          window_lanes <= candidates;
+          last_header   <= 8'd0;
           if (head_start != '0) state <= WINDOW;
         end
 
         WINDOW: begin
-          timer <= timer + 8'd1;
+          if (!closing && !deciding) window_lanes <= candidates;
+          if (!closing && !deciding && (candidates & ~window_lanes) != '0) last_header <= 8'd0;
+          else if (last_header != 8'hFF)                                  last_header <= last_header + 8'd1;
+          window_in <= count_ones(window_lanes);
+          window_up <= count_ones(lane_up);
+          closing   <= !closing && !deciding && window_ends;
+          deciding  <= closing;
           if (abandon) begin
             abandoned_windows <= abandoned_windows + 16'd1;
             state <= WAIT;
-          end else if (close) begin
-            in_frame  <= candidates;
+          end else if (deciding) begin
             next_slot <= 7'd0;
             {at_header, at_bunch, at_tower0, at_crc, towers_on, early} <= decode_slot(7'd0);
-            timer     <= 8'd0;
             state     <= READ;
           end
         end
 
-        // A lane that runs dry after it went down leaves at once. Waiting out
-        // the time-out for each such lane would add one stall for every slot
-        // at which lanes of different skew ran dry.
+        // Step to the next slot
         default: begin
-          in_frame <= in_frame & ~restart & ~(stalled & ~lane_up);
           if (issue) begin
-            timer     <= 8'd0;
             next_slot <= next_slot + 7'd1;
             {at_header, at_bunch, at_tower0, at_crc, towers_on, early} <= decode_slot(next_slot + 7'd1);
             if (at_crc) state <= WAIT;
-          end else if (stalled != '0) begin
-            timer <= timer + 8'd1;
-            if (timer >= timeout_cycles) begin
-              in_frame <= in_frame & ~restart & ~stalled;
-              timer    <= 8'd0;
-            end
           end
         end
       endcase
@@ -201,6 +292,7 @@ module deskew
   logic [11:0]      bunch_ref;
   logic [11:0]      stamp;
   logic             stamp_valid;
+  logic             frame_end;
 
   // Give the slots
   always_ff @(posedge clk or posedge rst) begin
@@ -215,6 +307,7 @@ module deskew
       done_flag          <= '0;
       in_bunch           <= '0;
       pending_good       <= '0;
+      frame_end          <= 1'b0;
       frame_count        <= 32'd0;
       error_frames       <= 32'd0;
       mismatch_frames    <= 16'd0;
@@ -229,7 +322,9 @@ module deskew
       if (issue) begin
         slot <= next_slot;
         // Give the bunch word of the lowest lane in the frame only, so that
-        // the OR over the lanes in the calibration is the frame's bunch counter
+        // the OR over the lanes in the calibration is the frame's bunch
+        // counter. Should that lane restart at slot 1, the slot carries no
+        // bunch word, and the stamp logic takes the next lane.
         for (int i = 0; i < LANES; i++)
           slot_word[i*RAW_W +: RAW_W] <= (!delivered[i] || (towers_on && mismatch[i]) ||
                                           (at_bunch && !bunch_lane[i])) ? 12'd0 :
@@ -255,10 +350,15 @@ module deskew
           status_mismatch    <= any_mismatch;
           status_stamp       <= stamp;
           status_stamp_valid <= stamp_valid && !clear_seen;
-          frame_count        <= frame_count + 32'd1;
-          if ((~delivered | (delivered & head_crc) | mismatch) != '0) error_frames <= error_frames + 32'd1;
-          if (any_mismatch) mismatch_frames <= mismatch_frames + 16'd1;
         end
+      end
+
+      // Count the frame from its registered status
+      frame_end <= issue && at_crc;
+      if (frame_end) begin
+        frame_count <= frame_count + 32'd1;
+        if (status_lane_error != '0) error_frames <= error_frames + 32'd1;
+        if (status_mismatch) mismatch_frames <= mismatch_frames + 16'd1;
       end
     end
   end
@@ -608,7 +708,7 @@ module deskew
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       window_cycles  <= 8'd12;
-      timeout_cycles <= 8'd12;
+      timeout_cycles <= 8'd6;
       tap_step_ps    <= 8'd25;
       clear_pulse    <= 1'b0;
       reg_ack        <= 1'b0;

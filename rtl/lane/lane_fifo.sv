@@ -13,6 +13,7 @@ module lane_fifo #(
   input  logic             read_rst,
   input  logic             read,
   output logic             valid,
+  output logic             more,
   output logic [WIDTH-1:0] read_data
 );
 
@@ -64,9 +65,14 @@ module lane_fifo #(
     end
   end
 
-  // Read, with the first word falling through
-  assign valid     = read_gray != write_gray_2;
-  assign read_data = memory[read_ptr[3:0]];
+  // Read through a head register, so that the word and its valid flag leave
+  // this side from flip-flops. The head is loaded from the RAM when it is
+  // empty or being read. more compares the pointer registers alone and tells
+  // the reader whether a head that it reads now is replaced at once.
+  logic load;
+
+  assign more = read_gray != write_gray_2;
+  assign load = more && (!valid || read);
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
@@ -74,14 +80,21 @@ module lane_fifo #(
       read_gray    <= 5'd0;
       write_gray_1 <= 5'd0;
       write_gray_2 <= 5'd0;
+      valid        <= 1'b0;
     end else begin
       write_gray_1 <= write_gray;
       write_gray_2 <= write_gray_1;
-      if (read && valid) begin
+      if (load) begin
         read_ptr  <= read_ptr + 5'd1;
         read_gray <= to_gray(read_ptr + 5'd1);
+        valid     <= 1'b1;
+      end else if (read) begin
+        valid <= 1'b0;
       end
     end
   end
+
+  always_ff @(posedge read_clk)
+    if (load) read_data <= memory[read_ptr[3:0]];
 
 endmodule

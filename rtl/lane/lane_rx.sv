@@ -27,6 +27,7 @@ module lane_rx
   output logic        found_flag,
   output logic        corrupt_flag,
   output logic        crc_flag,
+  output logic        missed_flag,
 
   output logic        fifo_write,
   output logic [29:0] fifo_data,
@@ -281,16 +282,23 @@ module lane_rx
 
   assign crc_bad = data_word && at_last_data && crc_next != 12'd0;
 
+  // Note a frame whose header went to the FIFO but whose CRC word never will
+  logic cut;
+
+  assign cut = writing && in_data && (stop || (train_write && !train_writing));
+
   // Hold each training event until the trainer visits this lane
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       found_flag   <= 1'b0;
       corrupt_flag <= 1'b0;
       crc_flag     <= 1'b0;
+      missed_flag  <= 1'b0;
     end else begin
       found_flag   <= (found_flag && !flag_clear) || found;
       corrupt_flag <= (corrupt_flag && !flag_clear) || corrupt;
       crc_flag     <= (crc_flag && !flag_clear) || crc_bad;
+      missed_flag  <= (missed_flag && !flag_clear) || cut;
     end
   end
 

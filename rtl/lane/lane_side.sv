@@ -25,6 +25,7 @@ module lane_side #(
   input  logic              core_rst,
   input  logic [15:0]       fifo_read,
   output logic [15:0]       fifo_valid,
+  output logic [15:0]       fifo_more,
   output logic [16*30-1:0]  fifo_data,
   output logic [15:0]       lane_up
 );
@@ -57,7 +58,7 @@ module lane_side #(
   );
 
   // Train the lanes of the side one visit at a time
-  logic [15:0] found, corrupt, crc_error, flag_clear, lane_write;
+  logic [15:0] found, corrupt, crc_error, missed, flag_clear, lane_write;
   logic [2:0]  train_state;
   logic [6:0]  train_tap;
   logic        train_tracking, train_writing, train_load, train_move, train_down;
@@ -65,7 +66,8 @@ module lane_side #(
   logic [3:0]  status_lane;
   logic [2:0]  status_state;
   logic [6:0]  status_tap, status_first, status_last;
-  logic [15:0] status_crc_errors, status_frames, status_losses;
+  logic [15:0] status_crc_errors, status_frames, status_losses, status_retrains, status_missed;
+  logic        status_windowed;
 
   lane_trainer trainer (
     .clk(sclk),
@@ -77,6 +79,7 @@ module lane_side #(
     .found(found),
     .corrupt(corrupt),
     .crc_error(crc_error),
+    .missed(missed),
     .flag_clear(flag_clear),
     .lane_write(lane_write),
     .lane_state(train_state),
@@ -95,7 +98,10 @@ module lane_side #(
     .status_last(status_last),
     .status_crc_errors(status_crc_errors),
     .status_frames(status_frames),
-    .status_losses(status_losses)
+    .status_losses(status_losses),
+    .status_retrains(status_retrains),
+    .status_missed(status_missed),
+    .status_windowed(status_windowed)
   );
 
   // Receive each lane into its FIFO
@@ -128,6 +134,7 @@ module lane_side #(
       .found_flag(found[i]),
       .corrupt_flag(corrupt[i]),
       .crc_flag(crc_error[i]),
+      .missed_flag(missed[i]),
       .fifo_write(write),
       .fifo_data(write_data),
       .up(up[i]),
@@ -146,6 +153,7 @@ module lane_side #(
       .read_rst(core_rst),
       .read(fifo_read[i]),
       .valid(fifo_valid[i]),
+      .more(fifo_more[i]),
       .read_data(fifo_data[i*30 +: 30])
     );
 
@@ -165,10 +173,15 @@ module lane_side #(
   logic [31:0] read_value;
   logic        known;
   logic [7:0]  offset;
+  logic [7:0]  window_width;
 
   assign offset = address_2[7:0];
 
-  // Lane n has its four status words at 0x10 + 4n
+  // Form the window width from the held word, one cycle after the RAM read
+  assign window_width = lane_word[2][25] ? 8'(lane_word[2][13:7] - lane_word[2][6:0]) + 8'd1 : 8'd0;
+
+  // Lane n has its four status words at 0x10 + 4n and its three monitor
+  // words at 0x50 + 4n, so the lane is the word address less 4, modulo 16
   assign status_lane = 4'(address_1[7:2] - 6'd4);
   assign status_read = request_1;
 
@@ -184,8 +197,11 @@ module lane_side #(
       8'h05: read_value = {16'd0, up};
       8'h06: read_value = {16'd0, overflow};
       default: begin
-        if (offset >= 8'h10 && offset < 8'h50) read_value = lane_word[offset[1:0]];
-        else                                   known = 1'b0;
+        if (offset >= 8'h10 && offset < 8'h50)                          read_value = lane_word[offset[1:0]];
+        else if (offset >= 8'h50 && offset < 8'h90 && offset[1:0] == 2'd2)  read_value = {12'd0, lane_word[2][24:21],
+                                                                                        1'b0, lane_word[2][20:14], window_width};
+        else if (offset >= 8'h50 && offset < 8'h90 && offset[1:0] != 2'd3) read_value = lane_word[offset[1:0]];
+        else                                                            known = 1'b0;
       end
     endcase
   end
@@ -232,12 +248,17 @@ module lane_side #(
     if (request_1) begin
       if (status_fresh) begin
         for (int k = 0; k < 4; k++) lane_word[k] <= 32'd0;
-      end else begin
+      end else if (address_1[7:6] == 2'd0 || address_1[7:4] == 4'h4) begin
         lane_word[0] <= {1'b0, status_state, slip[status_lane], 1'b0, status_last,
                          1'b0, status_first, 1'b0, status_tap};
         lane_word[1] <= {16'd0, status_crc_errors};
         lane_word[2] <= {16'd0, status_frames};
         lane_word[3] <= {16'd0, status_losses};
+      end else begin
+        lane_word[0] <= {16'd0, status_retrains};
+        lane_word[1] <= {16'd0, status_missed};
+        lane_word[2] <= {6'd0, status_windowed, slip[status_lane], status_tap, status_last, status_first};
+        lane_word[3] <= 32'd0;
       end
     end
   end

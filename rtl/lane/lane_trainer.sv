@@ -12,6 +12,7 @@ module lane_trainer (
   input  logic [15:0] found,
   input  logic [15:0] corrupt,
   input  logic [15:0] crc_error,
+  input  logic [15:0] missed,
   output logic [15:0] flag_clear,
 
   output logic [15:0] lane_write,
@@ -32,7 +33,10 @@ module lane_trainer (
   output logic [6:0]  status_last,
   output logic [15:0] status_crc_errors,
   output logic [15:0] status_frames,
-  output logic [15:0] status_losses
+  output logic [15:0] status_losses,
+  output logic [15:0] status_retrains,
+  output logic [15:0] status_missed,
+  output logic        status_windowed
 );
 
   localparam logic [2:0] OFF = 3'd0, START = 3'd1, SETTLE = 3'd2, DWELL = 3'd3,
@@ -43,6 +47,8 @@ module lane_trainer (
 
   // Lane record, all zero after reset
   typedef struct packed {
+    logic [15:0] retrains;
+    logic [15:0] missed;
     logic [15:0] losses;
     logic [15:0] frames;
     logic [15:0] crc_errors;
@@ -81,6 +87,9 @@ module lane_trainer (
   assign status_crc_errors = record_read.crc_errors;
   assign status_frames     = record_read.frames;
   assign status_losses     = record_read.losses;
+  assign status_retrains   = record_read.retrains;
+  assign status_missed     = record_read.missed;
+  assign status_windowed   = record_read.best_length != 7'd0;
 
   // Hold retrain requests until the lane is visited
   logic [15:0] retrain_held;
@@ -91,7 +100,7 @@ module lane_trainer (
   end
 
   // Fetch the record and the events of the visited lane
-  logic       a_valid, a_found, a_corrupt, a_crc, a_enable, a_retrain;
+  logic       a_valid, a_found, a_corrupt, a_crc, a_missed, a_enable, a_retrain;
   logic [3:0] a_lane;
   record_t    a_record;
 
@@ -111,6 +120,7 @@ module lane_trainer (
     a_found   <= found[sweep];
     a_corrupt <= corrupt[sweep];
     a_crc     <= crc_error[sweep];
+    a_missed  <= missed[sweep];
     a_enable  <= enable[sweep];
     a_retrain <= retrain_held[sweep];
   end
@@ -156,6 +166,8 @@ module lane_trainer (
       b_record.crc_errors <= a_record.crc_errors + 16'd1;
     if (a_record.state == LOCKED && a_corrupt)
       b_record.losses <= a_record.losses + 16'd1;
+    if (a_missed)
+      b_record.missed <= a_record.missed + 16'd1;
 
     b_dwell_end  <= a_record.dwell_bad || a_corrupt ||
                     (!a_found && a_record.dwell_quiet >= QUIET_VISITS - 5'd1) ||
@@ -256,6 +268,10 @@ module lane_trainer (
 
     if (b_retrain && b_record.state != OFF) next.state = START;
     if (!b_enable) next.state = OFF;
+
+    // Count every return to the start of a scan, but not the first training
+    if (next.state == START && b_record.state != OFF && b_record.state != START)
+      next.retrains = b_record.retrains + 16'd1;
   end
 
   // Write the record back and pass the lane its new state

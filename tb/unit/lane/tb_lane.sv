@@ -89,7 +89,7 @@ module tb_lane;
   wire [11:0]      bx_count;
   wire             strobe, strobe_quarter;
   wire             done_l, done_r;
-  wire [31:0]      lane_up, fifo_valid, fifo_read;
+  wire [31:0]      lane_up, fifo_valid, fifo_more, fifo_read;
   wire [32*30-1:0] fifo_data;
 
   bx_counter counter (
@@ -109,7 +109,7 @@ module tb_lane;
     .reg_req(req_l), .reg_we(we_l), .reg_addr(addr_l), .reg_wdata(wdata_l),
     .reg_ack(ack_l), .reg_rdata(rdata_l), .reg_err(err_l),
     .core_clk(core_clk), .core_rst(core_rst), .fifo_read(fifo_read[15:0]),
-    .fifo_valid(fifo_valid[15:0]), .fifo_data(fifo_data[16*30-1:0]), .lane_up(lane_up[15:0])
+    .fifo_valid(fifo_valid[15:0]), .fifo_more(fifo_more[15:0]), .fifo_data(fifo_data[16*30-1:0]), .lane_up(lane_up[15:0])
   );
 
   lane_side #(.SIDE(1)) right (
@@ -118,7 +118,7 @@ module tb_lane;
     .reg_req(req_r), .reg_we(we_r), .reg_addr(addr_r), .reg_wdata(wdata_r),
     .reg_ack(ack_r), .reg_rdata(rdata_r), .reg_err(err_r),
     .core_clk(core_clk), .core_rst(core_rst), .fifo_read(fifo_read[31:16]),
-    .fifo_valid(fifo_valid[31:16]), .fifo_data(fifo_data[32*30-1:16*30]), .lane_up(lane_up[31:16])
+    .fifo_valid(fifo_valid[31:16]), .fifo_more(fifo_more[31:16]), .fifo_data(fifo_data[32*30-1:16*30]), .lane_up(lane_up[31:16])
   );
 
   wire                   slot_valid;
@@ -131,7 +131,7 @@ module tb_lane;
 
   deskew deskew (
     .clk(core_clk), .rst(core_rst), .latency_clear(latency_clear),
-    .lane_up(lane_up), .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_read(fifo_read),
+    .lane_up(lane_up), .fifo_valid(fifo_valid), .fifo_more(fifo_more), .fifo_data(fifo_data), .fifo_read(fifo_read),
     .slot_valid(slot_valid), .slot(slot), .slot_word(slot_word),
     .status_lane_error(status_lane_error), .status_mismatch(status_mismatch),
     .status_stamp(status_stamp), .status_stamp_valid(status_stamp_valid),
@@ -150,6 +150,57 @@ module tb_lane;
     assign receiver_tap[g + 16]   = right.lane[g].receiver.tap;
     assign receiver_slip[g + 16]  = right.lane[g].receiver.slip;
     assign receiver_state[g + 16] = right.lane[g].receiver.state_code;
+  end
+
+  // Largest FIFO fill seen from the write side, in entries of the RAM
+  function automatic int gray_to_binary(input logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int b = 3; b >= 0; b--) value[b] = value[b + 1] ^ gray[b];
+    return int'(value);
+  endfunction
+
+  function automatic int fill_of(input logic [4:0] write_ptr, input logic [4:0] read_gray);
+    return (int'(write_ptr) - gray_to_binary(read_gray) + 32) % 32;
+  endfunction
+
+  int  fill_worst = 0, fill_lane = 0;
+  real fill_time = 0.0;
+
+  task automatic note_fill(input int fill, input int lane);
+    if (fill > 12 && fill > fill_worst)
+      $display("  lane %0d FIFO fill %0d at %0.3f us, deskew state %0d slot %0d, lane in frame %0d up %0d",
+               lane, fill, $realtime / 1.0e6, deskew.state, deskew.next_slot, deskew.in_frame[lane], lane_up[lane]);
+    if (fill > fill_worst) begin
+      fill_worst = fill;
+      fill_lane = lane;
+      fill_time = $realtime;
+    end
+  endtask
+
+  for (genvar g = 0; g < 16; g++) begin : fill
+    always @(posedge sclk_l) note_fill(fill_of(left.lane[g].fifo.write_ptr, left.lane[g].fifo.read_gray_2), g);
+    always @(posedge sclk_r) note_fill(fill_of(right.lane[g].fifo.write_ptr, right.lane[g].fifo.read_gray_2), g + 16);
+  end
+
+  // A slot is issued only when every lane of the frame holds it, unless a
+  // reset of a side has just emptied its FIFOs
+  real side_reset_time = -1.0e9;
+  always @(posedge core_clk) begin
+    if (sclk_l_rst || sclk_r_rst) side_reset_time = $realtime;
+    if (deskew.issue && (deskew.active & ~deskew.present) != '0 && $realtime - side_reset_time > 200000.0)
+      check(0, $sformatf("slot %0d issued without lanes %h", deskew.next_slot, deskew.active & ~deskew.present));
+  end
+
+  // Hold off the FIFO writes of a lane that stays up, so that it stalls the deskew
+  bit stop [LANES];
+  for (genvar g = 0; g < 16; g++) begin : stopper
+    always @(stop[g])
+      if (stop[g]) force left.lane[g].write = 1'b0;
+      else         release left.lane[g].write;
+    always @(stop[g + 16])
+      if (stop[g + 16]) force right.lane[g].write = 1'b0;
+      else              release right.lane[g].write;
   end
 
   // Register access on one of the three buses
@@ -338,9 +389,11 @@ module tb_lane;
   int          stamps_exact = 0, stamps_guarded = 0;
   int          last_frame = -1;
   real         worst_delay = 0.0;
+  real         worst_tower_delay = 0.0, worst_stalled_delay = 0.0, worst_bound_delay = 0.0;
+  bit          stalling = 0, after_stall = 0;
 
-  // Allow one stall time-out (12 cycles, 5.3 crossings) above a clean frame
-  localparam real DELAY_LIMIT = 10.0;
+  // Allow one stall time-out (6 cycles, 2.7 crossings) above a clean frame
+  localparam real DELAY_LIMIT = 7.5;
   int          guard_offset = 99;
 
   function automatic int frame_of_bunch(input int bunch);
@@ -349,9 +402,44 @@ module tb_lane;
     return -1;
   endfunction
 
+  // Every slot of a frame must leave by its pace (one slot per 2.25 cycles
+  // from slot 0) plus one time-out and the cycle in which the lanes leave
+  localparam int TIMEOUT = 6;
+  int  core_cycle = 0;
+  int  slot0_cycle = 0, last_slot_cycle = 0;
+  int  frame_lateness = 0, frame_gap = 0;
+  int  worst_lateness = -99, worst_gap = 0, clean_lateness65 = -99, lateness65 = 0, pace_offset = 0;
+  real slot65_time = 0.0;
+
   always @(posedge core_clk) begin
     #1;
+    core_cycle++;
     if (slot_valid) begin
+      if (slot == 7'd0) begin
+        slot0_cycle = core_cycle;
+        // The deskew starts its pace from the last header, which can be
+        // earlier than slot 0. Take the start from its pace register, which
+        // has seen the read of slot 0, for the figures below.
+        pace_offset = (int'(deskew.behind) + 5) / 4;
+        frame_lateness = 0;
+        frame_gap = 0;
+      end else begin
+        if (core_cycle - slot0_cycle - (9 * int'(slot) + 3) / 4 > frame_lateness)
+          frame_lateness = core_cycle - slot0_cycle - (9 * int'(slot) + 3) / 4;
+        if (core_cycle - last_slot_cycle > frame_gap) frame_gap = core_cycle - last_slot_cycle;
+      end
+      last_slot_cycle = core_cycle;
+      if (slot == 7'd65) begin
+        slot65_time = $realtime;
+        lateness65 = core_cycle - slot0_cycle - 147 + pace_offset;
+        if (!stalling && !after_stall && lateness65 > clean_lateness65) clean_lateness65 = lateness65;
+      end
+      if (slot == 7'(SLOT_CRC)) begin
+        check(frame_lateness <= TIMEOUT + 1, $sformatf("frame read %0d cycles behind its pace", frame_lateness));
+        check(frame_gap <= TIMEOUT + 3, $sformatf("frame waited %0d cycles for one slot", frame_gap));
+        if (frame_lateness > worst_lateness) worst_lateness = frame_lateness;
+        if (frame_gap > worst_gap) worst_gap = frame_gap;
+      end
       for (int i = 0; i < LANES; i++) received[i][slot] = slot_word[i*12 +: 12];
       if (slot == 7'(SLOT_CRC)) begin
         frames_delivered++;
@@ -365,7 +453,7 @@ module tb_lane;
 
   task automatic check_frame();
     int  k, reference_lane, crossing, expected, bunch_lanes;
-    real latest, t, bits_in, delay;
+    real latest, t, bits_in, delay, tower_delay;
     bit  lane_ok, data_ok, expect_error, any_bunch_fault, any_seen;
     int  offset;
     logic [11:0] bunch;
@@ -399,6 +487,23 @@ module tb_lane;
     for (int i = 0; i < LANES; i++) if (crc_end(k, i) > latest) latest = crc_end(k, i);
     delay = ($realtime - latest) / BX_PERIOD;
     if (delay > worst_delay) worst_delay = delay;
+
+    // Measure slot 65 (column 63) against the last tower word of the latest lane
+    tower_delay = (slot65_time - latest + 2.0 * BX_PERIOD) / BX_PERIOD;
+    if (stalling) begin
+      $display("stalled frame %0d: slot 65 after %0.2f crossings, slot 67 after %0.2f, %0d cycles behind its pace, longest wait %0d cycles",
+               k, tower_delay, delay, frame_lateness, frame_gap);
+      if (tower_delay > worst_stalled_delay) worst_stalled_delay = tower_delay;
+    end else if (after_stall) begin
+      $display("frame %0d after the stall: slot 65 after %0.2f crossings", k, tower_delay);
+      if (tower_delay > worst_stalled_delay) worst_stalled_delay = tower_delay;
+    end else begin
+      if (tower_delay > worst_tower_delay) worst_tower_delay = tower_delay;
+      // The latest slot 65 that the pace allows, one time-out and a cycle late
+      if (tower_delay + (TIMEOUT + 1 - lateness65) / 2.25 > worst_bound_delay)
+        worst_bound_delay = tower_delay + (TIMEOUT + 1 - lateness65) / 2.25;
+    end
+    after_stall = stalling;
     check(delay < DELAY_LIMIT, $sformatf("frame %0d slot 67 comes %0.1f crossings after the last CRC bit", k, delay));
 
     // Data of every lane without an error bit, and the error bits
@@ -459,7 +564,7 @@ module tb_lane;
 
   always @(posedge core_clk) begin
     for (int i = 0; i < LANES; i++)
-      if (lost[i] || !lane_up[i] || core_rst) last_disturbed[i] = $realtime;
+      if (lost[i] || stop[i] || !lane_up[i] || core_rst) last_disturbed[i] = $realtime;
     if (!done_l || !done_r || bx_rst) last_transfer_lost = $realtime;
   end
 
@@ -478,18 +583,54 @@ module tb_lane;
 
   // Read every lane's status word, check it against the receiver and print it
   task automatic show_lanes();
-    logic [31:0] data;
+    logic [31:0] data, window;
     bit          error;
     for (int i = 0; i < LANES; i++) begin
       reg_access(i / 16, 0, 16'h4010 + 16'((i / 16) * 256 + (i % 16) * 4), 32'd0, data, error);
       check(!error && data[6:0] == receiver_tap[i] && data[27:24] == receiver_slip[i] && data[30:28] == receiver_state[i],
             $sformatf("lane %0d status register matches the receiver", i));
+      reg_access(i / 16, 0, 16'h4052 + 16'((i / 16) * 256 + (i % 16) * 4), 32'd0, window, error);
+      check(!error && window[7:0] == 8'(data[22:16] - data[14:8]) + 8'd1 && window[14:8] == receiver_tap[i] &&
+            window[19:16] == receiver_slip[i], $sformatf("lane %0d window register matches the status", i));
       if (verbose)
         $display("  lane %0d: state %0d slip %0d window %0d to %0d tap %0d, cable %0.0f ps (%0.2f UI)", i, data[30:28],
                  data[27:24], data[14:8], data[22:16], data[6:0], cable[i],
                  (cable[i] + fe_origin) / UI - $floor((cable[i] + fe_origin) / UI));
     end
   endtask
+
+  // Read the monitor words of every lane
+  int retrains [LANES];
+  int missed [LANES];
+
+  task automatic read_monitors();
+    logic [31:0] data;
+    bit          error;
+    for (int i = 0; i < LANES; i++) begin
+      reg_access(i / 16, 0, 16'h4050 + 16'((i / 16) * 256 + (i % 16) * 4), 32'd0, data, error);
+      check(!error, $sformatf("lane %0d retrain count reads", i));
+      retrains[i] = data;
+      reg_access(i / 16, 0, 16'h4051 + 16'((i / 16) * 256 + (i % 16) * 4), 32'd0, data, error);
+      check(!error, $sformatf("lane %0d missed frame count reads", i));
+      missed[i] = data;
+    end
+  endtask
+
+  // Whether a lane is surely inside (1) or outside (0) a frame at time t, or too close to tell (-1)
+  function automatic int frame_at(input int lane, input real t);
+    real header_end, frame_end, margin;
+    margin = 150000.0;
+    for (int k = 0; k < 4095; k++) begin
+      header_end = fe_origin + (frame_start[k] * 12 + 12) * UI;
+      header_end = header_end + lane_delay(lane, header_end);
+      frame_end  = crc_end(k, lane);
+      if (t < header_end - margin) return 0;
+      if (t < header_end + margin) return -1;
+      if (t < frame_end - margin) return 1;
+      if (t < frame_end + margin) return -1;
+    end
+    return -1;
+  endfunction
 
   task automatic configure_side(input int bus);
     logic [31:0] data;
@@ -576,6 +717,35 @@ module tb_lane;
     #1 latency_clear = 0;
   endtask
 
+  task automatic wait_slot(input int number);
+    do begin
+      @(posedge core_clk);
+      #2;
+    end while (!(slot_valid && slot == 7'(number)));
+  endtask
+
+  // Stop the FIFO writes of one or two lanes at the given slots of one frame,
+  // and let them write again after its slot 67
+  task automatic stall_lanes(input int lane_a, input int slot_a, input int lane_b, input int slot_b);
+    logic [LANES-1:0] stopped;
+    wait_slot(0);
+    stalling = 1;
+    stopped = '0;
+    wait_slot(slot_a);
+    stop[lane_a] = 1;
+    stopped[lane_a] = 1'b1;
+    if (lane_b >= 0) begin
+      wait_slot(slot_b);
+      stop[lane_b] = 1;
+      stopped[lane_b] = 1'b1;
+    end
+    wait_slot(SLOT_CRC);
+    check(status_lane_error == stopped, $sformatf("stopped lanes %h leave the frame, lanes in error %h", stopped, status_lane_error));
+    stalling = 0;
+    stop[lane_a] = 0;
+    if (lane_b >= 0) stop[lane_b] = 0;
+  endtask
+
   // Only the lane that was lost may have lost alignment on the left side
   task automatic check_losses();
     logic [31:0] data;
@@ -650,24 +820,54 @@ module tb_lane;
       $display("every lane but lane 0 retrained at once");
       run_frames(1);
       repeat (120) @(posedge core_clk);
+      read_monitors();
       begin
         logic [31:0] data_l, data_r;
         bit          error_l, error_r;
+        int          retrains_before [LANES], missed_before [LANES];
+        int          where, cut_frames;
+        real         written_l, written_r;
+        retrains_before = retrains;
+        missed_before   = missed;
         fork
-          reg_access(0, 1, 16'h4001, 32'hFFFE, data_l, error_l);
-          reg_access(1, 1, 16'h4101, 32'hFFFF, data_r, error_r);
+          begin reg_access(0, 1, 16'h4001, 32'hFFFE, data_l, error_l); written_l = $realtime; end
+          begin reg_access(1, 1, 16'h4101, 32'hFFFF, data_r, error_r); written_r = $realtime; end
         join
+        while (lane_up[31:1] != '0) @(posedge core_clk);
+        wait_for_links(200.0, "lanes 1 to 31 retrained");
+        run_frames(3);
+        read_monitors();
+        cut_frames = 0;
+        for (int i = 0; i < LANES; i++) begin
+          where = (i == 0) ? 0 : frame_at(i, i < 16 ? written_l : written_r);
+          check(i == 0 ? retrains[i] == retrains_before[i] : retrains[i] > retrains_before[i],
+                $sformatf("lane %0d retrain count %0d after %0d", i, retrains[i], retrains_before[i]));
+          check(where < 0 || missed[i] - missed_before[i] == where,
+                $sformatf("lane %0d missed %0d frames at the retrain, expected %0d", i, missed[i] - missed_before[i], where));
+          if (where > 0) cut_frames++;
+        end
+        $display("retrain cut %0d lanes inside a frame", cut_frames);
       end
-      while (lane_up[31:1] != '0) @(posedge core_clk);
-      wait_for_links(200.0, "lanes 1 to 31 retrained");
-      run_frames(3);
+
+      $display("a lane stops writing late in a frame, the latest lane in the guard band");
+      stall_lanes(21, 58, -1, 0);
+      run_frames(2);
+      $display("two lanes stop writing at different slots of one frame");
+      stall_lanes(10, 20, 21, 45);
+      run_frames(2);
     end else begin
       $display("CRC errors and a foreign bunch counter");
+      read_monitors();
       crc_faults_on = 1;
       bunch_faults_on = 1;
       run_frames(12);
       crc_faults_on = 0;
       bunch_faults_on = 0;
+      run_frames(1);
+
+      $display("two lanes stop writing at different slots of one frame");
+      stall_lanes(10, 20, 21, 45);
+      run_frames(2);
 
       $display("latest lane lost and retrained");
       lost[5] = 1;
@@ -676,6 +876,14 @@ module tb_lane;
       wait_for_links(200.0, "lane 5 retrained");
       run_frames(3);
       check_latencies("after the retrain");
+      begin
+        int retrains_before [LANES];
+        retrains_before = retrains;
+        read_monitors();
+        for (int i = 0; i < 16; i++)
+          check(i == 5 ? retrains[i] > retrains_before[i] : retrains[i] == retrains_before[i],
+                $sformatf("lane %0d retrain count %0d after %0d", i, retrains[i], retrains_before[i]));
+      end
 
       $display("right sclk reset alone");
       sclk_reset_alone();
@@ -698,6 +906,13 @@ module tb_lane;
 
     $display("%0d frames checked, %0d stamps exact, %0d in the guard band", frames_checked, stamps_exact, stamps_guarded);
     $display("worst slot 67 delay %0.1f crossings after the last CRC bit", worst_delay);
+    $display("worst slot 65 delay %0.2f crossings after the last tower word, %0.2f in or after a frame with a lane stalled, %0.2f allowed by the pace",
+             worst_tower_delay, worst_stalled_delay, worst_bound_delay);
+    check(fill_worst <= 15, $sformatf("lane FIFO fill %0d of 16", fill_worst));
+    $display("largest lane FIFO fill %0d of 16 entries after the head, lane %0d at %0.3f us", fill_worst, fill_lane,
+             fill_time / 1.0e6);
+    $display("worst frame %0d cycles behind its pace, longest wait %0d cycles for one slot, slot 65 of a clean frame at most %0d cycles behind",
+             worst_lateness, worst_gap, clean_lateness65);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane test failed");
     $finish;

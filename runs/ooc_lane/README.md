@@ -167,3 +167,26 @@ relate, so their routed delays belong in the crossing report of the full
 design. The deskew keeps two copies of the latency RAM (for the sweep and for
 the register read) and the lane FIFOs stay 30 bits wide (128 DPR16X4 per
 side), both of which were left as they were.
+
+## Lane monitor words
+
+The retrain and missed-frame counters and the window word were added to the trainer record and
+to the register answer of `lane_side`. `make ooc-lane` of `lane_side` (default seed, 160 MHz)
+then failed:
+
+```
+Info: Max frequency for clock     'sclk': 148.32 MHz (FAIL at 160.00 MHz)
+```
+
+The worst path ran from the registered address through the trainer's RAM read and the window
+subtract (last less first plus one) into the held status word. The side now holds the window
+ends with a flag and forms the width in the answer cycle, after the held word, where it runs in
+parallel with the offset decode.
+
+| `lane_side` | sclk Fmax (MHz) | COMB | FF | RAMW |
+|---|---|---|---|---|
+| before the monitors (`736590c`) | 163.75 | 5,155 | 4,199 | 157 |
+| width behind the RAM read | 148.32 (FAIL) | 5,487 | 4,286 | 165 |
+| width in the answer cycle | 163.93 | 5,517 | 4,293 | 165 |
+
+The before row was run on the lane files of `736590c` with the same command. One seed only.
