@@ -90,11 +90,22 @@ pipeline in phases 0 to 8, so a column enters in every cycle while the rounds
 run. The candidate and the context of the next round are prepared during the
 last two columns of the current one.
 
-The round controller starts when ``settle_done`` arrives and the unit is
-idle. Each engine keeps a mask of the entries that it has taken and picks the
+The round controller starts when ``settle_done`` arrives, the unit is idle
+and the ``frame_end`` of the settled frame slot has come. The controller
+marks each frame slot from its ``frame_start`` to its ``frame_end``. When
+``settle_done`` names a marked slot, the controller holds the frame and
+starts in the cycle after that slot's ``frame_end``. This happens only when
+a lane stalls after column 63, and the specification (section Gather)
+derives that it costs the schedule nothing. Without the wait, the lane flag
+would come from the mask that the slot held four frames earlier.
+
+Each engine keeps a mask of the entries that it has taken and picks the
 lowest surviving entry not yet taken. The first candidate is picked in the
 ``settle_done`` cycle itself, from the settled entries as they arrive, and
-every later one in phase 7. In phase 8 the engine loads the round context,
+every later one in phase 7. The pick does not wait for ``frame_end``,
+because the entries stay valid until ``engines_done`` and the candidate is
+held until the first round loads it. Only the controller waits, which keeps
+the slot lookup off the enables of the candidate registers. In phase 8 the engine loads the round context,
 and the relevance and phi offset of the 42 entries of its three sectors
 relative to the candidate. An entry is relevant when it survives, has a
 smaller rank than the candidate and lies within 8 rows and 8 columns of it.
@@ -112,7 +123,7 @@ Gather pipeline
 ---------------
 
 Column *c* of round *r* enters stage s0 in cycle R + *c*, with
-R = 2 + 9 *r* counted from the ``settle_done`` cycle.
+R = 2 + 9 *r* counted from the start cycle.
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +166,15 @@ loads follow the stages that read them.
 The window constants are read from a 32-entry table indexed by the candidate
 eta, so the context register sees one LUT level after the candidate register.
 The lane flag is read from a spread mask that the controller forms once per
-frame at ``settle_done``. Bit *k* of it is set when any lane from *k* - 4 to
+frame in the start cycle, from the mask of the frame's own ``frame_end``. Bit *k* of it is set when any lane from *k* - 4 to
 *k* + 4 is in error.
 
 Cycle counts
 ------------
 
-Counted in core cycles from the cycle in which ``settle_done`` is asserted.
+Counted in core cycles from the start cycle, which is the cycle in which
+``settle_done`` is asserted, or the cycle after the slot's ``frame_end``
+when that comes later.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +193,9 @@ Counted in core cycles from the cycle in which ``settle_done`` is asserted.
    * - ``frame_done`` with no survivor
      - 9
 
-The unit is busy for at most 135 cycles, so a frame every 162 cycles never
-waits for the engines. The jet groups of one frame come exactly 9 cycles
+The unit is busy for at most 135 cycles per frame. A frame can still wait
+for the engines after a stall of the frame before, within one deskew
+time-out, as the specification derives in Latency budget. The jet groups of one frame come exactly 9 cycles
 apart, the least that the rule of the merge allows.
 
 Jet record
@@ -208,7 +222,8 @@ The acknowledge comes in the cycle after the request.
 Errors and reset
 ----------------
 
-A ``settle_done`` that arrives while the unit is busy is ignored and counted.
+A ``settle_done`` that arrives while the unit is busy, or while it holds a
+settled frame for its ``frame_end``, is ignored and counted.
 That frame then gets no jets and no ``frame_done``. A column that follows the
 previous one in the next cycle is counted, and the towers of both columns are
 not all stored.
@@ -248,7 +263,10 @@ gives the commands, the critical paths and the earlier attempts.
 The slowest path of the unit runs from the phase counter of the controller,
 which is the column index of every neighbour subtractor, to the stage s1
 register of engine 0, with 4.15 ns of its 7.25 ns in one route. The row test
-of the 42 neighbours is the largest block of an engine.
+of the 42 neighbours is the largest block of an engine. With the wait for
+``frame_end`` (commit b96b49a) the four engines reached 138.68 MHz out of
+context with the same commands, and the slowest path then is the candidate
+pick of engine 0.
 
 Verification
 ------------
@@ -262,7 +280,14 @@ seed inputs, and compares every jet record bit for bit. It also checks the
 cycle of every record and of ``frame_done`` against the table above, a frame
 without survivors, the status counters, a reset in mid-frame with an access
 in the first cycle after it, and the absence of reads from a slot that is
-being written.
+being written. A second pass settles every frame of the set 12 cycles after
+its column 63 and sends its ``frame_end`` 8 cycles later. In that pass lanes
+8 and 22 are in error in frames 0 to 3, 8 to 11 and so on, and no lane in the
+others, so the mask that a slot held four frames earlier always differs from
+the frame's own. The pass checks every lane flag and every record cycle
+against the cycle after ``frame_end``, and that every settle came before its
+``frame_end``. With the engines started at ``settle_done`` instead, the pass
+fails on the directed set with wrong cycles and wrong lane flags.
 
 .. list-table::
    :header-rows: 1

@@ -112,8 +112,11 @@ the same frame slot finishes, which is at least three frames later.
 Decision output
 ---------------
 
-The decision FIFO holds four entries of ``{decision[14:0], stamp[11:0],
-stamp_valid}``. Its pointers cross in Gray code through two flip-flops on each
+The decision FIFO holds four entries of ``{tag[4:0], decision[14:0],
+stamp[11:0], stamp_valid}``, where the tag ``{stored, slot[3:0]}`` names the
+event buffer slot of the frame. A decision is taken when the FIFO is neither
+full nor in reset and ``decision_hold`` from the event buffer is low, and
+``decision_taken`` shows it in the same cycle. Its pointers cross in Gray code through two flip-flops on each
 side. Either domain's reset clears both sides. The OR of ``core_rst`` and
 ``bx_rst`` asserts a reset synchronizer in each domain, and each side leaves
 reset on its own clock.
@@ -145,6 +148,16 @@ is refused because the FIFO is in reset does not end the rule.
 A decision crosses the FIFO in at most 3 bx cycles, so it must be written at
 least 5 crossings before its decision crossing to be driven.
 
+Each decision taken from the FIFO is reported to the event buffer in bx.
+``driven_valid`` with ``driven_tag`` and ``driven_word[15:0]`` comes in the
+cycle in which the word enters the release register, one crossing before the
+pins show it, and ``driven_word`` is the word as the pins show it, busy
+included. ``dropped_valid`` with ``dropped_tag`` comes in the cycle after a
+late or unstamped decision is dropped. The accept latency register
+``DEC_ACCEPT_LATENCY`` (1 to 128, reset value 1) drives ``accept_latency``.
+A write of 0 or of more than 128 is refused with ``reg_err`` and changes
+nothing.
+
 Bit 15 shows ``busy`` after a two-flop synchronizer, so the pin follows the
 input 3 to 4 crossings later. While the bx domain is in reset, the ODDRX1F
 registers are cleared by ``bx_rst`` itself and the port shows ``0x0000`` even
@@ -160,9 +173,10 @@ just before the reset.
 Assembly and registers
 ----------------------
 
-``core_top`` keeps the lane error mask, mismatch flag, stamp and stamp-valid
-flag of each frame slot from ``frame_end``, and the overflow flag from
-``settle_done``, until the merge reads them at ``frame_done``. The frame error
+``core_top`` keeps the multiplicity, lane error mask, mismatch flag, stamp
+and stamp-valid flag of each frame slot from ``frame_end``, and the overflow
+flag from ``settle_done``, until the merge reads them at ``frame_done``. The
+same store gives the event buffer the information of ``list_ready_slot``. The frame error
 bit is set when the lane error mask is not zero or the mismatch flag is set.
 The lane error mask from the deskew must include the lanes that are down.
 
@@ -171,7 +185,7 @@ The decoder passes ``0x1000`` to ``0x100F`` to the seed unit, ``0x1100`` to
 and answers the rest of ``0x1000`` to ``0x1FFF`` itself in the next cycle. An
 unknown address, a read of a write-only register and a write to a read-only
 register are answered with ``reg_err``. The bx registers ``0x3000`` to
-``0x3004`` are answered by ``decision_output``. Every register is listed in
+``0x3005`` are answered by ``decision_output``. Every register is listed in
 the register map.
 
 .. list-table::
@@ -205,6 +219,11 @@ the register map.
    * - ``list_*``
      - both
      - sorted jet list, as above
+   * - ``list_mult[11:0]``, ``list_lane_error[31:0]``, ``list_mismatch``,
+       ``list_stamp[11:0]``, ``list_stamp_valid``, ``list_overflow``
+     - out
+     - frame information of ``list_ready_slot`` from the per-slot store,
+       valid with ``list_ready``, for the event buffer
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +235,12 @@ the register map.
    * - ``core_clk``, ``core_rst``, ``decision_*``
      - in
      - write side, from ``core_top``
+   * - ``decision_tag[4:0]``, ``decision_hold``
+     - in
+     - slot tag and hold from the event buffer
+   * - ``decision_taken``
+     - out
+     - core domain, the FIFO took the decision
    * - ``decision_lost_count[31:0]``
      - out
      - core domain, to ``core_top``
@@ -231,6 +256,9 @@ the register map.
    * - ``late``
      - out
      - bx pulse for each late decision
+   * - ``accept_latency[7:0]``, ``driven_*``, ``dropped_*``
+     - out
+     - bx, towards the event buffer
    * - ``reg_req`` ... ``reg_err``
      - both
      - bx register bus, ``0x3000`` to ``0x30FF``
@@ -268,7 +296,12 @@ in Icarus too. Each prints its progress and ends with a pass line.
        a decision waiting, a decision stamped before the bx reset in the
        first core cycle after it and one more later (both counted as
        unstamped, neither driven nor late), a stamped decision driven after
-       the first unstamped one, busy, and the bx registers
+       the first unstamped one, busy, and the bx registers. Every decision
+       driven is reported one crossing ahead with its tag and the word the
+       pins then show, busy included, late and unstamped decisions are
+       reported as dropped with their tags, a held decision is refused and
+       counted as lost, and the accept latency refuses 0, 129 and 256 and
+       takes 1 and 128
    * - ``tb_core_vectors``
      - calibration columns, decisions and sorted lists of the 28 frames in
        the model's committed vector files

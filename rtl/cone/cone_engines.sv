@@ -55,6 +55,7 @@ module cone_engines
   logic [3:0]        round;
   logic [2:0]        drain;
   logic              start;
+  logic              pick_first;
   logic              select;
   logic              load;
   logic              finish;
@@ -68,9 +69,46 @@ module cone_engines
   always_ff @(posedge clk)
     if (frame_end) lane_error_slot[frame_slot] <= frame_lane_error;
 
-  // Sequence rounds of 9 cycles. The start cycle selects the first
-  // candidate, and every later one is selected in phase 7.
-  assign start  = settle_done && !busy;
+  // Mark a slot from its frame_start until its frame_end. A stall after
+  // column 63 can bring frame_end after settle_done, and the engines then
+  // wait for it, so that the lane flag, and the frame information that the
+  // merge takes at frame_done, never come from the slot's previous frame.
+  logic [3:0] end_pending;
+  logic       settle_held;
+  logic [1:0] held_slot;
+  logic       mask_missing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      end_pending <= '0;
+    else
+      for (int slot = 0; slot < 4; slot++)
+        if (frame_start && frame_slot == 2'(slot))
+          end_pending[slot] <= 1'b1;
+        else if (frame_end && frame_slot == 2'(slot))
+          end_pending[slot] <= 1'b0;
+
+  // hold a settled frame until its mask is in
+  assign mask_missing = settle_held ? end_pending[held_slot] : end_pending[settle_slot];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      settle_held <= 1'b0;
+      held_slot   <= '0;
+    end else if (settle_done && !busy && !settle_held && mask_missing) begin
+      settle_held <= 1'b1;
+      held_slot   <= settle_slot;
+    end else if (start) begin
+      settle_held <= 1'b0;
+    end
+
+  // Sequence rounds of 9 cycles. The engines select the first candidate
+  // in the settle_done cycle, and every later one in phase 7. Only the
+  // controller waits for a missing mask, because gating the pick as well
+  // put the slot lookup in front of the candidate registers of all four
+  // engines, which was then the slowest path of the unit.
+  assign start      = (settle_held || (settle_done && !busy)) && !mask_missing;
+  assign pick_first = settle_done && !busy && !settle_held;
   assign select = running && phase == 4'd7;
   assign load   = running && phase == 4'd8 && (|candidate_valid);
   assign finish = running && phase == 4'd8 && !(|candidate_valid);
@@ -117,10 +155,10 @@ module cone_engines
     if (rst)
       read_slot <= '0;
     else if (start)
-      read_slot <= settle_slot;
+      read_slot <= settle_held ? held_slot : settle_slot;
 
   // mark every eta whose cone rows touch a lane in error
-  assign lane_error = lane_error_slot[settle_slot];
+  assign lane_error = lane_error_slot[settle_held ? held_slot : settle_slot];
 
   always_ff @(posedge clk)
     if (start)
@@ -183,7 +221,7 @@ module cone_engines
       .seed_phi        (seed_phi),
       .seed_et         (seed_et),
       .seed_rank       (seed_rank),
-      .start           (start),
+      .start           (pick_first),
       .select          (select),
       .load            (load),
       .finish          (finish),
@@ -255,7 +293,7 @@ module cone_engines
         if (cycles > max_cycles) max_cycles <= cycles;
       end
       jets_count <= jets_count + 32'($countones(jet_valid));
-      if (settle_done && busy)
+      if (settle_done && (busy || settle_held))
         settle_overrun_count <= settle_overrun_count + 32'd1;
       if (column_overrun)
         column_overrun_count <= column_overrun_count + 32'd1;

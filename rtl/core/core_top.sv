@@ -45,7 +45,15 @@ module core_top
   output logic [4*6-1:0]             list_length,
   input  logic [1:0]                 list_slot,
   input  logic [5:0]                 list_index,
-  output logic [ET_W+JET_W-1:0]      list_data
+  output logic [ET_W+JET_W-1:0]      list_data,
+
+  // frame information of list_ready_slot, valid with list_ready
+  output logic [11:0]                list_mult,
+  output logic [LANES-1:0]           list_lane_error,
+  output logic                       list_mismatch,
+  output logic [STAMP_W-1:0]         list_stamp,
+  output logic                       list_stamp_valid,
+  output logic                       list_overflow
 );
 
   // column stream
@@ -180,9 +188,11 @@ module core_top
   logic [STAMP_W-1:0] slot_stamp        [0:3];
   logic               slot_stamp_valid  [0:3];
   logic               slot_overflow     [0:3];
+  logic [11:0]        slot_mult         [0:3];
 
   always_ff @(posedge clk) begin
     if (frame_end) begin
+      slot_mult[frame_slot]        <= frame_mult;
       slot_lane_error[frame_slot]  <= frame_lane_error;
       slot_mismatch[frame_slot]    <= frame_mismatch;
       slot_stamp[frame_slot]       <= frame_stamp;
@@ -191,6 +201,13 @@ module core_top
     if (settle_done)
       slot_overflow[settle_slot] <= settle_overflow;
   end
+
+  assign list_mult        = slot_mult[list_ready_slot];
+  assign list_lane_error  = slot_lane_error[list_ready_slot];
+  assign list_mismatch    = slot_mismatch[list_ready_slot];
+  assign list_stamp       = slot_stamp[list_ready_slot];
+  assign list_stamp_valid = slot_stamp_valid[list_ready_slot];
+  assign list_overflow    = slot_overflow[list_ready_slot];
 
   // merge, scale, sort and trigger
   logic                      jes_write;

@@ -11,6 +11,9 @@ module decision_output
   input  logic [14:0]         decision_word,
   input  logic [STAMP_W-1:0]  decision_stamp,
   input  logic                decision_stamp_valid,
+  input  logic [4:0]          decision_tag,
+  input  logic                decision_hold,
+  output logic                decision_taken,
   output logic [31:0]         lost_count,
 
   // bx side
@@ -20,6 +23,14 @@ module decision_output
   input  logic                busy,
   output logic [15:0]         decision_port,
   output logic                late,
+
+  // bx side towards the event buffer
+  output logic [7:0]          accept_latency,
+  output logic                driven_valid,
+  output logic [4:0]          driven_tag,
+  output logic [15:0]         driven_word,
+  output logic                dropped_valid,
+  output logic [4:0]          dropped_tag,
 
   // bx register bus
   input  logic                reg_req,
@@ -31,7 +42,7 @@ module decision_output
   output logic                reg_err
 );
 
-  localparam int ENTRY_W = 15 + STAMP_W + 1;
+  localparam int ENTRY_W = 5 + 15 + STAMP_W + 1;
 
   // Crossings from the compare to the pins: the release register, then the
   // ODDRX1F register. The pins change at the bx edge that starts the target.
@@ -69,7 +80,8 @@ module decision_output
   endfunction
 
   assign full = write_gray == {~read_gray_at_write[2:1], read_gray_at_write[0]};
-  assign push = decision_valid && !full && !write_rst;
+  assign push = decision_valid && !full && !write_rst && !decision_hold;
+  assign decision_taken = push;
 
   // Bring the bx reset into core on its own
   (* async_reg = "true" *) logic [2:0] bx_reset_chain;
@@ -85,17 +97,19 @@ module decision_output
   // Frames already stamped when bx was reset reach the FIFO after it, with
   // stamps in the old crossing count. Write every decision as unstamped from
   // a bx reset up to and including the first one that arrives unstamped,
-  // which is the first frame the deskew saw after the reset.
+  // which is the first frame the deskew saw after the reset. That decision
+  // ends the rule even when the FIFO refuses it.
   logic stale;
 
   always_ff @(posedge core_clk or posedge bx_reset_core) begin
-    if (bx_reset_core)                      stale <= 1'b1;
-    else if (push && !decision_stamp_valid) stale <= 1'b0;
+    if (bx_reset_core)                                stale <= 1'b1;
+    else if (decision_valid && !decision_stamp_valid) stale <= 1'b0;
   end
 
   always_ff @(posedge core_clk) begin
     if (push)
-      fifo_entry[write_binary[1:0]] <= {decision_word, decision_stamp, decision_stamp_valid && !stale};
+      fifo_entry[write_binary[1:0]] <= {decision_tag, decision_word, decision_stamp,
+                                        decision_stamp_valid && !stale};
   end
 
   always_ff @(posedge core_clk or posedge write_rst) begin
@@ -170,6 +184,7 @@ module decision_output
   assign empty = read_gray == write_gray_at_read;
 
   // compare the head's target crossing with the crossing now in the pipeline
+  logic [4:0]         head_tag;
   logic [14:0]        head_word;
   logic [STAMP_W-1:0] head_stamp;
   logic               head_stamp_valid;
@@ -179,7 +194,7 @@ module decision_output
   logic [11:0]        distance;
   logic               release_now, late_now;
 
-  assign {head_word, head_stamp, head_stamp_valid} = fifo_entry[read_binary[1:0]];
+  assign {head_tag, head_word, head_stamp, head_stamp_valid} = fifo_entry[read_binary[1:0]];
 
   assign target_sum = 13'(head_stamp) + 13'(LATENCY_CROSSINGS);
   assign target     = (target_sum >= 13'(ORBIT_CROSSINGS)) ? 12'(target_sum - 13'(ORBIT_CROSSINGS))
@@ -212,6 +227,23 @@ module decision_output
       busy_sync <= {busy_sync[0], busy};
       port_word <= {busy_sync[1], release_now ? head_word : 15'd0};
     end
+  end
+
+  // report each decision to the event buffer as it enters the release register
+  always_ff @(posedge bx_clk or posedge bx_rst) begin
+    if (bx_rst) begin
+      driven_valid  <= 1'b0;
+      dropped_valid <= 1'b0;
+    end else begin
+      driven_valid  <= release_now;
+      dropped_valid <= late_now || unstamped_now;
+    end
+  end
+
+  always_ff @(posedge bx_clk) begin
+    driven_tag  <= head_tag;
+    driven_word <= {busy_sync[1], head_word};
+    dropped_tag <= head_tag;
   end
 
   // The I/O register is cleared by the bx reset itself, so the pins show
@@ -265,6 +297,17 @@ module decision_output
   end
 
   // answer the register bus in the next cycle
+  // refuse an accept latency outside 1 to 128
+  logic latency_write, latency_in_range;
+
+  assign latency_write    = reg_req && reg_we && reg_addr == ADDR_DEC_ACCEPT_LATENCY;
+  assign latency_in_range = reg_wdata >= 32'd1 && reg_wdata <= 32'd128;
+
+  always_ff @(posedge bx_clk or posedge bx_rst) begin
+    if (bx_rst)                                   accept_latency <= 8'(RESET_DEC_ACCEPT_LATENCY);
+    else if (latency_write && latency_in_range)   accept_latency <= reg_wdata[7:0];
+  end
+
   always_ff @(posedge bx_clk or posedge bx_rst) begin
     if (bx_rst) begin
       reg_ack   <= 1'b0;
@@ -281,6 +324,7 @@ module decision_output
           ADDR_DEC_LATE:      reg_err <= reg_we;
           ADDR_DEC_DRIVEN:    reg_err <= reg_we;
           ADDR_DEC_UNSTAMPED: reg_err <= reg_we;
+          ADDR_DEC_ACCEPT_LATENCY: reg_err <= reg_we && !latency_in_range;
           default:            reg_err <= 1'b1;
         endcase
         case (reg_addr)
@@ -288,6 +332,7 @@ module decision_output
           ADDR_DEC_LATE:      reg_rdata <= late_count;
           ADDR_DEC_DRIVEN:    reg_rdata <= released_count;
           ADDR_DEC_UNSTAMPED: reg_rdata <= unstamped_count;
+          ADDR_DEC_ACCEPT_LATENCY: reg_rdata <= {24'd0, accept_latency};
           default:            reg_rdata <= '0;
         endcase
       end

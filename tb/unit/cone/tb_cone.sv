@@ -65,6 +65,7 @@ module tb_cone;
 
   // progress of the two stimulus processes
   int                streamed = 0;
+  int                columns_streamed = 0;
   int                cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -152,35 +153,44 @@ module tb_cone;
     $display("tb_cone: read %0d frames from %s", frames, path);
   endtask
 
-  // Give each frame one or two lanes in error and set the lane flag of the
-  // expected jets again, since no other field depends on the mask.
+  // Set the lane flag of a frame's expected jets from its mask, since no
+  // other field depends on the mask. Returns the number of flagged jets.
+  function automatic int set_lane_flags(input int frame);
+    int   eta;
+    int   flagged;
+    logic near;
+    flagged = 0;
+    for (int r = 0; r < ROUNDS; r++)
+      for (int s = 0; s < SECTORS; s++)
+        if (expect_valid[frame][r][s]) begin
+          eta  = int'(expect_record[frame][r][s][JET_ETA_LSB +: ETA_W]);
+          near = 1'b0;
+          for (int offset = -4; offset <= 4; offset++)
+            if (eta + offset >= 0 && eta + offset < ETA_ROWS && lane_error_of[frame][eta+offset]) near = 1'b1;
+          expect_record[frame][r][s][JET_LANE_BIT] = near;
+          if (near) flagged++;
+        end
+    return flagged;
+  endfunction
+
+  // give each frame one or two lanes in error
   task automatic add_lane_errors(input int seed);
     int unsigned state;
-    int          eta;
     int          flagged;
-    logic        near;
     state   = seed;
     flagged = 0;
     for (int frame = 0; frame < frames; frame++) begin
       state = state * 1103515245 + 12345;
       lane_error_of[frame] = 32'd1 << state[20:16];
       if (state[8]) lane_error_of[frame] |= 32'd1 << state[28:24];
-      for (int r = 0; r < ROUNDS; r++)
-        for (int s = 0; s < SECTORS; s++)
-          if (expect_valid[frame][r][s]) begin
-            eta  = int'(expect_record[frame][r][s][JET_ETA_LSB +: ETA_W]);
-            near = 1'b0;
-            for (int offset = -4; offset <= 4; offset++)
-              if (eta + offset >= 0 && eta + offset < ETA_ROWS && lane_error_of[frame][eta+offset]) near = 1'b1;
-            expect_record[frame][r][s][JET_LANE_BIT] = near;
-            if (near) flagged++;
-          end
+      flagged += set_lane_flags(frame);
     end
     $display("tb_cone: lane error masks drawn with seed %0d, %0d jets flagged", seed, flagged);
   endtask
 
-  // stream one frame of columns, two or three cycles apart
-  task automatic stream_frame(input int frame, input int gap_seed);
+  // stream one frame of columns, two or three cycles apart, and hold back
+  // frame_end by end_delay cycles as a stall after column 63 does
+  task automatic stream_frame(input int frame, input int gap_seed, input int end_delay);
     int start_cycle;
     start_cycle = cycle;
     @(posedge clk);
@@ -200,6 +210,8 @@ module tb_cone;
       col_et    <= 'x;
       if (((phi + gap_seed) % 7) == 3) @(posedge clk);
     end
+    columns_streamed = frame + 1;
+    repeat (end_delay) @(posedge clk);
     @(posedge clk);
     frame_end        <= 1'b1;
     frame_slot       <= 2'(slot_of[frame]);
@@ -216,6 +228,7 @@ module tb_cone;
   int               got_count [SECTORS];
   int               settle_cycle;
   int               done_cycle;
+  int               end_cycle [4] = '{-1, -1, -1, -1};
   logic             settle_first = 1'b0;
 
   always @(posedge clk)
@@ -225,6 +238,7 @@ module tb_cone;
         settle_first = 1'b0;
       end
       if (frame_done)  done_cycle = cycle;
+      if (frame_end)   end_cycle[frame_slot] = cycle;
       if (frame_done != engines_done) fail("engines_done differs from frame_done");
       for (int s = 0; s < SECTORS; s++)
         if (jet_valid[s]) begin
@@ -236,12 +250,22 @@ module tb_cone;
         end
     end
 
-  // settle a frame, then check its jets and cycle counts
-  task automatic cluster_frame(input int frame, input logic second_settle);
+  // Settle a frame, then check its jets and cycle counts. An early settle
+  // comes settle_delay cycles after column 63, before a late frame_end, and
+  // the engines must then start in the cycle after that frame_end.
+  int early_settles = 0;
+
+  task automatic cluster_frame(input int frame, input logic second_settle, input int settle_delay);
     int rounds;
     int expected;
-    while (streamed <= frame) @(posedge clk);
-    repeat (SETTLE_DELAY) @(posedge clk);
+    int start_cycle;
+    if (settle_delay < 0) begin
+      while (streamed <= frame) @(posedge clk);
+      repeat (SETTLE_DELAY) @(posedge clk);
+    end else begin
+      while (columns_streamed <= frame) @(posedge clk);
+      repeat (settle_delay) @(posedge clk);
+    end
     for (int s = 0; s < SECTORS; s++) got_count[s] = 0;
     seed_valid   <= settle_valid[frame];
     seed_survive <= settle_survive[frame];
@@ -263,6 +287,11 @@ module tb_cone;
     @(posedge clk);
     while (!frame_done) @(posedge clk);
     @(negedge clk);
+    start_cycle = settle_cycle;
+    if (end_cycle[slot_of[frame]] >= settle_cycle) begin
+      start_cycle = end_cycle[slot_of[frame]] + 1;
+      early_settles++;
+    end
     if (frame_done_slot != 2'(slot_of[frame]))
       fail($sformatf("frame %0d: frame_done_slot %0d, expected %0d", frame, frame_done_slot, slot_of[frame]));
 
@@ -278,17 +307,17 @@ module tb_cone;
         if (got_record[s][r] !== expect_record[frame][r][s])
           fail($sformatf("frame %0d engine %0d round %0d: jet %016h, expected %016h",
                          frame, s, r, got_record[s][r], expect_record[frame][r][s]));
-        if (got_cycle[s][r] != settle_cycle + FIRST_JET + ROUND_LENGTH * r)
+        if (got_cycle[s][r] != start_cycle + FIRST_JET + ROUND_LENGTH * r)
           fail($sformatf("frame %0d engine %0d round %0d: jet at cycle +%0d, expected +%0d",
-                         frame, s, r, got_cycle[s][r] - settle_cycle, FIRST_JET + ROUND_LENGTH * r));
+                         frame, s, r, got_cycle[s][r] - start_cycle, FIRST_JET + ROUND_LENGTH * r));
         checked_jets++;
       end
     end
-    if (done_cycle != settle_cycle + DONE_BASE + ROUND_LENGTH * rounds)
+    if (done_cycle != start_cycle + DONE_BASE + ROUND_LENGTH * rounds)
       fail($sformatf("frame %0d: frame_done at +%0d, expected +%0d for %0d rounds",
-                     frame, done_cycle - settle_cycle, DONE_BASE + ROUND_LENGTH * rounds, rounds));
-    $display("tb_cone: frame %0d slot %0d: %0d rounds, frame_done at settle_done + %0d cycles",
-             frame, slot_of[frame], rounds, done_cycle - settle_cycle);
+                     frame, done_cycle - start_cycle, DONE_BASE + ROUND_LENGTH * rounds, rounds));
+    $display("tb_cone: frame %0d slot %0d: %0d rounds, frame_done at start + %0d cycles, start at settle_done + %0d",
+             frame, slot_of[frame], rounds, done_cycle - start_cycle, start_cycle - settle_cycle);
   endtask
 
   // settle a frame without survivors
@@ -379,7 +408,7 @@ module tb_cone;
     logic [31:0] value;
     logic        error;
     fork
-      stream_frame(frame, 0);
+      stream_frame(frame, 0, 0);
       begin
         while (streamed <= frame) @(posedge clk);
         repeat (SETTLE_DELAY) @(posedge clk);
@@ -416,6 +445,70 @@ module tb_cone;
     $display("tb_cone: reset in mid-frame recovered");
   endtask
 
+  // settle 12 cycles after column 63 and frame_end 8 cycles later
+  localparam int LATE_END     = 20;
+  localparam int EARLY_SETTLE = 12;
+
+  // Settle every frame before its frame_end, with lanes 8 and 22 in error in
+  // frames 0 to 3, 8 to 11 and so on and no lane in error in the others, so
+  // that a mask left in the slot by the frame four before would flag clean
+  // jets or miss flagged ones.
+  function automatic void set_late_masks();
+    int flagged;
+    int clean;
+    flagged = 0;
+    clean   = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      lane_error_of[frame] = ((frame / 4) % 2 == 0) ? 32'h0040_0100 : 32'd0;
+      flagged += set_lane_flags(frame);
+      for (int r = 0; r < ROUNDS; r++)
+        for (int s = 0; s < SECTORS; s++)
+          if (expect_valid[frame][r][s] && !expect_record[frame][r][s][JET_LANE_BIT]) clean++;
+    end
+    $display("tb_cone: late frame ends, %0d jets flagged and %0d clean expected", flagged, clean);
+    if (flagged == 0 || clean == 0) begin
+      errors++;
+      $display("tb_cone: ERROR: late frame ends: the masks flag no jet or every jet");
+    end
+  endfunction
+
+  // Run the frames from a process of their own. With the forks inside the
+  // main process, Verilator 5.046 split it into C++ functions that do not
+  // compile.
+  int   run_count;
+  int   run_gap;
+  int   run_end_delay;
+  int   run_settle_delay;
+  logic run_second_settle;
+  logic run_request = 1'b0;
+  logic run_finished = 1'b0;
+
+  initial
+    forever begin
+      wait (run_request);
+      run_request = 1'b0;
+      fork
+        for (int frame = 0; frame < run_count; frame++) stream_frame(frame, run_gap + frame, run_end_delay);
+        for (int frame = 0; frame < run_count; frame++) cluster_frame(frame, run_second_settle, run_settle_delay);
+      join
+      run_finished = 1'b1;
+    end
+
+  // stream and cluster frames 0 to count - 1 back to back
+  task automatic run_frames(input int count, input int gap, input int end_delay, input int settle_delay,
+                            input logic second_settle);
+    streamed          = 0;
+    columns_streamed  = 0;
+    run_count         = count;
+    run_gap           = gap;
+    run_end_delay     = end_delay;
+    run_settle_delay  = settle_delay;
+    run_second_settle = second_settle;
+    run_finished      = 1'b0;
+    run_request       = 1'b1;
+    wait (run_finished);
+  endtask
+
   string       vectors;
   int          passes;
   int          lane_seed;
@@ -435,13 +528,7 @@ module tb_cone;
       fail($sformatf("unknown control output after reset: %b %b %b %b %b %b %h", jet_valid, frame_done, frame_done_slot, engines_done, reg_ack, reg_err, reg_rdata));
 
     // stream and cluster back to back
-    for (int pass = 0; pass < passes; pass++) begin
-      streamed = 0;
-      fork
-        for (int frame = 0; frame < frames; frame++) stream_frame(frame, pass * 3 + frame);
-        for (int frame = 0; frame < frames; frame++) cluster_frame(frame, 1'b0);
-      join
-    end
+    for (int pass = 0; pass < passes; pass++) run_frames(frames, pass * 3, 0, -1, 1'b0);
     check_registers(frames * passes, checked_jets);
 
     // two columns in consecutive cycles are counted
@@ -453,14 +540,17 @@ module tb_cone;
     register_access(1'b0, 16'h1106, '0, value, error);
     if (error || value != 1) fail($sformatf("column overrun counter %0d, expected 1", value));
 
+    set_late_masks();
+    early_settles = 0;
+    run_frames(frames, 0, LATE_END, EARLY_SETTLE, 1'b0);
+    if (early_settles != frames)
+      fail($sformatf("late frame ends: %0d of %0d settles came before their frame_end", early_settles, frames));
+
     // cut a frame with a reset, then run the first frame again with a stray settle_done
-    streamed = 0;
+    streamed         = 0;
+    columns_streamed = 0;
     reset_in_traffic(0);
-    streamed = 0;
-    fork
-      stream_frame(0, 1);
-      cluster_frame(0, 1'b1);
-    join
+    run_frames(1, 1, 0, -1, 1'b1);
     empty_frame();
     register_access(1'b0, 16'h1105, '0, value, error);
     if (error || value != 1) fail($sformatf("settle overrun counter %0d, expected 1", value));
@@ -472,7 +562,7 @@ module tb_cone;
       fail($sformatf("status %08h after the last frame", value));
 
     if (errors != 0) $fatal(1, "tb_cone: FAIL, %0d errors", errors);
-    $display("tb_cone: PASS, %0d frames, %0d jets checked", frames * passes + 2, checked_jets);
+    $display("tb_cone: PASS, %0d frames, %0d jets checked", frames * (passes + 1) + 2, checked_jets);
     $finish;
   end
 

@@ -47,6 +47,12 @@ module tb_core_top;
   logic [1:0]             list_slot = '0;
   logic [5:0]             list_index = '0;
   logic [ET_W+JET_W-1:0]  list_data;
+  logic [11:0]            list_mult;
+  logic [LANES-1:0]       list_lane_error;
+  logic                   list_mismatch;
+  logic [STAMP_W-1:0]     list_stamp;
+  logic                   list_stamp_valid;
+  logic                   list_overflow;
 
   core_top dut (.*);
 
@@ -72,6 +78,14 @@ module tb_core_top;
       if (errors < 20) $display("tb_core_top: FAIL at %0t: %s", $time, what);
     end
   endtask
+
+  // the frame information for the event buffer comes from the same store as the decision
+  always @(posedge clk)
+    if (list_ready)
+      check(list_stamp == decision_stamp && list_stamp_valid == decision_stamp_valid
+            && list_overflow == decision_word[DEC_OVERFLOW]
+            && (list_lane_error != '0 || list_mismatch) == decision_word[DEC_ERROR],
+            "frame information of the list slot differs from its decision");
 
   // one register access, answered within 16 cycles
   task automatic access(input logic we, input logic [15:0] addr, input logic [31:0] data,

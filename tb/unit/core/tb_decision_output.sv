@@ -20,11 +20,18 @@ module tb_decision_output;
   logic [14:0] decision_word = '0;
   logic [STAMP_W-1:0] decision_stamp = '0;
   logic decision_stamp_valid = 1'b0;
+  logic [4:0] decision_tag = '0;
+  logic decision_hold = 1'b0;
+  logic decision_taken;
   logic [31:0] lost_count;
   logic [11:0] bx_count = 12'd3300;
   logic busy = 1'b0;
   logic [15:0] decision_port;
   logic late;
+  logic [7:0] accept_latency;
+  logic driven_valid, dropped_valid;
+  logic [4:0] driven_tag, dropped_tag;
+  logic [15:0] driven_word;
   logic reg_req = 1'b0, reg_we = 1'b0;
   logic [15:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
@@ -52,11 +59,13 @@ module tb_decision_output;
 
   // expected port word per target crossing
   logic [14:0] expected [0:ORBIT_CROSSINGS-1];
+  logic [4:0]  expected_tag [0:ORBIT_CROSSINGS-1];
   logic        due [0:ORBIT_CROSSINGS-1];
   int          pending = 0;
 
-  task automatic expect_at(input int crossing, input logic [14:0] word);
+  task automatic expect_at(input int crossing, input logic [14:0] word, input logic [4:0] tag = 5'd0);
     expected[crossing] = word;
+    expected_tag[crossing] = tag;
     due[crossing] = 1'b1;
     pending++;
   endtask
@@ -72,12 +81,26 @@ module tb_decision_output;
   always @(posedge bx_clk)
     busy_history <= {busy_history[5:0], busy};
 
+  // The event buffer report comes one crossing ahead of the pins and must
+  // name the word the pins then show, busy included.
+  logic        reported = 1'b0;
+  logic [4:0]  reported_tag;
+  logic [15:0] reported_word;
+  int          reports = 0;
+
   // sample the pins in the middle of each crossing
   always @(negedge bx_clk) begin
     if (checking) begin
       int crossing;
       crossing = int'(bx_count);
+      if (reported)
+        check(decision_port == reported_word,
+              $sformatf("crossing %0d shows %04x, reported as driven %04x", crossing, decision_port, reported_word));
+      check(reported == due[crossing], $sformatf("crossing %0d: driven report %0d, decision due %0d",
+                                                 crossing, reported, due[crossing]));
       if (due[crossing]) begin
+        check(reported_tag == expected_tag[crossing],
+              $sformatf("crossing %0d reported tag %02x, expected %02x", crossing, reported_tag, expected_tag[crossing]));
         check(decision_port[14:0] == expected[crossing],
               $sformatf("crossing %0d shows %04x, expected %04x", crossing, decision_port[14:0], expected[crossing]));
         due[crossing] = 1'b0;
@@ -91,16 +114,35 @@ module tb_decision_output;
         check(decision_port[15] == busy_history[3],
               $sformatf("busy pin %0d, expected %0d", decision_port[15], busy_history[3]));
     end
+    reported      = driven_valid;
+    reported_tag  = driven_tag;
+    reported_word = driven_word;
+    if (driven_valid) reports++;
   end
+
+
+  // record the tags of decisions not driven
+  logic [4:0] dropped_tags [$];
+
+  always @(posedge bx_clk) if (dropped_valid) dropped_tags.push_back(dropped_tag);
 
   always @(posedge bx_clk) if (late) late_seen++;
   always @(posedge core_clk) dropped_seen = int'(lost_count);
+
+  // count the decisions the FIFO takes
+  int taken = 0;
+  logic [4:0] last_tag;
+
+  always @(posedge core_clk) if (decision_valid && decision_taken) taken++;
 
   // push one decision whose frame ended `age` crossings ago
   task automatic push(input int age, input logic stamp_valid, input logic expect_release);
     int stamp, target;
     logic [14:0] word;
+    logic [4:0]  tag;
     @(posedge core_clk);
+    tag = 5'($urandom);
+    last_tag = tag;
     stamp  = (int'(bx_count) - age + ORBIT_CROSSINGS) % ORBIT_CROSSINGS;
     target = (stamp + LATENCY_CROSSINGS) % ORBIT_CROSSINGS;
     word   = {14'($urandom), 1'b1};
@@ -109,8 +151,9 @@ module tb_decision_output;
     decision_word        <= word;
     decision_stamp       <= 12'(stamp);
     decision_stamp_valid <= stamp_valid;
+    decision_tag         <= tag;
     if (expect_release)
-      expect_at(target, word);
+      expect_at(target, word, tag);
     @(posedge core_clk);
     decision_valid <= 1'b0;
   endtask
@@ -135,6 +178,8 @@ module tb_decision_output;
 
   logic [31:0] value;
   logic        err;
+  logic [4:0]  tag_first, tag_second;
+  int          taken_before;
 
   initial begin
     $display("tb_decision_output: start");
@@ -170,10 +215,15 @@ module tb_decision_output;
 
     // drop and count a decision whose crossing has passed
     $display("tb_decision_output: late decisions");
+    dropped_tags.delete();
     push(97, 1'b1, 1'b0);
+    tag_first = last_tag;
     wait_crossings(10);
     push(200, 1'b1, 1'b0);
+    tag_second = last_tag;
     wait_crossings(10);
+    check(dropped_tags.size() == 2 && dropped_tags[0] == tag_first && dropped_tags[1] == tag_second,
+          "late decisions not reported as dropped with their tags");
     push(30, 1'b1, 1'b1);
     wait_crossings(100);
     check(late_seen == 2, $sformatf("%0d late decisions flagged, expected 2", late_seen));
@@ -187,8 +237,11 @@ module tb_decision_output;
 
     // drop and count a decision without a valid stamp
     $display("tb_decision_output: unstamped decision");
+    dropped_tags.delete();
     push(10, 1'b0, 1'b0);
     wait_crossings(100);
+    check(dropped_tags.size() == 1 && dropped_tags[0] == last_tag,
+          "unstamped decision not reported as dropped with its tag");
     check(late_seen == 2, "unstamped decision counted as late");
     bx_access(1'b0, 16'h3004, '0, value, err);
     check(value == 32'd2, "unstamped count");
@@ -207,6 +260,7 @@ module tb_decision_output;
       decision_stamp       <= 12'((int'(bx_count) + ORBIT_CROSSINGS - 10 + 2 * i) % ORBIT_CROSSINGS);
       decision_stamp_valid <= 1'b1;
       decision_word        <= 15'h0003;
+      decision_tag         <= 5'd0;
       if (i < 4)
         expect_at((int'(bx_count) + ORBIT_CROSSINGS - 10 + 2 * i + LATENCY_CROSSINGS) % ORBIT_CROSSINGS, 15'h0003);
     end
@@ -284,6 +338,53 @@ module tb_decision_output;
     check(late_seen == 2, "decision stamped before the bx reset flagged late");
     check(dropped_seen == 1, "decisions after the bx reset counted as lost");
 
+    // A held decision is refused and counted as lost, and the next one is taken
+    $display("tb_decision_output: decision held by the event buffer");
+    taken_before = taken;
+    decision_hold <= 1'b1;
+    push(50, 1'b1, 1'b0);
+    decision_hold <= 1'b0;
+    wait_crossings(100);
+    check(taken == taken_before, "held decision taken");
+    check(dropped_seen == 2, $sformatf("lost count %0d after a held decision, expected 2", dropped_seen));
+    push(50, 1'b1, 1'b1);
+    wait_crossings(100);
+    check(taken == taken_before + 1, "decision after the hold not taken");
+    check(pending == 0, "decision after the hold not driven");
+
+    // accept latency: reset value 1, range 1 to 128
+    $display("tb_decision_output: accept latency register");
+    bx_access(1'b0, 16'h3005, '0, value, err);
+    check(!err && value == 32'd1 && accept_latency == 8'd1, "accept latency reset value");
+    bx_access(1'b1, 16'h3005, 32'd0, value, err);
+    check(err && accept_latency == 8'd1, "accept latency 0 accepted");
+    bx_access(1'b1, 16'h3005, 32'd129, value, err);
+    check(err && accept_latency == 8'd1, "accept latency 129 accepted");
+    bx_access(1'b1, 16'h3005, 32'h100, value, err);
+    check(err && accept_latency == 8'd1, "accept latency 256 accepted");
+    bx_access(1'b1, 16'h3005, 32'd128, value, err);
+    check(!err && accept_latency == 8'd128, "accept latency 128 refused");
+    bx_access(1'b0, 16'h3005, '0, value, err);
+    check(!err && value == 32'd128, "accept latency read back");
+    bx_access(1'b1, 16'h3005, 32'd1, value, err);
+    check(!err && accept_latency == 8'd1, "accept latency 1 refused");
+
+    // Lose the first unstamped decision after a bx reset, and drive the stamped one after it
+    $display("tb_decision_output: first unstamped decision after a bx reset lost");
+    @(posedge bx_clk);
+    bx_rst <= 1'b1;
+    wait_crossings(3);
+    bx_rst <= 1'b0;
+    wait_crossings(10);
+    decision_hold <= 1'b1;
+    push(20, 1'b0, 1'b0);
+    decision_hold <= 1'b0;
+    wait_crossings(10);
+    push(50, 1'b1, 1'b1);
+    wait_crossings(100);
+    check(pending == 0, "stamped decision after a lost unstamped one not driven");
+
+    check(reports == released, $sformatf("%0d driven reports for %0d decisions driven", reports, released));
     $display("tb_decision_output: %0d decisions driven, %0d late", released, late_seen);
     if (errors == 0) $display("tb_decision_output: 1 passed, 0 failed");
     else             $display("tb_decision_output: 0 passed, 1 failed (%0d errors)", errors);

@@ -97,3 +97,25 @@ Info: Max frequency for clock 'clk': 137.85 MHz (PASS at 120.00 MHz)
 ```
 
 The slowest path of one engine is the candidate pick (taken mask, lowest set bit, 14-entry mux into `cand_phi`), 6.62 ns. The path from the settled seed inputs into the pick is new in the start cycle and, like every input path, is not timed out of context. Only the default seed was run, and hold was not reviewed.
+
+## Wait for the frame end
+
+The round controller now holds a settled frame until the `frame_end` of its slot has brought the lane error mask (design review row 9a). The four-engine unit was placed and routed again with `make ooc-cone`, with the same tools, options and seed, beside the RTL of commit 58808bd as the baseline.
+
+| RTL | Fmax routed | TRELLIS_COMB | TRELLIS_FF | DP16KD | Place and route |
+|---|---|---|---|---|---|
+| 58808bd, rounds start at `settle_done` | 135.76 MHz | 21,559 | 7,594 | 64 | not timed |
+| a068772, pick and rounds wait for the mask | 122.55 MHz | 21,572 | 7,601 | 64 | 335 s, 935 MB |
+| b96b49a, only the rounds wait | 138.68 MHz | 21,591 | 7,601 | 64 | 327 s, 933 MB |
+
+In the first attempt the wait gated the engines' first pick as well, so the slot lookup of the pending mask came before the enables of the candidate registers of all four engines:
+
+```
+Info:   clk-to-q  0.40  0.40 Source settle_done_LUT4_C_Z_LUT4_Z_D_LUT4_Z_C_TRELLIS_FF_Q.Q
+Info:                          Sink g_engine[0].u_engine.start_LUT4_Z.D
+Info:                          Sink gathering_TRELLIS_FF_Q_CE_LUT4_D_Z_LUT4_Z.D
+Info:      setup  0.00  8.16 Source g_engine[1].u_engine.cand_et_TRELLIS_FF_Q_12.CE
+Info: Max frequency for clock 'clk': 122.55 MHz (PASS at 120.00 MHz)
+```
+
+The engines now pick in the `settle_done` cycle as before. The settled entries stay valid until `engines_done`, and the candidate is held until the first round loads it, so only the controller waits. The slowest path of the unit is then the candidate pick of engine 0 (taken mask, lowest set bit and rank mux, 7.2 ns), as in one engine alone. The counts are the whole-unit figures of this commit, which has grown since the table above (6,540 flip-flops then). Only the default seed was run, and hold was not reviewed.
