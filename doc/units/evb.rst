@@ -1,0 +1,499 @@
+Event buffer
+============
+
+The event buffer (``event_buffer``) keeps the raw tower map and the sorted
+jet list of each frame in one of 16 slots until the central trigger has
+decided on it, and hands accepted slots to the readout. It has one part per
+clock domain. The core part takes a slot at each frame start, writes the map
+and the jet list, and keeps the state of every slot. The bx part samples the
+accept input and ends the window of every decision that the decision output
+drives. The sys part gives the readout its queue, its release and its read
+ports, and serves the registers.
+
+The parts exchange slots through four dual-clock FIFOs. The decision FIFO of
+``decision_output`` carries each decision with the slot tag
+``{stored, slot[3:0]}`` from core to bx. Three FIFOs of the unit carry the
+verdicts from bx to core, the readout queue from core to sys and the releases
+from sys to core. Slot ownership and the resets follow the rules of
+`Protocol models <../protocol_models.rst>`_ (section Event buffer slot
+ownership).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - core clock and reset
+   * - ``col_valid``, ``col_phi[5:0]``, ``col_raw[383:0]``, ``frame_start``,
+       ``frame_slot[1:0]``, ``frame_bunch[11:0]``
+     - in
+     - raw column stream of ``core_top``, eta *n* in ``col_raw[12n +: 12]``
+   * - ``list_ready``, ``list_ready_slot[1:0]``, ``list_length[23:0]``,
+       ``list_data[79:0]``
+     - in
+     - sorted jet list of the merge
+   * - ``list_slot[1:0]``, ``list_index[5:0]``
+     - out
+     - list read address, data two cycles later
+   * - ``list_mult``, ``list_lane_error``, ``list_mismatch``, ``list_stamp``,
+       ``list_stamp_valid``, ``list_overflow``
+     - in
+     - frame information of ``list_ready_slot``, valid with ``list_ready``
+   * - ``decision_valid``, ``decision_taken``
+     - in
+     - a decision of ``list_ready_slot``, and whether the decision FIFO took
+       it
+   * - ``decision_tag[4:0]``
+     - out
+     - tag of ``list_ready_slot``, to the decision FIFO
+   * - ``decision_hold``
+     - out
+     - core sees bx in reset, the decision FIFO must refuse decisions
+   * - ``busy``
+     - out
+     - core domain, to the busy synchronizer of the decision output
+   * - ``bx_clk``, ``bx_rst``, ``accept``
+     - in
+     - bx clock, reset and the accept pin
+   * - ``accept_latency[7:0]``
+     - in
+     - accept latency *A* from the decision output's register
+   * - ``driven_valid``, ``driven_tag[4:0]``, ``driven_word[15:0]``,
+       ``dropped_valid``, ``dropped_tag[4:0]``
+     - in
+     - decisions as the decision output drives or drops them
+   * - ``sys_clk``, ``sys_rst``
+     - in
+     - sys clock and reset
+   * - ``queue_valid``, ``queue_slot[3:0]``
+     - out
+     - head of the readout queue, first-word fall-through
+   * - ``queue_take``
+     - in
+     - pulse, the readout starts reading the head slot
+   * - ``release_valid``, ``release_slot[3:0]``
+     - in
+     - pulse, the readout has finished the slot
+   * - ``readout_abort``
+     - out
+     - level, sys sees the core side in reset
+   * - ``jet_addr[9:0]``, ``jet_data[71:0]``
+     - in, out
+     - jet RAM read, ``{slot, word[5:0]}``, data two sys cycles later
+   * - ``map_addr[13:0]``, ``map_data[35:0]``
+     - in, out
+     - map RAM read, ``{slot, word[9:0]}``, data two sys cycles later
+   * - ``reg_req`` ... ``reg_err``
+     - both
+     - sys register bus, ``0x8100`` to ``0x81FF``
+
+The strobe that the unit interfaces call ``release`` is named
+``release_valid``, because ``release`` is a keyword of SystemVerilog.
+
+Core part
+---------
+
+Slots
+~~~~~
+
+The core part keeps a state of two bits for each slot: free (0), core
+writing (1), waiting for accept (2) and with sys (3), which covers both
+queued and being read. At ``frame_start`` the frame takes the lowest-numbered
+free slot, and the tag of its frame slot records the slot. The slot is picked
+one cycle ahead from the registered states. Only a frame start takes a free
+slot, and frame starts are many cycles apart, so the slot picked is still
+free when it is used. When no slot is free, the tag records that the frame is
+not stored and ``EVB_NOT_STORED`` counts it.
+
+``decision_tag`` gives the tag of ``list_ready_slot`` in the
+``decision_valid`` cycle. In the next cycle the slot becomes waiting if the
+decision FIFO took the decision, and free otherwise. A frame slot that comes
+round again at a frame start while its last frame never reached a decision
+frees that frame's slot and counts in ``EVB_ERRORS``. Without this a frame
+that the seed unit loses would hold its slot for ever.
+
+A verdict or a release is first taken from its FIFO into a register and then
+acts on the slot state. An accept verdict writes word 56 of the jet list and
+sends the slot to the readout queue, and a reject verdict frees the slot. A
+release frees the slot. A verdict for a slot that is not waiting, and a
+release for a slot that sys does not hold, change nothing and count in
+``EVB_ERRORS``.
+
+Busy is asserted when the registered free count is below the busy threshold
+*T*, two core cycles after a slot changes state, and it is set while the core
+part is in reset. The threshold crosses from the sys register, and the free
+count and the slot states cross back for ``EVB_STATUS`` and ``EVB_SLOTS``.
+
+Map
+~~~
+
+Word *w* of a slot holds towers 3 *w* to 3 *w* + 2 (tower *t* = 32 phi + eta)
+and is stored in one of twelve banks of 1K x 36, each two block RAMs deep.
+Column phi starts at tower 32 phi, so the words of three columns form a
+group of 32 words that repeats. Each column writes all its complete words in
+one cycle, at address ``{slot, phi}`` of fixed banks, and keeps the towers
+that do not fill a word for the next column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - phi mod 3
+     - Words of the group
+     - Banks
+     - Towers kept
+   * - 0
+     - 0 to 9
+     - 0 to 9
+     - eta 30 and 31
+   * - 1
+     - 10 to 20
+     - 10, 11, 0 to 8
+     - eta 31
+   * - 2
+     - 21 to 31
+     - 9, 10, 11, 0 to 7
+     - none
+
+Word *w* = 32 *g* + *i* is therefore read from the bank of index *i* in the
+table at address 3 *g* + (phi mod 3 of its column). Word 682 holds towers
+2046 and 2047 and a zero. Column 63 writes it to bank 10 at address 63, which
+no other word uses. No rotation of the column is needed, and each bank input
+selects from at most three tower triples.
+
+For a read, all twelve banks get the same address. Each bank that is not
+addressed clears its output through the block RAM's own read reset, the
+outputs of each group of four banks are ORed and registered, and
+``map_data`` is the OR of the three group registers. Data is valid two sys
+cycles after ``map_addr``, one LUT level after the group registers. Words 683
+to 767 of a slot are not written.
+
+Jet list
+~~~~~~~~
+
+At ``list_ready`` with a stored frame whose decision was taken, the core part
+reads the sorted list of ``list_ready_slot`` one entry per cycle and writes
+entry *i* to word *i* of the slot, ``record[63:0]`` in bits 63:0. A list of
+*n* jets ends with word 57, written *n* + 6 cycles after ``list_ready``. The jet RAM
+is 1K x 72 in four block RAMs. Its read data is valid two sys cycles after
+``jet_addr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Contents
+   * - 0 to 55
+     - jet record *i* in sorted order, bits 71:64 zero. Only words below the
+       jet count are written for the frame.
+   * - 56
+     - [71:60] bunch counter, [59:44] decision word as driven at the pins
+       with busy, [43:32] multiplicity word, [31:0] lane error mask. Written
+       at the accept verdict.
+   * - 57
+     - [71:56] stamp, [55:50] jet count (0 to 56), [49] seed overflow, [48]
+       bunch-counter mismatch, [47] stamp valid, other bits zero. Written
+       after the last record.
+
+The verdicts wait while a list is copied, because both use the write port of
+the jet RAM. A verdict therefore reaches the readout queue at most 61 core
+cycles later than it would otherwise. The bunch counter is kept per slot from
+the frame start and the multiplicity and the lane error mask from
+``list_ready``, in distributed RAM.
+
+Bx part
+-------
+
+The accept pin is sampled on the falling edge of ``bx`` by an IDDRX1F, whose
+Q1 output shows the sample after the next rising edge. ``driven_valid`` comes
+in the cycle in which the decision enters the release register, one crossing
+before the pins show it in crossing *d*. The bx part registers the report
+into crossing *d* and opens a window entry there with the latency in force
+in *d*. The entry ends *A* + 1 cycles later, when the falling-edge sample of
+crossing *d* + *A* appears.
+
+Up to eight entries are kept in decision order. In each cycle the sample
+goes to the oldest entry that ends in that cycle, and every other entry that
+ends then gets a reject. A sample with no entry ending is counted in
+``EVB_UNMATCHED``, and an accept given to a frame without a slot in
+``EVB_LOST``. A dropped decision enters as an entry that has already ended
+with a reject. The oldest entry leaves once it has ended, and an entry with
+a slot sends its verdict ``{slot, accept, driven_word}`` to core. Verdicts
+thus reach core in decision order, even when a change of *A* ends a newer
+window first. An entry waits while the verdict FIFO is full. A decision that
+finds all eight entries in use counts in the upper half of ``EVB_ERRORS``
+and gets no window. At most three windows and four dropped decisions can be
+open at once, so this does not happen in operation.
+
+Sys part
+--------
+
+``queue_valid`` and ``queue_slot`` show the head of the readout queue, and
+``queue_take`` removes it. ``release_valid`` writes the slot into the release
+FIFO. ``readout_abort`` is high while sys sees the core side of the handover
+in reset. The readout must then stop the event in progress, send nothing more
+of it and not release it.
+
+The registers answer two sys cycles after the request, because a counter
+register is decoded from gray code in the second cycle by the one decoder
+that all counters share.
+
+.. csv-table::
+   :file: ../registers/evb.csv
+   :header-rows: 1
+   :widths: 10 20 8 8 12 8 34
+
+Every other address of ``0x8100`` to ``0x81FF`` and every write to a
+read-only register answers with ``reg_err``. The counters are cleared by the
+reset of the domain that counts them. The accept latency register is
+``DEC_ACCEPT_LATENCY`` (``0x3005``) of the decision output.
+
+Resets
+------
+
+Each part has a handover reset (``core_hold``, ``bx_hold``, ``sys_hold``). It
+is set at once by the domain's reset and is released when the domain's reset
+has ended and each partner has either seen it or is in reset itself. Core has
+bx and sys as partners, and bx and sys have core. A partner sees a reset
+through two flip-flops, and its sight returns through two more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Action
+   * - own hold set
+     - the part clears all its state. Each FIFO it shares is reset from both
+       sides at once, because its reset is the OR of the two holds, and each
+       side leaves that reset three cycles after it ends.
+   * - core sees bx
+     - waiting slots are freed for as long as it lasts, ``decision_hold``
+       refuses decisions, and a verdict held in core is dropped
+   * - core sees sys
+     - slots with sys are freed for as long as it lasts, an accept verdict
+       frees its slot, and a held release is dropped
+   * - bx sees core
+     - every window is dropped for as long as it lasts, and an accept counts
+       as unmatched
+   * - sys sees core
+     - ``readout_abort`` is high
+
+The actions last as long as the partner's reset is seen, so a partner that
+has not seen the low phase of a short second reset is still holding its
+side cleared when the owner is released. The owner may take a sight that is
+still high from an earlier reset as an answer to a new one only when the
+reset lasts longer than one round trip of the sight, about six cycles of the
+slower clock. The reset sequencer holds a domain reset for at least 63 sys
+cycles. A one-cycle core reset is covered by the testbench.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - From, to
+     - Structure
+   * - verdicts
+     - bx, core
+     - ``sys_async_fifo``, 4 entries of 21 bits
+   * - readout queue
+     - core, sys
+     - ``sys_async_fifo``, 16 entries of 4 bits
+   * - releases
+     - sys, core
+     - ``sys_async_fifo``, 16 entries of 4 bits
+   * - handover holds and their sight
+     - each part, its partners
+     - two flip-flops (``evb_reset_hold``)
+   * - FIFO resets
+     - OR of two holds, each side
+     - asynchronous assertion, three-stage release (``sys_reset_sync``)
+   * - busy, free count and slot states
+     - core, sys
+     - a copy taken every 16 core cycles with a toggle through two
+       flip-flops. The copy is still for 177 ns, and the target takes it
+       within three sys cycles of the toggle, so its routed delay must stay
+       below 150 ns.
+   * - busy threshold
+     - sys, core
+     - the same copy with a toggle, still for 128 ns, bound 90 ns
+   * - counters
+     - core and bx, sys
+     - gray code through two flip-flops
+   * - map and jet RAMs
+     - core, sys
+     - dual-clock block RAMs. Sys reads a slot only after its queue entry
+       has crossed, which is after the last write of the slot.
+   * - accept pin
+     - pin, bx
+     - IDDRX1F, falling edge
+
+Resources and timing
+--------------------
+
+``make synth-evb`` synthesizes the unit alone with ``synth_ecp5
+-nowidelut`` and fails unless it uses 28 block RAMs (24 for the maps and 4
+for the jet lists). The figures below are from commit ``6149889``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - LUT4, CCU2C
+     - 2,554, 129
+   * - flip-flops
+     - 1,527
+   * - DP16KD
+     - 28
+   * - DPR16X4
+     - 29
+   * - IDDRX1F
+     - 1
+
+Each part synthesized alone as its own top, on the same commit, gives the
+split below. The FIFOs, the reset holds and the crossings take the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - Part
+     - LUT4
+     - FF
+     - Main contents
+   * - ``evb_core``
+     - 1,438
+     - 279
+     - the map write, where each of the twelve bank inputs selects from up
+       to three tower triples, the slot states, the tags and the list copy
+   * - ``evb_bx``
+     - 486
+     - 132
+     - eight window entries with their end compares
+   * - ``evb_sys``
+     - 360
+     - 75
+     - the register read and the shared gray decoder
+   * - ``evb_memory``
+     - 178
+     - 180
+     - the read address of the map, the bank reads and the OR of the map read
+
+``make ooc-evb`` places and routes the unit alone with nextpnr-ecp5
+``--out-of-context --placer static``, the core clock at 120 MHz, sys at
+166 MHz and bx at 53.4 MHz, a third above their frequencies. The accept
+input cell becomes fabric registers there, because an out-of-context run
+has no pads. ``OOC_EVB_SEED`` sets the placer seed. After packing the unit
+takes 3,124 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
+``6149889``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - core (120 MHz)
+     - sys (166 MHz)
+     - bx (53.4 MHz)
+   * - 1
+     - 139.8, pass
+     - 166.6, pass
+     - 100.6, pass
+   * - 2
+     - 131.8, pass
+     - 152.8, fail
+     - 100.7, pass
+   * - 3
+     - 135.6, pass
+     - 165.8, fail
+     - 96.3, pass
+
+The sys side passes its out-of-context target on seed 1 only, misses it by
+up to 0.5 ns on the others, and meets its own 125 MHz with 1.4 ns or more to
+spare. Its worst path runs from a map
+block RAM output (4.26 ns without the output register, which Yosys does not
+use) through one LUT to a group register, and the rest is routing between
+block RAM sites. Using the output register needs the block RAMs instantiated
+by hand or a read latency of three cycles. A register at every block RAM
+output would also do it, at 432 flip-flops.
+
+Verification
+------------
+
+``make unit-evb`` runs ``tb_event_buffer`` in Verilator and in Icarus. The
+testbench puts the decision output between the core and bx parts, as the top
+level does, drives the column stream, the list port and the frame
+information, plays the central trigger at the decision pins and a readout on
+the sys ports, and reads the registers. Frame contents come from a hash of
+the frame number, so every word read back is compared with the frame sent.
+The clock periods are slightly off their ratios, so the phases drift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - What it checks
+   * - 16 frames of 56 jets, readout stopped
+     - all 16 slots queued, busy at the pins from the tenth frame (free
+       count below 6), every jet word, both information words and all 683
+       map words of each slot read back exactly two cycles after the address
+   * - a frame with the buffer full
+     - not stored, driven with busy, its accept counted in ``EVB_LOST``
+   * - busy threshold
+     - reset value 6, 18 refused, 17 busy with every slot free, 16 not
+   * - windows at *A* = 5 and 128
+     - accepts in the window read out, one crossing early or late and in a
+       free crossing counted as unmatched, no accept frees the slot
+   * - latency cut from 100 to 1, two windows in one crossing
+     - both accepted frames read in decision order, the accept goes to the
+       older frame and the newer one is freed
+   * - late and unstamped decisions
+     - slots freed, accepts at their crossings unmatched
+   * - each domain reset in each slot state
+     - the outcome of the protocol model's table for all 15 cases, then
+       frames stored and read back after the reset
+   * - EB-split-window, EB-readout-order, EB-core-reset-readout,
+       EB-sys-reset, EB-bx-reset, EB-core-early-release,
+       EB-bx-keeps-window, EB-decision-during-bx-reset, EB-write-address
+     - the expected results of the protocol model's cases. For
+       EB-core-early-release the sys clock is stopped during a one-cycle
+       core reset.
+   * - counter decode
+     - counts forced to use every bit read back through the registers
+
+Monitors check throughout that no part leaves its handover reset before its
+partners have seen it, that the readout sees ``readout_abort`` before core
+leaves its reset, and that every slot taken or released by the readout is
+with sys in the core part. At the end of each step every slot must be free
+and ``EVB_ERRORS`` zero.
+
+``make mutants-evb`` (outside CI) plants each fault of
+``tb/unit/evb/evb_mutants.py`` in a copy of the unit and requires the
+testbench to fail. The faults are the nine rejected designs of the protocol
+model and thirteen faults of the map and jet paths, the window, the counters
+and busy. On commit ``73cc2a8`` the testbench caught 21 of the 22 faults in
+8.5 minutes with three runs at a time, each by a failed check of its own
+area (a wrong map or jet word, a slot left in a state, a count, or a reset
+rule monitor). The fault in which a decision that the FIFO refuses leaves its
+slot waiting is equivalent here, because the only refusal the testbench can
+bring about is during a bx reset, when core frees every waiting slot anyway.
+A full decision FIFO needs five decisions within one latency and is not
+tested.
+
+Not covered here: the unit inside ``jet_top``, the real merge list port and
+the readout, which the top-level testbench must check once the unit is wired.

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+# Faulty copies of the event buffer for tb_event_buffer
+
+import pathlib
+import shutil
+import sys
+
+sources = [pathlib.Path(name) for name in sys.argv[2:]]
+out = pathlib.Path(sys.argv[1])
+
+# Each fault names the file it changes, the text it replaces and the
+# replacement. The first nine are the planted faults of the slot ownership
+# model, the others break the data path, the window and the counters.
+faults = {
+    # core frees a waiting slot on its own instead of waiting for the verdict
+    "split_window": ("evb_core.sv",
+                     "state[decided_slot] <= decided_taken ? WAITING : FREE;",
+                     "state[decided_slot] <= FREE;"),
+    # sys takes the second queued slot when two are queued
+    "any_readout_order": ("sys_async_fifo.sv",
+                          "assign read_data = memory[read_binary[DEPTH_LOG2-1:0]];",
+                          "assign read_data = (write_gray_at_read != to_gray(read_binary + 1'b1)) && !empty\n"
+                          "                   ? memory[read_binary[DEPTH_LOG2-1:0] + 1'b1]\n"
+                          "                   : memory[read_binary[DEPTH_LOG2-1:0]];"),
+    # sys goes on reading through a core reset
+    "core_reset_keeps_readout": ("event_buffer.sv",
+                                 "assign readout_abort = sys_sees_core;",
+                                 "assign readout_abort = 1'b0;"),
+    # core keeps what sys held when sys is reset
+    "sys_reset_keeps_slots": ("evb_core.sv",
+                              "if (sees_sys && state[s] == WITH_SYS) state[s] <= FREE;",
+                              ";"),
+    # core keeps the waiting slots when bx is reset
+    "bx_reset_keeps_slots": ("evb_core.sv",
+                             "if (sees_bx && state[s] == WAITING)   state[s] <= FREE;",
+                             ";"),
+    # core leaves its reset without waiting for sys
+    "core_early_release": ("event_buffer.sv",
+                           ".partner_sees ({sys_sees_core, bx_sees_core}),",
+                           ".partner_sees ({1'b1, bx_sees_core}),"),
+    # bx keeps its windows through a core reset
+    "bx_keeps_windows": ("evb_bx.sv",
+                         "      if (sees_core) begin",
+                         "      if (1'b0) begin"),
+    # A decision that bx cannot take leaves its slot waiting. This fault is
+    # equivalent here: core frees every waiting slot for as long as it sees
+    # bx in reset, which is also the only time bx cannot take a decision
+    # that the testbench can bring about (a full decision FIFO needs five
+    # decisions inside one latency).
+    "decision_lost_in_bx_reset": ("evb_core.sv",
+                                  "state[decided_slot] <= decided_taken ? WAITING : FREE;",
+                                  "state[decided_slot] <= WAITING;"),
+    # the map is written through the slot of the frame before
+    "write_address_lags": ("evb_core.sv",
+                           "map_slot   <= free_slot;",
+                           "map_slot   <= tag_slot[frame_slot - 2'd1];"),
+    # the window sample is taken one crossing late
+    "window_late": ("evb_bx.sv",
+                    "entry_due[tail]    <= tick + accept_latency + 8'd1;",
+                    "entry_due[tail]    <= tick + accept_latency + 8'd2;"),
+    # the window sample is taken one crossing early
+    "window_early": ("evb_bx.sv",
+                     "entry_due[tail]    <= tick + accept_latency + 8'd1;",
+                     "entry_due[tail]    <= tick + accept_latency;"),
+    # the newest of two windows ending together takes the accept
+    "newest_window_wins": ("evb_bx.sv",
+                           "        if (!matched) begin\n          matched       = 1'b1;",
+                           "        begin\n          matched       = 1'b1;"),
+    # unmatched accepts are not counted
+    "unmatched_not_counted": ("evb_bx.sv",
+                              "if (accept_sample && !matched)\n          unmatched <= 1'b1;",
+                              ";"),
+    # lost accepts are not counted
+    "lost_not_counted": ("evb_bx.sv",
+                         "if (accept_sample && matched && !entry_tag[matched_entry][4])\n          lost <= 1'b1;",
+                         ";"),
+    # the carried tower of a phase 1 column is lost
+    "carry_lost": ("evb_core.sv",
+                   "      carry_second <= tower(col_raw, 31);",
+                   "      if (phase == 2'd0) carry_second <= tower(col_raw, 31);"),
+    # the read side swaps two banks of phase 2
+    "bank_swap": ("evb_memory.sv",
+                  "else if (index < 5'd24) return 4'(index - 5'd12);",
+                  "else if (index < 5'd24) return 4'(5'd32 - index);"),
+    # the jet list is read back one cycle early
+    "jet_one_cycle": ("evb_memory.sv",
+                      "    jet_data <= jet_read;",
+                      "    jet_data <= jet_memory[jet_addr];"),
+    # the jet count field of word 57 is one short
+    "jet_count_short": ("evb_core.sv",
+                        "info_word   <= {4'd0, list_stamp, list_length[list_ready_slot*6 +: 6], list_overflow",
+                        "info_word   <= {4'd0, list_stamp, list_length[list_ready_slot*6 +: 6] - 6'd1, list_overflow"),
+    # busy one slot late
+    "busy_late": ("evb_core.sv",
+                  "busy       <= free_count < threshold;",
+                  "busy       <= free_count + 5'd1 < threshold;"),
+    # a busy threshold of 18 is taken
+    "threshold_range": ("evb_sys.sv",
+                        "assign threshold_in_range = reg_wdata <= 32'd17;",
+                        "assign threshold_in_range = reg_wdata <= 32'd18;"),
+    # the upper half of a 32-bit count does not carry into the lower half
+    "decode_carry_lost": ("evb_sys.sv",
+                          "decoded = prefix_sixteen ^ {16'd0, answer_split ? 16'd0 : {16{prefix_sixteen[16]}}};",
+                          "decoded = prefix_sixteen;"),
+    # a frame that finds no slot is written into slot 0
+    "full_buffer_stores": ("evb_core.sv",
+                           "map_stored <= free_found;",
+                           "map_stored <= 1'b1;"),
+}
+
+equivalent = {"decision_lost_in_bx_reset"}
+(out / "equivalent.txt").parent.mkdir(parents=True, exist_ok=True)
+(out / "equivalent.txt").write_text("".join(f"{name}\n" for name in sorted(equivalent)))
+
+for name, (target, old, new) in faults.items():
+    folder = out / name
+    folder.mkdir(parents=True, exist_ok=True)
+    found = False
+    for source in sources:
+        text = source.read_text()
+        if source.name == target:
+            if old not in text:
+                sys.exit(f"evb_mutants: {name}: text to replace not found in {target}")
+            text = text.replace(old, new)
+            found = True
+        (folder / source.name).write_text(text)
+    if not found:
+        sys.exit(f"evb_mutants: {name}: {target} is not among the sources")
+    print(name)
