@@ -1,18 +1,21 @@
-// Register transport over raw Ethernet
+// Register transport
 
 module sys_transport (
   input  logic        clk,
   input  logic        rst,
   input  logic        por,
 
-  input  logic        fifo_empty,
-  input  logic [9:0]  fifo_data,
-  output logic        fifo_read,
+  input  logic        payload_valid,
+  input  logic [7:0]  payload_data,
+  input  logic        datagram_end,
+  input  logic        datagram_good,
+  input  logic [47:0] source_mac,
+  input  logic [31:0] source_ip,
+  input  logic [15:0] source_port,
 
-  input  logic [47:0] mac_address,
   output logic [15:0] session,
   output logic [31:0] sequence_expected,
-  output logic [7:0]  events,
+  output logic [6:2]  events,
 
   output logic        bus_req,
   output logic        bus_we,
@@ -22,20 +25,28 @@ module sys_transport (
   input  logic [31:0] bus_rdata,
   input  logic        bus_err,
 
-  output logic [7:0]  tx_data,
-  output logic        tx_en
+  output logic        reply_request,
+  output logic [7:0]  reply_kind,
+  output logic [15:0] reply_session,
+  output logic [31:0] reply_sequence,
+  output logic [6:0]  reply_count,
+  output logic [47:0] reply_mac,
+  output logic [31:0] reply_ip,
+  output logic [15:0] reply_port,
+  output logic [23:0] reply_sum,
+  input  logic        reply_done,
+  input  logic [5:0]  reply_addr,
+  output logic [63:0] reply_data
 );
 
   import sys_pkg::*;
 
-  localparam int EVENT_RX_FRAME   = 0;
-  localparam int EVENT_RX_BAD     = 1;
+  // Bits 0, 1 and 7 count frames and are driven by the network stack
   localparam int EVENT_RX_DROPPED = 2;
   localparam int EVENT_EXECUTED   = 3;
   localparam int EVENT_REPLAYED   = 4;
   localparam int EVENT_STALE      = 5;
   localparam int EVENT_MALFORMED  = 6;
-  localparam int EVENT_TX_FRAME   = 7;
 
   localparam logic [3:0] IDLE     = 4'd0;
   localparam logic [3:0] COMPARE  = 4'd9;
@@ -46,7 +57,7 @@ module sys_transport (
   localparam logic [3:0] ISSUE    = 4'd4;
   localparam logic [3:0] WAIT_BUS = 4'd5;
   localparam logic [3:0] STORE    = 4'd6;
-  localparam logic [3:0] SEND     = 4'd7;
+  localparam logic [3:0] SETTLE   = 4'd7;
   localparam logic [3:0] WAIT_TX  = 4'd8;
 
   logic [3:0] state;
@@ -92,12 +103,9 @@ module sys_transport (
     else if (fix_session) session_fixed <= 1'b1;
   end
 
-  // Parse every frame, keep it only when the engine is idle
+  // Parse every datagram, keep it only when the engine is idle
   logic [10:0] offset;
   logic        keep;
-  logic [47:0] frame_destination;
-  logic [47:0] frame_source;
-  logic [15:0] frame_type;
   logic [15:0] frame_magic;
   logic [7:0]  frame_version;
   logic [7:0]  frame_kind;
@@ -106,8 +114,11 @@ module sys_transport (
   logic [15:0] frame_count;
   logic [63:0] operation_word;
   logic        frame_done;
-  logic        frame_bad;
+  logic        frame_good;
   logic [10:0] frame_bytes;
+  logic [47:0] frame_mac;
+  logic [31:0] frame_ip;
+  logic [15:0] frame_port;
 
   logic        request_write;
   logic [5:0]  request_write_addr;
@@ -115,53 +126,25 @@ module sys_transport (
   logic [5:0]  request_read_addr;
   logic [63:0] request_read_data;
 
-  // Register each byte from the FIFO before it is parsed
-  logic       byte_valid;
-  logic [7:0] byte_in;
-  logic       byte_last;
-  logic       byte_bad;
-
-  assign fifo_read = !fifo_empty;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      byte_valid <= 1'b0;
-      byte_in    <= '0;
-      byte_last  <= 1'b0;
-      byte_bad   <= 1'b0;
-    end else begin
-      byte_valid <= !fifo_empty;
-      byte_in    <= fifo_data[7:0];
-      byte_last  <= fifo_data[9];
-      byte_bad   <= fifo_data[8];
-    end
-  end
-
   // Decode the position of each byte one byte ahead
-  localparam logic [3:0] FIELD_NONE        = 4'd0;
-  localparam logic [3:0] FIELD_DESTINATION = 4'd1;
-  localparam logic [3:0] FIELD_SOURCE      = 4'd2;
-  localparam logic [3:0] FIELD_TYPE        = 4'd3;
-  localparam logic [3:0] FIELD_MAGIC       = 4'd4;
-  localparam logic [3:0] FIELD_VERSION     = 4'd5;
-  localparam logic [3:0] FIELD_KIND        = 4'd6;
-  localparam logic [3:0] FIELD_SESSION     = 4'd7;
-  localparam logic [3:0] FIELD_COUNT       = 4'd8;
-  localparam logic [3:0] FIELD_SEQUENCE    = 4'd9;
-  localparam logic [3:0] FIELD_OPERATION   = 4'd10;
-  localparam logic [3:0] FIELD_LAST_BYTE   = 4'd11;
+  localparam logic [3:0] FIELD_NONE      = 4'd0;
+  localparam logic [3:0] FIELD_MAGIC     = 4'd4;
+  localparam logic [3:0] FIELD_VERSION   = 4'd5;
+  localparam logic [3:0] FIELD_KIND      = 4'd6;
+  localparam logic [3:0] FIELD_SESSION   = 4'd7;
+  localparam logic [3:0] FIELD_COUNT     = 4'd8;
+  localparam logic [3:0] FIELD_SEQUENCE  = 4'd9;
+  localparam logic [3:0] FIELD_OPERATION = 4'd10;
+  localparam logic [3:0] FIELD_LAST_BYTE = 4'd11;
 
   // Field of the byte after the one at position, compared without an adder
   function automatic logic [3:0] field_after(input logic [10:0] position);
-    if (position < 11'd5)                                  return FIELD_DESTINATION;
-    else if (position < 11'd11)                            return FIELD_SOURCE;
-    else if (position < 11'd13)                            return FIELD_TYPE;
-    else if (position < 11'd15)                            return FIELD_MAGIC;
-    else if (position == 11'd15)                           return FIELD_VERSION;
-    else if (position == 11'd16)                           return FIELD_KIND;
-    else if (position < 11'd19)                            return FIELD_SESSION;
-    else if (position < 11'd21)                            return FIELD_COUNT;
-    else if (position < 11'd25)                            return FIELD_SEQUENCE;
+    if (position == 11'd0)                                 return FIELD_MAGIC;
+    else if (position == 11'd1)                            return FIELD_VERSION;
+    else if (position == 11'd2)                            return FIELD_KIND;
+    else if (position < 11'd5)                             return FIELD_SESSION;
+    else if (position < 11'd7)                             return FIELD_COUNT;
+    else if (position < 11'd11)                            return FIELD_SEQUENCE;
     else if (position < 11'(OPERATIONS_OFFSET - 1))        return FIELD_NONE;
     else if (position < 11'(OPERATIONS_OFFSET - 1 + 8 * MAX_OPERATIONS))
       return position[2:0] == 3'(OPERATIONS_OFFSET + 6) ? FIELD_LAST_BYTE : FIELD_OPERATION;
@@ -169,24 +152,19 @@ module sys_transport (
   endfunction
 
   logic [3:0]  field;
-  logic [10:0] next_offset;
   logic        first_byte;
   logic        keep_byte;
   logic [5:0]  operation_index;
 
-  assign next_offset = offset + 1'b1;
-  assign keep_byte   = first_byte ? state == IDLE : keep;
+  assign keep_byte = first_byte ? state == IDLE : keep;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       offset             <= '0;
-      field              <= FIELD_DESTINATION;
+      field              <= FIELD_MAGIC;
       first_byte         <= 1'b1;
       operation_index    <= '0;
       keep               <= 1'b0;
-      frame_destination  <= '0;
-      frame_source       <= '0;
-      frame_type         <= '0;
       frame_magic        <= '0;
       frame_version      <= '0;
       frame_kind         <= '0;
@@ -195,44 +173,39 @@ module sys_transport (
       frame_count        <= '0;
       operation_word     <= '0;
       frame_done         <= 1'b0;
-      frame_bad          <= 1'b0;
+      frame_good         <= 1'b0;
       frame_bytes        <= '0;
+      frame_mac          <= '0;
+      frame_ip           <= '0;
+      frame_port         <= '0;
       request_write      <= 1'b0;
       request_write_addr <= '0;
     end else begin
       frame_done    <= 1'b0;
       request_write <= 1'b0;
 
-      if (byte_valid) begin
+      if (payload_valid) begin
         first_byte <= 1'b0;
         if (first_byte) keep <= state == IDLE;
         if (offset != 11'h7FF) begin
-          offset <= next_offset;
+          offset <= offset + 1'b1;
           field  <= field_after(offset);
         end
 
-        // Address and type of every frame, so that dropped requests can be counted
-        case (field)
-          FIELD_DESTINATION: frame_destination <= {frame_destination[39:0], byte_in};
-          FIELD_TYPE:        frame_type <= {frame_type[7:0], byte_in};
-          default: ;
-        endcase
-
         if (keep_byte) begin
           case (field)
-            FIELD_SOURCE:   frame_source <= {frame_source[39:0], byte_in};
-            FIELD_MAGIC:    frame_magic <= {frame_magic[7:0], byte_in};
-            FIELD_VERSION:  frame_version <= byte_in;
-            FIELD_KIND:     frame_kind <= byte_in;
-            FIELD_SESSION:  frame_session <= {frame_session[7:0], byte_in};
-            FIELD_COUNT:    frame_count <= {frame_count[7:0], byte_in};
-            FIELD_SEQUENCE: frame_sequence <= {frame_sequence[23:0], byte_in};
+            FIELD_MAGIC:    frame_magic <= {frame_magic[7:0], payload_data};
+            FIELD_VERSION:  frame_version <= payload_data;
+            FIELD_KIND:     frame_kind <= payload_data;
+            FIELD_SESSION:  frame_session <= {frame_session[7:0], payload_data};
+            FIELD_COUNT:    frame_count <= {frame_count[7:0], payload_data};
+            FIELD_SEQUENCE: frame_sequence <= {frame_sequence[23:0], payload_data};
             default: ;
           endcase
 
           // Collect eight bytes per operation
           if (field == FIELD_OPERATION || field == FIELD_LAST_BYTE) begin
-            operation_word <= {operation_word[55:0], byte_in};
+            operation_word <= {operation_word[55:0], payload_data};
           end
           if (field == FIELD_LAST_BYTE) begin
             request_write      <= 1'b1;
@@ -240,16 +213,21 @@ module sys_transport (
             operation_index    <= operation_index + 1'b1;
           end
         end
+      end
 
-        if (byte_last) begin
-          offset          <= '0;
-          field           <= FIELD_DESTINATION;
-          first_byte      <= 1'b1;
-          operation_index <= '0;
-          frame_done      <= 1'b1;
-          frame_bad       <= byte_bad;
-          frame_bytes     <= next_offset;
-        end
+      // Every frame ends the datagram, whether or not it carried one
+      if (datagram_end) begin
+        offset          <= '0;
+        field           <= FIELD_MAGIC;
+        first_byte      <= 1'b1;
+        operation_index <= '0;
+        frame_done      <= 1'b1;
+        frame_good      <= datagram_good;
+        frame_bytes     <= offset;
+        frame_mac       <= source_mac;
+        frame_ip        <= source_ip;
+        frame_port      <= source_port;
+        if (first_byte) keep <= state == IDLE;
       end
     end
   end
@@ -260,20 +238,16 @@ module sys_transport (
   end
 
   // Check the request
-  logic        addressed;
   logic        well_formed;
   logic [10:0] needed_bytes;
 
-  assign needed_bytes = 11'(OPERATIONS_OFFSET + 4) + {frame_count[7:0], 3'b000};
-  assign addressed    = (frame_destination == mac_address || &frame_destination) &&
-                        frame_type == ETHERTYPE_TRANSPORT;
+  assign needed_bytes = 11'(OPERATIONS_OFFSET) + {frame_count[7:0], 3'b000};
   assign well_formed  = frame_magic == TRANSPORT_MAGIC && frame_version == TRANSPORT_VERSION &&
                         frame_kind == KIND_REQUEST && frame_count <= 16'(MAX_OPERATIONS) &&
                         frame_bytes >= needed_bytes;
 
-  // Register the checks one cycle after the last byte
+  // Register the checks one cycle after the datagram
   logic frame_checked;
-  logic checked_bad;
   logic checked_kept;
   logic addressed_q;
   logic well_formed_q;
@@ -281,49 +255,42 @@ module sys_transport (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       frame_checked <= 1'b0;
-      checked_bad   <= 1'b0;
       checked_kept  <= 1'b0;
       addressed_q   <= 1'b0;
       well_formed_q <= 1'b0;
     end else begin
       frame_checked <= frame_done;
-      checked_bad   <= frame_bad;
       checked_kept  <= keep;
-      addressed_q   <= addressed;
+      addressed_q   <= frame_good;
       well_formed_q <= well_formed;
     end
   end
 
-  assign fix_session = state == IDLE && frame_checked && checked_kept && !checked_bad && addressed_q &&
+  assign fix_session = state == IDLE && frame_checked && checked_kept && addressed_q &&
                        well_formed_q && !session_fixed;
 
   // Run the sequence rule and the operations
-  logic [47:0] requester;
+  logic [47:0] requester_mac;
+  logic [31:0] requester_ip;
+  logic [15:0] requester_port;
   logic [31:0] request_sequence;
   logic [6:0]  request_count;
-  logic [47:0] stored_requester;
+  logic [31:0] stored_ip;
+  logic [15:0] stored_port;
   logic [15:0] stored_session;
   logic [31:0] stored_sequence;
   logic [6:0]  stored_count;
+  logic [23:0] stored_sum;
   logic        stored_valid;
   logic        session_match;
   logic        next_match;
   logic        last_match;
   logic [6:0]  index;
+  logic [1:0]  settle;
   logic [63:0] reply_ram [64];
-  logic [5:0]  reply_read_addr;
-  logic [63:0] reply_read_data;
   logic        reply_write;
   logic [5:0]  reply_write_addr;
   logic [63:0] reply_word;
-
-  logic        tx_start;
-  logic [7:0]  tx_kind;
-  logic [47:0] tx_destination;
-  logic [15:0] tx_session;
-  logic [31:0] tx_sequence;
-  logic [6:0]  tx_count;
-  logic        tx_busy;
 
   logic [63:0] request_word;
   logic        operation_refused;
@@ -331,23 +298,57 @@ module sys_transport (
   logic [7:0]  operation_code;
   assign operation_code = request_word[63:56];
 
+  // Sum the reply words for the UDP checksum, three stages behind each write
+  logic        sum_clear;
+  logic        sum_write, word_summed;
+  logic [16:0] sum_high, sum_low;
+  logic [17:0] word_sum;
+  logic [23:0] operations_sum;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sum_write      <= 1'b0;
+      word_summed    <= 1'b0;
+      sum_high       <= '0;
+      sum_low        <= '0;
+      word_sum       <= '0;
+      operations_sum <= '0;
+    end else begin
+      sum_write   <= reply_write;
+      sum_high    <= 17'(reply_word[63:48]) + 17'(reply_word[47:32]);
+      sum_low     <= 17'(reply_word[31:16]) + 17'(reply_word[15:0]);
+      word_summed <= sum_write;
+      word_sum    <= 18'(sum_high) + 18'(sum_low);
+      if (sum_clear)        operations_sum <= '0;
+      else if (word_summed) operations_sum <= operations_sum + 24'(word_sum);
+    end
+  end
+
+  assign reply_request = state == WAIT_TX;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state             <= IDLE;
       sequence_expected <= '0;
       events            <= '0;
-      requester         <= '0;
+      requester_mac     <= '0;
+      requester_ip      <= '0;
+      requester_port    <= '0;
       request_sequence  <= '0;
       request_count     <= '0;
-      stored_requester  <= '0;
+      stored_ip         <= '0;
+      stored_port       <= '0;
       stored_session    <= '0;
       stored_sequence   <= '0;
       stored_count      <= '0;
+      stored_sum        <= '0;
       stored_valid      <= 1'b0;
       session_match     <= 1'b0;
       next_match        <= 1'b0;
       last_match        <= 1'b0;
       index             <= '0;
+      settle            <= '0;
+      sum_clear         <= 1'b0;
       reply_write       <= 1'b0;
       reply_write_addr  <= '0;
       reply_word        <= '0;
@@ -359,29 +360,29 @@ module sys_transport (
       bus_we            <= 1'b0;
       bus_addr          <= '0;
       bus_wdata         <= '0;
-      tx_start          <= 1'b0;
-      tx_kind           <= '0;
-      tx_destination    <= '0;
-      tx_session        <= '0;
-      tx_sequence       <= '0;
-      tx_count          <= '0;
+      reply_kind        <= '0;
+      reply_mac         <= '0;
+      reply_ip          <= '0;
+      reply_port        <= '0;
+      reply_session     <= '0;
+      reply_sequence    <= '0;
+      reply_count       <= '0;
+      reply_sum         <= '0;
     end else begin
       events      <= '0;
       bus_req     <= 1'b0;
       reply_write <= 1'b0;
-      tx_start    <= 1'b0;
+      sum_clear   <= 1'b0;
 
-      if (frame_checked) begin
-        events[EVENT_RX_FRAME]   <= !checked_bad;
-        events[EVENT_RX_BAD]     <= checked_bad;
-        events[EVENT_RX_DROPPED] <= !checked_bad && !checked_kept && addressed_q;
-      end
+      if (frame_checked) events[EVENT_RX_DROPPED] <= !checked_kept && addressed_q;
 
       case (state)
-        IDLE: if (frame_checked && checked_kept && !checked_bad && addressed_q) begin
+        IDLE: if (frame_checked && checked_kept && addressed_q) begin
           if (!well_formed_q) events[EVENT_MALFORMED] <= 1'b1;
           else begin
-            requester        <= frame_source;
+            requester_mac    <= frame_mac;
+            requester_ip     <= frame_ip;
+            requester_port   <= frame_port;
             request_sequence <= frame_sequence;
             request_count    <= frame_count[6:0];
             state            <= COMPARE;
@@ -392,31 +393,37 @@ module sys_transport (
           session_match <= frame_session == session;
           next_match    <= request_sequence == sequence_expected;
           last_match    <= stored_valid && request_sequence == stored_sequence &&
-                           requester == stored_requester;
+                           requester_ip == stored_ip && requester_port == stored_port;
           state         <= DECIDE;
         end
 
         DECIDE: begin
           // Execute only the next number, replay the last to its own requester, refuse the rest
-          tx_destination <= requester;
+          reply_mac  <= requester_mac;
+          reply_ip   <= requester_ip;
+          reply_port <= requester_port;
           if (session_match && next_match) begin
             index             <= '0;
             request_read_addr <= '0;
-            state             <= request_count == 0 ? STORE : FETCH;
+            sum_clear         <= 1'b1;
+            settle            <= '0;
+            state             <= request_count == 0 ? SETTLE : FETCH;
           end else if (session_match && last_match) begin
             events[EVENT_REPLAYED] <= 1'b1;
-            tx_kind     <= KIND_REPLY;
-            tx_session  <= stored_session;
-            tx_sequence <= stored_sequence;
-            tx_count    <= stored_count;
-            state       <= SEND;
+            reply_kind     <= KIND_REPLY;
+            reply_session  <= stored_session;
+            reply_sequence <= stored_sequence;
+            reply_count    <= stored_count;
+            reply_sum      <= stored_sum;
+            state          <= WAIT_TX;
           end else begin
             events[EVENT_STALE] <= 1'b1;
-            tx_kind     <= KIND_STALE;
-            tx_session  <= frame_session;
-            tx_sequence <= request_sequence;
-            tx_count    <= '0;
-            state       <= SEND;
+            reply_kind     <= KIND_STALE;
+            reply_session  <= frame_session;
+            reply_sequence <= request_sequence;
+            reply_count    <= '0;
+            reply_sum      <= '0;
+            state          <= WAIT_TX;
           end
         end
 
@@ -442,7 +449,8 @@ module sys_transport (
             reply_word        <= {operation_code, 8'd2, request_word[47:0]};
             index             <= index + 1'b1;
             request_read_addr <= 6'(index + 1'b1);
-            state             <= operation_last ? STORE : FETCH;
+            settle            <= '0;
+            state             <= operation_last ? SETTLE : FETCH;
           end else begin
             bus_req   <= 1'b1;
             bus_we    <= operation_code[0];
@@ -459,58 +467,42 @@ module sys_transport (
                                 operation_code[0] ? request_word[31:0] : bus_rdata};
           index             <= index + 1'b1;
           request_read_addr <= 6'(index + 1'b1);
-          state             <= operation_last ? STORE : FETCH;
+          settle            <= '0;
+          state             <= operation_last ? SETTLE : FETCH;
+        end
+
+        // Wait for the last reply word to reach the sum
+        SETTLE: begin
+          settle <= settle + 1'b1;
+          if (&settle) state <= STORE;
         end
 
         STORE: begin
           events[EVENT_EXECUTED] <= 1'b1;
-          stored_requester  <= requester;
+          stored_ip         <= requester_ip;
+          stored_port       <= requester_port;
           stored_session    <= session;
           stored_sequence   <= request_sequence;
           stored_count      <= request_count;
+          stored_sum        <= operations_sum;
           stored_valid      <= 1'b1;
           sequence_expected <= request_sequence + 1'b1;
-          tx_kind           <= KIND_REPLY;
-          tx_session        <= session;
-          tx_sequence       <= request_sequence;
-          tx_count          <= request_count;
-          state             <= SEND;
+          reply_kind        <= KIND_REPLY;
+          reply_session     <= session;
+          reply_sequence    <= request_sequence;
+          reply_count       <= request_count;
+          reply_sum         <= operations_sum;
+          state             <= WAIT_TX;
         end
 
-        SEND: begin
-          tx_start <= 1'b1;
-          events[EVENT_TX_FRAME] <= 1'b1;
-          state    <= WAIT_TX;
-        end
-
-        default: if (!tx_start && !tx_busy) state <= IDLE;
+        default: if (reply_done) state <= IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
     if (reply_write) reply_ram[reply_write_addr] <= reply_word;
-    reply_read_data <= reply_ram[reply_read_addr];
+    reply_data <= reply_ram[reply_addr];
   end
-
-  // Send the reply
-  sys_rgmii_tx transmitter (
-    .clk(clk),
-    .rst(rst),
-    .start(tx_start),
-    .destination(tx_destination),
-    .source(mac_address),
-    .kind(tx_kind),
-    .session(tx_session),
-    .sequence_number(tx_sequence),
-    .count(tx_count),
-    .board_session(session),
-    .board_sequence(sequence_expected),
-    .busy(tx_busy),
-    .ram_addr(reply_read_addr),
-    .ram_data(reply_read_data),
-    .tx_data(tx_data),
-    .tx_en(tx_en)
-  );
 
 endmodule

@@ -1,0 +1,234 @@
+Readout
+=======
+
+The readout (``sys_readout``) runs in sys. It takes accepted events from the
+readout queue of the event buffer, reads their frame information, jet lists
+and tower maps through the read ports of the slot memories, and hands each
+packet to the network stack as a UDP payload on the readout port. The packet
+formats and the rules of the readout port are given in the specification
+(section Readout), and the registers in `Interface <../interface.rst>`_.
+
+Event sequence
+--------------
+
+The readout works on one event at a time, in these steps:
+
+1. Take the head of the queue with a one-cycle ``queue_take``, in the cycle in
+   which ``queue_valid`` shows it. The enable and the map choice of the event
+   are fixed in this cycle.
+2. With readout disabled, release the slot in the next cycle and count the
+   event as freed unsent.
+3. Otherwise read words 56 and 57 of the slot's jet list, which hold the
+   frame information, and send the jet packet.
+4. If the event has maps, send the four map packets, sector 0 first.
+5. Release the slot with a one-cycle ``release_valid`` and count the event
+   as sent.
+
+Every event taken, sent, freed or aborted moves the event number on by one.
+No event is taken while ``readout_abort`` is set.
+
+Whether an event number is a multiple of the map divider is worked out bit
+by bit in 32 cycles after each change of the event number or the divider, and
+no event is taken until it is done. The map choice thus always follows the
+rule of the specification, even across the wrap at 2^32 or after a divider
+write, at the cost of 33 cycles between events, which is 0.3 % of the 10 us
+between accepts at 100 kHz.
+
+Event buffer ports
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Use
+   * - ``queue_valid``, ``queue_slot[3:0]``
+     - in
+     - head of the readout queue, first word falling through
+   * - ``queue_take``
+     - out
+     - takes the head, combinational from the state and ``queue_valid``
+   * - ``release_valid``, ``release_slot[3:0]``
+     - out
+     - the readout has finished the slot (the interface calls the strobe
+       ``release``, a reserved word in Verilog)
+   * - ``readout_abort``
+     - in
+     - core or the slot handover is in reset, registered once before use
+   * - ``jet_addr[9:0]``, ``jet_data[71:0]``
+     - out, in
+     - jet list memory, data 2 cycles after the address
+   * - ``map_addr[13:0]``, ``map_data[35:0]``
+     - out, in
+     - tower map memory, data 2 cycles after the address
+
+Packet builder
+--------------
+
+Each packet is built from a 24-byte header and a stream of payload units. The
+header is loaded into a 192-bit shift register when the packet is set up, and
+its bytes are shifted out first. A payload unit is one jet record (8 bytes)
+or a pair of map words (72 bits, 9 bytes). Because 72 bits hold exactly six
+towers, a pair of map words always starts on a byte boundary, so no bit
+shifter is needed. The sector boundaries at towers 512 *s* fall inside a
+pair, and each map part starts at a pair and a byte within it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Sector
+     - First tower
+     - First pair (words)
+     - First byte in the pair
+   * - 0
+     - 0
+     - 0 (0, 1)
+     - 0
+   * - 1
+     - 512
+     - 85 (170, 171)
+     - 3
+   * - 2
+     - 1024
+     - 170 (340, 341)
+     - 6
+   * - 3
+     - 1536
+     - 256 (512, 513)
+     - 0
+
+Every part reads 86 pairs and stops at its 768th payload byte. The last pair
+of sector 3 reads word 683, which is not used, and none of its bytes is sent.
+
+The payload units pass through a FIFO of four. A unit is requested only while
+the FIFO has room for it and for every unit already in flight, and the data
+are written two cycles after their address. The FIFO fills during the
+header, and it takes at most 5 cycles to refill a unit that lasts 8 or 9
+bytes, so the port never shows a gap inside a packet.
+
+The output register holds one byte with ``ro_last`` and ``ro_abort``. It
+loads a new byte when it is empty or its byte is taken. ``ro_length`` and the
+destination are loaded when the packet is set up.
+
+Abort
+-----
+
+Two cycles after ``readout_abort`` rises, the sequence stops. If a byte of the
+packet has been shown and its last byte has not been taken, the output
+register is loaded with the marker byte (``ro_last`` and ``ro_abort``, data
+0), in place of any byte still waiting, and the readout waits until the
+stack takes it. The tags of reads in flight are cleared and the FIFO is
+emptied when the next packet is set up. No release is sent. The event counts
+as aborted and keeps its event number. An event whose slot is not released
+counts as aborted, also when its last packet was taken just before the abort
+was seen.
+
+Resources
+---------
+
+Yosys ``synth_ecp5 -nowidelut`` of ``sys_readout`` alone on the commit that
+added this note gives 944 LUT4, 122 CCU2C, 945 flip-flops and 18
+``TRELLIS_DPR16X4``. The payload FIFO and the header shift register take most
+of the flip-flops. The unit uses no block RAM.
+
+Tests
+-----
+
+``make unit-readout`` runs ``tb_readout`` in Verilator and in Icarus. The
+testbench models the sys side of the event buffer: 16 slots of jet list and
+tower map memory with random contents and the 2-cycle read latency, the
+queue, the take and release handshake, and the drop of the queue when core is
+reset. It keeps its own list of expected packets and compares every packet
+byte by byte with a reference that finds each tower by its index, not by the
+pairs of words the RTL uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Phase
+     - What it does
+   * - registers
+     - reset values, an unknown address, a write to a counter refused
+   * - divider 10
+     - 12 events queued at once with 0, 56 and random jet counts, random
+       back-pressure
+   * - divider 1 and 0
+     - 3 events each, the stack always ready
+   * - divider 3
+     - 7 events under stalls of up to 24 cycles
+   * - disabled
+     - 5 events freed within 8 cycles without a packet
+   * - aborts
+     - in a jet packet with two events queued behind it, in the sector 2 map
+       packet, during a stall, and before the first byte
+   * - counters
+     - events sent, freed unsent, aborted, packets sent and the next event
+       number
+
+Throughout, the testbench checks that a take comes only with the queue valid,
+never while core is in reset and never while another event is read, that
+only the slot being read is released, that ``ro_length`` and the destination
+are stable, that the port shows no gap inside a packet, and that a stalled
+byte stays until taken. In the run of the commit that added this note, 75
+packets of 37 events passed in both simulators (75,450 checks in Verilator
+and 75,263 in Icarus, which draws other random values).
+
+``make unit-readout-faults`` runs the Verilator build once per planted fault
+(``+fault=name``), each of which corrupts what one check sees, and fails
+unless every run fails through its own check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Fault
+     - Change
+     - Check that fails
+   * - ``header``
+     - one bit of a header byte
+     - packet bytes
+   * - ``jet``
+     - one bit of a jet record byte
+     - packet bytes
+   * - ``map``
+     - one bit of the first payload byte of sector 1, which straddles words
+       170 and 171
+     - packet bytes
+   * - ``length``
+     - ``ro_length`` in the middle of a packet
+     - length stable through the packet
+   * - ``gap``
+     - ``ro_valid`` dropped for one cycle
+     - no gap inside a packet
+   * - ``hold``
+     - the data of a stalled byte
+     - byte held while stalled
+   * - ``skip``
+     - the second packet hidden
+     - packet length
+   * - ``marker``
+     - ``ro_abort`` hidden
+     - length port matches the bytes
+   * - ``release``
+     - a release of the aborted slot
+     - release only the slot being read
+   * - ``take``
+     - a take while core is in reset
+     - take only while core is out of reset
+   * - ``counter``
+     - the packet counter read one too high
+     - packets sent
+
+Not checked
+-----------
+
+* The wrap of the event number at 2^32, because no register sets the number
+  and the testbench cannot reach it.
+* The readout with the event buffer RTL and the network stack, which are not
+  part of this unit. The top level wires them.
+* A jet count above 56 in word 57, which the event buffer never writes. The
+  readout sends as many records as the count says.

@@ -1,0 +1,214 @@
+// Network stack
+
+module sys_net (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        fifo_empty,
+  input  logic [9:0]  fifo_data,
+  output logic        fifo_read,
+
+  input  logic [47:0] mac_address,
+
+  input  logic        req,
+  input  logic        we,
+  input  logic [15:0] addr,
+  input  logic [31:0] wdata,
+  output logic        ack,
+  output logic [31:0] rdata,
+  output logic        err,
+
+  output logic        payload_valid,
+  output logic [7:0]  payload_data,
+  output logic        datagram_end,
+  output logic        datagram_good,
+  output logic [47:0] source_mac,
+  output logic [31:0] source_ip,
+  output logic [15:0] source_port,
+  output logic        frame_good,
+  output logic        frame_bad,
+  output logic        frame_sent,
+
+  input  logic        reply_request,
+  input  logic [7:0]  reply_kind,
+  input  logic [15:0] reply_session,
+  input  logic [31:0] reply_sequence,
+  input  logic [6:0]  reply_count,
+  input  logic [15:0] board_session,
+  input  logic [31:0] board_sequence,
+  input  logic [47:0] reply_mac,
+  input  logic [31:0] reply_ip,
+  input  logic [15:0] reply_port,
+  input  logic [23:0] reply_sum,
+  output logic        reply_done,
+  output logic [5:0]  reply_addr,
+  input  logic [63:0] reply_data,
+
+  input  logic        ro_valid,
+  input  logic [7:0]  ro_data,
+  input  logic        ro_last,
+  input  logic        ro_abort,
+  output logic        ro_ready,
+  input  logic [10:0] ro_length,
+  input  logic [47:0] ro_host_mac,
+  input  logic [31:0] ro_host_ip,
+  input  logic [15:0] ro_host_port,
+
+  output logic [7:0]  tx_data,
+  output logic        tx_en
+);
+
+  import regmap_pkg::*;
+
+  logic [31:0] ip_address;
+
+  // Receive
+  logic        arp_request;
+  logic [47:0] arp_mac;
+  logic [31:0] arp_ip;
+  logic        ip_dropped, udp_dropped, port_dropped;
+
+  sys_net_rx receiver (
+    .clk(clk),
+    .rst(rst),
+    .fifo_empty(fifo_empty),
+    .fifo_data(fifo_data),
+    .fifo_read(fifo_read),
+    .mac_address(mac_address),
+    .ip_address(ip_address),
+    .payload_valid(payload_valid),
+    .payload_data(payload_data),
+    .datagram_end(datagram_end),
+    .datagram_good(datagram_good),
+    .source_mac(source_mac),
+    .source_ip(source_ip),
+    .source_port(source_port),
+    .arp_request(arp_request),
+    .arp_mac(arp_mac),
+    .arp_ip(arp_ip),
+    .frame_good(frame_good),
+    .frame_bad(frame_bad),
+    .ip_dropped(ip_dropped),
+    .udp_dropped(udp_dropped),
+    .port_dropped(port_dropped)
+  );
+
+  // Readout datagrams
+  logic        queued;
+  logic [10:0] queued_length;
+  logic [25:0] queued_sum;
+  logic [47:0] queued_mac;
+  logic [31:0] queued_ip;
+  logic [15:0] queued_port;
+  logic        readout_take, readout_done;
+  logic [11:0] readout_addr;
+  logic [7:0]  readout_data;
+  logic        readout_discarded;
+
+  sys_net_readout readout (
+    .clk(clk),
+    .rst(rst),
+    .ro_valid(ro_valid),
+    .ro_data(ro_data),
+    .ro_last(ro_last),
+    .ro_abort(ro_abort),
+    .ro_ready(ro_ready),
+    .ro_length(ro_length),
+    .ro_host_mac(ro_host_mac),
+    .ro_host_ip(ro_host_ip),
+    .ro_host_port(ro_host_port),
+    .queued(queued),
+    .queued_length(queued_length),
+    .queued_sum(queued_sum),
+    .queued_mac(queued_mac),
+    .queued_ip(queued_ip),
+    .queued_port(queued_port),
+    .take(readout_take),
+    .done(readout_done),
+    .read_addr(readout_addr),
+    .read_data(readout_data),
+    .discarded(readout_discarded)
+  );
+
+  // Transmit
+  logic arp_sent, readout_sent;
+
+  sys_net_tx transmitter (
+    .clk(clk),
+    .rst(rst),
+    .mac_address(mac_address),
+    .ip_address(ip_address),
+    .arp_request(arp_request),
+    .arp_mac(arp_mac),
+    .arp_ip(arp_ip),
+    .reply_request(reply_request),
+    .reply_kind(reply_kind),
+    .reply_session(reply_session),
+    .reply_sequence(reply_sequence),
+    .reply_count(reply_count),
+    .board_session(board_session),
+    .board_sequence(board_sequence),
+    .reply_mac(reply_mac),
+    .reply_ip(reply_ip),
+    .reply_port(reply_port),
+    .reply_sum(reply_sum),
+    .reply_done(reply_done),
+    .reply_addr(reply_addr),
+    .reply_data(reply_data),
+    .readout_ready(queued),
+    .readout_length(queued_length),
+    .readout_sum(queued_sum),
+    .readout_mac(queued_mac),
+    .readout_ip(queued_ip),
+    .readout_port(queued_port),
+    .readout_take(readout_take),
+    .readout_done(readout_done),
+    .readout_addr(readout_addr),
+    .readout_data(readout_data),
+    .arp_sent(arp_sent),
+    .frame_sent(frame_sent),
+    .readout_sent(readout_sent),
+    .tx_data(tx_data),
+    .tx_en(tx_en)
+  );
+
+  // Address and counters
+  logic [5:0]       events;
+  logic [5:0][31:0] counter;
+  logic             request, write;
+  logic [2:0]       index;
+  logic             known;
+
+  assign events = {readout_discarded, readout_sent, port_dropped, udp_dropped, ip_dropped, arp_sent};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ip_address <= RESET_SYS_IP_ADDRESS;
+      counter    <= '0;
+      request    <= 1'b0;
+      write      <= 1'b0;
+      index      <= '0;
+      known      <= 1'b0;
+      ack        <= 1'b0;
+      rdata      <= '0;
+      err        <= 1'b0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (events[i]) counter[i] <= counter[i] + 1'b1;
+      end
+
+      // Answer two cycles after the request, and refuse writes to the counters
+      request <= req;
+      write   <= we;
+      index   <= addr[2:0];
+      known   <= addr >= ADDR_SYS_IP_ADDRESS && addr <= ADDR_SYS_READOUT_DISCARDED;
+      if (req && we && addr == ADDR_SYS_IP_ADDRESS) ip_address <= wdata;
+
+      ack   <= request;
+      err   <= request && (!known || (write && index != 3'd0));
+      rdata <= !request || !known || write ? '0 :
+               index == 3'd0 ? ip_address : counter[3'(index - 3'd1)];
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+# Readout packetizer out of context
+
+`sys_readout` was placed and routed alone with `make ooc-readout` (Yosys `read_slang` and
+`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --out-of-context --85k --package CABGA554
+--speed 8 --placer static --threads 1`, seed 1), with its clock constrained to 166 MHz, the
+target that the other sys units use for the 125 MHz sys clock. The run was made on the commit
+that added this record.
+
+## Result
+
+| Clock | Fmax | LUT4 | CCU2C | FF | DPR16X4 | Block RAM |
+|---|---|---|---|---|---|---|
+| clk (sys) | 166.53 MHz, PASS at 166 MHz | 944 | 122 | 945 | 18 | 0 |
+
+```
+Info: Max frequency for clock 'clk': 166.53 MHz (PASS at 166.00 MHz)
+```
+
+The worst path runs from the registered request address through the decode of the counter
+addresses into the read data register, with 1.29 ns of logic and 4.71 ns of routing.
+
+## Not checked
+
+One seed only. The unit has not yet been placed with the event buffer, the network stack and
+the rest of the image.
