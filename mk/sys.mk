@@ -3,10 +3,10 @@
 RTL_SYS := rtl/sys/sys_pkg.sv rtl/sys/sys_sync_bit.sv rtl/sys/sys_reset_sync.sv \
            rtl/sys/sys_async_fifo.sv rtl/sys/sys_clock_monitor.sv rtl/sys/sys_reset_control.sv \
            rtl/sys/sys_reg_bridge.sv rtl/sys/sys_regfile.sv rtl/sys/sys_rgmii_rx.sv \
-           rtl/sys/sys_rgmii_tx.sv rtl/sys/sys_transport.sv rtl/sys/sys_top.sv rtl/sys/sys_rgmii_io.sv \
-           rtl/sys/jet_clocks.sv
+           rtl/sys/sys_net_rx.sv rtl/sys/sys_net_tx.sv rtl/sys/sys_net_readout.sv rtl/sys/sys_net.sv rtl/sys/sys_transport.sv rtl/sys/sys_top.sv rtl/sys/sys_rgmii_io.sv \
+           rtl/sys/sys_reset_tree.sv rtl/sys/jet_clocks.sv
 
-RTL_TOP := rtl/top/jet_top.sv
+RTL_TOP := rtl/sys/sys_readout.sv rtl/sys/sys_flash.sv $(RTL_EVB) rtl/top/jet_top.sv
 
 SYS_BUILD  := $(BUILD)/sys
 SYS_WAIVE  := tb/unit/sys/sys.vlt

@@ -13,7 +13,7 @@ ACCESS = {"RO", "RW", "W1P"}
 
 # Address windows of each domain's register bus
 WINDOWS = {
-    "sys": [(0x0000, 0x0FFF)],
+    "sys": [(0x0000, 0x0FFF), (0x8000, 0xFFFF)],
     "core": [(0x1000, 0x2FFF), (0x5000, 0x50FF)],
     "bx": [(0x3000, 0x30FF)],
     "sclk_l": [(0x4000, 0x40FF)],

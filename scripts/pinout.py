@@ -37,9 +37,12 @@ DECISION_PINS = ["B4", "A4", "D5", "C5", "E6", "D6", "C6", "B6",
 ACCEPT_PIN = "D9"
 OSCILLATOR_PIN = "A12"
 
-# Flash pins and the sysCONFIG function each must have
-FLASH_PINS = {"flash_csn": "HOLDN/DI/BUSY/CSSPIN/CEN", "flash_d[0]": "D0/MOSI/IO0", "flash_d[1]": "D1/MISO/IO1",
-              "flash_d[2]": "D2/IO2", "flash_d[3]": "D3/IO3"}
+# Flash pins, each with its direction and the sysCONFIG function it must have
+# The controller uses single-bit SPI only, so D0 to D3 are split into one-way ports and the
+# image needs no tristate buffers; D2 and D3 are driven high as write protect and hold.
+FLASH_PINS = {"flash_csn": ("output", "HOLDN/DI/BUSY/CSSPIN/CEN"), "flash_mosi": ("output", "D0/MOSI/IO0"),
+              "flash_miso": ("input", "D1/MISO/IO1"), "flash_wpn": ("output", "D2/IO2"),
+              "flash_holdn": ("output", "D3/IO3")}
 
 
 class PlanError(Exception):
@@ -124,11 +127,10 @@ def build_plan(sites):
         plan.append(single(sites, f"decision[{bit}]", ball, [0, 1], "output"))
 
     # Build the flash pins on their sysCONFIG functions
-    for port, function in FLASH_PINS.items():
+    for port, (direction, function) in FLASH_PINS.items():
         ball = next((b for b, s in sites.items() if s["bank"] == 8 and s["function"] == function), None)
         if ball is None:
             raise PlanError(f"{port}: no bank 8 pin with function {function}")
-        direction = "output" if port == "flash_csn" else "inout"
         plan.append(single(sites, port, ball, [8], direction, function))
     return plan
 

@@ -4,8 +4,8 @@ Clocking, resets, sys domain and top level
 This unit holds everything that is not on the data path: the PLLs and edge
 clocks, the reset sequencer of every domain, the monitors of the bunch clock,
 core and receive clocks, the register file of the sys domain, the bridges to
-the register buses of the other domains, the interim register transport over
-RGMII, the pin plan and the top level ``jet_top``. Its logic runs on the sys
+the register buses of the other domains, the network stack and register
+transport over RGMII, the pin plan and the top level ``jet_top``. Its logic runs on the sys
 clock, which comes from the local oscillator, so registers and Ethernet stay
 up when the bunch clock is lost.
 
@@ -180,13 +180,46 @@ registers and Ethernet keep running. A request to a held domain answers with
 an error. When the clock returns, the domains are released after one clean
 window, the PLL lock, the settle time and the sync steps.
 
+Domain counters
+~~~~~~~~~~~~~~~
+
+The sequencer counts the lock losses of each bunch PLL and the resets of
+every domain in 16-bit counters (``SYS_LOCK_LOSSES_LEFT`` to
+``SYS_RESETS_SYS``). They run on the power-on reset of sys, so a reset of sys
+does not clear them, and the reset at power-up is not counted. A lock loss is
+counted when a PLL drops its lock while the sequencer releases the domains or
+has released them, which is the case that raises the lock-loss flag. When
+both PLLs drop in the same cycle, both count. A lock loss while the sequence
+is still waiting for the lock is not counted. A reset is counted on the rising
+edge of the reset request of the domain in sys, whatever its cause: a soft
+reset, a loss of the bunch clock or of a lock, and for rx also a reset of
+sys. A loss of the sys PLL's own lock resets the counters with everything
+else in sys and cannot be counted. All of these events start in sys, so no
+counter crosses a clock domain.
+
+``tb_sys_top`` reads the counters after start-up and compares each reset
+count with the rising edges of that domain's reset that it sees, after the
+lock losses and after the sys resets. It drops the lock of each PLL alone
+and requires that only that PLL's counter moves. Two planted faults were run
+once by hand in Icarus, and both failed: lock losses counted on both PLLs (3
+failures) and core resets never counted (2 failures).
+
 Register bus and bridges
 ------------------------
 
 The transport is the only master of the sys register bus. The bus decodes the
-address and sends the request to the sys register file or to the bridge of the
-target domain. The answer is registered before it returns, and an address
-outside every range answers with an error.
+address and sends the request to the sys register file, the network
+registers, the bridge of the target domain or the extension bus. The answer
+is registered before it returns, and an address outside every range answers
+with an error.
+
+The extension bus carries ``0x8000`` to ``0xFFFF`` to the sys units that
+``jet_top`` places there (readout, event buffer and flash controller) with
+the same request and answer as every other bus. ``jet_top`` splits it by
+address and answers an address that no unit owns with an error. When no
+answer comes within 31 sys cycles, ``sys_top`` answers with an error itself
+and ignores a late answer, so a unit that breaks the bus rule cannot stop the
+transport.
 
 A bridge holds the request in sys, toggles a request bit that is synchronized
 into the target clock, and the target half issues one ``reg_req``. The target
@@ -219,11 +252,10 @@ reset before the first request can reach it.
 Register transport
 ------------------
 
-Until the UDP stack exists, register transactions travel in Ethernet frames
-of EtherType ``0x88B5`` addressed to the board MAC address (``SYS_MAC_HIGH``
-and ``SYS_MAC_LOW``, ``02:00:00:00:00:01`` at reset) or to the broadcast
-address. The payload is the one that the UDP transport will carry. All fields
-are big-endian.
+Register transactions are UDP datagrams to port 50001 of the board's IPv4
+address. The specification (section Register transport) gives the receive
+and transmit rules of ARP, IPv4 and UDP, and what is dropped and counted.
+The payload is laid out as below. All fields are big-endian.
 
 .. list-table::
    :header-rows: 1
@@ -294,18 +326,78 @@ The session is 16 bits. It is drawn when the first request after a sys reset
 arrives, from the low 16 bits of a free-running sys cycle counter, skipping 0
 and the previous session. The previous session is kept through a sys reset.
 The next sequence number starts at 0, advances by one per executed request
-and wraps at 2^32. The stored reply is sent again only to the MAC address that
-made the request.
+and wraps at 2^32. The stored reply is sent again only to the IPv4 address
+and UDP port that made the request.
+
+Network stack
+-------------
 
 The receive front end in the rx domain takes RXD and RX_CTL through
 ``IDDRX1F`` (rising edge bits 3:0, falling edge bits 7:4), strips the preamble,
 checks the FCS and writes the bytes with a last flag and a bad flag into a
 16-entry gray-pointer FIFO to sys. Sys reads it every cycle, so the FIFO only
-absorbs the clock offset. A frame that arrives while the transport is busy is
-dropped and counted in ``SYS_RX_DROPPED``. The reply is sent from sys through
-``ODDRX1F`` cells on ``sys_clk``, and TXC from an ``ODDRX1F`` on ``sys90_clk``,
-so the clock edges fall 2 ns into each data half-period. A frame is padded to
-the 64-byte minimum, and at most 64 operations give a frame of 550 bytes.
+absorbs the clock offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``sys_net_rx``
+     - parses every frame by byte position, sums the IPv4 header and the UDP
+       pseudo-header, header and payload while they arrive, and gives a
+       verdict three cycles after the last byte. It passes the UDP payload to
+       the transport as it arrives, and the transport keeps it only if the
+       verdict is good.
+   * - ``sys_net_tx``
+     - chooses the next frame, builds its 64-byte header in a register, sums
+       the header words while rotating the register 16 bits per cycle, patches
+       in both checksums and shifts the header out. The body comes from the
+       transport's reply RAM or from a readout buffer.
+   * - ``sys_net_readout``
+     - two 2 KB buffers in block RAM for readout payloads, with the payload
+       sum formed while the payload is written
+   * - ``sys_net``
+     - the three above and the network registers (``0x0050`` to ``0x0056``)
+
+The UDP checksum of a transport reply is known before the reply is sent,
+because the transport sums its reply words as it writes them and the
+transmitter sums the 20-byte transport header with the other header words.
+A readout payload is summed as it enters its buffer. The header of the next
+frame is prepared while the current frame is sent. It takes 39 cycles: one to
+choose the source, one to work out the lengths, one to load the register, 32
+to rotate it, three to fold the sums and one to patch them in.
+
+The readout packet port of ``sys_top`` follows a valid and ready handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signal
+     - Direction
+     - Function
+   * - ``ro_valid``, ``ro_data[7:0]``, ``ro_last``
+     - in
+     - payload bytes in order, ``ro_last`` on the final byte
+   * - ``ro_ready``
+     - out
+     - a byte is taken in a cycle with ``ro_valid`` and ``ro_ready``. Low in
+       reset, in the cycle after a final byte, and while both buffers hold
+       packets
+   * - ``ro_length[10:0]``
+     - in
+     - payload length, stable from the first byte until ``ro_last`` is taken
+   * - ``ro_host_mac[47:0]``, ``ro_host_ip[31:0]``, ``ro_host_port[15:0]``
+     - in
+     - destination, taken when the final byte is queued
+
+The transmitter sends from ``sys`` through ``ODDRX1F`` cells on ``sys_clk``,
+and TXC from an ``ODDRX1F`` on ``sys90_clk``, so the clock edges fall 2 ns
+into each data half-period. The largest transport reply (64 operations) is a
+frame of 578 bytes with its FCS, and the largest readout packet (1,472 bytes)
+one of 1,518 bytes.
 
 Clock crossings
 ---------------
@@ -371,30 +463,37 @@ Timing
 ------
 
 ``make ooc-sys`` places and routes ``sys_top`` out of context with sys and rx
-at 166 MHz, core at 120 MHz and the sclk domains at 160 MHz. On seeds 1 to 3
-sys reached 174.6, 178.5 and 171.1 MHz, and every other clock passed. The
-unit uses about 4,000 LUTs, 3,760 flip-flops and 4 block RAMs. The register
-stages that this needed add latency in several places: the register file
-answers three cycles after a request, the bus decode and the answer are
-registered, and the transmitter runs a five-stage byte pipeline.
+at 166 MHz, core at 120 MHz and the sclk domains at 160 MHz. On commit
+eed695d, with the network stack, sys reached 173.16, 171.17 and 172.41 MHz on
+seeds 1 to 3, and every other clock passed. The unit uses 4,839 LUT4 and 867
+CCU2C in synthesis, 6,036 flip-flops and 6 block RAMs. The register stages
+that this needed add latency in several places: the register file answers
+three cycles after a request, the bus decode and the answer are registered,
+the receiver decodes each byte's field a stage ahead, the transmitter runs a
+five-stage byte pipeline, and the accept count is converted from gray code in
+two steps. The run record Sys domain out of context gives each run and its
+critical path.
 
 Top level
 ---------
 
 ``jet_top`` instantiates ``jet_clocks``, ``sys_top``, the RGMII pin cells,
-``bx_counter``, the two ``lane_side`` instances, ``deskew``, ``core_top`` and
-``decision_output``. The core register bus is shared by ``deskew``
-(``0x5000`` to ``0x50FF``) and ``core_top``. The deskew's stored lane
-latencies are cleared while bx is held in reset. The busy bit that
-``core_top`` keeps in a register is synchronized into bx for the decision
-port.
+``bx_counter``, the two ``lane_side`` instances, ``deskew``, ``core_top``,
+``decision_output``, the event buffer, the readout and the flash controller.
+The core register bus is shared by ``deskew`` (``0x5000`` to ``0x50FF``) and
+``core_top``. The deskew's stored lane latencies are cleared while bx is held
+in reset. The extension bus of ``sys_top`` is split by address between the
+readout (``0x80xx``), the sys side of the event buffer (``0x81xx``) and the
+flash controller (``0x82xx``), and any other address from ``0x8000`` up is
+answered with an error in the next cycle.
 
-Pins of units that are not built yet carry the least logic that keeps them
-defined. The accept input is synchronized into bx and its rising edges are
-counted in ``SYS_ACCEPT_COUNT``. MDC is driven low, and ``mdio`` and the four
-flash data pins are inputs, so they stay released. ``flash_csn`` is driven
-high, and ``USRMCLK`` holds MCLK tristated. The raw columns and jet lists of
-``core_top`` are left open until the event buffer exists.
+The accept pin feeds the event buffer's ``IDDRX1F``, which samples it on the
+falling edge of bx. nextpnr allows no other load on a pad that drives an
+input DDR cell, so ``SYS_ACCEPT_COUNT`` counts the rising edges of that sample.
+Busy on the decision port is the event buffer's busy, or ``BUSY_CONTROL``
+when you set it. MDC is driven low, and ``mdio`` is an input, so it stays
+released. The flash pins and MCLK are driven by the flash controller (see
+`SPI flash controller <flash.rst>`_).
 
 Tests
 -----
@@ -414,17 +513,28 @@ Tests
      - power-up order of dividers, edge clocks and domain resets; session
        discovery, execution and replay; request 41 resent, 42 to 57 executed
        and the stale copy of 41 refused; a second host on the same number;
-       bad FCS, 65 operations, unknown code and address; 64 operations; a soft
-       reset of each bunch domain alone with an access in the same request;
-       an rx reset while frames arrive; the clock monitors; accept counting;
-       bunch clock loss and return with registers running; a sys reset with a
-       retry under the old session; request 0 that resets sys, retried after
-       the reset, refused and not executed again
+       bad FCS, 65 operations, unknown code and address; 64 operations; ARP
+       requests broadcast and unicast answered and checked field by field,
+       ARP for another address and ARP replies dropped; datagrams with a bad
+       IPv4 or UDP checksum, a wrong UDP length, options, a fragment, another
+       port, IPv4 address or MAC address dropped and counted, and one without
+       a UDP checksum executed; a change of the board address; the extension
+       bus with an answer, an error and a silent address; readout packets of
+       5, 473, 792 and 1,472 bytes, and two with a wrong or excessive length
+       discarded; readout with both buffers full, replies and ARP cutting in
+       with a bounded wait, and an ARP flood that must not hold readout back;
+       a soft reset of each bunch domain alone with an access in the same
+       request; an rx reset while frames arrive; the clock monitors; accept
+       counting; bunch clock loss and return with registers running; a sys
+       reset with a retry under the old session and the readout port held
+       off; request 0 that resets sys, retried after the reset, refused and
+       not executed again
    * - ``tb_jet_top``
      - the whole design with the primitive models: every domain released,
        known levels on the output pins, ``bx_quarter_clk`` 2.079 ns after
-       ``bx_clk`` and ``sys90_clk`` 2.000 ns after ``sys_clk``, a request
-       through the RGMII pins, one register in each domain, accept counting
+       ``bx_clk`` and ``sys90_clk`` 2.000 ns after ``sys_clk``, an ARP
+       request and UDP requests through the RGMII pins, one register in each
+       domain, accept counting, the extension bus answering with an error
 
 ``make unit-sys`` runs the first two in Verilator and in Icarus, and
 ``make unit-top`` runs ``tb_jet_top`` in Icarus. ``make lint-top`` lints the
@@ -432,3 +542,10 @@ top level over the whole design. ``tb_jet_top`` needs about five minutes to
 verilate, so its Verilator run, ``make smoke-top``, is kept outside CI.
 ``tb_jet_top`` sends no lane traffic, so it does not check the lane and core
 data paths through the top level.
+
+The testbench host in ``tb_frames.svh`` checks every reply that the board
+sends against its own computation: the FCS, every Ethernet, IPv4 and UDP
+header field, and both checksums. Each readout packet is compared byte by
+byte with the payload that was offered. The host's addresses are
+192.168.1.\ *x* and UDP port 40000 + *x*, *x* being the last byte of its MAC
+address.

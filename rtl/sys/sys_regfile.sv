@@ -34,7 +34,9 @@ module sys_regfile #(
   input  logic [15:0] core_count,
   input  logic [15:0] rx_count,
   input  logic [31:0] accept_count,
-  input  logic [7:0]  transport_events
+  input  logic [7:0]  transport_events,
+  input  logic [1:0][15:0] lock_losses,
+  input  logic [5:0][15:0] reset_counts
 );
 
   import regmap_pkg::*;
@@ -113,8 +115,8 @@ module sys_regfile #(
   end
 
   // Read in two steps, first within each group of eight addresses, then between the groups
-  logic [4:0][7:0][31:0] table_value;
-  logic [4:0][31:0]      group_value;
+  logic [6:0][7:0][31:0] table_value;
+  logic [6:0][31:0]      group_value;
   logic                  known, writable;
 
   always_comb begin
@@ -137,11 +139,16 @@ module sys_regfile #(
     table_value[2][ADDR_SYS_SETTLE[2:0]]       = {12'd0, settle_cycles};
     table_value[3][ADDR_SYS_ACCEPT_COUNT[2:0]] = accept_count;
     table_value[4]                             = event_count;
+    table_value[6][ADDR_SYS_LOCK_LOSSES_LEFT[2:0]]  = {16'd0, lock_losses[0]};
+    table_value[6][ADDR_SYS_LOCK_LOSSES_RIGHT[2:0]] = {16'd0, lock_losses[1]};
+    for (int d = 0; d < 6; d++) table_value[6][ADDR_SYS_RESETS_BX[2:0] + 3'(d)] = {16'd0, reset_counts[d]};
     group_value[0] = table_value[0][address[2:0]];
     group_value[1] = table_value[1][address[2:0]];
     group_value[2] = table_value[2][address[2:0]];
     group_value[3] = table_value[3][address[2:0]];
     group_value[4] = table_value[4][address[2:0]];
+    group_value[5] = table_value[5][address[2:0]];
+    group_value[6] = table_value[6][address[2:0]];
   end
 
   always_comb begin
@@ -154,12 +161,14 @@ module sys_regfile #(
       ADDR_SYS_ID, ADDR_SYS_SESSION, ADDR_SYS_SEQUENCE, ADDR_SYS_RESET_STATUS, ADDR_SYS_CLOCK_STATUS,
       ADDR_SYS_LOSS_COUNT, ADDR_SYS_BUNCH_FREQ, ADDR_SYS_CORE_FREQ, ADDR_SYS_RX_FREQ,
       ADDR_SYS_ACCEPT_COUNT, ADDR_SYS_RX_FRAMES, ADDR_SYS_RX_BAD, ADDR_SYS_RX_DROPPED,
-      ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES: ;
+      ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES,
+      ADDR_SYS_LOCK_LOSSES_LEFT, ADDR_SYS_LOCK_LOSSES_RIGHT, ADDR_SYS_RESETS_BX, ADDR_SYS_RESETS_CORE,
+      ADDR_SYS_RESETS_SCLK_L, ADDR_SYS_RESETS_SCLK_R, ADDR_SYS_RESETS_RX, ADDR_SYS_RESETS_SYS: ;
       default: known = 1'b0;
     endcase
   end
 
-  logic [4:0][31:0] group_held;
+  logic [6:0][31:0] group_held;
   logic [2:0]       group;
   logic             held_request, held_write, held_error;
 
@@ -188,7 +197,7 @@ module sys_regfile #(
       err   <= 1'b0;
     end else begin
       ack   <= held_request;
-      rdata <= (held_request && !held_write && !held_error && group <= 3'd4) ? group_held[group] : '0;
+      rdata <= (held_request && !held_write && !held_error && group != 3'd7) ? group_held[group] : '0;
       err   <= held_request && held_error;
     end
   end

@@ -27,7 +27,9 @@ module sys_reset_control #(
   output logic [1:0]  state,
   output logic [1:0]  locked,
   output logic        bunch_loss,
-  output logic        lock_loss
+  output logic        lock_loss,
+  output logic [1:0][15:0] lock_losses,
+  output logic [5:0][15:0] reset_counts
 );
 
   localparam logic [1:0] LOST    = 2'd0;
@@ -159,6 +161,27 @@ module sys_reset_control #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) domain_ready <= '0;
     else     domain_ready <= ~reset_request & released;
+  end
+
+  // Count lock losses of each PLL and the resets of each domain. The counters
+  // run on the power-on reset, so they keep their counts through a reset of
+  // sys, and the reset at power-up is not counted.
+  logic [5:0] requests, request_last;
+
+  assign requests = {sys_reset_request, reset_request};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lock_losses  <= '0;
+      reset_counts <= '0;
+      request_last <= '1;
+    end else begin
+      request_last <= requests;
+      for (int p = 0; p < 2; p++)
+        if ((state == SYNC || state == RUN) && !locked[p]) lock_losses[p] <= lock_losses[p] + 1'b1;
+      for (int d = 0; d < 6; d++)
+        if (requests[d] && !request_last[d]) reset_counts[d] <= reset_counts[d] + 1'b1;
+    end
   end
 
 endmodule

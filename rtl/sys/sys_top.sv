@@ -70,7 +70,25 @@ module sys_top #(
   output logic [31:0] sclk_r_reg_wdata,
   input  logic        sclk_r_reg_ack,
   input  logic [31:0] sclk_r_reg_rdata,
-  input  logic        sclk_r_reg_err
+  input  logic        sclk_r_reg_err,
+
+  output logic        ext_reg_req,
+  output logic        ext_reg_we,
+  output logic [15:0] ext_reg_addr,
+  output logic [31:0] ext_reg_wdata,
+  input  logic        ext_reg_ack,
+  input  logic [31:0] ext_reg_rdata,
+  input  logic        ext_reg_err,
+
+  input  logic        ro_valid,
+  input  logic [7:0]  ro_data,
+  input  logic        ro_last,
+  input  logic        ro_abort,
+  output logic        ro_ready,
+  input  logic [10:0] ro_length,
+  input  logic [47:0] ro_host_mac,
+  input  logic [31:0] ro_host_ip,
+  input  logic [15:0] ro_host_port
 );
 
   localparam int BX     = 0;
@@ -114,7 +132,18 @@ module sys_top #(
     end
   end
 
-  sys_reset_sync sys_sync (.clk(sys_clk), .reset_request(sys_reset_request), .rst(rst_sys));
+  // Replicate the sys reset in registered branches, one per group of its
+  // logic, because one net to every sys register spans the die
+  logic       sys_root_rst;
+  logic [8:0] sys_branch_rst;
+
+  sys_reset_sync sys_sync (.clk(sys_clk), .reset_request(sys_reset_request), .rst(sys_root_rst));
+  sys_reset_tree #(.BRANCHES(9)) sys_tree (.clk(sys_clk), .rst(sys_root_rst), .branch_rst(sys_branch_rst));
+
+  logic local_rst;
+
+  assign rst_sys   = sys_branch_rst[0];
+  assign local_rst = sys_branch_rst[3];
 
   // Monitor the clocks and sequence the domain resets
   logic        bunch_present;
@@ -127,6 +156,8 @@ module sys_top #(
   logic [1:0]  sequencer_state;
   logic [1:0]  locked;
   logic        bunch_loss, lock_loss;
+  logic [1:0][15:0] lock_losses;
+  logic [5:0][15:0] reset_counts;
 
   sys_clock_monitor #(
     .WINDOW_LOG2(MONITOR_WINDOW_LOG2)
@@ -164,7 +195,9 @@ module sys_top #(
     .state(sequencer_state),
     .locked(locked),
     .bunch_loss(bunch_loss),
-    .lock_loss(lock_loss)
+    .lock_loss(lock_loss),
+    .lock_losses(lock_losses),
+    .reset_counts(reset_counts)
   );
 
   // Synchronize the domain resets
@@ -212,7 +245,7 @@ module sys_top #(
 
   // Reset the read side whenever the write side is in reset
   sys_reset_sync fifo_read_reset (
-    .clk(sys_clk), .reset_request(rst_sys || !domain_ready[RX]), .rst(fifo_read_rst)
+    .clk(sys_clk), .reset_request(sys_branch_rst[1] || !domain_ready[RX]), .rst(fifo_read_rst)
   );
 
   sys_async_fifo #(
@@ -231,23 +264,102 @@ module sys_top #(
     .empty(fifo_empty)
   );
 
-  // Transport engine
+  // Network stack and transport engine
   logic        bus_req, bus_we, bus_ack, bus_err;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
   logic [47:0] mac_address;
   logic [15:0] session;
   logic [31:0] sequence_expected;
-  logic [7:0]  transport_events;
+  logic [6:2]  transport_events;
+  logic [7:0]  frame_events;
 
-  sys_transport transport (
+  logic        request_net;
+  logic        request_we;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic        net_ack, net_err;
+  logic [31:0] net_rdata;
+  logic        payload_valid, datagram_end, datagram_good;
+  logic [7:0]  payload_data;
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+  logic [15:0] source_port;
+  logic        frame_good, frame_bad, frame_sent;
+  logic        reply_request, reply_done;
+  logic [7:0]  reply_kind;
+  logic [15:0] reply_session;
+  logic [31:0] reply_sequence;
+  logic [6:0]  reply_count;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
+  logic [15:0] reply_port;
+  logic [23:0] reply_sum;
+  logic [5:0]  reply_addr;
+  logic [63:0] reply_data;
+
+  sys_net network (
     .clk(sys_clk),
     .rst(rst_sys),
-    .por(por),
     .fifo_empty(fifo_empty),
     .fifo_data(fifo_read_data),
     .fifo_read(fifo_read),
     .mac_address(mac_address),
+    .req(request_net),
+    .we(request_we),
+    .addr(request_addr),
+    .wdata(request_wdata),
+    .ack(net_ack),
+    .rdata(net_rdata),
+    .err(net_err),
+    .payload_valid(payload_valid),
+    .payload_data(payload_data),
+    .datagram_end(datagram_end),
+    .datagram_good(datagram_good),
+    .source_mac(source_mac),
+    .source_ip(source_ip),
+    .source_port(source_port),
+    .frame_good(frame_good),
+    .frame_bad(frame_bad),
+    .frame_sent(frame_sent),
+    .reply_request(reply_request),
+    .reply_kind(reply_kind),
+    .reply_session(reply_session),
+    .reply_sequence(reply_sequence),
+    .reply_count(reply_count),
+    .board_session(session),
+    .board_sequence(sequence_expected),
+    .reply_mac(reply_mac),
+    .reply_ip(reply_ip),
+    .reply_port(reply_port),
+    .reply_sum(reply_sum),
+    .reply_done(reply_done),
+    .reply_addr(reply_addr),
+    .reply_data(reply_data),
+    .ro_valid(ro_valid),
+    .ro_data(ro_data),
+    .ro_last(ro_last),
+    .ro_abort(ro_abort),
+    .ro_ready(ro_ready),
+    .ro_length(ro_length),
+    .ro_host_mac(ro_host_mac),
+    .ro_host_ip(ro_host_ip),
+    .ro_host_port(ro_host_port),
+    .tx_data(tx_data),
+    .tx_en(tx_en)
+  );
+
+  sys_transport transport (
+    .clk(sys_clk),
+    .rst(sys_branch_rst[2]),
+    .por(por),
+    .payload_valid(payload_valid),
+    .payload_data(payload_data),
+    .datagram_end(datagram_end),
+    .datagram_good(datagram_good),
+    .source_mac(source_mac),
+    .source_ip(source_ip),
+    .source_port(source_port),
     .session(session),
     .sequence_expected(sequence_expected),
     .events(transport_events),
@@ -258,37 +370,51 @@ module sys_top #(
     .bus_ack(bus_ack),
     .bus_rdata(bus_rdata),
     .bus_err(bus_err),
-    .tx_data(tx_data),
-    .tx_en(tx_en)
+    .reply_request(reply_request),
+    .reply_kind(reply_kind),
+    .reply_session(reply_session),
+    .reply_sequence(reply_sequence),
+    .reply_count(reply_count),
+    .reply_mac(reply_mac),
+    .reply_ip(reply_ip),
+    .reply_port(reply_port),
+    .reply_sum(reply_sum),
+    .reply_done(reply_done),
+    .reply_addr(reply_addr),
+    .reply_data(reply_data)
   );
+
+  // Count received and sent frames with the transport's own events
+  assign frame_events = {frame_sent, transport_events, frame_bad, frame_good};
 
   // Decode the target into a registered one-hot request
   // The address compares in front of the bridges' capture enables did not meet 166 MHz.
-  logic        request_local, request_core, request_bx, request_sclk_l, request_sclk_r, request_none;
-  logic        request_we;
-  logic [15:0] request_addr;
-  logic [31:0] request_wdata;
+  logic        request_local, request_core, request_bx, request_sclk_l, request_sclk_r, request_ext, request_none;
 
-  always_ff @(posedge sys_clk or posedge rst_sys) begin
-    if (rst_sys) begin
+  always_ff @(posedge sys_clk or posedge local_rst) begin
+    if (local_rst) begin
       request_local  <= 1'b0;
       request_core   <= 1'b0;
       request_bx     <= 1'b0;
       request_sclk_l <= 1'b0;
       request_sclk_r <= 1'b0;
+      request_net    <= 1'b0;
+      request_ext    <= 1'b0;
       request_none   <= 1'b0;
       request_we     <= 1'b0;
       request_addr   <= '0;
       request_wdata  <= '0;
     end else begin
-      request_local  <= bus_req && bus_addr[15:12] == 4'h0;
+      request_local  <= bus_req && bus_addr[15:12] == 4'h0 && bus_addr[11:4] != 8'h05;
+      request_net    <= bus_req && bus_addr[15:4] == 12'h005;
+      request_ext    <= bus_req && bus_addr[15];
       request_core   <= bus_req && (bus_addr[15:12] == 4'h1 || bus_addr[15:12] == 4'h2 ||
                                     bus_addr[15:8] == 8'h50);
       request_bx     <= bus_req && bus_addr[15:8] == 8'h30;
       request_sclk_l <= bus_req && bus_addr[15:8] == 8'h40;
       request_sclk_r <= bus_req && bus_addr[15:8] == 8'h41;
       request_none   <= bus_req && !(bus_addr[15:12] <= 4'h2 || bus_addr[15:8] == 8'h50 ||
-                                     bus_addr[15:8] == 8'h30 || bus_addr[15:9] == 7'h20);
+                                     bus_addr[15:8] == 8'h30 || bus_addr[15:9] == 7'h20 || bus_addr[15]);
       request_we     <= bus_we;
       request_addr   <= bus_addr;
       request_wdata  <= bus_wdata;
@@ -300,25 +426,67 @@ module sys_top #(
   logic [31:0] local_rdata, core_rdata, bx_rdata, sclk_l_rdata, sclk_r_rdata;
   logic        none_ack;
 
+  always_ff @(posedge sys_clk or posedge local_rst) begin
+    if (local_rst) none_ack <= 1'b0;
+    else           none_ack <= request_none;
+  end
+
+  // Extension bus for the units at 0x8000 and up
+  // An answer missing after 31 cycles is given as an error, and a late one is ignored, so the
+  // transport cannot hang on a unit that breaks the bus rule.
+  logic        ext_pending, ext_ack, ext_err;
+  logic [4:0]  ext_wait;
+  logic [31:0] ext_rdata;
+
+  assign ext_reg_req   = request_ext;
+  assign ext_reg_we    = request_we;
+  assign ext_reg_addr  = request_addr;
+  assign ext_reg_wdata = request_wdata;
+
   always_ff @(posedge sys_clk or posedge rst_sys) begin
-    if (rst_sys) none_ack <= 1'b0;
-    else         none_ack <= request_none;
+    if (rst_sys) begin
+      ext_pending <= 1'b0;
+      ext_wait    <= '0;
+      ext_ack     <= 1'b0;
+      ext_err     <= 1'b0;
+      ext_rdata   <= '0;
+    end else begin
+      ext_ack   <= 1'b0;
+      ext_err   <= 1'b0;
+      ext_rdata <= '0;
+      if (request_ext) begin
+        ext_pending <= 1'b1;
+        ext_wait    <= '0;
+      end else if (ext_pending) begin
+        ext_wait <= ext_wait + 1'b1;
+        if (ext_reg_ack || &ext_wait) begin
+          ext_pending <= 1'b0;
+          ext_ack     <= 1'b1;
+          ext_err     <= !ext_reg_ack || ext_reg_err;
+          ext_rdata   <= ext_reg_ack ? ext_reg_rdata : '0;
+        end
+      end
+    end
   end
 
   // Return the one answer, registered to keep the wide mux off the transport's paths
-  always_ff @(posedge sys_clk or posedge rst_sys) begin
-    if (rst_sys) begin
+  always_ff @(posedge sys_clk or posedge local_rst) begin
+    if (local_rst) begin
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
       bus_err   <= 1'b0;
     end else begin
-      bus_ack   <= local_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || none_ack;
+      bus_ack   <= local_ack || net_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || ext_ack || none_ack;
       bus_rdata <= local_ack  ? local_rdata  :
+                   net_ack    ? net_rdata    :
+                   ext_ack    ? ext_rdata    :
                    core_ack   ? core_rdata   :
                    bx_ack     ? bx_rdata     :
                    sclk_l_ack ? sclk_l_rdata :
                    sclk_r_ack ? sclk_r_rdata : '0;
       bus_err   <= local_ack  ? local_err  :
+                   net_ack    ? net_err    :
+                   ext_ack    ? ext_err    :
                    core_ack   ? core_err   :
                    bx_ack     ? bx_err     :
                    sclk_l_ack ? sclk_l_err :
@@ -347,13 +515,24 @@ module sys_top #(
   end
 
   sys_sync_bit #(.WIDTH(32)) accept_crossing (
-    .clk(sys_clk), .rst(rst_sys), .d(accept_gray), .q(accept_gray_sys)
+    .clk(sys_clk), .rst(local_rst), .d(accept_gray), .q(accept_gray_sys)
   );
 
-  // Convert with one reduction per bit and a register, because a ripple of 31 XORs is too slow
-  always_ff @(posedge sys_clk or posedge rst_sys) begin
-    if (rst_sys) accept_count <= '0;
-    else for (int i = 0; i < 32; i++) accept_count[i] <= ^(accept_gray_sys >> i);
+  // Convert in two registered steps, the parities within each byte and then across the bytes above
+  // One reduction of up to 32 bits per bit was mapped as a shared chain too deep for 166 MHz.
+  logic [31:0] byte_suffix;
+  logic [3:0]  byte_parity;
+
+  always_ff @(posedge sys_clk or posedge local_rst) begin
+    if (local_rst) begin
+      byte_suffix  <= '0;
+      byte_parity  <= '0;
+      accept_count <= '0;
+    end else begin
+      for (int i = 0; i < 32; i++) byte_suffix[i] <= ^(accept_gray_sys[8 * (i / 8) +: 8] >> (i % 8));
+      for (int b = 0; b < 4; b++) byte_parity[b] <= ^accept_gray_sys[8 * b +: 8];
+      for (int i = 0; i < 32; i++) accept_count[i] <= byte_suffix[i] ^ ^(byte_parity >> (i / 8 + 1));
+    end
   end
 
   // Register file
@@ -363,7 +542,7 @@ module sys_top #(
     .BUNCH_HIGH_DEFAULT(BUNCH_HIGH_DEFAULT)
   ) registers (
     .clk(sys_clk),
-    .rst(rst_sys),
+    .rst(sys_branch_rst[4]),
     .req(request_local),
     .we(request_we),
     .addr(request_addr),
@@ -388,12 +567,14 @@ module sys_top #(
     .core_count(core_count),
     .rx_count(rx_count),
     .accept_count(accept_count),
-    .transport_events(transport_events)
+    .transport_events(frame_events),
+    .lock_losses(lock_losses),
+    .reset_counts(reset_counts)
   );
 
   // Bridges to the other domains
   sys_reg_bridge core_bridge (
-    .clk(sys_clk), .rst(rst_sys), .target_ready(domain_ready[CORE]),
+    .clk(sys_clk), .rst(sys_branch_rst[5]), .target_ready(domain_ready[CORE]),
     .req(request_core), .we(request_we), .addr(request_addr), .wdata(request_wdata),
     .ack(core_ack), .rdata(core_rdata), .err(core_err),
     .target_clk(core_clk), .target_rst(core_bridge_rst),
@@ -403,7 +584,7 @@ module sys_top #(
   );
 
   sys_reg_bridge bx_bridge (
-    .clk(sys_clk), .rst(rst_sys), .target_ready(domain_ready[BX]),
+    .clk(sys_clk), .rst(sys_branch_rst[6]), .target_ready(domain_ready[BX]),
     .req(request_bx), .we(request_we), .addr(request_addr), .wdata(request_wdata),
     .ack(bx_ack), .rdata(bx_rdata), .err(bx_err),
     .target_clk(bx_clk), .target_rst(bx_bridge_rst),
@@ -413,7 +594,7 @@ module sys_top #(
   );
 
   sys_reg_bridge sclk_l_bridge (
-    .clk(sys_clk), .rst(rst_sys), .target_ready(domain_ready[SCLK_L]),
+    .clk(sys_clk), .rst(sys_branch_rst[7]), .target_ready(domain_ready[SCLK_L]),
     .req(request_sclk_l), .we(request_we), .addr(request_addr), .wdata(request_wdata),
     .ack(sclk_l_ack), .rdata(sclk_l_rdata), .err(sclk_l_err),
     .target_clk(sclk_l), .target_rst(sclk_l_bridge_rst),
@@ -423,7 +604,7 @@ module sys_top #(
   );
 
   sys_reg_bridge sclk_r_bridge (
-    .clk(sys_clk), .rst(rst_sys), .target_ready(domain_ready[SCLK_R]),
+    .clk(sys_clk), .rst(sys_branch_rst[8]), .target_ready(domain_ready[SCLK_R]),
     .req(request_sclk_r), .we(request_we), .addr(request_addr), .wdata(request_wdata),
     .ack(sclk_r_ack), .rdata(sclk_r_rdata), .err(sclk_r_err),
     .target_clk(sclk_r), .target_rst(sclk_r_bridge_rst),

@@ -26,7 +26,10 @@ module jet_top
   output logic [15:0] decision,
 
   output logic        flash_csn,
-  input  logic [3:0]  flash_d
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wpn,
+  output logic        flash_holdn
 );
 
   // Clocks
@@ -75,6 +78,16 @@ module jet_top
   logic        sclk_r_req, sclk_r_we, sclk_r_ack, sclk_r_err;
   logic [15:0] sclk_r_addr;
   logic [31:0] sclk_r_wdata, sclk_r_rdata;
+  logic        ext_req, ext_we, ext_ack, ext_err;
+  logic [15:0] ext_addr;
+  logic [31:0] ext_wdata, ext_rdata;
+  logic        ro_valid, ro_last, ro_abort, ro_ready;
+  logic        accept_sample;
+  logic [7:0]  ro_data;
+  logic [10:0] ro_length;
+  logic [47:0] ro_host_mac;
+  logic [31:0] ro_host_ip;
+  logic [15:0] ro_host_port;
 
   sys_top #(
     .MONITOR_WINDOW_LOG2(MONITOR_WINDOW_LOG2),
@@ -92,7 +105,7 @@ module jet_top
     .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r),
     .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .rx_ctl_rise(rx_ctl_rise), .rx_ctl_fall(rx_ctl_fall),
     .tx_data(tx_data), .tx_en(tx_en),
-    .accept(accept),
+    .accept(accept_sample),
     .core_reg_req(core_req), .core_reg_we(core_we), .core_reg_addr(core_addr),
     .core_reg_wdata(core_wdata), .core_reg_ack(core_ack), .core_reg_rdata(core_rdata),
     .core_reg_err(core_err),
@@ -103,8 +116,32 @@ module jet_top
     .sclk_l_reg_err(sclk_l_err),
     .sclk_r_reg_req(sclk_r_req), .sclk_r_reg_we(sclk_r_we), .sclk_r_reg_addr(sclk_r_addr),
     .sclk_r_reg_wdata(sclk_r_wdata), .sclk_r_reg_ack(sclk_r_ack), .sclk_r_reg_rdata(sclk_r_rdata),
-    .sclk_r_reg_err(sclk_r_err)
+    .sclk_r_reg_err(sclk_r_err),
+    .ext_reg_req(ext_req), .ext_reg_we(ext_we), .ext_reg_addr(ext_addr), .ext_reg_wdata(ext_wdata),
+    .ext_reg_ack(ext_ack), .ext_reg_rdata(ext_rdata), .ext_reg_err(ext_err),
+    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready),
+    .ro_length(ro_length), .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)
   );
+
+  // Split the extension bus between readout, event buffer and flash
+  logic        readout_select, buffer_select, flash_select;
+  logic        readout_ack, buffer_ack, flash_ack, none_ack;
+  logic        readout_err, buffer_err, flash_err;
+  logic [31:0] readout_rdata, buffer_rdata, flash_rdata;
+
+  assign readout_select = ext_addr[15:8] == 8'h80;
+  assign buffer_select  = ext_addr[15:8] == 8'h81;
+  assign flash_select   = ext_addr[15:8] == 8'h82;
+
+  // answer an address outside the three ranges with an error
+  always_ff @(posedge sys_clk or posedge rst_sys) begin
+    if (rst_sys) none_ack <= 1'b0;
+    else         none_ack <= ext_req && !readout_select && !buffer_select && !flash_select;
+  end
+
+  assign ext_ack   = readout_ack || buffer_ack || flash_ack || none_ack;
+  assign ext_err   = readout_ack ? readout_err : buffer_ack ? buffer_err : flash_ack ? flash_err : 1'b1;
+  assign ext_rdata = readout_ack ? readout_rdata : buffer_ack ? buffer_rdata : flash_ack ? flash_rdata : 32'd0;
 
   sys_rgmii_io rgmii (
     .rx_clk(rgmii_rxc), .rx_rst(rst_rx), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
@@ -129,7 +166,7 @@ module jet_top
   // Lane receivers, one side per edge clock
   localparam int FIFO_W = 30;
 
-  logic [LANES-1:0]        fifo_read, fifo_valid, lane_up;
+  logic [LANES-1:0]        fifo_read, fifo_valid, fifo_more, lane_up;
   logic [LANES*FIFO_W-1:0] fifo_data;
 
   lane_side #(
@@ -141,7 +178,7 @@ module jet_top
     .reg_req(sclk_l_req), .reg_we(sclk_l_we), .reg_addr(sclk_l_addr), .reg_wdata(sclk_l_wdata),
     .reg_ack(sclk_l_ack), .reg_rdata(sclk_l_rdata), .reg_err(sclk_l_err),
     .core_clk(core_clk), .core_rst(rst_core),
-    .fifo_read(fifo_read[15:0]), .fifo_valid(fifo_valid[15:0]), .fifo_data(fifo_data[16*FIFO_W-1:0]),
+    .fifo_read(fifo_read[15:0]), .fifo_valid(fifo_valid[15:0]), .fifo_more(fifo_more[15:0]), .fifo_data(fifo_data[16*FIFO_W-1:0]),
     .lane_up(lane_up[15:0])
   );
 
@@ -154,7 +191,7 @@ module jet_top
     .reg_req(sclk_r_req), .reg_we(sclk_r_we), .reg_addr(sclk_r_addr), .reg_wdata(sclk_r_wdata),
     .reg_ack(sclk_r_ack), .reg_rdata(sclk_r_rdata), .reg_err(sclk_r_err),
     .core_clk(core_clk), .core_rst(rst_core),
-    .fifo_read(fifo_read[31:16]), .fifo_valid(fifo_valid[31:16]), .fifo_data(fifo_data[LANES*FIFO_W-1:16*FIFO_W]),
+    .fifo_read(fifo_read[31:16]), .fifo_valid(fifo_valid[31:16]), .fifo_more(fifo_more[31:16]), .fifo_data(fifo_data[LANES*FIFO_W-1:16*FIFO_W]),
     .lane_up(lane_up[31:16])
   );
 
@@ -182,7 +219,7 @@ module jet_top
 
   deskew aligner (
     .clk(core_clk), .rst(rst_core), .latency_clear(bx_held),
-    .lane_up(lane_up), .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_read(fifo_read),
+    .lane_up(lane_up), .fifo_valid(fifo_valid), .fifo_more(fifo_more), .fifo_data(fifo_data), .fifo_read(fifo_read),
     .slot_valid(slot_valid), .slot(slot), .slot_word(slot_word),
     .status_lane_error(status_lane_error), .status_mismatch(status_mismatch),
     .status_stamp(status_stamp), .status_stamp_valid(status_stamp_valid),
@@ -198,6 +235,18 @@ module jet_top
   logic [31:0]         decision_lost;
   logic                busy_control;
 
+  logic                   col_valid, frame_start, list_ready;
+  logic [PHI_W-1:0]       col_phi;
+  logic [LANES*RAW_W-1:0] col_raw;
+  logic [1:0]             frame_slot, list_ready_slot, list_slot;
+  logic [11:0]            frame_bunch, list_mult;
+  logic [4*6-1:0]         list_length;
+  logic [5:0]             list_index;
+  logic [ET_W+JET_W-1:0]  list_data;
+  logic [LANES-1:0]       list_lane_error;
+  logic                   list_mismatch, list_stamp_valid, list_overflow;
+  logic [STAMP_W-1:0]     list_stamp;
+
   core_top core (
     .clk(core_clk), .rst(rst_core),
     .slot_valid(slot_valid), .slot(slot), .slot_word(slot_word),
@@ -208,35 +257,89 @@ module jet_top
     .decision_valid(decision_valid), .decision_word(decision_word), .decision_stamp(decision_stamp),
     .decision_stamp_valid(decision_stamp_valid), .decision_lost_count(decision_lost),
     .busy_control(busy_control),
-    .col_valid(), .col_phi(), .col_raw(), .frame_start(), .frame_slot(), .frame_bunch(), .frame_end(),
-    .list_ready(), .list_ready_slot(), .list_length(),
-    .list_slot(2'd0), .list_index(6'd0), .list_data()
+    .col_valid(col_valid), .col_phi(col_phi), .col_raw(col_raw), .frame_start(frame_start),
+    .frame_slot(frame_slot), .frame_bunch(frame_bunch), .frame_end(),
+    .list_ready(list_ready), .list_ready_slot(list_ready_slot), .list_length(list_length),
+    .list_slot(list_slot), .list_index(list_index), .list_data(list_data),
+    .list_mult(list_mult), .list_lane_error(list_lane_error), .list_mismatch(list_mismatch),
+    .list_stamp(list_stamp), .list_stamp_valid(list_stamp_valid), .list_overflow(list_overflow)
+  );
+
+  // Event buffer across core, bx and sys
+  logic        decision_taken, decision_hold, buffer_busy;
+  logic [4:0]  decision_tag, driven_tag, dropped_tag;
+  logic        driven_valid, dropped_valid;
+  logic [15:0] driven_word;
+  logic [7:0]  accept_latency;
+  logic        queue_valid, queue_take, release_valid, readout_abort;
+  logic [3:0]  queue_slot, release_slot;
+  logic [9:0]  jet_addr;
+  logic [71:0] jet_data;
+  logic [13:0] map_addr;
+  logic [35:0] map_data;
+
+  event_buffer buffer (
+    .core_clk(core_clk), .core_rst(rst_core),
+    .col_valid(col_valid), .col_phi(col_phi), .col_raw(col_raw),
+    .frame_start(frame_start), .frame_slot(frame_slot), .frame_bunch(frame_bunch),
+    .list_ready(list_ready), .list_ready_slot(list_ready_slot), .list_length(list_length),
+    .list_slot(list_slot), .list_index(list_index), .list_data(list_data),
+    .list_mult(list_mult), .list_lane_error(list_lane_error), .list_mismatch(list_mismatch),
+    .list_stamp(list_stamp), .list_stamp_valid(list_stamp_valid), .list_overflow(list_overflow),
+    .decision_valid(decision_valid), .decision_taken(decision_taken), .decision_tag(decision_tag),
+    .decision_hold(decision_hold), .busy(buffer_busy),
+    .bx_clk(bx_clk), .bx_rst(rst_bx), .accept(accept), .accept_sample(accept_sample),
+    .accept_latency(accept_latency),
+    .driven_valid(driven_valid), .driven_tag(driven_tag), .driven_word(driven_word),
+    .dropped_valid(dropped_valid), .dropped_tag(dropped_tag),
+    .sys_clk(sys_clk), .sys_rst(rst_sys),
+    .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
+    .release_valid(release_valid), .release_slot(release_slot), .readout_abort(readout_abort),
+    .jet_addr(jet_addr), .jet_data(jet_data), .map_addr(map_addr), .map_data(map_data),
+    .reg_req(ext_req && buffer_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
+    .reg_ack(buffer_ack), .reg_rdata(buffer_rdata), .reg_err(buffer_err)
+  );
+
+  // Readout of accepted events
+  sys_readout readout (
+    .clk(sys_clk), .rst(rst_sys),
+    .reg_req(ext_req && readout_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
+    .reg_ack(readout_ack), .reg_rdata(readout_rdata), .reg_err(readout_err),
+    .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
+    .release_valid(release_valid), .release_slot(release_slot), .readout_abort(readout_abort),
+    .jet_addr(jet_addr), .jet_data(jet_data), .map_addr(map_addr), .map_data(map_data),
+    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready),
+    .ro_length(ro_length), .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)
   );
 
   // Decision output in bx, registered in the I/O cells
   logic busy;
-  sys_sync_bit busy_sync (.clk(bx_clk), .rst(rst_bx), .d(busy_control), .q(busy));
+  sys_sync_bit busy_sync (.clk(bx_clk), .rst(rst_bx), .d(buffer_busy || busy_control), .q(busy));
 
   decision_output decisions (
     .core_clk(core_clk), .core_rst(rst_core),
     .decision_valid(decision_valid), .decision_word(decision_word),
     .decision_stamp(decision_stamp), .decision_stamp_valid(decision_stamp_valid),
+    .decision_tag(decision_tag), .decision_hold(decision_hold), .decision_taken(decision_taken),
     .lost_count(decision_lost),
     .bx_clk(bx_clk), .bx_rst(rst_bx), .bx_count(bx_count), .busy(busy),
     .decision_port(decision), .late(),
+    .accept_latency(accept_latency), .driven_valid(driven_valid), .driven_tag(driven_tag),
+    .driven_word(driven_word), .dropped_valid(dropped_valid), .dropped_tag(dropped_tag),
     .reg_req(bx_req), .reg_we(bx_we), .reg_addr(bx_addr), .reg_wdata(bx_wdata),
     .reg_ack(bx_ack), .reg_rdata(bx_rdata), .reg_err(bx_err)
   );
 
-  // Pins of units not built yet
-  // MDIO and the flash data pins are inputs, so they stay released, MDC idles low and the
-  // flash stays deselected. The user MCLK is tristated through USRMCLK.
-  assign mdc       = 1'b0;
-  assign flash_csn = 1'b1;
+  // MDIO is an input, so it stays released, and MDC idles low
+  assign mdc = 1'b0;
 
-  USRMCLK flash_clock (
-    .USRMCLKI(1'b0),
-    .USRMCLKTS(1'b1)
+  // Flash controller
+  sys_flash flash (
+    .clk(sys_clk), .rst(rst_sys),
+    .reg_req(ext_req && flash_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
+    .reg_ack(flash_ack), .reg_rdata(flash_rdata), .reg_err(flash_err),
+    .flash_csn(flash_csn), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
+    .flash_wpn(flash_wpn), .flash_holdn(flash_holdn)
   );
 
 endmodule

@@ -7,6 +7,5 @@ lint_off -rule PINCONNECTEMPTY -file "*/jet_clocks.sv"
 lint_off -rule UNUSEDPARAM -file "*/regmap_pkg.sv"
 // Outputs of units whose consumers are not built yet are listed open in the top level
 lint_off -rule PINCONNECTEMPTY -file "*/jet_top.sv"
-// MDIO and the flash data pins are released inputs until their controllers exist
+// MDIO is a released input until its controller exists
 lint_off -rule UNUSEDSIGNAL -file "*/jet_top.sv" -match "*'mdio'*"
-lint_off -rule UNUSEDSIGNAL -file "*/jet_top.sv" -match "*'flash_d'*"

@@ -16,7 +16,7 @@ module tb_jet_top;
   logic [3:0]  rgmii_rxd = '0;
   logic        rgmii_txc, rgmii_tx_ctl;
   logic [3:0]  rgmii_txd;
-  logic        mdc, flash_csn;
+  logic        mdc, flash_csn, flash_mosi, flash_wpn, flash_holdn;
   logic        accept = 1'b0;
   logic [15:0] decision;
 
@@ -31,7 +31,8 @@ module tb_jet_top;
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .mdc(mdc), .mdio(1'b1), .accept(accept), .decision(decision),
-    .flash_csn(flash_csn), .flash_d(4'hF)
+    .flash_csn(flash_csn), .flash_mosi(flash_mosi), .flash_miso(1'b1), .flash_wpn(flash_wpn),
+    .flash_holdn(flash_holdn)
   );
 
   int failures = 0;
@@ -68,7 +69,6 @@ module tb_jet_top;
   endtask
 
   // Sample the transmit pins on both edges of TXC
-  logic [7:0] capture [0:1599];
   int         capture_length = 0;
   logic [3:0] low_nibble;
   logic       enable;
@@ -85,10 +85,8 @@ module tb_jet_top;
       capture_length++;
       idle = 0;
     end else if (capture_length > 0) begin
-      for (int i = 0; i < capture_length; i++) reply[i] = capture[i];
-      reply_length   = capture_length;
+      take_frame(capture_length);
       capture_length = 0;
-      replies++;
     end
   end
 
@@ -124,7 +122,8 @@ module tb_jet_top;
     #1000;
     wait (!dut.rst_core && !dut.rst_bx && !dut.rst_sclk_l && !dut.rst_sclk_r && !dut.rst_sys && !dut.rst_rx);
     $display("tb_jet_top: domains released at %0.1f us", $realtime / 1000.0);
-    check("flash deselected and MDC low", flash_csn === 1'b1 && mdc === 1'b0);
+    check("flash deselected, write protect and hold high, MDC low",
+          flash_csn === 1'b1 && flash_wpn === 1'b1 && flash_holdn === 1'b1 && mdc === 1'b0);
     check("decision port idle and known", decision === 16'h0000);
     check("transmit pins known", rgmii_tx_ctl === 1'b0 && !$isunknown(rgmii_txd) && !$isunknown(rgmii_txc));
 
@@ -139,11 +138,19 @@ module tb_jet_top;
           sys90_edge - sys_edge > 1.97 && sys90_edge - sys_edge < 2.03);
     repeat (100) @(posedge monitor_clk);
 
+    // Resolve the board's address through the pins
+    make_arp(host_a, board_ip, 16'h0001, 1'b0);
+    send_frame(1'b0);
+    wait_arp(2000, got);
+    check("ARP reply through the RGMII pins", got && inspect_fcs_ok() && inspect48(8) == host_a &&
+          inspect16(20) == 16'h0806 && inspect48(30) == 48'h0200_0000_0001 && inspect32(36) == 32'hC0A8_0164);
+
     // Learn the session through the pins
     begin_request(host_a, 16'h0, 32'h0, 0);
     send_frame(1'b0);
     wait_reply(got, valid);
     check("stale reply through the RGMII pins", got && valid && reply_kind == 8'h03);
+    if (got && !valid) $display("tb_jet_top: reply fault: %s", frame_problem);
     host_session  = board_session;
     host_sequence = board_sequence;
 
@@ -177,6 +184,17 @@ module tb_jet_top;
     end
     register_access(1'b0, 16'h0030, 32'h0, value, status);
     check("three accepts counted", status == 0 && value == 3);
+
+    // One register of each unit on the extension bus, and an address outside them
+    register_access(1'b0, 16'h8000, 32'h0, value, status);
+    check("readout enable reads 0", status == 0 && value == 0);
+    register_access(1'b0, 16'h8101, 32'h0, value, status);
+    check("busy threshold reads 6", status == 0 && value == 6);
+    register_access(1'b0, 16'h8202, 32'h0, value, status);
+    check("flash address reads 0", status == 0 && value == 0);
+    register_access(1'b0, 16'h8300, 32'h0, value, status);
+    check("extension address outside the units answers with an error", status == 8'h01);
+    check("no readout datagram and no stray frame", readout_frames == 0 && other_frames == 0);
 
     if (failures == 0) $display("tb_jet_top: PASSED");
     else               $display("tb_jet_top: FAILED with %0d errors", failures);

@@ -9,6 +9,8 @@ module tb_sys_top;
   logic bx_clk = 1'b0, core_clk = 1'b0, sclk_l = 1'b0, sclk_r = 1'b0;
   logic bunch_running = 1'b1;
   logic sys_locked = 1'b0;
+  // Drop the lock of one PLL on its own
+  logic drop_left = 1'b0, drop_right = 1'b0;
   logic left_locked = 1'b0, right_locked = 1'b0;
 
   always #4.0     sys_clk = !sys_clk;
@@ -36,13 +38,16 @@ module tb_sys_top;
         left_locked  = 1'b0;
         right_locked = 1'b0;
       end else if (running_since != 0 && $realtime - running_since > 2000) begin
-        left_locked  = 1'b1;
-        right_locked = 1'b1;
+        left_locked  = !drop_left;
+        right_locked = !drop_right;
       end
     end
   end
 
   initial #100 sys_locked = 1'b1;
+
+  always @(posedge drop_left)  left_locked  = 1'b0;
+  always @(posedge drop_right) right_locked = 1'b0;
 
   // Device under test
   logic        eclk_stop_l, eclk_stop_r, divider_reset_l, divider_reset_r;
@@ -65,6 +70,15 @@ module tb_sys_top;
   logic        sclk_r_req, sclk_r_we, sclk_r_ack, sclk_r_err;
   logic [15:0] sclk_r_addr;
   logic [31:0] sclk_r_wdata, sclk_r_rdata;
+  logic        ext_req, ext_we, ext_ack = 1'b0, ext_err = 1'b0;
+  logic [15:0] ext_addr;
+  logic [31:0] ext_wdata, ext_rdata = '0;
+  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_abort = 1'b0, ro_ready;
+  logic [7:0]  ro_data = '0;
+  logic [10:0] ro_length = '0;
+  logic [47:0] ro_host_mac = 48'h0200_0000_00CC;
+  logic [31:0] ro_host_ip = 32'hC0A8_01CC;
+  logic [15:0] ro_host_port = 16'd51000;
 
   sys_top #(
     .MONITOR_WINDOW_LOG2(8),
@@ -92,8 +106,32 @@ module tb_sys_top;
     .sclk_l_reg_err(sclk_l_err),
     .sclk_r_reg_req(sclk_r_req), .sclk_r_reg_we(sclk_r_we), .sclk_r_reg_addr(sclk_r_addr),
     .sclk_r_reg_wdata(sclk_r_wdata), .sclk_r_reg_ack(sclk_r_ack), .sclk_r_reg_rdata(sclk_r_rdata),
-    .sclk_r_reg_err(sclk_r_err)
+    .sclk_r_reg_err(sclk_r_err),
+    .ext_reg_req(ext_req), .ext_reg_we(ext_we), .ext_reg_addr(ext_addr), .ext_reg_wdata(ext_wdata),
+    .ext_reg_ack(ext_ack), .ext_reg_rdata(ext_rdata), .ext_reg_err(ext_err),
+    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready), .ro_length(ro_length),
+    .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)
   );
+
+  // Extension bus: 0x8000 to 0x80FF answer after two cycles, 0x8100 to 0x82FF with an error, the rest never
+  logic [1:0]  ext_delay = '0;
+  logic [15:0] ext_held;
+  int          ext_writes = 0;
+  always @(posedge sys_clk) begin
+    ext_ack <= 1'b0;
+    if (ext_req) begin
+      ext_held  <= ext_addr;
+      ext_delay <= ext_addr < 16'h8300 ? 2'd2 : 2'd0;
+      if (ext_we) ext_writes++;
+    end else if (ext_delay != 0) begin
+      ext_delay <= ext_delay - 1'b1;
+      if (ext_delay == 2'd1) begin
+        ext_ack   <= 1'b1;
+        ext_err   <= ext_held >= 16'h8100;
+        ext_rdata <= ext_held >= 16'h8100 ? 32'h0 : {16'h8E8E, ext_held};
+      end
+    end
+  end
 
   tb_reg_target #(.BASE(16'h1000)) core_target (
     .clk(core_clk), .rst(rst_core), .req(core_req), .we(core_we), .addr(core_addr),
@@ -161,21 +199,179 @@ module tb_sys_top;
     repeat (12) @(posedge rx_clk);
   endtask
 
-  // Collect transmitted frames
-  logic [7:0] capture [0:1599];
-  int         capture_length = 0;
+  // Collect transmitted frames and check each readout datagram against the one sent
+  int          capture_length = 0;
+  int          expected_seed [0:63];
+  int          expected_length [0:63];
+  int          readout_expected = 0;
+  int          readout_checked = 0;
+  int          readout_wrong = 0;
+  int          gap_cycles = 100;
+  int          shortest_gap = 100;
+
+  // Note the gap in front of each readout frame that follows a readout frame of 40 bytes
+  int          previous_length = 0;
+  int          frame_gap = 0;
+  int          short_gaps = 0;
+  int          shortest_short_gap = 100;
 
   always @(posedge sys_clk) begin
     if (tx_en) begin
+      if (capture_length == 0) begin
+        if (gap_cycles < shortest_gap) shortest_gap = gap_cycles;
+        frame_gap = gap_cycles;
+      end
       capture[capture_length] = tx_data;
       capture_length++;
-    end else if (capture_length > 0) begin
-      for (int i = 0; i < capture_length; i++) reply[i] = capture[i];
-      reply_length   = capture_length;
-      capture_length = 0;
-      replies++;
+      gap_cycles = 0;
+    end else begin
+      gap_cycles++;
+      if (capture_length > 0) begin
+        take_frame(capture_length);
+        if (readout_frames > readout_checked) begin
+          if (previous_length == 8 + 42 + 40 + 4) begin
+            short_gaps++;
+            if (frame_gap < shortest_short_gap) shortest_short_gap = frame_gap;
+          end
+          check_readout();
+        end
+        previous_length = capture_length;
+        capture_length  = 0;
+      end
     end
   end
+
+  task automatic check_readout();
+    logic ok;
+    int   index;
+    index = readout_checked % 64;
+    for (int i = 0; i < readout_length; i++) inspect[i] = readout_frame[i];
+    inspect_length = readout_length;
+    ok = inspect_frame(ro_host_mac, ro_host_ip, ro_host_port, 16'd50002);
+    if (ok && inspect16(46) != 16'(8 + expected_length[index])) begin
+      ok = 1'b0;
+      frame_problem = "readout length";
+    end
+    for (int i = 0; ok && i < expected_length[index]; i++) begin
+      if (inspect[50 + i] != readout_byte(expected_seed[index], i)) begin
+        ok = 1'b0;
+        frame_problem = $sformatf("readout payload byte %0d", i);
+      end
+    end
+    if (!ok) begin
+      $display("tb_sys_top: readout datagram %0d wrong: %s", readout_checked, frame_problem);
+      readout_wrong++;
+    end
+    readout_checked++;
+  endtask
+
+  function automatic logic [7:0] readout_byte(input int seed, input int position);
+    return 8'(seed * 31 + position * 7 + (position >> 8));
+  endfunction
+
+  // Offer one payload on the readout port, a byte per cycle whenever it is ready
+  task automatic send_readout(input int length, input int seed, input int declared_length, input logic expect_sent);
+    int position;
+    if (expect_sent) begin
+      expected_seed[readout_expected % 64]   = seed;
+      expected_length[readout_expected % 64] = length;
+      readout_expected++;
+    end
+    position = 0;
+    while (position < length) begin
+      @(negedge sys_clk);
+      ro_valid  = 1'b1;
+      ro_data   = readout_byte(seed, position);
+      ro_last   = position == length - 1;
+      ro_length = 11'(declared_length);
+      if (ro_ready) position++;
+    end
+    @(negedge sys_clk);
+    ro_valid = 1'b0;
+    ro_last  = 1'b0;
+  endtask
+
+  // Offer a payload that the readout aborts, with its marker byte at the declared length
+  task automatic send_aborted(input int length, input int seed);
+    int position;
+    position = 0;
+    while (position < length) begin
+      @(negedge sys_clk);
+      ro_valid  = 1'b1;
+      ro_data   = position == length - 1 ? 8'd0 : readout_byte(seed, position);
+      ro_last   = position == length - 1;
+      ro_abort  = position == length - 1;
+      ro_length = 11'(length);
+      if (ro_ready) position++;
+    end
+    @(negedge sys_clk);
+    ro_valid = 1'b0;
+    ro_last  = 1'b0;
+    ro_abort = 1'b0;
+  endtask
+
+
+  // Register writes and an ARP request while readout datagrams wait
+  task automatic register_traffic();
+    logic [31:0] read_value;
+    logic [7:0]  read_status;
+    logic        answered;
+    repeat (500) @(posedge sys_clk);
+    for (int k = 0; k < 4; k++) begin
+      register_access(1'b1, 16'h0001, 32'h5A5A_0000 + 32'(k), read_value, read_status);
+      check($sformatf("register write %0d answered during readout", k), read_status == 0);
+    end
+    make_arp(host_a, board_ip, 16'h0001, 1'b0);
+    send_frame(1'b0);
+    wait_arp(3000, answered);
+    check("ARP answered during readout", answered);
+  endtask
+
+  task automatic send_short_burst(input int count, input int length, input int first_seed);
+    for (int k = 0; k < count; k++) send_readout(length, first_seed + k, length, 1'b1);
+  endtask
+
+  // Back-to-back ARP requests, each a minimum frame, noting the readout packets sent meanwhile
+  int readout_during_flood;
+
+  task automatic arp_flood(input int count);
+    repeat (200) @(posedge sys_clk);
+    for (int k = 0; k < count; k++) begin
+      make_arp(host_a, board_ip, 16'h0001, 1'b0);
+      send_frame(1'b0);
+    end
+    readout_during_flood = readout_checked;
+  endtask
+
+  // Host traffic beside a readout burst runs in a process of its own, started by a flag
+  // A fork inside the long test sequence is lost when Verilator splits the sequence into functions.
+  logic traffic_go = 1'b0, traffic_done = 1'b0;
+  logic traffic_flood = 1'b0;
+
+  initial forever begin
+    wait (traffic_go);
+    traffic_go = 1'b0;
+    if (traffic_flood) arp_flood(30);
+    else               register_traffic();
+    traffic_done = 1'b1;
+  end
+
+  task automatic burst_with_traffic(input int count, input int length, input int first_seed, input logic flood);
+    traffic_flood = flood;
+    traffic_done  = 1'b0;
+    traffic_go    = 1'b1;
+    send_short_burst(count, length, first_seed);
+    wait (traffic_done);
+  endtask
+
+  task automatic wait_readout(input int count);
+    int waited;
+    waited = 0;
+    while (readout_checked < count && waited < 20000) begin
+      @(posedge sys_clk);
+      waited++;
+    end
+  endtask
 
   // Host state and register access through the transport
   logic [15:0] host_session = 16'h0;
@@ -202,7 +398,8 @@ module tb_sys_top;
     send_frame(1'b0);
     wait_reply(got, valid);
     if (!(got && valid && reply_kind == 8'h02 && reply_sequence == host_sequence)) begin
-      $display("tb_sys_top: FAIL no reply to access of %h (got %0d valid %0d kind %h)", address, got, valid, reply_kind);
+      $display("tb_sys_top: FAIL no reply to access of %h (got %0d valid %0d kind %h) %s", address, got, valid,
+               reply_kind, frame_problem);
       failures++;
       status = 8'hFF;
       read_data = '0;
@@ -217,6 +414,177 @@ module tb_sys_top;
     return dut.registers.event_count[index];
   endfunction
 
+  function automatic logic [31:0] net_events(input int index);
+    return dut.network.counter[index];
+  endfunction
+
+  // Count cycles in which the readout port held a byte back
+  int readout_stalls = 0;
+  always @(posedge sys_clk) if (ro_valid && !ro_ready) readout_stalls++;
+
+  // ARP, IPv4 and UDP checks, the extension bus and the readout port
+  task automatic network_tests();
+    logic [31:0] value;
+    logic [7:0]  status;
+    logic        got, valid;
+    int          count_before;
+    int          executed_before;
+
+    // ARP request for the board's address, answered field by field
+    make_arp(host_a, board_ip, 16'h0001, 1'b0);
+    send_frame(1'b0);
+    wait_arp(2000, got);
+    check("ARP request answered", got);
+    check("ARP reply is a minimum frame with a good FCS", inspect_length == 72 && inspect_fcs_ok());
+    check("ARP reply from the board to the requester", inspect48(8) == host_a && inspect48(14) == board_mac &&
+          inspect16(20) == 16'h0806);
+    check("ARP reply hardware and protocol fields", inspect16(22) == 16'h0001 && inspect16(24) == 16'h0800 &&
+          inspect[26] == 8'd6 && inspect[27] == 8'd4 && inspect16(28) == 16'h0002);
+    check("ARP reply sender is the board", inspect48(30) == board_mac && inspect32(36) == board_ip);
+    check("ARP reply target is the requester", inspect48(40) == host_a && inspect32(46) == host_ip(host_a));
+    make_arp(host_b, board_ip, 16'h0001, 1'b1);
+    send_frame(1'b0);
+    wait_arp(2000, got);
+    check("unicast ARP request answered", got && inspect48(8) == host_b && inspect32(46) == host_ip(host_b));
+    make_arp(host_a, board_ip + 1, 16'h0001, 1'b0);
+    send_frame(1'b0);
+    wait_arp(1000, got);
+    check("ARP request for another address dropped", !got);
+    make_arp(host_a, board_ip, 16'h0002, 1'b0);
+    send_frame(1'b0);
+    wait_arp(1000, got);
+    check("ARP reply from a host dropped", !got);
+    check("two ARP replies counted", net_events(0) == 2);
+
+    // Datagrams that the board drops, each counted where it belongs
+    executed_before = events(3);
+    count_before    = net_events(1);
+    for (int fault = FAULT_IP_CHECKSUM; fault <= FAULT_UDP_LENGTH; fault++) begin
+      int counts [3];
+      for (int i = 0; i < 3; i++) counts[i] = net_events(1 + i);
+      begin_request(host_a, host_session, host_sequence, 1);
+      add_operation(8'h01, 16'h0001, 32'hDEAD_0000 + 32'(fault));
+      request_fault = fault;
+      send_frame(1'b0);
+      wait_reply(got, valid);
+      if (fault == FAULT_NO_CHECKSUM) begin
+        check("datagram without a UDP checksum executed", got && valid && reply_kind == 8'h02 &&
+              reply_sequence == host_sequence);
+        host_sequence++;
+        executed_before++;
+      end else begin
+        check($sformatf("datagram with fault %0d gets no reply", fault), !got);
+        check($sformatf("datagram with fault %0d counted", fault),
+              (fault == FAULT_UDP_CHECKSUM || fault == FAULT_UDP_LENGTH) ? net_events(2) == counts[1] + 1 :
+              fault == FAULT_PORT ? net_events(3) == counts[2] + 1 :
+              fault == FAULT_MAC ? net_events(1) == counts[0] && net_events(2) == counts[1] &&
+                                   net_events(3) == counts[2] :
+              net_events(1) == counts[0] + 1);
+      end
+    end
+    check("no dropped datagram executed", events(3) == executed_before);
+    register_access(1'b0, 16'h0001, 32'h0, value, status);
+    check("scratch holds the write of the datagram without a checksum", status == 0 && value == 32'hDEAD_0005);
+
+    // Board address register, and a reply that leaves from the new address
+    register_access(1'b0, 16'h0050, 32'h0, value, status);
+    check("board address at its reset value", status == 0 && value == 32'hC0A8_0164);
+    begin_request(host_a, host_session, host_sequence, 1);
+    add_operation(8'h01, 16'h0050, 32'hC0A8_01C8);
+    send_frame(1'b0);
+    board_ip = 32'hC0A8_01C8;
+    wait_reply(got, valid);
+    check("address write answered from the new address", got && valid && reply_status[0] == 0);
+    if (!valid) $display("tb_sys_top: reply fault: %s", frame_problem);
+    host_sequence++;
+    make_arp(host_a, 32'hC0A8_0164, 16'h0001, 1'b0);
+    send_frame(1'b0);
+    wait_arp(1000, got);
+    check("ARP for the old address dropped", !got);
+    make_arp(host_a, board_ip, 16'h0001, 1'b0);
+    send_frame(1'b0);
+    wait_arp(2000, got);
+    check("ARP for the new address answered", got && inspect32(36) == 32'hC0A8_01C8);
+    begin_request(host_a, host_session, host_sequence, 1);
+    add_operation(8'h01, 16'h0050, 32'hC0A8_0164);
+    send_frame(1'b0);
+    board_ip = 32'hC0A8_0164;
+    wait_reply(got, valid);
+    check("address restored", got && valid && reply_status[0] == 0);
+    host_sequence++;
+    register_access(1'b1, 16'h0051, 32'h0, value, status);
+    check("write to a network counter refused", status == 8'h01);
+    register_access(1'b0, 16'h0057, 32'h0, value, status);
+    check("unknown network address refused", status == 8'h01);
+
+    // Extension bus
+    register_access(1'b0, 16'h8010, 32'h0, value, status);
+    check("extension bus read", status == 0 && value == 32'h8E8E_8010);
+    count_before = ext_writes;
+    register_access(1'b1, 16'h8020, 32'h1234_5678, value, status);
+    check("extension bus write", status == 0 && ext_writes == count_before + 1);
+    register_access(1'b0, 16'h8100, 32'h0, value, status);
+    check("extension bus error passed on", status == 8'h01);
+    register_access(1'b0, 16'h8300, 32'h0, value, status);
+    check("silent extension address answers with an error", status == 8'h01);
+    register_access(1'b0, 16'h8010, 32'h0, value, status);
+    check("extension bus works after a silent address", status == 0 && value == 32'h8E8E_8010);
+
+    // Readout datagrams of map size, odd size, minimum and maximum
+    send_readout(792, 1, 792, 1'b1);
+    wait_readout(1);
+    check("map-sized readout datagram sent with its fields and checksums", readout_checked == 1 && readout_wrong == 0);
+    send_readout(473, 2, 473, 1'b1);
+    wait_readout(2);
+    check("odd-sized readout datagram", readout_checked == 2 && readout_wrong == 0);
+    send_readout(5, 3, 5, 1'b1);
+    wait_readout(3);
+    check("five-byte readout datagram padded", readout_checked == 3 && readout_wrong == 0 && readout_length == 72);
+    send_readout(1472, 4, 1472, 1'b1);
+    wait_readout(4);
+    check("1472-byte readout datagram", readout_checked == 4 && readout_wrong == 0);
+    count_before = readout_frames;
+    send_readout(100, 5, 101, 1'b0);
+    send_readout(1473, 6, 1473, 1'b0);
+    send_aborted(60, 7);
+    repeat (3000) @(posedge sys_clk);
+    check("readout datagrams with a wrong or excessive length or an abort discarded",
+          readout_frames == count_before && net_events(5) == 3);
+    check("four readout datagrams counted", net_events(4) == 4);
+
+    // Readout back to back with register traffic, so that both buffers fill and replies cut in
+    readout_stalls     = 0;
+    shortest_gap       = 100;
+    longest_reply_wait = 0;
+    burst_with_traffic(8, 792, 10, 1'b0);
+    wait_readout(12);
+    check("eight back-to-back readout datagrams sent in order", readout_checked == 12 && readout_wrong == 0);
+    check("readout port held back while both buffers were full", readout_stalls > 0);
+    check($sformatf("inter-frame gap of 12 cycles between back-to-back frames (shortest %0d)", shortest_gap),
+          shortest_gap == 12);
+    check($sformatf("replies waited at most %0d cycles behind map-sized packets", longest_reply_wait),
+          longest_reply_wait < 2500);
+
+    // Readout packets of 40 bytes are refilled before the transmitter chooses again, so one always
+    // waits, and replies must still cut in
+    longest_reply_wait = 0;
+    burst_with_traffic(40, 40, 30, 1'b0);
+    wait_readout(52);
+    check("40 short readout packets sent in order", readout_checked == 52 && readout_wrong == 0);
+    check($sformatf("replies waited at most %0d cycles behind short packets", longest_reply_wait),
+          longest_reply_wait < 800);
+    check($sformatf("gap of 17 cycles between 40-byte readout frames, %0d of them at least %0d cycles",
+                    short_gaps, shortest_short_gap), short_gaps >= 30 && shortest_short_gap == 17);
+
+    // A flood of ARP requests must not hold readout packets back
+    count_before = readout_checked;
+    burst_with_traffic(8, 100, 80, 1'b1);
+    check($sformatf("%0d of 8 readout packets sent during an ARP flood", readout_during_flood - count_before),
+          readout_during_flood - count_before >= 6);
+    wait_readout(60);
+    check("readout packets after the ARP flood complete and in order", readout_checked == 60 && readout_wrong == 0);
+  endtask
+
   logic [31:0] value;
   logic [7:0]  status;
   logic        got, valid;
@@ -225,6 +593,34 @@ module tb_sys_top;
   logic [15:0] old_session;
   int          resets_before [6];
   realtime     loss_time;
+  int          counters_base [8], counters_now [8], lock_base [8], seen_base [6];
+
+  // Read the lock-loss and reset counters, left PLL, right PLL, then bx, core, sclk_l, sclk_r, rx, sys
+  task automatic read_domain_counters();
+    logic [31:0] count;
+    logic [7:0]  answer;
+    for (int i = 0; i < 8; i++) begin
+      register_access(1'b0, 16'h0060 + 16'(i), 32'h0, count, answer);
+      if (answer != 0) $display("tb_sys_top: FAIL counter %0d read answered %0d", i, answer);
+      counters_now[i] = answer == 0 ? int'(count) : -1;
+    end
+  endtask
+
+  // Compare the reset counters with the resets the testbench saw since the base
+  task automatic check_reset_counts(input string when);
+    int seen [6];
+    seen[0] = bx_resets;
+    seen[1] = core_resets;
+    seen[2] = sclk_l_resets;
+    seen[3] = sclk_r_resets;
+    seen[4] = rx_resets;
+    seen[5] = sys_resets;
+    read_domain_counters();
+    for (int d = 0; d < 6; d++)
+      check($sformatf("%s: domain %0d reset count %0d, resets seen %0d", when, d,
+                      counters_now[d + 2] - counters_base[d + 2], seen[d] - seen_base[d]),
+            counters_now[d + 2] - counters_base[d + 2] == seen[d] - seen_base[d]);
+  endtask
 
   initial begin
     $display("tb_sys_top: start");
@@ -338,6 +734,19 @@ module tb_sys_top;
     check("64 operations answered", got && valid && reply_count == 64 && reply_data[63] == 32'h4A45_5431);
     host_sequence++;
 
+    network_tests();
+    // Start counting domain resets from here
+    read_domain_counters();
+    for (int i = 0; i < 8; i++) counters_base[i] = counters_now[i];
+    seen_base[0] = bx_resets;
+    seen_base[1] = core_resets;
+    seen_base[2] = sclk_l_resets;
+    seen_base[3] = sclk_r_resets;
+    seen_base[4] = rx_resets;
+    seen_base[5] = sys_resets;
+    check("lock-loss and reset counters read", counters_base[0] == 0 && counters_base[1] == 0 &&
+          counters_base[7] == 0);
+
     // Targets in the other domains
     register_access(1'b1, 16'h1002, 32'hC0DE_0002, value, status);
     register_access(1'b0, 16'h1002, 32'h0, value, status);
@@ -387,16 +796,12 @@ module tb_sys_top;
     // Receive reset alone while a frame is arriving
     resets_before[1] = core_resets;
     resets_before[5] = sys_resets;
-    fork
-      begin
-        begin_request(host_a, host_session, host_sequence, 1);
-        add_operation(8'h01, 16'h0010, 32'h10);
-        send_frame(1'b0);
-        begin_request(host_a, host_session, host_sequence + 1, 1);
-        add_operation(8'h00, 16'h0000, 32'h0);
-        send_frame(1'b0);
-      end
-    join
+    begin_request(host_a, host_session, host_sequence, 1);
+    add_operation(8'h01, 16'h0010, 32'h10);
+    send_frame(1'b0);
+    begin_request(host_a, host_session, host_sequence + 1, 1);
+    add_operation(8'h00, 16'h0000, 32'h0);
+    send_frame(1'b0);
     repeat (400) @(posedge sys_clk);
     host_sequence++;
     check("rx reset alone", rx_resets > 0 && core_resets == resets_before[1] && sys_resets == resets_before[5]);
@@ -449,6 +854,24 @@ module tb_sys_top;
     register_access(1'b0, 16'h1002, 32'h0, value, status);
     check("core access works after the clock returned", status == 0);
 
+    // Lose the lock of each PLL alone, and count it against that PLL only
+    for (int p = 0; p < 2; p++) begin
+      read_domain_counters();
+      for (int i = 0; i < 8; i++) lock_base[i] = counters_now[i];
+      if (p == 0) drop_left = 1'b1;
+      else        drop_right = 1'b1;
+      wait (rst_core && rst_bx && rst_sclk_l && rst_sclk_r);
+      #500;
+      drop_left  = 1'b0;
+      drop_right = 1'b0;
+      wait (!rst_core && !rst_bx && !rst_sclk_l && !rst_sclk_r);
+      repeat (10) @(posedge sys_clk);
+      read_domain_counters();
+      check($sformatf("lock loss of PLL %0d counted against it alone", p),
+            counters_now[0] - lock_base[0] == (p == 0) && counters_now[1] - lock_base[1] == (p == 1));
+    end
+    check_reset_counts("after the lock losses");
+
     // Sys reset: the session changes and a retry of the last request does not execute again
     resets_before[1] = core_resets;
     resets_before[0] = bx_resets;
@@ -456,6 +879,8 @@ module tb_sys_top;
     register_access(1'b1, 16'h0010, 32'h20, value, status);
     check("sys reset write answered before the reset", status == 0);
     wait (rst_sys);
+    #1;
+    check("readout port refuses bytes during the sys reset", !ro_ready);
     wait (!rst_sys);
     executed_before = 0;
     begin_request(host_a, old_session, host_sequence - 1, 1);
@@ -490,6 +915,9 @@ module tb_sys_top;
     register_access(1'b0, 16'h1002, 32'h0, value, status);
     check("core access after the sys reset", status == 0);
     check("sys reset left bx and core running", core_resets == resets_before[1] && bx_resets == resets_before[0]);
+    check_reset_counts("after the sys resets");
+    check("counters kept through the sys resets", counters_now[0] == 1 && counters_now[1] == 1 &&
+          counters_now[7] - counters_base[7] == 2);
 
     if (failures == 0) $display("tb_sys_top: PASSED");
     else               $display("tb_sys_top: FAILED with %0d errors", failures);
