@@ -16,12 +16,13 @@ TB_RTL = rtl/pkg/jet_pkg.sv $(wildcard rtl/pkg/regmap_pkg.sv) \
          $(call tb_area,CONE,cone) $(call tb_area,CORE,core) $(call tb_area,TOP,top)
 TB_MODELS  := $(sort $(wildcard sim/primitives/*.sv))
 TB_SOURCES := tb/top/tb_lane_driver.sv tb/top/tb_top.sv
-TB_HARNESS := tb/top/harness.cpp tb/top/bench.cpp
+TB_HARNESS := tb/top/harness.cpp tb/top/bench.cpp tb/top/host.cpp tb/top/readout_check.cpp
+TB_HEADERS := tb/top/bench.hpp tb/top/host.hpp tb/top/readout_check.hpp
 TB_DEFINES ?=
 
 .PHONY: sim-build sim-short sim-long sim-faults sim-scenarios
 
-$(TB_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) tb/top/bench.hpp $(MODEL_LIB)
+$(TB_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) $(TB_HEADERS) $(MODEL_LIB)
 	@test -f rtl/top/jet_top.sv || test -n "$(RTL_TOP)" || { echo "sim-build: rtl/top/jet_top.sv does not exist"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "sim-build: verilating tb_top on $(words $(TB_RTL)) design files, log in $(TB_BUILD)/build.log"
@@ -43,23 +44,42 @@ sim-short: $(TB_BINARY)
 	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs $(TB_JOBS) --known $(TB_MISSES) \
 	  --logs $(TB_BUILD)/short $(sort $(wildcard $(TB_CASES)/short_*.scn))
 
-# long run at the highest occupancy, outside CI
-TB_LONG_FRAMES ?= 2000
+# long run at the highest occupancy, outside CI; TB_LONG_READOUT=0 drops the steps on
+# the units that are not built yet and keeps the accepts with readout disabled
+TB_LONG_FRAMES ?= 11200
+TB_LONG_READOUT ?= 1
 
 sim-long: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/long
-	@sed "s/^frames .*/frames $(TB_LONG_FRAMES)/" $(TB_CASES)/long_max_occupancy.scn > $(TB_BUILD)/long/long.scn
-	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs 1 --known $(TB_MISSES) --rate \
+	@sed "s/^frames .*/frames $(TB_LONG_FRAMES)/" $(TB_CASES)/long_max_occupancy.scn \
+	  | { if [ "$(TB_LONG_READOUT)" = 0 ]; then grep -vE "^(ip|arp|readout)( |$$)"; else cat; fi; } > $(TB_BUILD)/long/long.scn
+	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs 1 --known $(TB_MISSES) --rate --timeout 21600 \
 	  --logs $(TB_BUILD)/long $(TB_BUILD)/long/long.scn
 
 # planted checker faults, each run must fail, outside CI
 sim-faults: $(TB_BINARY)
 	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs $(TB_JOBS) --faults --logs $(TB_BUILD)/faults \
 	  $(addprefix $(TB_CASES)/,short_back_to_back.scn short_guard_band.scn short_reset_core.scn short_clock_return.scn \
-	    short_ethernet_registers.scn short_isolated_seeds.scn)
+	    short_ethernet_registers.scn short_isolated_seeds.scn short_full_tables.scn short_stall_full_tables.scn \
+	    short_accepts.scn short_two_stalls.scn)
 
 # rewrite the committed scenarios from their generator
 sim-scenarios:
 	$(PYTHON) tb/top/make_scenarios.py $(TB_CASES)
 
 TEST_STEPS += sim-build sim-short
+
+# host and readout checker against datagrams built from the model, with planted errors
+TB_HOST_TEST := $(TB_BUILD)/host_test
+
+$(TB_HOST_TEST): tb/top/host_test.cpp tb/top/host.cpp tb/top/readout_check.cpp tb/top/host.hpp \
+                 tb/top/readout_check.hpp $(MODEL_LIB)
+	@mkdir -p $(@D)
+	@$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/include -o $@ tb/top/host_test.cpp tb/top/host.cpp \
+	  tb/top/readout_check.cpp $(MODEL_LIB)
+
+sim-host-test: $(TB_HOST_TEST)
+	@$(TB_HOST_TEST)
+
+.PHONY: sim-host-test
+TEST_STEPS += sim-host-test

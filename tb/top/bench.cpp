@@ -53,7 +53,8 @@ std::pair<int, int> lanes_of(const std::string& name)
 // Register addresses by name, from the register files of every area
 bool Bench::load_registers(const std::string& folder)
 {
-    const char* const files[] = {"sys", "lane", "seed", "core", "cone"};
+    // the files of the event buffer, readout and flash are read when they exist
+    const char* const files[] = {"sys", "lane", "seed", "core", "cone", "evb", "readout", "flash"};
     for (const char* area : files) {
         std::ifstream in(folder + "/" + area + ".csv");
         std::string line;
@@ -91,6 +92,20 @@ uint32_t Bench::address(const std::string& name) const
 
 Bench::Bench()
 {
+    host_.fail = [this](const std::string& message) { fail(message); };
+    host_.on_register_reply = [this](const std::vector<uint8_t>& payload) { replies_.push_back(payload); };
+    host_.on_readout = [this](const std::vector<uint8_t>& payload) {
+        if (!readout_on_)
+            fail("readout datagram while the readout is not enabled");
+        else
+            readout_.datagram(payload, edges_.empty() ? 0 : edges_.back());
+    };
+    host_.on_arp_reply = [this](const Mac& mac) {
+        arp_answered_ = true;
+        std::printf("tb_top: %s ARP reply from %s\n", name_.c_str(), mac_text(mac).c_str());
+    };
+    readout_.fail = [this](const std::string& message) { fail(message); };
+    readout_.note = [this](const std::string& message) { std::printf("tb_top: %s %s\n", name_.c_str(), message.c_str()); };
     mode_.fill(LaneMode::kNormal);
     unsure_.fill(true);
     cable_.fill(40000.0);
@@ -441,6 +456,9 @@ void Bench::parse_line(const std::vector<std::string>& w)
             ethernet_step(key, {}, resend, false, 0, 0, false);
             return true;
         }, key);
+    } else if (key == "transport" || key == "ip" || key == "arp" || key == "readout" || key == "accept" ||
+               key == "accept_count" || key == "busy_seen" || key == "accept_next") {
+        host_step(w);
     } else if (key == "load_calibration") {
         need(2);
         jetmodel::CalTable table = table_of(w);
@@ -494,6 +512,28 @@ void Bench::parse_line(const std::vector<std::string>& w)
                 bunch_frames_[l] = count;
             return true;
         }, "bunch counter errors");
+    } else if (key == "stall") {
+        if (w.size() != 4 && w.size() != 7)
+            throw std::runtime_error("stall takes one or two groups of lane, slot and cycles");
+        std::vector<Stall> requests;
+        for (size_t i = 1; i + 2 < w.size(); i += 3) {
+            auto range = lanes_of(w[i]);
+            Stall request;
+            request.lane = range.first;
+            request.slot = int(number(w[i + 1]));
+            request.cycles = int(number(w[i + 2]));
+            if (range.first != range.second || request.slot < 1 || request.slot > jetmodel::kSlotCrc ||
+                request.cycles < 1 || request.cycles > 255)
+                throw std::runtime_error("a stall takes one lane, a slot from 1 to 67 and 1 to 255 cycles");
+            if (!requests.empty() && (request.slot < requests[0].slot + requests[0].cycles / 2 + 2 ||
+                                      request.lane == requests[0].lane))
+                throw std::runtime_error("the second stall must be on another lane and start after the first ends");
+            requests.push_back(request);
+        }
+        action([this, requests]() {
+            stalls_.push_back(requests);
+            return true;
+        }, "stall");
     } else if (key == "disable" || key == "enable") {
         need(2);
         auto range = lanes_of(w[1]);
@@ -588,6 +628,15 @@ void Bench::parse_line(const std::vector<std::string>& w)
             late_count.compare = true;
             late_count.expect = 0;
             late_count.what = "late decision count";
+            auto waits = std::make_shared<int>(0);
+            Op readout;
+            readout.kind = Op::kAction;
+            readout.what = "readout drain";
+            // wait up to 2 ms, one crossing per poll, for the accepted events to leave
+            readout.action = [this, waits]() {
+                accept_rate_ = 0;
+                return readout_.waiting() == 0 || ++*waits > 80000;
+            };
             Op finish;
             finish.kind = Op::kAction;
             finish.what = "final checks";
@@ -595,9 +644,11 @@ void Bench::parse_line(const std::vector<std::string>& w)
                 for (auto& frame : frames_)
                     if (frame->checked && !frame->exempt && !frame->decided)
                         fail(frame_name(*frame) + " never got a decision");
+                readout_.finish();
                 return true;
             };
             ops_.push_front(finish);
+            ops_.push_front(readout);
             ops_.push_front(late_count);
             ops_.push_front(late_flag);
             ops_.push_front(drain);
@@ -1180,6 +1231,11 @@ void Bench::bunch_edge(double now)
 
     if (in_reset_[kBx] && pin_last_ != 0)
         fail("decision pins not 0x0000 while bx is in reset");
+    if (accept_start_ >= 0) {
+        ++pin_crossings_;
+        busy_crossings_ += (pin_last_ & 0x8000) != 0;
+        readout_.expire(now, 2.0e9);
+    }
 
     schedule(edge);
     check_missing(edge);
@@ -1228,6 +1284,25 @@ void Bench::schedule(int64_t edge)
             state = LaneState::kDown;
         }
         sent->lane_state[l] = state;
+    }
+
+    // a stall past the deskew time-out takes the lane out of the frame
+    sent->traced = trace_next_;
+    trace_next_ = false;
+    if (!stalls_.empty()) {
+        sent->stalls = stalls_.front();
+        stalls_.pop_front();
+        sent->traced = true;
+        trace_next_ = true;
+        for (const Stall& request : sent->stalls) {
+            LaneState& state = sent->lane_state[request.lane];
+            if (state == LaneState::kGood || state == LaneState::kCrcError) {
+                if (request.cycles >= kDeskewTimeout + 4)
+                    state = LaneState::kStalled;
+                else if (request.cycles > kDeskewTimeout - 3)
+                    state = LaneState::kUnsure;
+            }
+        }
     }
     // a frame that no lane is expected to carry may never reach the core
     bool carried = false;
@@ -1337,7 +1412,7 @@ std::string Bench::frame_name(const SentFrame& frame) const
     return text;
 }
 
-void Bench::frame_start(int slot, int bunch, double now)
+int Bench::frame_start(int slot, int bunch, double now)
 {
     int64_t edge = crossing_of(now);
     SentFrame* match = nullptr;
@@ -1355,11 +1430,29 @@ void Bench::frame_start(int slot, int bunch, double now)
             std::snprintf(text, sizeof text, "frame start with bunch %d matches no frame sent", bunch);
             fail(text);
         }
-        return;
+        return 0;
     }
     match->started = true;
     match->slot = slot;
     slot_frame_[slot] = match;
+    if (match->stalls.empty())
+        return 0;
+    const Stall& first = match->stalls[0];
+    match->stalls_started = 1;
+    return first.lane | first.slot << 8 | first.cycles << 16;
+}
+
+// Report a stall, and give the next stall of the same frame when one ends
+int Bench::stall(int lane, int held, double now)
+{
+    SentFrame* frame = column_frame_;
+    std::printf("tb_top: %s lane %d %s at %.3f us%s%s\n", name_.c_str(), lane,
+                held ? "stalls at the deskew" : "delivers again", now * 1e-6, frame ? " in " : "",
+                frame ? frame_name(*frame).c_str() : "");
+    if (held || !frame || frame->stalls_started >= frame->stalls.size())
+        return 0;
+    const Stall& next = frame->stalls[frame->stalls_started++];
+    return next.lane | next.slot << 8 | next.cycles << 16;
 }
 
 void Bench::column(int phi, const uint32_t* raw, double now)
@@ -1396,7 +1489,8 @@ void Bench::frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismat
                 state = LaneState::kCrcError;
             if (state == LaneState::kGood && flagged)
                 fail(frame_name(frame) + ": lane " + std::to_string(l) + " flagged in error");
-            if ((state == LaneState::kCrcError || state == LaneState::kDown) && !flagged)
+            if ((state == LaneState::kCrcError || state == LaneState::kDown || state == LaneState::kStalled) &&
+                !flagged)
                 fail(frame_name(frame) + ": lane " + std::to_string(l) + " not flagged in error");
         }
         if (mismatch && !frame.expect_mismatch)
@@ -1405,6 +1499,26 @@ void Bench::frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismat
             fail(frame_name(frame) + ": bunch-counter mismatch not flagged");
         if (!stamp_valid)
             fail(frame_name(frame) + ": stamp not valid");
+    }
+
+    // the stalls of one frame may delay it by one deskew time-out in all
+    if (strict && frame.last_column_time >= 0) {
+        double column = position_of(frame.last_column_time) - double(frame.send_edge);
+        bool early_stall = false;
+        for (const Stall& stall : frame.stalls)
+            early_stall |= stall.slot <= jetmodel::kSlotTower0 + kPhiCols - 1;
+        if (!early_stall) {
+            normal_column_ = column;
+        } else if (normal_column_ >= 0) {
+            double delay = (column - normal_column_) * kBunchPeriod / kCorePeriod;
+            double limit = kDeskewTimeout + 3 - (fault_ == "stall_sum" ? 6 : 0);
+            if (delay > limit) {
+                char text[160];
+                std::snprintf(text, sizeof text, ": stalls delayed column 63 by %.1f core cycles, more than one deskew "
+                              "time-out", delay);
+                fail(frame_name(frame) + text);
+            }
+        }
     }
 
     expect_timing(frame);
@@ -1465,6 +1579,11 @@ void Bench::compute_model(SentFrame& frame)
             input.raw[l].fill(0);
         } else if (state == LaneState::kUnsure) {
             input.raw[l] = frame.column_raw[l];
+        } else if (state == LaneState::kStalled && fault_ != "stall") {
+            for (const Stall& stall : frame.stalls)
+                if (stall.lane == l)
+                    for (int phi = std::max(0, stall.slot - jetmodel::kSlotTower0); phi < kPhiCols; ++phi)
+                        input.raw[l][phi] = 0;
         }
         if (fault_ == "raw" && l == 9)
             input.raw[l][33] ^= 0x100;
@@ -1553,6 +1672,8 @@ void Bench::check_jets(SentFrame& frame)
 
 void Bench::decision_write(int word, int stamp_valid, double now)
 {
+    double previous_write = last_write_time_;
+    last_write_time_ = now;
     if (awaiting_write_.empty())
         return;
     SentFrame& frame = *awaiting_write_.front();
@@ -1569,15 +1690,43 @@ void Bench::decision_write(int word, int stamp_valid, double now)
         fail(frame_name(frame) + text);
     }
 
-    // the specification's schedule puts the decision into the FIFO by column 63 + 180 cycles
+    // The schedule puts the decision into the FIFO by column 63 + 182 cycles,
+    // or by 168 cycles after the decision before when the engines still held
+    // that frame. Such a carried delay and the frame's own stall before column
+    // 63 must stay within one deskew time-out together.
     if (frame.last_column_time >= 0) {
         int cycles = int(std::lround((now - frame.last_column_time) / kCorePeriod));
+        int schedule = kScheduleCycles - (fault_ == "schedule" ? 60 : 0);
+        int carry = kCarryCycles - (fault_ == "schedule" ? 60 : 0);
+        double after_previous = previous_write < 0 ? 1e9 : (now - previous_write) / kCorePeriod;
         stats_.schedule_max = std::max(stats_.schedule_max, cycles);
-        if (cycles > kScheduleCycles || (fault_ == "schedule" && cycles > kScheduleCycles - 60)) {
-            char text[120];
-            std::snprintf(text, sizeof text, ": decision into the FIFO %d core cycles after column 63, limit %d",
-                          cycles, kScheduleCycles);
+        if (cycles > schedule && after_previous > carry + 0.5) {
+            char text[200];
+            std::snprintf(text, sizeof text,
+                          ": decision into the FIFO %d core cycles after column 63 and %.0f after the decision "
+                          "before, limits %d and %d",
+                          cycles, after_previous, schedule, carry);
             fail(frame_name(frame) + text);
+        } else if (cycles > schedule) {
+            double own = 0;
+            if (normal_column_ >= 0) {
+                double column = position_of(frame.last_column_time) - double(frame.send_edge);
+                own = std::max(0.0, (column - normal_column_) * kBunchPeriod / kCorePeriod);
+            }
+            double carried = cycles - schedule + own;
+            stats_.carried_frames++;
+            stats_.carried_max = std::max(stats_.carried_max, carried);
+            std::printf("tb_top: %s %s waited for the engines, decision into the FIFO %d core cycles after column 63 "
+                        "and %.0f after the decision before, %.1f beyond the schedule with its own stall\n",
+                        name_.c_str(), frame_name(frame).c_str(), cycles, after_previous, carried);
+            if (carried > kDeskewTimeout + 3) {
+                char text[200];
+                std::snprintf(text, sizeof text,
+                              ": decision into the FIFO %d core cycles after column 63, %.1f beyond the schedule with "
+                              "its own stall, more than one deskew time-out",
+                              cycles, carried);
+                fail(frame_name(frame) + text);
+            }
         }
     }
     if (!stamp_valid)
@@ -1591,6 +1740,21 @@ void Bench::decision_write(int word, int stamp_valid, double now)
         double edge_time = edges_.back() + double(target - last) * period_now();
         double slack = (edge_time - now) / kCorePeriod;
         stats_.slack_min = std::min(stats_.slack_min, slack);
+        if (frame.traced) {
+            std::printf("tb_top: %s %s: column 63 %.2f crossings after the header left, decision FIFO write %.0f core "
+                        "cycles after column 63, slack %.1f core cycles, decision crossing %lld\n",
+                        name_.c_str(), frame_name(frame).c_str(),
+                        frame.last_column_time < 0 ? -1.0 : position_of(frame.last_column_time) - frame.send_edge,
+                        frame.last_column_time < 0 ? -1.0 : (now - frame.last_column_time) / kCorePeriod, slack,
+                        (long long)frame.decision_edge);
+        }
+        double floor = fault_ == "slack_floor" ? kSlackMin + 20 : kSlackMin;
+        if (slack >= 0 && slack < floor) {
+            char text[160];
+            std::snprintf(text, sizeof text, ": decision slack %.1f core cycles, below the %.1f that every frame needs",
+                          slack, floor);
+            fail(frame_name(frame) + text);
+        }
         if (slack < 0) {
             char text[200];
             std::snprintf(text, sizeof text,
@@ -1694,6 +1858,8 @@ void Bench::match_decision(int value, double t, int64_t edge, double output_dela
     SentFrame& frame = *match;
     frame.decided = true;
     frame.decided_edge = edge;
+    frame.driven = value;
+    offer(frame, value, edge, t);
     if (!frame.checked || frame.exempt) {
         ++stats_.decisions_unchecked;
         return;
@@ -1786,6 +1952,12 @@ void Bench::reset(int domain, int asserted, double now)
     }
 
     int64_t edge = crossing_of(now);
+    if (domain == kSys)
+        readout_.sys_reset();
+    if (domain == kBx) {
+        readout_.bx_reset();
+        accept_edges_.clear();
+    }
     if (domain == kBx || domain == kCore) {
         holding_exempt_ = true;
         for (auto& frame : frames_)
@@ -1812,23 +1984,10 @@ void Bench::reset(int domain, int asserted, double now)
 
 namespace {
 
-const uint8_t kBoardMac[6] = {0x02, 0x00, 0x00, 0x00, 0x00, 0x01};
-const uint8_t kHostMac[6] = {0x02, 0x00, 0x00, 0x00, 0x00, 0xAA};
 constexpr uint16_t kMagic = 0x4A54;
 constexpr int kKindRequest = 1;
 constexpr int kKindReply = 2;
 constexpr int kKindStale = 3;
-
-uint32_t crc32(const std::vector<uint8_t>& bytes, size_t first, size_t count)
-{
-    uint32_t crc = 0xFFFFFFFF;
-    for (size_t i = first; i < first + count; ++i) {
-        crc ^= bytes[i];
-        for (int b = 0; b < 8; ++b)
-            crc = (crc >> 1) ^ (0xEDB88320u & (0u - (crc & 1u)));
-    }
-    return ~crc;
-}
 
 void put16(std::vector<uint8_t>& bytes, uint32_t value)
 {
@@ -1876,23 +2035,16 @@ std::vector<uint8_t> Bench::request(const std::vector<Transfer>& transfers, uint
     return payload;
 }
 
-// Queue one frame to the board: preamble, addresses, EtherType, payload padded
-// to the minimum length, FCS, then the inter-frame gap
+// Queue one transport request to the board, raw or in UDP as the host is set
 void Bench::send_frame(const std::vector<uint8_t>& payload)
 {
-    std::vector<uint8_t> frame(kBoardMac, kBoardMac + 6);
-    frame.insert(frame.end(), kHostMac, kHostMac + 6);
-    put16(frame, 0x88B5);
-    frame.insert(frame.end(), payload.begin(), payload.end());
-    while (frame.size() < 60)
-        frame.push_back(0);
-    uint32_t fcs = crc32(frame, 0, frame.size());
-    for (int i = 0; i < 4; ++i)
-        frame.push_back(uint8_t(fcs >> (8 * i)));
-    for (int i = 0; i < 7; ++i)
-        rgmii_out_.push_back(0x55);
-    rgmii_out_.push_back(0xD5);
-    for (uint8_t byte : frame)
+    send_wire(host_.transport_frame(payload));
+}
+
+// Queue one frame with its preamble and FCS, then the inter-frame gap
+void Bench::send_wire(const std::vector<uint8_t>& frame)
+{
+    for (uint8_t byte : wire_bytes(frame))
         rgmii_out_.push_back(byte);
     for (int i = 0; i < 12; ++i)
         rgmii_out_.push_back(-1);
@@ -1934,17 +2086,17 @@ void Bench::rgmii_transmit(int rising, int control, int data)
         }
         ++start;
         size_t length = bytes.size() - start - 4;
-        uint32_t fcs = crc32(bytes, start, length);
+        uint32_t fcs = ethernet_crc(bytes, start, length);
         uint32_t sent = get32({bytes[start + length + 3], bytes[start + length + 2], bytes[start + length + 1],
                                bytes[start + length]}, 0);
         if (fcs != sent) {
             fail("Ethernet frame from the board with a bad FCS");
             return;
         }
-        if (!std::equal(kHostMac, kHostMac + 6, bytes.begin() + long(start)) ||
-            get16(bytes, start + 12) != 0x88B5)
-            return;
-        replies_.emplace_back(bytes.begin() + long(start) + 14, bytes.begin() + long(start + length));
+        std::vector<uint8_t> answer;
+        host_.receive(std::vector<uint8_t>(bytes.begin() + long(start), bytes.begin() + long(start + length)), &answer);
+        if (!answer.empty())
+            send_wire(answer);
         return;
     }
     if (rgmii_low_ >= 0 && control) {
@@ -2046,6 +2198,276 @@ void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfe
 }
 
 // ---------------------------------------------------------------------------
+// host of the new units: addresses, ARP, readout registers, accepts
+
+namespace {
+
+// registers of the new units that the host writes, by the names of their register files
+const char* const kBoardIp = "SYS_IP_ADDRESS";
+const char* const kAcceptLatency = "DEC_ACCEPT_LATENCY";
+const char* const kReadoutEnable = "READOUT_ENABLE";
+const char* const kReadoutMacHigh = "READOUT_HOST_MAC_HIGH";
+const char* const kReadoutMacLow = "READOUT_HOST_MAC_LOW";
+const char* const kReadoutIp = "READOUT_HOST_IP";
+const char* const kReadoutHostPort = "READOUT_HOST_PORT";
+const char* const kReadoutDivider = "READOUT_MAP_DIVIDER";
+
+uint32_t ip_of(const std::string& text)
+{
+    unsigned a = 0, b = 0, c = 0, d = 0;
+    char tail = 0;
+    if (std::sscanf(text.c_str(), "%u.%u.%u.%u%c", &a, &b, &c, &d, &tail) != 4 || a > 255 || b > 255 || c > 255 ||
+        d > 255)
+        throw std::runtime_error("bad IPv4 address " + text);
+    return a << 24 | b << 16 | c << 8 | d;
+}
+
+}  // namespace
+
+void Bench::host_step(const std::vector<std::string>& w)
+{
+    const std::string& key = w[0];
+    auto need = [&](size_t count) {
+        if (w.size() < count)
+            throw std::runtime_error("'" + key + "' needs " + std::to_string(count - 1) + " arguments");
+    };
+    auto action = [&](std::function<bool()> body, const std::string& what) {
+        Op op;
+        op.kind = Op::kAction;
+        op.action = std::move(body);
+        op.what = what;
+        ops_.push_back(std::move(op));
+    };
+    // a register of a unit that is not built yet fails the step when it runs
+    auto write = [this](const char* name, uint32_t data, const std::string& what) {
+        if (!registers_.count(name)) {
+            fail(std::string("register ") + name + " is not in doc/registers, so the step '" + what +
+                 "' cannot run and the scenario ends");
+            finished_ = true;
+            return;
+        }
+        add_register(true, registers_.at(name), data, what, true);
+    };
+
+    if (key == "transport") {
+        need(2);
+        if (w[1] != "udp" && w[1] != "raw")
+            throw std::runtime_error("transport is udp or raw");
+        bool udp = w[1] == "udp";
+        action([this, udp]() {
+            host_.udp = udp;
+            std::printf("tb_top: %s register transport %s\n", name_.c_str(), udp ? "in UDP to port 50001" :
+                                                                                     "in 0x88B5 frames");
+            return true;
+        }, "transport");
+    } else if (key == "ip") {
+        need(3);
+        uint32_t board = ip_of(w[1]);
+        uint32_t host = ip_of(w[2]);
+        action([this, write, board, host]() {
+            host_.board_ip = board;
+            host_.host_ip = host;
+            write(kBoardIp, board, "board address");
+            return true;
+        }, "ip");
+    } else if (key == "arp") {
+        auto polls = std::make_shared<int>(-1);
+        action([this, polls]() {
+            if (*polls < 0) {
+                arp_answered_ = false;
+                send_wire(host_.arp_frame(false, Mac{}, host_.board_ip));
+                *polls = 0;
+            }
+            if (arp_answered_)
+                return true;
+            if (++*polls > 400) {
+                fail("no ARP reply for " + ip_text(host_.board_ip) + ", so the scenario ends");
+                finished_ = true;
+                return true;
+            }
+            return false;
+        }, "arp");
+    } else if (key == "readout") {
+        need(2);
+        uint32_t port = number(w[1]);
+        uint32_t divider = w.size() > 2 ? number(w[2]) : 10;
+        action([this, write, port, divider]() {
+            host_.host_readout_port = uint16_t(port);
+            readout_.map_divider = divider;
+            readout_on_ = true;
+            const Mac& mac = host_.host_mac;
+            write(kReadoutEnable, 1, "readout enable");
+            write(kReadoutDivider, divider, "map divider");
+            write(kReadoutHostPort, port, "readout port");
+            write(kReadoutIp, host_.host_ip, "readout address");
+            write(kReadoutMacLow, uint32_t(mac[2]) << 24 | mac[3] << 16 | mac[4] << 8 | mac[5], "readout MAC");
+            write(kReadoutMacHigh, uint32_t(mac[0]) << 8 | mac[1], "readout MAC");
+            return true;
+        }, "readout");
+    } else if (key == "accept_count") {
+        need(2);
+        Op op;
+        op.kind = Op::kRegister;
+        op.address = address(w[1]);
+        op.what = "accept count " + w[1];
+        op.on_read = [this](uint32_t value) {
+            uint32_t expect = uint32_t(accepts_driven_) + (fault_ == "accept_count" ? 1 : 0);
+            if (value != expect)
+                fail(current_.what + ": read " + std::to_string(value) + ", expected " + std::to_string(expect) +
+                     " from the accepts the testbench drove");
+            else
+                std::printf("tb_top: %s %u accepts counted by the board\n", name_.c_str(), value);
+        };
+        ops_.push_back(op);
+    } else if (key == "accept_next") {
+        need(2);
+        int offset = w[1] == "none" ? 36 : int(std::stoi(w[1]));
+        int count = w.size() > 2 ? int(number(w[2])) : 1;
+        if (offset < -1 || (offset > 1 && offset != 36))
+            throw std::runtime_error("accept_next takes an offset of -1, 0, 1 or none");
+        action([this, offset, count]() {
+            for (int i = 0; i < count; ++i)
+                placed_.push_back(offset);
+            return true;
+        }, "accept next");
+    } else if (key == "busy_seen") {
+        action([this]() {
+            if (busy_crossings_ == 0)
+                fail("busy was never seen at the decision pins");
+            else
+                std::printf("tb_top: %s busy seen in %ld crossings\n", name_.c_str(), busy_crossings_);
+            return true;
+        }, "busy seen");
+    } else if (key == "accept") {
+        need(2);
+        double rate = std::stod(w[1]) * 1.0e3;
+        int latency = w.size() > 2 ? int(number(w[2])) : 1;
+        if (latency < 1 || latency > 128)
+            throw std::runtime_error("accept latency is 1 to 128");
+        action([this, write, rate, latency]() {
+            accept_rate_ = rate;
+            if (latency != accept_latency_)
+                write(kAcceptLatency, uint32_t(latency), "accept latency");
+            accept_latency_ = latency;
+            if (accept_start_ < 0) {
+                accept_start_ = edges_.back();
+                wire_start_ = host_.stats.wire_bytes;
+            }
+            std::printf("tb_top: %s accepts at %.1f kHz with a latency of %d crossings from %.3f us\n", name_.c_str(),
+                        rate * 1e-3, latency, edges_.back() * 1e-6);
+            return true;
+        }, "accept");
+    }
+}
+
+// Accept a driven decision at the set mean rate, never one driven with busy
+void Bench::offer(SentFrame& frame, int value, int64_t edge, double t)
+{
+    if (accept_start_ < 0 && placed_.empty())
+        return;
+    ++offered_;
+
+    // a placed accept: in the window, one crossing off it, or in a crossing without a decision
+    if (!placed_.empty() && !(value & 0x8000) && frame.checked && !frame.exempt && frame.model_ready) {
+        int offset = placed_.front();
+        placed_.pop_front();
+
+        // the pins are seen at the next bunch-clock edge, so an accept can be placed from d + 1 on
+        if (edge + accept_latency_ + offset < int64_t(edges_.size()) - 1) {
+            fail("an accept one crossing before the window needs an accept latency of 2 or more");
+            return;
+        }
+        accept_edges_.push_back(edge + accept_latency_ + offset);
+        std::sort(accept_edges_.begin(), accept_edges_.end());
+        std::printf("tb_top: %s accept %s for %s\n", name_.c_str(),
+                    offset == 0 ? "in the window" : offset == 36 ? "in a crossing without a decision" :
+                    offset < 0 ? "one crossing before the window" : "one crossing after the window",
+                    frame_name(frame).c_str());
+        if (offset == 0 && !readout_on_)
+            readout_.skipped();
+        if (offset != 0 || !readout_on_)
+            return;
+        AcceptedEvent event;
+        event.name = frame_name(frame);
+        event.frame = frame.frame;
+        event.frame.raw = frame.column_raw;
+        event.status.lane_error_mask = frame.lane_error;
+        event.status.bunch_mismatch = frame.expect_mismatch;
+        event.result = frame.model;
+        event.driven = uint16_t(value);
+        event.decision_edge = edge;
+        event.accept_time = t;
+        readout_.accepted(std::move(event));
+        return;
+    }
+    if (accept_rate_ <= 0) {
+        last_offer_ = -1;
+        return;
+    }
+    double interval = last_offer_ < 0 ? 0 : t - last_offer_;
+    last_offer_ = t;
+    if (value & 0x8000) {
+        ++busy_decisions_;
+        return;
+    }
+    double chance = std::min(1.0, accept_rate_ * interval * 1.0e-12);
+    if (std::uniform_real_distribution<double>(0, 1)(accept_random_) >= chance)
+        return;
+    if (!frame.checked || frame.exempt || !frame.model_ready)
+        return;
+    accept_edges_.push_back(edge + accept_latency_);
+
+    // while readout is disabled an accepted event is freed without being sent
+    if (!readout_on_) {
+        readout_.skipped();
+        return;
+    }
+    AcceptedEvent event;
+    event.name = frame_name(frame);
+    event.frame = frame.frame;
+    event.frame.raw = frame.column_raw;
+    event.status.lane_error_mask = frame.lane_error;
+    event.status.bunch_mismatch = frame.expect_mismatch;
+    event.result = frame.model;
+    event.driven = uint16_t(value);
+    event.decision_edge = edge;
+    event.accept_time = t;
+    readout_.accepted(std::move(event));
+}
+
+// The accept pin for the crossing that starts now
+int Bench::accept_pin(double now)
+{
+    int64_t edge = int64_t(edges_.size()) - 1;
+    while (!accept_edges_.empty() && accept_edges_.front() < edge)
+        accept_edges_.pop_front();
+    if (accept_edges_.empty() || accept_edges_.front() != edge)
+        return 0;
+    accept_edges_.pop_front();
+    ++accepts_driven_;
+    (void)now;
+    return 1;
+}
+
+void Bench::readout_summary(double now)
+{
+    if (accept_start_ < 0)
+        return;
+    const ReadoutStats& r = readout_.stats;
+    double span = (now - accept_start_) * 1.0e-12;
+    double load = span > 0 ? double(host_.stats.wire_bytes - wire_start_) * 8 / span / 1.0e9 : 0;
+    std::printf("tb_top: %s over %.1f us: %.1f kHz of decisions at the pins, %.1f kHz of accepts, %.1f kHz of jet "
+                "packets, %.2f kHz of maps, %ld events expected in the readout, %ld read out, %ld with maps, %ld not read out\n",
+                name_.c_str(), span * 1e6, span > 0 ? offered_ / span * 1e-3 : 0.0,
+                span > 0 ? accepts_driven_ / span * 1e-3 : 0.0, span > 0 ? r.events / span * 1e-3 : 0.0,
+                span > 0 ? r.maps / span * 1e-3 : 0.0, r.accepted, r.events, r.maps, r.unsent);
+    std::printf("tb_top: %s busy in %.2f %% of crossings, %ld decisions driven with busy, Ethernet load from the board "
+                "%.1f %% of 1 Gb/s (the specification derives 70.5 %% for 56 jets)\n",
+                name_.c_str(), pin_crossings_ ? 100.0 * busy_crossings_ / pin_crossings_ : 0.0, busy_decisions_,
+                100.0 * load);
+}
+
+// ---------------------------------------------------------------------------
 // reporting
 
 void Bench::fail(const std::string& message)
@@ -2086,19 +2508,26 @@ void Bench::summary(double wall_seconds)
                     name_.c_str(), (long long)stats_.latency_min, (long long)stats_.latency_max, stats_.absolute_min,
                     stats_.absolute_max, stats_.output_delay_min, stats_.output_delay_max, stats_.guard_frames,
                     stats_.slack_min, stats_.schedule_max);
+    if (stats_.carried_frames > 0)
+        std::printf("tb_top: %s %d frames waited for the engines, at most %.1f core cycles beyond the schedule "
+                    "with their own stall\n",
+                    name_.c_str(), stats_.carried_frames, stats_.carried_max);
+    readout_summary(now);
     double checking = std::chrono::duration<double>(std::chrono::steady_clock::now() - check_wall_).count();
     int steady = stats_.frames_sent - check_frames_;
     if (check_frames_ >= 0 && checking > 0 && steady > 0)
         std::printf("tb_top: %s %d frames in %.1f s of wall time after training, %.2f frames per second\n",
                     name_.c_str(), steady, checking, steady / checking);
     std::printf("tb_top: RESULT %s frames=%d checked=%d exempt=%d jets=%ld decisions=%d unchecked=%d latency=%lld..%lld "
-                "slack=%.1f schedule=%d sim_us=%.1f wall_s=%.1f rate=%.2f errors=%d\n",
+                "slack=%.1f schedule=%d sim_us=%.1f wall_s=%.1f rate=%.2f accepted=%ld events=%ld maps=%ld unsent=%ld "
+                "errors=%d\n",
                 name_.c_str(), stats_.frames_sent, stats_.frames_checked, stats_.frames_exempt, stats_.jets_checked,
                 stats_.decisions_checked, stats_.decisions_unchecked,
                 (long long)(stats_.decisions_checked ? stats_.latency_min : 0),
                 (long long)(stats_.decisions_checked ? stats_.latency_max : 0),
                 stats_.slack_min > 1e29 ? 0.0 : stats_.slack_min, stats_.schedule_max, now * 1e-6, wall_seconds,
-                checking > 0 && steady > 0 ? steady / checking : 0.0, errors_);
+                checking > 0 && steady > 0 ? steady / checking : 0.0, readout_.stats.accepted, readout_.stats.events,
+                readout_.stats.maps, readout_.stats.unsent, errors_);
     std::printf("tb_top: %s %s\n", name_.c_str(), errors_ ? "FAIL" : "PASS");
 }
 

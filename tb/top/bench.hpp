@@ -2,7 +2,9 @@
 
 #pragma once
 
+#include "host.hpp"
 #include "jetmodel/jetmodel.hpp"
+#include "readout_check.hpp"
 
 #include <array>
 #include <chrono>
@@ -23,7 +25,10 @@ constexpr double kGuardBits = 1.5;
 constexpr int kFrameCrossings = 72;
 constexpr int kDecisionDelay = 96;
 constexpr int kInFlight = 180;                          // crossings from header to decision, with margin
-constexpr int kScheduleCycles = 180;                    // column 63 to the decision FIFO, in core cycles
+constexpr int kScheduleCycles = 182;                    // column 63 to the decision FIFO, in core cycles
+constexpr int kCarryCycles = 168;                       // decision to decision while the engines hold a frame
+constexpr double kSlackMin = 4.5;                       // core cycles before E(k+93)
+constexpr int kDeskewTimeout = 6;                       // core cycles, reset value of DESKEW_TIMEOUT
 
 // commands for the SystemVerilog side
 enum Command { kFinish = 0, kWait = 1, kEdges = 2, kRegister = 3, kReset = 4, kPllDelay = 5, kDivider = 6, kBus = 7, kEye = 8 };
@@ -31,10 +36,18 @@ enum Answer { kOk = 0, kError = 1, kTimeout = 2 };
 enum Domain { kBx = 0, kCore = 1, kSclkLeft = 2, kSclkRight = 3, kRx = 4, kSys = 5 };
 
 // expectation for one lane of one frame
-enum class LaneState { kGood, kCrcError, kDown, kUnsure };
+// kStalled lanes leave the frame at a deskew time-out, with zeros from the stalled slot on
+enum class LaneState { kGood, kCrcError, kDown, kUnsure, kStalled };
 
 // kLoose lanes may or may not be in a frame, kMissing lanes must never be
 enum class LaneMode { kNormal, kDead, kLoose, kMissing };
+
+// a lane hidden from the deskew from one slot of a frame for a number of core cycles
+struct Stall {
+    int lane = 0;
+    int slot = 0;
+    int cycles = 0;
+};
 
 struct SentFrame {
     int id = 0;
@@ -48,6 +61,9 @@ struct SentFrame {
     bool exempt = false;
     bool expect_mismatch = false;
     std::string source;
+    std::vector<Stall> stalls;                          // in slot order
+    size_t stalls_started = 0;
+    bool traced = false;                                // print this frame's schedule figures
 
     // what the design reported
     bool started = false;
@@ -74,6 +90,7 @@ struct SentFrame {
     int reference_version = 0;
     bool decided = false;
     int64_t decided_edge = 0;
+    int driven = 0;                                     // pins, busy included
 };
 
 struct Op {
@@ -109,6 +126,8 @@ struct Stats {
     double output_delay_max = -1e30;
     double slack_min = 1e30;
     int schedule_max = 0;
+    int carried_frames = 0;                             // frames that waited for the engines
+    double carried_max = 0;                             // their delay beyond the schedule, own stall included
     int guard_frames = 0;
     int registers = 0;
 };
@@ -128,7 +147,8 @@ public:
     void command(int* code, int* arg0, int* arg1, int* arg2, double* value);
     void register_done(int answer, uint32_t rdata, double now);
     void register_in_reset(int answer, uint32_t rdata, double now);
-    void frame_start(int slot, int bunch, double now);
+    int frame_start(int slot, int bunch, double now);
+    int stall(int lane, int held, double now);
     void column(int phi, const uint32_t* raw, double now);
     void frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismatch);
     void jet(int sector, uint64_t record);
@@ -138,6 +158,7 @@ public:
     void late();
     void reset(int domain, int asserted, double now);
     int rgmii_receive(int rising_next);
+    int accept_pin(double now);
     void rgmii_transmit(int rising, int control, int data);
 
     bool finished() const { return finished_; }
@@ -172,6 +193,10 @@ private:
     };
     std::vector<uint8_t> request(const std::vector<Transfer>& transfers, uint16_t session, uint32_t sequence) const;
     void send_frame(const std::vector<uint8_t>& payload);
+    void send_wire(const std::vector<uint8_t>& frame);
+    void host_step(const std::vector<std::string>& words);
+    void offer(SentFrame& frame, int value, int64_t edge, double t);
+    void readout_summary(double now);
     void ethernet_step(const std::string& what, std::vector<Transfer> transfers, int resend, bool compare,
                        uint32_t expect, uint32_t mask, bool expect_error);
 
@@ -221,6 +246,10 @@ private:
     std::array<LaneMode, jetmodel::kLanes> mode_{};
     std::array<int, jetmodel::kLanes> crc_frames_{};
     std::array<int, jetmodel::kLanes> bunch_frames_{};
+    std::deque<std::vector<Stall>> stalls_;             // for the next frames sent, one entry each
+    double normal_column_ = -1;                         // column 63 of the last frame without a stall, crossings
+    double last_write_time_ = -1;                       // the last decision into the FIFO
+    bool trace_next_ = false;
     std::array<int64_t, jetmodel::kLanes> disable_edge_{};
     std::array<bool, jetmodel::kLanes> unsure_{};
     std::array<int64_t, jetmodel::kLanes> mode_edge_{};
@@ -286,6 +315,25 @@ private:
     std::vector<std::vector<uint8_t>> sent_requests_;
     std::chrono::steady_clock::time_point check_wall_;
     int check_frames_ = -1;
+
+    // host for the new units: IPv4 and UDP, accepts, readout
+    Host host_;
+    ReadoutCheck readout_;
+    bool readout_on_ = false;
+    double accept_rate_ = 0;                            // Hz
+    int accept_latency_ = 1;
+    std::deque<int64_t> accept_edges_;
+    double last_offer_ = -1;
+    std::mt19937 accept_random_{2024};
+    double accept_start_ = -1;
+    long wire_start_ = 0;
+    long offered_ = 0;
+    long busy_decisions_ = 0;
+    long pin_crossings_ = 0;
+    long busy_crossings_ = 0;
+    long accepts_driven_ = 0;
+    std::deque<int> placed_;                            // offsets of placed accepts for the next decisions
+    bool arp_answered_ = false;
 };
 
 }  // namespace bench

@@ -47,7 +47,8 @@ void tb_register_in_reset(int code, int rdata, double now)
     testbench.register_in_reset(code, uint32_t(rdata), now);
 }
 
-void tb_frame_start(int slot, int bunch, double now) { testbench.frame_start(slot, bunch, now); }
+int tb_frame_start(int slot, int bunch, double now) { return testbench.frame_start(slot, bunch, now); }
+int tb_stall(int lane, int held, double now) { return testbench.stall(lane, held, now); }
 void tb_column(int phi, const svBitVecVal* raw, double now) { testbench.column(phi, raw, now); }
 
 void tb_frame_end(int slot, int lane_error, int stamp_valid, int mismatch)
@@ -67,6 +68,7 @@ void tb_decision_pins(int word, double now) { testbench.decision_pins(word, now)
 void tb_late() { testbench.late(); }
 void tb_reset(int domain, int asserted, double now) { testbench.reset(domain, asserted, now); }
 int tb_rgmii_receive(int rising_next) { return testbench.rgmii_receive(rising_next); }
+int tb_accept(double now) { return testbench.accept_pin(now); }
 
 void tb_rgmii_transmit(int rising, int control, int data)
 {

@@ -21,6 +21,13 @@ def delay(crossings):
     return f"{BASE_DELAY + crossings * BUNCH_PERIOD:.0f}"
 
 
+def frame_text(comment, raw):
+    lines = [f"# {comment}", f"frame 0 0 {sum(1 for row in raw for value in row if value)} 00000000 00000000 0"]
+    for row in raw:
+        lines.append(" ".join(f"{value:03x}" for value in row))
+    return "\n".join(lines) + "\n"
+
+
 def late_hard_seed_frame():
     """Fourteen soft seeds fill the table of sector 1 before a hard seed arrives in its last column."""
     raw = [[0] * 64 for _ in range(32)]
@@ -28,11 +35,32 @@ def late_hard_seed_frame():
         raw[4][phi] = 60
         raw[20][phi] = 60
     raw[15][31] = 1000
-    lines = ["# Sector 1 table full of 15-GeV seeds, then a 250-GeV seed at phi 31",
-             f"frame 0 0 {sum(1 for row in raw for value in row if value)} 00000000 00000000 0"]
-    for row in raw:
-        lines.append(" ".join(f"{value:03x}" for value in row))
-    return "\n".join(lines) + "\n"
+    return frame_text("Sector 1 table full of 15-GeV seeds, then a 250-GeV seed at phi 31", raw)
+
+
+def one_seed_frame():
+    """A single seed, so that the settle is done about 13 cycles after column 63."""
+    raw = [[0] * 64 for _ in range(32)]
+    raw[20][30] = 400
+    return frame_text("One 100-GeV seed at eta 20, phi 30", raw)
+
+
+def burst_early_sectors_frame():
+    """The full-table layout of 56 isolated seeds with the 42 hardest in sectors 0 to 2."""
+    raw = [[0] * 64 for _ in range(32)]
+    k = 0
+    for column in range(16):
+        for r in range(3 if column % 2 else 4):
+            raw[1 + 6 * r + 3 * (column % 2)][4 * column] = 60 + 3 * (55 - k)
+            k += 1
+    return frame_text("56 isolated seeds, hardest at phi 0 and softest at phi 60", raw)
+
+
+FRAME_FILES = {
+    "late_hard_seed.frames": late_hard_seed_frame,
+    "one_seed.frames": one_seed_frame,
+    "burst_early_sectors.frames": burst_early_sectors_frame,
+}
 
 
 def scenarios():
@@ -59,6 +87,34 @@ def scenarios():
     cases["short_skew_overlap"] = prologue("short_skew_overlap", threshold=50, extra=skew) + [
         "source directed overlap_rounds_first overlap_rounds_second", "frames 10",
         "source generated 31 0.5", "frames 6"]
+
+    # lanes that stall at the deskew: the mask of an earlier frame in the same frame slot must not
+    # reach the jets of a frame whose end comes after its settle
+    cases["short_stall_lane_flag"] = prologue("short_stall_lane_flag", threshold=50,
+                                              source="file tests/cases/top/one_seed.frames") + [
+        "frames 6", "stall 22 66 16", "frames 6", "stall 22 67 16", "frames 6"]
+    cases["short_stall_stale_flag"] = prologue("short_stall_stale_flag", threshold=50,
+                                               source="file tests/cases/top/one_seed.frames") + [
+        "frames 4", "crc 21 1", "frames 4", "stall 2 66 16", "frames 6",
+        "crc 21 1", "frames 4", "stall 2 67 10", "frames 6"]
+    # a time-out at slot 60 of a frame with full tables and the frames after it, then one in each of
+    # three frames in a row
+    cases["short_stall_full_tables"] = prologue("short_stall_full_tables", threshold=50) + [
+        "source directed full_tables", "frames 4", "stall 13 60 16", "frames 5", "stall 29 60 16", "frames 5",
+        "stall 5 60 16", "stall 6 60 16", "stall 7 60 16", "frames 7"]
+    # two lanes that stop delivering at different slots of one frame, with few and with 56 seeds
+    cases["short_two_stalls"] = prologue("short_two_stalls", threshold=50) + [
+        "frames 4", "stall 5 30 16 18 50 16", "frames 4", "source directed full_tables", "frames 3",
+        "stall 12 40 16 27 58 16", "frames 4"]
+    cases["short_burst_early_sectors"] = prologue("short_burst_early_sectors", threshold=50) + [
+        "source file tests/cases/top/burst_early_sectors.frames", "frames 8"]
+    # the latest lane 1.2 bits before a crossing edge, then 1.5 bits later after a retrain, which keeps
+    # its stored latency, with 56 seeds and a time-out at slot 60
+    stored = ["lane_delay all " + delay(0), f"lane_delay 20 {2.9 * BUNCH_PERIOD:.0f}"]
+    cases["short_stall_guard_band"] = prologue("short_stall_guard_band", threshold=50, extra=stored) + [
+        "source directed full_tables", "frames 4", "show DESKEW_LATENCY_20",
+        f"lane_delay 20 {3.025 * BUNCH_PERIOD:.0f}", "retrain 20", "wait_up 300", "show DESKEW_LATENCY_20", "frames 3",
+        "stall 9 60 16", "frames 4", "stall 26 60 16", "frames 4"]
 
     # calibration buffers: buffer 1 is active after configure, buffer 0 after the switch
     cases["short_calibration_switch"] = prologue("short_calibration_switch") + [
@@ -133,24 +189,54 @@ def scenarios():
     cases["short_reset_sys_rx"] = prologue("short_reset_sys_rx") + [
         "frames 4", "reset rx", "frames 4", "reset sys", "frames 6"]
 
-    # register transport over RGMII: session learning, replay, a late copy, a sys reset
+    # register transport in 0x88B5 frames, until the UDP stack replaces it: session learning,
+    # replay, a late copy, a sys reset
     cases["short_ethernet_registers"] = prologue("short_ethernet_registers") + [
         "frames 2", "bus ethernet", "eth_read SYS_ID 0x4A455431", "eth_write SYS_SCRATCH 0x1111", "eth_replay",
         "eth_write SYS_SCRATCH 0x2222", "eth_late_copy", "eth_read SYS_SCRATCH 0x2222", "eth_read SYS_REPLAYED 1",
         "eth_read SYS_STALE 2", "eth_read SEED_THRESHOLD 20", "eth_write DESKEW_WINDOW 12", "eth_read 0x4FFF 0 0 error",
         "frames 2", "bus force", "reset sys", "bus ethernet", "eth_read SYS_SCRATCH 0", "bus force", "frames 2"]
 
-    # long run at the highest occupancy of the model
-    cases["long_max_occupancy"] = prologue("long_max_occupancy", source="generated 99 0.5",
-                                           limit=100000) + ["frames 2000"]
+    # accepts on the pin with readout disabled, counted by the board
+    cases["short_accepts"] = prologue("short_accepts") + [
+        "frames 2", "accept 200", "frames 12", "accept 0", "crossings 200", "accept_count SYS_ACCEPT_COUNT",
+        "accept_next 0", "frames 2", "accept_next 1", "frames 2", "accept_next none", "frames 2", "crossings 200",
+        "accept_count SYS_ACCEPT_COUNT"]
+
+    # the register transport in UDP: ARP, session learning, replay, a late copy, a sys reset
+    addresses = ["ip 192.168.10.2 192.168.10.1", "transport udp", "bus ethernet", "arp"]
+    cases["short_udp_registers"] = prologue("short_udp_registers") + ["frames 2"] + addresses + [
+        "eth_read SYS_ID 0x4A455431", "eth_write SYS_SCRATCH 0x1111", "eth_replay", "eth_write SYS_SCRATCH 0x2222",
+        "eth_late_copy", "eth_read SYS_SCRATCH 0x2222", "eth_read SEED_THRESHOLD 20", "eth_read 0x4FFF 0 0 error",
+        "frames 2", "bus force", "reset sys", addresses[0], "bus ethernet", "arp", "eth_read SYS_SCRATCH 0", "bus force",
+        "frames 2"]
+
+    # readout of accepted events, a map for every second one, then every event accepted with maps,
+    # which fills all 16 slots with 56 jets each and raises busy
+    cases["short_readout"] = prologue("short_readout") + ["frames 2"] + addresses + [
+        "bus force", "readout 40002 2", "accept 150", "frames 16", "accept 0", "frames 4"]
+    cases["short_readout_full"] = prologue("short_readout_full", threshold=50) + [
+        "source directed full_tables", "frames 2"] + addresses + [
+        "bus force", "readout 40002 1", "accept 1000", "frames 40", "busy_seen", "accept 0", "frames 4"]
+
+    # accepts one crossing before the window, in it, one after it and in a crossing without a
+    # decision, of which only the accept in the window reads an event out
+    cases["short_accept_window"] = prologue("short_accept_window") + ["frames 2"] + addresses + [
+        "bus force", "readout 40002 10", "accept 0 4", "accept_next 0", "frames 2", "accept_next -1", "frames 2",
+        "accept_next 1", "frames 2", "accept_next none", "frames 2", "accept_next 0 3", "frames 6"]
+
+    # long run at the highest occupancy of the model, with accepts at 100 kHz and a map for every tenth
+    cases["long_max_occupancy"] = prologue("long_max_occupancy", source="generated 99 0.5", limit=100000) + [
+        "ip 192.168.10.2 192.168.10.1", "arp", "readout 40002 10", "accept 100", "frames 11200"]
     return cases
 
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases/top"
     os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(folder, "late_hard_seed.frames"), "w") as handle:
-        handle.write(HEADER + late_hard_seed_frame())
+    for name, writer in FRAME_FILES.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(HEADER + writer())
     for name, lines in scenarios().items():
         with open(os.path.join(folder, name + ".scn"), "w") as handle:
             handle.write(HEADER + "\n".join(lines + ["end"]) + "\n")

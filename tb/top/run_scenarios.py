@@ -31,6 +31,10 @@ FAULTS = {
     "pins_reset": ("short_clock_return", "did not show 0x0000 during the bx reset"),
     "late_copy": ("short_ethernet_registers", "was not answered stale"),
     "schedule": ("short_isolated_seeds", "cycles after column 63"),
+    "stall": ("short_two_stalls", "on the column stream"),
+    "slack_floor": ("short_full_tables", "that every frame needs"),
+    "accept_count": ("short_accepts", "the accepts the testbench drove"),
+    "stall_sum": ("short_stall_full_tables", "more than one deskew time-out"),
 }
 
 print_lock = threading.Lock()
@@ -203,6 +207,10 @@ def main():
         if not r["passed"] and r["name"] in known:
             say(f"sim: known miss {r['name']}: {known[r['name']]}")
     if args.rate:
+        for r in results:
+            for line in r["text"].splitlines():
+                if re.search(r" over [0-9.]+ us: | busy in [0-9.]+ % | frames in [0-9.]+ s of wall time", line):
+                    say("sim: " + line[len("tb_top: "):])
         beam_frames = 20e-3 * 40.08e6 / 72
         for r in results:
             rate = float(r["fields"].get("rate", "0") or 0)

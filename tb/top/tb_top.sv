@@ -15,7 +15,7 @@ module tb_top;
                                           output int arg2, output real value);
   import "DPI-C" function void tb_register_done(input int code, input int rdata, input real now);
   import "DPI-C" function void tb_register_in_reset(input int code, input int rdata, input real now);
-  import "DPI-C" function void tb_frame_start(input int slot, input int bunch, input real now);
+  import "DPI-C" function int tb_frame_start(input int slot, input int bunch, input real now);
   import "DPI-C" function void tb_column(input int phi, input bit [32*12-1:0] raw, input real now);
   import "DPI-C" function void tb_frame_end(input int slot, input int lane_error, input int stamp_valid,
                                             input int mismatch);
@@ -25,7 +25,9 @@ module tb_top;
   import "DPI-C" function void tb_decision_pins(input int word, input real now);
   import "DPI-C" function void tb_late();
   import "DPI-C" function void tb_reset(input int domain, input int asserted, input real now);
+  import "DPI-C" function int tb_stall(input int lane, input int held, input real now);
   import "DPI-C" function int tb_rgmii_receive(input int rising_next);
+  import "DPI-C" function int tb_accept(input real now);
   import "DPI-C" function void tb_rgmii_transmit(input int rising, input int control, input int data);
 
   localparam int CMD_FINISH    = 0;
@@ -111,13 +113,27 @@ module tb_top;
       eye_jitter[i] = 200.0;
     end
 
+  // Accept pin, set 2 ns into the crossing and held for the whole crossing,
+  // so that the board samples it on the falling edge in its middle
+  logic accept = 1'b0;
+
+  always @(posedge bunch_clock) begin
+    int level;
+    level = tb_accept($realtime);
+    fork
+      begin
+        #2000;
+        accept = level[0];
+      end
+    join_none
+  end
+
   // Design under test
   // The clock monitor counts over 2^11 sys cycles instead of 2^13, with the range
   // scaled to the same +/-1 %, and the settle and sys reset delays are shortened.
   // This moves the first domain release from 165 us to about 40 us.
-  logic        accept = 1'b0;
   logic [15:0] decision;
-  logic        rgmii_txc, rgmii_tx_ctl, mdc, flash_csn;
+  logic        rgmii_txc, rgmii_tx_ctl, mdc, flash_csn, flash_mosi, flash_wpn, flash_holdn;
   logic [3:0]  rgmii_txd;
 
   jet_top #(
@@ -141,7 +157,10 @@ module tb_top;
     .accept       (accept),
     .decision     (decision),
     .flash_csn    (flash_csn),
-    .flash_d      (4'hF)
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (1'b1),
+    .flash_wpn    (flash_wpn),
+    .flash_holdn  (flash_holdn)
   );
 
   // Register bus of the register file, taken over from the transport
@@ -333,10 +352,71 @@ module tb_top;
     end
   end
 
+  // Lane stalls at the deskew
+  // A lane that stops delivering while it is still up looks to the deskew like
+  // a FIFO that runs dry, so the stall hides that lane's FIFO from the deskew
+  // from the read of the chosen slot on. Its words are delivered late, or
+  // dropped once the lane has left the frame.
+  logic [31:0] stall_hold = '0;
+  logic        stall_armed = 1'b0;
+  int          stall_lane, stall_slot, stall_cycles, stall_left = 0;
+
+  for (genvar i = 0; i < 16; i++) begin : stall
+    always @(stall_hold[i])
+      if (stall_hold[i]) begin
+        force dut.left_side.lane[i].fifo.valid = 1'b0;
+        force dut.left_side.lane[i].fifo.more  = 1'b0;
+      end else begin
+        release dut.left_side.lane[i].fifo.valid;
+        release dut.left_side.lane[i].fifo.more;
+      end
+
+    always @(stall_hold[i + 16])
+      if (stall_hold[i + 16]) begin
+        force dut.right_side.lane[i].fifo.valid = 1'b0;
+        force dut.right_side.lane[i].fifo.more  = 1'b0;
+      end else begin
+        release dut.right_side.lane[i].fifo.valid;
+        release dut.right_side.lane[i].fifo.more;
+      end
+  end
+
+  // Start the stall in the cycle that reads the slot before it, and arm the
+  // next stall of the same frame when one ends
+  always @(posedge `TB_CORE.clk) begin
+    int next_stall;
+    if (stall_left > 0) begin
+      stall_left--;
+      if (stall_left == 0) begin
+        stall_hold = '0;
+        next_stall = tb_stall(stall_lane, 0, $realtime);
+        if (next_stall != 0) begin
+          stall_lane   = next_stall & 31;
+          stall_slot   = (next_stall >> 8) & 127;
+          stall_cycles = next_stall >> 16;
+          stall_armed  = 1'b1;
+        end
+      end
+    end else if (stall_armed && dut.aligner.issue && int'(dut.aligner.next_slot) == stall_slot - 1) begin
+      stall_armed = 1'b0;
+      stall_left  = stall_cycles;
+      stall_hold[stall_lane] = 1'b1;
+      void'(tb_stall(stall_lane, 1, $realtime));
+    end
+  end
+
   // Column stream, jets into the merge and decisions into the output FIFO
   always @(posedge `TB_CORE.clk) begin
-    if (`TB_CORE.frame_start)
-      tb_frame_start(int'(`TB_CORE.frame_slot), int'(`TB_CORE.frame_bunch), $realtime);
+    int stall_code;
+    if (`TB_CORE.frame_start) begin
+      stall_code = tb_frame_start(int'(`TB_CORE.frame_slot), int'(`TB_CORE.frame_bunch), $realtime);
+      if (stall_code != 0) begin
+        stall_lane   = stall_code & 31;
+        stall_slot   = (stall_code >> 8) & 127;
+        stall_cycles = stall_code >> 16;
+        stall_armed  = 1'b1;
+      end
+    end
     if (`TB_CORE.col_valid)
       tb_column(int'(`TB_CORE.col_phi), `TB_CORE.col_raw, $realtime);
     if (`TB_CORE.frame_end)

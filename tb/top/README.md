@@ -7,8 +7,9 @@ The testbench drives the pins of `jet_top` the way the board does and checks wha
 ```
 make sim-build        # verilate tb_top and link the model, build/tb/obj/tb_top
 make sim-short        # every tests/cases/top/short_*.scn, four at a time (CI)
-make sim-long         # long_max_occupancy.scn, outside CI (TB_LONG_FRAMES=2000)
+make sim-long         # long_max_occupancy.scn, outside CI (TB_LONG_FRAMES=11200, 20.1 ms)
 make sim-faults       # planted checker faults, each run must fail
+make sim-host-test    # the host and the readout checker on datagrams built from the model (CI)
 make sim-scenarios    # rewrite tests/cases/top from make_scenarios.py
 ```
 
@@ -31,11 +32,11 @@ The runner `run_scenarios.py` starts the scenarios in parallel, relays their pro
 | lanes | each word of crossing *n* starts at the bunch-clock edge *E(n)* plus the lane's cable delay, 12 bits MSB first at one twelfth of the current crossing |
 | lane delay | set per lane in ps, with a drift in ps per microsecond |
 | frames | back to back, or with a gap of idle crossings, from the model's generator, its directed cases, a frame file or towers full of idle rotations |
-| faults | a flipped CRC bit on a lane for a number of frames, a lane that sends random words, a retrain, a soft reset of any domain, a bunch-clock stop |
+| faults | a flipped CRC bit on a lane for a number of frames, a lane that sends random words, a retrain, a soft reset of any domain, a bunch-clock stop, a lane stall at the deskew |
 | clocking | PLL input delay and divider start phase on either side, through the primitive models |
 | eye | width and jitter of each lane's input register model (1,400 ps and 200 ps unless set) |
 
-The bunch counter of a frame is derived from the crossing in which its header leaves the front end, so that a lane's stored latency keeps its meaning from frame to frame. Register accesses normally use the register file's own bus inside `sys_top`, which the testbench forces, because 2,048 calibration writes over Ethernet would take milliseconds of simulated time. The `bus ethernet` step releases the bus, and the harness then acts as a host on RGMII: it sends EtherType `0x88B5` frames with the board's transport payload 2 ns ahead of each receive clock edge, and decodes the replies from the transmit pins, FCS included.
+The bunch counter of a frame is derived from the crossing in which its header leaves the front end, so that a lane's stored latency keeps its meaning from frame to frame. Register accesses normally use the register file's own bus inside `sys_top`, which the testbench forces, because 2,048 calibration writes over Ethernet would take milliseconds of simulated time. The `bus ethernet` step releases the bus, and the harness then acts as a host on RGMII: it sends the board's transport payload in UDP datagrams to port 50001, 2 ns ahead of each receive clock edge, and decodes the replies from the transmit pins, FCS and checksums included.
 
 `tb_top` builds the design with a clock-monitor window of 2^11 sys cycles (range 650 to 663 edges, the same 1 % as the reset values), a settle time of 512 cycles and a sys-reset delay of 2^10 cycles. The domains then leave reset after about 40 us instead of 165 us. The shipping values are not simulated by this testbench.
 
@@ -46,12 +47,14 @@ The bunch counter of a frame is derived from the crossing in which its header le
 | lane error mask | a lane that the scenario left alone must be clear, a lane with a CRC error or sending noise must be set, a lane that is training or was just disturbed may be either |
 | column stream | the raw towers of every lane that must be clear equal the towers sent |
 | jets | every record on the jet stream into the merge in `core_top` equals the model's, per frame, as a sorted set |
-| decision word | bits 14 to 0 at the output FIFO and at the pins equal the model's, and bit 15 (busy) is not checked |
+| decision word | bits 14 to 0 at the output FIFO and at the pins equal the model's, and bit 15 (busy) is checked only as it appears in the readout packets |
 | decision crossing | the pins change in crossing *k* + 96, where *k* is found from true arrival times as below |
 | single crossing | a decision stays on the pins for exactly one crossing and bits 14 to 0 are zero in every other crossing |
 | lost or duplicated | every checked frame has exactly one decision, and every decision belongs to a frame |
 | late flag | the decision output must never raise its late flag, and `DEC_STATUS` bit 0 and `DEC_LATE` read 0 at the end |
-| schedule | a decision enters the output FIFO at most 185 core cycles after the cycle that carries column 63 |
+| schedule | a decision enters the output FIFO at most 180 core cycles after the cycle that carries column 63, or, when the engines still held the frame before, at most 166 core cycles after that frame's decision, with the delay beyond 180 cycles and the frame's own stall within one deskew time-out (12 cycles, with 3 cycles of allowance) |
+| slack | every checked decision reaches the output FIFO at least 4.5 core cycles before *E(k+93)* |
+| stall time | the stalls of one frame delay its column 63 by at most one deskew time-out (12 cycles, with 3 cycles of allowance) against the last frame without a stall |
 | bx reset | the pins show `0x0000` while bx is in reset |
 | access in reset | an access to bx, core, sclk_l or sclk_r while that domain is in reset is answered with an error and read data 0 |
 | first access | after each soft reset, the first register access in the first sys cycle after the release is answered without an error and takes effect |
@@ -88,10 +91,62 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `crc LANES N`, `bunch_error LANES N`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN`, `stop_clock US [on_decision]`, `set_threshold T` | disturbances, each with its own recovery |
+| `stall LANE SLOT CYCLES [LANE SLOT CYCLES]` | in the next frame sent, hide the lane FIFO from the deskew from the read of SLOT for CYCLES core cycles, and a second lane after the first stall ends |
 | `bus ethernet or force` | hand the register bus to the Ethernet transport, or take it back |
 | `eth_read REG [VALUE [MASK]] [error]`, `eth_write REG VALUE [error]` | one request over RGMII, learning the session from a stale reply once |
 | `eth_replay`, `eth_late_copy` | send the last request again (answered again, not executed), or the one before it (answered stale) |
+| `transport udp`, `ip BOARD HOST`, `arp` | register transport in UDP to port 50001 (the default), the board and host IPv4 addresses (the board's written to `SYS_IP_ADDRESS`), an ARP request for the board |
+| `readout PORT [DIVIDER]` | write the readout registers (host MAC, IPv4 address and PORT, map divider, enable) and check every datagram from port 50002 |
+| `accept KHZ [LATENCY]` | accept driven decisions at a mean rate, never one driven with busy, LATENCY crossings after the decision (written to `DEC_ACCEPT_LATENCY` when it is not 1) |
+| `accept_count REG` | read REG and compare it with the number of accepts driven |
+| `accept_next OFFSET [COUNT]` | accept the next COUNT decisions driven without busy one crossing before their window (-1, which needs a latency of 2 or more), in it (0), one after it (1) or in a crossing without a decision (`none`), and expect a readout only in the window |
+| `busy_seen` | fail unless bit 15 of the decision port has been seen set since the first accept step |
 | `end` | drain, read the late flag and counter, print the design's counters, stop |
+
+### Lane stalls
+
+A lane that stops delivering while it is still up looks to the deskew like a
+FIFO that runs dry. The `stall` step forces that lane FIFO's `valid` to 0 from
+the cycle in which the deskew reads the slot before SLOT, so its words arrive
+late, or are dropped once the lane has left the frame. With 16 cycles or more
+the lane must be flagged in error and its towers from SLOT on are expected as
+zero. With 10 cycles or less it must stay in the frame. The harness prints the
+schedule figures of every stalled frame and of the frame after it.
+
+### Accepts and readout
+
+The host and its checks sit behind the steps `transport`, `ip`, `arp`,
+`readout` and `accept`, so scenarios without them run as before. The accept
+generator draws each driven decision with the chance that gives the set mean
+rate and never accepts one driven with busy. It raises the accept pin 2 ns
+into crossing *d* + *A* for that crossing, and only accepts checked frames, so
+that each accepted event has its expectation. Before the `readout` step the
+readout is disabled, accepted events are freed unsent, and no datagram is
+expected, but each of them takes an event number. The readout checker takes every
+UDP datagram from port 50002 and checks:
+
+- the Ethernet, IPv4 and UDP headers, both checksums (a zero UDP checksum is
+  allowed), the addresses and ports,
+- the event number, which counts from 0 after a sys reset,
+- each header field of the jet packet against the model's packet for the
+  frame as delivered on the column stream and the word driven at the pins,
+  busy included,
+- the stamp, as the board's crossing count of the decision crossing less 96,
+  with the offset between the board's count and the harness's learned from
+  the first packet after a bx reset,
+- every jet record in sorted order, and every tower of the four map parts of
+  each event whose number is a multiple of the divider,
+- that every accepted event is read out within 2 ms and in accept order.
+
+The summary then gives the rates of decisions, accepts, jet packets and maps,
+the busy fraction at the pins, the events not read out and the Ethernet load.
+The registers that the host writes are named in the register files of the
+new units (`SYS_IP`, `DEC_ACCEPT_LATENCY`, `READOUT_ENABLE`,
+`READOUT_HOST_MAC_HIGH`, `READOUT_HOST_MAC_LOW`, `READOUT_HOST_IP`,
+`READOUT_HOST_PORT`, `READOUT_MAP_DIVIDER`), and a step whose register is
+missing fails. `make sim-host-test` runs the host and the checker on
+datagrams built from the model and requires each of 17 planted errors to be
+reported.
 
 ## Planted checker faults
 
@@ -114,3 +169,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `pins_reset` | the pins are taken as non-zero at the end of the bx reset | did not show 0x0000 during the bx reset |
 | `late_copy` | the last request is sent again instead of the one before it | was not answered stale |
 | `schedule` | the schedule limit is taken 60 cycles lower | cycles after column 63 |
+| `stall` | the stalled lanes' towers are expected as sent (`short_two_stalls`) | on the column stream |
+| `slack_floor` | the slack floor is taken 20 cycles higher (`short_full_tables`) | that every frame needs |
+| `accept_count` | one accept more is expected than was driven (`short_accepts`) | the accepts the testbench drove |
+| `stall_sum` | the stall time allowed is taken 6 cycles lower (`short_stall_full_tables`) | more than one deskew time-out |
