@@ -12,6 +12,14 @@
 # lanes. The placer otherwise spread the multipliers over two rows in no
 # order, and the buses between the tables, the multipliers and the finder
 # crossed each other.
+#
+# With FLOORPLAN_LANE_REGIONS=1 the lane receivers of each side are held in a
+# box along that side's pins, wide enough that their logic fills a quarter of
+# it. It is off by default: on seed 3 it raised sclk_l and sclk_r after
+# placement but dropped core from 58.2 to 44.4 MHz. A box per lane cannot be
+# legalised, because synthesis shares logic between the lanes of a side and
+# the packer puts such cells of two lanes into one slice.
+import os
 import re
 
 ENGINE_SITES = {0: (22, 2), 1: (22, 34), 2: (46, 34), 3: (46, 2)}
@@ -25,11 +33,21 @@ FINDER_SLICE_BITS = 36
 ET_BITS = 16
 RAW_BITS = 12
 MERGE_ROW, MERGE_FIRST, MERGE_MULTS = 10, 2, 4
+LANE_REGIONS = os.environ.get("FLOORPLAN_LANE_REGIONS", "0") == "1"
+LANE_FILL = 0.25
+LANE_MARGIN = 2
 
 # list the sites of each hard block row from the left
 sites = {}
+columns = rows = 0
+logic_sites = {}
 for bel in ctx.getBels():
+    columns = max(columns, ctx.getBelLocation(bel).x)
+    rows = max(rows, ctx.getBelLocation(bel).y)
     kind = ctx.getBelType(bel)
+    if kind == "TRELLIS_COMB":
+        loc = ctx.getBelLocation(bel)
+        logic_sites[(loc.x, loc.y)] = logic_sites.get((loc.x, loc.y), 0) + 1
     if kind in ("DP16KD", "MULT18X18D"):
         loc = ctx.getBelLocation(bel)
         sites.setdefault((kind, loc.y), []).append((loc.x, loc.z, str(bel)))
@@ -103,3 +121,46 @@ for index, cell in enumerate(sorted(merge, key=lambda cell: cell.name)):
     lock(cell, sites[("MULT18X18D", MERGE_ROW)][MERGE_FIRST + index])
 
 print("floorplan: %d hard blocks locked" % len(taken))
+
+# hold each lane receiver next to its pins
+receiver_name = re.compile(r"(left|right)_side\.lane\[(\d+)\]\.receiver\.")
+pin_bel = re.compile(r"X(\d+)/Y(\d+)/")
+if LANE_REGIONS:
+    pins, receivers = {}, {}
+    for name, cell in ctx.cells:
+        match = re.fullmatch(r"lane\[(\d+)\]\$tr_io", name)
+        if match:
+            try:
+                located = pin_bel.match(str(cell.attrs["BEL"]))
+            except (KeyError, IndexError):
+                located = None
+            if not located:
+                raise RuntimeError("floorplan: lane pin %s has no site" % name)
+            pins[int(match.group(1))] = (int(located.group(1)), int(located.group(2)))
+        match = receiver_name.match(name)
+        if match and cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            lane = int(match.group(2)) + (LANES // 2 if match.group(1) == "right" else 0)
+            receivers.setdefault(lane, []).append(cell)
+    if sorted(pins) != list(range(LANES)) or sorted(receivers) != list(range(LANES)):
+        raise RuntimeError("floorplan: found pins of %d lanes and receivers of %d, expected %d"
+                           % (len(pins), len(receivers), LANES))
+
+    # one box per side, from the edge inwards, over the rows of its pins
+    for side, lanes in (("left", range(LANES // 2)), ("right", range(LANES // 2, LANES))):
+        cells = [cell for lane in lanes for cell in receivers[lane]]
+        logic = sum(1 for cell in cells if cell.type != "TRELLIS_FF")
+        top = max(1, min(pins[lane][1] for lane in lanes) - LANE_MARGIN)
+        bottom = min(rows - 1, max(pins[lane][1] for lane in lanes) + LANE_MARGIN)
+        inward = range(1, columns) if side == "left" else range(columns - 1, 0, -1)
+        capacity, edge = 0, []
+        for column in inward:
+            capacity += sum(logic_sites.get((column, row), 0) for row in range(top, bottom + 1))
+            edge.append(column)
+            if capacity * LANE_FILL >= logic:
+                break
+        region = "receivers_" + side
+        ctx.createRectangularRegion(region, min(edge), top, max(edge), bottom)
+        for cell in cells:
+            ctx.constrainCellToRegion(cell.name, region)
+        print("floorplan: %s receivers, %d cells, tile columns %d to %d, rows %d to %d"
+              % (side, len(cells), min(edge), max(edge), top, bottom))

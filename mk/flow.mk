@@ -4,16 +4,15 @@ FLOW       := $(BUILD)/flow
 TOP        := jet_top
 LPF        := constraints/jet_top.lpf
 DEVICE     := --85k --package CABGA554 --speed 8
-PNR_SEED   ?= 1
+PNR_SEED   ?= 4
 PNR_ROUTER ?= router2
 PNR_PLACER ?= heap
-SEEDS      ?= 1 2 3 4
-RUN_NAME   ?= full_seed$(PNR_SEED)
+SEEDS      ?= 4 1 2 3
 
 RTL_ALL = rtl/pkg/jet_pkg.sv $(wildcard rtl/pkg/regmap_pkg.sv) \
           $(RTL_LANE) $(RTL_SEED) $(RTL_CONE) $(RTL_CORE) $(RTL_SYS) $(RTL_TOP)
 
-.PHONY: synth pack full full-seeds FORCE
+.PHONY: synth pack pack-check full full-record full-seeds flash-image hold-check flow-check reset-tree-test FORCE
 FORCE:
 
 # stage stamps follow content, not dates
@@ -33,10 +32,13 @@ synth: $(FLOW)/$(TOP).json
 # pack only, with the real pins and clocks
 pack: $(FLOW)/$(TOP).json $(LPF)
 	@echo "pack: nextpnr-ecp5 --pack-only"
-	@set -o pipefail; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
+	@set -o pipefail; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --write $(FLOW)/packed.json \
 	  > $(FLOW)/pack.log 2>&1 || { tail -30 $(FLOW)/pack.log; exit 1; }
 	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(FLOW)/pack.log || true
+	@$(PYTHON) scripts/check_pack.py $(FLOW)/packed.json $(FLOW)/pack.log
+	@rm -f $(FLOW)/packed.json
 	@echo "pack: passed"
+pack-check: pack
 
 # Diagnostic runs of the rest of the image put the seed unit's stand-in in
 # place of the unit: RTL_SEED=flow/stand_ins/seed_unit_stand_in.sv
@@ -44,41 +46,150 @@ pack: $(FLOW)/$(TOP).json $(LPF)
 
 # full place and route of one seed, outside CI, in two nextpnr runs so that
 # the router settings can be set on the placed design; nextpnr fails on a
-# missed clock after writing its outputs, so the summary is made before the
-# status is returned
-PNR_THREADS        ?= 4
+# missed clock or hold after writing its outputs, so the records are made
+# before the status is returned
+PNR_THREADS        ?= 3
 PNR_ROUTE_SETTINGS ?= router2/currCongWeightMult=1.1
+PNR_ROUTE_TIMEOUT  ?= 90m
+RUN_DIR            ?= $(BUILD)/flow-seed$(PNR_SEED)
 
 full: $(FLOW)/$(TOP).json $(LPF)
-	@mkdir -p $(FLOW)/$(RUN_NAME)
-	@echo "full: placing seed $(PNR_SEED), log in $(FLOW)/$(RUN_NAME)/place.log"
+	@mkdir -p $(RUN_DIR) && rm -f $(RUN_DIR)/*
+	@echo "full: placing seed $(PNR_SEED) on $(PNR_THREADS) threads, log in $(RUN_DIR)/place.log"
 	@set -o pipefail; /usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) \
 	  --placer $(PNR_PLACER) --router $(PNR_ROUTER) --seed $(PNR_SEED) --threads $(PNR_THREADS) \
-	  --pre-place flow/floorplan.py --no-route --write $(FLOW)/$(RUN_NAME)/placed.json \
-	  > $(FLOW)/$(RUN_NAME)/place.log 2>&1 || { tail -5 $(FLOW)/$(RUN_NAME)/place.log; exit 1; }
-	@grep -E "floorplan:|Max frequency" $(FLOW)/$(RUN_NAME)/place.log
-	@$(PYTHON) scripts/pnr_settings.py $(FLOW)/$(RUN_NAME)/placed.json $(FLOW)/$(RUN_NAME)/placed_route.json \
+	  --pre-place flow/floorplan.py --no-route --write $(RUN_DIR)/placed.json \
+	  > $(RUN_DIR)/place.log 2>&1 || { tail -5 $(RUN_DIR)/place.log; exit 1; }
+	@grep -E "floorplan:|Max frequency" $(RUN_DIR)/place.log
+	@$(PYTHON) scripts/pnr_settings.py $(RUN_DIR)/placed.json $(RUN_DIR)/placed_route.json \
 	  $(PNR_ROUTE_SETTINGS)
-	@echo "full: routing, log in $(FLOW)/$(RUN_NAME)/pnr.log"
-	@/usr/bin/time -v nextpnr-ecp5 $(DEVICE) --json $(FLOW)/$(RUN_NAME)/placed_route.json --lpf $(LPF) \
-	  --no-pack --no-place --router $(PNR_ROUTER) --threads $(PNR_THREADS) --pre-route flow/route_clocks.py \
-	  --report $(FLOW)/$(RUN_NAME)/report.json --detailed-timing-report \
-	  --write $(FLOW)/$(RUN_NAME)/routed.json --textcfg $(FLOW)/$(RUN_NAME)/$(TOP).config \
-	  > $(FLOW)/$(RUN_NAME)/pnr.log 2>&1; echo $$? > $(FLOW)/$(RUN_NAME)/pnr.status
-	@tail -3 $(FLOW)/$(RUN_NAME)/pnr.log
-	@test -s $(FLOW)/$(RUN_NAME)/report.json || { echo "full: no report written"; exit 1; }
-	@$(PYTHON) scripts/timing_summary.py $(FLOW)/$(RUN_NAME)/report.json | tee $(FLOW)/$(RUN_NAME)/summary.md
-	@$(PYTHON) scripts/placement_png.py $(FLOW)/$(RUN_NAME)/routed.json $(FLOW)/$(RUN_NAME)/placement.png
-	@set -o pipefail; $(PYTHON) scripts/crossing_report.py $(FLOW)/$(RUN_NAME)/report.json constraints/crossings.txt \
-	  | tee $(FLOW)/$(RUN_NAME)/crossings.md; echo $$? > $(FLOW)/$(RUN_NAME)/crossings.status
-	@ecppack --compress $(FLOW)/$(RUN_NAME)/$(TOP).config $(FLOW)/$(RUN_NAME)/$(TOP).bit
-	@status=$$(cat $(FLOW)/$(RUN_NAME)/pnr.status); \
-	  if [ "$$status" != 0 ]; then echo "full: nextpnr exit status $$status (see summary)"; exit 1; fi
-	@test "$$(cat $(FLOW)/$(RUN_NAME)/crossings.status)" = 0 || { echo "full: a crossing exceeds its bound"; exit 1; }
-	@echo "full: every clock met on seed $(PNR_SEED)"
+	@echo "full: routing seed $(PNR_SEED), log in $(RUN_DIR)/pnr.log"
+	@CLOCK_ARRIVALS=$(RUN_DIR)/clock_arrivals.json timeout $(PNR_ROUTE_TIMEOUT) /usr/bin/time -v nextpnr-ecp5 $(DEVICE) \
+	  --json $(RUN_DIR)/placed_route.json --lpf $(LPF) --no-pack --no-place --router $(PNR_ROUTER) \
+	  --threads $(PNR_THREADS) --pre-route flow/route_clocks.py --post-route flow/clock_arrivals.py \
+	  --report $(RUN_DIR)/report.json --detailed-timing-report \
+	  --write $(RUN_DIR)/routed.json --textcfg $(RUN_DIR)/$(TOP).config \
+	  > $(RUN_DIR)/pnr.log 2>&1; echo $$? > $(RUN_DIR)/pnr.status
+	@tail -3 $(RUN_DIR)/pnr.log
+	@$(MAKE) --no-print-directory full-record RUN_DIR=$(RUN_DIR) PNR_SEED=$(PNR_SEED)
 
-# four seeds side by side
+# records of one routed run: clocks with setup and hold, crossings with clock
+# arrivals, placement picture, utilization by unit, the widest nets and the
+# bitstream
+full-record:
+	@test -s $(RUN_DIR)/report.json || { echo "full: no report written"; exit 1; }
+	@{ $(PYTHON) scripts/check_clocks.py $(LPF) --log $(RUN_DIR)/place.log && \
+	  $(PYTHON) scripts/check_clocks.py $(LPF) --log $(RUN_DIR)/pnr.log; } > $(RUN_DIR)/check_clocks.txt; \
+	  echo $$? > $(RUN_DIR)/clocks.status; grep -E "FAIL|passed" $(RUN_DIR)/check_clocks.txt
+	@set -o pipefail; $(PYTHON) scripts/timing_summary.py $(RUN_DIR)/report.json $(RUN_DIR)/pnr.log --json $(RUN_DIR)/timing.json \
+	  | tee $(RUN_DIR)/summary.md; echo $$? > $(RUN_DIR)/summary.status
+	@set -o pipefail; $(PYTHON) scripts/crossing_report.py $(RUN_DIR)/report.json constraints/crossings.txt \
+	  --arrivals $(RUN_DIR)/clock_arrivals.json | tee $(RUN_DIR)/crossings.md; echo $$? > $(RUN_DIR)/crossings.status
+	@$(PYTHON) scripts/placement_png.py $(RUN_DIR)/routed.json $(RUN_DIR)/placement.png
+	@set -o pipefail; $(PYTHON) scripts/unit_utilization.py $(RUN_DIR)/routed.json | tee $(RUN_DIR)/utilization.md
+	@set -o pipefail; $(PYTHON) scripts/wide_nets.py $(RUN_DIR)/routed.json --report $(RUN_DIR)/report.json \
+	  | tee $(RUN_DIR)/wide_nets.md
+	@ecppack --compress $(RUN_DIR)/$(TOP).config $(RUN_DIR)/$(TOP).bit
+	@$(MAKE) --no-print-directory flash-image RUN_DIR=$(RUN_DIR)
+	@status=$$(cat $(RUN_DIR)/pnr.status); \
+	  if [ "$$status" != 0 ]; then echo "full: nextpnr exit status $$status on seed $(PNR_SEED) (see summary)"; exit 1; fi
+	@test "$$(cat $(RUN_DIR)/clocks.status)" = 0 || { echo "full: a clock constraint differs from the clock table"; exit 1; }
+	@test "$$(cat $(RUN_DIR)/summary.status)" = 0 || { echo "full: a clock misses setup or hold on seed $(PNR_SEED)"; exit 1; }
+	@test "$$(cat $(RUN_DIR)/crossings.status)" = 0 || { echo "full: a crossing exceeds its bound on seed $(PNR_SEED)"; exit 1; }
+	@echo "full: every clock met, hold too, on seed $(PNR_SEED)"
+
+# the committed seed and three others side by side, on PNR_THREADS threads
+# each; a seed that fails still leaves its record, and the summary shows all
+FULL_JOBS ?= 4
+
 full-seeds: $(FLOW)/$(TOP).json
-	@$(MAKE) --no-print-directory -j4 $(addprefix full-seed-,$(SEEDS))
+	@echo "full-seeds: seeds $(SEEDS), $(FULL_JOBS) at a time on $(PNR_THREADS) threads each"
+	@set -o pipefail; $(MAKE) --no-print-directory -k -j$(FULL_JOBS) $(addprefix full-seed-,$(SEEDS)); \
+	  $(PYTHON) scripts/seed_summary.py $(addprefix $(BUILD)/flow-seed,$(SEEDS)) | tee $(BUILD)/flow-seeds.md
 full-seed-%:
-	@$(MAKE) --no-print-directory full PNR_SEED=$*
+	@$(MAKE) --no-print-directory full PNR_SEED=$* > $(BUILD)/flow-seed$*.out 2>&1 || \
+	  { echo "full-seeds: seed $* failed, see $(BUILD)/flow-seed$*.out"; exit 1; }
+	@echo "full-seeds: seed $* met every clock"
+
+# Show that nextpnr's hold analysis runs on this device: a shift register
+# with one stage on a clock delayed through fabric LUTs must print the hold
+# section, and the timing summary must fail on it.
+HOLD_DIR := $(BUILD)/hold_check
+
+hold-check:
+	@mkdir -p $(HOLD_DIR) && rm -f $(HOLD_DIR)/*
+	@echo "hold-check: synthesizing tests/cases/hold/hold_check.sv"
+	@yosys -q -l $(HOLD_DIR)/synth.log -p "read_slang tests/cases/hold/lut4_cell.sv tests/cases/hold/hold_check.sv \
+	  --top hold_check; hierarchy -top hold_check; synth_ecp5 -nowidelut -top hold_check -json $(HOLD_DIR)/hold_check.json" \
+	  > /dev/null
+	@echo "hold-check: placing and routing, log in $(HOLD_DIR)/pnr.log"
+	@CLOCK_ARRIVALS=$(HOLD_DIR)/clock_arrivals.json CLOCK_TABLE=tests/cases/hold/clocks.csv \
+	  nextpnr-ecp5 $(DEVICE) --json $(HOLD_DIR)/hold_check.json --lpf tests/cases/hold/hold_check.lpf --seed 1 \
+	  --threads 1 --post-route flow/clock_arrivals.py --report $(HOLD_DIR)/report.json --detailed-timing-report \
+	  --write $(HOLD_DIR)/routed.json \
+	  > $(HOLD_DIR)/pnr.log 2>&1; echo "hold-check: nextpnr exit status $$?"
+	@test -s $(HOLD_DIR)/clock_arrivals.json || { echo "hold-check: FAIL no clock arrivals written"; exit 1; }
+	@grep -E "^Info: [1-9][0-9]* Hold/min time violations" $(HOLD_DIR)/pnr.log || \
+	  { echo "hold-check: FAIL nextpnr printed no hold violation"; exit 1; }
+	@grep -A 12 -E "Hold/min time violation for" $(HOLD_DIR)/pnr.log | grep -E "hold|clk-|Hold"
+	@if $(PYTHON) scripts/timing_summary.py $(HOLD_DIR)/report.json $(HOLD_DIR)/pnr.log \
+	  --clocks tests/cases/hold/clocks.csv > $(HOLD_DIR)/summary.md 2>&1; then \
+	  echo "hold-check: FAIL the timing summary passed a run with a hold violation"; exit 1; fi
+	@grep -E "^\| (clock|delayed)|^timing_summary" $(HOLD_DIR)/summary.md
+	@echo "hold-check: passed, the hold analysis runs and the summary fails on its violation"
+
+# Check the flow scripts on bad inputs: a clock frequency in the LPF that
+# differs from the clock table, a crossing bound below its clock-corrected
+# delay, clock arrivals that lack a capturing cell, and an unpacked netlist
+# for the utilization table
+flow-check: hold-check
+	@$(PYTHON) scripts/check_clocks.py $(LPF) > $(HOLD_DIR)/check_clocks.txt || \
+	  { cat $(HOLD_DIR)/check_clocks.txt; exit 1; }
+	@sed 's/"oscillator" 125 MHz/"oscillator" 120 MHz/' $(LPF) > $(HOLD_DIR)/bad_clock.lpf
+	@if $(PYTHON) scripts/check_clocks.py $(HOLD_DIR)/bad_clock.lpf > $(HOLD_DIR)/bad_clock.txt; then \
+	  echo "flow-check: FAIL check_clocks passed an LPF with the oscillator at 120 MHz"; exit 1; fi
+	@grep FAIL $(HOLD_DIR)/bad_clock.txt
+	@$(PYTHON) scripts/crossing_report.py $(HOLD_DIR)/report.json tests/cases/hold/crossings.txt \
+	  --arrivals $(HOLD_DIR)/clock_arrivals.json --clocks tests/cases/hold/clocks.csv > $(HOLD_DIR)/crossings.md 2>&1 || \
+	  { cat $(HOLD_DIR)/crossings.md; echo "flow-check: FAIL the crossing report did not subtract the capture clock"; exit 1; }
+	@if $(PYTHON) scripts/crossing_report.py $(HOLD_DIR)/report.json tests/cases/hold/crossings_tight.txt \
+	  --arrivals $(HOLD_DIR)/clock_arrivals.json --clocks tests/cases/hold/clocks.csv > $(HOLD_DIR)/crossings_tight.md 2>&1; then \
+	  echo "flow-check: FAIL the crossing report passed a bound below the clock-corrected delay"; exit 1; fi
+	@grep -E "EXCEEDED" $(HOLD_DIR)/crossings_tight.md
+	@sed 's/"stage_two_TRELLIS_FF_Q.CLK"/"stage_two_missing.CLK"/' $(HOLD_DIR)/clock_arrivals.json > $(HOLD_DIR)/arrivals_cut.json
+	@if $(PYTHON) scripts/crossing_report.py $(HOLD_DIR)/report.json tests/cases/hold/crossings.txt \
+	  --arrivals $(HOLD_DIR)/arrivals_cut.json --clocks tests/cases/hold/clocks.csv > $(HOLD_DIR)/crossings_cut.md 2>&1; then \
+	  echo "flow-check: FAIL the crossing report passed without the capture clock's arrival"; exit 1; fi
+	@tail -1 $(HOLD_DIR)/crossings_cut.md
+	@$(PYTHON) scripts/unit_utilization.py $(HOLD_DIR)/routed.json > $(HOLD_DIR)/utilization.md
+	@if $(PYTHON) scripts/unit_utilization.py $(HOLD_DIR)/hold_check.json > $(HOLD_DIR)/utilization_unpacked.md 2>&1; then \
+	  echo "flow-check: FAIL the utilization table was made from an unpacked netlist"; exit 1; fi
+	@tail -1 $(HOLD_DIR)/utilization_unpacked.md
+	@echo "flow-check: passed, the clock and crossing checks fail on their bad inputs"
+
+TEST_STEPS += flow-check
+
+# Sys reset tree, and the same testbench on a tree whose second register
+# lacks its asynchronous set, which it must fail
+reset-tree-test: unit-sys-icarus-reset_tree unit-sys-verilator-reset_tree
+	@mkdir -p $(BUILD)/reset_tree_bad
+	@sed 's/always_ff @(posedge clk or posedge near)/always_ff @(posedge clk)/' rtl/sys/sys_reset_tree.sv \
+	  > $(BUILD)/reset_tree_bad/sys_reset_tree.sv
+	@iverilog -g2012 -o $(BUILD)/reset_tree_bad/icarus.vvp $(BUILD)/reset_tree_bad/sys_reset_tree.sv \
+	  tb/unit/sys/tb_reset_tree.sv
+	@if vvp -n $(BUILD)/reset_tree_bad/icarus.vvp | tee $(BUILD)/reset_tree_bad/icarus.log | grep -qx "tb_reset_tree: PASSED"; then \
+	  echo "reset-tree-test: FAIL the testbench passed a tree without asynchronous assertion"; exit 1; fi
+	@grep -m1 "FAIL" $(BUILD)/reset_tree_bad/icarus.log
+	@echo "reset-tree-test: passed, and the testbench fails on the broken tree"
+
+TEST_STEPS += reset-tree-test
+
+# dual-boot flash image with this build as primary, golden and alternate image, and the
+# primary region cut out of it as the update file
+flash-image:
+	@test -s $(RUN_DIR)/$(TOP).bit || { echo "flash-image: no $(RUN_DIR)/$(TOP).bit, run make full"; exit 1; }
+	@echo "flash-image: ecpmulti, log in $(RUN_DIR)/ecpmulti.log"
+	@ecpmulti --input $(RUN_DIR)/$(TOP).bit --input $(RUN_DIR)/$(TOP).bit --address 0x800000 \
+	  --golden $(RUN_DIR)/$(TOP).bit --goldenaddr 0x400000 --flashsize 128 $(RUN_DIR)/$(TOP)_flash.bin \
+	  > $(RUN_DIR)/ecpmulti.log 2>&1 || { tail -5 $(RUN_DIR)/ecpmulti.log; exit 1; }
+	@$(PYTHON) scripts/flash_image.py $(RUN_DIR)/$(TOP)_flash.bin --update $(RUN_DIR)/$(TOP)_primary.bin

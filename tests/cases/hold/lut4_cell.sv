@@ -1,0 +1,13 @@
+// Device LUT4 cell, port list only
+
+(* blackbox *)
+module LUT4 #(
+    parameter logic [15:0] INIT = 16'h0000
+) (
+    input  logic A,
+    input  logic B,
+    input  logic C,
+    input  logic D,
+    output logic Z
+);
+endmodule
