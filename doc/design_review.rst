@@ -37,8 +37,8 @@ Findings of the plan review
        ``full_tables_use_every_round``), ``unit-cone`` (directed cases),
        ``short_isolated_seeds``, ``short_max_occupancy``,
        ``short_full_tables``
-     - exists, ``short_full_tables`` fails (known miss)
-     - open
+     - exists, passes
+     - closed
    * - 2
      - Column phi 20 holds 3 GeV pileup maxima at eta 1, 7, 13 and 19 and a
        200 GeV seed at eta 27. Keeping the four lowest eta values dropped the
@@ -145,7 +145,7 @@ Clustering architecture change
        the neighbouring sector (case a below). Its result was not the
        sequential one.
      - blocker
-     - Survival of all seeds is settled in global key order, four per cycle,
+     - Survival of all seeds is settled in global key order, three per cycle,
        before any gather. Each engine then gathers its own survivors, one per
        round, and excludes the towers inside the cone of a higher-rank
        survivor of its own or a neighbouring sector. No removal mask is kept.
@@ -158,6 +158,110 @@ Clustering architecture change
        ``unit-cone-seed``, ``short_max_occupancy``
      - exists
      - open, review not held
+   * - 9a
+     - One seed at eta 20, phi 30. Lane 22 delivers slot 65 and stalls for
+       the deskew time-out, so the frame end, which carries the lane error
+       mask, comes about 16 cycles after column 63 while the settle of one
+       seed is done at 13. The engines take the lane flag from the mask that
+       the frame slot held for an earlier frame.
+     - major
+     - The engines start the rounds of a frame only once the frame end of
+       its slot has come, so the lane flag and the frame information that
+       the merge takes at ``frame_done`` belong to the frame itself. The
+       wait comes only after a stall after column 63, with at most 15
+       seeds, and the specification (section Gather) derives that the
+       decision entry still comes by 167 cycles after column 63 and carries
+       nothing into the next frame.
+     - ``short_stall_lane_flag`` (stall after slot 65 and after slot 66),
+       ``short_stall_stale_flag`` (a lane error four frames earlier in the
+       same frame slot and none in the cone of this frame), ``unit-cone``
+       (every frame settled 8 cycles before its frame end, with a mask that
+       differs from the one of the frame four earlier)
+     - exists, all pass in ``make sim-short`` and ``make unit-cone`` on
+       commits 3b67e9d and b96b49a. The ``unit-cone`` pass fails with the
+       engines started at ``settle_done``.
+     - closed
+   * - 9b
+     - The settle's pick of three seeds per cycle was a single-cycle loop (a
+       head register, one compare, three LUT levels and the enables of the
+       heads). The unit reached 90.8 and 93.4 MHz out of context, 0.08 ns of
+       slack at 90.18 MHz, against its 120 MHz target. Two seeds per cycle
+       would put the decision 4.4 cycles past its bound, so there was no
+       fallback.
+     - major
+     - The settle merges two lists, the list of sectors 0 to 2 and a late
+       list of sector 3 and column 0, and each group compares the pairs of
+       the next one. The pick loop holds no compare. ``settle_done`` comes
+       in cycle 34 after column 63 instead of 32, and the latency budget
+       keeps 3.59 core cycles with the latest lane in the guard band.
+     - ``ooc-seed`` on two placer seeds (run record Seed unit out of
+       context), ``unit-seed``, ``latency-seed``, ``sim-short``
+     - exists, ``ooc-seed`` fails
+     - open: the loop has its margin, but the unit reaches 104.99 and
+       98.63 MHz, limited by the cap and the tables
+   * - 9c
+     - A lane stalls for the time-out at slot 60 of a frame with full
+       tables. Column 63 of that frame is about 11 cycles late, and the
+       settle of the next frame starts late for a stall it did not have.
+     - minor
+     - The specification (section Latency budget) now says that a frame
+       can wait for the engines after a stall of the frame before, and
+       derives that the carried delay and the frame's own stall add up to
+       one time-out at most, because a frame with full tables holds the
+       settle and the engines for 159 of its 162 cycles. The top-level
+       check accepts a decision more than 180 cycles after its own column
+       63 only when it comes at most 166 cycles after the decision before,
+       and fails when the delay beyond 180 and the own stall exceed one
+       time-out plus 3 cycles. The bound needs the stalls of one frame
+       capped at one time-out (row o).
+     - ``short_stall_full_tables``, ``short_stall_guard_band``
+     - exists, both pass on commits 3b67e9d and b96b49a: the three frames
+       after each stall enter the decision FIFO 188, 185 and 182 cycles
+       after their column 63 and 159 cycles after the decision before, at
+       most 8.0 cycles beyond the schedule. ``short_two_stalls`` (row o), whose
+       stalls add up to 20 cycles, fails the new check with 16.0.
+     - closed
+   * - 9d
+     - The pre-merge's lead was stated as nine cycles or more, but the table
+       of sector 2 goes to the pre-merge only when column 48 is merged. With
+       the 42 hardest seeds in sectors 0 to 2 at one column every second
+       cycle, entry 41 was written about 3 cycles before the settle needed
+       it.
+     - minor
+     - The lead is derived again for the new settle, which reads the list
+       up to six entries past its window: entry 41 is written 1 cycle before
+       the settle reads it at one column every second cycle, and 4 cycles
+       before at the spacing of the stream. The settle reads an unwritten
+       entry again and waits for it, and the testbench fails on any cycle in
+       which it waits.
+     - ``unit-seed`` (frame ``list_first`` of the unit's directed vectors,
+       run ``seed_directed_burst``, which reports the smallest lead) and
+       ``short_burst_early_sectors``
+     - exists
+     - closed
+   * - 9e
+     - Row 9 gave four seeds per cycle where the specification settles
+       three, and the finder text and the schedule table of the seed unit
+       note gave different cycles for columns 62, 63 and 0.
+     - minor
+     - Row 9 gives three seeds per cycle. The note gives the cycles in which
+       each part's valid bit is high, as measured in the unit testbench
+       (columns 62, 0 and 63 leave the finder in cycles 2, 3 and 4 after
+       column 63 and the cap in cycles 4, 5 and 6).
+     - document check against a trace of ``tb_seed_unit``
+     - exists
+     - closed
+   * - 9f
+     - The finder needs column 0 of a frame at least three core cycles after
+       column 63 of the frame before, but no unit run brought them closer
+       than one frame period of 162 cycles.
+     - minor
+     - The unit test runs its directed frames with column 0 three cycles
+       after column 63 of the frame before and checks that spacing on every
+       frame. With two cycles the check fails.
+     - ``unit-seed`` (run ``seed_directed_follow``)
+     - exists
+     - closed
 
 Second reading of the plan
 --------------------------
@@ -386,17 +490,24 @@ Found by the tests
        0.29 crossings earlier than the latency budget assumed, and the budget
        margin is -0.18 crossings.
      - major
-     - The engine rounds were cut from 10 to 9 cycles, which with the
-       longer settle leaves a budget margin of 2.49 crossings in this case.
-       The steps before column 63 must still be measured, with a stalled
-       lane and the latest lane in the guard band, and the budget derived
-       again. Until then the top-level slack of 4.5 core cycles against
-       *E(k+93)* decides.
-     - ``short_full_tables`` (slack 13.2 core cycles) and a planned case with
-       56 seeds, a lane that stalls in the frame and the latest lane in the
-       guard band
-     - planned
-     - open
+     - The engine rounds were cut from 10 to 9 cycles. The steps before
+       column 63 are measured in ``tb_lane`` with the latest lane in the
+       guard band: slot 65 leaves the deskew 3.92 crossings after the last
+       tower word in a clean frame. The deskew time-out was cut from 12 to
+       6 cycles, and the budget at the bound of the deskew pace (8.58
+       crossings after the last tower word) then leaves 0.3 crossings for an
+       exact stamp and 0.01 in the guard band (specification, section
+       Latency budget). A frame after a stalled one has no derived bound
+       yet, so the top-level slack of 4.5 core cycles against *E(k+93)*
+       decides there.
+     - ``short_full_tables``, ``unit-lane`` short run (lane 21 stopped from
+       slot 58 of a frame, latest lane in the guard band), and
+       ``short_stall_guard_band`` (56 seeds, a lane stalled for the time-out
+       at slot 60, the latest lane moved 1.5 bits later inside the guard
+       band with its stored latency kept)
+     - exists, passes (smallest slack 11.5 core cycles in
+       ``short_stall_guard_band`` on the integrated image)
+     - closed
    * - o
      - The deskew time-out applies to each lane that stalls, so stalls at
        different slots of one frame add up. In ``short_idle_rotations``
@@ -406,9 +517,152 @@ Found by the tests
        still cost 12 cycles (5.3 crossings) each, and the latency budget
        holds one time-out.
      - major
-     - The stalls of one frame must not add up to more than one time-out
-       (specification, section Deskew). The deskew does not do this yet.
-     - A top-level case in which two lanes stop delivering at different
-       slots of one frame
+     - The frame keeps a pace of one slot per crossing from its first read
+       cycle. Once the read is one time-out behind the due time of its slot,
+       a lane that stalls leaves at once, so every slot *s* leaves within
+       ceil(9\ *s*/4) + 13 cycles of slot 0 (specification, section Deskew,
+       rule 4).
+     - ``unit-lane`` (``tb_lane``: lanes 10 and 21 stopped from slots 20 and
+       45 of one frame in both runs, every frame checked against its pace;
+       the two frames end 13 cycles behind it; without the rule
+       ``mutant-deskew-pace`` ends 16 cycles behind and fails), and
+       ``short_two_stalls`` (two lanes that stop delivering at slots 30
+       and 50, and at 40 and 58 with 56 seeds)
+     - exists, passes (``short_two_stalls``: smallest slack 12.2 core
+       cycles, at most 4 cycles beyond the schedule with the frame's own
+       stall)
+     - closed
+
+Event buffer, readout and network stack
+---------------------------------------
+
+The event buffer, the readout and the network stack were read once against the
+requirements and the specification, by a reading that had no part in their
+design. It worked the rates, the occupancy, the resets and the Ethernet load
+through concrete cases. The occupancy figures, the Pollaczek-Khinchine
+estimate, the block RAM packing, the FIFO fills, the sequence and session
+figures, the flash timing and the dual-boot layout were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 22 25 9 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Test
+     - State
+   * - p
+     - You load calibration buffer 1 and switch to it, set a trigger
+       condition and an accept latency of 100. A bunch-clock loss of 1 us
+       holds core and bx in reset, and their registers return to their reset
+       values, so after the clock returns buffer 0 (all zero) is active, no
+       jets are found and every accept is unmatched. Nothing needs
+       reconfiguration for the lanes, but the trigger settings do. An accept
+       latency of 1 also leaves a registered central trigger no crossing to
+       answer in.
+     - major
+     - None yet. The settings should live in sys, or in registers cleared
+       only at power-up, and be reloaded before the release; the reset value
+       of *A* should be at least 2.
+     - a top-level case with the settings above, a 1 us clock stop and no
+       write afterwards, and the same with a core and a bx soft reset alone
+     - planned
+     - open
+   * - q
+     - The transmit arbitration lets a 598-byte register reply follow every
+       538-byte jet frame, which leaves readout 47 % of the line (474 Mb/s)
+       against the 705 Mb/s it needs. A map part can only start to fill when
+       the jet frame before it starts to leave, which adds about 293 idle
+       byte times (2.34 us) per map event and raises the mean service time
+       from 7.05 to 7.28 us.
+     - major
+     - None yet. Replies should get a byte budget while readout waits, and
+       the fill bubble should go into the Ethernet load table or be removed
+       with a third readout buffer. The specification must say what register
+       traffic may run while data is taken.
+     - the long run with a host polling 64-operation reads back to back,
+       reporting the accept rate, busy fraction and idle time between a jet
+       frame and its map frames
+     - planned
+     - open
+   * - r
+     - A decision refused by the decision FIFO (full, or bx reset starting a
+       cycle before the write) is counted in ``DECISION_LOST``, but its slot
+       has no defined outcome. If core sees the bx reset only after the
+       refusal, the slot stays in Core writing, and after 11 such events busy
+       stays set.
+     - major
+     - The design already frees the slot of a refused decision in the next
+       core cycle (the decision output's ``decision_taken`` stays low), and
+       the specification now says so (section Release and late decisions).
+       The event buffer model does not include the refusal yet.
+     - a sweep of the bx reset start from -4 to +4 core cycles around a
+       decision write, with 16 free slots at idle, and ``make model`` with
+       the refusal
+     - planned
+     - open
+   * - s
+     - The verdict of the protocol model carried only the slot and the
+       outcome, so core could not write the decision word as driven (busy
+       included) into word 56, and the jet RAM's one write port is shared
+       with the list copy.
+     - minor
+     - The design already carries the driven word in the verdict and writes
+       word 56 before the slot enters the readout queue, with verdicts
+       waiting while a list is copied (design note Event buffer). The slot
+       ownership section now names the word in the verdict.
+     - ``unit-evb``, ``short_readout_full`` (header bytes 10 and 11 checked
+       against the pins)
+     - exists, passes
+     - closed
+   * - t
+     - The specification gave the accept rule as "c - A", which contradicts
+       the per-window rule when *A* changes while windows are open (*A* from
+       128 to 1, or to 56 with two windows ending in one crossing).
+     - minor
+     - The rule is now the per-window one that the design follows, with the
+       older frame taking the accept when two windows end in one crossing.
+     - ``unit-evb`` (latency cut from 100 to 1 with a window open), and a
+       case of two windows that end in one crossing
+     - first exists and passes, second planned
+     - open
+   * - u
+     - A write of ``SYS_IP_ADDRESS`` takes effect at once. If its reply from
+       the new address is lost, every retry to the old address is dropped,
+       and readout packets already buffered carry checksums over the old
+       address.
+     - minor
+     - None yet. The new address should apply after the reply has left, and
+       each readout packet should keep the source address it was summed
+       with.
+     - a case with the reply to an address write lost, and an address write
+       while both readout buffers are full
+     - planned
+     - open
+   * - v
+     - A register request in flight when its target domain is reset has no
+       stated outcome, and if the target half kept it, every later answer
+       would be shifted by one.
+     - minor
+     - None yet. The specification should state that the target half of a
+       bridge is cleared by its own domain's reset and forwards nothing until
+       no answer is pending.
+     - a reset of each of core, bx, sclk_l and sclk_r in each cycle of an
+       access in flight, then an access in the first cycle after the release
+     - planned
+     - open
+   * - w
+     - ARP replies go ahead of transport replies, so an ARP request per
+       readout frame can delay a register reply without bound, and the
+       stated wait bound of 12.3 us does not hold (25.3 us in the case
+       worked).
+     - minor
+     - None yet. ARP and transport replies should be served in arrival
+       order as one class, and the bound derived again.
+     - a case with an ARP request every 4 us during readout and one register
+       request
      - planned
      - open

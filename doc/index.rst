@@ -29,7 +29,10 @@ and its tests:
 * `Seed unit <units/seed.rst>`_
 * `Tower store and cone engines <units/cone.rst>`_
 * `Calibration, merge and decision output <units/core.rst>`_
+* `Event buffer <units/evb.rst>`_
 * `Clocking, resets, sys domain and top level <units/sys.rst>`_
+* `Readout <units/readout.rst>`_
+* `SPI flash controller <units/flash.rst>`_
 
 Where a design note and the specification differ, the specification holds and
 the difference is a fault of the unit or of its note. The register table in

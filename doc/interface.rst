@@ -67,16 +67,30 @@ Ports
    * - ``flash_csn``
      - out
      - ``sys``
-     - SPI flash chip select, low active
-   * - ``flash_d[3:0]``
-     - inout
+     - SPI flash chip select, low active, on CSSPIN
+   * - ``flash_mosi``
+     - out
      - ``sys``
-     - SPI flash data (``flash_d[0]`` to the flash, ``flash_d[1]`` from it,
-       ``flash_d[3:2]`` held high)
+     - SPI flash data to the flash, on D0
+   * - ``flash_miso``
+     - in
+     - ``sys``
+     - SPI flash data from the flash, on D1
+   * - ``flash_wpn``
+     - out
+     - ``sys``
+     - flash write protect, on D2, driven high
+   * - ``flash_holdn``
+     - out
+     - ``sys``
+     - flash hold, on D3, driven high
 
 The flash clock leaves on the dedicated MCLK pin through USRMCLK. It has no
 port and no pin constraint. The LPF sets
-``SYSCONFIG MASTER_SPI_PORT=DISABLE`` so that the image can drive it.
+``SYSCONFIG MASTER_SPI_PORT=DISABLE`` so that the image can drive it. The
+controller uses single-bit SPI only, so D0 to D3 are one-way ports and the
+image has no tristate buffer on them. MCLK is driven low whenever the
+controller is idle, and the flash is deselected during a sys reset.
 
 Pins and banks
 ~~~~~~~~~~~~~~
@@ -227,10 +241,13 @@ divider.
 SPI flash
 ~~~~~~~~~
 
-MCLK runs at 31.25 MHz (``sys`` divided by 4) in SPI mode 0. The flash
-shifts out read data on the falling edge of MCLK, and the controller samples
-it on the next falling edge of its own MCLK, one full period (32 ns) after
-the launch. The half period would leave no margin with the figures below.
+MCLK runs at 31.25 MHz (``sys`` divided by 4) in SPI mode 0, high for two
+sys cycles and low for two. The controller changes ``flash_mosi`` on the sys
+edge that drives MCLK low, so the flash samples it half a period later. The
+flash shifts out read data on the falling edge of MCLK, and the controller
+samples it on the next falling edge of its own MCLK, one full period (32 ns)
+after the launch, in the same sys edge that drives MCLK low. The half period
+would leave no margin with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -244,10 +261,19 @@ the launch. The half period would leave no margin with the figures below.
      - 8.0 ns and 1.0 ns (*assumed*)
    * - trace, both ways, and input delay
      - 3.0 ns (*assumed*)
-   * - setup margin
+   * - read setup margin
      - 32.0 - 5.0 - 8.0 - 3.0 = 16.0 ns
-   * - hold margin
+   * - read hold margin
      - 5.0 + 1.0 + 3.0 - 0.5 = 8.5 ns
+   * - output delay of ``flash_mosi`` and ``flash_csn`` to the pin, maximum
+       and minimum
+     - 7.0 and 2.0 ns (*assumed*)
+   * - flash setup and hold of D0 and CSN
+     - 3.0 ns each (*assumed*)
+   * - write setup margin at the flash
+     - 16.0 + 5.0 - 7.0 - 3.0 = 11.0 ns
+   * - write hold margin at the flash
+     - 16.0 + 2.0 - 5.0 - 3.0 = 10.0 ns
 
 Registers
 ---------
@@ -261,10 +287,11 @@ carried in gray code, and a read returns a value that the counter held.
 
 .. include:: register_map.rst
 
-The registers of the event buffer, the readout and the flash controller are
-not in the table yet, because those units are not built. They take addresses
-from ``0x8000`` in sys, except the accept latency, which belongs to bx. The
-specification fixes these fields and reset values:
+The readout (``0x8000`` to ``0x80FF``), the sys side of the event buffer
+(``0x8100`` to ``0x81FF``) and the flash controller (``0x8200`` to ``0x82FF``)
+answer on the extension bus of sys, and the accept latency belongs to bx
+(``DEC_ACCEPT_LATENCY``). The specification fixes these fields and reset
+values:
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +316,6 @@ specification fixes these fields and reset values:
    * - readout host MAC, IPv4 address and UDP port
      - 0
      - destination of readout packets
-   * - flash page buffer, address and command
-     - 0
-     - read, status read, sector erase and page program, primary region only
    * - counters of lost, unmatched and unsent accepts
      - 0
      - one each, read only
@@ -338,6 +362,24 @@ Where requests meet
        request, and the same number from the other host is stale. What a
        host may do after a stale reply, without executing a request twice, is
        fixed in `Protocol models <protocol_models.rst>`_.
+   * - ARP reply, transport reply and readout packet waiting together
+     - The transmitter sends the ARP reply, then the transport reply, then
+       the readout packet. After any reply, a waiting readout packet goes
+       before the next reply, so replies never take two frames in a row while
+       readout waits.
+   * - ARP request while an ARP reply waits to be sent
+     - Dropped. The host asks again.
+   * - Register request while the transport is busy with another
+     - Dropped and counted in ``SYS_RX_DROPPED``. The host resends it after
+       its timeout.
+   * - Write to ``SYS_IP_ADDRESS`` in a request
+     - Takes effect at once. The reply to that request leaves from the new
+       address, and ARP answers only for the new address.
+   * - Readout packet offered while both readout buffers hold packets
+     - ``ro_ready`` stays low until the older packet has been sent.
+   * - Register access above ``0x8000`` that no unit answers within 31 sys
+       cycles
+     - Answered with ``reg_err``. A late answer from the unit is ignored.
    * - Register access to a core target while core is in reset
      - The bridge answers with ``reg_err`` and read data 0 in the next sys
        cycle. The target never sees the request, and nothing changes.
@@ -396,10 +438,33 @@ Where requests meet
        aligned.
    * - Retrain bit written while the lane trains
      - The scan starts again from tap 0.
+   * - Readout enable or map divider written while an event is read
+     - The event in progress keeps the enable and the map choice it was taken
+       with. The write applies from the next event taken.
+   * - Readout host registers written while a packet is sent
+     - The packet keeps the destination it started with. The write applies
+       from the next packet.
+   * - Core reset while a readout packet is on the port
+     - The packet is closed with the abort marker (``ro_last`` and
+       ``ro_abort``) and is not sent. No further packet of the event is sent,
+       its slot is not released, and it counts as aborted.
    * - Flash command while the flash controller is busy
      - Refused with ``reg_err``. The command in progress goes on.
-   * - Flash erase or program outside the primary region
-     - Refused with ``reg_err``. Nothing is sent to the flash.
+   * - Flash erase or program outside the primary region, or a CRC region
+       of length 0 or past the top of the flash
+     - Refused with ``reg_err``, and the refused bit of ``FLASH_STATUS`` is
+       set. Nothing is sent to the flash.
+   * - ``FLASH_BUFFER`` read or written while the flash controller is busy
+     - Refused with ``reg_err``. The buffer is not changed.
+   * - ``FLASH_ADDRESS`` or ``FLASH_LENGTH`` written while a flash command
+       runs
+     - Taken for the next command. The command in progress keeps the address
+       and length it started with.
+   * - ``FLASH_CRC`` read while a CRC command runs
+     - Returns the result of the previous CRC command.
+   * - Sys reset during a flash erase or program
+     - The controller stops and deselects the flash, and the flash finishes
+       the operation. The next command waits until the flash is idle.
    * - Soft reset of a domain written while an access to it waits in the
        bridge
      - The soft reset is a sys register and takes effect at once. The waiting

@@ -26,8 +26,7 @@ Board rules
 
 The board keeps a 16-bit session number, a 32-bit next sequence number, and
 the stored reply of the last executed request together with that request's
-sequence number and source (IPv4 address and UDP port, or the source MAC
-address on the interim Ethernet transport).
+sequence number and source (IPv4 address and UDP port).
 
 1. When the first request after a reset of sys arrives, the board draws its
    session number from the low 16 bits of a free-running 125 MHz cycle
@@ -299,9 +298,9 @@ exactly one of the following at any time.
      - when the release reaches core
 
 Four dual-clock FIFOs carry the handover, each in order: decisions (core to
-bx, slot number), verdicts (bx to core, slot number and accept or reject),
-the readout queue (core to sys, slot number) and releases (sys to core, slot
-number).
+bx, slot number), verdicts (bx to core, slot number, accept or reject and the
+decision word as driven), the readout queue (core to sys, slot number) and
+releases (sys to core, slot number).
 
 Accept window
 ~~~~~~~~~~~~~

@@ -188,7 +188,10 @@ Each lane writes slots 0 to 67 of each frame, with its arrival data, into a
 16-word gray-pointer FIFO from sclk to core. The deskew in the core domain
 matches frames by their headers and reads one slot of all lanes in the frame
 at a time, at most every second core cycle, as soon as every lane in the frame
-holds that slot.
+holds that slot. The head word of each FIFO and its valid flag are held in
+registers next to the FIFO, and the deskew registers its reads, so that no
+combinational path runs from the FIFOs of one side through the deskew to the
+FIFOs of the other.
 
 1. The first header at the head of any FIFO opens the window. The window
    closes when every lane that is up shows a header, or ``DESKEW_WINDOW`` core
@@ -197,16 +200,26 @@ holds that slot.
    of the lanes that are up are in it, the headers are dropped and the deskew
    waits for the next header, so one lane far ahead of the others cannot take
    the frame.
-3. A lane in the frame that stalls for ``DESKEW_TIMEOUT`` core cycles
-   (``0x5001``, reset value 12) leaves the frame, and a dead lane cannot stall
-   it. The stalls of one frame must not add up to more than
-   ``DESKEW_TIMEOUT`` cycles in all, because the latency budget holds one
-   time-out and no more. Once that time is used, a lane that stalls later in
-   the same frame leaves it at once.
-4. A lane outside the frame drops its entries. It also drops a header that
+3. A lane in the frame stalls in each cycle in which its FIFO holds no entry
+   for the slot to be read, counted from the second cycle after the previous
+   slot was read. A lane that stalls for ``DESKEW_TIMEOUT`` core cycles
+   (``0x5001``, reset value 6) at one slot leaves the frame, and a dead lane
+   cannot stall it. A lane that stalls while it is down leaves at once.
+4. The stalls of one frame add up to one time-out at most, because the
+   latency budget holds one time-out and no more. The frame keeps a pace of
+   one slot per 2.25 core cycles (one crossing) from the cycle in which the
+   last lane of the frame showed its header, and slot *s* is due
+   3 + 9\ *s*/4 cycles after that cycle. Once the read is
+   ``DESKEW_TIMEOUT`` cycles behind the due time of its slot, a lane that
+   stalls leaves the frame at once. Every slot *s* is therefore read at most
+   ``DESKEW_TIMEOUT`` + 1 cycles after it is due, and never later than
+   ceil(9\ *s*/4) + ``DESKEW_TIMEOUT`` + 1 cycles after slot 0, however
+   many lanes stall. A lane that writes one slot per crossing holds each slot
+   before it is due, so the pace never removes it.
+5. A lane outside the frame drops its entries. It also drops a header that
    comes before slot 56 of the frame being read, because that header belongs
    to the same frame.
-5. Slot 2 waits until the bunch counter of every lane in the frame has been
+6. Slot 2 waits until the bunch counter of every lane in the frame has been
    compared with that of the frame. A lane with another bunch counter gives
    zeros from slot 2 on.
 
@@ -427,7 +440,9 @@ clear.
 ``DECISION_LOST`` (``0x1063``) counts the decisions refused because the FIFO
 was full or in reset, and the entries that a bx reset removes from the FIFO.
 The count taken at a bx reset can include one decision that was driven just
-before the reset. A core reset clears it.
+before the reset. A core reset clears it. The event buffer frees the slot of
+a refused decision in the next core cycle, because the frame will have no
+window.
 
 Verification of the latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,24 +544,39 @@ the same cycle as ``frame_done``.
 
 The settle takes *m* seeds, the valid seeds of the frame plus the seeds of
 sector 0 past the 14th that column 0 pushes out, at most 60. With *m* >= 1,
-``settle_done`` comes 12 + ceil(*m* / 3) core cycles after ``c63``, the cycle
-that carries column 63 on the column stream, so at most 32 cycles after it. A
+``settle_done`` comes 14 + ceil(*m* / 3) core cycles after ``c63``, the cycle
+that carries column 63 on the column stream, so at most 34 cycles after it. A
 frame without seeds settles sooner. This assumes that the engines have
 released the previous frame.
+
+The settle merges two sorted lists. The pre-merge builds the list of sectors
+0 to 2 while the frame streams in, and the settle orders sector 3 and column
+0 into a late list of up to 18 entries in the two cycles after it takes the
+frame. Each group of three is then the first three entries of both lists
+together. How many of them come from each list follows from the compares of
+the pairs whose places in the two lists add up to two, and their order from
+the pairs that add up to zero and one. While one group is picked, the pairs
+that add up to three, four and five are compared, which holds the pairs of
+the next group whatever this one takes. The pick is then a choice between
+registered compares, and no compare lies in its loop.
 
 The seed unit holds two frames: one on the interface and one in the sector
 tables. The interface registers are also the settle's work registers, so the
 outputs change between ``engines_done`` and the next ``settle_done`` while the
 settle works. The settle takes a frame in cycle ``c63`` + 8, or later once
-``engines_done`` has released the previous frame, and ``SEED_STATUS`` bit 2 is
-set while a frame waits. A frame that is still in the tables when column 1 of
-the next frame is merged is dropped without a ``settle_done`` and counted in
+``engines_done`` has released the previous frame and the pre-merge has written
+eight entries of its list or finished it, and ``SEED_STATUS`` bit 2 is set
+while a frame waits. A frame that is still in the tables when column 1 of the next
+frame is merged is dropped without a ``settle_done`` and counted in
 ``SEED_LOST`` (``0x1004``). No frame waits when ``engines_done`` comes by cycle
-7 after the next column 63, which is 137 cycles after ``settle_done`` at one
-frame every 162 cycles, and the engines take at most 135. In the seed unit
-test a frame held for 176 cycles after ``settle_done`` loses nothing, one held
-for 177 to 338 cycles loses the frame behind it, and one held for 339 cycles
-loses the second frame behind it as well. A core reset drops the frames in
+7 after the next column 63. At one frame every 162 cycles that is 135 cycles
+after a ``settle_done`` in cycle 34, and the engines take at most 135, so the
+release comes in time with no cycle to spare. A stall of the frame before can
+delay ``engines_done`` past that cycle by up to one time-out, and the frame
+then waits but is not lost (see Latency budget). In the seed unit test a frame
+held for 174 cycles after ``settle_done`` loses nothing, one held for 175 to
+336 cycles loses the frame behind it, and one held for 337 cycles loses the
+second frame behind it as well. A core reset drops the frames in
 progress, and they get no ``settle_done``.
 
 .. list-table::
@@ -627,6 +657,36 @@ The engines take the lane error mask with ``frame_end`` and keep one per frame
 slot. That mask must be the OR of the lane error mask of the deskew and the
 mask of lanes that are down, because the lane flag is taken from it alone.
 
+A lane that stalls after column 63 delays ``frame_end``, which can then come
+after ``settle_done`` (with one seed the settle is done 13 cycles after
+``c63``, and ``frame_end`` can come up to 18 cycles after it). The engines
+therefore start the rounds of a frame only once the ``frame_end`` of its
+frame slot has come: in the ``settle_done`` cycle when it has, and otherwise
+in the cycle after that ``frame_end``. The lane flag, and the lane error
+mask, mismatch flag and stamp that the merge takes with ``frame_done``, then
+always belong to the frame itself and never to the frame that used the slot
+four frames earlier. The settled entries stay valid while the engines wait,
+because the seed unit holds them until ``engines_done``.
+
+The wait costs the schedule nothing. Without a stall after column 63,
+``frame_end`` comes 4 or 5 cycles after ``c63``, before the settle can take
+the frame at ``c63`` + 8. The stalls of one frame add up to one time-out at
+most (see Deskew), so ``frame_end`` comes at most 18 cycles after ``c63`` (5
+cycles for slots 66 and 67, 12 for the time-out and one to leave the frame). A
+frame that waits has therefore settled before ``c63`` + 18, with at most 15
+seeds, and its engines start by ``c63`` + 19. Even with 14 rounds its
+``frame_done`` comes by ``c63`` + 154 and its decision entry by ``c63`` + 167,
+inside the 180 cycles of the Schedule, and the engines are free before the
+next frame can be taken at ``c63`` + 170. In ``short_stall_lane_flag`` and
+``short_stall_stale_flag`` on commit b96b49a, run with the events of the round
+controller printed from a local build, ``frame_end`` came 4 or 5 cycles after
+``c63`` in the frames without a late stall and 15 to 18 cycles after it in the
+four frames with one. Those four frames had settled at ``c63`` + 13, and their
+engines started in the cycle after ``frame_end``. Forming the lane flag with
+the record would have kept the budget as well, but the frame information of
+the merge would still be read at ``frame_done``, which for a frame without
+survivors comes only 9 cycles after the start.
+
 Tower store
 ~~~~~~~~~~~
 
@@ -677,25 +737,27 @@ rounds on every engine.
      - After the step before
      - After ``c63``
    * - ``settle_done``, 56 seeds
-     - 32
-     - 32
+     - 34
+     - 34
    * - first jet records (round 0)
      - 17
-     - 49
+     - 51
    * - jet records of round 13, the last group
      - 117
-     - 166
+     - 168
    * - ``frame_done`` and ``engines_done``
      - 1
-     - 167
+     - 169
    * - decision entry into the decision FIFO
      - 13
-     - 180
+     - 182
 
 The settled entries must be valid in the ``settle_done`` cycle itself,
 because the engines pick their first candidates in that cycle. The engines
 give the four records of round *r* together, in cycle 17 + 9 *r* after
-``settle_done``, and ``frame_done`` one cycle after the last record. After *n*
+``settle_done``, and ``frame_done`` one cycle after the last record. These
+cycles count from the start of the rounds, which comes later than
+``settle_done`` only when the engines wait for ``frame_end`` (see Gather). After *n*
 rounds ``frame_done`` comes in cycle 9 + 9 *n*, which is 135 for 14 rounds and
 9 when the frame has no survivor. The merge needs jet groups at least 9
 cycles apart. Its decision entry comes at most 14 cycles after the last group
@@ -707,10 +769,22 @@ unit out of context, the engine figures from ``make unit-cone``, and the merge
 figure from ``tb_jet_merge`` in ``make unit-core``. The design notes
 `Seed unit <units/seed.rst>`_, `Tower store and cone engines
 <units/cone.rst>`_ and `Calibration, merge and decision output
-<units/core.rst>`_ give the cycle of each step. The top-level testbench
-checks the 180 cycles of this table on every frame. ``short_full_tables`` is
-its directed frame that uses all 14 rounds on every engine. The margin that
-the schedule leaves is derived in Sizes and margins.
+<units/core.rst>`_ give the cycle of each step. ``short_full_tables`` is the
+directed frame of the top-level testbench that uses all 14 rounds on every
+engine. The margin that the schedule leaves is derived in Sizes and margins.
+
+The table holds for a frame that the engines take as soon as it is settled.
+A frame can also wait for the engines after a stall of the frame before it
+(see Latency budget). Its settle then starts when the engines release that
+frame, and its decision entry comes at most 168 cycles after the decision
+entry of that frame (``engines_done`` comes at least 6 cycles before a
+decision entry, and the settle, 14 rounds and the merge take 26 + 135 + 13 =
+174 cycles). The top-level testbench checks on every frame that the decision
+enters the FIFO within 182 cycles of the frame's own ``c63``, or within 168
+cycles of the decision before. For a frame that needs the second bound, it
+also checks that the delay beyond 182 cycles, together with the delay of the
+frame's own ``c63`` by stalls, stays within one time-out plus 3 cycles for
+the resolution of the measured column.
 
 Merge, scale, sort and trigger
 ------------------------------
@@ -769,40 +843,89 @@ is not stored, and an accept for it is counted as lost.
 You set when accepts arrive with the accept latency register *A* (1 to 128,
 reset value 1). The central trigger asserts the accept input for one
 crossing, and the board samples it in the middle of that crossing, on the
-falling edge of ``bx``. An accept sampled in crossing *c*
-accepts the frame whose decision was driven in crossing *c* - *A*. The window
-of a frame driven in crossing *d* is the single crossing *d* + *A*.
+falling edge of ``bx``. The window of a frame driven in crossing *d* is the
+single crossing *d* + *A*, with the *A* in force in crossing *d*, so a window
+keeps its crossing when *A* is written later. An accept sampled in crossing
+*c* accepts the frame whose window is *c*. When a change of *A* makes two
+windows end in one crossing, the accept goes to the older frame and the newer
+one is freed.
 
 * An accept in the window sends the slot to the readout queue.
 * If no accept is sampled in the window, the slot is freed at the end of it.
-* An accept whose crossing *c* - *A* carried no decision is counted as
-  unmatched and has no effect.
+* An accept in a crossing that ends no window is counted as unmatched and
+  has no effect.
 * A frame whose decision was not driven (late, or stamp not valid) has no
   window, and its slot is freed when that is known.
 
+A frame takes the lowest-numbered free slot. Windows end in the order of
+their decisions as far as the readout can see: bx sends the verdicts to core
+in decision order, so accepted frames are read out in decision order even
+when a change of the accept latency ends a newer window first. An accept
+while bx is in reset is ignored. An accept while core is in reset finds no
+window, because bx drops its windows when it sees the reset, and is counted
+as unmatched. A frame that has not reached its decision when its frame slot
+comes round again, four frames later, is one that the core lost, and its
+slot is freed and counted as an error.
+
 Busy is asserted when the number of free slots is below the busy threshold
-register (reset value 6, derived in Sizes and margins). The board does not
-refuse an accept while busy, but the central trigger must not accept a
-decision that was driven with busy set. The ownership of slots between core,
-bx and sys, including what a reset of each domain does to slots in each
-state, is fixed in `Protocol models <protocol_models.rst>`_.
+register (reset value 6, derived in Sizes and margins), and while core is in
+reset. You can write a threshold of 0 to 17. A threshold of 0 never asserts
+busy and 17 always does, and a write of more than 17 is refused with
+``reg_err``. The board does not refuse an accept while busy, but the central
+trigger must not accept a decision that was driven with busy set. The
+ownership of slots between core, bx and sys, including what a reset of each
+domain does to slots in each state, is fixed in `Protocol models
+<protocol_models.rst>`_.
+
+A partner acts on a reset for as long as it sees it, not only when it first
+sees it. Core frees waiting slots for as long as it sees bx in reset, and
+slots with sys for as long as it sees sys in reset. Bx drops its windows and
+the readout is aborted for as long as they see core in reset. A domain takes
+a partner's sight of its reset as the answer that rule 3 of the protocol
+model requires. That answer can be left over from a reset just before only
+when the new reset is shorter than one round trip of the sight, about six
+cycles of the slower clock, and every domain reset lasts longer than that.
+
+The jet list of a slot (words 0 to 57) and its map (words 0 to 682) are read
+through the event buffer's read ports, whose word layout is given in the
+design note `Event buffer <units/evb.rst>`_. Word 56 carries the decision
+word as it was driven at the pins, busy included, and is written when the
+accept reaches core.
 
 Readout
 -------
 
 Readout packets are UDP datagrams from the readout port of the board
 (UDP 50002) to the host MAC, IPv4 address and UDP port that you set in the
-readout registers. The board does not resolve the MAC address of the host.
-While readout is disabled, accepted events are freed without being sent and
-are counted.
+readout registers. The board does not resolve the MAC address of the host,
+so you set the MAC address of the host or of the router towards it. While
+readout is disabled, accepted events are freed without being sent and are
+counted.
+
+The readout hands one packet at a time to the network stack, which holds it
+in one of two 2 KB buffers until its UDP checksum is known and then sends it
+from the board's IPv4 address (section Register transport). One buffer can
+be filled while the other is sent. When both are full the readout waits, so
+the readout never sends faster than the line. A packet longer than 1,472
+bytes, one whose length differs from the length that the readout
+announced with it, or one that the readout closes with its abort marker, is
+not sent and is counted in ``SYS_READOUT_DISCARDED``. The packets of this section are 792 bytes long
+at most.
 
 Each accepted event gives one jet packet. An event whose event number is a
 multiple of the map divider *N* (reset value 10, 0 turns maps off) also gives
 four map packets, one per sector, sent after its jet packet. Events are sent
 in accept order. The event number counts the accepted events that reach the
-readout, including those freed while readout is disabled, from 0 after a
-reset of sys, and wraps at 2^32. The board does not resend packets. You
-detect a lost packet by a gap in the event numbers.
+readout, including those freed while readout is disabled and those aborted,
+from 0 after a reset of sys, and wraps at 2^32. Event 0 therefore carries
+maps whenever *N* is not 0. The board does not resend packets. You detect a
+lost packet by a gap in the event numbers.
+
+The readout handles one event at a time. It takes the head of the readout
+queue, reads the frame information and sends the packets of the event, and
+then releases the slot. The enable and the map divider in force when the
+event is taken apply to the whole event. A write of the host registers
+applies from the next packet.
 
 All fields are big-endian. Each packet starts with a 24-byte header.
 
@@ -855,28 +978,162 @@ The payload of a jet packet is the jet records of the event, 8 bytes each, in
 sorted order. The payload of map part *s* holds the raw towers of phi 16 *s*
 to 16 *s* + 15, column by column, and eta 0 to 31 within a column. Two towers
 are packed into three bytes, the first in the upper 12 bits. A map part
-carries 768 bytes of payload.
+carries 768 bytes of payload. Tower *t* (phi x 32 + eta) is byte 3 *k*,
+3 *k* + 1 or 3 *k* + 2 of part *t* / 512, with *k* = (*t* mod 512) / 2.
+
+Readout port
+~~~~~~~~~~~~
+
+The readout hands each packet to the network stack as one UDP payload on the
+readout port (``ro_*``). The stack sends it as one datagram from UDP port
+50002 to the host in ``ro_host_mac``, ``ro_host_ip`` and ``ro_host_port``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``ro_valid``, ``ro_data[7:0]``
+     - out
+     - payload bytes in order
+   * - ``ro_last``
+     - out
+     - set on the final byte of a packet
+   * - ``ro_abort``
+     - out
+     - set with ``ro_last`` on the marker byte of an aborted packet
+   * - ``ro_ready``
+     - in
+     - a byte is taken in a cycle with ``ro_valid`` and ``ro_ready``
+   * - ``ro_length[10:0]``
+     - out
+     - payload length in bytes, 24 to 792
+   * - ``ro_host_mac[47:0]``, ``ro_host_ip[31:0]``, ``ro_host_port[15:0]``
+     - out
+     - destination of the packet
+
+These rules hold on the port:
+
+* ``ro_length`` and the destination are stable from the first byte of a
+  packet until its ``ro_last`` is taken.
+* Once ``ro_valid`` is set for a packet, it stays set in every cycle until
+  ``ro_last`` is taken, so a stack may send the datagram as the bytes come.
+* A byte that is not taken stays on the port unchanged, except that an abort
+  replaces it with the marker byte.
+* A packet whose final byte carries ``ro_abort`` is not sent. The marker
+  byte is not part of the payload, and its data is 0. A stack that has
+  already started to send the datagram must end the Ethernet frame with a
+  wrong FCS, so that no host takes it.
+
+Abort
+~~~~~
+
+While core, or the slot handover, is in reset, the event buffer asserts
+``readout_abort``. The readout then stops the event in progress within two
+cycles. A packet that has shown its first byte is closed with the marker
+byte, no further packet of the event is sent, and the slot is not released,
+because the reset of core frees it. No event is taken until
+``readout_abort`` is released. The aborted event keeps its event number, so
+the host sees a gap. An event that has shown no byte when the abort arrives
+sends nothing.
 
 Register transport
 ------------------
 
-The board takes register transactions on UDP port 50001 of its IPv4 address
-and answers ARP requests for that address. Until the UDP stack exists, the
-same payload travels in Ethernet frames of EtherType ``0x88B5``. The payload
-is a 20-byte header followed by 8 bytes per operation, with at most 64
-operations, and the design note `Clocking, resets, sys domain and top level
-<units/sys.rst>`_ gives its layout. In a reply, the status of each operation
-is 0 when it was done, 1 on a bus error and 2 when it was not executed.
+The board takes register transactions as UDP datagrams on port 50001 of its
+IPv4 address and answers ARP requests for that address. The address is
+``SYS_IP_ADDRESS`` (192.168.1.100 at reset) and the MAC address is
+``SYS_MAC_HIGH`` and ``SYS_MAC_LOW`` (``02:00:00:00:00:01`` at reset). Both
+return to their reset values at a reset of sys. A write to
+``SYS_IP_ADDRESS`` takes effect at once, so the reply to that write already
+leaves from the new address. The board answers neither ICMP nor any other
+protocol, so it does not answer ping.
+
+The payload is a 20-byte header followed by 8 bytes per operation, with at
+most 64 operations, and the design note `Clocking, resets, sys domain and
+top level <units/sys.rst>`_ gives its layout. In a reply, the status of each
+operation is 0 when it was done, 1 on a bus error and 2 when it was not
+executed. A reply goes to the source MAC address, IPv4 address and UDP port
+of the request, from UDP port 50001.
+
+Receive rules
+~~~~~~~~~~~~~
+
+The board checks every frame in the order of the table below and acts on the
+first rule that applies. Only a datagram that passes every check reaches the
+transport.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Frame
+     - Outcome
+   * - bad FCS or a receive error
+     - dropped, counted in ``SYS_RX_BAD``
+   * - ARP request (hardware type 1, protocol ``0x0800``, lengths 6 and 4,
+       operation 1) to the broadcast or board MAC address, whose target is
+       the board's IPv4 address
+     - answered with an ARP reply, counted in ``SYS_ARP_REPLIES``
+   * - any other ARP frame, and every frame of another EtherType or to
+       another MAC address (IPv4 to the broadcast MAC address included)
+     - dropped, not counted
+   * - IPv4 with a version other than 4, options (header length other than
+       5), a fragment (MF set or offset not 0), a total length below 20 or
+       beyond the frame, another destination address, or a bad header
+       checksum
+     - dropped, counted in ``SYS_IP_DROPPED``
+   * - IPv4 that is not UDP, or UDP to a port other than 50001
+     - dropped, counted in ``SYS_PORT_DROPPED``
+   * - UDP whose length differs from the IPv4 total length less 20, or
+       whose checksum is neither 0 nor correct
+     - dropped, counted in ``SYS_UDP_DROPPED``
+   * - datagram that arrives while the transport is busy with a request
+     - dropped, counted in ``SYS_RX_DROPPED``
+   * - any other datagram
+     - handed to the transport
+
+A UDP checksum of 0 means that the sender did not compute one, and such a
+datagram is accepted. The IPv4 checksum is always checked. Bytes after the
+UDP length, such as the padding of a minimum frame, are ignored. The board
+keeps one ARP reply waiting, and an ARP request that arrives while one waits
+is dropped, so a host sees this only as a lost reply and asks again.
+
+Transmit rules
+~~~~~~~~~~~~~~
+
+Every IPv4 packet that the board sends has header length 5, TOS 0, the
+don't-fragment bit set, TTL 64 and a header checksum. The identification
+counts the packets sent, from 0 after a reset of sys. The UDP checksum is
+always computed, and a computed value of 0 is sent as ``0xFFFF``. The whole
+datagram is therefore known before its header leaves. Frames are padded to
+the 64-byte minimum and end with the FCS, and frames leave with a gap of 12
+bytes.
+
+Three sources share the transmitter: ARP replies, transport replies and
+readout packets. When the transmitter is free it takes an ARP reply first,
+then a transport reply, then a readout packet. After an ARP or transport
+reply, however, a waiting readout packet goes next. A reply thus waits for at
+most the frame in progress and one readout packet (each up to 1,538 byte times with
+preamble and gap, 12.3 us), and a readout packet waits for at most the frame
+in progress and one reply (up to 598 byte times, 4.8 us). Replies come only in
+answer to received frames, so they cannot take more than half of the frames
+sent while readout packets wait.
+
+Sequence rule
+~~~~~~~~~~~~~
 
 A request carries a session number, a sequence number and a list of reads and
 writes. The board keeps one session number, one next sequence number and the
 stored reply to the last executed request. It executes only the next number.
-A request that carries the number of the last executed request, from the same
-source as the stored reply, gets the stored reply again and is not executed.
-Every other request is answered stale. The board draws a new session number
-at the first valid request after each reset of sys. A late duplicate thus
-cannot execute twice, and a request sent before a sys reset cannot execute
-after it.
+A request that carries the number of the last executed request, from the
+same IPv4 address and UDP port as the stored reply, gets the stored reply
+again and is not executed. Every other request is answered stale. The board
+draws a new session number at the first valid request after each reset of
+sys. A late duplicate thus cannot execute twice, and a request sent before a
+sys reset cannot execute after it.
 
 The board and host rules, the widths of the numbers, their wrap and how two
 hosts share the board are fixed in `Protocol models <protocol_models.rst>`_
@@ -976,18 +1233,24 @@ holds an image with room to spare.
      - ``0xFFFF00`` to ``0xFFFFFF``
      - jump to the golden image, in the last sector
 
-You assemble the flash file with
+``make full`` assembles the flash file from the bitstream it has just built,
+with the same build as primary, golden and alternate image:
 
 .. code-block:: text
 
-   ecpmulti --input primary.bit --input golden.bit --address 0x800000 \
-            --golden golden.bit --goldenaddr 0x400000 --flashsize 128 flash.bin
+   ecpmulti --input jet_top.bit --input jet_top.bit --address 0x800000 \
+            --golden jet_top.bit --goldenaddr 0x400000 --flashsize 128 jet_top_flash.bin
 
-Each image starts 256 bytes into its region, behind a pad of ``0xFF``. The
+Each image starts 256 bytes into its region, behind a pad of ``0xFF``, and
+its preamble ``0xFFFFBDB3`` follows the comment block of the bitstream. The
 installed ``ecpmulti`` (Trellis 1.4-12) refuses a file without an alternate
-image, which is why the golden image is given twice. This command was run on
-two small test images and gave the layout in the table, with a jump to
-``0x400000`` in the last 256 bytes.
+image, which is why the golden image is given twice. It writes each image
+uncompressed, even from the compressed bitstream. It sets a bit of control
+register 0 in each image, and the boot address in each image but the
+alternate, so the golden and alternate regions differ in a few bytes. The
+jump table holds the preamble, a control register command and a jump command
+with the SPI read opcode ``0x03`` and the address ``0x400000``. The file ends
+with the jump table and is 16,777,018 bytes long.
 
 At power-up the device loads the primary image. If that has no valid preamble
 or fails its CRC, the device follows the jump table and loads the golden
@@ -995,26 +1258,141 @@ image. The golden image is a build of this design with the same pins and the
 same update function. The golden, alternate and jump table regions are written
 once, when the board is programmed, and not by an image.
 
-The flash controller runs in sys and drives MCLK through USRMCLK at 31.25 MHz
-in single-bit SPI mode. It carries out only read, status read, 64 KB sector
-erase and 256-byte page program through a page buffer. It refuses with an
-error, and sends nothing to the flash, any erase or program whose address lies
-outside the primary region.
+Release files
+~~~~~~~~~~~~~
 
-To update the primary image over Ethernet:
+``make full`` leaves two flash files beside the bitstream in the run folder
+under ``build/flow``, after ``scripts/flash_image.py`` has checked the
+layout above (pad, comment and preamble of each image, free space in each
+region, erased space below the jump table, and the jump to ``0x400000``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Use
+   * - ``jet_top_flash.bin``
+     - You program it at address 0 of an erased flash with a programmer, once
+       per board. It sets up all four regions.
+   * - ``jet_top_primary.bin``
+     - You write it over Ethernet with the update procedure below. It is the
+       primary region of ``jet_top_flash.bin`` up to the last page of the
+       image, so it starts with the 256-byte pad.
+
+Do not write the plain bitstream into the primary region. It lacks the bit of
+control register 0 (``0x40000000`` instead of ``0x40100000``) and the boot
+address that ``ecpmulti`` sets in the primary image.
+
+Flash controller
+~~~~~~~~~~~~~~~~
+
+The flash controller runs in sys and drives MCLK through USRMCLK at 31.25 MHz
+(sys divided by 4) in single-bit SPI mode 0. It carries out only read, status
+read, 64 KB sector erase and 256-byte page program through a page buffer, and
+it computes the CRC-32 of a region from a read. Its registers are
+``FLASH_COMMAND`` to ``FLASH_BUFFER`` at ``0x8200`` to ``0x827F`` (see
+`Interface <interface.rst>`_). You write the address (and, for the CRC, the
+length), then one bit of ``FLASH_COMMAND``, and poll ``FLASH_STATUS`` until
+bit 0 (busy) is clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Command
+     - Flash commands sent
+     - Result
+   * - read
+     - read ``0x03`` of the 256-byte page that holds the address
+     - the page in ``FLASH_BUFFER``
+   * - status read
+     - status read ``0x05``
+     - the status register in ``FLASH_STATUS`` bits 15:8
+   * - sector erase
+     - write enable ``0x06``, sector erase ``0xD8`` of the 64 KB sector that
+       holds the address
+     - the sector reads as ``0xFF``
+   * - page program
+     - write enable ``0x06``, page program ``0x02`` of the page that holds the
+       address, with the 64 buffer words
+     - the page programmed from the buffer
+   * - CRC
+     - read ``0x03`` of ``FLASH_LENGTH`` bytes from the address
+     - ``FLASH_CRC``
+
+Byte 4\ *n* of a page sits in bits 31:24 of buffer word *n*, and byte
+4\ *n* + 3 in bits 7:0. The CRC is the IEEE 802.3 CRC-32 that zlib computes
+(reflected, initial value and final inversion ``0xFFFFFFFF``), so you can
+compare it with the CRC of the file. Reading all 4 MB of the primary region
+for the CRC takes 1.07 s, and one page takes 2,080 MCLK cycles (66.6 us) on
+the wire.
+
+Every command except the status read starts with status reads until WIP is
+clear, because an erase or program started before a sys reset may still run
+in the flash, which ignores other commands while it is busy. An erase or
+program then sends the write enable and reads the status back. It goes on
+only if WEL is set and WIP is clear, and otherwise ends with bit 1 of
+``FLASH_STATUS`` (failed) set and nothing erased or programmed. After the
+erase or program, the controller reads the status until WIP clears. A wait
+for WIP that lasts longer than 2^29 sys cycles (4.29 s, more than the
+longest sector erase of common 128 Mbit flashes) ends the command with the
+failed bit set.
+
+The controller refuses with ``reg_err``, sets bit 2 of ``FLASH_STATUS``
+(refused) and sends nothing to the flash for:
+
+* an erase or program whose address is ``0x400000`` or above, so the golden,
+  alternate and jump table regions are never written,
+* a CRC whose length is 0 or whose region runs past ``0xFFFFFF``.
+
+Reads and CRCs of any region below the top of the flash are allowed. A write
+to ``FLASH_COMMAND`` with more than one bit set, any command while the
+controller is busy, and any access to ``FLASH_BUFFER`` while it is busy are
+answered with ``reg_err`` and change nothing. The refused and failed bits
+clear at the next command that is accepted. A sys reset stops the controller
+at once and deselects the flash, but an erase or program that the flash has
+started runs to its end.
+
+Updating the primary image
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To update the primary image over Ethernet with ``jet_top_primary.bin``:
 
 1. Erase the 64 sectors of the primary region.
-2. Program the pages of the image from the last one to the first. The page
-   that holds the preamble is then written last, and an interrupted update
+2. Program the pages of the file from the last one to the first, and skip
+   the pages that hold only ``0xFF``. The page that holds the preamble
+   (page 1, behind the pad) is then written last, and an interrupted update
    leaves no valid preamble.
-3. Read the region back and compare it with the file.
+3. Compute the CRC of the region from address 0 over the length of the file,
+   and compare it with the CRC-32 of the file, which ``make full`` prints.
 4. Power-cycle the board.
 
 Do not start the new image with a PROGRAMN pulse. A PROGRAMN pulse loads the
 image named by the BOOTADDR of the running image, and in the file that
 ``ecpmulti`` assembles the primary image names the golden one. An update that
 stops at any step leaves a primary that fails to load, the device boots the
-golden image, and you can repeat the update from there.
+golden image, and you can repeat the update from there. Power lost during the
+program of the preamble page itself can leave the preamble written and the
+rest of that page erased, and the CRC of the image then fails.
+
+What simulation shows of the boot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash controller testbench runs the update procedure against a model of
+the flash and cuts the power during the erase, in mid-program, before the
+last page and while the last page is programmed. After each cut, a model of
+the device's boot decision reads the flash through its pins and checks the
+primary image, and the jump table and the golden image where the primary
+fails. The images are small synthetic ones with the layout of ``ecpmulti``
+and a CRC-32 of their own, and the jump table is the one ``ecpmulti``
+writes. The simulation shows that no interrupted update leaves an image at
+address 0 that passes the preamble and CRC checks and that the jump table
+leads to the golden image. It does not simulate the device's configuration
+engine, the frame commands and CRC-16 checks of a real bitstream, the master
+SPI rate and read command of the device, or the timing of the configuration
+port, so it cannot show that the device itself rejects a given image. That
+needs a board.
 
 Resets and clock loss
 ---------------------
@@ -1029,6 +1407,15 @@ from both sides. The reset sequencer and the clock monitors run on the
 power-on reset of sys, so a reset of sys leaves bx, core, sclk_l and sclk_r
 running. A FIFO between two domains is reset from both sides, and no port
 accepts a transfer while the logic behind it is in reset.
+
+The sys reset reaches its registers through a tree of nine branches, one each
+for the RGMII pins, the receive FIFO, the transport, the register read path,
+the register file and the four register bridges. Each branch repeats the
+synchronized reset in two registers of its own. A sys reset therefore asserts
+at once in every branch and ends two sys cycles after the synchronizer
+releases it, in the same cycle for every sys register. A single reset net to
+every sys register spans the die, and on some placements its routing alone
+took longer than a sys period.
 
 You start a soft reset by writing 1 to the bit of the domain in
 ``SYS_RESET``. The reset request is then held for 63 sys cycles. A soft reset
@@ -1071,7 +1458,8 @@ the write still leaves.
        Events queued for readout are dropped and their slots freed. The
        trigger path runs on, and decisions keep their latency.
      - The session number changes and the expected sequence number restarts.
-       The readout restarts with event number 0.
+       The readout restarts with event number 0. The board's MAC and IPv4
+       addresses are at their reset values.
    * - rx
      - Received frames are dropped.
      - Hosts retry under the sequence rule.
@@ -1131,7 +1519,10 @@ tables, the multipliers and the finder were joined by crossing buses of 576
 and 512 bits.
 
 Every other cell is left to the placer. The placement pictures of the run
-records show where each unit went.
+records show where each unit went. The flow can also hold the lane receivers
+of each side in a box along that side's pins (``FLOORPLAN_LANE_REGIONS=1``).
+The box is off by default, because on seed 3 it raised both sclk clocks but
+lowered the core clock, which is the furthest from its target.
 
 Sizes and margins
 -----------------
@@ -1155,59 +1546,87 @@ The output register must take the decision at that edge.
    * - last tower word at the pins
      - 1
      - 66
-   * - receiver, gearbox and lane FIFO
-     - 1
-     - 67
-   * - deskew and skew allowance
-     - 6
-     - 73
+   * - receiver, gearbox, lane FIFO and deskew to slot 65, clean frame
+     - 4
+     - 70
+   * - one stall time-out late in the frame (rule 4 of Deskew)
+     - 4.6
+     - 74.6
    * - calibration, 5 cycles, column 63 on the stream (``c63``)
      - 2.2
-     - 75.2
-   * - seed tables and settle, 32 cycles
-     - 14.2
-     - 89.4
+     - 76.8
+   * - seed tables and settle, 34 cycles
+     - 15.1
+     - 91.9
    * - 14 rounds to ``frame_done``, 135 cycles
      - 60.0
-     - 149.4
+     - 151.9
    * - merge, scale and sort into the decision FIFO, 13 cycles
      - 5.8
-     - 155.2
+     - 157.7
    * - core-to-bx FIFO (3 bx cycles) and release pipeline (*D* = 2)
      - 5
-     - 160.2
+     - 162.7
    * - decision crossing starts (worst case)
      -
      - 163
 
-The cycle counts after ``c63`` are the measured ones of the Schedule (180
-cycles, 80.0 crossings). For a frame whose stamp is exact, the margin is
-2.78 crossings (6.25 core cycles).
+The clean-frame line of the deskew is measured by ``tb_lane``: slot 65
+leaves the deskew at most 3.92 crossings after the last tower word of the
+latest lane reaches its pins (3.46 in the full run and 3.92 in the short run).
+The stall line is the bound of rule 4 of Deskew, not a measurement. With a
+time-out of 12 cycles the latest slot 65 that the pace allows in the frames of
+``tb_lane`` is 11.25 crossings after the last tower word, and each cycle less
+of time-out takes one cycle off it, so with the reset value of 6 cycles it is
+8.58 crossings (the table takes 4 plus 4.6). The cycle counts after ``c63`` are
+the measured ones of the Schedule (182 cycles, 80.9 crossings). For a frame
+whose stamp is exact the margin is 0.3 crossings (0.7 core cycles) at the
+bound of the pace, and a clean frame does not need the stall line, so its
+margin is 4.9 crossings.
 
 The stamp can also name an earlier crossing than the arrival of this frame
 gives. The latest lane may arrive up to 2 bits later than the arrival that
 set its stored latency (keep range), and within the guard band of 1.5 bits
-the stamp may name the crossing before. The decision crossing then starts as
-early as *t0* + 162.71, which leaves a margin of 2.49 crossings
-(5.59 core cycles). The table closes on its own figures since the engine
-rounds were cut from 10 to 9 cycles. Six more cycles in the settle, the
-engines or the merge would open it again.
+the stamp may name the crossing before. The decision crossing then starts
+0.29 crossings earlier, which leaves 0.01 crossings at the bound of the pace
+and 4.6 crossings for a clean frame. The settle spends two of its 34 cycles
+ordering sector 3 and column 0 into its late list, which keeps every compare
+out of its pick loop, and the time-out was cut from 12 to 6 cycles to pay for
+those two cycles and for the registered reads of the deskew. One more cycle in
+the settle, the engines or the merge would open the budget at the bound.
 
-The allowances before ``c63`` (9.2 crossings) are not measured. The smallest
-slack measured by the top-level testbench was 13.2 core cycles against
-*E(k+93)* in ``short_full_tables`` (section Verification of the latency),
-which is 8.7 core cycles against the bound of 5 crossings, when the schedule
-after ``c63`` took 186 cycles. The steps before ``c63`` then took about 3
-crossings less than the table allows. That run gave no lane a delay of its own and
-stalled none. A release needs the steps before ``c63`` measured, with a lane
-that stalls for the deskew timeout of 12 cycles and the latest lane inside
-the guard band, and this table derived again from them.
+A frame that follows a stalled one starts late and is not yet caught up at
+slot 65 (5.47 crossings behind its pins in the short run of ``tb_lane``), so a
+stall in that frame can cost more than the bound above. That case has no
+derived bound yet. The top-level cases of design review rows n and o measure
+the decision slack of stalled frames and of the frames after them (section
+Verification of the latency).
 
-Frames are at least 72 crossings (162 core cycles) apart. The engines are
-busy for at most 135 cycles per frame and the settle for at most 24 after it
-takes a frame, which it does once the engines have released the previous one.
-With 162 cycles per frame the release comes before the settle needs it, so no
-frame waits for the engines.
+Frames are at least 72 crossings (162 core cycles) apart. The settle takes a
+frame at ``c63`` + 8 at the earliest, or once the engines have released the
+previous one, and a frame with full tables then keeps the settle and the
+engines for 26 + 135 = 161 cycles. Without stalls the release comes 1 cycle
+before the next frame can be taken. A stall before column 63 delays that
+frame and its release, and the next frame can then wait for the engines
+although it had no stall of its own.
+
+Let *s*\ :sub:`n` be the delay of ``c63`` of frame *n* by its own stalls,
+and *e*\ :sub:`n` the delay of its settle against ``c63`` + 8 of the same
+frame without stalls. With frames *G* >= 162 cycles apart,
+
+*e*\ :sub:`n` = max(*s*\ :sub:`n`, *e*\ :sub:`n-1` - (*G* - 161)).
+
+The stalls of one frame add up to one time-out *T* at most (see Deskew), so
+*s*\ :sub:`n` <= *T*, and because *G* - 161 >= 1 it follows that
+*e*\ :sub:`n` <= *T* for every frame. The own stall and the delay carried
+from the frames before never add up to more than one time-out, which is the
+allowance that this table already holds for a stalled frame. A frame that
+waits is therefore no later against its own arrival than a frame stalled
+for one time-out. After a stall of *T* = 6 cycles the carried delay is at
+most 5, 4, 3, 2 and 1 cycles in the next five frames. A frame that waits
+loses the carried delay from its decision slack. The measured figures of the
+stalled frames and of the frames after them are in the record of the short
+top-level runs.
 
 Tower store
 ~~~~~~~~~~~
@@ -1238,12 +1657,20 @@ FIFO depths
      - Derivation
    * - lane FIFO, sclk to core
      - 16
-     - 12
+     - 12, and 19 after a stall
      - 8 words for a lane at the missing bound, 2 words of pointer
        synchronization (3 core cycles), 1 word of gearbox phase and 1 word in
-       the read pipeline. At the skew limit the fill is 8. Reads (one slot per
-       2 cycles) are faster than writes (one per 2.25), and the fill does not
-       grow.
+       the read pipeline (the registered read). The head register holds one
+       more word outside the RAM. At the skew limit the fill is 8. Reads (one
+       slot per 2 cycles) are faster than writes (one per 2.25), and the fill
+       does not grow within a frame. A frame that ends one time-out behind
+       its pace (13 cycles, rule 4 of Deskew) and the two cycles of the
+       window close leave 7 more words in the FIFOs when the next frame
+       starts. The unit test measures 15 at the skew limit, so a lane more
+       than about 5 crossings ahead of the latest lane can overflow its FIFO
+       in the frame after a late stall. It is then flagged in the lane error
+       mask of that frame, and its overflow bit is set (see Lane receivers and
+       deskew, section Known limits).
    * - decision FIFO, core to bx
      - 4
      - 2
@@ -1278,7 +1705,7 @@ Event buffer memory
    * - tower maps
      - 16 x 2,048 x 12 = 393,216 bits, three towers per 36-bit word
        (683 words per slot)
-     - 24 as 12,288 x 36 (768 words per slot), 89 % used
+     - 24 as twelve banks of 1K x 36 (768 words per slot), 89 % used
    * - jet lists
      - 16 x 56 x 64 = 57,344 bits
      - 4 as 1K x 72 (64 words per slot), 78 % used
@@ -1303,10 +1730,12 @@ slots are waiting for a decision or an accept. *P* is 3 at *A* = 1 and 5 at
 When the free count first falls below the busy threshold *T*, at most
 17 - *T* slots are in use. The frames that can still be accepted after that
 are those whose decisions were driven before busy reached the port, and they
-already hold slots among those 17 - *T*. Busy reaches the port 5 to 6
-crossings after the free count falls, far less than the 96 crossings between a
-frame start and its decision, so no frame can take a slot in that time and
-still be driven without busy. All later frames carry busy on their
+already hold slots among those 17 - *T*. Busy reaches the port 5 to 7
+crossings after the free count falls (two core cycles in the event buffer,
+then the two synchronizers, the release register and the output register).
+That is far less than the 96 crossings between a frame start and its
+decision, so no frame can take a slot in that time and still be driven
+without busy. All later frames carry busy on their
 decision and are freed after their window, and at most *P* frames wait for a
 window at once. Even with readout stalled, at most (17 - *T*) + *P* slots are
 in use. No frame finds the buffer full when *T* >= *P* + 1, which is 6 at
@@ -1353,7 +1782,16 @@ delimiter 8, Ethernet header 14, IPv4 20, UDP 8, FCS 4, gap 12).
      -
      - 705.0 Mb/s, 70.5 % of 1 Gb/s
 
-The remaining 29.5 % carries register replies and ARP.
+The remaining 29.5 % carries register replies and ARP. Replies cannot take
+more than every second frame while readout packets wait (section Register
+transport).
+
+The transmitter prepares the header and checksums of the next frame while
+the current one is sent, from the 63rd byte of the current frame on, and
+needs 39 cycles for it. A frame of fewer than 87 bytes before its FCS is
+therefore followed by up to 27 idle byte times beyond the gap. Every map
+packet and every jet packet with three jets or more is longer, so the figures
+above hold.
 
 Checks of the requirements' figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,7 +67,7 @@ was done.
      - exists
      - 7
    * - ``lint-lane``, ``lint-seed``, ``lint-cone``, ``lint-core``,
-       ``lint-sys``, ``lint-top``
+       ``lint-sys``, ``lint-flash``, ``lint-top``
      - Verilator with ``-Wall``, Yosys ``read_slang`` and Icarus on the files
        of each area, and on the whole design for ``lint-top``
      - exists
@@ -82,7 +82,10 @@ was done.
        and a reset of sclk_r, core and bx alone in mid-traffic. The short run
        (right PLL 11 ns late, right divider on its second edge) puts the
        latest lane inside the guard band. Every stamp is compared with the
-       true arrival, within 0.75 bit.
+       true arrival, within 0.75 bit. The window word of every lane is
+       compared with its status, the retrain count with the retrains caused,
+       and the missed-frame count with the frames that the retrain of lanes
+       1 to 31 cut, found from the time of the write at the pins.
      - exists
      - 4, 6, b
    * - ``unit-lane-transfer``
@@ -102,7 +105,7 @@ was done.
        settled entry, slot and overflow flag against the model, a burst of
        columns, a core reset in mid-frame, a frame held for 240 cycles
        that loses the frame behind it. ``latency-seed`` checks
-       ``settle_done`` at most 32 cycles after ``c63`` on both directed
+       ``settle_done`` at most 34 cycles after ``c63`` on both directed
        files.
      - exists
      - 2, 9, a
@@ -128,17 +131,52 @@ was done.
    * - ``unit-sys``
      - ``tb_bridge`` and ``tb_sys_top`` in Verilator and Icarus: bridges with
        the target in reset, an access in the first ready cycle, a stopped
-       target clock, the transport with request 41 resent and its stale
-       copy refused, a second host, malformed requests, soft resets of each
-       domain, bunch-clock loss and return, a sys reset with a retry under
-       the old session
+       target clock, the transport over UDP with request 41 resent and its
+       stale copy refused, a second host, malformed requests, ARP replies
+       checked field by field, every reply's IPv4 and UDP headers and
+       checksums, datagrams with a bad IPv4 or UDP checksum, options, a
+       fragment, a wrong port, address or MAC address dropped and counted,
+       readout packets through the readout port with their checksums, both
+       buffers full, the extension bus, soft resets of each domain,
+       bunch-clock loss and return, a sys reset with a retry under the old
+       session and a lock loss of each bunch PLL alone. The lock-loss
+       counters must count each PLL alone, and the reset counters must match
+       the resets of each domain that the testbench sees.
      - exists
      - 7
+   * - ``lint-readout``, ``unit-readout``, ``unit-readout-faults``
+     - ``tb_readout`` in Verilator and Icarus with a model of the event
+       buffer's sys side: every packet byte by byte, the map parts across the
+       pairs of map words, map dividers 10, 1, 0 and 3, readout disabled,
+       aborts in a jet packet, in a map packet, during a stall and before the
+       first byte, back-pressure, the take and release handshake and the
+       counters. ``unit-readout-faults`` plants 11 faults, each of which must
+       fail its own check.
+     - exists
+     -
+   * - ``unit-flash``
+     - ``tb_flash`` in Verilator, after checking that ``tests/cases/flash``
+       matches its generator: read, status read, erase, program and read
+       back, the CRC of a region, refusal of erase and program in the golden
+       region and the jump table with nothing on the pins, commands and
+       buffer access while busy, a flash without WEL and one that stays busy,
+       a sys reset during an erase, and the update procedure cut during the
+       erase, in mid-program, before and during the last page (golden image
+       booted) and complete (new primary booted)
+     - exists
+     -
+   * - ``flash-image-test``
+     - the flash image step of ``make full`` (``ecpmulti`` and the layout
+       check) on a small image, and the check failing on a jump table that
+       names the wrong address
+     - exists
+     -
    * - ``unit-top``
      - ``tb_jet_top`` in Icarus: every domain released, known levels on the
-       output pins, the phases of ``bx_quarter_clk`` and ``sys90_clk``, a
-       request through the RGMII pins, one register in each domain. It sends
-       no lane traffic.
+       output pins, the phases of ``bx_quarter_clk`` and ``sys90_clk``, an
+       ARP request and register requests over UDP through the RGMII pins, one
+       register in each domain, the extension bus answering with an error.
+       It sends no lane traffic.
      - exists
      -
    * - ``synth``, ``pack``
@@ -153,6 +191,12 @@ was done.
        listed below
      - exists
      -
+   * - ``sim-host-test``
+     - the host of the top-level testbench on datagrams built from the
+       model: ARP, register replies in UDP, and every readout field, with
+       17 planted errors each caught by its message
+     - exists
+     - 3, 5
 
 Top-level testbench
 -------------------
@@ -191,8 +235,44 @@ the harness, each of which must make its run fail.
      - 1
    * - ``short_full_tables``
      - 56 isolated seeds, all 14 rounds on every engine
-     - exists, fails (known miss)
+     - exists
      - 1, i
+   * - ``short_burst_early_sectors``
+     - 56 isolated seeds with the 42 hardest in sectors 0 to 2
+       (``burst_early_sectors.frames``)
+     - exists
+     - 9d
+   * - ``short_stall_lane_flag``
+     - one seed at eta 20, phi 30, and lane 22 stalled for the deskew
+       time-out after slot 65 in one frame and after slot 66 in another, so
+       that the frame end comes after the settle
+     - exists
+     - 9a
+   * - ``short_stall_stale_flag``
+     - the same seed, a CRC error on lane 21 four frames before a frame whose
+       end is late, with lane 2 stalled for 16 cycles and for 10 cycles,
+       both beyond the deskew time-out of 6 cycles
+     - exists
+     - 9a
+   * - ``short_stall_full_tables``
+     - 56 seeds in every frame, one lane stalled for the time-out at slot 60
+       in single frames and in three frames in a row, the schedule of the
+       stalled frame and of the frames after it
+     - exists
+     - 9c
+   * - ``short_two_stalls``
+     - two lanes that stop delivering at slots 30 and 50 of one frame, and
+       at 40 and 58 with 56 seeds, each decision in its crossing and
+       column 63 delayed by one deskew time-out at most
+     - exists
+     - o
+   * - ``short_stall_guard_band``
+     - 56 seeds in every frame, the latest lane 1.2 bits before a crossing
+       edge and then moved 1.5 bits later with a retrain, which keeps its
+       stored latency, and a lane stalled for the time-out at slot 60, with
+       the smallest decision slack at least 4.5 core cycles
+     - exists
+     - n, 9c
    * - ``short_seed_caps``
      - the column-cap case and a full sector table with a late hard seed
        (``late_hard_seed.frames``)
@@ -283,30 +363,42 @@ the harness, each of which must make its run fail.
    * - ``short_ethernet_registers``
      - the register bus over RGMII: the session learned from a stale reply,
        a replay, a late copy answered stale, a core register through its
-       bridge, a bus error, a new session after a sys reset
+       bridge, a bus error, a new session after a sys reset, all in UDP
+       datagrams to port 50001
      - exists
      - 7
-   * - a lane beyond 8 crossings that must be missing
-     - the missing bound of the deskew
-     - planned
-     - m
-   * - 56 seeds in every frame, a lane that stalls in the frame for the
-       deskew timeout, and the latest lane in the guard band and moved by
-       2 bits after its latency was stored
-     - the smallest decision slack, at least 4.5 core cycles
-     - planned
-     - n
-   * - two lanes that stop delivering at different slots of one frame
-     - the decision in its crossing, the frame delayed by one deskew
-       time-out at most
-     - planned
-     - o
-   * - all 16 slots full with 56 jets each, map readout
-     - jet lists and maps against the frames sent
-     - planned
+   * - ``short_accepts``
+     - accepts at 200 kHz on the accept pin with readout disabled, then
+       accepts in the window, one crossing after it and in a crossing
+       without a decision, the board's count of accept edges against the
+       accepts driven
+     - exists
+     -
+   * - ``short_udp_registers``
+     - ARP, then the register transport in UDP to port 50001: the session
+       learned from a stale reply, a replay, a late copy answered stale, a
+       bus error, and a new session after a sys reset
+     - exists
+     - 7
+   * - ``short_readout``
+     - accepts at 150 kHz with a map for every second event, every readout
+       datagram against the model
+     - exists
+     -
+   * - ``short_readout_full``
+     - 56 seeds in every frame and every decision accepted with four map
+       parts, which fills all 16 slots and raises busy, no accept of a
+       decision driven with busy, every accepted event read out
+     - exists
      - 3, 5
-   * - accept in the window crossing, one crossing late, with no decision,
-       and for a frame without a slot
+   * - ``short_accept_window``
+     - accepts one crossing before the window, in it, one crossing after it
+       and in a crossing without a decision, of which only those in the
+       window are read out
+     - exists
+     -
+   * - an accept for a frame without a slot, and the counters of lost,
+       unmatched and unsent accepts
      - counters and readout as in the interface table
      - planned
      -
@@ -323,11 +415,25 @@ the harness, each of which must make its run fail.
      - planned
      - 7
 
-The harness does not check bit 15 (busy), accepts, the event buffer or the
-readout, because the event buffer is not built. It does not yet fail on a
-decision slack below 4.5 core cycles, the bound of the specification (section
-Verification of the latency). Its schedule limit is the specification's 180
-cycles.
+A lane stall is made by hiding the lane FIFO from the deskew from a chosen
+slot of one frame for a number of core cycles. This is how a lane that stops
+delivering while it is up looks to the deskew, and the harness expects the
+lane to leave the frame when the stall is 16 cycles or longer and to stay in
+it at 10 cycles or less.
+
+The harness fails a frame whose decision slack is below 4.5 core cycles, the
+bound of the specification (section Verification of the latency). Its schedule
+limits are the specification's 182 cycles after column 63 and, for a frame
+that waits for the engines, 168 cycles after the decision before (section
+Schedule).
+
+The host for the event buffer and the readout is in the harness, behind
+scenario steps that today's scenarios do not use: ARP and the register
+transport in UDP, an accept generator that honours busy, and a readout
+checker that compares every jet packet and map part with the model, field by
+field. ``sim-host-test`` checks the host and the checker on datagrams built
+from the model, with 17 planted errors. Bit 15 (busy) of the decision word is
+compared only through the readout packets.
 
 The same testbench gives three release checks, all planned: line coverage of
 the RTL of 90 % or more, the smoke test on the synthesized netlist, and a
@@ -366,15 +472,18 @@ These run outside CI. A release needs each of them from a clean checkout.
      - Status
      - Review rows
    * - ``make sim-long``
-     - at least 20 ms of back-to-back frames (11,134 frames of 72 crossings)
-       on all 32 lanes at 50 % occupancy, with 100 kHz of jet records and
-       10 kHz of maps read out, jets, decisions and latency checked, the
-       achieved rates, the busy fraction and the smallest slack reported.
-       The last recorded run sent 400 frames without readout.
-     - exists, without readout
+     - 11,200 back-to-back frames (20.1 ms) on all 32 lanes at 50 %
+       occupancy, accepts at 100 kHz with a map for every tenth event, jets,
+       decisions, latency and every readout packet checked. It reports the
+       rates at the pins, accepted events not read out, the busy fraction,
+       the smallest slack, the Ethernet load against the 70.5 % of the
+       specification and the wall time. The run on ``ea0f9fd`` checked
+       11,201 frames and read out all 2,075 accepted events (record Long
+       top-level simulation)
+     - exists, passes
      - 1, 9
    * - ``make sim-faults``
-     - 15 planted checker faults, each caught by its expected message
+     - 19 planted checker faults, each caught by its expected message
      - exists
      -
    * - ``make model-efficiency``
@@ -399,6 +508,17 @@ These run outside CI. A release needs each of them from a clean checkout.
      - ``tb_jet_top`` in Verilator
      - exists, no run record
      -
+   * - ``make unit-flash-icarus``
+     - ``tb_flash`` in Icarus
+     - exists
+     -
+   * - ``make mutants-flash``
+     - 19 faults planted in the flash controller and three bad inputs of
+       ``tb_flash`` (boot CRC not checked, golden or old primary image
+       damaged), each run failing, and every check of ``tb_flash`` failing in
+       at least one of them
+     - exists
+     -
 
 Timing, crossings and build
 ---------------------------
@@ -412,29 +532,39 @@ Timing, crossings and build
      - Status
      - Review rows
    * - ``make ooc-lane``, ``ooc-cone``, ``ooc-cone-engine``, ``ooc-core``,
-       ``ooc-sys``
+       ``ooc-sys``, ``ooc-flash``
      - out-of-context place and route, core units at 120 MHz, sclk units at
        160 MHz, sys at 166 MHz
      - exists
      -
    * - ``make ooc-seed``
-     - the seed unit at 120 MHz out of context. It reaches 50.65 MHz after
-       placement and has not been routed to the end.
+     - the seed unit at 120 MHz out of context on placer seeds 1 and 2. It
+       reaches 104.99 and 98.63 MHz routed on ``edd7f07``.
      - exists, fails
      -
    * - ``make full``, ``make full-seeds``
      - all clocks met, hold too, on the committed seed and on at least one
-       of three others, all four reported. Seed 3 routes, with core at
-       56.73 MHz, sclk_l at 96.85 MHz, sclk_r at 104.91 MHz and sys at
-       113.11 MHz routed, seed 4 routes with sys at 70.06 MHz, and seeds 1, 2
-       and 5 do not route. Hold is not reported.
+       of three others, all four reported side by side. ``make full``
+       reports setup and hold per clock and fails on a log without a timing
+       report. On seed 3 before the sys reset tree every clock routes without
+       a hold violation, with core at 56.64 MHz, sclk_l at 100.27 MHz,
+       sclk_r at 109.19 MHz and sys at 117.90 MHz.
      - run, fails
+     -
+   * - ``make hold-check``
+     - nextpnr's hold analysis runs on the LFE5U-85F and prints its hold
+       section on a design with a LUT-delayed clock, and the timing summary
+       fails on it
+     - passes
      -
    * - crossing report (``scripts/crossing_report.py``)
      - each clock crossing listed, synchronized, and its routed delay
        bounded, with the routed skew of ``bx_count`` and both strobes into
-       each side below 2 ns. ``make full`` runs it on the routed design. On
-       the routed seed 3 image every crossing is within its bound.
+       each side below 2 ns. Where a bound is shorter than the destination
+       period the routed clock arrivals at both ends are added. ``make full``
+       runs it on the routed design, and ``make flow-check`` shows it failing
+       on a bound below the clock-corrected delay. On the routed seed 3 image
+       every crossing is within its bound.
      - passes on seed 3
      - 4, c
    * - synthesis report with the event buffer
