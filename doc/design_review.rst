@@ -178,7 +178,7 @@ Clustering architecture change
        (every frame settled 8 cycles before its frame end, with a mask that
        differs from the one of the frame four earlier)
      - exists, all pass in ``make sim-short`` and ``make unit-cone`` on
-       commits 3b67e9d and b96b49a. The ``unit-cone`` pass fails with the
+       commit ``ba9c1fa``. The ``unit-cone`` pass fails with the
        engines started at ``settle_done``.
      - closed
    * - 9b
@@ -215,7 +215,7 @@ Clustering architecture change
        time-out plus 3 cycles. The bound needs the stalls of one frame
        capped at one time-out (row o).
      - ``short_stall_full_tables``, ``short_stall_guard_band``
-     - exists, both pass on commits 3b67e9d and b96b49a: the three frames
+     - exists, both pass on commit ``ba9c1fa``: the three frames
        after each stall enter the decision FIFO 188, 185 and 182 cycles
        after their column 63 and 159 cycles after the decision before, at
        most 8.0 cycles beyond the schedule. ``short_two_stalls`` (row o), whose

@@ -678,7 +678,7 @@ seeds, and its engines start by ``c63`` + 19. Even with 14 rounds its
 ``frame_done`` comes by ``c63`` + 154 and its decision entry by ``c63`` + 167,
 inside the 180 cycles of the Schedule, and the engines are free before the
 next frame can be taken at ``c63`` + 170. In ``short_stall_lane_flag`` and
-``short_stall_stale_flag`` on commit b96b49a, run with the events of the round
+``short_stall_stale_flag``, run with the events of the round
 controller printed from a local build, ``frame_end`` came 4 or 5 cycles after
 ``c63`` in the frames without a late stall and 15 to 18 cycles after it in the
 four frames with one. Those four frames had settled at ``c63`` + 13, and their

@@ -477,7 +477,7 @@ These run outside CI. A release needs each of them from a clean checkout.
        decisions, latency and every readout packet checked. It reports the
        rates at the pins, accepted events not read out, the busy fraction,
        the smallest slack, the Ethernet load against the 70.5 % of the
-       specification and the wall time. The run on ``ea0f9fd`` checked
+       specification and the wall time. The run on ``ba9c1fa`` checked
        11,201 frames and read out all 2,075 accepted events (record Long
        top-level simulation)
      - exists, passes
@@ -539,7 +539,7 @@ Timing, crossings and build
      -
    * - ``make ooc-seed``
      - the seed unit at 120 MHz out of context on placer seeds 1 and 2. It
-       reaches 104.99 and 98.63 MHz routed on ``edd7f07``.
+       reaches 104.99 and 98.63 MHz routed on ``ba9c1fa``.
      - exists, fails
      -
    * - ``make full``, ``make full-seeds``

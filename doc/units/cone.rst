@@ -264,7 +264,7 @@ The slowest path of the unit runs from the phase counter of the controller,
 which is the column index of every neighbour subtractor, to the stage s1
 register of engine 0, with 4.15 ns of its 7.25 ns in one route. The row test
 of the 42 neighbours is the largest block of an engine. With the wait for
-``frame_end`` (commit b96b49a) the four engines reached 138.68 MHz out of
+``frame_end`` (commit ``ba9c1fa``) the four engines reached 138.68 MHz out of
 context with the same commands, and the slowest path then is the candidate
 pick of engine 0.
 

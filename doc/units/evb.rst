@@ -345,7 +345,7 @@ Resources and timing
 
 ``make synth-evb`` synthesizes the unit alone with ``synth_ecp5
 -nowidelut`` and fails unless it uses 28 block RAMs (24 for the maps and 4
-for the jet lists). The figures below are from commit ``6149889``.
+for the jet lists). The figures below are from commit ``ba9c1fa``.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ for the jet lists). The figures below are from commit ``6149889``.
    * - Figure
      - Value
    * - LUT4, CCU2C
-     - 2,554, 129
+     - 2,613, 129
    * - flip-flops
      - 1,527
    * - DP16KD
@@ -364,8 +364,8 @@ for the jet lists). The figures below are from commit ``6149889``.
    * - IDDRX1F
      - 1
 
-Each part synthesized alone as its own top, on the same commit, gives the
-split below. The FIFOs, the reset holds and the crossings take the rest.
+Each part synthesized alone as its own top, on an earlier state of the unit
+with 59 LUT4 fewer in all, gives the split below. The FIFOs, the reset holds and the crossings take the rest.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +398,8 @@ split below. The FIFOs, the reset holds and the crossings take the rest.
 166 MHz and bx at 53.4 MHz, a third above their frequencies. The accept
 input cell becomes fabric registers there, because an out-of-context run
 has no pads. ``OOC_EVB_SEED`` sets the placer seed. After packing the unit
-takes 3,124 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
-``6149889``.
+takes 3,059 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
+``ba9c1fa``.
 
 .. list-table::
    :header-rows: 1
@@ -410,20 +410,20 @@ takes 3,124 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
      - sys (166 MHz)
      - bx (53.4 MHz)
    * - 1
-     - 139.8, pass
-     - 166.6, pass
-     - 100.6, pass
+     - 132.8, pass
+     - 167.6, pass
+     - 97.3, pass
    * - 2
-     - 131.8, pass
-     - 152.8, fail
-     - 100.7, pass
+     - 127.1, pass
+     - 168.4, pass
+     - 103.8, pass
    * - 3
-     - 135.6, pass
-     - 165.8, fail
-     - 96.3, pass
+     - 133.7, pass
+     - 163.7, fail
+     - 102.0, pass
 
-The sys side passes its out-of-context target on seed 1 only, misses it by
-up to 0.5 ns on the others, and meets its own 125 MHz with 1.4 ns or more to
+The sys side passes its out-of-context target on seeds 1 and 2, misses it by
+0.09 ns on seed 3, and meets its own 125 MHz with 1.4 ns or more to
 spare. Its worst path runs from a map
 block RAM output (4.26 ns without the output register, which Yosys does not
 use) through one LUT to a group register, and the rest is routing between

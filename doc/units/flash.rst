@@ -90,7 +90,7 @@ Resources and timing
 --------------------
 
 Out of context (``make ooc-flash``, at the 166 MHz that ``ooc-sys`` uses for
-the sys domain) on commit ``ce5df2b``:
+the sys domain) on commit ``ba9c1fa``:
 
 .. list-table::
    :header-rows: 1

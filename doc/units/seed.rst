@@ -515,7 +515,7 @@ synthesized alone again after the register copies of the later runs.
 The whole unit, with the finder and the cap, takes 12,538 LUT4 and 3,216
 carry cells after synthesis (18,970 LUT4 plus two per carry cell), 21,164
 TRELLIS_COMB and 7,946 flip-flops after packing, 15 DP16KD and 44 DPR16X4,
-and no multiplier (``make ooc-seed`` on ``edd7f07``). It does not meet 120
+and no multiplier (``make ooc-seed`` on ``ba9c1fa``). It does not meet 120
 MHz out of context: placer seeds 1 and 2 reach 104.99 and 98.63 MHz routed,
 against 90.8 and 93.4 MHz with the three-way pick. The pick loop no longer
 sets the limit. The worst paths of that run lie in the cap's merge (9.52
@@ -631,7 +631,7 @@ run. The faults of the first table were planted in the settle with a
 three-way pick, before its pick was rebuilt on two lists. Those of the test
 and resolve stages concern code that did not change. The faults of the
 second table were planted in the rebuilt settle and tables, the last two on
-``edd7f07`` and the others on earlier commits of the same structure, with the
+``ba9c1fa`` and the others on earlier commits of the same structure, with the
 burst run of ``seed/directed.vec`` in place of the model's burst run.
 
 .. list-table::

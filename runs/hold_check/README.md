@@ -5,8 +5,7 @@ zero, so a clean log cannot show by itself that the analysis ran. `make hold-che
 routes a small design on the same device, package and speed grade as the image
 (`tests/cases/hold/hold_check.sv`): a shift register whose middle stages run on a copy of the
 clock delayed through four fabric LUTs, with one path from the pin clock into the delayed clock
-and one back. The run below was made on `5efce6f` and repeated unchanged on later commits of
-this branch.
+and one back. The run below was made on `ba9c1fa`.
 
 ## Result
 

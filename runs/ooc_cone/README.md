@@ -106,7 +106,7 @@ The round controller now holds a settled frame until the `frame_end` of its slot
 |---|---|---|---|---|---|
 | 58808bd, rounds start at `settle_done` | 135.76 MHz | 21,559 | 7,594 | 64 | not timed |
 | a068772, pick and rounds wait for the mask | 122.55 MHz | 21,572 | 7,601 | 64 | 335 s, 935 MB |
-| b96b49a, only the rounds wait | 138.68 MHz | 21,591 | 7,601 | 64 | 327 s, 933 MB |
+| `ba9c1fa`, only the rounds wait | 138.68 MHz | 21,591 | 7,601 | 64 | 327 s, 933 MB |
 
 In the first attempt the wait gated the engines' first pick as well, so the slot lookup of the pending mask came before the enables of the candidate registers of all four engines:
 

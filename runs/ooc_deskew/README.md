@@ -16,7 +16,7 @@ to 120 MHz and both write clocks to 160 MHz, a third above 90.18 and
 of them. The wrapper adds only the `lane_up` synchronizers of the lane sides.
 The before rows are the sources of `736590c` with the same wrapper, less the
 `more` flag that did not exist then (`OOC_DESKEW_ROOT` and `OOC_DESKEW_TOP`).
-The after rows are the sources of `72e0aed`. Fmax is nextpnr's figure for the
+The after rows are the sources of `ba9c1fa`. Fmax is nextpnr's figure for the
 routed design, LUT4, CCU2C and FF are Yosys cell counts, and COMB is
 nextpnr's TRELLIS_COMB count.
 

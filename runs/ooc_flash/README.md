@@ -14,7 +14,7 @@ existed, and the first one was constrained to 125 MHz.
 
 ## Result
 
-On `ce5df2b`:
+On `ba9c1fa`:
 
 | Seed | sys clock |
 |---|---|
@@ -45,7 +45,7 @@ Info: Max frequency for clock 'clk': 172.38 MHz (PASS at 166.00 MHz)
 | 2 | before `c11fe10` | 165.10 and 163.77 MHz (seeds 1 and 2) | block RAM output (4.1 ns clock-to-output) through the read multiplexer, and the command decode into the wide start of the transfer engine | buffer output registered once more, accepted command started a cycle after its decode |
 | 3 | `c11fe10` | 185.19 and 184.06 MHz | none needed | |
 | 4 | `0e30f9d` | 166.06 and 181.52 MHz | pulse count compare (28 bits) into the clock enables of the shift registers | last pulse flagged a pulse ahead |
-| 5 | `ce5df2b` | 175.62 and 172.38 MHz | command launch into the step state and the buffer address | none needed |
+| 5 | `ba9c1fa` | 175.62 and 172.38 MHz | command launch into the step state and the buffer address | none needed |
 
 Run 4 added the copy of the command address and length that keeps an accepted erase from
 being moved by a later register write (48 more flip-flops). Its seed 1 lost most of the

@@ -199,7 +199,7 @@ With the pick loop gone, the worst paths moved to the rest of the unit, most of 
 | 5 | `5a42f04` | 89.88 MHz | 81.08 MHz | 21,098 | the 14-way index multiplexer in front of the pre-merge compare and the list write (12.3 ns). A one-hot pointer into a head register |
 | 6 | `d36770a` | 107.37 MHz | 100.73 MHz | 21,113 | the cap's merge (9.31 ns) and the tables' compare (9.93 ns), both behind long operand routes. Register copies of the cap's first two slots and of the held half, one per quarter of the table compares |
 | 7 | `03eedf2` | 103.26 MHz | 104.72 MHz | 21,175 | the cap's merge again (9.68 ns, 3.97 ns from its compare copy) and the settle's stall, four LUT levels to the enables of about a thousand flip-flops (9.55 ns). The go decision is registered in four copies |
-| 8 | `edd7f07` | 104.99 MHz | 98.63 MHz | 21,164 | the cap's merge (9.52 ns) and the tables' compare of a half with the half in the merge stage, followed by the three LUT levels of the places (10.14 ns) |
+| 8 | `ba9c1fa` | 104.99 MHz | 98.63 MHz | 21,164 | the cap's merge (9.52 ns) and the tables' compare of a half with the half in the merge stage, followed by the three LUT levels of the places (10.14 ns) |
 
 Report lines of the last run:
 

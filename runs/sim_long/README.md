@@ -1,6 +1,6 @@
 # Long top-level simulation
 
-`make sim-long` ran `tests/cases/top/long_max_occupancy.scn` on `ea0f9fd` in Verilator, one job
+`make sim-long` ran `tests/cases/top/long_max_occupancy.scn` on `ba9c1fa` in Verilator, one job
 on a shared machine: 11,373 back-to-back frames on all 32 lanes from the model's generator at its
 highest occupancy setting (source `generated 99 0.5`), accepts at a mean of 100 kHz with a map for
 every tenth event, and the readout through the RGMII pins to a host that checks every datagram.
@@ -20,7 +20,7 @@ every tenth event, and the readout through the RGMII pins to a host that checks 
 | events accepted / read out / not read out | 2,075 / 2,075 / 0 |
 | busy | 0.01 % of crossings, 5 decisions driven with busy |
 | Ethernet load from the board | 53.7 % of 1 Gb/s |
-| wall time | 1,533 s (7.45 frames per second after training) |
+| wall time | 849 s (13.40 frames per second after training) |
 
 ```
 sim: long_max_occupancy over 20147.8 us: 556.7 kHz of decisions at the pins, 103.0 kHz of accepts, 103.0 kHz of jet packets, 10.32 kHz of maps, 2075 events expected in the readout, 2075 read out, 208 with maps, 0 not read out

@@ -1,10 +1,9 @@
 # Short top-level simulation
 
-`make test JOBS=8` ran `make sim-short` on `1f14b0c`, the first commit with every unit of the
-image in the top level: the 43 scenarios of `tests/cases/top/` on `jet_top`, four at a time on
-a shared machine. All 43 pass, none is listed as a known miss, and the set took 352 s of wall
-time. Every scenario trains all 32 lanes on live traffic with the scan shortened through its
-registers, loads the registers and all 2,048 calibration entries over the register bus, and then
+`make test JOBS=10` ran `make sim-short` on `ba9c1fa`: the 43 scenarios of `tests/cases/top/` on
+`jet_top`, four at a time. All 43 pass, none is listed as a known miss, and the set took 174 s of
+wall time. Every scenario trains all 32 lanes on live traffic with the scan shortened through
+its registers, loads the registers and all 2,048 calibration entries over the register bus, and then
 checks every frame against the reference model.
 
 ## Results
