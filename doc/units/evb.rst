@@ -486,8 +486,8 @@ and ``EVB_ERRORS`` zero.
 ``tb/unit/evb/evb_mutants.py`` in a copy of the unit and requires the
 testbench to fail. The faults are the nine rejected designs of the protocol
 model and thirteen faults of the map and jet paths, the window, the counters
-and busy. On commit ``73cc2a8`` the testbench caught 21 of the 22 faults in
-8.5 minutes with three runs at a time, each by a failed check of its own
+and busy. On commit ``ba9c1fa`` the testbench caught 21 of the 22 faults in
+109 s with three runs at a time, each by a failed check of its own
 area (a wrong map or jet word, a slot left in a state, a count, or a reset
 rule monitor). The fault in which a decision that the FIFO refuses leaves its
 slot waiting is equivalent here, because the only refusal the testbench can

@@ -177,8 +177,8 @@ testbench with each of 19 faults planted in the controller by
 ``tb/unit/flash/flash_mutants.py``, and runs it three more times with bad
 inputs: the boot model's CRC check turned off, and one byte of the golden or
 of the old primary image cleared. Every run must end with a failure, and
-every check of ``tb_flash`` must fail in at least one run. On ``ce5df2b``
-all 22 runs failed and each of the 36 checks failed at least once (25.1
+every check of ``tb_flash`` must fail in at least one run. On ``ba9c1fa``
+all 22 runs failed and each of the 36 checks failed at least once (13.9
 minutes).
 
 .. list-table::
