@@ -77,7 +77,7 @@ What is met:
   measured pin to pin, and every jet packet and map packet is checked field by field against the
   model and the frames sent. In `make test` on `ba9c1fa` all 43 short scenarios pass, with none
   listed as a known miss (`runs/sim_short/`), and the whole of `make test` passed in 525 s with ten
-  jobs.
+  jobs. `.ci/run` on a clean clone of `8133e34` passed in 771 s.
 - The 20 ms long run (`make sim-long` on `ba9c1fa`, `runs/sim_long/`) checked 11,201
   back-to-back frames at the generator's highest occupancy against the model with no error, with
   accepts at 103.0 kHz and maps at 10.32 kHz. All 2,075 accepted events were read out at the
