@@ -169,18 +169,32 @@ flow-check: hold-check
 
 TEST_STEPS += flow-check
 
-# Sys reset tree, and the same testbench on a tree whose second register
-# lacks its asynchronous set, which it must fail
-reset-tree-test: unit-sys-icarus-reset_tree unit-sys-verilator-reset_tree
-	@mkdir -p $(BUILD)/reset_tree_bad
+# Reset trees, alone and where the image builds them, and the same
+# testbenches on a tree whose second register lacks its asynchronous set,
+# which both must fail
+RESET_TREE_BAD = $(BUILD)/reset_tree_bad
+
+reset-tree-test: unit-sys-icarus-reset_tree unit-sys-verilator-reset_tree unit-top
+	@mkdir -p $(RESET_TREE_BAD)
 	@sed 's/always_ff @(posedge clk or posedge near)/always_ff @(posedge clk)/' rtl/sys/sys_reset_tree.sv \
-	  > $(BUILD)/reset_tree_bad/sys_reset_tree.sv
-	@iverilog -g2012 -o $(BUILD)/reset_tree_bad/icarus.vvp $(BUILD)/reset_tree_bad/sys_reset_tree.sv \
-	  tb/unit/sys/tb_reset_tree.sv
-	@if vvp -n $(BUILD)/reset_tree_bad/icarus.vvp | tee $(BUILD)/reset_tree_bad/icarus.log | grep -qx "tb_reset_tree: PASSED"; then \
-	  echo "reset-tree-test: FAIL the testbench passed a tree without asynchronous assertion"; exit 1; fi
-	@grep -m1 "FAIL" $(BUILD)/reset_tree_bad/icarus.log
-	@echo "reset-tree-test: passed, and the testbench fails on the broken tree"
+	  > $(RESET_TREE_BAD)/sys_reset_tree.sv
+	@cmp -s rtl/sys/sys_reset_tree.sv $(RESET_TREE_BAD)/sys_reset_tree.sv && \
+	  { echo "reset-tree-test: FAIL the broken tree is the same as the tree"; exit 1; } || true
+	@echo "reset-tree-test: tb_reset_tree on the broken tree"
+	@iverilog -g2012 -s tb_reset_tree -o $(RESET_TREE_BAD)/icarus.vvp rtl/sys/sys_reset_sync.sv \
+	  $(RESET_TREE_BAD)/sys_reset_tree.sv tb/unit/sys/tb_tree_check.sv tb/unit/sys/tb_reset_tree.sv
+	@if vvp -n $(RESET_TREE_BAD)/icarus.vvp | tee $(RESET_TREE_BAD)/icarus.log | grep -qx "tb_reset_tree: PASSED"; then \
+	  echo "reset-tree-test: FAIL tb_reset_tree passed a tree without asynchronous assertion"; exit 1; fi
+	@grep -m1 "FAIL" $(RESET_TREE_BAD)/icarus.log
+	@echo "reset-tree-test: tb_jet_top on the broken tree"
+	@iverilog -g2012 -Itb/unit/sys -s tb_jet_top -o $(RESET_TREE_BAD)/top.vvp \
+	  $(subst rtl/sys/sys_reset_tree.sv,$(RESET_TREE_BAD)/sys_reset_tree.sv,$(SYS_TOP_RTL)) $(SYS_PRIMITIVES) \
+	  tb/unit/sys/tb_tree_check.sv tb/unit/sys/tb_jet_top.sv > $(RESET_TREE_BAD)/top_build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(RESET_TREE_BAD)/top_build.log | tail -20; exit 1; }
+	@if vvp -n $(RESET_TREE_BAD)/top.vvp | tee $(RESET_TREE_BAD)/top.log | grep -qx "tb_jet_top: PASSED"; then \
+	  echo "reset-tree-test: FAIL tb_jet_top passed a tree without asynchronous assertion"; exit 1; fi
+	@grep -m1 "FAIL" $(RESET_TREE_BAD)/top.log
+	@echo "reset-tree-test: passed, and both testbenches fail on the broken tree"
 
 TEST_STEPS += reset-tree-test
 

@@ -1,7 +1,7 @@
 # Lane receivers, crossing transfer, lane FIFOs and deskew
 
 # the synchronizers are shared with sys, so the lane's own runs read them from there
-LANE_SHARED := rtl/sys/sys_sync_bit.sv rtl/sys/sys_reset_sync.sv
+LANE_SHARED := rtl/sys/sys_sync_bit.sv rtl/sys/sys_reset_sync.sv rtl/sys/sys_reset_tree.sv
 RTL_LANE := rtl/lane/bx_counter.sv \
             rtl/lane/crossing_transfer.sv rtl/lane/lane_rx.sv rtl/lane/lane_trainer.sv \
             rtl/lane/lane_fifo.sv rtl/lane/lane_side.sv rtl/lane/deskew.sv

@@ -41,11 +41,13 @@ lint-sys:
 	@echo "lint-sys: passed"
 
 # each testbench runs in Verilator and in Icarus, and must print its pass line
-$(SYS_BUILD)/tb_%/simulation: tb/unit/sys/tb_%.sv tb/unit/sys/tb_reg_target.sv tb/unit/sys/tb_frames.svh $(SYS_SIM)
+SYS_TB_SHARED := tb/unit/sys/tb_reg_target.sv tb/unit/sys/tb_tree_check.sv
+
+$(SYS_BUILD)/tb_%/simulation: tb/unit/sys/tb_%.sv $(SYS_TB_SHARED) tb/unit/sys/tb_frames.svh $(SYS_SIM)
 	@mkdir -p $(@D)
 	@echo "unit-sys: verilating tb_$*"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/unit/sys -o simulation --Mdir $(@D) \
-	  --top-module tb_$* $(SYS_SIM) tb/unit/sys/tb_reg_target.sv $< \
+	  --top-module tb_$* $(SYS_SIM) $(SYS_TB_SHARED) $< \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 unit-sys-verilator-%: $(SYS_BUILD)/tb_%/simulation
@@ -54,10 +56,10 @@ unit-sys-verilator-%: $(SYS_BUILD)/tb_%/simulation
 	  grep -v "pass " $(SYS_BUILD)/tb_$*/verilator.log | grep "^tb_$*: "; \
 	  test $$status -eq 0 && grep -qx "tb_$*: PASSED" $(SYS_BUILD)/tb_$*/verilator.log
 
-unit-sys-icarus-%: tb/unit/sys/tb_%.sv tb/unit/sys/tb_reg_target.sv $(SYS_SIM)
+unit-sys-icarus-%: tb/unit/sys/tb_%.sv $(SYS_TB_SHARED) $(SYS_SIM)
 	@mkdir -p $(SYS_BUILD)/tb_$*
 	@echo "unit-sys: running tb_$* in Icarus"
-	@iverilog -g2012 -Itb/unit/sys -o $(SYS_BUILD)/tb_$*/icarus.vvp $(SYS_SIM) tb/unit/sys/tb_reg_target.sv $< \
+	@iverilog -g2012 -Itb/unit/sys -s tb_$* -o $(SYS_BUILD)/tb_$*/icarus.vvp $(SYS_SIM) $(SYS_TB_SHARED) $< \
 	  > $(SYS_BUILD)/tb_$*/icarus_build.log 2>&1 || { cat $(SYS_BUILD)/tb_$*/icarus_build.log; exit 1; }
 	@vvp -n $(SYS_BUILD)/tb_$*/icarus.vvp > $(SYS_BUILD)/tb_$*/icarus.log 2>&1; status=$$?; \
 	  grep -v "pass " $(SYS_BUILD)/tb_$*/icarus.log | grep "^tb_$*: "; \
@@ -97,8 +99,8 @@ SYS_PRIMITIVES = $(sort $(wildcard sim/primitives/*.sv))
 unit-top:
 	@mkdir -p $(SYS_BUILD)/tb_jet_top
 	@echo "unit-top: running tb_jet_top in Icarus on $(words $(SYS_TOP_RTL)) design files"
-	@iverilog -g2012 -Itb/unit/sys -o $(SYS_BUILD)/tb_jet_top/icarus.vvp $(SYS_TOP_RTL) $(SYS_PRIMITIVES) \
-	  tb/unit/sys/tb_jet_top.sv > $(SYS_BUILD)/tb_jet_top/icarus_build.log 2>&1 \
+	@iverilog -g2012 -Itb/unit/sys -s tb_jet_top -o $(SYS_BUILD)/tb_jet_top/icarus.vvp $(SYS_TOP_RTL) $(SYS_PRIMITIVES) \
+	  tb/unit/sys/tb_tree_check.sv tb/unit/sys/tb_jet_top.sv > $(SYS_BUILD)/tb_jet_top/icarus_build.log 2>&1 \
 	  || { grep -v "sorry: constant selects" $(SYS_BUILD)/tb_jet_top/icarus_build.log | tail -20; exit 1; }
 	@vvp -n $(SYS_BUILD)/tb_jet_top/icarus.vvp > $(SYS_BUILD)/tb_jet_top/icarus.log 2>&1; status=$$?; \
 	  grep -v "pass " $(SYS_BUILD)/tb_jet_top/icarus.log | grep "^tb_jet_top: "; \
@@ -123,7 +125,7 @@ smoke-top:
 	@echo "smoke-top: verilating tb_jet_top"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb/unit/sys -o simulation \
 	  --Mdir $(SYS_BUILD)/tb_jet_top --top-module tb_jet_top $(SYS_TOP_RTL) $(SYS_PRIMITIVES) \
-	  tb/unit/sys/tb_jet_top.sv > $(SYS_BUILD)/tb_jet_top/build.log 2>&1 || { tail -20 $(SYS_BUILD)/tb_jet_top/build.log; exit 1; }
+	  tb/unit/sys/tb_tree_check.sv tb/unit/sys/tb_jet_top.sv > $(SYS_BUILD)/tb_jet_top/build.log 2>&1 || { tail -20 $(SYS_BUILD)/tb_jet_top/build.log; exit 1; }
 	@echo "smoke-top: running tb_jet_top"
 	@$(SYS_BUILD)/tb_jet_top/simulation > $(SYS_BUILD)/tb_jet_top/verilator.log 2>&1; status=$$?; \
 	  grep -v "pass " $(SYS_BUILD)/tb_jet_top/verilator.log | grep "^tb_jet_top: "; \

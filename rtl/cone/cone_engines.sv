@@ -5,6 +5,7 @@ module cone_engines
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic [SECTORS-1:0]    engine_rst,
 
   input  logic                  col_valid,
   input  logic [PHI_W-1:0]      col_phi,
@@ -209,7 +210,7 @@ module cone_engines
   for (genvar s = 0; s < SECTORS; s++) begin : g_engine
     cone_engine #(.SECTOR(s)) u_engine (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (engine_rst[s]),
       .half_valid      (half_valid),
       .half_high       (half_high),
       .half_phi        (half_phi),

@@ -6,6 +6,12 @@ module core_top
   input  logic                       clk,
   input  logic                       rst,
 
+  // reset branches of the units
+  input  logic                       calibration_rst,
+  input  logic                       seed_rst,
+  input  logic                       control_rst,
+  input  logic [SECTORS-1:0]         engine_rst,
+
   // deskewed slots
   input  logic                       slot_valid,
   input  logic [6:0]                 slot,
@@ -75,7 +81,7 @@ module core_top
   // calibrate
   tower_calibration calibration (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (calibration_rst),
     .slot_valid         (slot_valid),
     .slot               (slot),
     .slot_word          (slot_word),
@@ -119,7 +125,7 @@ module core_top
 
   seed_unit seeds (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (seed_rst),
     .col_valid       (col_valid),
     .col_phi         (col_phi),
     .col_et          (col_et),
@@ -152,7 +158,8 @@ module core_top
 
   cone_engines engines (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (control_rst),
+    .engine_rst       (engine_rst),
     .col_valid        (col_valid),
     .col_phi          (col_phi),
     .col_et           (col_et),

@@ -32,6 +32,17 @@ module lane_side #(
 
   localparam logic [7:0] PAGE = 8'h40 + 8'(SIDE);
 
+  // Replicate the side's reset in registered branches, one per four lanes
+  // and one for the transfer, trainer and registers, because one net to
+  // every register of the side took longer than an sclk period. Every branch
+  // releases two sclk cycles after sclk_rst.
+  logic [4:0] branch_rst;
+  logic       control_rst;
+
+  sys_reset_tree #(.BRANCHES(5)) side_tree (.clk(sclk), .rst(sclk_rst), .branch_rst(branch_rst));
+
+  assign control_rst = branch_rst[4];
+
   // Configuration registers
   logic [15:0] enable_mask;
   logic [15:0] retrain_pulse;
@@ -46,7 +57,7 @@ module lane_side #(
 
   crossing_transfer transfer (
     .clk(sclk),
-    .rst(sclk_rst),
+    .rst(control_rst),
     .strobe(strobe),
     .strobe_quarter(strobe_quarter),
     .bx_count(bx_count),
@@ -71,7 +82,7 @@ module lane_side #(
 
   lane_trainer trainer (
     .clk(sclk),
-    .rst(sclk_rst),
+    .rst(control_rst),
     .enable(enable_mask),
     .retrain(retrain_pulse),
     .frames_per_tap(frames_per_tap),
@@ -114,7 +125,7 @@ module lane_side #(
 
     lane_rx receiver (
       .clk(sclk),
-      .rst(sclk_rst),
+      .rst(branch_rst[i / 4]),
       .eclk(eclk),
       .pad(lane_pad[i]),
       .word_phase(word_phase),
@@ -145,7 +156,7 @@ module lane_side #(
       .WIDTH(30)
     ) fifo (
       .write_clk(sclk),
-      .write_rst(sclk_rst),
+      .write_rst(branch_rst[i / 4]),
       .write(write),
       .write_data(write_data),
       .overflow(overflow[i]),
@@ -206,8 +217,8 @@ module lane_side #(
     endcase
   end
 
-  always_ff @(posedge sclk or posedge sclk_rst) begin
-    if (sclk_rst) begin
+  always_ff @(posedge sclk or posedge control_rst) begin
+    if (control_rst) begin
       request_1 <= 1'b0;
       request_2 <= 1'b0;
       write_1   <= 1'b0;
@@ -236,8 +247,8 @@ module lane_side #(
   // enables of the setting registers
   logic [3:0] setting_write;
 
-  always_ff @(posedge sclk or posedge sclk_rst) begin
-    if (sclk_rst) setting_write <= 4'd0;
+  always_ff @(posedge sclk or posedge control_rst) begin
+    if (control_rst) setting_write <= 4'd0;
     else
       for (int k = 0; k < 4; k++)
         setting_write[k] <= request_1 && write_1 && address_1[15:8] == PAGE && address_1[7:0] == 8'(k);
@@ -263,8 +274,8 @@ module lane_side #(
     end
   end
 
-  always_ff @(posedge sclk or posedge sclk_rst) begin
-    if (sclk_rst) begin
+  always_ff @(posedge sclk or posedge control_rst) begin
+    if (control_rst) begin
       enable_mask    <= 16'hFFFF;
       retrain_pulse  <= 16'd0;
       frames_per_tap <= 8'd16;

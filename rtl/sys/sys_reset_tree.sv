@@ -1,4 +1,4 @@
-// Sys reset tree
+// Reset tree
 
 module sys_reset_tree #(
   parameter int BRANCHES = 8

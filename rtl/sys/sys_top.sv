@@ -217,10 +217,19 @@ module sys_top #(
   sys_reset_sync sclk_l_sys_reset (.clk(sclk_l),   .reset_request(sys_reset_request), .rst(sclk_l_sys_rst));
   sys_reset_sync sclk_r_sys_reset (.clk(sclk_r),   .reset_request(sys_reset_request), .rst(sclk_r_sys_rst));
 
+  // Take the bridge halves of core, sclk_l and sclk_r from a branch of the
+  // domain's reset tree, so that sys sees the domain released only when
+  // every branch of the domain is
+  logic core_branch_rst, sclk_l_branch_rst, sclk_r_branch_rst;
+
+  sys_reset_tree #(.BRANCHES(1)) core_bridge_tree   (.clk(core_clk), .rst(rst_core),   .branch_rst(core_branch_rst));
+  sys_reset_tree #(.BRANCHES(1)) sclk_l_bridge_tree (.clk(sclk_l),   .rst(rst_sclk_l), .branch_rst(sclk_l_branch_rst));
+  sys_reset_tree #(.BRANCHES(1)) sclk_r_bridge_tree (.clk(sclk_r),   .rst(rst_sclk_r), .branch_rst(sclk_r_branch_rst));
+
   assign bx_bridge_rst     = rst_bx || bx_sys_rst;
-  assign core_bridge_rst   = rst_core || core_sys_rst;
-  assign sclk_l_bridge_rst = rst_sclk_l || sclk_l_sys_rst;
-  assign sclk_r_bridge_rst = rst_sclk_r || sclk_r_sys_rst;
+  assign core_bridge_rst   = core_branch_rst || core_sys_rst;
+  assign sclk_l_bridge_rst = sclk_l_branch_rst || sclk_l_sys_rst;
+  assign sclk_r_bridge_rst = sclk_r_branch_rst || sclk_r_sys_rst;
 
   assign domain_released = {!rst_rx, !sclk_r_bridge_rst, !sclk_l_bridge_rst, !core_bridge_rst, !bx_bridge_rst};
 

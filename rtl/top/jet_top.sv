@@ -163,6 +163,26 @@ module jet_top
     .strobe_quarter(strobe_quarter)
   );
 
+  // Replicate the core reset in registered branches, one per unit, because
+  // one net to every core register spans the die. Every branch releases two
+  // core cycles after rst_core, so the units leave reset together.
+  localparam int CORE_LEFT_FIFOS  = 0;
+  localparam int CORE_RIGHT_FIFOS = 1;
+  localparam int CORE_DESKEW      = 2;
+  localparam int CORE_CALIBRATION = 3;
+  localparam int CORE_SEEDS       = 4;
+  localparam int CORE_ENGINES     = 5;
+  localparam int CORE_CONTROL     = 9;
+  localparam int CORE_MERGE       = 10;
+  localparam int CORE_BUFFER      = 11;
+  localparam int CORE_BRANCHES    = 12;
+
+  logic [CORE_BRANCHES-1:0] core_branch_rst;
+
+  sys_reset_tree #(.BRANCHES(CORE_BRANCHES)) core_tree (
+    .clk(core_clk), .rst(rst_core), .branch_rst(core_branch_rst)
+  );
+
   // Lane receivers, one side per edge clock
   localparam int FIFO_W = 30;
 
@@ -177,7 +197,7 @@ module jet_top
     .transfer_done(),
     .reg_req(sclk_l_req), .reg_we(sclk_l_we), .reg_addr(sclk_l_addr), .reg_wdata(sclk_l_wdata),
     .reg_ack(sclk_l_ack), .reg_rdata(sclk_l_rdata), .reg_err(sclk_l_err),
-    .core_clk(core_clk), .core_rst(rst_core),
+    .core_clk(core_clk), .core_rst(core_branch_rst[CORE_LEFT_FIFOS]),
     .fifo_read(fifo_read[15:0]), .fifo_valid(fifo_valid[15:0]), .fifo_more(fifo_more[15:0]), .fifo_data(fifo_data[16*FIFO_W-1:0]),
     .lane_up(lane_up[15:0])
   );
@@ -190,7 +210,7 @@ module jet_top
     .transfer_done(),
     .reg_req(sclk_r_req), .reg_we(sclk_r_we), .reg_addr(sclk_r_addr), .reg_wdata(sclk_r_wdata),
     .reg_ack(sclk_r_ack), .reg_rdata(sclk_r_rdata), .reg_err(sclk_r_err),
-    .core_clk(core_clk), .core_rst(rst_core),
+    .core_clk(core_clk), .core_rst(core_branch_rst[CORE_RIGHT_FIFOS]),
     .fifo_read(fifo_read[31:16]), .fifo_valid(fifo_valid[31:16]), .fifo_more(fifo_more[31:16]), .fifo_data(fifo_data[LANES*FIFO_W-1:16*FIFO_W]),
     .lane_up(lane_up[31:16])
   );
@@ -207,7 +227,9 @@ module jet_top
 
   // Clear the stored lane latencies while bx is held
   logic bx_held;
-  sys_sync_bit #(.RESET_VALUE(1'b1)) bx_held_sync (.clk(core_clk), .rst(rst_core), .d(rst_bx), .q(bx_held));
+  sys_sync_bit #(.RESET_VALUE(1'b1)) bx_held_sync (
+    .clk(core_clk), .rst(core_branch_rst[CORE_DESKEW]), .d(rst_bx), .q(bx_held)
+  );
 
   logic                   slot_valid;
   logic [6:0]             slot;
@@ -218,7 +240,7 @@ module jet_top
   logic                   status_stamp_valid;
 
   deskew aligner (
-    .clk(core_clk), .rst(rst_core), .latency_clear(bx_held),
+    .clk(core_clk), .rst(core_branch_rst[CORE_DESKEW]), .latency_clear(bx_held),
     .lane_up(lane_up), .fifo_valid(fifo_valid), .fifo_more(fifo_more), .fifo_data(fifo_data), .fifo_read(fifo_read),
     .slot_valid(slot_valid), .slot(slot), .slot_word(slot_word),
     .status_lane_error(status_lane_error), .status_mismatch(status_mismatch),
@@ -248,7 +270,9 @@ module jet_top
   logic [STAMP_W-1:0]     list_stamp;
 
   core_top core (
-    .clk(core_clk), .rst(rst_core),
+    .clk(core_clk), .rst(core_branch_rst[CORE_MERGE]),
+    .calibration_rst(core_branch_rst[CORE_CALIBRATION]), .seed_rst(core_branch_rst[CORE_SEEDS]),
+    .control_rst(core_branch_rst[CORE_CONTROL]), .engine_rst(core_branch_rst[CORE_ENGINES +: SECTORS]),
     .slot_valid(slot_valid), .slot(slot), .slot_word(slot_word),
     .status_lane_error(status_lane_error), .status_mismatch(status_mismatch),
     .status_stamp(status_stamp), .status_stamp_valid(status_stamp_valid),
@@ -279,7 +303,7 @@ module jet_top
   logic [35:0] map_data;
 
   event_buffer buffer (
-    .core_clk(core_clk), .core_rst(rst_core),
+    .core_clk(core_clk), .core_rst(core_branch_rst[CORE_BUFFER]),
     .col_valid(col_valid), .col_phi(col_phi), .col_raw(col_raw),
     .frame_start(frame_start), .frame_slot(frame_slot), .frame_bunch(frame_bunch),
     .list_ready(list_ready), .list_ready_slot(list_ready_slot), .list_length(list_length),
@@ -317,7 +341,7 @@ module jet_top
   sys_sync_bit busy_sync (.clk(bx_clk), .rst(rst_bx), .d(buffer_busy || busy_control), .q(busy));
 
   decision_output decisions (
-    .core_clk(core_clk), .core_rst(rst_core),
+    .core_clk(core_clk), .core_rst(core_branch_rst[CORE_MERGE]),
     .decision_valid(decision_valid), .decision_word(decision_word),
     .decision_stamp(decision_stamp), .decision_stamp_valid(decision_stamp_valid),
     .decision_tag(decision_tag), .decision_hold(decision_hold), .decision_taken(decision_taken),

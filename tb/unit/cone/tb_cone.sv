@@ -14,6 +14,9 @@ module tb_cone;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic [SECTORS-1:0] engine_rst;
+
+  assign engine_rst = {SECTORS{rst}};
 
   always #5.545 clk = ~clk;
 

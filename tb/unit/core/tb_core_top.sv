@@ -15,6 +15,14 @@ module tb_core_top;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic calibration_rst, seed_rst, control_rst;
+  logic [SECTORS-1:0] engine_rst;
+
+  // drive every unit reset from rst
+  assign calibration_rst = rst;
+  assign seed_rst        = rst;
+  assign control_rst     = rst;
+  assign engine_rst      = {SECTORS{rst}};
   always #5.545 clk = ~clk;
 
   logic                   slot_valid = 1'b0;

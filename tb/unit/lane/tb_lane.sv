@@ -632,6 +632,14 @@ module tb_lane;
     return -1;
   endfunction
 
+  // Wait until the side's reset tree has released its registers, two sclk
+  // edges after sclk_rst, so that the next access falls in their first cycle
+  task automatic wait_side_tree(input int side);
+    if (side == 0) repeat (2) @(posedge sclk_l);
+    else           repeat (2) @(posedge sclk_r);
+    #1;
+  endtask
+
   task automatic configure_side(input int bus);
     logic [31:0] data;
     bit          error;
@@ -682,6 +690,7 @@ module tb_lane;
     last_frame = -1;
     #(2.0e6);
     @(posedge sclk_r) #1 sclk_r_rst = 0;
+    wait_side_tree(1);
     reg_access(1, 0, 16'h4102, 32'd0, data, error);
     check(!error && data == 32'd16, $sformatf("first right access after reset reads %0d", data));
     configure_side(1);
@@ -796,8 +805,8 @@ module tb_lane;
     @(posedge bx_clk) #1 bx_rst = 0;
     @(posedge core_clk) #1 core_rst = 0;
     fork
-      begin @(posedge sclk_l) #1 sclk_l_rst = 0; configure_side(0); end
-      begin @(posedge sclk_r) #1 sclk_r_rst = 0; configure_side(1); end
+      begin @(posedge sclk_l) #1 sclk_l_rst = 0; wait_side_tree(0); configure_side(0); end
+      begin @(posedge sclk_r) #1 sclk_r_rst = 0; wait_side_tree(1); configure_side(1); end
     join
 
     $display("training");

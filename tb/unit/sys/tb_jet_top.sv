@@ -37,6 +37,37 @@ module tb_jet_top;
 
   int failures = 0;
 
+  // Check every reset tree where it is built
+  tb_tree_check #(.NAME("sys"), .BRANCHES(9)) sys_tree_check (
+    .clk(dut.sys_clk), .root(dut.system.sys_root_rst), .branch_rst(dut.system.sys_branch_rst)
+  );
+  tb_tree_check #(.NAME("core"), .BRANCHES(12)) core_tree_check (
+    .clk(dut.core_clk), .root(dut.rst_core), .branch_rst(dut.core_branch_rst)
+  );
+  tb_tree_check #(.NAME("core bridge"), .BRANCHES(1)) core_bridge_check (
+    .clk(dut.core_clk), .root(dut.rst_core), .branch_rst(dut.system.core_branch_rst)
+  );
+  tb_tree_check #(.NAME("left side"), .BRANCHES(5)) left_tree_check (
+    .clk(dut.sclk_l), .root(dut.rst_sclk_l), .branch_rst(dut.left_side.branch_rst)
+  );
+  tb_tree_check #(.NAME("left side bridge"), .BRANCHES(1)) left_bridge_check (
+    .clk(dut.sclk_l), .root(dut.rst_sclk_l), .branch_rst(dut.system.sclk_l_branch_rst)
+  );
+  tb_tree_check #(.NAME("right side"), .BRANCHES(5)) right_tree_check (
+    .clk(dut.sclk_r), .root(dut.rst_sclk_r), .branch_rst(dut.right_side.branch_rst)
+  );
+  tb_tree_check #(.NAME("right side bridge"), .BRANCHES(1)) right_bridge_check (
+    .clk(dut.sclk_r), .root(dut.rst_sclk_r), .branch_rst(dut.system.sclk_r_branch_rst)
+  );
+
+  // Require at least the given assertions and releases of a tree, and no error
+  task automatic judge_tree(input string name, input int least, input int assertions, input int releases,
+                            input int errors);
+    check($sformatf("%s reset tree: %0d assertions, %0d releases two edges after the root, %0d errors",
+                    name, assertions, releases, errors),
+          assertions >= least && releases >= least && errors == 0);
+  endtask
+
   task automatic check(input string name, input logic condition);
     if (condition) $display("tb_jet_top: pass %s", name);
     else begin
@@ -174,6 +205,37 @@ module tb_jet_top;
     register_access(1'b1, 16'h4102, 32'h0000_0005, value, status);
     register_access(1'b0, 16'h4102, 32'h0, value, status);
     check("right lane register through the bridge", status == 0 && value == 32'h0000_0005);
+
+    // Reset core and both sides together, then find each unit's registers at their reset values
+    register_access(1'b1, 16'h0010, 32'h0000_000E, value, status);
+    check("soft reset of core, sclk_l and sclk_r", status == 0);
+    value = 32'hF;
+    for (int poll = 0; poll < 20 && (status != 0 || value[3:1] != 3'd0); poll++)
+      register_access(1'b0, 16'h0011, 32'h0, value, status);
+    check("core, sclk_l and sclk_r released", status == 0 && value[3:1] == 3'd0);
+    register_access(1'b0, 16'h1018, 32'h0, value, status);
+    check("jet count threshold back to 0", status == 0 && value == 32'h0);
+    register_access(1'b0, 16'h1000, 32'h0, value, status);
+    check("seed threshold back to 20", status == 0 && value == 32'd20);
+    register_access(1'b0, 16'h1100, 32'h0, value, status);
+    check("cone status read", status == 0);
+    register_access(1'b0, 16'h5008, 32'h0, value, status);
+    check("deskew register read", status == 0);
+    register_access(1'b0, 16'h4002, 32'h0, value, status);
+    check("left frames per tap back to 16", status == 0 && value == 32'd16);
+    register_access(1'b0, 16'h4102, 32'h0, value, status);
+    check("right frames per tap back to 16", status == 0 && value == 32'd16);
+
+    judge_tree("sys", 1, sys_tree_check.assertions, sys_tree_check.releases, sys_tree_check.failures);
+    judge_tree("core", 2, core_tree_check.assertions, core_tree_check.releases, core_tree_check.failures);
+    judge_tree("core bridge", 2, core_bridge_check.assertions, core_bridge_check.releases,
+               core_bridge_check.failures);
+    judge_tree("left side", 2, left_tree_check.assertions, left_tree_check.releases, left_tree_check.failures);
+    judge_tree("left side bridge", 2, left_bridge_check.assertions, left_bridge_check.releases,
+               left_bridge_check.failures);
+    judge_tree("right side", 2, right_tree_check.assertions, right_tree_check.releases, right_tree_check.failures);
+    judge_tree("right side bridge", 2, right_bridge_check.assertions, right_bridge_check.releases,
+               right_bridge_check.failures);
 
     // Accept pulses reach the counter
     repeat (3) begin
