@@ -12,7 +12,7 @@ SEEDS      ?= 4 1 2 3
 RTL_ALL = rtl/pkg/jet_pkg.sv $(wildcard rtl/pkg/regmap_pkg.sv) \
           $(RTL_LANE) $(RTL_SEED) $(RTL_CONE) $(RTL_CORE) $(RTL_SYS) $(RTL_TOP)
 
-.PHONY: synth pack pack-check full full-record full-seeds flash-image hold-check flow-check reset-tree-test FORCE
+.PHONY: synth pack pack-check full full-record full-seeds flash-image hold-check flow-check reset-tree-test reset-users FORCE
 FORCE:
 
 # stage stamps follow content, not dates
@@ -197,6 +197,26 @@ reset-tree-test: unit-sys-icarus-reset_tree unit-sys-verilator-reset_tree unit-t
 	@echo "reset-tree-test: passed, and both testbenches fail on the broken tree"
 
 TEST_STEPS += reset-tree-test
+
+# Users of every reset tree branch in the synthesized image. Each root may
+# feed its tree's first registers only, and the script must fail on a net
+# that is not there and on a wrong branch count.
+RESET_TREES = --net rst_core:13 --net rst_sclk_l:6 --net rst_sclk_r:6 --tree core_tree=12 \
+              --tree left_side.side_tree=5 --tree right_side.side_tree=5 --tree system.core_bridge_tree=1 \
+              --tree system.sclk_l_bridge_tree=1 --tree system.sclk_r_bridge_tree=1 --tree system.sys_tree=9
+
+reset-users: $(FLOW)/$(TOP).json
+	@$(PYTHON) scripts/reset_users.py $< $(RESET_TREES) > $(FLOW)/reset_users.md 2>&1 \
+	  || { cat $(FLOW)/reset_users.md; exit 1; }
+	@grep -E "^\| (rst_|core_tree|left_side)" $(FLOW)/reset_users.md | cut -d'|' -f2-4
+	@tail -1 $(FLOW)/reset_users.md
+	@if $(PYTHON) scripts/reset_users.py $< --net rst_core --net rst_core_absent > /dev/null 2>&1; then \
+	  echo "reset-users: FAIL the script passed a net that is not in the netlist"; exit 1; fi
+	@if $(PYTHON) scripts/reset_users.py $< --tree core_tree=13 > /dev/null 2>&1; then \
+	  echo "reset-users: FAIL the script passed a tree with a branch missing"; exit 1; fi
+	@echo "reset-users: passed, table in $(FLOW)/reset_users.md, and the script fails on a missing net and branch"
+
+TEST_STEPS += reset-users
 
 # dual-boot flash image with this build as primary, golden and alternate image, and the
 # primary region cut out of it as the update file
