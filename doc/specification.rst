@@ -1408,14 +1408,52 @@ power-on reset of sys, so a reset of sys leaves bx, core, sclk_l and sclk_r
 running. A FIFO between two domains is reset from both sides, and no port
 accepts a transfer while the logic behind it is in reset.
 
-The sys reset reaches its registers through a tree of nine branches, one each
-for the RGMII pins, the receive FIFO, the transport, the register read path,
-the register file and the four register bridges. Each branch repeats the
-synchronized reset in two registers of its own. A sys reset therefore asserts
-at once in every branch and ends two sys cycles after the synchronizer
-releases it, in the same cycle for every sys register. A single reset net to
-every sys register spans the die, and on some placements its routing alone
-took longer than a sys period.
+The resets of sys, core, sclk_l and sclk_r reach their registers through
+reset trees. The synchronized reset is the root of its tree, and each branch
+repeats it in two registers of its own that feed one group of logic. A reset
+therefore asserts at once in every branch and ends two cycles of the domain's
+clock after the synchronizer releases it, in the same cycle for every branch.
+A single reset net to every register of a domain spans the die or a whole
+side, and on the routed images of the run record Timing sign-off flow on the
+whole image its delay to the furthest register exceeded the clock period of
+sys and of sclk_l. The bx
+and rx resets have few users and no tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Domain
+     - Branches
+     - Logic of each branch
+   * - sys
+     - 9
+     - the RGMII pins, the receive FIFO, the transport, the register read
+       path, the register file and each of the four register bridges
+   * - core
+     - 13
+     - the lane FIFO read sides of the left side, those of the right side,
+       the deskew, the calibration, the seed unit, each of the four cone
+       engines, the round controller of the engines, the merge with the core
+       registers and the core side of the decision output, the core side of
+       the event buffer, and the core half of the register bridge
+   * - sclk_l, sclk_r
+     - 6 per side
+     - lanes 0 to 3, 4 to 7, 8 to 11 and 12 to 15 of the side (receivers and
+       FIFO write sides), the transfer, trainer and registers of the side,
+       and the side's half of its register bridge
+
+Because every branch of a domain is released in the same cycle, the units of
+a domain leave reset together, and the domain as a whole leaves reset two
+cycles later than its synchronizer. The bridge
+half of core, sclk_l and sclk_r is on a branch of its own, so sys sees the
+domain released only when every branch is, and an access in the first cycle
+after a reset reaches logic that is already out of reset. No other rule of
+this specification depends on when one domain leaves reset relative to
+another. The FIFOs between domains are reset from both sides and each side
+leaves reset in its own clock, the event buffer waits for each partner's
+sight of a reset, and the crossing-count transfer reruns after a release of
+either of its domains.
 
 You start a soft reset by writing 1 to the bit of the domain in
 ``SYS_RESET``. The reset request is then held for 63 sys cycles. A soft reset

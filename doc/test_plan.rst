@@ -175,8 +175,10 @@ was done.
      - ``tb_jet_top`` in Icarus: every domain released, known levels on the
        output pins, the phases of ``bx_quarter_clk`` and ``sys90_clk``, an
        ARP request and register requests over UDP through the RGMII pins, one
-       register in each domain, the extension bus answering with an error.
-       It sends no lane traffic.
+       register in each domain, a soft reset of core, sclk_l and sclk_r with
+       registers of the units at their reset values afterwards, every reset
+       tree of the image checked where it is built, and the extension bus
+       answering with an error. It sends no lane traffic.
      - exists
      -
    * - ``synth``, ``pack``
@@ -184,6 +186,22 @@ was done.
        ``nextpnr-ecp5 --pack-only`` with the real pins. The packer reports
        the use of each cell type but does not fail when the design does not
        fit the device.
+     - exists
+     -
+   * - ``reset-tree-test``
+     - ``tb_reset_tree`` in Verilator and Icarus on a tree of each size and
+       clock of the image (sys 9 branches, core 12 and 1, a lane side 5 and
+       1): every branch asserted at once, including in the cycle in which
+       only its first register has released, and every branch released
+       exactly two edges after the root. ``tb_reset_tree`` and ``tb_jet_top``
+       must both fail on a tree whose second register lacks its asynchronous
+       set.
+     - exists
+     -
+   * - ``reset-users``
+     - the users of every reset root and tree branch in the synthesized
+       image. A root that feeds more than its tree's first registers, a
+       missing branch or a missing net fails it.
      - exists
      -
    * - ``sim-build``, ``sim-short``

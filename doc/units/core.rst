@@ -10,7 +10,37 @@ and drives it at the decision pins in crossing *stamp* + 96. A register
 decoder in ``core_top`` serves the core addresses ``0x1000`` to ``0x2FFF``.
 
 Every unit except the bx half of ``decision_output`` runs on the core clock
-and is reset by the core reset.
+and is reset by the core reset through its own branch of the core reset tree
+in ``jet_top``. ``core_top`` takes the branches at its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Port of ``core_top``
+     - Branch
+     - Resets
+   * - ``calibration_rst``
+     - 3
+     - ``tower_calibration``
+   * - ``seed_rst``
+     - 4
+     - ``seed_unit``
+   * - ``engine_rst[3:0]``
+     - 5 to 8
+     - cone engine *s* and its tower store (``engine_rst[s]`` at
+       ``cone_engines``)
+   * - ``control_rst``
+     - 9
+     - the round controller and status registers of ``cone_engines``
+   * - ``rst``
+     - 10
+     - ``jet_merge`` and ``core_registers``, and in ``jet_top`` the core side
+       of ``decision_output``
+
+Every branch releases two core cycles after ``rst_core``, in the same cycle
+for all of them, so no unit leaves reset before another. The unit
+testbenches drive every port from one reset.
 
 Calibration
 -----------

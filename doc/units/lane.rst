@@ -426,7 +426,9 @@ Ports
    * - ``sclk_rst``
      - in
      - sclk
-     - reset of the side
+     - reset of the side, which leaves the side's logic two sclk edges after
+       its release (reset tree below), so the register bus takes requests
+       from the third edge on
    * - ``strobe``, ``strobe_quarter``, ``bx_count[11:0]``
      - in
      - bx
@@ -560,6 +562,17 @@ Resets
    * - bx
      - The strobes stop, so both transfers rerun. ``latency_clear`` must
        follow the bx reset.
+
+Each side repeats its ``sclk_rst`` in a reset tree of five branches
+(``side_tree``). Branches 0 to 3 reset the receivers and FIFO write sides of
+four lanes each (branch *k* those of lanes 4\ *k* to 4\ *k* + 3), and
+branch 4 resets the transfer, the trainer and the side's registers. Every branch asserts with ``sclk_rst`` and releases
+two sclk cycles after it, so the receivers, the trainer and the transfer
+leave reset in the same cycle. In the synthesized image of ``227608d`` each
+lane branch has 275 users and branch 4 has 363 (run record Reset trees for
+core and the lane sides). ``core_rst`` of a side is its own branch of
+the core reset tree and resets the read sides of the side's 16 FIFOs and the
+synchronizers of ``lane_up``. The deskew has another branch of that tree.
 
 Verification
 ------------

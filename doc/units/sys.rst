@@ -110,7 +110,47 @@ Resets
 
 The reset sequencer runs in sys on the power-on reset, which is the sys PLL
 lock synchronized to ``sys_clk``. Each domain has a reset synchronizer in its
-own clock that asserts at once and releases after three clock edges.
+own clock that asserts at once and releases after three clock edges. The
+synchronized resets of sys, core, sclk_l and sclk_r are the roots of reset
+trees (``sys_reset_tree``), which add two registers per branch and release
+every branch two clock edges after the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Tree
+     - Instance
+     - Branches
+   * - sys
+     - ``sys_top.sys_tree``
+     - 0 RGMII pins, network stack, readout, flash and the sys side of the
+       event buffer, 1 receive FIFO read side, 2 transport, 3 register read
+       path, 4 register file, 5 to 8 the sys halves of the core, bx, sclk_l
+       and sclk_r bridges
+   * - core
+     - ``jet_top.core_tree``
+     - 0 and 1 lane FIFO read sides of the left and right side, 2 deskew and
+       the bx-held synchronizer, 3 calibration, 4 seed unit, 5 to 8 cone
+       engines 0 to 3, 9 round controller, 10 merge, core registers and the
+       core side of the decision output, 11 core side of the event buffer
+   * - sclk_l, sclk_r
+     - ``lane_side.side_tree``
+     - 0 to 3 lanes 4\ *k* to 4\ *k* + 3 (receivers and FIFO write sides),
+       4 transfer, trainer and registers
+   * - core, sclk_l, sclk_r bridges
+     - ``sys_top.core_bridge_tree``, ``sclk_l_bridge_tree``,
+       ``sclk_r_bridge_tree``
+     - the target half of the bridge and the domain's released flag
+
+The registers of a branch carry ``keep``, because synthesis otherwise merges
+the identical branches back into one net. The bridge trees are instantiated
+in ``sys_top``, where the roots are, and their one branch each is released in
+the same cycle as the branches of the domain's tree, so a domain counts as
+released in sys only when all of its logic is out of reset.
+``make reset-users`` counts the users of every root and branch in the
+synthesized image and fails when a root feeds anything but its tree's first
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +464,8 @@ read from the routed design.
      - two flip-flops
    * - domain reset requests
      - sys, each domain
-     - asynchronous assertion, three-stage release in the domain
+     - asynchronous assertion, three-stage release in the domain, and two
+       more stages in each branch of the core and sclk trees
    * - domain released
      - each domain, sys
      - two flip-flops
