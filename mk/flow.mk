@@ -12,7 +12,7 @@ SEEDS      ?= 4 1 2 3
 RTL_ALL = rtl/pkg/jet_pkg.sv $(wildcard rtl/pkg/regmap_pkg.sv) \
           $(RTL_LANE) $(RTL_SEED) $(RTL_CONE) $(RTL_CORE) $(RTL_SYS) $(RTL_TOP)
 
-.PHONY: synth pack pack-check full full-record full-seeds flash-image hold-check flow-check reset-tree-test FORCE
+.PHONY: synth pack pack-check full full-record full-seeds flash-image hold-check flow-check reset-tree-test reset-users FORCE
 FORCE:
 
 # stage stamps follow content, not dates
@@ -169,20 +169,54 @@ flow-check: hold-check
 
 TEST_STEPS += flow-check
 
-# Sys reset tree, and the same testbench on a tree whose second register
-# lacks its asynchronous set, which it must fail
-reset-tree-test: unit-sys-icarus-reset_tree unit-sys-verilator-reset_tree
-	@mkdir -p $(BUILD)/reset_tree_bad
+# Reset trees, alone and where the image builds them, and the same
+# testbenches on a tree whose second register lacks its asynchronous set,
+# which both must fail
+RESET_TREE_BAD = $(BUILD)/reset_tree_bad
+
+reset-tree-test: unit-sys-icarus-reset_tree unit-sys-verilator-reset_tree unit-top
+	@mkdir -p $(RESET_TREE_BAD)
 	@sed 's/always_ff @(posedge clk or posedge near)/always_ff @(posedge clk)/' rtl/sys/sys_reset_tree.sv \
-	  > $(BUILD)/reset_tree_bad/sys_reset_tree.sv
-	@iverilog -g2012 -o $(BUILD)/reset_tree_bad/icarus.vvp $(BUILD)/reset_tree_bad/sys_reset_tree.sv \
-	  tb/unit/sys/tb_reset_tree.sv
-	@if vvp -n $(BUILD)/reset_tree_bad/icarus.vvp | tee $(BUILD)/reset_tree_bad/icarus.log | grep -qx "tb_reset_tree: PASSED"; then \
-	  echo "reset-tree-test: FAIL the testbench passed a tree without asynchronous assertion"; exit 1; fi
-	@grep -m1 "FAIL" $(BUILD)/reset_tree_bad/icarus.log
-	@echo "reset-tree-test: passed, and the testbench fails on the broken tree"
+	  > $(RESET_TREE_BAD)/sys_reset_tree.sv
+	@cmp -s rtl/sys/sys_reset_tree.sv $(RESET_TREE_BAD)/sys_reset_tree.sv && \
+	  { echo "reset-tree-test: FAIL the broken tree is the same as the tree"; exit 1; } || true
+	@echo "reset-tree-test: tb_reset_tree on the broken tree"
+	@iverilog -g2012 -s tb_reset_tree -o $(RESET_TREE_BAD)/icarus.vvp rtl/sys/sys_reset_sync.sv \
+	  $(RESET_TREE_BAD)/sys_reset_tree.sv tb/unit/sys/tb_tree_check.sv tb/unit/sys/tb_reset_tree.sv
+	@if vvp -n $(RESET_TREE_BAD)/icarus.vvp | tee $(RESET_TREE_BAD)/icarus.log | grep -qx "tb_reset_tree: PASSED"; then \
+	  echo "reset-tree-test: FAIL tb_reset_tree passed a tree without asynchronous assertion"; exit 1; fi
+	@grep -m1 "FAIL" $(RESET_TREE_BAD)/icarus.log
+	@echo "reset-tree-test: tb_jet_top on the broken tree"
+	@iverilog -g2012 -Itb/unit/sys -s tb_jet_top -o $(RESET_TREE_BAD)/top.vvp \
+	  $(subst rtl/sys/sys_reset_tree.sv,$(RESET_TREE_BAD)/sys_reset_tree.sv,$(SYS_TOP_RTL)) $(SYS_PRIMITIVES) \
+	  tb/unit/sys/tb_tree_check.sv tb/unit/sys/tb_jet_top.sv > $(RESET_TREE_BAD)/top_build.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(RESET_TREE_BAD)/top_build.log | tail -20; exit 1; }
+	@if vvp -n $(RESET_TREE_BAD)/top.vvp | tee $(RESET_TREE_BAD)/top.log | grep -qx "tb_jet_top: PASSED"; then \
+	  echo "reset-tree-test: FAIL tb_jet_top passed a tree without asynchronous assertion"; exit 1; fi
+	@grep -m1 "FAIL" $(RESET_TREE_BAD)/top.log
+	@echo "reset-tree-test: passed, and both testbenches fail on the broken tree"
 
 TEST_STEPS += reset-tree-test
+
+# Users of every reset tree branch in the synthesized image. Each root may
+# feed its tree's first registers only, and the script must fail on a net
+# that is not there and on a wrong branch count.
+RESET_TREES = --net rst_core:13 --net rst_sclk_l:6 --net rst_sclk_r:6 --tree core_tree=12 \
+              --tree left_side.side_tree=5 --tree right_side.side_tree=5 --tree system.core_bridge_tree=1 \
+              --tree system.sclk_l_bridge_tree=1 --tree system.sclk_r_bridge_tree=1 --tree system.sys_tree=9
+
+reset-users: $(FLOW)/$(TOP).json
+	@$(PYTHON) scripts/reset_users.py $< $(RESET_TREES) > $(FLOW)/reset_users.md 2>&1 \
+	  || { cat $(FLOW)/reset_users.md; exit 1; }
+	@grep -E "^\| (rst_|core_tree|left_side)" $(FLOW)/reset_users.md | cut -d'|' -f2-4
+	@tail -1 $(FLOW)/reset_users.md
+	@if $(PYTHON) scripts/reset_users.py $< --net rst_core --net rst_core_absent > /dev/null 2>&1; then \
+	  echo "reset-users: FAIL the script passed a net that is not in the netlist"; exit 1; fi
+	@if $(PYTHON) scripts/reset_users.py $< --tree core_tree=13 > /dev/null 2>&1; then \
+	  echo "reset-users: FAIL the script passed a tree with a branch missing"; exit 1; fi
+	@echo "reset-users: passed, table in $(FLOW)/reset_users.md, and the script fails on a missing net and branch"
+
+TEST_STEPS += reset-users
 
 # dual-boot flash image with this build as primary, golden and alternate image, and the
 # primary region cut out of it as the update file

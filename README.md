@@ -124,7 +124,7 @@ What is open (the known issues):
 | Timing closure | the last routed images are those of `736590c` and `e4ef85e`, before the event buffer, readout, network stack, flash controller, the registered deskew and the two-list settle were in (`runs/full_pnr_signoff/`). On the committed seed 4 of `e4ef85e` core reached 62.41 MHz against 90.18, sclk_l 108.32 and sclk_r 99.60 against 120.24, and sys (143.68 against 125), rx and bx were met, with no hold violation. The worst core path ran from a lane FIFO's unregistered head through the deskew to another FIFO's read pointer, which the registered deskew now removes. The whole image with every unit has not been routed at this commit |
 | Logic use | the whole image packs into 79,437 of the device's 83,640 logic cells (95.0 %), 44,915 flip-flops, 132 of 208 block RAMs and 37 multipliers on `ba9c1fa`, against the requirements' estimate of 52,400 LUTs. After packing, the seed unit takes 19,220 cells, the engines 18,113, the merge 6,811, the lane sides 10,594, the deskew 4,012, the event buffer 3,777 and the sys register file 3,278. At this fill placement and routing will be hard, and the seed unit, which is not in the requirements' table, is the largest part |
 | Routing | with the sys reset tree only seed 4 of `e4ef85e` routed; seed 3 stopped at 2,198 overused wires and seeds 1 and 2 reached the 35-minute routing limit (`runs/full_pnr_signoff/`). The four-seed sign-off therefore fails |
-| Wide nets | the engines' `load` and `load_rows`, `rst_core` and `rst_sclk_l` span the die (`runs/full_pnr_signoff/`, with a fix for each); none is fixed yet |
+| Wide nets | the engines' `load` spans the die (`runs/full_pnr_signoff/`, with its fix). `rst_core`, `rst_sclk_l` and `rst_sclk_r` now reach their users through reset trees, and the engines' `load_rows` is one register per engine in synthesis because each engine has its own reset branch (`runs/reset_trees/`). The deskew's core branch still has 2,964 users and branch 0 of the sys tree 4,360. The image with the trees has not been placed and routed |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), limited by the column cap's merge and the tables' compare stage, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
