@@ -197,6 +197,18 @@ was done.
        17 planted errors each caught by its message
      - exists
      - 3, 5
+   * - ``sim-four-state``
+     - ``tb_four_state`` in Icarus on the whole image from power-up, with
+       every design register unknown until its reset: the clocks started
+       at the pins, all 32 lanes trained on frames sent at the pins,
+       requests over RGMII, accepts, and four decisions at the pins with
+       every lane up. No X or Z is allowed on the RGMII transmit, MDC and
+       flash pins from the release of sys, on the decision pins from the
+       release of bx, or on 44 handshake and control signals inside from
+       the release of the last domain. The run on ``961069c`` passed in
+       59 s (record Four-state power-up run).
+     - exists
+     -
 
 Top-level testbench
 -------------------
@@ -435,10 +447,17 @@ field. ``sim-host-test`` checks the host and the checker on datagrams built
 from the model, with 17 planted errors. Bit 15 (busy) of the decision word is
 compared only through the readout packets.
 
-The same testbench gives three release checks, all planned: line coverage of
-the RTL of 90 % or more, the smoke test on the synthesized netlist, and a
-short four-state run in Icarus that shows no unknown value on a control output
-after reset.
+``make coverage`` runs the short scenarios with Verilator's line coverage
+and fails when the testbench covers less than 90 % of the RTL's lines. On
+``cbb21cb`` it covered 4,705 of 5,096 lines, 92.3 %, and 11 of the 47 files
+with line points stay below 90 % (record Line coverage). Most of their
+missing lines are register reads and error answers that only the unit
+testbenches reach. Two gaps matter more: the engines' hold of a settled
+frame whose lane mask is still missing never ran, not even in
+``short_stall_lane_flag`` and ``short_stall_stale_flag``, and no scenario
+gives the flash controller a command. The four-state run is
+``sim-four-state`` in the table above. The smoke test on the synthesized
+netlist is still planned.
 
 Unit tests still planned
 ------------------------
@@ -485,6 +504,17 @@ These run outside CI. A release needs each of them from a clean checkout.
    * - ``make sim-faults``
      - 19 planted checker faults, each caught by its expected message
      - exists
+     -
+   * - ``make coverage``
+     - the 43 short scenarios with line coverage, every RTL file tabled,
+       failing below 90 % in total. 92.3 % on ``cbb21cb``.
+     - exists, passes
+     -
+   * - ``make sim-four-state-planted``
+     - ``tb_four_state`` on a copy of the top level whose MDC comes from a
+       register without reset, and on a board without a bunch clock, both
+       of which must fail
+     - exists, passes
      -
    * - ``make model-efficiency``
      - clustering efficiency against ideal cones, and the adopted result

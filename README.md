@@ -20,8 +20,9 @@ make test
 this command with six jobs. It expects Yosys (with read_slang), nextpnr-ecp5, ecppack,
 Verilator 5 and Icarus 13 on the PATH, and fails at once if one is missing. The steps are the
 model and transport unit tests, the document checks, lint and unit tests of every RTL area,
-the register-map and pin-plan checks, the top-level testbench (`sim-short`), synthesis of the
-whole image and a pack-only nextpnr run with the real pins.
+the register-map and pin-plan checks, the top-level testbench (`sim-short`), a four-state
+power-up run of the whole image in Icarus (`sim-four-state`), synthesis of the whole image and a
+pack-only nextpnr run with the real pins.
 
 Other targets, run outside CI:
 
@@ -31,6 +32,8 @@ Other targets, run outside CI:
 | `make transport-faults` | planted faults against the transport tests |
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
+| `make coverage` | line coverage of the RTL over the short scenarios, failing below 90 % |
+| `make sim-four-state-planted` | the four-state run on a top level with a register without reset and on a board without a bunch clock, both of which must fail |
 | `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (4) with the router settings of `PNR_ROUTE_SETTINGS`, then the timing summary, placement picture, crossing report and bitstream |
 | `make full-seeds` | the same on four seeds side by side |
 | `make ooc-cone`, `ooc-seed`, `ooc-core`, `ooc-lane`, `ooc-sys` | each unit placed and routed alone |
@@ -76,6 +79,11 @@ What is met:
   `f1effd9`).
 - Every unit except the seed unit meets its out-of-context clock target (`runs/ooc_*`; cone
   engines 137.9 MHz for all four on `35a4fb4`).
+- The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
+  release (`make coverage` on `cbb21cb`, `runs/coverage/`).
+- From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
+  pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
+  decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
 - Every port has its pin and I/O standard, generated from the Trellis database.
 - The whole image places and routes on seed 3 with its real pins and clock constraints
   (`10ecf67`, `runs/full_pnr_routed/`), every clock crossing is within its bound in the
@@ -96,5 +104,6 @@ What is open (the known issues):
 | Event buffer, accept window, readout, UDP/IP/ARP, flash controller | specified, not built; busy is driven from a register |
 | Register transport | runs over raw Ethernet frames (EtherType 0x88B5) until the UDP stack exists |
 | Crossing report | on the routed seed 3 image every crossing is within its bound (`runs/full_pnr_routed/`). The report measures net delays, so the skew between the bx and bx_quarter clock networks is not in the quarter strobe's figure |
-| Release items | line coverage, the netlist smoke test, the four-state Icarus run at the top, planted faults in CI, four-seed timing sign-off and the 20 ms long run are not done |
+| Release items | the netlist smoke test, planted faults in CI, four-seed timing sign-off and the 20 ms long run are not done |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |
 | Review | the independent review of the clustering change (review row 9) has not been held |

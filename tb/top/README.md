@@ -11,6 +11,8 @@ make sim-long         # long_max_occupancy.scn, outside CI (TB_LONG_FRAMES=11200
 make sim-faults       # planted checker faults, each run must fail
 make sim-host-test    # the host and the readout checker on datagrams built from the model (CI)
 make sim-scenarios    # rewrite tests/cases/top from make_scenarios.py
+make coverage         # the short scenarios with line coverage, outside CI
+make sim-four-state   # power-up of jet_top in Icarus with four-state checks (CI)
 ```
 
 To run one scenario by hand, start the binary from the top of the checkout, because it reads the register files in `doc/registers/`:
@@ -173,3 +175,31 @@ reported.
 | `slack_floor` | the slack floor is taken 20 cycles higher (`short_full_tables`) | that every frame needs |
 | `accept_count` | one accept more is expected than was driven (`short_accepts`) | the accepts the testbench drove |
 | `stall_sum` | the stall time allowed is taken 6 cycles lower (`short_stall_full_tables`) | more than one deskew time-out |
+
+## Line coverage
+
+`make coverage` builds a second binary with `--coverage-line` in `build/coverage/obj` and runs
+every short scenario with it. `tb_coverage.sv` is bound into `tb_top`, and its `final` block
+calls `coverage.cpp`, which writes the counts of the scenario to `TB_COVERAGE_DIR` under the
+scenario's name. The counts are merged with `verilator_coverage`, and
+`scripts/coverage_report.py` tables the lines of every file under `rtl/` and fails below 90 %
+(`COV_MIN`), when a scenario wrote no counts, and when a scenario fails. The merged counts are
+in `build/coverage/merged.info`, and the sources annotated with them in
+`build/coverage/annotated/`.
+
+## Four-state run
+
+`tb_four_state.sv` is a separate, self-checking testbench for Icarus. It holds every clock of
+`jet_top` stopped for 1 us, starts the oscillator and then the bunch clock, and sends frames of
+zero towers on all 32 lanes from its own serializers. Once the domains are released it reaches
+the board over RGMII (ARP, a stale request for the session, one request that shortens the lane
+scan and retrains every lane), pulses the accept pin, and waits for all lanes to come up and for
+four decisions at the pins after that. The transmit, MDC and flash pins are checked for X and Z
+from the release of sys, the decision pins from the release of bx, and 44 handshake and control
+signals inside `jet_top` from the release of the last domain. Each is sampled on every change
+and every 4 ns.
+
+`make sim-four-state-planted` shows the run failing on a copy of `jet_top.sv` whose MDC comes
+from a register without reset, and on a board whose bunch clock never starts (`+no_bunch_clock`,
+time-out at 40 us).
+
