@@ -13,8 +13,8 @@ sensitive to the whole vector and do not change its result.
 ## What the run does
 
 Every design register starts unknown, as Icarus leaves it without an initial value. The RTL
-sets initial values only on its block RAMs (calibration tables, energy-scale table, seed lists),
-which the device clears at configuration. The ODDRX1F model also starts at 0, as the device's
+sets initial values only on three memories (calibration tables, energy-scale table and the seed
+lists of the pre-merge), which the device clears at configuration. The ODDRX1F model also starts at 0, as the device's
 registers do after configuration.
 
 The board has no reset pin. Its power-up reset is the lock of the sys PLL, which holds the
@@ -34,8 +34,8 @@ delay of 2^10 cycles. The shipping values would take about 165 us to release the
 ## Checked signals
 
 A domain counts as released at the first 8 ns sample that shows its reset low after one that
-showed it high. Each signal below is checked on every change and on both edges of a 125 MHz
-monitor clock, from that time to the end of the run, and fails on any X or Z bit.
+showed it high. Each signal below is checked on both edges of a 125 MHz monitor clock, and each
+pin on every change as well, from that time to the end of the run. Any X or Z bit fails the run.
 
 | Signal | Domain | Checked from (us) | Samples |
 |---|---|---|---|

@@ -196,8 +196,8 @@ the board over RGMII (ARP, a stale request for the session, one request that sho
 scan and retrains every lane), pulses the accept pin, and waits for all lanes to come up and for
 four decisions at the pins after that. The transmit, MDC and flash pins are checked for X and Z
 from the release of sys, the decision pins from the release of bx, and 44 handshake and control
-signals inside `jet_top` from the release of the last domain. Each is sampled on every change
-and every 4 ns.
+signals inside `jet_top` from the release of the last domain. The pins are sampled on every
+change and every 4 ns, the inside signals every 4 ns.
 
 `make sim-four-state-planted` shows the run failing on a copy of `jet_top.sv` whose MDC comes
 from a register without reset, and on a board whose bunch clock never starts (`+no_bunch_clock`,
