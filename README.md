@@ -21,8 +21,8 @@ make test
 this command with six jobs. It expects Yosys (with read_slang), nextpnr-ecp5, ecppack,
 Verilator 5 and Icarus 13 on the PATH, and fails at once if one is missing. The steps are the
 model and transport unit tests, the document checks, lint and unit tests of every RTL area,
-the register-map and pin-plan checks, the top-level testbench (`sim-short`), synthesis of the
-whole image, a pack-only nextpnr run with the real pins, and the checks of the flow scripts on
+the register-map and pin-plan checks, the top-level testbench (`sim-short`), a four-state
+power-up run of the whole image in Icarus (`sim-four-state`), synthesis of the whole image, a pack-only nextpnr run with the real pins, and the checks of the flow scripts on
 bad inputs (`flow-check`, `reset-tree-test`).
 
 Other targets, run outside CI:
@@ -33,6 +33,8 @@ Other targets, run outside CI:
 | `make transport-faults` | planted faults against the transport tests |
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
+| `make coverage` | line coverage of the RTL over the short scenarios, failing below 90 % |
+| `make sim-four-state-planted` | the four-state run on a top level with a register without reset and on a board without a bunch clock, both of which must fail |
 | `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`, 4 by default, the committed seed) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (3) with the router settings of `PNR_ROUTE_SETTINGS`. The records go to `build/flow-seed<n>/`: the clocks against `constraints/clocks.csv` with setup and hold (`summary.md`), the crossing report with the clock arrivals (`crossings.md`), the placement picture, the utilization by unit beside the requirements' estimates (`utilization.md`), the nets whose fan-out spans the die (`wide_nets.md`) and the bitstream. It fails unless every clock meets setup and hold and every crossing its bound |
 | `make full-seeds` | `make full` on the seeds of `SEEDS` (4, 1, 2 and 3), `FULL_JOBS` (4) at a time, with a side-by-side summary in `build/flow-seeds.md`. It passes when the committed seed and at least one other meet every clock, hold too |
 | `make hold-check` | a small design with a LUT-delayed clock, which shows that nextpnr's hold analysis runs on this device and that the timing summary fails on a hold violation (part of `make flow-check` in CI) |
@@ -106,6 +108,11 @@ What is met:
   merge (154.23 MHz), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
   meet their targets, and the event buffer meets them on two of three placer seeds
   (`runs/ooc_*`, design note Event buffer).
+- The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
+  release (`make coverage` on `cbb21cb`, whose RTL is that of `ba9c1fa`, `runs/coverage/`).
+- From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
+  pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
+  decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
 - Every port has its pin and I/O standard, generated from the Trellis database, and the pack
   step checks every pin, standard and termination in the packed design.
 - nextpnr's hold analysis is shown to run on this device (`make hold-check`, `runs/hold_check/`),
@@ -134,4 +141,5 @@ What is open (the known issues):
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
-| Release items | line coverage, the netlist smoke test and the four-state Icarus run at the top are not done |
+| Release items | the netlist smoke test is not done |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |
