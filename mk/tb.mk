@@ -20,7 +20,7 @@ TB_HARNESS := tb/top/harness.cpp tb/top/bench.cpp tb/top/host.cpp tb/top/readout
 TB_HEADERS := tb/top/bench.hpp tb/top/host.hpp tb/top/readout_check.hpp
 TB_DEFINES ?=
 
-.PHONY: sim-build sim-short sim-long sim-faults sim-scenarios
+.PHONY: sim-build sim-short sim-long sim-loss sim-faults sim-scenarios
 
 $(TB_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) $(TB_HEADERS) $(MODEL_LIB)
 	@test -f rtl/top/jet_top.sv || test -n "$(RTL_TOP)" || { echo "sim-build: rtl/top/jet_top.sv does not exist"; exit 1; }
@@ -56,12 +56,17 @@ sim-long: $(TB_BINARY)
 	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs 1 --known $(TB_MISSES) --rate --timeout 21600 \
 	  --logs $(TB_BUILD)/long $(TB_BUILD)/long/long.scn
 
+# long bunch-clock loss, with the lanes retraining on the reset scan after the return, outside CI
+sim-loss: $(TB_BINARY)
+	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs $(TB_JOBS) --known $(TB_MISSES) --timeout 3600 \
+	  --logs $(TB_BUILD)/loss $(TB_CASES)/long_clock_loss.scn
+
 # planted checker faults, each run must fail, outside CI
 sim-faults: $(TB_BINARY)
 	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs $(TB_JOBS) --faults --logs $(TB_BUILD)/faults \
 	  $(addprefix $(TB_CASES)/,short_back_to_back.scn short_guard_band.scn short_reset_core.scn short_clock_return.scn \
 	    short_ethernet_registers.scn short_isolated_seeds.scn short_full_tables.scn short_stall_full_tables.scn \
-	    short_accepts.scn short_two_stalls.scn)
+	    short_accepts.scn short_two_stalls.scn short_clock_loss.scn short_settings_reset_core.scn)
 
 # rewrite the committed scenarios from their generator
 sim-scenarios:

@@ -125,6 +125,42 @@ module core_registers
     end
   end
 
+  // Keep the trigger settings through a core reset
+  // They take their reset values only at configuration, so that neither a core reset nor a
+  // loss of the bunch clock changes them. The bridge gives no request while core is in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]        ht_mode_setting = '0;
+  logic [8*ET_W-1:0] threshold_setting = '0;
+  logic [8*6-1:0]    count_setting = '0;
+  logic [8*HT_W-1:0] ht_setting = '0;
+  logic [ET_W-1:0]   count_threshold_setting = '0;
+  logic              busy_setting = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic              setting_write;
+
+  assign setting_write = reg_req && reg_we && for_own;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (setting_write && reg_addr == 16'(ADDR_TRIG_COND0 + 2 * c)) begin
+        ht_mode_setting[c]                <= reg_wdata[31];
+        count_setting[c*6 +: 6]           <= reg_wdata[21:16];
+        threshold_setting[c*ET_W +: ET_W] <= reg_wdata[15:0];
+      end
+      if (setting_write && reg_addr == 16'(ADDR_TRIG_HT0 + 2 * c))
+        ht_setting[c*HT_W +: HT_W] <= reg_wdata[HT_W-1:0];
+    end
+    if (setting_write && reg_addr == ADDR_JET_COUNT_THRESHOLD) count_threshold_setting <= reg_wdata[15:0];
+    if (setting_write && reg_addr == ADDR_BUSY_CONTROL)        busy_setting            <= reg_wdata[0];
+  end
+
+  assign cond_ht_mode    = ht_mode_setting;
+  assign cond_threshold  = threshold_setting;
+  assign cond_count      = count_setting;
+  assign cond_ht         = ht_setting;
+  assign count_threshold = count_threshold_setting;
+  assign busy_control    = busy_setting;
+
   // answer own registers in the next cycle
   logic        own_ack, own_err;
   logic [31:0] own_rdata;
@@ -137,12 +173,6 @@ module core_registers
       switch_request  <= 1'b0;
       clear_counters  <= 1'b0;
       clear_overrun   <= 1'b0;
-      busy_control    <= 1'b0;
-      count_threshold <= '0;
-      cond_ht_mode    <= '0;
-      cond_threshold  <= '0;
-      cond_count      <= '0;
-      cond_ht         <= '0;
     end else begin
       own_ack        <= reg_req && for_own;
       own_err        <= 1'b0;
@@ -155,19 +185,10 @@ module core_registers
         // decode the trigger conditions, two words each
         if (reg_addr >= ADDR_TRIG_COND0 && reg_addr <= ADDR_TRIG_HT7) begin
           for (int c = 0; c < 8; c++) begin
-            if (reg_addr == 16'(ADDR_TRIG_COND0 + 2 * c)) begin
-              if (reg_we) begin
-                cond_ht_mode[c]                <= reg_wdata[31];
-                cond_count[c*6 +: 6]           <= reg_wdata[21:16];
-                cond_threshold[c*ET_W +: ET_W] <= reg_wdata[15:0];
-              end
+            if (reg_addr == 16'(ADDR_TRIG_COND0 + 2 * c))
               own_rdata <= {cond_ht_mode[c], 9'd0, cond_count[c*6 +: 6], cond_threshold[c*ET_W +: ET_W]};
-            end
-            if (reg_addr == 16'(ADDR_TRIG_HT0 + 2 * c)) begin
-              if (reg_we)
-                cond_ht[c*HT_W +: HT_W] <= reg_wdata[HT_W-1:0];
+            if (reg_addr == 16'(ADDR_TRIG_HT0 + 2 * c))
               own_rdata <= {10'd0, cond_ht[c*HT_W +: HT_W]};
-            end
           end
 
         // return the energy scale, written through the merge's own port
@@ -196,14 +217,8 @@ module core_registers
               own_err   <= reg_we;
               own_rdata <= last_lane_error;
             end
-            ADDR_JET_COUNT_THRESHOLD: begin
-              if (reg_we) count_threshold <= reg_wdata[15:0];
-              own_rdata <= {16'd0, count_threshold};
-            end
-            ADDR_BUSY_CONTROL: begin
-              if (reg_we) busy_control <= reg_wdata[0];
-              own_rdata <= {31'd0, busy_control};
-            end
+            ADDR_JET_COUNT_THRESHOLD: own_rdata <= {16'd0, count_threshold};
+            ADDR_BUSY_CONTROL:        own_rdata <= {31'd0, busy_control};
             ADDR_DECISION_COUNT: begin
               own_err   <= reg_we;
               own_rdata <= decision_count;

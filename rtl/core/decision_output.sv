@@ -303,10 +303,18 @@ module decision_output
   assign latency_write    = reg_req && reg_we && reg_addr == ADDR_DEC_ACCEPT_LATENCY;
   assign latency_in_range = reg_wdata >= 32'd1 && reg_wdata <= 32'd128;
 
-  always_ff @(posedge bx_clk or posedge bx_rst) begin
-    if (bx_rst)                                   accept_latency <= 8'(RESET_DEC_ACCEPT_LATENCY);
-    else if (latency_write && latency_in_range)   accept_latency <= reg_wdata[7:0];
-  end
+  // Keep the accept latency through a bx reset
+  // It takes its reset value only at configuration, so that neither a bx reset nor a loss of
+  // the bunch clock changes it. The bridge gives no request while bx is in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] latency_setting = 8'(RESET_DEC_ACCEPT_LATENCY);
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge bx_clk)
+    if (latency_write && latency_in_range)
+      latency_setting <= reg_wdata[7:0];
+
+  assign accept_latency = latency_setting;
 
   always_ff @(posedge bx_clk or posedge bx_rst) begin
     if (bx_rst) begin

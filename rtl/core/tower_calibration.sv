@@ -95,7 +95,6 @@ module tower_calibration
       frame_slot     <= 2'd0;
       next_slot      <= 2'd0;
       frame_bunch    <= '0;
-      active_buffer  <= 1'b0;
       switch_pending <= 1'b0;
     end else begin
       frame_start <= is_bunch;
@@ -111,14 +110,23 @@ module tower_calibration
 
       // A request in the frame_start cycle applies to that frame. The first
       // tower of the frame is read two cycles later at the earliest.
-      if (frame_start) begin
-        active_buffer  <= active_buffer ^ (switch_pending | switch_request);
-        switch_pending <= 1'b0;
-      end else if (switch_request) begin
-        switch_pending <= 1'b1;
-      end
+      if (frame_start)         switch_pending <= 1'b0;
+      else if (switch_request) switch_pending <= 1'b1;
     end
   end
+
+  // Keep the active buffer through a core reset
+  // It is buffer 0 only after configuration, so that neither a core reset nor a loss of the
+  // bunch clock switches the tables. A switch still pending at a reset is dropped.
+  /* verilator lint_off PROCASSINIT */
+  logic buffer_select = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (frame_start)
+      buffer_select <= buffer_select ^ (switch_pending | switch_request);
+
+  assign active_buffer = buffer_select;
 
   // hold a host access until a cycle without a tower read
   logic                host_pending, host_we;

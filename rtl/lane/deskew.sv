@@ -48,9 +48,11 @@ module deskew
   localparam int LATE_HEADER_SLOT = 56;
 
   // Registers
-  logic [7:0]  window_cycles;
-  logic [7:0]  tap_step_ps;
-  logic [7:0]  timeout_cycles;
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]  window_cycles = 8'd12;
+  logic [7:0]  tap_step_ps = 8'd25;
+  logic [7:0]  timeout_cycles = 8'd6;
+  /* verilator lint_on PROCASSINIT */
   logic        clear_pulse;
   logic [31:0] frame_count, error_frames;
   logic [15:0] mismatch_frames, abandoned_windows;
@@ -705,11 +707,20 @@ module deskew
     endcase
   end
 
+  // Keep the settings through a core reset
+  // They take their reset values only at configuration, so that neither a core reset nor a
+  // loss of the bunch clock changes them. The bridge gives no request while core is in reset.
+  always_ff @(posedge clk)
+    if (reg_req && known && reg_we)
+      case (offset)
+        8'h00:   window_cycles  <= reg_wdata[7:0];
+        8'h01:   timeout_cycles <= reg_wdata[7:0];
+        8'h02:   tap_step_ps    <= reg_wdata[7:0];
+        default: ;
+      endcase
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      window_cycles  <= 8'd12;
-      timeout_cycles <= 8'd6;
-      tap_step_ps    <= 8'd25;
       clear_pulse    <= 1'b0;
       reg_ack        <= 1'b0;
       reg_err        <= 1'b0;
@@ -723,12 +734,7 @@ module deskew
         if (!known || (reg_we && offset > 8'h03)) begin
           reg_err <= 1'b1;
         end else if (reg_we) begin
-          case (offset)
-            8'h00:   window_cycles  <= reg_wdata[7:0];
-            8'h01:   timeout_cycles <= reg_wdata[7:0];
-            8'h02:   tap_step_ps    <= reg_wdata[7:0];
-            default: clear_pulse    <= reg_wdata[0];
-          endcase
+          if (offset == 8'h03) clear_pulse <= reg_wdata[0];
         end else begin
           reg_rdata <= read_value;
         end

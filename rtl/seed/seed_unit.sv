@@ -43,7 +43,17 @@ module seed_unit
   localparam logic [15:0] ADDR_CLEAR     = 16'h1005;
   localparam logic [ET_W-1:0] THRESHOLD_RESET = 16'd20;
 
-  logic [ET_W-1:0] threshold;
+  // Keep the threshold through a core reset
+  // It takes its reset value only at configuration, so that neither a core reset nor a
+  // loss of the bunch clock changes it. The bridge gives no request while core is in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [ET_W-1:0] threshold = THRESHOLD_RESET;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (reg_req && reg_we && reg_addr == ADDR_THRESHOLD)
+      threshold <= reg_wdata[ET_W-1:0];
+
   logic [ET_W-1:0] frame_threshold;
   logic [1:0]      frame_slot_held;
 
@@ -253,7 +263,6 @@ module seed_unit
   // register access, answered in the next cycle
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      threshold <= THRESHOLD_RESET;
       reg_ack   <= 1'b0;
       reg_err   <= 1'b0;
       reg_rdata <= '0;
@@ -263,11 +272,7 @@ module seed_unit
       reg_rdata <= '0;
       if (reg_req) begin
         case (reg_addr)
-          ADDR_THRESHOLD: begin
-            if (reg_we)
-              threshold <= reg_wdata[ET_W-1:0];
-            reg_rdata <= {16'd0, threshold};
-          end
+          ADDR_THRESHOLD: reg_rdata <= {16'd0, threshold};
           ADDR_STATUS:    begin
             reg_err   <= reg_we;
             reg_rdata <= {29'd0, result_waiting, lost_sticky, last_overflow};

@@ -447,6 +447,11 @@ void Bench::parse_line(const std::vector<std::string>& w)
         bool error = w.back() == "error";
         std::string what = key + " " + w[1];
         action([this, what, transfer, compare, expect, mask, error]() {
+            Op check;
+            check.write = transfer.write;
+            check.address = transfer.address;
+            if (guard_refuses(check))
+                fail(what + ": a setting written while the settings must stay as they are");
             ethernet_step(what, {transfer}, 0, compare, expect, mask, error);
             return true;
         }, what);
@@ -575,12 +580,16 @@ void Bench::parse_line(const std::vector<std::string>& w)
     } else if (key == "reset") {
         need(2);
         int domain = domain_of(w[1]);
-        action([this, domain]() { recover(domain); return true; }, "reset");
+        bool quiet = w.size() > 2 && w[2] == "quiet";
+        if (quiet && domain != kCore && domain != kBx)
+            throw std::runtime_error("reset quiet is for core or bx");
+        action([this, domain, quiet]() { recover(domain, quiet); return true; }, "reset");
     } else if (key == "stop_clock") {
         need(2);
         double length = std::stod(w[1]) * 1.0e6;
-        bool on_decision = w.size() > 2 && w[2] == "on_decision";
-        action([this, length, on_decision]() {
+        bool on_decision = std::find(w.begin() + 2, w.end(), "on_decision") != w.end();
+        bool quiet = std::find(w.begin() + 2, w.end(), "quiet") != w.end();
+        action([this, length, on_decision, quiet]() {
             // stop in a crossing that carries a decision on the pins
             if (on_decision) {
                 int64_t edge = int64_t(edges_.size()) - 1;
@@ -595,9 +604,84 @@ void Bench::parse_line(const std::vector<std::string>& w)
             stop_length_ = length;
             std::printf("tb_top: %s bunch clock stops for %.1f us at %.3f us\n", name_.c_str(),
                         length * 1e-6, edges_.back() * 1e-6);
-            recover(-1);
+
+            // a quiet stop leaves the next steps to run during the loss, and wait_return brings the checks back
+            if (quiet) {
+                hold_exempt(true);
+                loss_seen_ = false;
+            }
+            else
+                recover(-1, false);
             return true;
         }, "stop clock");
+    } else if (key == "wait_return") {
+        need(2);
+        double limit = std::stod(w[1]);
+        bool scan = w.size() > 2 && w[2] == "scan";
+        action([this, limit, scan]() { wait_return(limit, scan); return true; }, "wait return");
+    } else if (key == "pins") {
+        need(2);
+        int expect = int(number(w[1]));
+        action([this, expect]() {
+            int value = pin_pending_ ? pin_word_ : pin_last_;
+            if (fault_ == "loss_pins")
+                value ^= 0x8000;
+            if (value != expect || pins_in_reset_ > 0) {
+                char text[160];
+                std::snprintf(text, sizeof text, "decision pins show 0x%04x, expected 0x%04x (%d non-zero values "
+                              "while bx was in reset)", value, expect, pins_in_reset_);
+                fail(text);
+            } else {
+                std::printf("tb_top: %s decision pins show 0x%04x at %.3f us\n", name_.c_str(), value, now() * 1e-6);
+            }
+            return true;
+        }, "pins");
+    } else if (key == "readout_done") {
+        need(2);
+        double limit = std::stod(w[1]) * 1.0e6;
+        auto deadline = std::make_shared<double>(-1);
+        auto waiting = std::make_shared<size_t>(0);
+        action([this, limit, deadline, waiting]() {
+            if (*deadline < 0) {
+                *deadline = now() + limit;
+                *waiting = readout_.waiting();
+            }
+            if (readout_.waiting() == 0) {
+                std::printf("tb_top: %s %zu accepted events read out by %.3f us\n", name_.c_str(), *waiting,
+                            now() * 1e-6);
+                return true;
+            }
+            if (now() < *deadline)
+                return false;
+            char text[160];
+            std::snprintf(text, sizeof text, "%zu of %zu accepted events not read out within %.0f us",
+                          readout_.waiting(), *waiting, limit * 1e-6);
+            fail(text);
+            return true;
+        }, "readout done");
+    } else if (key == "settings_check") {
+        action([this]() { check_settings(); return true; }, "settings check");
+    } else if (key == "write_guard") {
+        need(2);
+        bool on = w[1] == "on";
+        action([this, on]() {
+            write_guard_ = on;
+            std::printf("tb_top: %s settings writes %s at %.3f us\n", name_.c_str(), on ? "forbidden" : "allowed again",
+                        now() * 1e-6);
+            return true;
+        }, "write guard");
+    } else if (key == "check_decisions") {
+        need(2);
+        int count = int(number(w[1]));
+        action([this, count]() {
+            int seen = stats_.decisions_checked - decisions_at_release_;
+            if (seen < count)
+                fail("only " + std::to_string(seen) + " decisions checked since the recovery, expected " +
+                     std::to_string(count));
+            else
+                std::printf("tb_top: %s %d decisions checked since the recovery\n", name_.c_str(), seen);
+            return true;
+        }, "check decisions");
     } else if (key == "end") {
         action([this]() {
             checking_ = false;
@@ -803,7 +887,7 @@ void Bench::wait_up(double limit_us)
         decide.kind = Op::kAction;
         decide.what = "lanes up";
         decide.action = [this, deadline, status, limit_us, poll]() {
-            double now = edges_.back();
+            double now = this->now();
             if (*deadline < 0)
                 *deadline = now + limit_us * 1.0e6;
             uint32_t want = 0;
@@ -860,7 +944,7 @@ void Bench::wait_domains(double limit_us)
         decide.kind = Op::kAction;
         decide.what = "domains out of reset";
         decide.action = [this, deadline, status, limit_us, poll]() {
-            double now = edges_.back();
+            double now = this->now();
             if (*deadline < 0)
                 *deadline = now + limit_us * 1.0e6;
             if ((*status & 0x1F) == 0) {
@@ -892,8 +976,11 @@ void Bench::wait_domains(double limit_us)
 }
 
 // Reset one domain through its soft-reset bit (domain -1: the bunch clock
-// stops), access it in the first cycle after its reset, and bring it back
-void Bench::recover(int domain)
+// stops), access it in the first cycle after its reset, and bring it back.
+// The settings of core and bx are kept through their resets, so only the lanes
+// are set up again after a clock stop. A quiet reset of core reads its first
+// register instead of writing it, so that no setting is written at all.
+void Bench::recover(int domain, bool quiet)
 {
     std::vector<Op> steps;
     auto first_access = [&](int d, bool pulse) {
@@ -908,9 +995,11 @@ void Bench::recover(int domain)
             op.what = "first access after the bx reset";
             break;
         case kCore:
-            op.write = true;
+            op.write = !quiet;
             op.address = address("SEED_THRESHOLD");
             op.data = config_.seed_threshold;
+            op.compare = quiet;
+            op.expect = config_.seed_threshold;
             op.what = "first access after the core reset";
             break;
         case kSclkLeft:
@@ -951,43 +1040,142 @@ void Bench::recover(int domain)
         action([this]() { wait_up(400); return true; }, "wait up");
     } else if (domain == kCore || domain == kBx) {
         first_access(domain, true);
-        if (domain == kCore)
-            action([this]() { configure_core(); return true; }, "core after reset");
         action([this]() { wait_up(400); return true; }, "wait up");
-        auto count = std::make_shared<int>(-1);
-        action([this, count]() {
-            if (*count < 0)
-                *count = stats_.frames_sent + 3;
-            if (stats_.frames_sent < *count)
-                return false;
-            hold_exempt(false);
-            return true;
-        }, "release exemption");
+        action([this]() { release_after(3); return true; }, "release exemption");
     } else if (domain < 0) {
         // Every domain of the trigger path comes back after the clock returns. They
         // are released together, so only the first access can fall in a first cycle.
         first_access(kSclkLeft, false);
         action([this]() {
-            configure_core();
             configure_lanes(1, false);
             configure_lanes(0, true);
             return true;
-        }, "domains after the clock stop");
+        }, "lanes after the clock stop");
         action([this]() { wait_up(400); return true; }, "wait up");
-        auto count = std::make_shared<int>(-1);
-        action([this, count]() {
-            if (*count < 0)
-                *count = stats_.frames_sent + 3;
-            if (stats_.frames_sent < *count)
-                return false;
-            hold_exempt(false);
-            return true;
-        }, "release exemption");
+        action([this]() { release_after(3); return true; }, "release exemption");
     } else {
         first_access(domain, true);
     }
     for (auto it = steps.rbegin(); it != steps.rend(); ++it)
         ops_.push_front(*it);
+}
+
+// Check frames again once the given number of frames has been sent
+void Bench::release_after(int frames)
+{
+    auto count = std::make_shared<int>(-1);
+    Op release;
+    release.kind = Op::kAction;
+    release.what = "release exemption";
+    release.action = [this, count, frames]() {
+        if (*count < 0)
+            *count = stats_.frames_sent + frames;
+        if (stats_.frames_sent < *count)
+            return false;
+        hold_exempt(false);
+        decisions_at_release_ = stats_.decisions_checked;
+        return true;
+    };
+    ops_.push_front(release);
+}
+
+// After a quiet clock stop: poll until the domains are out of reset and every
+// lane is up again, with reads only. With scan, the two scan registers of each
+// side are written first to shorten the scan, and nothing else.
+void Bench::wait_return(double limit_us, bool scan)
+{
+    std::vector<Op> steps;
+    auto action = [&](std::function<bool()> body, const std::string& what) {
+        Op op;
+        op.kind = Op::kAction;
+        op.action = std::move(body);
+        op.what = what;
+        steps.push_back(op);
+    };
+    // the domains may not have entered reset yet after a short stop
+    auto deadline = std::make_shared<double>(-1);
+    action([this, deadline]() {
+        if (*deadline < 0)
+            *deadline = now() + 10.0e6;
+        if (loss_seen_)
+            return true;
+        if (now() > *deadline) {
+            fail("the bx reset of the clock stop was not seen within 10 us");
+            return true;
+        }
+        return false;
+    }, "wait for the loss");
+    action([this, limit_us]() { wait_domains(limit_us); return true; }, "wait for domains");
+    if (scan) {
+        for (const char* side : {"LANE_L_", "LANE_R_"}) {
+            Op frames;
+            frames.kind = Op::kRegister;
+            frames.write = true;
+            frames.address = address(std::string(side) + "FRAMES_PER_TAP");
+            frames.data = uint32_t(frames_per_tap_);
+            frames.guard_exempt = fault_ != "loss_guard";
+            frames.what = "frames per tap after the clock stop";
+            steps.push_back(frames);
+            Op step = frames;
+            step.address = address(std::string(side) + "SCAN_STEP");
+            step.data = uint32_t(scan_step_);
+            step.what = "scan step after the clock stop";
+            steps.push_back(step);
+        }
+    }
+    action([this, limit_us]() { wait_up(limit_us); return true; }, "wait up");
+    action([this]() { release_after(3); return true; }, "release exemption");
+    for (auto it = steps.rbegin(); it != steps.rend(); ++it)
+        ops_.push_front(*it);
+}
+
+// Read back every setting that the testbench wrote and compare it with the value written
+void Bench::check_settings()
+{
+    std::vector<Op> steps;
+    auto read = [&](const std::string& name, uint32_t offset, uint32_t expect, uint32_t mask, const std::string& what) {
+        Op op;
+        op.kind = Op::kRegister;
+        op.address = address(name) + offset;
+        op.compare = true;
+        op.expect = expect;
+        op.mask = mask;
+        op.what = "setting " + what + " read back";
+        steps.push_back(op);
+    };
+    const auto& merge = config_.merge;
+    uint32_t threshold = config_.seed_threshold + (fault_ == "settings" ? 1 : 0);
+    read("SEED_THRESHOLD", 0, threshold, 0xFFFF, "SEED_THRESHOLD");
+    for (int c = 0; c < 8; ++c) {
+        const auto& cond = merge.condition[c];
+        read("TRIG_COND" + std::to_string(c), 0,
+             (uint32_t(cond.ht_mode) << 31) | (uint32_t(cond.count & 63) << 16) | cond.threshold, 0x803FFFFF,
+             "TRIG_COND" + std::to_string(c));
+        read("TRIG_HT" + std::to_string(c), 0, cond.ht & 0x3FFFFF, 0x3FFFFF, "TRIG_HT" + std::to_string(c));
+    }
+    for (int eta = 0; eta < jetmodel::kEtaRows; ++eta)
+        read("JES", uint32_t(eta), merge.jes[eta], 0xFFFF, "JES " + std::to_string(eta));
+    read("JET_COUNT_THRESHOLD", 0, merge.count_threshold, 0xFFFF, "JET_COUNT_THRESHOLD");
+    read("CAL_STATUS", 0, uint32_t(active_), 1, "active calibration buffer");
+    if (registers_.count("DEC_ACCEPT_LATENCY"))
+        read("DEC_ACCEPT_LATENCY", 0, uint32_t(accept_latency_), 0xFF, "DEC_ACCEPT_LATENCY");
+    Op done;
+    done.kind = Op::kAction;
+    done.what = "settings checked";
+    done.action = [this]() {
+        std::printf("tb_top: %s settings read back at %.3f us\n", name_.c_str(), now() * 1e-6);
+        return true;
+    };
+    steps.push_back(done);
+    for (auto it = steps.rbegin(); it != steps.rend(); ++it)
+        ops_.push_front(*it);
+}
+
+// While the guard is on, only the sys registers below 0x0100 may be written,
+// such as SYS_SCRATCH and SYS_CLOCK_CLEAR, and the scan writes of wait_return
+bool Bench::guard_refuses(const Op& op) const
+{
+    return write_guard_ && op.write && !op.guard_exempt && op.address >= 0x0100;
 }
 
 // Print the design's own counters at the end of a run, for triage
@@ -1082,6 +1270,23 @@ void Bench::command(int* code, int* arg0, int* arg1, int* arg2, double* value)
             break;
         }
         case Op::kRegister:
+            if (guard_refuses(op)) {
+                char text[160];
+                std::snprintf(text, sizeof text, "%s (0x%04x): a setting written while the settings must stay as "
+                              "they are", op.what.c_str(), op.address);
+                fail(text);
+            }
+            if (bus_ethernet_) {
+                // the same access as one request to the board over Ethernet
+                current_ = op;
+                Transfer transfer;
+                transfer.write = op.write;
+                transfer.address = op.address;
+                transfer.data = op.data;
+                ethernet_step(op.what, {transfer}, 0, op.compare, op.expect, op.mask, op.expect_error, op.on_read);
+                ++stats_.registers;
+                break;
+            }
             current_ = op;
             op_pending_ = true;
             *code = kRegister;
@@ -1091,6 +1296,10 @@ void Bench::command(int* code, int* arg0, int* arg1, int* arg2, double* value)
             ++stats_.registers;
             return;
         case Op::kReset:
+            if (bus_ethernet_) {
+                fail(op.what + ": a reset step needs the register bus forced by the testbench");
+                break;
+            }
             current_ = op;
             op_pending_ = true;
             *code = kReset;
@@ -1128,6 +1337,7 @@ void Bench::command(int* code, int* arg0, int* arg1, int* arg2, double* value)
                         op.address, op.data, op.value, op.count);
             return;
         case Op::kBus:
+            bus_ethernet_ = op.count != 0;
             *code = kBus;
             *arg0 = op.count;
             std::printf("tb_top: %s register bus %s\n", name_.c_str(),
@@ -1769,6 +1979,8 @@ void Bench::decision_write(int word, int stamp_valid, double now)
 
 void Bench::decision_pins(int word, double now)
 {
+    if (in_reset_[kBx] && word != 0)
+        ++pins_in_reset_;
     if (pin_pending_ && now > pin_time_)
         settle_pins(now);
     pin_pending_ = true;
@@ -1952,6 +2164,8 @@ void Bench::reset(int domain, int asserted, double now)
     }
 
     int64_t edge = crossing_of(now);
+    if (domain == kBx)
+        loss_seen_ = true;
     if (domain == kSys)
         readout_.sys_reset();
     if (domain == kBx) {
@@ -1965,8 +2179,6 @@ void Bench::reset(int domain, int asserted, double now)
                 exempt(*frame);
         stored_.fill(false);
         if (domain == kCore) {
-            active_ = 0;
-            config_.calibration = tables_[0];
             slot_frame_.clear();
             awaiting_write_.clear();
             pending_jets_.clear();
@@ -2109,10 +2321,11 @@ void Bench::rgmii_transmit(int rising, int control, int data)
 // One request over Ethernet (resend 1 repeats the last request, 2 the one before),
 // learning the session from a stale reply once, then the checks on its reply
 void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfers, int resend, bool compare,
-                          uint32_t expect, uint32_t mask, bool expect_error)
+                          uint32_t expect, uint32_t mask, bool expect_error, std::function<void(uint32_t)> on_read)
 {
     auto attempts = std::make_shared<int>(0);
     auto waited = std::make_shared<int>(0);
+    auto sent = std::make_shared<double>(0);
     auto payload = std::make_shared<std::vector<uint8_t>>();
     Op step;
     step.kind = Op::kAction;
@@ -2133,9 +2346,13 @@ void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfe
             }
             replies_.clear();
             send_frame(*payload);
+            *sent = now();
         }
+
+        // a reply can wait behind readout frames, so allow 200 us
         if (replies_.empty()) {
-            if (++*waited > 400) {
+            ++*waited;
+            if (now() - *sent > 200.0e6) {
                 fail(what + ": no reply over Ethernet");
                 return true;
             }
@@ -2188,10 +2405,14 @@ void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfe
         if ((status == 1) != expect_error || status > 1) {
             std::snprintf(text, sizeof text, ": operation status %d", status);
             fail(what + text);
-        } else if (compare && (value & mask) != (expect & mask)) {
+            return true;
+        }
+        if (compare && (value & mask) != (expect & mask)) {
             std::snprintf(text, sizeof text, ": read 0x%08x, expected 0x%08x under mask 0x%08x", value, expect, mask);
             fail(what + text);
         }
+        if (on_read)
+            on_read(value);
         return true;
     };
     ops_.push_front(step);
@@ -2473,9 +2694,8 @@ void Bench::readout_summary(double now)
 void Bench::fail(const std::string& message)
 {
     ++errors_;
-    double now = edges_.empty() ? 0 : edges_.back();
     if (errors_ <= 25)
-        std::printf("tb_top: ERROR %s at %.3f us: %s\n", name_.c_str(), now * 1e-6, message.c_str());
+        std::printf("tb_top: ERROR %s at %.3f us: %s\n", name_.c_str(), now() * 1e-6, message.c_str());
     if (errors_ == 25)
         std::printf("tb_top: further errors are counted but not printed\n");
     if (errors_ >= 200)

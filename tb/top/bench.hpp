@@ -104,6 +104,7 @@ struct Op {
     uint32_t expect = 0;
     uint32_t mask = 0xFFFFFFFF;
     std::function<void(uint32_t)> on_read;
+    bool guard_exempt = false;                          // allowed while the write guard is on
     int domain = 0;
     bool pulse = true;
     int count = 0;
@@ -161,6 +162,10 @@ public:
     int accept_pin(double now);
     void rgmii_transmit(int rising, int control, int data);
 
+    // simulated time in ps, from the simulator
+    std::function<double()> clock;
+    double now() const { return clock ? clock() : edges_.empty() ? 0 : edges_.back(); }
+
     bool finished() const { return finished_; }
     int errors() const { return errors_; }
     void summary(double wall_seconds);
@@ -177,9 +182,13 @@ private:
     void configure_core();
     void load_calibration(int buffer, const jetmodel::CalTable& table);
     jetmodel::CalTable table_of(const std::vector<std::string>& words) const;
-    void recover(int domain);
+    void recover(int domain, bool quiet);
     void wait_up(double limit_us);
     void wait_domains(double limit_us);
+    void wait_return(double limit_us, bool scan);
+    void release_after(int frames);
+    void check_settings();
+    bool guard_refuses(const Op& op) const;
     void mark_unsure(int lane_first, int lane_last);
     void report_status();
     void hold_exempt(bool hold);
@@ -198,7 +207,8 @@ private:
     void offer(SentFrame& frame, int value, int64_t edge, double t);
     void readout_summary(double now);
     void ethernet_step(const std::string& what, std::vector<Transfer> transfers, int resend, bool compare,
-                       uint32_t expect, uint32_t mask, bool expect_error);
+                       uint32_t expect, uint32_t mask, bool expect_error,
+                       std::function<void(uint32_t)> on_read = nullptr);
 
     // timing
     int64_t crossing_of(double t) const;
@@ -299,11 +309,16 @@ private:
     int pin_last_ = 0;
     int64_t pin_valid_edge_ = -1;
     std::array<bool, 6> in_reset_{};
+    int pins_in_reset_ = 0;                             // non-zero pin values seen while bx was in reset
     double last_progress_ = 0;
     int late_seen_ = 0;
     int pin_decisions_ = 0;
 
     // Ethernet host
+    bool bus_ethernet_ = false;
+    bool write_guard_ = false;                          // no write of a setting until the guard is lifted
+    int decisions_at_release_ = 0;
+    bool loss_seen_ = true;                             // the bx reset of the last clock stop was seen
     std::deque<int> rgmii_out_;                         // bytes to the board, -1 for an idle byte
     int rgmii_byte_ = -1;
     std::vector<uint8_t> rgmii_in_;

@@ -95,6 +95,8 @@ int main(int argc, char** argv)
 
     auto begin = std::chrono::steady_clock::now();
     auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
+    VerilatedContext* simulation = context.get();
+    testbench.clock = [simulation]() { return double(simulation->time()); };
     while (!context->gotFinish() && !testbench.finished()) {
         top->eval();
         if (!top->eventsPending())

@@ -182,6 +182,51 @@ def scenarios():
                                            limit=2500) + [
         "frames 4", "stop_clock 4 on_decision", "frames 8"]
 
+    # bunch-clock loss with the register transport in UDP before, during and after it, on frames
+    # full of idle rotations. The loss and lock-loss flags, the counters and the pins are read
+    # during the loss, the flags are cleared while it lasts, and no setting is written from the
+    # stop until the lanes are up again. Only the two scan registers of each side are written
+    # after the return, to shorten the scan, and no lane is told to retrain.
+    udp = ["ip 192.168.10.2 192.168.10.1", "transport udp", "bus ethernet", "arp"]
+    in_loss = ["read SYS_CLOCK_STATUS 0x038 0x33F", "read SYS_LOSS_COUNT 1", "read SYS_RESET_STATUS 0x0F 0x1F",
+               "read SEED_THRESHOLD error", "read DEC_STATUS error", "read LANE_L_UP error", "read LANE_R_UP error"]
+    after_loss = ["read SYS_CLOCK_STATUS 0x30F 0x33F", "read SYS_LOSS_COUNT 1", "read SYS_LOCK_LOSSES_LEFT 1",
+                  "read SYS_LOCK_LOSSES_RIGHT 1", "read SYS_RESETS_BX 1", "read SYS_RESETS_CORE 1",
+                  "read SYS_RESETS_SCLK_L 1", "read SYS_RESETS_SCLK_R 1", "settings_check", "read DESKEW_WINDOW 13"]
+    cases["short_clock_loss"] = prologue("short_clock_loss", threshold=2000, source="rotations 5",
+                                         calibration="random 4") + [
+        "write DESKEW_WINDOW 13", "write BUSY_CONTROL 1", "frames 2"] + udp + [
+        "read SYS_CLOCK_STATUS 0x30F 0x33F", "read SYS_LOSS_COUNT 0", "write SYS_SCRATCH 0x5A5A0001",
+        "read SYS_SCRATCH 0x5A5A0001", "write_guard on", "stop_clock 80 on_decision quiet", "read SYS_CLOCK_STATUS",
+        "wait_us 1", "pins 0x0000"] + in_loss + [
+        "write SYS_SCRATCH 0x5A5A0002", "wait_us 35", "read SYS_BUNCH_FREQ 0", "read SYS_CORE_FREQ 0",
+        "write SYS_CLOCK_CLEAR 3", "read SYS_CLOCK_STATUS 0x008 0x33F", "pins 0x0000", "wait_return 600 scan",
+        "write_guard off"] + after_loss + [
+        "read BUSY_CONTROL 1", "frames 8", "check_decisions 6", "read SYS_SCRATCH 0x5A5A0002"]
+
+    # events accepted just before a loss, which must all be read out while the clock is away
+    cases["short_loss_readout"] = prologue("short_loss_readout") + ["frames 2"] + udp + [
+        "bus force", "readout 40002 1", "accept 0 40", "accept_next 0 3", "crossings 320",
+        "stop_clock 120 on_decision quiet", "readout_done 110", "wait_return 600 scan", "accept 100 40",
+        "frames 10", "check_decisions 6", "accept 0 40"]
+
+    # review row p: calibration buffer 1 loaded and active, trigger conditions, a seed threshold and a
+    # deskew window away from their reset values and an accept latency of 100, then a clock stop of
+    # 1 us, a core reset alone and a bx reset alone, each without a write of a setting afterwards
+    settings = ["write DESKEW_WINDOW 13", "frames 2"] + udp + ["bus force", "readout 40002 10", "accept 100 100",
+                                                               "frames 8", "accept 0 100", "crossings 300",
+                                                               "readout_done 400", "write_guard on"]
+    resume = ["settings_check", "read DESKEW_WINDOW 13", "write_guard off", "accept 100 100", "accept_next 0 3",
+              "frames 12",
+              "check_decisions 8", "accept 0 100"]
+    cases["short_settings_clock_stop"] = prologue("short_settings_clock_stop", threshold=30,
+                                                  calibration="random 5") + settings + [
+        "stop_clock 1 quiet", "wait_return 600 scan"] + resume
+    cases["short_settings_reset_core"] = prologue("short_settings_reset_core", threshold=30,
+                                                  calibration="random 5") + settings + ["reset core quiet"] + resume
+    cases["short_settings_reset_bx"] = prologue("short_settings_reset_bx", threshold=30,
+                                                calibration="random 5") + settings + ["reset bx quiet"] + resume
+
     # resets of one domain in mid-traffic
     for domain in ("bx", "core", "sclk_l", "sclk_r"):
         name = f"short_reset_{domain}"
@@ -224,6 +269,21 @@ def scenarios():
     cases["short_accept_window"] = prologue("short_accept_window") + ["frames 2"] + addresses + [
         "bus force", "readout 40002 10", "accept 0 4", "accept_next 0", "frames 2", "accept_next -1", "frames 2",
         "accept_next 1", "frames 2", "accept_next none", "frames 2", "accept_next 0 3", "frames 6"]
+
+    # long loss, outside CI: 300 us without the bunch clock, every PLL out of lock, register traffic in
+    # UDP throughout, events accepted just before the loss read out during it, and no write at all
+    # from the stop until decisions are checked again, so the lanes retrain with the reset scan
+    cases["long_clock_loss"] = prologue("long_clock_loss", threshold=30, calibration="random 3", limit=8000) + [
+        "write DESKEW_WINDOW 13", "frames 2"] + udp + [
+        "readout 40002 2", "accept 60 40", "frames 12", "read SYS_CLOCK_STATUS 0x30F 0x33F", "read SYS_LOSS_COUNT 0",
+        "write SYS_SCRATCH 0x5A5A0001", "read SYS_SCRATCH 0x5A5A0001", "accept 0 40", "accept_next 0 4",
+        "crossings 400", "write_guard on", "stop_clock 300 on_decision quiet", "read SYS_CLOCK_STATUS", "wait_us 1",
+        "pins 0x0000"] + in_loss + [
+        "write SYS_SCRATCH 0x5A5A0002", "read SYS_SCRATCH 0x5A5A0002", "readout_done 150", "wait_us 40",
+        "read SYS_BUNCH_FREQ 0", "read SYS_CORE_FREQ 0", "write SYS_CLOCK_CLEAR 3",
+        "read SYS_CLOCK_STATUS 0x008 0x33F", "pins 0x0000", "wait_return 6000"] + after_loss + [
+        "write_guard off", "accept 60 40", "frames 16", "check_decisions 12", "read SYS_SCRATCH 0x5A5A0002",
+        "accept 0 40"]
 
     # long run at the highest occupancy of the model, with accepts at 100 kHz and a map for every tenth
     cases["long_max_occupancy"] = prologue("long_max_occupancy", source="generated 99 0.5", limit=100000) + [

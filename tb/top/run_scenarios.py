@@ -12,7 +12,8 @@ import time
 
 RESULT = re.compile(r"^tb_top: RESULT (\S+) (.*)$")
 FIELD = re.compile(r"(\w+)=(\S+)")
-PROGRESS = re.compile(r"^tb_top: \S+ (at \d+ us|lanes up|resets|checks frames again|bunch clock stops|checking)")
+PROGRESS = re.compile(r"^tb_top: \S+ (at \d+ us|lanes up|resets|checks frames again|bunch clock stops|checking|"
+                      r"domains out of reset|decision pins show|settings read back)")
 
 # planted checker faults: the scenario each one runs on and the message it must produce
 FAULTS = {
@@ -35,6 +36,9 @@ FAULTS = {
     "slack_floor": ("short_full_tables", "that every frame needs"),
     "accept_count": ("short_accepts", "the accepts the testbench drove"),
     "stall_sum": ("short_stall_full_tables", "more than one deskew time-out"),
+    "loss_pins": ("short_clock_loss", "decision pins show"),
+    "loss_guard": ("short_clock_loss", "a setting written while the settings must stay"),
+    "settings": ("short_settings_reset_core", "setting SEED_THRESHOLD read back"),
 }
 
 print_lock = threading.Lock()

@@ -524,7 +524,7 @@ module tb_event_buffer;
     repeat (length) @(posedge sys_clk) #1;
     case (domain)
       DOMAIN_CORE: begin @(posedge core_clk) #1; core_rst <= 1'b0; end
-      DOMAIN_BX:   begin @(posedge bx_clk) #1;   bx_rst   <= 1'b0; latency_now = 1; end
+      DOMAIN_BX:   begin @(posedge bx_clk) #1;   bx_rst   <= 1'b0; end
       default:     begin @(posedge sys_clk) #1;  sys_rst  <= 1'b0; end
     endcase
   endtask
@@ -770,7 +770,7 @@ module tb_event_buffer;
                                                   value, err));
         end else if (domain == DOMAIN_BX) begin
           bx_access(1'b0, ADDR_DEC_ACCEPT_LATENCY, '0, err);
-          check(!err && bx_result == 32'd1, "accept latency read in the first cycle after the bx reset");
+          check(!err && bx_result == 32'(latency_now), "accept latency read in the first cycle after the bx reset");
         end
 
         // what each reset does to the slot, by the slot ownership table
@@ -875,7 +875,6 @@ module tb_event_buffer;
     check(dut.core.state[buffer_slot_of(frame)] == 2'd0, "slot not freed at a decision during the bx reset");
     @(posedge bx_clk) #1;
     bx_rst <= 1'b0;
-    latency_now = 1;
     send_frame(2, ACCEPT_NONE, STAMP_NONE, frame);
     drain("EB-decision-during-bx-reset");
 

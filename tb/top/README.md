@@ -8,6 +8,7 @@ The testbench drives the pins of `jet_top` the way the board does and checks wha
 make sim-build        # verilate tb_top and link the model, build/tb/obj/tb_top
 make sim-short        # every tests/cases/top/short_*.scn, four at a time (CI)
 make sim-long         # long_max_occupancy.scn, outside CI (TB_LONG_FRAMES=11200, 20.1 ms)
+make sim-loss         # long_clock_loss.scn, a 300 us loss of the bunch clock, outside CI
 make sim-faults       # planted checker faults, each run must fail
 make sim-host-test    # the host and the readout checker on datagrams built from the model (CI)
 make sim-scenarios    # rewrite tests/cases/top from make_scenarios.py
@@ -90,7 +91,13 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `lane LANES MODE` | `dead` sends random words, `loose` may or may not be in a frame, `missing` must never be, `normal` |
 | `crc LANES N`, `bunch_error LANES N`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
-| `reset DOMAIN`, `stop_clock US [on_decision]`, `set_threshold T` | disturbances, each with its own recovery |
+| `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
+| `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every lane is up, then check frames again three frames later |
+| `pins VALUE` | the decision pins must show VALUE now, and no non-zero value while bx was in reset |
+| `readout_done US` | every accepted event must be read out within US |
+| `settings_check` | read back every setting that the testbench wrote and compare it |
+| `write_guard on or off` | while on, a write to any register from `0x0100` up fails the step |
+| `check_decisions N` | at least N decisions checked since the last recovery |
 | `stall LANE SLOT CYCLES [LANE SLOT CYCLES]` | in the next frame sent, hide the lane FIFO from the deskew from the read of SLOT for CYCLES core cycles, and a second lane after the first stall ends |
 | `bus ethernet or force` | hand the register bus to the Ethernet transport, or take it back |
 | `eth_read REG [VALUE [MASK]] [error]`, `eth_write REG VALUE [error]` | one request over RGMII, learning the session from a stale reply once |
@@ -102,6 +109,29 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `accept_next OFFSET [COUNT]` | accept the next COUNT decisions driven without busy one crossing before their window (-1, which needs a latency of 2 or more), in it (0), one after it (1) or in a crossing without a decision (`none`), and expect a readout only in the window |
 | `busy_seen` | fail unless bit 15 of the decision port has been seen set since the first accept step |
 | `end` | drain, read the late flag and counter, print the design's counters, stop |
+
+### Resets and clock stops
+
+The settings of core and bx are kept through a reset of their domain and a
+loss of the bunch clock, so no recovery writes them again. After a `reset` of
+sclk_l or sclk_r, or a `stop_clock` without `quiet`, the harness writes the
+scan registers of the lanes and retrains them. After a `reset core` it writes
+the seed threshold in the first cycle after the release, and with `quiet` it
+reads it and compares it with the value written before.
+
+A `quiet` clock stop leaves the following steps to run while the clock is
+away, and `wait_return` brings the checks back once the clock has returned.
+It reads the reset status until the domains are released and the lane status
+until every lane is up, and writes nothing, so the lanes train with the scan
+settings they take at their reset (16 frames per tap, every tap), which takes
+about 3 ms. With `scan` it writes the two scan registers of each side after
+the release to shorten the scan, and nothing else. `write_guard on` around the
+stop makes any other write fail.
+
+While `bus ethernet` is in force, every register access of the harness goes to
+the board in a UDP request, the polling of `wait_return` and `wait_up` and the
+reads of `end` included, so that register traffic runs through a loss. A
+`reset` step needs the bus forced.
 
 ### Lane stalls
 
@@ -173,3 +203,6 @@ reported.
 | `slack_floor` | the slack floor is taken 20 cycles higher (`short_full_tables`) | that every frame needs |
 | `accept_count` | one accept more is expected than was driven (`short_accepts`) | the accepts the testbench drove |
 | `stall_sum` | the stall time allowed is taken 6 cycles lower (`short_stall_full_tables`) | more than one deskew time-out |
+| `loss_pins` | bit 15 of the pins is taken as flipped in the `pins` step (`short_clock_loss`) | decision pins show |
+| `loss_guard` | the scan writes after the clock stop are not exempt from the write guard (`short_clock_loss`) | a setting written while the settings must stay |
+| `settings` | the seed threshold is expected one higher when read back (`short_settings_reset_core`) | setting SEED_THRESHOLD read back |
