@@ -95,9 +95,11 @@ Findings of the plan review
        at one bit offset.
      - ``model-test`` (``word_boundary_among_idle_rotations``),
        ``unit-lane`` (every third frame full of idle rotations),
-       ``short_idle_rotations``, ``short_clock_return``
-     - exists, ``short_idle_rotations`` fails (known miss)
-     - open
+       ``short_idle_rotations``, ``short_clock_return``,
+       ``short_clock_loss`` (every lane retrains by itself on frames full
+       of idle rotations after an 80 us loss, with no retrain write)
+     - exists, passes
+     - closed
    * - 7
      - Request 41 (sector erase) is delayed and resent, 42 to 57 program
        pages, then the stale copy of 41 arrives. The stored reply was 57's, so
@@ -377,9 +379,11 @@ Found while writing the specification
      - major
      - The port shows ``0x0000`` while bx is in reset, and that reset reaches
        the pins without a running clock.
-     - ``short_clock_return`` (clock stopped in the crossing of a decision,
-       pins checked for ``0x0000``)
-     - exists
+     - ``short_clock_return`` (clock stopped for 4 us in the crossing of a
+       decision, pins checked for ``0x0000``), ``short_clock_loss`` (the
+       pins read ``0x0000`` twice during an 80 us loss that starts in the
+       crossing of a decision, with busy forced on)
+     - exists, passes
      - closed
    * - g
      - The flash chip select is placed on the SN/CSN pin (AB2). The device
@@ -564,13 +568,21 @@ figures, the flash timing and the dual-boot layout were found sound.
        latency of 1 also leaves a registered central trigger no crossing to
        answer in.
      - major
-     - None yet. The settings should live in sys, or in registers cleared
-       only at power-up, and be reloaded before the release; the reset value
-       of *A* should be at least 2.
-     - a top-level case with the settings above, a 1 us clock stop and no
-       write afterwards, and the same with a core and a bx soft reset alone
-     - planned
-     - open
+     - The settings of core and bx have no reset. They take their values
+       when the device is configured and keep them through a reset of their
+       domain and a loss of the bunch clock (specification, section
+       Settings). A switch still pending at a reset is dropped. The reset
+       value of *A* is still 1.
+     - ``short_settings_clock_stop``, ``short_settings_reset_core``,
+       ``short_settings_reset_bx`` (buffer 1 active, trigger conditions, a
+       seed threshold of 30, a deskew window of 13 and *A* = 100, no write
+       of a setting after the disturbance, every setting read back and
+       compared, decisions against the model and accepts at *A* = 100 read
+       out), ``short_clock_loss`` (the same read-back after an 80 us
+       loss)
+     - exists, passes. Before the fix all three failed, with the settings at
+       their reset values, no jets and the accepts unmatched.
+     - open, the reset value of *A*
    * - q
      - The transmit arbitration lets a 598-byte register reply follow every
        538-byte jet frame, which leaves readout 47 % of the line (474 Mb/s)
@@ -665,4 +677,50 @@ figures, the flash timing and the dual-boot layout were found sound.
      - a case with an ARP request every 4 us during readout and one register
        request
      - planned
+     - open
+
+Found by the clock-loss tests
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 22 25 9 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Test
+     - State
+   * - x
+     - The lane settings live in sclk_l and sclk_r and return to their
+       reset values with the reset that a bunch-clock loss holds. After
+       the loss every lane is enabled again, so a lane that you disabled
+       joins the frames once it trains, and the lanes scan every tap with
+       16 frames per tap. In ``long_clock_loss`` the lanes were up again
+       2.84 ms after the release.
+     - minor
+     - None yet. The lane enable bits and the scan settings should be kept
+       like the settings of core and bx.
+     - ``long_clock_loss`` (retraining on the reset scan measured), and a
+       case with a lane disabled before a loss
+     - first exists (a known miss for row y), second planned
+     - open
+   * - y
+     - Events accepted just before a bunch-clock loss are never read out.
+       The loss holds core in reset, which frees every slot, drops the
+       events queued for readout and aborts the one being sent. In
+       ``short_loss_readout`` three events are accepted in the 8 us before
+       the loss. The first sends its jet packet and none of its map parts,
+       and the other two are never sent. The
+       requirements keep Ethernet up through a loss, and the host cannot
+       tell these events from ones never accepted.
+     - major
+     - None yet. A slot queued for readout should pass to sys, so that a
+       core reset cannot free it, and the slot ownership model must be
+       checked again with that change.
+     - ``short_loss_readout``, ``long_clock_loss`` (every event accepted
+       before the loss read out within 110 us and 150 us)
+     - exists, fails (known miss)
      - open

@@ -1436,7 +1436,7 @@ the write still leaves.
      - Both transfers rerun. Frames stamped before the end of the reset are
        not driven and are counted as unstamped. Frames are stamped again once
        a lane has stored a latency. Frames waiting for a decision or an
-       accept are freed.
+       accept are freed. The accept latency keeps its value.
    * - core
      - No frame is received, clustered or stored, and the frames in progress
        are dropped. Lane FIFOs and the decision FIFO are flushed. All event
@@ -1444,15 +1444,16 @@ the write still leaves.
        aborts a readout in progress. Core registers answer with an error.
        Stored lane latencies are cleared. The decision port shows busy and no
        decisions.
-     - The first complete frame after the release is processed. The
-       calibration tables and the energy scale keep their contents, and
-       buffer 0 is active. The seed threshold is 20, the trigger conditions,
-       the jet count threshold and ``DECISION_LOST`` are 0.
+     - The first complete frame after the release is processed. Every
+       setting of core keeps its value (see Settings below), and a buffer
+       switch still pending is dropped. ``DECISION_LOST`` and the counters
+       of core are 0.
    * - sclk_l, sclk_r
      - The lanes of that side are down and give zeros with their error bits
        set. Their registers answer with an error.
      - The transfer of that side reruns and its lanes retrain. Stored
-       latencies are kept, and decisions do not move.
+       latencies are kept, and decisions do not move. The lane enable bits
+       and the scan settings of that side are at their reset values.
    * - sys
      - Registers, transport, readout and flash stop, and rx is reset with sys.
        Events queued for readout are dropped and their slots freed. The
@@ -1466,6 +1467,53 @@ the write still leaves.
 
 The slot ownership of the event buffer under each of these resets is fixed in
 `Protocol models <protocol_models.rst>`_.
+
+Settings
+~~~~~~~~
+
+The settings of core and bx take their reset values only when the device is
+configured. A reset of their domain leaves them as you wrote them, and so does
+a loss of the bunch clock, which holds both domains in reset, so you need not
+write them again when the clock returns. Their flip-flops have no reset.
+Synthesis turns their initial values into the set or reset value of each
+flip-flop, which the device loads into every flip-flop at the end of
+configuration. This has not been checked on a board. A write cannot land
+during a reset, because the bridge of the domain forwards no request while the
+domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Setting
+     - Domain
+     - Held in
+   * - ``SEED_THRESHOLD``
+     - core
+     - seed unit
+   * - ``TRIG_COND0`` to ``TRIG_COND7``, ``TRIG_HT0`` to ``TRIG_HT7``,
+       ``JET_COUNT_THRESHOLD``, ``BUSY_CONTROL``
+     - core
+     - core register decoder
+   * - active calibration buffer (``CAL_STATUS`` bit 0)
+     - core
+     - tower calibration
+   * - ``DESKEW_WINDOW``, ``DESKEW_TIMEOUT``, ``DESKEW_TAP_STEP``
+     - core
+     - deskew
+   * - ``JES`` and ``CAL_TABLE``
+     - core
+     - distributed and block RAM, which no reset clears
+   * - ``DEC_ACCEPT_LATENCY``
+     - bx
+     - decision output
+
+The lane settings of sclk_l and sclk_r (``LANE_L_ENABLE``,
+``LANE_L_FRAMES_PER_TAP``, ``LANE_L_SCAN_STEP`` and those of the right side)
+still return to their reset values with a reset of their side. After a loss of
+the bunch clock every lane is therefore enabled again and trains with 16
+frames per tap at every tap, which took 2.84 ms in ``long_clock_loss`` (run
+record Bunch-clock loss).
 
 Bunch-clock loss
 ~~~~~~~~~~~~~~~~
@@ -1492,7 +1540,15 @@ and with a count in range. The domains are then released in this order, with
 4. The domains are released.
 
 The transfers run and the lanes retrain by themselves. No reconfiguration is
-needed.
+needed, because the settings of core and bx are kept (section Settings).
+
+The PLL model of the testbench drops its lock 2.5 to 3.5 input periods
+(62 to 87 ns) after the last edge of the bunch clock, before the monitor's
+gap of 120 ns, so in simulation both bunch PLLs lose their lock while the
+domains are released and each lock loss is counted once. Whether the device's
+PLL holds its lock longer has not been measured. Either way both PLLs are held
+in reset as soon as the loss is seen, so every loss of the bunch clock that
+the monitor detects also loses both locks.
 
 Floorplan
 ---------

@@ -340,17 +340,52 @@ the harness, each of which must make its run fail.
      - 6, k
    * - ``short_clock_return``
      - idle rotations, the bunch clock stopped for 4 us in the crossing of a
-       decision, the port at ``0x0000`` without a clock, retraining on return
+       decision, the port at ``0x0000`` without a clock, an access during
+       the loss and one in the first cycle after it, the lanes retrained by
+       the harness on return, the settings of core and bx not written again
      - exists
      - 6, f
+   * - ``short_clock_loss``
+     - idle rotations and the register transport in UDP before, during and
+       after an 80 us loss that starts in the crossing of a decision, with
+       busy forced on. During the loss: ``SYS_CLOCK_STATUS`` with the clock
+       absent, both PLLs unlocked and the loss and lock-loss flags set,
+       ``SYS_LOSS_COUNT`` 1, every bunch domain in reset, bx, core, sclk_l
+       and sclk_r registers refused, ``SYS_BUNCH_FREQ`` and
+       ``SYS_CORE_FREQ`` 0 after two monitor windows, the flags cleared by
+       ``SYS_CLOCK_CLEAR``, sys registers written and read, and the pins at
+       ``0x0000`` twice. After it: the PLLs locked, one lock loss of each
+       PLL and one reset of each bunch domain counted, every lane retrained
+       with no retrain write (only the scan registers are written, to
+       shorten the scan), every setting read back, and decisions exactly 96
+       crossings after their frames
+     - exists
+     - 6, f, p
+   * - ``short_loss_readout``
+     - three events accepted in the 8 us before a 120 us loss, all of which
+       must be read out while the clock is away
+     - exists, fails (known miss)
+     - y
+   * - ``short_settings_clock_stop``, ``short_settings_reset_core``,
+       ``short_settings_reset_bx``
+     - calibration buffer 1 active, the trigger conditions, a seed threshold
+       of 30, a deskew window of 13 and an accept latency of 100, then a
+       1 us clock stop, a core reset alone or a bx reset alone with no write
+       of a setting afterwards (the clock stop writes the scan registers
+       only). Every setting is read back and compared with the value
+       written, decisions are compared with the model, and accepts at a
+       latency of 100 are read out.
+     - exists
+     - p
    * - ``short_reset_bx``
      - a soft reset of bx alone in mid-traffic
      - exists
      - 4, h
    * - ``short_reset_core``, ``short_reset_sys_rx``
-     - a soft reset of core, and of sys and rx, in mid-traffic
+     - a soft reset of core, with only the seed threshold written in the
+       first cycle after it, and of sys and rx, in mid-traffic
      - exists
-     -
+     - p
    * - ``short_reset_sclk_l``, ``short_reset_sclk_r``
      - a soft reset of one lane side in mid-traffic, decisions in place
      - exists
@@ -482,8 +517,19 @@ These run outside CI. A release needs each of them from a clean checkout.
        top-level simulation)
      - exists, passes
      - 1, 9
+   * - ``make sim-loss``
+     - ``long_clock_loss``: a 300 us loss of the bunch clock that starts in the
+       crossing of a decision, with every register access in UDP from
+       before the loss to the end, the checks of ``short_clock_loss``
+       during and after it, the events accepted before the loss read out
+       during it, and no write at all from the stop until decisions are
+       checked again, so the lanes train on the scan settings of their
+       reset. The run on ``d53f5db`` is recorded in the run record
+       Bunch-clock loss.
+     - exists, fails (known miss, row y)
+     - p, x, y
    * - ``make sim-faults``
-     - 19 planted checker faults, each caught by its expected message
+     - 22 planted checker faults, each caught by its expected message
      - exists
      -
    * - ``make model-efficiency``

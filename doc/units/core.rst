@@ -10,7 +10,8 @@ and drives it at the decision pins in crossing *stamp* + 96. A register
 decoder in ``core_top`` serves the core addresses ``0x1000`` to ``0x2FFF``.
 
 Every unit except the bx half of ``decision_output`` runs on the core clock
-and is reset by the core reset.
+and is reset by the core reset, except the settings registers, which keep
+their values (specification, section Settings).
 
 Calibration
 -----------
@@ -154,7 +155,8 @@ cycle in which the word enters the release register, one crossing before the
 pins show it, and ``driven_word`` is the word as the pins show it, busy
 included. ``dropped_valid`` with ``dropped_tag`` comes in the cycle after a
 late or unstamped decision is dropped. The accept latency register
-``DEC_ACCEPT_LATENCY`` (1 to 128, reset value 1) drives ``accept_latency``.
+``DEC_ACCEPT_LATENCY`` (1 to 128, 1 after configuration and kept through a bx
+reset) drives ``accept_latency``.
 A write of 0 or of more than 128 is refused with ``reg_err`` and changes
 nothing.
 

@@ -31,6 +31,7 @@ Other targets, run outside CI:
 | `make transport-faults` | planted faults against the transport tests |
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
+| `make sim-loss` | top-level run with a 300 us loss of the bunch clock and no write afterwards |
 | `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (4) with the router settings of `PNR_ROUTE_SETTINGS`, then the timing summary, placement picture, crossing report and bitstream |
 | `make full-seeds` | the same on four seeds side by side |
 | `make ooc-cone`, `ooc-seed`, `ooc-core`, `ooc-lane`, `ooc-sys` | each unit placed and routed alone |
@@ -98,3 +99,4 @@ What is open (the known issues):
 | Crossing report | on the routed seed 3 image every crossing is within its bound (`runs/full_pnr_routed/`). The report measures net delays, so the skew between the bx and bx_quarter clock networks is not in the quarter strobe's figure |
 | Release items | line coverage, the netlist smoke test, the four-state Icarus run at the top, planted faults in CI, four-seed timing sign-off and the 20 ms long run are not done |
 | Review | the independent review of the clustering change (review row 9) has not been held |
+| Bunch-clock loss | events accepted just before a loss are dropped with the core reset instead of being read out while the clock is away, so `short_loss_readout` and `long_clock_loss` are known misses (review row y). The lane enable bits and scan settings return to their reset values, and the lanes took 2.84 ms to retrain after a loss (row x). The settings of core and bx are kept, but the reset value of the accept latency is still 1 (row p) |
