@@ -11,7 +11,8 @@ decoder in ``core_top`` serves the core addresses ``0x1000`` to ``0x2FFF``.
 
 Every unit except the bx half of ``decision_output`` runs on the core clock
 and is reset by the core reset through its own branch of the core reset tree
-in ``jet_top``. ``core_top`` takes the branches at its ports.
+in ``jet_top``, except the settings registers, which keep their values
+(specification, section Settings). ``core_top`` takes the branches at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,8 @@ cycle in which the word enters the release register, one crossing before the
 pins show it, and ``driven_word`` is the word as the pins show it, busy
 included. ``dropped_valid`` with ``dropped_tag`` comes in the cycle after a
 late or unstamped decision is dropped. The accept latency register
-``DEC_ACCEPT_LATENCY`` (1 to 128, reset value 1) drives ``accept_latency``.
+``DEC_ACCEPT_LATENCY`` (1 to 128, 1 after configuration and kept through a bx
+reset) drives ``accept_latency``.
 A write of 0 or of more than 128 is refused with ``reg_err`` and changes
 nothing.
 

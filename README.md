@@ -33,6 +33,7 @@ Other targets, run outside CI:
 | `make transport-faults` | planted faults against the transport tests |
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
+| `make sim-loss` | top-level run with a 300 us loss of the bunch clock and no write afterwards |
 | `make coverage` | line coverage of the RTL over the short scenarios, failing below 90 % |
 | `make sim-four-state-planted` | the four-state run on a top level with a register without reset and on a board without a bunch clock, both of which must fail |
 | `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`, 4 by default, the committed seed) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (3) with the router settings of `PNR_ROUTE_SETTINGS`. The records go to `build/flow-seed<n>/`: the clocks against `constraints/clocks.csv` with setup and hold (`summary.md`), the crossing report with the clock arrivals (`crossings.md`), the placement picture, the utilization by unit beside the requirements' estimates (`utilization.md`), the nets whose fan-out spans the die (`wide_nets.md`) and the bitstream. It fails unless every clock meets setup and hold and every crossing its bound |
@@ -142,4 +143,5 @@ What is open (the known issues):
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
 | Release items | the netlist smoke test is not done |
+| Bunch-clock loss | events accepted just before a loss are dropped with the core reset instead of being read out while the clock is away, so `short_loss_readout` and `long_clock_loss` are known misses (review row y). The lane enable bits and scan settings return to their reset values, and the lanes took 2.84 ms to retrain after a loss (row x). The settings of core and bx are kept, but the reset value of the accept latency is still 1 (row p) |
 | Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |
