@@ -389,8 +389,10 @@ Where requests meet
        cycle in which it sees the domain out of reset, and the target takes a
        request from the first core cycle after its release.
    * - Target domain enters reset while a request to it is in flight
-     - The bridge answers with ``reg_err`` as soon as it sees the reset. A
-       write may or may not have taken effect.
+     - Answered once, with ``reg_err`` and read data 0 as soon as the bridge
+       sees the reset, or with its own answer if that answer left the target
+       before the reset. A write answered with ``reg_err`` may or may not
+       have taken effect. The next access gets its own answer.
    * - Target that does not answer within 16 cycles of its own clock
      - The target half of the bridge answers with ``reg_err``.
    * - No answer within 255 sys cycles (target clock stopped)

@@ -1200,6 +1200,16 @@ stopped, the sys half answers with ``reg_err`` and refuses further requests
 to that domain until the late answer has returned. The registers themselves
 are listed in `Interface <interface.rst>`_.
 
+The target half of a bridge is cleared by the reset of its own domain and by
+a reset of sys. It then holds no request, and it forwards nothing until the
+sys half sends a new request, which the sys half does only when no answer is
+pending. An access in flight when its target domain is reset is answered
+exactly once: with ``reg_err`` and read data 0 as soon as the sys half sees
+the reset, or with its own answer when that answer had left the target half
+before the reset. No access is answered with the data of another access, so
+a reset never shifts later answers. A write answered without ``reg_err`` has
+taken effect, and a write answered with ``reg_err`` may or may not have.
+
 Flash and dual boot
 -------------------
 

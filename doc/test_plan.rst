@@ -129,9 +129,10 @@ was done.
      - exists
      -
    * - ``unit-sys``
-     - ``tb_bridge`` and ``tb_sys_top`` in Verilator and Icarus: bridges with
-       the target in reset, an access in the first ready cycle, a stopped
-       target clock, the transport over UDP with request 41 resent and its
+     - ``tb_bridge``, ``tb_bridge_resets`` and ``tb_sys_top`` in Verilator
+       and Icarus: bridges with the target in reset, a reset of bx, core,
+       sclk_l and sclk_r in every sys cycle of a read and of a write, an
+       access in the first ready cycle, a stopped target clock, the transport over UDP with request 41 resent and its
        stale copy refused, a second host, malformed requests, ARP replies
        checked field by field, every reply's IPv4 and UDP headers and
        checksums, datagrams with a bad IPv4 or UDP checksum, options, a
@@ -143,7 +144,7 @@ was done.
        counters must count each PLL alone, and the reset counters must match
        the resets of each domain that the testbench sees.
      - exists
-     - 7
+     - 7, v
    * - ``lint-readout``, ``unit-readout``, ``unit-readout-faults``
      - ``tb_readout`` in Verilator and Icarus with a model of the event
        buffer's sys side: every packet byte by byte, the map parts across the

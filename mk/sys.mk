@@ -12,7 +12,7 @@ SYS_BUILD  := $(BUILD)/sys
 SYS_WAIVE  := tb/unit/sys/sys.vlt
 SYS_CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYS_SIM    := rtl/pkg/regmap_pkg.sv $(filter-out rtl/sys/jet_clocks.sv rtl/sys/sys_rgmii_io.sv,$(RTL_SYS))
-SYS_UNITS  := bridge sys_top
+SYS_UNITS  := bridge bridge_resets sys_top
 SYS_JOBS   ?= 3
 
 .PHONY: regmap regmap-check pinout pinout-check lint-sys unit-sys ooc-sys lint-top unit-top smoke-top

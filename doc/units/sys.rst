@@ -237,7 +237,9 @@ takes 14 sys cycles.
    * - target domain in reset when the request arrives
      - error in the next cycle, the target sees nothing
    * - target domain reset while the access is under way
-     - error at once, both halves restart from their reset state
+     - error as soon as sys sees the reset, or the access's own answer if it
+       had left the target half before the reset. Both halves restart from
+       their reset state, and the next access gets its own answer.
    * - first cycle in which the target is reported ready
      - carried out normally
    * - target clock stopped without a reset
@@ -248,6 +250,16 @@ The sys side counts a target as ready only when its reset request is off and
 the release of its synchronizer, and of the bridge half in that domain, has
 come back through two sys flip-flops. The target half has therefore left
 reset before the first request can reach it.
+
+The read data and error of an answer are kept out of the target reset. Sys
+sees a reset of the target through its registered ready bit one sys cycle
+after the reset request rises, but the answer toggle crosses through two sys
+flip-flops. A toggle that crossed just before the reset is therefore still
+taken in the cycle after the request rose, and it must find the answer that
+went with it. With the answer registers in the reset, such a read was
+answered with 0 and no error. The ready bit must stay faster than the answer
+synchronizer, because a toggle cleared by the reset could otherwise be taken
+as the answer to the next request.
 
 Register transport
 ------------------
@@ -509,6 +521,9 @@ Tests
        reset (error at once, nothing seen), an access in the first ready
        cycle, a reset during an access, a stopped target clock and a sys reset
        during an access
+   * - ``tb_bridge_resets``
+     - a reset of bx, core, sclk_l and sclk_r in each cycle of a read and of
+       a write, then an access in the first ready cycle (below)
    * - ``tb_sys_top``
      - power-up order of dividers, edge clocks and domain resets; session
        discovery, execution and replay; request 41 resent, 42 to 57 executed
@@ -536,12 +551,59 @@ Tests
        request and UDP requests through the RGMII pins, one register in each
        domain, accept counting, the extension bus answering with an error
 
-``make unit-sys`` runs the first two in Verilator and in Icarus, and
+``make unit-sys`` runs the first three in Verilator and in Icarus, and
 ``make unit-top`` runs ``tb_jet_top`` in Icarus. ``make lint-top`` lints the
 top level over the whole design. ``tb_jet_top`` needs about five minutes to
 verilate, so its Verilator run, ``make smoke-top``, is kept outside CI.
 ``tb_jet_top`` sends no lane traffic, so it does not check the lane and core
 data paths through the top level.
+
+``tb_bridge_resets`` builds four bridges with the bx, core, sclk_l and sclk_r
+clocks and their reset and ready paths as ``sys_top`` has them. For each
+domain it raises the reset request in every sys cycle of a read and of a
+write, from the cycle that takes the request to the one after the answer,
+at three phases of the target clock. It holds the request for 63 sys cycles
+as a soft reset does, then reads another word in the first sys cycle in which
+the bridge sees the target ready. It checks that each access gets one answer,
+either ``reg_err`` with data 0 or its own answer, that a write answered
+without an error reads back, that the first access after the release returns
+its own word and reaches the target once, and that no request reaches a
+target in reset. Each domain's sweep must also include an answer taken after
+its reset began, which is the case that the answer registers decide. The
+figures below are from the commit that adds the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Domain
+     - Read (sys cycles)
+     - Read sweep: own answer, error
+     - Answers taken after the reset began
+   * - bx
+     - 27
+     - 8, 79
+     - 4
+   * - core
+     - 14
+     - 9, 39
+     - 6
+   * - sclk_l
+     - 11
+     - 7, 32
+     - 5
+   * - sclk_r
+     - 11
+     - 8, 31
+     - 4
+
+Three faults were run once by hand in Icarus, and each failed the testbench:
+the answer registers in the target reset, as the bridge was before (8
+failures, reads of every domain answered 0 without an error), the request
+state of the target half cleared only by a sys reset (537 failures, the
+first access after the release reached the target twice and returned the
+word of the access before it), and a sys half that keeps its request toggle
+while the target is in reset (645 failures).
 
 The testbench host in ``tb_frames.svh`` checks every reply that the board
 sends against its own computation: the FCS, every Ethernet, IPv4 and UDP

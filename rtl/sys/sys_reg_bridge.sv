@@ -135,8 +135,6 @@ module sys_reg_bridge #(
       target_addr   <= '0;
       target_wdata  <= '0;
       answer_toggle <= 1'b0;
-      answer_rdata  <= '0;
-      answer_err    <= 1'b0;
     end else begin
       target_req <= 1'b0;
 
@@ -151,12 +149,20 @@ module sys_reg_bridge #(
       end else if (target_busy) begin
         target_timer <= target_timer + 1'b1;
         if (target_ack || target_timer == 5'(TARGET_TIMEOUT)) begin
-          answer_rdata  <= target_ack ? target_rdata : '0;
-          answer_err    <= target_ack ? target_err : 1'b1;
           answer_toggle <= !answer_toggle;
           target_busy   <= 1'b0;
         end
       end
+    end
+  end
+
+  // Keep the answer out of the target reset. Sys can still take a toggle
+  // that crossed just before the reset, and it must then read the answer
+  // that went with it, not a cleared one.
+  always_ff @(posedge target_clk) begin
+    if (target_busy && (target_ack || target_timer == 5'(TARGET_TIMEOUT))) begin
+      answer_rdata <= target_ack ? target_rdata : '0;
+      answer_err   <= target_ack ? target_err : 1'b1;
     end
   end
 
