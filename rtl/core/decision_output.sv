@@ -132,6 +132,9 @@ module decision_output
   // a reset from the bx side removes. That reset clears the pointers
   // asynchronously, so the occupancy is taken as the largest of the last
   // four cycles, which can count one decision that left just before it.
+  // Each cycle records the occupancy after its own write, because a reset
+  // that starts just after the write edge clears the pointer before the
+  // next edge could see the entry.
   logic [2:0] read_binary_at_write, occupancy, occupancy_largest;
   logic [2:0] occupancy_history [0:3];
   (* async_reg = "true" *) logic [1:0] reset_sync;
@@ -157,7 +160,7 @@ module decision_output
     end else begin
       reset_sync <= {reset_sync[0], write_rst};
       reset_seen <= reset_sync[1];
-      occupancy_history[0] <= occupancy;
+      occupancy_history[0] <= occupancy + 3'(push);
       for (int i = 1; i < 4; i++)
         occupancy_history[i] <= occupancy_history[i-1];
       lost_count <= lost_count + 32'(decision_valid && !push)

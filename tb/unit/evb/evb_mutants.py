@@ -42,11 +42,7 @@ faults = {
     "bx_keeps_windows": ("evb_bx.sv",
                          "      if (sees_core) begin",
                          "      if (1'b0) begin"),
-    # A decision that bx cannot take leaves its slot waiting. This fault is
-    # equivalent here: core frees every waiting slot for as long as it sees
-    # bx in reset, which is also the only time bx cannot take a decision
-    # that the testbench can bring about (a full decision FIFO needs five
-    # decisions inside one latency).
+    # a decision that the decision FIFO refuses leaves its slot waiting
     "decision_lost_in_bx_reset": ("evb_core.sv",
                                   "state[decided_slot] <= decided_taken ? WAITING : FREE;",
                                   "state[decided_slot] <= WAITING;"),
@@ -102,13 +98,17 @@ faults = {
     "decode_carry_lost": ("evb_sys.sv",
                           "decoded = prefix_sixteen ^ {16'd0, answer_split ? 16'd0 : {16{prefix_sixteen[16]}}};",
                           "decoded = prefix_sixteen;"),
+    # a decision taken in the cycle in which a bx reset starts is not counted lost
+    "lost_count_misses_write": ("decision_output.sv",
+                                "occupancy_history[0] <= occupancy + 3'(push);",
+                                "occupancy_history[0] <= occupancy;"),
     # a frame that finds no slot is written into slot 0
     "full_buffer_stores": ("evb_core.sv",
                            "map_stored <= free_found;",
                            "map_stored <= 1'b1;"),
 }
 
-equivalent = {"decision_lost_in_bx_reset"}
+equivalent = set()
 (out / "equivalent.txt").parent.mkdir(parents=True, exist_ok=True)
 (out / "equivalent.txt").write_text("".join(f"{name}\n" for name in sorted(equivalent)))
 

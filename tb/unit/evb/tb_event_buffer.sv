@@ -506,6 +506,12 @@ module tb_event_buffer;
       check(dut.core.state[release_slot] == 2'd3, $sformatf("release of slot %0d in state %0d",
                                                             release_slot, dut.core.state[release_slot]));
 
+  // Record at each decision write whether the decision FIFO took it
+  logic taken_at_write = 1'b0;
+
+  always @(posedge core_clk)
+    if (decision_valid) taken_at_write <= decision_taken;
+
   // Each domain reset alone, long enough for every partner to see it
   localparam int DOMAIN_CORE = 0;
   localparam int DOMAIN_BX   = 1;
@@ -860,6 +866,91 @@ module tb_event_buffer;
     accept_expect.push_back(frame);
     wait_crossings(60);
     drain("frame after a core reset");
+
+    // A full decision FIFO refuses the fifth decision. Its frame gets no
+    // window, and its slot must be free in the next core cycle.
+    $display("tb_event_buffer: five decisions waiting, the fifth refused by the full decision FIFO");
+    set_latency(3);
+    begin
+      int lost_before, slot, target;
+      lost_before = int'(decision_lost);
+      target = crossing_after(int'(bx_count), 600);
+      for (int i = 0; i < 5; i++) begin
+        stamp_target = crossing_after(target, 2 * i);
+        start_frame(4 + i, (i < 4) ? ACCEPT_IN : ACCEPT_NONE, frame);
+        send_columns(frame, 0, 63);
+        slot = buffer_slot_of(frame);
+        finish_frame(frame, STAMP_TARGET);
+        @(posedge core_clk) #1;
+        if (i < 4) begin
+          accept_expect.push_back(frame);
+          check(taken_at_write, $sformatf("decision %0d of 5 refused with room in the FIFO", i + 1));
+          check(dut.core.state[slot] == 2'd2, $sformatf("slot %0d of decision %0d not waiting", slot, i + 1));
+        end else begin
+          void'(driven_expect.pop_back());
+          check(!taken_at_write, "fifth decision taken by a full FIFO");
+          check(dut.core.state[slot] == 2'd0,
+                $sformatf("slot %0d of the refused decision in state %0d a core cycle after the write",
+                          slot, dut.core.state[slot]));
+        end
+      end
+      check(int'(decision_lost) == lost_before + 1,
+            $sformatf("DECISION_LOST moved by %0d for one refused decision", int'(decision_lost) - lost_before));
+      wait_driven();
+      wait_crossings(10);
+      drain("full decision FIFO");
+    end
+
+    // A bx reset that starts from 4 core cycles before a decision write to
+    // 4 after it. The write is refused when the reset starts before it, and
+    // its slot must then be free in the next core cycle. A decision taken is
+    // removed by the reset. Either way DECISION_LOST counts it once.
+    $display("tb_event_buffer: bx reset starting 4 core cycles before to 4 after a decision write");
+    count = 0;
+    for (int offset = -4; offset <= 4; offset++) begin
+      int lost_before, slot;
+      logic [1:0] state_after;
+      lost_before = int'(decision_lost);
+      start_frame(3, ACCEPT_IN, frame);
+      send_columns(frame, 0, 63);
+      slot = buffer_slot_of(frame);
+
+      // finish_frame writes the decision at its thirteenth core edge
+      fork
+        begin
+          finish_frame(frame, STAMP_NORMAL);
+          @(posedge core_clk) #1;
+          state_after = dut.core.state[slot];
+        end
+        begin
+          repeat (13 + offset) @(posedge core_clk);
+          #1 bx_rst <= 1'b1;
+        end
+      join
+      driven_expect.delete();
+      for (int c = 0; c < ORBIT_CROSSINGS; c++) accept_at[c] = 1'b0;
+
+      if (!taken_at_write) count++;
+      check(taken_at_write == (offset >= 0),
+            $sformatf("bx reset %0d cycles from the write: decision %s", offset, taken_at_write ? "taken" : "refused"));
+      if (!taken_at_write)
+        check(state_after == 2'd0, $sformatf("bx reset %0d cycles from the write: refused slot %0d in state %0d a core cycle after it",
+                                             offset, slot, state_after));
+      repeat (40) @(posedge sys_clk) #1;
+      check(dut.core.state[slot] == 2'd0, $sformatf("bx reset %0d cycles from the write: slot %0d in state %0d during the reset",
+                                                    offset, slot, dut.core.state[slot]));
+      @(posedge bx_clk) #1;
+      bx_rst <= 1'b0;
+      latency_now = 1;
+      repeat (20) @(posedge core_clk) #1;
+      check(int'(decision_lost) == lost_before + 1,
+            $sformatf("bx reset %0d cycles from the write: DECISION_LOST moved by %0d", offset,
+                      int'(decision_lost) - lost_before));
+      send_frame(2, ACCEPT_NONE, STAMP_NONE, frame);
+      wait_crossings(10);
+      drain($sformatf("bx reset %0d cycles from a decision write", offset));
+    end
+    $display("tb_event_buffer: %0d of 9 decisions refused, every slot free after each reset", count);
 
     // EB-decision-during-bx-reset: the decision comes while core sees bx in reset
     $display("tb_event_buffer: EB-decision-during-bx-reset, slot freed at the decision");
