@@ -595,15 +595,27 @@ figures, the flash timing and the dual-boot layout were found sound.
        refusal, the slot stays in Core writing, and after 11 such events busy
        stays set.
      - major
-     - The design already frees the slot of a refused decision in the next
-       core cycle (the decision output's ``decision_taken`` stays low), and
-       the specification now says so (section Release and late decisions).
-       The event buffer model does not include the refusal yet.
-     - a sweep of the bx reset start from -4 to +4 core cycles around a
-       decision write, with 16 free slots at idle, and ``make model`` with
-       the refusal
-     - planned
-     - open
+     - The design frees the slot of a refused decision in the next core
+       cycle (the decision output's ``decision_taken`` stays low), and the
+       specification says so (sections Release and late decisions, and
+       Event buffer, accept and busy). The event buffer model now lets the
+       decision FIFO refuse any decision (rule 5 of the slot ownership). The
+       sweep found that a decision written in the core cycle in which the bx
+       reset starts was neither refused nor counted in ``DECISION_LOST``.
+       Each cycle of the count now records the occupancy after its own
+       write.
+     - ``unit-evb`` (``tb_event_buffer``: five decisions waiting, the fifth
+       refused by the full FIFO, and the bx reset started in each core cycle
+       from 4 before a decision write to 4 after it, with 16 free slots at
+       idle after each), ``make model`` with the refusal and planted fault
+       10, ``make mutants-evb``
+     - exists, passes: on commit ``587ee46`` the sweep refuses the writes
+       at offsets -4 to -1 and takes those at 0 to 4, every refused slot is
+       free in the next core cycle, and ``DECISION_LOST`` moves by one each
+       time. The count failed at offset 0 before the fix. A refused slot left
+       waiting fails both steps (``mutants-evb``) and the model's window
+       invariant (run record Protocol model runs).
+     - closed
    * - s
      - The verdict of the protocol model carried only the slot and the
        outcome, so core could not write the decision word as driven (busy
@@ -625,10 +637,15 @@ figures, the flash timing and the dual-boot layout were found sound.
      - minor
      - The rule is now the per-window one that the design follows, with the
        older frame taking the accept when two windows end in one crossing.
-     - ``unit-evb`` (latency cut from 100 to 1 with a window open), and a
-       case of two windows that end in one crossing
-     - first exists and passes, second planned
-     - open
+     - ``unit-evb`` (``tb_event_buffer``: latency cut from 100 to 1 with a
+       window open, and two windows that end in one crossing, the older
+       driven at *A* = 120 and the newer at *A* = 8, 112 crossings later,
+       with one accept in that crossing)
+     - exists, passes: the older frame is read out, the newer one is freed
+       and the accept is not counted as unmatched. Giving the accept to the
+       newer window fails the second step (``mutants-evb`` on commit
+       ``587ee46``).
+     - closed
    * - u
      - A write of ``SYS_IP_ADDRESS`` takes effect at once. If its reply from
        the new address is lost, every retry to the old address is dropped,
@@ -647,13 +664,22 @@ figures, the flash timing and the dual-boot layout were found sound.
        stated outcome, and if the target half kept it, every later answer
        would be shifted by one.
      - minor
-     - None yet. The specification should state that the target half of a
-       bridge is cleared by its own domain's reset and forwards nothing until
-       no answer is pending.
-     - a reset of each of core, bx, sclk_l and sclk_r in each cycle of an
-       access in flight, then an access in the first cycle after the release
-     - planned
-     - open
+     - The specification (section Register bus and bridges) now states that
+       the target half is cleared by its own domain's reset and forwards
+       nothing until the sys half sends a new request with no answer
+       pending, and that the access is answered once, with ``reg_err`` or
+       with its own answer. The sweep found that a read whose answer had
+       crossed into sys just before the reset was answered with 0 and no
+       error, because the reset cleared the answer registers. They are now
+       kept out of the target reset.
+     - ``unit-sys`` (``tb_bridge_resets``: a reset of bx, core, sclk_l and
+       sclk_r in every sys cycle of a read and of a write at three phases,
+       then an access in the first ready cycle)
+     - exists, passes on commit ``52b6b3c`` in Verilator and Icarus, with
+       4 to 6 answers per domain taken after the reset began. The bridge
+       before the fix fails 8 times, and a target half that keeps its
+       request through its own reset fails with shifted answers.
+     - closed
    * - w
      - ARP replies go ahead of transport replies, so an ARP request per
        readout frame can delay a register reply without bound, and the

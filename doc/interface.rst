@@ -411,7 +411,13 @@ Where requests meet
        slot is freed.
    * - Decision written into a full decision FIFO, or while it is in reset
      - Refused and counted in ``DECISION_LOST``. The pins show no decision
-       for that frame.
+       for that frame, and its event buffer slot is freed in the next core
+       cycle.
+   * - Bx reset starting within a few core cycles of a decision write
+     - A decision written before the reset starts is taken and then removed
+       by the reset, and one written after it is refused. Either way it is
+       counted once in ``DECISION_LOST``, it is not driven, and its slot is
+       freed.
    * - Lane retrain during a frame
      - The lane is in error for that frame. Its bit in the lane error mask and
        the frame error bit are set, and its towers in that frame are

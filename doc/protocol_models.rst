@@ -278,12 +278,12 @@ exactly one of the following at any time.
      - Left
    * - Free
      - core
-     - at reset, after a reject, after a release
+     - at reset, after a reject, after a release, after a refused decision
      - at a frame start
    * - Core writing
      - core
      - at a frame start
-     - when the frame's decision is sent to bx
+     - when the frame's decision is sent to bx or refused
    * - Waiting for accept
      - core and bx
      - when the decision is sent to bx
@@ -334,6 +334,9 @@ Each of core, bx and sys can be reset alone at any time.
 4. While core sees bx in reset, a decision is not sent, and its slot is
    freed at once. While core sees sys in reset, an accepted slot is freed
    instead of queued.
+5. The decision FIFO can refuse a decision, because it is full or because a
+   bx reset has started that core does not see yet. No window opens, and
+   core frees the slot at once.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +398,7 @@ violation.
      - 4
    * - Every waiting slot has its window open in bx
      - invariant
-     - 5
+     - 5, 10
    * - A slot read out holds the frame it was accepted for
      - assertion at the start and end of a read
      - 9
@@ -422,6 +425,12 @@ reset while bx was still in it, and the stale decisions would have opened
 windows for freed slots (reported as a queue overflow after two core
 resets). The decision FIFO is now flushed by a core reset as rule 1 requires,
 and the model keeps the FIFO apart from the windows.
+
+The refusal of a decision by the decision FIFO (rule 5) was added to the
+model after the RTL was written, because the slot of a refused decision had
+no stated outcome. With the slot freed at once the model passes. Fault 10
+leaves the slot waiting instead, and the verifier stops on the window
+invariant after one frame.
 
 Each planted fault is a design that was considered and rejected. The named
 cases below replay them and go into the test plan for the event buffer RTL.
@@ -469,12 +478,19 @@ cases below replay them and go into the test plan for the event buffer RTL.
        while that slot waits for its accept, and the slot is then accepted.
      - The readout returns the accepted frame. The testbench compares every
        map read out with the frame sent.
+   * - EB-refused-decision
+     - The decision FIFO refuses a decision, because it is full or because
+       a bx reset started before the write and core does not see it yet.
+     - The slot is free in the core cycle after the write, and no verdict
+       for it arrives.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Frames that find no free slot, busy and the busy threshold. Such frames
   never own a slot.
+* The fill of the decision FIFO. The model lets it refuse any decision, which
+  covers a full FIFO and a bx reset that core does not see yet.
 * The accept latency value, the window crossing and unmatched accepts. Only
   the order of events is modelled.
 * The contents of the slot memory beyond the frame identity, and the jet

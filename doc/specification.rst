@@ -439,10 +439,12 @@ clear.
 
 ``DECISION_LOST`` (``0x1063``) counts the decisions refused because the FIFO
 was full or in reset, and the entries that a bx reset removes from the FIFO.
-The count taken at a bx reset can include one decision that was driven just
-before the reset. A core reset clears it. The event buffer frees the slot of
-a refused decision in the next core cycle, because the frame will have no
-window.
+A decision written in the core cycle in which a bx reset starts is one of
+those entries, so every decision that meets a bx reset is counted once,
+whichever side of the reset its write falls on. The count taken at a bx
+reset can include one decision that was driven just before the reset. A
+core reset clears it. The event buffer frees the slot of a refused decision
+in the next core cycle, because the frame will have no window.
 
 Verification of the latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,8 +856,9 @@ one is freed.
 * If no accept is sampled in the window, the slot is freed at the end of it.
 * An accept in a crossing that ends no window is counted as unmatched and
   has no effect.
-* A frame whose decision was not driven (late, or stamp not valid) has no
-  window, and its slot is freed when that is known.
+* A frame whose decision was not driven (late, stamp not valid, or refused
+  by the decision FIFO) has no window, and its slot is freed when that is
+  known.
 
 A frame takes the lowest-numbered free slot. Windows end in the order of
 their decisions as far as the readout can see: bx sends the verdicts to core

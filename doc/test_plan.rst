@@ -128,6 +128,17 @@ was done.
        the seed unit and the engines
      - exists
      -
+   * - ``lint-evb``, ``unit-evb``, ``synth-evb``
+     - ``tb_event_buffer`` in Verilator and Icarus with the decision output
+       between the core and bx parts: 16 full slots read back word by word,
+       busy, windows and unmatched accepts, a latency cut with a window open,
+       two windows that end in one crossing, late and unstamped decisions, a
+       fifth decision refused by a full decision FIFO, a bx reset started in
+       each core cycle from 4 before a decision write to 4 after it, each
+       domain reset in each slot state, and the protocol model's event
+       buffer cases. ``synth-evb`` requires 28 block RAMs.
+     - exists
+     - r, s, t
    * - ``unit-sys``
      - ``tb_bridge``, ``tb_bridge_resets`` and ``tb_sys_top`` in Verilator
        and Icarus: bridges with the target in reset, a reset of bx, core,
@@ -496,7 +507,12 @@ These run outside CI. A release needs each of them from a clean checkout.
      - Murphi models of the register transport and of event buffer slot
        ownership, each planted fault caught by its property
      - exists
-     - 7
+     - 7, r
+   * - ``make mutants-evb``
+     - 23 faults planted in copies of the event buffer and the decision
+       output, each failing ``tb_event_buffer``
+     - exists
+     - r, t
    * - ``make transport-faults``
      - 14 faults planted in a copy of the transport reference, each caught
      - exists

@@ -40,3 +40,4 @@ model-event-buffer:
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 7 "verdict for a slot that is not waiting"
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 8 'liveness property "every slot can return to the free pool" violated'
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 9 "a slot read out holds the frame it was accepted for"
+	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 10 'invariant "every waiting slot has its window open in bx" failed'

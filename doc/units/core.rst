@@ -167,8 +167,12 @@ and no decisions.
 ``decision_lost_count`` counts, in the core domain, every decision refused
 because the FIFO was full or in reset. At a reset from the bx side it adds
 the entries left in the FIFO, taken as the largest occupancy of the last four
-core cycles. The count can therefore include one decision that was driven
-just before the reset.
+core cycles. Each cycle records the occupancy after its own write, because a
+bx reset that starts just after a write edge clears the write pointer before
+the next edge. Without that, a decision written in the cycle in which the
+reset starts was neither refused nor counted (``tb_event_buffer``, bx reset
+sweep). The count can include one decision that was driven just before the
+reset.
 
 Assembly and registers
 ----------------------

@@ -464,6 +464,16 @@ The clock periods are slightly off their ratios, so the phases drift.
        older frame and the newer one is freed
    * - late and unstamped decisions
      - slots freed, accepts at their crossings unmatched
+   * - five decisions waiting in the decision FIFO, targets 600 crossings
+       ahead
+     - the fifth refused, its slot free in the core cycle after the write,
+       ``DECISION_LOST`` up by one, the other four driven and read out
+   * - bx reset starting 4 core cycles before a decision write to 4 after
+       it, one run per cycle
+     - the write refused when the reset starts before it and taken
+       otherwise, a refused slot free in the core cycle after the write,
+       every slot free during the reset, ``DECISION_LOST`` up by exactly one,
+       and all 16 slots free at idle after each reset
    * - each domain reset in each slot state
      - the outcome of the protocol model's table for all 15 cases, then
        frames stored and read back after the reset
@@ -483,17 +493,17 @@ with sys in the core part. At the end of each step every slot must be free
 and ``EVB_ERRORS`` zero.
 
 ``make mutants-evb`` (outside CI) plants each fault of
-``tb/unit/evb/evb_mutants.py`` in a copy of the unit and requires the
-testbench to fail. The faults are the nine rejected designs of the protocol
-model and thirteen faults of the map and jet paths, the window, the counters
-and busy. On commit ``73cc2a8`` the testbench caught 21 of the 22 faults in
-8.5 minutes with three runs at a time, each by a failed check of its own
+``tb/unit/evb/evb_mutants.py`` in a copy of the unit and the decision output
+and requires the testbench to fail. The faults are the nine rejected designs
+of the protocol model and fourteen faults of the map and jet paths, the
+window, the counters and busy. The testbench caught all 23 in 98 s with four
+runs at a time (commit ``587ee46``), each by a failed check of its own
 area (a wrong map or jet word, a slot left in a state, a count, or a reset
-rule monitor). The fault in which a decision that the FIFO refuses leaves its
-slot waiting is equivalent here, because the only refusal the testbench can
-bring about is during a bx reset, when core frees every waiting slot anyway.
-A full decision FIFO needs five decisions within one latency and is not
-tested.
+rule monitor). A refused decision that leaves its slot waiting fails the
+full-FIFO step and every refused write of the bx reset sweep, and a
+``DECISION_LOST`` that misses a write in the cycle of a bx reset fails the
+sweep at offset 0. The newer window taking the accept when two end in one
+crossing fails the step of that name.
 
 Not covered here: the unit inside ``jet_top``, the real merge list port and
 the readout, which the top-level testbench must check once the unit is wired.

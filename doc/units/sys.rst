@@ -570,7 +570,7 @@ without an error reads back, that the first access after the release returns
 its own word and reaches the target once, and that no request reaches a
 target in reset. Each domain's sweep must also include an answer taken after
 its reset began, which is the case that the answer registers decide. The
-figures below are from the commit that adds the testbench.
+figures below are from ``make unit-sys`` on commit ``52b6b3c``.
 
 .. list-table::
    :header-rows: 1

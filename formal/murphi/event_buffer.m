@@ -16,6 +16,7 @@ const
   FAULT_BX_KEEPS_WINDOWS: 7;
   FAULT_DECISION_LOST_IN_BX_RESET: 8;
   FAULT_WRITE_ADDRESS_LAGS: 9;
+  FAULT_REFUSED_DECISION_WAITS: 10;
 
 type
   Slot: scalarset(SLOTS);
@@ -311,6 +312,24 @@ begin
   else
     owner[s] := WAITING;
     push(decisions, s, generation[s], false);
+  end;
+end;
+
+-- The decision FIFO refuses a decision when it is full, or when bx has
+-- started a reset that core does not see yet. Its fill depends on stamps
+-- and crossing delays that the model leaves out, so it may refuse any
+-- decision. No window opens, and core frees the slot in the next cycle.
+rule "the decision FIFO refuses the decision of the oldest frame"
+  !in_reset[CORE] & frames.count > 0
+==>
+var s: Slot;
+begin
+  s := frames.entry[0].slot;
+  remove(frames, 0);
+  if FAULT = FAULT_REFUSED_DECISION_WAITS then
+    owner[s] := WAITING;
+  else
+    free(s);
   end;
 end;
 

@@ -68,8 +68,9 @@ What is met:
   `runs/model_efficiency/`) the adopted clustering equals the sequential algorithm on the
   capped seed list in every frame, at 2 to 50 percent occupancy. Efficiency against ideal cones
   is 0.93 to 0.99.
-- Both Murphi models pass `make model` (567 s, no run over 300 s, `runs/murphi/`), and each of
-  17 planted faults is caught.
+- Both Murphi models pass `make model` (355 s, no run over 300 s, `runs/murphi/`), and each of
+  18 planted faults is caught. The event buffer model includes the refusal of a decision by the
+  decision FIFO.
 - The whole image runs end to end in the top-level testbench: 32 lanes trained on live traffic,
   deskew, calibration, seeds, the four engines, merge, the decision pins, the event buffer with
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
@@ -94,7 +95,13 @@ What is met:
   pre-merge lead (9d), the stale figures (9e) and the column-0 rule (9f) are closed by their
   tests. Review rows n and o (stalls with full tables, two stalls in one frame) are closed.
 - A reading of the event buffer, readout and network stack against the requirements and the
-  specification is entered as review rows p to w (`doc/design_review.rst`).
+  specification is entered as review rows p to w (`doc/design_review.rst`). Rows r, s, t and v
+  are closed by their tests: a bx reset swept across a decision write and a full decision FIFO
+  in `unit-evb` (r), two windows that end in one crossing (t), and a reset of each bunch domain in
+  every cycle of a register access in `unit-sys` (v). Rows r and v each found a fault that is
+  now fixed: a decision written in the cycle in which a bx reset starts was not counted in
+  `DECISION_LOST`, and a read whose answer crossed into sys just before its target's reset was
+  answered with 0 and no error.
 - CI plants three faults drawn from the RTL and the constraints (`tests/cases/faults/faults.csv`)
   and fails unless each is caught. The eight active rows, two of which followed their lines into
   rewritten code, were each caught on `ba9c1fa` (`make faults`, `runs/faults/`).
@@ -128,7 +135,7 @@ What is open (the known issues):
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), limited by the column cap's merge and the tables' compare stage, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
-| Review findings p to w | the reading of the event buffer, readout and network stack found three major faults (trigger settings lost at a bunch-clock loss, register replies that can take more than half the line from readout, the slot of a refused decision) and five minor ones. Two are settled in the documents, six are open with their proposed fixes (`doc/design_review.rst`) |
+| Review findings p to w | the reading of the event buffer, readout and network stack found three major faults (trigger settings lost at a bunch-clock loss, register replies that can take more than half the line from readout, the slot of a refused decision) and five minor ones. Rows r, s, t and v are closed, and p, q, u and w are open with their proposed fixes (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
 | Latency after a stalled frame | a frame that follows a stalled one starts late and has no derived bound; the top-level slack (11.5 core cycles at least) decides |
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |

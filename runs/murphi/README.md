@@ -1,27 +1,32 @@
 # Protocol model runs
 
 `make model` with rumur 2025.02.02 (Debian package), verifiers compiled with `gcc -O2 -mcx16` and
-run on 3 threads, on the tree of the commit that adds this record. The whole target took 567 s
-of wall time and passed.
+run on 3 threads, on the tree of the commit that last changed this record. The whole target took 355 s
+of wall time and passed. The earlier run of this record (567 s, before the event buffer model
+let the decision FIFO refuse a decision) found the same states for every passing transport run.
 
 ## Adopted rules
 
 | Model | Size | States | Rules fired | Time |
 |---|---|---|---|---|
-| transport | 2 hosts, 2 requests each, 2 messages each way, 1 loss, 1 duplicate, 1 reset, modulus 4 | 1,764,658 | 6,660,501 | 35 s |
-| transport | main size with 2 losses and 2 duplicates | 6,106,276 | 28,494,976 | 128 s |
-| transport | main size with 2 resets | 8,087,199 | 30,955,679 | 128 s |
+| transport | 2 hosts, 2 requests each, 2 messages each way, 1 loss, 1 duplicate, 1 reset, modulus 4 | 1,764,658 | 6,660,501 | 20 s |
+| transport | main size with 2 losses and 2 duplicates | 6,106,276 | 28,494,976 | 96 s |
+| transport | main size with 2 resets | 8,087,199 | 30,955,679 | 98 s |
 | transport | 1 host, 2 requests, no reset | 1,343 | 5,130 | 0 s |
 | transport | 1 host, 2 requests, 1 reset | 9,206 | 36,119 | 0 s |
-| transport | 1 host, 4 requests, 2 losses, 2 duplicates, 2 resets | 924,990 | 4,474,534 | 14 s |
-| transport | 1 host, 4 requests, 3 messages each way | 1,462,120 | 8,938,585 | 42 s |
-| event buffer | 2 slots, 3 resets | 9,723 | 38,394 | 0 s |
-| event buffer | 3 slots, 6 resets | 174,485 | 847,248 | 6 s |
+| transport | 1 host, 4 requests, 2 losses, 2 duplicates, 2 resets | 924,990 | 4,474,534 | 10 s |
+| transport | 1 host, 4 requests, 3 messages each way | 1,462,120 | 8,938,585 | 32 s |
+| event buffer | 2 slots, 3 resets | 10,236 | 42,408 | 0 s |
+| event buffer | 3 slots, 6 resets | 180,542 | 920,454 | 6 s |
+
+The event buffer runs grew from 9,723 and 174,485 states when the refusal of a decision by the
+decision FIFO was added.
 
 ```
-model: transport fault0 passed, 1764658 states, 6660501 rules fired in 35s.
-model: transport fault0.HOSTS1.OPS4.CAPACITY3 passed, 1462120 states, 8938585 rules fired in 42s.
-model: event_buffer fault0.SLOTS3.RESETS6 passed, 174485 states, 847248 rules fired in 6s.
+model: transport fault0 passed, 1764658 states, 6660501 rules fired in 20s.
+model: transport fault0.HOSTS1.OPS4.CAPACITY3 passed, 1462120 states, 8938585 rules fired in 32s.
+model: event_buffer fault0 passed, 10236 states, 42408 rules fired in 0s.
+model: event_buffer fault0.SLOTS3.RESETS6 passed, 180542 states, 920454 rules fired in 6s.
 model: every protocol model passed and every planted fault was caught
 ```
 
@@ -31,7 +36,8 @@ Each planted fault must stop the verifier on the property named in `mk/murphi.mk
 Finding 7 of the plan's review fails on the old rule in both halves:
 
 ```
-model: transport fault1.HOSTS1.RESETS0 caught by "requests execute in sequence order", 93 states, 212 rules fired in 0s.
+model: transport fault1.HOSTS1.RESETS0 caught by "requests execute in sequence order", 131 states, 318 rules fired in 0s.
+model:   Startstate "power up" fired.
 model:   Rule "host sends or resends its request", h: Host_0 fired.
 model:   Rule "host sends or resends its request", h: Host_0 fired.
 model:   Rule "board takes a request", i: BoardSlot_1 fired.
@@ -39,31 +45,33 @@ model:   Rule "host takes a message", i: HostSlot_1 fired.
 model:   Rule "host sends or resends its request", h: Host_0 fired.
 model:   Rule "board takes a request", i: BoardSlot_1 fired.
 model:   Rule "board takes a request", i: BoardSlot_0 fired.
-model: transport fault1.HOSTS1 caught by "no request executes twice", 58 states, 98 rules fired in 0s.
+model: transport fault1.HOSTS1 caught by "no request executes twice", 75 states, 122 rules fired in 0s.
 ```
 
 | Model | Fault | Caught by | States |
 |---|---|---|---|
-| transport | 2, no session | no request executes twice | 142 |
-| transport | 3, replay to any source | a host accepts only the reply to its own request | 503 |
-| transport | 4, host resends after a reset | no request executes twice | 9,438 |
-| transport | 5, host renumbers when the outcome is ambiguous | no request executes twice | 72,786 |
-| transport | 6, copies outlive the modulus | requests execute in sequence order | 489,420 |
+| transport | 2, no session | no request executes twice | 115 |
+| transport | 3, replay to any source | a host accepts only the reply to its own request | 5,524 |
+| transport | 4, host resends after a reset | no request executes twice | 15,129 |
+| transport | 5, host renumbers when the outcome is ambiguous | no request executes twice | 28,426 |
+| transport | 6, copies outlive the modulus | requests execute in sequence order | 141,950 |
 | transport | 7, host never resends | liveness, every host finishes its requests | 26,307 |
 | transport | 8, stale reply echoes the request's session | board rejected its own next number | 15 |
-| event buffer | 1, window timed in core | an accept that meets the end of its window has one outcome | 2,087 |
-| event buffer | 2, readout in any order | readout follows accept order | 824 |
-| event buffer | 3, sys keeps reading through a core reset | a slot has at most one owner | 1,934 |
-| event buffer | 4, core keeps sys slots through a sys reset | exactly one owner while no domain is in reset | 1,068 |
-| event buffer | 5, core keeps waiting slots through a bx reset | every waiting slot has its window open in bx | 64 |
-| event buffer | 6, core leaves reset before sys has seen it | a slot has at most one owner | 1,282 |
-| event buffer | 7, bx keeps its windows through a core reset | verdict for a slot that is not waiting | 1,318 |
-| event buffer | 8, decision lost while bx is in reset | liveness, every slot can return to the free pool | 10,866 |
-| event buffer | 9, write address lags by one frame | a slot read out holds the frame it was accepted for | 1,039 |
+| event buffer | 1, window timed in core | an accept that meets the end of its window has one outcome | 1,782 |
+| event buffer | 2, readout in any order | readout follows accept order | 3,065 |
+| event buffer | 3, sys keeps reading through a core reset | a slot has at most one owner | 3,229 |
+| event buffer | 4, core keeps sys slots through a sys reset | exactly one owner while no domain is in reset | 786 |
+| event buffer | 5, core keeps waiting slots through a bx reset | every waiting slot has its window open in bx | 185 |
+| event buffer | 6, core leaves reset before sys has seen it | a slot has at most one owner | 3,653 |
+| event buffer | 7, bx keeps its windows through a core reset | verdict for a slot that is not waiting | 3,034 |
+| event buffer | 8, decision lost while bx is in reset | liveness, every slot can return to the free pool | 11,460 |
+| event buffer | 9, write address lags by one frame | a slot read out holds the frame it was accepted for | 1,724 |
+| event buffer | 10, a refused decision leaves its slot waiting | every waiting slot has its window open in bx | 7 |
 
 The state counts of the failing runs change from run to run, because three threads search in
-parallel and the first error found ends the run. In an earlier run of the same target, fault 3 of
-the transport stopped after 6,237 states and fault 6 of the event buffer after 1,606.
+parallel and the first error found ends the run. In earlier runs of the same target, fault 3 of
+the transport stopped after 503 and 6,237 states and fault 6 of the event buffer after 1,282 and
+1,606.
 
 ## What the runs changed
 
@@ -78,11 +86,26 @@ overflow: core wrote decisions while bx was in reset, was reset itself, left its
 was still in reset, and wrote more. A core reset now flushes the decision FIFO, and the model keeps
 the FIFO and the windows apart.
 
+A review of the event buffer found that the slot of a decision refused by the decision FIFO had no
+stated outcome. The model now lets the FIFO refuse any decision, which stands for a full FIFO and
+for a bx reset that core does not see yet, and core frees the slot at once. Both sizes pass. Run
+as fault 10, a refused decision that leaves its slot waiting stops the verifier on the window
+invariant after one frame:
+
+```
+model: event_buffer fault10 caught by "invariant "every waiting slot has its window open in bx" failed", 7 states, 8 rules fired in 0s.
+model:   Startstate "power up" fired.
+model:   Rule "core takes a free slot at a frame header", s: Slot_1 fired.
+model:   Rule "the decision FIFO refuses the decision of the oldest frame" fired.
+```
+
 | Run | Before | After |
 |---|---|---|
 | transport, 2 hosts | plan's replay to any source: error after 503 states | passed, 1,764,658 states |
 | event buffer, 2 slots | one queue for FIFO and windows: error after 10,342 states | passed, 9,723 states |
 | event buffer, 3 slots | same: error after 87,999 states | passed, 174,485 states (6 resets) |
+| event buffer, 2 slots | refused decision leaves its slot waiting (fault 10): error after 7 states | refusal frees the slot: passed, 10,236 states |
+| event buffer, 3 slots | same | passed, 180,542 states (6 resets) |
 
 ## Checks of the checker
 
