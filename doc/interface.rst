@@ -395,8 +395,10 @@ Where requests meet
        cycle in which it sees the domain out of reset, and the target takes a
        request from the first core cycle after its release.
    * - Target domain enters reset while a request to it is in flight
-     - The bridge answers with ``reg_err`` as soon as it sees the reset. A
-       write may or may not have taken effect.
+     - Answered once, with ``reg_err`` and read data 0 as soon as the bridge
+       sees the reset, or with its own answer if that answer left the target
+       before the reset. A write answered with ``reg_err`` may or may not
+       have taken effect. The next access gets its own answer.
    * - Target that does not answer within 16 cycles of its own clock
      - The target half of the bridge answers with ``reg_err``.
    * - No answer within 255 sys cycles (target clock stopped)
@@ -415,7 +417,13 @@ Where requests meet
        slot is freed.
    * - Decision written into a full decision FIFO, or while it is in reset
      - Refused and counted in ``DECISION_LOST``. The pins show no decision
-       for that frame.
+       for that frame, and its event buffer slot is freed in the next core
+       cycle.
+   * - Bx reset starting within a few core cycles of a decision write
+     - A decision written before the reset starts is taken and then removed
+       by the reset, and one written after it is refused. Either way it is
+       counted once in ``DECISION_LOST``, it is not driven, and its slot is
+       freed.
    * - Lane retrain during a frame
      - The lane is in error for that frame. Its bit in the lane error mask and
        the frame error bit are set, and its towers in that frame are

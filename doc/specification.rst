@@ -439,10 +439,12 @@ clear.
 
 ``DECISION_LOST`` (``0x1063``) counts the decisions refused because the FIFO
 was full or in reset, and the entries that a bx reset removes from the FIFO.
-The count taken at a bx reset can include one decision that was driven just
-before the reset. A core reset clears it. The event buffer frees the slot of
-a refused decision in the next core cycle, because the frame will have no
-window.
+A decision written in the core cycle in which a bx reset starts is one of
+those entries, so every decision that meets a bx reset is counted once,
+whichever side of the reset its write falls on. The count taken at a bx
+reset can include one decision that was driven just before the reset. A
+core reset clears it. The event buffer frees the slot of a refused decision
+in the next core cycle, because the frame will have no window.
 
 Verification of the latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,8 +856,9 @@ one is freed.
 * If no accept is sampled in the window, the slot is freed at the end of it.
 * An accept in a crossing that ends no window is counted as unmatched and
   has no effect.
-* A frame whose decision was not driven (late, or stamp not valid) has no
-  window, and its slot is freed when that is known.
+* A frame whose decision was not driven (late, stamp not valid, or refused
+  by the decision FIFO) has no window, and its slot is freed when that is
+  known.
 
 A frame takes the lowest-numbered free slot. Windows end in the order of
 their decisions as far as the readout can see: bx sends the verdicts to core
@@ -1199,6 +1202,16 @@ comes back within 255 sys cycles, for example because the target clock has
 stopped, the sys half answers with ``reg_err`` and refuses further requests
 to that domain until the late answer has returned. The registers themselves
 are listed in `Interface <interface.rst>`_.
+
+The target half of a bridge is cleared by the reset of its own domain and by
+a reset of sys. It then holds no request, and it forwards nothing until the
+sys half sends a new request, which the sys half does only when no answer is
+pending. An access in flight when its target domain is reset is answered
+exactly once: with ``reg_err`` and read data 0 as soon as the sys half sees
+the reset, or with its own answer when that answer had left the target half
+before the reset. No access is answered with the data of another access, so
+a reset never shifts later answers. A write answered without ``reg_err`` has
+taken effect, and a write answered with ``reg_err`` may or may not have.
 
 Flash and dual boot
 -------------------

@@ -128,10 +128,22 @@ was done.
        the seed unit and the engines
      - exists
      -
+   * - ``lint-evb``, ``unit-evb``, ``synth-evb``
+     - ``tb_event_buffer`` in Verilator and Icarus with the decision output
+       between the core and bx parts: 16 full slots read back word by word,
+       busy, windows and unmatched accepts, a latency cut with a window open,
+       two windows that end in one crossing, late and unstamped decisions, a
+       fifth decision refused by a full decision FIFO, a bx reset started in
+       each core cycle from 4 before a decision write to 4 after it, each
+       domain reset in each slot state, and the protocol model's event
+       buffer cases. ``synth-evb`` requires 28 block RAMs.
+     - exists
+     - r, s, t
    * - ``unit-sys``
-     - ``tb_bridge`` and ``tb_sys_top`` in Verilator and Icarus: bridges with
-       the target in reset, an access in the first ready cycle, a stopped
-       target clock, the transport over UDP with request 41 resent and its
+     - ``tb_bridge``, ``tb_bridge_resets`` and ``tb_sys_top`` in Verilator
+       and Icarus: bridges with the target in reset, a reset of bx, core,
+       sclk_l and sclk_r in every sys cycle of a read and of a write, an
+       access in the first ready cycle, a stopped target clock, the transport over UDP with request 41 resent and its
        stale copy refused, a second host, malformed requests, ARP replies
        checked field by field, every reply's IPv4 and UDP headers and
        checksums, datagrams with a bad IPv4 or UDP checksum, options, a
@@ -143,7 +155,7 @@ was done.
        counters must count each PLL alone, and the reset counters must match
        the resets of each domain that the testbench sees.
      - exists
-     - 7
+     - 7, v
    * - ``lint-readout``, ``unit-readout``, ``unit-readout-faults``
      - ``tb_readout`` in Verilator and Icarus with a model of the event
        buffer's sys side: every packet byte by byte, the map parts across the
@@ -589,7 +601,12 @@ These run outside CI. A release needs each of them from a clean checkout.
      - Murphi models of the register transport and of event buffer slot
        ownership, each planted fault caught by its property
      - exists
-     - 7
+     - 7, r
+   * - ``make mutants-evb``
+     - 23 faults planted in copies of the event buffer and the decision
+       output, each failing ``tb_event_buffer``
+     - exists
+     - r, t
    * - ``make transport-faults``
      - 14 faults planted in a copy of the transport reference, each caught
      - exists
