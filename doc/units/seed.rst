@@ -136,7 +136,9 @@ itself, which passes every candidate that beats its own column, so that its
 kept flags go through the same logic. Column 0 leaves before column 63 so
 that the three columns that follow each other closest in the tables (62, 0
 and 63) never send two columns of one table through the table pipeline back
-to back.
+to back. The enable that keeps the flags of column 0 is registered when
+column 1 arrives, in the same cycle as the newest column, so it is a
+register and not a LUT in front of 97 flip-flops.
 
 The finder relies on two rules of the column stream. Columns come at least
 two cycles apart, and column 0 of the next frame comes at least three cycles
@@ -386,6 +388,9 @@ column spacing of the stream, and it keeps the rows that the settle reads in
 its first three cycles from being read before they are written. It loads
 sector 3 into the interface registers, clears the
 other entries and then writes the entries of sectors 0 to 2 group by group.
+The take is decided a cycle ahead and registered in five copies, one for
+the interface registers of each sector, which the engine of that sector
+reads, and one for the settle itself.
 The interface registers are therefore also the work registers of the settle,
 and the unit holds two frames: one on the interface and one in the tables.
 The outputs are valid from ``settle_done`` until ``engines_done``. Between

@@ -93,12 +93,19 @@ module seed_finder
 
   assign in_order = col_phi == '0 || (new_ok && {1'b0, col_phi} == {1'b0, new_phi} + 1'b1);
 
+  // Keep the flags of column 0 when column 1 becomes the newest column. The
+  // enable is registered with the column, because as a LUT it drove about a
+  // hundred flip-flops across the finder.
+  logic take_zero;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       new_fresh <= 1'b0;
       new_ok    <= 1'b0;
+      take_zero <= 1'b0;
     end else begin
       new_fresh <= col_valid && in_order;
+      take_zero <= col_valid && in_order && col_phi == PHI_W'(1);
       if (col_valid)
         new_ok <= in_order;
     end
@@ -322,7 +329,7 @@ module seed_finder
       tail      <= wrap;
       if (new_fresh && new_first)
         zero_ok <= 1'b0;
-      else if (decide && new_second)
+      else if (take_zero)
         zero_ok <= 1'b1;
       out_valid <= emit;
     end
@@ -333,7 +340,7 @@ module seed_finder
       pending <= new_pass & (new_first ? {PAIRS{1'b1}} : new_side);
     if (new_fresh && new_first)
       slot <= frame_slot;
-    if (decide && new_second) begin
+    if (take_zero) begin
       zero_pass   <= pending;
       zero_side   <= old_side;
       zero_first  <= first_wins;

@@ -158,9 +158,11 @@ module seed_settle
   // interface are free, and the pre-merge has written eight list entries or
   // finished the list. The decision is made a cycle ahead from the state
   // that the tables and the settle will have, so that the load is a
-  // register. Each copy of it drives a share of the interface registers,
-  // and the keep attribute stops synthesis from merging the copies.
-  localparam int LOADS = 8;
+  // register. Each sector's interface registers get their own copy of it,
+  // because the engine of that sector reads them, and one more copy drives
+  // the settle itself. The keep attribute stops synthesis from merging the
+  // copies.
+  localparam int LOADS = SECTORS + 1;
 
   logic             busy_next;
   logic             shown_next;
@@ -949,7 +951,7 @@ module seed_settle
     for (int seed = 0; seed < SEEDS; seed++) begin
       int group;
       group = (seed / DEPTH)*3 + (seed % DEPTH) % 3;
-      if (load_copy[seed % (LOADS - 1)]) begin
+      if (load_copy[seed / DEPTH]) begin
         if_rank[seed*6 +: 6] <= '0;
         if_survive[seed]     <= 1'b0;
         if (seed / DEPTH == 3) begin
