@@ -21,10 +21,11 @@ Ports
    * - Port
      - Dir
      - Meaning
-   * - ``col_valid``, ``col_phi[5:0]``, ``col_et[511:0]``
+   * - ``col_valid[3:0]``, ``col_phi[5:0]``, ``col_et[511:0]``
      - in
      - column stream, eta *n* in ``col_et[16n +: 16]``, at most one column
-       every second cycle
+       every second cycle. The four bits of ``col_valid`` are copies of one
+       register and must be equal in every cycle
    * - ``frame_start``, ``frame_end``, ``frame_slot[1:0]``
      - in
      - frame markers of the column stream with their frame slot
@@ -74,8 +75,17 @@ its columns next to its banks and writes them one cycle later, so the lower
 rows are written two cycles after ``col_valid`` and the upper rows three
 cycles after it. A new column can arrive while the upper rows of the last
 one are on the bus. The halves take half the wires of a whole column across
-the die, and the enable of each store's register depends on its sector, so
-synthesis cannot merge the four copies into one.
+the die.
+
+Bit *s* of ``col_valid`` goes to store *s* and loads quarter *s* of the half
+register (banks 4 *s* to 4 *s* + 3). Each store follows the halves on the
+bus by itself, from its bit of ``col_valid``, the column's phi and the frame
+slot, and decides one cycle ahead whether the next half is its own. The
+enable of its half register is therefore a register. Quarter *s* selects
+the upper rows for the next cycle by a flag that the lower rows are on the
+bus, formed from the same bit. Synthesis shares that flag with store *s*,
+which forms the same one, so each bit of ``col_valid`` and each flag drive
+one quarter and one store.
 
 The banks have no read-during-write logic (``no_rw_check``). Reads and writes
 always address different frame slots, because a slot is read only after its
@@ -114,6 +124,17 @@ The eta offsets are loaded one cycle later, in phase 0, because stage s1
 reads them, and in phase 0 it still holds column 8 of the previous round.
 The candidate does not change before phase 7, so both loads use the same
 one.
+
+The load of phase 8 is decided one cycle ahead, in the start cycle or in
+phase 7, from the candidate flags that the engines will hold after their
+pick, so that the load leaves a register. Each engine gets its own copy of
+that register and of the phase counter, which is its column index, and
+keeps its own register of the eta-offset load. In the sign-off run of the
+whole image the load was one LUT output with 1,183 users across the die,
+and synthesis had merged the four eta-offset loads into one register with
+840 users. The copies carry ``keep``, and so does the frame-slot register
+of stage s2 in every engine, which synthesis had merged too. No cycle of
+the round moves.
 
 When no engine has a candidate in phase 8, the controller stops and gives
 ``frame_done`` and ``engines_done`` 8 cycles later, one cycle after the last

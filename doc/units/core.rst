@@ -38,6 +38,16 @@ shown below.
    * - 5
      - ``col_valid``, ``col_et`` = product >> 5, ``col_raw``
 
+The valid that registers the table entries and raw words in cycle 2, and
+the one that loads ``col_raw`` for cycle 5, are kept in eight copies each,
+one per group of four lanes. ``col_valid`` has four more copies for the
+cone engines (``engine_col_valid``) and one for the seed finder
+(``finder_col_valid``), asserted in the same cycle. ``core_top`` drives the
+event buffer from ``col_valid`` itself. All copies carry ``keep`` so that
+synthesis does not merge them. They split nets of 961 and 1,130 users that
+spanned the calibration row and the die in the sign-off run of the whole
+image.
+
 Each of the 16 block RAMs serves one lane pair. It holds 256 entries at
 ``{lane[0], buffer, tower[5:0]}``. Port B reads the odd lane in every tower
 cycle. Port A reads the even lane in a tower cycle and serves the register

@@ -8,10 +8,9 @@ module cone_engine
   input  logic                        clk,
   input  logic                        rst,
 
-  input  logic                        half_valid,
-  input  logic                        half_high,
-  input  logic [PHI_W-1:0]            half_phi,
-  input  logic [1:0]                  half_slot,
+  input  logic                        stream_valid,
+  input  logic [PHI_W-1:0]            stream_phi,
+  input  logic [1:0]                  stream_slot,
   input  logic [16*ET_W-1:0]          half_rows,
 
   input  logic [55:0]                 seed_valid,
@@ -32,6 +31,7 @@ module cone_engine
   input  logic [3:0]                  column,
 
   output logic                        candidate_valid,
+  output logic                        candidate_next,
   output logic                        jet_valid,
   output logic [JET_W-1:0]            jet_record
 );
@@ -184,6 +184,7 @@ module cone_engine
     end
 
   assign candidate_valid = cand_valid;
+  assign candidate_next  = (start || select) ? |remaining : cand_valid;
 
   // Read the window constants from a table indexed by the candidate eta.
   // Arithmetic here put carry chains between the candidate and the context
@@ -233,10 +234,12 @@ module cone_engine
 
   // Load the eta offsets one cycle after the round context, because stage s1
   // still reads them for the last column of the round before. The candidate
-  // holds until phase 7, so both loads see the same one.
+  // holds until phase 7, so both loads see the same one. The register is
+  // kept, because synthesis otherwise merges the four engines' copies into
+  // one that drives all of them.
   logic load_rows;
 
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) load_rows <= 1'b0;
     else     load_rows <= load;
 
@@ -334,18 +337,20 @@ module cone_engine
         rows = rows | ROWS_TABLE[{offset_eta[g*GROUP+k], s1_height[g*GROUP+k]} * 9 +: 9];
       s2_excluded[g] <= rows;
     end
-    s2_read_slot   <= read_slot;
     s2_read_column <= s1_context.first_column + 5'(s1_column);
     s2_read_half   <= s1_context.half;
   end
 
+  // keep the slot register in every engine, next to its banks
+  (* keep *) always_ff @(posedge clk)
+    s2_read_slot <= read_slot;
+
   cone_store #(.SECTOR(SECTOR)) u_store (
     .clk            (clk),
     .rst            (rst),
-    .half_valid     (half_valid),
-    .half_high      (half_high),
-    .half_phi       (half_phi),
-    .half_slot      (half_slot),
+    .stream_valid   (stream_valid),
+    .stream_phi     (stream_phi),
+    .stream_slot    (stream_slot),
     .half_rows      (half_rows),
     .read_slot      (s2_read_slot),
     .read_half      (s2_read_half),

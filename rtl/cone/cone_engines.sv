@@ -6,7 +6,7 @@ module cone_engines
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic                  col_valid,
+  input  logic [SECTORS-1:0]    col_valid,
   input  logic [PHI_W-1:0]      col_phi,
   input  logic [32*ET_W-1:0]    col_et,
   input  logic                  frame_start,
@@ -60,6 +60,7 @@ module cone_engines
   logic              load;
   logic              finish;
   logic [3:0]        candidate_valid;
+  logic [3:0]        candidate_next;
   logic              column_overrun;
   logic              column_last;
   logic [3:0]        rounds_used;
@@ -107,11 +108,25 @@ module cone_engines
   // controller waits for a missing mask, because gating the pick as well
   // put the slot lookup in front of the candidate registers of all four
   // engines, which was then the slowest path of the unit.
+  logic       load_next;
+  logic [3:0] phase_next;
+
   assign start      = (settle_held || (settle_done && !busy)) && !mask_missing;
   assign pick_first = settle_done && !busy && !settle_held;
   assign select = running && phase == 4'd7;
-  assign load   = running && phase == 4'd8 && (|candidate_valid);
   assign finish = running && phase == 4'd8 && !(|candidate_valid);
+  assign phase_next = start ? 4'd8 : !running ? phase : (phase == 4'd8) ? 4'd0 : phase + 4'd1;
+
+  // Decide the load of phase 8 a cycle ahead, from the candidates that the
+  // engines are about to hold, so that it leaves a register. Each engine
+  // gets its own copy of it and of the phase, because one net to all four
+  // engines had over a thousand users across the die. The keep attribute
+  // stops synthesis from merging the copies.
+  assign load_next = (start || select) && (|candidate_next);
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) load <= 1'b0;
+    else     load <= load_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -124,13 +139,11 @@ module cone_engines
       frame_done <= 1'b0;
     end else begin
       frame_done <= 1'b0;
+      phase      <= phase_next;
       if (start) begin
         busy    <= 1'b1;
         running <= 1'b1;
-        phase   <= 4'd8;
         round   <= '0;
-      end else if (running) begin
-        phase <= (phase == 4'd8) ? 4'd0 : phase + 4'd1;
       end
 
       if (load) begin
@@ -176,44 +189,60 @@ module cone_engines
   // Send each column to the stores as two halves in the two cycles after
   // col_valid, lower rows first. The stores then need half the wires of a
   // whole column, and each registers the halves next to its own banks.
-  logic                 half_valid;
-  logic                 half_high;
-  logic [PHI_W-1:0]     half_phi;
-  logic [1:0]           half_slot;
+  // Copy q of col_valid loads quarter q of the half register and tells
+  // store q when a column comes. Each quarter keeps its own flag that the
+  // lower rows are on the bus, so that no LUT output selects its 64 rows.
+  // Synthesis shares that flag with store q, which forms the same one.
+  logic [SECTORS-1:0]   lower_sent;
   logic [1:0]           current_slot;
   logic [16*ET_W-1:0]   half_rows;
   logic [16*ET_W-1:0]   upper_rows;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+    if (rst)
       current_slot <= '0;
-      half_valid   <= 1'b0;
-      half_high    <= 1'b0;
-    end else begin
-      if (frame_start) current_slot <= frame_slot;
-      half_valid <= col_valid || (half_valid && !half_high);
-      half_high  <= half_valid && !half_high;
-    end
+    else if (frame_start)
+      current_slot <= frame_slot;
 
-  always_ff @(posedge clk)
-    if (col_valid) begin
-      half_phi   <= col_phi;
-      half_slot  <= current_slot;
-      half_rows  <= col_et[16*ET_W-1:0];
-      upper_rows <= col_et[32*ET_W-1:16*ET_W];
-    end else if (half_valid && !half_high) begin
-      half_rows  <= upper_rows;
-    end
+  localparam int QUARTER = 4 * ET_W;
+
+  for (genvar q = 0; q < SECTORS; q++) begin : g_half
+    always_ff @(posedge clk or posedge rst)
+      if (rst) lower_sent[q] <= 1'b0;
+      else     lower_sent[q] <= col_valid[q] && !lower_sent[q];
+
+    always_ff @(posedge clk)
+      if (col_valid[q]) begin
+        half_rows[q*QUARTER +: QUARTER]  <= col_et[q*QUARTER +: QUARTER];
+        upper_rows[q*QUARTER +: QUARTER] <= col_et[16*ET_W + q*QUARTER +: QUARTER];
+      end else if (lower_sent[q]) begin
+        half_rows[q*QUARTER +: QUARTER]  <= upper_rows[q*QUARTER +: QUARTER];
+      end
+  end
+
+  // give each engine its own load and phase
+  logic [SECTORS-1:0] engine_load;
+  logic [3:0]         engine_phase [SECTORS];
+
+  for (genvar s = 0; s < SECTORS; s++) begin : g_copy
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        engine_load[s]  <= 1'b0;
+        engine_phase[s] <= '0;
+      end else begin
+        engine_load[s]  <= load_next;
+        engine_phase[s] <= phase_next;
+      end
+  end
 
   // four engines in lock step
   for (genvar s = 0; s < SECTORS; s++) begin : g_engine
     cone_engine #(.SECTOR(s)) u_engine (
       .clk             (clk),
       .rst             (rst),
-      .half_valid      (half_valid),
-      .half_high       (half_high),
-      .half_phi        (half_phi),
-      .half_slot       (half_slot),
+      .stream_valid    (col_valid[s]),
+      .stream_phi      (col_phi),
+      .stream_slot     (current_slot),
       .half_rows       (half_rows),
       .seed_valid      (seed_valid),
       .seed_survive    (seed_survive),
@@ -223,14 +252,15 @@ module cone_engines
       .seed_rank       (seed_rank),
       .start           (pick_first),
       .select          (select),
-      .load            (load),
+      .load            (engine_load[s]),
       .finish          (finish),
       .round           (round),
       .read_slot       (read_slot),
       .lane_spread     (lane_spread),
       .column_valid    (gathering),
-      .column          (phase),
+      .column          (engine_phase[s]),
       .candidate_valid (candidate_valid[s]),
+      .candidate_next  (candidate_next[s]),
       .jet_valid       (jet_valid[s]),
       .jet_record      (jet_record[s*JET_W +: JET_W])
     );
@@ -239,9 +269,9 @@ module cone_engines
   // catch columns closer than two cycles
   always_ff @(posedge clk or posedge rst)
     if (rst) column_last <= 1'b0;
-    else     column_last <= col_valid;
+    else     column_last <= col_valid[0];
 
-  assign column_overrun = col_valid && column_last;
+  assign column_overrun = col_valid[0] && column_last;
 
   // status counters
   logic [31:0] frames_count;

@@ -8,10 +8,9 @@ module cone_store
   input  logic                 clk,
   input  logic                 rst,
 
-  input  logic                 half_valid,
-  input  logic                 half_high,
-  input  logic [PHI_W-1:0]     half_phi,
-  input  logic [1:0]           half_slot,
+  input  logic                 stream_valid,
+  input  logic [PHI_W-1:0]     stream_phi,
+  input  logic [1:0]           stream_slot,
   input  logic [16*ET_W-1:0]   half_rows,
 
   input  logic [1:0]           read_slot,
@@ -22,26 +21,53 @@ module cone_store
 
   localparam logic [PHI_W-1:0] COLUMN_OFFSET = PHI_W'(HALO_COLS - SECTOR_COLS * SECTOR);
 
-  logic [PHI_W-1:0]   local_column;
-  logic               in_store;
+  function automatic logic in_store(input logic [PHI_W-1:0] phi);
+    logic [PHI_W-1:0] local_phi;
+    local_phi = phi + COLUMN_OFFSET;
+    return local_phi < PHI_W'(SECTOR_COLS + 2 * HALO_COLS);
+  endfunction
+
+  logic               lower_on_bus;
+  logic               take;
+  logic               take_high;
+  logic               mine;
+  logic [4:0]         local_column;
+  logic [1:0]         slot_held;
   logic               write_enable;
   logic [7:0]         write_address;
   logic [16*ET_W-1:0] write_rows;
 
-  // map phi to a local column
-  assign local_column = half_phi + COLUMN_OFFSET;
-  assign in_store     = local_column < PHI_W'(SECTOR_COLS + 2 * HALO_COLS);
-
-  // Register the half column next to the banks. The enable depends on the
-  // sector, so synthesis keeps one copy per engine instead of merging them
-  // into one register that drives all four stores.
+  // Follow the halves on the bus from this engine's own copy of col_valid.
+  // The lower rows are on the bus in the cycle after col_valid and the
+  // upper rows in the cycle after that. Whether a half belongs to this
+  // store is decided a cycle ahead, so that the enable of the half register
+  // below is a register and not a LUT in front of its 265 flip-flops.
   always_ff @(posedge clk or posedge rst)
-    if (rst) write_enable <= 1'b0;
-    else     write_enable <= half_valid && in_store;
+    if (rst) begin
+      lower_on_bus <= 1'b0;
+      take         <= 1'b0;
+      take_high    <= 1'b0;
+    end else begin
+      lower_on_bus <= stream_valid && !lower_on_bus;
+      take         <= (stream_valid || lower_on_bus) && (stream_valid ? in_store(stream_phi) : mine);
+      take_high    <= lower_on_bus;
+    end
 
   always_ff @(posedge clk)
-    if (half_valid && in_store) begin
-      write_address <= {half_slot, half_high, local_column[4:0]};
+    if (stream_valid) begin
+      mine         <= in_store(stream_phi);
+      local_column <= 5'(stream_phi + COLUMN_OFFSET);
+      slot_held    <= stream_slot;
+    end
+
+  // register the half column next to the banks
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_enable <= 1'b0;
+    else     write_enable <= take;
+
+  always_ff @(posedge clk)
+    if (take) begin
+      write_address <= {slot_held, take_high, local_column};
       write_rows    <= half_rows;
     end
 

@@ -58,6 +58,8 @@ module core_top
 
   // column stream
   logic [LANES*ET_W-1:0] col_et;
+  logic [SECTORS-1:0]    engine_col_valid;
+  logic                  finder_col_valid;
   logic [11:0]           frame_mult;
   logic [LANES-1:0]      frame_lane_error;
   logic [STAMP_W-1:0]    frame_stamp;
@@ -84,6 +86,8 @@ module core_top
     .status_stamp       (status_stamp),
     .status_stamp_valid (status_stamp_valid),
     .col_valid          (col_valid),
+    .engine_col_valid   (engine_col_valid),
+    .finder_col_valid   (finder_col_valid),
     .col_phi            (col_phi),
     .col_et             (col_et),
     .col_raw            (col_raw),
@@ -120,7 +124,7 @@ module core_top
   seed_unit seeds (
     .clk             (clk),
     .rst             (rst),
-    .col_valid       (col_valid),
+    .col_valid       (finder_col_valid),
     .col_phi         (col_phi),
     .col_et          (col_et),
     .frame_start     (frame_start),
@@ -153,7 +157,7 @@ module core_top
   cone_engines engines (
     .clk              (clk),
     .rst              (rst),
-    .col_valid        (col_valid),
+    .col_valid        (engine_col_valid),
     .col_phi          (col_phi),
     .col_et           (col_et),
     .frame_start      (frame_start),

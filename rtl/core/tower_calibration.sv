@@ -15,8 +15,10 @@ module tower_calibration
   input  logic [STAMP_W-1:0]         status_stamp,
   input  logic                       status_stamp_valid,
 
-  // column stream
+  // column stream, with copies of col_valid for the engines and the finder
   output logic                       col_valid,
+  output logic [SECTORS-1:0]         engine_col_valid,
+  output logic                       finder_col_valid,
   output logic [PHI_W-1:0]           col_phi,
   output logic [LANES*ET_W-1:0]      col_et,
   output logic [LANES*RAW_W-1:0]     col_raw,
@@ -45,7 +47,9 @@ module tower_calibration
   output logic                       switch_pending
 );
 
-  localparam int PAIRS = LANES / 2;
+  localparam int PAIRS       = LANES / 2;
+  localparam int LANE_GROUPS = 8;
+  localparam int GROUP_LANES = LANES / LANE_GROUPS;
 
   // register a valid slot
   logic                   in_valid;
@@ -224,24 +228,51 @@ module tower_calibration
           table_rdata <= read_group[group*CAL_W +: CAL_W];
   end
 
-  // delay the valids
-  logic [2:0] tower_pipe;
-  logic [2:0] end_pipe;
-  logic [5:0] phi_pipe [1:3];
+  // Delay the valids. The first and third stages load the table entries and
+  // the raw words of every lane, so each group of four lanes has its own
+  // copy of them, and the engines and the finder have their own copies of
+  // col_valid. The keep attribute stops synthesis from merging the copies.
+  logic [2:0]             tower_pipe;
+  logic [2:0]             end_pipe;
+  logic [5:0]             phi_pipe [1:3];
+  logic [LANE_GROUPS-1:0] entry_load;
+  logic [LANE_GROUPS-1:0] raw_load;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tower_pipe <= '0;
       end_pipe   <= '0;
-      col_valid  <= 1'b0;
       frame_end  <= 1'b0;
     end else begin
       tower_pipe <= {tower_pipe[1:0], is_tower};
       end_pipe   <= {end_pipe[1:0], is_crc};
-      col_valid  <= tower_pipe[2];
       frame_end  <= end_pipe[2];
     end
   end
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) col_valid <= 1'b0;
+    else     col_valid <= tower_pipe[2];
+
+  for (genvar group = 0; group < LANE_GROUPS; group++) begin : g_group_valid
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) entry_load[group] <= 1'b0;
+      else     entry_load[group] <= is_tower;
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) raw_load[group] <= 1'b0;
+      else     raw_load[group] <= tower_pipe[1];
+  end
+
+  for (genvar engine = 0; engine < SECTORS; engine++) begin : g_engine_valid
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) engine_col_valid[engine] <= 1'b0;
+      else     engine_col_valid[engine] <= tower_pipe[2];
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) finder_col_valid <= 1'b0;
+    else     finder_col_valid <= tower_pipe[2];
 
   always_ff @(posedge clk) begin
     phi_pipe[1] <= tower;
@@ -255,13 +286,12 @@ module tower_calibration
   logic [LANES*RAW_W-1:0] raw_hold;
 
   always_ff @(posedge clk) begin
-    if (tower_pipe[0]) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        entry[(2*pair)*CAL_W   +: CAL_W] <= entry_even[pair*CAL_W +: CAL_W];
-        entry[(2*pair+1)*CAL_W +: CAL_W] <= entry_odd[pair*CAL_W +: CAL_W];
+    for (int lane = 0; lane < LANES; lane++)
+      if (entry_load[lane / GROUP_LANES]) begin
+        entry[lane*CAL_W +: CAL_W] <= lane[0] ? entry_odd[(lane/2)*CAL_W +: CAL_W]
+                                              : entry_even[(lane/2)*CAL_W +: CAL_W];
+        raw_hold[lane*RAW_W +: RAW_W] <= in_word[lane*RAW_W +: RAW_W];
       end
-      raw_hold <= in_word;
-    end
   end
 
   // subtract the pedestal and apply the mask
@@ -297,8 +327,9 @@ module tower_calibration
   end
 
   always_ff @(posedge clk) begin
-    if (tower_pipe[2])
-      col_raw <= raw_hold;
+    for (int lane = 0; lane < LANES; lane++)
+      if (raw_load[lane / GROUP_LANES])
+        col_raw[lane*RAW_W +: RAW_W] <= raw_hold[lane*RAW_W +: RAW_W];
   end
 
   // hold the frame end information

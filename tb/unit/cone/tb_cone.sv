@@ -45,7 +45,7 @@ module tb_cone;
   logic [31:0]           reg_rdata;
   logic                  reg_err;
 
-  cone_engines dut (.*);
+  cone_engines dut (.*, .col_valid({SECTORS{col_valid}}));
 
   // frames under test
   logic [ET_W-1:0]   tower [MAX_FRAMES][ETA_ROWS][64];

@@ -53,7 +53,7 @@ module tb_cone_seed;
   logic [31:0]           reg_rdata;
   logic                  reg_err;
 
-  cone_engines dut (.*);
+  cone_engines dut (.*, .col_valid({SECTORS{col_valid}}));
 
   seed_unit seeds (
     .clk             (clk),

@@ -26,6 +26,8 @@ module tb_core_vectors;
   logic [STAMP_W-1:0]     status_stamp = '0;
   logic                   status_stamp_valid = 1'b0;
   logic                   col_valid;
+  logic [SECTORS-1:0]     engine_col_valid;
+  logic                   finder_col_valid;
   logic [PHI_W-1:0]       col_phi;
   logic [LANES*ET_W-1:0]  col_et;
   logic [LANES*RAW_W-1:0] col_raw;

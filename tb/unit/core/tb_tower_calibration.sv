@@ -18,6 +18,8 @@ module tb_tower_calibration;
   logic                   status_stamp_valid = 1'b0;
 
   logic                   col_valid;
+  logic [SECTORS-1:0]     engine_col_valid;
+  logic                   finder_col_valid;
   logic [PHI_W-1:0]       col_phi;
   logic [LANES*ET_W-1:0]  col_et;
   logic [LANES*RAW_W-1:0] col_raw;
@@ -98,6 +100,7 @@ module tb_tower_calibration;
   always @(posedge clk) begin
     if (!rst) begin
       check(active_buffer == exp_active && switch_pending == exp_pending, "buffer status");
+      check(engine_col_valid == {SECTORS{col_valid}} && finder_col_valid == col_valid, "col_valid copies");
       if (frame_start) begin
         check(frame_slot == exp_slot, $sformatf("frame slot %0d, expected %0d", frame_slot, exp_slot));
         check(frame_bunch == sent_bunch[check_index % 4], "bunch counter");
