@@ -81,11 +81,12 @@ Bit *s* of ``col_valid`` goes to store *s* and loads quarter *s* of the half
 register (banks 4 *s* to 4 *s* + 3). Each store follows the halves on the
 bus by itself, from its bit of ``col_valid``, the column's phi and the frame
 slot, and decides one cycle ahead whether the next half is its own. The
-enable of its half register is therefore a register. Quarter *s* selects
-the upper rows for the next cycle by a flag that the lower rows are on the
-bus, formed from the same bit. Synthesis shares that flag with store *s*,
-which forms the same one, so each bit of ``col_valid`` and each flag drive
-one quarter and one store.
+enable of its half register is therefore a register. Quarter *s* takes the
+upper rows in the next cycle by a flag that the lower rows are on the bus,
+formed from the same bit, so its enable is one LUT of two registers that
+drives 64 flip-flops. Synthesis shares that flag with store *s*, which forms
+the same one, so each bit of ``col_valid`` and each flag drive one quarter
+and one store.
 
 The banks have no read-during-write logic (``no_rw_check``). Reads and writes
 always address different frame slots, because a slot is read only after its
@@ -287,7 +288,11 @@ register of engine 0, with 4.15 ns of its 7.25 ns in one route. The row test
 of the 42 neighbours is the largest block of an engine. With the wait for
 ``frame_end`` (commit b96b49a) the four engines reached 138.68 MHz out of
 context with the same commands, and the slowest path then is the candidate
-pick of engine 0.
+pick of engine 0. With the copies of the load, the phase and ``col_valid``
+(commit 63e9094) they reach 134.95 MHz on the default placer seed and
+137.16 MHz on seed 2, against 138.68 and 129.23 MHz just before, with 21,635
+TRELLIS_COMB and 7,833 flip-flops. The run record gives the nets before and
+after.
 
 Verification
 ------------

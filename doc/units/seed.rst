@@ -526,8 +526,11 @@ against 90.8 and 93.4 MHz with the three-way pick. The pick loop no longer
 sets the limit. The worst paths of that run lie in the cap's merge (9.52
 ns) and in the tables' compare stage, where a half is compared with the
 half being merged and its places are formed (10.14 ns), and routing takes
-about four fifths of both. The run record Seed unit out of context gives
-every run and its paths.
+about four fifths of both. With one copy of the settle's load per sector
+and the finder's registered enable (commit cd56f92), placer seeds 1 and 2
+reach 95.96 and 104.74 MHz with 21,167 TRELLIS_COMB and 7,944 flip-flops,
+within the spread of the placer. The run record Seed unit out of context
+gives every run and its paths.
 
 Registers
 ---------

@@ -191,8 +191,9 @@ module cone_engines
   // whole column, and each registers the halves next to its own banks.
   // Copy q of col_valid loads quarter q of the half register and tells
   // store q when a column comes. Each quarter keeps its own flag that the
-  // lower rows are on the bus, so that no LUT output selects its 64 rows.
-  // Synthesis shares that flag with store q, which forms the same one.
+  // lower rows are on the bus, so that the enable of its 64 rows depends on
+  // two registers of its own. Synthesis shares that flag with store q, which
+  // forms the same one.
   logic [SECTORS-1:0]   lower_sent;
   logic [1:0]           current_slot;
   logic [16*ET_W-1:0]   half_rows;

@@ -119,3 +119,37 @@ Info: Max frequency for clock 'clk': 122.55 MHz (PASS at 120.00 MHz)
 ```
 
 The engines now pick in the `settle_done` cycle as before. The settled entries stay valid until `engines_done`, and the candidate is held until the first round loads it, so only the controller waits. The slowest path of the unit is then the candidate pick of engine 0 (taken mask, lowest set bit and rank mux, 7.2 ns), as in one engine alone. The counts are the whole-unit figures of this commit, which has grown since the table above (6,540 flip-flops then). Only the default seed was run, and hold was not reviewed.
+
+## Copies of the wide control nets
+
+The sign-off record of the whole image (Timing sign-off flow on the whole image, section Other nets that span the die) found the round load of the engines to be one LUT output with 1,183 users across the die and a worst arrival of 14.38 ns, longer than the core period. Next to it were the eta-offset load (840 users, one register after synthesis merged the four engines' copies), the phase counter (172 to 174 users per bit), the half-column select (257 users) and `col_valid` (1,130 users). The changes keep every cycle count and give each engine its own copy of these nets:
+
+- The load of phase 8 is decided one cycle ahead, in the start cycle or in phase 7, from the candidate flags that the engines will hold after their pick, and registered once for the controller and once per engine.
+- Each engine has its own phase counter, eta-offset load and stage s2 read slot, with `keep`. Synthesis had merged the four read-slot registers as well. The controller's own phase register is still shared with the copy of engine 3.
+- `col_valid` comes in four copies. Copy *q* loads quarter *q* of the half-column register and goes to store *q*, which follows the halves on the bus itself and decides one cycle ahead whether the next half is its own. Its 265-flip-flop enable is then a register.
+
+Both designs were placed and routed with `make ooc-cone` (default placer seed) and by hand with the same options and `--seed 2`. nextpnr was called through a wrapper that added `--write`, so that `scripts/wide_nets.py` could read the routed design. The RTL is `ba9c1fa` before and `63e9094` after.
+
+| RTL | Placer seed | Fmax routed | TRELLIS_COMB | TRELLIS_FF | LUT4 (Yosys) | CCU2C | DP16KD | Place and route |
+|---|---|---|---|---|---|---|---|---|
+| `ba9c1fa` | default | 138.68 MHz | 21,591 | 7,601 | 13,893 | 2,388 | 64 | 198 s |
+| `ba9c1fa` | 2 | 129.23 MHz | 21,591 | 7,601 | 13,893 | 2,388 | 64 | 269 s |
+| `63e9094` | default | 134.95 MHz | 21,635 | 7,833 | 13,937 | 2,388 | 64 | 202 s |
+| `63e9094` | 2 | 137.16 MHz | 21,635 | 7,833 | 13,937 | 2,388 | 64 | 270 s |
+
+The unit meets 120 MHz before and after on both seeds. The change of Fmax lies within the spread between the two seeds, and the worst paths are the same kind as before: the candidate pick (7.21 and 7.74 ns before on the two seeds, 7.29 ns after on seed 2) and, on the default seed after the change, the candidate eta through a neighbour subtractor into the relevance register, 7.41 ns with 3.87 ns in the route of `cand_eta`. The 232 more flip-flops are the copies (about 60) and the column index and round fields of the six pipeline stages, which synthesis had shared between the four engines while they had one phase counter and one load (about 170).
+
+`scripts/wide_nets.py` on the routed designs of the default seed (users, box span in tiles, worst arrival):
+
+| Net before | Users | Span | Arrival (ns) | Nets after | Users | Span | Arrival (ns) |
+|---|---|---|---|---|---|---|---|
+| `load` (LUT) | 1,271 | 147 | 6.44 | `engine_load[s]` | 320 each | 71 to 99 | 3.25 to 4.18 |
+| `g_engine[0].u_engine.load_rows` (all engines) | 840 | 153 | 3.49 | `load_rows` of each engine | 210 each | 53 to 62 | 2.13 to 2.61 |
+| `phase[0]` to `phase[3]` | 172 to 174 | 150 | 1.60 to 2.23 | `engine_phase` (16 bits) | 43 to 48 | 61 to 89 | 0.97 to 2.24 |
+| `g_engine[0].u_engine.s2_read_slot` (all engines) | 64 | 118, 119 | 3.88, 3.98 | `s2_read_slot` of each engine | 16 each | 80 to 102 | 2.88 to 3.31 |
+| half-column enable (LUT) | 257 | 66 | 4.25 | one LUT per quarter | 64 each | 35 to 49 | 2.56 to 3.55 |
+| store write enables (four LUTs) | 265 each | 64 to 94 | 4.83 to 5.75 | `u_store.take` | 265 each | 78 to 103 | 2.77 to 3.22 |
+
+Out of context the banks are not locked, so a store's registers spread over wherever the placer put its 16 banks, and the spans of the store nets say little about the floorplanned image. Every arrival of these nets dropped, most of all those that were LUT outputs.
+
+Not checked: the whole image was not placed and routed with these changes, so their effect on the core clock there, where the load arrived after 14.38 ns, is not measured. The input ports (the settled seeds, the column stream and the copies of `col_valid`) are not timed out of context. Hold was not reviewed. `unit-cone`, `unit-cone-seed` and `unit-core` pass on `63e9094`.

@@ -82,3 +82,38 @@ These runs time the units alone on seed 1 only, with their ports unplaced.
 Hold is not reported by nextpnr in out-of-context mode. `decision_output` and
 the register decoder were not timed alone, and the bx half of the decision
 FIFO is left to the full-device run.
+
+## Calibration: copies of the lane valids
+
+In the sign-off record of the whole image (Timing sign-off flow on the whole
+image, section Other nets that span the die) the first stage of the tower
+valid, `tower_pipe[0]`, loaded the table entries and raw words of all 32
+lanes (961 users) and spanned the calibration row, and `col_valid` fed
+1,130 flip-flops of the seed finder and the engines across the die. The
+first and third stages of the valid now load their lanes in eight copies,
+one per group of four lanes, and `col_valid` has four copies for the
+engines and one for the finder, each with `keep`. No cycle moves.
+
+`make ooc-core` on `ba9c1fa` and on `63e9094`, with nextpnr called through a
+wrapper that added `--write` and `--detailed-timing-report` for
+`scripts/wide_nets.py`:
+
+| Calibration | Fmax (MHz) | LUT4 | CCU2C | COMB | FF | DP16KD | MULT18X18D | nextpnr time |
+|---|---|---|---|---|---|---|---|---|
+| `ba9c1fa` | 136.39 | 707 | 198 | 1,241 | 3,160 | 16 | 32 | 38 s |
+| `63e9094` | 141.28 | 707 | 201 | 1,251 | 3,179 | 16 | 32 | 40 s |
+
+The worst path is still the table read-back from the RAM output (7.08 ns,
+4.64 of it logic). `jet_merge` is unchanged and gave the same 154.23 MHz.
+The lane valids before and after, from `scripts/wide_nets.py`:
+
+| Net | Users | Span (tiles) | Worst arrival (ns) |
+|---|---|---|---|
+| `tower_pipe[0]` before | 961 | 59 | 2.58 |
+| `tower_pipe[2]` before | 385 | 59 | 2.57 |
+| `entry_load[0..7]` after | 120 or 121 each | 19 to 34 | 1.88 to 2.32 |
+| `raw_load[0..7]` after | 48 to 54 each | 15 to 26 | 1.63 to 2.05 |
+
+Out of context the multipliers are not locked lane by lane, so the spans
+are shorter than in the floorplanned image. The copies of `col_valid` leave
+the unit through ports and are not timed here.

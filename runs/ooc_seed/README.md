@@ -237,3 +237,41 @@ The unit grew from 15,961 to about 21,100 TRELLIS_COMB. The settle alone synthes
 - The whole image was not placed and routed with the new unit, so its effect on the full-device timing and routing congestion is not known.
 - Placer seeds 3 and 4 were placed and routed on the netlist of run 8 afterwards and gave 97.78 and 101.26 MHz. Their worst paths lie in the settle's test stage, from the count of the members of sector 0 to the interface write enables (10.23 ns, 7.78 ns of it routing), and in the tables' compare stage (9.88 ns). Placer seed 5 was not run.
 - The area of the settle was not cut again. Ordering the late list with the tables' own comparators after column 63 would save the 56 comparators but add two cycles, which the engines' release (no cycle to spare) does not allow.
+
+## Copies of the settle's load and a registered finder enable
+
+The sign-off record of the whole image (Timing sign-off flow on the whole image, section Other nets that span the die) lists two nets of this unit. The settle's load reached the interface registers in seven copies, one per bit group (seed index modulo 7), so every copy drove entries of all four sectors and spanned the die, with worst arrivals of 8.3 to 9.3 ns. In the finder the enable that keeps the flags of column 0 (`decide && new_second`) was a LUT in front of 97 flip-flops, with a worst arrival of 10.36 ns.
+
+The load now has one copy per sector, for the entries that the engine of that sector reads, and one for the settle itself. The finder's enable is a register loaded with column 1 (`take_zero`), equal in every cycle to the LUT it replaces. Neither change moves a cycle: `latency-seed` gives 33 and 34 cycles against its limit of 34, as before, and `unit-seed` and `unit-cone-seed` pass.
+
+Each placer seed was run alone with `make ooc-seed OOC_SEED_SEEDS=n`, through a wrapper that added `--write` and `--detailed-timing-report` so that `scripts/wide_nets.py` could read the routed design and its arrivals. The RTL is `ba9c1fa` before and `cd56f92` after.
+
+| RTL | Placer seed | Fmax routed | TRELLIS_COMB | TRELLIS_FF | LUT4 (Yosys) | CCU2C | Place and route |
+|---|---|---|---|---|---|---|---|
+| `ba9c1fa` | 1 | 104.99 MHz | 21,164 | 7,946 | 12,538 | 3,216 | 176 s |
+| `ba9c1fa` | 2 | 98.63 MHz | 21,164 | 7,946 | 12,538 | 3,216 | 150 s |
+| `cd56f92` | 1 | 95.96 MHz | 21,167 | 7,944 | 12,541 | 3,216 | 189 s |
+| `cd56f92` | 2 | 104.74 MHz | 21,167 | 7,944 | 12,541 | 3,216 | 182 s |
+
+The figures before repeat those of run 8 above. Both RTL versions miss 120 MHz on both seeds, and the change of Fmax lies within the spread of the placer, which earlier runs put at about 10 %. The worst paths are of the kinds recorded before, none of them on the changed nets:
+
+```
+ba9c1fa, seed 1   column_cap.key_valid -> column_cap.out_pair_et     9.52 ns, 7.94 of it routing
+ba9c1fa, seed 2   tables.column_now -> tables.m_low                  10.14 ns, 8.32 of it routing
+cd56f92, seed 1   settle.zero_count -> settle.rank_base              10.42 ns, 8.48 of it routing
+cd56f92, seed 2   tables.column_now -> tables.m_up                   9.55 ns, 7.28 of it routing
+```
+
+`scripts/wide_nets.py` on the routed designs (users, box span in tiles, worst arrival, seed 1 and seed 2):
+
+| Nets | Users | Span | Arrival (ns) |
+|---|---|---|---|
+| `settle.load_copy[0..6]` before | 264 each | 84 to 102 and 76 to 94 | 4.41 to 7.72 and 5.43 to 9.06 |
+| `settle.load_copy[0..2]` after, sectors 0 to 2 | 462 each | 50 to 58 and 36 to 39 | 3.73 to 4.65 and 3.25 to 4.31 |
+| `settle.load_copy[3]` after, sector 3 | 462 | 92 and 99 | 6.13 and 5.49 |
+| `finder.new_second_LUT4_C_Z[1]` before (LUT) | 97 | 48 and 47 | 5.18 and 5.03 |
+| `finder.take_zero` after | 97 | 49 and 41 | 4.02 and 4.49 |
+
+The copies of sectors 0 to 2 drive more flip-flops than the bit-group copies did but span about half as far. The sector 3 entries are loaded from the work table and still spread, out of context, over most of the unit. In the whole image the engines pull each sector's entries towards themselves, which this run cannot show. The settle's own copy of the load (216 users, span 100 and 95) was not changed.
+
+Not checked: the whole image was not placed and routed with these changes, and the input ports are not timed out of context. Hold was not reviewed.
