@@ -291,7 +291,8 @@ in Icarus too. Each prints its progress and ends with a pass line.
        zero lanes, table read-back, refused writes to the active buffer and
        while a switch is pending, a switch mid-frame, a switch in the
        ``frame_start`` cycle, frame slots wrapping, slow and fast slot rates,
-       a reset between frames
+       a reset between frames, and the copies of ``col_valid`` equal to it in
+       every cycle
    * - ``tb_jet_merge``
      - 25 frames against a reference in the testbench: empty and 56-jet
        frames, random energy scales with saturation, the cone-Et clamp, ties
