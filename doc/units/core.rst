@@ -69,6 +69,16 @@ shown below.
    * - 5
      - ``col_valid``, ``col_et`` = product >> 5, ``col_raw``
 
+The valid that registers the table entries and raw words in cycle 2, and
+the one that loads ``col_raw`` for cycle 5, are kept in eight copies each,
+one per group of four lanes. ``col_valid`` has four more copies for the
+cone engines (``engine_col_valid``) and one for the seed finder
+(``finder_col_valid``), asserted in the same cycle. ``core_top`` drives the
+event buffer from ``col_valid`` itself. All copies carry ``keep`` so that
+synthesis does not merge them. They split nets of 961 and 1,130 users that
+spanned the calibration row and the die in the sign-off run of the whole
+image.
+
 Each of the 16 block RAMs serves one lane pair. It holds 256 entries at
 ``{lane[0], buffer, tower[5:0]}``. Port B reads the odd lane in every tower
 cycle. Port A reads the even lane in a tower cycle and serves the register
@@ -317,7 +327,8 @@ in Icarus too. Each prints its progress and ends with a pass line.
        zero lanes, table read-back, refused writes to the active buffer and
        while a switch is pending, a switch mid-frame, a switch in the
        ``frame_start`` cycle, frame slots wrapping, slow and fast slot rates,
-       a reset between frames
+       a reset between frames, and the copies of ``col_valid`` equal to it in
+       every cycle
    * - ``tb_jet_merge``
      - 25 frames against a reference in the testbench: empty and 56-jet
        frames, random energy scales with saturation, the cone-Et clamp, ties

@@ -136,7 +136,9 @@ itself, which passes every candidate that beats its own column, so that its
 kept flags go through the same logic. Column 0 leaves before column 63 so
 that the three columns that follow each other closest in the tables (62, 0
 and 63) never send two columns of one table through the table pipeline back
-to back.
+to back. The enable that keeps the flags of column 0 is registered when
+column 1 arrives, in the same cycle as the newest column, so it is a
+register and not a LUT in front of 97 flip-flops.
 
 The finder relies on two rules of the column stream. Columns come at least
 two cycles apart, and column 0 of the next frame comes at least three cycles
@@ -386,6 +388,9 @@ column spacing of the stream, and it keeps the rows that the settle reads in
 its first three cycles from being read before they are written. It loads
 sector 3 into the interface registers, clears the
 other entries and then writes the entries of sectors 0 to 2 group by group.
+The take is decided a cycle ahead and registered in five copies, one for
+the interface registers of each sector, which the engine of that sector
+reads, and one for the settle itself.
 The interface registers are therefore also the work registers of the settle,
 and the unit holds two frames: one on the interface and one in the tables.
 The outputs are valid from ``settle_done`` until ``engines_done``. Between
@@ -521,8 +526,11 @@ against 90.8 and 93.4 MHz with the three-way pick. The pick loop no longer
 sets the limit. The worst paths of that run lie in the cap's merge (9.52
 ns) and in the tables' compare stage, where a half is compared with the
 half being merged and its places are formed (10.14 ns), and routing takes
-about four fifths of both. The run record Seed unit out of context gives
-every run and its paths.
+about four fifths of both. With one copy of the settle's load per sector
+and the finder's registered enable (commit cd56f92), placer seeds 1 and 2
+reach 95.96 and 104.74 MHz with 21,167 TRELLIS_COMB and 7,944 flip-flops,
+within the spread of the placer. The run record Seed unit out of context
+gives every run and its paths.
 
 Registers
 ---------

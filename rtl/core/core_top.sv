@@ -64,6 +64,8 @@ module core_top
 
   // column stream
   logic [LANES*ET_W-1:0] col_et;
+  logic [SECTORS-1:0]    engine_col_valid;
+  logic                  finder_col_valid;
   logic [11:0]           frame_mult;
   logic [LANES-1:0]      frame_lane_error;
   logic [STAMP_W-1:0]    frame_stamp;
@@ -90,6 +92,8 @@ module core_top
     .status_stamp       (status_stamp),
     .status_stamp_valid (status_stamp_valid),
     .col_valid          (col_valid),
+    .engine_col_valid   (engine_col_valid),
+    .finder_col_valid   (finder_col_valid),
     .col_phi            (col_phi),
     .col_et             (col_et),
     .col_raw            (col_raw),
@@ -126,7 +130,7 @@ module core_top
   seed_unit seeds (
     .clk             (clk),
     .rst             (seed_rst),
-    .col_valid       (col_valid),
+    .col_valid       (finder_col_valid),
     .col_phi         (col_phi),
     .col_et          (col_et),
     .frame_start     (frame_start),
@@ -160,7 +164,7 @@ module core_top
     .clk              (clk),
     .rst              (control_rst),
     .engine_rst       (engine_rst),
-    .col_valid        (col_valid),
+    .col_valid        (engine_col_valid),
     .col_phi          (col_phi),
     .col_et           (col_et),
     .frame_start      (frame_start),
