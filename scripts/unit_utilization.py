@@ -18,10 +18,10 @@ UNITS = [
     ("Cone engine (with the seed unit)", 22000, 16, 48, [r"core\.engines\.", r"core\.seeds\."]),
     ("Merge, sort, threshold", 3500, 2, 4, [r"core\.merge\."]),
     ("Fixed-latency decision output", 1000, 0, 0, [r"decisions\."]),
-    ("Event buffer, 16 events", 2500, 24, 0, [r"core\.event_buffer\.", r"event_buffer\."]),
+    ("Event buffer, 16 events", 2500, 24, 0, [r"buffer\."]),
     ("Ethernet readout and registers", 4000, 8, 0,
-     [r"system\.(transport|registers|receiver|receive_fifo|fifo_read_reset|\w+_bridge|accept)", r"rgmii\.",
-      r"core\.registers\.", r"flash"]),
+     [r"system\.(network|transport|registers|receiver|receive_fifo|fifo_read_reset|\w+_bridge|accept)",
+      r"rgmii\.", r"readout\.", r"core\.registers\.", r"flash"]),
     ("Clocking, link monitors", 2000, 4, 0,
      [r"clocks\.", r"system\.", r"crossings\.", r"busy_sync\."]),
 ]

@@ -941,7 +941,6 @@ module tb_event_buffer;
                                                     offset, slot, dut.core.state[slot]));
       @(posedge bx_clk) #1;
       bx_rst <= 1'b0;
-      latency_now = 1;
       repeat (20) @(posedge core_clk) #1;
       check(int'(decision_lost) == lost_before + 1,
             $sformatf("bx reset %0d cycles from the write: DECISION_LOST moved by %0d", offset,

@@ -206,7 +206,7 @@ module tb_jet_top;
     register_access(1'b0, 16'h4102, 32'h0, value, status);
     check("right lane register through the bridge", status == 0 && value == 32'h0000_0005);
 
-    // Reset core and both sides together, then find each unit's registers at their reset values
+    // Reset core and both sides together, then read the kept core settings and the lane defaults
     register_access(1'b1, 16'h0010, 32'h0000_000E, value, status);
     check("soft reset of core, sclk_l and sclk_r", status == 0);
     value = 32'hF;
@@ -214,9 +214,9 @@ module tb_jet_top;
       register_access(1'b0, 16'h0011, 32'h0, value, status);
     check("core, sclk_l and sclk_r released", status == 0 && value[3:1] == 3'd0);
     register_access(1'b0, 16'h1018, 32'h0, value, status);
-    check("jet count threshold back to 0", status == 0 && value == 32'h0);
+    check("jet count threshold kept through the reset", status == 0 && value == 32'h0000_1234);
     register_access(1'b0, 16'h1000, 32'h0, value, status);
-    check("seed threshold back to 20", status == 0 && value == 32'd20);
+    check("seed threshold still at its power-up 20", status == 0 && value == 32'd20);
     register_access(1'b0, 16'h1100, 32'h0, value, status);
     check("cone status read", status == 0);
     register_access(1'b0, 16'h5008, 32'h0, value, status);

@@ -1,0 +1,81 @@
+# Whole image with every unit, seeds 4 and 3
+
+`make full-seeds SEEDS="4 3" FULL_JOBS=2 PNR_THREADS=3` ran on `ba9c1fa`, the first commit whose
+image holds every unit of the requirements' table: the event buffer, the readout, the ARP, IPv4
+and UDP stack, the flash controller, the registered deskew and the two-list settle. Neither seed
+routed. Both runs were stopped by hand after 7 and 10 router iterations, once the overuse had
+passed its low point and was rising again.
+
+## Fill
+
+Synthesis gives 50,899 LUT4, 44,915 flip-flops, 132 DP16KD and 37 MULT18X18D. After packing the
+image takes 79,437 of the device's 83,640 logic cells (95.0 %). By unit, from
+`scripts/unit_utilization.py` on the placed design of seed 4, beside the estimates of the
+requirements' units table:
+
+| Unit | Logic cells | of which LUT4 | FF | DP16KD | MULT18X18D | LUTs (estimate) | RAMs (estimate) |
+|---|---|---|---|---|---|---|---|
+| Lane receiver, training, deskew | 15,235 | 11,009 | 12,441 | 0 | 1 | 9,600 | 0 |
+| Tower calibration | 1,375 | 843 | 3,294 | 16 | 32 | 3,800 | 16 |
+| Tiled tower store, 1Kx18 banks | 6 | 6 | 1,060 | 64 | 0 | 4,000 | 64 |
+| Cone engine (with the seed unit) | 42,139 | 25,819 | 14,134 | 15 | 0 | 22,000 | 16 |
+| Merge, sort, threshold | 7,337 | 3,743 | 4,482 | 2 | 4 | 3,500 | 2 |
+| Fixed-latency decision output | 686 | 376 | 292 | 0 | 0 | 1,000 | 0 |
+| Event buffer, 16 events | 3,907 | 3,151 | 2,020 | 28 | 0 | 2,500 | 24 |
+| Ethernet readout and registers | 7,997 | 5,533 | 6,685 | 7 | 0 | 4,000 | 8 |
+| Clocking, link monitors | 703 | 419 | 507 | 0 | 0 | 2,000 | 4 |
+| Top level, not in a unit | 52 | 2 | 0 | 0 | 0 | | |
+| Total | 79,437 | 50,901 | 44,915 | 132 | 37 | 52,400 | 134 |
+
+Cells are assigned by the instance path in their names, and nextpnr's renamed carry halves take
+the unit of a net or of their neighbours, so the split between neighbouring units is
+approximate. The script gave the event buffer, the readout and the network stack no unit before
+this run and was corrected for it.
+
+## Placement
+
+| Seed | Placement | core | sclk_l | sclk_r | sys | rx | bx |
+|---|---|---|---|---|---|---|---|
+| 4 | 23 min 36 s (HeAP 752 s, SA 636 s) | 68.64 | 94.98 | 97.17 | 86.22 | 172.18 | 73.34 |
+| 3 | 30 min 14 s (HeAP 1,008 s, SA 780 s) | 74.50 | 119.47 | 82.71 | 91.27 | 170.36 | 71.36 |
+
+The figures are nextpnr's estimates after placement in MHz, against 90.19 (core), 120.25
+(sclk_l, sclk_r), 125 (sys, rx) and 40.08 (bx).
+
+## Routing
+
+router2 with `router2/currCongWeightMult=1.1` on three threads, each iteration taking 8 to 12
+minutes on a machine shared with other runs:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Seed 4, overused wires | 133,129 | 107,718 | 94,673 | 88,786 | 86,981 | 88,159 | 90,847 | | | |
+| Seed 3, overused wires | 133,139 | 106,401 | 90,572 | 83,791 | 80,371 | 80,451 | 81,858 | 85,231 | 89,162 | 93,047 |
+
+The image of `e4ef85e`, at about 57,400 logic cells, routed on seed 4 at iteration 106
+(`runs/full_pnr_signoff/`). At 95 % fill the overuse never fell below
+80,000, so these runs were stopped rather than left to the 90-minute limit. No timing, hold or
+crossing record was made, because nextpnr wrote no routed design.
+
+![Placement of the whole image, seed 4](placement_seed4.png)
+
+![Placement of the whole image, seed 3](placement_seed3.png)
+
+The colours are those of `runs/full_pnr_signoff/`. The event buffer, readout, network stack and
+flash controller are drawn grey.
+
+## Cause and what follows
+
+The image does not fit the device with room to route. The cone engines with the seed unit take
+42,139 cells against the 22,000 LUTs of the requirements' estimate, the readout and registers
+7,997 against 4,000, the merge 7,337 against 3,500 and the lane sides with the deskew 15,235
+against 9,600. The reset trees and the copies of the die-spanning nets merged after this run
+change the netlist by a few hundred cells and cannot change the outcome. Closing the image needs
+the logic use brought down by several thousand cells, with the seed unit (not in the
+requirements' table) and the engines' carry-chain compares the largest parts, before the timing
+fixes can be judged on a routed design.
+
+## Not checked
+
+Seeds 1 and 2 were not run, because the two that ran show the cause. The timing summary, the
+crossing report with clock arrivals and the hold check need a routed design and were not made.
