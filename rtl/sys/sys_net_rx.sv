@@ -55,7 +55,9 @@ module sys_net_rx (
   end
 
   // Place each byte: count its offset and decode the fields it belongs to into registered flags
-  // Decoding a stage ahead keeps the wide offset compares off the field registers' enables.
+  // Decoding a stage ahead keeps the wide offset compares off the field registers' enables. The
+  // address bytes are compared here as well, because the byte select and compare in front of the
+  // match flags did not meet 166 MHz.
   logic [10:0] offset;
   logic [11:0] udp_end;
   logic        carries_udp;
@@ -63,8 +65,9 @@ module sys_net_rx (
   logic [7:0]  placed_byte;
   logic [10:0] placed_offset;
   logic [15:0] term;
-  logic [2:0]  mac_byte;
-  logic [1:0]  ip_byte;
+  logic [7:0][7:0] mac_bytes;
+  logic [3:0][7:0] ip_bytes;
+  logic        mac_byte_equal, ip_byte_equal, byte_all_ones;
   logic [7:0]  arp_expected;
   logic        at_start, in_mac, in_source, in_type;
   logic        at_ip, in_ip, in_total, at_fragment_high, at_fragment_low, at_protocol;
@@ -72,6 +75,10 @@ module sys_net_rx (
   logic        in_source_port, in_destination_port, in_udp_length, in_udp_checksum;
   logic        at_pseudo, in_udp_header, in_payload;
   logic        in_arp_fixed, in_arp_mac, in_arp_ip, at_arp_target, in_arp_target;
+
+  // Index the address bytes by the low offset bits
+  assign mac_bytes = {mac_address, 16'd0};
+  assign ip_bytes  = ip_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -82,8 +89,9 @@ module sys_net_rx (
       placed_byte         <= '0;
       placed_offset       <= '0;
       term                <= '0;
-      mac_byte            <= '0;
-      ip_byte             <= '0;
+      mac_byte_equal      <= 1'b0;
+      ip_byte_equal       <= 1'b0;
+      byte_all_ones       <= 1'b0;
       arp_expected        <= '0;
       at_start            <= 1'b0;
       in_mac              <= 1'b0;
@@ -122,8 +130,9 @@ module sys_net_rx (
       placed_byte         <= byte_in;
       placed_offset       <= offset;
       term                <= offset[0] ? {8'd0, byte_in} : {byte_in, 8'd0};
-      mac_byte            <= 3'(5 - offset[2:0]);
-      ip_byte             <= 2'd1 - offset[1:0];
+      mac_byte_equal      <= byte_in == mac_bytes[~offset[2:0]];
+      ip_byte_equal       <= byte_in == ip_bytes[{offset[1], !offset[0]}];
+      byte_all_ones       <= &byte_in;
       at_start            <= offset == 11'd0;
       in_mac              <= offset < 11'd6;
       in_source           <= offset >= 11'd6 && offset < 11'd12;
@@ -219,8 +228,8 @@ module sys_net_rx (
       if (placed_valid) begin
         // Ethernet header
         if (in_mac) begin
-          mac_match <= (at_start || mac_match) && placed_byte == mac_address[8 * mac_byte +: 8];
-          broadcast <= (at_start || broadcast) && placed_byte == 8'hFF;
+          mac_match <= (at_start || mac_match) && mac_byte_equal;
+          broadcast <= (at_start || broadcast) && byte_all_ones;
         end
         if (in_source) frame_source <= {frame_source[39:0], placed_byte};
         if (in_type)   frame_type <= {frame_type[7:0], placed_byte};
@@ -234,7 +243,7 @@ module sys_net_rx (
         if (at_protocol)      protocol <= placed_byte;
         if (in_source_ip)     frame_ip <= {frame_ip[23:0], placed_byte};
         if (in_destination_ip)
-          ip_match <= (at_destination_ip || ip_match) && placed_byte == ip_address[8 * ip_byte +: 8];
+          ip_match <= (at_destination_ip || ip_match) && ip_byte_equal;
 
         // UDP header
         if (in_source_port)      frame_port <= {frame_port[7:0], placed_byte};
@@ -255,7 +264,7 @@ module sys_net_rx (
         if (in_arp_mac)   arp_sender_mac <= {arp_sender_mac[39:0], placed_byte};
         if (in_arp_ip)    arp_sender_ip <= {arp_sender_ip[23:0], placed_byte};
         if (in_arp_target)
-          arp_target <= (at_arp_target || arp_target) && placed_byte == ip_address[8 * ip_byte +: 8];
+          arp_target <= (at_arp_target || arp_target) && ip_byte_equal;
       end
     end
   end
