@@ -179,6 +179,8 @@ module sys_net_rx (
   logic [15:0] frame_type;
   logic [7:0]  version_length;
   logic [15:0] total_length;
+  logic [16:0] length_needed;
+  logic [15:0] udp_length_expected;
   logic        fragment;
   logic [7:0]  protocol;
   logic [31:0] frame_ip;
@@ -202,6 +204,8 @@ module sys_net_rx (
       frame_type       <= '0;
       version_length   <= '0;
       total_length     <= '0;
+      length_needed    <= 17'd18;
+      udp_length_expected <= -16'd20;
       fragment         <= 1'b0;
       protocol         <= '0;
       frame_ip         <= '0;
@@ -237,7 +241,13 @@ module sys_net_rx (
         // IPv4 header and its checksum
         if (in_ip)            ip_sum <= (at_ip ? '0 : ip_sum) + 21'(term);
         if (at_ip)            version_length <= placed_byte;
-        if (in_total)         total_length <= {total_length[7:0], placed_byte};
+        // Form the lengths that the verdict compares with as the total length arrives, so that no
+        // adder sits in front of its compares at the end of the frame
+        if (in_total) begin
+          total_length        <= {total_length[7:0], placed_byte};
+          length_needed       <= 17'({total_length[7:0], placed_byte}) + 17'd18;
+          udp_length_expected <= {total_length[7:0], placed_byte} - 16'd20;
+        end
         if (at_fragment_high) fragment <= placed_byte[5:0] != 0;
         if (at_fragment_low && placed_byte != 0) fragment <= 1'b1;
         if (at_protocol)      protocol <= placed_byte;
@@ -324,8 +334,8 @@ module sys_net_rx (
       to_board_arp    <= (mac_match || broadcast) && frame_type == ETHERTYPE_ARP && arp_fixed && arp_target &&
                          frame_bytes >= 12'd46;
       header_ok       <= version_length == 8'h45 && !fragment && ip_match && total_length >= 16'd20;
-      length_ok       <= 17'(total_length) + 17'd18 <= 17'(frame_bytes);
-      udp_length_ok   <= udp_length >= 16'd8 && udp_length + 16'd20 == total_length;
+      length_ok       <= length_needed <= 17'(frame_bytes);
+      udp_length_ok   <= udp_length >= 16'd8 && udp_length == udp_length_expected;
       udp_to_port     <= protocol == IP_PROTOCOL_UDP && destination_port == PORT_TRANSPORT;
       checksum_absent <= udp_checksum == 16'd0;
 
