@@ -55,9 +55,10 @@ module sys_net_rx (
   end
 
   // Place each byte: count its offset and decode the fields it belongs to into registered flags
-  // Decoding a stage ahead keeps the wide offset compares off the field registers' enables. The
-  // address bytes are compared here as well, because the byte select and compare in front of the
-  // match flags did not meet 166 MHz.
+  // Decoding a stage ahead keeps the wide offset compares off the field registers' enables. Each
+  // byte is also compared here with every byte of the board's addresses, and the match flags pick
+  // the result by position, because selecting the address byte by offset ahead of the compare did
+  // not meet 166 MHz.
   logic [10:0] offset;
   logic [11:0] udp_end;
   logic        carries_udp;
@@ -65,9 +66,9 @@ module sys_net_rx (
   logic [7:0]  placed_byte;
   logic [10:0] placed_offset;
   logic [15:0] term;
-  logic [7:0][7:0] mac_bytes;
-  logic [3:0][7:0] ip_bytes;
-  logic        mac_byte_equal, ip_byte_equal, byte_all_ones;
+  logic [5:0]  mac_byte_equal, mac_position;
+  logic [3:0]  ip_byte_equal, ip_position;
+  logic        byte_all_ones;
   logic [7:0]  arp_expected;
   logic        at_start, in_mac, in_source, in_type;
   logic        at_ip, in_ip, in_total, at_fragment_high, at_fragment_low, at_protocol;
@@ -75,10 +76,6 @@ module sys_net_rx (
   logic        in_source_port, in_destination_port, in_udp_length, in_udp_checksum;
   logic        at_pseudo, in_udp_header, in_payload;
   logic        in_arp_fixed, in_arp_mac, in_arp_ip, at_arp_target, in_arp_target;
-
-  // Index the address bytes by the low offset bits
-  assign mac_bytes = {mac_address, 16'd0};
-  assign ip_bytes  = ip_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -89,8 +86,10 @@ module sys_net_rx (
       placed_byte         <= '0;
       placed_offset       <= '0;
       term                <= '0;
-      mac_byte_equal      <= 1'b0;
-      ip_byte_equal       <= 1'b0;
+      mac_byte_equal      <= '0;
+      mac_position        <= '0;
+      ip_byte_equal       <= '0;
+      ip_position         <= '0;
       byte_all_ones       <= 1'b0;
       arp_expected        <= '0;
       at_start            <= 1'b0;
@@ -130,8 +129,6 @@ module sys_net_rx (
       placed_byte         <= byte_in;
       placed_offset       <= offset;
       term                <= offset[0] ? {8'd0, byte_in} : {byte_in, 8'd0};
-      mac_byte_equal      <= byte_in == mac_bytes[~offset[2:0]];
-      ip_byte_equal       <= byte_in == ip_bytes[{offset[1], !offset[0]}];
       byte_all_ones       <= &byte_in;
       at_start            <= offset == 11'd0;
       in_mac              <= offset < 11'd6;
@@ -159,6 +156,16 @@ module sys_net_rx (
       at_arp_target       <= offset == 11'd38;
       in_arp_target       <= offset >= 11'd38 && offset < 11'd42;
 
+      // Compare with the address bytes, most significant first on the wire
+      for (int k = 0; k < 6; k++) begin
+        mac_byte_equal[k] <= byte_in == mac_address[8 * k +: 8];
+        mac_position[k]   <= offset[2:0] == 3'(5 - k);
+      end
+      for (int k = 0; k < 4; k++) begin
+        ip_byte_equal[k] <= byte_in == ip_address[8 * k +: 8];
+        ip_position[k]   <= offset[1:0] == 2'(1 - k);
+      end
+
       // ARP request for IPv4 over Ethernet, offsets 14 to 21
       case (offset[2:0])
         3'd6:    arp_expected <= 8'h00;
@@ -178,16 +185,18 @@ module sys_net_rx (
   logic [47:0] frame_source;
   logic [15:0] frame_type;
   logic [7:0]  version_length;
-  logic [15:0] total_length;
+  logic [15:0] total_length, total_length_next;
   logic [16:0] length_needed;
-  logic [15:0] udp_length_expected;
   logic        fragment;
   logic [7:0]  protocol;
   logic [31:0] frame_ip;
   logic        ip_match;
   logic [15:0] frame_port;
   logic [15:0] destination_port;
-  logic [15:0] udp_length;
+  logic [11:0] udp_length;
+  logic [15:0] udp_length_next;
+  logic [15:0] udp_length_sum;
+  logic        udp_header_fits;
   logic [15:0] udp_checksum;
   logic        arp_fixed;
   logic        arp_target;
@@ -195,6 +204,9 @@ module sys_net_rx (
   logic [31:0] arp_sender_ip;
   logic [20:0] ip_sum;
   logic [27:0] udp_sum;
+
+  assign total_length_next = {total_length[7:0], placed_byte};
+  assign udp_length_next   = {udp_length[7:0], placed_byte};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -205,7 +217,6 @@ module sys_net_rx (
       version_length   <= '0;
       total_length     <= '0;
       length_needed    <= 17'd18;
-      udp_length_expected <= -16'd20;
       fragment         <= 1'b0;
       protocol         <= '0;
       frame_ip         <= '0;
@@ -213,6 +224,8 @@ module sys_net_rx (
       frame_port       <= '0;
       destination_port <= '0;
       udp_length       <= '0;
+      udp_length_sum   <= 16'd20;
+      udp_header_fits  <= 1'b0;
       udp_checksum     <= '0;
       udp_end          <= '0;
       carries_udp      <= 1'b0;
@@ -232,7 +245,7 @@ module sys_net_rx (
       if (placed_valid) begin
         // Ethernet header
         if (in_mac) begin
-          mac_match <= (at_start || mac_match) && mac_byte_equal;
+          mac_match <= (at_start || mac_match) && |(mac_byte_equal & mac_position);
           broadcast <= (at_start || broadcast) && byte_all_ones;
         end
         if (in_source) frame_source <= {frame_source[39:0], placed_byte};
@@ -241,24 +254,27 @@ module sys_net_rx (
         // IPv4 header and its checksum
         if (in_ip)            ip_sum <= (at_ip ? '0 : ip_sum) + 21'(term);
         if (at_ip)            version_length <= placed_byte;
-        // Form the lengths that the verdict compares with as the total length arrives, so that no
-        // adder sits in front of its compares at the end of the frame
+        // Check the lengths as they arrive, so that the verdict at the end of the frame has no
+        // adder or wide compare in front of it
         if (in_total) begin
-          total_length        <= {total_length[7:0], placed_byte};
-          length_needed       <= 17'({total_length[7:0], placed_byte}) + 17'd18;
-          udp_length_expected <= {total_length[7:0], placed_byte} - 16'd20;
+          total_length  <= total_length_next;
+          length_needed <= 17'(total_length_next) + 17'd18;
         end
         if (at_fragment_high) fragment <= placed_byte[5:0] != 0;
         if (at_fragment_low && placed_byte != 0) fragment <= 1'b1;
         if (at_protocol)      protocol <= placed_byte;
         if (in_source_ip)     frame_ip <= {frame_ip[23:0], placed_byte};
         if (in_destination_ip)
-          ip_match <= (at_destination_ip || ip_match) && ip_byte_equal;
+          ip_match <= (at_destination_ip || ip_match) && |(ip_byte_equal & ip_position);
 
         // UDP header
         if (in_source_port)      frame_port <= {frame_port[7:0], placed_byte};
         if (in_destination_port) destination_port <= {destination_port[7:0], placed_byte};
-        if (in_udp_length)       udp_length <= {udp_length[7:0], placed_byte};
+        if (in_udp_length) begin
+          udp_length      <= 12'(udp_length_next);
+          udp_length_sum  <= udp_length_next + 16'd20;
+          udp_header_fits <= udp_length_next >= 16'd8;
+        end
         if (in_udp_checksum)     udp_checksum <= {udp_checksum[7:0], placed_byte};
 
         // Sum the pseudo-header, which holds the UDP length a second time, the header and the payload
@@ -274,7 +290,7 @@ module sys_net_rx (
         if (in_arp_mac)   arp_sender_mac <= {arp_sender_mac[39:0], placed_byte};
         if (in_arp_ip)    arp_sender_ip <= {arp_sender_ip[23:0], placed_byte};
         if (in_arp_target)
-          arp_target <= (at_arp_target || arp_target) && ip_byte_equal;
+          arp_target <= (at_arp_target || arp_target) && |(ip_byte_equal & ip_position);
       end
     end
   end
@@ -335,7 +351,7 @@ module sys_net_rx (
                          frame_bytes >= 12'd46;
       header_ok       <= version_length == 8'h45 && !fragment && ip_match && total_length >= 16'd20;
       length_ok       <= length_needed <= 17'(frame_bytes);
-      udp_length_ok   <= udp_length >= 16'd8 && udp_length == udp_length_expected;
+      udp_length_ok   <= udp_header_fits && udp_length_sum == total_length;
       udp_to_port     <= protocol == IP_PROTOCOL_UDP && destination_port == PORT_TRANSPORT;
       checksum_absent <= udp_checksum == 16'd0;
 
