@@ -464,15 +464,17 @@ Timing
 
 ``make ooc-sys`` places and routes ``sys_top`` out of context with sys and rx
 at 166 MHz, core at 120 MHz and the sclk domains at 160 MHz. On commit
-eed695d, with the network stack, sys reached 173.16, 171.17 and 172.41 MHz on
-seeds 1 to 3, and every other clock passed. The unit uses 4,839 LUT4 and 867
-CCU2C in synthesis, 6,036 flip-flops and 6 block RAMs. The register stages
-that this needed add latency in several places: the register file answers
-three cycles after a request, the bus decode and the answer are registered,
-the receiver decodes each byte's field a stage ahead, the transmitter runs a
-five-stage byte pipeline, and the accept count is converted from gray code in
-two steps. The run record Sys domain out of context gives each run and its
-critical path.
+a8581aa, sys reaches 180.28 and 166.75 MHz on seeds 1 and 2 and misses with
+159.11 MHz on seed 3, where the readout buffer's ready decode in front of its
+byte count enables limits it. Every other clock passes on all three seeds.
+The unit uses 5,031 LUT4 and 931 CCU2C in synthesis, 6,254 flip-flops and 6
+block RAMs. The register stages that this needed add latency in several
+places: the register file answers three cycles after a request, the bus
+decode and the answer are registered, the receiver decodes each byte's field
+and compares the byte with the board's addresses a stage ahead, the
+transmitter runs a five-stage byte pipeline, and the accept count is converted
+from gray code in two steps. The run record Sys domain out of context gives
+each run and its critical path.
 
 Top level
 ---------

@@ -74,8 +74,8 @@ What is met:
 - The crossing-count transfer holds over a whole sclk period of right-PLL phase in 100 ps
   steps, with the capture at least 4.055 ns from the strobe transition (`unit-lane-transfer`,
   `f1effd9`).
-- Every unit except the seed unit meets its out-of-context clock target (`runs/ooc_*`; cone
-  engines 137.9 MHz for all four on `35a4fb4`).
+- Every unit except the seed unit and the sys domain meets its out-of-context clock target
+  (`runs/ooc_*`; cone engines 137.9 MHz for all four on `35a4fb4`).
 - Every port has its pin and I/O standard, generated from the Trellis database.
 - The whole image places and routes on seed 3 with its real pins and clock constraints
   (`10ecf67`, `runs/full_pnr_routed/`), every clock crossing is within its bound in the
@@ -87,6 +87,7 @@ What is open (the known issues):
 |---|---|
 | Timing closure | the whole image routes on seed 3 with `make full PNR_SEED=3` on `10ecf67` (`runs/full_pnr_routed/`), and the bitstream packs. Routed, core reaches 56.73 MHz against 90.18, sclk_l 96.85 and sclk_r 104.91 against 120.24, sys 113.11 against 125, and rx and bx are met. The worst core path runs from a lane FIFO's unregistered head through the deskew's read logic to the FIFO read pointers of the other side, with 14.1 of its 17.6 ns in routing. Hold is not checked |
 | Routing | seeds 3 and 4 route (seed 4 on `b6f3407`: core 58.33, sclk_l 109.25, sclk_r 96.12 and sys 70.06 MHz, the last limited by the sys reset net) and seeds 1, 2 and 5 do not (best 786 overused wires on seed 1), so routing is not yet robust. What remains of the congestion lies around the deskew, where the FIFO data of both lane sides (960 bits) meets its per-lane state (`runs/full_pnr_floorplan/`). The placer keeps the lane sides away from their pins, which limits sclk_l and sclk_r |
+| Sys domain out of context | `make ooc-sys` meets 166 MHz on placer seeds 1 and 2 (180.28 and 166.75 MHz on `a8581aa`) and misses on seed 3 with 159.11 MHz, where the readout buffer's ready decode drives its byte count enables across 13 columns. Three changes to the receiver each removed their path without closing seed 3 (`runs/ooc_sys/`) |
 | Seed unit | 15,961 logic cells (27,351 before) and 90.8 to 93.4 MHz out of context against 120 MHz; its three-per-cycle pick loop limits it, with four fifths of the path in routing (`runs/ooc_seed/`) |
 | Logic use | 57,387 logic cells after packing on `1704d67`, against the requirements' estimate of 52,400 LUTs; the seed unit (not in the requirements' table) and the lane sides (13,800 against 9,600) are above their shares |
 | Duplicated code | the testbenches repeat their set-up code (the unit testbenches of core and cone, and the register polling loops of `tb/top/bench.cpp`), and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |

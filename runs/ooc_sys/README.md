@@ -140,3 +140,85 @@ The worst path of the failing run lies inside the transport, from the frame byte
 its carry chain into `well_formed`, with 2.38 ns of logic and 3.82 ns of routing. None of the
 new logic is on it, and the other two seeds pass with more margin than before. Seed 1 is a
 known miss of this out-of-context target. The sys clock itself runs at 125 MHz.
+
+## Receiver address and length checks
+
+On `ba9c1fa`, `make ooc-sys` failed sys_clk on all three seeds, and every other clock passed.
+
+| Seed | sys_clk | rx_clk | core_clk | sclk_l | sclk_r | bx_clk | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 153.42 MHz (FAIL) | 251.00 MHz | 232.23 MHz | 222.47 MHz | 203.96 MHz | 215.89 MHz | 7,424 | 6,208 |
+| 2 | 157.23 MHz (FAIL) | 265.89 MHz | 229.99 MHz | 211.60 MHz | 224.87 MHz | 184.47 MHz | 7,424 | 6,208 |
+| 3 | 158.48 MHz (FAIL) | 253.49 MHz | 224.11 MHz | 218.34 MHz | 235.74 MHz | 205.13 MHz | 7,424 | 6,208 |
+
+The worst path had six LUT levels and 6.3 to 6.5 ns on every seed, for example on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source registers.group_value_LUT4_Z_3_D_LUT4_Z_A_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.52 Source network.receiver.byte_valid_TRELLIS_FF_DI_Q_..._TRELLIS_FF_CE.DI
+Info: 1.48 ns logic, 5.04 ns routing
+```
+
+nextpnr names each cell after the LUT chain that Yosys built around it, so neither name is the
+signal. The `src` attributes of the path's cells in `sys_top.json`, and the flip-flops that feed
+the sink, give the real ends. The source is the IPv4 address register of `sys_net` (seed 1) or the
+byte select register of the receiver's place stage (seeds 2 and 3), and the sink is the IPv4
+match flag of the receiver's field stage. Between them lay the 4:1 select of the address byte,
+the 8-bit compare with the placed byte and the flag's enable. The MAC match flag had the same
+form with a 6:1 select.
+
+Each run below was read in the same way, and each change removed the path it was aimed at.
+
+| Run | Commit | sys_clk, seeds 1, 2, 3 | Worst sys path | Change that followed |
+|---|---|---|---|---|
+| before | `ba9c1fa` | 153.42, 157.23, 158.48 MHz | IPv4 byte select and compare into the match flag | each byte compared in the place stage with the address byte of its offset |
+| 1 | `feb1d35` | 165.54, 171.23, 159.67 MHz | UDP length plus 20 and total length plus 18 added in front of the verdict's compares (a carry chain and four LUTs) | both sums registered as the total length arrives |
+| 2 | `620739c` | 160.08, 167.39, 164.85 MHz | offset counter through the 8:1 MAC byte select and the compare (six LUTs) | every byte compared with all MAC and IPv4 address bytes in parallel and the match picked by a one-hot position, UDP length sum and lower bound registered as the length arrives |
+| 3 | `a8581aa` | 180.28, 166.75, 159.11 MHz | seed 3: the readout buffer's ready decode into its byte count enables | none |
+
+The RTL of `a8581aa`:
+
+| Seed | sys_clk | rx_clk | core_clk | sclk_l | sclk_r | bx_clk | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 180.28 MHz | 256.08 MHz | 265.53 MHz | 236.46 MHz | 251.64 MHz | 241.37 MHz | 7,409 | 6,254 |
+| 2 | 166.75 MHz | 238.95 MHz | 254.91 MHz | 237.70 MHz | 248.08 MHz | 245.34 MHz | 7,409 | 6,254 |
+| 3 | 159.11 MHz (FAIL) | 277.16 MHz | 209.25 MHz | 206.95 MHz | 227.32 MHz | 175.84 MHz | 7,409 | 6,254 |
+
+Synthesis gives 5,031 LUT4 and 931 CCU2C (5,062 and 925 before), and 6 DP16KD. No receiver path
+is the worst on any seed. Seed 1 is limited by the reply RAM's clock-to-out into the
+transmitter's byte select, and seed 2 by the transport's frame count into `well_formed`:
+
+```
+Info:   clk-to-q  4.26  4.26 Source transport.reply_ram.0.1.DOB1
+Info:      setup  0.00  5.55 Source network.transmitter.select_1_..._TRELLIS_FF_Q_1.DI
+Info: 4.44 ns logic, 1.10 ns routing
+
+Info:   clk-to-q  0.40  0.40 Source transport.frame_count_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  6.00 Source transport.well_formed_TRELLIS_FF_DI.DI
+Info: 2.36 ns logic, 3.64 ns routing
+```
+
+Seed 3 misses on the readout buffers of `sys_net_readout`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source network.readout.write_pointer_LUT4_D_C_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.28 Source network.readout.count_TRELLIS_FF_Q_8.CE
+Info: 1.29 ns logic, 4.99 ns routing
+```
+
+`ro_ready` is decoded from `owned[write_pointer]`, `finishing` and `enabled`, gated with
+`ro_valid`, and drives the enables of the byte count, the remaining count, the sum and the buffer
+write, which seed 3 placed up to 13 columns apart. Registering the ready flag from the next state
+of those registers would take it off the path. That would be a fourth attempt after three that
+each removed their path without closing every seed, so it was not made, and sys on seed 3 stays
+a known miss of this out-of-context target at 159.11 MHz (164.85 MHz on `620739c`).
+
+The changes keep every result of the receiver. The length sums are registered with their lengths,
+so they equal them in every cycle. The address compares now read the MAC and IPv4 address
+registers one cycle earlier, when the byte is placed, so a write of `SYS_IP_ADDRESS`,
+`SYS_MAC_HIGH` or `SYS_MAC_LOW` that lands while a frame's address bytes are passing reaches that
+frame one byte later than before. `make lint-sys unit-sys unit-readout unit-flash unit-evb
+sim-short` passed on `a8581aa` (43 scenarios). Three faults planted by hand in a copy of that RTL
+(the IPv4 byte positions swapped, the MAC byte positions reversed, the UDP length sum off by one)
+each failed `tb_sys_top` in Icarus. The commits `feb1d35` and `620739c` were linted and placed
+and routed, but their tests were not run. Hold time is not reported by these runs.
