@@ -218,7 +218,8 @@ so they equal them in every cycle. The address compares now read the MAC and IPv
 registers one cycle earlier, when the byte is placed, so a write of `SYS_IP_ADDRESS`,
 `SYS_MAC_HIGH` or `SYS_MAC_LOW` that lands while a frame's address bytes are passing reaches that
 frame one byte later than before. `make lint-sys unit-sys unit-readout unit-flash unit-evb
-sim-short` passed on `a8581aa` (43 scenarios). Three faults planted by hand in a copy of that RTL
+sim-short` passed on `a8581aa` (43 scenarios), and `make test JOBS=4` passed all 37 steps on
+`164cdcd`, which adds only this record and the documents. Three faults planted by hand in a copy of that RTL
 (the IPv4 byte positions swapped, the MAC byte positions reversed, the UDP length sum off by one)
 each failed `tb_sys_top` in Icarus. The commits `feb1d35` and `620739c` were linted and placed
 and routed, but their tests were not run. Hold time is not reported by these runs.
