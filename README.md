@@ -142,6 +142,7 @@ What is open (the known issues):
 | Wide nets | the engines' `load` spans the die (`runs/full_pnr_signoff/`, with its fix). `rst_core`, `rst_sclk_l` and `rst_sclk_r` now reach their users through reset trees, and the engines' `load_rows` is one register per engine in synthesis because each engine has its own reset branch (`runs/reset_trees/`). The deskew's core branch still has 2,964 users and branch 0 of the sys tree 4,360. The image with the trees has not been placed and routed |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), limited by the column cap's merge and the tables' compare stage, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
+| Sys domain out of context | `make ooc-sys` meets 166 MHz on placer seeds 1 and 2 (180.28 and 166.75 MHz on `a8581aa`) and misses on seed 3 with 159.11 MHz, where the readout buffer's ready decode drives its byte count enables across 13 columns. Three changes to the receiver each removed their path without closing seed 3 (`runs/ooc_sys/`) |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
 | Review findings p to w | the reading of the event buffer, readout and network stack found three major faults (trigger settings lost at a bunch-clock loss, register replies that can take more than half the line from readout, the slot of a refused decision) and five minor ones. Rows r, s, t and v are closed, and p, q, u and w are open with their proposed fixes (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
