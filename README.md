@@ -79,14 +79,21 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `ba9c1fa` all 43 short scenarios pass, with none
-  listed as a known miss (`runs/sim_short/`), and the whole of `make test` passed in 525 s with ten
-  jobs. `.ci/run` on a clean clone of `8133e34` passed in 771 s.
+  model and the frames sent. In `make test` on `a41304a` 47 of the 48 short scenarios pass and
+  `short_loss_readout` fails as a listed known miss (`runs/sim_short/`), and the whole of
+  `make test` passed in 619 s with eight jobs. `.ci/run` on a clean clone of `8133e34` passed in 771 s.
 - The 20 ms long run (`make sim-long` on `ba9c1fa`, `runs/sim_long/`) checked 11,201
   back-to-back frames at the generator's highest occupancy against the model with no error, with
   accepts at 103.0 kHz and maps at 10.32 kHz. All 2,075 accepted events were read out at the
   RGMII pins and checked field by field, busy was set in 0.01 % of crossings, and the board's
   Ethernet load was 53.7 %. The run took 849 s of wall time.
+- A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
+  on `d53f5db`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
+  bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
+  register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
+  all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
+  and every decision lands 96 crossings after its frame. The readout of events accepted before the
+  loss fails (known issues).
 - Every decision lands exactly 96 crossings after its stamp in every scenario, including a lane
   that stalls for the deskew time-out late in a 56-seed frame with the latest lane in the guard
   band (smallest slack 11.5 core cycles) and two lanes that stall at different slots of one
@@ -136,15 +143,15 @@ What is open (the known issues):
 
 | Item | State |
 |---|---|
-| Timing closure | the last routed images are those of `736590c` and `e4ef85e`, before the event buffer, readout, network stack, flash controller, the registered deskew and the two-list settle were in (`runs/full_pnr_signoff/`). On the committed seed 4 of `e4ef85e` core reached 62.41 MHz against 90.18, sclk_l 108.32 and sclk_r 99.60 against 120.24, and sys (143.68 against 125), rx and bx were met, with no hold violation. The worst core path ran from a lane FIFO's unregistered head through the deskew to another FIFO's read pointer, which the registered deskew now removes. The whole image with every unit has not been routed at this commit |
-| Logic use | the whole image packs into 79,437 of the device's 83,640 logic cells (95.0 %), 44,915 flip-flops, 132 of 208 block RAMs and 37 multipliers on `ba9c1fa`, against the requirements' estimate of 52,400 LUTs. After packing, the seed unit takes 19,220 cells, the engines 18,113, the merge 6,811, the lane sides 10,594, the deskew 4,012, the event buffer 3,777 and the sys register file 3,278. At this fill placement and routing will be hard, and the seed unit, which is not in the requirements' table, is the largest part |
-| Routing | with the sys reset tree only seed 4 of `e4ef85e` routed; seed 3 stopped at 2,198 overused wires and seeds 1 and 2 reached the 35-minute routing limit (`runs/full_pnr_signoff/`). The four-seed sign-off therefore fails |
-| Wide nets | the engines' `load` spans the die (`runs/full_pnr_signoff/`, with its fix). `rst_core`, `rst_sclk_l` and `rst_sclk_r` now reach their users through reset trees, and the engines' `load_rows` is one register per engine in synthesis because each engine has its own reset branch (`runs/reset_trees/`). The deskew's core branch still has 2,964 users and branch 0 of the sys tree 4,360. The image with the trees has not been placed and routed |
+| Timing closure | no clock of the whole image is closed. With every unit in, the image of `ba9c1fa` did not route on seeds 4 and 3: router2's overuse stayed above 80,000 wires and was rising again after 7 and 10 iterations, when the runs were stopped (`runs/full_pnr_integrated/`). After placement nextpnr estimated core at 68.64 and 74.50 MHz against 90.19, sclk_l at 94.98 and 119.47 and sclk_r at 97.17 and 82.71 against 120.25, and sys at 86.22 and 91.27 against 125. The last routed image, `e4ef85e` without the event buffer, readout, network stack and flash controller, reached core 62.41 MHz, sclk_l 108.32 and sclk_r 99.60 on seed 4 with sys, rx and bx met and no hold violation (`runs/full_pnr_signoff/`). The reset trees and net copies merged since have not been placed and routed |
+| Logic use | the whole image packs into 79,437 of the device's 83,640 logic cells (95.0 %), 44,915 flip-flops, 132 of 208 block RAMs and 37 multipliers on `ba9c1fa`, against the requirements' estimate of 52,400 LUTs. By unit on the placed design, the cone engines with the seed unit take 42,139 cells against an estimate of 22,000 LUTs, the lane sides with the deskew 15,235 against 9,600, the readout, network stack and registers 7,997 against 4,000, the merge 7,337 against 3,500 and the event buffer 3,907 against 2,500 (`runs/full_pnr_integrated/`). The seed unit, which is not in the requirements' table, is the largest part |
+| Routing | the whole image at 95.0 % of the logic cells does not route (`runs/full_pnr_integrated/`), so the four-seed sign-off fails. Closing it needs the logic use brought down by several thousand cells first |
+| Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users and branch 0 of the sys tree 4,360. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), limited by the column cap's merge and the tables' compare stage, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
 | Sys domain out of context | `make ooc-sys` meets 166 MHz on placer seeds 1 and 2 (180.28 and 166.75 MHz on `a8581aa`) and misses on seed 3 with 159.11 MHz, where the readout buffer's ready decode drives its byte count enables across 13 columns. Three changes to the receiver each removed their path without closing seed 3 (`runs/ooc_sys/`) |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
-| Review findings p to w | the reading of the event buffer, readout and network stack found three major faults (trigger settings lost at a bunch-clock loss, register replies that can take more than half the line from readout, the slot of a refused decision) and five minor ones. Rows r, s, t and v are closed, and p, q, u and w are open with their proposed fixes (`doc/design_review.rst`) |
+| Review findings p to w | rows r, s, t and v are closed. Row p is in part: the settings of core and bx are kept through a loss and soft resets, but the accept latency still resets to 1. Rows q (register replies taking the line from readout), u (an address write applied before its reply leaves) and w (ARP replies ahead of register replies) are open with their proposed fixes, and the loss tests added rows x and y (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
 | Latency after a stalled frame | a frame that follows a stalled one starts late and has no derived bound; the top-level slack (11.5 core cycles at least) decides |
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |

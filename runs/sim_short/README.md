@@ -1,8 +1,11 @@
 # Short top-level simulation
 
-`make test JOBS=10` ran `make sim-short` on `ba9c1fa`: the 43 scenarios of `tests/cases/top/` on
-`jet_top`, four at a time. All 43 pass, none is listed as a known miss, and the set took 174 s of
-wall time. Every scenario trains all 32 lanes on live traffic with the scan shortened through
+`make test JOBS=8` ran `make sim-short` on `a41304a`: the 48 scenarios of `tests/cases/top/` on
+`jet_top`, four at a time, in 206 s of wall time. 47 pass and `short_loss_readout` fails as a
+listed known miss (review row y). The five scenarios of the bunch-clock loss and the kept
+settings are new since the run on `ba9c1fa`, and nine others differ from it in their frame counts
+or slack after the reset trees, the kept settings and the copies of the die-spanning nets came
+in. Every scenario trains all 32 lanes on live traffic with the scan shortened through
 its registers, loads the registers and all 2,048 calibration entries over the register bus, and then
 checks every frame against the reference model.
 
@@ -16,19 +19,21 @@ checks every frame against the reference model.
 | short_bunch_mismatch | 169 | 10 | 209 | 10 | 96 | 69.2 | 130 | pass |
 | short_burst_early_sectors | 167 | 8 | 448 | 8 | 96 | 18.2 | 181 | pass |
 | short_calibration_switch | 308 | 144 | 2,925 | 144 | 96 | 67.2 | 132 | pass |
-| short_clock_return | 233 | 10 | 245 | 10 | 96 | 67.5 | 131 | pass |
+| short_clock_loss | 329 | 84 | 2,672 | 84 | 96 | 41.0 | 158 | pass |
+| short_clock_return | 232 | 10 | 245 | 10 | 96 | 67.5 | 131 | pass |
 | short_crc_errors | 173 | 14 | 286 | 14 | 96 | 69.2 | 130 | pass |
 | short_cross_sector | 167 | 8 | 18 | 8 | 96 | 149.2 | 50 | pass |
 | short_drift | 189 | 30 | 597 | 30 | 96 | 69.2 | 130 | pass |
 | short_ethernet_registers | 183 | 24 | 479 | 24 | 96 | 69.2 | 130 | pass |
 | short_full_tables | 167 | 8 | 448 | 8 | 96 | 18.2 | 181 | pass |
 | short_guard_band | 343 | 183 | 3,587 | 183 | 96 | 69.5 | 132 | pass |
-| short_idle_rotations | 214 | 12 | 271 | 12 | 96 | 68.2 | 131 | pass |
+| short_idle_rotations | 215 | 12 | 268 | 12 | 96 | 68.2 | 131 | pass |
 | short_isolated_seeds | 171 | 12 | 160 | 12 | 96 | 37.2 | 162 | pass |
-| short_lane_disable | 218 | 59 | 1,162 | 59 | 96 | 70.2 | 129 | pass |
-| short_lane_lost | 207 | 48 | 964 | 48 | 96 | 69.2 | 130 | pass |
+| short_lane_disable | 218 | 59 | 1,161 | 59 | 96 | 70.2 | 129 | pass |
+| short_lane_lost | 208 | 49 | 989 | 49 | 96 | 69.2 | 130 | pass |
 | short_lane_phases | 176 | 16 | 376 | 16 | 96 | 74.0 | 124 | pass |
 | short_latest_lane_lost | 213 | 53 | 1,064 | 53 | 96 | 85.0 | 121 | pass |
+| short_loss_readout | 274 | 16 | 334 | 16 | 96 | 76.2 | 122 | known miss |
 | short_max_occupancy | 179 | 20 | 470 | 20 | 96 | 64.2 | 135 | pass |
 | short_pll_sweep_a | 169 | 10 | 213 | 10 | 96 | 68.2 | 131 | pass |
 | short_pll_sweep_b | 170 | 10 | 216 | 10 | 96 | 67.2 | 131 | pass |
@@ -37,14 +42,17 @@ checks every frame against the reference model.
 | short_readout | 206 | 22 | 439 | 22 | 96 | 69.2 | 130 | pass |
 | short_readout_full | 352 | 46 | 2,576 | 46 | 96 | 18.2 | 181 | pass |
 | short_reset_bx | 176 | 11 | 231 | 11 | 96 | 88.2 | 111 | pass |
-| short_reset_core | 179 | 11 | 232 | 11 | 96 | 88.2 | 111 | pass |
-| short_reset_sclk_l | 216 | 57 | 745 | 57 | 96 | 85.2 | 114 | pass |
-| short_reset_sclk_r | 217 | 58 | 735 | 58 | 96 | 85.2 | 114 | pass |
+| short_reset_core | 176 | 11 | 231 | 11 | 96 | 88.2 | 111 | pass |
+| short_reset_sclk_l | 217 | 58 | 763 | 58 | 96 | 85.2 | 114 | pass |
+| short_reset_sclk_r | 217 | 58 | 731 | 58 | 96 | 85.2 | 114 | pass |
 | short_reset_sys_rx | 177 | 18 | 357 | 18 | 96 | 69.2 | 130 | pass |
-| short_right_pll_steps | 306 | 147 | 1,672 | 147 | 96 | 68.2 | 131 | pass |
+| short_right_pll_steps | 306 | 147 | 1,666 | 147 | 96 | 73.2 | 125 | pass |
 | short_seed_caps | 173 | 9 | 52 | 9 | 96 | 110.2 | 89 | pass |
+| short_settings_clock_stop | 267 | 40 | 208 | 40 | 96 | 128.7 | 70 | pass |
+| short_settings_reset_bx | 206 | 41 | 203 | 41 | 96 | 130.2 | 69 | pass |
+| short_settings_reset_core | 206 | 41 | 203 | 41 | 96 | 130.2 | 69 | pass |
 | short_skew_beyond | 170 | 12 | 243 | 12 | 96 | 67.5 | 130 | pass |
-| short_skew_limit | 224 | 64 | 1,226 | 64 | 96 | 59.2 | 140 | pass |
+| short_skew_limit | 224 | 64 | 1,227 | 64 | 96 | 59.2 | 140 | pass |
 | short_skew_overlap | 176 | 16 | 30 | 16 | 96 | 141.2 | 58 | pass |
 | short_stall_full_tables | 180 | 21 | 1,176 | 21 | 96 | 13.2 | 185 | pass |
 | short_stall_guard_band | 218 | 58 | 3,248 | 58 | 96 | 11.5 | 185 | pass |
@@ -97,4 +105,5 @@ the rule of the specification (section Schedule).
 
 ## Not run
 
-The 20 ms long run was not run on this commit. Line coverage was not measured.
+The 20 ms long run was not run on this commit (its last run is on `ba9c1fa`). Line coverage was
+measured on `cbb21cb` (`runs/coverage/`).
