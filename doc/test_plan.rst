@@ -202,7 +202,7 @@ was done.
      -
    * - ``reset-tree-test``
      - ``tb_reset_tree`` in Verilator and Icarus on a tree of each size and
-       clock of the image (sys 9 branches, core 12 and 1, a lane side 5 and
+       clock of the image (sys 12 branches, core 12 and 1, a lane side 5 and
        1): every branch asserted at once, including in the cycle in which
        only its first register has released, and every branch released
        exactly two edges after the root. ``tb_reset_tree`` and ``tb_jet_top``

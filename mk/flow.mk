@@ -203,7 +203,7 @@ TEST_STEPS += reset-tree-test
 # that is not there and on a wrong branch count.
 RESET_TREES = --net rst_core:13 --net rst_sclk_l:6 --net rst_sclk_r:6 --tree core_tree=12 \
               --tree left_side.side_tree=5 --tree right_side.side_tree=5 --tree system.core_bridge_tree=1 \
-              --tree system.sclk_l_bridge_tree=1 --tree system.sclk_r_bridge_tree=1 --tree system.sys_tree=9
+              --tree system.sclk_l_bridge_tree=1 --tree system.sclk_r_bridge_tree=1 --tree system.sys_tree=12
 
 reset-users: $(FLOW)/$(TOP).json
 	@$(PYTHON) scripts/reset_users.py $< $(RESET_TREES) > $(FLOW)/reset_users.md 2>&1 \

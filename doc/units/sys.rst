@@ -124,10 +124,11 @@ every branch two clock edges after the root.
      - Branches
    * - sys
      - ``sys_top.sys_tree``
-     - 0 RGMII pins, network stack, readout, flash and the sys side of the
-       event buffer, 1 receive FIFO read side, 2 transport, 3 register read
-       path, 4 register file, 5 to 8 the sys halves of the core, bx, sclk_l
-       and sclk_r bridges
+     - 0 RGMII pins and network stack, 1 receive FIFO read side, 2
+       transport, 3 register read path, 4 register file, 5 to 8 the sys
+       halves of the core, bx, sclk_l and sclk_r bridges, 9 sys side of the
+       event buffer, 10 readout, 11 flash controller (9 to 11 leave
+       ``sys_top`` as ``rst_sys_unit``)
    * - core
      - ``jet_top.core_tree``
      - 0 and 1 lane FIFO read sides of the left and right side, 2 deskew and

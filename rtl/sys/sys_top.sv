@@ -25,6 +25,7 @@ module sys_top #(
   output logic        divider_reset_r,
 
   output logic        rst_sys,
+  output logic [2:0]  rst_sys_unit,
   output logic        rst_rx,
   output logic        rst_bx,
   output logic        rst_core,
@@ -135,14 +136,15 @@ module sys_top #(
   // Replicate the sys reset in registered branches, one per group of its
   // logic, because one net to every sys register spans the die
   logic       sys_root_rst;
-  logic [8:0] sys_branch_rst;
+  logic [11:0] sys_branch_rst;
 
   sys_reset_sync sys_sync (.clk(sys_clk), .reset_request(sys_reset_request), .rst(sys_root_rst));
-  sys_reset_tree #(.BRANCHES(9)) sys_tree (.clk(sys_clk), .rst(sys_root_rst), .branch_rst(sys_branch_rst));
+  sys_reset_tree #(.BRANCHES(12)) sys_tree (.clk(sys_clk), .rst(sys_root_rst), .branch_rst(sys_branch_rst));
 
   logic local_rst;
 
-  assign rst_sys   = sys_branch_rst[0];
+  assign rst_sys      = sys_branch_rst[0];
+  assign rst_sys_unit = sys_branch_rst[11:9];
   assign local_rst = sys_branch_rst[3];
 
   // Monitor the clocks and sequence the domain resets

@@ -61,6 +61,7 @@ module jet_top
 
   // Sys domain, resets and register bridges
   logic        rst_sys, rst_rx, rst_bx, rst_core, rst_sclk_l, rst_sclk_r;
+  logic [2:0]  rst_sys_unit;
   logic [3:0]  rxd_rise, rxd_fall;
   logic        rx_ctl_rise, rx_ctl_fall;
   logic [7:0]  tx_data;
@@ -101,7 +102,7 @@ module jet_top
     .bunch_clock(bunch_clock), .left_locked(left_locked), .right_locked(right_locked),
     .pll_reset(pll_reset), .eclk_stop_l(eclk_stop_l), .eclk_stop_r(eclk_stop_r),
     .divider_reset_l(divider_reset_l), .divider_reset_r(divider_reset_r),
-    .rst_sys(rst_sys), .rst_rx(rst_rx), .rst_bx(rst_bx), .rst_core(rst_core),
+    .rst_sys(rst_sys), .rst_sys_unit(rst_sys_unit), .rst_rx(rst_rx), .rst_bx(rst_bx), .rst_core(rst_core),
     .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r),
     .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .rx_ctl_rise(rx_ctl_rise), .rx_ctl_fall(rx_ctl_fall),
     .tx_data(tx_data), .tx_en(tx_en),
@@ -316,7 +317,7 @@ module jet_top
     .accept_latency(accept_latency),
     .driven_valid(driven_valid), .driven_tag(driven_tag), .driven_word(driven_word),
     .dropped_valid(dropped_valid), .dropped_tag(dropped_tag),
-    .sys_clk(sys_clk), .sys_rst(rst_sys),
+    .sys_clk(sys_clk), .sys_rst(rst_sys_unit[0]),
     .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
     .release_valid(release_valid), .release_slot(release_slot), .readout_abort(readout_abort),
     .jet_addr(jet_addr), .jet_data(jet_data), .map_addr(map_addr), .map_data(map_data),
@@ -326,7 +327,7 @@ module jet_top
 
   // Readout of accepted events
   sys_readout readout (
-    .clk(sys_clk), .rst(rst_sys),
+    .clk(sys_clk), .rst(rst_sys_unit[1]),
     .reg_req(ext_req && readout_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
     .reg_ack(readout_ack), .reg_rdata(readout_rdata), .reg_err(readout_err),
     .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
@@ -359,7 +360,7 @@ module jet_top
 
   // Flash controller
   sys_flash flash (
-    .clk(sys_clk), .rst(rst_sys),
+    .clk(sys_clk), .rst(rst_sys_unit[2]),
     .reg_req(ext_req && flash_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
     .reg_ack(flash_ack), .reg_rdata(flash_rdata), .reg_err(flash_err),
     .flash_csn(flash_csn), .flash_mosi(flash_mosi), .flash_miso(flash_miso),

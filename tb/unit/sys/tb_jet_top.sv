@@ -38,7 +38,7 @@ module tb_jet_top;
   int failures = 0;
 
   // Check every reset tree where it is built
-  tb_tree_check #(.NAME("sys"), .BRANCHES(9)) sys_tree_check (
+  tb_tree_check #(.NAME("sys"), .BRANCHES(12)) sys_tree_check (
     .clk(dut.sys_clk), .root(dut.system.sys_root_rst), .branch_rst(dut.system.sys_branch_rst)
   );
   tb_tree_check #(.NAME("core"), .BRANCHES(12)) core_tree_check (

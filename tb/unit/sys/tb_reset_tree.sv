@@ -14,7 +14,7 @@ module tb_reset_tree;
   // Take each root from a reset synchronizer, as sys_top does
   logic        sys_request = 1'b0, core_request = 1'b0, sclk_request = 1'b0;
   logic        sys_root, core_root, sclk_root;
-  logic [8:0]  sys_branches;
+  logic [11:0] sys_branches;
   logic [11:0] core_branches;
   logic [0:0]  core_bridge;
   logic [4:0]  side_branches;
@@ -24,13 +24,13 @@ module tb_reset_tree;
   sys_reset_sync core_sync (.clk(core_clk), .reset_request(core_request), .rst(core_root));
   sys_reset_sync sclk_sync (.clk(sclk),     .reset_request(sclk_request), .rst(sclk_root));
 
-  sys_reset_tree #(.BRANCHES(9))  sys_tree         (.clk(sys_clk),  .rst(sys_root),  .branch_rst(sys_branches));
+  sys_reset_tree #(.BRANCHES(12)) sys_tree         (.clk(sys_clk),  .rst(sys_root),  .branch_rst(sys_branches));
   sys_reset_tree #(.BRANCHES(12)) core_tree        (.clk(core_clk), .rst(core_root), .branch_rst(core_branches));
   sys_reset_tree #(.BRANCHES(1))  core_bridge_tree (.clk(core_clk), .rst(core_root), .branch_rst(core_bridge));
   sys_reset_tree #(.BRANCHES(5))  side_tree        (.clk(sclk),     .rst(sclk_root), .branch_rst(side_branches));
   sys_reset_tree #(.BRANCHES(1))  side_bridge_tree (.clk(sclk),     .rst(sclk_root), .branch_rst(side_bridge));
 
-  tb_tree_check #(.NAME("sys"), .BRANCHES(9)) sys_check (
+  tb_tree_check #(.NAME("sys"), .BRANCHES(12)) sys_check (
     .clk(sys_clk), .root(sys_root), .branch_rst(sys_branches)
   );
   tb_tree_check #(.NAME("core"), .BRANCHES(12)) core_check (
@@ -115,7 +115,7 @@ module tb_reset_tree;
       exercise(2);
     join
 
-    judge("sys", 9, sys_check.assertions, sys_check.releases, sys_check.failures);
+    judge("sys", 12, sys_check.assertions, sys_check.releases, sys_check.failures);
     judge("core", 12, core_check.assertions, core_check.releases, core_check.failures);
     judge("core bridge", 1, core_bridge_check.assertions, core_bridge_check.releases, core_bridge_check.failures);
     judge("lane side", 5, side_check.assertions, side_check.releases, side_check.failures);

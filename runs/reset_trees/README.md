@@ -98,5 +98,7 @@ missing branch.
 - The image was not placed and routed with the trees, so the routed arrival of each branch is
   not known, and nor is the effect on the placement.
 - The deskew branch still has 2,964 users inside one unit, the largest core reset net.
-- Branch 0 of the sys tree, which now also serves the network stack, readout, flash and the
-  event buffer's sys side, has 4,360 users in this netlist, almost as many as `rst_core` had.
+- Branch 0 of the sys tree served the network stack, readout, flash and the event buffer's sys
+  side, 4,360 users in this netlist, almost as many as `rst_core` had. The tree now has 12
+  branches, with the event buffer's sys side, the readout and the flash controller on branches 9
+  to 11; their users have not been counted in a record yet.
