@@ -149,6 +149,9 @@ bool Bench::load(const std::string& path, const std::string& fault)
     }
     std::printf("tb_top: scenario %s, %zu steps%s%s\n", name_.c_str(), ops_.size(),
                 fault_.empty() ? "" : ", planted fault ", fault_.c_str());
+    if (pins_only_)
+        std::printf("tb_top: %s runs on the netlist and checks only the pins: decisions and their crossings, readout "
+                    "datagrams and register replies over RGMII\n", name_.c_str());
     return true;
 }
 
@@ -166,6 +169,16 @@ void Bench::parse_line(const std::vector<std::string>& w)
         op.what = what;
         ops_.push_back(std::move(op));
     };
+
+    // these steps set or watch something inside the design, which the netlist does not keep
+    if (pins_only_) {
+        const char* const probes[] = {"pll_delay", "divider", "eye", "stall", "reset", "stop_clock"};
+        for (const char* probe : probes)
+            if (key == probe)
+                throw std::runtime_error("'" + key + "' needs a probe inside the design and cannot run on the netlist");
+        if (key == "bus")
+            return;
+    }
 
     if (key == "name") {
         need(2);
@@ -1082,6 +1095,11 @@ void Bench::command(int* code, int* arg0, int* arg1, int* arg2, double* value)
             break;
         }
         case Op::kRegister:
+            if (pins_only_) {
+                ops_.push_front(std::move(op));
+                register_batch();
+                break;
+            }
             current_ = op;
             op_pending_ = true;
             *code = kRegister;
@@ -1153,7 +1171,11 @@ void Bench::register_done(int answer, uint32_t rdata, double now)
     if (!op_pending_)
         return;
     op_pending_ = false;
-    const Op& op = current_;
+    check_register(current_, answer, rdata, now);
+}
+
+void Bench::check_register(const Op& op, int answer, uint32_t rdata, double now)
+{
     char text[200];
     if (answer == kTimeout) {
         std::snprintf(text, sizeof text, "%s (0x%04x): no answer", op.what.c_str(), op.address);
@@ -1236,6 +1258,18 @@ void Bench::bunch_edge(double now)
         busy_crossings_ += (pin_last_ & 0x8000) != 0;
         readout_.expire(now, 2.0e9);
     }
+
+    // On the netlist a frame ends once the last bit of every lane has left the
+    // pins, and its expectation is formed from what was sent
+    if (pins_only_)
+        for (auto& frame : frames_)
+            if (!frame->ended && edge > frame->send_edge + jetmodel::kSlotCrc) {
+                bool passed = true;
+                for (int l = 0; l < kLanes; ++l)
+                    passed &= !frame->last_bit_known[l] || frame->last_bit[l] < now;
+                if (passed || edge > frame->send_edge + kFrameCrossings + 40)
+                    pins_frame_end(*frame);
+            }
 
     schedule(edge);
     check_missing(edge);
@@ -1525,6 +1559,28 @@ void Bench::frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismat
     compute_model(frame);
 }
 
+// The lane error mask that the scenario implies, since the netlist does not show
+// the design's own. A frame with a lane in either state is not checked.
+void Bench::pins_frame_end(SentFrame& frame)
+{
+    frame.ended = true;
+    uint32_t mask = 0;
+    bool unsure = false;
+    for (int l = 0; l < kLanes; ++l) {
+        LaneState state = frame.lane_state[l];
+        if (fault_ == "mask" && l == 7 && state == LaneState::kGood)
+            state = LaneState::kCrcError;
+        if (state == LaneState::kCrcError || state == LaneState::kDown || state == LaneState::kStalled)
+            mask |= 1u << l;
+        unsure |= state == LaneState::kUnsure;
+    }
+    frame.lane_error = mask;
+    if (unsure && frame.checked)
+        exempt(frame);
+    expect_timing(frame);
+    compute_model(frame);
+}
+
 void Bench::expect_timing(SentFrame& frame)
 {
     // measure each lane that the design measures too, and apply the keep rule
@@ -1569,7 +1625,7 @@ void Bench::compute_model(SentFrame& frame)
     status.lane_error_mask = frame.lane_error;
     bool strict = frame.checked && !frame.exempt;
     bool columns = std::all_of(frame.column_seen.begin(), frame.column_seen.end(), [](bool seen) { return seen; });
-    if (strict && !columns)
+    if (strict && !columns && !pins_only_)
         fail(frame_name(frame) + ": column stream incomplete");
 
     for (int l = 0; l < kLanes; ++l) {
@@ -1577,7 +1633,7 @@ void Bench::compute_model(SentFrame& frame)
         if (state == LaneState::kDown) {
             status.lane_down_mask |= 1u << l;
             input.raw[l].fill(0);
-        } else if (state == LaneState::kUnsure) {
+        } else if (state == LaneState::kUnsure && !pins_only_) {
             input.raw[l] = frame.column_raw[l];
         } else if (state == LaneState::kStalled && fault_ != "stall") {
             for (const Stall& stall : frame.stalls)
@@ -1587,7 +1643,7 @@ void Bench::compute_model(SentFrame& frame)
         }
         if (fault_ == "raw" && l == 9)
             input.raw[l][33] ^= 0x100;
-        if (strict && columns && input.raw[l] != frame.column_raw[l]) {
+        if (strict && columns && !pins_only_ && input.raw[l] != frame.column_raw[l]) {
             int phi = 0;
             while (phi < kPhiCols && input.raw[l][phi] == frame.column_raw[l][phi])
                 ++phi;
@@ -1596,6 +1652,12 @@ void Bench::compute_model(SentFrame& frame)
                           phi, frame.column_raw[l][phi], input.raw[l][phi]);
             fail(frame_name(frame) + text);
         }
+    }
+
+    // the readout check compares the maps with these towers
+    if (pins_only_) {
+        frame.column_raw = input.raw;
+        frame.column_seen.fill(true);
     }
 
     jetmodel::ProcessConfig config = config_;
@@ -2197,6 +2259,129 @@ void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfe
     ops_.push_front(step);
 }
 
+// Register steps on the netlist: the accesses at the front of the queue, up to
+// the 64 operations of one request, travel over RGMII in one request. A request
+// that gets no reply is sent again with the same sequence number, which the
+// board answers from its stored reply if it executed it, and the board's first
+// reply after its reset is stale and gives the session.
+void Bench::register_batch()
+{
+    auto batch = std::make_shared<std::vector<Op>>();
+    while (!ops_.empty() && ops_.front().kind == Op::kRegister && batch->size() < 64) {
+        batch->push_back(std::move(ops_.front()));
+        ops_.pop_front();
+    }
+    stats_.registers += int(batch->size());
+
+    auto payload = std::make_shared<std::vector<uint8_t>>();
+    auto sent_at = std::make_shared<double>(-1);
+    auto attempts = std::make_shared<int>(0);
+    auto stale = std::make_shared<int>(0);
+    Op step;
+    step.kind = Op::kAction;
+    step.what = "register request";
+    step.action = [=]() {
+        double now = edges_.empty() ? 0 : edges_.back();
+        auto send = [&]() {
+            std::vector<Transfer> transfers;
+            for (const Op& op : *batch)
+                transfers.push_back({op.write, op.address, op.data});
+            *payload = request(transfers, session_, sequence_);
+            send_frame(*payload);
+            *sent_at = now;
+            ++*attempts;
+        };
+
+        // send, then hand the new addresses of an address write to the host
+        if (*sent_at < 0) {
+            replies_.clear();
+            send();
+            for (const Op& op : *batch)
+                if (op.on_sent)
+                    op.on_sent();
+            return false;
+        }
+
+        // wait 20 us per attempt for the board to come out of reset, 100 us once it has answered
+        if (replies_.empty()) {
+            double wait = (board_answered_ ? 100.0 : 20.0) * 1.0e6;
+            int limit = board_answered_ ? 3 : 40;
+            if (now - *sent_at < wait)
+                return false;
+            if (*attempts >= limit) {
+                char text[160];
+                std::snprintf(text, sizeof text, "%s (0x%04x) and %zu more: no reply over RGMII after %d requests",
+                              batch->front().what.c_str(), batch->front().address, batch->size() - 1, *attempts);
+                fail(text);
+                finished_ = true;
+                return true;
+            }
+            send_frame(*payload);
+            *sent_at = now;
+            ++*attempts;
+            return false;
+        }
+
+        std::vector<uint8_t> reply = replies_.front();
+        replies_.pop_front();
+        if (!board_answered_)
+            std::printf("tb_top: %s board answers over RGMII at %.3f us\n", name_.c_str(), now * 1e-6);
+        board_answered_ = true;
+        if (reply.size() < 20 || get16(reply, 0) != kMagic) {
+            fail("register request: malformed reply");
+            return true;
+        }
+        int kind = reply[3];
+        if (kind == kKindStale) {
+            if (++*stale > 2) {
+                fail("register request: answered stale again after taking the session");
+                return true;
+            }
+            session_ = uint16_t(get16(reply, 12));
+            sequence_ = get32(reply, 16);
+            std::printf("tb_top: %s takes session %u and sequence %u from a stale reply\n", name_.c_str(), session_,
+                        sequence_);
+            send();
+            return false;
+        }
+
+        // a late reply to an earlier request that was sent twice is dropped
+        uint32_t number = get32(reply, 8);
+        if (kind == kKindReply && int32_t(number - sequence_) < 0)
+            return false;
+        if (kind != kKindReply || number != sequence_) {
+            char text[120];
+            std::snprintf(text, sizeof text, "register request: reply of kind %d for sequence %u, expected %u", kind,
+                          number, sequence_);
+            fail(text);
+            return true;
+        }
+        ++sequence_;
+        if (get16(reply, 6) != batch->size() || reply.size() < 20 + 8 * batch->size()) {
+            fail("register request: reply without all its operations");
+            return true;
+        }
+
+        // check each operation as if it had used the register bus
+        for (size_t i = 0; i < batch->size(); ++i) {
+            const Op& op = (*batch)[i];
+            int status = reply[20 + 8 * i + 1];
+            uint32_t value = get32(reply, 20 + 8 * i + 4);
+            if (status > 1) {
+                char text[160];
+                std::snprintf(text, sizeof text, "%s (0x%04x): not executed (status %d)", op.what.c_str(), op.address,
+                              status);
+                fail(text);
+                continue;
+            }
+            current_ = op;
+            check_register(op, status ? kError : kOk, value, now);
+        }
+        return true;
+    };
+    ops_.push_front(std::move(step));
+}
+
 // ---------------------------------------------------------------------------
 // host of the new units: addresses, ARP, readout registers, accepts
 
@@ -2265,9 +2450,20 @@ void Bench::host_step(const std::vector<std::string>& w)
         uint32_t board = ip_of(w[1]);
         uint32_t host = ip_of(w[2]);
         action([this, write, board, host]() {
-            host_.board_ip = board;
-            host_.host_ip = host;
+            if (!pins_only_) {
+                host_.board_ip = board;
+                host_.host_ip = host;
+                write(kBoardIp, board, "board address");
+                return true;
+            }
+
+            // Over RGMII the write goes to the old address, and its reply comes from
+            // the new one to the old host address
             write(kBoardIp, board, "board address");
+            if (!finished_) {
+                ops_.front().on_sent = [this, board]() { host_.board_ip = board; };
+                ops_.front().on_read = [this, host](uint32_t) { host_.host_ip = host; };
+            }
             return true;
         }, "ip");
     } else if (key == "arp") {
@@ -2501,7 +2697,12 @@ void Bench::summary(double wall_seconds)
         fail("no decision was checked");
     std::printf("tb_top: %s simulated %.1f us in %.1f s of wall time, %d register accesses\n", name_.c_str(),
                 now * 1e-6, wall_seconds, stats_.registers);
-    if (stats_.decisions_checked > 0)
+    if (stats_.decisions_checked > 0 && pins_only_)
+        std::printf("tb_top: %s latency %lld to %lld crossings, %.2f to %.2f ns from the last bit, output delay "
+                    "%.2f to %.2f ns, %d frames in the guard band\n",
+                    name_.c_str(), (long long)stats_.latency_min, (long long)stats_.latency_max, stats_.absolute_min,
+                    stats_.absolute_max, stats_.output_delay_min, stats_.output_delay_max, stats_.guard_frames);
+    else if (stats_.decisions_checked > 0)
         std::printf("tb_top: %s latency %lld to %lld crossings, %.2f to %.2f ns from the last bit, output delay "
                     "%.2f to %.2f ns, %d frames in the guard band, smallest decision slack %.1f core cycles, "
                     "column 63 to decision FIFO at most %d core cycles\n",
@@ -2513,6 +2714,10 @@ void Bench::summary(double wall_seconds)
                     "with their own stall\n",
                     name_.c_str(), stats_.carried_frames, stats_.carried_max);
     readout_summary(now);
+    if (pins_only_)
+        std::printf("tb_top: %s on the netlist the lane error masks, column stream, jets into the merge, decision FIFO "
+                    "schedule and slack, late flag in each cycle and domain resets are not observed\n",
+                    name_.c_str());
     double checking = std::chrono::duration<double>(std::chrono::steady_clock::now() - check_wall_).count();
     int steady = stats_.frames_sent - check_frames_;
     if (check_frames_ >= 0 && checking > 0 && steady > 0)

@@ -104,6 +104,7 @@ struct Op {
     uint32_t expect = 0;
     uint32_t mask = 0xFFFFFFFF;
     std::function<void(uint32_t)> on_read;
+    std::function<void()> on_sent;                      // after the request first leaves, on the netlist
     int domain = 0;
     bool pulse = true;
     int count = 0;
@@ -135,6 +136,9 @@ struct Stats {
 class Bench {
 public:
     Bench();
+
+    // Check only what the pins show, for the synthesized netlist
+    void pins_only() { pins_only_ = true; }
 
     bool load_registers(const std::string& folder);
     bool load(const std::string& path, const std::string& fault);
@@ -182,6 +186,7 @@ private:
     void wait_domains(double limit_us);
     void mark_unsure(int lane_first, int lane_last);
     void report_status();
+    void check_register(const Op& op, int answer, uint32_t rdata, double now);
     void hold_exempt(bool hold);
     void exempt(SentFrame& frame);
 
@@ -195,6 +200,7 @@ private:
     void send_frame(const std::vector<uint8_t>& payload);
     void send_wire(const std::vector<uint8_t>& frame);
     void host_step(const std::vector<std::string>& words);
+    void register_batch();
     void offer(SentFrame& frame, int value, int64_t edge, double t);
     void readout_summary(double now);
     void ethernet_step(const std::string& what, std::vector<Transfer> transfers, int resend, bool compare,
@@ -213,10 +219,12 @@ private:
     void expect_timing(SentFrame& frame);
     void compute_model(SentFrame& frame);
     void check_jets(SentFrame& frame);
+    void pins_frame_end(SentFrame& frame);
     void progress(double now);
     std::string frame_name(const SentFrame& frame) const;
 
     // state
+    bool pins_only_ = false;
     std::string name_ = "unnamed";
     std::string fault_;
     std::deque<Op> ops_;
@@ -313,6 +321,7 @@ private:
     uint16_t session_ = 0;
     uint32_t sequence_ = 0;
     std::vector<std::vector<uint8_t>> sent_requests_;
+    bool board_answered_ = false;
     std::chrono::steady_clock::time_point check_wall_;
     int check_frames_ = -1;
 

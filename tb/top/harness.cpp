@@ -86,6 +86,9 @@ int main(int argc, char** argv)
         std::printf("tb_top: ERROR give the scenario with +scenario=FILE\n");
         return 2;
     }
+#ifdef TB_NETLIST
+    testbench.pins_only();
+#endif
     std::string registers = plusarg("registers");
     if (!testbench.load_registers(registers.empty() ? "doc/registers" : registers) ||
         !testbench.load(scenario, plusarg("fault")))

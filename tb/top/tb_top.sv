@@ -93,6 +93,7 @@ module tb_top;
     tb_lane_driver #(.LANE(i)) serializer (.bunch_clock(bunch_clock), .pad(lane[i]));
   end
 
+`ifndef TB_NETLIST
   // Eye of each lane's input register model, set by the harness
   real  eye_width [32];
   real  eye_jitter [32];
@@ -112,6 +113,7 @@ module tb_top;
       eye_width[i]  = 1400.0;
       eye_jitter[i] = 200.0;
     end
+`endif
 
   // Accept pin, set 2 ns into the crossing and held for the whole crossing,
   // so that the board samples it on the falling edge in its middle
@@ -136,6 +138,10 @@ module tb_top;
   logic        rgmii_txc, rgmii_tx_ctl, mdc, flash_csn, flash_mosi, flash_wpn, flash_holdn;
   logic [3:0]  rgmii_txd;
 
+  // The synthesized netlist keeps the shipping values, so its domains leave reset after about 165 us
+`ifdef TB_NETLIST
+  jet_top dut (
+`else
   jet_top #(
     .MONITOR_WINDOW_LOG2  (11),
     .BUNCH_LOW_DEFAULT    (16'd650),
@@ -143,6 +149,7 @@ module tb_top;
     .SETTLE_DEFAULT       (20'd512),
     .SYS_RESET_DELAY_LOG2 (10)
   ) dut (
+`endif
     .bunch_clock  (bunch_clock),
     .lane         (lane),
     .oscillator   (oscillator),
@@ -163,6 +170,43 @@ module tb_top;
     .flash_holdn  (flash_holdn)
   );
 
+`ifdef TB_NETLIST
+  // RGMII transmit pins, sampled on both clock edges
+  always @(rgmii_txc) tb_rgmii_transmit(int'(rgmii_txc), int'(rgmii_tx_ctl), int'(rgmii_txd));
+
+  // Decision pins
+  always @(decision) tb_decision_pins(int'(decision), $realtime);
+
+  // Command loop on the netlist, which has only its pins, so every register
+  // access travels over RGMII and the harness never asks for a probe
+  initial begin
+    int  code, arg0, arg1, arg2;
+    real value, deadline;
+
+    #1000000;
+    forever begin
+      tb_command(code, arg0, arg1, arg2, value);
+      case (code)
+        CMD_FINISH: $finish;
+
+        CMD_WAIT: #(value);
+
+        CMD_EDGES: begin
+          deadline = $realtime + value;
+          for (int n = 0; n < arg0 && $realtime < deadline; n++) begin
+            fork
+              @(posedge bunch_clock);
+              #(deadline - $realtime);
+            join_any
+            disable fork;
+          end
+        end
+
+        default: $fatal(1, "tb_top: command %0d needs a probe inside the design, not on the netlist", code);
+      endcase
+    end
+  end
+`else
   // Register bus of the register file, taken over from the transport
   logic        host_req = 1'b0;
   logic        host_we = 1'b0;
@@ -444,5 +488,6 @@ module tb_top;
   always @(`TB_SYS.rst_sclk_r) tb_reset(3, int'(`TB_SYS.rst_sclk_r), $realtime);
   always @(`TB_SYS.rst_rx)     tb_reset(4, int'(`TB_SYS.rst_rx), $realtime);
   always @(`TB_SYS.rst_sys)    tb_reset(5, int'(`TB_SYS.rst_sys), $realtime);
+`endif
 
 endmodule
