@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-INSTANCE = re.compile(r"^  ODDRX1F [^\n]*\(\n(?:    \.[^\n]*\n)+  \);\n", re.MULTILINE)
+# one cell as write_verilog prints it, with or without its parameter list
+INSTANCE = re.compile(r"^  ODDRX1F (?:#\(\n(?:    \.[^\n]*\n)+  \) )?\S+ +\(\n(?:    \.[^\n]*\n)+  \);\n", re.MULTILINE)
 
 
 def main():

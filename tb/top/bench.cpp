@@ -2723,14 +2723,22 @@ void Bench::summary(double wall_seconds)
     if (check_frames_ >= 0 && checking > 0 && steady > 0)
         std::printf("tb_top: %s %d frames in %.1f s of wall time after training, %.2f frames per second\n",
                     name_.c_str(), steady, checking, steady / checking);
-    std::printf("tb_top: RESULT %s frames=%d checked=%d exempt=%d jets=%ld decisions=%d unchecked=%d latency=%lld..%lld "
-                "slack=%.1f schedule=%d sim_us=%.1f wall_s=%.1f rate=%.2f accepted=%ld events=%ld maps=%ld unsent=%ld "
+    // the pins-only run sees no jets, slack or schedule, which it reports as '-'
+    char jets[24], slack[24], schedule[24];
+    std::snprintf(jets, sizeof jets, "%ld", stats_.jets_checked);
+    std::snprintf(slack, sizeof slack, "%.1f", stats_.slack_min > 1e29 ? 0.0 : stats_.slack_min);
+    std::snprintf(schedule, sizeof schedule, "%d", stats_.schedule_max);
+    if (pins_only_)
+        for (char* field : {jets, slack, schedule})
+            std::snprintf(field, 24, "-");
+    std::printf("tb_top: RESULT %s frames=%d checked=%d exempt=%d jets=%s decisions=%d unchecked=%d latency=%lld..%lld "
+                "slack=%s schedule=%s sim_us=%.1f wall_s=%.1f rate=%.2f accepted=%ld events=%ld maps=%ld unsent=%ld "
                 "errors=%d\n",
-                name_.c_str(), stats_.frames_sent, stats_.frames_checked, stats_.frames_exempt, stats_.jets_checked,
+                name_.c_str(), stats_.frames_sent, stats_.frames_checked, stats_.frames_exempt, jets,
                 stats_.decisions_checked, stats_.decisions_unchecked,
                 (long long)(stats_.decisions_checked ? stats_.latency_min : 0),
                 (long long)(stats_.decisions_checked ? stats_.latency_max : 0),
-                stats_.slack_min > 1e29 ? 0.0 : stats_.slack_min, stats_.schedule_max, now * 1e-6, wall_seconds,
+                slack, schedule, now * 1e-6, wall_seconds,
                 checking > 0 && steady > 0 ? steady / checking : 0.0, readout_.stats.accepted, readout_.stats.events,
                 readout_.stats.maps, readout_.stats.unsent, errors_);
     std::printf("tb_top: %s %s\n", name_.c_str(), errors_ ? "FAIL" : "PASS");

@@ -23,6 +23,27 @@ The harness prints its progress every 50 us of simulated time, each error as it 
 
 The runner `run_scenarios.py` starts the scenarios in parallel, relays their progress and prints a summary table. A scenario listed in `known_misses.txt` is still run. If it fails, the runner reports it as a known miss and CI passes. If it passes, the runner asks you to remove it from the list. Any other failure fails CI.
 
+## Netlist run
+
+`make sim-netlist` runs the same testbench on the synthesized image instead of the RTL, outside CI. It writes the netlist of `make synth` (`build/flow/jet_top.json`) with Yosys `write_verilog -noattr`, with the internal names hidden, and verilates it with `TB_NETLIST` defined. Yosys's ECP5 cell models (`common_sim.vh` and `ccu2c_sim.vh` under `yosys-config --datdir`) are read where they are installed. Yosys's library has `DP16KD` only as a blackbox and no `MULT18X18D`, so those two come from `tb/netlist`. The clock and I/O primitives are the models of `sim/primitives`, as in the RTL runs. The netlist keeps the shipping values of the clock monitor, settle time and sys-reset delay, so its domains leave reset after about 165 us.
+
+```
+make sim-netlist          # sim-netlist-models, then NETLIST_SCENARIOS (short_readout short_back_to_back)
+make sim-netlist-rtl      # the same scenarios in the same mode on the RTL, in seconds
+make sim-netlist-fault    # a stuck decision bit in the netlist and a wrong expectation, each run must fail
+make sim-netlist-models   # the two models of tb/netlist against the RTL on a small synthesized design (CI)
+```
+
+The netlist has only its pins, so the harness runs in a pins-only mode:
+
+- every register step travels over RGMII, up to 64 operations per request, and a request that is not answered is sent again with the same sequence number, which also covers the board's sys reset at power-up,
+- the address write of the `ip` step goes to the old address and its reply comes from the new one,
+- a frame's expectation is formed once its last bit has left the pins, with the lane error mask that the scenario implies, and a frame with a lane in either state is not checked,
+- the decision word, its crossing and the single-crossing rule are checked at the pins, and the towers, jets and header fields through the readout datagrams of the accepted events,
+- the late flag is checked only through `DEC_STATUS` and `DEC_LATE` at the end.
+
+The steps `pll_delay`, `divider`, `eye`, `stall`, `reset` and `stop_clock` need a probe inside the design, and a scenario that uses one is refused when it is read. The lane error masks, the column stream, the jets into the merge, the decision FIFO schedule and slack, and the domain resets are not observed.
+
 ## Stimulus
 
 | Source | Behaviour |
