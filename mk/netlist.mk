@@ -123,7 +123,7 @@ sim-netlist-rtl: $(NETLIST_RTL_BINARY)
 # decision bit 9 (the low bit of the jet count) is stuck at 0 in its output
 # register, and the good netlist against a model that expects lane 7 in error
 NETLIST_FAULT := $(NETLIST_BUILD)/fault/jet_top_netlist.v
-NETLIST_FIRST := $(TB_CASES)/$(firstword $(NETLIST_SCENARIOS)).scn
+NETLIST_FIRST  = $(TB_CASES)/$(firstword $(NETLIST_SCENARIOS)).scn
 
 $(NETLIST_FAULT): $(NETLIST_VERILOG) tb/netlist/plant_fault.py
 	@mkdir -p $(@D)
