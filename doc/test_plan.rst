@@ -197,6 +197,18 @@ was done.
        17 planted errors each caught by its message
      - exists
      - 3, 5
+   * - ``sim-netlist-models``
+     - the block RAM and multiplier models of the netlist run against the
+       RTL of ``tests/cases/netlist/model_check.sv`` after ``synth_ecp5``:
+       1K x 18 with byte enables and synchronous or asynchronous read
+       reset, 512 x 36 with four byte enables, 4K x 4, a read of the word
+       being written, and signed, unsigned and narrow products, compared at
+       every clock edge over 40,000 cycles of two walking clocks. Four
+       mutants of the models (wide byte enables reversed, synchronous reset
+       dropped, signed operand taken as unsigned, a byte written without
+       its enable) must each fail.
+     - exists
+     -
 
 Top-level testbench
 -------------------
@@ -435,10 +447,22 @@ field. ``sim-host-test`` checks the host and the checker on datagrams built
 from the model, with 17 planted errors. Bit 15 (busy) of the decision word is
 compared only through the readout packets.
 
-The same testbench gives three release checks, all planned: line coverage of
-the RTL of 90 % or more, the smoke test on the synthesized netlist, and a
-short four-state run in Icarus that shows no unknown value on a control output
-after reset.
+The same testbench gives three release checks. The smoke test on the
+synthesized netlist exists (``make sim-netlist``, below). Line coverage of the
+RTL of 90 % or more and a short four-state run in Icarus that shows no unknown
+value on a control output after reset are planned.
+
+On the netlist the testbench runs in a pins-only mode, because the netlist
+keeps no internal names. Every register access travels over RGMII, and a
+frame's expectation is formed from what was sent, with the lane error mask
+that the scenario implies. The decision word, its crossing and the
+single-crossing rule are checked at the pins, the towers, jets and header
+fields through the readout datagrams, and the late flag through ``DEC_STATUS``
+and ``DEC_LATE`` at the end. The lane error masks, the column stream, the
+jets into the merge, the decision FIFO schedule and slack, and the domain
+resets are not observed, and a scenario with a ``pll_delay``, ``divider``,
+``eye``, ``stall``, ``reset`` or ``stop_clock`` step is refused. Of the 43 short
+scenarios, 24 are accepted.
 
 Unit tests still planned
 ------------------------
@@ -485,6 +509,22 @@ These run outside CI. A release needs each of them from a clean checkout.
    * - ``make sim-faults``
      - 19 planted checker faults, each caught by its expected message
      - exists
+     -
+   * - ``make sim-netlist``
+     - ``short_readout`` and ``short_back_to_back`` on the netlist of
+       ``make synth``, with Yosys's ECP5 cell models and the shipping reset
+       and monitor values, in the pins-only mode. The run on ``ee1cfd6``
+       checked 54 frames, 54 decisions 96 crossings after their frames and 4
+       readout events, 2 of them with maps (record Netlist smoke test). It
+       is a zero-delay simulation, so it checks the logic of the netlist and
+       not its timing.
+     - exists, passes
+     -
+   * - ``make sim-netlist-fault``
+     - ``short_readout`` on a netlist whose decision bit 9 is stuck at 0 in
+       its output register, and on the good netlist with lane 7 expected in
+       error, each of which must fail with a wrong decision at the pins
+     - exists, passes
      -
    * - ``make model-efficiency``
      - clustering efficiency against ideal cones, and the adopted result

@@ -20,8 +20,9 @@ make test
 this command with six jobs. It expects Yosys (with read_slang), nextpnr-ecp5, ecppack,
 Verilator 5 and Icarus 13 on the PATH, and fails at once if one is missing. The steps are the
 model and transport unit tests, the document checks, lint and unit tests of every RTL area,
-the register-map and pin-plan checks, the top-level testbench (`sim-short`), synthesis of the
-whole image and a pack-only nextpnr run with the real pins.
+the register-map and pin-plan checks, the top-level testbench (`sim-short`), the check of the
+block RAM and multiplier models that the netlist run uses (`sim-netlist-models`), synthesis of
+the whole image and a pack-only nextpnr run with the real pins.
 
 Other targets, run outside CI:
 
@@ -31,6 +32,8 @@ Other targets, run outside CI:
 | `make transport-faults` | planted faults against the transport tests |
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
+| `make sim-netlist` | the top-level testbench on the synthesized netlist, checking only the pins (`short_readout` and `short_back_to_back`) |
+| `make sim-netlist-fault` | the same on a netlist with a stuck decision bit and against a wrong expectation, each of which must fail |
 | `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (4) with the router settings of `PNR_ROUTE_SETTINGS`, then the timing summary, placement picture, crossing report and bitstream |
 | `make full-seeds` | the same on four seeds side by side |
 | `make ooc-cone`, `ooc-seed`, `ooc-core`, `ooc-lane`, `ooc-sys` | each unit placed and routed alone |
@@ -43,7 +46,7 @@ Other targets, run outside CI:
 | `rtl/` | synthesizable SystemVerilog |
 | `sim/primitives/` | simulation models of the ECP5 primitives used |
 | `model/` | C++17 bit-exact reference model, ideal cone algorithm, event generator, transport reference |
-| `tb/` | unit testbenches and the top-level testbench |
+| `tb/` | unit testbenches, the top-level testbench, and the block RAM and multiplier models of the netlist run |
 | `formal/murphi/` | protocol models |
 | `constraints/` | generated LPF and pin plan |
 | `flow/`, `mk/`, `scripts/` | build flow |
@@ -76,6 +79,10 @@ What is met:
   `f1effd9`).
 - Every unit except the seed unit meets its out-of-context clock target (`runs/ooc_*`; cone
   engines 137.9 MHz for all four on `35a4fb4`).
+- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `ee1cfd6` ran
+  `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
+  models, and checked 54 frames, every decision 96 crossings after its frame, 4 readout events
+  and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.
 - Every port has its pin and I/O standard, generated from the Trellis database.
 - The whole image places and routes on seed 3 with its real pins and clock constraints
   (`10ecf67`, `runs/full_pnr_routed/`), every clock crossing is within its bound in the
@@ -96,5 +103,6 @@ What is open (the known issues):
 | Event buffer, accept window, readout, UDP/IP/ARP, flash controller | specified, not built; busy is driven from a register |
 | Register transport | runs over raw Ethernet frames (EtherType 0x88B5) until the UDP stack exists |
 | Crossing report | on the routed seed 3 image every crossing is within its bound (`runs/full_pnr_routed/`). The report measures net delays, so the skew between the bx and bx_quarter clock networks is not in the quarter strobe's figure |
-| Release items | line coverage, the netlist smoke test, the four-state Icarus run at the top, planted faults in CI, four-seed timing sign-off and the 20 ms long run are not done |
+| Release items | line coverage, the four-state Icarus run at the top, planted faults in CI, four-seed timing sign-off and the 20 ms long run are not done |
+| Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses |
 | Review | the independent review of the clustering change (review row 9) has not been held |

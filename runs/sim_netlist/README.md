@@ -1,0 +1,104 @@
+# Netlist smoke test
+
+`make sim-netlist` ran on `ee1cfd6`, on a shared machine with at most four jobs. It wrote the
+netlist of `make synth` (`build/flow/jet_top.json`, `synth_ecp5 -nowidelut`) with Yosys
+`write_verilog -noattr`, with the internal names hidden, and verilated it into the top-level
+testbench in its pins-only mode. The ECP5 cell models are Yosys's own, read from
+`/usr/local/share/yosys/ecp5` (`common_sim.vh`, `ccu2c_sim.vh`). The clock and I/O primitives
+are the models of `sim/primitives`, as in the RTL runs, and the block RAM and multiplier models
+are in `tb/netlist`. The netlist keeps the shipping clock-monitor window, settle time and sys-reset
+delay, so its domains left reset at 166.6 us.
+
+| Cell | Count | Model |
+|---|---|---|
+| `LUT4` | 50,899 | Yosys |
+| `TRELLIS_FF` | 44,915 | Yosys |
+| `CCU2C` | 9,062 | Yosys |
+| `TRELLIS_DPR16X4` | 620 | Yosys |
+| `DP16KD` | 132 | `tb/netlist/DP16KD.sv` |
+| `MULT18X18D` | 37 | `tb/netlist/MULT18X18D.sv` |
+| `IDDRX2F`, `DELAYF`, `ODDRX1F`, `IDDRX1F` | 32, 32, 22, 6 | `sim/primitives` |
+| `EHXPLLL`, `CLKDIVF`, `ECLKSYNCB`, `DCCA`, `USRMCLK` | 3, 2, 2, 1, 1 | `sim/primitives` |
+
+## Results
+
+| Figure | `short_back_to_back` | `short_readout` |
+|---|---|---|
+| frames sent | 488 | 508 |
+| frames checked against the model | 29 | 25 |
+| decisions checked at the pins | 29, all 96 crossings after their frames | 25, all 96 crossings after their frames |
+| readout events (jet packets, with maps) | none enabled | 4 accepted, 4 read out, 2 with maps |
+| register accesses over RGMII | 2,184 | 2,190 |
+| simulated time | 877.6 us | 913.4 us |
+| wall time, the two side by side | 126 s | 129 s |
+| errors | 0 | 0 |
+
+```
+short_back_to_back  488  29  -  29  96 to 96  -  -  126  pass
+short_readout       508  25  -  25  96 to 96  -  -  129  pass
+sim: 2 scenarios in 129 s, 0 unexpected failures
+tb_top: short_readout over 90.6 us: 552.1 kHz of decisions at the pins, 44.2 kHz of accepts, 44.2 kHz of jet packets, 22.08 kHz of maps, 4 events expected in the readout, 4 read out, 2 with maps, 0 not read out
+```
+
+The Verilator build took 652 s: 17 s of elaboration, 359 s of conversion on one thread and
+257 s of C++ (`-O1`, slow paths `-O0`) on four jobs, with 4.6 GB of memory. The netlist file
+is 28.0 MB with the names hidden and 76.0 MB with them. The target therefore stays outside CI.
+The netlist simulates about 7 us per second of wall time, four times slower than the RTL in the
+same mode (`make sim-netlist-rtl`, 32 s and 34 s). The logs of the two are the same line for
+line apart from the wall times, for example the calibration loaded at 793.395 us, the lanes up
+at 813.230 us and 347 decisions driven in `short_back_to_back`.
+
+## Failures that the run must show
+
+`make sim-netlist-fault` on `ee1cfd6` verilated a copy of the netlist whose output register of
+`decision[9]` has both data inputs tied to 0 (`tb/netlist/plant_fault.py`), and ran
+`short_readout` on it. It then ran the good netlist against a model that expects lane 7 in error.
+Both runs failed, with 25 and 53 errors.
+
+```
+tb_top: ERROR short_readout at 818.894 us: frame 453 (bunch 1780, header crossing 32656, generated 11 0.3): decision pins 0x1cf7, model 0x1ef7
+tb_top: ERROR short_readout at 818.894 us: frame 453 (bunch 1780, header crossing 32656, generated 11 0.3): decision pins 0x1ef7, model 0x5ef7
+tb_top: ERROR short_readout at 837.756 us: frame 461 (bunch 2356, header crossing 33232, generated 11 0.3): jet packet, lane error mask 0x0, expected 0x80
+sim-netlist-fault: passed, both bad inputs fail the run
+```
+
+The runner with `--timeout 60` stopped `short_back_to_back` on the netlist and failed it
+(`FAIL (time-out)`, exit status 1). A scenario with a step that needs a probe is refused when it
+is read, with exit status 2, for example `'reset' needs a probe inside the design and cannot run
+on the netlist` for `short_reset_core`.
+
+`make sim-netlist-models` compares the two models of `tb/netlist` with the RTL of
+`tests/cases/netlist/model_check.sv` after `synth_ecp5`, which gives the four block RAM settings
+of the image (1K x 18 with synchronous and with asynchronous read reset, 512 x 36, 4K x 4) and
+three multipliers. It found 0 mismatches in 77,397 compares, and each of its four mutants failed
+(67,547, 6, 38,624 and 24,863 mismatches).
+
+## Cause and fix
+
+Yosys's installed `cells_sim.v` declares `DP16KD` as a blackbox and has no `MULT18X18D`. The
+first build read `cells_sim.v` and the new `DP16KD` model together, and Verilator warned of a
+duplicate module (`MODDUP`), so the blackbox could have been the one used. The build now reads
+`common_sim.vh` and `ccu2c_sim.vh` with `NO_INCLUDES`, which hold every other cell of the
+netlist, and the two models cover only the settings that Yosys maps to. Any other setting, and
+any initial contents, stops the simulation at time 0.
+
+The RTL testbench forces the register file's bus, which the netlist does not keep. In the
+pins-only mode every register access travels over RGMII, up to 64 operations per request. The
+2,048 calibration writes then take 627 us (from 166.6 to 793.4 us) against about 236 us on the
+forced bus, and that is most of the simulated time.
+
+## Not checked
+
+- Timing. The simulation has zero delay in the fabric, and the netlist is the one before
+  placement, so no routed delay, hold or clock skew enters it.
+- Anything inside the design. The lane error masks, the column stream, the jets into the merge
+  (seen only in the readout of accepted events), the decision FIFO schedule and slack, the late
+  flag in each cycle (read only from `DEC_STATUS` and `DEC_LATE` at the end), the domain resets
+  and the first access after a reset.
+- 19 of the 43 short scenarios, whose steps set or watch something inside the design (PLL
+  delays, divider phases, eyes, stalls, soft resets, clock stops). Of the 24 that the pins-only
+  mode accepts, only the two above were run.
+- Unknown values. Verilator simulates two states, and `TRELLIS_FF` starts at its reset value.
+- The models themselves beyond the settings of the image. `DP16KD` and `MULT18X18D` are the
+  project's models and are checked against the RTL only in the modes that `sim-netlist-models`
+  synthesizes, and the clock and I/O primitives are the same models as in the RTL runs.
