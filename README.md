@@ -22,7 +22,8 @@ this command with six jobs. It expects Yosys (with read_slang), nextpnr-ecp5, ec
 Verilator 5 and Icarus 13 on the PATH, and fails at once if one is missing. The steps are the
 model and transport unit tests, the document checks, lint and unit tests of every RTL area,
 the register-map and pin-plan checks, the top-level testbench (`sim-short`), a four-state
-power-up run of the whole image in Icarus (`sim-four-state`), synthesis of the whole image, a pack-only nextpnr run with the real pins, and the checks of the flow scripts on
+power-up run of the whole image in Icarus (`sim-four-state`), the check of the block RAM and
+multiplier models that the netlist run uses (`sim-netlist-models`), synthesis of the whole image, a pack-only nextpnr run with the real pins, and the checks of the flow scripts on
 bad inputs (`flow-check`, `reset-tree-test`).
 
 Other targets, run outside CI:
@@ -34,6 +35,8 @@ Other targets, run outside CI:
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
 | `make sim-loss` | top-level run with a 300 us loss of the bunch clock and no write afterwards |
+| `make sim-netlist` | the top-level testbench on the synthesized netlist, checking only the pins (`short_readout` and `short_back_to_back`) |
+| `make sim-netlist-fault` | the same on a netlist with a stuck decision bit and against a wrong expectation, each of which must fail |
 | `make coverage` | line coverage of the RTL over the short scenarios, failing below 90 % |
 | `make sim-four-state-planted` | the four-state run on a top level with a register without reset and on a board without a bunch clock, both of which must fail |
 | `make full` | full place and route of the whole image on one seed (`PNR_SEED=n`, 4 by default, the committed seed) with the floorplan of `flow/floorplan.py`, placed and routed in two nextpnr runs on `PNR_THREADS` threads (3) with the router settings of `PNR_ROUTE_SETTINGS`. The records go to `build/flow-seed<n>/`: the clocks against `constraints/clocks.csv` with setup and hold (`summary.md`), the crossing report with the clock arrivals (`crossings.md`), the placement picture, the utilization by unit beside the requirements' estimates (`utilization.md`), the nets whose fan-out spans the die (`wide_nets.md`) and the bitstream. It fails unless every clock meets setup and hold and every crossing its bound |
@@ -50,7 +53,7 @@ Other targets, run outside CI:
 | `rtl/` | synthesizable SystemVerilog |
 | `sim/primitives/`, `sim/models/` | simulation models of the ECP5 primitives used, of the SPI flash and of the boot decision |
 | `model/` | C++17 bit-exact reference model, ideal cone algorithm, event generator, transport reference |
-| `tb/` | unit testbenches and the top-level testbench |
+| `tb/` | unit testbenches, the top-level testbench, and the block RAM and multiplier models of the netlist run |
 | `formal/murphi/` | protocol models |
 | `constraints/` | generated LPF and pin plan, clock table, crossing bounds |
 | `flow/`, `mk/`, `scripts/` | build flow |
@@ -128,6 +131,10 @@ What is met:
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
+- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `ee1cfd6` ran
+  `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
+  models, and checked 54 frames, every decision 96 crossings after its frame, 4 readout events
+  and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.
 - Every port has its pin and I/O standard, generated from the Trellis database, and the pack
   step checks every pin, standard and termination in the packed design.
 - nextpnr's hold analysis is shown to run on this device (`make hold-check`, `runs/hold_check/`),
@@ -157,6 +164,6 @@ What is open (the known issues):
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
-| Release items | the netlist smoke test is not done |
+| Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses |
 | Bunch-clock loss | events accepted just before a loss are dropped with the core reset instead of being read out while the clock is away, so `short_loss_readout` and `long_clock_loss` are known misses (review row y). The lane enable bits and scan settings return to their reset values, and the lanes took 2.84 ms to retrain after a loss (row x). The settings of core and bx are kept, but the reset value of the accept latency is still 1 (row p) |
 | Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |
