@@ -9,6 +9,7 @@ module sys_net (
   output logic        fifo_read,
 
   input  logic [47:0] mac_address,
+  input  logic        transport_idle,
 
   input  logic        req,
   input  logic        we,
@@ -60,7 +61,8 @@ module sys_net (
 
   import regmap_pkg::*;
 
-  logic [31:0] ip_address;
+  logic [31:0] ip_address, ip_written;
+  logic        reply_loading;
 
   // Receive
   logic        arp_request;
@@ -101,7 +103,7 @@ module sys_net (
   logic [31:0] queued_ip;
   logic [15:0] queued_port;
   logic        readout_take, readout_done;
-  logic [11:0] readout_addr;
+  logic [10:0] readout_addr;
   logic [7:0]  readout_data;
   logic        readout_discarded;
 
@@ -167,6 +169,7 @@ module sys_net (
     .readout_data(readout_data),
     .arp_sent(arp_sent),
     .frame_sent(frame_sent),
+    .reply_loading(reply_loading),
     .readout_sent(readout_sent),
     .tx_data(tx_data),
     .tx_en(tx_en)
@@ -184,6 +187,7 @@ module sys_net (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ip_address <= RESET_SYS_IP_ADDRESS;
+      ip_written <= RESET_SYS_IP_ADDRESS;
       counter    <= '0;
       request    <= 1'b0;
       write      <= 1'b0;
@@ -202,12 +206,16 @@ module sys_net (
       write   <= we;
       index   <= addr[2:0];
       known   <= addr >= ADDR_SYS_IP_ADDRESS && addr <= ADDR_SYS_READOUT_DISCARDED;
-      if (req && we && addr == ADDR_SYS_IP_ADDRESS) ip_address <= wdata;
+      if (req && we && addr == ADDR_SYS_IP_ADDRESS) ip_written <= wdata;
+
+      // Put a written address in force once the reply to its request is prepared, so that the reply
+      // still leaves from the address that the request was sent to
+      if (transport_idle || reply_loading) ip_address <= ip_written;
 
       ack   <= request;
       err   <= request && (!known || (write && index != 3'd0));
       rdata <= !request || !known || write ? '0 :
-               index == 3'd0 ? ip_address : counter[3'(index - 3'd1)];
+               index == 3'd0 ? ip_written : counter[3'(index - 3'd1)];
     end
   end
 

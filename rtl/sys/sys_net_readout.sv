@@ -22,7 +22,7 @@ module sys_net_readout (
   output logic [15:0] queued_port,
   input  logic        take,
   input  logic        done,
-  input  logic [11:0] read_addr,
+  input  logic [10:0] read_addr,
   output logic [7:0]  read_data,
 
   output logic        discarded
@@ -30,11 +30,15 @@ module sys_net_readout (
 
   import sys_pkg::*;
 
-  // Two buffers of 2 KB, filled and sent in turn
-  logic [7:0]  buffer_ram [4096];
-  logic [1:0]  owned;
-  logic [1:0]  waiting;
-  logic        write_pointer, take_pointer, free_pointer;
+  // Three buffers of 2 KB, filled and sent in turn
+  // With two, a map part could only start to fill when the jet packet before it started to leave,
+  // and the line stood idle for the rest of the fill. The third lets one fill while two wait.
+  localparam int BUFFERS = 3;
+
+  logic [7:0]  buffer_ram [BUFFERS * 2048];
+  logic [BUFFERS-1:0] owned;
+  logic [BUFFERS-1:0] waiting;
+  logic [1:0]  write_pointer, take_pointer, free_pointer;
   logic        enabled;
   logic [10:0] count;
   logic [10:0] remaining;
@@ -49,11 +53,15 @@ module sys_net_readout (
   logic [10:0] finish_length;
   logic [25:0] finish_sum;
 
-  logic [1:0][10:0] stored_length;
-  logic [1:0][25:0] stored_sum;
-  logic [1:0][47:0] stored_mac;
-  logic [1:0][31:0] stored_ip;
-  logic [1:0][15:0] stored_port;
+  logic [BUFFERS-1:0][10:0] stored_length;
+  logic [BUFFERS-1:0][25:0] stored_sum;
+  logic [BUFFERS-1:0][47:0] stored_mac;
+  logic [BUFFERS-1:0][31:0] stored_ip;
+  logic [BUFFERS-1:0][15:0] stored_port;
+
+  function automatic logic [1:0] next_buffer(input logic [1:0] index);
+    return index == 2'(BUFFERS - 1) ? 2'd0 : index + 1'b1;
+  endfunction
 
   // Refuse bytes in reset, while a datagram is being queued, and while the buffer to fill is still owned
   assign ro_ready   = enabled && !finishing && !owned[write_pointer];
@@ -65,9 +73,9 @@ module sys_net_readout (
       enabled       <= 1'b0;
       owned         <= '0;
       waiting       <= '0;
-      write_pointer <= 1'b0;
-      take_pointer  <= 1'b0;
-      free_pointer  <= 1'b0;
+      write_pointer <= '0;
+      take_pointer  <= '0;
+      free_pointer  <= '0;
       count         <= '0;
       remaining     <= '0;
       sum           <= '0;
@@ -124,25 +132,26 @@ module sys_net_readout (
           stored_mac[write_pointer]    <= ro_host_mac;
           stored_ip[write_pointer]     <= ro_host_ip;
           stored_port[write_pointer]   <= ro_host_port;
-          write_pointer                <= !write_pointer;
+          write_pointer                <= next_buffer(write_pointer);
         end
       end
 
       // Hand the oldest datagram to the transmitter, and free its buffer once it has been sent
       if (take) begin
         waiting[take_pointer] <= 1'b0;
-        take_pointer          <= !take_pointer;
+        take_pointer          <= next_buffer(take_pointer);
       end
       if (done) begin
         owned[free_pointer] <= 1'b0;
-        free_pointer        <= !free_pointer;
+        free_pointer        <= next_buffer(free_pointer);
       end
     end
   end
 
+  // The transmitter reads the oldest buffer still owned, which is the one on the line
   always_ff @(posedge clk) begin
     if (accepted && !full) buffer_ram[{write_pointer, count}] <= ro_data;
-    read_data <= buffer_ram[read_addr];
+    read_data <= buffer_ram[{free_pointer, read_addr}];
   end
 
   assign queued        = waiting[take_pointer];

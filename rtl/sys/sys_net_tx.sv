@@ -34,9 +34,10 @@ module sys_net_tx (
   input  logic [15:0] readout_port,
   output logic        readout_take,
   output logic        readout_done,
-  output logic [11:0] readout_addr,
+  output logic [10:0] readout_addr,
   input  logic [7:0]  readout_data,
 
+  output logic        reply_loading,
   output logic        arp_sent,
   output logic        frame_sent,
   output logic        readout_sent,
@@ -69,7 +70,6 @@ module sys_net_tx (
   logic [2:0]  preamble_count;
   logic [10:0] field;
   logic        start_frame;
-  logic        buffer_select;
 
   // Hold an ARP reply until the transmitter takes it, and drop requests that come meanwhile
   logic        arp_pending;
@@ -92,18 +92,38 @@ module sys_net_tx (
     end
   end
 
-  // Choose the next frame, replies first, but never two replies while readout waits
-  // The choice is registered, and the sources hold their fields until the load in the next cycle.
-  logic       reply_taken;
-  logic       last_was_reply;
-  logic       readout_turn;
-  logic       reply_waiting;
-  logic [1:0] chosen;
+  // Choose the next frame
+  // ARP and transport replies are one class, taken in arrival order. A class frame that goes ahead of
+  // waiting readout leaves a debt of eight times its wire bytes, paid at one a cycle, so the class
+  // takes at most an eighth of the line while readout waits. The sources hold their fields until the load.
+  logic        reply_taken;
+  logic        last_was_class;
+  logic        reply_waiting;
+  logic        class_waiting;
+  logic        class_turn;
+  logic        arp_turn;
+  logic        arp_first;
+  logic        overtaking;
+  logic [12:0] debt;
+  logic        paid;
+  logic [12:0] charge;
+  logic [1:0]  chosen;
 
   assign reply_waiting = reply_request && !reply_taken;
-  assign readout_turn  = readout_ready && (last_was_reply || !(arp_pending || reply_waiting));
+  assign class_waiting = arp_pending || reply_waiting;
+  assign class_turn    = class_waiting && (!readout_ready || (!last_was_class && paid));
+  assign arp_turn      = arp_pending && (!reply_waiting || arp_first);
   assign take_arp      = context_state == CONTEXT_LOAD && chosen == FRAME_ARP;
   assign readout_take  = context_state == CONTEXT_LOAD && chosen == FRAME_READOUT;
+  assign reply_loading = context_state == CONTEXT_LOAD && chosen == FRAME_REPLY;
+
+  // Note which of the two class members came first
+  // A pending ARP reply is older than a transport reply that starts to wait after it, and the other way round.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                 arp_first <= 1'b1;
+    else if (!reply_waiting) arp_first <= 1'b1;
+    else if (!arp_pending)   arp_first <= 1'b0;
+  end
 
   // Prepare the frame in a header register, sum its header words as it rotates, and patch in the checksums
   logic [8*CONTEXT_BYTES-1:0] header;
@@ -168,30 +188,39 @@ module sys_net_tx (
       chosen_port     <= '0;
       chosen_sum      <= '0;
       reply_taken     <= 1'b0;
-      last_was_reply  <= 1'b0;
+      last_was_class  <= 1'b0;
+      overtaking      <= 1'b0;
+      debt            <= '0;
+      paid            <= 1'b1;
+      charge          <= '0;
     end else begin
       if (reply_done) reply_taken <= 1'b0;
+      if (debt != '0) debt <= debt - 1'b1;
+      paid <= (debt <= 13'd1) && !(context_state == CONTEXT_LOAD && overtaking);
 
       case (context_state)
         // Capture the destination and sum of the chosen source, so that the load sees registers only
         CONTEXT_FREE: begin
           rotation <= '0;
           ip_sum   <= '0;
-          if (readout_turn || arp_pending || reply_waiting) begin
-            chosen         <= readout_turn ? FRAME_READOUT : arp_pending ? FRAME_ARP : FRAME_REPLY;
-            chosen_mac     <= readout_turn ? readout_mac : arp_pending ? arp_pending_mac : reply_mac;
-            chosen_ip      <= readout_turn ? readout_ip : arp_pending ? arp_pending_ip : reply_ip;
-            chosen_port    <= readout_turn ? readout_port : reply_port;
-            chosen_sum     <= readout_turn ? readout_sum : 26'(reply_sum);
-            payload_length <= readout_turn ? readout_length :
+          if (class_turn || readout_ready) begin
+            chosen         <= !class_turn ? FRAME_READOUT : arp_turn ? FRAME_ARP : FRAME_REPLY;
+            chosen_mac     <= !class_turn ? readout_mac : arp_turn ? arp_pending_mac : reply_mac;
+            chosen_ip      <= !class_turn ? readout_ip : arp_turn ? arp_pending_ip : reply_ip;
+            chosen_port    <= !class_turn ? readout_port : reply_port;
+            chosen_sum     <= !class_turn ? readout_sum : 26'(reply_sum);
+            payload_length <= !class_turn ? readout_length :
                               11'(OPERATIONS_OFFSET) + {1'b0, reply_count, 3'b000};
+            overtaking     <= class_turn && readout_ready;
             context_state  <= CONTEXT_SIZE;
           end
         end
 
+        // An ARP reply is 84 byte times on the wire, a UDP frame 66 more than its payload
         CONTEXT_SIZE: begin
           udp_length    <= 16'(payload_length) + 16'd8;
           total_length  <= 16'(payload_length) + 16'd28;
+          charge        <= chosen == FRAME_ARP ? 13'd672 : 13'({payload_length + 11'd66, 3'b000});
           context_state <= CONTEXT_LOAD;
         end
 
@@ -200,7 +229,8 @@ module sys_net_tx (
           context_kind    <= chosen;
           context_payload <= payload_length;
           udp_sum         <= 28'(chosen_sum);
-          last_was_reply  <= chosen != FRAME_READOUT;
+          last_was_class  <= chosen != FRAME_READOUT;
+          if (overtaking) debt <= charge;
           context_state   <= chosen == FRAME_ARP ? CONTEXT_READY : CONTEXT_SUM;
           if (chosen != FRAME_ARP) identification <= identification + 1'b1;
           if (chosen == FRAME_REPLY) reply_taken <= 1'b1;
@@ -394,7 +424,7 @@ module sys_net_tx (
   end
 
   assign reply_addr   = body_0[8:3];
-  assign readout_addr = {buffer_select, body_0};
+  assign readout_addr = body_0;
 
   // Stages 2 and 3: register both RAM outputs, then pick the byte
   // The block RAM outputs are slow, so nothing but a register follows them.
@@ -404,14 +434,6 @@ module sys_net_tx (
   logic        readout_1, readout_2;
   logic [63:0] word_2;
   logic [7:0]  readout_byte_2;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      buffer_select <= 1'b0;
-    end else if (readout_done) begin
-      buffer_select <= !buffer_select;
-    end
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -272,6 +272,7 @@ module sys_top #(
   logic [15:0] session;
   logic [31:0] sequence_expected;
   logic [6:2]  transport_events;
+  logic        transport_idle;
   logic [7:0]  frame_events;
 
   logic        request_net;
@@ -305,6 +306,7 @@ module sys_top #(
     .fifo_data(fifo_read_data),
     .fifo_read(fifo_read),
     .mac_address(mac_address),
+    .transport_idle(transport_idle),
     .req(request_net),
     .we(request_we),
     .addr(request_addr),
@@ -363,6 +365,7 @@ module sys_top #(
     .session(session),
     .sequence_expected(sequence_expected),
     .events(transport_events),
+    .idle(transport_idle),
     .bus_req(bus_req),
     .bus_we(bus_we),
     .bus_addr(bus_addr),

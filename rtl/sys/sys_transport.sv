@@ -16,6 +16,7 @@ module sys_transport (
   output logic [15:0] session,
   output logic [31:0] sequence_expected,
   output logic [6:2]  events,
+  output logic        idle,
 
   output logic        bus_req,
   output logic        bus_we,
@@ -325,6 +326,7 @@ module sys_transport (
   end
 
   assign reply_request = state == WAIT_TX;
+  assign idle          = state == IDLE;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

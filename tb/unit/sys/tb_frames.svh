@@ -294,13 +294,33 @@ logic [31:0] reply_data [0:63];
 // Wait for a transport reply and decode it; got is 0 when none arrives, valid is 0 when a field is wrong
 int reply_wait;
 int longest_reply_wait = 0;
+int reply_limit = 4000;
+
+// Decode the last transport reply; valid is 0 when a field is wrong
+task automatic decode_reply(output logic valid);
+  for (int i = 0; i < reply_length; i++) inspect[i] = reply[i];
+  inspect_length = reply_length;
+  valid = inspect_frame(request_source, host_ip(request_source), host_port(request_source), 16'd50001) &&
+          inspect16(50) == 16'h4A54 && inspect[52] == 8'h01 &&
+          inspect16(8 + 16) == 16'(28 + 20 + 8 * inspect16(56));
+  reply_kind     = inspect[53];
+  reply_session  = inspect16(54);
+  reply_count    = inspect16(56);
+  reply_sequence = inspect32(58);
+  board_session  = inspect16(62);
+  board_sequence = inspect32(66);
+  for (int i = 0; i < reply_count && i < 64; i++) begin
+    reply_status[i] = inspect[70 + 8 * i + 1];
+    reply_data[i]   = inspect32(70 + 8 * i + 4);
+  end
+endtask
 
 task automatic wait_reply(output logic got, output logic valid);
   int start;
   int waited;
   start  = replies;
   waited = 0;
-  while (replies == start && waited < 4000) begin
+  while (replies == start && waited < reply_limit) begin
     @(posedge monitor_clk);
     waited++;
   end
@@ -308,23 +328,7 @@ task automatic wait_reply(output logic got, output logic valid);
   if (waited > longest_reply_wait) longest_reply_wait = waited;
   got   = replies != start;
   valid = 1'b0;
-  if (got) begin
-    for (int i = 0; i < reply_length; i++) inspect[i] = reply[i];
-    inspect_length = reply_length;
-    valid = inspect_frame(request_source, host_ip(request_source), host_port(request_source), 16'd50001) &&
-            inspect16(50) == 16'h4A54 && inspect[52] == 8'h01 &&
-            inspect16(8 + 16) == 16'(28 + 20 + 8 * inspect16(56));
-    reply_kind     = inspect[53];
-    reply_session  = inspect16(54);
-    reply_count    = inspect16(56);
-    reply_sequence = inspect32(58);
-    board_session  = inspect16(62);
-    board_sequence = inspect32(66);
-    for (int i = 0; i < reply_count && i < 64; i++) begin
-      reply_status[i] = inspect[70 + 8 * i + 1];
-      reply_data[i]   = inspect32(70 + 8 * i + 4);
-    end
-  end
+  if (got) decode_reply(valid);
 endtask
 
 // Wait for an ARP reply; got is 0 when none arrives

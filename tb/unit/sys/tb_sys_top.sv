@@ -215,11 +215,45 @@ module tb_sys_top;
   int          short_gaps = 0;
   int          shortest_short_gap = 100;
 
+  // Time each transport reply from its request to the transmitter until its first byte
+  int          cycle = 0;
+  int          frame_start = 0;
+  int          reply_ready = 0;
+  logic        reply_requested = 1'b0;
+  int          replies_timed = 0;
+  int          longest_reply_start = 0;
+
+  // Wire bytes of the reply class and of readout while a share is measured, ended by the last readout frame
+  logic        share_on = 1'b0;
+  int          share_until = 0;
+  int          share_first = -1;
+  int          share_last = 0;
+  int          class_bytes = 0;
+  int          class_frames = 0;
+  int          arps_before, replies_before, readout_before;
+
+  // Source address expected in readout frames, switched to the new one by the reply to an address write
+  logic [31:0] readout_source = 32'hC0A8_0164;
+  logic [31:0] address_next;
+  logic        address_switch = 1'b0;
+  int          readout_from_new = 0;
+  int          readout_before_switch = 0;
+  logic        address_written = 1'b0;
+  logic [2:0]  owned_at_write = '0;
+
   always @(posedge sys_clk) begin
+    cycle++;
+    if (dut.transport.reply_request && !reply_requested) reply_ready = cycle;
+    reply_requested = dut.transport.reply_request;
+    if (dut.network.req && dut.network.we && dut.network.addr == 16'h0050) begin
+      owned_at_write  = dut.network.readout.owned;
+      address_written = 1'b1;
+    end
     if (tx_en) begin
       if (capture_length == 0) begin
         if (gap_cycles < shortest_gap) shortest_gap = gap_cycles;
-        frame_gap = gap_cycles;
+        frame_gap   = gap_cycles;
+        frame_start = cycle;
       end
       capture[capture_length] = tx_data;
       capture_length++;
@@ -227,7 +261,27 @@ module tb_sys_top;
     end else begin
       gap_cycles++;
       if (capture_length > 0) begin
+        arps_before    = arp_replies;
+        replies_before = replies;
+        readout_before = readout_frames;
         take_frame(capture_length);
+        if (share_on && (arp_replies > arps_before || replies > replies_before)) begin
+          class_bytes += capture_length + 12;
+          class_frames++;
+        end
+        if (share_on && readout_frames > readout_before) begin
+          if (share_first < 0) share_first = frame_start;
+          share_last = cycle;
+          if (readout_frames >= share_until) share_on = 1'b0;
+        end
+        if (replies > replies_timed) begin
+          replies_timed = replies;
+          if (frame_start - reply_ready > longest_reply_start) longest_reply_start = frame_start - reply_ready;
+          if (address_switch) begin
+            readout_source = address_next;
+            address_switch = 1'b0;
+          end
+        end
         if (readout_frames > readout_checked) begin
           if (previous_length == 8 + 42 + 40 + 4) begin
             short_gaps++;
@@ -244,10 +298,16 @@ module tb_sys_top;
   task automatic check_readout();
     logic ok;
     int   index;
+    logic [31:0] board_address;
     index = readout_checked % 64;
     for (int i = 0; i < readout_length; i++) inspect[i] = readout_frame[i];
     inspect_length = readout_length;
-    ok = inspect_frame(ro_host_mac, ro_host_ip, ro_host_port, 16'd50002);
+    board_address = board_ip;
+    board_ip      = readout_source;
+    ok            = inspect_frame(ro_host_mac, ro_host_ip, ro_host_port, 16'd50002);
+    board_ip      = board_address;
+    if (readout_source != 32'hC0A8_0164) readout_from_new++;
+    else if (address_switch && address_written) readout_before_switch++;
     if (ok && inspect16(46) != 16'(8 + expected_length[index])) begin
       ok = 1'b0;
       frame_problem = "readout length";
@@ -311,6 +371,10 @@ module tb_sys_top;
   endtask
 
 
+  // Host state
+  logic [15:0] host_session = 16'h0;
+  logic [31:0] host_sequence = 32'h0;
+
   // Register writes and an ARP request while readout datagrams wait
   task automatic register_traffic();
     logic [31:0] read_value;
@@ -343,24 +407,106 @@ module tb_sys_top;
     readout_during_flood = readout_checked;
   endtask
 
+  // Write a new board address once every readout buffer holds a packet
+  logic address_answered;
+
+  task automatic address_traffic();
+    logic got, valid;
+    wait (dut.network.readout.owned == 3'b111);
+    address_next   = 32'hC0A8_01C8;
+    address_switch = 1'b1;
+    begin_request(host_a, host_session, host_sequence, 1);
+    add_operation(8'h01, 16'h0050, 32'hC0A8_01C8);
+    send_frame(1'b0);
+    wait_reply(got, valid);
+    address_answered = got && valid && reply_status[0] == 0;
+    host_sequence++;
+    board_ip = 32'hC0A8_01C8;
+  endtask
+
+  // Read 64 registers per request, back to back, until the readout burst has been offered
+  logic traffic_stop = 1'b0;
+  int   polls_answered = 0;
+  int   polls_wrong = 0;
+
+  task automatic poll_traffic();
+    logic got, valid;
+    repeat (200) @(posedge sys_clk);
+    while (!traffic_stop) begin
+      begin_request(host_a, host_session, host_sequence, 64);
+      for (int i = 0; i < 64; i++) add_operation(8'h00, 16'h0000, 32'h0);
+      send_frame(1'b0);
+      wait_reply(got, valid);
+      if (got && valid && reply_kind == 8'h02 && reply_count == 64 && reply_data[63] == 32'h4A45_5431)
+        polls_answered++;
+      else polls_wrong++;
+      host_sequence++;
+    end
+  endtask
+
+  // An ARP request every 4 us (500 cycles), and one register read sent between two of them
+  int arp_sent_periodic = 0;
+  int arp_answered_periodic = 0;
+  logic periodic_reply_got, periodic_reply_valid;
+
+  task automatic arp_periodic(input int count);
+    int start_replies, start_arps;
+    repeat (200) @(posedge sys_clk);
+    start_arps = arp_replies;
+    for (int k = 0; k < count; k++) begin
+      make_arp(host_b, board_ip, 16'h0001, 1'b0);
+      send_frame(1'b0);
+      arp_sent_periodic++;
+      if (k == count / 4) begin
+        begin_request(host_a, host_session, host_sequence, 1);
+        add_operation(8'h00, 16'h0000, 32'h0);
+        start_replies = replies;
+        send_frame(1'b0);
+        repeat (300) @(posedge rx_clk);
+      end else begin
+        repeat (406) @(posedge rx_clk);
+      end
+    end
+    arp_answered_periodic = arp_replies - start_arps;
+    for (int waited = 0; replies == start_replies && waited < 20000; waited++) @(posedge sys_clk);
+    periodic_reply_got = replies != start_replies;
+    request_source     = host_a;
+    decode_reply(periodic_reply_valid);
+    periodic_reply_valid = periodic_reply_valid && reply_kind == 8'h02 && reply_data[0] == 32'h4A45_5431;
+    host_sequence++;
+  endtask
+
   // Host traffic beside a readout burst runs in a process of its own, started by a flag
   // A fork inside the long test sequence is lost when Verilator splits the sequence into functions.
+  localparam int TRAFFIC_REGISTERS = 0;
+  localparam int TRAFFIC_FLOOD     = 1;
+  localparam int TRAFFIC_ADDRESS   = 2;
+  localparam int TRAFFIC_POLL      = 3;
+  localparam int TRAFFIC_ARP       = 4;
+
   logic traffic_go = 1'b0, traffic_done = 1'b0;
-  logic traffic_flood = 1'b0;
+  int   traffic_mode = TRAFFIC_REGISTERS;
 
   initial forever begin
     wait (traffic_go);
     traffic_go = 1'b0;
-    if (traffic_flood) arp_flood(30);
-    else               register_traffic();
+    case (traffic_mode)
+      TRAFFIC_FLOOD:   arp_flood(30);
+      TRAFFIC_ADDRESS: address_traffic();
+      TRAFFIC_POLL:    poll_traffic();
+      TRAFFIC_ARP:     arp_periodic(40);
+      default:         register_traffic();
+    endcase
     traffic_done = 1'b1;
   end
 
-  task automatic burst_with_traffic(input int count, input int length, input int first_seed, input logic flood);
-    traffic_flood = flood;
-    traffic_done  = 1'b0;
-    traffic_go    = 1'b1;
+  task automatic burst_with_traffic(input int count, input int length, input int first_seed, input int mode);
+    traffic_mode = mode;
+    traffic_stop = 1'b0;
+    traffic_done = 1'b0;
+    traffic_go   = 1'b1;
     send_short_burst(count, length, first_seed);
+    traffic_stop = 1'b1;
     wait (traffic_done);
   endtask
 
@@ -373,10 +519,7 @@ module tb_sys_top;
     end
   endtask
 
-  // Host state and register access through the transport
-  logic [15:0] host_session = 16'h0;
-  logic [31:0] host_sequence = 32'h0;
-
+  // Register access through the transport
   task automatic discover(input logic [47:0] host);
     logic got, valid;
     int   executed;
@@ -486,17 +629,19 @@ module tb_sys_top;
     register_access(1'b0, 16'h0001, 32'h0, value, status);
     check("scratch holds the write of the datagram without a checksum", status == 0 && value == 32'hDEAD_0005);
 
-    // Board address register, and a reply that leaves from the new address
+    // Board address register: the reply to a write leaves from the old address
     register_access(1'b0, 16'h0050, 32'h0, value, status);
     check("board address at its reset value", status == 0 && value == 32'hC0A8_0164);
     begin_request(host_a, host_session, host_sequence, 1);
     add_operation(8'h01, 16'h0050, 32'hC0A8_01C8);
     send_frame(1'b0);
-    board_ip = 32'hC0A8_01C8;
     wait_reply(got, valid);
-    check("address write answered from the new address", got && valid && reply_status[0] == 0);
+    check("address write answered from the old address", got && valid && reply_status[0] == 0);
     if (!valid) $display("tb_sys_top: reply fault: %s", frame_problem);
     host_sequence++;
+    board_ip = 32'hC0A8_01C8;
+    register_access(1'b0, 16'h0050, 32'h0, value, status);
+    check("new address in force and read back", status == 0 && value == 32'hC0A8_01C8);
     make_arp(host_a, 32'hC0A8_0164, 16'h0001, 1'b0);
     send_frame(1'b0);
     wait_arp(1000, got);
@@ -505,12 +650,26 @@ module tb_sys_top;
     send_frame(1'b0);
     wait_arp(2000, got);
     check("ARP for the new address answered", got && inspect32(36) == 32'hC0A8_01C8);
+
+    // Restore the address, take the reply as lost, and retry at the address written
+    count_before    = net_events(1);
+    executed_before = events(3);
     begin_request(host_a, host_session, host_sequence, 1);
     add_operation(8'h01, 16'h0050, 32'hC0A8_0164);
     send_frame(1'b0);
-    board_ip = 32'hC0A8_0164;
     wait_reply(got, valid);
-    check("address restored", got && valid && reply_status[0] == 0);
+    check("address restored, answered from the address the request went to", got && valid && reply_status[0] == 0);
+    send_frame(1'b0);
+    wait_reply(got, valid);
+    check("retry to the address replaced dropped and counted", !got && net_events(1) == count_before + 1);
+    board_ip         = 32'hC0A8_0164;
+    request_finished = 1'b0;
+    count_before     = events(4);
+    send_frame(1'b0);
+    wait_reply(got, valid);
+    check("retry to the address written answered from the stored reply", got && valid && reply_kind == 8'h02 &&
+          reply_sequence == host_sequence && reply_status[0] == 0);
+    check("retry not executed again", events(3) == executed_before + 1 && events(4) == count_before + 1);
     host_sequence++;
     register_access(1'b1, 16'h0051, 32'h0, value, status);
     check("write to a network counter refused", status == 8'h01);
@@ -556,7 +715,7 @@ module tb_sys_top;
     readout_stalls     = 0;
     shortest_gap       = 100;
     longest_reply_wait = 0;
-    burst_with_traffic(8, 792, 10, 1'b0);
+    burst_with_traffic(8, 792, 10, TRAFFIC_REGISTERS);
     wait_readout(12);
     check("eight back-to-back readout datagrams sent in order", readout_checked == 12 && readout_wrong == 0);
     check("readout port held back while both buffers were full", readout_stalls > 0);
@@ -568,7 +727,7 @@ module tb_sys_top;
     // Readout packets of 40 bytes are refilled before the transmitter chooses again, so one always
     // waits, and replies must still cut in
     longest_reply_wait = 0;
-    burst_with_traffic(40, 40, 30, 1'b0);
+    burst_with_traffic(40, 40, 30, TRAFFIC_REGISTERS);
     wait_readout(52);
     check("40 short readout packets sent in order", readout_checked == 52 && readout_wrong == 0);
     check($sformatf("replies waited at most %0d cycles behind short packets", longest_reply_wait),
@@ -578,11 +737,78 @@ module tb_sys_top;
 
     // A flood of ARP requests must not hold readout packets back
     count_before = readout_checked;
-    burst_with_traffic(8, 100, 80, 1'b1);
+    burst_with_traffic(8, 100, 80, TRAFFIC_FLOOD);
     check($sformatf("%0d of 8 readout packets sent during an ARP flood", readout_during_flood - count_before),
           readout_during_flood - count_before >= 6);
     wait_readout(60);
     check("readout packets after the ARP flood complete and in order", readout_checked == 60 && readout_wrong == 0);
+
+    // A map-sized packet behind a jet-sized one fills while the two before it leave
+    send_readout(792, 90, 792, 1'b1);
+    send_readout(472, 91, 472, 1'b1);
+    send_readout(792, 92, 792, 1'b1);
+    wait_readout(63);
+    check($sformatf("map-sized packet %0d cycles after the jet-sized packet before it", frame_gap),
+          readout_checked == 63 && readout_wrong == 0 && frame_gap == 12);
+
+    // Address write while the readout buffers hold packets: packets leave from the old address up to the
+    // reply and from the new one after it, each with checksums over the address it carries
+    readout_before_switch = 0;
+    readout_from_new      = 0;
+    address_written       = 1'b0;
+    burst_with_traffic(20, 792, 100, TRAFFIC_ADDRESS);
+    wait_readout(83);
+    check("address write during readout answered from the old address", address_answered);
+    check($sformatf("%0d readout buffers held packets when the address was written", $countones(owned_at_write)),
+          $countones(owned_at_write) >= 2);
+    check($sformatf("readout in order with matching headers, %0d from the old address after the write, %0d from the new",
+                    readout_before_switch, readout_from_new),
+          readout_checked == 83 && readout_wrong == 0 && readout_before_switch > 0 && readout_from_new > 0);
+    begin_request(host_a, host_session, host_sequence, 1);
+    add_operation(8'h01, 16'h0050, 32'hC0A8_0164);
+    send_frame(1'b0);
+    wait_reply(got, valid);
+    check("address restored after the readout", got && valid && reply_status[0] == 0);
+    host_sequence++;
+    board_ip       = 32'hC0A8_0164;
+    readout_source = 32'hC0A8_0164;
+
+    // A host polling 64 registers back to back beside readout that always waits
+    reply_limit         = 12000;
+    longest_reply_start = 0;
+    class_bytes         = 0;
+    class_frames        = 0;
+    share_first         = -1;
+    share_until         = readout_frames + 24;
+    share_on            = 1'b1;
+    burst_with_traffic(24, 792, 120, TRAFFIC_POLL);
+    wait_readout(107);
+    check("readout beside the polling host complete and in order", readout_checked == 107 && readout_wrong == 0);
+    check($sformatf("%0d polls answered during the burst, %0d wrong", polls_answered, polls_wrong),
+          polls_answered >= 2 && polls_wrong == 0);
+    check($sformatf("replies took %0d of %0d byte times while readout waited, at most an eighth and one reply",
+                    class_bytes, share_last - share_first),
+          8 * class_bytes <= share_last - share_first + 8 * 598);
+    check($sformatf("%0d replies during the burst, the longest started %0d cycles after it was ready",
+                    class_frames, longest_reply_start), longest_reply_start <= 6174);
+
+    // An ARP request every 4 us beside the same readout, and one register read among them
+    longest_reply_start = 0;
+    class_bytes         = 0;
+    class_frames        = 0;
+    share_first         = -1;
+    share_until         = readout_frames + 24;
+    share_on            = 1'b1;
+    burst_with_traffic(24, 792, 150, TRAFFIC_ARP);
+    wait_readout(131);
+    check("readout beside the ARP requests complete and in order", readout_checked == 131 && readout_wrong == 0);
+    check("register read among the ARP requests answered", periodic_reply_got && periodic_reply_valid);
+    check($sformatf("reply started %0d cycles after it was ready, among %0d ARP requests", longest_reply_start,
+                    arp_sent_periodic), longest_reply_start <= 4776);
+    check($sformatf("%0d ARP requests answered, %0d byte times of %0d for ARP and the reply", arp_answered_periodic,
+                    class_bytes, share_last - share_first),
+          arp_answered_periodic > 0 && 8 * class_bytes <= share_last - share_first + 8 * 598);
+    reply_limit = 4000;
   endtask
 
   logic [31:0] value;
@@ -726,12 +952,14 @@ module tb_sys_top;
     register_access(1'b0, 16'h6000, 32'h0, value, status);
     check("unmapped range answers with an error", status == 8'h01);
 
-    // Full request of 64 operations
+    // Full request of 64 operations, timed from its last byte until its reply is ready
     begin_request(host_a, host_session, host_sequence, 64);
     for (int i = 0; i < 64; i++) add_operation(8'h00, 16'h0000, 32'h0);
     send_frame(1'b0);
+    count_before = cycle - 13;
     wait_reply(got, valid);
     check("64 operations answered", got && valid && reply_count == 64 && reply_data[63] == 32'h4A45_5431);
+    $display("tb_sys_top: 64 reads executed in %0d cycles from the last byte of the request", reply_ready - count_before);
     host_sequence++;
 
     network_tests();
