@@ -52,7 +52,7 @@ TB_LONG_READOUT ?= 1
 sim-long: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/long
 	@sed "s/^frames .*/frames $(TB_LONG_FRAMES)/" $(TB_CASES)/long_max_occupancy.scn \
-	  | { if [ "$(TB_LONG_READOUT)" = 0 ]; then grep -vE "^(ip|arp|readout)( |$$)"; else cat; fi; } > $(TB_BUILD)/long/long.scn
+	  | { if [ "$(TB_LONG_READOUT)" = 0 ]; then grep -vE "^(ip|arp|readout|transport|bus|eth_read|reply_limit|poll)( |$$)"; else cat; fi; } > $(TB_BUILD)/long/long.scn
 	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs 1 --known $(TB_MISSES) --rate --timeout 21600 \
 	  --logs $(TB_BUILD)/long $(TB_BUILD)/long/long.scn
 

@@ -93,16 +93,42 @@ uint32_t Bench::address(const std::string& name) const
 Bench::Bench()
 {
     host_.fail = [this](const std::string& message) { fail(message); };
-    host_.on_register_reply = [this](const std::vector<uint8_t>& payload) { replies_.push_back(payload); };
+    host_.on_register_reply = [this](const std::vector<uint8_t>& payload) {
+        time_reply("register reply");
+        if (poll_waiting_)
+            poll_reply(payload);
+        else
+            replies_.push_back(payload);
+    };
     host_.on_readout = [this](const std::vector<uint8_t>& payload) {
         if (!readout_on_)
             fail("readout datagram while the readout is not enabled");
         else
             readout_.datagram(payload, edges_.empty() ? 0 : edges_.back());
+
+        // idle time between a jet packet with maps and map part 0 right behind it
+        if (payload.size() < 24)
+            return;
+        uint32_t event = uint32_t(payload[4]) << 24 | uint32_t(payload[5]) << 16 | uint32_t(payload[6]) << 8 | payload[7];
+        if (payload[0] == 2 && payload[1] == 0 && jet_open_ && event == jet_event_) {
+            if (previous_end_ == jet_end_) {
+                long idle = frame_start_ - jet_end_ - 12;
+                ++map_events_;
+                map_idle_sum_ += idle;
+                map_idle_max_ = std::max(map_idle_max_, idle);
+                map_idle_none_ += idle <= 0;
+            } else {
+                ++map_interleaved_;
+            }
+        }
+        jet_open_ = payload[0] == 1 && (payload[21] & 4) != 0;
+        jet_event_ = event;
+        jet_end_ = frame_end_;
     };
     host_.on_arp_reply = [this](const Mac& mac) {
         arp_answered_ = true;
-        std::printf("tb_top: %s ARP reply from %s\n", name_.c_str(), mac_text(mac).c_str());
+        if (arp_period_ <= 0)
+            std::printf("tb_top: %s ARP reply from %s\n", name_.c_str(), mac_text(mac).c_str());
     };
     readout_.fail = [this](const std::string& message) { fail(message); };
     readout_.note = [this](const std::string& message) { std::printf("tb_top: %s %s\n", name_.c_str(), message.c_str()); };
@@ -457,7 +483,8 @@ void Bench::parse_line(const std::vector<std::string>& w)
             return true;
         }, key);
     } else if (key == "transport" || key == "ip" || key == "arp" || key == "readout" || key == "accept" ||
-               key == "accept_count" || key == "busy_seen" || key == "accept_next") {
+               key == "accept_count" || key == "busy_seen" || key == "accept_next" || key == "poll" ||
+               key == "arp_every" || key == "reply_limit") {
         host_step(w);
     } else if (key == "load_calibration") {
         need(2);
@@ -1239,6 +1266,7 @@ void Bench::bunch_edge(double now)
 
     schedule(edge);
     check_missing(edge);
+    host_traffic(now);
     progress(now);
     if (now > limit_ps_) {
         fail("simulated time limit reached");
@@ -2035,10 +2063,13 @@ std::vector<uint8_t> Bench::request(const std::vector<Transfer>& transfers, uint
     return payload;
 }
 
-// Queue one transport request to the board, raw or in UDP as the host is set
+// Queue one transport request to the board, raw or in UDP as the host is set, and note where it ends
 void Bench::send_frame(const std::vector<uint8_t>& payload)
 {
-    send_wire(host_.transport_frame(payload));
+    std::vector<uint8_t> frame = host_.transport_frame(payload);
+    request_last_byte_ = rx_bytes_ + long(rgmii_out_.size() + wire_bytes(frame).size()) - 1;
+    request_end_ = -1;
+    send_wire(frame);
 }
 
 // Queue one frame with its preamble and FCS, then the inter-frame gap
@@ -2057,6 +2088,8 @@ int Bench::rgmii_receive(int rising_next)
         if (!rgmii_out_.empty()) {
             rgmii_byte_ = rgmii_out_.front();
             rgmii_out_.pop_front();
+            if (rx_bytes_++ == request_last_byte_)
+                request_end_ = tx_cycles_;
         }
         return rgmii_byte_ < 0 ? 0 : 0x10 | (rgmii_byte_ & 0xF);
     }
@@ -2067,7 +2100,13 @@ int Bench::rgmii_receive(int rising_next)
 void Bench::rgmii_transmit(int rising, int control, int data)
 {
     if (rising) {
+        ++tx_cycles_;
         if (control) {
+            if (!tx_started_) {
+                tx_started_ = true;
+                previous_end_ = frame_end_;
+                frame_start_ = tx_cycles_;
+            }
             rgmii_low_ = data & 0xF;
             return;
         }
@@ -2075,6 +2114,8 @@ void Bench::rgmii_transmit(int rising, int control, int data)
         if (!rgmii_active_)
             return;
         rgmii_active_ = false;
+        tx_started_ = false;
+        frame_end_ = tx_cycles_;
         std::vector<uint8_t> bytes;
         bytes.swap(rgmii_in_);
         size_t start = 0;
@@ -2094,9 +2135,21 @@ void Bench::rgmii_transmit(int rising, int control, int data)
             return;
         }
         std::vector<uint8_t> answer;
+        HostStats before = host_.stats;
         host_.receive(std::vector<uint8_t>(bytes.begin() + long(start), bytes.begin() + long(start + length)), &answer);
         if (!answer.empty())
             send_wire(answer);
+
+        // share of the line by source, preamble and gap included
+        if (accept_start_ >= 0) {
+            long wire = long(bytes.size()) + 12;
+            if (host_.stats.readout_datagrams > before.readout_datagrams)
+                class_wire_[0] += wire;
+            else if (host_.stats.register_replies > before.register_replies)
+                class_wire_[1] += wire;
+            else if (host_.stats.arp_replies > before.arp_replies)
+                class_wire_[2] += wire;
+        }
         return;
     }
     if (rgmii_low_ >= 0 && control) {
@@ -2135,7 +2188,7 @@ void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfe
             send_frame(*payload);
         }
         if (replies_.empty()) {
-            if (++*waited > 400) {
+            if (++*waited > int((reply_limit_ + 20.0) * 1.0e6 / kBunchPeriod)) {
                 fail(what + ": no reply over Ethernet");
                 return true;
             }
@@ -2338,6 +2391,48 @@ void Bench::host_step(const std::vector<std::string>& w)
                 std::printf("tb_top: %s busy seen in %ld crossings\n", name_.c_str(), busy_crossings_);
             return true;
         }, "busy seen");
+    } else if (key == "poll") {
+        need(2);
+        if (w[1] == "off") {
+            action([this]() {
+                polling_ = false;
+                return !poll_waiting_;
+            }, "poll off");
+            return;
+        }
+        uint32_t reg = address(w[1]);
+        bool compare = w.size() > 2;
+        uint32_t expect = compare ? number(w[2]) : 0;
+        int operations = w.size() > 3 ? int(number(w[3])) : 64;
+        if (operations < 1 || operations > 64)
+            throw std::runtime_error("a poll reads 1 to 64 registers per request");
+        action([this, reg, compare, expect, operations]() {
+            poll_address_ = reg;
+            poll_compare_ = compare;
+            poll_expect_ = expect;
+            poll_operations_ = operations;
+            polling_ = true;
+            std::printf("tb_top: %s host polls %d reads of 0x%04x back to back from %.3f us\n", name_.c_str(),
+                        operations, reg, edges_.back() * 1e-6);
+            return true;
+        }, "poll");
+    } else if (key == "arp_every") {
+        need(2);
+        double period = std::stod(w[1]) * 1.0e6;
+        action([this, period]() {
+            arp_period_ = period;
+            next_arp_ = edges_.back();
+            std::printf("tb_top: %s ARP request every %.1f us from %.3f us\n", name_.c_str(), period * 1e-6,
+                        edges_.back() * 1e-6);
+            return true;
+        }, "arp every");
+    } else if (key == "reply_limit") {
+        need(2);
+        double limit = std::stod(w[1]);
+        action([this, limit]() {
+            reply_limit_ = limit;
+            return true;
+        }, "reply limit");
     } else if (key == "accept") {
         need(2);
         double rate = std::stod(w[1]) * 1.0e3;
@@ -2449,6 +2544,94 @@ int Bench::accept_pin(double now)
     return 1;
 }
 
+// Background host traffic, once per crossing: the next poll when the last was answered, and ARP requests
+void Bench::host_traffic(double now)
+{
+    if (polling_ && !poll_waiting_) {
+        std::vector<Transfer> reads(size_t(poll_operations_), Transfer{false, poll_address_, 0});
+        send_frame(request(reads, session_, sequence_));
+        poll_waiting_ = true;
+        poll_sent_ = now;
+    } else if (poll_waiting_ && now - poll_sent_ > (reply_limit_ + 20.0) * 1.0e6) {
+        fail("poll request " + std::to_string(sequence_) + " got no reply, so polling stops");
+        poll_waiting_ = false;
+        polling_ = false;
+    }
+    if (arp_period_ > 0 && now >= next_arp_) {
+        send_wire(host_.arp_frame(false, Mac{}, host_.board_ip));
+        ++arps_sent_;
+        next_arp_ += arp_period_;
+    }
+}
+
+// Check a poll reply in full: every read answered without an error, with the expected value if one was given
+void Bench::poll_reply(const std::vector<uint8_t>& payload)
+{
+    poll_waiting_ = false;
+    char text[160];
+    size_t count = size_t(poll_operations_);
+    if (payload.size() < 20 + 8 * count || get16(payload, 0) != kMagic || payload[3] != kKindReply ||
+        get32(payload, 8) != sequence_ || get16(payload, 6) != count) {
+        std::snprintf(text, sizeof text, "poll request %u: reply of %zu bytes, kind %d, sequence %u", sequence_,
+                      payload.size(), payload.size() > 3 ? payload[3] : -1,
+                      payload.size() >= 12 ? get32(payload, 8) : 0);
+        fail(text);
+        polling_ = false;
+        return;
+    }
+    for (size_t i = 0; i < count; ++i) {
+        int status = payload[20 + 8 * i + 1];
+        uint32_t value = get32(payload, 20 + 8 * i + 4);
+        if (status != 0 || (poll_compare_ && value != poll_expect_)) {
+            std::snprintf(text, sizeof text, "poll request %u, read %zu: status %d, value 0x%08x", sequence_, i,
+                          status, value);
+            fail(text);
+            break;
+        }
+    }
+    ++sequence_;
+    ++polls_;
+}
+
+// Time from the end of a request at the board's pins to the first byte of its reply
+void Bench::time_reply(const std::string& what)
+{
+    if (request_end_ < 0)
+        return;
+    long wait = frame_start_ - request_end_;
+    request_end_ = -1;
+    request_last_byte_ = -1;
+    ++reply_waits_;
+    reply_wait_sum_ += double(wait);
+    reply_wait_max_ = std::max(reply_wait_max_, wait);
+    if (wait * 8.0e-3 > reply_limit_) {
+        char text[160];
+        std::snprintf(text, sizeof text, "%s began %.2f us after its request, beyond the limit of %.1f us",
+                      what.c_str(), wait * 8.0e-3, reply_limit_);
+        fail(text);
+    }
+}
+
+void Bench::host_summary(double span)
+{
+    if (span <= 0)
+        return;
+    double line = span * 1.25e8;
+    std::printf("tb_top: %s line from the board: readout %.1f %%, register replies %.1f %%, ARP replies %.1f %%\n",
+                name_.c_str(), 100.0 * class_wire_[0] / line, 100.0 * class_wire_[1] / line,
+                100.0 * class_wire_[2] / line);
+    if (reply_waits_ > 0)
+        std::printf("tb_top: %s %ld register replies began at most %.2f us and on average %.2f us after their "
+                    "request, %ld polls answered, %ld ARP requests sent, %ld ARP replies\n",
+                    name_.c_str(), reply_waits_, reply_wait_max_ * 8.0e-3, reply_wait_sum_ / reply_waits_ * 8.0e-3,
+                    polls_, arps_sent_, host_.stats.arp_replies);
+    if (map_events_ + map_interleaved_ > 0)
+        std::printf("tb_top: %s map part 0 right behind its jet packet in %ld events, idle beyond the gap %.1f "
+                    "byte times on average and %ld at most, none in %ld; another frame between them in %ld events\n",
+                    name_.c_str(), map_events_, map_events_ ? double(map_idle_sum_) / map_events_ : 0.0,
+                    map_idle_max_, map_idle_none_, map_interleaved_);
+}
+
 void Bench::readout_summary(double now)
 {
     if (accept_start_ < 0)
@@ -2465,6 +2648,7 @@ void Bench::readout_summary(double now)
                 "%.1f %% of 1 Gb/s (the specification derives 70.5 %% for 56 jets)\n",
                 name_.c_str(), pin_crossings_ ? 100.0 * busy_crossings_ / pin_crossings_ : 0.0, busy_decisions_,
                 100.0 * load);
+    host_summary(span);
 }
 
 // ---------------------------------------------------------------------------

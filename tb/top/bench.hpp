@@ -194,6 +194,10 @@ private:
     std::vector<uint8_t> request(const std::vector<Transfer>& transfers, uint16_t session, uint32_t sequence) const;
     void send_frame(const std::vector<uint8_t>& payload);
     void send_wire(const std::vector<uint8_t>& frame);
+    void host_traffic(double now);
+    void poll_reply(const std::vector<uint8_t>& payload);
+    void time_reply(const std::string& what);
+    void host_summary(double span);
     void host_step(const std::vector<std::string>& words);
     void offer(SentFrame& frame, int value, int64_t edge, double t);
     void readout_summary(double now);
@@ -334,6 +338,44 @@ private:
     long accepts_driven_ = 0;
     std::deque<int> placed_;                            // offsets of placed accepts for the next decisions
     bool arp_answered_ = false;
+
+    // frame timing in byte times: TXC rising edges, and bytes handed to the board's receiver
+    long tx_cycles_ = 0;
+    long rx_bytes_ = 0;
+    bool tx_started_ = false;
+    long frame_start_ = 0;
+    long frame_end_ = 0;
+    long previous_end_ = 0;
+    long request_last_byte_ = -1;                       // index of the last byte of the request in flight
+    long request_end_ = -1;                             // TXC cycle in which it reached the board
+    double reply_limit_ = 100.0;                        // us from a request to its reply's first byte
+    long reply_waits_ = 0;
+    long reply_wait_max_ = 0;
+    double reply_wait_sum_ = 0;
+    std::array<long, 3> class_wire_{};                  // readout, register replies, ARP, since the first accept
+
+    // a host that reads registers back to back, and ARP requests at a fixed period
+    bool polling_ = false;
+    bool poll_waiting_ = false;
+    uint32_t poll_address_ = 0;
+    bool poll_compare_ = false;
+    uint32_t poll_expect_ = 0;
+    int poll_operations_ = 64;
+    double poll_sent_ = 0;
+    long polls_ = 0;
+    double arp_period_ = 0;                             // ps, 0 for none
+    double next_arp_ = 0;
+    long arps_sent_ = 0;
+
+    // idle time at the pins between a jet packet with maps and map part 0 of its event
+    bool jet_open_ = false;
+    uint32_t jet_event_ = 0;
+    long jet_end_ = 0;
+    long map_events_ = 0;
+    long map_idle_sum_ = 0;
+    long map_idle_max_ = 0;
+    long map_idle_none_ = 0;
+    long map_interleaved_ = 0;
 };
 
 }  // namespace bench

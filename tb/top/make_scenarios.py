@@ -219,15 +219,33 @@ def scenarios():
         "source directed full_tables", "frames 2"] + addresses + [
         "bus force", "readout 40002 1", "accept 1000", "frames 40", "busy_seen", "accept 0", "frames 4"]
 
+    # a host that polls 64 reads back to back while events are read out at the load the specification
+    # derives, 56 jets at 100 kHz of accepts with a map for every tenth
+    cases["short_readout_polling"] = prologue("short_readout_polling", threshold=50) + [
+        "source directed full_tables", "frames 2"] + addresses + [
+        "eth_read SYS_ID 0x4A455431", "bus force", "readout 40002 10", "accept 100", "bus ethernet", "reply_limit 60",
+        "poll SYS_ID 0x4A455431", "frames 200", "poll off", "bus force", "accept 0", "frames 4"]
+
+    # an ARP request every 4 us while every decision without busy is accepted, so that readout always
+    # waits, and one register read among them
+    cases["short_readout_arp"] = prologue("short_readout_arp", threshold=50) + [
+        "source directed full_tables", "frames 2"] + addresses + [
+        "eth_read SYS_ID 0x4A455431", "bus force", "readout 40002 10", "accept 1000", "frames 8", "bus ethernet",
+        "reply_limit 40", "arp_every 4", "frames 20", "eth_read SYS_ID 0x4A455431", "frames 20", "arp_every 0",
+        "bus force", "accept 0", "frames 4"]
+
     # accepts one crossing before the window, in it, one after it and in a crossing without a
     # decision, of which only the accept in the window reads an event out
     cases["short_accept_window"] = prologue("short_accept_window") + ["frames 2"] + addresses + [
         "bus force", "readout 40002 10", "accept 0 4", "accept_next 0", "frames 2", "accept_next -1", "frames 2",
         "accept_next 1", "frames 2", "accept_next none", "frames 2", "accept_next 0 3", "frames 6"]
 
-    # long run at the highest occupancy of the model, with accepts at 100 kHz and a map for every tenth
-    cases["long_max_occupancy"] = prologue("long_max_occupancy", source="generated 99 0.5", limit=100000) + [
-        "ip 192.168.10.2 192.168.10.1", "arp", "readout 40002 10", "accept 100", "frames 11200"]
+    # long run at the highest occupancy of the model, with accepts at 100 kHz, a map for every tenth
+    # and a host that polls 64 reads back to back
+    cases["long_max_occupancy"] = prologue("long_max_occupancy", source="generated 99 0.5",
+                                           limit=100000) + addresses + [
+        "eth_read SYS_ID 0x4A455431", "bus force", "readout 40002 10", "accept 100", "bus ethernet", "reply_limit 60",
+        "poll SYS_ID 0x4A455431", "frames 11200", "poll off", "bus force"]
     return cases
 
 

@@ -101,6 +101,9 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `accept_count REG` | read REG and compare it with the number of accepts driven |
 | `accept_next OFFSET [COUNT]` | accept the next COUNT decisions driven without busy one crossing before their window (-1, which needs a latency of 2 or more), in it (0), one after it (1) or in a crossing without a decision (`none`), and expect a readout only in the window |
 | `busy_seen` | fail unless bit 15 of the decision port has been seen set since the first accept step |
+| `poll REG [VALUE [COUNT]]`, `poll off` | read REG COUNT times (64 unless set) per request, sending each request as soon as the reply to the one before has come, and check every read, against VALUE when given; `poll off` waits for the last reply. The bus must be handed to the transport and the session learned first |
+| `arp_every US` | send an ARP request for the board every US microseconds, 0 to stop |
+| `reply_limit US` | fail any register reply that begins more than US microseconds after the last byte of its request left the host (100 unless set) |
 | `end` | drain, read the late flag and counter, print the design's counters, stop |
 
 ### Lane stalls
@@ -140,6 +143,11 @@ UDP datagram from port 50002 and checks:
 
 The summary then gives the rates of decisions, accepts, jet packets and maps,
 the busy fraction at the pins, the events not read out and the Ethernet load.
+It also gives the share of the line taken by readout, register replies and ARP
+replies, the longest and mean time from the end of a request to the first
+byte of its reply, and, for each event whose map part 0 follows its jet
+packet with no other frame between them, the idle byte times beyond the
+12-byte gap, counted in transmit clock cycles at the pins.
 The registers that the host writes are named in the register files of the
 new units (`SYS_IP`, `DEC_ACCEPT_LATENCY`, `READOUT_ENABLE`,
 `READOUT_HOST_MAC_HIGH`, `READOUT_HOST_MAC_LOW`, `READOUT_HOST_IP`,
