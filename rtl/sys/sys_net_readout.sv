@@ -35,7 +35,9 @@ module sys_net_readout (
   // and the line stood idle for the rest of the fill. The third lets one fill while two wait.
   localparam int BUFFERS = 3;
 
-  logic [7:0]  buffer_ram [BUFFERS * 2048];
+  // Keep the memory 8 KB deep, so that each block RAM holds two bits of every buffer and no
+  // multiplexer follows the slow block RAM output. At 6 KB it took a mux and missed 166 MHz.
+  logic [7:0]  buffer_ram [4 * 2048];
   logic [BUFFERS-1:0] owned;
   logic [BUFFERS-1:0] waiting;
   logic [1:0]  write_pointer, take_pointer, free_pointer;
