@@ -579,15 +579,36 @@ figures, the flash timing and the dual-boot layout were found sound.
        byte times (2.34 us) per map event and raises the mean service time
        from 7.05 to 7.28 us.
      - major
-     - None yet. Replies should get a byte budget while readout waits, and
-       the fill bubble should go into the Ethernet load table or be removed
-       with a third readout buffer. The specification must say what register
-       traffic may run while data is taken.
-     - the long run with a host polling 64-operation reads back to back,
-       reporting the accept rate, busy fraction and idle time between a jet
-       frame and its map frames
-     - planned
-     - open
+     - ARP and transport replies are one class, which goes ahead of a
+       waiting readout packet only after a readout frame and once the debt
+       of the last class frame that did so is paid. That debt is eight times
+       its wire bytes and falls by one per byte time, so replies and ARP take
+       at most an eighth of the line while readout waits and readout keeps
+       875 Mb/s. Any register traffic may run while data is taken. A third
+       readout buffer lets a map part fill while the two packets before it
+       wait or leave, so the bubble is gone while packets wait. A map event
+       that finds the readout idle keeps about 705 - 8\ *n* idle byte times
+       after a jet frame of *n* jets (257 at 56 jets), now counted in its
+       service time (specification, sections Transmit rules, Ethernet load
+       and Event buffer occupancy).
+     - ``unit-sys`` (``tb_sys_top``: a host polling 64 reads back to back
+       beside readout that always waits, and a map-sized packet behind a
+       jet-sized one), ``short_readout_polling`` (the polling host beside
+       56 jets at 100 kHz with a map for every tenth event), ``make
+       sim-long`` with the polling host
+     - exists, passes on commit ``0aaf982``. In ``tb_sys_top`` the replies
+       took 2,990 of 23,570 byte times (12.7 %, an eighth plus one reply
+       at most) and the map-sized packet followed after the 12-byte gap
+       alone. The transmitter and buffers of ``8133e34`` fail both checks
+       with 7,176 of 27,756 byte times (25.9 %) and a gap of 297 cycles.
+       ``short_readout_polling``: busy in 0.48 % of crossings (4.10 % on
+       ``8133e34``), register replies 17.1 % of the line, map part 0
+       directly after its jet frame in 4 of 5 map events. The long run
+       with 1,105 polls answered read out all 2,071 accepted events at
+       102.7 kHz with maps at 10.32 kHz, busy in 0.03 % of crossings,
+       replies 26.2 % of the line and readout 53.6 % (record Long
+       top-level simulation).
+     - closed
    * - r
      - A decision refused by the decision FIFO (full, or bx reset starting a
        cycle before the write) is counted in ``DECISION_LOST``, but its slot
@@ -635,13 +656,24 @@ figures, the flash timing and the dual-boot layout were found sound.
        and readout packets already buffered carry checksums over the old
        address.
      - minor
-     - None yet. The new address should apply after the reply has left, and
-       each readout packet should keep the source address it was summed
-       with.
-     - a case with the reply to an address write lost, and an address write
-       while both readout buffers are full
-     - planned
-     - open
+     - The written address reads back at once and is put in force when the
+       reply to its request is prepared. The reply leaves from the address
+       that the request went to, every later frame from the new one, and a
+       retry to the new address gets the stored reply. A readout packet's
+       checksums were already formed over the address in its own header,
+       which the transmitter loads and sums together, so a buffered packet
+       never carried a sum over another address. The specification (section
+       Register transport) now says so.
+     - ``unit-sys`` (``tb_sys_top``: the reply to a write taken as lost, a
+       retry to the replaced address dropped and counted and one to the
+       written address answered from the stored reply without executing;
+       an address write while two of the three readout buffers hold packets,
+       with every readout frame checked against the address it carries)
+     - exists, passes on commit ``ef63c1c``: two readout frames left from
+       the old address after the write and six from the new one, all with
+       matching checksums. The address checks fail on ``8133e34``, whose
+       reply leaves from the new address.
+     - closed
    * - v
      - A register request in flight when its target domain is reset has no
        stated outcome, and if the target half kept it, every later answer
@@ -660,9 +692,18 @@ figures, the flash timing and the dual-boot layout were found sound.
        stated wait bound of 12.3 us does not hold (25.3 us in the case
        worked).
      - minor
-     - None yet. ARP and transport replies should be served in arrival
-       order as one class, and the bound derived again.
-     - a case with an ARP request every 4 us during readout and one register
-       request
-     - planned
-     - open
+     - ARP and transport replies are served as one class in the order in
+       which they became ready, so at most one ARP reply goes before a
+       register reply. The wait bound is derived again with the budget of
+       row q: *D* + 3\ *L*, or *D* + 4\ *L* + 8\ *A* behind an ARP reply,
+       71.1 us at most (specification, section Transmit rules).
+     - ``unit-sys`` (``tb_sys_top``: an ARP request every 4 us beside
+       readout that always waits, one register read among them, which must
+       start within 4,776 cycles), ``short_readout_arp`` (an ARP request
+       every 4 us while every decision without busy is accepted, one
+       register read with a limit of 40 us)
+     - exists, passes on commit ``0aaf982``: the reply started 2,259 cycles
+       after it was ready in ``tb_sys_top`` and 18.45 us after its request in
+       ``short_readout_arp``. On ``8133e34`` it waited 16,794 cycles, and in
+       ``short_readout_arp`` no reply came within 60 us.
+     - closed

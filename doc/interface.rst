@@ -362,21 +362,34 @@ Where requests meet
        request, and the same number from the other host is stale. What a
        host may do after a stale reply, without executing a request twice, is
        fixed in `Protocol models <protocol_models.rst>`_.
-   * - ARP reply, transport reply and readout packet waiting together
-     - The transmitter sends the ARP reply, then the transport reply, then
-       the readout packet. After any reply, a waiting readout packet goes
-       before the next reply, so replies never take two frames in a row while
-       readout waits.
+   * - ARP reply and transport reply waiting together
+     - They leave in the order in which they became ready. An ARP request
+       that arrives while a transport reply waits cannot delay that reply
+       beyond the bound of the specification (section Transmit rules).
+   * - ARP or transport reply waiting beside a readout packet
+     - The reply goes first only when the frame chosen before it was a
+       readout packet and the debt of the last reply that went ahead of
+       readout is paid. That debt is eight times the reply's wire bytes and
+       falls by one every byte time, so replies and ARP take at most an
+       eighth of the line while readout waits. Otherwise the readout packet
+       goes first.
    * - ARP request while an ARP reply waits to be sent
      - Dropped. The host asks again.
    * - Register request while the transport is busy with another
      - Dropped and counted in ``SYS_RX_DROPPED``. The host resends it after
        its timeout.
    * - Write to ``SYS_IP_ADDRESS`` in a request
-     - Takes effect at once. The reply to that request leaves from the new
-       address, and ARP answers only for the new address.
-   * - Readout packet offered while both readout buffers hold packets
-     - ``ro_ready`` stays low until the older packet has been sent.
+     - Reads back at once. The old address stays in force until the reply to
+       that request is prepared, so the reply leaves from the old address and
+       every later frame from the new one. From then on, ARP and IPv4 are
+       accepted for the new address only, and a retry to the old address is
+       dropped. A retry to the new address gets the stored reply.
+   * - Write to ``SYS_IP_ADDRESS`` while readout packets wait in the buffers
+     - Each packet leaves from the address in force when its header is
+       prepared, with checksums over that address: the packets sent before
+       the reply from the old address, those after it from the new one.
+   * - Readout packet offered while all three readout buffers hold packets
+     - ``ro_ready`` stays low until the oldest packet has been sent.
    * - Register access above ``0x8000`` that no unit answers within 31 sys
        cycles
      - Answered with ``reg_err``. A late answer from the unit is ignored.

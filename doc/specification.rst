@@ -903,10 +903,10 @@ readout is disabled, accepted events are freed without being sent and are
 counted.
 
 The readout hands one packet at a time to the network stack, which holds it
-in one of two 2 KB buffers until its UDP checksum is known and then sends it
-from the board's IPv4 address (section Register transport). One buffer can
-be filled while the other is sent. When both are full the readout waits, so
-the readout never sends faster than the line. A packet longer than 1,472
+in one of three 2 KB buffers until its UDP checksum is known and then sends
+it from the board's IPv4 address (section Register transport). One buffer can
+be filled while the other two wait or are sent. When all three are full the
+readout waits, so the readout never sends faster than the line. A packet longer than 1,472
 bytes, one whose length differs from the length that the readout
 announced with it, or one that the readout closes with its abort marker, is
 not sent and is counted in ``SYS_READOUT_DISCARDED``. The packets of this section are 792 bytes long
@@ -1046,10 +1046,21 @@ The board takes register transactions as UDP datagrams on port 50001 of its
 IPv4 address and answers ARP requests for that address. The address is
 ``SYS_IP_ADDRESS`` (192.168.1.100 at reset) and the MAC address is
 ``SYS_MAC_HIGH`` and ``SYS_MAC_LOW`` (``02:00:00:00:00:01`` at reset). Both
-return to their reset values at a reset of sys. A write to
-``SYS_IP_ADDRESS`` takes effect at once, so the reply to that write already
-leaves from the new address. The board answers neither ICMP nor any other
-protocol, so it does not answer ping.
+return to their reset values at a reset of sys. The board answers neither
+ICMP nor any other protocol, so it does not answer ping.
+
+A write to ``SYS_IP_ADDRESS`` reads back at once, but the old address stays
+in force until the transmitter prepares the reply to the request that wrote
+it. The reply therefore leaves from the address that the request was sent
+to, and every frame sent after it carries the new address. From the same
+moment the board accepts ARP and IPv4 for the new address only. If that
+reply is lost, send the request again to the new address, where the sequence
+rule answers it from the stored reply without executing it again. A retry
+to the old address is dropped as a packet for another address. Every frame
+carries the address that was in force when its header was prepared, and its
+checksums are computed over that address, so a readout packet that waits in
+a buffer while the address changes leaves from the old or the new address
+with checksums that match.
 
 The payload is a 20-byte header followed by 8 bytes per operation, with at
 most 64 operations, and the design note `Clocking, resets, sys domain and
@@ -1113,14 +1124,58 @@ the 64-byte minimum and end with the FCS, and frames leave with a gap of 12
 bytes.
 
 Three sources share the transmitter: ARP replies, transport replies and
-readout packets. When the transmitter is free it takes an ARP reply first,
-then a transport reply, then a readout packet. After an ARP or transport
-reply, however, a waiting readout packet goes next. A reply thus waits for at
-most the frame in progress and one readout packet (each up to 1,538 byte times with
-preamble and gap, 12.3 us), and a readout packet waits for at most the frame
-in progress and one reply (up to 598 byte times, 4.8 us). Replies come only in
-answer to received frames, so they cannot take more than half of the frames
-sent while readout packets wait.
+readout packets. The board keeps at most one ARP reply and one transport
+reply waiting. ARP and transport replies form one class, which is served in
+the order in which its frames became ready. The transmitter chooses the next
+frame as soon as the header of the frame on the line has left, and prepares
+it while that frame is sent. It chooses by these rules:
+
+* While no readout packet waits, the class goes as it comes.
+* While a readout packet waits, a class frame goes first only when the frame
+  chosen before it was a readout packet and the debt is paid. A class frame
+  that goes ahead of a waiting readout packet leaves a debt of eight times
+  its bytes on the wire, preamble and gap included, and the debt falls by one
+  every byte time.
+
+Replies and ARP thus take at most one eighth of the line over any time in
+which readout packets wait, plus the one class frame with which that time can
+start, and readout keeps at least 875 Mb/s. A readout packet waits for at
+most the frame on the line and one class frame (up to 598 byte times,
+4.8 us).
+
+A transport reply waits from the moment it is ready until its first byte for
+at most *D* + 3\ *L* byte times, where *D* is the debt left at that moment
+and *L* = 858 is the longest readout frame (792 bytes of payload). The debt
+is paid within *D*, one more choice may have to go to readout, choices lie at
+most *L* apart, and the reply starts when the frame on the line at its choice
+ends. If an ARP reply became ready first, that one is chosen within
+*D* + 2\ *L* and leaves a debt of 8\ *A* = 672 (*A* = 84 for an ARP frame), so
+the bound is *D* + 4\ *L* + 8\ *A*. *D* is at most 8 x 598 = 4,784, after a
+reply of 64 operations. This gives these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Byte times
+     - Time
+   * - any, with an ARP reply ahead
+     - 8,888
+     - 71.1 us
+   * - a host that sends a 64-operation request as soon as the reply to
+       the one before has come, so *D* has fallen by that reply (598) and the
+       new request (586)
+     - 6,174
+     - 49.4 us
+   * - ARP requests arriving, no transport reply in the 4,784 byte times
+       before, so *D* is at most 672
+     - 4,776
+     - 38.2 us
+
+An ARP reply waits for at most *D* + 3\ *L*. Add the time that the transport
+takes to execute the request, about 10 cycles per operation, to get the
+time from the end of a request to its reply.
 
 Sequence rule
 ~~~~~~~~~~~~~
@@ -1748,8 +1803,14 @@ interval of 10 us, a utilization of 0.705. For accepts at random times the
 mean number of events queued or in readout is then about 2.7
 (Pollaczek-Khinchine, with a second moment of the service time of
 117.5 us^2). With *T* = 6 and *P* = 5, busy rises when about 6 accepted
-events wait, and it is asserted only in bursts. The long run reports the busy
-fraction and the achieved rates.
+events wait, and it is asserted only in bursts. A host that polls registers
+without pause leaves readout seven eighths of the line while events wait,
+which makes the service time 8/7 as long: 8.06 us on average, a utilization
+of 0.806 and about 4.8 events queued or in readout (second moment
+153.5 us^2). A map event that finds the readout idle adds 2.1 us (Ethernet
+load), and if every map event did so the mean service time would grow by
+0.2 us. The long run reports the busy fraction and the achieved rates with
+such a host.
 
 Ethernet load
 ~~~~~~~~~~~~~
@@ -1782,9 +1843,13 @@ delimiter 8, Ethernet header 14, IPv4 20, UDP 8, FCS 4, gap 12).
      -
      - 705.0 Mb/s, 70.5 % of 1 Gb/s
 
-The remaining 29.5 % carries register replies and ARP. Replies cannot take
-more than every second frame while readout packets wait (section Register
-transport).
+The remaining 29.5 % carries register replies and ARP. While readout packets
+wait, replies and ARP take at most one eighth of the line (section Register
+transport), so readout keeps 875 Mb/s against the 705 Mb/s that it needs.
+Any register traffic may therefore run while data is taken, including a host
+that polls without pause. Such a host slows to about one 64-operation reply
+per 38 us while readout packets wait, because each reply that goes ahead of
+them leaves a debt of 4,784 byte times.
 
 The transmitter prepares the header and checksums of the next frame while
 the current one is sent, from the 63rd byte of the current frame on, and
@@ -1792,6 +1857,21 @@ needs 39 cycles for it. A frame of fewer than 87 bytes before its FCS is
 therefore followed by up to 27 idle byte times beyond the gap. Every map
 packet and every jet packet with three jets or more is longer, so the figures
 above hold.
+
+The readout fills a buffer at one byte per cycle, which is the line rate. A
+map part is ready to leave 831 cycles after its first byte (792 bytes, one
+cycle to queue it and 39 to prepare its header), later than the end of a
+jet frame of 56 jets (538 byte times) that started to leave when the part
+started to fill. With two buffers a map part could only start to fill when
+the jet frame before it started to leave, so the line stood idle for about
+293 byte times per map event even while packets waited. With three buffers
+each packet fills while the two before it wait or leave, and while packets
+wait a map part is ready when its jet frame ends. A map event that finds the
+readout idle still leaves about 705 - 8\ *n* idle byte times beyond the gap
+between a jet frame of *n* jets and its first map part, 257 (2.1 us) at 56
+jets. Its jet frame and first map part then take as long together as at 56
+jets. The idle time adds to the service time of that event but takes nothing
+from a backlog, and register replies may use it.
 
 Checks of the requirements' figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -136,14 +136,22 @@ was done.
        checked field by field, every reply's IPv4 and UDP headers and
        checksums, datagrams with a bad IPv4 or UDP checksum, options, a
        fragment, a wrong port, address or MAC address dropped and counted,
-       readout packets through the readout port with their checksums, both
-       buffers full, the extension bus, soft resets of each domain,
+       readout packets through the readout port with their checksums, every
+       buffer full, the extension bus, soft resets of each domain,
        bunch-clock loss and return, a sys reset with a retry under the old
        session and a lock loss of each bunch PLL alone. The lock-loss
        counters must count each PLL alone, and the reset counters must match
-       the resets of each domain that the testbench sees.
+       the resets of each domain that the testbench sees. Beside readout that
+       always waits, a host polling 64 reads back to back may take at most an
+       eighth of the line plus one reply, each reply starting within 6,174
+       cycles, and a register read among ARP requests every 4 us must start
+       within 4,776 cycles. A map-sized packet behind a jet-sized one must
+       follow after the 12-byte gap alone. The reply to an address write
+       must leave from the old address, a retry to the new address must get
+       the stored reply, and readout packets around an address write must
+       carry checksums over the address in their own header.
      - exists
-     - 7
+     - 7, q, u, w
    * - ``lint-readout``, ``unit-readout``, ``unit-readout-faults``
      - ``tb_readout`` in Verilator and Icarus with a model of the event
        buffer's sys side: every packet byte by byte, the map parts across the
@@ -397,6 +405,20 @@ the harness, each of which must make its run fail.
        window are read out
      - exists
      -
+   * - ``short_readout_polling``
+     - a host that polls 64 reads of ``SYS_ID`` back to back, every read
+       checked and every reply within 60 us of its request, beside 56 jets
+       at 100 kHz of accepts with a map for every tenth event. It reports
+       the accept rate, the busy fraction, the share of the line of each
+       source and the idle time between a jet frame and its first map part.
+     - exists
+     - q
+   * - ``short_readout_arp``
+     - an ARP request every 4 us while every decision without busy is
+       accepted, so that readout always waits, and one register read among
+       them, whose reply must begin within 40 us of the request
+     - exists
+     - w
    * - an accept for a frame without a slot, and the counters of lost,
        unmatched and unsent accepts
      - counters and readout as in the interface table
@@ -473,15 +495,16 @@ These run outside CI. A release needs each of them from a clean checkout.
      - Review rows
    * - ``make sim-long``
      - 11,200 back-to-back frames (20.1 ms) on all 32 lanes at 50 %
-       occupancy, accepts at 100 kHz with a map for every tenth event, jets,
-       decisions, latency and every readout packet checked. It reports the
+       occupancy, accepts at 100 kHz with a map for every tenth event and a
+       host that polls 64 reads back to back, jets, decisions, latency,
+       every readout packet and every poll reply checked. It reports the
        rates at the pins, accepted events not read out, the busy fraction,
        the smallest slack, the Ethernet load against the 70.5 % of the
-       specification and the wall time. The run on ``ba9c1fa`` checked
-       11,201 frames and read out all 2,075 accepted events (record Long
-       top-level simulation)
+       specification, the share of the line of each source, the reply times,
+       the idle time between a jet frame and its first map part and the wall
+       time (record Long top-level simulation)
      - exists, passes
-     - 1, 9
+     - 1, 9, q
    * - ``make sim-faults``
      - 19 planted checker faults, each caught by its expected message
      - exists

@@ -356,8 +356,8 @@ absorbs the clock offset.
        in both checksums and shifts the header out. The body comes from the
        transport's reply RAM or from a readout buffer.
    * - ``sys_net_readout``
-     - two 2 KB buffers in block RAM for readout payloads, with the payload
-       sum formed while the payload is written
+     - three 2 KB buffers in block RAM for readout payloads, filled and sent
+       in turn, with the payload sum formed while the payload is written
    * - ``sys_net``
      - the three above and the network registers (``0x0050`` to ``0x0056``)
 
@@ -368,6 +368,24 @@ A readout payload is summed as it enters its buffer. The header of the next
 frame is prepared while the current frame is sent. It takes 39 cycles: one to
 choose the source, one to work out the lengths, one to load the register, 32
 to rotate it, three to fold the sums and one to patch them in.
+
+The choice follows the transmit rules of the specification. A waiting ARP
+reply and a waiting transport reply are ordered by one flag, which notes
+which of the two was waiting alone first. A class frame chosen while a
+readout packet waits loads the debt counter with eight times its wire bytes
+(672 for an ARP reply, 8 x (payload + 66) for a transport reply) when its
+header is loaded, and the counter falls by one per cycle. A registered flag
+says that the debt is paid, so no compare of the 13-bit counter lies on the
+path of the choice. The readout buffer that the transmitter reads is always
+the oldest one still owned, which is the one on the line, so the transmitter
+passes only the offset within the buffer.
+
+``sys_net`` keeps the written board address apart from the address in force.
+The address in force follows the written one while the transport is idle and
+in the cycle in which the transmitter loads the header of a transport reply.
+The transport writes the address only while it executes a request, so a
+write applies with the reply to that request. A write that reaches the bus
+from elsewhere, as in the top-level testbench, applies in the next cycle.
 
 The readout packet port of ``sys_top`` follows a valid and ready handshake.
 
@@ -384,8 +402,8 @@ The readout packet port of ``sys_top`` follows a valid and ready handshake.
    * - ``ro_ready``
      - out
      - a byte is taken in a cycle with ``ro_valid`` and ``ro_ready``. Low in
-       reset, in the cycle after a final byte, and while both buffers hold
-       packets
+       reset, in the cycle after a final byte, and while all three buffers
+       hold packets
    * - ``ro_length[10:0]``
      - in
      - payload length, stable from the first byte until ``ro_last`` is taken
@@ -474,6 +492,16 @@ five-stage byte pipeline, and the accept count is converted from gray code in
 two steps. The run record Sys domain out of context gives each run and its
 critical path.
 
+With the reply budget and the third readout buffer (``ba50ff6``), sys reaches
+162.28, 150.35 and 164.58 MHz on seeds 1 to 3 against 153.42, 157.23 and
+158.48 MHz on ``8133e34``, so it misses 166 MHz on every seed, before and
+after. The worst paths run through the register file, the receiver and the
+frame sequencer of the transmitter, not through the new logic. The readout
+buffer memory is 8 KB deep for three 2 KB buffers, so that each of its four
+block RAMs holds two bits of every buffer and no multiplexer follows their
+output. The unit then uses 5,218 LUT4 and 943 CCU2C in synthesis, 6,404
+flip-flops and 8 block RAMs.
+
 Top level
 ---------
 
@@ -521,8 +549,17 @@ Tests
        a UDP checksum executed; a change of the board address; the extension
        bus with an answer, an error and a silent address; readout packets of
        5, 473, 792 and 1,472 bytes, and two with a wrong or excessive length
-       discarded; readout with both buffers full, replies and ARP cutting in
+       discarded; readout with every buffer full, replies and ARP cutting in
        with a bounded wait, and an ARP flood that must not hold readout back;
+       a map-sized packet behind a jet-sized one sent after the 12-byte gap
+       alone; an address write whose reply leaves from the old address, and
+       its retry to the old address dropped and to the new one answered from
+       the stored reply; an address write while the readout buffers hold
+       packets, each packet checked against the address it carries; a host
+       polling 64 reads back to back beside readout that always waits, with
+       replies at most an eighth of the line and each starting within 6,174
+       cycles; an ARP request every 4 us beside the same readout with one
+       register read among them, which must start within 4,776 cycles;
        a soft reset of each bunch domain alone with an access in the same
        request; an rx reset while frames arrive; the clock monitors; accept
        counting; bunch clock loss and return with registers running; a sys

@@ -78,11 +78,13 @@ What is met:
   model and the frames sent. In `make test` on `ba9c1fa` all 43 short scenarios pass, with none
   listed as a known miss (`runs/sim_short/`), and the whole of `make test` passed in 525 s with ten
   jobs.
-- The 20 ms long run (`make sim-long` on `ba9c1fa`, `runs/sim_long/`) checked 11,201
-  back-to-back frames at the generator's highest occupancy against the model with no error, with
-  accepts at 103.0 kHz and maps at 10.32 kHz. All 2,075 accepted events were read out at the
-  RGMII pins and checked field by field, busy was set in 0.01 % of crossings, and the board's
-  Ethernet load was 53.7 %. The run took 849 s of wall time.
+- The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
+  back-to-back frames at the generator's highest occupancy against the model with no error,
+  with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back
+  (1,105 polls answered, each reply at most 20.14 us after its request). All 2,071 accepted
+  events were read out at the RGMII pins and checked field by field, busy was set in 0.03 % of
+  crossings, and the board's Ethernet load was 79.8 %, of which register replies took 26.2 %.
+  The run took 1,085 s of wall time.
 - Every decision lands exactly 96 crossings after its stamp in every scenario, including a lane
   that stalls for the deskew time-out late in a 56-seed frame with the latest lane in the guard
   band (smallest slack 11.5 core cycles) and two lanes that stall at different slots of one
@@ -94,7 +96,13 @@ What is met:
   pre-merge lead (9d), the stale figures (9e) and the column-0 rule (9f) are closed by their
   tests. Review rows n and o (stalls with full tables, two stalls in one frame) are closed.
 - A reading of the event buffer, readout and network stack against the requirements and the
-  specification is entered as review rows p to w (`doc/design_review.rst`).
+  specification is entered as review rows p to w (`doc/design_review.rst`). Rows q, u and w are
+  closed on `0aaf982`: replies and ARP take at most an eighth of the line while readout waits
+  (12.7 % of a saturated line in `tb_sys_top` against 25.9 % before), a third readout buffer
+  removes the idle gap before a map part in a backlog (12 cycles against 297), ARP and
+  transport replies leave in arrival order (a register read among ARP requests every 4 us
+  started after 2,259 cycles, against 16,794 before), and a written board address applies with
+  the reply to its request.
 - CI plants three faults drawn from the RTL and the constraints (`tests/cases/faults/faults.csv`)
   and fails unless each is caught. The eight active rows, two of which followed their lines into
   rewritten code, were each caught on `ba9c1fa` (`make faults`, `runs/faults/`).
@@ -127,8 +135,9 @@ What is open (the known issues):
 | Wide nets | the engines' `load` and `load_rows`, `rst_core` and `rst_sclk_l` span the die (`runs/full_pnr_signoff/`, with a fix for each); none is fixed yet |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), limited by the column cap's merge and the tables' compare stage, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
+| Sys domain out of context | 162.28, 150.35 and 164.58 MHz on placer seeds 1 to 3 against 166 MHz on `ba50ff6`, and 153.42, 157.23 and 158.48 MHz on `8133e34` (`runs/ooc_sys/`). The worst paths lie in the register file, the receiver and the transmitter's frame sequencer, with two thirds to three quarters of each in routing |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
-| Review findings p to w | the reading of the event buffer, readout and network stack found three major faults (trigger settings lost at a bunch-clock loss, register replies that can take more than half the line from readout, the slot of a refused decision) and five minor ones. Two are settled in the documents, six are open with their proposed fixes (`doc/design_review.rst`) |
+| Review findings p to w | the reading of the event buffer, readout and network stack found three major faults (trigger settings lost at a bunch-clock loss, register replies that can take more than half the line from readout, the slot of a refused decision) and five minor ones. Rows q, s, u and w are closed, and p, r, t and v are open with their proposed fixes (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
 | Latency after a stalled frame | a frame that follows a stalled one starts late and has no derived bound; the top-level slack (11.5 core cycles at least) decides |
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |

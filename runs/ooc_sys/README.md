@@ -140,3 +140,40 @@ The worst path of the failing run lies inside the transport, from the frame byte
 its carry chain into `well_formed`, with 2.38 ns of logic and 3.82 ns of routing. None of the
 new logic is on it, and the other two seeds pass with more margin than before. Seed 1 is a
 known miss of this out-of-context target. The sys clock itself runs at 125 MHz.
+
+## After the reply budget and the third readout buffer
+
+The transmitter gained the debt counter of the reply budget and the arrival order of ARP and
+transport replies, the readout buffers went from two to three, and `sys_net` keeps the written
+board address apart from the one in force. `make ooc-sys` ran on seeds 1 to 3 on `ba50ff6`
+and, for comparison, on the sys files of `8133e34`.
+
+| Seed | sys_clk on `8133e34` | sys_clk on `ba50ff6` | Worst path on `ba50ff6` |
+|---|---|---|---|
+| 1 | 153.42 MHz | 162.28 MHz | network registers' request register into the register file's held request, 4.69 ns of 6.16 in routing |
+| 2 | 157.23 MHz | 150.35 MHz | receiver, from the UDP length through the byte decode |
+| 3 | 158.48 MHz | 164.58 MHz | transmitter, frame field count into the byte classification |
+
+```
+ERROR: Max frequency for clock  'sys_clk': 162.28 MHz (FAIL at 166.00 MHz)
+ERROR: Max frequency for clock  'sys_clk': 150.35 MHz (FAIL at 166.00 MHz)
+ERROR: Max frequency for clock  'sys_clk': 164.58 MHz (FAIL at 166.00 MHz)
+```
+
+Every other clock passes on every seed, rx_clk at 251.95 MHz or more. sys still fails on all
+three seeds, as it did on `8133e34`, where the register file's read group was the worst path on
+every seed. None of the worst paths on `ba50ff6` runs through the logic added here. The first
+version of the third buffer kept a 6 KB memory, which Yosys built from three block RAMs
+cascaded by depth with a 3:1 mux behind their 4.26 ns clock-to-out. That path was the worst on
+every seed, at 151.40, 145.88 and 154.32 MHz. With an 8 KB memory each of four block RAMs holds
+two bits of every buffer, and nothing but a register follows the block RAM output.
+
+| Resource | `8133e34` | `ba50ff6` |
+|---|---|---|
+| LUT4 (synthesis) | 5,062 plus 925 CCU2C | 5,218 plus 943 CCU2C |
+| TRELLIS_COMB (placed) | 7,424 | 7,628 |
+| TRELLIS_FF | 6,208 | 6,404 |
+| DP16KD | 6 | 8 |
+
+The two block RAMs added are the third readout buffer and the quarter of the 8 KB memory that
+is not used.

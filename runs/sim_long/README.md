@@ -31,3 +31,49 @@ The Ethernet load is below the specification's 70.5 % because the generator's fr
 fewer than 56 jets on average, and the specification derives its figure for 56 jets in every
 event. The run had no register traffic while data was taken, so review row q (register replies
 taking the line from readout) is not exercised here. Line coverage was not measured.
+
+## With a polling host
+
+Review row q asked for the long run with a host that polls 64-operation reads back to back.
+The scenario now hands the register bus to the transport after the readout registers are
+written, and the harness host sends a request of 64 reads of `SYS_ID` as soon as the reply to
+the one before has come, checking every read. `make sim-long` ran it on `0aaf982`, which has
+the reply budget, the arrival order of ARP and transport replies and the third readout buffer.
+The readout buffer memory was made 8 KB deep afterwards (`ba50ff6`), which does not change its
+behaviour.
+
+```
+sim: long_max_occupancy over 20158.4 us: 556.7 kHz of decisions at the pins, 102.7 kHz of accepts, 102.7 kHz of jet packets, 10.32 kHz of maps, 2071 events expected in the readout, 2071 read out, 208 with maps, 0 not read out
+sim: long_max_occupancy busy in 0.03 % of crossings, 17 decisions driven with busy, Ethernet load from the board 79.8 % of 1 Gb/s (the specification derives 70.5 % for 56 jets)
+tb_top: long_max_occupancy line from the board: readout 53.6 %, register replies 26.2 %, ARP replies 0.0 %
+tb_top: long_max_occupancy 1107 register replies began at most 20.14 us and on average 8.81 us after their request, 1105 polls answered, 0 ARP requests sent, 1 ARP replies
+tb_top: long_max_occupancy map part 0 right behind its jet packet in 107 events, idle beyond the gap 285.5 byte times on average and 551 at most, none in 15; another frame between them in 101 events
+```
+
+| Figure | `ba9c1fa`, no register traffic | `0aaf982`, polling host |
+|---|---|---|
+| frames checked against the model | 11,201, 0 errors | 11,204, 0 errors |
+| decisions 96 crossings after their frame | all | all |
+| smallest decision slack | 43.2 core cycles | 43.2 core cycles |
+| accepts at the pin | 103.0 kHz | 102.7 kHz |
+| jet packets, map events | 103.0 kHz, 10.32 kHz | 102.7 kHz, 10.32 kHz |
+| events accepted / read out | 2,075 / 2,075 | 2,071 / 2,071 |
+| busy | 0.01 % of crossings, 5 decisions | 0.03 % of crossings, 17 decisions |
+| line from the board | 53.7 % | 79.8 %: readout 53.6 %, replies 26.2 % |
+| polls of 64 reads answered | | 1,105, reply at most 20.14 us and on average 8.81 us after its request |
+| wall time | 849 s | 1,085 s |
+
+Replies take 26.2 % of the line here, more than the eighth that the budget allows, because
+the budget holds only while readout packets wait, and at this occupancy the readout queue is
+mostly empty. The accept rate and the busy fraction are close to those of the run without
+register traffic.
+
+Map part 0 followed its jet packet with no other frame between them in 107 of the 208 map
+events, and in 15 of these with no idle time beyond the gap. In the other 101 a poll reply
+went between them. The idle time is that of a map event that finds the readout idle: the
+part fills at the line rate once the jet packet has filled, and the generator's jet packets
+carry 27 jets on average, so the gap is about 705 - 8 *n* byte times for *n* jets
+(specification, section Ethernet load). The run was not repeated on the transmitter of
+`8133e34` with the polling host, so this record has no before figure for the same traffic;
+`short_readout_polling` gives one (busy in 4.10 % of crossings on `8133e34` against 0.48 %).
+Line coverage was not measured.
