@@ -585,12 +585,12 @@ figures, the flash timing and the dual-boot layout were found sound.
        its wire bytes and falls by one per byte time, so replies and ARP take
        at most an eighth of the line while readout waits and readout keeps
        875 Mb/s. Any register traffic may run while data is taken. A third
-       readout buffer lets a map part fill while the two packets before it
-       wait or leave, so the bubble is gone while packets wait. A map event
-       that finds the readout idle keeps about 705 - 8\ *n* idle byte times
-       after a jet frame of *n* jets (257 at 56 jets), now counted in its
-       service time (specification, sections Transmit rules, Ethernet load
-       and Event buffer occupancy).
+       readout buffer lets a map part fill while its jet packet waits for the
+       line, so the bubble shrinks by that wait and is gone behind another
+       map part. A map event that finds the readout idle keeps about
+       705 - 8\ *n* idle byte times after a jet frame of *n* jets (257 at
+       56 jets), now counted in its service time (specification, sections
+       Transmit rules, Ethernet load and Event buffer occupancy).
      - ``unit-sys`` (``tb_sys_top``: a host polling 64 reads back to back
        beside readout that always waits, and a map-sized packet behind a
        jet-sized one), ``short_readout_polling`` (the polling host beside

@@ -1859,19 +1859,20 @@ packet and every jet packet with three jets or more is longer, so the figures
 above hold.
 
 The readout fills a buffer at one byte per cycle, which is the line rate. A
-map part is ready to leave 831 cycles after its first byte (792 bytes, one
-cycle to queue it and 39 to prepare its header), later than the end of a
-jet frame of 56 jets (538 byte times) that started to leave when the part
-started to fill. With two buffers a map part could only start to fill when
-the jet frame before it started to leave, so the line stood idle for about
-293 byte times per map event even while packets waited. With three buffers
-each packet fills while the two before it wait or leave, and while packets
-wait a map part is ready when its jet frame ends. A map event that finds the
-readout idle still leaves about 705 - 8\ *n* idle byte times beyond the gap
-between a jet frame of *n* jets and its first map part, 257 (2.1 us) at 56
-jets. Its jet frame and first map part then take as long together as at 56
-jets. The idle time adds to the service time of that event but takes nothing
-from a backlog, and register replies may use it.
+map part is ready to leave about 834 cycles after its jet packet was queued
+(a few cycles to set it up, 792 bytes, and 39 cycles to prepare its header).
+If the line was free, the jet frame of *n* jets ends 39 + 90 + 8\ *n* byte
+times after that, gap included, and the line then stands idle for about
+705 - 8\ *n* byte times beyond the gap, 257 (2.1 us) at 56 jets. With two
+buffers a map part could only start to fill when the jet frame before it
+started to leave, which left about 293 idle byte times per map event even
+while packets waited. With three buffers the part fills while its jet packet
+waits for the line, and the idle time falls by as long as the jet packet
+waited, to none after 705 - 8\ *n* byte times, for example behind another map
+part. A map event that finds the readout idle keeps the full idle time, and
+its jet frame and first map part then take as long together as at 56 jets.
+That time adds to the service time of the event but takes nothing from a
+backlog, and register replies may use it.
 
 Checks of the requirements' figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
