@@ -75,8 +75,8 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `ba9c1fa` all 43 short scenarios pass, with none
-  listed as a known miss (`runs/sim_short/`), and the whole of `make test` passed in 525 s with ten
+  model and the frames sent. In `make test` on `64ddfba` all 45 short scenarios pass, with none
+  listed as a known miss (`runs/sim_short/`), and the whole of `make test` passed in 722 s with four
   jobs.
 - The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
   back-to-back frames at the generator's highest occupancy against the model with no error,
@@ -130,7 +130,7 @@ What is open (the known issues):
 | Item | State |
 |---|---|
 | Timing closure | the last routed images are those of `736590c` and `e4ef85e`, before the event buffer, readout, network stack, flash controller, the registered deskew and the two-list settle were in (`runs/full_pnr_signoff/`). On the committed seed 4 of `e4ef85e` core reached 62.41 MHz against 90.18, sclk_l 108.32 and sclk_r 99.60 against 120.24, and sys (143.68 against 125), rx and bx were met, with no hold violation. The worst core path ran from a lane FIFO's unregistered head through the deskew to another FIFO's read pointer, which the registered deskew now removes. The whole image with every unit has not been routed at this commit |
-| Logic use | the whole image packs into 79,437 of the device's 83,640 logic cells (95.0 %), 44,915 flip-flops, 132 of 208 block RAMs and 37 multipliers on `ba9c1fa`, against the requirements' estimate of 52,400 LUTs. After packing, the seed unit takes 19,220 cells, the engines 18,113, the merge 6,811, the lane sides 10,594, the deskew 4,012, the event buffer 3,777 and the sys register file 3,278. At this fill placement and routing will be hard, and the seed unit, which is not in the requirements' table, is the largest part |
+| Logic use | the whole image packs into 79,441 of the device's 83,640 logic cells (95.0 %), 45,111 flip-flops, 134 of 208 block RAMs and 37 multipliers on `64ddfba` (79,437, 44,915 and 132 on `ba9c1fa`, before the third readout buffer), against the requirements' estimate of 52,400 LUTs. After packing on `ba9c1fa`, the seed unit takes 19,220 cells, the engines 18,113, the merge 6,811, the lane sides 10,594, the deskew 4,012, the event buffer 3,777 and the sys register file 3,278. At this fill placement and routing will be hard, and the seed unit, which is not in the requirements' table, is the largest part |
 | Routing | with the sys reset tree only seed 4 of `e4ef85e` routed; seed 3 stopped at 2,198 overused wires and seeds 1 and 2 reached the 35-minute routing limit (`runs/full_pnr_signoff/`). The four-seed sign-off therefore fails |
 | Wide nets | the engines' `load` and `load_rows`, `rst_core` and `rst_sclk_l` span the die (`runs/full_pnr_signoff/`, with a fix for each); none is fixed yet |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |

@@ -98,3 +98,41 @@ the rule of the specification (section Schedule).
 ## Not run
 
 The 20 ms long run was not run on this commit. Line coverage was not measured.
+
+## Register traffic beside readout
+
+`make test JOBS=4` ran `make sim-short` on `64ddfba`: 45 scenarios, all pass, none listed as a
+known miss, in 225 s of wall time. Two scenarios are new, for review rows q and w. Both were
+also run on the transmitter and readout buffers of `8133e34` with the same harness, by hand.
+
+| Scenario | Frames sent | Checked | Jets | Decisions | Slack (core cycles) | Column 63 to FIFO (cycles) | Result |
+|---|---|---|---|---|---|---|---|
+| short_readout_polling | 394 | 218 | 12,208 | 218 | 18.2 | 181 | pass |
+| short_readout_arp | 246 | 67 | 3,752 | 67 | 18.2 | 181 | pass |
+
+`short_readout_polling` polls 64 reads of `SYS_ID` back to back beside 56 jets in every frame,
+accepts at 100 kHz and a map for every tenth event, the load for which the specification
+derives 70.5 % of the line.
+
+| Figure | `64ddfba` | `8133e34` |
+|---|---|---|
+| accepts, events read out | 109.6 kHz, 46 of 46 | 41 of 41 |
+| busy | 0.48 % of crossings, 3 decisions | 4.10 % of crossings, 27 decisions |
+| line: readout, replies | 79.9 %, 17.1 % | 73.1 %, 23.4 % |
+| polls answered, reply after its request | 15, at most 29.84 us | 21, at most 9.13 us |
+| map part 0 behind its jet frame | 5 events, no idle time in 4, 26.4 byte times on average | 3 events, no idle time in 1, 139.0 on average, and 2 with a reply between |
+
+`short_readout_arp` accepts every decision without busy, so readout always waits, sends an
+ARP request every 4 us and one register read among them, whose reply must begin within 40 us
+of its request. On `64ddfba` the reply began 18.45 us after its request, and 13 of 23 ARP
+requests were answered. On `8133e34`, where ARP replies went first, no reply came within
+60 us and the reply began 103.82 us after its request, once the ARP requests had stopped, so
+the scenario fails there with two errors.
+
+```
+tb_top: short_readout_arp 3 register replies began at most 18.45 us and on average 6.53 us after their request, 0 polls answered, 23 ARP requests sent, 13 ARP replies
+tb_top: ERROR short_readout_arp at 396.915 us: eth_read SYS_ID: no reply over Ethernet   (8133e34)
+```
+
+The figures of the polling scenario come from one short window of about 420 us and depend on
+when the accepts fall. The budget itself is checked to the byte time in `tb_sys_top`.
