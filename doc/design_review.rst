@@ -601,8 +601,9 @@ figures, the flash timing and the dual-boot layout were found sound.
        at most) and the map-sized packet followed after the 12-byte gap
        alone. The transmitter and buffers of ``8133e34`` fail both checks
        with 7,176 of 27,756 byte times (25.9 %) and a gap of 297 cycles.
-       ``short_readout_polling``: busy in 0.48 % of crossings (4.10 % on
-       ``8133e34``), register replies 17.1 % of the line, map part 0
+       ``short_readout_polling``: accepts at 109.6 kHz and busy in 0.48 %
+       of crossings (95.5 kHz and 4.10 % on ``8133e34``, where busy held
+       accepts back), register replies 17.1 % of the line, map part 0
        directly after its jet frame in 4 of 5 map events. The long run
        with 1,105 polls answered read out all 2,071 accepted events at
        102.7 kHz with maps at 10.32 kHz, busy in 0.03 % of crossings,

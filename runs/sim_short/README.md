@@ -116,7 +116,7 @@ derives 70.5 % of the line.
 
 | Figure | `64ddfba` | `8133e34` |
 |---|---|---|
-| accepts, events read out | 109.6 kHz, 46 of 46 | 41 of 41 |
+| accepts, events read out | 109.6 kHz, 46 of 46 | 95.5 kHz, 41 of 41 |
 | busy | 0.48 % of crossings, 3 decisions | 4.10 % of crossings, 27 decisions |
 | line: readout, replies | 79.9 %, 17.1 % | 73.1 %, 23.4 % |
 | polls answered, reply after its request | 15, at most 29.84 us | 21, at most 9.13 us |
