@@ -19,6 +19,15 @@ Info: Max frequency for clock 'clk': 166.53 MHz (PASS at 166.00 MHz)
 The worst path runs from the registered request address through the decode of the counter
 addresses into the read data register, with 1.29 ns of logic and 4.71 ns of routing.
 
+## After the reply budget
+
+The reply budget and the third readout buffer changed the network stack, not `sys_readout`.
+`make ooc-readout` was run again on `0aaf982` and gave the same unit and figure:
+
+```
+ooc-readout: Max frequency for clock 'clk': 166.53 MHz (PASS at 166.00 MHz)
+```
+
 ## Not checked
 
 One seed only. The unit has not yet been placed with the event buffer, the network stack and
