@@ -22,7 +22,7 @@ addresses into the read data register, with 1.29 ns of logic and 4.71 ns of rout
 ## After the reply budget
 
 The reply budget and the third readout buffer changed the network stack, not `sys_readout`.
-`make ooc-readout` was run again on `0aaf982` and gave the same unit and figure:
+`make ooc-readout` was run again on `ef63c1c` and gave the same unit and figure:
 
 ```
 ooc-readout: Max frequency for clock 'clk': 166.53 MHz (PASS at 166.00 MHz)
