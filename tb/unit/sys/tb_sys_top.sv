@@ -223,7 +223,7 @@ module tb_sys_top;
   int          replies_timed = 0;
   int          longest_reply_start = 0;
 
-  // Wire bytes of the reply class and of readout while a share is measured, ended by the last readout frame
+  // Count the wire bytes of the reply class while a share is measured, up to the last readout frame
   logic        share_on = 1'b0;
   int          share_until = 0;
   int          share_first = -1;
@@ -232,7 +232,7 @@ module tb_sys_top;
   int          class_frames = 0;
   int          arps_before, replies_before, readout_before;
 
-  // Source address expected in readout frames, switched to the new one by the reply to an address write
+  // Expect readout frames from this address, switched to the new one by the reply to an address write
   logic [31:0] readout_source = 32'hC0A8_0164;
   logic [31:0] address_next;
   logic        address_switch = 1'b0;
@@ -444,7 +444,7 @@ module tb_sys_top;
     end
   endtask
 
-  // An ARP request every 4 us (500 cycles), and one register read sent between two of them
+  // Send an ARP request every 4 us (500 cycles), and one register read between two of them
   int arp_sent_periodic = 0;
   int arp_answered_periodic = 0;
   logic periodic_reply_got, periodic_reply_valid;
