@@ -606,9 +606,9 @@ figures, the flash timing and the dual-boot layout were found sound.
        accepts back), register replies 17.1 % of the line, map part 0
        directly after its jet frame in 4 of 5 map events. The long run
        with 1,105 polls answered read out all 2,071 accepted events at
-       102.7 kHz with maps at 10.32 kHz, busy in 0.03 % of crossings,
-       replies 26.2 % of the line and readout 53.6 % (record Long
-       top-level simulation).
+       102.7 kHz with maps at 10.32 kHz, busy in 0.03 % of crossings
+       (0.14 % on ``8133e34`` with the same host), replies 26.2 % of the
+       line and readout 53.6 % (record Long top-level simulation).
      - closed
    * - r
      - A decision refused by the decision FIFO (full, or bx reset starting a

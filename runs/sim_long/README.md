@@ -50,30 +50,34 @@ tb_top: long_max_occupancy 1107 register replies began at most 20.14 us and on a
 tb_top: long_max_occupancy map part 0 right behind its jet packet in 107 events, idle beyond the gap 285.5 byte times on average and 551 at most, none in 15; another frame between them in 101 events
 ```
 
-| Figure | `ba9c1fa`, no register traffic | `0aaf982`, polling host |
-|---|---|---|
-| frames checked against the model | 11,201, 0 errors | 11,204, 0 errors |
-| decisions 96 crossings after their frame | all | all |
-| smallest decision slack | 43.2 core cycles | 43.2 core cycles |
-| accepts at the pin | 103.0 kHz | 102.7 kHz |
-| jet packets, map events | 103.0 kHz, 10.32 kHz | 102.7 kHz, 10.32 kHz |
-| events accepted / read out | 2,075 / 2,075 | 2,071 / 2,071 |
-| busy | 0.01 % of crossings, 5 decisions | 0.03 % of crossings, 17 decisions |
-| line from the board | 53.7 % | 79.8 %: readout 53.6 %, replies 26.2 % |
-| polls of 64 reads answered | | 1,105, reply at most 20.14 us and on average 8.81 us after its request |
-| wall time | 849 s | 1,085 s |
+The same scenario was also run by hand on the transmitter and readout buffers of `8133e34`,
+with the harness of `0aaf982`, in the binary directly rather than through `make sim-long`.
+
+| Figure | `ba9c1fa`, no register traffic | `8133e34`, polling host | `0aaf982`, polling host |
+|---|---|---|---|
+| frames checked against the model | 11,201, 0 errors | 11,204, 0 errors | 11,204, 0 errors |
+| decisions 96 crossings after their frame | all | all | all |
+| smallest decision slack | 43.2 core cycles | 43.2 core cycles | 43.2 core cycles |
+| accepts at the pin | 103.0 kHz | 102.6 kHz | 102.7 kHz |
+| map events | 10.32 kHz | 10.29 kHz | 10.32 kHz |
+| events accepted / read out | 2,075 / 2,075 | 2,064 / 2,064 | 2,071 / 2,071 |
+| busy | 0.01 % of crossings, 5 decisions | 0.14 % of crossings, 67 decisions | 0.03 % of crossings, 17 decisions |
+| line from the board | 53.7 % | 81.4 %: readout 53.4 %, replies 28.0 % | 79.8 %: readout 53.6 %, replies 26.2 % |
+| polls of 64 reads answered | | 1,176, reply at most 12.84 us after its request | 1,105, reply at most 20.14 us after its request |
+| map part 0 right behind its jet frame | | 90 events, none idle in 13, 288.8 byte times on average | 107 events, none idle in 15, 285.5 on average |
+| wall time | 849 s | 886 s | 1,085 s |
 
 Replies take 26.2 % of the line here, more than the eighth that the budget allows, because
 the budget holds only while readout packets wait, and at this occupancy the readout queue is
-mostly empty. The accept rate and the busy fraction are close to those of the run without
-register traffic.
+mostly empty. Busy was set in a quarter of the crossings that it took with the transmitter of
+`8133e34`, and the accept rate is that of the run without register traffic. Each poll waits
+longer for its reply while readout waits, so the host got 6 % fewer polls through.
 
 Map part 0 followed its jet packet with no other frame between them in 107 of the 208 map
 events, and in 15 of these with no idle time beyond the gap. In the other 101 a poll reply
 went between them. The idle time is that of a map event that finds the readout idle: the
 part fills at the line rate once the jet packet has filled, and the generator's jet packets
-carry 27 jets on average, so the gap is about 705 - 8 *n* byte times for *n* jets
-(specification, section Ethernet load). The run was not repeated on the transmitter of
-`8133e34` with the polling host, so this record has no before figure for the same traffic;
-`short_readout_polling` gives one (busy in 4.10 % of crossings on `8133e34` against 0.48 %).
-Line coverage was not measured.
+carry about 27 jets on average (from the readout share of the line), so the gap is about 705 - 8 *n* byte times for *n* jets
+(specification, section Ethernet load). On `8133e34` the figure is much the same, because
+at this occupancy the idle time comes from map events that find the readout idle, which the
+third buffer does not change. Line coverage was not measured.
