@@ -260,3 +260,17 @@ two bits of every buffer, and nothing but a register follows the block RAM outpu
 
 The two block RAMs added are the third readout buffer and the quarter of the 8 KB memory that
 is not used.
+
+## Both changes together
+
+With the receiver changes and the reply budget and third readout buffer merged, `make ooc-sys`
+ran on seeds 1 to 3 on `0f6a98b`. sys meets 166 MHz on seed 1 only, and every other clock passes
+on every seed.
+
+| Seed | sys_clk | Worst sys path |
+|---|---|---|
+| 1 | 174.43 MHz | |
+| 2 | 157.26 MHz (FAIL) | readout buffer's take into the transmitter's payload length, 5.06 ns of 6.36 in routing |
+| 3 | 155.86 MHz (FAIL) | transport's event count, 4.94 ns of 6.42 in routing |
+
+Four fifths of both failing paths are routing, and neither runs through the logic changed here.
