@@ -82,9 +82,9 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `a41304a` 47 of the 48 short scenarios pass and
+  model and the frames sent. In `make test` on `0f6a98b` 49 of the 50 short scenarios pass and
   `short_loss_readout` fails as a listed known miss (`runs/sim_short/`), and the whole of
-  `make test` passed in 619 s with eight jobs. `.ci/run` on a clean clone of `8133e34` passed in 771 s.
+  `make test` passed in 584 s with eight jobs. `.ci/run` on a clean clone of `3c2b16c` passed in 679 s.
 - The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back

@@ -1,11 +1,8 @@
 # Short top-level simulation
 
-`make test JOBS=8` ran `make sim-short` on `a41304a`: the 48 scenarios of `tests/cases/top/` on
-`jet_top`, four at a time, in 206 s of wall time. 47 pass and `short_loss_readout` fails as a
-listed known miss (review row y). The five scenarios of the bunch-clock loss and the kept
-settings are new since the run on `ba9c1fa`, and nine others differ from it in their frame counts
-or slack after the reset trees, the kept settings and the copies of the die-spanning nets came
-in. Every scenario trains all 32 lanes on live traffic with the scan shortened through
+`make test JOBS=8` ran `make sim-short` on `0f6a98b`: the 50 scenarios of `tests/cases/top/` on
+`jet_top`, four at a time, in 209 s of wall time. 49 pass and `short_loss_readout` fails as a
+listed known miss (review row y). Every scenario trains all 32 lanes on live traffic with the scan shortened through
 its registers, loads the registers and all 2,048 calibration entries over the register bus, and then
 checks every frame against the reference model.
 
@@ -33,14 +30,16 @@ checks every frame against the reference model.
 | short_lane_lost | 208 | 49 | 989 | 49 | 96 | 69.2 | 130 | pass |
 | short_lane_phases | 176 | 16 | 376 | 16 | 96 | 74.0 | 124 | pass |
 | short_latest_lane_lost | 213 | 53 | 1,064 | 53 | 96 | 85.0 | 121 | pass |
-| short_loss_readout | 274 | 16 | 334 | 16 | 96 | 76.2 | 122 | known miss |
+| short_loss_readout | 271 | 16 | 334 | 16 | 96 | 76.2 | 122 | known miss |
 | short_max_occupancy | 179 | 20 | 470 | 20 | 96 | 64.2 | 135 | pass |
 | short_pll_sweep_a | 169 | 10 | 213 | 10 | 96 | 68.2 | 131 | pass |
 | short_pll_sweep_b | 170 | 10 | 216 | 10 | 96 | 67.2 | 131 | pass |
 | short_pll_sweep_c | 169 | 10 | 191 | 10 | 96 | 86.1 | 112 | pass |
 | short_pll_sweep_d | 169 | 10 | 191 | 10 | 96 | 86.8 | 112 | pass |
-| short_readout | 206 | 22 | 439 | 22 | 96 | 69.2 | 130 | pass |
-| short_readout_full | 352 | 46 | 2,576 | 46 | 96 | 18.2 | 181 | pass |
+| short_readout | 205 | 22 | 439 | 22 | 96 | 69.2 | 130 | pass |
+| short_readout_arp | 246 | 67 | 3,752 | 67 | 96 | 18.2 | 181 | pass |
+| short_readout_full | 341 | 46 | 2,576 | 46 | 96 | 18.2 | 181 | pass |
+| short_readout_polling | 394 | 218 | 12,208 | 218 | 96 | 18.2 | 181 | pass |
 | short_reset_bx | 176 | 11 | 231 | 11 | 96 | 88.2 | 111 | pass |
 | short_reset_core | 176 | 11 | 231 | 11 | 96 | 88.2 | 111 | pass |
 | short_reset_sclk_l | 217 | 58 | 763 | 58 | 96 | 85.2 | 114 | pass |
