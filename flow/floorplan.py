@@ -34,6 +34,9 @@ ET_BITS = 16
 RAW_BITS = 12
 MERGE_ROW, MERGE_FIRST, MERGE_MULTS = 10, 2, 4
 LANE_REGIONS = os.environ.get("FLOORPLAN_LANE_REGIONS", "0") == "1"
+
+# The seed unit's stand-in of the diagnostic runs has no finder block RAMs
+SEED_STAND_IN = os.environ.get("FLOORPLAN_SEED_STAND_IN", "0") == "1"
 LANE_FILL = 0.25
 LANE_MARGIN = 2
 
@@ -92,7 +95,7 @@ for name, cell in ctx.cells:
 
 # fail rather than run without the floorplan
 expected = [("tower-store banks", len(banks), 4 * BANKS), ("calibration multipliers", len(mults), LANES),
-            ("calibration tables", len(tables), LANES // 2), ("finder slices", len(slices), FINDER_SLICES),
+            ("calibration tables", len(tables), LANES // 2), ("finder slices", len(slices), 0 if SEED_STAND_IN else FINDER_SLICES),
             ("merge multipliers", len(merge), MERGE_MULTS)]
 for what, count, wanted in expected:
     if count != wanted:
@@ -112,7 +115,7 @@ for lane in range(LANES):
     mult_x[lane] = site[0]
 for pair in range(LANES // 2):
     lock(tables[pair], nearest_free("DP16KD", TABLE_ROW, (mult_x[2 * pair] + mult_x[2 * pair + 1]) / 2))
-for index in range(FINDER_SLICES):
+for index in range(0 if SEED_STAND_IN else FINDER_SLICES):
     middle_lane = min(LANES - 1, (index * FINDER_SLICE_BITS + FINDER_SLICE_BITS // 2) // ET_BITS)
     lock(slices[index], nearest_free("DP16KD", FINDER_ROW, mult_x[middle_lane]))
 

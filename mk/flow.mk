@@ -42,7 +42,7 @@ pack-check: pack
 
 # Diagnostic runs of the rest of the image put the seed unit's stand-in in
 # place of the unit: RTL_SEED=flow/stand_ins/seed_unit_stand_in.sv
-# FLOW=build/flow_stand_in.
+# FLOW=build/flow_stand_in FLOORPLAN_SEED_STAND_IN=1.
 
 # full place and route of one seed, outside CI, in two nextpnr runs so that
 # the router settings can be set on the placed design; nextpnr fails on a
