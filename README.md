@@ -162,7 +162,7 @@ What is open (the known issues):
 | Routing | the whole image at 95.0 % of the logic cells does not route (`runs/full_pnr_integrated/`), so the four-seed sign-off fails. Closing it needs the logic use brought down by several thousand cells first |
 | Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users. Branch 0 of the sys tree had 4,360, and the event buffer's sys side, the readout and the flash controller now have branches of their own. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
-| Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), limited by the column cap's merge and the tables' compare stage, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
+| Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), and 95.96 and 104.74 MHz with the copies of its load and finder enable (`cd56f92`), limited by the column cap's merge, the tables' compare stage and the settle's rank base, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
 | Sys domain out of context | `make ooc-sys` misses 166 MHz: after the receiver's compares were taken a stage ahead it reached 180.28, 166.75 and 159.11 MHz on placer seeds 1 to 3 (`a8581aa`), and after the reply budget and third readout buffer 162.28, 150.35 and 164.58 MHz (`ba50ff6`, without the receiver change). With both, on `0f6a98b`, it reached 174.43, 157.26 and 155.86 MHz, the failing paths four fifths routing (`runs/ooc_sys/`) |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
 | Review findings p to w | rows q, r, s, t, u, v and w are closed. Row p is in part: the settings of core and bx are kept through a loss and soft resets, but the accept latency still resets to 1. The loss tests added rows x (lane settings reset at a loss) and y (events accepted before a loss dropped), both open (`doc/design_review.rst`) |
