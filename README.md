@@ -128,7 +128,8 @@ What is met:
 - The crossing-count transfer holds over a whole sclk period of right-PLL phase in 100 ps
   steps, with the capture at least 4.055 ns from the strobe transition (`unit-lane-transfer`
   on `ba9c1fa`).
-- Out of context on `ba9c1fa`, the cone engines (138.68 MHz), the deskew with its lane FIFOs
+- Out of context on `ba9c1fa`, the cone engines (138.68 MHz, and 134.95 MHz with the copies of
+  their wide nets on `63e9094`), the deskew with its lane FIFOs
   (core 133.39 and 134.32 MHz, sclk 164.42 to 191.09), tower calibration (136.39 MHz), the
   merge (154.23 MHz), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
   meet their targets, and the event buffer meets them on two of three placer seeds
