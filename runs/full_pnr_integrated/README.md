@@ -75,6 +75,30 @@ the logic use brought down by several thousand cells, with the seed unit (not in
 requirements' table) and the engines' carry-chain compares the largest parts, before the timing
 fixes can be judged on a routed design.
 
+## The rest of the image without the seed unit
+
+To tell the fill from the rest of the cause, `make full PNR_SEED=4` ran on `6314828` (with the
+reset trees and net copies) with the seed unit's stand-in (`RTL_SEED=flow/stand_ins/seed_unit_stand_in.sv`,
+`FLOORPLAN_SEED_STAND_IN=1`), which keeps the engines' inputs busy with a few registers. The
+image then packs into 59,050 logic cells (70.6 %) and 41,873 flip-flops, and placed in 12 min 17 s.
+
+| Clock after placement | core | sclk_l | sclk_r | sys | rx | bx |
+|---|---|---|---|---|---|---|
+| Stand-in, seed 4 (MHz) | 66.90 | 106.89 | 113.60 | 87.06 | 231.48 | 66.50 |
+
+| Iteration | 1 | 5 | 10 | 15 | 17 | 20 | 25 | 30 | 38 |
+|---|---|---|---|---|---|---|---|---|---|
+| Overused wires | 84,201 | 22,762 | 10,186 | 6,686 | 6,099 | 6,276 | 6,911 | 8,691 | 12,481 |
+
+The overuse fell steadily to 6,099 wires at iteration 17 and then grew again, the pattern of the
+seeds that did not route in `runs/full_pnr_signoff/`, so the run was stopped after 38 iterations.
+Without the seed unit the image still does not route on this seed. The fill explains why the
+whole image starts ten times further from a legal route, but congestion remains at 70 %, and
+core is estimated at 66.90 MHz with or without the seed unit, so the engines, merge and deskew
+paths also need work before the clocks can close.
+
+![Placement with the seed unit's stand-in, seed 4](placement_stand_in_seed4.png)
+
 ## Not checked
 
 Seeds 1 and 2 were not run, because the two that ran show the cause. The timing summary, the
