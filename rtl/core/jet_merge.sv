@@ -156,8 +156,9 @@ module jet_merge
   logic [SECTORS-1:0]       pick;
   logic                     pick_done;
 
-  // Pick at most every second cycle. The sorter compares in one cycle and
-  // shifts in the next, and the next compare must see the shifted entries.
+  // Pick at most every second cycle. The kept list allows for one jet still
+  // on its way to the shift when a frame finishes, so picks must be at least
+  // two cycles apart.
   logic insert_valid, insert_done;
 
   always_comb begin
@@ -290,57 +291,97 @@ module jet_merge
     list_data <= read_word;
   end
 
-  // sort by insertion, highest key in entry 0
-  logic [CAP-1:0]   sort_valid;
-  logic [KEY_W-1:0] sort_key   [0:CAP-1];
-  logic [5:0]       sort_index [0:CAP-1];
-  logic [CAP-1:0]   above;
-  logic             shift_valid;
-  logic [KEY_W-1:0] shift_key;
-  logic [5:0]       shift_index;
+  // Keep the keys where they arrive, so that an insertion moves only the
+  // arrival indices of the list. The rank of a jet is the number of higher
+  // keys, counted over two cycles after the compare.
+  logic [CAP-1:0]   key_valid;
+  logic [KEY_W-1:0] key_store [0:CAP-1];
 
-  // Compare with every entry as the carry of key + ~insert_key, which is set
-  // when the entry is higher. The inverse is registered once, so the carry
-  // chains need no inverter per bit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    for (int i = 0; i < CAP; i++)
+      if (insert_valid && insert_index == 6'(i))
+        key_store[i] <= insert_key;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      key_valid <= '0;
+    end else if (insert_done) begin
+      key_valid <= '0;
+    end else if (insert_valid) begin
+      for (int i = 0; i < CAP; i++)
+        if (insert_index == 6'(i))
+          key_valid[i] <= 1'b1;
+    end
+  end
+
+  // Compare with every earlier key as the carry of key + ~insert_key, which
+  // is set when that key is higher. The inverse is registered once, so the
+  // carry chains need no inverter per bit.
+  logic [CAP-1:0] above;
+
+  always_ff @(posedge clk)
     for (int i = 0; i < CAP; i++) begin
       logic [KEY_W:0] total;
-      total = {1'b0, sort_key[i]} + {1'b0, insert_key_inverse};
-      above[i] <= sort_valid[i] && total[KEY_W];
+      total = {1'b0, key_store[i]} + {1'b0, insert_key_inverse};
+      above[i] <= key_valid[i] && total[KEY_W];
     end
-    shift_key   <= insert_key;
-    shift_index <= insert_index;
+
+  // count the higher keys in four groups, then in total
+  localparam int GROUPS = 4;
+  localparam int GROUP  = CAP / GROUPS;
+
+  logic [3:0] group_count [0:GROUPS-1];
+  logic [5:0] rank_sum, slot_rank;
+  logic       count_valid, rank_valid, shift_valid;
+  logic [5:0] count_index, rank_index, shift_index;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [3:0] sum;
+      sum = '0;
+      for (int k = 0; k < GROUP; k++)
+        sum = sum + 4'(above[g*GROUP + k]);
+      group_count[g] <= sum;
+    end
+
+  always_comb begin
+    rank_sum = '0;
+    for (int g = 0; g < GROUPS; g++)
+      rank_sum = rank_sum + 6'(group_count[g]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      count_valid <= 1'b0;
+      rank_valid  <= 1'b0;
       shift_valid <= 1'b0;
-      sort_valid  <= '0;
     end else begin
-      shift_valid <= insert_valid;
-      if (insert_done)
-        sort_valid <= '0;
-      else if (shift_valid)
-        sort_valid <= {sort_valid[CAP-2:0], 1'b1};
+      count_valid <= insert_valid;
+      rank_valid  <= count_valid;
+      shift_valid <= rank_valid;
     end
   end
 
-  // open the slot and shift the entries below it
   always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      for (int i = 0; i < CAP; i++) begin
-        if (!above[i]) begin
-          if (i == 0 || above[(i == 0) ? 0 : i-1]) begin
-            sort_key[i]   <= shift_key;
-            sort_index[i] <= shift_index;
-          end else begin
-            sort_key[i]   <= sort_key[(i == 0) ? 0 : i-1];
-            sort_index[i] <= sort_index[(i == 0) ? 0 : i-1];
-          end
-        end
-      end
-    end
+    count_index <= insert_index;
+    rank_index  <= count_index;
+    shift_index <= rank_index;
+    slot_rank   <= rank_sum;
   end
+
+  // open the slot at the rank and shift the entries below it, highest key in
+  // entry 0
+  logic [5:0] sort_index [0:CAP-1];
+
+  always_ff @(posedge clk)
+    if (shift_valid)
+      for (int i = 0; i < CAP; i++)
+        if (6'(i) >= slot_rank) begin
+          if (6'(i) == slot_rank)
+            sort_index[i] <= shift_index;
+          else
+            sort_index[i] <= sort_index[(i == 0) ? 0 : i-1];
+        end
 
   // update the trigger sums once per jet
   logic [5:0]      cond_hits [0:7];
@@ -406,9 +447,14 @@ module jet_merge
     end
   end
 
-  // keep each finished order until its buffer comes round again
+  // Keep each finished order until its buffer comes round again. The last
+  // jet of a frame can still be on its way to the shift when the order is
+  // kept, so its rank and index are kept beside it and applied on the read.
   logic [5:0] list_order [0:3][0:CAP-1];
   logic [1:0] slot_buffer [0:3];
+  logic [3:0] late_valid;
+  logic [5:0] late_rank  [0:3];
+  logic [5:0] late_index [0:3];
 
   always_ff @(posedge clk) begin
     if (insert_done) begin
@@ -417,14 +463,45 @@ module jet_merge
       for (int f = 0; f < 4; f++)
         if (held_slot == 2'(f))
           list_length[f*6 +: 6] <= frame_jets;
-      slot_buffer[held_slot] <= done_buffer;
+      slot_buffer[held_slot]  <= done_buffer;
+      late_valid[done_buffer] <= rank_valid || shift_valid;
+      late_rank[done_buffer]  <= rank_valid ? rank_sum : slot_rank;
+      late_index[done_buffer] <= rank_valid ? rank_index : shift_index;
     end
   end
 
-  // read the list of one frame slot in sorted order
+  // Read the list of one frame slot in sorted order. Entries above the late
+  // rank come from one entry further up, taken from a third mux on the odd
+  // entries, so the rank compare runs beside the muxes and not ahead of them.
   logic [1:0] read_buffer;
+  logic [5:0] read_rank, read_order;
+  logic [4:0] read_pair;
+  logic [5:0] read_even, read_odd, read_before;
+  logic       read_late, read_below;
 
-  assign read_buffer  = slot_buffer[list_slot];
-  assign read_address = {read_buffer, list_order[read_buffer][(list_index < 6'(CAP)) ? list_index : 6'd0]};
+  always_comb begin
+    read_buffer = slot_buffer[list_slot];
+    read_rank   = (list_index < 6'(CAP)) ? list_index : 6'd0;
+    read_pair   = read_rank[5:1];
+    read_late   = late_valid[read_buffer] && read_rank == late_rank[read_buffer];
+    read_below  = late_valid[read_buffer] && read_rank > late_rank[read_buffer];
+    read_even   = '0;
+    read_odd    = '0;
+    read_before = '0;
+    for (int k = 0; k < CAP / 2; k++)
+      if (read_pair == 5'(k)) begin
+        read_even   = list_order[read_buffer][2*k];
+        read_odd    = list_order[read_buffer][2*k + 1];
+        read_before = list_order[read_buffer][(k == 0) ? 0 : 2*k - 1];
+      end
+    if (read_late)
+      read_order = late_index[read_buffer];
+    else if (read_below)
+      read_order = read_rank[0] ? read_even : read_before;
+    else
+      read_order = read_rank[0] ? read_odd : read_even;
+  end
+
+  assign read_address = {read_buffer, read_order};
 
 endmodule
