@@ -156,9 +156,9 @@ module jet_merge
   logic [SECTORS-1:0]       pick;
   logic                     pick_done;
 
-  // Pick at most every second cycle. The kept list allows for one jet still
-  // on its way to the shift when a frame finishes, so picks must be at least
-  // two cycles apart.
+  // Pick at most every second cycle, because each jet takes the comparators
+  // for two cycles and the kept list allows for one jet still on its way to
+  // the shift when a frame finishes.
   logic insert_valid, insert_done;
 
   always_comb begin
@@ -270,13 +270,16 @@ module jet_merge
       end
   end
 
+  // hold the key through both compare cycles
   always_ff @(posedge clk) begin
     insert_scaled <= picked_scaled;
-    insert_key         <= priority_key(picked_scaled, picked_data[JET_ETA_LSB +: ETA_W],
-                                       picked_data[JET_PHI_LSB +: PHI_W]);
-    insert_key_inverse <= ~priority_key(picked_scaled, picked_data[JET_ETA_LSB +: ETA_W],
-                                        picked_data[JET_PHI_LSB +: PHI_W]);
     insert_index  <= arrivals;
+    if (pick != '0) begin
+      insert_key         <= priority_key(picked_scaled, picked_data[JET_ETA_LSB +: ETA_W],
+                                         picked_data[JET_PHI_LSB +: PHI_W]);
+      insert_key_inverse <= ~priority_key(picked_scaled, picked_data[JET_ETA_LSB +: ETA_W],
+                                          picked_data[JET_PHI_LSB +: PHI_W]);
+    end
   end
 
   // store the records, one 64-entry area per list buffer
@@ -291,93 +294,121 @@ module jet_merge
     list_data <= read_word;
   end
 
-  // Keep the keys where they arrive, so that an insertion moves only the
-  // arrival indices of the list. The rank of a jet is the number of higher
-  // keys, counted over two cycles after the compare.
-  logic [CAP-1:0]   key_valid;
-  logic [KEY_W-1:0] key_store [0:CAP-1];
+  // Keep the keys in a ring that turns by one entry with each jet, the
+  // newest key entering at entry 0, so that an insertion moves only the
+  // arrival indices of the list. The comparators sit on the even entries
+  // and see the odd ones after the turn, so each jet is compared in two
+  // cycles with half the comparators. The rank of a jet is the number of
+  // higher keys.
+  localparam int PAIRS = CAP / 2;
+
+  logic [CAP-1:0]   ring_valid;
+  logic [KEY_W-1:0] ring_key [0:CAP-1];
+  logic             second_half, skip_newest;
 
   always_ff @(posedge clk)
-    for (int i = 0; i < CAP; i++)
-      if (insert_valid && insert_index == 6'(i))
-        key_store[i] <= insert_key;
+    if (insert_valid) begin
+      for (int i = 1; i < CAP; i++)
+        ring_key[i] <= ring_key[i-1];
+      ring_key[0] <= (insert_index != 6'(CAP)) ? insert_key : ring_key[CAP-1];
+    end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      key_valid <= '0;
-    end else if (insert_done) begin
-      key_valid <= '0;
-    end else if (insert_valid) begin
-      for (int i = 0; i < CAP; i++)
-        if (insert_index == 6'(i))
-          key_valid[i] <= 1'b1;
+      ring_valid  <= '0;
+      second_half <= 1'b0;
+      skip_newest <= 1'b0;
+    end else begin
+      second_half <= insert_valid;
+      skip_newest <= insert_valid && insert_index != 6'(CAP);
+      if (insert_done)
+        ring_valid <= '0;
+      else if (insert_valid)
+        ring_valid <= {ring_valid[CAP-2:0], (insert_index != 6'(CAP)) || ring_valid[CAP-1]};
     end
   end
 
-  // Compare with every earlier key as the carry of key + ~insert_key, which
-  // is set when that key is higher. The inverse is registered once, so the
-  // carry chains need no inverter per bit.
-  logic [CAP-1:0] above;
+  // Compare as the carry of key + ~insert_key, which is set when the entry
+  // is higher. The inverse is registered once, so the carry chains need no
+  // inverter per bit. In the second cycle entry 0 holds the new key itself.
+  logic [PAIRS-1:0] above;
 
   always_ff @(posedge clk)
-    for (int i = 0; i < CAP; i++) begin
+    for (int c = 0; c < PAIRS; c++) begin
       logic [KEY_W:0] total;
-      total = {1'b0, key_store[i]} + {1'b0, insert_key_inverse};
-      above[i] <= key_valid[i] && total[KEY_W];
+      total = {1'b0, ring_key[2*c]} + {1'b0, insert_key_inverse};
+      above[c] <= ring_valid[2*c] && total[KEY_W] && !(c == 0 && skip_newest);
     end
 
-  // count the higher keys in four groups, then in total
-  localparam int GROUPS = 4;
-  localparam int GROUP  = CAP / GROUPS;
-
-  logic [3:0] group_count [0:GROUPS-1];
-  logic [5:0] rank_sum, slot_rank;
-  logic       count_valid, rank_valid, shift_valid;
-  logic [5:0] count_index, rank_index, shift_index;
-
-  always_ff @(posedge clk)
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [3:0] sum;
-      sum = '0;
-      for (int k = 0; k < GROUP; k++)
-        sum = sum + 4'(above[g*GROUP + k]);
-      group_count[g] <= sum;
-    end
+  // Count the first half, then the second half on top of it. Each group of
+  // four is counted in one LUT level and the seven counts are added as a
+  // tree, because a chain of adds was too slow for one cycle.
+  logic [4:0] first_count;
+  logic [5:0] rank_count, slot_rank;
+  logic       count_valid, shift_valid;
+  logic [5:0] second_index, count_index, shift_index;
+  (* keep *) logic [2:0] quad_count [0:PAIRS/4-1];
+  (* keep *) logic [5:0] pair_sum [0:3];
+  (* keep *) logic [5:0] four_sum [0:1];
 
   always_comb begin
-    rank_sum = '0;
-    for (int g = 0; g < GROUPS; g++)
-      rank_sum = rank_sum + 6'(group_count[g]);
+    for (int q = 0; q < PAIRS / 4; q++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = above[4*q +: 4];
+      quad_count[q] = {a & b & c & d, (a & b) ^ (c & d) ^ ((a ^ b) & (c ^ d)), a ^ b ^ c ^ d};
+    end
+    pair_sum[0] = 6'(quad_count[0]) + 6'(quad_count[1]);
+    pair_sum[1] = 6'(quad_count[2]) + 6'(quad_count[3]);
+    pair_sum[2] = 6'(quad_count[4]) + 6'(quad_count[5]);
+    pair_sum[3] = 6'(quad_count[6]) + (count_valid ? 6'(first_count) : 6'd0);
+    four_sum[0] = pair_sum[0] + pair_sum[1];
+    four_sum[1] = pair_sum[2] + pair_sum[3];
+    rank_count  = four_sum[0] + four_sum[1];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       count_valid <= 1'b0;
-      rank_valid  <= 1'b0;
       shift_valid <= 1'b0;
     end else begin
-      count_valid <= insert_valid;
-      rank_valid  <= count_valid;
-      shift_valid <= rank_valid;
+      count_valid <= second_half;
+      shift_valid <= count_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    count_index <= insert_index;
-    rank_index  <= count_index;
-    shift_index <= rank_index;
-    slot_rank   <= rank_sum;
+    first_count  <= 5'(rank_count);
+    slot_rank    <= rank_count;
+    second_index <= insert_index;
+    count_index  <= second_index;
+    shift_index  <= count_index;
   end
 
-  // open the slot at the rank and shift the entries below it, highest key in
-  // entry 0
+  // Open the slot at the rank and shift the entries below it, highest key in
+  // entry 0. The rank is decoded in two halves of three bits, kept apart so
+  // that synthesis does not chain the 56 compares.
   logic [5:0] sort_index [0:CAP-1];
+  (* keep *) logic [7:0] high_below, high_equal, low_within, low_equal;
+  (* keep *) logic [CAP-1:0] opens, takes;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      high_below[k] = slot_rank[5:3] < 3'(k);
+      high_equal[k] = slot_rank[5:3] == 3'(k);
+      low_within[k] = slot_rank[2:0] <= 3'(k);
+      low_equal[k]  = slot_rank[2:0] == 3'(k);
+    end
+    for (int i = 0; i < CAP; i++) begin
+      opens[i] = high_below[i/8] || (high_equal[i/8] && low_within[i%8]);
+      takes[i] = high_equal[i/8] && low_equal[i%8];
+    end
+  end
 
   always_ff @(posedge clk)
     if (shift_valid)
       for (int i = 0; i < CAP; i++)
-        if (6'(i) >= slot_rank) begin
-          if (6'(i) == slot_rank)
+        if (opens[i]) begin
+          if (takes[i])
             sort_index[i] <= shift_index;
           else
             sort_index[i] <= sort_index[(i == 0) ? 0 : i-1];
@@ -464,9 +495,9 @@ module jet_merge
         if (held_slot == 2'(f))
           list_length[f*6 +: 6] <= frame_jets;
       slot_buffer[held_slot]  <= done_buffer;
-      late_valid[done_buffer] <= rank_valid || shift_valid;
-      late_rank[done_buffer]  <= rank_valid ? rank_sum : slot_rank;
-      late_index[done_buffer] <= rank_valid ? rank_index : shift_index;
+      late_valid[done_buffer] <= count_valid || shift_valid;
+      late_rank[done_buffer]  <= count_valid ? rank_count : slot_rank;
+      late_index[done_buffer] <= count_valid ? count_index : shift_index;
     end
   end
 
