@@ -112,9 +112,40 @@ and stamp are taken in the ``frame_done`` cycle, and ``core_top`` supplies
 them from its per-slot store. A group passes through three register stages
 (capture, energy-scale lookup with the clamp at 262,143, and four
 multipliers), then waits in a four-entry batch. The batch gives one jet every
-second cycle to the insertion sorter and to the trigger sums. The sorter
-compares in one cycle and shifts in the next, because the next compare must
-see the shifted entries.
+second cycle to the sorter and to the trigger sums.
+
+The sorter ranks each jet by the number of higher keys among the jets of the
+frame before it, and keeps the sorted list as the arrival indices of the
+jets. The keys stay in a ring of 56 entries that turns by one entry with each
+jet, the new key entering at entry 0, so that no key moves through a
+multiplexer. 28 comparators sit on the even entries. They compare the new key
+with the even entries in the first cycle and, after the turn, with the odd
+ones in the second, which is why the batch gives a jet at most every second
+cycle. The steps of a jet picked in cycle *t* are shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - *t*
+     - pick from the batch, record written to the block RAM
+   * - *t* + 1
+     - key compared with the even entries, ring turned and the key written
+       to entry 0, trigger sums updated
+   * - *t* + 2
+     - key compared with the former odd entries, first half counted
+   * - *t* + 3
+     - second half counted on top of the first, giving the rank
+   * - *t* + 4
+     - index written at the rank, the indices below it moved down by one
+
+The last jet of a frame can still be in cycle *t* + 3 or *t* + 4 when the list
+is kept, so its rank and index are kept beside the list. A read applies them
+and takes an entry below that rank from one place higher in the kept list.
+Jets after the 56th of a frame, which only an overrun can bring, are ranked
+against the first 56 only.
 
 The batch sets the rule for the engines. Jet groups must be at least 9 cycles
 apart, and the engines' rounds of 9 cycles give exactly that. Groups of one
@@ -148,7 +179,8 @@ frame slot *f*. To read entry *i* of frame slot *f*, drive ``list_slot`` = *f*
 and ``list_index`` = *i*, and ``list_data`` shows ``{scaled_et[15:0],
 record[63:0]}`` two cycles later. Entry 0 has the highest key
 ``{scaled_et, ~eta, ~phi}``. A list stays readable until the next frame with
-the same frame slot finishes, which is at least three frames later.
+the same frame slot finishes, which is at least three frames later. An index
+at or beyond the frame's length returns no defined record.
 
 Decision output
 ---------------

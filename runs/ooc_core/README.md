@@ -117,3 +117,102 @@ The lane valids before and after, from `scripts/wide_nets.py`:
 Out of context the multipliers are not locked lane by lane, so the spans
 are shorter than in the floorplanned image. The copies of `col_valid` leave
 the unit through ports and are not timed here.
+
+## Merge: sorter on half the cells
+
+In the whole image of `ba9c1fa` the merge took 7,337 logic cells against the
+requirements' estimate of 3,500 LUTs (`runs/full_pnr_integrated/`). `make
+ooc-core` on `3c2b16c` gave 6,512 TRELLIS_COMB for `jet_merge` alone: 3,186
+LUT4, 2,576 carry halves and 750 cells of distributed RAM (125 DPR16X4 at four
+RAM and two write-port cells each). Synthesizing copies of the unit with one
+part removed put about 3,900 of the cells in the sorter and its lists: the 56
+comparators of 27 bits (784 CCU2C, 1,568 cells), a 2:1 mux on every key bit
+to shift the 56 keys (1,490 LUT4), the index shift (about 400 LUT4), the kept
+lists (84 DPR16X4, 504 cells) and their 56:1 read mux (about 330 LUT4). The
+trigger sums and compares took about 840 cells and the energy-scale copies
+240.
+
+The sorter was rebuilt in two steps, with every port cycle kept:
+
+- `4918fa6` keeps the keys where they arrive. A jet's rank is the count of
+  higher keys, and only the 6-bit arrival indices shift, so the key muxes are
+  gone. The last jet of a frame can still be on its way to the shift when the
+  list is kept, and its rank and index are kept beside the list. Adding and
+  decoding the rank in the cycle of the shift reached 94.66 MHz, so the rank
+  is registered first. Comparing the read index with the kept rank ahead of
+  the 56:1 mux then reached 105.44 MHz. The read now takes a third 28:1 mux
+  on the odd entries, so the compare runs beside the muxes (169.32 MHz,
+  5,784 cells).
+- `51f71ae` puts the keys in a ring that turns by one entry with each jet.
+  28 comparators on the even entries see the odd ones after the turn, so each
+  jet uses the two cycles it already had. Counting the two halves as a chain
+  of adds reached 111.50 MHz, and synthesis chained the 56 rank compares of
+  the shift (105.22 MHz). The count is now seven four-input counters and an
+  adder tree, the second half added on top of the first, and the rank is
+  decoded in two halves of three bits kept apart in synthesis.
+
+| `jet_merge` | `3c2b16c` | `51f71ae` |
+|---|---|---|
+| Fmax (MHz) | 154.23 | 127.42 |
+| TRELLIS_COMB | 6,512 | 4,593 |
+| of which LUT4 | 3,186 | 2,089 |
+| of which carry halves | 2,576 | 1,730 |
+| of which distributed RAM | 750 | 774 |
+| FF | 3,978 | 3,991 |
+| DP16KD, MULT18X18D | 3, 4 | 3, 4 |
+| nextpnr time | 84 s | 62 s |
+
+| Part | `3c2b16c` | `51f71ae` |
+|---|---|---|
+| Comparators | 56 of 14 CCU2C, 1,568 cells | 28 of 14 CCU2C, 784 cells |
+| Key store | 56 x 27 flip-flops, each behind a 2:1 mux (1,490 LUT4) | ring of 56 x 27 flip-flops, a mux on entry 0 only |
+| Rank | the compares themselves | 7 four-input counters and an adder tree |
+| Index shift | 336 muxes steered by the compares | 336 muxes steered by the decoded rank |
+| Kept lists and read | 84 DPR16X4, one 56:1 mux | 88 DPR16X4, three 28:1 muxes and the late entry (265 cells more) |
+
+The part figures come from Yosys `stat` on copies with one part removed, so
+they are approximate. The whole-unit figures are nextpnr's. The worst path
+is now the rank count into the kept rank of the last jet:
+
+```
+clk-to-q 0.40 0.40 Source above_TRELLIS_FF_Q_8.Q
+logic    0.18 1.28 Source quad_count_LUT4_Z_15.F
+logic    0.29 6.45 Source rank_count_CCU2C_S1$CCU2_COMB1.F
+setup    0.00 7.85 Source late_rank.0.1$DPRAM_COMB1.WD
+2.18 ns logic, 5.67 ns routing
+```
+
+The `3c2b16c` column was run again through the same commands on this
+machine, since the unit had not changed from `ba9c1fa`.
+
+`make lint-core unit-core sim-short` passed on `51f71ae`. Before the commit
+the new unit was also run in lockstep with the unit of `3c2b16c` in a
+Verilator testbench that is not kept in the repository: random groups 9 to
+13 cycles apart, `frame_done` with the last group or up to 7 cycles later,
+keys with many ties, energy-scale writes and condition changes during
+frames, and a random `list_slot` and `list_index` in every cycle. Over three
+runs of 30,000 frames (2.8 million cycles each) every output agreed in
+every cycle. With overruns and core resets added, the list reads differed
+only beyond a frame's length, in frames of more than 56 jets, and in a slot
+whose buffer a later frame had reused after a reset. The testbench sorted
+most differences into these cases itself, and the few it left were traced
+by hand to the last of them. The testbench caught
+two faults of the ring version before the commit, a key register that was
+loaded in the second compare cycle and a count one cycle too late for the
+kept list.
+
+The whole image was synthesized with `make synth` on both commits and packed
+with `nextpnr-ecp5 --pack-only` and the real pins, then split by unit with
+`scripts/unit_utilization.py`:
+
+| Whole image, packed | `3c2b16c` | `51f71ae` |
+|---|---|---|
+| Logic cells | 79,322 (94.8 %) | 77,364 (92.5 %) |
+| of which the merge | 7,307 | 5,317 |
+| Flip-flops | 45,614 | 45,611 |
+
+Not checked: the list read path starts at the `list_slot` and `list_index`
+ports and is not timed out of context. It now holds the rank compare beside
+the muxes and the late entry after them. The run is seed 1 only, and the
+margin is 0.48 ns at 120 MHz against 1.85 ns before. The whole image was
+packed but not placed or routed.
