@@ -131,7 +131,7 @@ What is met:
 - Out of context on `ba9c1fa`, the cone engines (138.68 MHz, and 134.95 MHz with the copies of
   their wide nets on `63e9094`), the deskew with its lane FIFOs
   (core 133.39 and 134.32 MHz, sclk 164.42 to 191.09), tower calibration (136.39 MHz), the
-  merge (154.23 MHz), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
+  merge (154.23 MHz, 127.42 after the sorter changes of `51f71ae`), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
   meet their targets, and the event buffer meets them on two of three placer seeds
   (`runs/ooc_*`, design note Event buffer).
 - The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
