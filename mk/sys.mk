@@ -2,7 +2,7 @@
 
 RTL_SYS := rtl/sys/sys_pkg.sv rtl/sys/sys_sync_bit.sv rtl/sys/sys_reset_sync.sv \
            rtl/sys/sys_async_fifo.sv rtl/sys/sys_clock_monitor.sv rtl/sys/sys_reset_control.sv \
-           rtl/sys/sys_reg_bridge.sv rtl/sys/sys_regfile.sv rtl/sys/sys_rgmii_rx.sv \
+           rtl/sys/sys_reg_bridge.sv rtl/sys/sys_event_counters.sv rtl/sys/sys_regfile.sv rtl/sys/sys_rgmii_rx.sv \
            rtl/sys/sys_net_rx.sv rtl/sys/sys_net_tx.sv rtl/sys/sys_net_readout.sv rtl/sys/sys_net.sv rtl/sys/sys_transport.sv rtl/sys/sys_top.sv rtl/sys/sys_rgmii_io.sv \
            rtl/sys/sys_reset_tree.sv rtl/sys/jet_clocks.sv
 
@@ -12,7 +12,7 @@ SYS_BUILD  := $(BUILD)/sys
 SYS_WAIVE  := tb/unit/sys/sys.vlt
 SYS_CELLS  := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYS_SIM    := rtl/pkg/regmap_pkg.sv $(filter-out rtl/sys/jet_clocks.sv rtl/sys/sys_rgmii_io.sv,$(RTL_SYS))
-SYS_UNITS  := bridge bridge_resets sys_top
+SYS_UNITS  := bridge bridge_resets event_counters sys_top
 SYS_JOBS   ?= 3
 
 .PHONY: regmap regmap-check pinout pinout-check lint-sys unit-sys ooc-sys lint-top unit-top smoke-top

@@ -9,14 +9,8 @@ module sys_net (
   output logic        fifo_read,
 
   input  logic [47:0] mac_address,
-
-  input  logic        req,
-  input  logic        we,
-  input  logic [15:0] addr,
-  input  logic [31:0] wdata,
-  output logic        ack,
-  output logic [31:0] rdata,
-  output logic        err,
+  input  logic [31:0] ip_address,
+  output logic [5:0]  events,
 
   output logic        payload_valid,
   output logic [7:0]  payload_data,
@@ -57,10 +51,6 @@ module sys_net (
   output logic [7:0]  tx_data,
   output logic        tx_en
 );
-
-  import regmap_pkg::*;
-
-  logic [31:0] ip_address;
 
   // Receive
   logic        arp_request;
@@ -172,43 +162,7 @@ module sys_net (
     .tx_en(tx_en)
   );
 
-  // Address and counters
-  logic [5:0]       events;
-  logic [5:0][31:0] counter;
-  logic             request, write;
-  logic [2:0]       index;
-  logic             known;
-
+  // Count in the register file
   assign events = {readout_discarded, readout_sent, port_dropped, udp_dropped, ip_dropped, arp_sent};
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      ip_address <= RESET_SYS_IP_ADDRESS;
-      counter    <= '0;
-      request    <= 1'b0;
-      write      <= 1'b0;
-      index      <= '0;
-      known      <= 1'b0;
-      ack        <= 1'b0;
-      rdata      <= '0;
-      err        <= 1'b0;
-    end else begin
-      for (int i = 0; i < 6; i++) begin
-        if (events[i]) counter[i] <= counter[i] + 1'b1;
-      end
-
-      // Answer two cycles after the request, and refuse writes to the counters
-      request <= req;
-      write   <= we;
-      index   <= addr[2:0];
-      known   <= addr >= ADDR_SYS_IP_ADDRESS && addr <= ADDR_SYS_READOUT_DISCARDED;
-      if (req && we && addr == ADDR_SYS_IP_ADDRESS) ip_address <= wdata;
-
-      ack   <= request;
-      err   <= request && (!known || (write && index != 3'd0));
-      rdata <= !request || !known || write ? '0 :
-               index == 3'd0 ? ip_address : counter[3'(index - 3'd1)];
-    end
-  end
 
 endmodule

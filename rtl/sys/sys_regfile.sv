@@ -17,6 +17,7 @@ module sys_regfile #(
   output logic        err,
 
   output logic [47:0] mac_address,
+  output logic [31:0] ip_address,
   output logic [5:0]  reset_pulse,
   output logic [15:0] bunch_low,
   output logic [15:0] bunch_high,
@@ -35,6 +36,7 @@ module sys_regfile #(
   input  logic [15:0] rx_count,
   input  logic [31:0] accept_count,
   input  logic [7:0]  transport_events,
+  input  logic [5:0]  network_events,
   input  logic [1:0][15:0] lock_losses,
   input  logic [5:0][15:0] reset_counts
 );
@@ -46,11 +48,10 @@ module sys_regfile #(
   logic [15:0] address;
   logic [31:0] write_data;
   logic        low_page;
-  logic [7:0]  write_select;
+  logic [8:0]  write_select;
   logic [31:0] scratch;
   logic        bunch_loss_sticky, lock_loss_sticky;
   logic [15:0] loss_count;
-  logic [7:0][31:0] event_count;
 
   // Register the request with a one-hot write select
   // The full 16-bit decode in front of the read mux and the write enables did not meet 166 MHz.
@@ -68,7 +69,7 @@ module sys_regfile #(
       address      <= {9'd0, addr[6:0]};
       write_data   <= wdata;
       low_page     <= addr[15:7] == 9'd0;
-      write_select <= {8{req && we}} & {addr == ADDR_SYS_SETTLE, addr == ADDR_SYS_BUNCH_HIGH,
+      write_select <= {9{req && we}} & {addr == ADDR_SYS_IP_ADDRESS, addr == ADDR_SYS_SETTLE, addr == ADDR_SYS_BUNCH_HIGH,
                                         addr == ADDR_SYS_BUNCH_LOW, addr == ADDR_SYS_CLOCK_CLEAR,
                                         addr == ADDR_SYS_RESET, addr == ADDR_SYS_MAC_LOW,
                                         addr == ADDR_SYS_MAC_HIGH, addr == ADDR_SYS_SCRATCH};
@@ -80,6 +81,7 @@ module sys_regfile #(
     if (rst) begin
       scratch           <= '0;
       mac_address       <= {RESET_SYS_MAC_HIGH[15:0], RESET_SYS_MAC_LOW};
+      ip_address        <= RESET_SYS_IP_ADDRESS;
       reset_pulse       <= '0;
       bunch_low         <= BUNCH_LOW_DEFAULT;
       bunch_high        <= BUNCH_HIGH_DEFAULT;
@@ -87,7 +89,6 @@ module sys_regfile #(
       bunch_loss_sticky <= 1'b0;
       lock_loss_sticky  <= 1'b0;
       loss_count        <= '0;
-      event_count       <= '0;
     end else begin
       reset_pulse <= '0;
 
@@ -101,6 +102,7 @@ module sys_regfile #(
       if (write_select[5]) bunch_low <= write_data[15:0];
       if (write_select[6]) bunch_high <= write_data[15:0];
       if (write_select[7]) settle_cycles <= write_data[19:0];
+      if (write_select[8]) ip_address <= write_data;
 
       // Count events after the writes, so that a flag set in the cycle of its clear stays set
       if (bunch_loss) begin
@@ -108,11 +110,21 @@ module sys_regfile #(
         loss_count        <= loss_count + 1'b1;
       end
       if (lock_loss) lock_loss_sticky <= 1'b1;
-      for (int i = 0; i < 8; i++) begin
-        if (transport_events[i]) event_count[i] <= event_count[i] + 1'b1;
-      end
     end
   end
+
+  // Count the frame, transport and network events at 0x0040 to 0x0047 and 0x0051 to 0x0056
+  // The register read has the counters' RAM in the cycle after the request.
+  logic [31:0] counter_value;
+
+  sys_event_counters counters (
+    .clk(clk),
+    .rst(rst),
+    .events({1'b0, network_events, 1'b0, transport_events}),
+    .read_hold(request),
+    .read_index({address[4], address[2:0]}),
+    .read_value(counter_value)
+  );
 
   // Read in two steps, first within each group of eight addresses, then between the groups
   logic [6:0][7:0][31:0] table_value;
@@ -138,7 +150,9 @@ module sys_regfile #(
     table_value[2][ADDR_SYS_BUNCH_HIGH[2:0]]   = {16'd0, bunch_high};
     table_value[2][ADDR_SYS_SETTLE[2:0]]       = {12'd0, settle_cycles};
     table_value[3][ADDR_SYS_ACCEPT_COUNT[2:0]] = accept_count;
-    table_value[4]                             = event_count;
+    table_value[4]                             = {8{counter_value}};
+    table_value[5]                             = {8{counter_value}};
+    table_value[5][ADDR_SYS_IP_ADDRESS[2:0]]   = ip_address;
     table_value[6][ADDR_SYS_LOCK_LOSSES_LEFT[2:0]]  = {16'd0, lock_losses[0]};
     table_value[6][ADDR_SYS_LOCK_LOSSES_RIGHT[2:0]] = {16'd0, lock_losses[1]};
     for (int d = 0; d < 6; d++) table_value[6][ADDR_SYS_RESETS_BX[2:0] + 3'(d)] = {16'd0, reset_counts[d]};
@@ -156,12 +170,14 @@ module sys_regfile #(
     writable = 1'b0;
     case (address)
       ADDR_SYS_SCRATCH, ADDR_SYS_MAC_HIGH, ADDR_SYS_MAC_LOW, ADDR_SYS_RESET, ADDR_SYS_CLOCK_CLEAR,
-      ADDR_SYS_BUNCH_LOW, ADDR_SYS_BUNCH_HIGH, ADDR_SYS_SETTLE:
+      ADDR_SYS_BUNCH_LOW, ADDR_SYS_BUNCH_HIGH, ADDR_SYS_SETTLE, ADDR_SYS_IP_ADDRESS:
         writable = 1'b1;
       ADDR_SYS_ID, ADDR_SYS_SESSION, ADDR_SYS_SEQUENCE, ADDR_SYS_RESET_STATUS, ADDR_SYS_CLOCK_STATUS,
       ADDR_SYS_LOSS_COUNT, ADDR_SYS_BUNCH_FREQ, ADDR_SYS_CORE_FREQ, ADDR_SYS_RX_FREQ,
       ADDR_SYS_ACCEPT_COUNT, ADDR_SYS_RX_FRAMES, ADDR_SYS_RX_BAD, ADDR_SYS_RX_DROPPED,
       ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES,
+      ADDR_SYS_ARP_REPLIES, ADDR_SYS_IP_DROPPED, ADDR_SYS_UDP_DROPPED, ADDR_SYS_PORT_DROPPED,
+      ADDR_SYS_READOUT_SENT, ADDR_SYS_READOUT_DISCARDED,
       ADDR_SYS_LOCK_LOSSES_LEFT, ADDR_SYS_LOCK_LOSSES_RIGHT, ADDR_SYS_RESETS_BX, ADDR_SYS_RESETS_CORE,
       ADDR_SYS_RESETS_SCLK_L, ADDR_SYS_RESETS_SCLK_R, ADDR_SYS_RESETS_RX, ADDR_SYS_RESETS_SYS: ;
       default: known = 1'b0;

@@ -278,17 +278,16 @@ module sys_top #(
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
   logic [47:0] mac_address;
+  logic [31:0] ip_address;
+  logic [5:0]  network_events;
   logic [15:0] session;
   logic [31:0] sequence_expected;
   logic [6:2]  transport_events;
   logic [7:0]  frame_events;
 
-  logic        request_net;
   logic        request_we;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
-  logic        net_ack, net_err;
-  logic [31:0] net_rdata;
   logic        payload_valid, datagram_end, datagram_good;
   logic [7:0]  payload_data;
   logic [47:0] source_mac;
@@ -314,13 +313,8 @@ module sys_top #(
     .fifo_data(fifo_read_data),
     .fifo_read(fifo_read),
     .mac_address(mac_address),
-    .req(request_net),
-    .we(request_we),
-    .addr(request_addr),
-    .wdata(request_wdata),
-    .ack(net_ack),
-    .rdata(net_rdata),
-    .err(net_err),
+    .ip_address(ip_address),
+    .events(network_events),
     .payload_valid(payload_valid),
     .payload_data(payload_data),
     .datagram_end(datagram_end),
@@ -407,15 +401,13 @@ module sys_top #(
       request_bx     <= 1'b0;
       request_sclk_l <= 1'b0;
       request_sclk_r <= 1'b0;
-      request_net    <= 1'b0;
       request_ext    <= 1'b0;
       request_none   <= 1'b0;
       request_we     <= 1'b0;
       request_addr   <= '0;
       request_wdata  <= '0;
     end else begin
-      request_local  <= bus_req && bus_addr[15:12] == 4'h0 && bus_addr[11:4] != 8'h05;
-      request_net    <= bus_req && bus_addr[15:4] == 12'h005;
+      request_local  <= bus_req && bus_addr[15:12] == 4'h0;
       request_ext    <= bus_req && bus_addr[15];
       request_core   <= bus_req && (bus_addr[15:12] == 4'h1 || bus_addr[15:12] == 4'h2 ||
                                     bus_addr[15:8] == 8'h50);
@@ -485,16 +477,14 @@ module sys_top #(
       bus_rdata <= '0;
       bus_err   <= 1'b0;
     end else begin
-      bus_ack   <= local_ack || net_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || ext_ack || none_ack;
+      bus_ack   <= local_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || ext_ack || none_ack;
       bus_rdata <= local_ack  ? local_rdata  :
-                   net_ack    ? net_rdata    :
                    ext_ack    ? ext_rdata    :
                    core_ack   ? core_rdata   :
                    bx_ack     ? bx_rdata     :
                    sclk_l_ack ? sclk_l_rdata :
                    sclk_r_ack ? sclk_r_rdata : '0;
       bus_err   <= local_ack  ? local_err  :
-                   net_ack    ? net_err    :
                    ext_ack    ? ext_err    :
                    core_ack   ? core_err   :
                    bx_ack     ? bx_err     :
@@ -560,6 +550,7 @@ module sys_top #(
     .rdata(local_rdata),
     .err(local_err),
     .mac_address(mac_address),
+    .ip_address(ip_address),
     .reset_pulse(reset_pulse),
     .bunch_low(bunch_low),
     .bunch_high(bunch_high),
@@ -577,6 +568,7 @@ module sys_top #(
     .rx_count(rx_count),
     .accept_count(accept_count),
     .transport_events(frame_events),
+    .network_events(network_events),
     .lock_losses(lock_losses),
     .reset_counts(reset_counts)
   );

@@ -410,12 +410,13 @@ module tb_sys_top;
     host_sequence++;
   endtask
 
+  // Peek at the counters' RAM, frame and transport events at 0 to 7, network events from 9
   function automatic logic [31:0] events(input int index);
-    return dut.registers.event_count[index];
+    return dut.registers.counters.count[index];
   endfunction
 
   function automatic logic [31:0] net_events(input int index);
-    return dut.network.counter[index];
+    return dut.registers.counters.count[9 + index];
   endfunction
 
   // Count cycles in which the readout port held a byte back
@@ -516,6 +517,28 @@ module tb_sys_top;
     check("write to a network counter refused", status == 8'h01);
     register_access(1'b0, 16'h0057, 32'h0, value, status);
     check("unknown network address refused", status == 8'h01);
+
+    // Read every event counter over the bus and compare it with the RAM once the reply is in.
+    // The request was received before its reads and is counted, while its execution and its
+    // reply come after them.
+    begin
+      logic [31:0] counts_after [14];
+      logic [15:0] counter_address;
+      begin_request(host_a, host_session, host_sequence, 14);
+      for (int i = 0; i < 14; i++) add_operation(8'h00, i < 8 ? 16'h0040 + 16'(i) : 16'h0049 + 16'(i), 32'h0);
+      send_frame(1'b0);
+      wait_reply(got, valid);
+      host_sequence++;
+      for (int i = 0; i < 14; i++) counts_after[i] = i < 8 ? events(i) : net_events(i - 8);
+      for (int i = 0; i < 14; i++) begin
+        counter_address = i < 8 ? 16'h0040 + 16'(i) : 16'h0049 + 16'(i);
+        check($sformatf("counter %h read over the bus as %0d, %0d after the reply", counter_address,
+                        reply_data[i], counts_after[i]),
+              got && valid && reply_status[i] == 0 &&
+              reply_data[i] + 32'(counter_address == 16'h0043 || counter_address == 16'h0047) == counts_after[i]);
+      end
+      check("counters read over the bus are not all zero", counts_after[0] != 0 && counts_after[8] != 0);
+    end
 
     // Extension bus
     register_access(1'b0, 16'h8010, 32'h0, value, status);
