@@ -54,25 +54,23 @@ module sys_reg_bridge #(
       hold_addr      <= '0;
       hold_wdata     <= '0;
       ack            <= 1'b0;
-      rdata          <= '0;
       err            <= 1'b0;
     end else begin
       ack <= 1'b0;
+      err <= 1'b0;
 
       // Answer at once while the target is held in reset
       // The target half is reset with its domain, so both toggles restart at zero.
       if (!target_ready) begin
         request_toggle <= 1'b0;
         if (state == WAIT) begin
-          ack   <= 1'b1;
-          rdata <= '0;
-          err   <= 1'b1;
+          ack <= 1'b1;
+          err <= 1'b1;
         end
         state <= IDLE;
         if (req) begin
-          ack   <= 1'b1;
-          rdata <= '0;
-          err   <= 1'b1;
+          ack <= 1'b1;
+          err <= 1'b1;
         end
       end else begin
         case (state)
@@ -89,12 +87,10 @@ module sys_reg_bridge #(
             timer <= timer + 1'b1;
             if (answer_toggle_sync == request_toggle) begin
               ack   <= 1'b1;
-              rdata <= answer_rdata;
               err   <= answer_err;
               state <= IDLE;
             end else if (timer == 8'(TIMEOUT_CYCLES)) begin
               ack   <= 1'b1;
-              rdata <= '0;
               err   <= 1'b1;
               state <= DRAIN;
             end
@@ -104,14 +100,20 @@ module sys_reg_bridge #(
             // Refuse new requests until the late answer has come back
             if (answer_toggle_sync == request_toggle) state <= IDLE;
             if (req) begin
-              ack   <= 1'b1;
-              rdata <= '0;
-              err   <= 1'b1;
+              ack <= 1'b1;
+              err <= 1'b1;
             end
           end
         endcase
       end
     end
+  end
+
+  // Give the read data only with its acknowledge and zero otherwise, so that sys can merge
+  // the answers with an OR
+  // It needs no reset, because the state is idle in reset and zeros it in the first cycle.
+  always_ff @(posedge clk) begin
+    rdata <= target_ready && state == WAIT && answer_toggle_sync == request_toggle ? answer_rdata : '0;
   end
 
   // Target side

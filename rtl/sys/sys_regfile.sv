@@ -43,17 +43,36 @@ module sys_regfile #(
 
   import regmap_pkg::*;
 
+  // Every address of the page that answers, read-only or not
+  function automatic logic readable(input logic [6:0] offset);
+    case ({9'd0, offset})
+      ADDR_SYS_ID, ADDR_SYS_SCRATCH, ADDR_SYS_SESSION, ADDR_SYS_SEQUENCE, ADDR_SYS_MAC_HIGH, ADDR_SYS_MAC_LOW,
+      ADDR_SYS_RESET, ADDR_SYS_RESET_STATUS, ADDR_SYS_CLOCK_STATUS, ADDR_SYS_CLOCK_CLEAR, ADDR_SYS_LOSS_COUNT,
+      ADDR_SYS_BUNCH_FREQ, ADDR_SYS_CORE_FREQ, ADDR_SYS_RX_FREQ, ADDR_SYS_BUNCH_LOW, ADDR_SYS_BUNCH_HIGH,
+      ADDR_SYS_SETTLE, ADDR_SYS_ACCEPT_COUNT, ADDR_SYS_RX_FRAMES, ADDR_SYS_RX_BAD, ADDR_SYS_RX_DROPPED,
+      ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES,
+      ADDR_SYS_IP_ADDRESS, ADDR_SYS_ARP_REPLIES, ADDR_SYS_IP_DROPPED, ADDR_SYS_UDP_DROPPED,
+      ADDR_SYS_PORT_DROPPED, ADDR_SYS_READOUT_SENT, ADDR_SYS_READOUT_DISCARDED,
+      ADDR_SYS_LOCK_LOSSES_LEFT, ADDR_SYS_LOCK_LOSSES_RIGHT, ADDR_SYS_RESETS_BX, ADDR_SYS_RESETS_CORE,
+      ADDR_SYS_RESETS_SCLK_L, ADDR_SYS_RESETS_SCLK_R, ADDR_SYS_RESETS_RX, ADDR_SYS_RESETS_SYS:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
   logic        request;
   logic        write;
   logic [15:0] address;
   logic [31:0] write_data;
   logic        low_page;
   logic [8:0]  write_select;
+  logic [6:0]  group_select;
   logic [31:0] scratch;
   logic        bunch_loss_sticky, lock_loss_sticky;
   logic [15:0] loss_count;
 
-  // Register the request with a one-hot write select
+  // Register the request with one-hot write and read selects
   // The full 16-bit decode in front of the read mux and the write enables did not meet 166 MHz.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -63,12 +82,14 @@ module sys_regfile #(
       write_data   <= '0;
       low_page     <= 1'b0;
       write_select <= '0;
+      group_select <= '0;
     end else begin
       request      <= req;
       write        <= we;
       address      <= {9'd0, addr[6:0]};
       write_data   <= wdata;
       low_page     <= addr[15:7] == 9'd0;
+      group_select <= {7{req && !we && addr[15:7] == 9'd0 && readable(addr[6:0])}} & (7'd1 << addr[6:4]);
       write_select <= {9{req && we}} & {addr == ADDR_SYS_IP_ADDRESS, addr == ADDR_SYS_SETTLE, addr == ADDR_SYS_BUNCH_HIGH,
                                         addr == ADDR_SYS_BUNCH_LOW, addr == ADDR_SYS_CLOCK_CLEAR,
                                         addr == ADDR_SYS_RESET, addr == ADDR_SYS_MAC_LOW,
@@ -127,6 +148,7 @@ module sys_regfile #(
   );
 
   // Read in two steps, first within each group of eight addresses, then between the groups
+  // Only the group read holds a value in the second step, so the groups are merged with an OR.
   logic [6:0][7:0][31:0] table_value;
   logic [6:0][31:0]      group_value;
   logic                  known, writable;
@@ -156,52 +178,43 @@ module sys_regfile #(
     table_value[6][ADDR_SYS_LOCK_LOSSES_LEFT[2:0]]  = {16'd0, lock_losses[0]};
     table_value[6][ADDR_SYS_LOCK_LOSSES_RIGHT[2:0]] = {16'd0, lock_losses[1]};
     for (int d = 0; d < 6; d++) table_value[6][ADDR_SYS_RESETS_BX[2:0] + 3'(d)] = {16'd0, reset_counts[d]};
-    group_value[0] = table_value[0][address[2:0]];
-    group_value[1] = table_value[1][address[2:0]];
-    group_value[2] = table_value[2][address[2:0]];
-    group_value[3] = table_value[3][address[2:0]];
-    group_value[4] = table_value[4][address[2:0]];
-    group_value[5] = table_value[5][address[2:0]];
-    group_value[6] = table_value[6][address[2:0]];
+    group_value[0] = table_value[0][address[2:0]] & {32{group_select[0]}};
+    group_value[1] = table_value[1][address[2:0]] & {32{group_select[1]}};
+    group_value[2] = table_value[2][address[2:0]] & {32{group_select[2]}};
+    group_value[3] = table_value[3][address[2:0]] & {32{group_select[3]}};
+    group_value[4] = table_value[4][address[2:0]] & {32{group_select[4]}};
+    group_value[5] = table_value[5][address[2:0]] & {32{group_select[5]}};
+    group_value[6] = table_value[6][address[2:0]] & {32{group_select[6]}};
   end
 
-  always_comb begin
-    known    = 1'b1;
-    writable = 1'b0;
-    case (address)
-      ADDR_SYS_SCRATCH, ADDR_SYS_MAC_HIGH, ADDR_SYS_MAC_LOW, ADDR_SYS_RESET, ADDR_SYS_CLOCK_CLEAR,
-      ADDR_SYS_BUNCH_LOW, ADDR_SYS_BUNCH_HIGH, ADDR_SYS_SETTLE, ADDR_SYS_IP_ADDRESS:
-        writable = 1'b1;
-      ADDR_SYS_ID, ADDR_SYS_SESSION, ADDR_SYS_SEQUENCE, ADDR_SYS_RESET_STATUS, ADDR_SYS_CLOCK_STATUS,
-      ADDR_SYS_LOSS_COUNT, ADDR_SYS_BUNCH_FREQ, ADDR_SYS_CORE_FREQ, ADDR_SYS_RX_FREQ,
-      ADDR_SYS_ACCEPT_COUNT, ADDR_SYS_RX_FRAMES, ADDR_SYS_RX_BAD, ADDR_SYS_RX_DROPPED,
-      ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES,
-      ADDR_SYS_ARP_REPLIES, ADDR_SYS_IP_DROPPED, ADDR_SYS_UDP_DROPPED, ADDR_SYS_PORT_DROPPED,
-      ADDR_SYS_READOUT_SENT, ADDR_SYS_READOUT_DISCARDED,
-      ADDR_SYS_LOCK_LOSSES_LEFT, ADDR_SYS_LOCK_LOSSES_RIGHT, ADDR_SYS_RESETS_BX, ADDR_SYS_RESETS_CORE,
-      ADDR_SYS_RESETS_SCLK_L, ADDR_SYS_RESETS_SCLK_R, ADDR_SYS_RESETS_RX, ADDR_SYS_RESETS_SYS: ;
-      default: known = 1'b0;
-    endcase
-  end
+  assign known    = readable(address[6:0]);
+  assign writable = address == ADDR_SYS_SCRATCH || address == ADDR_SYS_MAC_HIGH || address == ADDR_SYS_MAC_LOW ||
+                    address == ADDR_SYS_RESET || address == ADDR_SYS_CLOCK_CLEAR || address == ADDR_SYS_BUNCH_LOW ||
+                    address == ADDR_SYS_BUNCH_HIGH || address == ADDR_SYS_SETTLE || address == ADDR_SYS_IP_ADDRESS;
 
   logic [6:0][31:0] group_held;
-  logic [2:0]       group;
-  logic             held_request, held_write, held_error;
+  logic             held_request, held_error;
+
+  always_ff @(posedge clk) begin
+    group_held <= group_value;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_held   <= '0;
-      group        <= '0;
       held_request <= 1'b0;
-      held_write   <= 1'b0;
       held_error   <= 1'b0;
     end else begin
-      group_held   <= group_value;
-      group        <= address[6:4];
       held_request <= request;
-      held_write   <= write;
       held_error   <= !low_page || !known || (write && !writable);
     end
+  end
+
+  // Merge the groups
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    for (int g = 0; g < 7; g++) read_value |= group_held[g];
   end
 
   // Answer every request three cycles after it
@@ -213,7 +226,7 @@ module sys_regfile #(
       err   <= 1'b0;
     end else begin
       ack   <= held_request;
-      rdata <= (held_request && !held_write && !held_error && group != 3'd7) ? group_held[group] : '0;
+      rdata <= read_value;
       err   <= held_request && held_error;
     end
   end

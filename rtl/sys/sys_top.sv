@@ -450,11 +450,9 @@ module sys_top #(
       ext_wait    <= '0;
       ext_ack     <= 1'b0;
       ext_err     <= 1'b0;
-      ext_rdata   <= '0;
     end else begin
       ext_ack   <= 1'b0;
       ext_err   <= 1'b0;
-      ext_rdata <= '0;
       if (request_ext) begin
         ext_pending <= 1'b1;
         ext_wait    <= '0;
@@ -464,13 +462,19 @@ module sys_top #(
           ext_pending <= 1'b0;
           ext_ack     <= 1'b1;
           ext_err     <= !ext_reg_ack || ext_reg_err;
-          ext_rdata   <= ext_reg_ack ? ext_reg_rdata : '0;
         end
       end
     end
   end
 
-  // Return the one answer, registered to keep the wide mux off the transport's paths
+  // Zero the read data outside its acknowledge, with no reset, as the bridges do
+  always_ff @(posedge sys_clk) begin
+    ext_rdata <= !request_ext && ext_pending && ext_reg_ack ? ext_reg_rdata : '0;
+  end
+
+  // Return the one answer, registered to keep the wide gate off the transport's paths
+  // Every answerer holds its data and error at zero outside its acknowledge, and only one
+  // request is open at a time, so the answers are merged with an OR.
   always_ff @(posedge sys_clk or posedge local_rst) begin
     if (local_rst) begin
       bus_ack   <= 1'b0;
@@ -478,18 +482,8 @@ module sys_top #(
       bus_err   <= 1'b0;
     end else begin
       bus_ack   <= local_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || ext_ack || none_ack;
-      bus_rdata <= local_ack  ? local_rdata  :
-                   ext_ack    ? ext_rdata    :
-                   core_ack   ? core_rdata   :
-                   bx_ack     ? bx_rdata     :
-                   sclk_l_ack ? sclk_l_rdata :
-                   sclk_r_ack ? sclk_r_rdata : '0;
-      bus_err   <= local_ack  ? local_err  :
-                   ext_ack    ? ext_err    :
-                   core_ack   ? core_err   :
-                   bx_ack     ? bx_err     :
-                   sclk_l_ack ? sclk_l_err :
-                   sclk_r_ack ? sclk_r_err : none_ack;
+      bus_rdata <= local_rdata | ext_rdata | core_rdata | bx_rdata | sclk_l_rdata | sclk_r_rdata;
+      bus_err   <= local_err || ext_err || core_err || bx_err || sclk_l_err || sclk_r_err || none_ack;
     end
   end
 
