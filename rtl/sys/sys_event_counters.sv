@@ -1,7 +1,9 @@
 // Event counters in distributed RAM
 
 module sys_event_counters #(
-  parameter int FIRST = 14
+  parameter int WIDTH   = 32,
+  parameter int FIRST   = 0,
+  parameter bit FORWARD = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -10,12 +12,12 @@ module sys_event_counters #(
 
   input  logic        read_hold,
   input  logic [3:0]  read_index,
-  output logic [31:0] read_value
+  output logic [WIDTH-1:0] read_value
 );
 
-  // Sixteen 32-bit counts share one incrementer. An event marks its count pending, and the
+  // Sixteen counts share one incrementer. An event marks its count pending, and the
   // pending counts are taken one per cycle, read in the next and written back in the third.
-  logic [31:0] count [16];
+  logic [WIDTH-1:0] count [16];
 
   logic [15:0] arrived;
   logic [15:0] pending;
@@ -28,13 +30,12 @@ module sys_event_counters #(
   logic [3:0]  read_slot;
   logic        write_valid;
   logic [3:0]  write_slot;
-  logic [31:0] value;
-  logic [31:0] next_value;
-  logic [31:0] port_value;
+  logic [WIDTH-1:0] value;
+  logic [WIDTH-1:0] next_value;
+  logic [WIDTH-1:0] port_value;
 
   // Take the lowest pending count, or FIRST ahead of every other
-  // FIRST is the only source that can repeat every other cycle (one-byte readout datagrams
-  // discarded back to back).
+  // FIRST is meant for a source that can repeat every other cycle, which the others must not.
   always_comb begin
     take       = '0;
     take_index = '0;
@@ -90,9 +91,10 @@ module sys_event_counters #(
   assign read_value = port_value;
 
   // Forward the count being written when the same count is read behind it
+  // Without FORWARD the events of one count must come at least four cycles apart.
   always_ff @(posedge clk) begin
     if (clearing) value <= '1;
-    else if (!read_hold && read_valid) value <= write_valid && write_slot == read_slot ? next_value : port_value;
+    else if (!read_hold && read_valid) value <= FORWARD && write_valid && write_slot == read_slot ? next_value : port_value;
   end
 
   // Write zeros after a reset, since value + 1 wraps to zero while clearing

@@ -7,6 +7,7 @@ module sys_regfile #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        por,
 
   input  logic        req,
   input  logic        we,
@@ -37,8 +38,8 @@ module sys_regfile #(
   input  logic [31:0] accept_count,
   input  logic [7:0]  transport_events,
   input  logic [5:0]  network_events,
-  input  logic [1:0][15:0] lock_losses,
-  input  logic [5:0][15:0] reset_counts
+  input  logic [1:0]  lock_loss_events,
+  input  logic [5:0]  reset_events
 );
 
   import regmap_pkg::*;
@@ -138,13 +139,32 @@ module sys_regfile #(
   // The register read has the counters' RAM in the cycle after the request.
   logic [31:0] counter_value;
 
-  sys_event_counters counters (
+  sys_event_counters #(
+    .FIRST(9 + 5)
+  ) counters (
     .clk(clk),
     .rst(rst),
     .events({1'b0, network_events, 1'b0, transport_events}),
     .read_hold(request),
     .read_index({address[4], address[2:0]}),
     .read_value(counter_value)
+  );
+
+  // Count the lock losses and domain resets at 0x0060 to 0x0067 from the power-on reset, so
+  // that they keep their counts through a reset of sys
+  // No source repeats within 15 cycles, so the forwarding is left out.
+  logic [15:0] domain_value;
+
+  sys_event_counters #(
+    .WIDTH(16),
+    .FORWARD(1'b0)
+  ) domain_counters (
+    .clk(clk),
+    .rst(por),
+    .events({8'd0, reset_events, lock_loss_events}),
+    .read_hold(request),
+    .read_index({1'b0, address[2:0]}),
+    .read_value(domain_value)
   );
 
   // Read in two steps, first within each group of eight addresses, then between the groups
@@ -175,9 +195,7 @@ module sys_regfile #(
     table_value[4]                             = {8{counter_value}};
     table_value[5]                             = {8{counter_value}};
     table_value[5][ADDR_SYS_IP_ADDRESS[2:0]]   = ip_address;
-    table_value[6][ADDR_SYS_LOCK_LOSSES_LEFT[2:0]]  = {16'd0, lock_losses[0]};
-    table_value[6][ADDR_SYS_LOCK_LOSSES_RIGHT[2:0]] = {16'd0, lock_losses[1]};
-    for (int d = 0; d < 6; d++) table_value[6][ADDR_SYS_RESETS_BX[2:0] + 3'(d)] = {16'd0, reset_counts[d]};
+    table_value[6]                             = {8{16'd0, domain_value}};
     group_value[0] = table_value[0][address[2:0]] & {32{group_select[0]}};
     group_value[1] = table_value[1][address[2:0]] & {32{group_select[1]}};
     group_value[2] = table_value[2][address[2:0]] & {32{group_select[2]}};

@@ -28,8 +28,8 @@ module sys_reset_control #(
   output logic [1:0]  locked,
   output logic        bunch_loss,
   output logic        lock_loss,
-  output logic [1:0][15:0] lock_losses,
-  output logic [5:0][15:0] reset_counts
+  output logic [1:0]  lock_loss_events,
+  output logic [5:0]  reset_events
 );
 
   localparam logic [1:0] LOST    = 2'd0;
@@ -163,25 +163,18 @@ module sys_reset_control #(
     else     domain_ready <= ~reset_request & released;
   end
 
-  // Count lock losses of each PLL and the resets of each domain. The counters
-  // run on the power-on reset, so they keep their counts through a reset of
-  // sys, and the reset at power-up is not counted.
+  // Flag the lock losses of each PLL and the resets of each domain for their counters
+  // The edge detect runs on the power-on reset, so the reset at power-up is not counted.
   logic [5:0] requests, request_last;
 
   assign requests = {sys_reset_request, reset_request};
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      lock_losses  <= '0;
-      reset_counts <= '0;
-      request_last <= '1;
-    end else begin
-      request_last <= requests;
-      for (int p = 0; p < 2; p++)
-        if ((state == SYNC || state == RUN) && !locked[p]) lock_losses[p] <= lock_losses[p] + 1'b1;
-      for (int d = 0; d < 6; d++)
-        if (requests[d] && !request_last[d]) reset_counts[d] <= reset_counts[d] + 1'b1;
-    end
+    if (rst) request_last <= '1;
+    else     request_last <= requests;
   end
+
+  assign lock_loss_events = {2{state == SYNC || state == RUN}} & ~locked;
+  assign reset_events     = requests & ~request_last;
 
 endmodule

@@ -156,8 +156,8 @@ module sys_top #(
   logic [1:0]  sequencer_state;
   logic [1:0]  locked;
   logic        bunch_loss, lock_loss;
-  logic [1:0][15:0] lock_losses;
-  logic [5:0][15:0] reset_counts;
+  logic [1:0]  lock_loss_events;
+  logic [5:0]  reset_events;
 
   sys_clock_monitor #(
     .WINDOW_LOG2(MONITOR_WINDOW_LOG2)
@@ -196,8 +196,8 @@ module sys_top #(
     .locked(locked),
     .bunch_loss(bunch_loss),
     .lock_loss(lock_loss),
-    .lock_losses(lock_losses),
-    .reset_counts(reset_counts)
+    .lock_loss_events(lock_loss_events),
+    .reset_events(reset_events)
   );
 
   // Synchronize the domain resets
@@ -536,6 +536,7 @@ module sys_top #(
   ) registers (
     .clk(sys_clk),
     .rst(sys_branch_rst[4]),
+    .por(por),
     .req(request_local),
     .we(request_we),
     .addr(request_addr),
@@ -563,8 +564,8 @@ module sys_top #(
     .accept_count(accept_count),
     .transport_events(frame_events),
     .network_events(network_events),
-    .lock_losses(lock_losses),
-    .reset_counts(reset_counts)
+    .lock_loss_events(lock_loss_events),
+    .reset_events(reset_events)
   );
 
   // Bridges to the other domains

@@ -22,6 +22,14 @@ module tb_event_counters;
     .read_hold(read_hold), .read_index(read_index), .read_value(read_value)
   );
 
+  // The same without forwarding, given every event but those of FIRST, which come too close
+  logic [15:0] slow_value;
+
+  sys_event_counters #(.WIDTH(16), .FORWARD(1'b0)) slow_dut (
+    .clk(clk), .rst(rst), .events(events & ~(16'd1 << FIRST)),
+    .read_hold(read_hold), .read_index(read_index), .read_value(slow_value)
+  );
+
   task automatic check(input string name, input logic condition);
     if (condition) $display("tb_event_counters: pass %s", name);
     else begin
@@ -94,6 +102,11 @@ module tb_event_counters;
       read_hold = 1'b0;
       if (read_value !== 32'(expected[i])) begin
         $display("tb_event_counters: count %0d is %0d, expected %0d", i, read_value, expected[i]);
+        wrong++;
+      end
+      if (i != FIRST && slow_value !== 16'(expected[i])) begin
+        $display("tb_event_counters: count %0d without forwarding is %0d, expected %0d", i, slow_value,
+                 16'(expected[i]));
         wrong++;
       end
       repeat (2) @(negedge clk);
