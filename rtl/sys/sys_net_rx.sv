@@ -131,30 +131,30 @@ module sys_net_rx (
       term                <= offset[0] ? {8'd0, byte_in} : {byte_in, 8'd0};
       byte_all_ones       <= &byte_in;
       at_start            <= offset == 11'd0;
-      in_mac              <= offset < 11'd6;
-      in_source           <= offset >= 11'd6 && offset < 11'd12;
+      in_mac              <= !at_least(16'(offset), 6);
+      in_source           <= at_least(16'(offset), 6) && !at_least(16'(offset), 12);
       in_type             <= offset == 11'd12 || offset == 11'd13;
       at_ip               <= offset == 11'd14;
-      in_ip               <= offset >= 11'd14 && offset < 11'd34;
+      in_ip               <= at_least(16'(offset), 14) && !at_least(16'(offset), 34);
       in_total            <= offset == 11'd16 || offset == 11'd17;
       at_fragment_high    <= offset == 11'd20;
       at_fragment_low     <= offset == 11'd21;
       at_protocol         <= offset == 11'd23;
-      in_source_ip        <= offset >= 11'd26 && offset < 11'd30;
+      in_source_ip        <= at_least(16'(offset), 26) && !at_least(16'(offset), 30);
       at_destination_ip   <= offset == 11'd30;
-      in_destination_ip   <= offset >= 11'd30 && offset < 11'd34;
+      in_destination_ip   <= at_least(16'(offset), 30) && !at_least(16'(offset), 34);
       in_source_port      <= offset == 11'd34 || offset == 11'd35;
       in_destination_port <= offset == 11'd36 || offset == 11'd37;
       in_udp_length       <= offset == 11'd38 || offset == 11'd39;
       in_udp_checksum     <= offset == 11'd40 || offset == 11'd41;
       at_pseudo           <= offset == 11'd26;
-      in_udp_header       <= offset >= 11'd26 && offset < 11'd42;
-      in_payload          <= offset >= 11'd42 && {1'b0, offset} < udp_end;
-      in_arp_fixed        <= offset >= 11'd14 && offset < 11'd22;
-      in_arp_mac          <= offset >= 11'd22 && offset < 11'd28;
-      in_arp_ip           <= offset >= 11'd28 && offset < 11'd32;
+      in_udp_header       <= at_least(16'(offset), 26) && !at_least(16'(offset), 42);
+      in_payload          <= at_least(16'(offset), 42) && {1'b0, offset} < udp_end;
+      in_arp_fixed        <= at_least(16'(offset), 14) && !at_least(16'(offset), 22);
+      in_arp_mac          <= at_least(16'(offset), 22) && !at_least(16'(offset), 28);
+      in_arp_ip           <= at_least(16'(offset), 28) && !at_least(16'(offset), 32);
       at_arp_target       <= offset == 11'd38;
-      in_arp_target       <= offset >= 11'd38 && offset < 11'd42;
+      in_arp_target       <= at_least(16'(offset), 38) && !at_least(16'(offset), 42);
 
       // Compare with the address bytes, most significant first on the wire
       for (int k = 0; k < 6; k++) begin
@@ -273,7 +273,7 @@ module sys_net_rx (
         if (in_udp_length) begin
           udp_length      <= 12'(udp_length_next);
           udp_length_sum  <= udp_length_next + 16'd20;
-          udp_header_fits <= udp_length_next >= 16'd8;
+          udp_header_fits <= at_least(udp_length_next, 8);
         end
         if (in_udp_checksum)     udp_checksum <= {udp_checksum[7:0], placed_byte};
 
@@ -348,8 +348,8 @@ module sys_net_rx (
       udp_fold        <= 17'(udp_sum[15:0]) + 17'(udp_sum[27:16]);
       to_board_ip     <= mac_match && frame_type == ETHERTYPE_IPV4;
       to_board_arp    <= (mac_match || broadcast) && frame_type == ETHERTYPE_ARP && arp_fixed && arp_target &&
-                         frame_bytes >= 12'd46;
-      header_ok       <= version_length == 8'h45 && !fragment && ip_match && total_length >= 16'd20;
+                         at_least(16'(frame_bytes), 46);
+      header_ok       <= version_length == 8'h45 && !fragment && ip_match && at_least(total_length, 20);
       length_ok       <= length_needed <= 17'(frame_bytes);
       udp_length_ok   <= udp_header_fits && udp_length_sum == total_length;
       udp_to_port     <= protocol == IP_PROTOCOL_UDP && destination_port == PORT_TRANSPORT;

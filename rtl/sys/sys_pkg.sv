@@ -22,6 +22,20 @@ package sys_pkg;
   localparam int          UDP_PAYLOAD_BYTES = 1472;
   localparam int          HEADER_BYTES      = 42;
 
+  // value >= limit for a constant limit, in LUTs
+  // Yosys maps a compare with a constant, such as offset < 11'd34, to a carry chain of
+  // CCU2C cells, several times the logic that this form gives.
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    logic greater, equal;
+    greater = 1'b0;
+    equal   = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      greater |= equal && value[i] && !limit[i];
+      equal   &= value[i] == limit[i];
+    end
+    return greater || equal;
+  endfunction
+
   // next CRC-32 after one byte, LSB first, register not inverted
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] c;

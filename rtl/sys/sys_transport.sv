@@ -142,11 +142,11 @@ module sys_transport (
     if (position == 11'd0)                                 return FIELD_MAGIC;
     else if (position == 11'd1)                            return FIELD_VERSION;
     else if (position == 11'd2)                            return FIELD_KIND;
-    else if (position < 11'd5)                             return FIELD_SESSION;
-    else if (position < 11'd7)                             return FIELD_COUNT;
-    else if (position < 11'd11)                            return FIELD_SEQUENCE;
-    else if (position < 11'(OPERATIONS_OFFSET - 1))        return FIELD_NONE;
-    else if (position < 11'(OPERATIONS_OFFSET - 1 + 8 * MAX_OPERATIONS))
+    else if (!at_least(16'(position), 5))                  return FIELD_SESSION;
+    else if (!at_least(16'(position), 7))                  return FIELD_COUNT;
+    else if (!at_least(16'(position), 11))                 return FIELD_SEQUENCE;
+    else if (!at_least(16'(position), 16'(OPERATIONS_OFFSET - 1))) return FIELD_NONE;
+    else if (!at_least(16'(position), 16'(OPERATIONS_OFFSET - 1 + 8 * MAX_OPERATIONS)))
       return position[2:0] == 3'(OPERATIONS_OFFSET + 6) ? FIELD_LAST_BYTE : FIELD_OPERATION;
     else                                                   return FIELD_NONE;
   endfunction
@@ -243,7 +243,7 @@ module sys_transport (
 
   assign needed_bytes = 11'(OPERATIONS_OFFSET) + {frame_count[7:0], 3'b000};
   assign well_formed  = frame_magic == TRANSPORT_MAGIC && frame_version == TRANSPORT_VERSION &&
-                        frame_kind == KIND_REQUEST && frame_count <= 16'(MAX_OPERATIONS) &&
+                        frame_kind == KIND_REQUEST && !at_least(frame_count, 16'(MAX_OPERATIONS + 1)) &&
                         frame_bytes >= needed_bytes;
 
   // Register the checks one cycle after the datagram
@@ -436,7 +436,7 @@ module sys_transport (
         end
 
         CHECK: begin
-          operation_refused <= operation_code > 8'd1 || request_word[55:48] != 8'd0;
+          operation_refused <= at_least(16'(operation_code), 2) || request_word[55:48] != 8'd0;
           operation_last    <= index + 1'b1 == request_count;
           state             <= ISSUE;
         end
