@@ -137,17 +137,20 @@ module core_registers
   logic              busy_setting = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic              setting_write;
+  logic              for_trigger;
 
+  // Decode the trigger conditions by their block and the low four address bits
   assign setting_write = reg_req && reg_we && for_own;
+  assign for_trigger   = reg_addr[15:4] == ADDR_TRIG_COND0[15:4];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (setting_write && reg_addr == 16'(ADDR_TRIG_COND0 + 2 * c)) begin
+      if (setting_write && for_trigger && reg_addr[3:0] == 4'(ADDR_TRIG_COND0 + 2 * c)) begin
         ht_mode_setting[c]                <= reg_wdata[31];
         count_setting[c*6 +: 6]           <= reg_wdata[21:16];
         threshold_setting[c*ET_W +: ET_W] <= reg_wdata[15:0];
       end
-      if (setting_write && reg_addr == 16'(ADDR_TRIG_HT0 + 2 * c))
+      if (setting_write && for_trigger && reg_addr[3:0] == 4'(ADDR_TRIG_HT0 + 2 * c))
         ht_setting[c*HT_W +: HT_W] <= reg_wdata[HT_W-1:0];
     end
     if (setting_write && reg_addr == ADDR_JET_COUNT_THRESHOLD) count_threshold_setting <= reg_wdata[15:0];
@@ -160,6 +163,23 @@ module core_registers
   assign cond_ht         = ht_setting;
   assign count_threshold = count_threshold_setting;
   assign busy_control    = busy_setting;
+
+  // Read the trigger conditions back from a copy in distributed RAM
+  // The copy holds bit 31 and bits 21:0 of each word as it reads (ET_W of 16, HT_W of 22), in
+  // place of a 16-word read mux of the settings. Like the settings it is set only at configuration.
+  logic [22:0] trigger_copy [16];
+  logic [22:0] trigger_word;
+
+  initial begin
+    for (int i = 0; i < 16; i++)
+      trigger_copy[i] = '0;
+  end
+
+  always_ff @(posedge clk)
+    if (setting_write && for_trigger)
+      trigger_copy[reg_addr[3:0]] <= {reg_wdata[31] && reg_addr[0] == ADDR_TRIG_COND0[0], reg_wdata[21:0]};
+
+  assign trigger_word = trigger_copy[reg_addr[3:0]];
 
   // answer own registers in the next cycle
   logic        own_ack, own_err;
@@ -183,13 +203,8 @@ module core_registers
 
       if (reg_req && for_own) begin
         // decode the trigger conditions, two words each
-        if (reg_addr >= ADDR_TRIG_COND0 && reg_addr <= ADDR_TRIG_HT7) begin
-          for (int c = 0; c < 8; c++) begin
-            if (reg_addr == 16'(ADDR_TRIG_COND0 + 2 * c))
-              own_rdata <= {cond_ht_mode[c], 9'd0, cond_count[c*6 +: 6], cond_threshold[c*ET_W +: ET_W]};
-            if (reg_addr == 16'(ADDR_TRIG_HT0 + 2 * c))
-              own_rdata <= {10'd0, cond_ht[c*HT_W +: HT_W]};
-          end
+        if (for_trigger) begin
+          own_rdata <= {trigger_word[22], 9'd0, trigger_word[21:0]};
 
         // return the energy scale, written through the merge's own port
         end else if (for_jes) begin

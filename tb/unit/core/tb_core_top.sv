@@ -168,6 +168,11 @@ module tb_core_top;
       void'($fscanf(fd, "%d %d %d %d %d", value, mode, threshold_et, count, ht));
       write_ok(16'h1020 + 16'(2 * c), {mode[0], 9'd0, 6'(count), 16'(threshold_et)});
       write_ok(16'h1021 + 16'(2 * c), 32'(ht));
+      access(1'b0, 16'h1020 + 16'(2 * c), '0, rdata, err);
+      check(!err && rdata == {mode[0], 9'd0, 6'(count), 16'(threshold_et)},
+            $sformatf("condition %0d read back as %08x", c, rdata));
+      access(1'b0, 16'h1021 + 16'(2 * c), '0, rdata, err);
+      check(!err && rdata == {10'd0, 22'(ht)}, $sformatf("condition %0d HT read back as %08x", c, rdata));
     end
     void'(next_word());
     void'($fscanf(fd, "%d", value));
