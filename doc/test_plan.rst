@@ -125,7 +125,7 @@ was done.
        decision in its crossing across drifting clock phases, late and
        unstamped decisions, a full FIFO, core and bx resets with a decision
        waiting, and the 28 committed model frames through ``core_top`` with
-       the seed unit and the engines
+       the seed unit and the engines, its trigger conditions read back
      - exists
      -
    * - ``lint-evb``, ``unit-evb``, ``synth-evb``
@@ -140,15 +140,17 @@ was done.
      - exists
      - r, s, t
    * - ``unit-sys``
-     - ``tb_bridge``, ``tb_bridge_resets`` and ``tb_sys_top`` in Verilator
-       and Icarus: bridges with the target in reset, a reset of bx, core,
+     - ``tb_bridge``, ``tb_bridge_resets``, ``tb_event_counters`` and
+       ``tb_sys_top`` in Verilator and Icarus: bridges with the target in
+       reset, the event counter RAM against a count of every event with
+       register reads among them, a reset of bx, core,
        sclk_l and sclk_r in every sys cycle of a read and of a write, an
        access in the first ready cycle, a stopped target clock, the transport over UDP with request 41 resent and its
        stale copy refused, a second host, malformed requests, ARP replies
        checked field by field, every reply's IPv4 and UDP headers and
        checksums, datagrams with a bad IPv4 or UDP checksum, options, a
        fragment, a wrong port, address or MAC address dropped and counted,
-       readout packets through the readout port with their checksums, both
+       every event counter read over the bus, readout packets through the readout port with their checksums, both
        buffers full, the extension bus, soft resets of each domain,
        bunch-clock loss and return, a sys reset with a retry under the old
        session and a lock loss of each bunch PLL alone. The lock-loss

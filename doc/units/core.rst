@@ -232,7 +232,10 @@ and answers the rest of ``0x1000`` to ``0x1FFF`` itself in the next cycle. An
 unknown address, a read of a write-only register and a write to a read-only
 register are answered with ``reg_err``. The bx registers ``0x3000`` to
 ``0x3005`` are answered by ``decision_output``. Every register is listed in
-the register map.
+the register map. The trigger conditions are read back from a 16-word copy in
+distributed RAM that is written with the settings, so that no read
+multiplexer spans the 360 setting flip-flops. Like the settings, the copy
+takes its zeros only at configuration.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +357,8 @@ in Icarus too. Each prints its progress and ends with a pass line.
        the model's committed vector files
    * - ``tb_core_top``
      - the same 28 frames through ``core_top`` with the seed unit and the
-       cone engines, configured over the register bus, then the 16 random
+       cone engines, configured over the register bus with every trigger
+       condition read back, then the 16 random
        frames again back to back at the link rate (a slot every 9/4 cycles,
        a frame every 162 cycles), and register routing from the first cycle
        after reset

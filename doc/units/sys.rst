@@ -223,10 +223,12 @@ window, the PLL lock, the settle time and the sync steps.
 Domain counters
 ~~~~~~~~~~~~~~~
 
-The sequencer counts the lock losses of each bunch PLL and the resets of
-every domain in 16-bit counters (``SYS_LOCK_LOSSES_LEFT`` to
-``SYS_RESETS_SYS``). They run on the power-on reset of sys, so a reset of sys
-does not clear them, and the reset at power-up is not counted. A lock loss is
+The lock losses of each bunch PLL and the resets of every domain are counted
+in 16-bit counters (``SYS_LOCK_LOSSES_LEFT`` to ``SYS_RESETS_SYS``). The
+sequencer flags each event, and the register file counts it in the second of
+its counter RAMs (section Event counters). The counters run on the power-on
+reset of sys, so a reset of sys does not clear them, and the reset at
+power-up is not counted. A lock loss is
 counted when a PLL drops its lock while the sequencer releases the domains or
 has released them, which is the case that raises the lock-loss flag. When
 both PLLs drop in the same cycle, both count. A lock loss while the sequence
@@ -248,10 +250,34 @@ Register bus and bridges
 ------------------------
 
 The transport is the only master of the sys register bus. The bus decodes the
-address and sends the request to the sys register file, the network
-registers, the bridge of the target domain or the extension bus. The answer
-is registered before it returns, and an address outside every range answers
-with an error.
+address and sends the request to the sys register file, the bridge of the
+target domain or the extension bus. The answer is registered before it
+returns, and an address outside every range answers with an error. Every
+answerer holds its read data and error at zero outside its acknowledge, and
+only one request is open at a time, so the answers are merged with an OR.
+
+Event counters
+~~~~~~~~~~~~~~
+
+The register file keeps its 32-bit event counts (``SYS_RX_FRAMES`` to
+``SYS_TX_FRAMES`` and ``SYS_ARP_REPLIES`` to ``SYS_READOUT_DISCARDED``) in a
+16-word distributed RAM behind one incrementer (``sys_event_counters``). An
+event is registered and marks its count pending. One pending count per cycle
+is taken, read in the next cycle and written back incremented in the one
+after, and a count read right behind its own write takes the written value.
+A count therefore shows an event five cycles after it, or a few cycles more
+when other counts are pending. A register read takes the RAM's read port in
+the cycle after the request and holds the counting for that cycle. After a
+reset of sys the RAM is cleared in 16 cycles, and events in that time are
+counted after it.
+
+A count stays exact as long as no source repeats before its pending event is
+taken. The discarded readout datagrams can come every other cycle (one-byte
+datagrams back to back), so their count is taken ahead of the others. Every
+other source comes at most once per frame. The lock losses and domain resets
+are counted the same way in a second RAM of 16-bit words on the power-on
+reset, without the read-behind-write path, because those sources are at least
+15 cycles apart.
 
 The extension bus carries ``0x8000`` to ``0xFFFF`` to the sys units that
 ``jet_top`` places there (readout, event buffer and flash controller) with
@@ -411,7 +437,8 @@ absorbs the clock offset.
      - two 2 KB buffers in block RAM for readout payloads, with the payload
        sum formed while the payload is written
    * - ``sys_net``
-     - the three above and the network registers (``0x0050`` to ``0x0056``)
+     - the three above. The board's IPv4 address and the network event counts
+       (``0x0050`` to ``0x0056``) are kept in the register file
 
 The UDP checksum of a transport reply is known before the reply is sent,
 because the transport sums its reply words as it writes them and the
@@ -517,12 +544,14 @@ Timing
 
 ``make ooc-sys`` places and routes ``sys_top`` out of context with sys and rx
 at 166 MHz, core at 120 MHz and the sclk domains at 160 MHz. On commit
-a8581aa, sys reaches 180.28 and 166.75 MHz on seeds 1 and 2 and misses with
-159.11 MHz on seed 3, where the readout buffer's ready decode in front of its
-byte count enables limits it. Every other clock passes on all three seeds.
-The unit uses 5,031 LUT4 and 931 CCU2C in synthesis, 6,254 flip-flops and 6
-block RAMs. The register stages that this needed add latency in several
-places: the register file answers three cycles after a request, the bus
+9658560, sys reaches 172.50, 166.14 and 173.25 MHz on seeds 1 to 3, and every
+other clock passes on all three seeds. The unit uses 4,309 LUT4, 558 CCU2C
+and 15 distributed RAMs (``TRELLIS_DPR16X4``) in synthesis, 5,811 flip-flops
+and 6 block RAMs, and packs into 5,849 logic cells. The event counts and the
+domain counters are held in the distributed RAMs, and compares with a
+constant are written with the ``sys_pkg`` function ``at_least``, because Yosys
+maps such a compare to a carry chain. Meeting 166 MHz needed register stages
+that add latency in several places: the register file answers three cycles after a request, the bus
 decode and the answer are registered, the receiver decodes each byte's field
 and compares the byte with the board's addresses a stage ahead, the
 transmitter runs a five-stage byte pipeline, and the accept count is converted
@@ -567,6 +596,13 @@ Tests
    * - ``tb_bridge_resets``
      - a reset of bx, core, sclk_l and sclk_r in each cycle of a read and of
        a write, then an access in the first ready cycle (below)
+   * - ``tb_event_counters``
+     - the counter RAM against a count of every event, for sparse events, for
+       the first count every other cycle with the others as often as their
+       rule allows and a register read every eight cycles, and for events
+       during the clearing after a reset. Every read during the events must
+       be within 4 of the count. A second RAM without the read-behind-write
+       path gets every source but the first
    * - ``tb_sys_top``
      - power-up order of dividers, edge clocks and domain resets; session
        discovery, execution and replay; request 41 resent, 42 to 57 executed
@@ -576,7 +612,8 @@ Tests
        ARP for another address and ARP replies dropped; datagrams with a bad
        IPv4 or UDP checksum, a wrong UDP length, options, a fragment, another
        port, IPv4 address or MAC address dropped and counted, and one without
-       a UDP checksum executed; a change of the board address; the extension
+       a UDP checksum executed; a change of the board address; every event
+       counter read over the bus and compared with its RAM word; the extension
        bus with an answer, an error and a silent address; readout packets of
        5, 473, 792 and 1,472 bytes, and two with a wrong or excessive length
        discarded; readout with both buffers full, replies and ARP cutting in
@@ -594,7 +631,7 @@ Tests
        request and UDP requests through the RGMII pins, one register in each
        domain, accept counting, the extension bus answering with an error
 
-``make unit-sys`` runs the first three in Verilator and in Icarus, and
+``make unit-sys`` runs the first four in Verilator and in Icarus, and
 ``make unit-top`` runs ``tb_jet_top`` in Icarus. ``make lint-top`` lints the
 top level over the whole design. ``tb_jet_top`` needs about five minutes to
 verilate, so its Verilator run, ``make smoke-top``, is kept outside CI.

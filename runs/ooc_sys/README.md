@@ -223,3 +223,104 @@ sim-short` passed on `a8581aa` (43 scenarios), and `make test JOBS=4` passed all
 (the IPv4 byte positions swapped, the MAC byte positions reversed, the UDP length sum off by one)
 each failed `tb_sys_top` in Icarus. The commits `feb1d35` and `620739c` were linted and placed
 and routed, but their tests were not run. Hold time is not reported by these runs.
+
+## Logic of the readout and registers
+
+In the whole image of `ba9c1fa` the Ethernet readout and registers took 7,997 logic cells against
+the requirements' estimate of 4,000 LUTs (Whole image with every unit, seeds 4 and 3). To find
+where they went, `sys_top` was synthesized with its hierarchy kept (`read_slang --keep-hierarchy`,
+`synth_ecp5 -nowidelut -noflatten`), and each part is given below as LUT4 plus twice CCU2C, the
+logic cells it needs before packing. Flip-flops pack beside the LUTs and are not counted.
+
+| Part | `3c2b16c` | `9658560` | What went |
+|---|---|---|---|
+| register file (with its counter RAMs) | 1,060 (788 LUT4, 136 CCU2C) | 684 (620 LUT4, 32 CCU2C, 12 RAM) | fourteen 32-bit and eight 16-bit event counters, the 7:1 group mux |
+| network registers in `sys_net` | 446 (240, 103) | 0 | six 32-bit counters and their read mux, now in the register file |
+| receiver `sys_net_rx` | 657 (339, 159) | 525 (345, 90) | 21 compares with constants mapped as carry chains |
+| transport | 889 (631, 129) | 825 (627, 99) | field decode compares with constants |
+| four bridges | 340 (284, 28) | 216 (160, 28) | zeroing of the read data in LUTs |
+| reset sequencer | 330 (126, 102) | 192 (116, 38) | eight 16-bit counters |
+| `sys_top` itself | 492 (434, 29) | 287 (229, 29) | 7-way priority mux of the answers |
+| transmitter (not changed) | 2,067 (1,745, 161) | 2,100 (1,778, 161) | |
+| readout buffers (not changed) | 305 (255, 25) | 307 (257, 25) | |
+| clock monitor, receive FIFO, RGMII, synchronizers | 339 | 339 | |
+| Total | 6,925 | 5,475 | |
+
+The transmitter and the readout buffers belong to other work and were left alone. Their sources
+did not change, and the 33 LUT4 more of the transmitter come from ABC mapping the same logic
+differently. The register file alone is 1,060 cells here, not the 3,300 that the whole-image
+split suggested, which assigns cells by the names nextpnr gives them.
+
+The changes, each placed and routed on seeds 1 to 3:
+
+| Commit | Change | TRELLIS_COMB | sys_clk, seeds 1, 2, 3 |
+|---|---|---|---|
+| `3c2b16c` | before | 7,285 | 164.53 (FAIL), 171.85, 157.98 (FAIL) MHz |
+| `7a7967f` | the fourteen 32-bit event counters of the register file and `sys_net` in a 16 x 32 LUT RAM behind one incrementer (`sys_event_counters`), the IPv4 address in the register file | 6,549 | 176.74, 167.64, 172.09 MHz |
+| `162054c` | answers zero outside their acknowledge and merged with an OR, the register file groups gated at a one-hot read select | 6,261 | 178.95, 171.82, 181.39 MHz |
+| `e8a29fa` | the sequencer's eight 16-bit counters in a second counter RAM on the power-on reset | 6,102 | 174.61, 179.47, 172.65 MHz |
+| `9658560` | compares with a constant written as logic (`at_least` in `sys_pkg`) in the receiver and the transport | 5,849 | 172.50, 166.14, 173.25 MHz |
+
+A compare such as `offset < 11'd34` is mapped by Yosys to a carry chain of CCU2C cells. Four such
+compares on an 11-bit offset took 20 CCU2C and 2 LUT4 in a test module, and the same four written
+as bitwise logic took 14 LUT4. The same mapping will be found in the other areas, whose carry-chain
+compares the whole-image record already names as large.
+
+The counter RAM takes one pending count per cycle, reads it in the next and writes it back in
+the one after, with the written value forwarded to a read of the same count right behind it. Its
+first form decoded the pick and cleared the pending flag through a five-LUT priority chain in one
+cycle, and seed 3 failed at 152.44 MHz on that path (6,544 cells). Registering the events at the
+input of the RAM moved the sources' long routes off it, and that is the form of `7a7967f`.
+
+The final RTL of `9658560`:
+
+| Seed | sys_clk | rx_clk | core_clk | sclk_l | sclk_r | bx_clk | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 172.50 MHz | 267.02 MHz | 239.98 MHz | 255.04 MHz | 243.61 MHz | 239.92 MHz | 5,849 | 5,811 | 15 |
+| 2 | 166.14 MHz | 249.07 MHz | 203.58 MHz | 208.46 MHz | 205.42 MHz | 168.72 MHz | 5,849 | 5,811 | 15 |
+| 3 | 173.25 MHz | 251.95 MHz | 212.72 MHz | 215.33 MHz | 222.47 MHz | 180.54 MHz | 5,849 | 5,811 | 15 |
+
+against, on `3c2b16c`:
+
+| Seed | sys_clk | rx_clk | core_clk | sclk_l | sclk_r | bx_clk | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 164.53 MHz (FAIL) | 235.07 MHz | 250.75 MHz | 238.83 MHz | 224.97 MHz | 192.86 MHz | 7,285 | 6,260 | 3 |
+| 2 | 171.85 MHz | 225.99 MHz | 242.31 MHz | 269.47 MHz | 235.68 MHz | 208.33 MHz | 7,285 | 6,260 | 3 |
+| 3 | 157.98 MHz (FAIL) | 256.41 MHz | 224.47 MHz | 245.10 MHz | 199.60 MHz | 233.37 MHz | 7,285 | 6,260 | 3 |
+
+Synthesis gives 4,309 LUT4, 558 CCU2C and 15 `TRELLIS_DPR16X4` (4,907, 931 and 3 before), with 6
+block RAMs as before. Every clock passes on every seed. The margin of seed 2 fell from 171.85 to
+166.14 MHz, on a path inside the transmitter that no change touched:
+
+```
+Info:   clk-to-q  0.40  0.40 Source network.readout.take_LUT4_D_Z_TRELLIS_FF_DI_Q_..._TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  6.02 Source network.transmitter.next_kind_LUT4_Z_1_A_TRELLIS_FF_Q.DI
+Info: 2.03 ns logic, 3.98 ns routing
+```
+
+Before, seed 1 failed on the same transmitter path and seed 3 on the transport's frame count into
+`well_formed`, whose compare with 64 is now written as logic.
+
+The core register decoder `core_registers` is not part of `sys_top`. Its trigger conditions are
+now read back from a 16 x 23 LUT RAM copy written with the settings, in place of a 16-word read mux
+over them. Placed and routed alone at 120 MHz on seed 1 (`nextpnr-ecp5 --out-of-context`), it
+went from 1,024 to 729 logic cells, with 6 `TRELLIS_RAMW`, and from 252.40 to 272.11 MHz, on
+`4812faf`.
+
+The register bus, the register map and the ports are unchanged. The register file now answers
+the network registers (`0x0050` to `0x0056`) three cycles after the request, as every register of
+the file does, where `sys_net` answered in two. An event count shows the event five cycles after
+it, or a few more when other counts wait, and a read returns a value that the count held.
+
+`make lint-sys unit-sys unit-readout unit-evb unit-flash sim-short` passed on `4812faf` (48
+scenarios, with `short_loss_readout` the known miss it was before). Five faults planted by hand
+each failed their testbench: the counter read without address bit 4 (`tb_sys_top`, 6 failures),
+the forwarding removed and the readout discard count not taken first (`tb_event_counters`, 3
+failures each), the RAM without forwarding read one word off (`tb_event_counters`), and bit 31 of
+the trigger copy kept on the HT words instead of the conditions (`tb_core_top`).
+
+A byte-per-step gray conversion of the accept count saved 22 LUT4 more, but on seeds 1 and 2 sys
+fell to 162.28 and 163.08 MHz on the transmitter's and the transport's paths, so it was dropped.
+The whole image was not placed again, and hold time is not reported by these runs. A source that
+repeats before its pending count is taken loses that event. The sources of this design cannot do
+so, and `tb_event_counters` drives them only within that rule.
