@@ -307,13 +307,22 @@ over them. Placed and routed alone at 120 MHz on seed 1 (`nextpnr-ecp5 --out-of-
 went from 1,024 to 729 logic cells, with 6 `TRELLIS_RAMW`, and from 252.40 to 272.11 MHz, on
 `4812faf`.
 
+The whole image was synthesized and packed (`nextpnr-ecp5 --pack-only`) on `3c2b16c` and on
+`6bfccfa`, which carries all of the above. It went from 79,322 to 77,656 of the 83,640 logic cells
+(94.8 % to 92.8 %), and synthesis from 50,796 LUT4 and 9,058 CCU2C to 49,948 and 8,679.
+`scripts/unit_utilization.py` gives the Ethernet readout and registers 8,227 and then 7,338 cells,
+and the merge 7,307 and then 6,614. The merge's own logic did not change, and the drop there is
+the core register decoder, whose cells the script partly assigns to the merge by their
+neighbours, so only the total is exact.
+
 The register bus, the register map and the ports are unchanged. The register file now answers
 the network registers (`0x0050` to `0x0056`) three cycles after the request, as every register of
 the file does, where `sys_net` answered in two. An event count shows the event five cycles after
 it, or a few more when other counts wait, and a read returns a value that the count held.
 
 `make lint-sys unit-sys unit-readout unit-evb unit-flash sim-short` passed on `4812faf` (48
-scenarios, with `short_loss_readout` the known miss it was before). Five faults planted by hand
+scenarios, with `short_loss_readout` the known miss it was before), and `make test JOBS=4` passed
+all 39 steps on `6bfccfa`. Five faults planted by hand
 each failed their testbench: the counter read without address bit 4 (`tb_sys_top`, 6 failures),
 the forwarding removed and the readout discard count not taken first (`tb_event_counters`, 3
 failures each), the RAM without forwarding read one word off (`tb_event_counters`), and bit 31 of
@@ -321,6 +330,6 @@ the trigger copy kept on the HT words instead of the conditions (`tb_core_top`).
 
 A byte-per-step gray conversion of the accept count saved 22 LUT4 more, but on seeds 1 and 2 sys
 fell to 162.28 and 163.08 MHz on the transmitter's and the transport's paths, so it was dropped.
-The whole image was not placed again, and hold time is not reported by these runs. A source that
+The whole image was packed but not placed again, and hold time is not reported by these runs. A source that
 repeats before its pending count is taken loses that event. The sources of this design cannot do
 so, and `tb_event_counters` drives them only within that rule.
