@@ -10,14 +10,8 @@ module sys_net (
 
   input  logic [47:0] mac_address,
   input  logic        transport_idle,
-
-  input  logic        req,
-  input  logic        we,
-  input  logic [15:0] addr,
-  input  logic [31:0] wdata,
-  output logic        ack,
-  output logic [31:0] rdata,
-  output logic        err,
+  input  logic [31:0] ip_written,
+  output logic [5:0]  events,
 
   output logic        payload_valid,
   output logic [7:0]  payload_data,
@@ -61,7 +55,7 @@ module sys_net (
 
   import regmap_pkg::*;
 
-  logic [31:0] ip_address, ip_written;
+  logic [31:0] ip_address;
   logic        reply_loading;
 
   // Receive
@@ -175,48 +169,15 @@ module sys_net (
     .tx_en(tx_en)
   );
 
-  // Address and counters
-  logic [5:0]       events;
-  logic [5:0][31:0] counter;
-  logic             request, write;
-  logic [2:0]       index;
-  logic             known;
-
+  // Count in the register file
   assign events = {readout_discarded, readout_sent, port_dropped, udp_dropped, ip_dropped, arp_sent};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // Put a written address in force once the reply to its request is prepared, so that the reply
+  // still leaves from the address that the request was sent to
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       ip_address <= RESET_SYS_IP_ADDRESS;
-      ip_written <= RESET_SYS_IP_ADDRESS;
-      counter    <= '0;
-      request    <= 1'b0;
-      write      <= 1'b0;
-      index      <= '0;
-      known      <= 1'b0;
-      ack        <= 1'b0;
-      rdata      <= '0;
-      err        <= 1'b0;
-    end else begin
-      for (int i = 0; i < 6; i++) begin
-        if (events[i]) counter[i] <= counter[i] + 1'b1;
-      end
-
-      // Answer two cycles after the request, and refuse writes to the counters
-      request <= req;
-      write   <= we;
-      index   <= addr[2:0];
-      known   <= addr >= ADDR_SYS_IP_ADDRESS && addr <= ADDR_SYS_READOUT_DISCARDED;
-      if (req && we && addr == ADDR_SYS_IP_ADDRESS) ip_written <= wdata;
-
-      // Put a written address in force once the reply to its request is prepared, so that the reply
-      // still leaves from the address that the request was sent to
-      if (transport_idle || reply_loading) ip_address <= ip_written;
-
-      ack   <= request;
-      err   <= request && (!known || (write && index != 3'd0));
-      rdata <= !request || !known || write ? '0 :
-               index == 3'd0 ? ip_written : counter[3'(index - 3'd1)];
-    end
-  end
+    else if (transport_idle || reply_loading)
+      ip_address <= ip_written;
 
 endmodule

@@ -7,6 +7,7 @@ module sys_regfile #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        por,
 
   input  logic        req,
   input  logic        we,
@@ -17,6 +18,7 @@ module sys_regfile #(
   output logic        err,
 
   output logic [47:0] mac_address,
+  output logic [31:0] ip_address,
   output logic [5:0]  reset_pulse,
   output logic [15:0] bunch_low,
   output logic [15:0] bunch_high,
@@ -35,24 +37,43 @@ module sys_regfile #(
   input  logic [15:0] rx_count,
   input  logic [31:0] accept_count,
   input  logic [7:0]  transport_events,
-  input  logic [1:0][15:0] lock_losses,
-  input  logic [5:0][15:0] reset_counts
+  input  logic [5:0]  network_events,
+  input  logic [1:0]  lock_loss_events,
+  input  logic [5:0]  reset_events
 );
 
   import regmap_pkg::*;
+
+  // Every address of the page that answers, read-only or not
+  function automatic logic readable(input logic [6:0] offset);
+    case ({9'd0, offset})
+      ADDR_SYS_ID, ADDR_SYS_SCRATCH, ADDR_SYS_SESSION, ADDR_SYS_SEQUENCE, ADDR_SYS_MAC_HIGH, ADDR_SYS_MAC_LOW,
+      ADDR_SYS_RESET, ADDR_SYS_RESET_STATUS, ADDR_SYS_CLOCK_STATUS, ADDR_SYS_CLOCK_CLEAR, ADDR_SYS_LOSS_COUNT,
+      ADDR_SYS_BUNCH_FREQ, ADDR_SYS_CORE_FREQ, ADDR_SYS_RX_FREQ, ADDR_SYS_BUNCH_LOW, ADDR_SYS_BUNCH_HIGH,
+      ADDR_SYS_SETTLE, ADDR_SYS_ACCEPT_COUNT, ADDR_SYS_RX_FRAMES, ADDR_SYS_RX_BAD, ADDR_SYS_RX_DROPPED,
+      ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES,
+      ADDR_SYS_IP_ADDRESS, ADDR_SYS_ARP_REPLIES, ADDR_SYS_IP_DROPPED, ADDR_SYS_UDP_DROPPED,
+      ADDR_SYS_PORT_DROPPED, ADDR_SYS_READOUT_SENT, ADDR_SYS_READOUT_DISCARDED,
+      ADDR_SYS_LOCK_LOSSES_LEFT, ADDR_SYS_LOCK_LOSSES_RIGHT, ADDR_SYS_RESETS_BX, ADDR_SYS_RESETS_CORE,
+      ADDR_SYS_RESETS_SCLK_L, ADDR_SYS_RESETS_SCLK_R, ADDR_SYS_RESETS_RX, ADDR_SYS_RESETS_SYS:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
 
   logic        request;
   logic        write;
   logic [15:0] address;
   logic [31:0] write_data;
   logic        low_page;
-  logic [7:0]  write_select;
+  logic [8:0]  write_select;
+  logic [6:0]  group_select;
   logic [31:0] scratch;
   logic        bunch_loss_sticky, lock_loss_sticky;
   logic [15:0] loss_count;
-  logic [7:0][31:0] event_count;
 
-  // Register the request with a one-hot write select
+  // Register the request with one-hot write and read selects
   // The full 16-bit decode in front of the read mux and the write enables did not meet 166 MHz.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -62,13 +83,15 @@ module sys_regfile #(
       write_data   <= '0;
       low_page     <= 1'b0;
       write_select <= '0;
+      group_select <= '0;
     end else begin
       request      <= req;
       write        <= we;
       address      <= {9'd0, addr[6:0]};
       write_data   <= wdata;
       low_page     <= addr[15:7] == 9'd0;
-      write_select <= {8{req && we}} & {addr == ADDR_SYS_SETTLE, addr == ADDR_SYS_BUNCH_HIGH,
+      group_select <= {7{req && !we && addr[15:7] == 9'd0 && readable(addr[6:0])}} & (7'd1 << addr[6:4]);
+      write_select <= {9{req && we}} & {addr == ADDR_SYS_IP_ADDRESS, addr == ADDR_SYS_SETTLE, addr == ADDR_SYS_BUNCH_HIGH,
                                         addr == ADDR_SYS_BUNCH_LOW, addr == ADDR_SYS_CLOCK_CLEAR,
                                         addr == ADDR_SYS_RESET, addr == ADDR_SYS_MAC_LOW,
                                         addr == ADDR_SYS_MAC_HIGH, addr == ADDR_SYS_SCRATCH};
@@ -80,6 +103,7 @@ module sys_regfile #(
     if (rst) begin
       scratch           <= '0;
       mac_address       <= {RESET_SYS_MAC_HIGH[15:0], RESET_SYS_MAC_LOW};
+      ip_address        <= RESET_SYS_IP_ADDRESS;
       reset_pulse       <= '0;
       bunch_low         <= BUNCH_LOW_DEFAULT;
       bunch_high        <= BUNCH_HIGH_DEFAULT;
@@ -87,7 +111,6 @@ module sys_regfile #(
       bunch_loss_sticky <= 1'b0;
       lock_loss_sticky  <= 1'b0;
       loss_count        <= '0;
-      event_count       <= '0;
     end else begin
       reset_pulse <= '0;
 
@@ -101,6 +124,7 @@ module sys_regfile #(
       if (write_select[5]) bunch_low <= write_data[15:0];
       if (write_select[6]) bunch_high <= write_data[15:0];
       if (write_select[7]) settle_cycles <= write_data[19:0];
+      if (write_select[8]) ip_address <= write_data;
 
       // Count events after the writes, so that a flag set in the cycle of its clear stays set
       if (bunch_loss) begin
@@ -108,13 +132,43 @@ module sys_regfile #(
         loss_count        <= loss_count + 1'b1;
       end
       if (lock_loss) lock_loss_sticky <= 1'b1;
-      for (int i = 0; i < 8; i++) begin
-        if (transport_events[i]) event_count[i] <= event_count[i] + 1'b1;
-      end
     end
   end
 
+  // Count the frame, transport and network events at 0x0040 to 0x0047 and 0x0051 to 0x0056
+  // The register read has the counters' RAM in the cycle after the request.
+  logic [31:0] counter_value;
+
+  sys_event_counters #(
+    .FIRST(9 + 5)
+  ) counters (
+    .clk(clk),
+    .rst(rst),
+    .events({1'b0, network_events, 1'b0, transport_events}),
+    .read_hold(request),
+    .read_index({address[4], address[2:0]}),
+    .read_value(counter_value)
+  );
+
+  // Count the lock losses and domain resets at 0x0060 to 0x0067 from the power-on reset, so
+  // that they keep their counts through a reset of sys
+  // No source repeats within 15 cycles, so the forwarding is left out.
+  logic [15:0] domain_value;
+
+  sys_event_counters #(
+    .WIDTH(16),
+    .FORWARD(1'b0)
+  ) domain_counters (
+    .clk(clk),
+    .rst(por),
+    .events({8'd0, reset_events, lock_loss_events}),
+    .read_hold(request),
+    .read_index({1'b0, address[2:0]}),
+    .read_value(domain_value)
+  );
+
   // Read in two steps, first within each group of eight addresses, then between the groups
+  // Only the group read holds a value in the second step, so the groups are merged with an OR.
   logic [6:0][7:0][31:0] table_value;
   logic [6:0][31:0]      group_value;
   logic                  known, writable;
@@ -138,54 +192,47 @@ module sys_regfile #(
     table_value[2][ADDR_SYS_BUNCH_HIGH[2:0]]   = {16'd0, bunch_high};
     table_value[2][ADDR_SYS_SETTLE[2:0]]       = {12'd0, settle_cycles};
     table_value[3][ADDR_SYS_ACCEPT_COUNT[2:0]] = accept_count;
-    table_value[4]                             = event_count;
-    table_value[6][ADDR_SYS_LOCK_LOSSES_LEFT[2:0]]  = {16'd0, lock_losses[0]};
-    table_value[6][ADDR_SYS_LOCK_LOSSES_RIGHT[2:0]] = {16'd0, lock_losses[1]};
-    for (int d = 0; d < 6; d++) table_value[6][ADDR_SYS_RESETS_BX[2:0] + 3'(d)] = {16'd0, reset_counts[d]};
-    group_value[0] = table_value[0][address[2:0]];
-    group_value[1] = table_value[1][address[2:0]];
-    group_value[2] = table_value[2][address[2:0]];
-    group_value[3] = table_value[3][address[2:0]];
-    group_value[4] = table_value[4][address[2:0]];
-    group_value[5] = table_value[5][address[2:0]];
-    group_value[6] = table_value[6][address[2:0]];
+    table_value[4]                             = {8{counter_value}};
+    table_value[5]                             = {8{counter_value}};
+    table_value[5][ADDR_SYS_IP_ADDRESS[2:0]]   = ip_address;
+    table_value[6]                             = {8{16'd0, domain_value}};
+    group_value[0] = table_value[0][address[2:0]] & {32{group_select[0]}};
+    group_value[1] = table_value[1][address[2:0]] & {32{group_select[1]}};
+    group_value[2] = table_value[2][address[2:0]] & {32{group_select[2]}};
+    group_value[3] = table_value[3][address[2:0]] & {32{group_select[3]}};
+    group_value[4] = table_value[4][address[2:0]] & {32{group_select[4]}};
+    group_value[5] = table_value[5][address[2:0]] & {32{group_select[5]}};
+    group_value[6] = table_value[6][address[2:0]] & {32{group_select[6]}};
   end
 
-  always_comb begin
-    known    = 1'b1;
-    writable = 1'b0;
-    case (address)
-      ADDR_SYS_SCRATCH, ADDR_SYS_MAC_HIGH, ADDR_SYS_MAC_LOW, ADDR_SYS_RESET, ADDR_SYS_CLOCK_CLEAR,
-      ADDR_SYS_BUNCH_LOW, ADDR_SYS_BUNCH_HIGH, ADDR_SYS_SETTLE:
-        writable = 1'b1;
-      ADDR_SYS_ID, ADDR_SYS_SESSION, ADDR_SYS_SEQUENCE, ADDR_SYS_RESET_STATUS, ADDR_SYS_CLOCK_STATUS,
-      ADDR_SYS_LOSS_COUNT, ADDR_SYS_BUNCH_FREQ, ADDR_SYS_CORE_FREQ, ADDR_SYS_RX_FREQ,
-      ADDR_SYS_ACCEPT_COUNT, ADDR_SYS_RX_FRAMES, ADDR_SYS_RX_BAD, ADDR_SYS_RX_DROPPED,
-      ADDR_SYS_EXECUTED, ADDR_SYS_REPLAYED, ADDR_SYS_STALE, ADDR_SYS_MALFORMED, ADDR_SYS_TX_FRAMES,
-      ADDR_SYS_LOCK_LOSSES_LEFT, ADDR_SYS_LOCK_LOSSES_RIGHT, ADDR_SYS_RESETS_BX, ADDR_SYS_RESETS_CORE,
-      ADDR_SYS_RESETS_SCLK_L, ADDR_SYS_RESETS_SCLK_R, ADDR_SYS_RESETS_RX, ADDR_SYS_RESETS_SYS: ;
-      default: known = 1'b0;
-    endcase
-  end
+  assign known    = readable(address[6:0]);
+  assign writable = address == ADDR_SYS_SCRATCH || address == ADDR_SYS_MAC_HIGH || address == ADDR_SYS_MAC_LOW ||
+                    address == ADDR_SYS_RESET || address == ADDR_SYS_CLOCK_CLEAR || address == ADDR_SYS_BUNCH_LOW ||
+                    address == ADDR_SYS_BUNCH_HIGH || address == ADDR_SYS_SETTLE || address == ADDR_SYS_IP_ADDRESS;
 
   logic [6:0][31:0] group_held;
-  logic [2:0]       group;
-  logic             held_request, held_write, held_error;
+  logic             held_request, held_error;
+
+  always_ff @(posedge clk) begin
+    group_held <= group_value;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_held   <= '0;
-      group        <= '0;
       held_request <= 1'b0;
-      held_write   <= 1'b0;
       held_error   <= 1'b0;
     end else begin
-      group_held   <= group_value;
-      group        <= address[6:4];
       held_request <= request;
-      held_write   <= write;
       held_error   <= !low_page || !known || (write && !writable);
     end
+  end
+
+  // Merge the groups
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    for (int g = 0; g < 7; g++) read_value |= group_held[g];
   end
 
   // Answer every request three cycles after it
@@ -197,7 +244,7 @@ module sys_regfile #(
       err   <= 1'b0;
     end else begin
       ack   <= held_request;
-      rdata <= (held_request && !held_write && !held_error && group != 3'd7) ? group_held[group] : '0;
+      rdata <= read_value;
       err   <= held_request && held_error;
     end
   end

@@ -158,8 +158,8 @@ module sys_top #(
   logic [1:0]  sequencer_state;
   logic [1:0]  locked;
   logic        bunch_loss, lock_loss;
-  logic [1:0][15:0] lock_losses;
-  logic [5:0][15:0] reset_counts;
+  logic [1:0]  lock_loss_events;
+  logic [5:0]  reset_events;
 
   sys_clock_monitor #(
     .WINDOW_LOG2(MONITOR_WINDOW_LOG2)
@@ -198,8 +198,8 @@ module sys_top #(
     .locked(locked),
     .bunch_loss(bunch_loss),
     .lock_loss(lock_loss),
-    .lock_losses(lock_losses),
-    .reset_counts(reset_counts)
+    .lock_loss_events(lock_loss_events),
+    .reset_events(reset_events)
   );
 
   // Synchronize the domain resets
@@ -280,18 +280,17 @@ module sys_top #(
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
   logic [47:0] mac_address;
+  logic [31:0] ip_address;
+  logic [5:0]  network_events;
   logic [15:0] session;
   logic [31:0] sequence_expected;
   logic [6:2]  transport_events;
   logic        transport_idle;
   logic [7:0]  frame_events;
 
-  logic        request_net;
   logic        request_we;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
-  logic        net_ack, net_err;
-  logic [31:0] net_rdata;
   logic        payload_valid, datagram_end, datagram_good;
   logic [7:0]  payload_data;
   logic [47:0] source_mac;
@@ -318,13 +317,8 @@ module sys_top #(
     .fifo_read(fifo_read),
     .mac_address(mac_address),
     .transport_idle(transport_idle),
-    .req(request_net),
-    .we(request_we),
-    .addr(request_addr),
-    .wdata(request_wdata),
-    .ack(net_ack),
-    .rdata(net_rdata),
-    .err(net_err),
+    .ip_written(ip_address),
+    .events(network_events),
     .payload_valid(payload_valid),
     .payload_data(payload_data),
     .datagram_end(datagram_end),
@@ -412,15 +406,13 @@ module sys_top #(
       request_bx     <= 1'b0;
       request_sclk_l <= 1'b0;
       request_sclk_r <= 1'b0;
-      request_net    <= 1'b0;
       request_ext    <= 1'b0;
       request_none   <= 1'b0;
       request_we     <= 1'b0;
       request_addr   <= '0;
       request_wdata  <= '0;
     end else begin
-      request_local  <= bus_req && bus_addr[15:12] == 4'h0 && bus_addr[11:4] != 8'h05;
-      request_net    <= bus_req && bus_addr[15:4] == 12'h005;
+      request_local  <= bus_req && bus_addr[15:12] == 4'h0;
       request_ext    <= bus_req && bus_addr[15];
       request_core   <= bus_req && (bus_addr[15:12] == 4'h1 || bus_addr[15:12] == 4'h2 ||
                                     bus_addr[15:8] == 8'h50);
@@ -463,11 +455,9 @@ module sys_top #(
       ext_wait    <= '0;
       ext_ack     <= 1'b0;
       ext_err     <= 1'b0;
-      ext_rdata   <= '0;
     end else begin
       ext_ack   <= 1'b0;
       ext_err   <= 1'b0;
-      ext_rdata <= '0;
       if (request_ext) begin
         ext_pending <= 1'b1;
         ext_wait    <= '0;
@@ -477,34 +467,28 @@ module sys_top #(
           ext_pending <= 1'b0;
           ext_ack     <= 1'b1;
           ext_err     <= !ext_reg_ack || ext_reg_err;
-          ext_rdata   <= ext_reg_ack ? ext_reg_rdata : '0;
         end
       end
     end
   end
 
-  // Return the one answer, registered to keep the wide mux off the transport's paths
+  // Zero the read data outside its acknowledge, with no reset, as the bridges do
+  always_ff @(posedge sys_clk) begin
+    ext_rdata <= !request_ext && ext_pending && ext_reg_ack ? ext_reg_rdata : '0;
+  end
+
+  // Return the one answer, registered to keep the wide gate off the transport's paths
+  // Every answerer holds its data and error at zero outside its acknowledge, and only one
+  // request is open at a time, so the answers are merged with an OR.
   always_ff @(posedge sys_clk or posedge local_rst) begin
     if (local_rst) begin
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
       bus_err   <= 1'b0;
     end else begin
-      bus_ack   <= local_ack || net_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || ext_ack || none_ack;
-      bus_rdata <= local_ack  ? local_rdata  :
-                   net_ack    ? net_rdata    :
-                   ext_ack    ? ext_rdata    :
-                   core_ack   ? core_rdata   :
-                   bx_ack     ? bx_rdata     :
-                   sclk_l_ack ? sclk_l_rdata :
-                   sclk_r_ack ? sclk_r_rdata : '0;
-      bus_err   <= local_ack  ? local_err  :
-                   net_ack    ? net_err    :
-                   ext_ack    ? ext_err    :
-                   core_ack   ? core_err   :
-                   bx_ack     ? bx_err     :
-                   sclk_l_ack ? sclk_l_err :
-                   sclk_r_ack ? sclk_r_err : none_ack;
+      bus_ack   <= local_ack || core_ack || bx_ack || sclk_l_ack || sclk_r_ack || ext_ack || none_ack;
+      bus_rdata <= local_rdata | ext_rdata | core_rdata | bx_rdata | sclk_l_rdata | sclk_r_rdata;
+      bus_err   <= local_err || ext_err || core_err || bx_err || sclk_l_err || sclk_r_err || none_ack;
     end
   end
 
@@ -557,6 +541,7 @@ module sys_top #(
   ) registers (
     .clk(sys_clk),
     .rst(sys_branch_rst[4]),
+    .por(por),
     .req(request_local),
     .we(request_we),
     .addr(request_addr),
@@ -565,6 +550,7 @@ module sys_top #(
     .rdata(local_rdata),
     .err(local_err),
     .mac_address(mac_address),
+    .ip_address(ip_address),
     .reset_pulse(reset_pulse),
     .bunch_low(bunch_low),
     .bunch_high(bunch_high),
@@ -582,8 +568,9 @@ module sys_top #(
     .rx_count(rx_count),
     .accept_count(accept_count),
     .transport_events(frame_events),
-    .lock_losses(lock_losses),
-    .reset_counts(reset_counts)
+    .network_events(network_events),
+    .lock_loss_events(lock_loss_events),
+    .reset_events(reset_events)
   );
 
   // Bridges to the other domains
