@@ -245,7 +245,7 @@ module tb_sys_top;
     cycle++;
     if (dut.transport.reply_request && !reply_requested) reply_ready = cycle;
     reply_requested = dut.transport.reply_request;
-    if (dut.network.req && dut.network.we && dut.network.addr == 16'h0050) begin
+    if (dut.registers.req && dut.registers.we && dut.registers.addr == 16'h0050) begin
       owned_at_write  = dut.network.readout.owned;
       address_written = 1'b1;
     end
