@@ -10,7 +10,7 @@ module deskew
   input  logic [LANES-1:0]       lane_up,
   input  logic [LANES-1:0]       fifo_valid,
   input  logic [LANES-1:0]       fifo_more,
-  input  logic [LANES*30-1:0]    fifo_data,
+  input  logic [LANES*LANE_ENTRY_W-1:0] fifo_data,
   output logic [LANES-1:0]       fifo_read,
 
   output logic                   slot_valid,
@@ -29,8 +29,6 @@ module deskew
   output logic [31:0]            reg_rdata,
   output logic                   reg_err
 );
-
-  localparam int ENTRY_W = 30;
 
   // Latencies are in sixteenths of a bit, modulo one orbit
   localparam int ORBIT_SIXTEENTHS = ORBIT_CROSSINGS * 12 * 16;
@@ -63,20 +61,23 @@ module deskew
 
   assign present = fifo_valid & ~fifo_read;
 
-  // Split the heads of the lane FIFOs into fields
+  // Split the heads of the lane FIFOs into fields. The done flag and the
+  // age are in the header entry, the tap in slot 1 and the CRC flag in slot 67.
+  localparam int ENTRY_W = LANE_ENTRY_W;
+
   logic [LANES-1:0] head_start, head_done, head_crc;
   logic [11:0]      head_word [LANES];
   logic [15:0]      head_time [LANES];
-  logic [3:0]       head_slip [LANES];
+  logic [1:0]       head_age [LANES];
   logic [6:0]       head_tap [LANES];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      head_start[i] = present[i] && fifo_data[i*ENTRY_W + 29];
-      head_done[i]  = fifo_data[i*ENTRY_W + 28];
-      head_crc[i]   = fifo_data[i*ENTRY_W + 27];
-      head_slip[i]  = fifo_data[i*ENTRY_W + 23 +: 4];
-      head_tap[i]   = fifo_data[i*ENTRY_W + 16 +: 7];
+      head_start[i] = present[i] && fifo_data[i*ENTRY_W + 19];
+      head_done[i]  = fifo_data[i*ENTRY_W + 18];
+      head_crc[i]   = fifo_data[i*ENTRY_W + 18];
+      head_age[i]   = fifo_data[i*ENTRY_W + 16 +: 2];
+      head_tap[i]   = fifo_data[i*ENTRY_W + 12 +: 7];
       head_time[i]  = fifo_data[i*ENTRY_W +: 16];
       head_word[i]  = fifo_data[i*ENTRY_W +: 12];
     end
@@ -335,14 +336,16 @@ module deskew
         if (at_header) begin
           for (int i = 0; i < LANES; i++) begin
             header_time[i] <= head_time[i];
-            header_age[i]  <= head_slip[i][1:0];
-            header_tap[i]  <= head_tap[i];
+            header_age[i]  <= head_age[i];
           end
           done_flag <= head_done & delivered;
         end
 
         if (at_bunch) begin
-          for (int i = 0; i < LANES; i++) bunch_word[i] <= head_word[i];
+          for (int i = 0; i < LANES; i++) begin
+            bunch_word[i] <= head_word[i];
+            header_tap[i] <= head_tap[i];
+          end
           in_bunch <= delivered;
         end
 

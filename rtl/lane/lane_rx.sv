@@ -30,7 +30,7 @@ module lane_rx
   output logic        missed_flag,
 
   output logic        fifo_write,
-  output logic [29:0] fifo_data,
+  output logic [LANE_ENTRY_W-1:0] fifo_data,
 
   output logic        up,
   output logic [3:0]  slip
@@ -302,9 +302,10 @@ module lane_rx
     end
   end
 
-  // Register the entry. The header entry carries what the deskew needs for
-  // the arrival time: the bit time of the extraction, the slip and the tap.
-  logic        write_pending, pending_header;
+  // Register the entry. The header entry carries the bit time of the
+  // extraction and the age of the header for the arrival time, and the
+  // first data word carries the tap, so that the entry needs 20 bits.
+  logic        write_pending, pending_header, pending_first, first_data;
   logic [11:0] pending_word;
   logic        pending_crc_bad, pending_done;
   logic [15:0] pending_time;
@@ -319,8 +320,15 @@ module lane_rx
     end
   end
 
+  // Mark the word after the header until the tracker steps past it
+  always_ff @(posedge clk) begin
+    if (found)          first_data <= 1'b1;
+    else if (slot_step) first_data <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     pending_header  <= found;
+    pending_first   <= first_data;
     pending_word    <= word;
     pending_crc_bad <= crc_bad;
     pending_done    <= transfer_done;
@@ -328,12 +336,13 @@ module lane_rx
   end
 
   always_ff @(posedge clk) begin
-    fifo_data[29]    <= pending_header;
-    fifo_data[28]    <= pending_header && pending_done;
-    fifo_data[27]    <= !pending_header && pending_crc_bad;
-    fifo_data[26:23] <= pending_header ? track_slip : 4'd0;
-    fifo_data[22:16] <= pending_header ? tap : 7'd0;
-    fifo_data[15:12] <= pending_header ? pending_time[15:12] : 4'd0;
+    fifo_data[19]    <= pending_header;
+    fifo_data[18]    <= pending_header ? pending_done :
+                        pending_first  ? tap[6]       : pending_crc_bad;
+    fifo_data[17:16] <= pending_header ? track_slip[1:0] :
+                        pending_first  ? tap[5:4]        : 2'd0;
+    fifo_data[15:12] <= pending_header ? pending_time[15:12] :
+                        pending_first  ? tap[3:0]            : 4'd0;
     fifo_data[11:0]  <= pending_header ? pending_time[11:0] : pending_word;
   end
 

@@ -1,6 +1,8 @@
 // Sixteen lane receivers of one side
 
-module lane_side #(
+module lane_side
+  import jet_pkg::*;
+#(
   parameter int SIDE = 0
 ) (
   input  logic              sclk,
@@ -26,7 +28,7 @@ module lane_side #(
   input  logic [15:0]       fifo_read,
   output logic [15:0]       fifo_valid,
   output logic [15:0]       fifo_more,
-  output logic [16*30-1:0]  fifo_data,
+  output logic [16*LANE_ENTRY_W-1:0] fifo_data,
   output logic [15:0]       lane_up
 );
 
@@ -121,7 +123,7 @@ module lane_side #(
 
   for (genvar i = 0; i < 16; i++) begin : lane
     logic        write;
-    logic [29:0] write_data;
+    logic [LANE_ENTRY_W-1:0] write_data;
 
     lane_rx receiver (
       .clk(sclk),
@@ -153,7 +155,7 @@ module lane_side #(
     );
 
     lane_fifo #(
-      .WIDTH(30)
+      .WIDTH(LANE_ENTRY_W)
     ) fifo (
       .write_clk(sclk),
       .write_rst(branch_rst[i / 4]),
@@ -165,7 +167,7 @@ module lane_side #(
       .read(fifo_read[i]),
       .valid(fifo_valid[i]),
       .more(fifo_more[i]),
-      .read_data(fifo_data[i*30 +: 30])
+      .read_data(fifo_data[i*LANE_ENTRY_W +: LANE_ENTRY_W])
     );
 
     sys_sync_bit up_sync (

@@ -23,6 +23,7 @@ package jet_pkg;
   localparam int SLOT_TOWER0  = 2;
   localparam int SLOT_MULT    = 66;
   localparam int SLOT_CRC     = 67;
+  localparam int LANE_ENTRY_W = 20;
 
   // caps and rounds
   localparam int COLUMN_SEED_CAP = 4;

@@ -184,7 +184,7 @@ module jet_top
   );
 
   // Lane receivers, one side per edge clock
-  localparam int FIFO_W = 30;
+  localparam int FIFO_W = LANE_ENTRY_W;
 
   logic [LANES-1:0]        fifo_read, fifo_valid, fifo_more, lane_up;
   logic [LANES*FIFO_W-1:0] fifo_data;

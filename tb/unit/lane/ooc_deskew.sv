@@ -8,7 +8,7 @@ module ooc_deskew
   input  logic                   sclk_l_rst,
   input  logic                   sclk_r_rst,
   input  logic [LANES-1:0]       write,
-  input  logic [LANES*30-1:0]    write_data,
+  input  logic [LANES*LANE_ENTRY_W-1:0] write_data,
   input  logic [LANES-1:0]       up,
   output logic [LANES-1:0]       overflow,
 
@@ -33,24 +33,24 @@ module ooc_deskew
 );
 
   logic [LANES-1:0]    fifo_read, fifo_valid, fifo_more, lane_up;
-  logic [LANES*30-1:0] fifo_data;
+  logic [LANES*LANE_ENTRY_W-1:0] fifo_data;
 
   // Lanes 0 to 15 on the left sclk, 16 to 31 on the right
   for (genvar i = 0; i < LANES; i++) begin : lane
     lane_fifo #(
-      .WIDTH(30)
+      .WIDTH(LANE_ENTRY_W)
     ) fifo (
       .write_clk(i < 16 ? sclk_l : sclk_r),
       .write_rst(i < 16 ? sclk_l_rst : sclk_r_rst),
       .write(write[i]),
-      .write_data(write_data[i*30 +: 30]),
+      .write_data(write_data[i*LANE_ENTRY_W +: LANE_ENTRY_W]),
       .overflow(overflow[i]),
       .read_clk(core_clk),
       .read_rst(core_rst),
       .read(fifo_read[i]),
       .valid(fifo_valid[i]),
       .more(fifo_more[i]),
-      .read_data(fifo_data[i*30 +: 30])
+      .read_data(fifo_data[i*LANE_ENTRY_W +: LANE_ENTRY_W])
     );
 
     sys_sync_bit up_sync (

@@ -90,7 +90,7 @@ module tb_lane;
   wire             strobe, strobe_quarter;
   wire             done_l, done_r;
   wire [31:0]      lane_up, fifo_valid, fifo_more, fifo_read;
-  wire [32*30-1:0] fifo_data;
+  wire [32*LANE_ENTRY_W-1:0] fifo_data;
 
   bx_counter counter (
     .bx_clk(bx_clk), .bx_rst(bx_rst), .bx_quarter_clk(bx_quarter_clk),
@@ -109,7 +109,7 @@ module tb_lane;
     .reg_req(req_l), .reg_we(we_l), .reg_addr(addr_l), .reg_wdata(wdata_l),
     .reg_ack(ack_l), .reg_rdata(rdata_l), .reg_err(err_l),
     .core_clk(core_clk), .core_rst(core_rst), .fifo_read(fifo_read[15:0]),
-    .fifo_valid(fifo_valid[15:0]), .fifo_more(fifo_more[15:0]), .fifo_data(fifo_data[16*30-1:0]), .lane_up(lane_up[15:0])
+    .fifo_valid(fifo_valid[15:0]), .fifo_more(fifo_more[15:0]), .fifo_data(fifo_data[16*LANE_ENTRY_W-1:0]), .lane_up(lane_up[15:0])
   );
 
   lane_side #(.SIDE(1)) right (
@@ -118,7 +118,7 @@ module tb_lane;
     .reg_req(req_r), .reg_we(we_r), .reg_addr(addr_r), .reg_wdata(wdata_r),
     .reg_ack(ack_r), .reg_rdata(rdata_r), .reg_err(err_r),
     .core_clk(core_clk), .core_rst(core_rst), .fifo_read(fifo_read[31:16]),
-    .fifo_valid(fifo_valid[31:16]), .fifo_more(fifo_more[31:16]), .fifo_data(fifo_data[32*30-1:16*30]), .lane_up(lane_up[31:16])
+    .fifo_valid(fifo_valid[31:16]), .fifo_more(fifo_more[31:16]), .fifo_data(fifo_data[32*LANE_ENTRY_W-1:16*LANE_ENTRY_W]), .lane_up(lane_up[31:16])
   );
 
   wire                   slot_valid;
