@@ -32,12 +32,26 @@ module lane_fifo #(
     .rst(read_reset)
   );
 
-  function automatic logic [4:0] to_gray(input logic [4:0] value);
-    return value ^ (value >> 1);
+  // Count in gray code alone. The RAM address is the low four bits of the
+  // binary count with the low three taken from the gray code, which gives
+  // every one of 16 successive counts its own word.
+  function automatic logic [4:0] gray_step(input logic [4:0] gray);
+    logic odd, low_clear;
+    odd       = ^gray;
+    low_clear = odd && !gray[1] && !gray[0];
+    return {gray[4] ^ (low_clear && !gray[2] && (gray[3] || gray[4])),
+            gray[3] ^ (low_clear && gray[2]),
+            gray[2] ^ (odd && gray[1] && !gray[0]),
+            gray[1] ^ (odd && gray[0]),
+            gray[0] ^ !odd};
+  endfunction
+
+  function automatic logic [3:0] gray_address(input logic [4:0] gray);
+    return {gray[4] ^ gray[3], gray[2:0]};
   endfunction
 
   logic [WIDTH-1:0] memory [16];
-  logic [4:0] write_ptr, write_gray, read_ptr, read_gray;
+  logic [4:0] write_gray, read_gray;
   logic [4:0] read_gray_1, read_gray_2, write_gray_1, write_gray_2;
   logic       full;
 
@@ -45,11 +59,10 @@ module lane_fifo #(
   assign full = write_gray == {~read_gray_2[4:3], read_gray_2[2:0]};
 
   always_ff @(posedge write_clk)
-    if (write && !full) memory[write_ptr[3:0]] <= write_data;
+    if (write && !full) memory[gray_address(write_gray)] <= write_data;
 
   always_ff @(posedge write_clk or posedge write_reset) begin
     if (write_reset) begin
-      write_ptr   <= 5'd0;
       write_gray  <= 5'd0;
       read_gray_1 <= 5'd0;
       read_gray_2 <= 5'd0;
@@ -58,10 +71,7 @@ module lane_fifo #(
       read_gray_1 <= read_gray;
       read_gray_2 <= read_gray_1;
       if (write && full) overflow <= 1'b1;
-      if (write && !full) begin
-        write_ptr  <= write_ptr + 5'd1;
-        write_gray <= to_gray(write_ptr + 5'd1);
-      end
+      if (write && !full) write_gray <= gray_step(write_gray);
     end
   end
 
@@ -76,7 +86,6 @@ module lane_fifo #(
 
   always_ff @(posedge read_clk or posedge read_reset) begin
     if (read_reset) begin
-      read_ptr     <= 5'd0;
       read_gray    <= 5'd0;
       write_gray_1 <= 5'd0;
       write_gray_2 <= 5'd0;
@@ -85,8 +94,7 @@ module lane_fifo #(
       write_gray_1 <= write_gray;
       write_gray_2 <= write_gray_1;
       if (load) begin
-        read_ptr  <= read_ptr + 5'd1;
-        read_gray <= to_gray(read_ptr + 5'd1);
+        read_gray <= gray_step(read_gray);
         valid     <= 1'b1;
       end else if (read) begin
         valid <= 1'b0;
@@ -95,6 +103,6 @@ module lane_fifo #(
   end
 
   always_ff @(posedge read_clk)
-    if (load) read_data <= memory[read_ptr[3:0]];
+    if (load) read_data <= memory[gray_address(read_gray)];
 
 endmodule

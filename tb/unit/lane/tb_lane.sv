@@ -160,8 +160,8 @@ module tb_lane;
     return int'(value);
   endfunction
 
-  function automatic int fill_of(input logic [4:0] write_ptr, input logic [4:0] read_gray);
-    return (int'(write_ptr) - gray_to_binary(read_gray) + 32) % 32;
+  function automatic int fill_of(input logic [4:0] write_gray, input logic [4:0] read_gray);
+    return (gray_to_binary(write_gray) - gray_to_binary(read_gray) + 32) % 32;
   endfunction
 
   int  fill_worst = 0, fill_lane = 0;
@@ -179,8 +179,8 @@ module tb_lane;
   endtask
 
   for (genvar g = 0; g < 16; g++) begin : fill
-    always @(posedge sclk_l) note_fill(fill_of(left.lane[g].fifo.write_ptr, left.lane[g].fifo.read_gray_2), g);
-    always @(posedge sclk_r) note_fill(fill_of(right.lane[g].fifo.write_ptr, right.lane[g].fifo.read_gray_2), g + 16);
+    always @(posedge sclk_l) note_fill(fill_of(left.lane[g].fifo.write_gray, left.lane[g].fifo.read_gray_2), g);
+    always @(posedge sclk_r) note_fill(fill_of(right.lane[g].fifo.write_gray, right.lane[g].fifo.read_gray_2), g + 16);
   end
 
   // A slot is issued only when every lane of the frame holds it, unless a
