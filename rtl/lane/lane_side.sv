@@ -182,7 +182,12 @@ module lane_side
   logic        request_1, request_2, write_1, write_2;
   logic [15:0] address_1, address_2;
   logic [31:0] value_1, value_2;
-  logic [31:0] lane_word [4];
+  logic [2:0]  held_state;
+  logic [3:0]  held_slip;
+  logic [6:0]  held_tap, held_first, held_last;
+  logic        held_windowed;
+  logic [15:0] held_crc_errors, held_frames, held_losses, held_retrains, held_missed;
+  logic [31:0] lane_status [4], lane_monitor [4];
   logic [31:0] read_value;
   logic        known;
   logic [7:0]  offset;
@@ -190,12 +195,18 @@ module lane_side
 
   assign offset = address_2[7:0];
 
-  // Form the window width from the held word, one cycle after the RAM read
-  assign window_width = lane_word[2][25] ? 8'(lane_word[2][13:7] - lane_word[2][6:0]) + 8'd1 : 8'd0;
+  // Form the window width from the held record, one cycle after the RAM read
+  assign window_width = held_windowed ? 8'(held_last - held_first) + 8'd1 : 8'd0;
 
-  // Lane n has its four status words at 0x10 + 4n and its three monitor
-  // words at 0x50 + 4n, so the lane is the word address less 4, modulo 16
-  assign status_lane = 4'(address_1[7:2] - 6'd4);
+  assign lane_status[0]  = {1'b0, held_state, held_slip, 1'b0, held_last, 1'b0, held_first, 1'b0, held_tap};
+  assign lane_status[1]  = {16'd0, held_crc_errors};
+  assign lane_status[2]  = {16'd0, held_frames};
+  assign lane_status[3]  = {16'd0, held_losses};
+  assign lane_monitor[0] = {16'd0, held_retrains};
+  assign lane_monitor[1] = {16'd0, held_missed};
+  assign lane_monitor[2] = {12'd0, held_slip, 1'b0, held_tap, window_width};
+  assign lane_monitor[3] = 32'd0;
+
   assign status_read = request_1;
 
   always_comb begin
@@ -210,32 +221,35 @@ module lane_side
       8'h05: read_value = {16'd0, up};
       8'h06: read_value = {16'd0, overflow};
       default: begin
-        if (offset >= 8'h10 && offset < 8'h50)                          read_value = lane_word[offset[1:0]];
-        else if (offset >= 8'h50 && offset < 8'h90 && offset[1:0] == 2'd2)  read_value = {12'd0, lane_word[2][24:21],
-                                                                                        1'b0, lane_word[2][20:14], window_width};
-        else if (offset >= 8'h50 && offset < 8'h90 && offset[1:0] != 2'd3) read_value = lane_word[offset[1:0]];
+        if (offset >= 8'h10 && offset < 8'h50)                          read_value = lane_status[offset[1:0]];
+        else if (offset >= 8'h50 && offset < 8'h90 && offset[1:0] != 2'd3) read_value = lane_monitor[offset[1:0]];
         else                                                            known = 1'b0;
       end
     endcase
   end
 
+  // Lane n has its four status words at 0x10 + 4n and its three monitor
+  // words at 0x50 + 4n, so the lane is the word address less 4, modulo 16.
+  // Take it from the request, to keep the subtract off the trainer RAM read.
   always_ff @(posedge sclk or posedge control_rst) begin
     if (control_rst) begin
-      request_1 <= 1'b0;
-      request_2 <= 1'b0;
-      write_1   <= 1'b0;
-      write_2   <= 1'b0;
-      address_1 <= 16'd0;
-      address_2 <= 16'd0;
-      value_1   <= 32'd0;
-      value_2   <= 32'd0;
+      request_1   <= 1'b0;
+      request_2   <= 1'b0;
+      write_1     <= 1'b0;
+      write_2     <= 1'b0;
+      address_1   <= 16'd0;
+      address_2   <= 16'd0;
+      status_lane <= 4'd0;
+      value_1     <= 32'd0;
+      value_2     <= 32'd0;
     end else begin
       request_1 <= reg_req;
       request_2 <= request_1;
       if (reg_req) begin
-        write_1   <= reg_we;
-        address_1 <= reg_addr;
-        value_1   <= reg_wdata;
+        write_1     <= reg_we;
+        address_1   <= reg_addr;
+        value_1     <= reg_wdata;
+        status_lane <= 4'(reg_addr[7:2] - 6'd4);
       end
       if (request_1) begin
         write_2      <= write_1;
@@ -256,22 +270,26 @@ module lane_side
         setting_write[k] <= request_1 && write_1 && address_1[15:8] == PAGE && address_1[7:0] == 8'(k);
   end
 
-  // Clear the words of a lane the trainer has not visited since reset
+  // Hold the record of the addressed lane as it leaves the RAM, and pick
+  // the word in the answer cycle, to keep the RAM read short. A lane the
+  // trainer has not visited since reset reads as zero.
   always_ff @(posedge sclk) begin
     if (request_1) begin
       if (status_fresh) begin
-        for (int k = 0; k < 4; k++) lane_word[k] <= 32'd0;
-      end else if (address_1[7:6] == 2'd0 || address_1[7:4] == 4'h4) begin
-        lane_word[0] <= {1'b0, status_state, slip[status_lane], 1'b0, status_last,
-                         1'b0, status_first, 1'b0, status_tap};
-        lane_word[1] <= {16'd0, status_crc_errors};
-        lane_word[2] <= {16'd0, status_frames};
-        lane_word[3] <= {16'd0, status_losses};
+        {held_state, held_slip, held_tap, held_first, held_last, held_windowed} <= '0;
+        {held_crc_errors, held_frames, held_losses, held_retrains, held_missed} <= '0;
       end else begin
-        lane_word[0] <= {16'd0, status_retrains};
-        lane_word[1] <= {16'd0, status_missed};
-        lane_word[2] <= {6'd0, status_windowed, slip[status_lane], status_tap, status_last, status_first};
-        lane_word[3] <= 32'd0;
+        held_state      <= status_state;
+        held_slip       <= slip[status_lane];
+        held_tap        <= status_tap;
+        held_first      <= status_first;
+        held_last       <= status_last;
+        held_windowed   <= status_windowed;
+        held_crc_errors <= status_crc_errors;
+        held_frames     <= status_frames;
+        held_losses     <= status_losses;
+        held_retrains   <= status_retrains;
+        held_missed     <= status_missed;
       end
     end
   end

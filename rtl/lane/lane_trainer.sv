@@ -104,19 +104,28 @@ module lane_trainer (
   logic [3:0] a_lane;
   record_t    a_record;
 
+  // Look up the fresh bit of the swept lane a cycle ahead, to keep the
+  // lookup off the clear of the record. The bit of a lane is cleared three
+  // cycles after its visit, long before the sweep returns to it.
+  logic sweep_fresh;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sweep   <= 4'd0;
-      a_valid <= 1'b0;
+      sweep       <= 4'd0;
+      sweep_fresh <= 1'b1;
+      a_valid     <= 1'b0;
     end else begin
       a_valid <= visit;
-      if (visit) sweep <= sweep + 4'd1;
+      if (visit) begin
+        sweep       <= sweep + 4'd1;
+        sweep_fresh <= fresh[4'(sweep + 4'd1)];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     a_lane    <= sweep;
-    a_record  <= fresh[sweep] ? '0 : record_read;
+    a_record  <= sweep_fresh ? '0 : record_read;
     a_found   <= found[sweep];
     a_corrupt <= corrupt[sweep];
     a_crc     <= crc_error[sweep];
@@ -268,16 +277,36 @@ module lane_trainer (
 
     if (b_retrain && b_record.state != OFF) next.state = START;
     if (!b_enable) next.state = OFF;
-
-    // Count every return to the start of a scan, but not the first training
-    if (next.state == START && b_record.state != OFF && b_record.state != START)
-      next.retrains = b_record.retrains + 16'd1;
   end
 
-  // Write the record back and pass the lane its new state
-  always_ff @(posedge clk)
-    if (b_valid) records[b_lane] <= next;
+  // Write the record back a cycle later, with the retrain count, to keep the
+  // decision off the RAM write. The lane is read again 16 cycles after its
+  // visit at the earliest.
+  logic       c_valid, c_retrain;
+  logic [3:0] c_lane;
+  record_t    c_record, written;
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) c_valid <= 1'b0;
+    else     c_valid <= b_valid;
+  end
+
+  // Count every return to the start of a scan, but not the first training
+  always_ff @(posedge clk) begin
+    c_lane    <= b_lane;
+    c_record  <= next;
+    c_retrain <= next.state == START && b_record.state != OFF && b_record.state != START;
+  end
+
+  always_comb begin
+    written          = c_record;
+    written.retrains = c_record.retrains + 16'(c_retrain);
+  end
+
+  always_ff @(posedge clk)
+    if (c_valid) records[c_lane] <= written;
+
+  // Pass the lane its new state
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fresh         <= 16'hFFFF;
@@ -291,8 +320,8 @@ module lane_trainer (
       lane_down     <= 1'b0;
     end else begin
       lane_write <= b_valid ? 16'd1 << b_lane : 16'd0;
+      if (c_valid) fresh[c_lane] <= 1'b0;
       if (b_valid) begin
-        fresh[b_lane] <= 1'b0;
         lane_state    <= next.state;
         lane_tap      <= next.tap;
         lane_tracking <= next.state == DWELL || next.state == ACQUIRE || next.state == LOCKED;
