@@ -268,16 +268,28 @@ module lane_rx
   end
 
   // Check the CRC over slots 0 to 66. The CRC word runs through the register
-  // as well, which leaves zero when it matches.
+  // as well, which leaves zero when it matches. The register takes the
+  // newest nibble in every cycle from the header to the CRC word, because
+  // the data words follow each other every third cycle. It needs no reset,
+  // since every header loads it.
+  function automatic logic [11:0] crc12_nibble(input logic [11:0] crc_in, input logic [3:0] bits);
+    logic [11:0] value;
+    value = crc_in;
+    for (int i = 3; i >= 0; i--) begin
+      if (value[11] ^ bits[i]) value = {value[10:0], 1'b0} ^ CRC_POLY;
+      else                     value = {value[10:0], 1'b0};
+    end
+    return value;
+  endfunction
+
   logic [11:0] crc, crc_next;
   logic        crc_bad;
 
-  assign crc_next = crc12_word(crc, word);
+  assign crc_next = crc12_nibble(crc, nibble[0]);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)            crc <= CRC_INIT;
-    else if (found)     crc <= crc12_word(CRC_INIT, WORD_HEADER);
-    else if (data_word) crc <= crc_next;
+  always_ff @(posedge clk) begin
+    if (found)        crc <= crc12_word(CRC_INIT, WORD_HEADER);
+    else if (in_data) crc <= crc_next;
   end
 
   assign crc_bad = data_word && at_last_data && crc_next != 12'd0;
