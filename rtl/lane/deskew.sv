@@ -302,7 +302,6 @@ module deskew
     if (rst) begin
       slot_valid         <= 1'b0;
       slot               <= 7'd0;
-      slot_word          <= '0;
       status_lane_error  <= '0;
       status_mismatch    <= 1'b0;
       status_stamp       <= '0;
@@ -324,14 +323,6 @@ module deskew
       slot_valid <= issue;
       if (issue) begin
         slot <= next_slot;
-        // Give the bunch word of the lowest lane in the frame only, so that
-        // the OR over the lanes in the calibration is the frame's bunch
-        // counter. Should that lane restart at slot 1, the slot carries no
-        // bunch word, and the stamp logic takes the next lane.
-        for (int i = 0; i < LANES; i++)
-          slot_word[i*RAW_W +: RAW_W] <= (!delivered[i] || (towers_on && mismatch[i]) ||
-                                          (at_bunch && !bunch_lane[i])) ? 12'd0 :
-                                         (at_header ? WORD_HEADER : head_word[i]);
 
         if (at_header) begin
           for (int i = 0; i < LANES; i++) begin
@@ -367,6 +358,19 @@ module deskew
       end
     end
   end
+
+  // Give the bunch word of the lowest lane in the frame only, so that the OR
+  // over the lanes in the calibration is the frame's bunch counter. Should
+  // that lane restart at slot 1, the slot carries no bunch word, and the
+  // stamp logic takes the next lane. The words have no reset, because the
+  // core takes them only with slot_valid, and without one the zeroing of a
+  // lane goes into the flip-flops' reset.
+  always_ff @(posedge clk)
+    if (issue)
+      for (int i = 0; i < LANES; i++)
+        slot_word[i*RAW_W +: RAW_W] <= (!delivered[i] || (towers_on && mismatch[i]) ||
+                                        (at_bunch && !bunch_lane[i])) ? 12'd0 :
+                                       (at_header ? WORD_HEADER : head_word[i]);
 
   // Store the lane latencies. A frame's measurement waits as pending until its
   // CRC word has been checked, and the next frame's sweep commits it.
