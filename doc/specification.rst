@@ -353,7 +353,7 @@ Arrival time
 
 The deskew computes, for every lane in the frame, the arrival of the last bit
 of the CRC word in sixteenths of a bit, from the header entry of the lane
-FIFO:
+FIFO and the tap that the lane writes with its bunch counter in slot 1:
 
 .. code-block:: text
 

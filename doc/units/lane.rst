@@ -42,6 +42,14 @@ and the two nibbles before it, because the history moves by one nibble per
 cycle. At a first boundary the nibble is selected with the new slip at once,
 so the first data word, three cycles later, is whole.
 
+The CRC register takes that newest nibble in every cycle from the one after
+the header to the cycle of the CRC word, four bits at a time and most
+significant first, which gives the same value as one 12-bit step per word
+because the data words follow each other every third cycle without a gap.
+The four-bit step costs about a third of the 12-bit one. The register has no
+reset, because every header loads it before the first data word, and the
+result is used only in the cycle of the CRC word.
+
 A word is written to the FIFO three cycles after the cycle in which its last
 bit enters the history. Bits enter four at a time, so the delay from the pins
 to the FIFO differs between lanes by less than one sclk cycle.
@@ -60,7 +68,10 @@ trainer reads it, so an event is never lost and is counted exactly once.
 
 A visit takes three cycles. The record of the lane is read from distributed
 RAM together with its flags, the dwell figures and counts are worked out, and
-the next record is written back and passed to the lane. The record holds:
+the next record is passed to the lane. The record is written back to the RAM
+one cycle later, with the retrain count added then, so that the next-state
+decision does not run into the RAM write. The sweep comes back to the lane
+13 cycles after that write at the earliest. The record holds:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +107,9 @@ the next record is written back and passed to the lane. The record holds:
 
 The RAM cannot be reset, so a bit per lane marks a record that has not been
 written since the sclk reset, and such a record reads as zero (state off,
-counts zero). The implementation adds these details to the specification:
+counts zero). The trainer looks this bit up for the next lane of the sweep
+one cycle ahead, because the lookup drives the clear of the whole record.
+The implementation adds these details to the specification:
 
 * The trainer moves the DELAYF by one tap per visit. After the last move the
   lane spends one visit in move and one in settle, at least 16 cycles, with
@@ -166,10 +179,14 @@ counts zero). The implementation adds these details to the specification:
 Lane FIFO entry
 ~~~~~~~~~~~~~~~
 
-The FIFO is 16 entries of 30 bits in distributed RAM, with gray pointers
-through two flops each way. Each side of it is held in reset while either
-domain is in reset (asserted at once, released on its own clock), so both
-pointers start together.
+The FIFO is 16 entries of 20 bits in distributed RAM (5 DPR16X4), with gray
+pointers through two flops each way. Each pointer is kept as a 5-bit gray
+count only. The RAM address is bit 3 of the binary count (gray bits 4 and 3
+XORed) beside gray bits 2 to 0, which takes 16 different values over any 16
+successive counts, so the write and read sides agree on every word without
+a binary counter. Each side of the FIFO is held in reset while either domain
+is in reset (asserted at once, released on its own clock), so both pointers
+start together.
 
 The read side keeps its head word and valid flag in registers. The FIFO loads
 the next word from its RAM into the head when the head is empty or is being
@@ -184,32 +201,38 @@ ahead, so that the FIFO flags of both sides stay off its wide issue logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 12 36 24 28
 
    * - Bits
      - Header entry (slot 0)
+     - Slot 1
      - Other entries
-   * - 29
+   * - 19
      - 1, start of frame
      - 0
-   * - 28
+     - 0
+   * - 18
      - transfer done when the header was taken
-     - 0
-   * - 27
-     - 0
+     - DELAYF tap, bit 6
      - CRC error (slot 67 only)
-   * - 26:23
-     - bit slip
+   * - 17:16
+     - age of the header (bit slip, bits 1:0)
+     - DELAYF tap, bits 5:4
      - 0
-   * - 22:16
-     - DELAYF tap
+   * - 15:12
+     - sclk bit time of the cycle that held the header, bits 15:12
+     - DELAYF tap, bits 3:0
      - 0
-   * - 15:0
-     - sclk bit time of the cycle that held the header
-     - word in bits 11:0
+   * - 11:0
+     - sclk bit time, bits 11:0
+     - bunch counter
+     - word
 
 The deskew gives the header word for slot 0 itself, so the header entry can
-carry the arrival data in place of the word.
+carry the arrival data in place of the word. The tap does not fit beside it
+and goes with the bunch counter in slot 1. The tap is held while a lane is in
+states 5 and 6, so both entries belong to the same tap, and a lane measures a
+latency only when it delivers slot 1 (see Frame stamp in the specification).
 
 Crossing-count transfer
 -----------------------
@@ -271,8 +294,9 @@ nextpnr, so the crossing report must show that the routed skew of
 Stamp arithmetic
 ----------------
 
-The deskew computes the arrival of every lane from its header entry, in
-sixteenths of a bit, one lane every second cycle after slot 1:
+The deskew computes the arrival of every lane from its header entry and the
+tap of its slot 1, in sixteenths of a bit, one lane every second cycle after
+slot 1:
 
 .. code-block:: text
 
@@ -453,10 +477,10 @@ Ports
      - in
      - core
      - pop the head of lane *n*
-   * - ``fifo_valid[15:0]``, ``fifo_data[479:0]``
+   * - ``fifo_valid[15:0]``, ``fifo_data[319:0]``
      - out
      - core
-     - head of lane *n* in ``fifo_data[30n +: 30]``
+     - head of lane *n* in ``fifo_data[20n +: 20]``
    * - ``lane_up[15:0]``
      - out
      - core
@@ -478,7 +502,7 @@ Ports
      - in
      - level, clears the stored latencies (wire the bx reset, synchronized
        into core, here)
-   * - ``lane_up[31:0]``, ``fifo_valid[31:0]``, ``fifo_data[959:0]``
+   * - ``lane_up[31:0]``, ``fifo_valid[31:0]``, ``fifo_data[639:0]``
      - in
      - from both ``lane_side`` instances, left in the low half
    * - ``fifo_read[31:0]``
@@ -486,7 +510,8 @@ Ports
      - to both ``lane_side`` instances
    * - ``slot_valid``, ``slot[6:0]``, ``slot_word[383:0]``
      - out
-     - deskewed slots, lane *n* in ``slot_word[12n +: 12]``
+     - deskewed slots, lane *n* in ``slot_word[12n +: 12]``, valid only
+       in the cycle of ``slot_valid``
    * - ``status_lane_error[31:0]``, ``status_mismatch``,
        ``status_stamp[11:0]``, ``status_stamp_valid``
      - out
@@ -537,7 +562,11 @@ only by the deskew.
 A side answers in three cycles. In the first it reads the record of the
 addressed lane from the trainer RAM, which holds the trainer sweep for that
 cycle, and the slip from the lane itself. The lane status and the three
-counters are therefore a snapshot that can lag the lane by one visit. Writes
+counters are therefore a snapshot that can lag the lane by one visit. The
+lane number is worked out when the request is taken, and the record is held
+as it leaves the RAM. The status, monitor and window words are formed from
+the held record in the answer cycle, because any logic between the RAM and
+the held register put the read on the slowest sclk path of the side. Writes
 to the four settings (enable, retrain, frames per tap, scan step) are decoded
 in the first cycle and take effect in the third, as before. The enable and
 retrain bits now also reach every lane receiver directly, and the decode in
@@ -573,6 +602,66 @@ lane branch has 275 users and branch 4 has 363 (run record Reset trees for
 core and the lane sides). ``core_rst`` of a side is its own branch of
 the core reset tree and resets the read sides of the side's 16 FIFOs and the
 synchronizers of ``lane_up``. The deskew has another branch of that tree.
+
+Timing and resources
+--------------------
+
+The figures come from ``make ooc-lane`` (default seed, sclk at 160 MHz, core
+at 120 MHz) and ``make ooc-deskew`` (the deskew with its 32 FIFOs, seeds 1
+and 2), for the receiver and the side on commit ``5486e06`` and for the
+deskew on ``035da6b``, which changes only the deskew. The run record
+"Out-of-context area and timing of the lane receiver, one side and the
+deskew" gives the commands, the parts of a side and the changes that brought
+a side from 5,565 to 4,662 TRELLIS_COMB and the deskew from 4,258 to 4,101.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 10 10 10 10 12
+
+   * - Unit
+     - Fmax (MHz)
+     - LUT4
+     - CCU2C
+     - COMB
+     - FF
+     - DPR16X4
+   * - ``lane_rx``
+     - 213.49
+     - 143
+     - 0
+     - 144
+     - 198
+     - 0
+   * - ``lane_side``
+     - 177.24 (sclk)
+     - 3,604
+     - 127
+     - 4,662
+     - 4,579
+     - 117
+   * - ``deskew``
+     - 131.48
+     - 3,235
+     - 266
+     - 4,101
+     - 2,962
+     - 30
+   * - ``deskew`` with 32 FIFOs
+     - 126.29 and 133.49 (core)
+     - 4,097
+     - 270
+     - 5,935
+     - 4,698
+     - 190
+
+About half of a side is its 16 receivers, at 143 LUT4 each. The largest parts
+of the deskew are the bunch reference with its 32 compares, the fetch of
+the swept lane's header fields, the read control of the 32 lanes and the slot
+outputs, at 315 to 610 LUT4 each. The outputs, the compares and the
+read control act on every lane in the same cycle, and the header fields of
+all lanes arrive in one cycle and must be held for the sweep, so none of
+them can be shared between lanes without adding cycles that the latency
+budget does not hold.
 
 Verification
 ------------
@@ -869,9 +958,14 @@ Known limits
   per lane, because a lane moves one tap per visit. With a scan step of 1
   (the operating value) the 128 moves of a scan take about 17 us against 2 us
   before. The unit test uses a step of 8 and does not run that case.
-* The idle groups rotate on the assumption that the word phase steps every
-  cycle. The crossing transfer guarantees this, and a lane that were given
-  another phase source would find no boundary.
-* Several lane registers have no reset because the state of the trainer clears
-  them before use (the idle groups, the LFSR, the nibbles of the word and the
-  FIFO entry). Icarus shows them as unknown until then.
+* The idle groups rotate, and the CRC steps one nibble per cycle, on the
+  assumption that the word phase steps every cycle. The crossing transfer
+  guarantees this, and a lane that were given another phase source would
+  find no boundary and check its CRC over the wrong bits.
+* Several lane registers have no reset because the state of the trainer or
+  the next header clears them before use (the idle groups, the LFSR, the
+  nibbles of the word, the CRC register, the first-word flag and the FIFO
+  entry). Icarus shows them as unknown until then. The slot words of the
+  deskew have no reset either, because the core takes them only with
+  ``slot_valid``. They keep the last slot, or are unknown in Icarus, until
+  the first slot after a reset.

@@ -144,7 +144,7 @@ What is open (the known issues):
 | Item | State |
 |---|---|
 | Timing closure | no clock of the whole image is closed. With every unit in, the image of `ba9c1fa` did not route on seeds 4 and 3: router2's overuse stayed above 80,000 wires and was rising again after 7 and 10 iterations, when the runs were stopped (`runs/full_pnr_integrated/`). After placement nextpnr estimated core at 68.64 and 74.50 MHz against 90.19, sclk_l at 94.98 and 119.47 and sclk_r at 97.17 and 82.71 against 120.25, and sys at 86.22 and 91.27 against 125. The last routed image, `e4ef85e` without the event buffer, readout, network stack and flash controller, reached core 62.41 MHz, sclk_l 108.32 and sclk_r 99.60 on seed 4 with sys, rx and bx met and no hold violation (`runs/full_pnr_signoff/`). The reset trees and net copies merged since have not been placed and routed |
-| Logic use | the whole image packs into 79,437 of the device's 83,640 logic cells (95.0 %), 44,915 flip-flops, 132 of 208 block RAMs and 37 multipliers on `ba9c1fa`, against the requirements' estimate of 52,400 LUTs. By unit on the placed design, the cone engines with the seed unit take 42,139 cells against an estimate of 22,000 LUTs, the lane sides with the deskew 15,235 against 9,600, the readout, network stack and registers 7,997 against 4,000, the merge 7,337 against 3,500 and the event buffer 3,907 against 2,500 (`runs/full_pnr_integrated/`). The seed unit, which is not in the requirements' table, is the largest part |
+| Logic use | the whole image packs into 79,437 of the device's 83,640 logic cells (95.0 %), 44,915 flip-flops, 132 of 208 block RAMs and 37 multipliers on `ba9c1fa`, against the requirements' estimate of 52,400 LUTs. By unit on the placed design, the cone engines with the seed unit take 42,139 cells against an estimate of 22,000 LUTs, the lane sides with the deskew 15,235 against 9,600, the readout, network stack and registers 7,997 against 4,000, the merge 7,337 against 3,500 and the event buffer 3,907 against 2,500 (`runs/full_pnr_integrated/`). The seed unit, which is not in the requirements' table, is the largest part. Cuts in the lane sides and the deskew then brought the packed image from 79,322 cells on `3c2b16c` to 77,549 (92.7 %) on `035da6b`, and the lane unit from 15,273 to 13,724 cells, with the lane behaviour at the ports and registers unchanged (`runs/ooc_lane/`, section Smaller lane sides) |
 | Routing | the whole image at 95.0 % of the logic cells does not route (`runs/full_pnr_integrated/`), so the four-seed sign-off fails. Closing it needs the logic use brought down by several thousand cells first |
 | Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users and branch 0 of the sys tree 4,360. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |

@@ -190,3 +190,173 @@ parallel with the offset decode.
 | width in the answer cycle | 163.93 | 5,517 | 4,293 | 165 |
 
 The before row was run on the lane files of `736590c` with the same command. One seed only.
+
+## Smaller lane sides
+
+The whole image packed into 79,322 of the 83,640 logic cells on `3c2b16c`
+(79,437 on `ba9c1fa`, which did not route), and the lane sides with the
+deskew took 15,273 of them. The before rows below are the sources of
+`3c2b16c`. The after rows are those of `5486e06` for `lane_rx` and
+`lane_side` and of `035da6b`, which changes only the deskew, for the deskew.
+The commands are those above: `make ooc-lane` on the default seed and
+`make ooc-deskew` on seeds 1 and 2. LUT4, CCU2C, FF and DPR16X4 are Yosys
+counts, COMB is nextpnr's TRELLIS_COMB and Fmax is the routed figure.
+
+| Unit | Clock | Fmax (MHz) | LUT4 | CCU2C | COMB | FF | DPR16X4 |
+|---|---|---|---|---|---|---|---|
+| `lane_rx` before | sclk | 204.25 | 167 | 0 | 168 | 206 | 0 |
+| `lane_rx` after | sclk | 213.49 | 143 | 0 | 144 | 198 | 0 |
+| `lane_side` before | sclk | 156.42 (FAIL) | 3,887 | 227 | 5,565 | 4,819 | 165 |
+| `lane_side` after | sclk | 177.24 | 3,604 | 127 | 4,662 | 4,579 | 117 |
+| `deskew` before | core | 125.63 | 3,392 | 266 | 4,258 | 2,962 | 30 |
+| `deskew` after | core | 131.48 | 3,235 | 266 | 4,101 | 2,962 | 30 |
+
+| Deskew with 32 FIFOs | Seed | core (MHz) | sclk_l (MHz) | sclk_r (MHz) | LUT4 | CCU2C | COMB | FF | DPR16X4 |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 1 | 128.24 | 184.47 | 183.89 | 4,024 | 458 | 7,066 | 5,210 | 286 |
+| before | 2 | 130.23 | 175.96 | 168.66 | | | | | |
+| after | 1 | 126.29 | 209.47 | 211.24 | 4,097 | 270 | 5,935 | 4,698 | 190 |
+| after | 2 | 133.49 | 200.56 | 192.79 | | | | | |
+
+One side takes 903 fewer COMB (16 %) and the deskew 157 fewer, so the
+out-of-context units add up to 2 x 4,662 + 4,101 = 13,425 COMB against
+15,388 before. The sources of `3c2b16c` already missed 160 MHz in
+`lane_side` on the default seed, with the trainer's record running through
+the next-state decision into its RAM write:
+
+```
+before: clk-to-q  0.40  0.40 Source trainer.b_record_TRELLIS_FF_Q_17.Q
+        setup     0.00  6.39 Source trainer.records.0.32$DPRAM_COMB3.WD
+        1.48 ns logic, 4.92 ns routing
+after:  clk-to-q  0.40  0.40 Source lane[8].receiver.run_full_TRELLIS_FF_Q_3.Q
+        setup     0.00  5.64 Source lane[8].receiver.in_data_TRELLIS_FF_Q_CE_TRELLIS_FF_CE.CE
+        1.48 ns logic, 4.17 ns routing
+```
+
+In the whole image, `make test` synthesizes and packs the design. The
+before figures are the same steps on `3c2b16c`, and the unit split is
+`scripts/unit_utilization.py` on the packed design of each:
+
+| Image | Logic cells | LUT4 | CCU2C | FF | DPR16X4 | Lane unit cells | Lane unit LUT4 | Lane unit FF |
+|---|---|---|---|---|---|---|---|---|
+| `3c2b16c` | 79,322 (94.8 %) | 50,796 | 9,058 | 45,614 | 620 | 15,273 | 11,013 | 12,501 |
+| `035da6b` | 77,549 (92.7 %) | 50,227 | 8,874 | 45,194 | 524 | 13,724 | 10,598 | 12,188 |
+
+The image is 1,773 cells smaller. The script assigns the cells that nextpnr
+renames by their neighbours, and with unchanged RTL the readout, the merge
+and the event buffer moved by up to 828 LUT4 between them, so the split of
+the lane unit is good to a few hundred cells and the total is the firmer
+figure.
+
+### Where the logic goes
+
+The parts are the input cones of the registers of each block, as in the
+section above (a script over the Yosys JSON, not committed), with shared
+cells split evenly. A DPR16X4 costs six COMB.
+
+| Part of one side | LUT4 before | CCU2C before | LUT4 after | CCU2C after |
+|---|---|---|---|---|
+| 16 lane receivers (`lane_rx`) | 2,583 | 0 | 2,276 | 0 |
+| 16 lane FIFOs, pointers and head | 349 | 96 | 471 | 0 |
+| 16 lane FIFOs, RAM | 128 DPR16X4 | | 80 DPR16X4 | |
+| trainer, without its 37 DPR16X4 | 412 | 82 | 385 | 82 |
+| register answer | 390 | 8 | 315 | 4 |
+| crossing transfer | 140 | 41 | 142 | 41 |
+| synchronizers | 12 | 0 | 12 | 0 |
+
+| Part of one `lane_rx` (alone) | LUT4 before | LUT4 after |
+|---|---|---|
+| CRC register, CRC check and event flags | 57.8 | 34.1 |
+| idle and header compares | 30.3 | 28.6 |
+| FIFO entry | 29.3 | 30.0 |
+| word select (nibble of the slip) | 17.5 | 18.5 |
+| tracker and slot flags | 17.4 | 16.9 |
+| training state from the trainer | 8.9 | 8.9 |
+| idle runs | 4.1 | 4.1 |
+
+A side is now 16 x (143 LUT4 of receiver, about 30 LUT4 and 5 DPR16X4 of
+FIFO) plus about 850 LUT4, 127 CCU2C and 37 DPR16X4 of trainer, registers
+and transfer. The receivers are about half of its COMB. In the deskew the
+slot outputs fell from about 470 to 315 LUT4. The other large parts are
+unchanged: the bunch reference and the 32 bunch compares about 610 LUT4, the
+one-hot fetch of the swept lane's header fields about 540, the read control
+of the 32 lanes about 600 and the register read about 190.
+
+### Changes
+
+| Commit | Change | `lane_side` COMB | sclk (MHz) | `deskew` COMB | core (MHz) |
+|---|---|---|---|---|---|
+| `3c2b16c` | before | 5,565 | 156.42 | 4,258 | 125.63 |
+| `274dab7` | 20-bit FIFO entry | 5,342 | 163.00 | 4,279 | 127.73 |
+| `4c89482` | gray-only FIFO pointers | 5,169 | 151.19 | | |
+| `323cdde` | trainer write a cycle later, fresh bit ahead, held record | 5,036 | 168.46 | | |
+| `5486e06` | CRC one nibble per cycle | 4,662 | 177.24 | | |
+| `035da6b` | slot words without reset | | | 4,101 | 131.48 |
+
+The FIFO entry was 30 bits wide and took 8 DPR16X4 per lane, although only
+the header needs more than 14 bits and the deskew used two of the four slip
+bits. The tap now goes with the bunch counter in slot 1, the CRC flag of slot
+67 shares a bit with the transfer flag of the header, and the entry is 20
+bits in 5 DPR16X4. The three-way choice in front of the entry costs five
+LUT4 more per lane than the masks it replaces, which the flip-flops' set and
+reset had absorbed, so a lane saves about 14 COMB and 18 flip-flops. Every
+lane that measures a latency delivers slot 1, so the stamp is unchanged.
+
+Each FIFO pointer was a binary count with a carry chain and a gray copy.
+The gray count now steps itself, and the RAM is addressed with binary bit 3
+(gray bits 4 and 3 XORed) beside gray bits 2 to 0, which is a different word
+for any 16 successive counts. This removes 6 CCU2C and 8 flip-flops per
+lane for about 9 LUT4 more.
+
+The status read and the trainer were on the slowest sclk paths. The trainer
+writes its record back one cycle after it passes the lane its state, with
+the retrain count added then, and looks the fresh bit of the next lane up a
+cycle ahead. The side works out the lane number of a read when it takes the
+request, holds the record as it leaves the RAM, and forms the words in the
+answer cycle. The four held words and the choice in front of them went with
+it.
+
+The CRC register took one 12-bit step per word. It now takes the newest
+nibble of the slip in every cycle of the frame, four bits at a time, which
+gives the same value because the data words follow each other every third
+cycle, and the header load goes into the flip-flops' set and reset once the
+register has no reset of its own. In a module of its own the register with
+its zero check took 42 LUT4 before and takes 16 now. This took 24 LUT4 off
+every lane.
+
+The slot words of the deskew were cleared by the core reset, so the zeroing
+of a lane took a LUT4 in front of every bit. The core takes them only with
+`slot_valid`, which keeps its reset. Without a reset of their own the
+zeroing goes into the set and reset, and six of the twelve bits of a lane
+need no LUT4.
+
+### Checks
+
+`make lint-lane unit-lane unit-lane-transfer` passed on every commit in the
+table, `make test JOBS=3` on `5486e06` and `make test JOBS=4` on `035da6b`
+with these records. The only scenario that failed is `short_loss_readout`, a
+listed known miss of the readout. The summaries
+of `tb_lane` (latency errors, delays, FIFO fill, pace) are the same line for
+line as before. A copy of `tb_lane` that writes every deskew slot with its
+status, every register answer of both sides and of the deskew, `lane_up`
+and the FIFO reads in every core cycle, and every state that the trainers
+give a lane, gave the same traces (125,664 and 75,589 lines for the full and
+the short run) on `3c2b16c`, `323cdde`, `5486e06` and `035da6b`. Only slots
+with `slot_valid` are written, so the trace does not see the slot words
+between slots, which the last change leaves uncleared. The copy is not
+committed. Two planted faults were run with it once by hand. Taking the tap
+from the header entry changed the first latency read (trace line 30,158) and
+failed 32 checks of the full run. Stepping the CRC only in the cycle of each
+word changed the lane error masks from line 22,764 and failed 334 checks.
+
+### Not checked
+
+Each out-of-context unit ran on one seed, the deskew with its FIFOs on two.
+The whole image was packed but not placed or routed again, so whether it
+now routes is open. Other cuts were weighed and not made. A 4-bit gray
+pointer would save about 8 LUT4 per lane but leave 15 words in the RAM
+against the 16 of the specification. The bunch reference could be taken from
+the OR of the slot-1 words for about 120 LUT4 less, but that OR is zero when
+the lowest lane of the frame restarts at slot 1, where the reference is now
+the next lane. The fetch of the header fields and the compares of the 12
+offsets per lane work on every lane in one cycle and were left as they are.
