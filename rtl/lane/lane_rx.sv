@@ -30,7 +30,7 @@ module lane_rx
   output logic        missed_flag,
 
   output logic        fifo_write,
-  output logic [29:0] fifo_data,
+  output logic [LANE_ENTRY_W-1:0] fifo_data,
 
   output logic        up,
   output logic [3:0]  slip
@@ -268,16 +268,28 @@ module lane_rx
   end
 
   // Check the CRC over slots 0 to 66. The CRC word runs through the register
-  // as well, which leaves zero when it matches.
+  // as well, which leaves zero when it matches. The register takes the
+  // newest nibble in every cycle from the header to the CRC word, because
+  // the data words follow each other every third cycle. It needs no reset,
+  // since every header loads it.
+  function automatic logic [11:0] crc12_nibble(input logic [11:0] crc_in, input logic [3:0] bits);
+    logic [11:0] value;
+    value = crc_in;
+    for (int i = 3; i >= 0; i--) begin
+      if (value[11] ^ bits[i]) value = {value[10:0], 1'b0} ^ CRC_POLY;
+      else                     value = {value[10:0], 1'b0};
+    end
+    return value;
+  endfunction
+
   logic [11:0] crc, crc_next;
   logic        crc_bad;
 
-  assign crc_next = crc12_word(crc, word);
+  assign crc_next = crc12_nibble(crc, nibble[0]);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)            crc <= CRC_INIT;
-    else if (found)     crc <= crc12_word(CRC_INIT, WORD_HEADER);
-    else if (data_word) crc <= crc_next;
+  always_ff @(posedge clk) begin
+    if (found)        crc <= crc12_word(CRC_INIT, WORD_HEADER);
+    else if (in_data) crc <= crc_next;
   end
 
   assign crc_bad = data_word && at_last_data && crc_next != 12'd0;
@@ -302,9 +314,10 @@ module lane_rx
     end
   end
 
-  // Register the entry. The header entry carries what the deskew needs for
-  // the arrival time: the bit time of the extraction, the slip and the tap.
-  logic        write_pending, pending_header;
+  // Register the entry. The header entry carries the bit time of the
+  // extraction and the age of the header for the arrival time, and the
+  // first data word carries the tap, so that the entry needs 20 bits.
+  logic        write_pending, pending_header, pending_first, first_data;
   logic [11:0] pending_word;
   logic        pending_crc_bad, pending_done;
   logic [15:0] pending_time;
@@ -319,8 +332,15 @@ module lane_rx
     end
   end
 
+  // Mark the word after the header until the tracker steps past it
+  always_ff @(posedge clk) begin
+    if (found)          first_data <= 1'b1;
+    else if (slot_step) first_data <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     pending_header  <= found;
+    pending_first   <= first_data;
     pending_word    <= word;
     pending_crc_bad <= crc_bad;
     pending_done    <= transfer_done;
@@ -328,12 +348,13 @@ module lane_rx
   end
 
   always_ff @(posedge clk) begin
-    fifo_data[29]    <= pending_header;
-    fifo_data[28]    <= pending_header && pending_done;
-    fifo_data[27]    <= !pending_header && pending_crc_bad;
-    fifo_data[26:23] <= pending_header ? track_slip : 4'd0;
-    fifo_data[22:16] <= pending_header ? tap : 7'd0;
-    fifo_data[15:12] <= pending_header ? pending_time[15:12] : 4'd0;
+    fifo_data[19]    <= pending_header;
+    fifo_data[18]    <= pending_header ? pending_done :
+                        pending_first  ? tap[6]       : pending_crc_bad;
+    fifo_data[17:16] <= pending_header ? track_slip[1:0] :
+                        pending_first  ? tap[5:4]        : 2'd0;
+    fifo_data[15:12] <= pending_header ? pending_time[15:12] :
+                        pending_first  ? tap[3:0]            : 4'd0;
     fifo_data[11:0]  <= pending_header ? pending_time[11:0] : pending_word;
   end
 
