@@ -82,9 +82,9 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `0f6a98b` 49 of the 50 short scenarios pass and
+  model and the frames sent. In `make test` on `26e575d` 49 of the 50 short scenarios pass and
   `short_loss_readout` fails as a listed known miss (`runs/sim_short/`), and the whole of
-  `make test` passed in 584 s with eight jobs. `.ci/run` on a clean clone of `3c2b16c` passed in 679 s.
+  `make test` passed in 514 s with ten jobs. `.ci/run` on a clean clone of `3c2b16c` passed in 679 s.
 - The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back
@@ -133,7 +133,8 @@ What is met:
   (core 133.39 and 134.32 MHz, sclk 164.42 to 191.09), tower calibration (136.39 MHz), the
   merge (154.23 MHz, 127.42 after the sorter changes of `51f71ae`), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
   meet their targets, and the event buffer meets them on two of three placer seeds
-  (`runs/ooc_*`, design note Event buffer).
+  (`runs/ooc_*`, design note Event buffer). The lane side meets 160 MHz at 177.24 MHz after its
+  logic cut (`81e8d05`, `runs/ooc_lane/`).
 - The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
   release (`make coverage` on `cbb21cb`, whose RTL is that of `ba9c1fa`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
@@ -159,12 +160,12 @@ What is open (the known issues):
 | Item | State |
 |---|---|
 | Timing closure | no clock of the whole image is closed. With every unit in, the image of `ba9c1fa` did not route on seeds 4 and 3: router2's overuse stayed above 80,000 wires and was rising again after 7 and 10 iterations, when the runs were stopped (`runs/full_pnr_integrated/`). After placement nextpnr estimated core at 68.64 and 74.50 MHz against 90.19, sclk_l at 94.98 and 119.47 and sclk_r at 97.17 and 82.71 against 120.25, and sys at 86.22 and 91.27 against 125. The last routed image, `e4ef85e` without the event buffer, readout, network stack and flash controller, reached core 62.41 MHz, sclk_l 108.32 and sclk_r 99.60 on seed 4 with sys, rx and bx met and no hold violation (`runs/full_pnr_signoff/`). The reset trees and net copies merged since have not been placed and routed |
-| Logic use | the whole image packs into 79,441 of the device's 83,640 logic cells (95.0 %), 45,111 flip-flops, 134 of 208 block RAMs and 37 multipliers on `64ddfba` (79,437, 44,915 and 132 on `ba9c1fa`, before the third readout buffer), against the requirements' estimate of 52,400 LUTs. By unit on the placed design, the cone engines with the seed unit take 42,139 cells against an estimate of 22,000 LUTs, the lane sides with the deskew 15,235 against 9,600, the readout, network stack and registers 7,997 against 4,000, the merge 7,337 against 3,500 and the event buffer 3,907 against 2,500 (`runs/full_pnr_integrated/`). The seed unit, which is not in the requirements' table, is the largest part |
-| Routing | the whole image at 95.0 % of the logic cells does not route (`runs/full_pnr_integrated/`), so the four-seed sign-off fails. Closing it needs the logic use brought down by several thousand cells first |
+| Logic use | the whole image packs into 74,280 of the device's 83,640 logic cells (88.8 %), 44,948 flip-flops, 134 of 208 block RAMs and 37 multipliers on `26e575d` (79,437 cells, 95.0 %, on `ba9c1fa`), against the requirements' estimate of 52,400 LUTs. The merge's ring sorter (6,512 to 4,593 cells alone, `runs/ooc_core/`), the smaller lane sides (15,273 to 13,724, `runs/ooc_lane/`) and the register counters in distributed RAM (7,285 to 5,849 for sys alone, `runs/ooc_sys/`) took about 5,000 cells off. By unit on the placed design of `ba9c1fa`, the cone engines with the seed unit took 42,139 cells against an estimate of 22,000 LUTs (`runs/full_pnr_integrated/`); the seed unit, which is not in the requirements' table, is the largest part |
+| Routing | the whole image of `ba9c1fa` at 95.0 % of the logic cells did not route on seeds 4 and 3, and the rest of the image with the seed unit's stand-in in its place (`6314828`, 70.6 %) did not route on seed 4 either: router2 reached 6,099 overused wires at iteration 17 and then rose again (`runs/full_pnr_integrated/`). The four-seed sign-off therefore fails. Both the fill and the congestion of the engines, merge and deskew limit it |
 | Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users. Branch 0 of the sys tree had 4,360, and the event buffer's sys side, the readout and the flash controller now have branches of their own. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), and 95.96 and 104.74 MHz with the copies of its load and finder enable (`cd56f92`), limited by the column cap's merge, the tables' compare stage and the settle's rank base, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
-| Sys domain out of context | `make ooc-sys` misses 166 MHz: after the receiver's compares were taken a stage ahead it reached 180.28, 166.75 and 159.11 MHz on placer seeds 1 to 3 (`a8581aa`), and after the reply budget and third readout buffer 162.28, 150.35 and 164.58 MHz (`ba50ff6`, without the receiver change). With both, on `0f6a98b`, it reached 174.43, 157.26 and 155.86 MHz, the failing paths four fifths routing (`runs/ooc_sys/`) |
+| Sys domain out of context | `make ooc-sys` on `26e575d`, with the receiver changes, the reply budget and the logic cut of the registers, reaches 173.88 and 168.24 MHz on placer seeds 1 and 3 and misses 166 MHz on seed 2 at 150.56 MHz, in the ready decode of the readout buffers, four fifths of it routing. Earlier states missed on other seeds with other paths (`runs/ooc_sys/`). The sys clock itself runs at 125 MHz |
 | Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
 | Review findings p to w | rows q, r, s, t, u, v and w are closed. Row p is in part: the settings of core and bx are kept through a loss and soft resets, but the accept latency still resets to 1. The loss tests added rows x (lane settings reset at a loss) and y (events accepted before a loss dropped), both open (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |

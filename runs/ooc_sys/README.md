@@ -384,3 +384,18 @@ fell to 162.28 and 163.08 MHz on the transmitter's and the transport's paths, so
 The whole image was packed but not placed again, and hold time is not reported by these runs. A source that
 repeats before its pending count is taken loses that event. The sources of this design cannot do
 so, and `tb_event_counters` drives them only within that rule.
+
+## All sys changes together
+
+With the receiver changes, the reply budget and third readout buffer and the logic cut merged,
+`make ooc-sys` ran on seeds 1 to 3 on `26e575d`. sys_top takes 6,060 logic cells after packing.
+
+| Seed | sys_clk | Worst sys path |
+|---|---|---|
+| 1 | 173.88 MHz | |
+| 2 | 150.56 MHz (FAIL) | readout buffers' free pointer into the byte count enables, 5.17 ns of 6.64 in routing |
+| 3 | 168.24 MHz | |
+
+The seed 2 path is the ready decode of the readout buffers in `sys_net_readout`, the path that
+limited seed 3 of `a8581aa`. Registering the ready flag from the next state of the buffer
+registers is the proposed fix and has not been made.
