@@ -1,7 +1,7 @@
 # Short top-level simulation
 
-`make test JOBS=8` ran `make sim-short` on `0f6a98b`: the 50 scenarios of `tests/cases/top/` on
-`jet_top`, four at a time, in 209 s of wall time. 49 pass and `short_loss_readout` fails as a
+`make test JOBS=10` ran `make sim-short` on `26e575d`: the 50 scenarios of `tests/cases/top/` on
+`jet_top`, four at a time, in 199 s of wall time. 49 pass and `short_loss_readout` fails as a
 listed known miss (review row y). Every scenario trains all 32 lanes on live traffic with the scan shortened through
 its registers, loads the registers and all 2,048 calibration entries over the register bus, and then
 checks every frame against the reference model.
