@@ -99,6 +99,36 @@ paths also need work before the clocks can close.
 
 ![Placement with the seed unit's stand-in, seed 4](placement_stand_in_seed4.png)
 
+## The image after the logic cuts
+
+`make full PNR_SEED=4 PNR_ROUTE_TIMEOUT=60m` ran on `26e575d`, with the reset trees, the net
+copies, the merge's ring sorter, the smaller lane sides and the register counters in distributed
+RAM. The image packs into 74,280 logic cells (88.8 %) and placed in 22 min 1 s.
+
+| Unit | Logic cells, `ba9c1fa` | Logic cells, `26e575d` |
+|---|---|---|
+| Lane receiver, training, deskew | 15,235 | 13,380 |
+| Tower calibration | 1,375 | 1,226 |
+| Cone engine (with the seed unit) | 42,139 | 42,289 |
+| Merge, sort, threshold | 7,337 | 4,571 |
+| Event buffer, 16 events | 3,907 | 3,843 |
+| Ethernet readout and registers | 7,997 | 7,533 |
+| Total | 79,437 | 74,280 |
+
+After placement nextpnr estimated core at 76.88 MHz, sclk_l at 128.40, sclk_r at 111.94, sys at
+57.85, rx at 188.25 and bx at 62.75. Routing went as before, from a lower start:
+
+| Iteration | 1 | 3 | 5 | 7 | 9 | 12 |
+|---|---|---|---|---|---|---|
+| Overused wires | 120,439 | 73,643 | 57,331 | 54,155 | 56,308 | 63,034 |
+
+The run was stopped after 12 iterations. The cuts took 5,157 cells off, and the overuse at its
+low point fell from 86,981 to 54,155 wires on seed 4, still far from a route. The sys estimate
+fell from 86.22 to 57.85 MHz after placement; its path was not read, because the run wrote no
+timing report.
+
+![Placement of the image after the logic cuts, seed 4](placement_merged_seed4.png)
+
 ## Not checked
 
 Seeds 1 and 2 were not run, because the two that ran show the cause. The timing summary, the
