@@ -511,7 +511,8 @@ Ports
    * - ``slot_valid``, ``slot[6:0]``, ``slot_word[383:0]``
      - out
      - deskewed slots, lane *n* in ``slot_word[12n +: 12]``, valid only
-       in the cycle of ``slot_valid``
+       in the cycle of ``slot_valid``. ``slot_word`` has no reset and holds
+       stale data outside that cycle
    * - ``status_lane_error[31:0]``, ``status_mismatch``,
        ``status_stamp[11:0]``, ``status_stamp_valid``
      - out
