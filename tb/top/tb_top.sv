@@ -170,10 +170,24 @@ module tb_top;
     .flash_holdn  (flash_holdn)
   );
 
-`ifdef TB_NETLIST
   // RGMII transmit pins, sampled on both clock edges
   always @(rgmii_txc) tb_rgmii_transmit(int'(rgmii_txc), int'(rgmii_tx_ctl), int'(rgmii_txd));
 
+  // Wait for a number of bunch-clock edges, or until the time limit if the clock stops
+  task automatic wait_edges(input int count, input real limit);
+    real deadline;
+
+    deadline = $realtime + limit;
+    for (int n = 0; n < count && $realtime < deadline; n++) begin
+      fork
+        @(posedge bunch_clock);
+        #(deadline - $realtime);
+      join_any
+      disable fork;
+    end
+  endtask
+
+`ifdef TB_NETLIST
   // Decision pins
   always @(decision) tb_decision_pins(int'(decision), $realtime);
 
@@ -181,7 +195,7 @@ module tb_top;
   // access travels over RGMII and the harness never asks for a probe
   initial begin
     int  code, arg0, arg1, arg2;
-    real value, deadline;
+    real value;
 
     #1000000;
     forever begin
@@ -191,16 +205,7 @@ module tb_top;
 
         CMD_WAIT: #(value);
 
-        CMD_EDGES: begin
-          deadline = $realtime + value;
-          for (int n = 0; n < arg0 && $realtime < deadline; n++) begin
-            fork
-              @(posedge bunch_clock);
-              #(deadline - $realtime);
-            join_any
-            disable fork;
-          end
-        end
+        CMD_EDGES: wait_edges(arg0, value);
 
         default: $fatal(1, "tb_top: command %0d needs a probe inside the design, not on the netlist", code);
       endcase
@@ -221,9 +226,6 @@ module tb_top;
   end
 
   wire sys_clk = `TB_SYS.sys_clk;
-
-  // RGMII transmit pins, sampled on both clock edges
-  always @(rgmii_txc) tb_rgmii_transmit(int'(rgmii_txc), int'(rgmii_tx_ctl), int'(rgmii_txd));
 
   // Issue one request after the current sys edge and wait for its answer
   task automatic register_access(input logic write, input logic [15:0] address,
@@ -321,7 +323,7 @@ module tb_top;
   // Command loop driven by the harness
   initial begin
     int          code, arg0, arg1, arg2, answer;
-    real         value, deadline;
+    real         value;
     logic [31:0] rdata;
 
     // Wait for the sys PLL and the sys reset, which nothing can be sent before
@@ -334,16 +336,7 @@ module tb_top;
 
         CMD_WAIT: #(value);
 
-        CMD_EDGES: begin
-          deadline = $realtime + value;
-          for (int n = 0; n < arg0 && $realtime < deadline; n++) begin
-            fork
-              @(posedge bunch_clock);
-              #(deadline - $realtime);
-            join_any
-            disable fork;
-          end
-        end
+        CMD_EDGES: wait_edges(arg0, value);
 
         CMD_REGISTER: begin
           @(posedge sys_clk);

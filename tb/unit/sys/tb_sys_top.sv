@@ -500,6 +500,16 @@ module tb_sys_top;
     traffic_done = 1'b1;
   end
 
+  // Start measuring the reply class's share over the next readout frames
+  task automatic open_share_window(input int frames);
+    longest_reply_start = 0;
+    class_bytes         = 0;
+    class_frames        = 0;
+    share_first         = -1;
+    share_until         = readout_frames + frames;
+    share_on            = 1'b1;
+  endtask
+
   task automatic burst_with_traffic(input int count, input int length, input int first_seed, input int mode);
     traffic_mode = mode;
     traffic_stop = 1'b0;
@@ -798,12 +808,7 @@ module tb_sys_top;
 
     // A host polling 64 registers back to back beside readout that always waits
     reply_limit         = 12000;
-    longest_reply_start = 0;
-    class_bytes         = 0;
-    class_frames        = 0;
-    share_first         = -1;
-    share_until         = readout_frames + 24;
-    share_on            = 1'b1;
+    open_share_window(24);
     burst_with_traffic(24, 792, 120, TRAFFIC_POLL);
     wait_readout(107);
     check("readout beside the polling host complete and in order", readout_checked == 107 && readout_wrong == 0);
@@ -816,12 +821,7 @@ module tb_sys_top;
                     class_frames, longest_reply_start), longest_reply_start <= 6174);
 
     // An ARP request every 4 us beside the same readout, and one register read among them
-    longest_reply_start = 0;
-    class_bytes         = 0;
-    class_frames        = 0;
-    share_first         = -1;
-    share_until         = readout_frames + 24;
-    share_on            = 1'b1;
+    open_share_window(24);
     burst_with_traffic(24, 792, 150, TRAFFIC_ARP);
     wait_readout(131);
     check("readout beside the ARP requests complete and in order", readout_checked == 131 && readout_wrong == 0);
