@@ -2570,9 +2570,6 @@ void Bench::register_batch()
         if (*sent_at < 0) {
             replies_.clear();
             send();
-            for (const Op& op : *batch)
-                if (op.on_sent)
-                    op.on_sent();
             return false;
         }
 
@@ -2732,12 +2729,14 @@ void Bench::host_step(const std::vector<std::string>& w)
             }
 
             // Over RGMII the write goes to the old address, and its reply comes from
-            // the new one to the old host address
+            // the old address to the old host address, because the new one applies
+            // with the reply
             write(kBoardIp, board, "board address");
-            if (!finished_) {
-                ops_.front().on_sent = [this, board]() { host_.board_ip = board; };
-                ops_.front().on_read = [this, host](uint32_t) { host_.host_ip = host; };
-            }
+            if (!finished_)
+                ops_.front().on_read = [this, board, host](uint32_t) {
+                    host_.board_ip = board;
+                    host_.host_ip = host;
+                };
             return true;
         }, "ip");
     } else if (key == "arp") {

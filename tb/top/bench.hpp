@@ -105,7 +105,6 @@ struct Op {
     uint32_t mask = 0xFFFFFFFF;
     std::function<void(uint32_t)> on_read;
     bool guard_exempt = false;                          // allowed while the write guard is on
-    std::function<void()> on_sent;                      // after the request first leaves, on the netlist
     int domain = 0;
     bool pulse = true;
     int count = 0;

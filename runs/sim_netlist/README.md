@@ -102,3 +102,13 @@ forced bus, and that is most of the simulated time.
 - The models themselves beyond the settings of the image. `DP16KD` and `MULT18X18D` are the
   project's models and are checked against the RTL only in the modes that `sim-netlist-models`
   synthesizes, and the clock and I/O primitives are the same models as in the RTL runs.
+
+## After the board address began to apply with its reply
+
+Once a written `SYS_IP_ADDRESS` applied only with the reply to its request, the pins-only
+harness still moved the host to the new board address when the request left, so it dropped the
+reply from the old address. `make sim-netlist-rtl` on `516bbcd` failed `short_readout` with
+`IPv4 packet from 192.168.1.100 to 192.168.1.10, expected 192.168.10.2 to 192.168.1.10`. The
+harness now moves both addresses when the reply arrives, and `make sim-netlist-rtl` passes both
+scenarios again (29 and 25 frames checked). The netlist run itself was not repeated on the
+merged design, because its Verilator build takes 11 minutes.
