@@ -133,3 +133,67 @@ timing report.
 
 Seeds 1 and 2 were not run, because the two that ran show the cause. The timing summary, the
 crossing report with clock arrivals and the hold check need a routed design and were not made.
+
+## The static placer on the same netlist
+
+`make full PNR_SEED=4 PNR_PLACER=static PNR_ROUTE_TIMEOUT=100m` ran on `81a2c6d`, whose RTL and
+netlist equal those of `26e575d` (74,280 logic cells). The static placer took 14 min 59 s (SA
+refinement 599 s, 2.4 GB) and left 12 % less wire than HeAP on the same seed:
+
+| Placer | Wire length after placement | core | sclk_l | sclk_r | sys | rx | bx |
+|---|---|---|---|---|---|---|---|
+| HeAP (`26e575d`) | 707,059 | 76.88 | 128.40 | 111.94 | 57.85 | 188.25 | 62.75 |
+| static (`81a2c6d`) | 623,306 | 54.25 | 136.48 | 84.13 | 69.50 | 157.06 | 68.80 |
+
+Routing started lower and fell further than after HeAP, and then turned as before:
+
+| Iteration | 1 | 3 | 5 | 7 | 9 | 11 | 13 | 15 |
+|---|---|---|---|---|---|---|---|---|
+| Overused wires | 111,642 | 62,311 | 43,143 | 36,762 | 36,388 | 38,383 | 41,080 | 45,062 |
+
+The run was stopped after 15 iterations, six after the low point. The shorter wiring cut the
+overuse at its low point from 54,155 to 36,388 wires, and the core estimate fell from 76.88 to
+54.25 MHz because the static placer weighs timing less. Neither placer brings this netlist near a
+route.
+
+![Placement with the static placer, seed 4](placement_static_seed4.png)
+
+## Small adders in LUTs
+
+Every carry chain costs two more logic cells than its adders, because nextpnr adds a feed-in
+cell at its start and a feed-out cell at its end. The placed design of `26e575d` holds 1,543
+chains and 3,086 such cells (6,172 TRELLIS_COMB, 8.3 % of the image). Of the chains, 971 are
+three CCU2C long (the 6-bit cone tests and column offsets) and cost five CCU2C each. Yosys maps
+an adder or compare of up to 4 bits to LUTs. A trial synthesis mapped those of up to 6 and up to
+8 bits to LUTs as well (`techmap` of the small `$alu` cells ahead of the gate mapping):
+
+| Largest adder in LUTs | LUT4 | CCU2C | TRELLIS_COMB after packing |
+|---|---|---|---|
+| 4 bits (Yosys, committed) | 48,604 | 8,113 | 74,280 |
+| 6 bits | 55,889 | 5,233 | 71,945 |
+| 8 bits | 56,175 | 5,023 | 71,589 |
+
+The 6-bit form saves 2,335 cells (3.1 %), but the units it touches lose speed. Placed and routed
+alone at 120 MHz with the static placer on seeds 1 and 2:
+
+| Unit | TRELLIS_COMB, 4 / 6 bits | Fmax routed, 4 bits | Fmax routed, 6 bits |
+|---|---|---|---|
+| `cone_engines` | 22,294 / 20,925 | 137.85 MHz | 94.40 and 102.41 MHz |
+| `seed_unit` | 21,164 / 20,931 | 104.99 and 98.63 MHz | 92.08 and 94.17 MHz |
+
+The cone engines lose their margin and fall below the core clock's 90.18 MHz plus a third, so
+the mapping was not taken, and the whole-image placement begun with it was stopped before
+routing.
+
+## Cause and what limits closure
+
+Three placements of the image with every unit in were routed on seed 4 and none came near a
+route: `ba9c1fa` at 95.0 % fill (low point 86,981 overused wires), `26e575d` after the logic cuts
+at 88.8 % (54,155), and the same netlist with the static placer (36,388). The diagnostic image
+with the seed unit's stand-in at 70.6 % fill reached 6,099. What limits closure is the logic of
+the cone engines with the seed unit, 42,289 logic cells against the 22,000 LUTs of the
+requirements' estimate, with the settle alone at 11,681. By the nets they drive, about 3,100 of
+the settle's cells belong to the late list and its shifts, 1,340 to the look-ahead compares and
+2,500 to the cone tests. The next step is an architecture change that settles the seeds in the
+same 34 cycles after column 63 with a fraction of these cells, with the latency budget derived
+again for it. It was not attempted in these runs.
