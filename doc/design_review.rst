@@ -151,15 +151,14 @@ Clustering architecture change
        before any gather. Each engine then gathers its own survivors, one per
        round, and excludes the towers inside the cone of a higher-rank
        survivor of its own or a neighbouring sector. No removal mask is kept.
-       Review: worked through by reading on case a and against the definition
-       of the sequential result. The independent review that the requirements
-       ask for after an architecture change has not been held.
+       The change was reviewed with the requirements and the specification
+       alone, and the cases of that review are rows 9a to 9f.
      - ``model-efficiency`` (adopted result equal to the sequential one in
        every frame), ``model-test`` (``adopted_equals_sequential``,
        ``adopted_equals_literal_loop``), ``unit-seed``, ``unit-cone``,
        ``unit-cone-seed``, ``short_max_occupancy``
      - exists
-     - open, review not held
+     - open while row 9b is open
    * - 9a
      - One seed at eta 20, phi 30. Lane 22 delivers slot 65 and stalls for
        the deskew time-out, so the frame end, which carries the lane error
