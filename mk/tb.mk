@@ -14,11 +14,14 @@ tb_area = $(if $(RTL_$(1)),$(RTL_$(1)),$(filter %_pkg.sv,$(sort $(wildcard rtl/$
 TB_RTL = rtl/pkg/jet_pkg.sv $(wildcard rtl/pkg/regmap_pkg.sv) \
          $(call tb_area,SYS,sys) $(call tb_area,LANE,lane) $(call tb_area,SEED,seed) \
          $(call tb_area,CONE,cone) $(call tb_area,CORE,core) $(call tb_area,TOP,top)
-TB_MODELS  := $(sort $(wildcard sim/primitives/*.sv))
+TB_MODELS  := $(sort $(wildcard sim/primitives/*.sv)) sim/models/spi_flash.sv
 TB_SOURCES := tb/top/tb_lane_driver.sv tb/top/tb_top.sv
 TB_HARNESS := tb/top/harness.cpp tb/top/bench.cpp tb/top/host.cpp tb/top/readout_check.cpp
 TB_HEADERS := tb/top/bench.hpp tb/top/host.hpp tb/top/readout_check.hpp
 TB_DEFINES ?=
+TB_VERILATOR = verilator --cc --exe --build --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+               --top-module tb_top $(TB_DEFINES) -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)" \
+               -LDFLAGS "$(abspath $(MODEL_LIB))" -o tb_top
 
 .PHONY: sim-build sim-short sim-long sim-loss sim-faults sim-scenarios
 
@@ -26,10 +29,7 @@ $(TB_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) $(TB_HEADERS) $
 	@test -f rtl/top/jet_top.sv || test -n "$(RTL_TOP)" || { echo "sim-build: rtl/top/jet_top.sv does not exist"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "sim-build: verilating tb_top on $(words $(TB_RTL)) design files, log in $(TB_BUILD)/build.log"
-	@verilator --cc --exe --build --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tb_top $(TB_DEFINES) -CFLAGS "-O2 -std=c++17 -I$(abspath model/include)" \
-	  -LDFLAGS "$(abspath $(MODEL_LIB))" --Mdir $(@D) -o tb_top \
-	  $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) > $(TB_BUILD)/build.log 2>&1 \
+	@$(TB_VERILATOR) --Mdir $(@D) $(TB_RTL) $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) > $(TB_BUILD)/build.log 2>&1 \
 	  || { grep -E "%Error|error:" $(TB_BUILD)/build.log | head -20; exit 1; }
 	@echo "sim-build: $(TB_BINARY) built"
 
@@ -66,7 +66,38 @@ sim-faults: $(TB_BINARY)
 	@$(PYTHON) $(TB_RUNNER) --binary $(TB_BINARY) --jobs $(TB_JOBS) --faults --logs $(TB_BUILD)/faults \
 	  $(addprefix $(TB_CASES)/,short_back_to_back.scn short_guard_band.scn short_reset_core.scn short_clock_return.scn \
 	    short_ethernet_registers.scn short_isolated_seeds.scn short_full_tables.scn short_stall_full_tables.scn \
-	    short_accepts.scn short_two_stalls.scn short_clock_loss.scn short_settings_reset_core.scn)
+	    short_accepts.scn short_two_stalls.scn short_clock_loss.scn short_settings_reset_core.scn \
+	    short_flash_update.scn)
+
+# the flash scenario on a controller without the region check and on one that refuses the golden
+# region alone, each run must fail, outside CI
+TB_FLASH_MUTANTS := no_region_check golden_only
+TB_FLASH_MUTANT_DIR := $(TB_BUILD)/flash_mutants
+
+sim-flash-mutants: $(MODEL_LIB)
+	@$(PYTHON) tb/unit/flash/flash_mutants.py rtl/sys/sys_flash.sv $(TB_FLASH_MUTANT_DIR)/source > /dev/null
+	@missed=0; \
+	for mutant in $(TB_FLASH_MUTANTS); do \
+	  dir=$(TB_FLASH_MUTANT_DIR)/$$mutant; mkdir -p $$dir; \
+	  echo "sim-flash-mutants: verilating tb_top with the $$mutant controller"; \
+	  $(TB_VERILATOR) --Mdir $$dir/obj \
+	    $(subst rtl/sys/sys_flash.sv,$(TB_FLASH_MUTANT_DIR)/source/$$mutant.sv,$(TB_RTL)) \
+	    $(TB_MODELS) $(TB_SOURCES) $(TB_HARNESS) > $$dir/build.log 2>&1 \
+	    || { grep -E "%Error|error:" $$dir/build.log | head -20; exit 1; }; \
+	  echo "sim-flash-mutants: running short_flash_update on $$mutant, log in $$dir/run.log"; \
+	  timeout 900 $$dir/obj/tb_top +scenario=$(TB_CASES)/short_flash_update.scn > $$dir/run.log 2>&1; \
+	  if grep -q "short_flash_update PASS" $$dir/run.log; then \
+	    echo "sim-flash-mutants: $$mutant was not detected"; missed=1; \
+	  elif ! grep -q "^tb_top: RESULT" $$dir/run.log; then \
+	    echo "sim-flash-mutants: the run on $$mutant did not finish"; missed=1; \
+	  else \
+	    echo "sim-flash-mutants: $$mutant detected, first errors:"; \
+	    grep "ERROR" $$dir/run.log | head -4 | sed "s/^tb_top: ERROR /sim-flash-mutants:   /"; \
+	  fi; \
+	done; \
+	exit $$missed
+
+.PHONY: sim-flash-mutants
 
 # rewrite the committed scenarios from their generator
 sim-scenarios:

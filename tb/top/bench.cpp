@@ -504,6 +504,8 @@ void Bench::parse_line(const std::vector<std::string>& w)
                key == "accept_count" || key == "busy_seen" || key == "accept_next" || key == "poll" ||
                key == "arp_every" || key == "reply_limit") {
         host_step(w);
+    } else if (key.rfind("flash_", 0) == 0) {
+        flash_step(w);
     } else if (key == "load_calibration") {
         need(2);
         jetmodel::CalTable table = table_of(w);
@@ -1316,7 +1318,7 @@ void Bench::command(int* code, int* arg0, int* arg1, int* arg2, double* value)
                               "they are", op.what.c_str(), op.address);
                 fail(text);
             }
-            if (pins_only_) {
+            if (pins_only_ || (bus_ethernet_ && op.batch)) {
                 ops_.push_front(std::move(op));
                 register_batch();
                 break;
@@ -1394,6 +1396,10 @@ void Bench::command(int* code, int* arg0, int* arg1, int* arg2, double* value)
             *arg1 = int(op.value);
             std::printf("tb_top: %s %s divider start phase %d\n", name_.c_str(), op.domain ? "right" : "left",
                         int(op.value));
+            return;
+        case Op::kFlash:
+            *code = kFlash;
+            *arg0 = op.count;
             return;
         case Op::kFinish:
             finished_ = true;
@@ -2541,7 +2547,8 @@ void Bench::ethernet_step(const std::string& what, std::vector<Transfer> transfe
 void Bench::register_batch()
 {
     auto batch = std::make_shared<std::vector<Op>>();
-    while (!ops_.empty() && ops_.front().kind == Op::kRegister && batch->size() < 64) {
+    while (!ops_.empty() && ops_.front().kind == Op::kRegister && (pins_only_ || ops_.front().batch) &&
+           batch->size() < 64) {
         batch->push_back(std::move(ops_.front()));
         ops_.pop_front();
     }
@@ -2562,6 +2569,7 @@ void Bench::register_batch()
                 transfers.push_back({op.write, op.address, op.data});
             *payload = request(transfers, session_, sequence_);
             send_frame(*payload);
+            last_batch_ = *payload;
             *sent_at = now;
             ++*attempts;
         };
@@ -2574,9 +2582,11 @@ void Bench::register_batch()
         }
 
         // wait 20 us per attempt for the board to come out of reset, 100 us once it has answered
+        // or when the Ethernet bus was handed over by a scenario step
         if (replies_.empty()) {
-            double wait = (board_answered_ ? 100.0 : 20.0) * 1.0e6;
-            int limit = board_answered_ ? 3 : 40;
+            bool answered = board_answered_ || !pins_only_;
+            double wait = (answered ? 100.0 : 20.0) * 1.0e6;
+            int limit = answered ? 3 : 40;
             if (now - *sent_at < wait)
                 return false;
             if (*attempts >= limit) {
@@ -2595,7 +2605,7 @@ void Bench::register_batch()
 
         std::vector<uint8_t> reply = replies_.front();
         replies_.pop_front();
-        if (!board_answered_)
+        if (!board_answered_ && pins_only_)
             std::printf("tb_top: %s board answers over RGMII at %.3f us\n", name_.c_str(), now * 1e-6);
         board_answered_ = true;
         if (reply.size() < 20 || get16(reply, 0) != kMagic) {
@@ -3065,6 +3075,460 @@ void Bench::readout_summary(double now)
                 name_.c_str(), pin_crossings_ ? 100.0 * busy_crossings_ / pin_crossings_ : 0.0, busy_decisions_,
                 100.0 * load);
     host_summary(span);
+}
+
+// ---------------------------------------------------------------------------
+// configuration flash, commanded through the registers of the flash controller
+
+namespace {
+
+const char* const kFlashCommand = "FLASH_COMMAND";
+const char* const kFlashStatus = "FLASH_STATUS";
+const char* const kFlashAddress = "FLASH_ADDRESS";
+const char* const kFlashLength = "FLASH_LENGTH";
+const char* const kFlashCrc = "FLASH_CRC";
+const char* const kFlashBuffer = "FLASH_BUFFER";
+
+// bits of FLASH_COMMAND
+constexpr uint32_t kFlashRead = 1;
+constexpr uint32_t kFlashReadStatus = 2;
+constexpr uint32_t kFlashErase = 4;
+constexpr uint32_t kFlashProgram = 8;
+constexpr uint32_t kFlashCheck = 16;
+
+// requests to the flash model in tb_top
+constexpr int kFlashLoad = 0;
+constexpr int kFlashCounters = 1;
+constexpr int kFlashPages = 2;
+
+constexpr int kFlashPageCount = 65536;
+constexpr double kFlashCommandLimit = 1000.0e6;         // ps from the command to an idle controller
+constexpr double kFlashPollPause = 2.0e6;               // ps between two reads of FLASH_STATUS
+
+std::string hex_text(uint32_t value)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%06x", value);
+    return text;
+}
+
+}  // namespace
+
+void Bench::push_sequence(std::vector<Op> sequence)
+{
+    for (auto op = sequence.rbegin(); op != sequence.rend(); ++op)
+        ops_.push_front(std::move(*op));
+}
+
+Op Bench::flash_register(bool write, const std::string& name, uint32_t data, const std::string& what)
+{
+    Op op;
+    op.kind = Op::kRegister;
+    op.write = write;
+    op.address = address(name);
+    op.data = data;
+    op.what = what;
+    op.batch = true;
+    return op;
+}
+
+Op Bench::flash_probe(int request, std::function<void()> then, const std::string& what)
+{
+    Op op;
+    op.kind = Op::kAction;
+    op.what = what;
+    op.action = [this, request, then, what]() {
+        Op probe;
+        probe.kind = Op::kFlash;
+        probe.count = request;
+        probe.what = what;
+        Op after;
+        after.kind = Op::kAction;
+        after.what = what;
+        after.action = [then]() {
+            then();
+            return true;
+        };
+        push_sequence({probe, after});
+        return true;
+    };
+    return op;
+}
+
+uint8_t Bench::flash_byte(uint32_t address) const
+{
+    auto found = flash_image_.find(int(address >> 8) & (kFlashPageCount - 1));
+    return found == flash_image_.end() ? 0xFF : found->second[address & 0xFF];
+}
+
+// Read FLASH_STATUS until the controller is idle, then check the failed and refused bits and
+// the flash status register that the controller read last
+void Bench::flash_wait(bool refused, const std::string& what, double deadline)
+{
+    auto status = std::make_shared<int64_t>(-1);
+    Op read;
+    read.kind = Op::kRegister;
+    read.address = address(kFlashStatus);
+    read.what = what + ", status";
+    read.on_read = [status](uint32_t value) { *status = value; };
+
+    Op check;
+    check.kind = Op::kAction;
+    check.what = what + ", wait";
+    check.action = [this, status, refused, what, deadline]() {
+        // a read answered wrongly has been reported already
+        if (*status < 0)
+            return true;
+        uint32_t value = uint32_t(*status);
+        if (value & 1) {
+            if (now() > deadline) {
+                fail(what + ": controller still busy " + std::to_string(int(kFlashCommandLimit * 1e-6)) +
+                     " us after the command");
+                return true;
+            }
+            Op pause;
+            pause.kind = Op::kWait;
+            pause.value = kFlashPollPause;
+            Op again;
+            again.kind = Op::kAction;
+            again.what = what + ", wait";
+            again.action = [this, refused, what, deadline]() {
+                flash_wait(refused, what, deadline);
+                return true;
+            };
+            push_sequence({pause, again});
+            return true;
+        }
+
+        // A refused command leaves bit 2 alone set, and a finished one leaves busy, failed, refused,
+        // WIP and WEL clear
+        uint32_t mask = refused ? 0x0007 : 0x0307;
+        uint32_t expect = refused ? 0x0004 : 0x0000;
+        if ((value & mask) != expect) {
+            char text[160];
+            std::snprintf(text, sizeof text, ": FLASH_STATUS 0x%04x, expected 0x%04x under mask 0x%04x", value,
+                          expect, mask);
+            fail(what + text);
+        } else {
+            std::printf("tb_top: %s flash %s %s at %.3f us\n", name_.c_str(), what.c_str(),
+                        refused ? "refused" : "done", now() * 1e-6);
+        }
+        return true;
+    };
+    push_sequence({read, check});
+}
+
+void Bench::flash_step(const std::vector<std::string>& w)
+{
+    const std::string& key = w[0];
+    auto need = [&](size_t count) {
+        if (w.size() < count)
+            throw std::runtime_error("'" + key + "' needs " + std::to_string(count - 1) + " arguments");
+    };
+    auto action = [&](std::function<bool()> body, const std::string& what) {
+        Op op;
+        op.kind = Op::kAction;
+        op.action = std::move(body);
+        op.what = what;
+        ops_.push_back(std::move(op));
+    };
+    if (pins_only_)
+        throw std::runtime_error("'" + key + "' needs the flash model, which the netlist run does not attach");
+    bool refused = w.back() == "refused";
+
+    // Start one command: the address, the length of a CRC, then the command bit, in one request
+    auto command = [this](uint32_t bit, uint32_t target, uint32_t length, bool refused, const std::string& what) {
+        std::vector<Op> sequence;
+        sequence.push_back(flash_register(true, kFlashAddress, target, what + ", address"));
+        if (bit == kFlashCheck)
+            sequence.push_back(flash_register(true, kFlashLength, length, what + ", length"));
+        Op start = flash_register(true, kFlashCommand, bit, what + ", command");
+        start.expect_error = refused;
+        sequence.push_back(start);
+        Op wait;
+        wait.kind = Op::kAction;
+        wait.what = what + ", wait";
+        wait.action = [this, refused, what]() {
+            flash_wait(refused, what, now() + kFlashCommandLimit);
+            return true;
+        };
+        sequence.push_back(wait);
+        return sequence;
+    };
+
+    // A refused command must not select the flash at all
+    auto untouched = [this](std::vector<Op> sequence, const std::string& what) {
+        auto before = std::make_shared<FlashCounts>();
+        sequence.insert(sequence.begin(), flash_probe(kFlashCounters, [this, before]() { *before = flash_counts_; },
+                                                      what + ", flash counters"));
+        sequence.push_back(flash_probe(kFlashCounters, [this, before, what]() {
+            int selects = flash_counts_.selects - before->selects;
+            if (selects != 0)
+                fail(what + ": the flash was selected " + std::to_string(selects) + " times for a refused command");
+        }, what + ", flash counters"));
+        return sequence;
+    };
+
+    if (key == "flash_image") {
+        need(2);
+        std::ifstream in(w[1]);
+        if (!in)
+            throw std::runtime_error("cannot open flash pages " + w[1]);
+        std::map<int, FlashPage> image;
+        std::string line;
+        while (std::getline(in, line)) {
+            std::istringstream split(line);
+            std::string page_text, data_text;
+            if (!(split >> page_text >> data_text))
+                continue;
+            int page = std::stoi(page_text, nullptr, 16);
+            if (data_text.size() != 512 || page < 0 || page >= kFlashPageCount)
+                throw std::runtime_error("bad flash page line in " + w[1]);
+            FlashPage erased;
+            erased.fill(0xFF);
+            auto& bytes = image.emplace(page, erased).first->second;
+            for (int i = 0; i < 256; ++i)
+                bytes[i] &= uint8_t(std::stoul(data_text.substr(2 * i, 2), nullptr, 16));
+        }
+        std::string path = w[1];
+        action([this, path, image]() {
+            flash_file_ = path;
+            flash_image_ = image;
+            Op load;
+            load.kind = Op::kFlash;
+            load.count = kFlashLoad;
+            load.what = "flash load";
+
+            // The chip select rises from its simulator start value of 0 when the sys reset begins, which
+            // the model takes as an empty command, so the counters start from their values at the load
+            Op start = flash_probe(kFlashCounters, [this]() {
+                flash_start_ = flash_counts_;
+                std::printf("tb_top: %s flash holds %zu written pages of %s, %d violations before the load "
+                            "are not counted\n", name_.c_str(), flash_image_.size(), flash_file_.c_str(),
+                            flash_start_.violations);
+            }, "flash counters");
+            push_sequence({load, start});
+            return true;
+        }, "flash image");
+    } else if (key == "flash_erase") {
+        need(2);
+        uint32_t target = number(w[1]);
+        action([this, command, untouched, target, refused]() {
+            std::string what = "erase of " + hex_text(target);
+            auto sequence = command(kFlashErase, target, 0, refused, what);
+            if (refused) {
+                push_sequence(untouched(sequence, what));
+                return true;
+            }
+            Op erased;
+            erased.kind = Op::kAction;
+            erased.what = what;
+            erased.action = [this, target]() {
+                flash_erase_request_ = last_batch_;
+                int first = int(target >> 16) * 256;
+                for (int page = first; page < first + 256; ++page)
+                    flash_image_.erase(page);
+                ++flash_erases_;
+                return true;
+            };
+            sequence.push_back(erased);
+            push_sequence(sequence);
+            return true;
+        }, key);
+    } else if (key == "flash_program") {
+        need(3);
+        uint32_t target = number(w[1]);
+        uint32_t seed = number(w[2]);
+        FlashPage data;
+        std::mt19937 random(seed);
+        for (auto& byte : data)
+            byte = uint8_t(random());
+        action([this, command, untouched, target, data, refused]() {
+            std::string what = "program of " + hex_text(target);
+
+            // fill the page buffer, byte 4n in bits 31:24 of word n
+            std::vector<Op> sequence;
+            for (int word = 0; word < 64; ++word) {
+                uint32_t value = uint32_t(data[4 * word]) << 24 | uint32_t(data[4 * word + 1]) << 16 |
+                                 uint32_t(data[4 * word + 2]) << 8 | data[4 * word + 3];
+                Op fill = flash_register(true, kFlashBuffer, value, what + ", buffer word " + std::to_string(word));
+                fill.address += uint32_t(word);
+                sequence.push_back(fill);
+            }
+            auto start = command(kFlashProgram, target, 0, refused, what);
+            sequence.insert(sequence.end(), start.begin(), start.end());
+            if (refused) {
+                push_sequence(untouched(sequence, what));
+                return true;
+            }
+            Op programmed;
+            programmed.kind = Op::kAction;
+            programmed.what = what;
+            programmed.action = [this, target, data]() {
+                FlashPage erased;
+                erased.fill(0xFF);
+                auto& bytes = flash_image_.emplace(int(target >> 8), erased).first->second;
+                for (int i = 0; i < 256; ++i)
+                    bytes[i] &= data[i];
+                ++flash_programs_;
+                return true;
+            };
+            sequence.push_back(programmed);
+            push_sequence(sequence);
+            return true;
+        }, key);
+    } else if (key == "flash_read") {
+        need(2);
+        uint32_t target = number(w[1]);
+        action([this, command, target]() {
+            std::string what = "read of " + hex_text(target);
+            auto sequence = command(kFlashRead, target, 0, false, what);
+            uint32_t base = target & ~0xFFu;
+            for (int word = 0; word < 64; ++word) {
+                Op read = flash_register(false, kFlashBuffer, 0, what + ", buffer word " + std::to_string(word));
+                read.address += uint32_t(word);
+                read.compare = true;
+                for (int i = 0; i < 4; ++i)
+                    read.expect = read.expect << 8 | flash_byte(base + uint32_t(4 * word + i));
+                sequence.push_back(read);
+            }
+            push_sequence(sequence);
+            return true;
+        }, key);
+    } else if (key == "flash_crc") {
+        need(3);
+        uint32_t target = number(w[1]);
+        uint32_t length = number(w[2]);
+        action([this, command, untouched, target, length, refused]() {
+            std::string what = "CRC of " + std::to_string(length) + " bytes from " + hex_text(target);
+            auto sequence = command(kFlashCheck, target, length, refused, what);
+            if (refused) {
+                push_sequence(untouched(sequence, what));
+                return true;
+            }
+            std::vector<uint8_t> bytes(length);
+            for (uint32_t i = 0; i < length; ++i)
+                bytes[i] = flash_byte(target + i);
+            Op read = flash_register(false, kFlashCrc, 0, what + ", FLASH_CRC");
+            read.compare = true;
+            read.expect = ethernet_crc(bytes, 0, bytes.size()) ^ (fault_ == "flash_crc" ? 1u : 0u);
+            sequence.push_back(read);
+            push_sequence(sequence);
+            return true;
+        }, key);
+    } else if (key == "flash_late_erase") {
+        // the erase request sent again after later requests, which the board must answer stale
+        auto sent = std::make_shared<double>(-1);
+        action([this, sent]() {
+            if (*sent < 0) {
+                if (flash_erase_request_.empty() || !bus_ethernet_) {
+                    fail("flash_late_erase needs an erase sent over Ethernet before it");
+                    return true;
+                }
+                // the planted fault sends the copy under the next sequence number, so that it executes
+                std::vector<uint8_t> copy = flash_erase_request_;
+                if (fault_ == "flash_late_erase") {
+                    for (int i = 0; i < 4; ++i)
+                        copy[8 + i] = uint8_t(sequence_ >> (24 - 8 * i));
+                    ++sequence_;
+                }
+                replies_.clear();
+                send_frame(copy);
+                *sent = now();
+                return false;
+            }
+            if (replies_.empty()) {
+                if (now() - *sent > 200.0e6) {
+                    fail("late copy of the erase request: no reply over Ethernet");
+                    return true;
+                }
+                return false;
+            }
+            std::vector<uint8_t> reply = replies_.front();
+            replies_.pop_front();
+            if (reply.size() < 20 || get16(reply, 0) != kMagic || reply[3] != kKindStale)
+                fail("late copy of the erase request: not answered stale");
+            else
+                std::printf("tb_top: %s flash late copy of the erase request answered stale at %.3f us\n",
+                            name_.c_str(), now() * 1e-6);
+            return true;
+        }, key);
+    } else if (key == "flash_status") {
+        action([this, command]() {
+            push_sequence(command(kFlashReadStatus, 0, 0, false, "status read"));
+            return true;
+        }, key);
+    } else if (key == "flash_contents") {
+        // every page of the model against the host's image, then the model's counters
+        action([this]() {
+            flash_seen_.clear();
+            Op compare = flash_probe(kFlashPages, [this]() {
+                int differ = 0;
+                std::map<int, bool> pages;
+                for (const auto& entry : flash_image_)
+                    pages[entry.first] = true;
+                for (const auto& entry : flash_seen_)
+                    pages[entry.first] = true;
+                for (const auto& entry : pages) {
+                    int page = entry.first;
+                    for (int i = 0; i < 256; ++i) {
+                        auto seen = flash_seen_.find(page);
+                        uint8_t model = seen == flash_seen_.end() ? 0xFF : seen->second[i];
+                        uint8_t expect = flash_byte(uint32_t(page) << 8 | uint32_t(i));
+                        if (model != expect) {
+                            if (++differ <= 4) {
+                                char text[160];
+                                std::snprintf(text, sizeof text, "flash contents: byte 0x%06x holds 0x%02x, expected "
+                                              "0x%02x", page << 8 | i, model, expect);
+                                fail(text);
+                            }
+                            break;
+                        }
+                    }
+                }
+                if (differ > 4)
+                    fail("flash contents: " + std::to_string(differ) + " pages differ in all");
+                else if (differ == 0)
+                    std::printf("tb_top: %s flash contents equal the host's image, %zu written pages\n",
+                                name_.c_str(), flash_seen_.size());
+            }, "flash contents");
+            Op counters = flash_probe(kFlashCounters, [this]() {
+                FlashCounts c = flash_counts_;
+                c.violations -= flash_start_.violations;
+                c.ignored -= flash_start_.ignored;
+                c.erases -= flash_start_.erases;
+                c.programs -= flash_start_.programs;
+                if (c.violations != 0 || c.ignored != 0)
+                    fail("flash model counted " + std::to_string(c.violations) + " bus violations and " +
+                         std::to_string(c.ignored) + " commands ignored while busy");
+                if (c.erases != flash_erases_ || c.programs != flash_programs_)
+                    fail("flash model carried out " + std::to_string(c.erases) + " erases and " +
+                         std::to_string(c.programs) + " programs, expected " + std::to_string(flash_erases_) +
+                         " and " + std::to_string(flash_programs_));
+                std::printf("tb_top: %s flash selected %d times, %d erases, %d programs, %d violations\n",
+                            name_.c_str(), c.selects, c.erases, c.programs, c.violations);
+            }, "flash counters");
+            push_sequence({compare, counters});
+            return true;
+        }, key);
+    } else {
+        throw std::runtime_error("unknown step '" + key + "'");
+    }
+}
+
+void Bench::flash_counts(int selects, int erases, int programs, int violations, int ignored)
+{
+    flash_counts_ = {selects, erases, programs, violations, ignored};
+}
+
+void Bench::flash_page(int page, const uint32_t* data)
+{
+    if (page < 0)
+        return;
+    FlashPage bytes;
+    for (int i = 0; i < 256; ++i)
+        bytes[i] = uint8_t(data[63 - i / 4] >> (24 - 8 * (i % 4)));
+    flash_seen_[page] = bytes;
 }
 
 // ---------------------------------------------------------------------------

@@ -31,7 +31,8 @@ constexpr double kSlackMin = 4.5;                       // core cycles before E(
 constexpr int kDeskewTimeout = 6;                       // core cycles, reset value of DESKEW_TIMEOUT
 
 // commands for the SystemVerilog side
-enum Command { kFinish = 0, kWait = 1, kEdges = 2, kRegister = 3, kReset = 4, kPllDelay = 5, kDivider = 6, kBus = 7, kEye = 8 };
+enum Command { kFinish = 0, kWait = 1, kEdges = 2, kRegister = 3, kReset = 4, kPllDelay = 5, kDivider = 6, kBus = 7, kEye = 8,
+               kFlash = 9 };
 enum Answer { kOk = 0, kError = 1, kTimeout = 2 };
 enum Domain { kBx = 0, kCore = 1, kSclkLeft = 2, kSclkRight = 3, kRx = 4, kSys = 5 };
 
@@ -94,7 +95,7 @@ struct SentFrame {
 };
 
 struct Op {
-    enum Kind { kAction, kRegister, kReset, kEdges, kWait, kPll, kDivider, kBus, kEye, kFinish } kind = kAction;
+    enum Kind { kAction, kRegister, kReset, kEdges, kWait, kPll, kDivider, kBus, kEye, kFlash, kFinish } kind = kAction;
     std::function<bool()> action;                       // returns false while it must be repeated
     bool write = false;
     uint32_t address = 0;
@@ -105,6 +106,7 @@ struct Op {
     uint32_t mask = 0xFFFFFFFF;
     std::function<void(uint32_t)> on_read;
     bool guard_exempt = false;                          // allowed while the write guard is on
+    bool batch = false;                                 // shares one Ethernet request with its neighbours
     int domain = 0;
     bool pulse = true;
     int count = 0;
@@ -164,6 +166,9 @@ public:
     int rgmii_receive(int rising_next);
     int accept_pin(double now);
     void rgmii_transmit(int rising, int control, int data);
+    const std::string& flash_file() const { return flash_file_; }
+    void flash_counts(int selects, int erases, int programs, int violations, int ignored);
+    void flash_page(int page, const uint32_t* data);
 
     // simulated time in ps, from the simulator
     std::function<double()> clock;
@@ -215,6 +220,22 @@ private:
     void register_batch();
     void offer(SentFrame& frame, int value, int64_t edge, double t);
     void readout_summary(double now);
+
+    // configuration flash
+    struct FlashCounts {
+        int selects = 0;
+        int erases = 0;
+        int programs = 0;
+        int violations = 0;
+        int ignored = 0;
+    };
+    using FlashPage = std::array<uint8_t, 256>;
+    void flash_step(const std::vector<std::string>& words);
+    Op flash_register(bool write, const std::string& name, uint32_t data, const std::string& what);
+    Op flash_probe(int request, std::function<void()> then, const std::string& what);
+    void flash_wait(bool refused, const std::string& what, double deadline);
+    uint8_t flash_byte(uint32_t address) const;
+    void push_sequence(std::vector<Op> sequence);
     void ethernet_step(const std::string& what, std::vector<Transfer> transfers, int resend, bool compare,
                        uint32_t expect, uint32_t mask, bool expect_error,
                        std::function<void(uint32_t)> on_read = nullptr);
@@ -399,6 +420,17 @@ private:
     long map_idle_max_ = 0;
     long map_idle_none_ = 0;
     long map_interleaved_ = 0;
+
+    // the flash as the host expects it, pages other than all 0xFF only
+    std::string flash_file_;
+    std::map<int, FlashPage> flash_image_;
+    FlashCounts flash_counts_;
+    FlashCounts flash_start_;                           // the counters when the image was loaded
+    std::map<int, FlashPage> flash_seen_;               // written pages that the model reported
+    std::vector<uint8_t> last_batch_;                   // the last request of register_batch
+    std::vector<uint8_t> flash_erase_request_;          // the request that carried the last erase
+    int flash_erases_ = 0;                              // commands the flash must have carried out
+    int flash_programs_ = 0;
 };
 
 }  // namespace bench

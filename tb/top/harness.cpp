@@ -75,6 +75,15 @@ void tb_rgmii_transmit(int rising, int control, int data)
     testbench.rgmii_transmit(rising, control, data);
 }
 
+const char* tb_flash_file() { return testbench.flash_file().c_str(); }
+
+void tb_flash_counts(int selects, int erases, int programs, int violations, int ignored)
+{
+    testbench.flash_counts(selects, erases, programs, violations, ignored);
+}
+
+void tb_flash_page(int page, const svBitVecVal* data) { testbench.flash_page(page, data); }
+
 int main(int argc, char** argv)
 {
     auto context = std::make_unique<VerilatedContext>();

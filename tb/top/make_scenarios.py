@@ -285,6 +285,22 @@ def scenarios():
         "bus force", "readout 40002 10", "accept 0 4", "accept_next 0", "frames 2", "accept_next -1", "frames 2",
         "accept_next 1", "frames 2", "accept_next none", "frames 2", "accept_next 0 3", "frames 6"]
 
+    # a flash update over UDP while decisions and readout run: erase the first sector of the primary
+    # region, program three pages last first, send the erase request again, which must be answered
+    # stale, read the pages back and check the CRC of the first 1 KB, then try an erase and a program
+    # in the golden region and in the jump table and a CRC past the top of the flash, each of which
+    # must be refused without selecting the flash
+    flash = ["flash_image tests/cases/flash/flash_initial.pages"]
+    cases["short_flash_update"] = prologue("short_flash_update", limit=3000, extra=flash) + [
+        "frames 2"] + addresses + [
+        "eth_read SYS_ID 0x4A455431", "bus force", "readout 40002 10", "accept 100", "bus ethernet", "flash_status",
+        "flash_erase 0x000000", "flash_program 0x000300 3", "flash_program 0x000200 2", "flash_program 0x000100 1",
+        "flash_late_erase", "flash_read 0x000100", "flash_read 0x000200", "flash_read 0x000300",
+        "flash_crc 0x000000 0x400", "flash_erase 0x400000 refused", "flash_program 0x400100 4 refused",
+        "flash_erase 0xFF0000 refused", "flash_program 0xFFFF00 5 refused", "flash_crc 0xFFFF00 0x101 refused",
+        "flash_read 0x400100", "flash_read 0xFFFF00", "flash_contents", "bus force", "accept 0", "frames 4",
+        "check_decisions 100"]
+
     # long loss, outside CI: 300 us without the bunch clock, every PLL out of lock, register traffic in
     # UDP throughout, events accepted just before the loss read out during it, and no write at all
     # from the stop until decisions are checked again, so the lanes retrain with the reset scan

@@ -13,7 +13,7 @@ import time
 RESULT = re.compile(r"^tb_top: RESULT (\S+) (.*)$")
 FIELD = re.compile(r"(\w+)=(\S+)")
 PROGRESS = re.compile(r"^tb_top: \S+ (at \d+ us|lanes up|resets|checks frames again|bunch clock stops|checking|"
-                      r"domains out of reset|decision pins show|settings read back)")
+                      r"domains out of reset|decision pins show|settings read back|flash)")
 
 # planted checker faults: the scenario each one runs on and the message it must produce
 FAULTS = {
@@ -39,6 +39,8 @@ FAULTS = {
     "loss_pins": ("short_clock_loss", "decision pins show"),
     "loss_guard": ("short_clock_loss", "a setting written while the settings must stay"),
     "settings": ("short_settings_reset_core", "setting SEED_THRESHOLD read back"),
+    "flash_crc": ("short_flash_update", "FLASH_CRC: read"),
+    "flash_late_erase": ("short_flash_update", "late copy of the erase request: not answered stale"),
 }
 
 print_lock = threading.Lock()

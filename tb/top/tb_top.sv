@@ -29,6 +29,10 @@ module tb_top;
   import "DPI-C" function int tb_rgmii_receive(input int rising_next);
   import "DPI-C" function int tb_accept(input real now);
   import "DPI-C" function void tb_rgmii_transmit(input int rising, input int control, input int data);
+  import "DPI-C" function string tb_flash_file();
+  import "DPI-C" function void tb_flash_counts(input int selects, input int erases, input int programs,
+                                               input int violations, input int ignored);
+  import "DPI-C" function void tb_flash_page(input int page, input bit [2047:0] data);
 
   localparam int CMD_FINISH    = 0;
   localparam int CMD_WAIT      = 1;
@@ -39,6 +43,7 @@ module tb_top;
   localparam int CMD_DIVIDER   = 6;
   localparam int CMD_BUS       = 7;
   localparam int CMD_EYE       = 8;
+  localparam int CMD_FLASH     = 9;
 
   // answer codes of a register access
   localparam int ANSWER_OK      = 0;
@@ -137,6 +142,7 @@ module tb_top;
   logic [15:0] decision;
   logic        rgmii_txc, rgmii_tx_ctl, mdc, flash_csn, flash_mosi, flash_wpn, flash_holdn;
   logic [3:0]  rgmii_txd;
+  wire         flash_miso;
 
   // The synthesized netlist keeps the shipping values, so its domains leave reset after about 165 us
 `ifdef TB_NETLIST
@@ -165,10 +171,23 @@ module tb_top;
     .decision     (decision),
     .flash_csn    (flash_csn),
     .flash_mosi   (flash_mosi),
-    .flash_miso   (1'b1),
+    .flash_miso   (flash_miso),
     .flash_wpn    (flash_wpn),
     .flash_holdn  (flash_holdn)
   );
+
+`ifdef TB_NETLIST
+  // The netlist hides the USRMCLK instance, so no flash is attached
+  assign flash_miso = 1'b1;
+`else
+  // Configuration flash on the flash pins, clocked from the USRMCLK output
+  wire flash_clock = dut.flash.mclock.mclk;
+
+  spi_flash flash_model (
+    .csn(flash_csn), .sck(flash_clock), .mosi(flash_mosi), .miso(flash_miso), .wpn(flash_wpn),
+    .holdn(flash_holdn)
+  );
+`endif
 
   // RGMII transmit pins, sampled on both clock edges
   always @(rgmii_txc) tb_rgmii_transmit(int'(rgmii_txc), int'(rgmii_tx_ctl), int'(rgmii_txd));
@@ -382,6 +401,21 @@ module tb_top;
         CMD_DIVIDER: begin
           if (arg0 == 0) `TB_CLOCKS.left_divider.start_phase = arg1;
           else           `TB_CLOCKS.right_divider.start_phase = arg1;
+        end
+
+        // Load the flash, report its counters, or hand every written page to the harness
+        CMD_FLASH: begin
+          case (arg0)
+            0: flash_model.load(tb_flash_file());
+            1: tb_flash_counts(flash_model.selects, flash_model.erases, flash_model.programs,
+                               flash_model.violations, flash_model.ignored);
+            default: begin
+              for (int page = 0; page < 65536; page++)
+                if (flash_model.page_frame[page] >= 0)
+                  tb_flash_page(page, flash_model.frames[flash_model.page_frame[page]]);
+              tb_flash_page(-1, '1);
+            end
+          endcase
         end
 
         default: $fatal(1, "tb_top: unknown command %0d", code);

@@ -10,6 +10,7 @@ make sim-short        # every tests/cases/top/short_*.scn, four at a time (CI)
 make sim-long         # long_max_occupancy.scn, outside CI (TB_LONG_FRAMES=11200, 20.1 ms)
 make sim-loss         # long_clock_loss.scn, a 300 us loss of the bunch clock, outside CI
 make sim-faults       # planted checker faults, each run must fail
+make sim-flash-mutants  # short_flash_update on two faulty flash controllers, each run must fail, outside CI
 make sim-host-test    # the host and the readout checker on datagrams built from the model (CI)
 make sim-scenarios    # rewrite tests/cases/top from make_scenarios.py
 make coverage         # the short scenarios with line coverage, outside CI
@@ -45,7 +46,7 @@ The netlist has only its pins, so the harness runs in a pins-only mode:
 - the decision word, its crossing and the single-crossing rule are checked at the pins, and the towers, jets and header fields through the readout datagrams of the accepted events,
 - the late flag is checked only through `DEC_STATUS` and `DEC_LATE` at the end.
 
-The steps `pll_delay`, `divider`, `eye`, `stall`, `reset` and `stop_clock` need a probe inside the design, and a scenario that uses one is refused when it is read. The lane error masks, the column stream, the jets into the merge, the decision FIFO schedule and slack, and the domain resets are not observed.
+The steps `pll_delay`, `divider`, `eye`, `stall`, `reset` and `stop_clock` and the flash steps need a probe inside the design, and a scenario that uses one is refused when it is read. The lane error masks, the column stream, the jets into the merge, the decision FIFO schedule and slack, and the domain resets are not observed.
 
 ## Stimulus
 
@@ -59,6 +60,7 @@ The steps `pll_delay`, `divider`, `eye`, `stall`, `reset` and `stop_clock` need 
 | faults | a flipped CRC bit on a lane for a number of frames, a lane that sends random words, a retrain, a soft reset of any domain, a bunch-clock stop, a lane stall at the deskew |
 | clocking | PLL input delay and divider start phase on either side, through the primitive models |
 | eye | width and jitter of each lane's input register model (1,400 ps and 200 ps unless set) |
+| flash | the project's serial NOR flash model (`sim/models/spi_flash.sv`) on the flash pins, clocked from the output of the USRMCLK model, erased unless a `flash_image` step loads it |
 
 The bunch counter of a frame is derived from the crossing in which its header leaves the front end, so that a lane's stored latency keeps its meaning from frame to frame. Register accesses normally use the register file's own bus inside `sys_top`, which the testbench forces, because 2,048 calibration writes over Ethernet would take milliseconds of simulated time. The `bus ethernet` step releases the bus, and the harness then acts as a host on RGMII: it sends the board's transport payload in UDP datagrams to port 50001, 2 ns ahead of each receive clock edge, and decodes the replies from the transmit pins, FCS and checksums included.
 
@@ -134,6 +136,11 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `poll REG [VALUE [COUNT]]`, `poll off` | read REG COUNT times (64 unless set) per request, sending each request as soon as the reply to the one before has come, and check every read, against VALUE when given; `poll off` waits for the last reply. The bus must be handed to the transport and the session learned first |
 | `arp_every US` | send an ARP request for the board every US microseconds, 0 to stop |
 | `reply_limit US` | fail any register reply that begins more than US microseconds after the last byte of its request left the host (100 unless set) |
+| `flash_image FILE` | load the flash model and the host's image of the flash with the pages of FILE (page number and 256 bytes in hex per line) |
+| `flash_erase ADDRESS [refused]`, `flash_program ADDRESS SEED [refused]` | erase the 64 KB sector, or program the page from a pseudo-random page of SEED, that holds ADDRESS, and expect it done or refused |
+| `flash_read ADDRESS`, `flash_crc ADDRESS LENGTH [refused]`, `flash_status` | read the page into the buffer and compare its 64 words with the host's image, compare `FLASH_CRC` with the CRC-32 of the image, or read the flash status register |
+| `flash_late_erase` | send the request that carried the last erase again, which the board must answer stale |
+| `flash_contents` | compare every page of the flash model with the host's image, and the model's counters with the commands carried out |
 | `end` | drain, read the late flag and counter, print the design's counters, stop |
 
 ### Resets and clock stops
@@ -209,6 +216,29 @@ missing fails. `make sim-host-test` runs the host and the checker on
 datagrams built from the model and requires each of 17 planted errors to be
 reported.
 
+### Flash commands
+
+The flash steps command the flash controller through its registers, on the bus that is in force, so
+with `bus ethernet` every step travels over RGMII in UDP. The address, the CRC length and the
+command bit go in one request, and the 64 buffer words of a program or a read in one more. The
+harness then reads `FLASH_STATUS` every 2 us until bit 0 clears, for at most 1 ms. A finished
+command must leave busy, failed and refused clear, and WIP and WEL clear in the flash status byte.
+A refused command must be answered with `reg_err`, leave the refused bit alone set, and must not
+select the flash at all, which the harness checks on the model's count of selections before and
+after it.
+
+The host keeps its own image of the flash and updates it only for the erases and programs that it
+expects to be carried out. `flash_contents` compares all 65,536 pages of the model with that image,
+and requires the model to have counted no bus violation, no command ignored while busy, and as many
+erases and programs as the image took. The model counts the rise of the chip select from its
+simulator start value of 0 at the start of the sys reset as an empty command, so its counters are
+taken from the load of `flash_image` on. The flash is not attached on the netlist, because the
+netlist hides the USRMCLK instance.
+
+`make sim-flash-mutants` builds the testbench twice with a faulty copy of the controller from
+`tb/unit/flash/flash_mutants.py`, one without the region check (`no_region_check`) and one that
+refuses the golden region alone (`golden_only`), and requires `short_flash_update` to fail on each.
+
 ## Planted checker faults
 
 `make sim-faults` runs each fault on one scenario (`short_back_to_back` unless it needs a guard band, a reset or a clock stop) and passes only when every run fails with the expected message.
@@ -237,6 +267,8 @@ reported.
 | `loss_pins` | bit 15 of the pins is taken as flipped in the `pins` step (`short_clock_loss`) | decision pins show |
 | `loss_guard` | the scan writes after the clock stop are not exempt from the write guard (`short_clock_loss`) | a setting written while the settings must stay |
 | `settings` | the seed threshold is expected one higher when read back (`short_settings_reset_core`) | setting SEED_THRESHOLD read back |
+| `flash_crc` | the CRC of the programmed region is expected with bit 0 flipped (`short_flash_update`) | FLASH_CRC: read |
+| `flash_late_erase` | the late copy of the erase request is sent under the next sequence number, so that it executes (`short_flash_update`) | late copy of the erase request: not answered stale |
 
 ## Line coverage
 
