@@ -39,7 +39,7 @@ FAULTS = {
     "loss_pins": ("short_clock_loss", "decision pins show"),
     "loss_guard": ("short_clock_loss", "a setting written while the settings must stay"),
     "settings": ("short_settings_reset_core", "setting SEED_THRESHOLD read back"),
-    "flash_crc": ("short_flash_update", "FLASH_CRC: read"),
+    "flash_crc": ("short_flash_update", "FLASH_CRC (0x8204): read"),
     "flash_late_erase": ("short_flash_update", "late copy of the erase request: not answered stale"),
 }
 

@@ -267,7 +267,7 @@ refuses the golden region alone (`golden_only`), and requires `short_flash_updat
 | `loss_pins` | bit 15 of the pins is taken as flipped in the `pins` step (`short_clock_loss`) | decision pins show |
 | `loss_guard` | the scan writes after the clock stop are not exempt from the write guard (`short_clock_loss`) | a setting written while the settings must stay |
 | `settings` | the seed threshold is expected one higher when read back (`short_settings_reset_core`) | setting SEED_THRESHOLD read back |
-| `flash_crc` | the CRC of the programmed region is expected with bit 0 flipped (`short_flash_update`) | FLASH_CRC: read |
+| `flash_crc` | the CRC of the programmed region is expected with bit 0 flipped (`short_flash_update`) | FLASH_CRC (0x8204): read |
 | `flash_late_erase` | the late copy of the erase request is sent under the next sequence number, so that it executes (`short_flash_update`) | late copy of the erase request: not answered stale |
 
 ## Line coverage
