@@ -511,6 +511,23 @@ the harness, each of which must make its run fail.
        them, whose reply must begin within 40 us of the request
      - exists
      - w
+   * - ``short_flash_update``
+     - the flash controller commanded over UDP beside accepts at 100 kHz
+       and their readout, against the project's flash model on the flash
+       pins: a status read, an erase of sector 0, three pages programmed
+       last first, the erase request sent again after them and answered
+       stale, the pages read back and the CRC of the first 1 KB compared
+       with the host's own CRC-32. Then an erase and a program in the golden
+       region and in the jump table and a CRC past the top of the flash,
+       each answered with ``reg_err`` and the refused bit and without one
+       selection of the flash. At the end every page of the model must equal
+       the host's image of the flash. The run fails on a wrong expected CRC
+       and on an executed copy of the erase (planted faults ``flash_crc``
+       and ``flash_late_erase``), and on a controller without the region
+       check or one that refuses only the golden region
+       (``make sim-flash-mutants``).
+     - exists
+     - 7
    * - an accept for a frame without a slot, and the counters of lost,
        unmatched and unsent accepts
      - counters and readout as in the interface table
@@ -524,10 +541,6 @@ the harness, each of which must make its run fail.
        `Protocol models <protocol_models.rst>`_
      - planned
      -
-   * - the delayed erase of request 41 through the flash controller
-     - the erase executes once
-     - planned
-     - 7
 
 A lane stall is made by hiding the lane FIFO from the deskew from a chosen
 slot of one frame for a number of core cycles. This is how a lane that stops
@@ -551,13 +564,14 @@ compared only through the readout packets.
 
 ``make coverage`` runs the short scenarios with Verilator's line coverage
 and fails when the testbench covers less than 90 % of the RTL's lines. On
-``cbb21cb`` it covered 4,705 of 5,096 lines, 92.3 %, and 11 of the 47 files
+``a7bf135`` it covered 5,001 of 5,255 lines, 95.2 %, and 8 of the 48 files
 with line points stay below 90 % (record Line coverage). Most of their
 missing lines are register reads and error answers that only the unit
-testbenches reach. Two gaps matter more: the engines' hold of a settled
+testbenches reach. One gap matters more: the engines' hold of a settled
 frame whose lane mask is still missing never ran, not even in
-``short_stall_lane_flag`` and ``short_stall_stale_flag``, and no scenario
-gives the flash controller a command. The four-state run is
+``short_stall_lane_flag`` and ``short_stall_stale_flag``. The flash
+controller reaches 96.5 % of its lines through ``short_flash_update``, and
+its failed ends are left to ``unit-flash``. The four-state run is
 ``sim-four-state`` in the table above. The smoke test on the synthesized
 netlist is ``make sim-netlist``, below.
 
@@ -628,12 +642,18 @@ These run outside CI. A release needs each of them from a clean checkout.
      - exists, fails (known miss, row y)
      - p, x, y
    * - ``make sim-faults``
-     - 22 planted checker faults, each caught by its expected message
+     - 24 planted checker faults, each caught by its expected message
+     - exists
+     -
+   * - ``make sim-flash-mutants``
+     - ``short_flash_update`` on the testbench built with the
+       ``no_region_check`` and ``golden_only`` controllers of
+       ``tb/unit/flash/flash_mutants.py``, each of which must fail
      - exists
      -
    * - ``make coverage``
-     - the 43 short scenarios with line coverage, every RTL file tabled,
-       failing below 90 % in total. 92.3 % on ``cbb21cb``.
+     - the 51 short scenarios with line coverage, every RTL file tabled,
+       failing below 90 % in total. 95.2 % on ``a7bf135``.
      - exists, passes
      -
    * - ``make sim-four-state-planted``

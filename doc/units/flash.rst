@@ -264,6 +264,10 @@ In CI, ``tb_flash`` runs in Verilator, in about 25 s after a build of about
 45 s. ``make unit-flash-icarus`` runs the same testbench in Icarus, where it
 takes five to eight minutes because of the boot reads and the 70,000-byte
 update, so it is kept outside CI. The testbench does not cover the extension
-bus of ``sys_top`` or the register transport, and the delayed erase of the
-design review (row 7) through the flash controller is still planned in the
-top-level testbench.
+bus of ``sys_top`` or the register transport. The top-level scenario
+``short_flash_update`` covers them, with the flash model on the pins of
+``jet_top``: it commands the controller over UDP beside decisions and
+readout, sends the erase request again after three programs (the delayed
+erase of review row 7), and checks that refused commands never select the
+flash. ``make sim-flash-mutants`` shows it failing on the
+``no_region_check`` and ``golden_only`` controllers.

@@ -35,6 +35,7 @@ Other targets, run outside CI:
 | `make model-efficiency` | clustering efficiency against ideal cones |
 | `make sim-long` | long top-level run at the highest occupancy |
 | `make sim-loss` | top-level run with a 300 us loss of the bunch clock and no write afterwards |
+| `make sim-flash-mutants` | `short_flash_update` on two faulty copies of the flash controller (no region check, golden region alone refused), each of which must fail |
 | `make sim-netlist` | the top-level testbench on the synthesized netlist, checking only the pins (`short_readout` and `short_back_to_back`) |
 | `make sim-netlist-fault` | the same on a netlist with a stuck decision bit and against a wrong expectation, each of which must fail |
 | `make coverage` | line coverage of the RTL over the short scenarios, failing below 90 % |
@@ -135,8 +136,8 @@ What is met:
   meet their targets, and the event buffer meets them on two of three placer seeds
   (`runs/ooc_*`, design note Event buffer). The lane side meets 160 MHz at 177.24 MHz after its
   logic cut (`81e8d05`, `runs/ooc_lane/`).
-- The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
-  release (`make coverage` on `cbb21cb`, whose RTL is that of `ba9c1fa`, `runs/coverage/`).
+- The 51 short scenarios cover 5,001 of the RTL's 5,255 lines, 95.2 %, against the 90 % of the
+  release (`make coverage` on `a7bf135`, whose RTL is that of `81a2c6d`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
@@ -152,7 +153,11 @@ What is met:
   clock was met on seed 4 of `e4ef85e` (143.68 MHz).
 - The flash controller erases, programs, reads back and checks a CRC of the primary region
   over the register bus, refuses the golden region and the jump table, and an update cut at
-  any step boots the golden image in the boot model (`unit-flash`). `make full` builds the
+  any step boots the golden image in the boot model (`unit-flash`). At the top level,
+  `short_flash_update` erases, programs, reads back and checks the CRC over UDP through the RGMII
+  pins while decisions are checked and events read out. Its erases and programs of the golden
+  region and the jump table are refused without the flash being selected, and a late copy of the
+  erase request is answered stale (`61efed2`, `runs/sim_short/`). `make full` builds the
   dual-boot flash image with ecpmulti.
 
 What is open (the known issues):
@@ -177,4 +182,4 @@ What is open (the known issues):
 | Bunch-clock loss | events accepted just before a loss are dropped with the core reset instead of being read out while the clock is away, so `short_loss_readout` and `long_clock_loss` are known misses (review row y). The lane enable bits and scan settings return to their reset values, and the lanes took 2.84 ms to retrain after a loss (row x). The settings of core and bx are kept, but the reset value of the accept latency is still 1 (row p) |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
-| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 8 of 48 RTL files stay below 90 % of their lines (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |

@@ -20,6 +20,44 @@ coverage: 47 RTL files with line points, 11 below 90 %
 coverage: passed, 92.3 % of 5,096 RTL lines covered
 ```
 
+## Run on a7bf135
+
+`make coverage TB_JOBS=3` ran again on `a7bf135`, which adds `short_flash_update` to the short
+scenarios and whose RTL is that of `81a2c6d`. The 51 scenarios ran three at a time in 325 s, all
+passed but `short_loss_readout`, a listed known miss, and the whole target took 6 min 29 s with
+the build.
+
+```
+sim: 51 scenarios in 325 s, 0 unexpected failures
+coverage: merging 51 files of counts
+coverage: 48 RTL files with line points, 8 below 90 %
+coverage: passed, 95.2 % of 5,255 RTL lines covered
+```
+
+The flash controller went from 136 to 245 of its 254 lines. The 9 lines left are the two ends of
+a command with the failed bit (the wait for WIP past its limit before the command, and WEL not
+set after the write enable) and two `default` items. `unit-flash` drives the first two. The RTL changed between the two runs,
+so the rest of the difference is not the new scenario's.
+
+| File | Lines | Covered | Percent |
+|---|---:|---:|---:|
+| `rtl/sys/sys_flash.sv` | 254 | 245 | 96.5 |
+| `rtl/evb/evb_sys.sv` | 59 | 38 | 64.4 |
+| `rtl/evb/evb_memory.sv` | 26 | 18 | 69.2 |
+| `rtl/seed/seed_unit.sv` | 58 | 41 | 70.7 |
+| `rtl/core/core_registers.sv` | 124 | 91 | 73.4 |
+| `rtl/cone/cone_engine.sv` | 178 | 138 | 77.5 |
+| `rtl/cone/cone_engines.sv` | 155 | 132 | 85.2 |
+| `rtl/sys/sys_reg_bridge.sv` | 77 | 67 | 87.0 |
+| `rtl/sys/sys_rgmii_rx.sv` | 46 | 41 | 89.1 |
+| total | 5,255 | 5,001 | 95.2 |
+
+The hold in `cone_engines` that keeps a settled frame until its lane error mask is in (review row
+9a, lines 101 to 103 of the annotated file) still never ran. The report's failing inputs were not
+run again on this commit.
+
+The sections below are the record of the run on `cbb21cb`.
+
 ## Result
 
 The testbench covers 4,705 of 5,096 RTL lines, 92.3 %, which meets the 90 % of the release.

@@ -107,6 +107,60 @@ the rule of the specification (section Schedule).
 The 20 ms long run was not run on this commit (its last run is on `ba9c1fa`). Line coverage was
 measured on `cbb21cb` (`runs/coverage/`).
 
+## Flash controller over UDP
+
+`short_flash_update` was run alone on `61efed2` with the runner of `make sim-short`, and passed
+in 53 s of wall time for 1,455 us of simulated time. The host on the RGMII pins starts accepts at
+100 kHz with readout and then commands the flash controller over UDP while frames keep arriving,
+against the project's flash model on the flash pins loaded with `tests/cases/flash/flash_initial.pages`.
+651 frames and 651 decisions were checked, every decision 96 crossings after its frame, and all
+119 accepted events were read out, 12 of them with maps.
+
+| Step | Finished at (us) | Result |
+|---|---|---|
+| status read | 292.6 | done |
+| erase of `0x000000` | 322.0 | done |
+| programs of `0x000300`, `0x000200` and `0x000100` | 430.0, 525.3, 622.0 | done |
+| the erase request sent again | 629.7 | answered stale |
+| reads of `0x000100`, `0x000200` and `0x000300` | 702.0, 798.4, 886.4 | every word equal to the image |
+| CRC of 1,024 bytes from `0x000000` | 1,176.5 | equal to the host's CRC-32 |
+| erase of `0x400000`, program of `0x400100` | 1,183.6, 1,207.4 | refused, flash not selected |
+| erase of `0xFF0000`, program of `0xFFFF00` | 1,212.2, 1,251.0 | refused, flash not selected |
+| CRC of 257 bytes from `0xFFFF00` | 1,263.0 | refused, flash not selected |
+| reads of `0x400100` and `0xFFFF00` | 1,337.3, 1,426.2 | every word equal to the image |
+
+```
+tb_top: short_flash_update flash contents equal the host's image, 44 written pages
+tb_top: short_flash_update flash selected 87 times, 1 erases, 3 programs, 0 violations
+tb_top: short_flash_update 204 register replies began at most 13.10 us and on average 2.40 us after their request
+```
+
+A page program or read takes 90 to 110 us from the command to an idle status, of which 66.6 us
+are on the wire, and the CRC of 1 KB takes 290 us. The scenario found no fault in the controller.
+
+The checks were seen to fail on bad inputs. In `make sim-faults` on `a7bf135` all 24 planted
+checker faults were caught, among them `flash_crc` (the CRC expected with bit 0 flipped) and
+`flash_late_erase` (the copy of the erase sent under the next sequence number, which executes and
+wipes the three pages). A first run on `61efed2` reported `flash_crc` as not caught because the
+runner looked for a message that the check does not print, although the run had failed on the
+CRC. `make sim-flash-mutants` on `61efed2` built the testbench with two faulty controllers, and
+the scenario failed on each:
+
+| Controller | Errors | First error |
+|---|---|---|
+| `no_region_check` | 146 | erase of `0x400000`, command (`0x8200`): answered without the expected error |
+| `golden_only` | 72 | erase of `0xff0000`, command (`0x8200`): answered without the expected error |
+
+In both runs the erase that must be refused selected the flash 35 times, and the golden page or
+the jump table page read back changed.
+
+Not checked at the top level: a sys reset during an erase or program, the busy and WEL faults of
+the flash, and power loss, which `unit-flash` covers, and the netlist, to which the flash model is
+not attached. The model counts one empty command when the chip select rises from its simulator
+start value of 0 at the start of the sys reset, so the harness takes the model's counters from the
+load of the flash image on. What the pin does between configuration and the sys reset is not
+simulated.
+
 ## Register traffic beside readout
 
 `make test JOBS=4` ran `make sim-short` on `64ddfba`: 45 scenarios, all pass, none listed as a
