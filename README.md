@@ -85,7 +85,9 @@ What is met:
   measured pin to pin, and every jet packet and map packet is checked field by field against the
   model and the frames sent. In `make test` on `26e575d` 49 of the 50 short scenarios pass and
   `short_loss_readout` fails as a listed known miss (`runs/sim_short/`), and the whole of
-  `make test` passed in 514 s with ten jobs. `.ci/run` on a clean clone of `53a1f0c` passed in 600 s.
+  `make test` passed in 514 s with ten jobs. With `short_flash_update` added, `make test JOBS=3
+  TB_JOBS=2` on `e689700` passed in 868 s, with 50 of the 51 short scenarios passing in 418 s and
+  `short_loss_readout` the same known miss. `.ci/run` on a clean clone of `53a1f0c` passed in 600 s.
 - The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back

@@ -138,6 +138,10 @@ tb_top: short_flash_update 204 register replies began at most 13.10 us and on av
 A page program or read takes 90 to 110 us from the command to an idle status, of which 66.6 us
 are on the wire, and the CRC of 1 KB takes 290 us. The scenario found no fault in the controller.
 
+In `make test JOBS=3 TB_JOBS=2` on `e689700`, from an empty build folder, the 51 short scenarios
+ran two at a time in 418 s. 50 passed, `short_flash_update` among them in 56 s, and
+`short_loss_readout` failed as its listed known miss. The whole of `make test` passed in 868 s.
+
 The checks were seen to fail on bad inputs. In `make sim-faults` on `a7bf135` all 24 planted
 checker faults were caught, among them `flash_crc` (the CRC expected with bit 0 flipped) and
 `flash_late_erase` (the copy of the erase sent under the next sequence number, which executes and
