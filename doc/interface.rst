@@ -285,11 +285,11 @@ RO is read only, RW read and write, and W1P a write of 1 that makes a
 one-cycle pulse and reads as 0. A counter that crosses a clock domain is
 carried in gray code, and a read returns a value that the counter held.
 
-The reset value of a setting of core or bx (the RW registers of those two
-domains) is its value after configuration. A reset of its domain or a loss of
-the bunch clock leaves it as written (specification, section Settings). The RW
-registers of sclk_l and sclk_r return to their reset values with a reset of
-their side.
+The reset value of a setting of core, bx, sclk_l or sclk_r (the RW registers
+of those four domains) is its value after configuration. A reset of its domain
+or a loss of the bunch clock leaves it as written (specification, section
+Settings). The counters of core and the link monitors of sclk_l and sclk_r
+start again from zero after a reset of their domain.
 
 .. include:: register_map.rst
 

@@ -1558,8 +1558,9 @@ the write still leaves.
      - The lanes of that side are down and give zeros with their error bits
        set. Their registers answer with an error.
      - The transfer of that side reruns and its lanes retrain. Stored
-       latencies are kept, and decisions do not move. The lane enable bits
-       and the scan settings of that side are at their reset values.
+       latencies are kept, and decisions do not move. Every setting of that
+       side keeps its value, and its link monitors start again from zero
+       (see Settings below).
    * - sys
      - Registers, transport, readout and flash stop, and rx is reset with sys.
        Events queued for readout are dropped and their slots freed. The
@@ -1577,10 +1578,12 @@ The slot ownership of the event buffer under each of these resets is fixed in
 Settings
 ~~~~~~~~
 
-The settings of core and bx take their reset values only when the device is
-configured. A reset of their domain leaves them as you wrote them, and so does
-a loss of the bunch clock, which holds both domains in reset, so you need not
-write them again when the clock returns. Their flip-flops have no reset.
+The settings of core, bx, sclk_l and sclk_r take their reset values only when
+the device is configured. A reset of their domain leaves them as you wrote
+them, and so does a loss of the bunch clock, which holds all four domains in
+reset, so you need not write them again when the clock returns. A lane that
+you disabled stays out of the frames, and the lanes train again with the scan
+settings that you wrote. The flip-flops of the settings have no reset.
 Synthesis turns their initial values into the set or reset value of each
 flip-flop, which the device loads into every flip-flop at the end of
 configuration. This has not been checked on a board. A write cannot land
@@ -1613,13 +1616,22 @@ domain is in reset.
    * - ``DEC_ACCEPT_LATENCY``
      - bx
      - decision output
+   * - ``LANE_L_ENABLE``, ``LANE_L_FRAMES_PER_TAP``, ``LANE_L_SCAN_STEP``
+     - sclk_l
+     - registers of the left lane side
+   * - ``LANE_R_ENABLE``, ``LANE_R_FRAMES_PER_TAP``, ``LANE_R_SCAN_STEP``
+     - sclk_r
+     - registers of the right lane side
 
-The lane settings of sclk_l and sclk_r (``LANE_L_ENABLE``,
-``LANE_L_FRAMES_PER_TAP``, ``LANE_L_SCAN_STEP`` and those of the right side)
-still return to their reset values with a reset of their side. After a loss of
-the bunch clock every lane is therefore enabled again and trains with 16
-frames per tap at every tap, which took 2.84 ms in ``long_clock_loss`` (run
-record Bunch-clock loss).
+The link monitors of a side are not settings, and they start again from zero
+after a reset of that side, a loss of the bunch clock included. These are the
+lane status, counter and window words of every lane (``LANE_STATUS_00`` to
+``LANE_WINDOW_31``), and ``LANE_L_TRANSFER``, ``LANE_L_UP`` and
+``LANE_L_OVERFLOW`` with those of the right side. They describe the lanes
+since they last trained, and a count carried across a reset would mix two
+trainings. If you need the counts of before a soft reset, read them first.
+``SYS_RESETS_SCLK_L``, ``SYS_RESETS_SCLK_R`` and ``SYS_LOSS_COUNT`` in sys
+count the resets, so you can tell when the counts started again.
 
 Bunch-clock loss
 ~~~~~~~~~~~~~~~~
@@ -1646,7 +1658,8 @@ and with a count in range. The domains are then released in this order, with
 4. The domains are released.
 
 The transfers run and the lanes retrain by themselves. No reconfiguration is
-needed, because the settings of core and bx are kept (section Settings).
+needed, because every setting of bx, core, sclk_l and sclk_r is kept (section
+Settings).
 
 The PLL model of the testbench drops its lock 2.5 to 3.5 input periods
 (62 to 87 ns) after the last edge of the bunch clock, before the monitor's

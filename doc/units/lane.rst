@@ -573,6 +573,12 @@ in the first cycle and take effect in the third, as before. The enable and
 retrain bits now also reach every lane receiver directly, and the decode in
 the third cycle had become the slowest sclk path of the side (157.5 MHz).
 
+The enable bits, frames per tap and scan step have no reset. They take their
+values at configuration and keep them through a reset of the side. The
+decoded write is reset, so a write that is still in the pipeline when the
+side enters reset is dropped, and its access is answered with an error by the
+bridge.
+
 Resets
 ------
 
@@ -583,9 +589,10 @@ Resets
    * - Reset
      - Effect
    * - ``sclk_l`` or ``sclk_r``
-     - The lanes of that side retrain and their registers return to their
-       reset values. The FIFOs of that side are emptied on both sides. The
-       transfer of that side reruns. Stored latencies are kept.
+     - The lanes of that side retrain with the settings as written. The
+       lane records, counters, up and overflow bits start from zero. The
+       FIFOs of that side are emptied on both sides. The transfer of that
+       side reruns. Stored latencies are kept.
    * - core
      - All FIFOs are emptied on both sides, the deskew restarts and the
        stored latencies are cleared. The lanes stay aligned.

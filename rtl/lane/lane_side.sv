@@ -46,10 +46,12 @@ module lane_side
   assign control_rst = branch_rst[4];
 
   // Configuration registers
-  logic [15:0] enable_mask;
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] enable_mask = 16'hFFFF;
+  logic [7:0]  frames_per_tap = 8'd16;
+  logic [6:0]  scan_step = 7'd1;
+  /* verilator lint_on PROCASSINIT */
   logic [15:0] retrain_pulse;
-  logic [7:0]  frames_per_tap;
-  logic [6:0]  scan_step;
 
   // Transfer the crossing count into this side
   logic [1:0]  word_phase;
@@ -294,12 +296,18 @@ module lane_side
     end
   end
 
+  // Keep the lane settings through a reset of the side
+  // They take their reset values only at configuration, so that neither a side reset nor a
+  // loss of the bunch clock changes them. The write decode is cleared by the reset.
+  always_ff @(posedge sclk) begin
+    if (setting_write[0]) enable_mask    <= value_2[15:0];
+    if (setting_write[2]) frames_per_tap <= value_2[7:0];
+    if (setting_write[3]) scan_step      <= value_2[6:0];
+  end
+
   always_ff @(posedge sclk or posedge control_rst) begin
     if (control_rst) begin
-      enable_mask    <= 16'hFFFF;
       retrain_pulse  <= 16'd0;
-      frames_per_tap <= 8'd16;
-      scan_step      <= 7'd1;
       reg_ack        <= 1'b0;
       reg_err        <= 1'b0;
       reg_rdata      <= 32'd0;
@@ -312,10 +320,7 @@ module lane_side
         if (!known || (write_2 && offset > 8'h03)) reg_err   <= 1'b1;
         else if (!write_2)                         reg_rdata <= read_value;
       end
-      if (setting_write[0]) enable_mask    <= value_2[15:0];
-      if (setting_write[1]) retrain_pulse  <= value_2[15:0];
-      if (setting_write[2]) frames_per_tap <= value_2[7:0];
-      if (setting_write[3]) scan_step      <= value_2[6:0];
+      if (setting_write[1]) retrain_pulse <= value_2[15:0];
     end
   end
 

@@ -372,8 +372,8 @@ void Bench::parse_line(const std::vector<std::string>& w)
         action([this]() {
             configure_core();
             load_calibration(1, loaded_);
-            configure_lanes(0, false);
-            configure_lanes(1, false);
+            configure_lanes(0);
+            configure_lanes(1);
             return true;
         }, "configure");
     } else if (key == "wait_up") {
@@ -802,7 +802,7 @@ void Bench::add_register(bool write, uint32_t address, uint32_t data, const std:
 
 // Lane scan settings and a retrain of every lane of one side, pushed ahead of
 // the remaining steps
-void Bench::configure_lanes(int side, bool first_access_done)
+void Bench::configure_lanes(int side)
 {
     std::string prefix = side ? "LANE_R_" : "LANE_L_";
     std::vector<Op> steps;
@@ -815,8 +815,7 @@ void Bench::configure_lanes(int side, bool first_access_done)
         op.what = what;
         steps.push_back(op);
     };
-    if (!first_access_done)
-        reg(address(prefix + "FRAMES_PER_TAP"), uint32_t(frames_per_tap_), "frames per tap");
+    reg(address(prefix + "FRAMES_PER_TAP"), uint32_t(frames_per_tap_), "frames per tap");
     reg(address(prefix + "SCAN_STEP"), uint32_t(scan_step_), "scan step");
     Op check;
     check.kind = Op::kRegister;
@@ -826,6 +825,28 @@ void Bench::configure_lanes(int side, bool first_access_done)
     check.what = "frames per tap read back";
     steps.push_back(check);
     reg(address(prefix + "RETRAIN"), 0xFFFF, "retrain");
+    for (auto it = steps.rbegin(); it != steps.rend(); ++it)
+        ops_.push_front(*it);
+    mark_unsure(side * 16, side * 16 + 15);
+}
+
+// Read back the scan step and the enable bits of one side, which its reset
+// keeps, ahead of the remaining steps, and let its lanes train again
+void Bench::check_lanes(int side)
+{
+    std::string prefix = side ? "LANE_R_" : "LANE_L_";
+    std::vector<Op> steps;
+    auto read = [&](const std::string& name, uint32_t expect, const std::string& what) {
+        Op op;
+        op.kind = Op::kRegister;
+        op.address = address(prefix + name);
+        op.compare = true;
+        op.expect = expect;
+        op.what = what;
+        steps.push_back(op);
+    };
+    read("SCAN_STEP", uint32_t(scan_step_), "scan step read back");
+    read("ENABLE", side ? enable_mask_ >> 16 : enable_mask_ & 0xFFFF, "lane enable read back");
     for (auto it = steps.rbegin(); it != steps.rend(); ++it)
         ops_.push_front(*it);
     mark_unsure(side * 16, side * 16 + 15);
@@ -1017,9 +1038,9 @@ void Bench::wait_domains(double limit_us)
 
 // Reset one domain through its soft-reset bit (domain -1: the bunch clock
 // stops), access it in the first cycle after its reset, and bring it back.
-// The settings of core and bx are kept through their resets, so only the lanes
-// are set up again after a clock stop. A quiet reset of core reads its first
-// register instead of writing it, so that no setting is written at all.
+// Every setting is kept through the resets, so the lane sides are only read
+// back. A quiet reset of core reads its first register instead of writing it,
+// so that no setting is written at all.
 void Bench::recover(int domain, bool quiet)
 {
     std::vector<Op> steps;
@@ -1044,9 +1065,9 @@ void Bench::recover(int domain, bool quiet)
             break;
         case kSclkLeft:
         case kSclkRight:
-            op.write = true;
             op.address = address(d == kSclkLeft ? "LANE_L_FRAMES_PER_TAP" : "LANE_R_FRAMES_PER_TAP");
-            op.data = uint32_t(frames_per_tap_);
+            op.compare = true;
+            op.expect = uint32_t(frames_per_tap_);
             op.what = std::string("first access after the ") + kDomainNames[d] + " reset";
             break;
         default:
@@ -1076,7 +1097,7 @@ void Bench::recover(int domain, bool quiet)
     if (domain == kSclkLeft || domain == kSclkRight) {
         first_access(domain, true);
         int side = domain - kSclkLeft;
-        action([this, side]() { configure_lanes(side, true); return true; }, "lanes after reset");
+        action([this, side]() { check_lanes(side); return true; }, "lanes after reset");
         action([this]() { wait_up(400); return true; }, "wait up");
     } else if (domain == kCore || domain == kBx) {
         first_access(domain, true);
@@ -1087,8 +1108,8 @@ void Bench::recover(int domain, bool quiet)
         // are released together, so only the first access can fall in a first cycle.
         first_access(kSclkLeft, false);
         action([this]() {
-            configure_lanes(1, false);
-            configure_lanes(0, true);
+            check_lanes(1);
+            check_lanes(0);
             return true;
         }, "lanes after the clock stop");
         action([this]() { wait_up(400); return true; }, "wait up");
@@ -1199,6 +1220,13 @@ void Bench::check_settings()
     read("CAL_STATUS", 0, uint32_t(active_), 1, "active calibration buffer");
     if (registers_.count("DEC_ACCEPT_LATENCY"))
         read("DEC_ACCEPT_LATENCY", 0, uint32_t(accept_latency_), 0xFF, "DEC_ACCEPT_LATENCY");
+    for (const char* side : {"LANE_L_", "LANE_R_"}) {
+        std::string prefix = side;
+        uint32_t enable = prefix == "LANE_L_" ? enable_mask_ & 0xFFFF : enable_mask_ >> 16;
+        read(prefix + "ENABLE", 0, enable, 0xFFFF, prefix + "ENABLE");
+        read(prefix + "FRAMES_PER_TAP", 0, uint32_t(frames_per_tap_), 0xFF, prefix + "FRAMES_PER_TAP");
+        read(prefix + "SCAN_STEP", 0, uint32_t(scan_step_), 0x7F, prefix + "SCAN_STEP");
+    }
     Op done;
     done.kind = Op::kAction;
     done.what = "settings checked";

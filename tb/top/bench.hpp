@@ -181,7 +181,8 @@ private:
     std::unique_ptr<jetmodel::Frame> next_source_frame();
     void add_register(bool write, uint32_t address, uint32_t data, const std::string& what,
                       bool front = false);
-    void configure_lanes(int side, bool first_access_done);
+    void configure_lanes(int side);
+    void check_lanes(int side);
     void configure_core();
     void load_calibration(int buffer, const jetmodel::CalTable& table);
     jetmodel::CalTable table_of(const std::vector<std::string>& words) const;

@@ -186,7 +186,7 @@ def scenarios():
     # full of idle rotations. The loss and lock-loss flags, the counters and the pins are read
     # during the loss, the flags are cleared while it lasts, and no setting is written from the
     # stop until the lanes are up again. Only the two scan registers of each side are written
-    # after the return, to shorten the scan, and no lane is told to retrain.
+    # after the return, with the values they keep, and no lane is told to retrain.
     udp = ["ip 192.168.10.2 192.168.10.1", "transport udp", "bus ethernet", "arp"]
     in_loss = ["read SYS_CLOCK_STATUS 0x038 0x33F", "read SYS_LOSS_COUNT 1", "read SYS_RESET_STATUS 0x0F 0x1F",
                "read SEED_THRESHOLD error", "read DEC_STATUS error", "read LANE_L_UP error", "read LANE_R_UP error"]
@@ -226,6 +226,15 @@ def scenarios():
                                                   calibration="random 5") + settings + ["reset core quiet"] + resume
     cases["short_settings_reset_bx"] = prologue("short_settings_reset_bx", threshold=30,
                                                 calibration="random 5") + settings + ["reset bx quiet"] + resume
+
+    # review row x: lanes 5 and 22 disabled and two CRC errors counted on lane 3 before a 20 us loss,
+    # and no write after it. The lanes must train on the kept scan of 2 frames per tap in steps of 8
+    # within the wait, where the reset scan takes about 3 ms, the disabled lanes must stay out of every
+    # frame, and the link monitor counts start again from zero
+    cases["short_lane_settings_loss"] = prologue("short_lane_settings_loss") + [
+        "frames 2", "disable 5", "disable 22", "crc 3 2", "frames 4", "read LANE_CRC_ERRORS_03 2", "write_guard on",
+        "stop_clock 20 quiet", "wait_return 400", "settings_check", "read LANE_L_UP 0 0x0020",
+        "read LANE_R_UP 0 0x0040", "read LANE_CRC_ERRORS_03 0", "write_guard off", "frames 8", "check_decisions 6"]
 
     # resets of one domain in mid-traffic
     for domain in ("bx", "core", "sclk_l", "sclk_r"):
@@ -287,7 +296,7 @@ def scenarios():
 
     # long loss, outside CI: 300 us without the bunch clock, every PLL out of lock, register traffic in
     # UDP throughout, events accepted just before the loss read out during it, and no write at all
-    # from the stop until decisions are checked again, so the lanes retrain with the reset scan
+    # from the stop until decisions are checked again, so the lanes retrain on the scan kept through the loss
     cases["long_clock_loss"] = prologue("long_clock_loss", threshold=30, calibration="random 3", limit=8000) + [
         "write DESKEW_WINDOW 13", "frames 2"] + udp + [
         "readout 40002 2", "accept 60 40", "frames 12", "read SYS_CLOCK_STATUS 0x30F 0x33F", "read SYS_LOSS_COUNT 0",

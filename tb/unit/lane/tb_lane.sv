@@ -692,8 +692,13 @@ module tb_lane;
     @(posedge sclk_r) #1 sclk_r_rst = 0;
     wait_side_tree(1);
     reg_access(1, 0, 16'h4102, 32'd0, data, error);
-    check(!error && data == 32'd16, $sformatf("first right access after reset reads %0d", data));
-    configure_side(1);
+    check(!error && data == 32'd2, $sformatf("first right access after reset reads %0d frames per tap", data));
+
+    // Expect the scan settings as written before the reset, and write nothing
+    reg_access(1, 0, 16'h4103, 32'd0, data, error);
+    check(!error && data == 32'd8, $sformatf("scan step after the right reset reads %0d", data));
+    reg_access(1, 0, 16'h4100, 32'd0, data, error);
+    check(!error && data == 32'hFFFF, $sformatf("lane enable after the right reset reads %04h", data));
   endtask
 
   task automatic core_reset_alone();

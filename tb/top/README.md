@@ -115,10 +115,10 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `crc LANES N`, `bunch_error LANES N`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
-| `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every lane is up, then check frames again three frames later |
+| `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every enabled lane is up, then check frames again three frames later |
 | `pins VALUE` | the decision pins must show VALUE now, and no non-zero value while bx was in reset |
 | `readout_done US` | every accepted event must be read out within US |
-| `settings_check` | read back every setting that the testbench wrote and compare it |
+| `settings_check` | read back every setting that the testbench wrote, the lane enable bits and scan registers included, and compare it |
 | `write_guard on or off` | while on, a write to any register from `0x0100` up fails the step |
 | `check_decisions N` | at least N decisions checked since the last recovery |
 | `stall LANE SLOT CYCLES [LANE SLOT CYCLES]` | in the next frame sent, hide the lane FIFO from the deskew from the read of SLOT for CYCLES core cycles, and a second lane after the first stall ends |
@@ -138,21 +138,23 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 
 ### Resets and clock stops
 
-The settings of core and bx are kept through a reset of their domain and a
-loss of the bunch clock, so no recovery writes them again. After a `reset` of
-sclk_l or sclk_r, or a `stop_clock` without `quiet`, the harness writes the
-scan registers of the lanes and retrains them. After a `reset core` it writes
-the seed threshold in the first cycle after the release, and with `quiet` it
-reads it and compares it with the value written before.
+The settings of bx, core, sclk_l and sclk_r are kept through a reset of their
+domain and a loss of the bunch clock, so no recovery writes them again. After a
+`reset` of sclk_l or sclk_r, or a `stop_clock` without `quiet`, the harness
+reads the frames per tap in the first cycle after the release, then the scan
+step and the enable bits of each side that was reset, compares them with the
+values written before, and waits for the lanes to train again. After a
+`reset core` it writes the seed threshold in the first cycle after the
+release, and with `quiet` it reads it and compares it with the value written
+before.
 
 A `quiet` clock stop leaves the following steps to run while the clock is
 away, and `wait_return` brings the checks back once the clock has returned.
 It reads the reset status until the domains are released and the lane status
-until every lane is up, and writes nothing, so the lanes train with the scan
-settings they take at their reset (16 frames per tap, every tap), which takes
-about 3 ms. With `scan` it writes the two scan registers of each side after
-the release to shorten the scan, and nothing else. `write_guard on` around the
-stop makes any other write fail.
+until every enabled lane is up, and writes nothing, so the lanes train with
+the scan settings that they kept. With `scan` it also writes the two scan
+registers of each side after the release, with the values that they hold, and
+nothing else. `write_guard on` around the stop makes any other write fail.
 
 While `bus ethernet` is in force, every register access of the harness goes to
 the board in a UDP request, the polling of `wait_return` and `wait_up` and the
