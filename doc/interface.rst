@@ -307,7 +307,7 @@ values:
      - Reset value
      - Rule
    * - accept latency *A*
-     - 1
+     - 46
      - 1 to 128 crossings. A write of 0 or of more than 128 is refused with
        ``reg_err``.
    * - busy threshold *T*

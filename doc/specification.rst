@@ -842,10 +842,14 @@ Each frame takes a free slot at its frame start on the column stream. When no
 slot is free, the frame is processed and its decision driven as usual, but it
 is not stored, and an accept for it is counted as lost.
 
-You set when accepts arrive with the accept latency register *A* (1 to 128,
-reset value 1). The central trigger asserts the accept input for one
-crossing, and the board samples it in the middle of that crossing, on the
-falling edge of ``bx``. The window of a frame driven in crossing *d* is the
+You set when accepts arrive with the accept latency register *A* (1 to 128).
+A central trigger that registers the decision where it samples it and drives
+the accept from a register answers in crossing *d* + 2 at the earliest, so
+*A* is 46 after configuration. That is the largest *A* at which no more slots
+wait for an accept than at *A* = 1 (section Event buffer occupancy), and it
+leaves the central trigger 44 crossings (1.1 us) for its cables and logic.
+The central trigger asserts the accept input for one crossing, and the board
+samples it in the middle of that crossing, on the falling edge of ``bx``. The window of a frame driven in crossing *d* is the
 single crossing *d* + *A*, with the *A* in force in crossing *d*, so a window
 keeps its crossing when *A* is written later. An accept sampled in crossing
 *c* accepts the frame whose window is *c*. When a change of *A* makes two
@@ -1899,8 +1903,8 @@ frame every 72 crossings, at most
 
    P = ceil((170 + A) / 72)
 
-slots are waiting for a decision or an accept. *P* is 3 at *A* = 1 and 5 at
-*A* = 128.
+slots are waiting for a decision or an accept. *P* is 3 for *A* up to 46 and
+5 at *A* = 128.
 
 When the free count first falls below the busy threshold *T*, at most
 17 - *T* slots are in use. The frames that can still be accepted after that

@@ -493,7 +493,7 @@ package regmap_pkg;
   localparam logic [31:0] RESET_DEC_LATE               = 32'h00000000;
   localparam logic [31:0] RESET_DEC_DRIVEN             = 32'h00000000;
   localparam logic [31:0] RESET_DEC_UNSTAMPED          = 32'h00000000;
-  localparam logic [31:0] RESET_DEC_ACCEPT_LATENCY     = 32'h00000001;
+  localparam logic [31:0] RESET_DEC_ACCEPT_LATENCY     = 32'h0000002E;
   localparam logic [31:0] RESET_LANE_L_ENABLE          = 32'h0000FFFF;
   localparam logic [31:0] RESET_LANE_L_RETRAIN         = 32'h00000000;
   localparam logic [31:0] RESET_LANE_L_FRAMES_PER_TAP  = 32'h00000010;

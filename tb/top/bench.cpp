@@ -59,13 +59,21 @@ bool Bench::load_registers(const std::string& folder)
         std::ifstream in(folder + "/" + area + ".csv");
         std::string line;
         while (std::getline(in, line)) {
-            auto first = line.find(',');
-            auto second = line.find(',', first + 1);
-            if (first == std::string::npos || second == std::string::npos || line.compare(0, 2, "0x") != 0)
+            std::vector<size_t> commas;
+            for (size_t at = line.find(','); at != std::string::npos && commas.size() < 5; at = line.find(',', at + 1))
+                commas.push_back(at);
+            if (commas.size() < 5 || line.compare(0, 2, "0x") != 0)
                 continue;
-            registers_[line.substr(first + 1, second - first - 1)] = number(line.substr(0, first));
+            std::string name = line.substr(commas[0] + 1, commas[1] - commas[0] - 1);
+            registers_[name] = number(line.substr(0, commas[0]));
+            reset_values_[name] = number(line.substr(commas[3] + 1, commas[4] - commas[3] - 1));
         }
     }
+
+    // accepts use the accept latency of configuration until a step writes another
+    if (reset_values_.count("DEC_ACCEPT_LATENCY"))
+        accept_latency_ = reset_latency_ = int(reset_values_.at("DEC_ACCEPT_LATENCY"));
+
     const char* const needed[] = {"SYS_ID", "SYS_RESET", "SYS_RESET_STATUS", "LANE_L_RETRAIN",
                                   "LANE_L_FRAMES_PER_TAP", "LANE_L_SCAN_STEP", "LANE_L_TRANSFER", "LANE_L_UP",
                                   "LANE_R_RETRAIN", "LANE_R_FRAMES_PER_TAP", "LANE_R_SCAN_STEP",
@@ -2880,10 +2888,11 @@ void Bench::host_step(const std::vector<std::string>& w)
     } else if (key == "accept") {
         need(2);
         double rate = std::stod(w[1]) * 1.0e3;
-        int latency = w.size() > 2 ? int(number(w[2])) : 1;
-        if (latency < 1 || latency > 128)
+        int latency = w.size() > 2 ? int(number(w[2])) : 0;
+        if (w.size() > 2 && (latency < 1 || latency > 128))
             throw std::runtime_error("accept latency is 1 to 128");
-        action([this, write, rate, latency]() {
+        action([this, write, rate, latency_step = latency]() {
+            int latency = latency_step ? latency_step : reset_latency_;
             accept_rate_ = rate;
             if (latency != accept_latency_)
                 write(kAcceptLatency, uint32_t(latency), "accept latency");

@@ -299,6 +299,7 @@ private:
 
     // configuration
     std::map<std::string, uint32_t> registers_;
+    std::map<std::string, uint32_t> reset_values_;
     jetmodel::ProcessConfig config_;
     jetmodel::CalTable loaded_ = jetmodel::unity_calibration();
     std::array<jetmodel::CalTable, 2> tables_{};
@@ -350,6 +351,7 @@ private:
     bool readout_on_ = false;
     double accept_rate_ = 0;                            // Hz
     int accept_latency_ = 1;
+    int reset_latency_ = 1;
     std::deque<int64_t> accept_edges_;
     double last_offer_ = -1;
     std::mt19937 accept_random_{2024};

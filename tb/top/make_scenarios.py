@@ -267,8 +267,10 @@ def scenarios():
 
     # readout of accepted events, a map for every second one, then every event accepted with maps,
     # which fills all 16 slots with 56 jets each and raises busy
+    # accepts at the accept latency of configuration, which is read and never written
     cases["short_readout"] = prologue("short_readout") + ["frames 2"] + addresses + [
-        "bus force", "readout 40002 2", "accept 150", "frames 16", "accept 0", "frames 4"]
+        "bus force", "read DEC_ACCEPT_LATENCY 46", "readout 40002 2", "write_guard on", "accept 150", "frames 16",
+        "accept 0", "write_guard off", "frames 4"]
     cases["short_readout_full"] = prologue("short_readout_full", threshold=50) + [
         "source directed full_tables", "frames 2"] + addresses + [
         "bus force", "readout 40002 1", "accept 1000", "frames 40", "busy_seen", "accept 0", "frames 4"]

@@ -352,16 +352,16 @@ module tb_decision_output;
     check(taken == taken_before + 1, "decision after the hold not taken");
     check(pending == 0, "decision after the hold not driven");
 
-    // accept latency: reset value 1, range 1 to 128
+    // accept latency: 46 after configuration, range 1 to 128
     $display("tb_decision_output: accept latency register");
     bx_access(1'b0, 16'h3005, '0, value, err);
-    check(!err && value == 32'd1 && accept_latency == 8'd1, "accept latency reset value");
+    check(!err && value == 32'd46 && accept_latency == 8'd46, $sformatf("accept latency reads %0d after configuration", value));
     bx_access(1'b1, 16'h3005, 32'd0, value, err);
-    check(err && accept_latency == 8'd1, "accept latency 0 accepted");
+    check(err && accept_latency == 8'd46, "accept latency 0 accepted");
     bx_access(1'b1, 16'h3005, 32'd129, value, err);
-    check(err && accept_latency == 8'd1, "accept latency 129 accepted");
+    check(err && accept_latency == 8'd46, "accept latency 129 accepted");
     bx_access(1'b1, 16'h3005, 32'h100, value, err);
-    check(err && accept_latency == 8'd1, "accept latency 256 accepted");
+    check(err && accept_latency == 8'd46, "accept latency 256 accepted");
     bx_access(1'b1, 16'h3005, 32'd128, value, err);
     check(!err && accept_latency == 8'd128, "accept latency 128 refused");
     bx_access(1'b0, 16'h3005, '0, value, err);

@@ -548,6 +548,11 @@ module tb_event_buffer;
     sys_rst  <= 1'b0;
     repeat (40) @(posedge sys_clk) #1;
 
+    // Accept at the latency of configuration, which is read and not written
+    bx_access(1'b0, ADDR_DEC_ACCEPT_LATENCY, '0, err);
+    check(!err && bx_result == 32'd46, $sformatf("accept latency reads %0d after configuration", bx_result));
+    latency_now = int'(bx_result);
+
     // The decision output treats stamps as stale after its reset until the
     // first unstamped frame, as it does after power-up.
     send_frame(2, ACCEPT_NONE, STAMP_NONE, frame);
@@ -558,7 +563,7 @@ module tb_event_buffer;
       send_frame(56, ACCEPT_IN, STAMP_NORMAL, frame);
       accept_expect.push_back(frame);
     end
-    wait_crossings(20);
+    wait_crossings(20 + latency_now);
     read_register(ADDR_EVB_SLOTS, result);
     check(result == 32'hFFFFFFFF, $sformatf("slot states %08x, expected all queued", result));
     read_register(ADDR_EVB_STATUS, result);
@@ -573,7 +578,7 @@ module tb_event_buffer;
 
     $display("tb_event_buffer: frame with the buffer full, accepted and counted lost");
     send_frame(56, ACCEPT_IN, STAMP_NORMAL, frame);
-    wait_crossings(20);
+    wait_crossings(20 + latency_now);
     check(frame_driven[frame % FRAMES][DEC_BUSY], "frame with the buffer full driven without busy");
     read_register(ADDR_EVB_NOT_STORED, result);
     check(result == 1, $sformatf("%0d frames not stored, expected 1", result));

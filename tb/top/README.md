@@ -127,7 +127,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `eth_replay`, `eth_late_copy` | send the last request again (answered again, not executed), or the one before it (answered stale) |
 | `transport udp`, `ip BOARD HOST`, `arp` | register transport in UDP to port 50001 (the default), the board and host IPv4 addresses (the board's written to `SYS_IP_ADDRESS`), an ARP request for the board |
 | `readout PORT [DIVIDER]` | write the readout registers (host MAC, IPv4 address and PORT, map divider, enable) and check every datagram from port 50002 |
-| `accept KHZ [LATENCY]` | accept driven decisions at a mean rate, never one driven with busy, LATENCY crossings after the decision (written to `DEC_ACCEPT_LATENCY` when it is not 1) |
+| `accept KHZ [LATENCY]` | accept driven decisions at a mean rate, never one driven with busy, LATENCY crossings after the decision (written to `DEC_ACCEPT_LATENCY` when it differs from the latency in force). Without LATENCY the accepts use the reset value of `DEC_ACCEPT_LATENCY` in the register file |
 | `accept_count REG` | read REG and compare it with the number of accepts driven |
 | `accept_next OFFSET [COUNT]` | accept the next COUNT decisions driven without busy one crossing before their window (-1, which needs a latency of 2 or more), in it (0), one after it (1) or in a crossing without a decision (`none`), and expect a readout only in the window |
 | `busy_seen` | fail unless bit 15 of the decision port has been seen set since the first accept step |
