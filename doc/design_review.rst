@@ -571,18 +571,28 @@ figures, the flash timing and the dual-boot layout were found sound.
      - The settings of core and bx have no reset. They take their values
        when the device is configured and keep them through a reset of their
        domain and a loss of the bunch clock (specification, section
-       Settings). A switch still pending at a reset is dropped. The reset
-       value of *A* is still 1.
+       Settings). A switch still pending at a reset is dropped. *A* is 46
+       after configuration, the largest value at which no more slots wait
+       for an accept than at *A* = 1. That leaves a central trigger 44
+       crossings beyond the two registers it needs (specification, section
+       Event buffer, accept and busy).
      - ``short_settings_clock_stop``, ``short_settings_reset_core``,
        ``short_settings_reset_bx`` (buffer 1 active, trigger conditions, a
        seed threshold of 30, a deskew window of 13 and *A* = 100, no write
        of a setting after the disturbance, every setting read back and
        compared, decisions against the model and accepts at *A* = 100 read
        out), ``short_clock_loss`` (the same read-back after an 80 us
-       loss)
-     - exists, passes. Before the fix all three failed, with the settings at
-       their reset values, no jets and the accepts unmatched.
-     - open, the reset value of *A*
+       loss), ``short_readout`` (*A* read as 46 after configuration and
+       accepts at it read out, with every write of a setting refused by the
+       testbench), ``unit-core`` and ``unit-evb`` (``tb_decision_output``
+       and ``tb_event_buffer`` read 46 before any write, and the second
+       takes its first accepts at it)
+     - exists, passes. Before the fix the three settings cases failed, with
+       the settings at their reset values, no jets and the accepts
+       unmatched. On the RTL of ``81a2c6d`` (*A* = 1 after configuration)
+       ``short_readout`` read 1 and none of its five accepts was read out,
+       and both unit tests failed their read. All pass on ``755bcd9``.
+     - closed
    * - q
      - The transmit arbitration lets a 598-byte register reply follow every
        538-byte jet frame, which leaves readout 47 % of the line (474 Mb/s)
@@ -769,12 +779,28 @@ Found by the clock-loss tests
        16 frames per tap. In ``long_clock_loss`` the lanes were up again
        2.84 ms after the release.
      - minor
-     - None yet. The lane enable bits and the scan settings should be kept
-       like the settings of core and bx.
-     - ``long_clock_loss`` (retraining on the reset scan measured), and a
-       case with a lane disabled before a loss
-     - first exists (a known miss for row y), second planned
-     - open
+     - The lane enable bits, frames per tap and scan step have no reset.
+       They take their values at configuration and keep them through a
+       reset of their side and a loss of the bunch clock, like the settings
+       of core and bx (specification, section Settings). The link monitors
+       of a side still start from zero after its reset, and the
+       specification now says so.
+     - ``short_lane_settings_loss`` (lanes 5 and 22 disabled and two CRC
+       errors counted on lane 3 before a 20 us loss, no write after it, the
+       lanes up within 400 us of the release, lanes 5 and 22 flagged in
+       every frame, the settings read back and the CRC count at 0),
+       ``short_reset_sclk_l``, ``short_reset_sclk_r`` and
+       ``short_clock_return`` (the scan settings and enable bits read back
+       after the reset or the stop, and not written), ``unit-lane``
+       (``tb_lane`` reads the scan settings after its sclk_r reset)
+     - exists, passes on ``fcf0114``. On the RTL of ``81a2c6d`` each of
+       them fails with the settings read back at their reset values and the
+       lanes not up in time. With the wait of
+       ``short_lane_settings_loss`` raised to 4 ms, the lanes came up
+       2,834 us after the release there, and lanes 5 and 22 joined the
+       frames without their error bits. In ``make sim-loss`` on ``755bcd9``
+       the lanes were up 89.2 us after the release, with no write.
+     - closed
    * - y
      - Events accepted just before a bunch-clock loss are never read out.
        The loss holds core in reset, which frees every slot, drops the

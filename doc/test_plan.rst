@@ -79,7 +79,9 @@ was done.
        its second edge) covers training under towers full of idle rotations,
        skew at the limit, a lane 2.5 crossings late, drifting phases, CRC
        errors, a foreign bunch counter, the latest lane lost and retrained,
-       and a reset of sclk_r, core and bx alone in mid-traffic. The short run
+       and a reset of sclk_r, core and bx alone in mid-traffic, after which
+       the scan settings and enable bits of the right side read back as
+       written and are not written again. The short run
        (right PLL 11 ns late, right divider on its second edge) puts the
        latest lane inside the guard band. Every stamp is compared with the
        true arrival, within 0.75 bit. The window word of every lane is
@@ -87,7 +89,7 @@ was done.
        and the missed-frame count with the frames that the retrain of lanes
        1 to 31 cut, found from the time of the write at the pins.
      - exists
-     - 4, 6, b
+     - 4, 6, b, x
    * - ``unit-lane-transfer``
      - ``tb_transfer`` in Verilator and Icarus: the bx counter, the crossing
        transfer and the clock models over 90 phases of the right PLL in
@@ -124,13 +126,16 @@ was done.
        and trigger against a reference, groups 9 to 14 cycles apart, the
        decision in its crossing across drifting clock phases, late and
        unstamped decisions, a full FIFO, core and bx resets with a decision
-       waiting, and the 28 committed model frames through ``core_top`` with
-       the seed unit and the engines, its trigger conditions read back
+       waiting, the accept latency of configuration (46) and its range,
+       and the 28 committed model frames through ``core_top`` with the seed
+       unit and the engines, its trigger conditions read back
      - exists
-     -
+     - p
    * - ``lint-evb``, ``unit-evb``, ``synth-evb``
      - ``tb_event_buffer`` in Verilator and Icarus with the decision output
-       between the core and bx parts: 16 full slots read back word by word,
+       between the core and bx parts: the accept latency read as 46 after
+       configuration and used without a write, 16 full slots read back word
+       by word,
        busy, windows and unmatched accepts, a latency cut with a window open,
        two windows that end in one crossing, late and unstamped decisions, a
        fifth decision refused by a full decision FIFO, a bx reset started in
@@ -406,10 +411,10 @@ the harness, each of which must make its run fail.
    * - ``short_clock_return``
      - idle rotations, the bunch clock stopped for 4 us in the crossing of a
        decision, the port at ``0x0000`` without a clock, an access during
-       the loss and one in the first cycle after it, the lanes retrained by
-       the harness on return, the settings of core and bx not written again
+       the loss and one in the first cycle after it, the lane settings read
+       back in the first cycle after it and no setting written again
      - exists
-     - 6, f
+     - 6, f, x
    * - ``short_clock_loss``
      - idle rotations and the register transport in UDP before, during and
        after an 80 us loss that starts in the crossing of a decision, with
@@ -421,11 +426,20 @@ the harness, each of which must make its run fail.
        ``SYS_CLOCK_CLEAR``, sys registers written and read, and the pins at
        ``0x0000`` twice. After it: the PLLs locked, one lock loss of each
        PLL and one reset of each bunch domain counted, every lane retrained
-       with no retrain write (only the scan registers are written, to
-       shorten the scan), every setting read back, and decisions exactly 96
-       crossings after their frames
+       with no retrain write (only the scan registers are written again,
+       with the values they keep), every setting read back, and decisions
+       exactly 96 crossings after their frames
      - exists
      - 6, f, p
+   * - ``short_lane_settings_loss``
+     - lanes 5 and 22 disabled, two CRC errors counted on lane 3, then a
+       20 us loss with no write after it. The enabled lanes must be up
+       within 400 us of the release on the kept scan (the reset scan takes
+       about 3 ms), lanes 5 and 22 must stay down and flagged in every
+       frame, every setting, lane enable bits and scan registers included,
+       must read back as written, and the CRC count of lane 3 must read 0
+     - exists
+     - x
    * - ``short_loss_readout``
      - three events accepted in the 8 us before a 120 us loss, all of which
        must be read out while the clock is away
@@ -452,9 +466,10 @@ the harness, each of which must make its run fail.
      - exists
      - p
    * - ``short_reset_sclk_l``, ``short_reset_sclk_r``
-     - a soft reset of one lane side in mid-traffic, decisions in place
+     - a soft reset of one lane side in mid-traffic, the scan settings and
+       enable bits read back after it and not written, decisions in place
      - exists
-     - 4
+     - 4, x
    * - ``short_calibration_switch``
      - a seeded table loaded and switched in mid-traffic, writes to the
        active buffer and to the buffer being switched in refused
@@ -481,10 +496,12 @@ the harness, each of which must make its run fail.
      - exists
      - 7
    * - ``short_readout``
-     - accepts at 150 kHz with a map for every second event, every readout
-       datagram against the model
+     - the accept latency read as 46 after configuration, then accepts at
+       it at 150 kHz with a map for every second event and every write of a
+       setting refused by the testbench, every readout datagram against the
+       model
      - exists
-     -
+     - p
    * - ``short_readout_full``
      - 56 seeds in every frame and every decision accepted with four map
        parts, which fills all 16 slots and raises busy, no accept of a
@@ -622,9 +639,10 @@ These run outside CI. A release needs each of them from a clean checkout.
        before the loss to the end, the checks of ``short_clock_loss``
        during and after it, the events accepted before the loss read out
        during it, and no write at all from the stop until decisions are
-       checked again, so the lanes train on the scan settings of their
-       reset. The run on ``d53f5db`` is recorded in the run record
-       Bunch-clock loss.
+       checked again, so the lanes train on the scan settings that they
+       kept. The run on ``d53f5db`` is recorded in the run record
+       Bunch-clock loss, and the run on ``755bcd9`` in the run record Lane
+       settings and accept latency after configuration.
      - exists, fails (known miss, row y)
      - p, x, y
    * - ``make sim-faults``
