@@ -203,12 +203,13 @@ was done.
      - ``tb_jet_top`` in Icarus: every domain released, known levels on the
        output pins, the phases of ``bx_quarter_clk`` and ``sys90_clk``, an
        ARP request and register requests over UDP through the RGMII pins, one
-       register in each domain, a soft reset of core, sclk_l and sclk_r with
-       registers of the units at their reset values afterwards, every reset
-       tree of the image checked where it is built, and the extension bus
-       answering with an error. It sends no lane traffic.
+       register in each domain, a soft reset of core, sclk_l and sclk_r
+       after which the settings written to core and to both sides read back
+       as written, every reset tree of the image checked where it is built,
+       and the extension bus answering with an error. It sends no lane
+       traffic.
      - exists
-     -
+     - x
    * - ``synth``, ``pack``
      - Yosys ``synth_ecp5 -nowidelut`` on the whole design, then
        ``nextpnr-ecp5 --pack-only`` with the real pins. The packer reports

@@ -206,7 +206,7 @@ module tb_jet_top;
     register_access(1'b0, 16'h4102, 32'h0, value, status);
     check("right lane register through the bridge", status == 0 && value == 32'h0000_0005);
 
-    // Reset core and both sides together, then read the kept core settings and the lane defaults
+    // Reset core and both sides together, then read the kept core and lane settings
     register_access(1'b1, 16'h0010, 32'h0000_000E, value, status);
     check("soft reset of core, sclk_l and sclk_r", status == 0);
     value = 32'hF;
@@ -222,9 +222,9 @@ module tb_jet_top;
     register_access(1'b0, 16'h5008, 32'h0, value, status);
     check("deskew register read", status == 0);
     register_access(1'b0, 16'h4002, 32'h0, value, status);
-    check("left frames per tap back to 16", status == 0 && value == 32'd16);
+    check("left frames per tap kept through the reset", status == 0 && value == 32'd3);
     register_access(1'b0, 16'h4102, 32'h0, value, status);
-    check("right frames per tap back to 16", status == 0 && value == 32'd16);
+    check("right frames per tap kept through the reset", status == 0 && value == 32'd5);
 
     judge_tree("sys", 1, sys_tree_check.assertions, sys_tree_check.releases, sys_tree_check.failures);
     judge_tree("core", 2, core_tree_check.assertions, core_tree_check.releases, core_tree_check.failures);
