@@ -792,8 +792,10 @@ Found by the clock-loss tests
        ``short_reset_sclk_l``, ``short_reset_sclk_r`` and
        ``short_clock_return`` (the scan settings and enable bits read back
        after the reset or the stop, and not written), ``unit-lane``
-       (``tb_lane`` reads the scan settings after its sclk_r reset)
-     - exists, passes on ``fcf0114``. On the RTL of ``81a2c6d`` each of
+       (``tb_lane`` reads the scan settings after its sclk_r reset),
+       ``unit-top`` (``tb_jet_top`` reads the frames per tap of both sides
+       after a soft reset)
+     - exists, passes on ``11e34a1``. On the RTL of ``81a2c6d`` each of
        them fails with the settings read back at their reset values and the
        lanes not up in time. With the wait of
        ``short_lane_settings_loss`` raised to 4 ms, the lanes came up
