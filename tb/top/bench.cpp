@@ -59,13 +59,21 @@ bool Bench::load_registers(const std::string& folder)
         std::ifstream in(folder + "/" + area + ".csv");
         std::string line;
         while (std::getline(in, line)) {
-            auto first = line.find(',');
-            auto second = line.find(',', first + 1);
-            if (first == std::string::npos || second == std::string::npos || line.compare(0, 2, "0x") != 0)
+            std::vector<size_t> commas;
+            for (size_t at = line.find(','); at != std::string::npos && commas.size() < 5; at = line.find(',', at + 1))
+                commas.push_back(at);
+            if (commas.size() < 5 || line.compare(0, 2, "0x") != 0)
                 continue;
-            registers_[line.substr(first + 1, second - first - 1)] = number(line.substr(0, first));
+            std::string name = line.substr(commas[0] + 1, commas[1] - commas[0] - 1);
+            registers_[name] = number(line.substr(0, commas[0]));
+            reset_values_[name] = number(line.substr(commas[3] + 1, commas[4] - commas[3] - 1));
         }
     }
+
+    // accepts use the accept latency of configuration until a step writes another
+    if (reset_values_.count("DEC_ACCEPT_LATENCY"))
+        accept_latency_ = reset_latency_ = int(reset_values_.at("DEC_ACCEPT_LATENCY"));
+
     const char* const needed[] = {"SYS_ID", "SYS_RESET", "SYS_RESET_STATUS", "LANE_L_RETRAIN",
                                   "LANE_L_FRAMES_PER_TAP", "LANE_L_SCAN_STEP", "LANE_L_TRANSFER", "LANE_L_UP",
                                   "LANE_R_RETRAIN", "LANE_R_FRAMES_PER_TAP", "LANE_R_SCAN_STEP",
@@ -372,8 +380,8 @@ void Bench::parse_line(const std::vector<std::string>& w)
         action([this]() {
             configure_core();
             load_calibration(1, loaded_);
-            configure_lanes(0, false);
-            configure_lanes(1, false);
+            configure_lanes(0);
+            configure_lanes(1);
             return true;
         }, "configure");
     } else if (key == "wait_up") {
@@ -804,7 +812,7 @@ void Bench::add_register(bool write, uint32_t address, uint32_t data, const std:
 
 // Lane scan settings and a retrain of every lane of one side, pushed ahead of
 // the remaining steps
-void Bench::configure_lanes(int side, bool first_access_done)
+void Bench::configure_lanes(int side)
 {
     std::string prefix = side ? "LANE_R_" : "LANE_L_";
     std::vector<Op> steps;
@@ -817,8 +825,7 @@ void Bench::configure_lanes(int side, bool first_access_done)
         op.what = what;
         steps.push_back(op);
     };
-    if (!first_access_done)
-        reg(address(prefix + "FRAMES_PER_TAP"), uint32_t(frames_per_tap_), "frames per tap");
+    reg(address(prefix + "FRAMES_PER_TAP"), uint32_t(frames_per_tap_), "frames per tap");
     reg(address(prefix + "SCAN_STEP"), uint32_t(scan_step_), "scan step");
     Op check;
     check.kind = Op::kRegister;
@@ -828,6 +835,28 @@ void Bench::configure_lanes(int side, bool first_access_done)
     check.what = "frames per tap read back";
     steps.push_back(check);
     reg(address(prefix + "RETRAIN"), 0xFFFF, "retrain");
+    for (auto it = steps.rbegin(); it != steps.rend(); ++it)
+        ops_.push_front(*it);
+    mark_unsure(side * 16, side * 16 + 15);
+}
+
+// Read back the scan step and the enable bits of one side, which its reset
+// keeps, ahead of the remaining steps, and let its lanes train again
+void Bench::check_lanes(int side)
+{
+    std::string prefix = side ? "LANE_R_" : "LANE_L_";
+    std::vector<Op> steps;
+    auto read = [&](const std::string& name, uint32_t expect, const std::string& what) {
+        Op op;
+        op.kind = Op::kRegister;
+        op.address = address(prefix + name);
+        op.compare = true;
+        op.expect = expect;
+        op.what = what;
+        steps.push_back(op);
+    };
+    read("SCAN_STEP", uint32_t(scan_step_), "scan step read back");
+    read("ENABLE", side ? enable_mask_ >> 16 : enable_mask_ & 0xFFFF, "lane enable read back");
     for (auto it = steps.rbegin(); it != steps.rend(); ++it)
         ops_.push_front(*it);
     mark_unsure(side * 16, side * 16 + 15);
@@ -1019,9 +1048,9 @@ void Bench::wait_domains(double limit_us)
 
 // Reset one domain through its soft-reset bit (domain -1: the bunch clock
 // stops), access it in the first cycle after its reset, and bring it back.
-// The settings of core and bx are kept through their resets, so only the lanes
-// are set up again after a clock stop. A quiet reset of core reads its first
-// register instead of writing it, so that no setting is written at all.
+// Every setting is kept through the resets, so the lane sides are only read
+// back. A quiet reset of core reads its first register instead of writing it,
+// so that no setting is written at all.
 void Bench::recover(int domain, bool quiet)
 {
     std::vector<Op> steps;
@@ -1046,9 +1075,9 @@ void Bench::recover(int domain, bool quiet)
             break;
         case kSclkLeft:
         case kSclkRight:
-            op.write = true;
             op.address = address(d == kSclkLeft ? "LANE_L_FRAMES_PER_TAP" : "LANE_R_FRAMES_PER_TAP");
-            op.data = uint32_t(frames_per_tap_);
+            op.compare = true;
+            op.expect = uint32_t(frames_per_tap_);
             op.what = std::string("first access after the ") + kDomainNames[d] + " reset";
             break;
         default:
@@ -1078,7 +1107,7 @@ void Bench::recover(int domain, bool quiet)
     if (domain == kSclkLeft || domain == kSclkRight) {
         first_access(domain, true);
         int side = domain - kSclkLeft;
-        action([this, side]() { configure_lanes(side, true); return true; }, "lanes after reset");
+        action([this, side]() { check_lanes(side); return true; }, "lanes after reset");
         action([this]() { wait_up(400); return true; }, "wait up");
     } else if (domain == kCore || domain == kBx) {
         first_access(domain, true);
@@ -1089,8 +1118,8 @@ void Bench::recover(int domain, bool quiet)
         // are released together, so only the first access can fall in a first cycle.
         first_access(kSclkLeft, false);
         action([this]() {
-            configure_lanes(1, false);
-            configure_lanes(0, true);
+            check_lanes(1);
+            check_lanes(0);
             return true;
         }, "lanes after the clock stop");
         action([this]() { wait_up(400); return true; }, "wait up");
@@ -1201,6 +1230,13 @@ void Bench::check_settings()
     read("CAL_STATUS", 0, uint32_t(active_), 1, "active calibration buffer");
     if (registers_.count("DEC_ACCEPT_LATENCY"))
         read("DEC_ACCEPT_LATENCY", 0, uint32_t(accept_latency_), 0xFF, "DEC_ACCEPT_LATENCY");
+    for (const char* side : {"LANE_L_", "LANE_R_"}) {
+        std::string prefix = side;
+        uint32_t enable = prefix == "LANE_L_" ? enable_mask_ & 0xFFFF : enable_mask_ >> 16;
+        read(prefix + "ENABLE", 0, enable, 0xFFFF, prefix + "ENABLE");
+        read(prefix + "FRAMES_PER_TAP", 0, uint32_t(frames_per_tap_), 0xFF, prefix + "FRAMES_PER_TAP");
+        read(prefix + "SCAN_STEP", 0, uint32_t(scan_step_), 0x7F, prefix + "SCAN_STEP");
+    }
     Op done;
     done.kind = Op::kAction;
     done.what = "settings checked";
@@ -2862,10 +2898,11 @@ void Bench::host_step(const std::vector<std::string>& w)
     } else if (key == "accept") {
         need(2);
         double rate = std::stod(w[1]) * 1.0e3;
-        int latency = w.size() > 2 ? int(number(w[2])) : 1;
-        if (latency < 1 || latency > 128)
+        int latency = w.size() > 2 ? int(number(w[2])) : 0;
+        if (w.size() > 2 && (latency < 1 || latency > 128))
             throw std::runtime_error("accept latency is 1 to 128");
-        action([this, write, rate, latency]() {
+        action([this, write, rate, latency_step = latency]() {
+            int latency = latency_step ? latency_step : reset_latency_;
             accept_rate_ = rate;
             if (latency != accept_latency_)
                 write(kAcceptLatency, uint32_t(latency), "accept latency");

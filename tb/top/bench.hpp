@@ -186,7 +186,8 @@ private:
     std::unique_ptr<jetmodel::Frame> next_source_frame();
     void add_register(bool write, uint32_t address, uint32_t data, const std::string& what,
                       bool front = false);
-    void configure_lanes(int side, bool first_access_done);
+    void configure_lanes(int side);
+    void check_lanes(int side);
     void configure_core();
     void load_calibration(int buffer, const jetmodel::CalTable& table);
     jetmodel::CalTable table_of(const std::vector<std::string>& words) const;
@@ -319,6 +320,7 @@ private:
 
     // configuration
     std::map<std::string, uint32_t> registers_;
+    std::map<std::string, uint32_t> reset_values_;
     jetmodel::ProcessConfig config_;
     jetmodel::CalTable loaded_ = jetmodel::unity_calibration();
     std::array<jetmodel::CalTable, 2> tables_{};
@@ -370,6 +372,7 @@ private:
     bool readout_on_ = false;
     double accept_rate_ = 0;                            // Hz
     int accept_latency_ = 1;
+    int reset_latency_ = 1;
     std::deque<int64_t> accept_edges_;
     double last_offer_ = -1;
     std::mt19937 accept_random_{2024};

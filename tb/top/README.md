@@ -117,10 +117,10 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `crc LANES N`, `bunch_error LANES N`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
-| `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every lane is up, then check frames again three frames later |
+| `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every enabled lane is up, then check frames again three frames later |
 | `pins VALUE` | the decision pins must show VALUE now, and no non-zero value while bx was in reset |
 | `readout_done US` | every accepted event must be read out within US |
-| `settings_check` | read back every setting that the testbench wrote and compare it |
+| `settings_check` | read back every setting that the testbench wrote, the lane enable bits and scan registers included, and compare it |
 | `write_guard on or off` | while on, a write to any register from `0x0100` up fails the step |
 | `check_decisions N` | at least N decisions checked since the last recovery |
 | `stall LANE SLOT CYCLES [LANE SLOT CYCLES]` | in the next frame sent, hide the lane FIFO from the deskew from the read of SLOT for CYCLES core cycles, and a second lane after the first stall ends |
@@ -129,7 +129,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `eth_replay`, `eth_late_copy` | send the last request again (answered again, not executed), or the one before it (answered stale) |
 | `transport udp`, `ip BOARD HOST`, `arp` | register transport in UDP to port 50001 (the default), the board and host IPv4 addresses (the board's written to `SYS_IP_ADDRESS`), an ARP request for the board |
 | `readout PORT [DIVIDER]` | write the readout registers (host MAC, IPv4 address and PORT, map divider, enable) and check every datagram from port 50002 |
-| `accept KHZ [LATENCY]` | accept driven decisions at a mean rate, never one driven with busy, LATENCY crossings after the decision (written to `DEC_ACCEPT_LATENCY` when it is not 1) |
+| `accept KHZ [LATENCY]` | accept driven decisions at a mean rate, never one driven with busy, LATENCY crossings after the decision (written to `DEC_ACCEPT_LATENCY` when it differs from the latency in force). Without LATENCY the accepts use the reset value of `DEC_ACCEPT_LATENCY` in the register file |
 | `accept_count REG` | read REG and compare it with the number of accepts driven |
 | `accept_next OFFSET [COUNT]` | accept the next COUNT decisions driven without busy one crossing before their window (-1, which needs a latency of 2 or more), in it (0), one after it (1) or in a crossing without a decision (`none`), and expect a readout only in the window |
 | `busy_seen` | fail unless bit 15 of the decision port has been seen set since the first accept step |
@@ -145,21 +145,23 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 
 ### Resets and clock stops
 
-The settings of core and bx are kept through a reset of their domain and a
-loss of the bunch clock, so no recovery writes them again. After a `reset` of
-sclk_l or sclk_r, or a `stop_clock` without `quiet`, the harness writes the
-scan registers of the lanes and retrains them. After a `reset core` it writes
-the seed threshold in the first cycle after the release, and with `quiet` it
-reads it and compares it with the value written before.
+The settings of bx, core, sclk_l and sclk_r are kept through a reset of their
+domain and a loss of the bunch clock, so no recovery writes them again. After a
+`reset` of sclk_l or sclk_r, or a `stop_clock` without `quiet`, the harness
+reads the frames per tap in the first cycle after the release, then the scan
+step and the enable bits of each side that was reset, compares them with the
+values written before, and waits for the lanes to train again. After a
+`reset core` it writes the seed threshold in the first cycle after the
+release, and with `quiet` it reads it and compares it with the value written
+before.
 
 A `quiet` clock stop leaves the following steps to run while the clock is
 away, and `wait_return` brings the checks back once the clock has returned.
 It reads the reset status until the domains are released and the lane status
-until every lane is up, and writes nothing, so the lanes train with the scan
-settings they take at their reset (16 frames per tap, every tap), which takes
-about 3 ms. With `scan` it writes the two scan registers of each side after
-the release to shorten the scan, and nothing else. `write_guard on` around the
-stop makes any other write fail.
+until every enabled lane is up, and writes nothing, so the lanes train with
+the scan settings that they kept. With `scan` it also writes the two scan
+registers of each side after the release, with the values that they hold, and
+nothing else. `write_guard on` around the stop makes any other write fail.
 
 While `bus ethernet` is in force, every register access of the harness goes to
 the board in a UDP request, the polling of `wait_return` and `wait_up` and the
