@@ -41,7 +41,6 @@ module sys_net_readout (
   logic [BUFFERS-1:0] owned;
   logic [BUFFERS-1:0] waiting;
   logic [1:0]  write_pointer, take_pointer, free_pointer;
-  logic        enabled;
   logic [10:0] count;
   logic [10:0] remaining;
   logic [25:0] sum;
@@ -65,14 +64,26 @@ module sys_net_readout (
     return index == 2'(BUFFERS - 1) ? 2'd0 : index + 1'b1;
   endfunction
 
-  // Refuse bytes in reset, while a datagram is being queued, and while the buffer to fill is still owned
-  assign ro_ready   = enabled && !finishing && !owned[write_pointer];
+  // Next buffer states
+  logic               queue_now;
+  logic [1:0]         write_pointer_next;
+  logic [BUFFERS-1:0] owned_next;
+
+  assign queue_now          = finishing && finish_keep;
+  assign write_pointer_next = queue_now ? next_buffer(write_pointer) : write_pointer;
+
+  always_comb begin
+    owned_next = owned;
+    if (queue_now) owned_next[write_pointer] = 1'b1;
+    if (done)      owned_next[free_pointer]  = 1'b0;
+  end
+
   assign accepted   = ro_valid && ro_ready;
   assign positioned = count[0] ? {8'd0, ro_data} : {ro_data, 8'd0};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      enabled       <= 1'b0;
+      ro_ready      <= 1'b0;
       owned         <= '0;
       waiting       <= '0;
       write_pointer <= '0;
@@ -95,9 +106,15 @@ module sys_net_readout (
       stored_port   <= '0;
       discarded     <= 1'b0;
     end else begin
-      enabled   <= 1'b1;
-      discarded <= 1'b0;
-      finishing <= 1'b0;
+      discarded     <= 1'b0;
+      finishing     <= 1'b0;
+      owned         <= owned_next;
+      write_pointer <= write_pointer_next;
+
+      // Refuse bytes in reset, while a datagram is being queued, and while the buffer to fill is still owned
+      // Set the flag from the next state, so that the byte enables start at a flip-flop. It equals the
+      // decode of the present state in every cycle.
+      ro_ready <= !(accepted && ro_last) && !owned_next[write_pointer_next];
 
       // Fill, summing the payload as 16-bit words with the first byte high
       // The length is checked by counting ro_length down, so no adder feeds the decision.
@@ -127,14 +144,12 @@ module sys_net_readout (
       if (finishing) begin
         if (!finish_keep) discarded <= 1'b1;
         else begin
-          owned[write_pointer]         <= 1'b1;
           waiting[write_pointer]       <= 1'b1;
           stored_length[write_pointer] <= finish_length;
           stored_sum[write_pointer]    <= finish_sum;
           stored_mac[write_pointer]    <= ro_host_mac;
           stored_ip[write_pointer]     <= ro_host_ip;
           stored_port[write_pointer]   <= ro_host_port;
-          write_pointer                <= next_buffer(write_pointer);
         end
       end
 
@@ -143,10 +158,7 @@ module sys_net_readout (
         waiting[take_pointer] <= 1'b0;
         take_pointer          <= next_buffer(take_pointer);
       end
-      if (done) begin
-        owned[free_pointer] <= 1'b0;
-        free_pointer        <= next_buffer(free_pointer);
-      end
+      if (done) free_pointer <= next_buffer(free_pointer);
     end
   end
 

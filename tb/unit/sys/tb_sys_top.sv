@@ -576,6 +576,25 @@ module tb_sys_top;
   int readout_stalls = 0;
   always @(posedge sys_clk) if (ro_valid && !ro_ready) readout_stalls++;
 
+  // Compare the registered ready flag with the decode of the buffer state in every cycle
+  logic readout_reset_seen = 1'b0, readout_running = 1'b0;
+  int   ready_cycles = 0, ready_low_cycles = 0, ready_mismatches = 0;
+
+  always @(posedge sys_clk or posedge dut.network.readout.rst)
+    if (dut.network.readout.rst) begin
+      readout_reset_seen <= 1'b1;
+      readout_running    <= 1'b0;
+    end else if (readout_reset_seen) begin
+      readout_running <= 1'b1;
+      ready_cycles++;
+      if (!ro_ready) ready_low_cycles++;
+      if (ro_ready !== (readout_running && !dut.network.readout.finishing &&
+                        !dut.network.readout.owned[dut.network.readout.write_pointer])) begin
+        if (ready_mismatches == 0) $display("tb_sys_top: ready flag differs from the buffer state at %0t", $time);
+        ready_mismatches++;
+      end
+    end
+
   // ARP, IPv4 and UDP checks, the extension bus and the readout port
   task automatic network_tests();
     logic [31:0] value;
@@ -1169,6 +1188,9 @@ module tb_sys_top;
     check_reset_counts("after the sys resets");
     check("counters kept through the sys resets", counters_now[0] == 1 && counters_now[1] == 1 &&
           counters_now[7] - counters_base[7] == 2);
+
+    check($sformatf("readout ready flag equal to the buffer state in %0d cycles, %0d of them low",
+                    ready_cycles, ready_low_cycles), ready_mismatches == 0 && ready_low_cycles > 0);
 
     if (failures == 0) $display("tb_sys_top: PASSED");
     else               $display("tb_sys_top: FAILED with %0d errors", failures);
