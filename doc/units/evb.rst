@@ -89,7 +89,7 @@ Ports
      - jet RAM read, ``{slot, word[5:0]}``, data two sys cycles later
    * - ``map_addr[13:0]``, ``map_data[35:0]``
      - in, out
-     - map RAM read, ``{slot, word[9:0]}``, data two sys cycles later
+     - map RAM read, ``{slot, word[9:0]}``, data three sys cycles later
    * - ``reg_req`` ... ``reg_err``
      - both
      - sys register bus, ``0x8100`` to ``0x81FF``
@@ -169,11 +169,12 @@ no other word uses. No rotation of the column is needed, and each bank input
 selects from at most three tower triples.
 
 For a read, all twelve banks get the same address. Each bank that is not
-addressed clears its output through the block RAM's own read reset, the
-outputs of each group of four banks are ORed and registered, and
-``map_data`` is the OR of the three group registers. Data is valid two sys
-cycles after ``map_addr``, one LUT level after the group registers. Words 683
-to 767 of a slot are not written.
+addressed clears its output through the block RAM's own read reset, and each
+bank output is registered with no logic in front of the register. The
+registered outputs of each group of four banks are then ORed and registered
+again, and ``map_data`` is the OR of the three group registers. Data is
+valid three sys cycles after ``map_addr``, one LUT level after the group
+registers. Words 683 to 767 of a slot are not written.
 
 Jet list
 ~~~~~~~~
@@ -451,7 +452,8 @@ The clock periods are slightly off their ratios, so the phases drift.
    * - 16 frames of 56 jets, readout stopped
      - all 16 slots queued, busy at the pins from the tenth frame (free
        count below 6), every jet word, both information words and all 683
-       map words of each slot read back exactly two cycles after the address
+       map words of each slot read back exactly two cycles (jets) and three
+       cycles (maps) after the address
    * - a frame with the buffer full
      - not stored, driven with busy, its accept counted in ``EVB_LOST``
    * - busy threshold

@@ -62,7 +62,7 @@ Event buffer ports
      - jet list memory, data 2 cycles after the address
    * - ``map_addr[13:0]``, ``map_data[35:0]``
      - out, in
-     - tower map memory, data 2 cycles after the address
+     - tower map memory, data 3 cycles after the address
 
 Packet builder
 --------------
@@ -104,10 +104,11 @@ Every part reads 86 pairs and stops at its 768th payload byte. The last pair
 of sector 3 reads word 683, which is not used, and none of its bytes is sent.
 
 The payload units pass through a FIFO of four. A unit is requested only while
-the FIFO has room for it and for every unit already in flight, and the data
-are written two cycles after their address. The FIFO fills during the
-header, and it takes at most 5 cycles to refill a unit that lasts 8 or 9
-bytes, so the port never shows a gap inside a packet.
+the FIFO has room for it and for every unit already in flight. A jet record
+is written two cycles after its address and a pair of map words three cycles
+after the address of its second word. The FIFO fills during the header, and
+it takes at most 6 cycles to refill a unit that lasts 8 or 9 bytes, so the
+port never shows a gap inside a packet.
 
 The output register holds one byte with ``ro_last`` and ``ro_abort``. It
 loads a new byte when it is empty or its byte is taken. ``ro_length`` and the
@@ -139,7 +140,7 @@ Tests
 
 ``make unit-readout`` runs ``tb_readout`` in Verilator and in Icarus. The
 testbench models the sys side of the event buffer: 16 slots of jet list and
-tower map memory with random contents and the 2-cycle read latency, the
+tower map memory with random contents and their read latencies (2 and 3 cycles), the
 queue, the take and release handshake, and the drop of the queue when core is
 reset. It keeps its own list of expected packets and compares every packet
 byte by byte with a reference that finds each tower by its index, not by the

@@ -10,7 +10,7 @@ module evb_memory (
   input  logic [9:0]        jet_write_address,
   input  logic [71:0]       jet_write_data,
 
-  // sys reads, data two cycles after the address
+  // sys reads, jet data two cycles and map data three cycles after the address
   input  logic              read_clk,
   input  logic [13:0]       map_addr,
   output logic [35:0]       map_data,
@@ -47,8 +47,7 @@ module evb_memory (
 
   // Twelve banks of 1K x 36, 64 words per slot. Each bank not addressed
   // clears its output latch through the block RAM's own reset, so the word
-  // is an OR of the twelve outputs instead of a 12:1 multiplexer behind the
-  // slow output of the block RAM.
+  // is an OR of the twelve outputs instead of a 12:1 multiplexer.
   logic [35:0] bank_read [0:11];
 
   for (genvar bank = 0; bank < 12; bank++) begin : g_bank
@@ -63,11 +62,15 @@ module evb_memory (
       if (map_bank != 4'(bank)) read_word <= '0;
       else                      read_word <= memory[{map_slot, map_column}];
 
-    assign bank_read[bank] = read_word;
+    // Register each bank's output beside its block RAMs with no logic in
+    // between. The output takes 4.26 ns without the block RAM's own output
+    // register, which Yosys does not use, and an OR of banks placed apart
+    // missed 166 MHz behind it.
+    always_ff @(posedge read_clk)
+      bank_read[bank] <= read_word;
   end
 
-  // Register the OR of each group of four banks, so that one LUT level
-  // follows the block RAM outputs, and OR the three groups at the output.
+  // OR each group of four banks into a register, and the three groups at the output
   logic [35:0] group_read [0:2];
 
   always_ff @(posedge read_clk)

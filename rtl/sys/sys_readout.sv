@@ -179,9 +179,9 @@ module sys_readout (
   assign queue_take = state == IDLE && queue_valid && !readout_abort && !abort_seen &&
                       !divide_start && !divide_busy;
 
-  // Read requests and the tags that meet their data two cycles later
+  // Read requests and the tags that meet their data, jet words two cycles later and map words three
   typedef enum logic [2:0] {TAG_NONE, TAG_BUS, TAG_STAMP, TAG_JET, TAG_MAP_HIGH, TAG_MAP_LOW} tag_t;
-  tag_t tag_0, tag_1, tag_2;
+  tag_t tag_0, tag_1, tag_2, tag_3;
 
   logic [71:0] info_bus;
   logic [71:47] info_stamp;
@@ -196,12 +196,12 @@ module sys_readout (
   logic [35:0] map_high;
   logic        unit_push, unit_pop;
 
-  assign unit_push = tag_2 == TAG_JET || tag_2 == TAG_MAP_LOW;
+  assign unit_push = tag_2 == TAG_JET || tag_3 == TAG_MAP_LOW;
 
   always_ff @(posedge clk) begin
-    if (tag_2 == TAG_MAP_HIGH) map_high <= map_data;
+    if (tag_3 == TAG_MAP_HIGH) map_high <= map_data;
     if (tag_2 == TAG_JET)      units[unit_write] <= {jet_data[63:0], 8'd0};
-    if (tag_2 == TAG_MAP_LOW)  units[unit_write] <= {map_high, map_data};
+    if (tag_3 == TAG_MAP_LOW)  units[unit_write] <= {map_high, map_data};
     if (tag_2 == TAG_BUS)      info_bus   <= jet_data;
     if (tag_2 == TAG_STAMP)    info_stamp <= jet_data[71:47];
   end
@@ -271,6 +271,7 @@ module sys_readout (
       tag_0          <= TAG_NONE;
       tag_1          <= TAG_NONE;
       tag_2          <= TAG_NONE;
+      tag_3          <= TAG_NONE;
       jet_addr       <= '0;
       map_addr       <= '0;
       unit_write     <= '0;
@@ -307,6 +308,7 @@ module sys_readout (
       divide_start  <= divider_written;
       tag_1         <= tag_0;
       tag_2         <= tag_1;
+      tag_3         <= tag_2;
       tag_0         <= TAG_NONE;
 
       if (tag_2 == TAG_STAMP) info_ready <= 1'b1;
@@ -451,6 +453,7 @@ module sys_readout (
         tag_0          <= TAG_NONE;
         tag_1          <= TAG_NONE;
         tag_2          <= TAG_NONE;
+        tag_3          <= TAG_NONE;
         units_left     <= '0;
         issue_low      <= 1'b0;
         packet_open    <= 1'b0;

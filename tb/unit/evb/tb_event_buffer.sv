@@ -366,16 +366,16 @@ module tb_event_buffer;
       while (readout_pause && !readout_abort && !sys_rst) @(posedge sys_clk) #1;
     end
 
-    // map
-    for (int i = 0; i < 683 + 2 && !aborted; i++) begin
+    // map, three cycles behind the address
+    for (int i = 0; i < 683 + 3 && !aborted; i++) begin
       @(posedge sys_clk) #1;
       if (i < 683) map_addr <= 14'({slot[3:0], 10'(i)});
       @(negedge sys_clk);
       if (readout_abort || sys_rst) aborted = 1'b1;
-      else if (i >= 2)
-        check(map_data == map_word(frame, i - 2),
+      else if (i >= 3)
+        check(map_data == map_word(frame, i - 3),
               $sformatf("slot %0d frame %0d map word %0d is %09x, expected %09x",
-                        slot, frame, i - 2, map_data, map_word(frame, i - 2)));
+                        slot, frame, i - 3, map_data, map_word(frame, i - 3)));
     end
   endtask
 

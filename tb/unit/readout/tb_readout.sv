@@ -76,17 +76,18 @@ module tb_readout;
     end
   end
 
-  // Event buffer model: slot memories with the two-cycle read latency
+  // Event buffer model: slot memories, jet words two cycles and map words three cycles after the address
   logic [71:0] jet_ram [16*64];
   logic [35:0] map_ram [16*1024];
   logic [71:0] jet_stage;
-  logic [35:0] map_stage;
+  logic [35:0] map_stage [2];
 
   always @(posedge clk) begin
-    jet_stage <= jet_ram[jet_addr];
-    jet_data  <= jet_stage;
-    map_stage <= map_ram[map_addr];
-    map_data  <= map_stage;
+    jet_stage    <= jet_ram[jet_addr];
+    jet_data     <= jet_stage;
+    map_stage[0] <= map_ram[map_addr];
+    map_stage[1] <= map_stage[0];
+    map_data     <= map_stage[1];
   end
 
   // Fill a slot with random towers, jets and frame information
