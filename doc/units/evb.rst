@@ -346,7 +346,7 @@ Resources and timing
 
 ``make synth-evb`` synthesizes the unit alone with ``synth_ecp5
 -nowidelut`` and fails unless it uses 28 block RAMs (24 for the maps and 4
-for the jet lists). The figures below are from commit ``ba9c1fa``.
+for the jet lists). The figures below are from commit ``3617292``.
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +355,9 @@ for the jet lists). The figures below are from commit ``ba9c1fa``.
    * - Figure
      - Value
    * - LUT4, CCU2C
-     - 2,613, 129
+     - 2,551, 129
    * - flip-flops
-     - 1,527
+     - 1,959
    * - DP16KD
      - 28
    * - DPR16X4
@@ -366,7 +366,8 @@ for the jet lists). The figures below are from commit ``ba9c1fa``.
      - 1
 
 Each part synthesized alone as its own top, on an earlier state of the unit
-with 59 LUT4 fewer in all, gives the split below. The FIFOs, the reset holds and the crossings take the rest.
+with 2,554 LUT4 in all and without the 432 bank output registers of the map
+read, gives the split below. The FIFOs, the reset holds and the crossings take the rest.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +400,8 @@ with 59 LUT4 fewer in all, gives the split below. The FIFOs, the reset holds and
 166 MHz and bx at 53.4 MHz, a third above their frequencies. The accept
 input cell becomes fabric registers there, because an out-of-context run
 has no pads. ``OOC_EVB_SEED`` sets the placer seed. After packing the unit
-takes 3,059 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
-``ba9c1fa``.
+takes 3,089 TRELLIS_COMB and 1,961 flip-flops. The runs below are on commit
+``3617292``.
 
 .. list-table::
    :header-rows: 1
@@ -411,26 +412,27 @@ takes 3,059 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
      - sys (166 MHz)
      - bx (53.4 MHz)
    * - 1
-     - 132.8, pass
-     - 167.6, pass
-     - 97.3, pass
+     - 124.6, pass
+     - 171.8, pass
+     - 100.1, pass
    * - 2
-     - 127.1, pass
-     - 168.4, pass
-     - 103.8, pass
+     - 130.5, pass
+     - 192.6, pass
+     - 98.1, pass
    * - 3
      - 133.7, pass
-     - 163.7, fail
-     - 102.0, pass
+     - 192.3, pass
+     - 98.3, pass
 
-The sys side passes its out-of-context target on seeds 1 and 2, misses it by
-0.09 ns on seed 3, and meets its own 125 MHz with 1.4 ns or more to
-spare. Its worst path runs from a map
-block RAM output (4.26 ns without the output register, which Yosys does not
-use) through one LUT to a group register, and the rest is routing between
-block RAM sites. Using the output register needs the block RAMs instantiated
-by hand or a read latency of three cycles. A register at every block RAM
-output would also do it, at 432 flip-flops.
+Each map bank output is registered before the banks are ORed, because the
+block RAM output takes 4.26 ns without its own output register, which
+Yosys does not use. With the OR of four banks in that cycle, the LUT had to
+collect outputs of block RAMs up to 12 columns apart, and sys missed
+166 MHz on seed 3 (163.7 MHz on ``ba9c1fa``). The register costs 432
+flip-flops and one cycle of map read latency. The worst sys path is now the
+gray decode of the register read on seeds 1 and 2, and a block RAM output
+into its bank register (5.20 ns) on seed 3. The run record Event buffer out
+of context gives the paths before and after.
 
 Verification
 ------------

@@ -483,7 +483,7 @@ The readout packet port of ``sys_top`` follows a valid and ready handshake.
      - out
      - a byte is taken in a cycle with ``ro_valid`` and ``ro_ready``. Low in
        reset, in the cycle after a final byte, and while all three buffers
-       hold packets
+       hold packets. Driven by a register
    * - ``ro_length[10:0]``
      - in
      - payload length, stable from the first byte until ``ro_last`` is taken
@@ -586,6 +586,15 @@ buffer memory is 8 KB deep for three 2 KB buffers, so that each of its four
 block RAMs holds two bits of every buffer and no multiplexer follows their
 output. The unit then uses 5,218 LUT4 and 943 CCU2C in synthesis, 6,404
 flip-flops and 8 block RAMs.
+
+With every sys change merged, the ready decode of the readout buffers was the
+worst sys path on all three seeds, and seed 2 missed at 150.56 MHz. The
+ready flag is now a register set from the next state of the buffers, so it
+equals the decode of their present state in every cycle, and
+``tb_sys_top`` checks that equality in every cycle. On ``f39797c`` sys
+reaches 178.32, 174.92 and 174.61 MHz on seeds 1 to 3, and every other clock
+passes on every seed. The unit uses 4,470 LUT4 and 570 CCU2C in synthesis,
+6,013 flip-flops and 8 block RAMs, and packs into 6,044 logic cells.
 
 Top level
 ---------

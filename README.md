@@ -132,9 +132,16 @@ What is met:
   their wide nets on `63e9094`), the deskew with its lane FIFOs
   (core 133.39 and 134.32 MHz, sclk 164.42 to 191.09), tower calibration (136.39 MHz), the
   merge (154.23 MHz, 127.42 after the sorter changes of `51f71ae`), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
-  meet their targets, and the event buffer meets them on two of three placer seeds
-  (`runs/ooc_*`, design note Event buffer). The lane side meets 160 MHz at 177.24 MHz after its
+  meet their targets (`runs/ooc_*`). The lane side meets 160 MHz at 177.24 MHz after its
   logic cut (`81e8d05`, `runs/ooc_lane/`).
+- Every sys unit meets 166 MHz out of context on each of placer seeds 1 to 3. With the ready
+  flag of the readout buffers registered, `make ooc-sys` reaches 178.32, 174.92 and 174.61 MHz
+  on `f39797c` (150.56 MHz on seed 2 before, `runs/ooc_sys/`). With a register at each map bank
+  output, the event buffer's sys side reaches 171.76, 192.60 and 192.34 MHz on `3617292`
+  (163.69 MHz on seed 3 before, `runs/ooc_evb/`), the readout, which now meets map words
+  three cycles after their address, 171.59, 171.06 and 175.59 MHz (`runs/ooc_readout/`), and
+  the flash controller 175.62, 172.38 and 179.34 MHz (`runs/ooc_flash/`). Every other clock of
+  these runs passes.
 - The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
   release (`make coverage` on `cbb21cb`, whose RTL is that of `ba9c1fa`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
@@ -165,8 +172,6 @@ What is open (the known issues):
 | Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users. Branch 0 of the sys tree had 4,360, and the event buffer's sys side, the readout and the flash controller now have branches of their own. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), and 95.96 and 104.74 MHz with the copies of its load and finder enable (`cd56f92`), limited by the column cap's merge, the tables' compare stage and the settle's rank base, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
-| Sys domain out of context | `make ooc-sys` on `26e575d`, with the receiver changes, the reply budget and the logic cut of the registers, reaches 173.88 and 168.24 MHz on placer seeds 1 and 3 and misses 166 MHz on seed 2 at 150.56 MHz, in the ready decode of the readout buffers, four fifths of it routing. Earlier states missed on other seeds with other paths (`runs/ooc_sys/`). The sys clock itself runs at 125 MHz |
-| Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
 | Review findings p to w | rows q, r, s, t, u, v and w are closed. Row p is in part: the settings of core and bx are kept through a loss and soft resets, but the accept latency still resets to 1. The loss tests added rows x (lane settings reset at a loss) and y (events accepted before a loss dropped), both open (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
 | Latency after a stalled frame | a frame that follows a stalled one starts late and has no derived bound; the top-level slack (11.5 core cycles at least) decides |

@@ -21,6 +21,9 @@ On `ba9c1fa`:
 | 1 | 175.62 MHz |
 | 2 | 172.38 MHz |
 
+On `3617292`, whose flash controller is that of `ba9c1fa`, seeds 1 and 2 gave the same figures and
+seed 3 gave 179.34 MHz.
+
 | Resource | Used |
 |---|---|
 | LUT4 (synthesis) | 744 plus 77 CCU2C |

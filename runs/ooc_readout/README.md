@@ -32,3 +32,19 @@ ooc-readout: Max frequency for clock 'clk': 166.53 MHz (PASS at 166.00 MHz)
 
 One seed only. The unit has not yet been placed with the event buffer, the network stack and
 the rest of the image.
+
+## Map words one cycle later
+
+The event buffer now gives map words three cycles after their address (run record Event buffer
+out of context), and `sys_readout` meets them with a fourth tag stage. `make ooc-readout` ran on
+seeds 1 to 3 on `81a2c6d` and on `3617292`.
+
+| Seed | `81a2c6d` | `3617292` | Worst path on `3617292` |
+|---|---|---|---|
+| 1 | 166.53 MHz | 171.59 MHz | payload FIFO read pointer into `ro_data`, 4.35 ns of 5.83 in routing |
+| 2 | 174.86 MHz | 171.06 MHz | the same, 4.37 ns of 5.85 |
+| 3 | 170.13 MHz | 175.59 MHz | into the read data register, 4.40 ns of 5.70 |
+
+Synthesis gives 944 LUT4 and 122 CCU2C as before, and 948 flip-flops against 945. The unit meets
+166 MHz on every seed before and after. On `81a2c6d` seeds 1 and 2 were limited by the request
+address decode into the read data register and seed 3 by the FIFO read pointer into `ro_data`.

@@ -399,3 +399,67 @@ With the receiver changes, the reply budget and third readout buffer and the log
 The seed 2 path is the ready decode of the readout buffers in `sys_net_readout`, the path that
 limited seed 3 of `a8581aa`. Registering the ready flag from the next state of the buffer
 registers is the proposed fix and has not been made.
+
+## Registered ready flag of the readout buffers
+
+On `81a2c6d`, which has the sys files of `26e575d`, the ready decode of the readout buffers was the
+worst sys path on every seed, and seed 2 missed 166 MHz on it. `ro_ready` was decoded from
+`owned[write_pointer]`, `finishing` and `enabled`, gated with `ro_valid`, and then fanned out to
+the enables of the byte count, the remaining count, the sum and the buffer write. Seed 2 placed
+those enables up to 18 columns from the decode:
+
+```
+Info:   clk-to-q  0.40  0.40 Source network.readout.free_pointer_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI_2_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  0.63  3.06 Net ro_ready (62,42) -> (64,42)
+Info:    routing  1.28  6.64 Net network.readout.count_TRELLIS_FF_Q_CE (79,39) -> (61,39)
+Info:      setup  0.00  6.64 Source network.readout.count_TRELLIS_FF_Q_9.CE
+Info: 1.48 ns logic, 5.17 ns routing
+```
+
+Seeds 1 and 3 passed, but their worst paths also ran from `write_pointer` through the decode, into
+the byte count's enable (seed 1) and the enable of a register behind the sum's adder (seed 3), with
+4.28 and 4.47 ns of routing.
+
+In `f39797c` `ro_ready` is a register, set from the next state of the buffer registers: the
+buffer to fill after this cycle is not owned after this cycle, and no final byte is taken in this
+cycle. It therefore equals the old decode in every cycle, and the port behaves as before.
+`enabled` was only used by the decode and is gone, because the flag's own reset does its work.
+`tb_sys_top` compares the flag with the decode of the buffer state in every cycle of the run
+(195,879 cycles in Verilator, 11,060 of them with the flag low). With the flag set from `owned`
+in place of its next state, that check failed in Icarus and every other check of `tb_sys_top`
+passed.
+
+| Seed | sys_clk on `81a2c6d` | sys_clk on `f39797c` | Worst sys path on `f39797c` |
+|---|---|---|---|
+| 1 | 173.88 MHz | 178.32 MHz | inside the transmitter, 4.13 ns of 5.61 in routing |
+| 2 | 150.56 MHz (FAIL) | 174.92 MHz | `transport.requester_port` into a transport register, 4.06 ns of 5.72 in routing |
+| 3 | 168.24 MHz | 174.61 MHz | `transport.request_sequence` into the same register, 4.25 ns of 5.73 in routing |
+
+The other clocks on `f39797c`:
+
+| Seed | rx_clk | core_clk | sclk_l | sclk_r | bx_clk |
+|---|---|---|---|---|---|
+| 1 | 256.15 MHz | 244.74 MHz | 228.52 MHz | 252.91 MHz | 198.97 MHz |
+| 2 | 212.27 MHz | 223.31 MHz | 197.24 MHz | 236.80 MHz | 173.40 MHz |
+| 3 | 262.67 MHz | 225.84 MHz | 214.96 MHz | 239.64 MHz | 211.33 MHz |
+
+against, on `81a2c6d`:
+
+| Seed | rx_clk | core_clk | sclk_l | sclk_r | bx_clk |
+|---|---|---|---|---|---|
+| 1 | 249.19 MHz | 189.50 MHz | 252.02 MHz | 283.45 MHz | 191.83 MHz |
+| 2 | 265.75 MHz | 193.35 MHz | 276.70 MHz | 211.55 MHz | 200.16 MHz |
+| 3 | 242.90 MHz | 254.13 MHz | 260.48 MHz | 245.94 MHz | 246.97 MHz |
+
+sys meets 166 MHz on all three seeds, and every other clock passes on every seed. Synthesis gives
+4,470 LUT4 (4,488 before), 570 CCU2C, 15 `TRELLIS_DPR16X4`, 6,013 flip-flops and 8 block RAMs, and
+the unit packs into 6,044 logic cells (6,060 before). None of the new worst paths runs through the
+readout buffers. The ends of the seed 2 and 3 paths are registers of the transport's request
+fields, which feed the compares with the stored reply. Their sinks and the two ends of the seed 1
+path carry only the names that Yosys gave them after ABC, so no source signal is given for them.
+
+`make lint-sys unit-sys lint-top unit-top` passed on `f39797c`, and `make test JOBS=3` passed all
+40 steps on `3617292`, which adds the event buffer's map registers (run record Event buffer out of
+context). The readout packetizer, which drives this port from outside `sys_top`, is not part of
+this run. Hold time is not reported by these runs, and the whole image was not placed with this
+change.

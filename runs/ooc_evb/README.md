@@ -1,0 +1,97 @@
+# Event buffer out of context
+
+`event_buffer` was placed and routed alone with
+
+```
+make ooc-evb OOC_EVB_SEED=<seed>
+```
+
+which runs Yosys (`read_slang`, `synth_ecp5 -nowidelut`, with the accept input cell turned into
+fabric registers because an out-of-context run has no pads) and
+`nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --placer static --threads 3`,
+with core at 120 MHz, sys at 166 MHz and bx at 53.4 MHz. The three seeds ran one after another.
+
+## Before
+
+The unit's RTL has not changed since `ba9c1fa`, and on `81a2c6d` the runs gave the figures of the
+design note Event buffer again. sys missed 166 MHz on seed 3. On every seed the worst sys path ran from a map
+block RAM output through one LUT into a group register of the map read:
+
+```
+Info:   clk-to-q  4.26  4.26 Source memories.g_bank[0].memory.0.0.DOB14
+Info:    routing  1.55  5.81 Net memories.bank_read[410] (62,46) -> (55,47)
+Info:      logic  0.18  5.99 Source memories.g_bank[3].read_word_LUT4_D_Z_LUT4_Z_23.F
+Info:      setup  0.00  6.11 Source memories.group_read[0]_TRELLIS_FF_Q_14.DI
+Info: 4.44 ns logic, 1.67 ns routing
+```
+
+The block RAM's clock-to-out without its output register is 4.26 ns, which leaves 1.76 ns of a
+166 MHz period. The LUT ORs four banks, and their block RAMs lie along a row, so at least one input
+comes from far away: 7 columns on seed 3, 10 on seed 1 and 12 on seed 2, with 1.38 to 1.55 ns of
+routing.
+
+## Fix
+
+In `3617292` each bank output is registered with no logic in front of the register (432
+flip-flops), and the OR of four banks moves to the next cycle. Map words now arrive three sys
+cycles after `map_addr` instead of two, and jet words keep their two cycles. The readout meets map
+words one tag stage later (`tag_3`). Yosys does not use the block RAM's own output register, so
+that was not an option without block RAMs instantiated by hand and a model of that mode.
+
+`tb_event_buffer` checks every map word exactly three cycles after its address, and `tb_readout`
+models the new latency. Each was seen to fail on the old latency in Icarus. With the old
+`evb_memory`, `tb_event_buffer` failed on the first map word (`slot 1 frame 2 map word 0`), and
+with the old model `tb_readout` failed its `packet bytes` check.
+
+## Result
+
+| Seed | sys_clk on `81a2c6d` | sys_clk on `3617292` | Worst sys path on `3617292` |
+|---|---|---|---|
+| 1 | 167.64 MHz | 171.76 MHz | gray decode of the register read (`evb_sys`) into `reg_rdata`, 4.17 ns of 5.82 in routing |
+| 2 | 168.38 MHz | 192.60 MHz | the same decode, 3.54 ns of 5.19 in routing |
+| 3 | 163.69 MHz (FAIL) | 192.34 MHz | block RAM output into its bank register, 5.20 ns |
+
+```
+Info:   clk-to-q  4.26  4.26 Source memories.g_bank[6].memory.0.1.DOB17
+Info:    routing  0.94  5.20 Net memories.g_bank[6].read_word[35] (44,46) -> (44,48)
+Info:      setup  0.00  5.20 Source memories.bank_read[1]_TRELLIS_FF_Q_10.M
+Info: 4.26 ns logic, 0.94 ns routing
+```
+
+| Seed | core_clk before | core_clk after | bx_clk before | bx_clk after |
+|---|---|---|---|---|
+| 1 | 132.80 MHz | 124.58 MHz | 97.29 MHz | 100.09 MHz |
+| 2 | 127.13 MHz | 130.45 MHz | 103.78 MHz | 98.06 MHz |
+| 3 | 133.73 MHz | 133.74 MHz | 102.03 MHz | 98.34 MHz |
+
+Every clock passes on every seed. Core on seed 1 fell by 8 MHz with no core logic changed, which
+is the placement variation of these small runs.
+
+| Resource | `81a2c6d` | `3617292` |
+|---|---|---|
+| LUT4, CCU2C (synthesis) | 2,613, 129 | 2,551, 129 |
+| TRELLIS_FF | 1,529 | 1,961 |
+| TRELLIS_COMB (placed) | 3,059 | 3,089 |
+| TRELLIS_RAMW | 29 | 29 |
+| DP16KD | 28 | 28 |
+
+`make ooc-readout` on seeds 1 to 3 gives the readout packetizer 171.59, 171.06 and 175.59 MHz with
+the extra tag stage, against 166.53, 174.86 and 170.13 MHz on `81a2c6d`, with 3 flip-flops more
+(run record Readout packetizer out of context).
+
+The whole image packs (`nextpnr-ecp5 --pack-only` in `make test`) into 74,227 logic cells and
+45,383 flip-flops on `3617292`, against 74,280 and 44,948 on `26e575d`.
+
+`make lint-evb unit-evb synth-evb lint-readout unit-readout unit-readout-faults` passed on
+`3617292`, and so did the top-level scenarios `short_readout`, `short_readout_arp`,
+`short_readout_full`, `short_readout_polling`, `short_accepts` and `short_reset_sys_rx`, with
+`short_loss_readout` failing as the known miss it was before. `make mutants-evb` caught all 23
+planted faults of the unit in 144 s with three runs at a time. `make test JOBS=3` then passed all
+40 steps in 835 s, with 49 of the 50 short scenarios passing and `short_loss_readout` the known
+miss.
+
+## Not checked
+
+Hold time is not reported by these runs, and the whole image was not placed with this change. The
+OR of the three group registers drives `map_data`, a port of the unit, so its path into the
+readout is timed by neither out-of-context run. That path is one LUT level, as it was before.
