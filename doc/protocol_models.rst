@@ -273,12 +273,13 @@ exactly one of the following at any time.
    :widths: 22 18 30 30
 
    * - State
-     - Domain
+     - Owner
      - Entered
      - Left
    * - Free
      - core
-     - at reset, after a reject, after a release, after a refused decision
+     - at power-up, after a reject, after a release, after a refused
+       decision, and when core frees the slot in a reset
      - at a frame start
    * - Core writing
      - core
@@ -288,9 +289,13 @@ exactly one of the following at any time.
      - core and bx
      - when the decision is sent to bx
      - when bx's verdict reaches core
-   * - Queued for readout
+   * - Handing over
      - sys
      - when an accept verdict reaches core
+     - in the next core cycle, when the queue entry is written
+   * - Queued for readout
+     - sys
+     - when the queue entry is written
      - when sys starts reading the slot
    * - Sys reading
      - sys
@@ -301,6 +306,13 @@ Four dual-clock FIFOs carry the handover, each in order: decisions (core to
 bx, slot number), verdicts (bx to core, slot number, accept or reject and the
 decision word as driven), the readout queue (core to sys, slot number) and
 releases (sys to core, slot number).
+
+The last three states belong to sys, although core keeps their record. Core
+records them apart from its own states, in registers that only a sys reset
+clears. A slot that sys holds therefore stays with sys through a reset of core
+or bx, including the core reset that a loss of the bunch clock holds, and
+returns to core only with its release or with a sys reset. The queue and
+release FIFOs are reset by sys alone for the same reason.
 
 Accept window
 ~~~~~~~~~~~~~
@@ -318,6 +330,13 @@ reach core, and sys reads the queue in order, so readout follows accept
 order. A change of the accept latency can end a newer window before an older
 one. The model allows any open window to end first.
 
+An accept verdict sets a single handover register, which belongs to sys and
+has no core reset. The queue entry, word 56 of the jet list and the record
+that sys holds the slot all follow from that register in the next core cycle.
+A core reset that starts in the cycle of the verdict therefore either finds
+the slot still waiting and frees it, or finds the handover made and leaves it
+to sys. It never splits the two.
+
 Resets
 ~~~~~~
 
@@ -325,18 +344,22 @@ Each of core, bx and sys can be reset alone at any time.
 
 1. A domain's own reset clears its part of the handover and flushes its side
    of every FIFO it shares.
-2. A partner acts on the reset when its synchronized copy of it rises, as
-   given in the table below, and flushes its side of the shared FIFOs.
-3. A domain leaves reset only after every partner has seen the reset, or is
-   itself in reset. A partner in reset needs no acknowledge, because its own
-   reset clears everything that the acknowledge would. Without this
-   exception sys could not leave a reset while the bunch clock is lost.
+2. Core and bx act on each other's reset when their synchronized copy of it
+   rises, as given in the table below, and flush their side of the shared
+   FIFOs.
+3. Core and bx each leave reset only after the other has seen the reset, or
+   is itself in reset. A partner in reset needs no acknowledge, because its
+   own reset clears everything that the acknowledge would.
 4. While core sees bx in reset, a decision is not sent, and its slot is
-   freed at once. While core sees sys in reset, an accepted slot is freed
-   instead of queued.
+   freed at once.
 5. The decision FIFO can refuse a decision, because it is full or because a
    bx reset has started that core does not see yet. No window opens, and
    core frees the slot at once.
+6. A sys reset sets a mark in core at once, without a clock. Core sees the
+   mark through a synchronizer that no core reset clears, frees every slot
+   that sys held, and clears the mark once sys is out of reset. While core
+   sees the mark, an accepted slot is freed instead of queued. Sys does not
+   wait for core, so it can leave its reset while core has no clock.
 
 .. list-table::
    :header-rows: 1
@@ -357,31 +380,37 @@ Each of core, bx and sys can be reset alone at any time.
    * - Waiting for accept
      - freed, and bx drops the window when it sees the reset
      - freed when core sees the reset, window lost
+     - unchanged, and freed at an accept while core sees the mark
+   * - Handing over
+     - unchanged, the handover completes
      - unchanged
+     - queue entry lost, freed when core sees the mark
    * - Queued for readout
-     - freed, and sys drops the entry when it sees the reset
+     - unchanged, read out in full
      - unchanged
-     - freed when core sees the reset
+     - dropped from the queue, freed when core sees the mark
    * - Sys reading
-     - freed, and sys aborts the readout when it sees the reset
+     - unchanged, read out in full
      - unchanged
-     - readout aborted, freed when core sees the reset
+     - readout stopped, freed when core sees the mark
 
 A slot that core frees during its own reset cannot be taken again before the
-reset ends, and by rule 3 bx and sys have dropped it by then. A readout that
-is aborted sends no further packets for that event.
+reset ends, and by rule 3 bx has dropped it by then. Between a sys reset and
+core's sight of the mark the slots that sys held are neither free nor read,
+and after a loss of the bunch clock that lasts until the clock returns.
 
 Model
 ~~~~~
 
 The model is ``formal/murphi/event_buffer.m``. The latencies of the crossings
 and the accept latency are abstracted, so every step of every domain can
-happen in any order. A frame's identity is a per-slot generation number that
-the core writes into the slot memory at its decision and that travels with
-the slot through the FIFOs. The main run has 2 slots and at most 3 resets in
-total. A second run has 3 slots and at most 6 resets. Because the resets are
-limited, a slot that only a further reset could free shows up as a liveness
-violation.
+happen in any order. Core's sight of the mark may come at any time, in or out
+of core's reset, which also covers a core clock that stops and returns. A
+frame's identity is a per-slot generation number that the core writes into
+the slot memory at its decision and that travels with the slot through the
+FIFOs. The main run has 2 slots and at most 3 resets in total. A second run
+has 3 slots and at most 6 resets. Because the resets are limited, a slot that
+only a further reset could free shows up as a liveness violation.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +421,16 @@ violation.
      - Planted fault that breaks it
    * - A slot has at most one owner
      - invariant
-     - 3, 6
-   * - A slot has exactly one owner while no domain is in reset
+     - 11, caught first by the invariant on the slots of sys
+   * - A slot has exactly one owner while no domain is in reset and core has
+       seen every sys reset
      - invariant
      - 4
+   * - A slot that is queued, read or released is one that sys holds, and
+       one that sys holds is queued, read or released exactly once unless a
+       sys reset is not yet seen
+     - invariant
+     - 3, 6, 11
    * - Every waiting slot has its window open in bx
      - invariant
      - 5, 10
@@ -432,6 +467,16 @@ no stated outcome. With the slot freed at once the model passes. Fault 10
 leaves the slot waiting instead, and the verifier stops on the window
 invariant after one frame.
 
+The earlier rules freed every slot with a core reset, and sys dropped its
+queue and stopped its readout when it saw the reset. That passed the model,
+but a loss of the bunch clock holds core in reset, so the events accepted
+just before a loss were never read out (review row y). Slots that sys holds
+now belong to sys. Three designs were rejected on the way and are kept as
+faults. Fault 3 frees sys's slots with a core reset, as before. Fault 6 clears
+the mark with a core reset, as the synchronizer of the earlier rules was
+cleared, so a sys reset during a loss is never seen and its slots are lost. Fault 11 frees a slot with a core reset in the cycle in which its
+queue entry is written. Each is caught by the invariant on sys's slots.
+
 Each planted fault is a design that was considered and rejected. The named
 cases below replay them and go into the test plan for the event buffer RTL.
 
@@ -452,21 +497,33 @@ cases below replay them and go into the test plan for the event buffer RTL.
      - Two slots are accepted one after the other, and sys picks the second
        first.
      - Readout in accept order.
+   * - EB-core-reset-queued
+     - Core is reset with a slot queued for readout. Core leaves reset and
+       takes new frames.
+     - The slot stays with sys, core does not take it, and it is read out in
+       full.
    * - EB-core-reset-readout
-     - Core is reset while sys reads a slot. Core leaves reset and takes the
-       same slot for a new frame.
-     - Sys aborts the readout when it sees the core reset, before core can
-       leave reset.
+     - Core is reset while sys reads a slot, also with the core clock stopped
+       as in a loss of the bunch clock.
+     - The readout goes on through the reset and reads the slot in full. The
+       release waits for core and frees the slot.
    * - EB-sys-reset
      - Sys is reset with one slot queued and one being read.
      - Both slots are free once core has seen the reset, and nothing leaks.
+   * - EB-sys-reset-in-core-reset
+     - Sys is reset for one cycle while core is in reset with its clock
+       stopped and sys holds slots.
+     - No slot is read. The slots are free once the core clock is back and
+       core has seen the reset.
+   * - EB-handover-in-core-reset
+     - A core reset starts in the cycle in which the queue entry of an
+       accepted slot is written.
+     - The slot is either queued and read out in full, or free. Never both,
+       and never neither.
    * - EB-bx-reset
      - Bx is reset with one slot waiting for its accept.
      - The slot is freed when core sees the reset, and no verdict for it
        arrives later.
-   * - EB-core-early-release
-     - Core leaves reset before sys has seen it, while sys reads a slot.
-     - Core stays in reset until sys has seen the reset.
    * - EB-bx-keeps-window
      - Core is reset with a window open in bx, then leaves reset.
      - Bx drops the window, so no verdict arrives for the freed slot.
@@ -496,5 +553,7 @@ What the model leaves out
 * The contents of the slot memory beyond the frame identity, and the jet
   lists beside the maps.
 * The length of reset pulses and synchronizer delays, beyond the order of
-  assertion, sight by each partner and release.
+  assertion, sight by each partner and release. Core's sight of a sys reset
+  is one step, so the cycles in which the sight outlasts the mark are left
+  to the testbench, which sweeps a one-cycle sys reset across the handover.
 * More than 3 slots, and more resets than the two runs allow.

@@ -33,11 +33,12 @@ model-event-buffer:
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 0 "" SLOTS=3 RESETS=6
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 1 "an accept that meets the end of its window has one outcome"
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 2 "readout follows accept order"
-	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 3 'invariant "a slot has at most one owner" failed'
-	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 4 'invariant "a slot has exactly one owner while no domain is in reset" failed'
+	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 3 'invariant "a slot that sys holds stays with sys through core and bx resets" failed'
+	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 4 'invariant "a slot has exactly one owner while no reset is in progress" failed'
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 5 'invariant "every waiting slot has its window open in bx" failed'
-	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 6 'invariant "a slot has at most one owner" failed'
+	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 6 'invariant "a slot that sys holds stays with sys through core and bx resets" failed'
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 7 "verdict for a slot that is not waiting"
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 8 'liveness property "every slot can return to the free pool" violated'
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 9 "a slot read out holds the frame it was accepted for"
 	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 10 'invariant "every waiting slot has its window open in bx" failed'
+	@$(MURPHI_CHECK) $(MURPHI)/event_buffer.m 11 'invariant "a slot that sys holds stays with sys through core and bx resets" failed'

@@ -9,14 +9,15 @@ const
   FAULT: 0;
   FAULT_SPLIT_WINDOW: 1;
   FAULT_ANY_READOUT_ORDER: 2;
-  FAULT_CORE_RESET_KEEPS_READOUT: 3;
+  FAULT_CORE_RESET_FREES_SYS_SLOTS: 3;
   FAULT_SYS_RESET_KEEPS_SLOTS: 4;
   FAULT_BX_RESET_KEEPS_SLOTS: 5;
-  FAULT_CORE_EARLY_RELEASE: 6;
+  FAULT_SYS_RESET_MISSED_IN_CORE_RESET: 6;
   FAULT_BX_KEEPS_WINDOWS: 7;
   FAULT_DECISION_LOST_IN_BX_RESET: 8;
   FAULT_WRITE_ADDRESS_LAGS: 9;
   FAULT_REFUSED_DECISION_WAITS: 10;
+  FAULT_HANDOVER_IN_CORE_RESET: 11;
 
 type
   Slot: scalarset(SLOTS);
@@ -25,7 +26,9 @@ type
   Count: 0 .. 2 * SLOTS;
   Generation: 0 .. GENERATIONS;
   Domain: enum { CORE, BX, SYS };
-  Owner: enum { FREE, WRITING, WAITING, WITH_SYS };
+  Owner: enum { FREE, WRITING, WAITING, HANDING, WITH_SYS };
+  -- core's sight of the last sys reset
+  Mark: enum { NONE, PENDING, SEEN };
 
   Entry: record
     slot: Slot;
@@ -61,17 +64,21 @@ var
   read_slot: Slot;
   read_generation: Generation;
 
-  -- resets, and which partner has seen each one
+  -- resets, which partner has seen each one, and the mark that a sys reset
+  -- leaves in core until core has seen it
   in_reset: array [Domain] of boolean;
   seen: array [Domain] of array [Domain] of boolean;
+  sys_mark: Mark;
   resets: 0 .. RESETS;
 
   -- slots accepted ahead of each queued slot and not yet read
   ahead: array [Slot] of array [Slot] of boolean;
 
+-- Only core and bx wait for each other. Sys frees its slots through the
+-- mark, which needs no answer.
 function partners(d: Domain; p: Domain): boolean;
 begin
-  return (d = CORE & p != CORE) | (d != CORE & p = CORE);
+  return (d = CORE & p = BX) | (d = BX & p = CORE);
 end;
 
 -- a domain acts on a partner reset only after its synchronizer shows it
@@ -124,7 +131,10 @@ function owners(s: Slot): 0 .. 8;
 var n: 0 .. 8;
 begin
   n := holds(readout, s) + holds(releases, s);
-  if !in_reset[CORE] & owner[s] != WITH_SYS then
+  if owner[s] = HANDING then
+    n := n + 1;
+  end;
+  if !in_reset[CORE] & (owner[s] = FREE | owner[s] = WRITING | owner[s] = WAITING) then
     n := n + 1;
   end;
   if reading then
@@ -137,7 +147,12 @@ end;
 
 function quiet(): boolean;
 begin
-  return forall d: Domain do !in_reset[d] end;
+  return sys_mark = NONE & forall d: Domain do !in_reset[d] end;
+end;
+
+function sys_owned(s: Slot): boolean;
+begin
+  return owner[s] = HANDING | owner[s] = WITH_SYS;
 end;
 
 procedure forget_order(s: Slot);
@@ -173,13 +188,23 @@ begin
   switch d
   case CORE:
     for s: Slot do
-      free(s);
+      if !sys_owned(s) then
+        free(s);
+      elsif FAULT = FAULT_CORE_RESET_FREES_SYS_SLOTS then
+        free(s);
+      end;
     end;
     flush(frames);
     flush(decisions);
     flush(verdicts);
-    drop_readout();
-    flush(releases);
+    if FAULT = FAULT_HANDOVER_IN_CORE_RESET then
+      for s: Slot do
+        if owner[s] = HANDING then
+          free(s);
+          push(readout, s, generation[s], true);
+        end;
+      end;
+    end;
   case BX:
     flush(decisions);
     flush(windows);
@@ -193,6 +218,9 @@ begin
     undefine read_generation;
     drop_readout();
     flush(releases);
+    if sys_mark = NONE then
+      sys_mark := PENDING;
+    end;
   end;
 end;
 
@@ -200,25 +228,13 @@ procedure see_reset(p: Domain; d: Domain);
 begin
   seen[d][p] := true;
 
-  -- bx and sys drop every slot they hold when core is reset
+  -- bx drops every window when core is reset
   if d = CORE & p = BX then
     flush(decisions);
     if FAULT != FAULT_BX_KEEPS_WINDOWS then
       flush(windows);
     end;
     flush(verdicts);
-  end;
-  if d = CORE & p = SYS then
-    if FAULT != FAULT_CORE_RESET_KEEPS_READOUT then
-      if reading then
-        forget_order(read_slot);
-      end;
-      reading := false;
-      undefine read_slot;
-      undefine read_generation;
-      drop_readout();
-    end;
-    flush(releases);
   end;
 
   -- core takes back the slots that the reset partner held
@@ -228,17 +244,6 @@ begin
     if FAULT != FAULT_BX_RESET_KEEPS_SLOTS then
       for s: Slot do
         if owner[s] = WAITING then
-          free(s);
-        end;
-      end;
-    end;
-  end;
-  if d = SYS & p = CORE then
-    drop_readout();
-    flush(releases);
-    if FAULT != FAULT_SYS_RESET_KEEPS_SLOTS then
-      for s: Slot do
-        if owner[s] = WITH_SYS then
           free(s);
         end;
       end;
@@ -266,6 +271,7 @@ begin
   reading := false;
   undefine read_slot;
   undefine read_generation;
+  sys_mark := NONE;
   resets := 0;
   for d: Domain do
     in_reset[d] := false;
@@ -347,20 +353,36 @@ begin
     end;
   else
     assert e.generation = generation[e.slot] "an accept that meets the end of its window has one outcome";
-    if !e.accepted | sees_reset(CORE, SYS) then
+    if !e.accepted | sys_mark = SEEN then
       free(e.slot);
     else
-      owner[e.slot] := WITH_SYS;
-      for t: Slot do
-        ahead[e.slot][t] := holds(readout, t) > 0;
-      end;
-      push(readout, e.slot, e.generation, true);
+      owner[e.slot] := HANDING;
     end;
   end;
 end;
 
+-- The handover register writes the queue entry and gives the slot to sys in
+-- one step. It belongs to sys, so a core reset does not clear it. Between a
+-- sys reset and core's sight of it the queue is in reset and the entry is
+-- lost, and the slot waits for the sight.
+ruleset s: Slot do
+  rule "the handover gives the slot to sys"
+    owner[s] = HANDING
+  ==>
+  begin
+    owner[s] := WITH_SYS;
+    if sys_mark = NONE then
+      for t: Slot do
+        ahead[s][t] := holds(readout, t) > 0;
+      end;
+      push(readout, s, generation[s], true);
+    end;
+  end;
+end;
+
+-- Releases are taken in core's reset as well, because the slots are sys's
 rule "core takes a release"
-  !in_reset[CORE] & releases.count > 0
+  releases.count > 0
 ==>
 var s: Slot;
 begin
@@ -370,6 +392,40 @@ begin
     error "release for a slot that sys does not hold";
   end;
   free(s);
+end;
+
+-- Core sees the mark of a sys reset through its synchronizer, in or out of
+-- its own reset, and frees every slot that sys held. The sight lasts until
+-- sys is out of reset.
+rule "core sees the sys reset"
+  sys_mark = PENDING
+  & !(FAULT = FAULT_SYS_RESET_MISSED_IN_CORE_RESET & in_reset[CORE])
+==>
+begin
+  sys_mark := SEEN;
+  if FAULT != FAULT_SYS_RESET_KEEPS_SLOTS then
+    for s: Slot do
+      if sys_owned(s) then
+        free(s);
+      end;
+    end;
+  end;
+end;
+
+rule "core's sight of the sys reset ends"
+  sys_mark = SEEN & !in_reset[SYS]
+==>
+begin
+  sys_mark := NONE;
+end;
+
+-- The fault clears the mark with a core reset, as a synchronizer that core
+-- resets would
+rule "core reset clears the mark"
+  FAULT = FAULT_SYS_RESET_MISSED_IN_CORE_RESET & in_reset[CORE] & sys_mark = PENDING
+==>
+begin
+  sys_mark := NONE;
 end;
 
 -- The split-window design frees the slot on a core timer while bx still
@@ -450,13 +506,11 @@ ruleset d: Domain do
   end;
 
   -- A partner in its own reset needs no acknowledge, because its reset
-  -- clears what the acknowledge would. Bx and core have no clock while the
-  -- bunch clock is lost, so sys could not leave reset otherwise.
+  -- clears what the acknowledge would.
   rule "reset released"
     in_reset[d]
     & forall p: Domain do
         !partners(d, p) | seen[d][p] | in_reset[p]
-        | (FAULT = FAULT_CORE_EARLY_RELEASE & d = CORE & p = SYS)
       end
   ==>
   begin
@@ -480,8 +534,15 @@ end;
 invariant "a slot has at most one owner"
   forall s: Slot do owners(s) <= 1 end;
 
-invariant "a slot has exactly one owner while no domain is in reset"
+invariant "a slot has exactly one owner while no reset is in progress"
   quiet() -> forall s: Slot do owners(s) = 1 end;
+
+invariant "a slot that sys holds stays with sys through core and bx resets"
+  forall s: Slot do
+    (holds(readout, s) + holds(releases, s) + (reading & read_slot = s ? 1 : 0) > 0 -> owner[s] = WITH_SYS)
+    & (sys_mark = NONE & owner[s] = WITH_SYS
+       -> holds(readout, s) + holds(releases, s) + (reading & read_slot = s ? 1 : 0) = 1)
+  end;
 
 invariant "every waiting slot has its window open in bx"
   quiet() -> forall s: Slot do
