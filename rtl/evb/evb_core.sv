@@ -6,7 +6,7 @@ module evb_core
   input  logic                    clk,
   input  logic                    hold,
   input  logic                    sees_bx,
-  input  logic                    sees_sys,
+  input  logic                    sees_sys_reset,
   input  logic [4:0]              threshold,
 
   // column stream
@@ -42,6 +42,7 @@ module evb_core
   input  logic                    verdict_empty,
   input  logic [20:0]             verdict_data,
   output logic                    verdict_take,
+  input  logic                    queue_reset,
   output logic                    queue_push,
   output logic [3:0]              queue_data,
   input  logic                    release_empty,
@@ -64,13 +65,17 @@ module evb_core
   output logic                    error
 );
 
-  // slot states
+  // slot states of core, and the slots that sys holds
   localparam logic [1:0] FREE     = 2'd0;
   localparam logic [1:0] WRITING  = 2'd1;
   localparam logic [1:0] WAITING  = 2'd2;
   localparam logic [1:0] WITH_SYS = 2'd3;
 
-  logic [1:0] state [0:15];
+  logic [1:0]  state [0:15];
+  logic [15:0] with_sys;
+  logic        handover;
+  logic [3:0]  handover_slot;
+  logic [15:0] free_mask;
 
   // frame slot to buffer slot
   logic       tag_pending [0:3];
@@ -87,10 +92,15 @@ module evb_core
   logic [3:0] free_slot, lowest_slot;
 
   always_comb begin
+    for (int s = 0; s < 16; s++)
+      free_mask[s] = state[s] == FREE && !with_sys[s] && !(handover && handover_slot == 4'(s));
+  end
+
+  always_comb begin
     lowest_found = 1'b0;
     lowest_slot  = '0;
     for (int s = 15; s >= 0; s--)
-      if (state[s] == FREE) begin
+      if (free_mask[s]) begin
         lowest_found = 1'b1;
         lowest_slot  = 4'(s);
       end
@@ -126,23 +136,24 @@ module evb_core
   logic [15:0] verdict_word;
 
   assign verdict_take = !verdict_empty && (!verdict_held || verdict_act);
-  assign release_take = !release_empty && (!release_held || release_act);
+  assign release_take = !release_empty && !sees_sys_reset && (!release_held || release_act);
   assign verdict_act  = verdict_held && !copy_busy && !copy_start && !sees_bx;
-  assign release_act  = release_held && !sees_sys;
+  assign release_act  = release_held && !sees_sys_reset;
 
+  // drop a verdict that the bx reset has flushed
   always_ff @(posedge clk or posedge hold) begin
-    if (hold) begin
-      verdict_held <= 1'b0;
-      release_held <= 1'b0;
-    end else begin
-      // drop what the partner's reset has flushed
-      if (verdict_take)     verdict_held <= 1'b1;
-      else if (verdict_act) verdict_held <= 1'b0;
-      else if (sees_bx)     verdict_held <= 1'b0;
-      if (release_take)     release_held <= 1'b1;
-      else if (release_act) release_held <= 1'b0;
-      else if (sees_sys)    release_held <= 1'b0;
-    end
+    if (hold)              verdict_held <= 1'b0;
+    else if (verdict_take) verdict_held <= 1'b1;
+    else if (verdict_act)  verdict_held <= 1'b0;
+    else if (sees_bx)      verdict_held <= 1'b0;
+  end
+
+  // The held release belongs to sys, so a core reset leaves it in place and
+  // only a sys reset drops it
+  always_ff @(posedge clk) begin
+    if (sees_sys_reset)    release_held <= 1'b0;
+    else if (release_take) release_held <= 1'b1;
+    else if (release_act)  release_held <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -181,7 +192,8 @@ module evb_core
   // slot states
   logic queue_now;
 
-  assign queue_now = verdict_act && state[verdict_slot] == WAITING && verdict_accept && !sees_sys;
+  assign queue_now = verdict_act && state[verdict_slot] == WAITING && verdict_accept && !sees_sys_reset
+                     && !queue_reset;
 
   always_ff @(posedge clk or posedge hold) begin
     if (hold) begin
@@ -197,7 +209,7 @@ module evb_core
       error      <= 1'b0;
     end else begin
       not_stored <= 1'b0;
-      queued     <= queue_now;
+      queued     <= handover && !sees_sys_reset;
       error      <= 1'b0;
 
       // take a slot at the frame start, and give back one whose frame never
@@ -221,34 +233,43 @@ module evb_core
       if (decided && state[decided_slot] == WRITING)
         state[decided_slot] <= decided_taken ? WAITING : FREE;
 
-      // act on the verdict
+      // act on the verdict, an accepted slot leaves core through the handover
       if (verdict_act) begin
         if (state[verdict_slot] != WAITING) error <= 1'b1;
-        else state[verdict_slot] <= queue_now ? WITH_SYS : FREE;
+        else state[verdict_slot] <= FREE;
       end
 
-      if (release_act) begin
-        if (state[release_slot] != WITH_SYS) error <= 1'b1;
-        else state[release_slot] <= FREE;
-      end
+      if (release_act && !with_sys[release_slot]) error <= 1'b1;
 
-      // take back what a partner in reset held
-      for (int s = 0; s < 16; s++) begin
-        if (sees_bx && state[s] == WAITING)   state[s] <= FREE;
-        if (sees_sys && state[s] == WITH_SYS) state[s] <= FREE;
-      end
+      // take back what bx held in its reset
+      for (int s = 0; s < 16; s++)
+        if (sees_bx && state[s] == WAITING) state[s] <= FREE;
     end
   end
 
-  // Register the queue entry with the jet RAM write, so that word 56 is
-  // written at the same edge as the entry and before sys can see it
-  always_ff @(posedge clk or posedge hold) begin
-    if (hold) begin
-      queue_push <= 1'b0;
-      queue_data <= '0;
-    end else begin
-      queue_push <= queue_now;
-      queue_data <= verdict_slot;
+  // The handover register belongs to sys and has no core reset. Once it is
+  // set, the queue entry, word 56 and the ownership of the slot all follow
+  // from it, so a core reset that starts in the same cycle either keeps the
+  // whole handover or none of it. Slot and word come from registers that no
+  // reset clears.
+  logic [71:0] handover_word;
+
+  always_ff @(posedge clk) begin
+    handover      <= queue_now;
+    handover_slot <= verdict_slot;
+    handover_word <= {bunch_memory[verdict_slot], verdict_word, info_memory[verdict_slot]};
+  end
+
+  // Word 56 is written at the same edge as the queue entry, before sys can
+  // see the entry. Core's sight of a sys reset cancels the handover.
+  assign queue_push = handover && !sees_sys_reset;
+  assign queue_data = handover_slot;
+
+  always_ff @(posedge clk) begin
+    if (sees_sys_reset) with_sys <= '0;
+    else begin
+      if (handover)    with_sys[handover_slot] <= 1'b1;
+      if (release_act) with_sys[release_slot]  <= 1'b0;
     end
   end
 
@@ -258,9 +279,9 @@ module evb_core
   always_comb begin
     free_total = '0;
     for (int s = 0; s < 16; s++)
-      free_total = free_total + 5'(state[s] == FREE);
+      free_total = free_total + 5'(free_mask[s]);
     for (int s = 0; s < 16; s++)
-      slot_states[2*s +: 2] = state[s];
+      slot_states[2*s +: 2] = (with_sys[s] || (handover && handover_slot == 4'(s))) ? WITH_SYS : state[s];
   end
 
   // Busy is set during the reset, so the port shows busy while core is down.
@@ -313,10 +334,10 @@ module evb_core
     copy_index[2] <= copy_index[1];
   end
 
-  // write the jet RAM: records, then word 57, or word 56 with an accept
-  logic        jet_next;
-  logic [9:0]  jet_next_address;
-  logic [71:0] jet_next_data;
+  // write the jet RAM: records, then word 57
+  logic        jet_next, copy_write;
+  logic [9:0]  jet_next_address, copy_write_address;
+  logic [71:0] jet_next_data, copy_write_data;
 
   always_comb begin
     jet_next         = 1'b0;
@@ -328,37 +349,39 @@ module evb_core
       jet_next         = 1'b1;
       jet_next_address = {copy_slot, 6'd57};
       jet_next_data    = info_word;
-    end else if (queue_now) begin
-      jet_next         = 1'b1;
-      jet_next_address = {verdict_slot, 6'd56};
-      jet_next_data    = {bunch_memory[verdict_slot], verdict_word, info_memory[verdict_slot]};
     end
   end
 
   always_ff @(posedge clk or posedge hold) begin
-    if (hold) jet_write <= 1'b0;
-    else      jet_write <= jet_next;
+    if (hold) copy_write <= 1'b0;
+    else      copy_write <= jet_next;
   end
 
   always_ff @(posedge clk) begin
-    jet_write_address <= jet_next_address;
-    jet_write_data    <= jet_next_data;
+    copy_write_address <= jet_next_address;
+    copy_write_data    <= jet_next_data;
   end
 
-  // write the map, three raw towers per word, twelve banks per column
+  // A verdict acts only while no list is copied, so word 56 of the handover
+  // never meets a copy write
+  assign jet_write         = copy_write || handover;
+  assign jet_write_address = handover ? {handover_slot, 6'd56} : copy_write_address;
+  assign jet_write_data    = handover ? handover_word : copy_write_data;
+
+  // Write the map, three raw towers per word, twelve banks per column. The
+  // slot has no reset, so that a core reset cannot turn the write address
+  // towards a slot that sys holds.
   logic       map_stored;
   logic [3:0] map_slot;
   logic [RAW_W-1:0] carry_first, carry_second;
 
   always_ff @(posedge clk or posedge hold) begin
-    if (hold) begin
-      map_stored <= 1'b0;
-      map_slot   <= '0;
-    end else if (frame_start) begin
-      map_stored <= free_found;
-      map_slot   <= free_slot;
-    end
+    if (hold)             map_stored <= 1'b0;
+    else if (frame_start) map_stored <= free_found;
   end
+
+  always_ff @(posedge clk)
+    if (frame_start) map_slot <= free_slot;
 
   function automatic logic [1:0] mod3(input logic [5:0] value);
     logic [2:0] rest;

@@ -5,8 +5,8 @@ module evb_sys
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        hold,
   input  logic        sees_core,
+  input  logic        sees_mark,
 
   // status from the other domains
   input  logic [4:0]  free_count,
@@ -75,7 +75,7 @@ module evb_sys
         endcase
         answer_split <= reg_addr == ADDR_EVB_ERRORS;
         case (reg_addr)
-          ADDR_EVB_STATUS:         answer_value <= {21'd0, hold, sees_core, busy, 3'd0, free_count};
+          ADDR_EVB_STATUS:         answer_value <= {21'd0, sees_mark, sees_core, busy, 3'd0, free_count};
           ADDR_EVB_BUSY_THRESHOLD: answer_value <= {27'd0, threshold};
           ADDR_EVB_SLOTS:          answer_value <= slot_states;
           ADDR_EVB_NOT_STORED:     answer_value <= not_stored_gray;

@@ -50,7 +50,6 @@ module event_buffer
   input  logic                    queue_take,
   input  logic                    release_valid,
   input  logic [3:0]              release_slot,
-  output logic                    readout_abort,
   input  logic [9:0]              jet_addr,
   output logic [71:0]             jet_data,
   input  logic [13:0]             map_addr,
@@ -66,55 +65,60 @@ module event_buffer
   output logic                    reg_err
 );
 
-  // handover resets of each domain
-  logic       core_hold, bx_hold, sys_hold;
-  logic [1:0] core_sees;
-  logic       bx_sees_core, sys_sees_core;
+  // handover resets of core and bx, which wait for each other
+  logic core_hold, bx_hold;
+  logic core_sees_bx, bx_sees_core;
 
-  evb_reset_hold #(.PARTNERS(2)) core_reset (
+  evb_reset_hold #(.PARTNERS(1)) core_reset (
     .clk          (core_clk),
     .rst          (core_rst),
-    .partner_hold ({sys_hold, bx_hold}),
-    .partner_sees ({sys_sees_core, bx_sees_core}),
+    .partner_hold (bx_hold),
+    .partner_sees (bx_sees_core),
     .hold         (core_hold),
-    .sees_partner (core_sees)
+    .sees_partner (core_sees_bx)
   );
 
   evb_reset_hold #(.PARTNERS(1)) bx_reset (
     .clk          (bx_clk),
     .rst          (bx_rst),
     .partner_hold (core_hold),
-    .partner_sees (core_sees[0]),
+    .partner_sees (core_sees_bx),
     .hold         (bx_hold),
     .sees_partner (bx_sees_core)
   );
 
-  evb_reset_hold #(.PARTNERS(1)) sys_reset (
-    .clk          (sys_clk),
-    .rst          (sys_rst),
-    .partner_hold (core_hold),
-    .partner_sees (core_sees[1]),
-    .hold         (sys_hold),
-    .sees_partner (sys_sees_core)
+  // A sys reset leaves a mark in core until core has seen it. The mark is
+  // set at once, so that a sys reset while core has no clock, as in a loss
+  // of the bunch clock, is still seen when the clock returns. Sys need not
+  // wait for the sight, and a core reset does not clear it.
+  logic sys_reset_mark, core_sees_sys;
+
+  always_ff @(posedge core_clk or posedge sys_rst) begin
+    if (sys_rst)            sys_reset_mark <= 1'b1;
+    else if (core_sees_sys) sys_reset_mark <= 1'b0;
+  end
+
+  sys_sync_bit mark_crossing (.clk(core_clk), .rst(1'b0), .d(sys_reset_mark), .q(core_sees_sys));
+
+  // status of the handover as sys sees it
+  logic sys_sees_core, sys_sees_mark;
+
+  sys_sync_bit #(.WIDTH(2)) status_bits (
+    .clk(sys_clk), .rst(sys_rst), .d({sys_reset_mark, core_hold}), .q({sys_sees_mark, sys_sees_core})
   );
 
-  assign readout_abort = sys_sees_core;
-
-  // FIFO resets, from both sides, released in each clock
-  logic core_bx_hold, core_sys_hold;
+  // FIFO resets, from both sides, released in each clock. The queue and the
+  // releases carry slots that sys holds, so only a sys reset clears them.
+  logic core_bx_hold;
   logic verdict_write_rst, verdict_read_rst;
-  logic queue_write_rst, queue_read_rst;
-  logic release_write_rst, release_read_rst;
+  logic handover_core_rst, handover_sys_rst;
 
-  assign core_bx_hold  = core_hold | bx_hold;
-  assign core_sys_hold = core_hold | sys_hold;
+  assign core_bx_hold = core_hold | bx_hold;
 
-  sys_reset_sync verdict_write_reset (.clk(bx_clk),   .reset_request(core_bx_hold),  .rst(verdict_write_rst));
-  sys_reset_sync verdict_read_reset  (.clk(core_clk), .reset_request(core_bx_hold),  .rst(verdict_read_rst));
-  sys_reset_sync queue_write_reset   (.clk(core_clk), .reset_request(core_sys_hold), .rst(queue_write_rst));
-  sys_reset_sync queue_read_reset    (.clk(sys_clk),  .reset_request(core_sys_hold), .rst(queue_read_rst));
-  sys_reset_sync release_write_reset (.clk(sys_clk),  .reset_request(core_sys_hold), .rst(release_write_rst));
-  sys_reset_sync release_read_reset  (.clk(core_clk), .reset_request(core_sys_hold), .rst(release_read_rst));
+  sys_reset_sync verdict_write_reset (.clk(bx_clk),   .reset_request(core_bx_hold), .rst(verdict_write_rst));
+  sys_reset_sync verdict_read_reset  (.clk(core_clk), .reset_request(core_bx_hold), .rst(verdict_read_rst));
+  sys_reset_sync handover_core_reset (.clk(core_clk), .reset_request(sys_rst),      .rst(handover_core_rst));
+  sys_reset_sync handover_sys_reset  (.clk(sys_clk),  .reset_request(sys_rst),      .rst(handover_sys_rst));
 
   // verdicts, bx to core
   logic        verdict_push, verdict_full, verdict_empty, verdict_take;
@@ -132,9 +136,9 @@ module event_buffer
   logic [3:0] queue_write_data;
 
   sys_async_fifo #(.WIDTH(4), .DEPTH_LOG2(4)) queue (
-    .write_clk (core_clk), .write_rst (queue_write_rst),
+    .write_clk (core_clk), .write_rst (handover_core_rst),
     .write_enable (queue_push), .write_data (queue_write_data), .full (),
-    .read_clk  (sys_clk),  .read_rst  (queue_read_rst),
+    .read_clk  (sys_clk),  .read_rst  (handover_sys_rst),
     .read_enable (queue_take), .read_data (queue_slot), .empty (queue_empty)
   );
 
@@ -145,9 +149,9 @@ module event_buffer
   logic [3:0] release_read_data;
 
   sys_async_fifo #(.WIDTH(4), .DEPTH_LOG2(4)) releases (
-    .write_clk (sys_clk),  .write_rst (release_write_rst),
+    .write_clk (sys_clk),  .write_rst (handover_sys_rst),
     .write_enable (release_valid), .write_data (release_slot), .full (),
-    .read_clk  (core_clk), .read_rst  (release_read_rst),
+    .read_clk  (core_clk), .read_rst  (handover_core_rst),
     .read_enable (release_take), .read_data (release_read_data), .empty (release_empty)
   );
 
@@ -165,8 +169,8 @@ module event_buffer
   evb_core core (
     .clk               (core_clk),
     .hold              (core_hold),
-    .sees_bx           (core_sees[0]),
-    .sees_sys          (core_sees[1]),
+    .sees_bx           (core_sees_bx),
+    .sees_sys_reset    (core_sees_sys),
     .threshold         (threshold_core),
     .col_valid         (col_valid),
     .col_phi           (col_phi),
@@ -194,9 +198,10 @@ module event_buffer
     .verdict_empty     (verdict_empty || verdict_read_rst),
     .verdict_data      (verdict_read_data),
     .verdict_take      (verdict_take),
+    .queue_reset       (handover_core_rst),
     .queue_push        (queue_push),
     .queue_data        (queue_write_data),
-    .release_empty     (release_empty || release_read_rst),
+    .release_empty     (release_empty || handover_core_rst),
     .release_data      (release_read_data),
     .release_take      (release_take),
     .map_write         (map_write),
@@ -301,8 +306,8 @@ module event_buffer
   evb_sys sys (
     .clk              (sys_clk),
     .rst              (sys_rst),
-    .hold             (sys_hold),
     .sees_core        (sys_sees_core),
+    .sees_mark        (sys_sees_mark),
     .free_count       (status_sys[36:32]),
     .busy             (status_sys[37]),
     .slot_states      (status_sys[31:0]),

@@ -296,7 +296,7 @@ module jet_top
   logic        driven_valid, dropped_valid;
   logic [15:0] driven_word;
   logic [7:0]  accept_latency;
-  logic        queue_valid, queue_take, release_valid, readout_abort;
+  logic        queue_valid, queue_take, release_valid;
   logic [3:0]  queue_slot, release_slot;
   logic [9:0]  jet_addr;
   logic [71:0] jet_data;
@@ -319,19 +319,21 @@ module jet_top
     .dropped_valid(dropped_valid), .dropped_tag(dropped_tag),
     .sys_clk(sys_clk), .sys_rst(rst_sys_unit[0]),
     .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
-    .release_valid(release_valid), .release_slot(release_slot), .readout_abort(readout_abort),
+    .release_valid(release_valid), .release_slot(release_slot),
     .jet_addr(jet_addr), .jet_data(jet_data), .map_addr(map_addr), .map_data(map_data),
     .reg_req(ext_req && buffer_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
     .reg_ack(buffer_ack), .reg_rdata(buffer_rdata), .reg_err(buffer_err)
   );
 
-  // Readout of accepted events
+  // Readout of accepted events. A slot queued for readout stays with sys
+  // through a reset of core, so nothing in the image stops a readout and
+  // the abort input is tied low.
   sys_readout readout (
     .clk(sys_clk), .rst(rst_sys_unit[1]),
     .reg_req(ext_req && readout_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
     .reg_ack(readout_ack), .reg_rdata(readout_rdata), .reg_err(readout_err),
     .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
-    .release_valid(release_valid), .release_slot(release_slot), .readout_abort(readout_abort),
+    .release_valid(release_valid), .release_slot(release_slot), .readout_abort(1'b0),
     .jet_addr(jet_addr), .jet_data(jet_data), .map_addr(map_addr), .map_data(map_data),
     .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready),
     .ro_length(ro_length), .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)

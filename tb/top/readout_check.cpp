@@ -35,6 +35,7 @@ uint64_t field(const std::vector<uint8_t>& bytes, int offset, int count)
 void ReadoutCheck::accepted(AcceptedEvent event)
 {
     ++stats.accepted;
+    event.bx_epoch = bx_epoch_;
     queue_.push_back(std::move(event));
 }
 
@@ -46,9 +47,11 @@ void ReadoutCheck::sys_reset()
     maps_open_ = false;
 }
 
+// Events accepted before a bx reset can still be read out after it, with
+// stamps of the old count, so each bx epoch learns its own offset
 void ReadoutCheck::bx_reset()
 {
-    offset_known_ = false;
+    ++bx_epoch_;
 }
 
 void ReadoutCheck::datagram(const std::vector<uint8_t>& payload, double now)
@@ -115,11 +118,12 @@ void ReadoutCheck::jet_packet(const std::vector<uint8_t>& payload, double now)
     }
     next_event_ = number + 1;
 
-    // the board's crossing count is learned from the first stamp after a bx reset
+    // the board's crossing count is learned from the first stamp of each bx epoch
     int base = int(((event.decision_edge - jetmodel::kLatencyCrossings) % kOrbit + kOrbit) % kOrbit);
-    if (!offset_known_ && event.stamp_valid) {
+    if ((!offset_known_ || event.bx_epoch != offset_epoch_) && event.stamp_valid) {
         stamp_offset_ = (int(field(payload, 14, 2)) - base + kOrbit) % kOrbit;
         offset_known_ = true;
+        offset_epoch_ = event.bx_epoch;
         if (note)
             note("readout stamps run " + std::to_string(stamp_offset_) + " crossings ahead of the testbench's count");
     }

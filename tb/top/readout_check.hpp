@@ -22,6 +22,7 @@ struct AcceptedEvent {
     int64_t decision_edge = 0;                          // crossing in which it was driven
     bool stamp_valid = true;
     double accept_time = 0;                             // ps
+    int bx_epoch = 0;                                   // bx resets before its accept, set by the checker
 };
 
 struct ReadoutStats {
@@ -71,6 +72,8 @@ private:
     bool numbering_known_ = false;
     bool offset_known_ = false;
     int stamp_offset_ = 0;                              // board crossing count less the harness's crossing, mod 3564
+    int offset_epoch_ = 0;                              // the bx epoch in which the offset was learned
+    int bx_epoch_ = 0;
     bool maps_open_ = false;
     int next_part_ = 0;
     jetmodel::ReadoutEvent map_event_;

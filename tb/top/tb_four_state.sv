@@ -199,7 +199,7 @@ module tb_four_state;
       if ($isunknown(dut.queue_valid))          unknown("queue_valid", 32'(dut.queue_valid));
       if ($isunknown(dut.queue_take))           unknown("queue_take", 32'(dut.queue_take));
       if ($isunknown(dut.release_valid))        unknown("release_valid", 32'(dut.release_valid));
-      if ($isunknown(dut.readout_abort))        unknown("readout_abort", 32'(dut.readout_abort));
+      if ($isunknown(dut.buffer.queue_push))    unknown("queue_push", 32'(dut.buffer.queue_push));
       if ($isunknown(dut.ro_valid))             unknown("ro_valid", 32'(dut.ro_valid));
       if ($isunknown(dut.ro_ready))             unknown("ro_ready", 32'(dut.ro_ready));
       if ($isunknown(dut.pll_reset))            unknown("pll_reset", 32'(dut.pll_reset));

@@ -9,8 +9,9 @@ sources = [pathlib.Path(name) for name in sys.argv[2:]]
 out = pathlib.Path(sys.argv[1])
 
 # Each fault names the file it changes, the text it replaces and the
-# replacement. The first nine are the planted faults of the slot ownership
-# model, the others break the data path, the window and the counters.
+# replacement. The first eleven follow the planted faults of the slot
+# ownership model, the others break the data path, the window and the
+# counters.
 faults = {
     # core frees a waiting slot on its own instead of waiting for the verdict
     "split_window": ("evb_core.sv",
@@ -22,22 +23,32 @@ faults = {
                           "assign read_data = (write_gray_at_read != to_gray(read_binary + 1'b1)) && !empty\n"
                           "                   ? memory[read_binary[DEPTH_LOG2-1:0] + 1'b1]\n"
                           "                   : memory[read_binary[DEPTH_LOG2-1:0]];"),
-    # sys goes on reading through a core reset
-    "core_reset_keeps_readout": ("event_buffer.sv",
-                                 "assign readout_abort = sys_sees_core;",
-                                 "assign readout_abort = 1'b0;"),
+    # a core reset frees the slots that sys holds
+    "core_reset_frees_sys_slots": ("evb_core.sv",
+                                   "  always_ff @(posedge clk) begin\n    if (sees_sys_reset) with_sys <= '0;",
+                                   "  always_ff @(posedge clk or posedge hold) begin\n"
+                                   "    if (hold || sees_sys_reset) with_sys <= '0;"),
+    # a core reset flushes the core side of the readout queue
+    "core_reset_flushes_queue": ("event_buffer.sv",
+                                 ".reset_request(sys_rst),      .rst(handover_core_rst)",
+                                 ".reset_request(sys_rst | core_hold), .rst(handover_core_rst)"),
     # core keeps what sys held when sys is reset
     "sys_reset_keeps_slots": ("evb_core.sv",
-                              "if (sees_sys && state[s] == WITH_SYS) state[s] <= FREE;",
-                              ";"),
+                              "if (sees_sys_reset) with_sys <= '0;",
+                              "if (1'b0) with_sys <= '0;"),
     # core keeps the waiting slots when bx is reset
     "bx_reset_keeps_slots": ("evb_core.sv",
-                             "if (sees_bx && state[s] == WAITING)   state[s] <= FREE;",
+                             "if (sees_bx && state[s] == WAITING) state[s] <= FREE;",
                              ";"),
-    # core leaves its reset without waiting for sys
-    "core_early_release": ("event_buffer.sv",
-                           ".partner_sees ({sys_sees_core, bx_sees_core}),",
-                           ".partner_sees ({1'b1, bx_sees_core}),"),
+    # core sees the sys reset only while it lasts, so a short one during a
+    # core reset without a clock is missed
+    "sys_reset_not_held": ("event_buffer.sv",
+                           ".d(sys_reset_mark), .q(core_sees_sys)",
+                           ".d(sys_rst), .q(core_sees_sys)"),
+    # a core reset in the cycle of a handover frees the slot but keeps the queue entry
+    "handover_split_by_core_reset": ("evb_core.sv",
+                                     "if (handover)    with_sys[handover_slot] <= 1'b1;",
+                                     "if (handover && !hold) with_sys[handover_slot] <= 1'b1;"),
     # bx keeps its windows through a core reset
     "bx_keeps_windows": ("evb_bx.sv",
                          "      if (sees_core) begin",
@@ -48,8 +59,8 @@ faults = {
                                   "state[decided_slot] <= WAITING;"),
     # the map is written through the slot of the frame before
     "write_address_lags": ("evb_core.sv",
-                           "map_slot   <= free_slot;",
-                           "map_slot   <= tag_slot[frame_slot - 2'd1];"),
+                           "map_slot <= free_slot;",
+                           "map_slot <= tag_slot[frame_slot - 2'd1];"),
     # the window sample is taken one crossing late
     "window_late": ("evb_bx.sv",
                     "entry_due[tail]    <= tick + accept_latency + 8'd1;",

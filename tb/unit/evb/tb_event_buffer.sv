@@ -6,11 +6,20 @@ module tb_event_buffer;
   import jet_pkg::*;
   import regmap_pkg::*;
 
-  // Clock periods are slightly off the exact ratios, so the phases drift
+  // Clock periods are slightly off the exact ratios, so the phases drift.
+  // The core clock can be stopped low, as a loss of the bunch clock does.
   logic core_clk = 1'b0;
   logic bx_clk   = 1'b0;
   logic sys_clk  = 1'b0;
-  always #5.5437 core_clk = ~core_clk;
+  logic core_clock_stopped = 1'b0;
+
+  initial begin
+    forever begin
+      #5.5437;
+      if (!core_clock_stopped || core_clk) core_clk = ~core_clk;
+    end
+  end
+
   initial begin
     #3.3;
     forever #12.4750 bx_clk = ~bx_clk;
@@ -73,7 +82,6 @@ module tb_event_buffer;
   logic [3:0]   queue_slot;
   logic         release_valid = 1'b0;
   logic [3:0]   release_slot = '0;
-  logic         readout_abort;
   logic [9:0]   jet_addr = '0;
   logic [71:0]  jet_data;
   logic [13:0]  map_addr = '0;
@@ -92,7 +100,7 @@ module tb_event_buffer;
     .bx_clk, .bx_rst, .accept, .accept_sample(), .accept_latency,
     .driven_valid, .driven_tag, .driven_word, .dropped_valid, .dropped_tag,
     .sys_clk, .sys_rst, .queue_valid, .queue_slot, .queue_take, .release_valid, .release_slot,
-    .readout_abort, .jet_addr, .jet_data, .map_addr, .map_data,
+    .jet_addr, .jet_data, .map_addr, .map_data,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_err
   );
 
@@ -318,6 +326,18 @@ module tb_event_buffer;
     return int'(dut.core.tag_slot[frame_slot_of(frame)]);
   endfunction
 
+  // slot state as EVB_SLOTS shows it, 3 while sys holds the slot
+  function automatic logic [1:0] state_of(input int slot);
+    return dut.core.slot_states[2*slot +: 2];
+  endfunction
+
+  function automatic int slots_with_sys(input logic [31:0] states);
+    int count = 0;
+    for (int s = 0; s < 16; s++)
+      if (states[2*s +: 2] == 2'd3) count++;
+    return count;
+  endfunction
+
   // Readout: take the head of the queue, compare every word with the frame
   // the testbench accepted, release the slot. A pause holds it in the middle
   // of a slot so that a reset can meet it there.
@@ -355,7 +375,7 @@ module tb_event_buffer;
       @(posedge sys_clk) #1;
       if (i < words) jet_addr <= 10'({slot[3:0], 6'((i < jets) ? i : 56 + i - jets)});
       @(negedge sys_clk);
-      if (readout_abort || sys_rst) aborted = 1'b1;
+      if (sys_rst) aborted = 1'b1;
       else if (i >= 2) begin
         int word;
         word = (i - 2 < jets) ? i - 2 : 56 + i - 2 - jets;
@@ -363,7 +383,7 @@ module tb_event_buffer;
               $sformatf("slot %0d frame %0d jet word %0d is %018x, expected %018x",
                         slot, frame, word, jet_data, jet_word(frame, word)));
       end
-      while (readout_pause && !readout_abort && !sys_rst) @(posedge sys_clk) #1;
+      while (readout_pause && !sys_rst) @(posedge sys_clk) #1;
     end
 
     // map
@@ -371,7 +391,7 @@ module tb_event_buffer;
       @(posedge sys_clk) #1;
       if (i < 683) map_addr <= 14'({slot[3:0], 10'(i)});
       @(negedge sys_clk);
-      if (readout_abort || sys_rst) aborted = 1'b1;
+      if (sys_rst) aborted = 1'b1;
       else if (i >= 2)
         check(map_data == map_word(frame, i - 2),
               $sformatf("slot %0d frame %0d map word %0d is %09x, expected %09x",
@@ -382,15 +402,14 @@ module tb_event_buffer;
   initial begin
     forever begin
       @(posedge sys_clk) #1;
-      if (readout_enable && queue_valid && !readout_abort && !sys_rst) begin
+      if (readout_enable && queue_valid && !sys_rst) begin
         int slot, frame;
         logic aborted;
         slot = int'(queue_slot);
         readout_busy = 1'b1;
         readout_slot = slot;
         queue_take <= 1'b1;
-        check(dut.core.state[slot] == 2'd3, $sformatf("slot %0d taken by the readout in state %0d",
-                                                      slot, dut.core.state[slot]));
+        check(state_of(slot) == 2'd3, $sformatf("slot %0d taken by the readout in state %0d", slot, state_of(slot)));
         @(posedge sys_clk) #1;
         queue_take <= 1'b0;
         if (accept_expect.size() == 0) begin
@@ -485,26 +504,37 @@ module tb_event_buffer;
     check(status == 0, $sformatf("%s: protocol error count %08x", where, status));
   endtask
 
-  // Rule 3: a domain leaves its handover reset only after each partner has
-  // seen it or is itself in reset, and the readout sees an abort before
-  // core can take slots again.
-  always @(negedge dut.core_hold) begin
+  // Rule 3: core and bx leave their handover resets only after the partner
+  // has seen them or is itself in reset
+  always @(negedge dut.core_hold)
     check(dut.bx_sees_core || dut.bx_hold, "core left reset before bx saw it");
-    check(dut.sys_sees_core || dut.sys_hold, "core left reset before sys saw it");
-    check(readout_slot < 0 || readout_abort || sys_rst, "core left reset during a readout that saw no abort");
-  end
 
   always @(negedge dut.bx_hold)
-    check(dut.core_sees[0] || dut.core_hold, "bx left reset before core saw it");
-
-  always @(negedge dut.sys_hold)
-    check(dut.core_sees[1] || dut.core_hold, "sys left reset before core saw it");
+    check(dut.bx_reset.partner_sees || dut.core_hold, "bx left reset before core saw it");
 
   // a released slot must be one that sys holds
   always @(posedge sys_clk)
     if (release_valid)
-      check(dut.core.state[release_slot] == 2'd3, $sformatf("release of slot %0d in state %0d",
-                                                            release_slot, dut.core.state[release_slot]));
+      check(state_of(int'(release_slot)) == 2'd3, $sformatf("release of slot %0d in state %0d",
+                                                           release_slot, state_of(int'(release_slot))));
+
+  // Core never writes a slot that sys holds, except word 56 as it hands the
+  // slot over. A core reset must not turn a write towards such a slot.
+  always @(posedge core_clk) begin
+    if (|dut.map_write)
+      check(state_of(int'(dut.map_write_address[9:6])) != 2'd3,
+            $sformatf("map write to slot %0d, which sys holds", dut.map_write_address[9:6]));
+    if (dut.jet_write && dut.jet_write_address[5:0] != 6'd56)
+      check(state_of(int'(dut.jet_write_address[9:6])) != 2'd3,
+            $sformatf("jet word %0d written to slot %0d, which sys holds", dut.jet_write_address[5:0],
+                      dut.jet_write_address[9:6]));
+  end
+
+  // count the handovers, to tell whether a reset met a slot before or after its own
+  int handovers = 0;
+
+  always @(posedge core_clk)
+    if (dut.queue_push) handovers++;
 
   // Record at each decision write whether the decision FIFO took it
   logic taken_at_write = 1'b0;
@@ -730,6 +760,7 @@ module tb_event_buffer;
         state_name  = (state == 0) ? "free" : (state == 1) ? "core writing" : (state == 2) ? "waiting for accept"
                     : (state == 3) ? "queued" : "sys reading";
         case_name = (domain == DOMAIN_CORE && state == 4) ? ", EB-core-reset-readout"
+                  : (domain == DOMAIN_CORE && state == 3) ? ", EB-core-reset-queued"
                   : (domain == DOMAIN_CORE && state == 2) ? ", EB-bx-keeps-window"
                   : (domain == DOMAIN_BX && state == 2)   ? ", EB-bx-reset" : "";
         $display("tb_event_buffer: %s reset with a slot %s%s", domain_name, state_name, case_name);
@@ -779,15 +810,12 @@ module tb_event_buffer;
           check(!err && bx_result == 32'(latency_now), "accept latency read in the first cycle after the bx reset");
         end
 
-        // what each reset does to the slot, by the slot ownership table
+        // What each reset does to the slot, by the slot ownership table. A
+        // slot queued or being read stays with sys through a core reset and
+        // is read out in full afterwards.
         if (domain == DOMAIN_CORE) begin
-          if (state == 3) accept_expect.delete();
-          if (state == 4) begin
-            while (readout_busy) @(posedge sys_clk) #1;
-            check(readout_aborts == earlier + 1, "readout not aborted by the core reset");
-          end
           read_register(ADDR_EVB_SLOTS, result);
-          check(result == 0, $sformatf("slot states %08x after the core reset", result));
+          check(result == ((state >= 3) ? 3 : 0), $sformatf("slot states %08x after the core reset", result));
           wait_crossings(110);
           if (state == 2) begin
             read_register(ADDR_EVB_UNMATCHED, result);
@@ -826,6 +854,8 @@ module tb_event_buffer;
         readout_pause  = 1'b0;
         readout_enable = 1'b1;
         drain({domain_name, " reset, ", state_name});
+        if (domain != DOMAIN_SYS)
+          check(readout_aborts == earlier, $sformatf("readout stopped by the %s reset", domain_name));
 
         // frames after the reset go through as usual
         set_latency(3);
@@ -968,8 +998,9 @@ module tb_event_buffer;
     send_frame(2, ACCEPT_NONE, STAMP_NONE, frame);
     drain("EB-decision-during-bx-reset");
 
-    // EB-core-early-release: a one-cycle core reset during a readout
-    $display("tb_event_buffer: EB-core-early-release, one-cycle core reset during a readout with the sys clock stopped");
+    // A one-cycle core reset during a readout while the sys clock is
+    // stopped. Core no longer waits for sys, and the readout goes on.
+    $display("tb_event_buffer: one-cycle core reset during a readout with the sys clock stopped");
     readout_pause = 1'b1;
     send_frame(56, ACCEPT_IN, STAMP_NORMAL, frame);
     accept_expect.push_back(frame);
@@ -983,17 +1014,187 @@ module tb_event_buffer;
     @(posedge core_clk) #1;
     core_rst <= 1'b0;
     repeat (40) @(posedge core_clk) #1;
-    check(dut.core_hold, "core left reset while the stopped sys clock kept sys from seeing it");
+    check(!dut.core_hold, "core waited for sys to leave its reset");
     sys_clock_stopped = 1'b0;
-    while (readout_busy) @(posedge sys_clk) #1;
-    check(readout_aborts == earlier + 1, "readout not aborted by a one-cycle core reset");
     readout_pause = 1'b0;
-    drain("EB-core-early-release");
+    drain("one-cycle core reset");
+    check(readout_aborts == earlier, "readout stopped by a one-cycle core reset");
     set_latency(3);
     send_frame(56, ACCEPT_IN, STAMP_NORMAL, frame);
     accept_expect.push_back(frame);
     wait_crossings(20);
-    drain("after EB-core-early-release");
+    drain("after the one-cycle core reset");
+
+    // Core reset with the core clock stopped, as a loss of the bunch clock
+    // holds it: 14 slots with sys, one of them being read. The readout goes
+    // on through the reset, the releases wait for core, and after the reset
+    // the slots still held count against the free slots and busy.
+    $display("tb_event_buffer: core reset with the core clock stopped, 14 slots with sys and one being read");
+    begin
+      int done_before, held;
+      readout_enable = 1'b0;
+      readout_pause  = 1'b1;
+      set_latency(3);
+      for (int i = 0; i < 14; i++) begin
+        send_frame((i * 11) % 57, ACCEPT_IN, STAMP_NORMAL, frame);
+        accept_expect.push_back(frame);
+      end
+      wait_crossings(20);
+      read_register(ADDR_EVB_SLOTS, result);
+      check(slots_with_sys(result) == 14, $sformatf("slot states %08x, expected 14 with sys", result));
+      readout_enable = 1'b1;
+      wait_crossings(20);
+      check(readout_busy, "readout not in progress before the core reset");
+      done_before = readout_done;
+      earlier = readout_aborts;
+
+      @(posedge core_clk) #1;
+      core_rst <= 1'b1;
+      core_clock_stopped = 1'b1;
+      repeat (40) @(posedge sys_clk) #1;
+      read_register(ADDR_EVB_STATUS, result);
+      check(result[9], $sformatf("status %08x, sys does not see core in reset", result));
+
+      // read three slots in full while core has no clock
+      readout_pause = 1'b0;
+      while (readout_done < done_before + 3) @(posedge sys_clk) #1;
+      readout_pause = 1'b1;
+      wait_crossings(20);
+      check(readout_busy, "readout not in progress at the end of the core reset");
+
+      core_clock_stopped = 1'b0;
+      repeat (10) @(posedge core_clk) #1;
+      core_rst <= 1'b0;
+      wait_crossings(20);
+      held = 14 - 3;
+      read_register(ADDR_EVB_SLOTS, result);
+      check(slots_with_sys(result) == held && slots_with_sys(result) * 2 == $countones(result),
+            $sformatf("slot states %08x after the core reset, expected %0d with sys and the rest free", result, held));
+      read_register(ADDR_EVB_STATUS, result);
+      check(result[4:0] == 5'(16 - held) && result[8] && !result[9],
+            $sformatf("status %08x after the core reset, expected %0d free and busy", result, 16 - held));
+      read_register(ADDR_EVB_ERRORS, result);
+      check(result == 0, $sformatf("protocol error count %08x after the core reset", result));
+
+      readout_pause = 1'b0;
+      drain("core reset with the core clock stopped");
+      check(readout_done == done_before + 14, $sformatf("%0d of 14 slots read out", readout_done - done_before));
+      check(readout_aborts == earlier, "readout stopped by the core reset");
+      read_register(ADDR_EVB_STATUS, result);
+      check(!result[8], "busy still set with every slot free");
+      send_frame(40, ACCEPT_IN, STAMP_NORMAL, frame);
+      accept_expect.push_back(frame);
+      wait_crossings(20);
+      drain("after the core reset with the core clock stopped");
+    end
+
+    // EB-sys-reset-in-core-reset: a one-cycle sys reset while core is in
+    // reset with its clock stopped and sys holds three slots. The slots are
+    // free once the clock is back and core has seen the reset.
+    $display("tb_event_buffer: EB-sys-reset-in-core-reset, one-cycle sys reset while core has no clock");
+    readout_enable = 1'b0;
+    readout_pause  = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      send_frame(9, ACCEPT_IN, STAMP_NORMAL, frame);
+      accept_expect.push_back(frame);
+    end
+    wait_crossings(20);
+    read_register(ADDR_EVB_SLOTS, result);
+    check(slots_with_sys(result) == 3, $sformatf("slot states %08x, expected 3 with sys", result));
+    @(posedge core_clk) #1;
+    core_rst <= 1'b1;
+    core_clock_stopped = 1'b1;
+    repeat (10) @(posedge sys_clk) #1;
+    pulse_reset(DOMAIN_SYS, 0);
+    accept_expect.delete();
+    readout_enable = 1'b1;
+    repeat (20) @(posedge sys_clk) #1;
+    check(!queue_valid, "queue entries left after the sys reset");
+    read_register(ADDR_EVB_STATUS, result);
+    check(result[10] && result[9], $sformatf("status %08x, expected core in reset and the sys reset unseen", result));
+    core_clock_stopped = 1'b0;
+    repeat (10) @(posedge core_clk) #1;
+    core_rst <= 1'b0;
+    wait_crossings(20);
+    read_register(ADDR_EVB_STATUS, result);
+    check(!result[10], $sformatf("status %08x, sys reset still unseen with the core clock back", result));
+    drain("EB-sys-reset-in-core-reset");
+    send_frame(33, ACCEPT_IN, STAMP_NORMAL, frame);
+    accept_expect.push_back(frame);
+    wait_crossings(20);
+    drain("after EB-sys-reset-in-core-reset");
+
+    // EB-handover-in-core-reset: a core reset that starts 0 to 12 core
+    // cycles after bx sends an accept verdict, one run per cycle. Early
+    // resets free the slot, later ones find it with sys, and in between the
+    // reset meets the handover. Either way the slot is read out in full or
+    // is free, and never both.
+    $display("tb_event_buffer: EB-handover-in-core-reset, core reset 0 to 12 cycles after an accept verdict");
+    begin
+      int kept, handovers_before;
+      kept = 0;
+      set_latency(3);
+      for (int offset = 0; offset <= 12; offset++) begin
+        readout_enable = 1'b0;
+        send_frame(20 + offset, ACCEPT_IN, STAMP_NORMAL, frame);
+        slot_of_frame = buffer_slot_of(frame);
+        handovers_before = handovers;
+        while (!dut.verdict_push) @(posedge bx_clk) #1;
+        repeat (offset) @(posedge core_clk);
+        #1 core_rst <= 1'b1;
+        repeat (40) @(posedge sys_clk) #1;
+        @(posedge core_clk) #1;
+        core_rst <= 1'b0;
+        wait_crossings(20);
+        if (handovers != handovers_before) begin
+          accept_expect.push_back(frame);
+          kept++;
+        end
+        read_register(ADDR_EVB_SLOTS, result);
+        check(result == ((handovers != handovers_before) ? 32'(3) << (2 * slot_of_frame) : 0),
+              $sformatf("core reset %0d cycles after the verdict: slot states %08x", offset, result));
+        readout_enable = 1'b1;
+        drain($sformatf("core reset %0d cycles after the verdict", offset));
+      end
+      $display("tb_event_buffer: %0d of 13 accepted slots kept by sys", kept);
+      check(kept > 0 && kept < 13, "the core resets did not span the handover");
+    end
+
+    // A one-cycle sys reset that starts 0 to 12 core cycles after bx sends an
+    // accept verdict. A reset that is over before the verdict reaches core
+    // leaves the slot to be queued, a later one drops it, and the slot is
+    // either queued and read out in full or free.
+    $display("tb_event_buffer: one-cycle sys reset 0 to 12 core cycles after an accept verdict");
+    begin
+      int kept;
+      logic held;
+      kept = 0;
+      for (int offset = 0; offset <= 12; offset++) begin
+        readout_enable = 1'b0;
+        send_frame(20 + offset, ACCEPT_IN, STAMP_NORMAL, frame);
+        slot_of_frame = buffer_slot_of(frame);
+        while (!dut.verdict_push) @(posedge bx_clk) #1;
+        repeat (offset) @(posedge core_clk);
+        #1 sys_rst <= 1'b1;
+        @(posedge sys_clk) #1;
+        sys_rst <= 1'b0;
+        wait_crossings(20);
+        read_register(ADDR_EVB_SLOTS, result);
+        held = result != 0;
+        check(result == (held ? 32'(3) << (2 * slot_of_frame) : 0),
+              $sformatf("sys reset %0d cycles after the verdict: slot states %08x", offset, result));
+        check(queue_valid == held, $sformatf("sys reset %0d cycles after the verdict: slot %s but %s", offset,
+                                             held ? "with sys" : "free", queue_valid ? "queued" : "not queued"));
+        if (held) begin
+          accept_expect.push_back(frame);
+          kept++;
+        end
+        readout_enable = 1'b1;
+        drain($sformatf("sys reset %0d cycles after the verdict", offset));
+      end
+      $display("tb_event_buffer: %0d of 13 accepted slots queued after the sys reset", kept);
+      check(kept > 0 && kept < 13, "the sys resets did not span the handover");
+    end
 
     // decode of large counts, forced at the gray values that reach sys
     $display("tb_event_buffer: counter registers with every bit in use");
