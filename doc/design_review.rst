@@ -773,7 +773,7 @@ Found by the clock-loss tests
        like the settings of core and bx.
      - ``long_clock_loss`` (retraining on the reset scan measured), and a
        case with a lane disabled before a loss
-     - first exists (a known miss for row y), second planned
+     - first exists and passes, second planned
      - open
    * - y
      - Events accepted just before a bunch-clock loss are never read out.
@@ -785,10 +785,27 @@ Found by the clock-loss tests
        requirements keep Ethernet up through a loss, and the host cannot
        tell these events from ones never accepted.
      - major
-     - None yet. A slot queued for readout should pass to sys, so that a
-       core reset cannot free it, and the slot ownership model must be
-       checked again with that change.
+     - A slot passes to sys when its accept reaches core. Core keeps the
+       record of the slots that sys holds apart from its own states, in
+       registers that only its sight of a sys reset clears, and one
+       handover register writes word 56, the queue entry and that record
+       together, so a core reset either frees a waiting slot or leaves the
+       whole handover to sys. The queue and release FIFOs are reset by sys
+       alone, a sys reset leaves a mark in core that is seen once the core
+       clock runs, and the readout is no longer aborted. The slot ownership
+       model was checked again with these rules (`Protocol models
+       <protocol_models.rst>`_, section Event buffer slot ownership).
      - ``short_loss_readout``, ``long_clock_loss`` (every event accepted
-       before the loss read out within 110 us and 150 us)
-     - exists, fails (known miss)
-     - open
+       before the loss read out within 110 us and 150 us), ``unit-evb``
+       (core reset with the core clock stopped while sys holds 14 slots, a
+       one-cycle sys reset in that state, core and sys resets swept across
+       the handover), ``make model``, ``make mutants-evb``
+     - exists, passes on commit ``5a44562``: in ``short_loss_readout`` the
+       three events accepted before the loss were read out with their maps
+       by 381.2 us, 86.8 us after the last bunch-clock edge, and in
+       ``long_clock_loss`` all 8 accepted events were read out, the last of
+       those accepted before the loss by 451.3 us, 92.3 us after the edge.
+       The new ``tb_event_buffer`` fails on the RTL of ``81a2c6d`` (first
+       error ``slot states 00000000 after the core reset``), and both
+       scenarios failed there as known misses.
+     - closed

@@ -357,6 +357,10 @@ Where requests meet
      - Counted as unmatched. No effect.
    * - Accept for a frame that found no free slot
      - Counted as lost. The frame is not read out.
+   * - Core reset starting in the core cycle in which an accept reaches core
+     - Either the reset frees the waiting slot and the event is not read
+       out, or the slot has passed to sys and the event is read out in full.
+       The slot is never both read out and freed.
    * - Accept latency written while windows are open
      - Each window uses the latency in force in its decision crossing. If an
        older and a newer window end in the same crossing, an accept goes to
@@ -443,11 +447,16 @@ Where requests meet
        undefined. Its stored latency is kept, and the decision stays in place.
        Later frames get zeros from that lane until it is aligned again.
    * - Readout while the bunch clock is lost
-     - The loss holds core in reset, which frees all event buffer slots. The
-       events queued for readout are dropped, and a readout in progress sends
-       no further packets for its event. No event is added until the clock
-       returns. Reads of sys registers answer normally, and reads of core,
-       bx, sclk_l and sclk_r registers answer with ``reg_err``.
+     - The loss holds core in reset, which frees only the event buffer slots
+       that core holds. The event being sent and the events queued for
+       readout stay with sys and are sent in full while the clock is away.
+       Their slots are released to core when the clock returns. No event is
+       added until then. Reads of sys registers answer normally, and reads of
+       core, bx, sclk_l and sclk_r registers answer with ``reg_err``.
+   * - Sys reset while the bunch clock is lost
+     - The queued events and the event being sent are dropped. Their slots
+       stay taken, with ``EVB_STATUS`` bit 10 set, until core has a clock
+       again and sees the reset, and then they are free.
    * - Seed threshold written during a frame
      - Each frame takes the threshold at its frame start. A write applies from
        the next frame start.
@@ -472,9 +481,12 @@ Where requests meet
      - The packet keeps the destination it started with. The write applies
        from the next packet.
    * - Core reset while a readout packet is on the port
-     - The packet is closed with the abort marker (``ro_last`` and
-       ``ro_abort``) and is not sent. No further packet of the event is sent,
-       its slot is not released, and it counts as aborted.
+     - The packet and the rest of its event are sent. The slot stays with
+       sys and is released after the event, and core takes the release once
+       it is out of reset.
+   * - Core reset while events wait in the readout queue
+     - The events are sent in accept order. Core does not take their slots
+       for new frames until each is released.
    * - Flash command while the flash controller is busy
      - Refused with ``reg_err``. The command in progress goes on.
    * - Flash erase or program outside the primary region, or a CRC region

@@ -880,14 +880,28 @@ ownership of slots between core, bx and sys, including what a reset of each
 domain does to slots in each state, is fixed in `Protocol models
 <protocol_models.rst>`_.
 
-A partner acts on a reset for as long as it sees it, not only when it first
-sees it. Core frees waiting slots for as long as it sees bx in reset, and
-slots with sys for as long as it sees sys in reset. Bx drops its windows and
-the readout is aborted for as long as they see core in reset. A domain takes
-a partner's sight of its reset as the answer that rule 3 of the protocol
-model requires. That answer can be left over from a reset just before only
-when the new reset is shorter than one round trip of the sight, about six
-cycles of the slower clock, and every domain reset lasts longer than that.
+An accepted slot passes to sys when its accept reaches core, and from then
+on only sys frees it, with its release after the readout or with a reset of
+sys. A reset of core, including the one that a loss of the bunch clock holds,
+frees only the slots that core holds (free, being written or waiting for an
+accept), so every event accepted before it is read out in full. A core reset
+that starts in the cycle in which an accept reaches core either frees the
+waiting slot, and the event is not read out, or finds the slot passed to sys,
+and the event is read out in full. Right after a core reset the free count is
+16 less the slots that sys still holds, and busy follows from it.
+
+Core and bx act on each other's reset for as long as they see it, not only
+when they first see it. Core frees waiting slots for as long as it sees bx in
+reset, and bx drops its windows for as long as it sees core in reset. Each
+takes the other's sight of its reset as the answer that rule 3 of the
+protocol model requires. That answer can be left over from a reset just
+before only when the new reset is shorter than one round trip of the sight,
+about six cycles of the slower clock, and every domain reset lasts longer
+than that. A sys reset leaves a mark in core that only core's sight of it
+clears, so the slots that sys held are freed even when the reset comes and
+goes while core has no clock. Until core has seen the mark, which after a
+loss of the bunch clock is when the clock returns, those slots are neither
+free nor read, and ``EVB_STATUS`` bit 10 is set.
 
 The jet list of a slot (words 0 to 57) and its map (words 0 to 682) are read
 through the event buffer's read ports, whose word layout is given in the
@@ -903,7 +917,8 @@ Readout packets are UDP datagrams from the readout port of the board
 readout registers. The board does not resolve the MAC address of the host,
 so you set the MAC address of the host or of the router towards it. While
 readout is disabled, accepted events are freed without being sent and are
-counted.
+counted. The readout runs on while core is in reset and while the bunch clock
+is lost, and sends every event that was accepted before.
 
 The readout hands one packet at a time to the network stack, which holds it
 in one of three 2 KB buffers until its UDP checksum is known and then sends
@@ -1033,14 +1048,17 @@ These rules hold on the port:
 Abort
 ~~~~~
 
-While core, or the slot handover, is in reset, the event buffer asserts
-``readout_abort``. The readout then stops the event in progress within two
-cycles. A packet that has shown its first byte is closed with the marker
-byte, no further packet of the event is sent, and the slot is not released,
-because the reset of core frees it. No event is taken until
-``readout_abort`` is released. The aborted event keeps its event number, so
-the host sees a gap. An event that has shown no byte when the abort arrives
-sends nothing.
+A reset of core or bx does not stop the readout. The slots queued for readout
+and the one being read belong to sys, and the read ports of the event buffer
+run on the sys clock, so an event that is being sent when core is reset, or
+when the bunch clock is lost, is sent in full and its slot is released
+afterwards. Only a reset of sys stops the readout, together with the rest of
+sys.
+
+The readout itself can stop an event through its input ``readout_abort``,
+which closes a packet that has shown a byte with the marker byte and leaves
+the slot unreleased. The image ties this input low, so ``ro_abort`` is never
+set and ``READOUT_EVENTS_ABORTED`` stays 0.
 
 Register transport
 ------------------
@@ -1519,9 +1537,9 @@ domain released only when every branch is, and an access in the first cycle
 after a reset reaches logic that is already out of reset. No other rule of
 this specification depends on when one domain leaves reset relative to
 another. The FIFOs between domains are reset from both sides and each side
-leaves reset in its own clock, the event buffer waits for each partner's
-sight of a reset, and the crossing-count transfer reruns after a release of
-either of its domains.
+leaves reset in its own clock, the core and bx parts of the event buffer
+wait for each other's sight of a reset, and the crossing-count transfer
+reruns after a release of either of its domains.
 
 You start a soft reset by writing 1 to the bit of the domain in
 ``SYS_RESET``. The reset request is then held for 63 sys cycles. A soft reset
@@ -1545,9 +1563,10 @@ the write still leaves.
        accept are freed. The accept latency keeps its value.
    * - core
      - No frame is received, clustered or stored, and the frames in progress
-       are dropped. Lane FIFOs and the decision FIFO are flushed. All event
-       buffer slots are freed, which drops the events queued for readout and
-       aborts a readout in progress. Core registers answer with an error.
+       are dropped. Lane FIFOs and the decision FIFO are flushed. The event
+       buffer slots that core holds are freed. Slots queued for readout or
+       being read stay with sys and are read out in full. Core registers
+       answer with an error.
        Stored lane latencies are cleared. The decision port shows busy and no
        decisions.
      - The first complete frame after the release is processed. Every
@@ -1562,7 +1581,8 @@ the write still leaves.
        and the scan settings of that side are at their reset values.
    * - sys
      - Registers, transport, readout and flash stop, and rx is reset with sys.
-       Events queued for readout are dropped and their slots freed. The
+       Events queued for readout are dropped, and their slots are freed as
+       soon as core sees the reset, or when core has a clock again. The
        trigger path runs on, and decisions keep their latency.
      - The session number changes and the expected sequence number restarts.
        The readout restarts with event number 0. The board's MAC and IPv4
@@ -1631,8 +1651,8 @@ window of 8,192 sys cycles (65.5 us) lies outside the range registers
 are 40.08 MHz +/- 1 % (2,626.7 edges expected). On loss, both PLLs are held
 in reset for at least 16 sys cycles, bx, core, sclk_l and sclk_r are held in
 reset, and the loss is flagged and counted. Ethernet, registers and flash keep
-running. Because core is held in reset, the events queued for readout are
-dropped and a readout in progress is aborted.
+running. The events accepted before the loss stay with sys and are read out
+while the clock is away.
 
 The clock is present again after one window of 8,192 sys cycles without a gap
 and with a count in range. The domains are then released in this order, with

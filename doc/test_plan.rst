@@ -135,10 +135,15 @@ was done.
        two windows that end in one crossing, late and unstamped decisions, a
        fifth decision refused by a full decision FIFO, a bx reset started in
        each core cycle from 4 before a decision write to 4 after it, each
-       domain reset in each slot state, and the protocol model's event
-       buffer cases. ``synth-evb`` requires 28 block RAMs.
+       domain reset in each slot state, a core reset with the core clock
+       stopped while sys holds 14 slots and reads one of them, a one-cycle
+       sys reset in that state, a core reset and a one-cycle sys reset
+       started in each core cycle from 0 to 12 after an accept verdict, and
+       the protocol model's event buffer cases. Monitors fail any write of
+       core into a slot that sys holds. ``synth-evb`` requires 28 block
+       RAMs.
      - exists
-     - r, s, t
+     - r, s, t, y
    * - ``unit-sys``
      - ``tb_bridge``, ``tb_bridge_resets``, ``tb_event_counters`` and
        ``tb_sys_top`` in Verilator and Icarus: bridges with the target in
@@ -429,7 +434,7 @@ the harness, each of which must make its run fail.
    * - ``short_loss_readout``
      - three events accepted in the 8 us before a 120 us loss, all of which
        must be read out while the clock is away
-     - exists, fails (known miss)
+     - exists
      - y
    * - ``short_settings_clock_stop``, ``short_settings_reset_core``,
        ``short_settings_reset_bx``
@@ -517,13 +522,14 @@ the harness, each of which must make its run fail.
      - planned
      -
    * - the event buffer cases of the protocol models (EB-split-window,
-       EB-readout-order, EB-core-reset-readout, EB-sys-reset, EB-bx-reset,
-       EB-core-early-release, EB-bx-keeps-window,
-       EB-decision-during-bx-reset, EB-write-address)
+       EB-readout-order, EB-core-reset-queued, EB-core-reset-readout,
+       EB-sys-reset, EB-sys-reset-in-core-reset, EB-handover-in-core-reset,
+       EB-bx-reset, EB-bx-keeps-window, EB-decision-during-bx-reset,
+       EB-write-address, EB-refused-decision)
      - the expected results given with each case in
-       `Protocol models <protocol_models.rst>`_
-     - planned
-     -
+       `Protocol models <protocol_models.rst>`_, in ``unit-evb``
+     - exists
+     - y
    * - the delayed erase of request 41 through the flash controller
      - the erase executes once
      - planned
@@ -623,9 +629,8 @@ These run outside CI. A release needs each of them from a clean checkout.
        during and after it, the events accepted before the loss read out
        during it, and no write at all from the stop until decisions are
        checked again, so the lanes train on the scan settings of their
-       reset. The run on ``d53f5db`` is recorded in the run record
-       Bunch-clock loss.
-     - exists, fails (known miss, row y)
+       reset. The runs are recorded in the run record Bunch-clock loss.
+     - exists, passes
      - p, x, y
    * - ``make sim-faults``
      - 22 planted checker faults, each caught by its expected message

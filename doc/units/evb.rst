@@ -14,9 +14,10 @@ The parts exchange slots through four dual-clock FIFOs. The decision FIFO of
 ``decision_output`` carries each decision with the slot tag
 ``{stored, slot[3:0]}`` from core to bx. Three FIFOs of the unit carry the
 verdicts from bx to core, the readout queue from core to sys and the releases
-from sys to core. Slot ownership and the resets follow the rules of
-`Protocol models <../protocol_models.rst>`_ (section Event buffer slot
-ownership).
+from sys to core. A slot that is queued or being read belongs to sys, and a
+reset of core or bx leaves it alone. Slot ownership and the resets follow the
+rules of `Protocol models <../protocol_models.rst>`_ (section Event buffer
+slot ownership).
 
 Ports
 -----
@@ -81,9 +82,6 @@ Ports
    * - ``release_valid``, ``release_slot[3:0]``
      - in
      - pulse, the readout has finished the slot
-   * - ``readout_abort``
-     - out
-     - level, sys sees the core side in reset
    * - ``jet_addr[9:0]``, ``jet_data[71:0]``
      - in, out
      - jet RAM read, ``{slot, word[5:0]}``, data two sys cycles later
@@ -103,14 +101,19 @@ Core part
 Slots
 ~~~~~
 
-The core part keeps a state of two bits for each slot: free (0), core
-writing (1), waiting for accept (2) and with sys (3), which covers both
-queued and being read. At ``frame_start`` the frame takes the lowest-numbered
-free slot, and the tag of its frame slot records the slot. The slot is picked
-one cycle ahead from the registered states. Only a frame start takes a free
-slot, and frame starts are many cycles apart, so the slot picked is still
-free when it is used. When no slot is free, the tag records that the frame is
-not stored and ``EVB_NOT_STORED`` counts it.
+The core part keeps a state of two bits for each slot that core holds: free
+(0), core writing (1) and waiting for accept (2). Beside it, a bit per slot
+(``with_sys``) records that sys holds the slot, queued or being read, and a
+handover register holds the slot being passed to sys. These belong to sys.
+They have no core reset, and only core's sight of a sys reset clears them.
+``EVB_SLOTS`` shows a slot that sys holds as 3. A slot is free when its state
+is free, sys does not hold it and it is not being handed over. At
+``frame_start`` the frame takes the lowest-numbered free slot, and the tag of
+its frame slot records the slot. The slot is picked one cycle ahead from the
+registered states. Only a frame start takes a free slot, and frame starts are
+many cycles apart, so the slot picked is still free when it is used. When no
+slot is free, the tag records that the frame is not stored and
+``EVB_NOT_STORED`` counts it.
 
 ``decision_tag`` gives the tag of ``list_ready_slot`` in the
 ``decision_valid`` cycle. In the next cycle the slot becomes waiting if the
@@ -120,11 +123,21 @@ frees that frame's slot and counts in ``EVB_ERRORS``. Without this a frame
 that the seed unit loses would hold its slot for ever.
 
 A verdict or a release is first taken from its FIFO into a register and then
-acts on the slot state. An accept verdict writes word 56 of the jet list and
-sends the slot to the readout queue, and a reject verdict frees the slot. A
-release frees the slot. A verdict for a slot that is not waiting, and a
-release for a slot that sys does not hold, change nothing and count in
-``EVB_ERRORS``.
+acts on the slot. A reject verdict frees the slot. An accept verdict sets
+the handover register, and in the next cycle the register writes word 56 of
+the jet list, pushes the slot into the readout queue and sets its
+``with_sys`` bit. A core reset that starts in the cycle of the verdict either
+clears the verdict before the handover register takes it, and the slot is
+freed, or leaves the whole handover in place. The slot number and word 56 come
+from registers without a reset, so only the one handover bit can be caught by
+the reset. A release clears the ``with_sys`` bit. Releases are taken while
+core is in reset as well, as long as its clock runs. A verdict for a slot that
+is not waiting, and a release for a slot that sys does not hold, change
+nothing and count in ``EVB_ERRORS``.
+
+The map write slot and the jet write addresses have no reset either, so that
+a core reset starting in mid-write can only drop a write, and never turn it
+towards a slot that sys holds.
 
 Busy is asserted when the registered free count is below the busy threshold
 *T*, two core cycles after a slot changes state, and it is set while the core
@@ -197,7 +210,7 @@ is 1K x 72 in four block RAMs. Its read data is valid two sys cycles after
    * - 56
      - [71:60] bunch counter, [59:44] decision word as driven at the pins
        with busy, [43:32] multiplicity word, [31:0] lane error mask. Written
-       at the accept verdict.
+       by the handover register, at the same edge as the queue entry.
    * - 57
      - [71:56] stamp, [55:50] jet count (0 to 56), [49] seed overflow, [48]
        bunch-counter mismatch, [47] stamp valid, other bits zero. Written
@@ -238,9 +251,10 @@ Sys part
 
 ``queue_valid`` and ``queue_slot`` show the head of the readout queue, and
 ``queue_take`` removes it. ``release_valid`` writes the slot into the release
-FIFO. ``readout_abort`` is high while sys sees the core side of the handover
-in reset. The readout must then stop the event in progress, send nothing more
-of it and not release it.
+FIFO. The queue, the releases and the read ports keep working while core is
+in reset or has no clock, so the readout goes on through a loss of the bunch
+clock. The release FIFO holds 16 entries, one per slot, so releases wait
+there until core takes them.
 
 The registers answer two sys cycles after the request, because a counter
 register is decoded from gray code in the second cycle by the one decoder
@@ -259,11 +273,16 @@ reset of the domain that counts them. The accept latency register is
 Resets
 ------
 
-Each part has a handover reset (``core_hold``, ``bx_hold``, ``sys_hold``). It
-is set at once by the domain's reset and is released when the domain's reset
-has ended and each partner has either seen it or is in reset itself. Core has
-bx and sys as partners, and bx and sys have core. A partner sees a reset
-through two flip-flops, and its sight returns through two more.
+The core and bx parts each have a handover reset (``core_hold``,
+``bx_hold``). It is set at once by the domain's reset and is released when
+the domain's reset has ended and the other part has either seen it or is in
+reset itself. A part sees the other's reset through two flip-flops, and its
+sight returns through two more. The sys part has no handover reset and waits
+for no one. A sys reset sets a mark in the core clock domain at once, through
+an asynchronous set that needs no clock. Core sees the mark through two
+flip-flops that no core reset clears, and clears it once it sees it and sys
+is out of reset. The queue and the release FIFO are reset by sys alone, from
+both sides.
 
 .. list-table::
    :header-rows: 1
@@ -272,20 +291,23 @@ through two flip-flops, and its sight returns through two more.
    * - Event
      - Action
    * - own hold set
-     - the part clears all its state. Each FIFO it shares is reset from both
-       sides at once, because its reset is the OR of the two holds, and each
-       side leaves that reset three cycles after it ends.
+     - the part clears all its state, except the records of the slots that
+       sys holds. The verdict FIFO is reset from both sides at once, because
+       its reset is the OR of the two holds, and each side leaves that reset
+       three cycles after it ends.
+   * - sys reset
+     - the readout, the queue and the release FIFO are reset, and the mark
+       is set
    * - core sees bx
      - waiting slots are freed for as long as it lasts, ``decision_hold``
        refuses decisions, and a verdict held in core is dropped
-   * - core sees sys
-     - slots with sys are freed for as long as it lasts, an accept verdict
-       frees its slot, and a held release is dropped
+   * - core sees the mark
+     - the slots that sys held are freed for as long as it lasts, the
+       handover and a held release are dropped, and an accept verdict frees
+       its slot
    * - bx sees core
      - every window is dropped for as long as it lasts, and an accept counts
        as unmatched
-   * - sys sees core
-     - ``readout_abort`` is high
 
 The actions last as long as the partner's reset is seen, so a partner that
 has not seen the low phase of a short second reset is still holding its
@@ -293,7 +315,8 @@ side cleared when the owner is released. The owner may take a sight that is
 still high from an earlier reset as an answer to a new one only when the
 reset lasts longer than one round trip of the sight, about six cycles of the
 slower clock. The reset sequencer holds a domain reset for at least 63 sys
-cycles. A one-cycle core reset is covered by the testbench.
+cycles. A one-cycle core reset and a one-cycle sys reset while core has no
+clock are covered by the testbench.
 
 Clock crossings
 ---------------
@@ -315,10 +338,17 @@ Clock crossings
      - sys, core
      - ``sys_async_fifo``, 16 entries of 4 bits
    * - handover holds and their sight
-     - each part, its partners
+     - core and bx, each other
      - two flip-flops (``evb_reset_hold``)
+   * - sys reset mark
+     - sys, core
+     - asynchronous set of the mark, two flip-flops without reset into core
+   * - core hold and mark, for ``EVB_STATUS``
+     - core, sys
+     - two flip-flops
    * - FIFO resets
-     - OR of two holds, each side
+     - OR of the two holds (verdicts), the sys reset (queue, releases), each
+       side
      - asynchronous assertion, three-stage release (``sys_reset_sync``)
    * - busy, free count and slot states
      - core, sys
@@ -335,7 +365,8 @@ Clock crossings
    * - map and jet RAMs
      - core, sys
      - dual-clock block RAMs. Sys reads a slot only after its queue entry
-       has crossed, which is after the last write of the slot.
+       has crossed, which is after the last write of the slot, and core
+       writes no slot that sys holds.
    * - accept pin
      - pin, bx
      - IDDRX1F, falling edge
@@ -345,23 +376,31 @@ Resources and timing
 
 ``make synth-evb`` synthesizes the unit alone with ``synth_ecp5
 -nowidelut`` and fails unless it uses 28 block RAMs (24 for the maps and 4
-for the jet lists). The figures below are from commit ``ba9c1fa``.
+for the jet lists). The figures below are from commit ``ba9c1fa`` and from
+``5a44562``, which keeps the slots of sys in their own registers and adds the
+handover register with its copy of word 56.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Figure
-     - Value
+     - ``ba9c1fa``
+     - ``5a44562``
    * - LUT4, CCU2C
      - 2,613, 129
+     - 2,550, 129
    * - flip-flops
      - 1,527
+     - 1,610
    * - DP16KD
+     - 28
      - 28
    * - DPR16X4
      - 29
+     - 29
    * - IDDRX1F
+     - 1
      - 1
 
 Each part synthesized alone as its own top, on an earlier state of the unit
@@ -398,33 +437,37 @@ with 59 LUT4 fewer in all, gives the split below. The FIFOs, the reset holds and
 166 MHz and bx at 53.4 MHz, a third above their frequencies. The accept
 input cell becomes fabric registers there, because an out-of-context run
 has no pads. ``OOC_EVB_SEED`` sets the placer seed. After packing the unit
-takes 3,059 TRELLIS_COMB and 1,529 flip-flops. The runs below are on commit
-``ba9c1fa``.
+takes 3,059 TRELLIS_COMB and 1,529 flip-flops on commit ``ba9c1fa``, and
+3,042 and 1,612 on ``5a44562``. Each run took about 31 s.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Seed
-     - core (120 MHz)
-     - sys (166 MHz)
-     - bx (53.4 MHz)
+     - core (120 MHz), ``ba9c1fa`` and ``5a44562``
+     - sys (166 MHz), the same
+     - bx (53.4 MHz), the same
    * - 1
-     - 132.8, pass
-     - 167.6, pass
-     - 97.3, pass
+     - 132.8 and 122.2, pass
+     - 167.6 and 168.0, pass
+     - 97.3 and 98.6, pass
    * - 2
-     - 127.1, pass
-     - 168.4, pass
-     - 103.8, pass
+     - 127.1 and 129.7, pass
+     - 168.4, pass, and 155.3, fail
+     - 103.8 and 103.3, pass
    * - 3
-     - 133.7, pass
-     - 163.7, fail
-     - 102.0, pass
+     - 133.7 and 125.2, pass
+     - 163.7, fail, and 167.6, pass
+     - 102.0 and 101.3, pass
 
-The sys side passes its out-of-context target on seeds 1 and 2, misses it by
-0.09 ns on seed 3, and meets its own 125 MHz with 1.4 ns or more to
-spare. Its worst path runs from a map
+On ``5a44562`` the worst core path on seed 1 runs from the handover slot
+through the free mask and the count of free slots into ``free_count``, with
+0.15 ns to spare at 120 MHz and 2.9 ns at the 90.18 MHz of core. The sys
+side passes its out-of-context target on two seeds of each commit, misses
+it by 0.09 ns (``ba9c1fa``, seed 3) and 0.42 ns (``5a44562``, seed 2) on the
+third, and meets its own 125 MHz with 1.4 ns or more to spare. Its worst
+path, on both commits, runs from a map
 block RAM output (4.26 ns without the output register, which Yosys does not
 use) through one LUT to a group register, and the rest is routing between
 block RAM sites. Using the output register needs the block RAMs instantiated
@@ -476,30 +519,61 @@ The clock periods are slightly off their ratios, so the phases drift.
        and all 16 slots free at idle after each reset
    * - each domain reset in each slot state
      - the outcome of the protocol model's table for all 15 cases, then
-       frames stored and read back after the reset
-   * - EB-split-window, EB-readout-order, EB-core-reset-readout,
-       EB-sys-reset, EB-bx-reset, EB-core-early-release,
-       EB-bx-keeps-window, EB-decision-during-bx-reset, EB-write-address
-     - the expected results of the protocol model's cases. For
-       EB-core-early-release the sys clock is stopped during a one-cycle
-       core reset.
+       frames stored and read back after the reset. A slot queued or being
+       read stays with sys through the core reset and is read out in full.
+   * - one-cycle core reset during a readout, with the sys clock stopped
+     - core leaves its reset without waiting for sys, and the slot is read
+       out in full
+   * - core reset with the core clock stopped, 14 slots with sys and one
+       of them being read
+     - ``EVB_STATUS`` bit 9 set during the reset, three slots read in full
+       and released while core has no clock, after the reset 11 slots with
+       sys, 5 free and busy set, then all 14 read out in full, every slot
+       free and busy clear
+   * - EB-sys-reset-in-core-reset
+     - a one-cycle sys reset while core is in reset with its clock stopped.
+       No queue entry is left, ``EVB_STATUS`` bits 9 and 10 are set, and
+       once the clock returns bit 10 clears and every slot is free.
+   * - EB-handover-in-core-reset, a core reset starting 0 to 12 core cycles
+       after an accept verdict, one run per cycle
+     - each slot either with sys and read out in full or free, both
+       outcomes seen (7 of 13 kept)
+   * - a one-cycle sys reset starting 0 to 12 core cycles after an accept
+       verdict
+     - each slot either queued and read out in full or free, never with sys
+       and not queued
+   * - EB-split-window, EB-readout-order, EB-core-reset-queued,
+       EB-core-reset-readout, EB-sys-reset, EB-bx-reset,
+       EB-bx-keeps-window, EB-decision-during-bx-reset, EB-write-address,
+       EB-refused-decision
+     - the expected results of the protocol model's cases
    * - counter decode
      - counts forced to use every bit read back through the registers
 
-Monitors check throughout that no part leaves its handover reset before its
-partners have seen it, that the readout sees ``readout_abort`` before core
-leaves its reset, and that every slot taken or released by the readout is
-with sys in the core part. At the end of each step every slot must be free
-and ``EVB_ERRORS`` zero.
+Monitors check throughout that core and bx leave their handover resets only
+after the other has seen them, that every slot taken or released by the
+readout is one that sys holds, and that core writes no map or jet word into a
+slot that sys holds, word 56 of the handover excepted. At the end of each
+step every slot must be free and ``EVB_ERRORS`` zero.
+
+The testbench of the commit that made slots that are queued or read belong
+to sys fails on the RTL before it, in Icarus, with 29 errors shown and a
+time-out. The first is ``slot states 00000000 after the core reset`` with a
+slot queued, followed by ``release of slot 0 in state 0`` after a core reset
+during a readout.
 
 ``make mutants-evb`` (outside CI) plants each fault of
 ``tb/unit/evb/evb_mutants.py`` in a copy of the unit and the decision output
-and requires the testbench to fail. The faults are the nine rejected designs
-of the protocol model and fourteen faults of the map and jet paths, the
-window, the counters and busy. The testbench caught all 23 in 98 s with four
-runs at a time (commit ``587ee46``), each by a failed check of its own
-area (a wrong map or jet word, a slot left in a state, a count, or a reset
-rule monitor). A refused decision that leaves its slot waiting fails the
+and requires the testbench to fail. The faults are eleven rejected designs
+of the slot handover and fourteen faults of the map and jet paths, the
+window, the counters and busy. The testbench caught all 25 in 219 s with two
+runs at a time, on the sources of the commit that made queued and read slots
+belong to sys, each by a failed check of its own area (a wrong map or jet
+word, a slot left in a state, a count, or a monitor). A core reset that
+frees the slots of sys fails the first core reset with a slot queued, a
+handover that a core reset splits fails the handover sweep at offset 6, and
+a sys reset seen only while it lasts leaves ``EVB_STATUS`` bit 10 set after
+the core clock returns. A refused decision that leaves its slot waiting fails the
 full-FIFO step and every refused write of the bx reset sweep, and a
 ``DECISION_LOST`` that misses a write in the cycle of a bx reset fails the
 sweep at offset 0. The newer window taking the accept when two end in one

@@ -56,7 +56,9 @@ Event buffer ports
        ``release``, a reserved word in Verilog)
    * - ``readout_abort``
      - in
-     - core or the slot handover is in reset, registered once before use
+     - stops the event in progress, registered once before use. ``jet_top``
+       ties it low, because a slot that the readout has taken stays with
+       sys through a reset of core.
    * - ``jet_addr[9:0]``, ``jet_data[71:0]``
      - out, in
      - jet list memory, data 2 cycles after the address
@@ -116,7 +118,10 @@ destination are loaded when the packet is set up.
 Abort
 -----
 
-Two cycles after ``readout_abort`` rises, the sequence stops. If a byte of the
+The event buffer keeps a slot with sys through a reset of core, so no reset
+outside sys stops a readout, and the image ties ``readout_abort`` low. The
+unit testbench still drives it. Two cycles after ``readout_abort`` rises, the
+sequence stops. If a byte of the
 packet has been shown and its last byte has not been taken, the output
 register is loaded with the marker byte (``ro_last`` and ``ro_abort``, data
 0), in place of any byte still waiting, and the readout waits until the

@@ -75,8 +75,9 @@ What is met:
   capped seed list in every frame, at 2 to 50 percent occupancy. Efficiency against ideal cones
   is 0.93 to 0.99.
 - Both Murphi models pass `make model` (355 s, no run over 300 s, `runs/murphi/`), and each of
-  18 planted faults is caught. The event buffer model includes the refusal of a decision by the
-  decision FIFO.
+  19 planted faults is caught. The event buffer model includes the refusal of a decision by the
+  decision FIFO, and keeps the slots that are queued or read with sys through core and bx resets
+  (`make model-event-buffer` on `2610511`, 57 s).
 - The whole image runs end to end in the top-level testbench: 32 lanes trained on live traffic,
   deskew, calibration, seeds, the four engines, merge, the decision pins, the event buffer with
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
@@ -97,8 +98,10 @@ What is met:
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
   all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
-  and every decision lands 96 crossings after its frame. The readout of events accepted before the
-  loss fails (known issues).
+  and every decision lands 96 crossings after its frame. Since `5a44562` the events accepted
+  before the loss are read out while the clock is away: all 8 accepted events of
+  `long_clock_loss` were read out, those from before the loss within 92.3 us of the last edge, and
+  the three of `short_loss_readout` within 86.8 us (review row y, `runs/sim_loss/`).
 - Every decision lands exactly 96 crossings after its stamp in every scenario, including a lane
   that stalls for the deskew time-out late in a 56-seed frame with the latest lane in the guard
   band (smallest slack 11.5 core cycles) and two lanes that stall at different slots of one
@@ -166,15 +169,16 @@ What is open (the known issues):
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), and 95.96 and 104.74 MHz with the copies of its load and finder enable (`cd56f92`), limited by the column cap's merge, the tables' compare stage and the settle's rank base, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
 | Sys domain out of context | `make ooc-sys` on `26e575d`, with the receiver changes, the reply budget and the logic cut of the registers, reaches 173.88 and 168.24 MHz on placer seeds 1 and 3 and misses 166 MHz on seed 2 at 150.56 MHz, in the ready decode of the readout buffers, four fifths of it routing. Earlier states missed on other seeds with other paths (`runs/ooc_sys/`). The sys clock itself runs at 125 MHz |
-| Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
-| Review findings p to w | rows q, r, s, t, u, v and w are closed. Row p is in part: the settings of core and bx are kept through a loss and soft resets, but the accept latency still resets to 1. The loss tests added rows x (lane settings reset at a loss) and y (events accepted before a loss dropped), both open (`doc/design_review.rst`) |
+| Event buffer sys side | 163.69 MHz out of context on one of three placer seeds against 166 MHz (167.64 and 168.38 on the others, `ba9c1fa`), and 155.26 MHz on one seed of `5a44562` (168.04 and 167.64 on the others), limited by the block RAM output into the read path (design note Event buffer, `make ooc-evb`) |
+| Review findings p to w | rows q, r, s, t, u, v and w are closed. Row p is in part: the settings of core and bx are kept through a loss and soft resets, but the accept latency still resets to 1. The loss tests added rows x (lane settings reset at a loss), which is open, and y (events accepted before a loss dropped), which is closed on `5a44562` (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
 | Latency after a stalled frame | a frame that follows a stalled one starts late and has no derived bound; the top-level slack (11.5 core cycles at least) decides |
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
 | Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The netlist run itself was last made on `ee1cfd6`, before the later RTL merges; on the final design only its pins-only harness was run on the RTL (`make sim-netlist-rtl`, `runs/sim_netlist/`) |
-| Bunch-clock loss | events accepted just before a loss are dropped with the core reset instead of being read out while the clock is away, so `short_loss_readout` and `long_clock_loss` are known misses (review row y). The lane enable bits and scan settings return to their reset values, and the lanes took 2.84 ms to retrain after a loss (row x). The settings of core and bx are kept, but the reset value of the accept latency is still 1 (row p) |
+| Bunch-clock loss | the lane enable bits and scan settings return to their reset values, and the lanes took 2.84 ms to retrain after a loss (row x). The settings of core and bx are kept, but the reset value of the accept latency is still 1 (row p). No scenario is a known miss since `5a44562` |
+| Readout abort | the readout keeps its abort input and its `READOUT_EVENTS_ABORTED` count, but the image ties the input low, because no reset outside sys takes a slot from the readout any more. The stop sequence runs only in the readout's unit testbench |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
 | Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |

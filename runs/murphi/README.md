@@ -16,17 +16,21 @@ let the decision FIFO refuse a decision) found the same states for every passing
 | transport | 1 host, 2 requests, 1 reset | 9,206 | 36,119 | 0 s |
 | transport | 1 host, 4 requests, 2 losses, 2 duplicates, 2 resets | 924,990 | 4,474,534 | 10 s |
 | transport | 1 host, 4 requests, 3 messages each way | 1,462,120 | 8,938,585 | 32 s |
-| event buffer | 2 slots, 3 resets | 10,236 | 42,408 | 0 s |
-| event buffer | 3 slots, 6 resets | 180,542 | 920,454 | 6 s |
+| event buffer | 2 slots, 3 resets | 16,293 | 72,945 | 0 s |
+| event buffer | 3 slots, 6 resets | 320,264 | 1,764,823 | 12 s |
 
-The event buffer runs grew from 9,723 and 174,485 states when the refusal of a decision by the
-decision FIFO was added.
+The event buffer rows are from `make model-event-buffer` on `2610511`, which took 57 s with
+its planted faults, after slots that are queued or read passed to sys (review row y). The
+transport rows are from the earlier run of the whole target, and the transport model has not
+changed since. The event buffer runs grew from 9,723 and 174,485 states when the refusal of a
+decision by the decision FIFO was added, and from 10,236 and 180,542 states with the handover
+step and the mark of a sys reset.
 
 ```
 model: transport fault0 passed, 1764658 states, 6660501 rules fired in 20s.
 model: transport fault0.HOSTS1.OPS4.CAPACITY3 passed, 1462120 states, 8938585 rules fired in 32s.
-model: event_buffer fault0 passed, 10236 states, 42408 rules fired in 0s.
-model: event_buffer fault0.SLOTS3.RESETS6 passed, 180542 states, 920454 rules fired in 6s.
+model: event_buffer fault0 passed, 16293 states, 72945 rules fired in 0s.
+model: event_buffer fault0.SLOTS3.RESETS6 passed, 320264 states, 1764823 rules fired in 12s.
 model: every protocol model passed and every planted fault was caught
 ```
 
@@ -57,16 +61,22 @@ model: transport fault1.HOSTS1 caught by "no request executes twice", 75 states,
 | transport | 6, copies outlive the modulus | requests execute in sequence order | 141,950 |
 | transport | 7, host never resends | liveness, every host finishes its requests | 26,307 |
 | transport | 8, stale reply echoes the request's session | board rejected its own next number | 15 |
-| event buffer | 1, window timed in core | an accept that meets the end of its window has one outcome | 1,782 |
-| event buffer | 2, readout in any order | readout follows accept order | 3,065 |
-| event buffer | 3, sys keeps reading through a core reset | a slot has at most one owner | 3,229 |
-| event buffer | 4, core keeps sys slots through a sys reset | exactly one owner while no domain is in reset | 786 |
-| event buffer | 5, core keeps waiting slots through a bx reset | every waiting slot has its window open in bx | 185 |
-| event buffer | 6, core leaves reset before sys has seen it | a slot has at most one owner | 3,653 |
-| event buffer | 7, bx keeps its windows through a core reset | verdict for a slot that is not waiting | 3,034 |
-| event buffer | 8, decision lost while bx is in reset | liveness, every slot can return to the free pool | 11,460 |
-| event buffer | 9, write address lags by one frame | a slot read out holds the frame it was accepted for | 1,724 |
+| event buffer | 1, window timed in core | an accept that meets the end of its window has one outcome | 3,303 |
+| event buffer | 2, readout in any order | readout follows accept order | 7,325 |
+| event buffer | 3, a core reset frees the slots of sys | a slot that sys holds stays with sys through core and bx resets | 1,727 |
+| event buffer | 4, core keeps sys slots through a sys reset | exactly one owner while no reset is in progress | 2,773 |
+| event buffer | 5, core keeps waiting slots through a bx reset | every waiting slot has its window open in bx | 220 |
+| event buffer | 6, a core reset clears the mark of a sys reset | a slot that sys holds stays with sys through core and bx resets | 3,192 |
+| event buffer | 7, bx keeps its windows through a core reset | verdict for a slot that is not waiting | 2,492 |
+| event buffer | 8, decision lost while bx is in reset | liveness, every slot can return to the free pool | 18,189 |
+| event buffer | 9, write address lags by one frame | a slot read out holds the frame it was accepted for | 2,434 |
 | event buffer | 10, a refused decision leaves its slot waiting | every waiting slot has its window open in bx | 7 |
+| event buffer | 11, a core reset splits a handover | a slot that sys holds stays with sys through core and bx resets | 659 |
+
+The event buffer faults 3, 6 and 11 replaced the earlier faults 3 (sys keeps reading through a
+core reset, now the adopted rule) and 6 (core leaves reset before sys has seen it, now that sys
+is no partner of core). Six runs of faults 3, 4, 6 and 11 each stopped on the same property
+every time.
 
 The state counts of the failing runs change from run to run, because three threads search in
 parallel and the first error found ends the run. In earlier runs of the same target, fault 3 of
@@ -99,6 +109,24 @@ model:   Rule "core takes a free slot at a frame header", s: Slot_1 fired.
 model:   Rule "the decision FIFO refuses the decision of the oldest frame" fired.
 ```
 
+The loss tests found that events accepted just before a loss of the bunch clock were never read
+out (review row y). The rules that freed every slot with a core reset passed the model, because
+no property asked that a slot queued or being read survive a core reset. The new invariant on
+the slots of sys asks it, and the old rule, run as fault 3, fails it as soon as core is reset
+after a handover:
+
+```
+model: event_buffer fault3 caught by "invariant "a slot that sys holds stays with sys through core and bx resets" failed", 1387 states, 3837 rules fired in 0s.
+model:   Startstate "power up" fired.
+model:   Rule "core takes a free slot at a frame header", s: Slot_1 fired.
+model:   Rule "core sends the decision of its oldest frame" fired.
+model:   Rule "bx opens the window of a decision" fired.
+model:   Rule "bx ends a window", p: 0, accepted: true fired.
+model:   Rule "core takes a verdict" fired.
+model:   Rule "the handover gives the slot to sys", s: Slot_1 fired.
+model:   Rule "reset asserted", d: CORE fired.
+```
+
 | Run | Before | After |
 |---|---|---|
 | transport, 2 hosts | plan's replay to any source: error after 503 states | passed, 1,764,658 states |
@@ -106,6 +134,8 @@ model:   Rule "the decision FIFO refuses the decision of the oldest frame" fired
 | event buffer, 3 slots | same: error after 87,999 states | passed, 174,485 states (6 resets) |
 | event buffer, 2 slots | refused decision leaves its slot waiting (fault 10): error after 7 states | refusal frees the slot: passed, 10,236 states |
 | event buffer, 3 slots | same | passed, 180,542 states (6 resets) |
+| event buffer, 2 slots | core reset frees every slot (fault 3 of the new invariant): error after 1,727 states | sys keeps its slots: passed, 16,293 states |
+| event buffer, 3 slots | same | passed, 320,264 states (6 resets) |
 
 ## Checks of the checker
 

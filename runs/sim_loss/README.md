@@ -115,3 +115,36 @@ the initial values of the settings flip-flops after configuration were not check
 The reset value of the accept latency is still 1. A register request in flight at the instant
 the clock stops was sent, but its reply was not compared, since the status it reads may show
 either side of the loss.
+
+## Events accepted before the loss, after the fix of review row y
+
+The run above lost the events accepted before the loss, because the loss holds core in reset
+and a core reset freed every event buffer slot and aborted the readout. From `5a44562` the
+slots that are queued or being read belong to sys, and a core reset frees only the slots that
+core holds, so the readout runs on through the loss. `make sim-loss` and the short loss cases
+were run again on `5a44562`, one job for the long case and three for the short ones.
+
+| Run | Before (`d53f5db`) | After (`5a44562`) |
+|---|---|---|
+| `long_clock_loss`, events accepted before the loss | of 5, one sent its jet packet and two map parts, four never sent | all read out by 451.3 us, 92.3 us after the last edge |
+| `long_clock_loss`, events in the run | 8 accepted, 4 read out, 6 errors | 8 accepted, 8 read out with 4 maps, 0 errors |
+| `long_clock_loss`, wall time | 271 s | 142 s |
+| `short_loss_readout` | known miss, one jet packet without its maps, two events never sent | the three events read out with their maps by 381.2 us, 86.8 us after the last edge, 0 errors |
+| `short_clock_loss` | pass | pass, 84 frames checked |
+
+```
+tb_top: long_clock_loss bunch clock stops for 300.0 us at 359.016 us
+tb_top: long_clock_loss core reset asserted at 359.108 us
+tb_top: long_clock_loss 1 accepted events read out by 451.333 us
+tb_top: long_clock_loss core reset released at 693.266 us
+tb_top: long_clock_loss lanes up at 3546.180 us
+tb_top: RESULT long_clock_loss frames=1913 checked=126 exempt=1612 jets=616 decisions=126 unchecked=138 latency=96..96 slack=119.5 schedule=79 sim_us=3736.0 wall_s=141.7 rate=13.45 accepted=8 events=8 maps=4 unsent=0 errors=0
+```
+
+The `readout_done` step starts after the reads made during the loss, so it found only the last
+of the events still waiting. The first run of `short_loss_readout` with the fix failed on the
+testbench, not on the design: the readout check learned the offset of the board's crossing count
+from the first jet packet after a bx reset, which was now an event from before the loss, and
+then found every stamp of the events after the return off (`stamp 0x31, expected 0x3c5` in
+the first). It now learns the offset
+once for each bx epoch. The retraining after the return (2.85 ms, review row x) is unchanged.
