@@ -83,9 +83,9 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `26e575d` 49 of the 50 short scenarios pass and
-  `short_loss_readout` fails as a listed known miss (`runs/sim_short/`), and the whole of
-  `make test` passed in 514 s with ten jobs. `.ci/run` on a clean clone of `53a1f0c` passed in 600 s.
+  model and the frames sent. In `make test` on `a1b133a` all 50 short scenarios pass and none is
+  a known miss (`runs/sim_short/`), and the whole of `make test` passed in 696 s with three jobs
+  (514 s with ten on `26e575d`). `.ci/run` on a clean clone of `53a1f0c` passed in 600 s.
 - The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back
@@ -138,8 +138,9 @@ What is met:
   meet their targets, and the event buffer meets them on two of three placer seeds
   (`runs/ooc_*`, design note Event buffer). The lane side meets 160 MHz at 177.24 MHz after its
   logic cut (`81e8d05`, `runs/ooc_lane/`).
-- The short scenarios cover 4,705 of the RTL's 5,096 lines, 92.3 %, against the 90 % of the
-  release (`make coverage` on `cbb21cb`, whose RTL is that of `ba9c1fa`, `runs/coverage/`).
+- The short scenarios cover 4,873 of the RTL's 5,254 lines, 92.7 %, against the 90 % of the
+  release (`make coverage` on `a1b133a`, `runs/coverage/`), and covered 92.3 % of 5,096 on
+  `cbb21cb`.
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
@@ -181,4 +182,4 @@ What is open (the known issues):
 | Readout abort | the readout keeps its abort input and its `READOUT_EVENTS_ABORTED` count, but the image ties the input low, because no reset outside sys takes a slot from the readout any more. The stop sequence runs only in the readout's unit testbench |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
-| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 11 of 47 RTL files stay below 90 % of their lines (`runs/coverage/`) |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, the flash controller gets no command from them, and 10 of 49 RTL files stay below 90 % of their lines on `a1b133a` (`runs/coverage/`) |

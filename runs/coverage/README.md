@@ -13,6 +13,12 @@ none of them a known miss. The runs took 232 s of wall time on four jobs of a lo
 (165 s on an earlier run of the same binary), and the build takes about 60 s, so the target
 stays outside CI.
 
+A later run on `a1b133a`, after the fix of review row y, passed all 50 short scenarios three at
+a time in 258 s and covered 4,873 of 5,254 lines (92.7 %), with 10 of 49 files below 90 %. The
+event buffer files are as below except `evb_core.sv` (191 of 195) and `event_buffer.sv` (3 of 3),
+and `sys_readout.sv` stays at 235 of 271, because no scenario aborted a readout before the image
+tied the abort low either. The tables below are those of `cbb21cb`.
+
 ```
 sim: 43 scenarios in 232 s, 0 unexpected failures
 coverage: merging 43 files of counts

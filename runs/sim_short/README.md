@@ -6,6 +6,11 @@ listed known miss (review row y). Every scenario trains all 32 lanes on live tra
 its registers, loads the registers and all 2,048 calibration entries over the register bus, and then
 checks every frame against the reference model.
 
+`make test JOBS=3 TB_JOBS=3` ran the same 50 scenarios on `a1b133a`, after the fix of review row y,
+three at a time in 254 s. All 50 pass, `short_loss_readout` among them, and no scenario is listed
+as a known miss any more. Every figure in the table below came out the same on that commit, and
+the whole of `make test` passed in 696 s.
+
 ## Results
 
 | Scenario | Frames sent | Checked | Jets | Decisions | Latency (crossings) | Slack (core cycles) | Column 63 to FIFO (cycles) | Result |
@@ -30,7 +35,7 @@ checks every frame against the reference model.
 | short_lane_lost | 208 | 49 | 989 | 49 | 96 | 69.2 | 130 | pass |
 | short_lane_phases | 176 | 16 | 376 | 16 | 96 | 74.0 | 124 | pass |
 | short_latest_lane_lost | 213 | 53 | 1,064 | 53 | 96 | 85.0 | 121 | pass |
-| short_loss_readout | 271 | 16 | 334 | 16 | 96 | 76.2 | 122 | known miss |
+| short_loss_readout | 271 | 16 | 334 | 16 | 96 | 76.2 | 122 | known miss, pass on `a1b133a` |
 | short_max_occupancy | 179 | 20 | 470 | 20 | 96 | 64.2 | 135 | pass |
 | short_pll_sweep_a | 169 | 10 | 213 | 10 | 96 | 68.2 | 131 | pass |
 | short_pll_sweep_b | 170 | 10 | 216 | 10 | 96 | 67.2 | 131 | pass |
