@@ -76,18 +76,17 @@ What is met:
   capped seed list in every frame, at 2 to 50 percent occupancy. Efficiency against ideal cones
   is 0.93 to 0.99.
 - Both Murphi models pass `make model` (355 s, no run over 300 s, `runs/murphi/`), and each of
-  18 planted faults is caught. The event buffer model includes the refusal of a decision by the
-  decision FIFO.
+  19 planted faults is caught. The event buffer model includes the refusal of a decision by the
+  decision FIFO, and keeps the slots that are queued or read with sys through core and bx resets
+  (`make model-event-buffer` on `2610511`, 57 s).
 - The whole image runs end to end in the top-level testbench: 32 lanes trained on live traffic,
   deskew, calibration, seeds, the four engines, merge, the decision pins, the event buffer with
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `26e575d` 49 of the 50 short scenarios pass and
-  `short_loss_readout` fails as a listed known miss (`runs/sim_short/`), and the whole of
-  `make test` passed in 514 s with ten jobs. With `short_flash_update` added, `make test JOBS=3
-  TB_JOBS=2` on `e689700` passed in 868 s, with 50 of the 51 short scenarios passing in 418 s and
-  `short_loss_readout` the same known miss. `.ci/run` on a clean clone of `53a1f0c` passed in 600 s.
+  model and the frames sent. In `make test` on `a1b133a` all 50 short scenarios pass and none is
+  a known miss (`runs/sim_short/`), and `make test JOBS=3 TB_JOBS=2` on `e689700` passed in 868 s
+  with `short_flash_update` added. `.ci/run` on a clean clone of `81a2c6d` passed in 678 s.
 - The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back
@@ -100,8 +99,10 @@ What is met:
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
   all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
-  and every decision lands 96 crossings after its frame. The readout of events accepted before the
-  loss fails (known issues).
+  and every decision lands 96 crossings after its frame. Since `5a44562` the events accepted
+  before the loss are read out while the clock is away: all 8 accepted events of
+  `long_clock_loss` were read out, those from before the loss within 92.3 us of the last edge, and
+  the three of `short_loss_readout` within 86.8 us (review row y, `runs/sim_loss/`).
 - The lane settings are kept through a loss and a reset of their side as well (review row x,
   closed on `fcf0114`): a lane disabled before a 20 us loss stays out of the frames afterwards
   with no write (`short_lane_settings_loss`), and in `long_clock_loss` on `755bcd9` the lanes were
@@ -186,14 +187,14 @@ What is open (the known issues):
 | Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users. Branch 0 of the sys tree had 4,360, and the event buffer's sys side, the readout and the flash controller now have branches of their own. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
 | Seed unit | 98.63 to 104.99 MHz out of context against 120 MHz on `ba9c1fa` (90.8 to 93.4 before the two-list settle), and 95.96 and 104.74 MHz with the copies of its load and finder enable (`cd56f92`), limited by the column cap's merge, the tables' compare stage and the settle's rank base, with four fifths of the path in routing (`runs/ooc_seed/`). The restructure cost 5,200 logic cells and two settle cycles. Review row 9b stays open |
-| Review findings p to y | rows p to x are closed. Row y, found by the loss tests (events accepted before a loss dropped), is open (`doc/design_review.rst`) |
+| Review findings p to y | rows p to y are closed (`doc/design_review.rst`) |
 | Deskew FIFO depth | a frame that ends a time-out late leaves about 7 extra words in the lane FIFOs, and `tb_lane` saw 15 of 16 words at the skew limit, so a lane far ahead of the latest one can overflow after a late stall. It is flagged in the error mask but not simulated |
 | Latency after a stalled frame | a frame that follows a stalled one starts late and has no derived bound; the top-level slack (11.5 core cycles at least) decides |
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
 | Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The netlist run itself was last made on `ee1cfd6`, before the later RTL merges; on the final design only its pins-only harness was run on the RTL (`make sim-netlist-rtl`, `runs/sim_netlist/`) |
-| Bunch-clock loss | events accepted just before a loss are dropped with the core reset instead of being read out while the clock is away, so `short_loss_readout` and `long_clock_loss` are known misses (review row y) |
+| Readout abort | the readout keeps its abort input and its `READOUT_EVENTS_ABORTED` count, but the image ties the input low, because no reset outside sys takes a slot from the readout any more. The stop sequence runs only in the readout's unit testbench |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
 | Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 8 of 48 RTL files stay below 90 % of their lines (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |
