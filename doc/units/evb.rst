@@ -377,27 +377,25 @@ Resources and timing
 
 ``make synth-evb`` synthesizes the unit alone with ``synth_ecp5
 -nowidelut`` and fails unless it uses 28 block RAMs (24 for the maps and 4
-for the jet lists). The figures below are from commit ``3617292``.
+for the jet lists). The figures below are from commit ``0401b54``, which
+holds both the bank output registers of the map read and the slots of sys
+with the handover register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 60
 
    * - Figure
-     - ``ba9c1fa``
-     - ``5a44562``
+     - Value
    * - LUT4, CCU2C
-     - 2,551, 129
+     - 2,561, 129
    * - flip-flops
-     - 1,959
+     - 2,042
    * - DP16KD
-     - 28
      - 28
    * - DPR16X4
      - 29
-     - 29
    * - IDDRX1F
-     - 1
      - 1
 
 Each part synthesized alone as its own top, on an earlier state of the unit
@@ -435,38 +433,45 @@ read, gives the split below. The FIFOs, the reset holds and the crossings take t
 166 MHz and bx at 53.4 MHz, a third above their frequencies. The accept
 input cell becomes fabric registers there, because an out-of-context run
 has no pads. ``OOC_EVB_SEED`` sets the placer seed. After packing the unit
-takes 3,089 TRELLIS_COMB and 1,961 flip-flops. The runs below are on commit
-``3617292``.
+takes 3,083 TRELLIS_COMB and 2,044 flip-flops. The runs below are on commit
+``0401b54`` and took about 29 s each.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Seed
-     - core (120 MHz), ``ba9c1fa`` and ``5a44562``
-     - sys (166 MHz), the same
-     - bx (53.4 MHz), the same
+     - core (120 MHz)
+     - sys (166 MHz)
+     - bx (53.4 MHz)
    * - 1
-     - 124.6, pass
-     - 171.8, pass
-     - 100.1, pass
+     - 121.8, pass
+     - 168.6, pass
+     - 102.7, pass
    * - 2
-     - 130.5, pass
-     - 192.6, pass
-     - 98.1, pass
+     - 126.4, pass
+     - 194.4, pass
+     - 95.2, pass
    * - 3
-     - 133.7, pass
-     - 192.3, pass
-     - 98.3, pass
+     - 120.7, pass
+     - 193.2, pass
+     - 101.9, pass
+
+The worst core path runs from the handover slot through the free mask and the
+count of free slots into ``free_count`` (8.28 ns on seed 3, 5.71 ns of it
+routing), 0.05 ns inside the 120 MHz target and 2.8 ns inside the 90.18 MHz
+of core. The worst sys path on seed 1 is the register read decode into
+``reg_rdata`` (5.93 ns).
 
 Each map bank output is registered before the banks are ORed, because the
 block RAM output takes 4.26 ns without its own output register, which
 Yosys does not use. With the OR of four banks in that cycle, the LUT had to
 collect outputs of block RAMs up to 12 columns apart, and sys missed
 166 MHz on seed 3 (163.7 MHz on ``ba9c1fa``). The register costs 432
-flip-flops and one cycle of map read latency. The worst sys path is now the
-gray decode of the register read on seeds 1 and 2, and a block RAM output
-into its bank register (5.20 ns) on seed 3. The run record Event buffer out
+flip-flops and one cycle of map read latency. On ``3617292``, before the
+handover register, the worst sys path was the gray decode of the register
+read on seeds 1 and 2, and a block RAM output into its bank register
+(5.20 ns) on seed 3. The run record Event buffer out
 of context gives the paths before and after.
 
 Verification

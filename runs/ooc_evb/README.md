@@ -90,6 +90,28 @@ planted faults of the unit in 144 s with three runs at a time. `make test JOBS=3
 40 steps in 835 s, with 49 of the 50 short scenarios passing and `short_loss_readout` the known
 miss.
 
+## With the slots of sys
+
+The merge `0401b54` adds the handover register and the slot record of sys (review row y) to
+the bank output registers. `make ooc-evb` on seeds 1 to 3 of it, with the same settings:
+
+| Seed | core (120 MHz) | sys (166 MHz) | bx (53.4 MHz) |
+|---|---|---|---|
+| 1 | 121.79 | 168.63 | 102.67 |
+| 2 | 126.42 | 194.36 | 95.17 |
+| 3 | 120.70 | 193.24 | 101.94 |
+
+Every clock passes on every seed. The unit packs into 3,083 TRELLIS_COMB and 2,044 flip-flops.
+Core keeps the least margin, in the new path from the handover slot through the free mask into
+the count of free slots:
+
+```
+Info:                          Sink core.free_count_TRELLIS_FF_Q_4.DI
+Info:      setup  0.00  8.28 Source core.free_count_TRELLIS_FF_Q_4.DI
+Info: 2.57 ns logic, 5.71 ns routing
+Info: Max frequency for clock 'core_clk': 120.70 MHz (PASS at 120.00 MHz)
+```
+
 ## Not checked
 
 Hold time is not reported by these runs, and the whole image was not placed with this change. The
