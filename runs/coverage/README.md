@@ -26,6 +26,32 @@ coverage: 47 RTL files with line points, 11 below 90 %
 coverage: passed, 92.3 % of 5,096 RTL lines covered
 ```
 
+## Run on 0401b54
+
+`make coverage` ran on `0401b54`, the merge of the flash scenario, the kept lane settings and
+the slots of sys, with 52 short scenarios. All passed, none of them a known miss.
+
+```
+coverage: merging 52 files of counts
+coverage: 49 RTL files with line points, 9 below 90 %
+coverage: passed, 94.8 % of 5,264 RTL lines covered
+```
+
+| File | Lines | Covered | Percent |
+|---|---:|---:|---:|
+| `rtl/evb/evb_sys.sv` | 59 | 38 | 64.4 |
+| `rtl/seed/seed_unit.sv` | 58 | 41 | 70.7 |
+| `rtl/evb/evb_memory.sv` | 29 | 21 | 72.4 |
+| `rtl/core/core_registers.sv` | 124 | 91 | 73.4 |
+| `rtl/cone/cone_engine.sv` | 178 | 138 | 77.5 |
+| `rtl/cone/cone_engines.sv` | 155 | 132 | 85.2 |
+| `rtl/sys/sys_readout.sv` | 274 | 237 | 86.5 |
+| `rtl/sys/sys_reg_bridge.sv` | 77 | 67 | 87.0 |
+| `rtl/sys/sys_rgmii_rx.sv` | 46 | 41 | 89.1 |
+
+`sys_readout.sv` falls below 90 % because the image ties its abort input low, so its stop
+sequence runs only in the readout's unit testbench.
+
 ## Run on a7bf135
 
 `make coverage TB_JOBS=3` ran again on `a7bf135`, which adds `short_flash_update` to the short
