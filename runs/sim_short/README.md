@@ -8,8 +8,12 @@ checks every frame against the reference model.
 
 `make test JOBS=3 TB_JOBS=3` ran the same 50 scenarios on `a1b133a`, after the fix of review row y,
 three at a time in 254 s. All 50 pass, `short_loss_readout` among them, and no scenario is listed
-as a known miss any more. Every figure in the table below came out the same on that commit, and
+as a known miss any more. Every figure of the scenarios it shared with the earlier run came out the same, and
 the whole of `make test` passed in 696 s.
+
+`make test JOBS=6` ran the 52 scenarios on `cb2fb96`, which adds `short_flash_update` and
+`short_lane_settings_loss`, six at a time in 227 s. All 52 pass and none is a known miss. The
+table below is that run's.
 
 ## Results
 
@@ -21,12 +25,13 @@ the whole of `make test` passed in 696 s.
 | short_bunch_mismatch | 169 | 10 | 209 | 10 | 96 | 69.2 | 130 | pass |
 | short_burst_early_sectors | 167 | 8 | 448 | 8 | 96 | 18.2 | 181 | pass |
 | short_calibration_switch | 308 | 144 | 2,925 | 144 | 96 | 67.2 | 132 | pass |
-| short_clock_loss | 329 | 84 | 2,672 | 84 | 96 | 41.0 | 158 | pass |
+| short_clock_loss | 331 | 91 | 2,896 | 91 | 96 | 41.0 | 158 | pass |
 | short_clock_return | 232 | 10 | 245 | 10 | 96 | 67.5 | 131 | pass |
 | short_crc_errors | 173 | 14 | 286 | 14 | 96 | 69.2 | 130 | pass |
 | short_cross_sector | 167 | 8 | 18 | 8 | 96 | 149.2 | 50 | pass |
 | short_drift | 189 | 30 | 597 | 30 | 96 | 69.2 | 130 | pass |
 | short_ethernet_registers | 183 | 24 | 479 | 24 | 96 | 69.2 | 130 | pass |
+| short_flash_update | 811 | 652 | 13,260 | 652 | 96 | 49.2 | 150 | pass |
 | short_full_tables | 167 | 8 | 448 | 8 | 96 | 18.2 | 181 | pass |
 | short_guard_band | 343 | 183 | 3,587 | 183 | 96 | 69.5 | 132 | pass |
 | short_idle_rotations | 215 | 12 | 268 | 12 | 96 | 68.2 | 131 | pass |
@@ -34,25 +39,26 @@ the whole of `make test` passed in 696 s.
 | short_lane_disable | 218 | 59 | 1,161 | 59 | 96 | 70.2 | 129 | pass |
 | short_lane_lost | 208 | 49 | 989 | 49 | 96 | 69.2 | 130 | pass |
 | short_lane_phases | 176 | 16 | 376 | 16 | 96 | 74.0 | 124 | pass |
+| short_lane_settings_loss | 235 | 14 | 309 | 14 | 96 | 76.5 | 122 | pass |
 | short_latest_lane_lost | 213 | 53 | 1,064 | 53 | 96 | 85.0 | 121 | pass |
-| short_loss_readout | 271 | 16 | 334 | 16 | 96 | 76.2 | 122 | known miss, pass on `a1b133a` |
+| short_loss_readout | 271 | 16 | 334 | 16 | 96 | 76.2 | 122 | pass |
 | short_max_occupancy | 179 | 20 | 470 | 20 | 96 | 64.2 | 135 | pass |
 | short_pll_sweep_a | 169 | 10 | 213 | 10 | 96 | 68.2 | 131 | pass |
 | short_pll_sweep_b | 170 | 10 | 216 | 10 | 96 | 67.2 | 131 | pass |
 | short_pll_sweep_c | 169 | 10 | 191 | 10 | 96 | 86.1 | 112 | pass |
 | short_pll_sweep_d | 169 | 10 | 191 | 10 | 96 | 86.8 | 112 | pass |
-| short_readout | 205 | 22 | 439 | 22 | 96 | 69.2 | 130 | pass |
-| short_readout_arp | 246 | 67 | 3,752 | 67 | 96 | 18.2 | 181 | pass |
-| short_readout_full | 341 | 46 | 2,576 | 46 | 96 | 18.2 | 181 | pass |
-| short_readout_polling | 394 | 218 | 12,208 | 218 | 96 | 18.2 | 181 | pass |
+| short_readout | 223 | 23 | 459 | 23 | 96 | 69.2 | 130 | pass |
+| short_readout_arp | 246 | 62 | 3,472 | 62 | 96 | 18.2 | 181 | pass |
+| short_readout_full | 342 | 46 | 2,576 | 46 | 96 | 18.2 | 181 | pass |
+| short_readout_polling | 395 | 218 | 12,208 | 218 | 96 | 18.2 | 181 | pass |
 | short_reset_bx | 176 | 11 | 231 | 11 | 96 | 88.2 | 111 | pass |
 | short_reset_core | 176 | 11 | 231 | 11 | 96 | 88.2 | 111 | pass |
-| short_reset_sclk_l | 217 | 58 | 763 | 58 | 96 | 85.2 | 114 | pass |
+| short_reset_sclk_l | 217 | 58 | 765 | 58 | 96 | 85.2 | 114 | pass |
 | short_reset_sclk_r | 217 | 58 | 731 | 58 | 96 | 85.2 | 114 | pass |
 | short_reset_sys_rx | 177 | 18 | 357 | 18 | 96 | 69.2 | 130 | pass |
-| short_right_pll_steps | 306 | 147 | 1,666 | 147 | 96 | 73.2 | 125 | pass |
+| short_right_pll_steps | 307 | 148 | 1,681 | 148 | 96 | 73.2 | 125 | pass |
 | short_seed_caps | 173 | 9 | 52 | 9 | 96 | 110.2 | 89 | pass |
-| short_settings_clock_stop | 267 | 40 | 208 | 40 | 96 | 128.7 | 70 | pass |
+| short_settings_clock_stop | 268 | 41 | 210 | 41 | 96 | 128.7 | 70 | pass |
 | short_settings_reset_bx | 206 | 41 | 203 | 41 | 96 | 130.2 | 69 | pass |
 | short_settings_reset_core | 206 | 41 | 203 | 41 | 96 | 130.2 | 69 | pass |
 | short_skew_beyond | 170 | 12 | 243 | 12 | 96 | 67.5 | 130 | pass |
