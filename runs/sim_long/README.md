@@ -81,3 +81,32 @@ carry about 27 jets on average (from the readout share of the line), so the gap 
 (specification, section Ethernet load). On `8133e34` the figure is much the same, because
 at this occupancy the idle time comes from map events that find the readout idle, which the
 third buffer does not change. Line coverage was not measured.
+
+## On the final merge
+
+`make sim-long` ran again on `0401b54`, which keeps the slots queued for readout with sys
+(review row y), keeps the lane settings through a loss and sets the accept latency to 46
+crossings after configuration (review rows x and p), with the polling host of `0aaf982`.
+
+```
+sim: long_max_occupancy over 20166.3 us: 556.7 kHz of decisions at the pins, 102.7 kHz of accepts, 102.7 kHz of jet packets, 10.31 kHz of maps, 2071 events expected in the readout, 2071 read out, 208 with maps, 0 not read out
+sim: long_max_occupancy busy in 0.14 % of crossings, 21 decisions driven with busy, Ethernet load from the board 79.8 % of 1 Gb/s (the specification derives 70.5 % for 56 jets)
+tb_top: long_max_occupancy line from the board: readout 53.5 %, register replies 26.2 %, ARP replies 0.0 %
+tb_top: long_max_occupancy 1108 register replies began at most 26.62 us and on average 8.80 us after their request, 1106 polls answered, 0 ARP requests sent, 1 ARP replies
+```
+
+| Figure | `0aaf982` | `0401b54` |
+|---|---|---|
+| frames checked against the model | 11,204, 0 errors | 11,208, 0 errors |
+| smallest decision slack | 43.2 core cycles | 43.2 core cycles |
+| accepts at the pin, maps | 102.7 kHz, 10.32 kHz | 102.7 kHz, 10.31 kHz |
+| events accepted / read out | 2,071 / 2,071 | 2,071 / 2,071 |
+| busy | 0.03 % of crossings, 17 decisions | 0.14 % of crossings, 21 decisions |
+| line from the board | 79.8 % | 79.8 % |
+| longest wait for a register reply | 20.14 us | 26.62 us |
+| wall time | 1,085 s | 832 s |
+
+Busy is set more often. A slot now waits 46 crossings for its accept instead of 1, so more
+slots are held at once, which is the likely cause; no run at a latency of 1 on `0401b54` was
+made to confirm it. The longest reply wait stays inside the 71.1 us that the specification
+derives (section Transmit rules), and the cause of its rise was not traced.

@@ -148,3 +148,20 @@ from the first jet packet after a bx reset, which was now an event from before t
 then found every stamp of the events after the return off (`stamp 0x31, expected 0x3c5` in
 the first). It now learns the offset
 once for each bx epoch. The retraining after the return (2.85 ms, review row x) is unchanged.
+
+## On the final merge
+
+`make sim-loss` ran on `0401b54`, which adds the lane settings kept through the loss (review
+row x) to the slots of sys. The lanes retrain on the scan settings written before the loss, so
+the run now ends much sooner:
+
+```
+sim:   long_clock_loss domains out of reset at 697.289 us
+sim:   long_clock_loss lanes up at 782.518 us
+tb_top: long_clock_loss 1 accepted events read out by 451.333 us
+tb_top: RESULT long_clock_loss frames=397 checked=133 exempt=74 jets=654 decisions=133 unchecked=134 latency=96..96 slack=120.5 schedule=78 sim_us=1012.8 wall_s=33.6 rate=11.37 accepted=9 events=9 maps=5 unsent=0 errors=0
+```
+
+All 9 accepted events were read out with their 5 maps, every decision landed 96 crossings after
+its frame, and the lanes were up 85.2 us after the domains left reset, against 2.85 ms on
+`5a44562`.
