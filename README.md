@@ -87,22 +87,22 @@ What is met:
   model and the frames sent. In `make test` on `a1b133a` all 50 short scenarios pass and none is
   a known miss (`runs/sim_short/`), and `make test JOBS=3 TB_JOBS=2` on `e689700` passed in 868 s
   with `short_flash_update` added. `.ci/run` on a clean clone of `81a2c6d` passed in 678 s.
-- The 20 ms long run (`make sim-long` on `0aaf982`, `runs/sim_long/`) checked 11,204
+- The 20 ms long run (`make sim-long` on `0401b54`, `runs/sim_long/`) checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
-  with accepts at 102.7 kHz and maps at 10.32 kHz while a host polled 64 reads back to back
-  (1,105 polls answered, each reply at most 20.14 us after its request). All 2,071 accepted
-  events were read out at the RGMII pins and checked field by field, busy was set in 0.03 % of
+  with accepts at 102.7 kHz and maps at 10.31 kHz while a host polled 64 reads back to back
+  (1,106 polls answered, each reply at most 26.62 us after its request). All 2,071 accepted
+  events were read out at the RGMII pins and checked field by field, busy was set in 0.14 % of
   crossings, and the board's Ethernet load was 79.8 %, of which register replies took 26.2 %.
-  The run took 1,085 s of wall time.
+  The run took 832 s of wall time.
 - A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
-  on `d53f5db`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
+  on `d53f5db` and again on `0401b54`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
   all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
   and every decision lands 96 crossings after its frame. Since `5a44562` the events accepted
-  before the loss are read out while the clock is away: all 8 accepted events of
-  `long_clock_loss` were read out, those from before the loss within 92.3 us of the last edge, and
-  the three of `short_loss_readout` within 86.8 us (review row y, `runs/sim_loss/`).
+  before the loss are read out while the clock is away: all 9 accepted events of
+  `long_clock_loss` on `0401b54` were read out with their 5 maps, and the three of
+  `short_loss_readout` within 86.8 us of the last edge (review row y, `runs/sim_loss/`).
 - The lane settings are kept through a loss and a reset of their side as well (review row x,
   closed on `fcf0114`): a lane disabled before a 20 us loss stays out of the frames afterwards
   with no write (`short_lane_settings_loss`), and in `long_clock_loss` on `755bcd9` the lanes were
@@ -148,13 +148,14 @@ What is met:
 - Every sys unit meets 166 MHz out of context on each of placer seeds 1 to 3. With the ready
   flag of the readout buffers registered, `make ooc-sys` reaches 178.32, 174.92 and 174.61 MHz
   on `f39797c` (150.56 MHz on seed 2 before, `runs/ooc_sys/`). With a register at each map bank
-  output, the event buffer's sys side reaches 171.76, 192.60 and 192.34 MHz on `3617292`
-  (163.69 MHz on seed 3 before, `runs/ooc_evb/`), the readout, which now meets map words
+  output, the event buffer's sys side reaches 168.63, 194.36 and 193.24 MHz on `0401b54`, which
+  also holds the slots of sys, with core at 121.79, 126.42 and 120.70 MHz (163.69 MHz for sys on
+  seed 3 before, `runs/ooc_evb/`), the readout, which now meets map words
   three cycles after their address, 171.59, 171.06 and 175.59 MHz (`runs/ooc_readout/`), and
   the flash controller 175.62, 172.38 and 179.34 MHz (`runs/ooc_flash/`). Every other clock of
   these runs passes.
-- The 51 short scenarios cover 5,001 of the RTL's 5,255 lines, 95.2 %, against the 90 % of the
-  release (`make coverage` on `a7bf135`, whose RTL is that of `81a2c6d`, `runs/coverage/`).
+- The 52 short scenarios cover 4,991 of the RTL's 5,264 lines, 94.8 %, against the 90 % of the
+  release (`make coverage` on `0401b54`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
@@ -197,4 +198,4 @@ What is open (the known issues):
 | Readout abort | the readout keeps its abort input and its `READOUT_EVENTS_ABORTED` count, but the image ties the input low, because no reset outside sys takes a slot from the readout any more. The stop sequence runs only in the readout's unit testbench |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
-| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 8 of 48 RTL files stay below 90 % of their lines (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 9 of 49 RTL files stay below 90 % of their lines on `0401b54` (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |

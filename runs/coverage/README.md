@@ -48,6 +48,7 @@ coverage: passed, 94.8 % of 5,264 RTL lines covered
 | `rtl/sys/sys_readout.sv` | 274 | 237 | 86.5 |
 | `rtl/sys/sys_reg_bridge.sv` | 77 | 67 | 87.0 |
 | `rtl/sys/sys_rgmii_rx.sv` | 46 | 41 | 89.1 |
+| total | 5,264 | 4,991 | 94.8 |
 
 `sys_readout.sv` falls below 90 % because the image ties its abort input low, so its stop
 sequence runs only in the readout's unit testbench.
