@@ -159,9 +159,9 @@ What is met:
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
-- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `ee1cfd6` ran
+- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `0401b54` ran
   `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
-  models, and checked 54 frames, every decision 96 crossings after its frame, 4 readout events
+  models, and checked 55 frames, every decision 96 crossings after its frame, 4 readout events
   and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.
 - Every port has its pin and I/O standard, generated from the Trellis database, and the pack
   step checks every pin, standard and termination in the packed design.
@@ -194,7 +194,7 @@ What is open (the known issues):
 | Duplicated code | the testbenches repeat their set-up code, and the PLL instances of `rtl/sys/jet_clocks.sv` repeat their tie-offs |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
-| Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The netlist run itself was last made on `ee1cfd6`, before the later RTL merges; on the final design only its pins-only harness was run on the RTL (`make sim-netlist-rtl`, `runs/sim_netlist/`) |
+| Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The flash model is not attached in the netlist run (`runs/sim_netlist/`) |
 | Readout abort | the readout keeps its abort input and its `READOUT_EVENTS_ABORTED` count, but the image ties the input low, because no reset outside sys takes a slot from the readout any more. The stop sequence runs only in the readout's unit testbench |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |

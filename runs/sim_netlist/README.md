@@ -112,3 +112,20 @@ reply from the old address. `make sim-netlist-rtl` on `516bbcd` failed `short_re
 harness now moves both addresses when the reply arrives, and `make sim-netlist-rtl` passes both
 scenarios again (29 and 25 frames checked). The netlist run itself was not repeated on the
 merged design, because its Verilator build takes 11 minutes.
+
+## On the final merge
+
+`make sim-netlist` ran on `0401b54`, the merge of the kept lane settings, the flash scenario and
+the slots of sys, with the netlist that `make synth` writes for it. The Verilator build took
+525 s on four threads.
+
+```
+sim: short_back_to_back passed in 126 s (29 frames checked, 0 errors)
+sim: short_readout passed in 129 s (26 frames checked, 0 errors)
+tb_top: short_readout over 88.3 us: 554.6 kHz of decisions at the pins, 45.3 kHz of accepts, 45.3 kHz of jet packets, 22.64 kHz of maps, 4 events expected in the readout, 4 read out, 2 with maps, 0 not read out
+tb_top: short_readout 98 register replies began at most 10.15 us and on average 3.89 us after their request, 0 polls answered, 0 ARP requests sent, 1 ARP replies
+```
+
+Both scenarios pass on the netlist: 55 frames with every decision 96 crossings after its frame,
+4 readout events with 2 maps, and every register reply checked at the pins. The flash model is
+not attached in the netlist run, so `short_flash_update` cannot run there.
