@@ -135,7 +135,8 @@ What is met:
   answered with 0 and no error.
 - CI plants three faults drawn from the RTL and the constraints (`tests/cases/faults/faults.csv`)
   and fails unless each is caught. The eight active rows, two of which followed their lines into
-  rewritten code, were each caught on `ba9c1fa` (`make faults`, `runs/faults/`).
+  rewritten code, were each caught on `ba9c1fa` and again on `cb2fb96` (`make faults`,
+  `runs/faults/`).
 - The crossing-count transfer holds over a whole sclk period of right-PLL phase in 100 ps
   steps, with the capture at least 4.055 ns from the strobe transition (`unit-lane-transfer`
   on `ba9c1fa`).
