@@ -185,6 +185,46 @@ The cone engines lose their margin and fall below the core clock's 90.18 MHz plu
 the mapping was not taken, and the whole-image placement begun with it was stopped before
 routing.
 
+## The image of the final merge
+
+`make full PNR_SEED=4 PNR_ROUTE_TIMEOUT=35m` ran on `cb2fb96`, with the slots of sys, the kept
+lane settings, the registered ready flag and the map bank registers. The image packs into
+74,076 logic cells (88.6 %) and 45,430 flip-flops and placed in 19 min 40 s (HeAP 497 s, SA
+656 s, wire length 695,448).
+
+| Clock after placement | core | sclk_l | sclk_r | sys | rx | bx |
+|---|---|---|---|---|---|---|
+| `cb2fb96`, seed 4 (MHz) | 73.08 | 93.34 | 120.71 | 46.10 | 238.32 | 61.50 |
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Overused wires | 118,364 | 90,958 | 73,950 | 64,895 | 60,064 | 57,983 | 57,604 | 59,230 |
+
+The run was stopped at iteration 8, once the overuse rose, as on `26e575d`. The sys estimate
+fell again, to 46.10 MHz. The path was not read, because a run that does not route writes no
+timing report, but the placement shows the cause: the 5,477 sys flip-flops of the system block
+lie in columns 2 to 124 and rows 2 to 78 of the placed design, the whole die, wherever the
+full device left room, and those of the event buffer's sys side in columns 2 to 98. The
+floorplan places no region for sys, and out of context the same logic meets 166 MHz.
+
+By unit, from `scripts/unit_utilization.py` on this placement:
+
+| Unit | Logic cells | of which LUT4 | FF | DP16KD | MULT18X18D | LUTs (estimate) | RAMs (estimate) |
+|---|---|---|---|---|---|---|---|
+| Lane receiver, training, deskew | 13,346 | 10,370 | 12,096 | 0 | 1 | 9,600 | 0 |
+| Tower calibration | 1,228 | 696 | 3,181 | 16 | 32 | 3,800 | 16 |
+| Tiled tower store, 1Kx18 banks | 23 | 23 | 1,104 | 64 | 0 | 4,000 | 64 |
+| Cone engine (with the seed unit) | 42,195 | 25,831 | 14,579 | 15 | 0 | 22,000 | 16 |
+| Merge, sort, threshold | 4,692 | 2,108 | 3,949 | 2 | 4 | 3,500 | 2 |
+| Fixed-latency decision output | 918 | 620 | 327 | 0 | 0 | 1,000 | 0 |
+| Event buffer, 16 events | 3,336 | 2,660 | 2,349 | 28 | 0 | 2,500 | 24 |
+| Ethernet readout and registers | 7,511 | 5,641 | 7,239 | 9 | 0 | 4,000 | 8 |
+| Clocking, link monitors | 775 | 485 | 606 | 0 | 0 | 2,000 | 4 |
+| Top level, not in a unit | 52 | 2 | 0 | 0 | 0 | | |
+| Total | 74,076 | 48,436 | 45,430 | 134 | 37 | 52,400 | 134 |
+
+![Placement of the final merge, seed 4](placement_final_seed4.png)
+
 ## Cause and what limits closure
 
 Three placements of the image with every unit in were routed on seed 4 and none came near a
