@@ -6,8 +6,8 @@ READOUT_TB     := tb/unit/readout/tb_readout.sv
 
 # each planted fault and the check that must catch it
 READOUT_FAULTS := header:packet.bytes jet:packet.bytes map:packet.bytes length:length.stable \
-                  gap:no.gap hold:byte.held skip:packet.length marker:length.port.matches \
-                  release:release.only take:take.only.while counter:packets.sent
+                  gap:no.gap hold:byte.held skip:packet.length \
+                  release:release.only take:take.only.one counter:packets.sent
 
 .PHONY: lint-readout unit-readout unit-readout-faults ooc-readout
 

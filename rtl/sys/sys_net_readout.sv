@@ -7,7 +7,6 @@ module sys_net_readout (
   input  logic        ro_valid,
   input  logic [7:0]  ro_data,
   input  logic        ro_last,
-  input  logic        ro_abort,
   output logic        ro_ready,
   input  logic [10:0] ro_length,
   input  logic [47:0] ro_host_mac,
@@ -134,13 +133,13 @@ module sys_net_readout (
           overflow      <= 1'b0;
           full          <= 1'b0;
           finishing     <= 1'b1;
-          finish_keep   <= !ro_abort && !overflow && !full && (first ? ro_length == 11'd1 : remaining == 11'd1);
+          finish_keep   <= !overflow && !full && (first ? ro_length == 11'd1 : remaining == 11'd1);
           finish_length <= count + 1'b1;
           finish_sum    <= sum + 26'(positioned);
         end
       end
 
-      // Queue the datagram, or discard it when it is aborted, too long or its length disagrees
+      // Queue the datagram, or discard it when it is too long or its length disagrees
       if (finishing) begin
         if (!finish_keep) discarded <= 1'b1;
         else begin

@@ -17,7 +17,6 @@ module sys_readout (
   output logic        queue_take,
   output logic        release_valid,
   output logic [3:0]  release_slot,
-  input  logic        readout_abort,
   output logic [9:0]  jet_addr,
   input  logic [71:0] jet_data,
   output logic [13:0] map_addr,
@@ -26,7 +25,6 @@ module sys_readout (
   output logic        ro_valid,
   output logic [7:0]  ro_data,
   output logic        ro_last,
-  output logic        ro_abort,
   input  logic        ro_ready,
   output logic [10:0] ro_length,
   output logic [47:0] ro_host_mac,
@@ -49,7 +47,7 @@ module sys_readout (
   logic        divider_written;
 
   // Counters
-  logic [31:0] events_sent, events_unsent, packets_sent, events_aborted, event_number;
+  logic [31:0] events_sent, events_unsent, packets_sent, event_number;
 
   // Register access, answered two cycles after the request
   logic        request, request_write;
@@ -88,12 +86,11 @@ module sys_readout (
       default: begin
         writable = 1'b0;
         case (request_addr)
-          ADDR_READOUT_EVENTS_SENT:    read_value = events_sent;
-          ADDR_READOUT_EVENTS_UNSENT:  read_value = events_unsent;
-          ADDR_READOUT_PACKETS_SENT:   read_value = packets_sent;
-          ADDR_READOUT_EVENTS_ABORTED: read_value = events_aborted;
-          ADDR_READOUT_EVENT_NUMBER:   read_value = event_number;
-          default:                     known = 1'b0;
+          ADDR_READOUT_EVENTS_SENT:   read_value = events_sent;
+          ADDR_READOUT_EVENTS_UNSENT: read_value = events_unsent;
+          ADDR_READOUT_PACKETS_SENT:  read_value = packets_sent;
+          ADDR_READOUT_EVENT_NUMBER:  read_value = event_number;
+          default:                    known = 1'b0;
         endcase
       end
     endcase
@@ -136,10 +133,9 @@ module sys_readout (
   end
 
   // Event sequence
-  typedef enum logic [2:0] {IDLE, INFO, SEND, FREE, DONE, TAIL} state_t;
+  typedef enum logic [2:0] {IDLE, INFO, SEND, FREE, DONE} state_t;
   state_t state;
 
-  logic       abort_seen;
   logic [3:0] slot;
   logic       has_maps;
   logic [2:0] part;
@@ -175,9 +171,8 @@ module sys_readout (
     end
   end
 
-  // Take the head of the queue only while core is out of reset
-  assign queue_take = state == IDLE && queue_valid && !readout_abort && !abort_seen &&
-                      !divide_start && !divide_busy;
+  // Take the head of the queue once the map choice is settled
+  assign queue_take = state == IDLE && queue_valid && !divide_start && !divide_busy;
 
   // Read requests and the tags that meet their data, jet words two cycles later and map words three
   typedef enum logic [2:0] {TAG_NONE, TAG_BUS, TAG_STAMP, TAG_JET, TAG_MAP_HIGH, TAG_MAP_LOW} tag_t;
@@ -209,7 +204,7 @@ module sys_readout (
   // Packet in progress
   logic [191:0] header;
   logic [10:0]  byte_index, last_index;
-  logic         packet_open, all_loaded;
+  logic         all_loaded;
   logic         is_map;
   logic [3:0]   unit_byte, unit_last;
   logic [6:0]   units_left;
@@ -227,7 +222,7 @@ module sys_readout (
   assign can_load     = !ro_valid || ro_ready;
   assign loading      = state == SEND && can_load && !all_loaded && (header_phase || unit_count != 0);
   assign taken        = ro_valid && ro_ready;
-  assign packet_done  = taken && ro_last && !ro_abort;
+  assign packet_done  = taken && ro_last;
   assign unit_value   = units[unit_read][8'd71 - {unit_byte, 3'd0} -: 8];
   assign unit_last    = is_map ? 4'd8 : 4'd7;
   assign unit_pop     = loading && !header_phase && (unit_byte == unit_last || byte_index == last_index);
@@ -260,7 +255,6 @@ module sys_readout (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
-      abort_seen     <= 1'b0;
       slot           <= '0;
       has_maps       <= 1'b0;
       part           <= '0;
@@ -285,14 +279,12 @@ module sys_readout (
       header         <= '0;
       byte_index     <= '0;
       last_index     <= '0;
-      packet_open    <= 1'b0;
       all_loaded     <= 1'b0;
       is_map         <= 1'b0;
       unit_byte      <= '0;
       ro_valid       <= 1'b0;
       ro_data        <= '0;
       ro_last        <= 1'b0;
-      ro_abort       <= 1'b0;
       ro_length      <= '0;
       ro_host_mac    <= '0;
       ro_host_ip     <= '0;
@@ -300,10 +292,8 @@ module sys_readout (
       events_sent    <= '0;
       events_unsent  <= '0;
       packets_sent   <= '0;
-      events_aborted <= '0;
       event_number   <= '0;
     end else begin
-      abort_seen    <= readout_abort;
       release_valid <= 1'b0;
       divide_start  <= divider_written;
       tag_1         <= tag_0;
@@ -344,9 +334,7 @@ module sys_readout (
         ro_valid    <= 1'b1;
         ro_data     <= header_phase ? header[191:184] : unit_value;
         ro_last     <= byte_index == last_index;
-        ro_abort    <= 1'b0;
         byte_index  <= byte_index + 1'b1;
-        packet_open <= 1'b1;
         if (byte_index == last_index) all_loaded <= 1'b1;
         if (header_phase)             header     <= header << 8;
         else if (unit_pop)            unit_byte  <= '0;
@@ -354,13 +342,9 @@ module sys_readout (
       end else if (taken) begin
         ro_valid <= 1'b0;
         ro_last  <= 1'b0;
-        ro_abort <= 1'b0;
       end
 
-      if (packet_done) begin
-        packets_sent <= packets_sent + 1'b1;
-        packet_open  <= 1'b0;
-      end
+      if (packet_done) packets_sent <= packets_sent + 1'b1;
 
       case (state)
         IDLE: begin
@@ -391,20 +375,15 @@ module sys_readout (
           end
         end
 
-        // Release the slot unless core has gone into reset meanwhile
-        FREE, DONE: begin
-          release_valid <= !abort_seen;
+        // Release the slot and count the event (FREE or DONE)
+        default: begin
+          release_valid <= 1'b1;
           release_slot  <= slot;
           event_number  <= event_number + 1'b1;
           divide_start  <= 1'b1;
-          if (state == DONE && !abort_seen) events_sent    <= events_sent + 1'b1;
-          else if (state == DONE)           events_aborted <= events_aborted + 1'b1;
-          else if (!abort_seen)             events_unsent  <= events_unsent + 1'b1;
+          if (state == DONE) events_sent   <= events_sent + 1'b1;
+          else               events_unsent <= events_unsent + 1'b1;
           state <= IDLE;
-        end
-
-        default: begin
-          if (taken) state <= IDLE;
         end
       endcase
 
@@ -429,7 +408,6 @@ module sys_readout (
         ro_host_port  <= host_port;
         byte_index    <= '0;
         all_loaded    <= 1'b0;
-        packet_open   <= 1'b0;
         is_map        <= next_part != 3'd0;
         units_left    <= next_part == 3'd0 ? {1'b0, jet_count} : 7'(MAP_PAIRS);
         pair          <= first_pair(next_sector);
@@ -440,34 +418,6 @@ module sys_readout (
         unit_read     <= '0;
         unit_count    <= '0;
         units_pending <= '0;
-      end
-
-      // Stop the event when core goes into reset. A packet that has shown a
-      // byte is closed with one more byte that carries ro_last and ro_abort,
-      // which tells the network stack to drop the datagram.
-      if (abort_seen && (state == INFO || state == SEND || state == FREE)) begin
-        release_valid  <= 1'b0;
-        events_aborted <= events_aborted + 1'b1;
-        event_number   <= event_number + 1'b1;
-        divide_start   <= 1'b1;
-        tag_0          <= TAG_NONE;
-        tag_1          <= TAG_NONE;
-        tag_2          <= TAG_NONE;
-        tag_3          <= TAG_NONE;
-        units_left     <= '0;
-        issue_low      <= 1'b0;
-        packet_open    <= 1'b0;
-        if (packet_open && !packet_done) begin
-          ro_valid <= 1'b1;
-          ro_data  <= '0;
-          ro_last  <= 1'b1;
-          ro_abort <= 1'b1;
-          state    <= TAIL;
-        end else begin
-          ro_valid <= 1'b0;
-          ro_last  <= 1'b0;
-          state    <= IDLE;
-        end
       end
     end
   end

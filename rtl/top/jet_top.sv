@@ -82,7 +82,7 @@ module jet_top
   logic        ext_req, ext_we, ext_ack, ext_err;
   logic [15:0] ext_addr;
   logic [31:0] ext_wdata, ext_rdata;
-  logic        ro_valid, ro_last, ro_abort, ro_ready;
+  logic        ro_valid, ro_last, ro_ready;
   logic        accept_sample;
   logic [7:0]  ro_data;
   logic [10:0] ro_length;
@@ -120,7 +120,7 @@ module jet_top
     .sclk_r_reg_err(sclk_r_err),
     .ext_reg_req(ext_req), .ext_reg_we(ext_we), .ext_reg_addr(ext_addr), .ext_reg_wdata(ext_wdata),
     .ext_reg_ack(ext_ack), .ext_reg_rdata(ext_rdata), .ext_reg_err(ext_err),
-    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready),
+    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready),
     .ro_length(ro_length), .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)
   );
 
@@ -325,17 +325,15 @@ module jet_top
     .reg_ack(buffer_ack), .reg_rdata(buffer_rdata), .reg_err(buffer_err)
   );
 
-  // Readout of accepted events. A slot queued for readout stays with sys
-  // through a reset of core, so nothing in the image stops a readout and
-  // the abort input is tied low.
+  // Readout of accepted events
   sys_readout readout (
     .clk(sys_clk), .rst(rst_sys_unit[1]),
     .reg_req(ext_req && readout_select), .reg_we(ext_we), .reg_addr(ext_addr), .reg_wdata(ext_wdata),
     .reg_ack(readout_ack), .reg_rdata(readout_rdata), .reg_err(readout_err),
     .queue_valid(queue_valid), .queue_slot(queue_slot), .queue_take(queue_take),
-    .release_valid(release_valid), .release_slot(release_slot), .readout_abort(1'b0),
+    .release_valid(release_valid), .release_slot(release_slot),
     .jet_addr(jet_addr), .jet_data(jet_data), .map_addr(map_addr), .map_data(map_data),
-    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready),
+    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready),
     .ro_length(ro_length), .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)
   );
 

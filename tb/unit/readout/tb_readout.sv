@@ -21,14 +21,13 @@ module tb_readout;
   logic [3:0]  queue_slot = '0;
   logic        queue_take, release_valid;
   logic [3:0]  release_slot;
-  logic        readout_abort = 1'b0;
   logic [9:0]  jet_addr;
   logic [71:0] jet_data;
   logic [13:0] map_addr;
   logic [35:0] map_data;
 
   // Network side
-  logic        ro_valid, ro_last, ro_abort;
+  logic        ro_valid, ro_last;
   logic [7:0]  ro_data;
   logic        ro_ready = 1'b1;
   logic [10:0] ro_length;
@@ -50,8 +49,8 @@ module tb_readout;
   endtask
 
   // Planted faults on what the checks see, one per check, selected by +fault=name
-  localparam int HEADER = 1, JET = 2, MAP = 3, LENGTH = 4, GAP = 5, HOLD = 6, SKIP = 7, MARKER = 8,
-                 RELEASE = 9, TAKE = 10, COUNTER = 11;
+  localparam int HEADER = 1, JET = 2, MAP = 3, LENGTH = 4, GAP = 5, HOLD = 6, SKIP = 7, RELEASE = 8,
+                 TAKE = 9, COUNTER = 10;
   string fault_name;
   int    fault = 0;
 
@@ -64,7 +63,6 @@ module tb_readout;
       if (fault_name == "gap")     fault = GAP;
       if (fault_name == "hold")    fault = HOLD;
       if (fault_name == "skip")    fault = SKIP;
-      if (fault_name == "marker")  fault = MARKER;
       if (fault_name == "release") fault = RELEASE;
       if (fault_name == "take")    fault = TAKE;
       if (fault_name == "counter") fault = COUNTER;
@@ -163,24 +161,25 @@ module tb_readout;
   logic        enabled = 1'b0;
   logic [15:0] divider = 16'd10;
   logic [31:0] event_number = 0;
-  int          events_sent = 0, events_unsent = 0, events_aborted = 0, packets_sent = 0, markers = 0;
+  int          events_sent = 0, events_unsent = 0, packets_sent = 0;
+
+  // Readout queue and the slot being read
+  int          queue [$];
+  int          reading = -1;
 
   // Observed outputs, with the planted fault applied
-  logic        seen_valid, seen_last, seen_abort, seen_take, seen_release;
+  logic        seen_valid, seen_last, seen_take, seen_release;
   logic [7:0]  seen_data;
   logic [10:0] seen_length;
   logic [3:0]  seen_release_slot;
   int          packet_bytes = 0, packets_seen = 0, stall_cycles = 0, raw_packets = 0;
   logic [7:0]  packet [1024];
-  int          aborted_slot = -1;
-  logic        abort_window = 1'b0;
   logic        gap_planted = 1'b0;
 
   always_comb begin
     seen_valid        = ro_valid;
     seen_data         = ro_data;
     seen_last         = ro_last;
-    seen_abort        = ro_abort;
     seen_length       = ro_length;
     seen_take         = queue_take;
     seen_release      = release_valid;
@@ -193,32 +192,26 @@ module tb_readout;
       GAP:     if (packets_seen == 3 && packet_bytes == 30 && !gap_planted) seen_valid = 1'b0;
       HOLD:    if (stall_cycles == 2) seen_data = ro_data ^ 8'h80;
       SKIP:    if (raw_packets == 1) seen_valid = 1'b0;
-      MARKER:  seen_abort = 1'b0;
-      RELEASE: if (abort_window && aborted_slot >= 0) begin
-                   seen_release = 1'b1;
-                   seen_release_slot = 4'(aborted_slot);
-                 end
-      TAKE:    if (readout_abort) seen_take = 1'b1;
+      RELEASE: if (packets_seen == 1 && packet_bytes == 10) begin
+                 seen_release      = 1'b1;
+                 seen_release_slot = 4'(reading + 1);
+               end
+      TAKE:    if (packets_seen == 1 && queue_valid) seen_take = 1'b1;
       default: ;
     endcase
   end
 
-  // Queue and slot ownership of the model. A core reset drops the queue and frees every slot.
-  int   queue [$];
-  int   reading = -1;
+  // Queue and slot ownership of the model
   int   take_cycle = 0, cycle = 0;
   logic [31:0] reading_number;
   logic reading_maps;
   logic reading_sent;
-  logic abort_last = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
-    abort_last <= readout_abort;
     if (!rst) begin
       if (seen_take) begin
         check("take only with the queue valid", queue_valid && queue.size() != 0);
-        check("take only while core is out of reset", !readout_abort && !abort_last);
         check("take only one event at a time", reading < 0);
         if (queue.size() != 0 && queue_valid) begin
           check("take the queue head", queue_slot == 4'(queue[0]));
@@ -257,15 +250,8 @@ module tb_readout;
         end
         reading = -1;
       end
-
-      if (readout_abort && !abort_last) begin
-        queue.delete();
-        aborted_slot = reading;
-        if (reading >= 0) events_aborted++;
-        reading = -1;
-      end
     end
-    queue_valid <= queue.size() != 0 && !readout_abort;
+    queue_valid <= queue.size() != 0;
     queue_slot  <= queue.size() != 0 ? 4'(queue[0]) : 4'd0;
   end
 
@@ -277,24 +263,13 @@ module tb_readout;
   logic        stalled = 1'b0;
   logic [7:0]  stalled_data;
   logic        stalled_last;
-  int          abort_cycle = 0;
 
-  task automatic finish_packet(input logic aborted);
+  task automatic finish_packet;
     int   entry;
     logic same;
     entry = expected_head % 1024;
     if (expected_head == expected_tail) begin
       check("packet expected", 1'b0);
-    end else if (aborted) begin
-      same = 1'b1;
-      for (int i = 0; i < packet_bytes - 1; i++) same &= packet[i] == expected_byte(entry, i);
-      check("aborted packet only while core is in reset", abort_window);
-      check("aborted packet shorter than its length", packet_bytes - 1 < expected_length(entry));
-      check("aborted packet bytes before the marker", same);
-      $display("tb_readout: packet closed by the abort marker after %0d of %0d bytes", packet_bytes - 1,
-               expected_length(entry));
-      markers++;
-      expected_head++;
     end else begin
       same = 1'b1;
       for (int i = 0; i < packet_bytes && i < 1024; i++) same &= packet[i] == expected_byte(entry, i);
@@ -319,9 +294,8 @@ module tb_readout;
     if (!rst) begin
       if (ro_valid && ro_ready && ro_last) raw_packets++;
 
-      // A stalled byte must stay until taken, except for the abort marker
-      if (stalled) check("byte held while stalled", seen_valid && (seen_abort ||
-                                                      (seen_data == stalled_data && seen_last == stalled_last)));
+      // Check that a stalled byte stays until taken
+      if (stalled) check("byte held while stalled", seen_valid && seen_data == stalled_data && seen_last == stalled_last);
       stalled      = seen_valid && !ro_ready;
       stalled_data = seen_data;
       stalled_last = seen_last;
@@ -338,12 +312,11 @@ module tb_readout;
           packet_port   = ro_host_port;
         end
         check("length stable through the packet", seen_length == packet_length);
-        if (abort_window && cycle - abort_cycle > 4) check("no byte long after an abort", seen_abort);
         if (packet_bytes < 1024) packet[packet_bytes] = seen_data;
         packet_bytes++;
         if (seen_last) begin
-          if (!seen_abort) check("length port matches the bytes", packet_bytes == packet_length);
-          finish_packet(seen_abort);
+          check("length port matches the bytes", packet_bytes == packet_length);
+          finish_packet();
           packet_bytes = 0;
         end
       end
@@ -424,8 +397,8 @@ module tb_readout;
     end
     check({phase, ": every event finished"}, waited < 200000);
     repeat (8) @(negedge clk);
-    $display("tb_readout: %s done, %0d packets, %0d events sent, %0d unsent, %0d aborted",
-             phase, packets_sent, events_sent, events_unsent, events_aborted);
+    $display("tb_readout: %s done, %0d packets, %0d events sent, %0d unsent",
+             phase, packets_sent, events_sent, events_unsent);
   endtask
 
   // Wait until a packet of the given type and part has shown a number of bytes
@@ -436,32 +409,40 @@ module tb_readout;
       @(negedge clk);
       waited++;
     end
-    check("packet to abort was seen", waited < 100000);
+    check("packet seen before the reset", waited < 100000);
   endtask
 
-  // Hold core in reset, let a stalled stack go on, then drop what the event had left
-  task automatic abort_for(input int cycles);
-    int waited = 0;
+  // Reset sys, which also empties the event buffer's queue, and read the
+  // event number in the first cycle after the reset
+  task automatic reset_sys(input int cycles);
     @(negedge clk);
-    readout_abort = 1'b1;
-    abort_window  = 1'b1;
-    abort_cycle   = cycle;
-    repeat (cycles) @(negedge clk);
-    readout_abort = 1'b0;
-    stall_left = 0;
-    while (packet_bytes != 0 && waited < 1000) begin
-      @(negedge clk);
-      waited++;
-    end
-    repeat (4) @(negedge clk);
+    rst           = 1'b1;
+    queue.delete();
+    reading       = -1;
+    packet_bytes  = 0;
+    stalled       = 1'b0;
+    stall_left    = 0;
     expected_head = expected_tail;
-    abort_window  = 1'b0;
-    aborted_slot  = -1;
+    enabled       = 1'b0;
+    divider       = 16'd10;
+    event_number  = 0;
+    events_sent   = 0;
+    events_unsent = 0;
+    packets_sent  = 0;
+    fork
+      begin
+        repeat (cycles) @(negedge clk);
+        rst = 1'b0;
+      end
+      begin
+        repeat (cycles - 1) @(negedge clk);
+        expect_register("event number in the first cycle after the reset", 16'h8014, 32'd0);
+      end
+    join
   endtask
 
   logic [31:0] value;
   logic        error;
-  int          count_before;
 
   initial begin
     $display("tb_readout: start");
@@ -480,6 +461,8 @@ module tb_readout;
     expect_register("event number resets to 0", 16'h8014, 32'd0);
     access(1'b0, 16'h8006, 32'd0, value, error);
     check("unknown address in the range answers with an error", error);
+    access(1'b0, 16'h8013, 32'd0, value, error);
+    check("unused counter address answers with an error", error);
     access(1'b0, 16'h80FF, 32'd0, value, error);
     check("last address of the range answers with an error", error);
     access(1'b1, 16'h8010, 32'd5, value, error);
@@ -533,65 +516,54 @@ module tb_readout;
     write_register(16'h8000, 32'd1);
     enabled = 1'b1;
 
-    // Abort in the middle of a jet packet, with two events queued behind it
-    $display("tb_readout: abort in a jet packet");
-    ready_mode = 1;
-    write_register(16'h8005, 32'd10);
-    divider = 16'd10;
-    push(5, 56);
-    push(6, 20);
-    push(7, 20);
-    wait_bytes(1, 0, 100);
-    abort_for(20);
-    drain("abort in a jet packet");
-
-    // Abort in the middle of the sector 2 map packet
-    $display("tb_readout: abort in a map packet");
-    write_register(16'h8005, 32'd1);
-    divider = 16'd1;
-    ready_mode = 2;
-    push(8, 30);
-    wait_bytes(2, 2, 60);
-    abort_for(12);
-    drain("abort in a map packet");
-
-    // Abort while the stack holds the packet stalled
-    $display("tb_readout: abort during a stall");
-    ready_mode = 3;
-    stall_left = 0;
-    push(9, 40);
-    wait_bytes(1, 0, 40);
-    stall_left = 1000;
-    repeat (6) @(negedge clk);
-    abort_for(10);
-    drain("abort during a stall");
-
-    // Abort before the first byte, while the frame information is read
-    $display("tb_readout: abort before the first byte");
-    ready_mode = 0;
-    push(10, 5);
-    while (!queue_take) @(posedge clk);
-    count_before = packets_seen;
-    abort_for(10);
-    check("no packet from an event aborted before its first byte", packets_seen == count_before);
-
-    // Normal events again after the aborts
-    $display("tb_readout: events after the aborts");
-    ready_mode = 1;
-    for (int e = 0; e < 3; e++) push(11 + e, $urandom_range(0, 56));
-    drain("after the aborts");
-
-    // Counters
+    // Counters before the reset
     $display("tb_readout: counters");
     expect_register("events sent", 16'h8010, events_sent);
     expect_register("events freed unsent", 16'h8011, events_unsent);
     expect_register("packets sent", 16'h8012, packets_sent);
-    expect_register("events aborted", 16'h8013, events_aborted);
     expect_register("next event number", 16'h8014, event_number);
-    check("events were aborted", events_aborted == 4);
-    check("aborted packets were closed by the marker", markers == 3);
 
-    $display("tb_readout: %0d packets checked byte by byte, %0d events numbered", packets_sent, event_number);
+    // Reset sys in the sector 2 map packet, with another event queued behind it
+    $display("tb_readout: sys reset in a map packet");
+    write_register(16'h8005, 32'd1);
+    divider = 16'd1;
+    ready_mode = 1;
+    push(5, 30);
+    push(6, 20);
+    wait_bytes(2, 2, 60);
+    reset_sys(6);
+    repeat (40) @(negedge clk);
+    check("no byte after the sys reset", !ro_valid);
+    expect_register("enable after the sys reset", 16'h8000, 32'd0);
+    expect_register("host MAC high after the sys reset", 16'h8001, 32'd0);
+    expect_register("host MAC low after the sys reset", 16'h8002, 32'd0);
+    expect_register("host IP after the sys reset", 16'h8003, 32'd0);
+    expect_register("host port after the sys reset", 16'h8004, 32'd0);
+    expect_register("map divider after the sys reset", 16'h8005, 32'd10);
+    expect_register("events sent after the sys reset", 16'h8010, 32'd0);
+    expect_register("events unsent after the sys reset", 16'h8011, 32'd0);
+    expect_register("packets sent after the sys reset", 16'h8012, 32'd0);
+
+    // Events after the reset are numbered from 0 again, event 0 with maps
+    $display("tb_readout: events after the sys reset");
+    write_register(16'h8001, 32'h0000_02AB);
+    write_register(16'h8002, 32'hCDEF_1234);
+    write_register(16'h8003, 32'hC0A8_0A02);
+    write_register(16'h8004, 32'd50010);
+    write_register(16'h8000, 32'd1);
+    enabled = 1'b1;
+    for (int e = 0; e < 3; e++) push(11 + e, $urandom_range(0, 56));
+    drain("after the sys reset");
+
+    // Counters since the reset
+    $display("tb_readout: counters after the sys reset");
+    expect_register("events sent", 16'h8010, events_sent);
+    expect_register("events freed unsent", 16'h8011, events_unsent);
+    expect_register("packets sent", 16'h8012, packets_sent);
+    expect_register("next event number", 16'h8014, event_number);
+    check("three events sent after the reset, the first with maps", events_sent == 3 && packets_sent == 7);
+
+    $display("tb_readout: %0d packets checked byte by byte", packets_seen);
     if (failures == 0) begin
       $display("tb_readout: %0d checks passed", passes);
       $display("tb_readout: PASSED");

@@ -73,7 +73,7 @@ module tb_sys_top;
   logic        ext_req, ext_we, ext_ack = 1'b0, ext_err = 1'b0;
   logic [15:0] ext_addr;
   logic [31:0] ext_wdata, ext_rdata = '0;
-  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_abort = 1'b0, ro_ready;
+  logic        ro_valid = 1'b0, ro_last = 1'b0, ro_ready;
   logic [7:0]  ro_data = '0;
   logic [10:0] ro_length = '0;
   logic [47:0] ro_host_mac = 48'h0200_0000_00CC;
@@ -109,7 +109,7 @@ module tb_sys_top;
     .sclk_r_reg_err(sclk_r_err),
     .ext_reg_req(ext_req), .ext_reg_we(ext_we), .ext_reg_addr(ext_addr), .ext_reg_wdata(ext_wdata),
     .ext_reg_ack(ext_ack), .ext_reg_rdata(ext_rdata), .ext_reg_err(ext_err),
-    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_abort(ro_abort), .ro_ready(ro_ready), .ro_length(ro_length),
+    .ro_valid(ro_valid), .ro_data(ro_data), .ro_last(ro_last), .ro_ready(ro_ready), .ro_length(ro_length),
     .ro_host_mac(ro_host_mac), .ro_host_ip(ro_host_ip), .ro_host_port(ro_host_port)
   );
 
@@ -350,26 +350,6 @@ module tb_sys_top;
     ro_valid = 1'b0;
     ro_last  = 1'b0;
   endtask
-
-  // Offer a payload that the readout aborts, with its marker byte at the declared length
-  task automatic send_aborted(input int length, input int seed);
-    int position;
-    position = 0;
-    while (position < length) begin
-      @(negedge sys_clk);
-      ro_valid  = 1'b1;
-      ro_data   = position == length - 1 ? 8'd0 : readout_byte(seed, position);
-      ro_last   = position == length - 1;
-      ro_abort  = position == length - 1;
-      ro_length = 11'(length);
-      if (ro_ready) position++;
-    end
-    @(negedge sys_clk);
-    ro_valid = 1'b0;
-    ro_last  = 1'b0;
-    ro_abort = 1'b0;
-  endtask
-
 
   // Host state
   logic [15:0] host_session = 16'h0;
@@ -757,9 +737,9 @@ module tb_sys_top;
     count_before = readout_frames;
     send_readout(100, 5, 101, 1'b0);
     send_readout(1473, 6, 1473, 1'b0);
-    send_aborted(60, 7);
+    send_readout(61, 7, 60, 1'b0);
     repeat (3000) @(posedge sys_clk);
-    check("readout datagrams with a wrong or excessive length or an abort discarded",
+    check("readout datagrams with a short, long or excessive length discarded",
           readout_frames == count_before && net_events(5) == 3);
     check("four readout datagrams counted", net_events(4) == 4);
 
