@@ -487,6 +487,11 @@ Where requests meet
    * - Core reset while events wait in the readout queue
      - The events are sent in accept order. Core does not take their slots
        for new frames until each is released.
+   * - Sys reset while a readout packet is on the port
+     - The packet is not sent, and the rest of its event and the events
+       queued behind it are dropped without a release. Core frees their
+       slots once it sees the reset. The readout registers return to their
+       reset values, and the next event taken carries event number 0.
    * - Flash command while the flash controller is busy
      - Refused with ``reg_err``. The command in progress goes on.
    * - Flash erase or program outside the primary region, or a CRC region

@@ -929,16 +929,15 @@ in one of three 2 KB buffers until its UDP checksum is known and then sends
 it from the board's IPv4 address (section Register transport). One buffer can
 be filled while the other two wait or are sent. When all three are full the
 readout waits, so the readout never sends faster than the line. A packet longer than 1,472
-bytes, one whose length differs from the length that the readout
-announced with it, or one that the readout closes with its abort marker, is
-not sent and is counted in ``SYS_READOUT_DISCARDED``. The packets of this section are 792 bytes long
+bytes, or one whose length differs from the length that the readout
+announced with it, is not sent and is counted in ``SYS_READOUT_DISCARDED``. The packets of this section are 792 bytes long
 at most.
 
 Each accepted event gives one jet packet. An event whose event number is a
 multiple of the map divider *N* (reset value 10, 0 turns maps off) also gives
 four map packets, one per sector, sent after its jet packet. Events are sent
 in accept order. The event number counts the accepted events that reach the
-readout, including those freed while readout is disabled and those aborted,
+readout, including those freed while readout is disabled,
 from 0 after a reset of sys, and wraps at 2^32. Event 0 therefore carries
 maps whenever *N* is not 0. The board does not resend packets. You detect a
 lost packet by a gap in the event numbers.
@@ -1023,9 +1022,6 @@ readout port (``ro_*``). The stack sends it as one datagram from UDP port
    * - ``ro_last``
      - out
      - set on the final byte of a packet
-   * - ``ro_abort``
-     - out
-     - set with ``ro_last`` on the marker byte of an aborted packet
    * - ``ro_ready``
      - in
      - a byte is taken in a cycle with ``ro_valid`` and ``ro_ready``
@@ -1042,15 +1038,10 @@ These rules hold on the port:
   packet until its ``ro_last`` is taken.
 * Once ``ro_valid`` is set for a packet, it stays set in every cycle until
   ``ro_last`` is taken, so a stack may send the datagram as the bytes come.
-* A byte that is not taken stays on the port unchanged, except that an abort
-  replaces it with the marker byte.
-* A packet whose final byte carries ``ro_abort`` is not sent. The marker
-  byte is not part of the payload, and its data is 0. A stack that has
-  already started to send the datagram must end the Ethernet frame with a
-  wrong FCS, so that no host takes it.
+* A byte that is not taken stays on the port unchanged.
 
-Abort
-~~~~~
+Readout across resets
+~~~~~~~~~~~~~~~~~~~~~
 
 A reset of core or bx does not stop the readout. The slots queued for readout
 and the one being read belong to sys, and the read ports of the event buffer
@@ -1058,11 +1049,6 @@ run on the sys clock, so an event that is being sent when core is reset, or
 when the bunch clock is lost, is sent in full and its slot is released
 afterwards. Only a reset of sys stops the readout, together with the rest of
 sys.
-
-The readout itself can stop an event through its input ``readout_abort``,
-which closes a packet that has shown a byte with the marker byte and leaves
-the slot unreleased. The image ties this input low, so ``ro_abort`` is never
-set and ``READOUT_EVENTS_ABORTED`` stays 0.
 
 Register transport
 ------------------

@@ -181,10 +181,10 @@ was done.
      - ``tb_readout`` in Verilator and Icarus with a model of the event
        buffer's sys side: every packet byte by byte, the map parts across the
        pairs of map words, map dividers 10, 1, 0 and 3, readout disabled,
-       aborts in a jet packet, in a map packet, during a stall and before the
-       first byte, back-pressure, the take and release handshake and the
-       counters. ``unit-readout-faults`` plants 11 faults, each of which must
-       fail its own check.
+       a sys reset in a map packet with an access in the first cycle after
+       it, back-pressure, the take and release handshake and the counters.
+       ``unit-readout-faults`` plants 10 faults, each of which must fail its
+       own check.
      - exists
      -
    * - ``unit-flash``

@@ -24,8 +24,7 @@ The readout works on one event at a time, in these steps:
 5. Release the slot with a one-cycle ``release_valid`` and count the event
    as sent.
 
-Every event taken, sent, freed or aborted moves the event number on by one.
-No event is taken while ``readout_abort`` is set.
+Every event taken, sent or freed moves the event number on by one.
 
 Whether an event number is a multiple of the map divider is worked out bit
 by bit in 32 cycles after each change of the event number or the divider, and
@@ -54,11 +53,6 @@ Event buffer ports
      - out
      - the readout has finished the slot (the interface calls the strobe
        ``release``, a reserved word in Verilog)
-   * - ``readout_abort``
-     - in
-     - stops the event in progress, registered once before use. ``jet_top``
-       ties it low, because a slot that the readout has taken stays with
-       sys through a reset of core.
    * - ``jet_addr[9:0]``, ``jet_data[71:0]``
      - out, in
      - jet list memory, data 2 cycles after the address
@@ -112,33 +106,26 @@ after the address of its second word. The FIFO fills during the header, and
 it takes at most 6 cycles to refill a unit that lasts 8 or 9 bytes, so the
 port never shows a gap inside a packet.
 
-The output register holds one byte with ``ro_last`` and ``ro_abort``. It
-loads a new byte when it is empty or its byte is taken. ``ro_length`` and the
-destination are loaded when the packet is set up.
+The output register holds one byte with ``ro_last``. It loads a new byte when
+it is empty or its byte is taken. ``ro_length`` and the destination are loaded
+when the packet is set up.
 
-Abort
------
+Resets
+------
 
-The event buffer keeps a slot with sys through a reset of core, so no reset
-outside sys stops a readout, and the image ties ``readout_abort`` low. The
-unit testbench still drives it. Two cycles after ``readout_abort`` rises, the
-sequence stops. If a byte of the
-packet has been shown and its last byte has not been taken, the output
-register is loaded with the marker byte (``ro_last`` and ``ro_abort``, data
-0), in place of any byte still waiting, and the readout waits until the
-stack takes it. The tags of reads in flight are cleared and the FIFO is
-emptied when the next packet is set up. No release is sent. The event counts
-as aborted and keeps its event number. An event whose slot is not released
-counts as aborted, also when its last packet was taken just before the abort
-was seen.
+A slot that the readout has taken stays with sys through a reset of core, so
+the readout has no input that stops an event, and only a sys reset stops it.
+That reset clears the event in progress with every register and counter and
+sends no release, and the next event taken carries event number 0. The event
+buffer empties its readout queue in the same reset, and core frees the slots
+that sys held once it sees the reset.
 
 Resources
 ---------
 
-Yosys ``synth_ecp5 -nowidelut`` of ``sys_readout`` alone on the commit that
-added this note gives 944 LUT4, 122 CCU2C, 945 flip-flops and 18
-``TRELLIS_DPR16X4``. The payload FIFO and the header shift register take most
-of the flip-flops. The unit uses no block RAM.
+Yosys ``synth_ecp5 -nowidelut`` of ``sys_readout`` alone on ``ae24b82`` gives
+863 LUT4, 106 CCU2C, 912 flip-flops and 18 ``TRELLIS_DPR16X4``. The payload
+FIFO and the header shift register take most of the flip-flops. The unit uses no block RAM.
 
 Tests
 -----
@@ -146,8 +133,8 @@ Tests
 ``make unit-readout`` runs ``tb_readout`` in Verilator and in Icarus. The
 testbench models the sys side of the event buffer: 16 slots of jet list and
 tower map memory with random contents and their read latencies (2 and 3 cycles), the
-queue, the take and release handshake, and the drop of the queue when core is
-reset. It keeps its own list of expected packets and compares every packet
+queue, the take and release handshake, and the drop of the queue at a reset
+of sys. It keeps its own list of expected packets and compares every packet
 byte by byte with a reference that finds each tower by its index, not by the
 pairs of words the RTL uses.
 
@@ -168,20 +155,24 @@ pairs of words the RTL uses.
      - 7 events under stalls of up to 24 cycles
    * - disabled
      - 5 events freed within 8 cycles without a packet
-   * - aborts
-     - in a jet packet with two events queued behind it, in the sector 2 map
-       packet, during a stall, and before the first byte
    * - counters
-     - events sent, freed unsent, aborted, packets sent and the next event
-       number
+     - events sent, freed unsent, packets sent and the next event number
+   * - sys reset
+     - a reset of 6 cycles in the sector 2 map packet with an event queued
+       behind it, the event number read in the first cycle after the reset,
+       no byte and no release afterwards, and every register back at its
+       reset value
+   * - after the sys reset
+     - 3 events numbered from 0 again, the first with maps, and the counters
+       since the reset
 
-Throughout, the testbench checks that a take comes only with the queue valid,
-never while core is in reset and never while another event is read, that
-only the slot being read is released, that ``ro_length`` and the destination
-are stable, that the port shows no gap inside a packet, and that a stalled
-byte stays until taken. In the run of the commit that added this note, 75
-packets of 37 events passed in both simulators (75,450 checks in Verilator
-and 75,263 in Icarus, which draws other random values).
+Throughout, the testbench checks that a take comes only with the queue valid
+and never while another event is read, that only the slot being read is
+released, that ``ro_length`` and the destination are stable, that the port
+shows no gap inside a packet, and that a stalled byte stays until taken. On
+``ae24b82``, 67 packets of 29 events passed in both simulators, beside 5
+events freed unsent (62,822 checks in Verilator and 63,017 in Icarus, which
+draws other random values).
 
 ``make unit-readout-faults`` runs the Verilator build once per planted fault
 (``+fault=name``), each of which corrupts what one check sees, and fails
@@ -216,15 +207,12 @@ unless every run fails through its own check:
    * - ``skip``
      - the second packet hidden
      - packet length
-   * - ``marker``
-     - ``ro_abort`` hidden
-     - length port matches the bytes
    * - ``release``
-     - a release of the aborted slot
+     - a release of another slot in the middle of a packet
      - release only the slot being read
    * - ``take``
-     - a take while core is in reset
-     - take only while core is out of reset
+     - a take while an event is read
+     - take only one event at a time
    * - ``counter``
      - the packet counter read one too high
      - packets sent

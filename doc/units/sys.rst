@@ -653,8 +653,8 @@ Tests
        a UDP checksum executed; a change of the board address; every event
        counter read over the bus and compared with its RAM word; the extension
        bus with an answer, an error and a silent address; readout packets of
-       5, 473, 792 and 1,472 bytes, and two with a wrong or excessive length
-       discarded; readout with every buffer full, replies and ARP cutting in
+       5, 473, 792 and 1,472 bytes, and three discarded (one byte short of
+       its announced length, one byte over it, and 1,473 bytes); readout with every buffer full, replies and ARP cutting in
        with a bounded wait, and an ARP flood that must not hold readout back;
        a map-sized packet behind a jet-sized one sent after the 12-byte gap
        alone; an address write whose reply leaves from the old address, and
