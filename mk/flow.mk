@@ -34,7 +34,7 @@ pack: $(FLOW)/$(TOP).json $(LPF)
 	@echo "pack: nextpnr-ecp5 --pack-only"
 	@set -o pipefail; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --write $(FLOW)/packed.json \
 	  > $(FLOW)/pack.log 2>&1 || { tail -30 $(FLOW)/pack.log; exit 1; }
-	@grep -E "^Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(FLOW)/pack.log || true
+	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(FLOW)/pack.log || true
 	@$(PYTHON) scripts/check_pack.py $(FLOW)/packed.json $(FLOW)/pack.log
 	@rm -f $(FLOW)/packed.json
 	@echo "pack: passed"
