@@ -48,3 +48,27 @@ seeds 1 to 3 on `81a2c6d` and on `3617292`.
 Synthesis gives 944 LUT4 and 122 CCU2C as before, and 948 flip-flops against 945. The unit meets
 166 MHz on every seed before and after. On `81a2c6d` seeds 1 and 2 were limited by the request
 address decode into the read data register and seed 3 by the FIFO read pointer into `ro_data`.
+
+## Without the abort
+
+The abort input, its stop sequence, the marker byte and `READOUT_EVENTS_ABORTED` were removed
+on `ae24b82`, because the image tied the input low. `make ooc-readout` ran on seeds 1 to 3 on
+`6f9bb1f`, whose readout is that of `ae24b82`. The readout of `d9d1468`, before the change, is
+that of `3617292`.
+
+| Seed | `3617292` | `6f9bb1f` | Worst path on `6f9bb1f` |
+|---|---|---|---|
+| 1 | 171.59 MHz | 182.12 MHz | request address decode into the read data register, 4.20 ns of 5.49 in routing |
+| 2 | 171.06 MHz | 186.08 MHz | the same, 3.90 ns of 5.38 |
+| 3 | 175.59 MHz | 183.08 MHz | the same, 3.99 ns of 5.47 |
+
+```
+ooc-readout: Max frequency for clock 'clk': 182.12 MHz (PASS at 166.00 MHz)
+```
+
+Synthesis gives 863 LUT4, 106 CCU2C, 912 flip-flops and 18 DPR16X4, against 944, 122, 948 and
+18 on `d9d1468`. In the whole image, `nextpnr-ecp5 --pack-only` gives 73,986 `TRELLIS_COMB`
+in `make test JOBS=3` on `6f9bb1f` (passed in 489 s) against 74,076 in `make pack` on `d9d1468`,
+with 45,430 flip-flops, 134 block RAMs and 37 multipliers on both. The image saves far less
+than the unit alone, because with the input tied low Yosys had already reduced the abort's
+registers to constants there.
