@@ -156,8 +156,8 @@ What is met:
   183.08 MHz on `6f9bb1f` without its abort (`runs/ooc_readout/`), and
   the flash controller 175.62, 172.38 and 179.34 MHz (`runs/ooc_flash/`). Every other clock of
   these runs passes.
-- The 52 short scenarios cover 4,991 of the RTL's 5,264 lines, 94.8 %, against the 90 % of the
-  release (`make coverage` on `0401b54`, `runs/coverage/`).
+- The 52 short scenarios cover 4,979 of the RTL's 5,227 lines, 95.3 %, against the 90 % of the
+  release (`make coverage` on `2780dda`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
@@ -199,4 +199,4 @@ What is open (the known issues):
 | Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The flash model is not attached in the netlist run (`runs/sim_netlist/`) |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
-| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 9 of 49 RTL files stay below 90 % of their lines on `0401b54` (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 8 of 49 RTL files stay below 90 % of their lines on `2780dda` (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |

@@ -26,6 +26,17 @@ coverage: 47 RTL files with line points, 11 below 90 %
 coverage: passed, 92.3 % of 5,096 RTL lines covered
 ```
 
+## Run on 2780dda
+
+`make coverage` ran again on `2780dda`, which removes the readout's abort path. All 52 short
+scenarios passed. `sys_readout.sv` lost the lines of its stop sequence and is no longer below
+90 %; every other file of the table below has the figures it had on `0401b54`.
+
+```
+coverage: 49 RTL files with line points, 8 below 90 %
+coverage: passed, 95.3 % of 5,227 RTL lines covered
+```
+
 ## Run on 0401b54
 
 `make coverage` ran on `0401b54`, the merge of the flash scenario, the kept lane settings and
