@@ -87,7 +87,7 @@ What is met:
   model and the frames sent. In `make test` on `2780dda` all 52 short scenarios pass in 244 s with
   six jobs and none is a known miss (`runs/sim_short/` has the table of `cb2fb96`), and the whole
   of `make test` took about 11 minutes. `.ci/run` on a clean clone of `81a2c6d` passed in 678 s.
-- The 20 ms long run (`make sim-long` on `0401b54`, `runs/sim_long/`) checked 11,208
+- The 20 ms long run (`make sim-long` on `0401b54` and `2780dda`, `runs/sim_long/`) checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.31 kHz while a host polled 64 reads back to back
   (1,106 polls answered, each reply at most 26.62 us after its request). All 2,071 accepted
@@ -161,7 +161,7 @@ What is met:
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
-- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `0401b54` ran
+- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `2780dda` ran
   `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
   models, and checked 55 frames, every decision 96 crossings after its frame, 4 readout events
   and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.

@@ -110,3 +110,6 @@ Busy is set more often. A slot now waits 46 crossings for its accept instead of 
 slots are held at once, which is the likely cause; no run at a latency of 1 on `0401b54` was
 made to confirm it. The longest reply wait stays inside the 71.1 us that the specification
 derives (section Transmit rules), and the cause of its rise was not traced.
+
+`make sim-long` ran once more on `2780dda`, after the readout's abort path was removed, and
+gave the same figures as on `0401b54` in 835 s of wall time.

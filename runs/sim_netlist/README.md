@@ -129,3 +129,7 @@ tb_top: short_readout 98 register replies began at most 10.15 us and on average 
 Both scenarios pass on the netlist: 55 frames with every decision 96 crossings after its frame,
 4 readout events with 2 maps, and every register reply checked at the pins. The flash model is
 not attached in the netlist run, so `short_flash_update` cannot run there.
+
+`make sim-netlist` ran once more on `2780dda`, after the readout's abort path was removed. The
+build took 527 s and both scenarios passed again with the same frames, decisions and events
+(`short_back_to_back` in 121 s, `short_readout` in 125 s).
