@@ -66,8 +66,9 @@ Other targets, run outside CI:
 Figures below come from the commits and runs named with them. Every unit of the requirements'
 table is now in the image and runs in the top-level testbench. Some run records name commits of
 earlier working states that are not in the repository's history (for example `e4ef85e` in
-`runs/full_pnr_signoff/`). Their figures stand as recorded, and the records of the current
-sources were made again on `ba9c1fa` where they say so.
+`runs/full_pnr_signoff/`). Their figures stand as recorded. The runs of the final sources were
+made on `0401b54`, `cb2fb96` and `2780dda`, whose RTL differs only by the readout's abort path,
+removed in `2780dda`, and each record says which it ran on.
 
 What is met:
 
