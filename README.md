@@ -96,7 +96,7 @@ What is met:
   crossings, and the board's Ethernet load was 79.8 %, of which register replies took 26.2 %.
   The run took 832 s of wall time.
 - A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
-  on `d53f5db` and again on `0401b54`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
+  on `d53f5db`, `0401b54` and `2780dda`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
   all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
@@ -136,7 +136,7 @@ What is met:
   answered with 0 and no error.
 - CI plants three faults drawn from the RTL and the constraints (`tests/cases/faults/faults.csv`)
   and fails unless each is caught. The eight active rows, two of which followed their lines into
-  rewritten code, were each caught on `ba9c1fa` and again on `cb2fb96` (`make faults`,
+  rewritten code, were each caught on `ba9c1fa`, `cb2fb96` and `2780dda` (`make faults`,
   `runs/faults/`).
 - The crossing-count transfer holds over a whole sclk period of right-PLL phase in 100 ps
   steps, with the capture at least 4.055 ns from the strobe transition (`unit-lane-transfer`

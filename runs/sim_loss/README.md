@@ -165,3 +165,6 @@ tb_top: RESULT long_clock_loss frames=397 checked=133 exempt=74 jets=654 decisio
 All 9 accepted events were read out with their 5 maps, every decision landed 96 crossings after
 its frame, and the lanes were up 85.2 us after the domains left reset, against 2.85 ms on
 `5a44562`.
+
+`make sim-loss` ran once more on `2780dda`, after the readout's abort path was removed, and gave
+the same result: 133 frames checked, 9 of 9 events read out with their 5 maps, 0 errors, in 35 s.
