@@ -23,7 +23,7 @@ module seed_column_cap
   output logic [PHI_W-1:0]      out_phi,
   output logic [1:0]            out_slot,
   output logic                  out_drop,
-  output logic [3:0]            out_middle,
+  output logic [4:0]            out_middle,
   output logic [4*2*ET_W-1:0]   out_pair_et,
   output logic [4*2*ETA_W-1:0]  out_pair_eta,
   output logic [3:0]            out_seed,
@@ -119,10 +119,10 @@ module seed_column_cap
   end
 
   // A column other than column 0 goes to the sector tables. The flag is a
-  // register in four copies, so that each drives a quarter of the tables'
-  // compare operands, and the keep attribute stops synthesis from merging
-  // them.
-  for (genvar copy = 0; copy < 4; copy++) begin : middle_register
+  // register in five copies, one for each quarter of the tables' compare
+  // operands and one for their control, and the keep attribute stops
+  // synthesis from merging them.
+  for (genvar copy = 0; copy < 5; copy++) begin : middle_register
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst)
         out_middle[copy] <= 1'b0;
@@ -224,12 +224,34 @@ module seed_column_cap
     out_eta  <= slot_eta;
   end
 
-  // The first two slots also go to the four quarters of the table compares,
-  // each from its own register copy.
+  // The table compares read the first two slots only for seeds that are
+  // present, so their copies skip the slot decode. Each is a plain
+  // multiplexer of the merge compares, which picks any value for an empty
+  // slot.
+  logic [2*ET_W-1:0]  pair_et;
+  logic [2*ETA_W-1:0] pair_eta;
+
+  always_comb begin
+    logic [ET_W+ETA_W-1:0] low_first, low_second, high_first, high_second, first, second;
+    low_first   = {held_et[0 +: ET_W], 1'b0, held_eta[0 +: 4]};
+    low_second  = {held_et[ET_W +: ET_W], 1'b0, held_eta[4 +: 4]};
+    high_first  = {held_et[4*ET_W +: ET_W], 1'b1, held_eta[16 +: 4]};
+    high_second = {held_et[5*ET_W +: ET_W], 1'b1, held_eta[20 +: 4]};
+    first = low_wins[0][0] ? low_first : high_first;
+    if (low_wins[0][0])
+      second = low_wins[1][0] ? low_second : high_first;
+    else
+      second = low_wins[0][1] ? low_first : high_second;
+    pair_et  = {second[ETA_W +: ET_W], first[ETA_W +: ET_W]};
+    pair_eta = {second[0 +: ETA_W], first[0 +: ETA_W]};
+  end
+
+  // Each quarter of the table compares takes the pair from its own
+  // register copy.
   for (genvar copy = 0; copy < 4; copy++) begin : pair_register
     (* keep *) always_ff @(posedge clk) begin
-      out_pair_et[copy*2*ET_W +: 2*ET_W]    <= slot_et[0 +: 2*ET_W];
-      out_pair_eta[copy*2*ETA_W +: 2*ETA_W] <= slot_eta[0 +: 2*ETA_W];
+      out_pair_et[copy*2*ET_W +: 2*ET_W]    <= pair_et;
+      out_pair_eta[copy*2*ETA_W +: 2*ETA_W] <= pair_eta;
     end
   end
 

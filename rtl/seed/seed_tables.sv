@@ -10,7 +10,7 @@ module seed_tables
   input  logic [PHI_W-1:0]      col_phi,
   input  logic [1:0]            col_slot,
   input  logic                  col_drop,
-  input  logic [3:0]            col_middle,
+  input  logic [4:0]            col_middle,
   input  logic [4*2*ET_W-1:0]   pair_et,
   input  logic [4*2*ETA_W-1:0]  pair_eta,
   input  logic [3:0]            new_seed,
@@ -74,7 +74,7 @@ module seed_tables
   logic [1:0]       hold_slot;
 
   // column other than column 0, a register of the cap
-  assign column_now = col_middle[0];
+  assign column_now = col_middle[4];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -149,46 +149,66 @@ module seed_tables
   logic [DEPTH-1:0]   m_low;
 
   // Compare the half with the registered table. Earlier columns win ties.
-  // The half merged in this cycle, if any, puts its seeds into the table
-  // before this one is merged. Each of them that lies above a seed moves
-  // the seed's place down by one, so the seeds are compared with them too.
+  // The valid bit of an entry is the top bit of its key, so an empty entry
+  // loses to every seed.
   logic [2*DEPTH-1:0] beat;
-  logic [2*3-1:0]     shift;
 
-  always_comb begin
+  always_comb
+    for (int seed = 0; seed < 2; seed++)
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        logic [ET_W+ETA_W+1:0] diff;
+        diff = {1'b0, work[slot*ENTRY_W + ENTRY_W-1], work[slot*ENTRY_W + 9 +: ET_W],
+                c_eta_copy[(slot/4)*2*ETA_W + seed*ETA_W +: ETA_W]}
+             - {1'b0, 1'b1, c_et_copy[(slot/4)*2*ET_W + seed*ET_W +: ET_W],
+                work[slot*ENTRY_W + 4 +: ETA_W]};
+        beat[seed*DEPTH + slot] = diff[ET_W+ETA_W+1];
+      end
+
+  // The half merged in this cycle, if any, puts its seeds into the table
+  // before this one is merged, and each of them that lies above a seed
+  // moves the seed's place down by one. The held half always lies below
+  // the upper half of its own column, because the cap hands the seeds of a
+  // column over in key order, so only the upper half is compared, with the
+  // lower half of the column before.
+  logic [1:0] m_live;
+  logic [1:0] none_above;
+  logic [1:0] two_above;
+
+  always_comb
     for (int seed = 0; seed < 2; seed++) begin
       logic [1:0] above;
-      for (int slot = 0; slot < DEPTH; slot++)
-        beat[seed*DEPTH + slot] = c_first || !work[slot*ENTRY_W + ENTRY_W-1]
-                                  || seed_beats(c_et_copy[(slot/4)*2*ET_W + seed*ET_W +: ET_W],
-                                                c_eta_copy[(slot/4)*2*ETA_W + seed*ETA_W +: ETA_W],
-                                                work[slot*ENTRY_W + 9 +: ET_W], work[slot*ENTRY_W + 4 +: ETA_W], 1'b0);
       for (int old = 0; old < 2; old++)
-        above[old] = m_valid && m_seed[old]
-                     && !seed_beats(c_et[seed*ET_W +: ET_W], c_eta[seed*ETA_W +: ETA_W],
-                                    m_et[old*ET_W +: ET_W], m_eta[old*ETA_W +: ETA_W], 1'b0);
-      // one-hot shift of 0, 1 or 2 places
-      shift[seed*3 +: 3] = {above[0] && above[1], above[0] ^ above[1], !above[0] && !above[1]};
+        above[old] = m_live[old]
+                     && (!column_now || !seed_beats(new_et[seed*ET_W +: ET_W], new_eta[seed*ETA_W +: ETA_W],
+                                                   m_et[old*ET_W +: ET_W], m_eta[old*ETA_W +: ETA_W], 1'b0));
+      none_above[seed] = !above[0] && !above[1];
+      two_above[seed]  = above[0] && above[1];
     end
-  end
 
   // The seed beats entry k of the table after the merge where it beat entry
-  // k - shift before. The places are formed here, so that the merge stage
-  // starts from registers.
+  // k - n before, n being the number of seeds above it. Beating is
+  // monotonic down the table, so the place needs only the three entries
+  // k, k - 1 and k - 2. A first column of a sector clears the table.
+  // The places are formed here, so that the merge stage starts from
+  // registers.
   logic [DEPTH-1:0] place_up;
   logic [DEPTH-1:0] place_low;
 
   always_comb begin
     logic clear_now;
     clear_now = c_first && column_now;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      place_up[slot]  = c_seed[0] && (clear_now || (shift[0] && beat[slot])
-                                      || (shift[1] && slot >= 1 && beat[(slot + DEPTH - 1) % DEPTH])
-                                      || (shift[2] && slot >= 2 && beat[(slot + DEPTH - 2) % DEPTH]));
-      place_low[slot] = c_seed[1] && (clear_now || (shift[3] && beat[DEPTH + slot])
-                                      || (shift[4] && slot >= 1 && beat[DEPTH + (slot + DEPTH - 1) % DEPTH])
-                                      || (shift[5] && slot >= 2 && beat[DEPTH + (slot + DEPTH - 2) % DEPTH]));
-    end
+    for (int seed = 0; seed < 2; seed++)
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        logic near, mid, far, placed;
+        near = beat[seed*DEPTH + slot] || c_first;
+        mid  = slot >= 1 && (beat[seed*DEPTH + (slot + DEPTH - 1) % DEPTH] || c_first);
+        far  = slot >= 2 && (beat[seed*DEPTH + (slot + DEPTH - 2) % DEPTH] || c_first);
+        placed = c_seed[seed] && (clear_now || far || (mid && !two_above[seed]) || (near && none_above[seed]));
+        if (seed == 0)
+          place_up[slot] = placed;
+        else
+          place_low[slot] = placed;
+      end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -209,6 +229,7 @@ module seed_tables
     m_drop  <= column_now && col_drop;
     m_up    <= place_up;
     m_low   <= place_low;
+    m_live  <= c_valid ? c_seed : 2'b00;
   end
 
   // merge the half into the table

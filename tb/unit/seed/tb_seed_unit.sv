@@ -287,6 +287,17 @@ module tb_seed_unit;
     if (!rst && dut.tables.column_now && dut.tables.hold_valid)
       fail("a column reaches the work table while the half before waits");
 
+  // The held half of a column must lie below the upper half of the same
+  // column, because the tables place it without comparing the two.
+  always @(negedge clk)
+    if (!rst && dut.tables.hold_valid && !dut.tables.column_now)
+      for (int seed = 0; seed < 2; seed++)
+        for (int old = 0; old < 2; old++)
+          if (dut.tables.c_seed[seed] && dut.tables.m_live[old]
+              && seed_beats(dut.tables.c_et[seed*ET_W +: ET_W], dut.tables.c_eta[seed*ETA_W +: ETA_W],
+                            dut.tables.m_et[old*ET_W +: ET_W], dut.tables.m_eta[old*ETA_W +: ETA_W], 1'b0))
+            fail("a held seed beats the upper half of its own column");
+
   // The pre-merge of one sector must end before the next sector is loaded.
   always @(negedge clk)
     if (!rst && dut.premerge.sector_load && dut.premerge.running)
