@@ -681,8 +681,9 @@ module seed_settle
     end
   logic [2:0]           upper_even;
   logic [2:0]           upper_odd;
-  logic [2:0]           t_zero;
-  logic [3*2-1:0]       t_zero_before;
+  logic [3*3-1:0]       t_zero_at;
+  logic [2:0]           t_zeros;
+  logic [3:0]           t_zero_sum;
   logic [3*8-1:0]       t_entry_place;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -704,16 +705,27 @@ module seed_settle
     for (int slot = 0; slot < 3; slot++) begin
       t_phi[slot*PHI_W +: PHI_W]     <= {m_sector[slot*2 +: 2], m_col[slot*4 +: 4]};
     end
-    // members of sector 0, and how many come before each
+    // members of sector 0, by the number of them ahead of each, and their
+    // count as a thermometer and as one-hot
     for (int slot = 0; slot < 3; slot++) begin
       logic [1:0] ahead;
       ahead = '0;
       for (int first = 0; first < 2; first++)
         if (first < slot)
           ahead = ahead + 2'(m_present[first] && m_sector[first*2 +: 2] == 2'd0);
-      t_zero[slot]                 <= m_present[slot] && m_sector[slot*2 +: 2] == 2'd0;
-      t_zero_before[slot*2 +: 2]   <= ahead;
-      t_entry_place[slot*8 +: 8]   <= bank_row(m_entry[slot*4 +: 4]);
+      for (int prior = 0; prior < 3; prior++)
+        t_zero_at[slot*3 + prior] <= m_present[slot] && m_sector[slot*2 +: 2] == 2'd0 && ahead == 2'(prior);
+      t_entry_place[slot*8 +: 8] <= bank_row(m_entry[slot*4 +: 4]);
+    end
+    begin : zero_sum
+      logic [1:0] zeros;
+      zeros = '0;
+      for (int slot = 0; slot < 3; slot++)
+        zeros = zeros + 2'(m_present[slot] && m_sector[slot*2 +: 2] == 2'd0);
+      for (int count = 0; count < 3; count++)
+        t_zeros[count] <= zeros > 2'(count);
+      for (int count = 0; count < 4; count++)
+        t_zero_sum[count] <= zeros == 2'(count);
     end
     // take sector 2 or 3 of a pair
     for (int slot = 0; slot < 3; slot++) begin
@@ -728,48 +740,60 @@ module seed_settle
 
   // Sector 0 keeps its 14 highest seeds of columns 1 to 15 and column 0
   // together, so the members of sector 0 past the 14th are dropped here.
-  // The rank counts the members that are kept.
-  logic [3:0]     zero_count;
+  // The rank counts the members that are kept. The count of sector 0 is
+  // one-hot, and the member with b members of sector 0 ahead of it takes the
+  // place b after the count, so the places and the write enables need no
+  // adder.
+  logic [DEPTH:0] zero_at;
+  logic [2:0]     zero_bank;
   logic [5:0]     rank_base;
+  logic [2:0]     full_from;
   logic [2:0]     t_live;
-  logic [3*3-1:0] t_bank;
-  logic [3*5-1:0] t_row;
   logic [3*6-1:0] t_rank;
-  logic [3:0]     zero_next;
+  logic [DEPTH:0] zero_next;
+  logic [2:0]     bank_next;
   logic [5:0]     rank_next;
   logic           drop_now;
 
-  // The place of a member of sector 0 is the count so far plus the members
-  // of sector 0 before it in the group. A member placed at 14 or later is
-  // dropped, so its bank and row are never used.
+  // full_from[b] is set when the place b after the count is past the table
+  assign full_from = {|zero_at[DEPTH-2 +: 3], |zero_at[DEPTH-1 +: 2], zero_at[DEPTH]};
+
   always_comb begin
     logic [5:0] rank;
-    logic [4:0] total;
     rank     = rank_base;
-    drop_now = 1'b0;
+    drop_now = |(t_zeros & full_from);
     for (int slot = 0; slot < 3; slot++) begin
-      logic [4:0] place;
-      place = 5'(zero_count) + 5'(t_zero_before[slot*2 +: 2]);
-      t_live[slot] = t_present[slot] && !(t_zero[slot] && place >= 5'(DEPTH));
-      if (t_zero[slot] && place >= 5'(DEPTH))
-        drop_now = 1'b1;
-      {t_row[slot*5 +: 5], t_bank[slot*3 +: 3]} = t_zero[slot] ? bank_row(place[3:0]) : t_entry_place[slot*8 +: 8];
+      t_live[slot] = t_present[slot] && !(|(t_zero_at[slot*3 +: 3] & full_from));
       t_rank[slot*6 +: 6] = rank;
       if (t_live[slot])
         rank = rank + 6'd1;
     end
-    total     = 5'(zero_count) + 5'(t_zero_before[4 +: 2]) + 5'(t_zero[2]);
-    zero_next = total >= 5'(DEPTH) ? 4'(DEPTH) : total[3:0];
     rank_next = rank;
+    for (int place = 0; place <= DEPTH; place++) begin
+      zero_next[place] = 1'b0;
+      for (int count = 0; count < 4; count++)
+        if (place == DEPTH)
+          for (int from = DEPTH - 3; from <= DEPTH; from++)
+            zero_next[place] |= t_zero_sum[count] && from >= DEPTH - count && zero_at[from];
+        else if (place >= count)
+          zero_next[place] |= t_zero_sum[count] && zero_at[place-count];
+    end
+    for (int bank = 0; bank < 3; bank++) begin
+      bank_next[bank] = 1'b0;
+      for (int count = 0; count < 4; count++)
+        bank_next[bank] |= t_zero_sum[count] && zero_bank[(bank + 3 - count % 3) % 3];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      zero_count <= '0;
+      zero_at    <= (DEPTH+1)'(1);
+      zero_bank  <= 3'b001;
       rank_base  <= '0;
       drop_zero  <= 1'b0;
     end else if (t_valid) begin
-      zero_count <= zero_next;
+      zero_at    <= zero_next;
+      zero_bank  <= bank_next;
       rank_base  <= rank_next;
       drop_zero  <= drop_zero || drop_now;
     end
@@ -860,14 +884,27 @@ module seed_settle
     // member slot that writes each bank of each sector, and the entries
     // written
     r_write <= '0;
-    for (int sector = 0; sector < 4; sector++)
+    for (int bank = 0; bank < 3; bank++)
+      for (int slot = 0; slot < 3; slot++) begin
+        logic chosen;
+        chosen = 1'b0;
+        for (int prior = 0; prior < 3; prior++)
+          chosen |= t_zero_at[slot*3 + prior] && !full_from[prior]
+                    && zero_bank[(bank + 3 - prior) % 3];
+        r_select[bank*3 + slot] <= chosen;
+      end
+    for (int place = 0; place < DEPTH; place++)
+      for (int prior = 0; prior < 3; prior++)
+        if (place >= prior && t_valid && t_zeros[prior] && zero_at[place-prior])
+          r_write[place] <= 1'b1;
+    for (int sector = 1; sector < 4; sector++)
       for (int bank = 0; bank < 3; bank++)
         for (int slot = 0; slot < 3; slot++) begin
           logic chosen;
-          chosen = t_live[slot] && t_sector[slot*2 +: 2] == 2'(sector) && t_bank[slot*3 + bank];
+          chosen = t_present[slot] && t_sector[slot*2 +: 2] == 2'(sector) && t_entry_place[slot*8 + bank];
           r_select[(sector*3 + bank)*3 + slot] <= chosen;
           for (int depth = 0; depth < 5; depth++)
-            if (3*depth + bank < DEPTH && t_valid && chosen && t_row[slot*5 + depth])
+            if (3*depth + bank < DEPTH && t_valid && chosen && t_entry_place[slot*8 + 3 + depth])
               r_write[sector*DEPTH + 3*depth + bank] <= 1'b1;
         end
   end

@@ -123,6 +123,25 @@ def list_first():
     return towers
 
 
+def zero_edge():
+    # Sector 0 has 13 kept members when a group brings two more of its
+    # members and one of sector 1, so the second member of sector 0 in that
+    # group is the first one dropped, and the later members show its rank.
+    towers = empty()
+    for eta, value in ((8, 3000), (24, 2900)):
+        towers[eta][40] = value
+    et = 1000
+    for phi in range(2, 15, 2):
+        for eta in (4, 20):
+            towers[eta][phi] = et
+            et -= 10
+    for eta, value in ((12, 500), (28, 490)):
+        towers[eta][0] = value
+    towers[16][24] = 495
+    towers[16][44] = 100
+    return towers
+
+
 def random_map(seed, values, occupancy):
     rng = random.Random(seed)
     towers = empty()
@@ -145,6 +164,7 @@ CASES = [
     ("one_sided_groups", one_sided_groups()),
     ("column_zero_first", column_zero_first()),
     ("list_first", list_first()),
+    ("zero_edge", zero_edge()),
 ]
 
 
