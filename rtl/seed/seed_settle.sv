@@ -110,18 +110,6 @@ module seed_settle
     for (int seed = 0; seed < SEEDS; seed++)
       seed_phi[seed*PHI_W +: PHI_W] = {if_valid[seed] ? 2'(seed / DEPTH) : 2'd0, if_col[seed*4 +: 4]};
 
-  // seeds of column 0
-  logic [3:0]       first_valid;
-  logic [4*ET_W-1:0]  first_et;
-  logic [4*ETA_W-1:0] first_eta;
-
-  always_comb
-    for (int seed = 0; seed < 4; seed++) begin
-      first_valid[seed]               = final_first[seed*22 + 21];
-      first_et[seed*ET_W +: ET_W]     = final_first[seed*22 + ETA_W +: ET_W];
-      first_eta[seed*ETA_W +: ETA_W]  = final_first[seed*22 +: ETA_W];
-    end
-
   // members of the group in the resolve stage
   logic                 r_valid;
   logic                 r_last;
@@ -153,6 +141,25 @@ module seed_settle
   logic drop_zero;
   logic sort_one;
   logic sort_two;
+
+  // Seeds of column 0, copied with the frame. The tables keep them until
+  // column 0 of the next frame, long after the settle, so the copy only
+  // shortens the route from the tables.
+  logic [4*22-1:0]    first_copy;
+  logic [3:0]         first_valid;
+  logic [4*ET_W-1:0]  first_et;
+  logic [4*ETA_W-1:0] first_eta;
+
+  always_ff @(posedge clk)
+    if (load)
+      first_copy <= final_first;
+
+  always_comb
+    for (int seed = 0; seed < 4; seed++) begin
+      first_valid[seed]               = first_copy[seed*22 + 21];
+      first_et[seed*ET_W +: ET_W]     = first_copy[seed*22 + ETA_W +: ET_W];
+      first_eta[seed*ETA_W +: ETA_W]  = first_copy[seed*22 +: ETA_W];
+    end
 
   // The frame is taken when it is in the tables, the settle and the
   // interface are free, and the pre-merge has written eight list entries or
@@ -682,8 +689,6 @@ module seed_settle
   logic [2:0]           upper_even;
   logic [2:0]           upper_odd;
   logic [3*3-1:0]       t_zero_at;
-  logic [2:0]           t_zeros;
-  logic [3:0]           t_zero_sum;
   logic [3*8-1:0]       t_entry_place;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -705,8 +710,7 @@ module seed_settle
     for (int slot = 0; slot < 3; slot++) begin
       t_phi[slot*PHI_W +: PHI_W]     <= {m_sector[slot*2 +: 2], m_col[slot*4 +: 4]};
     end
-    // members of sector 0, by the number of them ahead of each, and their
-    // count as a thermometer and as one-hot
+    // members of sector 0, by the number of them ahead of each
     for (int slot = 0; slot < 3; slot++) begin
       logic [1:0] ahead;
       ahead = '0;
@@ -717,16 +721,6 @@ module seed_settle
         t_zero_at[slot*3 + prior] <= m_present[slot] && m_sector[slot*2 +: 2] == 2'd0 && ahead == 2'(prior);
       t_entry_place[slot*8 +: 8] <= bank_row(m_entry[slot*4 +: 4]);
     end
-    begin : zero_sum
-      logic [1:0] zeros;
-      zeros = '0;
-      for (int slot = 0; slot < 3; slot++)
-        zeros = zeros + 2'(m_present[slot] && m_sector[slot*2 +: 2] == 2'd0);
-      for (int count = 0; count < 3; count++)
-        t_zeros[count] <= zeros > 2'(count);
-      for (int count = 0; count < 4; count++)
-        t_zero_sum[count] <= zeros == 2'(count);
-    end
     // take sector 2 or 3 of a pair
     for (int slot = 0; slot < 3; slot++) begin
       logic [1:0] sector;
@@ -736,6 +730,25 @@ module seed_settle
       upper_even[slot] <= sector == 2'd2 || (sector == 2'd1 && right) || (sector == 2'd3 && !right);
       upper_odd[slot]  <= sector == 2'd3 || (sector == 2'd2 && right) || (sector == 2'd0 && !right);
     end
+  end
+
+  // The sector taken of each pair drives the operand multiplexers of 14
+  // cone tests per table. It is also kept in four register copies, one for
+  // each four seeds of a table, and the keep attribute stops synthesis from
+  // merging them.
+  logic [4*3-1:0] even_copy;
+  logic [4*3-1:0] odd_copy;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : upper_register
+    (* keep *) always_ff @(posedge clk)
+      for (int slot = 0; slot < 3; slot++) begin
+        logic [1:0] sector;
+        logic       right;
+        sector = m_sector[slot*2 +: 2];
+        right  = m_col[slot*4 + 3];
+        even_copy[copy*3 + slot] <= sector == 2'd2 || (sector == 2'd1 && right) || (sector == 2'd3 && !right);
+        odd_copy[copy*3 + slot]  <= sector == 2'd3 || (sector == 2'd2 && right) || (sector == 2'd0 && !right);
+      end
   end
 
   // Sector 0 keeps its 14 highest seeds of columns 1 to 15 and column 0
@@ -754,6 +767,17 @@ module seed_settle
   logic [2:0]     bank_next;
   logic [5:0]     rank_next;
   logic           drop_now;
+
+  // count of the members of sector 0 in the group, as a thermometer and
+  // as one-hot
+  logic [2:0] t_zeros;
+  logic [3:0] t_zero_sum;
+
+  always_comb begin
+    for (int count = 0; count < 3; count++)
+      t_zeros[count] = t_zero_at[count] || t_zero_at[3 + count] || t_zero_at[6 + count];
+    t_zero_sum = {t_zeros[2], t_zeros[1] && !t_zeros[2], t_zeros[0] && !t_zeros[1], !t_zeros[0]};
+  end
 
   // full_from[b] is set when the place b after the count is past the table
   assign full_from = {|zero_at[DEPTH-2 +: 3], |zero_at[DEPTH-1 +: 2], zero_at[DEPTH]};
@@ -836,12 +860,15 @@ module seed_settle
         logic [8:0] even_pos;
         logic [ETA_W-1:0] odd_eta;
         logic [3:0]       odd_col;
-        even_pos = upper_even[slot] ? final_two_pos[seed*9 +: 9] : final_zero_pos[seed*9 +: 9];
-        odd_eta  = upper_odd[slot] ? if_eta[(3*DEPTH + seed)*ETA_W +: ETA_W] : final_one_pos[seed*9 + 4 +: ETA_W];
-        odd_col  = upper_odd[slot] ? if_col[(3*DEPTH + seed)*4 +: 4] : final_one_pos[seed*9 +: 4];
-        hit_even[slot*DEPTH + seed] = near_cone(even_pos[8:4], {upper_even[slot], 1'b0, even_pos[3:0]},
+        logic even_upper, odd_upper;
+        even_upper = even_copy[(seed/4)*3 + slot];
+        odd_upper  = odd_copy[(seed/4)*3 + slot];
+        even_pos = even_upper ? final_two_pos[seed*9 +: 9] : final_zero_pos[seed*9 +: 9];
+        odd_eta  = odd_upper ? if_eta[(3*DEPTH + seed)*ETA_W +: ETA_W] : final_one_pos[seed*9 + 4 +: ETA_W];
+        odd_col  = odd_upper ? if_col[(3*DEPTH + seed)*4 +: 4] : final_one_pos[seed*9 +: 4];
+        hit_even[slot*DEPTH + seed] = near_cone(even_pos[8:4], {even_upper, 1'b0, even_pos[3:0]},
                                                 t_eta_even[slot*6 +: 6], t_phi_even[slot*PHI_W +: PHI_W]);
-        hit_odd[slot*DEPTH + seed]  = near_cone(odd_eta, {upper_odd[slot], 1'b1, odd_col},
+        hit_odd[slot*DEPTH + seed]  = near_cone(odd_eta, {odd_upper, 1'b1, odd_col},
                                                 t_eta_odd[slot*6 +: 6], t_phi_odd[slot*PHI_W +: PHI_W]);
       end
       for (int seed = 0; seed < 4; seed++)
