@@ -23,7 +23,7 @@ module seed_column_cap
   output logic [PHI_W-1:0]      out_phi,
   output logic [1:0]            out_slot,
   output logic                  out_drop,
-  output logic [4:0]            out_middle,
+  output logic                  out_middle,
   output logic [4*2*ET_W-1:0]   out_pair_et,
   output logic [4*2*ETA_W-1:0]  out_pair_eta,
   output logic [3:0]            out_seed,
@@ -118,17 +118,12 @@ module seed_column_cap
     end
   end
 
-  // A column other than column 0 goes to the sector tables. The flag is a
-  // register in five copies, one for each quarter of the tables' compare
-  // operands and one for their control, and the keep attribute stops
-  // synthesis from merging them.
-  for (genvar copy = 0; copy < 5; copy++) begin : middle_register
-    (* keep *) always_ff @(posedge clk or posedge rst)
-      if (rst)
-        out_middle[copy] <= 1'b0;
-      else
-        out_middle[copy] <= list_run && list_phi != '0;
-  end
+  // A column other than column 0 goes to the sector tables.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      out_middle <= 1'b0;
+    else
+      out_middle <= list_run && list_phi != '0;
 
   // The merge compares read their own copy of the held Et, so that the
   // slot multiplexer and the compares can be placed apart.
@@ -227,21 +222,30 @@ module seed_column_cap
   // The table compares read the first two slots only for seeds that are
   // present, so their copies skip the slot decode. Each is a plain
   // multiplexer of the merge compares, which picks any value for an empty
-  // slot.
-  logic [2*ET_W-1:0]  pair_et;
-  logic [2*ETA_W-1:0] pair_eta;
+  // slot. In the cycle after a column that goes to the tables the copies
+  // take its last two slots instead, which the tables compare next, so the
+  // tables need no operand multiplexer. That choice is made from registers
+  // ahead of the merge compares, and it passes the multiplexers unchanged.
+  logic                  middle_next;
+  logic [2*ET_W-1:0]     pair_et;
+  logic [2*ETA_W-1:0]    pair_eta;
+
+  assign middle_next = list_run && list_phi != '0;
 
   always_comb begin
-    logic [ET_W+ETA_W-1:0] low_first, low_second, high_first, high_second, first, second;
-    low_first   = {held_et[0 +: ET_W], 1'b0, held_eta[0 +: 4]};
-    low_second  = {held_et[ET_W +: ET_W], 1'b0, held_eta[4 +: 4]};
-    high_first  = {held_et[4*ET_W +: ET_W], 1'b1, held_eta[16 +: 4]};
-    high_second = {held_et[5*ET_W +: ET_W], 1'b1, held_eta[20 +: 4]};
+    logic [ET_W+ETA_W-1:0] low_first, low_second, high_first, high_second;
+    logic [ET_W+ETA_W-1:0] third, fourth, first, second;
+    third       = {out_et[2*ET_W +: ET_W], out_eta[2*ETA_W +: ETA_W]};
+    fourth      = {out_et[3*ET_W +: ET_W], out_eta[3*ETA_W +: ETA_W]};
+    low_first   = middle_next ? {held_et[0 +: ET_W], 1'b0, held_eta[0 +: 4]} : third;
+    low_second  = middle_next ? {held_et[ET_W +: ET_W], 1'b0, held_eta[4 +: 4]} : fourth;
+    high_first  = middle_next ? {held_et[4*ET_W +: ET_W], 1'b1, held_eta[16 +: 4]} : third;
+    high_second = middle_next ? {held_et[5*ET_W +: ET_W], 1'b1, held_eta[20 +: 4]} : fourth;
     first = low_wins[0][0] ? low_first : high_first;
     if (low_wins[0][0])
-      second = low_wins[1][0] ? low_second : high_first;
+      second = low_wins[1][0] ? low_second : (middle_next ? high_first : fourth);
     else
-      second = low_wins[0][1] ? low_first : high_second;
+      second = low_wins[0][1] ? (middle_next ? low_first : fourth) : high_second;
     pair_et  = {second[ETA_W +: ET_W], first[ETA_W +: ET_W]};
     pair_eta = {second[0 +: ETA_W], first[0 +: ETA_W]};
   end

@@ -10,7 +10,7 @@ module seed_tables
   input  logic [PHI_W-1:0]      col_phi,
   input  logic [1:0]            col_slot,
   input  logic                  col_drop,
-  input  logic [4:0]            col_middle,
+  input  logic                  col_middle,
   input  logic [4*2*ET_W-1:0]   pair_et,
   input  logic [4*2*ETA_W-1:0]  pair_eta,
   input  logic [3:0]            new_seed,
@@ -74,7 +74,7 @@ module seed_tables
   logic [1:0]       hold_slot;
 
   // column other than column 0, a register of the cap
-  assign column_now = col_middle[4];
+  assign column_now = col_middle;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -108,28 +108,13 @@ module seed_tables
   assign c_eta   = column_now ? new_eta[0 +: 2*ETA_W] : hold_eta;
 
   // Each quarter of the table is compared with its own copy of the seeds
-  // of the half, from its own copies of the cap registers and of the held
-  // half, which keeps every operand net short.
-  logic [4*2*ET_W-1:0]  hold_pair_et;
-  logic [4*2*ETA_W-1:0] hold_pair_eta;
+  // of the half, which the cap switches to the held half in the cycle
+  // after the column.
   logic [4*2*ET_W-1:0]  c_et_copy;
   logic [4*2*ETA_W-1:0] c_eta_copy;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : hold_register
-    (* keep *) always_ff @(posedge clk)
-      if (column_now) begin
-        hold_pair_et[copy*2*ET_W +: 2*ET_W]    <= new_et[2*ET_W +: 2*ET_W];
-        hold_pair_eta[copy*2*ETA_W +: 2*ETA_W] <= new_eta[2*ETA_W +: 2*ETA_W];
-      end
-  end
-
-  always_comb
-    for (int copy = 0; copy < 4; copy++) begin
-      c_et_copy[copy*2*ET_W +: 2*ET_W]    = col_middle[copy] ? pair_et[copy*2*ET_W +: 2*ET_W]
-                                                             : hold_pair_et[copy*2*ET_W +: 2*ET_W];
-      c_eta_copy[copy*2*ETA_W +: 2*ETA_W] = col_middle[copy] ? pair_eta[copy*2*ETA_W +: 2*ETA_W]
-                                                             : hold_pair_eta[copy*2*ETA_W +: 2*ETA_W];
-    end
+  assign c_et_copy  = pair_et;
+  assign c_eta_copy = pair_eta;
   assign c_phi   = column_now ? col_phi : hold_phi;
   assign c_slot  = column_now ? col_slot : hold_slot;
   // the first column of a sector finds its table empty

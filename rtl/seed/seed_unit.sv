@@ -99,7 +99,7 @@ module seed_unit
   logic [PHI_W-1:0]        capped_phi;
   logic [1:0]              capped_slot;
   logic                    capped_drop;
-  logic [4:0]              capped_middle;
+  logic                    capped_middle;
   logic [4*2*ET_W-1:0]     capped_pair_et;
   logic [4*2*ETA_W-1:0]    capped_pair_eta;
   logic [3:0]              capped_seed;
