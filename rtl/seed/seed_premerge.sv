@@ -184,12 +184,14 @@ module seed_premerge
         write_bank  <= write_bank == 2'd2 ? 2'd0 : write_bank + 2'd1;
         if (write_bank == 2'd2)
           write_row <= write_row + 4'd1;
-      end else begin
-        if (phase == 2'd0)
-          count_a <= write_index;
-        if (phase == 2'd1)
-          count_b <= write_index[4:0];
       end
+      // The count of a list follows the entries written while it is being
+      // built, so its enable does not wait for the take. It is read only
+      // in the next phase.
+      if (phase == 2'd0)
+        count_a <= write_index;
+      if (phase == 2'd1)
+        count_b <= write_index[4:0];
     end
   end
 

@@ -782,17 +782,18 @@ module seed_settle
   // full_from[b] is set when the place b after the count is past the table
   assign full_from = {|zero_at[DEPTH-2 +: 3], |zero_at[DEPTH-1 +: 2], zero_at[DEPTH]};
 
+  // Each rank adds the members kept ahead of it to the base in an adder of
+  // its own, so the adders are not chained.
   always_comb begin
-    logic [5:0] rank;
-    rank     = rank_base;
+    logic [1:0] kept;
+    kept     = '0;
     drop_now = |(t_zeros & full_from);
     for (int slot = 0; slot < 3; slot++) begin
       t_live[slot] = t_present[slot] && !(|(t_zero_at[slot*3 +: 3] & full_from));
-      t_rank[slot*6 +: 6] = rank;
-      if (t_live[slot])
-        rank = rank + 6'd1;
+      t_rank[slot*6 +: 6] = rank_base + 6'(kept);
+      kept = kept + 2'(t_live[slot]);
     end
-    rank_next = rank;
+    rank_next = rank_base + 6'(kept);
     for (int place = 0; place <= DEPTH; place++) begin
       zero_next[place] = 1'b0;
       for (int count = 0; count < 4; count++)
