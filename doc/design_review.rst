@@ -197,7 +197,8 @@ Clustering architecture change
        keeps 3.59 core cycles with the latest lane in the guard band.
      - ``ooc-seed`` on two placer seeds (run record Seed unit out of
        context), ``unit-seed``, ``latency-seed``, ``sim-short``
-     - exists, ``ooc-seed`` fails
+     - exists, ``ooc-seed`` fails at 114.12 and 109.67 MHz on placer seeds
+       1 and 2 (commit ``19d57b8``)
      - open: the loop has its margin, but the unit reaches 104.99 and
        98.63 MHz, limited by the cap and the tables
    * - 9c

@@ -174,6 +174,13 @@ The cap takes two cycles per column and a new column in every cycle.
 The cap reads the seeds only through the bits from the finder, not through
 its row flags (``out_seed``).
 
+The tables read the fields of a slot only when it holds a seed. The first
+two slots therefore also go to four register copies for the table compares
+through plain multiplexers of the merge compares, which pick any value for
+an empty slot. In the cycle after a column other than column 0, the copies
+take slots 2 and 3 of that column instead. That choice is made from
+registers ahead of the merge compares.
+
 The column drops a seed, and sets the frame's overflow flag, when a group
 has a fifth seed or when the two lists hold five or more seeds together.
 Column 62 leaves the cap, with ``out_valid`` high, in cycle 4 after ``c63``,
@@ -192,17 +199,25 @@ seeds are kept aside in a register of their own.
 A column passes the table as two halves of two seeds: slots 0 and 1 in the
 cycle in which the column arrives and slots 2 and 3 in the next one. Each
 half takes two cycles. The comparators are split into four quarters of the
-table, and each quarter takes its operands from its own register copies:
-the cap's flag for a column other than column 0, the cap's first two slots
-and the held lower half. This keeps every operand net short.
+table, and each quarter reads the seeds of the half from its own register
+copy in the cap. The cap loads the copies with slots 0 and 1 of a column
+other than column 0 and, in the next cycle, with slots 2 and 3 of the same
+column, so the table compares start from registers without a multiplexer.
 
 1. Compare. Both seeds of the half are compared with the 14 entries of the
-   work table (28 comparators on Et and eta) and with the two seeds of the
-   half in the merge stage (4 comparators). Earlier columns win ties. Each
-   seed of the half in the merge stage that lies above a seed moves that
-   seed's place down by one, so the results against the table are shifted by
-   0, 1 or 2 places instead of being compared again. The shifted results,
-   the places of both seeds in the table after the merge, are registered.
+   work table (28 comparators on the valid bit, Et and eta, so an empty
+   entry loses to every seed). Earlier columns win ties. Each seed of the
+   half in the merge stage that lies above a seed moves that seed's place
+   down by one, so the results against the table are shifted by 0, 1 or 2
+   places instead of being compared again. Slots 0 and 1 are compared with
+   the half in the merge stage, slots 2 and 3 of the column before (4
+   comparators). Slots 2 and 3 always lie below slots 0 and 1 of their own
+   column, because the cap hands a column over in key order, so they are
+   moved down by one place for each seed of that half without a compare.
+   A seed that beats entry *k* also beats every entry after it, so the place
+   after a shift by *n* is read from the results against entries *k*,
+   *k* - 1 and *k* - 2 in two LUT levels. The places of both seeds in the
+   table after the merge are registered.
 2. Merge. The half is merged into the table. Entries pushed past entry 13 and
    seeds that do not fit set the overflow flag. Entries past the last seed
    hold zeros. The first column of a sector (1, 16, 32, 48) clears the table.
@@ -294,7 +309,10 @@ Settle
 The settle merges two sorted lists in global key order: the pre-merged list
 of sectors 0 to 2 and the late list, which holds sector 3 and the seeds of
 column 0. Sector 3 is read from the interface registers, where it is loaded
-when the settle takes the frame.
+when the settle takes the frame. The seeds of column 0 are copied from the
+tables at the same time, which keeps the route from the tables off the
+late list and its compares. The tables keep them until column 0 of the next
+frame, long after the settle ends.
 
 1. Order. In the cycle after the load, every seed of column 0 is compared
    with every entry of sector 3 (56 comparators). A tie in Et and eta goes
@@ -340,7 +358,12 @@ column 0.
 Sector 0 keeps its 14 highest seeds of columns 1 to 15 and column 0
 together. The settle counts the members of sector 0 in key order and drops
 those past the 14th. A dropped member still takes its slot in the group,
-and it sets the overflow flag of the frame.
+and it sets the overflow flag of the frame. The count is one-hot. The member
+of sector 0 with *b* members of sector 0 ahead of it in the group takes the
+place *b* after the count, so its drop, its bank and the interface write
+enables of sector 0 are read from the count without an adder. Each rank of a
+group is the rank count of the frame plus the members kept ahead of it, each
+in an adder of its own.
 
 Each group passes four stages, and every stage takes a new group each cycle.
 
@@ -366,6 +389,10 @@ neighbour on that side. It therefore tests one sector of each pair (0, 2)
 and (1, 3), and the seeds of column 0 when it can reach sector 0. That is 32
 entry tests per member, and with the 3 tests among the members and the 9
 against the group before, 108 cone tests per cycle.
+
+The sector of each pair that a member tests is kept in four register copies,
+one for each four entries of a table, because it drives the operand
+multiplexers of 14 cone tests per table.
 
 The cone test takes the member's position moved down by 4 in eta and phi,
 held in three register copies, one per group of tests, so
@@ -517,20 +544,16 @@ with 83 comparators (56 that order the late list, 15 look-ahead compares
 and 12 for the first group) and the same 108 cone tests. The parts were not
 synthesized alone again after the register copies of the later runs.
 
-The whole unit, with the finder and the cap, takes 12,538 LUT4 and 3,216
-carry cells after synthesis (18,970 LUT4 plus two per carry cell), 21,164
-TRELLIS_COMB and 7,946 flip-flops after packing, 15 DP16KD and 44 DPR16X4,
-and no multiplier (``make ooc-seed`` on ``ba9c1fa``). It does not meet 120
-MHz out of context: placer seeds 1 and 2 reach 104.99 and 98.63 MHz routed,
-against 90.8 and 93.4 MHz with the three-way pick. The pick loop no longer
-sets the limit. The worst paths of that run lie in the cap's merge (9.52
-ns) and in the tables' compare stage, where a half is compared with the
-half being merged and its places are formed (10.14 ns), and routing takes
-about four fifths of both. With one copy of the settle's load per sector
-and the finder's registered enable (commit cd56f92), placer seeds 1 and 2
-reach 95.96 and 104.74 MHz with 21,167 TRELLIS_COMB and 7,944 flip-flops,
-within the spread of the placer. The run record Seed unit out of context
-gives every run and its paths.
+The whole unit, with the finder and the cap, takes 12,471 LUT4 and 3,236
+carry cells after synthesis (18,943 LUT4 plus two per carry cell), 21,125
+TRELLIS_COMB and 7,980 flip-flops after packing, 15 DP16KD and 44 DPR16X4,
+and no multiplier (``make ooc-seed`` on ``19d57b8``). It does not meet 120
+MHz out of context: placer seeds 1 and 2 reach 114.12 and 109.67 MHz routed,
+and seeds 3 and 4 reach 108.03 and 108.67 MHz. The worst paths of seeds 1
+and 2 lie in the settle's read of the list of sectors 0 to 2 (8.76 ns) and
+in the cap's merge into the table copies of its first two slots (9.12 ns),
+and routing takes more than four fifths of both. The run record Seed unit
+out of context gives every run and its paths.
 
 Registers
 ---------
@@ -575,6 +598,9 @@ hold a frame. In every cycle it checks the hazards of the structure.
    * - table order
      - a column reaches the work table while the lower half of the one
        before waits
+   * - column order
+     - a seed of the held half beats a seed of the upper half of its own
+       column
    * - pre-merge order
      - a finished table is loaded while the pre-merge still runs
    * - settle before column 16
@@ -612,8 +638,10 @@ You run it with ``make unit-seed``, and the cycle limit with
        across the wrap, one plateau over the whole map, 16 seeds in columns
        62 and 0, dense maps with many ties, columns with five or six seeds
        in one group of eight and none in the other, a frame whose three
-       hardest seeds lie in column 0 while sector 0 has room, and a frame
-       whose 42 hardest seeds lie in sectors 0 to 2 (``list_first``)
+       hardest seeds lie in column 0 while sector 0 has room, a frame
+       whose 42 hardest seeds lie in sectors 0 to 2 (``list_first``), and a
+       frame in which sector 0 holds 13 kept members when a group brings two
+       more of them and a seed of sector 1 (``zero_edge``)
    * - burst
      - the 50 percent frames and the unit's directed frames with one column
        every second cycle. ``list_first`` gives the smallest lead, 1 cycle.
@@ -706,6 +734,22 @@ burst run of ``seed/directed.vec`` in place of the model's burst run.
    * - column 0 comes two cycles after column 63 (run ``follow`` with a
        gap of two)
      - the follow run, by the column 0 check on every frame
+   * - a member of sector 0 with one such member ahead of it in its group
+       is dropped only when the count is 14, not 13
+     - ``seed/directed.vec``, the burst run and the follow run, by the frame
+       ``zero_edge``
+   * - a member of sector 0 is never dropped
+     - all five
+   * - the cap hands slots 0 and 1 of a column over as slots 2 and 3
+     - all five, the column order check among them
+   * - the cap's table copies take slot 2 of a column in place of slot 3
+       in the cycle after it
+     - all but ``random_max.vec``
+
+The faults of the sector 0 count, the cap's slot order and the cap's table
+copies were planted on the sources of ``19d57b8`` and its parent commits.
+The drop threshold of the second member passed every file until the frame
+``zero_edge`` was added.
 
 The fault of the column 0 window passed every run until its frame was added, because the
 only other group that takes three seeds of column 0 lies in a frame whose

@@ -275,3 +275,72 @@ cd56f92, seed 2   tables.column_now -> tables.m_up                   9.55 ns, 7.
 The copies of sectors 0 to 2 drive more flip-flops than the bit-group copies did but span about half as far. The sector 3 entries are loaded from the work table and still spread, out of context, over most of the unit. In the whole image the engines pull each sector's entries towards themselves, which this run cannot show. The settle's own copy of the load (216 users, span 100 and 95) was not changed.
 
 Not checked: the whole image was not placed and routed with these changes, and the input ports are not timed out of context. Hold was not reviewed.
+
+## Compare stage of the tables, the count of sector 0 and the column-0 copy
+
+On the sources of `1465b9f` the unit reached 92.57 and 91.31 MHz on placer seeds 1 and 2. Seed 1 ended in the settle's test stage, where the count of sector 0 passed an adder, the drop test and the bank lookup before the interface write enables (10.80 ns). Seed 2 ended in the tables' compare stage, where the cap's column flag selected the operands of the compares (4.55 ns on that one net), the half was compared with the half in the merge stage and the places took three LUT levels (10.95 ns). Each run below is the synthesis and place and route of `make ooc-seed` on placer seeds 1 and 2, from run 3 on with `--detailed-timing-report` as well so that the arrivals at every endpoint could be read, and each fix went into the next run. The last row was repeated with `make ooc-seed` itself and gave the same figures.
+
+| Run | RTL | Seed 1 | Seed 2 | TRELLIS_COMB | Worst paths and the fix that followed |
+|---|---|---|---|---|---|
+| before | `1465b9f` | 92.57 MHz | 91.31 MHz | 21,151 | the two paths above. The held half lies below the upper half of its own column, so only the upper half is compared with the half before, from the cap's registers. The valid bit became the top bit of the table compare, and the places use that beating is monotonic down the table, two LUT levels instead of three. The table operands take plain multiplexers of the cap's merge compares, and the tables' control got its own copy of the column flag |
+| 1 | `bba8c0c` | 104.85 MHz | 104.83 MHz | 21,241 | the count of sector 0 into the write enables again (9.54 ns), and the pair selection of a member into 14 cone tests (4.55 ns on one net, 9.54 ns). The count of sector 0 became one-hot, and a directed frame was added for its boundary |
+| 2 | `4959b3d` | 105.20 MHz | 100.38 MHz | 21,239 | the column-0 seeds from the tables into the late list (9.51 ns, two routes of 3.5 ns), and the member multiplexer into the new count registers (9.96 ns). Four copies of the pair selection |
+| 3 | run 2 and those copies | 104.36 MHz | 101.96 MHz | 21,236 | the member multiplexer into the count (9.58 ns), and the cap's column flag through the operand multiplexer into the places (9.81 ns, 3.68 ns on the flag). The settle copies the column-0 seeds with the frame and forms the count of the group from its own registers |
+| 4 | `eaad144` | 110.41 MHz | 107.08 MHz | 21,287 | the three chained increments of the rank (9.06 ns), and the cap's merge into the table operands (9.34 ns). The cap's pair registers take the held half in the cycle after a column, so the tables lose their operand multiplexer and held copies |
+| 5 | `d921f37` | 105.95 MHz | 113.12 MHz | 21,105 | the settle's own load into the killed bits (one net of 8.76 ns, 9.44 ns), and the cap's merge into the pair registers (8.84 ns). Rank adders side by side, and the pre-merge counts loaded in every cycle of their phase |
+| 6 | `19d57b8` | 114.12 MHz | 109.67 MHz | 21,125 | the settle's busy gate on the list read address, through the list RAM into the window (8.76 ns), and the cap's merge into the pair registers (9.12 ns) |
+
+Placer seeds 3 and 4 on the netlist of run 6 reached 108.03 and 108.67 MHz.
+
+Report lines of run 6, `make ooc-seed` on `19d57b8`:
+
+```
+Info: Max frequency for clock 'clk': 114.12 MHz (FAIL at 120.00 MHz)     placer seed 1
+clk-to-q 0.40  settle.busy
+routing  3.23, logic 0.18   to the pre-merge's read address multiplexer
+routing  2.18, logic 0.18   list RAM of bank 1
+routing  1.27, logic 0.18, routing 0.85, logic 0.18   list entry and window multiplexer
+routing  0.12  to settle.list_window
+setup           8.76 ns in all, 7.65 ns of it routing
+
+Info: Max frequency for clock 'clk': 109.67 MHz (FAIL at 120.00 MHz)     placer seed 2
+clk-to-q 0.40  column_cap.key_et
+routing  3.15  to the merge compare
+carry    0.87
+routing  1.58, logic 0.18, routing 0.45, logic 0.18, routing 0.72, logic 0.18   second slot
+routing  1.41  to column_cap.out_pair_et
+setup           9.12 ns in all, 7.31 ns of it routing
+```
+
+### Tried and not taken
+
+Five further runs took the same kind of fix for the paths of run 6 and the runs after it. None beat run 6 on both seeds, so their changes were left out.
+
+| Run | Change on top of the run before | Seed 1 | Seed 2 | TRELLIS_COMB | Worst path |
+|---|---|---|---|---|---|
+| 7 | run 6, a load copy of its own for the counts and killed bits, a fifth copy of the go decision for the list window | 86.96 MHz | 104.42 MHz | 21,083 | the settle's main load copy into the list read state (11.50 ns, 10.74 of it routing) |
+| 8 | a load copy for the list reads, a copy of busy for the read address, keep attributes on the cap's candidates | 108.12 MHz | 107.31 MHz | 21,198 | the cap's slot multiplexer (9.32 ns), and the busy copy into the pre-merge head (9.25 ns) |
+| 9 | the cap's slots 2 and 3 formed a cycle later from registered selects | 104.83 MHz | 106.78 MHz | 21,156 | the cap's merge into the pair registers (9.54 ns), the member multiplexer into the count (9.36 ns) |
+| 10 | the pre-merge reads its own copy of list A, so the settle owns the read ports | 108.20 MHz | 101.04 MHz | 21,459 | the tables' compare with the half before (9.24 ns), the cap's merge (9.90 ns) |
+| 11 | run 6, the list row returned to 0 at `settle_done` in place of the busy gate | 100.89 MHz | 109.64 MHz | 21,026 | the finder into the cap's rank stage (9.91 ns, one route of 4.64 ns) |
+
+Run 8 reached 106.34 and 111.77 MHz on placer seeds 3 and 4, and run 10 102.88 and 112.30 MHz.
+
+### Before and after
+
+| Figure | `1465b9f` | `19d57b8` |
+|---|---|---|
+| placer seed 1 | 92.57 MHz | 114.12 MHz |
+| placer seed 2 | 91.31 MHz | 109.67 MHz |
+| placer seeds 3 and 4 | not run (97.78 and 101.26 MHz on `ba9c1fa`) | 108.03 and 108.67 MHz |
+| LUT4 and CCU2C (Yosys) | 12,525 and 3,216 | 12,471 and 3,236 |
+| TRELLIS_COMB | 21,151 | 21,125 |
+| TRELLIS_FF | 7,944 | 7,980 |
+| `settle_done` after column 63 | 34 cycles at most | 34 cycles at most |
+
+`unit-seed`, `latency-seed` (33 and 34 cycles against the limit of 34, no cycle of waiting), `unit-cone-seed`, `unit-cone` and `unit-core` pass on `19d57b8`. A planted drop threshold for the second member of sector 0 in a group passed every vector file until the frame `zero_edge` was added to `tests/cases/seed/directed.vec`, and it fails that file in its three runs.
+
+### Not done or not checked
+
+- The unit misses 120 MHz on both placer seeds, so review row 9b stays open. The last runs differ by about 10 % between placer seeds, and their worst paths move between the cap's merge, the settle's list reads, the member multiplexer and the tables' compare stage, each with one or two routes of 3 to 4.6 ns. The cap's merge into the table copies is the most frequent of them. It is a compare and two or three LUT levels, and its copies sit at the four quarters of the tables, so one of its routes crosses from the cap to the tables.
+- The whole image was not placed and routed with these changes, the input ports are not timed out of context, and hold was not reviewed.
