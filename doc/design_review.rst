@@ -199,8 +199,8 @@ Clustering architecture change
        context), ``unit-seed``, ``latency-seed``, ``sim-short``
      - exists, ``ooc-seed`` fails at 114.12 and 109.67 MHz on placer seeds
        1 and 2 (commit ``19d57b8``)
-     - open: the loop has its margin, but the unit reaches 104.99 and
-       98.63 MHz, limited by the cap and the tables
+     - open: the loop has its margin, but the unit reaches 114.12 and
+       109.67 MHz, limited by the cap's merge and the settle's list read
    * - 9c
      - A lane stalls for the time-out at slot 60 of a frame with full
        tables. Column 63 of that frame is about 11 cycles late, and the
