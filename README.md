@@ -85,7 +85,7 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `2780dda` all 52 short scenarios pass in 244 s with
+  model and the frames sent. In `make test` on `ff8c720` all 52 short scenarios pass in 239 s with
   six jobs and none is a known miss (`runs/sim_short/` has the table of `cb2fb96`), and the whole
   of `make test` took about 11 minutes. `.ci/run` on a clean clone of `13d4162` passed in 656 s.
 - The 20 ms long run (`make sim-long` on `0401b54` and `2780dda`, `runs/sim_long/`) checked 11,208
@@ -157,8 +157,8 @@ What is met:
   183.08 MHz on `6f9bb1f` without its abort (`runs/ooc_readout/`), and
   the flash controller 175.62, 172.38 and 179.34 MHz (`runs/ooc_flash/`). Every other clock of
   these runs passes.
-- The 52 short scenarios cover 4,979 of the RTL's 5,227 lines, 95.3 %, against the 90 % of the
-  release (`make coverage` on `2780dda`, `runs/coverage/`).
+- The 52 short scenarios cover 5,032 of the RTL's 5,280 lines, 95.3 %, against the 90 % of the
+  release (`make coverage` on `ff8c720`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
@@ -186,7 +186,7 @@ What is open (the known issues):
 | Item | State |
 |---|---|
 | Timing closure | no clock of the whole image is closed, and this target is missed after three attempts on the image with every unit in, each recorded with its cause (`runs/full_pnr_integrated/`): `ba9c1fa` at 95.0 % of the logic cells with HeAP on seeds 4 and 3, `26e575d` after the reset trees, net copies and logic cuts at 88.8 % on seed 4, and the same netlist with the static placer (`81a2c6d`, seed 4). None routed, and router2's overuse bottomed at 80,371, 54,155 and 36,388 wires. The best figures are nextpnr's estimates after placement of `26e575d` on seed 4, core 76.88 MHz against 90.19, sclk_l 128.40 and sclk_r 111.94 against 120.25, sys 57.85 against 125, rx and bx met, and the last routed image, `e4ef85e` without the event buffer, readout, network stack and flash controller, which reached core 62.41 MHz, sclk_l 108.32 and sclk_r 99.60 on seed 4 with sys, rx and bx met and no hold violation (`runs/full_pnr_signoff/`). What limits closure is the logic of the cone engines with the seed unit, 42,289 cells against an estimate of 22,000 LUTs, with the settle alone at 11,681. It fills the device past what router2 can route, and the engines, merge and deskew are congested even at 70.6 % (6,099 overused wires at best with the seed unit's stand-in). Mapping the adders of up to 6 bits to LUTs took 2,335 cells off but cost the cone engines their margin (94.40 and 102.41 MHz out of context against 137.85), so it was not taken. The placement of the final merge, `cb2fb96`, gives core 73.08, sclk_l 93.34, sclk_r 120.71 and sys 46.10 MHz on seed 4 and stops at 57,604 overused wires; its sys logic is spread over the whole die, which the floorplan does not prevent. Closing the image needs a settle and engines that do the same work in a fraction of the cells, and then a region for sys |
-| Logic use | the whole image packs into 73,986 of the device's 83,640 logic cells (88.5 %), 45,430 flip-flops, 134 of 208 block RAMs and 37 multipliers on `6f9bb1f` (74,076 cells on `cb2fb96` with the readout's abort, 79,437 cells, 95.0 %, on `ba9c1fa`), against the requirements' estimate of 52,400 LUTs. The merge's ring sorter (6,512 to 4,593 cells alone, `runs/ooc_core/`), the smaller lane sides (15,273 to 13,724, `runs/ooc_lane/`) and the register counters in distributed RAM (7,285 to 5,849 for sys alone, `runs/ooc_sys/`) took about 5,000 cells off. By unit on the placed design of `26e575d`, the cone engines with the seed unit took 42,289 cells against an estimate of 22,000 LUTs (`runs/full_pnr_integrated/`); the seed unit, which is not in the requirements' table, is the largest part. nextpnr adds a feed-in and a feed-out cell to each of the 1,543 carry chains, 6,172 cells in all |
+| Logic use | the whole image packs into 73,985 of the device's 83,640 logic cells (88.5 %), 45,466 flip-flops, 134 of 208 block RAMs and 37 multipliers on `ff8c720` (73,986 on `6f9bb1f` before the seed unit's timing changes, 74,076 cells on `cb2fb96` with the readout's abort, 79,437 cells, 95.0 %, on `ba9c1fa`), against the requirements' estimate of 52,400 LUTs. The merge's ring sorter (6,512 to 4,593 cells alone, `runs/ooc_core/`), the smaller lane sides (15,273 to 13,724, `runs/ooc_lane/`) and the register counters in distributed RAM (7,285 to 5,849 for sys alone, `runs/ooc_sys/`) took about 5,000 cells off. By unit on the placed design of `26e575d`, the cone engines with the seed unit took 42,289 cells against an estimate of 22,000 LUTs (`runs/full_pnr_integrated/`); the seed unit, which is not in the requirements' table, is the largest part. nextpnr adds a feed-in and a feed-out cell to each of the 1,543 carry chains, 6,172 cells in all |
 | Routing | no placement of the image with every unit in has routed: `ba9c1fa` at 95.0 % on seeds 4 and 3 (80,371 overused wires at best), `26e575d` at 88.8 % on seed 4 (54,155), the same netlist with the static placer (36,388, with 12 % less wire after placement), and the rest of the image with the seed unit's stand-in at 70.6 % on seed 4 (6,099), each stopped once the overuse rose again (`runs/full_pnr_integrated/`). The four-seed sign-off (`make full-seeds`) therefore fails; seeds 1 and 2 were not run, because the runs made show the cause |
 | Wide nets | `rst_core`, `rst_sclk_l` and `rst_sclk_r` reach their users through reset trees (`runs/reset_trees/`), and the engines' load, load rows, phase and column valid, the settle's load, the finder's enable and the calibration's tower pipe have one copy per user group (`runs/ooc_cone/`, `runs/ooc_seed/`, `runs/ooc_core/`). The deskew's core branch still has 2,964 users. Branch 0 of the sys tree had 4,360, and the event buffer's sys side, the readout and the flash controller now have branches of their own. None of this has been placed and routed in the whole image |
 | Crossing report | every crossing was within its bound on the routed images of `e4ef85e`, with the routed clock arrivals added where the bound is shorter than a period. nextpnr's device model gives the global clock network no skew, and the skew between two outputs of one PLL is not measured |
@@ -200,4 +200,4 @@ What is open (the known issues):
 | Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The flash model is not attached in the netlist run (`runs/sim_netlist/`) |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
-| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 8 of 49 RTL files stay below 90 % of their lines on `2780dda` (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |
+| Coverage gaps | the engines' hold of a settled frame whose lane mask is still missing (review row 9a) never runs in the top-level scenarios, and 8 of 49 RTL files stay below 90 % of their lines on `ff8c720` (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |

@@ -26,6 +26,16 @@ coverage: 47 RTL files with line points, 11 below 90 %
 coverage: passed, 92.3 % of 5,096 RTL lines covered
 ```
 
+## Run on ff8c720
+
+`make coverage` ran on `ff8c720`, which adds the seed unit's timing changes. All 52 short
+scenarios passed, and the 8 files below 90 % have the figures of `2780dda`.
+
+```
+coverage: 49 RTL files with line points, 8 below 90 %
+coverage: passed, 95.3 % of 5,280 RTL lines covered
+```
+
 ## Run on 2780dda
 
 `make coverage` ran again on `2780dda`, which removes the readout's abort path. All 52 short
