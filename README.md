@@ -67,8 +67,9 @@ Figures below come from the commits and runs named with them. Every unit of the 
 table is now in the image and runs in the top-level testbench. Some run records name commits of
 earlier working states that are not in the repository's history (for example `e4ef85e` in
 `runs/full_pnr_signoff/`). Their figures stand as recorded. The runs of the final sources were
-made on `0401b54`, `cb2fb96` and `2780dda`, whose RTL differs only by the readout's abort path,
-removed in `2780dda`, and each record says which it ran on.
+made on `ff8c720`, and some earlier on `0401b54`, `cb2fb96` and `2780dda`, whose RTL lacks the
+seed unit's timing changes and, before `2780dda`, holds the readout's abort path. Each record
+says which commit it ran on.
 
 What is met:
 
@@ -88,15 +89,15 @@ What is met:
   model and the frames sent. In `make test` on `ff8c720` all 52 short scenarios pass in 239 s with
   six jobs and none is a known miss (`runs/sim_short/` has the table of `cb2fb96`), and the whole
   of `make test` took about 11 minutes. `.ci/run` on a clean clone of `13d4162` passed in 656 s.
-- The 20 ms long run (`make sim-long` on `0401b54` and `2780dda`, `runs/sim_long/`) checked 11,208
+- The 20 ms long run (`make sim-long` on `0401b54`, `2780dda` and `ff8c720`, `runs/sim_long/`) checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.31 kHz while a host polled 64 reads back to back
   (1,106 polls answered, each reply at most 26.62 us after its request). All 2,071 accepted
   events were read out at the RGMII pins and checked field by field, busy was set in 0.14 % of
   crossings, and the board's Ethernet load was 79.8 %, of which register replies took 26.2 %.
-  The run took 832 s of wall time.
+  The run took 820 s of wall time on `ff8c720`.
 - A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
-  on `d53f5db`, `0401b54` and `2780dda`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
+  on `d53f5db`, `0401b54`, `2780dda` and `ff8c720`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
   all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
@@ -136,7 +137,7 @@ What is met:
   answered with 0 and no error.
 - CI plants three faults drawn from the RTL and the constraints (`tests/cases/faults/faults.csv`)
   and fails unless each is caught. The eight active rows, two of which followed their lines into
-  rewritten code, were each caught on `ba9c1fa`, `cb2fb96` and `2780dda` (`make faults`,
+  rewritten code, were each caught on `ba9c1fa`, `cb2fb96`, `2780dda` and `ff8c720` (`make faults`,
   `runs/faults/`).
 - The crossing-count transfer holds over a whole sclk period of right-PLL phase in 100 ps
   steps, with the capture at least 4.055 ns from the strobe transition (`unit-lane-transfer`
@@ -162,7 +163,7 @@ What is met:
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
-- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `2780dda` ran
+- The synthesized netlist passes the top-level smoke test. `make sim-netlist` on `ff8c720` ran
   `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
   models, and checked 55 frames, every decision 96 crossings after its frame, 4 readout events
   and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.

@@ -22,7 +22,7 @@ run`, three jobs, 473 s), and all 8 were caught with the first failures below.
 | 10 (CI) | lt-ge | `rtl/core/jet_merge.sv`, sector loop | unit-core | caught | `tb_jet_merge: FAIL ... decision 2001, expected 2401` |
 
 `make faults` ran every active row again on `cb2fb96`, the final merge, in about 19
-minutes. All 8 were caught by the same checks as on `ba9c1fa`, and again on `2780dda`; row 6 now fails with
+minutes. All 8 were caught by the same checks as on `ba9c1fa`, and again on `2780dda` and `ff8c720`; row 6 now fails with
 `core count 2760 in 183 to 186`, and the other first failures are as in the table.
 
 CI plants rows 1, 7 and 10 (`make faults-ci`, two jobs beside the other steps of `make test`).

@@ -112,4 +112,5 @@ made to confirm it. The longest reply wait stays inside the 71.1 us that the spe
 derives (section Transmit rules), and the cause of its rise was not traced.
 
 `make sim-long` ran once more on `2780dda`, after the readout's abort path was removed, and
-gave the same figures as on `0401b54` in 835 s of wall time.
+gave the same figures as on `0401b54` in 835 s of wall time, and so did a run on `ff8c720`,
+with the seed unit's timing changes, in 820 s.

@@ -168,3 +168,4 @@ its frame, and the lanes were up 85.2 us after the domains left reset, against 2
 
 `make sim-loss` ran once more on `2780dda`, after the readout's abort path was removed, and gave
 the same result: 133 frames checked, 9 of 9 events read out with their 5 maps, 0 errors, in 35 s.
+A run on `ff8c720` gave the same result in 28 s.

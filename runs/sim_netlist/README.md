@@ -132,4 +132,5 @@ not attached in the netlist run, so `short_flash_update` cannot run there.
 
 `make sim-netlist` ran once more on `2780dda`, after the readout's abort path was removed. The
 build took 527 s and both scenarios passed again with the same frames, decisions and events
-(`short_back_to_back` in 121 s, `short_readout` in 125 s).
+(`short_back_to_back` in 121 s, `short_readout` in 125 s). On `ff8c720`, with the seed unit's
+timing changes, they passed again in 119 s and 122 s.
