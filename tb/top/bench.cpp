@@ -48,6 +48,22 @@ std::pair<int, int> lanes_of(const std::string& name)
     return {lane, lane};
 }
 
+// step that runs a function until it returns true
+Op action_op(std::function<bool()> body, const std::string& what)
+{
+    Op op;
+    op.kind = Op::kAction;
+    op.action = std::move(body);
+    op.what = what;
+    return op;
+}
+
+void require_words(const std::vector<std::string>& w, size_t count)
+{
+    if (w.size() < count)
+        throw std::runtime_error("'" + w[0] + "' needs " + std::to_string(count - 1) + " arguments");
+}
+
 }  // namespace
 
 // Register addresses by name, from the register files of every area
@@ -192,16 +208,9 @@ bool Bench::load(const std::string& path, const std::string& fault)
 void Bench::parse_line(const std::vector<std::string>& w)
 {
     const std::string& key = w[0];
-    auto need = [&](size_t count) {
-        if (w.size() < count)
-            throw std::runtime_error("'" + key + "' needs " + std::to_string(count - 1) + " arguments");
-    };
+    auto need = [&](size_t count) { require_words(w, count); };
     auto action = [&](std::function<bool()> body, const std::string& what) {
-        Op op;
-        op.kind = Op::kAction;
-        op.action = std::move(body);
-        op.what = what;
-        ops_.push_back(std::move(op));
+        ops_.push_back(action_op(std::move(body), what));
     };
 
     // these steps set or watch something inside the design, which the netlist does not keep
@@ -1092,11 +1101,7 @@ void Bench::recover(int domain, bool quiet)
         steps.push_back(op);
     };
     auto action = [&](std::function<bool()> body, const std::string& what) {
-        Op op;
-        op.kind = Op::kAction;
-        op.action = std::move(body);
-        op.what = what;
-        steps.push_back(op);
+        steps.push_back(action_op(std::move(body), what));
     };
 
     std::printf("tb_top: %s %s at %.3f us\n", name_.c_str(),
@@ -1157,11 +1162,7 @@ void Bench::wait_return(double limit_us, bool scan)
 {
     std::vector<Op> steps;
     auto action = [&](std::function<bool()> body, const std::string& what) {
-        Op op;
-        op.kind = Op::kAction;
-        op.action = std::move(body);
-        op.what = what;
-        steps.push_back(op);
+        steps.push_back(action_op(std::move(body), what));
     };
     // the domains may not have entered reset yet after a short stop
     auto deadline = std::make_shared<double>(-1);
@@ -2729,16 +2730,9 @@ uint32_t ip_of(const std::string& text)
 void Bench::host_step(const std::vector<std::string>& w)
 {
     const std::string& key = w[0];
-    auto need = [&](size_t count) {
-        if (w.size() < count)
-            throw std::runtime_error("'" + key + "' needs " + std::to_string(count - 1) + " arguments");
-    };
+    auto need = [&](size_t count) { require_words(w, count); };
     auto action = [&](std::function<bool()> body, const std::string& what) {
-        Op op;
-        op.kind = Op::kAction;
-        op.action = std::move(body);
-        op.what = what;
-        ops_.push_back(std::move(op));
+        ops_.push_back(action_op(std::move(body), what));
     };
     // a register of a unit that is not built yet fails the step when it runs
     auto write = [this](const char* name, uint32_t data, const std::string& what) {
@@ -3258,16 +3252,9 @@ void Bench::flash_wait(bool refused, const std::string& what, double deadline)
 void Bench::flash_step(const std::vector<std::string>& w)
 {
     const std::string& key = w[0];
-    auto need = [&](size_t count) {
-        if (w.size() < count)
-            throw std::runtime_error("'" + key + "' needs " + std::to_string(count - 1) + " arguments");
-    };
+    auto need = [&](size_t count) { require_words(w, count); };
     auto action = [&](std::function<bool()> body, const std::string& what) {
-        Op op;
-        op.kind = Op::kAction;
-        op.action = std::move(body);
-        op.what = what;
-        ops_.push_back(std::move(op));
+        ops_.push_back(action_op(std::move(body), what));
     };
     if (pins_only_)
         throw std::runtime_error("'" + key + "' needs the flash model, which the netlist run does not attach");
