@@ -361,6 +361,16 @@ module tb_readout;
     check(name, !error && value == want);
   endtask
 
+  // check the settings registers at their reset values
+  task automatic expect_settings_reset(input string when);
+    expect_register({"enable ", when}, 16'h8000, 32'd0);
+    expect_register({"host MAC high ", when}, 16'h8001, 32'd0);
+    expect_register({"host MAC low ", when}, 16'h8002, 32'd0);
+    expect_register({"host IP ", when}, 16'h8003, 32'd0);
+    expect_register({"host port ", when}, 16'h8004, 32'd0);
+    expect_register({"map divider ", when}, 16'h8005, 32'd10);
+  endtask
+
   // Back-pressure from the network stack: 0 always ready, 1 random, 2 long stalls
   int ready_mode = 0;
   int stall_left = 0;
@@ -452,12 +462,7 @@ module tb_readout;
 
     // Reset values and bus errors
     $display("tb_readout: registers after reset");
-    expect_register("enable resets to 0", 16'h8000, 32'd0);
-    expect_register("host MAC high resets to 0", 16'h8001, 32'd0);
-    expect_register("host MAC low resets to 0", 16'h8002, 32'd0);
-    expect_register("host IP resets to 0", 16'h8003, 32'd0);
-    expect_register("host port resets to 0", 16'h8004, 32'd0);
-    expect_register("map divider resets to 10", 16'h8005, 32'd10);
+    expect_settings_reset("after reset");
     expect_register("event number resets to 0", 16'h8014, 32'd0);
     access(1'b0, 16'h8006, 32'd0, value, error);
     check("unknown address in the range answers with an error", error);
@@ -534,12 +539,7 @@ module tb_readout;
     reset_sys(6);
     repeat (40) @(negedge clk);
     check("no byte after the sys reset", !ro_valid);
-    expect_register("enable after the sys reset", 16'h8000, 32'd0);
-    expect_register("host MAC high after the sys reset", 16'h8001, 32'd0);
-    expect_register("host MAC low after the sys reset", 16'h8002, 32'd0);
-    expect_register("host IP after the sys reset", 16'h8003, 32'd0);
-    expect_register("host port after the sys reset", 16'h8004, 32'd0);
-    expect_register("map divider after the sys reset", 16'h8005, 32'd10);
+    expect_settings_reset("after the sys reset");
     expect_register("events sent after the sys reset", 16'h8010, 32'd0);
     expect_register("events unsent after the sys reset", 16'h8011, 32'd0);
     expect_register("packets sent after the sys reset", 16'h8012, 32'd0);
