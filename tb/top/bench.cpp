@@ -3165,24 +3165,18 @@ Op Bench::flash_register(bool write, const std::string& name, uint32_t data, con
 
 Op Bench::flash_probe(int request, std::function<void()> then, const std::string& what)
 {
-    Op op;
-    op.kind = Op::kAction;
-    op.what = what;
-    op.action = [this, request, then, what]() {
+    Op op = action_op([this, request, then, what]() {
         Op probe;
         probe.kind = Op::kFlash;
         probe.count = request;
         probe.what = what;
-        Op after;
-        after.kind = Op::kAction;
-        after.what = what;
-        after.action = [then]() {
+        Op after = action_op([then]() {
             then();
             return true;
-        };
+        }, what);
         push_sequence({probe, after});
         return true;
-    };
+    }, what);
     return op;
 }
 
@@ -3203,10 +3197,7 @@ void Bench::flash_wait(bool refused, const std::string& what, double deadline)
     read.what = what + ", status";
     read.on_read = [status](uint32_t value) { *status = value; };
 
-    Op check;
-    check.kind = Op::kAction;
-    check.what = what + ", wait";
-    check.action = [this, status, refused, what, deadline]() {
+    Op check = action_op([this, status, refused, what, deadline]() {
         // a read answered wrongly has been reported already
         if (*status < 0)
             return true;
@@ -3220,13 +3211,10 @@ void Bench::flash_wait(bool refused, const std::string& what, double deadline)
             Op pause;
             pause.kind = Op::kWait;
             pause.value = kFlashPollPause;
-            Op again;
-            again.kind = Op::kAction;
-            again.what = what + ", wait";
-            again.action = [this, refused, what, deadline]() {
+            Op again = action_op([this, refused, what, deadline]() {
                 flash_wait(refused, what, deadline);
                 return true;
-            };
+            }, what + ", wait");
             push_sequence({pause, again});
             return true;
         }
@@ -3245,7 +3233,7 @@ void Bench::flash_wait(bool refused, const std::string& what, double deadline)
                         refused ? "refused" : "done", now() * 1e-6);
         }
         return true;
-    };
+    }, what + ", wait");
     push_sequence({read, check});
 }
 
@@ -3269,13 +3257,10 @@ void Bench::flash_step(const std::vector<std::string>& w)
         Op start = flash_register(true, kFlashCommand, bit, what + ", command");
         start.expect_error = refused;
         sequence.push_back(start);
-        Op wait;
-        wait.kind = Op::kAction;
-        wait.what = what + ", wait";
-        wait.action = [this, refused, what]() {
+        Op wait = action_op([this, refused, what]() {
             flash_wait(refused, what, now() + kFlashCommandLimit);
             return true;
-        };
+        }, what + ", wait");
         sequence.push_back(wait);
         return sequence;
     };
@@ -3344,17 +3329,14 @@ void Bench::flash_step(const std::vector<std::string>& w)
                 push_sequence(untouched(sequence, what));
                 return true;
             }
-            Op erased;
-            erased.kind = Op::kAction;
-            erased.what = what;
-            erased.action = [this, target]() {
+            Op erased = action_op([this, target]() {
                 flash_erase_request_ = last_batch_;
                 int first = int(target >> 16) * 256;
                 for (int page = first; page < first + 256; ++page)
                     flash_image_.erase(page);
                 ++flash_erases_;
                 return true;
-            };
+            }, what);
             sequence.push_back(erased);
             push_sequence(sequence);
             return true;
@@ -3385,10 +3367,7 @@ void Bench::flash_step(const std::vector<std::string>& w)
                 push_sequence(untouched(sequence, what));
                 return true;
             }
-            Op programmed;
-            programmed.kind = Op::kAction;
-            programmed.what = what;
-            programmed.action = [this, target, data]() {
+            Op programmed = action_op([this, target, data]() {
                 FlashPage erased;
                 erased.fill(0xFF);
                 auto& bytes = flash_image_.emplace(int(target >> 8), erased).first->second;
@@ -3396,7 +3375,7 @@ void Bench::flash_step(const std::vector<std::string>& w)
                     bytes[i] &= data[i];
                 ++flash_programs_;
                 return true;
-            };
+            }, what);
             sequence.push_back(programmed);
             push_sequence(sequence);
             return true;
