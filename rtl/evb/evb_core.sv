@@ -75,6 +75,7 @@ module evb_core
   logic [15:0] with_sys;
   logic        handover;
   logic [3:0]  handover_slot;
+  logic [15:0] sys_held;
   logic [15:0] free_mask;
 
   // frame slot to buffer slot
@@ -91,9 +92,12 @@ module evb_core
   logic       free_found, lowest_found;
   logic [3:0] free_slot, lowest_slot;
 
+  // slots that sys holds, or takes over in this cycle
   always_comb begin
-    for (int s = 0; s < 16; s++)
-      free_mask[s] = state[s] == FREE && !with_sys[s] && !(handover && handover_slot == 4'(s));
+    for (int s = 0; s < 16; s++) begin
+      sys_held[s]  = with_sys[s] || (handover && handover_slot == 4'(s));
+      free_mask[s] = state[s] == FREE && !sys_held[s];
+    end
   end
 
   always_comb begin
@@ -209,7 +213,7 @@ module evb_core
       error      <= 1'b0;
     end else begin
       not_stored <= 1'b0;
-      queued     <= handover && !sees_sys_reset;
+      queued     <= queue_push;
       error      <= 1'b0;
 
       // take a slot at the frame start, and give back one whose frame never
@@ -281,7 +285,7 @@ module evb_core
     for (int s = 0; s < 16; s++)
       free_total = free_total + 5'(free_mask[s]);
     for (int s = 0; s < 16; s++)
-      slot_states[2*s +: 2] = (with_sys[s] || (handover && handover_slot == 4'(s))) ? WITH_SYS : state[s];
+      slot_states[2*s +: 2] = sys_held[s] ? WITH_SYS : state[s];
   end
 
   // Busy is set during the reset, so the port shows busy while core is down.
