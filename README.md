@@ -88,7 +88,7 @@ What is met:
   measured pin to pin, and every jet packet and map packet is checked field by field against the
   model and the frames sent. In `make test` on `ff8c720` all 52 short scenarios pass in 239 s with
   six jobs and none is a known miss (`runs/sim_short/` has the table of `cb2fb96`), and the whole
-  of `make test` took about 11 minutes. `.ci/run` on a clean clone of `1cfa6b3` passed in 593 s.
+  of `make test` took about 11 minutes. `.ci/run` on a clean clone of `e6a7988` passed in 614 s.
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda` and `ff8c720`, `runs/sim_long/`) checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.31 kHz while a host polled 64 reads back to back
