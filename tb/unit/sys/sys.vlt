@@ -6,8 +6,13 @@ lint_off -rule PINCONNECTEMPTY -file "*/jet_clocks.sv"
 lint_off -rule PINCONNECTEMPTY -file "*/jet_pll.sv"
 // The generated register map lists every area's addresses, and each unit uses only its own
 lint_off -rule UNUSEDPARAM -file "*/regmap_pkg.sv"
-// Outputs of units whose consumers are not built yet are listed open in the top level
-lint_off -rule PINCONNECTEMPTY -file "*/jet_top.sv"
+// The lane sides report transfer_done through their own status register, and
+// the port serves their unit testbench only
+lint_off -rule PINCONNECTEMPTY -file "*/jet_top.sv" -match "*'transfer_done'*"
+// The top-level testbench takes frame_end and late from inside core_top and
+// decision_output, and no unit of the image consumes them
+lint_off -rule PINCONNECTEMPTY -file "*/jet_top.sv" -match "*'frame_end'*"
+lint_off -rule PINCONNECTEMPTY -file "*/jet_top.sv" -match "*'late'*"
 // MDIO is a released input until its controller exists
 lint_off -rule UNUSEDSIGNAL -file "*/jet_top.sv" -match "*'mdio'*"
 // The tap limit flag of the RGMII receive delays is not needed, because the tap logic counts the taps
