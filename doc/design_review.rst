@@ -802,10 +802,9 @@ figures, the flash timing and the dual-boot layout were found sound.
        when the device is configured and keep them through a reset of their
        domain and a loss of the bunch clock (specification, section
        Settings). A switch still pending at a reset is dropped. *A* is 46
-       after configuration, the largest value at which no more slots wait
-       for an accept than at *A* = 1. That leaves a central trigger 44
-       crossings beyond the two registers it needs (specification, section
-       Event buffer, accept and busy).
+       after configuration, which leaves a central trigger 44 crossings
+       beyond the two registers it needs (specification, section Event
+       buffer, accept and busy).
      - ``short_settings_clock_stop``, ``short_settings_reset_core``,
        ``short_settings_reset_bx`` (buffer 1 active, trigger conditions, a
        seed threshold of 30, a deskew window of 13 and *A* = 100, no write

@@ -961,10 +961,11 @@ is not stored, and an accept for it is counted as lost.
 
 You set when accepts arrive with the accept latency register *A* (1 to 128).
 A central trigger that registers the decision where it samples it and drives
-the accept from a register answers in crossing *d* + 2 at the earliest, so
-*A* is 46 after configuration. That is the largest *A* at which no more slots
-wait for an accept than at *A* = 1 (section Event buffer occupancy), and it
-leaves the central trigger 44 crossings (1.1 us) for its cables and logic.
+the accept from a register answers in crossing *d* + 2 at the earliest. *A* is
+46 after configuration, which leaves such a central trigger 44 crossings
+(1.1 us) for its cables and logic. At that value at most 4 slots wait for a
+decision or an accept, as at every *A* from 18 to 89 (section Event buffer
+occupancy).
 The central trigger asserts the accept input for one crossing, and the board
 samples it in the middle of that crossing, on the falling edge of ``bx``. The window of a frame driven in crossing *d* is the
 single crossing *d* + *A*, with the *A* in force in crossing *d*, so a window
@@ -2062,18 +2063,30 @@ Event buffer occupancy
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A frame takes its slot at frame start, at *t0* + 4 or later. A frame that is
-not accepted frees its slot after its window at *d* + *A*. The decision
-crossing *d* starts by *t0* + 171 when a lost lane 8 crossings late sets the
-stamp (see Deskew), and the free message reaches core within 2 crossings, by
-*t0* + 174 + *A*. A slot is thus held for at most 170 + *A* crossings. With a
-frame every 72 crossings, at most
+not accepted frees its slot after its window, the crossing *d* + *A*, which
+ends at *E(d+A+1)*. The decision crossing *d* starts by *t0* + 171 when a lost
+lane 8 crossings late sets the stamp (see Deskew).
+
+Bx sees the accept sample of the window in crossing *d* + *A* + 1, ends the
+window at *E(d+A+2)* and writes the verdict into the verdict FIFO at
+*E(d+A+3)*. The write pointer reaches core through two flip-flops within two
+core cycles of that edge, core takes the verdict in the next cycle and frees
+the slot in the cycle after. The slot is thus free at most 4 core cycles
+(1.8 crossings) after *E(d+A+3)*, 3.8 crossings after the window ends and by
+*t0* + 175.8 + *A*. A verdict that arrives while a jet list is copied into the
+buffer waits until the copy ends, at most *L* + 5 core cycles for a list of
+*L* jets and 61 cycles (27.1 crossings) for 56. A slot is therefore held
+for at most 171.8 + 27.1 + *A* crossings, which is below 199 + *A*, and below
+172 + *A* when no copy delays its verdict. With a frame every 72 crossings, at
+most
 
 .. code-block:: text
 
-   P = ceil((170 + A) / 72)
+   P = ceil((199 + A) / 72)
 
-slots are waiting for a decision or an accept. *P* is 3 for *A* up to 46 and
-5 at *A* = 128.
+slots are waiting for a decision or an accept. *P* is 3 for *A* up to 17, 4
+from 18 to 89 and 5 from 90 to 128. Without the copy it would be 3 up to
+*A* = 44.
 
 When the free count first falls below the busy threshold *T*, at most
 17 - *T* slots are in use. The frames that can still be accepted after that
