@@ -26,14 +26,21 @@ class MapError(Exception):
 
 
 def parse_bits(text):
-    match = re.fullmatch(r"(\d+)(?::(\d+))?", text.strip())
-    if not match:
-        raise MapError(f"bits '{text}' is not N or HIGH:LOW")
-    high = int(match.group(1))
-    low = int(match.group(2)) if match.group(2) is not None else high
-    if not 0 <= low <= high <= 31:
-        raise MapError(f"bits '{text}' outside 31:0")
-    return high, low
+    """Mask of the bits held, from fields such as 15:0 or 31, 21:0."""
+    mask = 0
+    for field in text.split(","):
+        match = re.fullmatch(r"(\d+)(?::(\d+))?", field.strip())
+        if not match:
+            raise MapError(f"bits '{text}' is not a list of N or HIGH:LOW")
+        high = int(match.group(1))
+        low = int(match.group(2)) if match.group(2) is not None else high
+        if not 0 <= low <= high <= 31:
+            raise MapError(f"bits '{text}' outside 31:0")
+        field_mask = ((1 << (high - low + 1)) - 1) << low
+        if mask & field_mask:
+            raise MapError(f"bits '{text}' overlap")
+        mask |= field_mask
+    return mask
 
 
 def read_rows(folder):
@@ -67,8 +74,8 @@ def read_rows(folder):
                     raise MapError(f"{where}: address {address} outside the {domain} range")
                 if access not in ACCESS:
                     raise MapError(f"{where}: access '{access}' is not RO, RW or W1P")
-                high, low = parse_bits(bits)
-                if reset_value >> (high + 1):
+                mask = parse_bits(bits)
+                if reset_value & ~mask:
                     raise MapError(f"{where}: reset value {reset} does not fit bits {bits}")
                 if not description:
                     raise MapError(f"{where}: no description")
