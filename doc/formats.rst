@@ -22,7 +22,9 @@ Lane *n* carries eta row *n*. A frame occupies 72 word slots.
    * - 2 to 65
      - raw tower words, phi 0 to 63 (slot = phi + 2)
    * - 66
-     - multiplicity, the same on every lane
+     - multiplicity, the same on every lane. The frame's multiplicity is the
+       OR of this word over the lanes delivered with the frame's bunch
+       counter, and 0 when no lane is delivered.
    * - 67
      - CRC-12 of slots 0 to 66
    * - 68 to 71
