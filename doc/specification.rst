@@ -1690,6 +1690,7 @@ the write still leaves.
        (see Settings below).
    * - sys
      - Registers, transport, readout and flash stop, and rx is reset with sys.
+       The RGMII transmit clock stops low.
        Events queued for readout are dropped, and their slots are freed as
        soon as core sees the reset, or when core has a clock again. The
        trigger path runs on, and decisions keep their latency.
