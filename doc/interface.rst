@@ -382,8 +382,10 @@ carried in gray code, and a read returns a value that the counter held.
 The reset value of a setting of core, bx, sclk_l or sclk_r (the RW registers
 of those four domains) is its value after configuration. A reset of its domain
 or a loss of the bunch clock leaves it as written (specification, section
-Settings). The counters of core and the link monitors of sclk_l and sclk_r
-start again from zero after a reset of their domain.
+Settings). The counters of core, the counters and sticky bits of bx
+(``DEC_STATUS`` bits 1:0, ``DEC_LATE``, ``DEC_DRIVEN``, ``DEC_UNSTAMPED`` and
+``SYS_ACCEPT_COUNT``) and the link monitors of sclk_l and sclk_r start again
+from zero after a reset of their domain.
 
 .. include:: register_map.rst
 
