@@ -1191,6 +1191,10 @@ checksums are computed over that address, so a readout packet that waits in
 a buffer while the address changes leaves from the old or the new address
 with checksums that match.
 
+A MAC address written to ``SYS_MAC_HIGH`` or ``SYS_MAC_LOW`` applies at once.
+The reply to the request that wrote it already leaves from the new address,
+and frames sent to the old address are dropped from then on.
+
 The payload is a 20-byte header followed by 8 bytes per operation, with at
 most 64 operations, and the design note `Clocking, resets, sys domain and
 top level <units/sys.rst>`_ gives its layout. In a reply, the status of each
