@@ -6,8 +6,8 @@ trigger path takes 32 LVDS lanes and the bunch clock on the left and right
 sides at 2.5 V, and drives the 16-bit decision port and reads the accept
 input at 3.3 V. The host reaches registers, readout and flash updates over
 RGMII. This chapter gives the ports and registers, the timing budget of each
-external interface, and the outcome wherever two requests can meet on one
-address or resource.
+external interface, the payload of the register transport, and the outcome
+wherever two requests can meet on one address or resource.
 
 Ports
 -----
@@ -421,6 +421,78 @@ values:
    * - counters of lost, unmatched and unsent accepts
      - 0
      - one each, read only
+
+Register transport
+------------------
+
+Register requests and replies are UDP datagrams on port 50001 of the board.
+The specification (section Register transport) gives the rules of ARP, IPv4
+and UDP and the sequence rule. The payload is laid out as below, with every
+field big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 2
+     - magic, ``0x4A54``
+   * - 2
+     - 1
+     - version, 1
+   * - 3
+     - 1
+     - kind: 1 request, 2 reply, 3 stale
+   * - 4
+     - 2
+     - session of the request (echoed in every reply)
+   * - 6
+     - 2
+     - number of operations, 0 to 64
+   * - 8
+     - 4
+     - sequence number of the request (echoed in every reply)
+   * - 12
+     - 2
+     - board session (replies), 0 in requests
+   * - 14
+     - 2
+     - reserved, 0
+   * - 16
+     - 4
+     - board's next sequence number (replies), 0 in requests
+   * - 20
+     - 8 each
+     - operations
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Offset
+     - Bytes
+     - Operation field
+   * - 0
+     - 1
+     - code: 0 read, 1 write
+   * - 1
+     - 1
+     - status in a reply: 0 done, 1 bus error, 2 not executed (unknown code or
+       non-zero status byte in the request); 0 in a request
+   * - 2
+     - 2
+     - register word address
+   * - 4
+     - 4
+     - write data, or the read data in a reply (a write echoes its data)
+
+A reply carries the same operations in the same order. A stale reply carries
+no operations. A request with more than 64 operations, a wrong magic, version
+or kind, or fewer bytes than its header announces is dropped and counted in
+``SYS_MALFORMED``.
 
 Where requests meet
 -------------------

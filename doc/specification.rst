@@ -1196,11 +1196,9 @@ The reply to the request that wrote it already leaves from the new address,
 and frames sent to the old address are dropped from then on.
 
 The payload is a 20-byte header followed by 8 bytes per operation, with at
-most 64 operations, and the design note `Clocking, resets, sys domain and
-top level <units/sys.rst>`_ gives its layout. In a reply, the status of each
-operation is 0 when it was done, 1 on a bus error and 2 when it was not
-executed. A reply goes to the source MAC address, IPv4 address and UDP port
-of the request, from UDP port 50001.
+most 64 operations, and `Interface <interface.rst>`_ (section Register
+transport) gives its layout. A reply goes to the source MAC address, IPv4
+address and UDP port of the request, from UDP port 50001.
 
 Receive rules
 ~~~~~~~~~~~~~

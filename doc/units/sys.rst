@@ -334,71 +334,8 @@ Register transport
 Register transactions are UDP datagrams to port 50001 of the board's IPv4
 address. The specification (section Register transport) gives the receive
 and transmit rules of ARP, IPv4 and UDP, and what is dropped and counted.
-The payload is laid out as below. All fields are big-endian.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 78
-
-   * - Offset
-     - Bytes
-     - Field
-   * - 0
-     - 2
-     - magic, ``0x4A54``
-   * - 2
-     - 1
-     - version, 1
-   * - 3
-     - 1
-     - kind: 1 request, 2 reply, 3 stale
-   * - 4
-     - 2
-     - session of the request (echoed in every reply)
-   * - 6
-     - 2
-     - number of operations, 0 to 64
-   * - 8
-     - 4
-     - sequence number of the request (echoed in every reply)
-   * - 12
-     - 2
-     - board session (replies), 0 in requests
-   * - 14
-     - 2
-     - reserved, 0
-   * - 16
-     - 4
-     - board's next sequence number (replies), 0 in requests
-   * - 20
-     - 8 each
-     - operations
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 78
-
-   * - Offset
-     - Bytes
-     - Operation field
-   * - 0
-     - 1
-     - code: 0 read, 1 write
-   * - 1
-     - 1
-     - status in a reply: 0 done, 1 bus error, 2 not executed (unknown code or
-       non-zero status byte in the request); 0 in a request
-   * - 2
-     - 2
-     - register word address
-   * - 4
-     - 4
-     - write data, or the read data in a reply (a write echoes its data)
-
-A reply carries the same operations in the same order. A stale reply carries
-no operations. A request with more than 64 operations, a wrong magic, version
-or kind, or fewer bytes than its header announces is dropped and counted in
-``SYS_MALFORMED``.
+The layout of the payload is given in `Interface <../interface.rst>`_
+(section Register transport).
 
 The board follows the rules of the specification chapter on protocol models.
 The session is 16 bits. It is drawn when the first request after a sys reset
