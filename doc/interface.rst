@@ -492,7 +492,8 @@ field big-endian.
 A reply carries the same operations in the same order. A stale reply carries
 no operations. A request with more than 64 operations, a wrong magic, version
 or kind, or fewer bytes than its header announces is dropped and counted in
-``SYS_MALFORMED``.
+``SYS_MALFORMED``. Bytes 12 to 19 of a request, and any bytes after its last
+operation, are ignored.
 
 Where requests meet
 -------------------
