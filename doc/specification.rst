@@ -1243,6 +1243,12 @@ UDP length, such as the padding of a minimum frame, are ignored. The board
 keeps one ARP reply waiting, and an ARP request that arrives while one waits
 is dropped, so a host sees this only as a lost reply and asks again.
 
+A frame is taken after a preamble of 1 to 15 bytes of ``0x55`` and the start
+delimiter ``0xD5``. A frame without a start delimiter, and a false carrier,
+are dropped and not counted. Whether a frame shorter than 64 bytes or longer
+than 1,518 bytes is taken is left free, because a link partner in full duplex
+sends neither.
+
 Transmit rules
 ~~~~~~~~~~~~~~
 
