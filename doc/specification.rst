@@ -1193,7 +1193,9 @@ with checksums that match.
 
 A MAC address written to ``SYS_MAC_HIGH`` or ``SYS_MAC_LOW`` applies at once.
 The reply to the request that wrote it already leaves from the new address,
-and frames sent to the old address are dropped from then on.
+and frames sent to the old address are dropped from then on. The two registers
+apply separately, so a readout packet formed between the two writes leaves
+with half of each address. Change the address while no event is read out.
 
 The payload is a 20-byte header followed by 8 bytes per operation, with at
 most 64 operations, and `Interface <interface.rst>`_ (section Register
@@ -1243,7 +1245,7 @@ UDP length, such as the padding of a minimum frame, are ignored. The board
 keeps one ARP reply waiting, and an ARP request that arrives while one waits
 is dropped, so a host sees this only as a lost reply and asks again.
 
-A frame is taken after a preamble of 1 to 15 bytes of ``0x55`` and the start
+A frame is taken after a preamble of one or more bytes of ``0x55`` and the start
 delimiter ``0xD5``. A frame without a start delimiter, and a false carrier,
 are dropped and not counted. Whether a frame shorter than 64 bytes or longer
 than 1,518 bytes is taken is left free, because a link partner in full duplex
