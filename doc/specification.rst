@@ -961,10 +961,11 @@ is not stored, and an accept for it is counted as lost.
 
 You set when accepts arrive with the accept latency register *A* (1 to 128).
 A central trigger that registers the decision where it samples it and drives
-the accept from a register answers in crossing *d* + 2 at the earliest, so
-*A* is 46 after configuration. That is the largest *A* at which no more slots
-wait for an accept than at *A* = 1 (section Event buffer occupancy), and it
-leaves the central trigger 44 crossings (1.1 us) for its cables and logic.
+the accept from a register answers in crossing *d* + 2 at the earliest. *A* is
+46 after configuration, which leaves such a central trigger 44 crossings
+(1.1 us) for its cables and logic. At that value at most 4 slots wait for a
+decision or an accept, as at every *A* from 18 to 89 (section Event buffer
+occupancy).
 The central trigger asserts the accept input for one crossing, and the board
 samples it in the middle of that crossing, on the falling edge of ``bx``. The window of a frame driven in crossing *d* is the
 single crossing *d* + *A*, with the *A* in force in crossing *d*, so a window
@@ -1190,12 +1191,16 @@ checksums are computed over that address, so a readout packet that waits in
 a buffer while the address changes leaves from the old or the new address
 with checksums that match.
 
+A MAC address written to ``SYS_MAC_HIGH`` or ``SYS_MAC_LOW`` applies at once.
+The reply to the request that wrote it already leaves from the new address,
+and frames sent to the old address are dropped from then on. The two registers
+apply separately, so a readout packet formed between the two writes leaves
+with half of each address. Change the address while no event is read out.
+
 The payload is a 20-byte header followed by 8 bytes per operation, with at
-most 64 operations, and the design note `Clocking, resets, sys domain and
-top level <units/sys.rst>`_ gives its layout. In a reply, the status of each
-operation is 0 when it was done, 1 on a bus error and 2 when it was not
-executed. A reply goes to the source MAC address, IPv4 address and UDP port
-of the request, from UDP port 50001.
+most 64 operations, and `Interface <interface.rst>`_ (section Register
+transport) gives its layout. A reply goes to the source MAC address, IPv4
+address and UDP port of the request, from UDP port 50001.
 
 Receive rules
 ~~~~~~~~~~~~~
@@ -1239,6 +1244,12 @@ datagram is accepted. The IPv4 checksum is always checked. Bytes after the
 UDP length, such as the padding of a minimum frame, are ignored. The board
 keeps one ARP reply waiting, and an ARP request that arrives while one waits
 is dropped, so a host sees this only as a lost reply and asks again.
+
+A frame is taken after a preamble of one or more bytes of ``0x55`` and the start
+delimiter ``0xD5``. A frame without a start delimiter, and a false carrier,
+are dropped and not counted. Whether a frame shorter than 64 bytes or longer
+than 1,518 bytes is taken is left free, because a link partner in full duplex
+sends neither.
 
 Transmit rules
 ~~~~~~~~~~~~~~
@@ -1689,6 +1700,7 @@ the write still leaves.
        (see Settings below).
    * - sys
      - Registers, transport, readout and flash stop, and rx is reset with sys.
+       The RGMII transmit clock stops low.
        Events queued for readout are dropped, and their slots are freed as
        soon as core sees the reset, or when core has a clock again. The
        trigger path runs on, and decisions keep their latency.
@@ -2062,18 +2074,30 @@ Event buffer occupancy
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A frame takes its slot at frame start, at *t0* + 4 or later. A frame that is
-not accepted frees its slot after its window at *d* + *A*. The decision
-crossing *d* starts by *t0* + 171 when a lost lane 8 crossings late sets the
-stamp (see Deskew), and the free message reaches core within 2 crossings, by
-*t0* + 174 + *A*. A slot is thus held for at most 170 + *A* crossings. With a
-frame every 72 crossings, at most
+not accepted frees its slot after its window, the crossing *d* + *A*, which
+ends at *E(d+A+1)*. The decision crossing *d* starts by *t0* + 171 when a lost
+lane 8 crossings late sets the stamp (see Deskew).
+
+Bx sees the accept sample of the window in crossing *d* + *A* + 1, ends the
+window at *E(d+A+2)* and writes the verdict into the verdict FIFO at
+*E(d+A+3)*. The write pointer reaches core through two flip-flops within two
+core cycles of that edge, core takes the verdict in the next cycle and frees
+the slot in the cycle after. The slot is thus free at most 4 core cycles
+(1.8 crossings) after *E(d+A+3)*, 3.8 crossings after the window ends and by
+*t0* + 175.8 + *A*. A verdict that arrives while a jet list is copied into the
+buffer waits until the copy ends, at most *L* + 5 core cycles for a list of
+*L* jets and 61 cycles (27.1 crossings) for 56. A slot is therefore held
+for at most 171.8 + 27.1 + *A* crossings, which is below 199 + *A*, and below
+172 + *A* when no copy delays its verdict. With a frame every 72 crossings, at
+most
 
 .. code-block:: text
 
-   P = ceil((170 + A) / 72)
+   P = ceil((199 + A) / 72)
 
-slots are waiting for a decision or an accept. *P* is 3 for *A* up to 46 and
-5 at *A* = 128.
+slots are waiting for a decision or an accept. *P* is 3 for *A* up to 17, 4
+from 18 to 89 and 5 from 90 to 128. Without the copy it would be 3 up to
+*A* = 44.
 
 When the free count first falls below the busy threshold *T*, at most
 17 - *T* slots are in use. The frames that can still be accepted after that
