@@ -259,7 +259,7 @@ was done.
    * - ``sim-host-test``
      - the host of the top-level testbench on datagrams built from the
        model: ARP, register replies in UDP, and every readout field, with
-       17 planted errors each caught by its message
+       18 planted errors each caught by its message
      - exists
      - 3, 5
    * - ``sim-four-state``
@@ -688,8 +688,12 @@ scenario steps that today's scenarios do not use: ARP and the register
 transport in UDP, an accept generator that honours busy, and a readout
 checker that compares every jet packet and map part with the model, field by
 field. ``sim-host-test`` checks the host and the checker on datagrams built
-from the model, with 17 planted errors. Bit 15 (busy) of the decision word is
-compared only through the readout packets.
+from the model, with 18 planted errors. Bit 15 (busy) of the decision word is
+compared only through the readout packets. The board's crossing count is
+learned from the stamp of the first jet packet after a bx reset that agrees
+with the model in every other field, and the stamps of the packets before it
+are checked once it is known, so a packet that carries the stamp of an older
+event never sets it.
 
 ``make coverage`` runs the short scenarios with Verilator's line coverage
 and fails when the testbench covers less than 90 % of the RTL's lines. On

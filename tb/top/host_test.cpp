@@ -168,6 +168,19 @@ int main()
     expect("stamp one crossing off", "stamp", [](Traffic& d, std::vector<std::vector<uint8_t>>& f) {
         rewrite(d, f, 9, [](std::vector<uint8_t>& p) { p[15] ^= 0x01; });
     });
+    // the first packet carries one record and the stamp of an older event, so it must not set the stamp offset
+    expect("stale jet list in the first packet", "event 0: jet packet, stamp",
+           [](Traffic& d, std::vector<std::vector<uint8_t>>& f) {
+        rewrite(d, f, 0, [](std::vector<uint8_t>& p) {
+            p.resize(24 + 8);
+            p[2] = 0;
+            p[3] = 8;
+            p[20] = 1;
+            uint32_t stamp = ((uint32_t(p[14]) << 8 | p[15]) + 3564 - 288) % 3564;
+            p[14] = uint8_t(stamp >> 8);
+            p[15] = uint8_t(stamp);
+        });
+    });
     expect("map flag", "flags", [](Traffic& d, std::vector<std::vector<uint8_t>>& f) {
         rewrite(d, f, 7, [](std::vector<uint8_t>& p) { p[21] ^= 0x04; });
     });

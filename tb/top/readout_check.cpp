@@ -118,20 +118,41 @@ void ReadoutCheck::jet_packet(const std::vector<uint8_t>& payload, double now)
     }
     next_event_ = number + 1;
 
-    // the board's crossing count is learned from the first stamp of each bx epoch
+    // The board's crossing count is learned from the stamp of the first packet of each bx epoch that agrees
+    // with the model in every other field, so that a stale stamp never sets it. The stamps of the packets
+    // before it are checked once it is known.
     int base = int(((event.decision_edge - jetmodel::kLatencyCrossings) % kOrbit + kOrbit) % kOrbit);
-    if ((!offset_known_ || event.bx_epoch != offset_epoch_) && event.stamp_valid) {
-        stamp_offset_ = (int(field(payload, 14, 2)) - base + kOrbit) % kOrbit;
-        offset_known_ = true;
-        offset_epoch_ = event.bx_epoch;
-        if (note)
-            note("readout stamps run " + std::to_string(stamp_offset_) + " crossings ahead of the testbench's count");
+    bool maps = jetmodel::has_maps(number, map_divider);
+    bool known = offset_known_ && event.bx_epoch == offset_epoch_;
+    uint16_t seen_stamp = uint16_t(field(payload, 14, 2));
+    if (!known && event.stamp_valid) {
+        jetmodel::ReadoutEvent expected = jetmodel::readout_event(event.frame, event.status, event.result, number,
+                                                                  seen_stamp, true, (event.driven & 0x8000) != 0);
+        std::vector<uint8_t> packet = jetmodel::jet_packet(expected, maps);
+        if (packet == payload) {
+            stamp_offset_ = (int(seen_stamp) - base + kOrbit) % kOrbit;
+            offset_known_ = true;
+            offset_epoch_ = event.bx_epoch;
+            if (note)
+                note("readout stamps run " + std::to_string(stamp_offset_) + " crossings ahead of the testbench's count");
+            check_unstamped();
+        } else {
+            unstamped_.push_back({event.name, base, event.bx_epoch, seen_stamp});
+            compare(event.name + ": jet packet", payload, packet, false);
+            ++stats.events;
+            if (maps) {
+                maps_open_ = true;
+                next_part_ = 0;
+                map_event_ = expected;
+                map_name_ = event.name;
+            }
+            return;
+        }
     }
     uint16_t stamp = uint16_t((base + stamp_offset_) % kOrbit);
 
     jetmodel::ReadoutEvent expected = jetmodel::readout_event(event.frame, event.status, event.result, number, stamp,
                                                               event.stamp_valid, (event.driven & 0x8000) != 0);
-    bool maps = jetmodel::has_maps(number, map_divider);
     compare(event.name + ": jet packet", payload, jetmodel::jet_packet(expected, maps), false);
     ++stats.events;
     if (maps) {
@@ -141,6 +162,25 @@ void ReadoutCheck::jet_packet(const std::vector<uint8_t>& payload, double now)
         map_name_ = event.name;
     }
     (void)now;
+}
+
+// Check the stamps held back for the epoch whose offset has just been learned
+void ReadoutCheck::check_unstamped()
+{
+    char text[200];
+    auto held = unstamped_.begin();
+    while (held != unstamped_.end()) {
+        if (held->epoch != offset_epoch_) {
+            ++held;
+            continue;
+        }
+        int stamp = (held->base + stamp_offset_) % kOrbit;
+        if (held->stamp != stamp) {
+            std::snprintf(text, sizeof text, ": jet packet, stamp 0x%x, expected 0x%x", held->stamp, stamp);
+            fail(held->name + text);
+        }
+        held = unstamped_.erase(held);
+    }
 }
 
 void ReadoutCheck::map_part(const std::vector<uint8_t>& payload)
@@ -219,6 +259,9 @@ void ReadoutCheck::expire(double now, double limit)
 
 void ReadoutCheck::finish()
 {
+    for (const Unstamped& held : unstamped_)
+        fail(held.name + ": jet packet, stamp not checked, because no packet of its bx epoch agreed with the model");
+    unstamped_.clear();
     if (maps_open_) {
         fail(map_name_ + ": map parts " + std::to_string(next_part_) + " to 3 never came");
         maps_open_ = false;

@@ -67,7 +67,17 @@ private:
     void compare(const std::string& what, const std::vector<uint8_t>& seen, const std::vector<uint8_t>& expected,
                  bool map);
 
+    // a packet seen before the stamp offset of its bx epoch was known, whose stamp is checked once it is
+    struct Unstamped {
+        std::string name;
+        int base = 0;
+        int epoch = 0;
+        uint16_t stamp = 0;
+    };
+    void check_unstamped();
+
     std::deque<AcceptedEvent> queue_;
+    std::vector<Unstamped> unstamped_;
     uint32_t next_event_ = 0;
     bool numbering_known_ = false;
     bool offset_known_ = false;

@@ -243,7 +243,8 @@ UDP datagram from port 50002 and checks:
   busy included,
 - the stamp, as the board's crossing count of the decision crossing less 96,
   with the offset between the board's count and the harness's learned from
-  the first packet after a bx reset,
+  the first packet after a bx reset that agrees with the model in every
+  other field, and the stamps of the packets before it checked once it is known,
 - every jet record in sorted order, and every tower of the four map parts of
   each event whose number is a multiple of the divider,
 - that every accepted event is read out within 2 ms and in accept order.
@@ -262,7 +263,7 @@ new units (`SYS_IP`, `DEC_ACCEPT_LATENCY`, `READOUT_ENABLE`,
 `READOUT_HOST_MAC_HIGH`, `READOUT_HOST_MAC_LOW`, `READOUT_HOST_IP`,
 `READOUT_HOST_PORT`, `READOUT_MAP_DIVIDER`), and a step whose register is
 missing fails. `make sim-host-test` runs the host and the checker on
-datagrams built from the model and requires each of 17 planted errors to be
+datagrams built from the model and requires each of 18 planted errors to be
 reported.
 
 ### Flash commands
