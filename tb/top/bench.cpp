@@ -64,6 +64,23 @@ void require_words(const std::vector<std::string>& w, size_t count)
         throw std::runtime_error("'" + w[0] + "' needs " + std::to_string(count - 1) + " arguments");
 }
 
+// lanes of a mask as "lane 3" or "lanes 1 to 4, 9"
+std::string lane_list(uint32_t mask)
+{
+    std::string text;
+    int count = 0;
+    for (int l = 0; l < kLanes; ++l) {
+        if (!(mask >> l & 1) || (l > 0 && mask >> (l - 1) & 1))
+            continue;
+        int last = l;
+        while (last + 1 < kLanes && mask >> (last + 1) & 1)
+            ++last;
+        text += (text.empty() ? "" : ", ") + std::to_string(l) + (last > l ? " to " + std::to_string(last) : "");
+        count += last - l + 1;
+    }
+    return (count > 1 ? "lanes " : "lane ") + text;
+}
+
 }  // namespace
 
 // Register addresses by name, from the register files of every area
@@ -576,9 +593,14 @@ void Bench::parse_line(const std::vector<std::string>& w)
         need(3);
         auto range = lanes_of(w[1]);
         int count = int(number(w[2]));
-        action([this, range, count]() {
-            for (int l = range.first; l <= range.second; ++l)
+        int shift = w.size() > 3 ? int(number(w[3])) : 2;
+        if (shift < 1 || shift >= jetmodel::kOrbitCrossings)
+            throw std::runtime_error("a bunch counter error adds 1 to 3563 crossings");
+        action([this, range, count, shift]() {
+            for (int l = range.first; l <= range.second; ++l) {
                 bunch_frames_[l] = count;
+                bunch_shift_[l] = shift;
+            }
             return true;
         }, "bunch counter errors");
     } else if (key == "stall") {
@@ -1652,16 +1674,17 @@ void Bench::schedule(int64_t edge)
             state = LaneState::kDown;
 
         // a lane that carries another bunch counter, with a CRC that matches it
+        sent->lane_bunch[l] = sent->frame.bunch;
         if (bunch_frames_[l] > 0) {
             --bunch_frames_[l];
             jetmodel::Frame other = sent->frame;
-            other.bunch = uint16_t((other.bunch + 2) % jetmodel::kOrbitCrossings);
+            other.bunch = uint16_t((other.bunch + bunch_shift_[l]) % jetmodel::kOrbitCrossings);
             sent->words[l] = jetmodel::encode_lane(other, l);
-            sent->expect_mismatch = true;
-            state = LaneState::kDown;
+            sent->lane_bunch[l] = other.bunch;
         }
         sent->lane_state[l] = state;
     }
+    frame_bunch(*sent);
 
     // a stall past the deskew time-out takes the lane out of the frame
     sent->traced = trace_next_ || trace_all_;
@@ -1707,6 +1730,47 @@ void Bench::schedule(int64_t edge)
             column_frame_ = nullptr;
         frames_.pop_front();
     }
+}
+
+// The bunch counter of a frame is the one of two candidates that more lanes in the frame carry: that of the
+// lowest lane in the frame and that of the lowest lane that differs from it. A lane with another counter is a
+// mismatch, and the decision is driven only when more than half of the lanes carry the chosen one. The
+// testbench models only frames in which that is the counter of the header crossing.
+void Bench::frame_bunch(SentFrame& frame)
+{
+    auto present = [&](int l) { return frame.lane_state[l] != LaneState::kDown; };
+    int first = -1, second = -1, lanes = 0;
+    for (int l = 0; l < kLanes; ++l) {
+        if (!present(l))
+            continue;
+        ++lanes;
+        if (first < 0)
+            first = l;
+        else if (second < 0 && frame.lane_bunch[l] != frame.lane_bunch[first])
+            second = l;
+    }
+    if (second < 0)
+        return;
+    auto carried = [&](int lane) {
+        int count = 0;
+        for (int l = 0; l < kLanes; ++l)
+            count += present(l) && frame.lane_bunch[l] == frame.lane_bunch[lane];
+        return count;
+    };
+    int chosen = carried(second) > carried(first) ? second : first;
+    if (frame.lane_bunch[chosen] != frame.frame.bunch || 2 * carried(chosen) <= lanes) {
+        char text[160];
+        std::snprintf(text, sizeof text, ": the bunch counter %u of the header crossing is not the majority of %d "
+                      "lanes, which the testbench does not model", frame.frame.bunch, lanes);
+        fail(frame_name(frame) + text);
+        frame.exempt = true;
+        return;
+    }
+    for (int l = 0; l < kLanes; ++l)
+        if (present(l) && frame.lane_bunch[l] != frame.frame.bunch) {
+            frame.lane_state[l] = LaneState::kDown;
+            frame.expect_mismatch = true;
+        }
 }
 
 std::unique_ptr<jetmodel::Frame> Bench::next_source_frame()
@@ -1798,6 +1862,22 @@ int Bench::frame_start(int slot, int bunch, double now)
             match = frame.get();
             break;
         }
+
+    // a frame that took the counter of a lane in error is still followed, so that its lanes and decision are checked
+    if (!match)
+        for (auto& frame : frames_)
+            if (!frame->started && frame->expect_mismatch && frame->send_edge + 250 > edge) {
+                uint32_t lanes = 0;
+                for (int l = 0; l < kLanes; ++l)
+                    if (frame->lane_bunch[l] == bunch)
+                        lanes |= 1u << l;
+                if (!lanes)
+                    continue;
+                match = frame.get();
+                fail(frame_name(*match) + ": frame start with bunch " + std::to_string(bunch) +
+                     ", a counter carried only by " + lane_list(lanes));
+                break;
+            }
     column_frame_ = match;
     if (!match) {
         slot_frame_[slot] = nullptr;
@@ -1867,19 +1947,24 @@ void Bench::frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismat
     column_frame_ = nullptr;
     bool strict = frame.checked && !frame.exempt;
 
-    // lane error mask against the lane states the scenario set up
+    // lane error mask against the lane states the scenario set up, one message for each kind of wrong lane
     if (strict) {
+        uint32_t wrong_set = 0, wrong_clear = 0;
         for (int l = 0; l < kLanes; ++l) {
             bool flagged = lane_error >> l & 1;
             LaneState state = frame.lane_state[l];
             if (fault_ == "mask" && l == 7 && state == LaneState::kGood)
                 state = LaneState::kCrcError;
             if (state == LaneState::kGood && flagged)
-                fail(frame_name(frame) + ": lane " + std::to_string(l) + " flagged in error");
+                wrong_set |= 1u << l;
             if ((state == LaneState::kCrcError || state == LaneState::kDown || state == LaneState::kStalled) &&
                 !flagged)
-                fail(frame_name(frame) + ": lane " + std::to_string(l) + " not flagged in error");
+                wrong_clear |= 1u << l;
         }
+        if (wrong_set)
+            fail(frame_name(frame) + ": " + lane_list(wrong_set) + " flagged in error");
+        if (wrong_clear)
+            fail(frame_name(frame) + ": " + lane_list(wrong_clear) + " not flagged in error");
         if (mismatch && !frame.expect_mismatch)
             fail(frame_name(frame) + ": bunch-counter mismatch flagged");
         if (!mismatch && frame.expect_mismatch)
@@ -2001,6 +2086,7 @@ void Bench::compute_model(SentFrame& frame)
     bool columns = std::all_of(frame.column_seen.begin(), frame.column_seen.end(), [](bool seen) { return seen; });
     if (strict && !columns && !pins_only_)
         fail(frame_name(frame) + ": column stream incomplete");
+    uint32_t wrong_rows = 0;
 
     for (int l = 0; l < kLanes; ++l) {
         LaneState state = frame.lane_state[l];
@@ -2017,15 +2103,23 @@ void Bench::compute_model(SentFrame& frame)
         }
         if (fault_ == "raw" && l == 9)
             input.raw[l][33] ^= 0x100;
-        if (strict && columns && !pins_only_ && input.raw[l] != frame.column_raw[l]) {
-            int phi = 0;
-            while (phi < kPhiCols && input.raw[l][phi] == frame.column_raw[l][phi])
-                ++phi;
-            char text[160];
-            std::snprintf(text, sizeof text, ": raw tower eta %d phi %d is 0x%03x on the column stream, 0x%03x sent", l,
-                          phi, frame.column_raw[l][phi], input.raw[l][phi]);
-            fail(frame_name(frame) + text);
-        }
+        if (strict && columns && !pins_only_ && input.raw[l] != frame.column_raw[l])
+            wrong_rows |= 1u << l;
+    }
+
+    // report the first wrong tower, and the other rows in the same message
+    if (wrong_rows) {
+        int l = 0;
+        while (!(wrong_rows >> l & 1))
+            ++l;
+        int phi = 0;
+        while (phi < kPhiCols && input.raw[l][phi] == frame.column_raw[l][phi])
+            ++phi;
+        char text[160];
+        std::snprintf(text, sizeof text, ": raw tower eta %d phi %d is 0x%03x on the column stream, 0x%03x sent", l,
+                      phi, frame.column_raw[l][phi], input.raw[l][phi]);
+        std::string rows = wrong_rows & ~(1u << l) ? ", and towers of " + lane_list(wrong_rows) + " differ" : "";
+        fail(frame_name(frame) + text + rows);
     }
 
     // the readout check compares the maps with these towers

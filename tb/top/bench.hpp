@@ -61,6 +61,7 @@ struct SentFrame {
     bool checked = false;
     bool exempt = false;
     bool expect_mismatch = false;
+    std::array<uint16_t, jetmodel::kLanes> lane_bunch{};  // bunch counter each lane carries
     std::string source;
     std::vector<Stall> stalls;                          // in slot order
     size_t stalls_started = 0;
@@ -253,6 +254,7 @@ private:
     double position_of(double t) const;
     double period_now() const;
     void schedule(int64_t edge);
+    void frame_bunch(SentFrame& frame);
     void settle_pins(double now);
     void match_decision(int value, double t, int64_t edge, double output_delay);
     void check_missing(int64_t edge);
@@ -297,6 +299,7 @@ private:
     std::array<LaneMode, jetmodel::kLanes> mode_{};
     std::array<int, jetmodel::kLanes> crc_frames_{};
     std::array<int, jetmodel::kLanes> bunch_frames_{};
+    std::array<int, jetmodel::kLanes> bunch_shift_{};  // crossings added to the bunch counter of a lane in error
     std::deque<std::vector<Stall>> stalls_;             // for the next frames sent, one entry each
     double normal_column_ = -1;                         // column 63 of the last frame without a stall, crossings
     bool trace_next_ = false;

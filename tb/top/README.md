@@ -89,6 +89,8 @@ The bunch counter of a frame is derived from the crossing in which its header le
 
 The model runs on the frame as sent, with the lane error mask that the design reported. For a lane that may be in either state the harness takes that lane's row from the column stream, as the specification asks.
 
+The harness takes the bunch counter of a frame from the counters its lanes carry. Of two candidates, the counter of the lowest lane in the frame and that of the lowest lane that differs from it, the one that more lanes carry is the frame's, and every lane with another counter must be flagged in error with zero towers. A frame whose own counter, that of its header crossing, does not win with more than half of its lanes is not modelled and fails the run. A frame start with a counter that only lanes in error carry is reported and still followed, so that its lanes and its decision are checked too.
+
 ### Latency
 
 The harness keeps its own stored latency per lane, from true times: the position of the last bit of the CRC word, in crossings after the header crossing, measured on the bunch-clock edges at the pin. It applies the specification's rule to it: a lane is measured in each frame in which it delivers good data, a new value within 2 bits of the stored one is ignored, and only a reset of bx or core clears it. The frame's decision is expected in crossing *k* + 96, where *k* contains the header crossing plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane that was read at slot 1 but is flagged later (a CRC error, or a stall after slot 1) counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing.
@@ -113,9 +115,9 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `gap N`, `traffic on or off`, `check on or off` | frame spacing, sending, checking |
 | `configure`, `wait_up [US]` | load the registers and the calibration tables, then wait for every lane |
 | `frames N`, `crossings N`, `wait_us US` | let time pass |
-| `read REG [VALUE [MASK]]`, `write REG VALUE [error]`, `show REG` | register access by name or address, `show` only prints |
+| `read REG [VALUE [MASK]]` or `read REG error`, `write REG VALUE [error]`, `show REG` | register access by name or address on the bus in force, `show` only prints. An access fails when its reply status (bus error or not) differs from what the step expects, without `error` no error |
 | `lane LANES MODE` | `dead` sends random words, `loose` may or may not be in a frame, `missing` must never be, `normal` |
-| `crc LANES N`, `bunch_error LANES N`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits |
+| `crc LANES N`, `bunch_error LANES N [CROSSINGS]`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits; a bunch counter error sends the counter of CROSSINGS later (2 unless set) with a CRC that matches it |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
 | `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every enabled lane is up, then check frames again three frames later |
