@@ -607,6 +607,16 @@ the harness, each of which must make its run fail.
        decision driven with busy, every accepted event read out
      - exists, fails
      - 3, 5
+   * - ``short_heavy_after_light``
+     - frames of 64 isolated seeds (a peak every 4 phi and every 8 eta, odd
+       columns 4 rows down), which give 56 jets after the sector caps, before
+       and after frames of one jet, back to back. Every decision without
+       busy is accepted, maps are off and the busy threshold is 1, so that
+       each of the 16 slots is used several times. Every jet packet must
+       carry all its records and its own count, stamp and flags, and no
+       frame may find the buffer full
+     - exists, fails
+     - 3
    * - ``short_accept_window``
      - accepts one crossing before the window, in it, one crossing after it
        and in a crossing without a decision, of which only those in the

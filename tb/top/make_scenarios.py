@@ -56,6 +56,27 @@ def burst_early_sectors_frame():
     return frame_text("56 isolated seeds, hardest at phi 0 and softest at phi 60", raw)
 
 
+def lattice_frame(index):
+    """A peak every 4 phi and every 8 eta, odd columns 4 rows down: 64 seeds, of which the sector caps keep 56."""
+    raw = [[0] * 64 for _ in range(32)]
+    k = 0
+    for column in range(16):
+        for row in range(4):
+            raw[2 + 4 * (column % 2) + 8 * row][4 * column] = 60 + 3 * k
+            k += 1
+    return frame_text("64 isolated seeds, one every 4 phi and 8 eta, 56 jets after the sector caps", raw, index)
+
+
+def heavy_light_frames():
+    """56-jet and one-jet frames in the order heavy, light, light, heavy, heavy, light."""
+    light = [[0] * 64 for _ in range(32)]
+    light[20][30] = 400
+    text = ""
+    for index, heavy in enumerate((True, False, False, True, True, False)):
+        text += lattice_frame(index) if heavy else frame_text("One 100-GeV seed at eta 20, phi 30", light, index)
+    return text
+
+
 def distance2(first, second):
     """Squared distance of two towers (eta, phi), with phi taken modulo 64."""
     dphi = (first[1] - second[1]) % 64
@@ -164,6 +185,7 @@ FRAME_FILES = {
     "settle_late_sector.frames": settle_late_sector_frames,
     "context_wrap.frames": context_wrap_frames,
     "pileup_only.frames": pileup_only_frame,
+    "heavy_light.frames": heavy_light_frames,
 }
 
 
@@ -444,6 +466,16 @@ def scenarios():
     cases["short_readout_full"] = prologue("short_readout_full", threshold=50) + [
         "source directed full_tables", "frames 2"] + addresses + [
         "bus force", "readout 40002 1", "accept 1000", "frames 40", "busy_seen", "accept 0", "frames 4"]
+
+    # 56-jet frames right after one-jet frames and before them, back to back, every decision without busy
+    # accepted and maps off, so that the jet list of each frame is copied into the event buffer while the
+    # next frame's list comes ready. A busy threshold of 1 lets the backlog of readout reach all 16 slots,
+    # and no frame may find the buffer full.
+    cases["short_heavy_after_light"] = prologue("short_heavy_after_light", threshold=50,
+                                                source="file tests/cases/top/heavy_light.frames") + [
+        "frames 2"] + addresses + ["bus force", "write EVB_BUSY_THRESHOLD 1", "readout 40002 0", "accept 1000",
+                                   "frames 96", "accept 0", "frames 4", "read EVB_NOT_STORED 0", "read EVB_LOST 0",
+                                   "read EVB_ERRORS 0"]
 
     # a host that polls 64 reads back to back while events are read out at the load the specification
     # derives, 56 jets at 100 kHz of accepts with a map for every tenth
