@@ -461,6 +461,16 @@ the harness, each of which must make its run fail.
      - lane 9 with a bunch counter 2 higher and a good CRC for two frames
      - exists
      - j
+   * - ``short_bunch_mismatch_lowest``,
+       ``short_bunch_mismatch_lowest_disabled``
+     - in one frame the lowest lane in the frame, lane 0, and then lane 1
+       with lane 0 disabled, carries a bunch counter 5 higher with a good
+       CRC, and every event is read out. Only that lane may be flagged, the
+       other lanes keep their towers, and the decision must leave in
+       crossing *k* + 96 with the frame error bit and the frame's own bunch
+       counter in its readout header
+     - exists, fails
+     - j
    * - ``short_pll_sweep_a`` to ``_d``
      - right-PLL input delay 0, 1.3, 2.6 and 6.1 ns with each combination of
        divider start phases

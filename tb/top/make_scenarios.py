@@ -309,6 +309,14 @@ def scenarios():
     cases["short_lane_disable"] = prologue("short_lane_disable") + [
         "frames 4", "disable 6", "disable 22", "frames 6", "enable 6", "enable 22", "wait_up 300", "frames 6"]
     cases["short_bunch_mismatch"] = prologue("short_bunch_mismatch") + ["frames 4", "bunch_error 9 2", "frames 6"]
+    # the lowest lane in the frame, lane 0 and then lane 1 with lane 0 disabled, carries the bunch counter of
+    # 5 crossings later in one frame, with its CRC; every event is read out, so the header shows the frame's counter
+    readout = ["ip 192.168.10.2 192.168.10.1", "transport udp", "bus ethernet", "arp", "bus force", "readout 40002 0",
+               "accept 1000"]
+    cases["short_bunch_mismatch_lowest"] = prologue("short_bunch_mismatch_lowest") + readout + [
+        "frames 4", "bunch_error 0 1 5", "frames 6", "accept 0", "frames 2"]
+    cases["short_bunch_mismatch_lowest_disabled"] = prologue("short_bunch_mismatch_lowest_disabled") + readout + [
+        "disable 0", "frames 4", "bunch_error 1 1 5", "frames 6", "accept 0", "frames 2"]
     beyond = ["lane_delay all " + delay(0), "lane_delay 3 " + delay(4.5), "lane_delay 27 " + delay(5.5),
               "lane_delay 14 " + delay(8.5), "lane 3 loose", "lane 27 loose", "lane 14 missing"]
     cases["short_skew_beyond"] = prologue("short_skew_beyond", extra=beyond) + ["frames 12"]
