@@ -604,6 +604,12 @@ the harness, each of which must make its run fail.
        bus error, and a new session after a sys reset
      - exists
      - 7
+   * - ``short_pulse_register_reads``
+     - a read over UDP of every W1P register of the register files, listed
+       from them when the scenarios are written, each answered with status 0
+       and data 0
+     - exists, fails
+     -
    * - ``short_readout``
      - the accept latency read as 46 after configuration, then accepts at
        it at 150 kHz with a map for every second event and every write of a

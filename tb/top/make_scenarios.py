@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Write the top-level testbench scenarios and their frame files."""
 
+import csv
+import glob
 import os
 import random
 import sys
@@ -75,6 +77,20 @@ def heavy_light_frames():
     for index, heavy in enumerate((True, False, False, True, True, False)):
         text += lattice_frame(index) if heavy else frame_text("One 100-GeV seed at eta 20, phi 30", light, index)
     return text
+
+
+def pulse_registers():
+    """Names of the W1P registers in the register files, by address."""
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "doc", "registers")
+    found = []
+    for path in sorted(glob.glob(os.path.join(folder, "*.csv"))):
+        with open(path, newline="") as handle:
+            for row in csv.DictReader(handle):
+                if row["access"] == "W1P":
+                    found.append((int(row["address"], 0), row["name"]))
+    if not found:
+        sys.exit(f"make_scenarios: no W1P register in {folder}")
+    return [name for _, name in sorted(found)]
 
 
 def distance2(first, second):
@@ -464,6 +480,10 @@ def scenarios():
         "eth_late_copy", "eth_read SYS_SCRATCH 0x2222", "eth_read SEED_THRESHOLD 20", "eth_read 0x4FFF 0 0 error",
         "frames 2", "bus force", "reset sys", addresses[0], "bus ethernet", "arp", "eth_read SYS_SCRATCH 0", "bus force",
         "frames 2"]
+
+    # every W1P register of the register files read over UDP, each answered with status 0 and data 0
+    cases["short_pulse_register_reads"] = prologue("short_pulse_register_reads") + ["frames 2"] + addresses + [
+        f"read {name} 0" for name in pulse_registers()] + ["bus force", "frames 2"]
 
     # readout of accepted events, a map for every second one, then every event accepted with maps,
     # which fills all 16 slots with 56 jets each and raises busy
