@@ -621,7 +621,7 @@ the harness, each of which must make its run fail.
      - 56 seeds in every frame and every decision accepted with four map
        parts, which fills all 16 slots and raises busy, no accept of a
        decision driven with busy, every accepted event read out
-     - exists, fails
+     - exists
      - 3, 5
    * - ``short_heavy_after_light``
      - frames of 64 isolated seeds (a peak every 4 phi and every 8 eta, odd
