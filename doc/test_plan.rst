@@ -259,7 +259,7 @@ was done.
    * - ``sim-host-test``
      - the host of the top-level testbench on datagrams built from the
        model: ARP, register replies in UDP, and every readout field, with
-       17 planted errors each caught by its message
+       18 planted errors each caught by its message
      - exists
      - 3, 5
    * - ``sim-four-state``
@@ -461,6 +461,16 @@ the harness, each of which must make its run fail.
      - lane 9 with a bunch counter 2 higher and a good CRC for two frames
      - exists
      - j
+   * - ``short_bunch_mismatch_lowest``,
+       ``short_bunch_mismatch_lowest_disabled``
+     - in one frame the lowest lane in the frame, lane 0, and then lane 1
+       with lane 0 disabled, carries a bunch counter 5 higher with a good
+       CRC, and every event is read out. Only that lane may be flagged, the
+       other lanes keep their towers, and the decision must leave in
+       crossing *k* + 96 with the frame error bit and the frame's own bunch
+       counter in its readout header
+     - exists, fails
+     - j
    * - ``short_pll_sweep_a`` to ``_d``
      - right-PLL input delay 0, 1.3, 2.6 and 6.1 ns with each combination of
        divider start phases
@@ -594,6 +604,12 @@ the harness, each of which must make its run fail.
        bus error, and a new session after a sys reset
      - exists
      - 7
+   * - ``short_pulse_register_reads``
+     - a read over UDP of every W1P register of the register files, listed
+       from them when the scenarios are written, each answered with status 0
+       and data 0
+     - exists, fails
+     -
    * - ``short_readout``
      - the accept latency read as 46 after configuration, then accepts at
        it at 150 kHz with a map for every second event and every write of a
@@ -605,8 +621,18 @@ the harness, each of which must make its run fail.
      - 56 seeds in every frame and every decision accepted with four map
        parts, which fills all 16 slots and raises busy, no accept of a
        decision driven with busy, every accepted event read out
-     - exists, fails
+     - exists
      - 3, 5
+   * - ``short_heavy_after_light``
+     - frames of 64 isolated seeds (a peak every 4 phi and every 8 eta, odd
+       columns 4 rows down), which give 56 jets after the sector caps, before
+       and after frames of one jet, back to back. Every decision without
+       busy is accepted, maps are off and the busy threshold is 1, so that
+       each of the 16 slots is used several times. Every jet packet must
+       carry all its records and its own count, stamp and flags, and no
+       frame may find the buffer full
+     - exists, fails
+     - 3
    * - ``short_accept_window``
      - accepts one crossing before the window, in it, one crossing after it
        and in a crossing without a decision, of which only those in the
@@ -688,8 +714,12 @@ scenario steps that today's scenarios do not use: ARP and the register
 transport in UDP, an accept generator that honours busy, and a readout
 checker that compares every jet packet and map part with the model, field by
 field. ``sim-host-test`` checks the host and the checker on datagrams built
-from the model, with 17 planted errors. Bit 15 (busy) of the decision word is
-compared only through the readout packets.
+from the model, with 18 planted errors. Bit 15 (busy) of the decision word is
+compared only through the readout packets. The board's crossing count is
+learned from the stamp of the first jet packet after a bx reset that agrees
+with the model in every other field, and the stamps of the packets before it
+are checked once it is known, so a packet that carries the stamp of an older
+event never sets it.
 
 ``make coverage`` runs the short scenarios with Verilator's line coverage
 and fails when the testbench covers less than 90 % of the RTL's lines. On

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Write the top-level testbench scenarios and their frame files."""
 
+import csv
+import glob
 import os
 import random
 import sys
@@ -54,6 +56,41 @@ def burst_early_sectors_frame():
             raw[1 + 6 * r + 3 * (column % 2)][4 * column] = 60 + 3 * (55 - k)
             k += 1
     return frame_text("56 isolated seeds, hardest at phi 0 and softest at phi 60", raw)
+
+
+def lattice_frame(index):
+    """A peak every 4 phi and every 8 eta, odd columns 4 rows down: 64 seeds, of which the sector caps keep 56."""
+    raw = [[0] * 64 for _ in range(32)]
+    k = 0
+    for column in range(16):
+        for row in range(4):
+            raw[2 + 4 * (column % 2) + 8 * row][4 * column] = 60 + 3 * k
+            k += 1
+    return frame_text("64 isolated seeds, one every 4 phi and 8 eta, 56 jets after the sector caps", raw, index)
+
+
+def heavy_light_frames():
+    """56-jet and one-jet frames in the order heavy, light, light, heavy, heavy, light."""
+    light = [[0] * 64 for _ in range(32)]
+    light[20][30] = 400
+    text = ""
+    for index, heavy in enumerate((True, False, False, True, True, False)):
+        text += lattice_frame(index) if heavy else frame_text("One 100-GeV seed at eta 20, phi 30", light, index)
+    return text
+
+
+def pulse_registers():
+    """Names of the W1P registers in the register files, by address."""
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "doc", "registers")
+    found = []
+    for path in sorted(glob.glob(os.path.join(folder, "*.csv"))):
+        with open(path, newline="") as handle:
+            for row in csv.DictReader(handle):
+                if row["access"] == "W1P":
+                    found.append((int(row["address"], 0), row["name"]))
+    if not found:
+        sys.exit(f"make_scenarios: no W1P register in {folder}")
+    return [name for _, name in sorted(found)]
 
 
 def distance2(first, second):
@@ -164,6 +201,7 @@ FRAME_FILES = {
     "settle_late_sector.frames": settle_late_sector_frames,
     "context_wrap.frames": context_wrap_frames,
     "pileup_only.frames": pileup_only_frame,
+    "heavy_light.frames": heavy_light_frames,
 }
 
 
@@ -287,6 +325,14 @@ def scenarios():
     cases["short_lane_disable"] = prologue("short_lane_disable") + [
         "frames 4", "disable 6", "disable 22", "frames 6", "enable 6", "enable 22", "wait_up 300", "frames 6"]
     cases["short_bunch_mismatch"] = prologue("short_bunch_mismatch") + ["frames 4", "bunch_error 9 2", "frames 6"]
+    # the lowest lane in the frame, lane 0 and then lane 1 with lane 0 disabled, carries the bunch counter of
+    # 5 crossings later in one frame, with its CRC; every event is read out, so the header shows the frame's counter
+    readout = ["ip 192.168.10.2 192.168.10.1", "transport udp", "bus ethernet", "arp", "bus force", "readout 40002 0",
+               "accept 1000"]
+    cases["short_bunch_mismatch_lowest"] = prologue("short_bunch_mismatch_lowest") + readout + [
+        "frames 4", "bunch_error 0 1 5", "frames 6", "accept 0", "frames 2"]
+    cases["short_bunch_mismatch_lowest_disabled"] = prologue("short_bunch_mismatch_lowest_disabled") + readout + [
+        "disable 0", "frames 4", "bunch_error 1 1 5", "frames 6", "accept 0", "frames 2"]
     beyond = ["lane_delay all " + delay(0), "lane_delay 3 " + delay(4.5), "lane_delay 27 " + delay(5.5),
               "lane_delay 14 " + delay(8.5), "lane 3 loose", "lane 27 loose", "lane 14 missing"]
     cases["short_skew_beyond"] = prologue("short_skew_beyond", extra=beyond) + ["frames 12"]
@@ -435,6 +481,10 @@ def scenarios():
         "frames 2", "bus force", "reset sys", addresses[0], "bus ethernet", "arp", "eth_read SYS_SCRATCH 0", "bus force",
         "frames 2"]
 
+    # every W1P register of the register files read over UDP, each answered with status 0 and data 0
+    cases["short_pulse_register_reads"] = prologue("short_pulse_register_reads") + ["frames 2"] + addresses + [
+        f"read {name} 0" for name in pulse_registers()] + ["bus force", "frames 2"]
+
     # readout of accepted events, a map for every second one, then every event accepted with maps,
     # which fills all 16 slots with 56 jets each and raises busy
     # accepts at the accept latency of configuration, which is read and never written
@@ -444,6 +494,16 @@ def scenarios():
     cases["short_readout_full"] = prologue("short_readout_full", threshold=50) + [
         "source directed full_tables", "frames 2"] + addresses + [
         "bus force", "readout 40002 1", "accept 1000", "frames 40", "busy_seen", "accept 0", "frames 4"]
+
+    # 56-jet frames right after one-jet frames and before them, back to back, every decision without busy
+    # accepted and maps off, so that the jet list of each frame is copied into the event buffer while the
+    # next frame's list comes ready. A busy threshold of 1 lets the backlog of readout reach all 16 slots,
+    # and no frame may find the buffer full.
+    cases["short_heavy_after_light"] = prologue("short_heavy_after_light", threshold=50,
+                                                source="file tests/cases/top/heavy_light.frames") + [
+        "frames 2"] + addresses + ["bus force", "write EVB_BUSY_THRESHOLD 1", "readout 40002 0", "accept 1000",
+                                   "frames 96", "accept 0", "frames 4", "read EVB_NOT_STORED 0", "read EVB_LOST 0",
+                                   "read EVB_ERRORS 0"]
 
     # a host that polls 64 reads back to back while events are read out at the load the specification
     # derives, 56 jets at 100 kHz of accepts with a map for every tenth
