@@ -128,9 +128,40 @@ module evb_core
   logic [2:0] copy_pipe;
   logic [5:0] copy_index [0:2];
   logic [71:0] info_word;
-  logic       copy_start;
+  logic       copy_request, copy_start;
 
-  assign copy_start = list_ready && !hold && decision_taken && tag_stored[list_ready_slot];
+  assign copy_request = list_ready && !hold && decision_taken && tag_stored[list_ready_slot];
+
+  // A list can come while the copy of the one before runs, so each frame
+  // slot keeps its request and its word 57 fields until the copy is idle.
+  // Copies may run in any order, because each writes its own slot and the
+  // merge keeps a list readable for three frames.
+  logic [3:0]         copy_waiting;
+  logic [1:0]         start_slot;
+  logic [STAMP_W-1:0] waiting_stamp [0:3];
+  logic [2:0]         waiting_flags [0:3];
+
+  always_ff @(posedge clk or posedge hold) begin
+    if (hold) copy_waiting <= '0;
+    else
+      for (int f = 0; f < 4; f++)
+        if (copy_request && list_ready_slot == 2'(f)) copy_waiting[f] <= 1'b1;
+        else if (copy_start && start_slot == 2'(f))   copy_waiting[f] <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (copy_request) begin
+      waiting_stamp[list_ready_slot] <= list_stamp;
+      waiting_flags[list_ready_slot] <= {list_overflow, list_mismatch, list_stamp_valid};
+    end
+
+  always_comb begin
+    start_slot = '0;
+    for (int f = 3; f >= 0; f--)
+      if (copy_waiting[f]) start_slot = 2'(f);
+  end
+
+  assign copy_start = !copy_busy && copy_waiting != '0;
 
   // Hold the head of each queue in a register first, then act on it while
   // the jet RAM port is free. This keeps the FIFO read out of the slot
@@ -143,7 +174,7 @@ module evb_core
 
   assign verdict_take = !verdict_empty && (!verdict_held || verdict_act);
   assign release_take = !release_empty && !sees_sys_reset && (!release_held || release_act);
-  assign verdict_act  = verdict_held && !copy_busy && !copy_start && !sees_bx;
+  assign verdict_act  = verdict_held && !copy_busy && copy_waiting == '0 && !sees_bx;
   assign release_act  = release_held && !sees_sys_reset;
 
   // drop a verdict that the bx reset has flushed
@@ -175,7 +206,7 @@ module evb_core
   always_ff @(posedge clk) begin
     if (frame_start && free_found)
       bunch_memory[free_slot] <= frame_bunch;
-    if (copy_start)
+    if (copy_request)
       info_memory[tag_slot[list_ready_slot]] <= {list_mult, list_lane_error};
   end
 
@@ -322,9 +353,9 @@ module evb_core
       copy_pipe <= {copy_pipe[1:0], copy_issuing};
       if (copy_start) begin
         copy_busy    <= 1'b1;
-        copy_issuing <= list_length[list_ready_slot*6 +: 6] != '0;
+        copy_issuing <= list_length[start_slot*6 +: 6] != '0;
         copy_next    <= 6'd1;
-        list_slot    <= list_ready_slot;
+        list_slot    <= start_slot;
         list_index   <= '0;
       end else if (copy_issuing) begin
         copy_issuing <= copy_next != copy_length;
@@ -338,10 +369,10 @@ module evb_core
 
   always_ff @(posedge clk) begin
     if (copy_start) begin
-      copy_slot   <= tag_slot[list_ready_slot];
-      copy_length <= list_length[list_ready_slot*6 +: 6];
-      info_word   <= {4'd0, list_stamp, list_length[list_ready_slot*6 +: 6], list_overflow, list_mismatch,
-                      list_stamp_valid, 47'd0};
+      copy_slot   <= tag_slot[start_slot];
+      copy_length <= list_length[start_slot*6 +: 6];
+      info_word   <= {4'd0, waiting_stamp[start_slot], list_length[start_slot*6 +: 6], waiting_flags[start_slot],
+                      47'd0};
     end
     copy_index[0] <= list_index;
     copy_index[1] <= copy_index[0];
@@ -376,8 +407,9 @@ module evb_core
     copy_write_data    <= jet_next_data;
   end
 
-  // A verdict acts only while no list is copied, so word 56 of the handover
-  // never meets a copy write
+  // A verdict acts only while no copy runs or waits, so word 56 of the
+  // handover never meets a copy write and no slot passes to sys before its
+  // list is in place
   assign jet_write         = copy_write || handover;
   assign jet_write_address = handover ? {handover_slot, 6'd56} : copy_write_address;
   assign jet_write_data    = handover ? handover_word : copy_write_data;

@@ -95,8 +95,8 @@ faults = {
                       "    jet_data <= jet_memory[jet_addr];"),
     # the jet count field of word 57 is one short
     "jet_count_short": ("evb_core.sv",
-                        "info_word   <= {4'd0, list_stamp, list_length[list_ready_slot*6 +: 6], list_overflow",
-                        "info_word   <= {4'd0, list_stamp, list_length[list_ready_slot*6 +: 6] - 6'd1, list_overflow"),
+                        "info_word   <= {4'd0, waiting_stamp[start_slot], list_length[start_slot*6 +: 6], waiting_flags",
+                        "info_word   <= {4'd0, waiting_stamp[start_slot], list_length[start_slot*6 +: 6] - 6'd1, waiting_flags"),
     # busy one slot late
     "busy_late": ("evb_core.sv",
                   "busy       <= free_count < threshold;",
@@ -117,6 +117,18 @@ faults = {
     "full_buffer_stores": ("evb_core.sv",
                            "map_stored <= free_found;",
                            "map_stored <= 1'b1;"),
+    # a list that comes during a copy restarts it
+    "copy_restarts": ("evb_core.sv",
+                      "assign copy_start = !copy_busy && copy_waiting != '0;",
+                      "assign copy_start = copy_waiting != '0;"),
+    # a waiting copy takes its stamp from the newest list
+    "waiting_stamp_lost": ("evb_core.sv",
+                           "info_word   <= {4'd0, waiting_stamp[start_slot],",
+                           "info_word   <= {4'd0, list_stamp,"),
+    # a verdict acts between two copies, before a waiting list is copied
+    "verdict_between_copies": ("evb_core.sv",
+                               "verdict_held && !copy_busy && copy_waiting == '0 && !sees_bx;",
+                               "verdict_held && !copy_busy && !sees_bx;"),
 }
 
 equivalent = set()

@@ -711,6 +711,53 @@ module tb_event_buffer;
     check(result == earlier, "accept for two windows in one crossing counted as unmatched");
     set_latency(1);
 
+    // Lists closer than one copy. At A = 1 the verdicts come while copies
+    // run or wait, and every list must still be read back in full.
+    $display("tb_event_buffer: a 1-jet list 3 to 64 core cycles after a 56-jet list, at A = 1");
+    for (int gap = 3; gap <= 64; gap += (gap < 52) ? 7 : 1) begin
+      start_frame(56, ACCEPT_IN, frame);
+      send_columns(frame, 0, 63);
+      start_frame(1, ACCEPT_IN, other);
+      send_columns(other, 0, 63);
+      accept_expect.push_back(frame);
+      accept_expect.push_back(other);
+      fork
+        finish_frame(frame, STAMP_NORMAL);
+        begin
+          repeat (gap) @(posedge core_clk);
+          finish_frame(other, STAMP_NORMAL);
+        end
+      join
+      drain($sformatf("1-jet list %0d cycles after a 56-jet list", gap));
+    end
+
+    // Three lists within one copy, the first from each frame slot in turn
+    $display("tb_event_buffer: lists of 56, 1 and 20 jets 3 core cycles apart, from each frame slot");
+    for (int turn = 0; turn < 4; turn++) begin
+      int third;
+      start_frame(56, ACCEPT_IN, frame);
+      send_columns(frame, 0, 63);
+      start_frame(1, ACCEPT_IN, other);
+      send_columns(other, 0, 63);
+      start_frame(20, ACCEPT_IN, third);
+      send_columns(third, 0, 63);
+      accept_expect.push_back(frame);
+      accept_expect.push_back(other);
+      accept_expect.push_back(third);
+      fork
+        finish_frame(frame, STAMP_NORMAL);
+        begin
+          repeat (3) @(posedge core_clk);
+          finish_frame(other, STAMP_NORMAL);
+        end
+        begin
+          repeat (6) @(posedge core_clk);
+          finish_frame(third, STAMP_NORMAL);
+        end
+      join
+      drain($sformatf("three lists from frame slot %0d", frame_slot_of(frame)));
+    end
+
     // decisions not driven
     $display("tb_event_buffer: late and unstamped decisions free their slots, accepts at their crossings unmatched");
     send_frame(5, ACCEPT_NONE, STAMP_LATE, frame);
