@@ -1028,7 +1028,12 @@ The jet list of a slot (words 0 to 57) and its map (words 0 to 682) are read
 through the event buffer's read ports, whose word layout is given in the
 design note `Event buffer <units/evb.rst>`_. Word 56 carries the decision
 word as it was driven at the pins, busy included, and is written when the
-accept reaches core.
+accept reaches core. The other words are copied from the merge's sorted list
+once the decision is taken, one list at a time. A list that comes while
+another is being copied waits until that copy has ended, which the merge
+allows because it keeps each list for three frames. An accept acts on its
+slot only while no list is being copied or waiting, so every slot reaches
+the readout with its whole list.
 
 Readout
 -------

@@ -193,11 +193,16 @@ Jet list
 ~~~~~~~~
 
 At ``list_ready`` with a stored frame whose decision was taken, the core part
-reads the sorted list of ``list_ready_slot`` one entry per cycle and writes
-entry *i* to word *i* of the slot, ``record[63:0]`` in bits 63:0. A list of
-*n* jets ends with word 57, written *n* + 6 cycles after ``list_ready``. The jet RAM
-is 1K x 72 in four block RAMs. Its read data is valid two sys cycles after
-``jet_addr``.
+records a copy request for ``list_ready_slot`` together with the stamp and
+flags of word 57. Whenever no copy runs, it starts the lowest frame slot with
+a request, reads its sorted list one entry per cycle and writes entry *i* to
+word *i* of the slot, ``record[63:0]`` in bits 63:0. A list of *n* jets ends
+with word 57, written *n* + 5 cycles after its copy starts, which is *n* + 6
+cycles after ``list_ready`` when no other copy runs. The next copy can start
+in the same cycle. A list of the merge stays readable for three frames, so a
+request can wait, and the order of the copies does not matter because each
+writes its own slot. The jet RAM is 1K x 72 in four block RAMs. Its read data
+is valid two sys cycles after ``jet_addr``.
 
 .. list-table::
    :header-rows: 1
@@ -217,11 +222,12 @@ is 1K x 72 in four block RAMs. Its read data is valid two sys cycles after
        bunch-counter mismatch, [47] stamp valid, other bits zero. Written
        after the last record.
 
-The verdicts wait while a list is copied, because both use the write port of
-the jet RAM. A verdict therefore reaches the readout queue at most 61 core
-cycles later than it would otherwise. The bunch counter is kept per slot from
-the frame start and the multiplicity and the lane error mask from
-``list_ready``, in distributed RAM.
+A verdict waits while a copy runs or a request waits, because both use the
+write port of the jet RAM and a slot must pass to sys with its whole list. It
+therefore reaches the readout queue later by *n* + 5 core cycles at most for
+each list of *n* jets being copied or waiting when it comes. The bunch counter
+is kept per slot from the frame start and the multiplicity and the lane error
+mask from ``list_ready``, in distributed RAM.
 
 Bx part
 -------
@@ -377,9 +383,9 @@ Resources and timing
 
 ``make synth-evb`` synthesizes the unit alone with ``synth_ecp5
 -nowidelut`` and fails unless it uses 28 block RAMs (24 for the maps and 4
-for the jet lists). The figures below are from commit ``0401b54``, which
-holds both the bank output registers of the map read and the slots of sys
-with the handover register.
+for the jet lists). The figures below are from commit ``24ca755``, which
+holds the bank output registers of the map read, the slots of sys with the
+handover register and the copy requests.
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +394,13 @@ with the handover register.
    * - Figure
      - Value
    * - LUT4, CCU2C
-     - 2,561, 129
+     - 2,630, 129
    * - flip-flops
-     - 2,042
+     - 2,089
    * - DP16KD
      - 28
    * - DPR16X4
-     - 29
+     - 33
    * - IDDRX1F
      - 1
 
@@ -433,8 +439,8 @@ read, gives the split below. The FIFOs, the reset holds and the crossings take t
 166 MHz and bx at 53.4 MHz, a third above their frequencies. The accept
 input cell becomes fabric registers there, because an out-of-context run
 has no pads. ``OOC_EVB_SEED`` sets the placer seed. After packing the unit
-takes 3,083 TRELLIS_COMB and 2,044 flip-flops. The runs below are on commit
-``0401b54`` and took about 29 s each.
+takes 3,175 TRELLIS_COMB and 2,091 flip-flops. The runs below are on commit
+``24ca755`` and took about 57 s each.
 
 .. list-table::
    :header-rows: 1
@@ -445,23 +451,24 @@ takes 3,083 TRELLIS_COMB and 2,044 flip-flops. The runs below are on commit
      - sys (166 MHz)
      - bx (53.4 MHz)
    * - 1
-     - 121.8, pass
-     - 168.6, pass
-     - 102.7, pass
+     - 145.5, pass
+     - 192.0, pass
+     - 102.0, pass
    * - 2
-     - 126.4, pass
-     - 194.4, pass
-     - 95.2, pass
+     - 144.7, pass
+     - 177.6, pass
+     - 102.8, pass
    * - 3
-     - 120.7, pass
-     - 193.2, pass
-     - 101.9, pass
+     - 137.0, pass
+     - 188.4, pass
+     - 101.1, pass
 
-The worst core path runs from the handover slot through the free mask and the
-count of free slots into ``free_count`` (8.28 ns on seed 3, 5.71 ns of it
-routing), 0.05 ns inside the 120 MHz target and 2.8 ns inside the 90.18 MHz
-of core. The worst sys path on seed 1 is the register read decode into
-``reg_rdata`` (5.93 ns).
+The worst core path on every seed is the count of free slots, from a slot
+register through the free mask and the carry chain into ``free_count``
+(7.30 ns on seed 3, 4.96 ns of it routing), 1.03 ns inside the 120 MHz
+target. The worst sys path runs from a map block RAM output into its bank
+register on seeds 1 and 2 (5.63 ns on seed 2), and through the gray decode of
+the register read into ``reg_rdata`` on seed 3 (5.31 ns).
 
 Each map bank output is registered before the banks are ORed, because the
 block RAM output takes 4.26 ns without its own output register, which
@@ -506,6 +513,10 @@ The clock periods are slightly off their ratios, so the phases drift.
    * - latency cut from 100 to 1, two windows in one crossing
      - both accepted frames read in decision order, the accept goes to the
        older frame and the newer one is freed
+   * - a 1-jet list 3 to 64 core cycles after a 56-jet list, and lists of
+       56, 1 and 20 jets 3 cycles apart from each frame slot, at *A* = 1
+     - every list copied in full with its own word 57, although the verdicts
+       come while copies run or wait
    * - late and unstamped decisions
      - slots freed, accepts at their crossings unmatched
    * - five decisions waiting in the decision FIFO, targets 600 crossings
@@ -579,6 +590,13 @@ full-FIFO step and every refused write of the bx reset sweep, and a
 ``DECISION_LOST`` that misses a write in the cycle of a bx reset fails the
 sweep at offset 0. The newer window taking the accept when two end in one
 crossing fails the step of that name.
+
+Three faults of the list copy were added with the copy requests: a copy that
+restarts when a new list comes, a waiting copy that takes the newest stamp,
+and a verdict that acts between two copies. On commit ``24ca755`` the
+testbench caught all 28 faults in 595 s with three runs at a time. The three
+new ones fail on a wrong jet word, a wrong word 57 and a copy write into a
+slot that sys holds.
 
 Not covered here: the unit inside ``jet_top``, the real merge list port and
 the readout, which the top-level testbench must check once the unit is wired.

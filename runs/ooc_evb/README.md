@@ -170,3 +170,57 @@ jet write enable and address. The same check over 25 cycles did not finish withi
 1,500 s, so this is no proof for longer sequences, and the map and jet write data, whose logic
 did not change, were left out of it. Hold time was not reported, and the whole
 image was not placed with this change.
+
+## Queued list copies
+
+A `list_ready` that came while the copy of an earlier list ran restarted the copy, so a 56-jet
+frame followed within about 60 core cycles by a light frame lost its last records and its word 57.
+In `24ca755` each frame slot keeps its copy request with the stamp and flags of word 57, a copy
+starts only when none runs, and a verdict acts only while no copy runs or waits. The extended
+`tb_event_buffer` failed on `b979bc7` in Verilator and Icarus at a gap of 3 cycles:
+
+```
+tb_event_buffer: FAIL at 224874000: slot 0 frame 32 jet word 1 is 00b43c916b03130816, expected 00a69e801882e9b67c
+tb_event_buffer: stopped after 200 errors
+```
+
+With the error limit lifted, every gap from 3 to 59 cycles failed and 60 to 64 passed. On
+`24ca755` `make unit-evb` passes in both simulators, and `make mutants-evb` caught all 28 faults
+in 595 s with three runs at a time, the three new faults of the copy included.
+
+`make ooc-evb` on `24ca755`, with the same settings, the seeds run one after another:
+
+| Seed | core on `b979bc7` | core on `24ca755` | sys on `b979bc7` | sys on `24ca755` | bx on `b979bc7` | bx on `24ca755` |
+|---|---|---|---|---|---|---|
+| 1 | 149.45 MHz | 145.45 MHz | 190.08 MHz | 192.01 MHz | 100.61 MHz | 101.95 MHz |
+| 2 | 152.35 MHz | 144.74 MHz | 178.51 MHz | 177.62 MHz | 100.75 MHz | 102.82 MHz |
+| 3 | 140.73 MHz | 137.01 MHz | 187.27 MHz | 188.36 MHz | 102.68 MHz | 101.05 MHz |
+
+Every clock passes on every seed, and core keeps at least 1.03 ns of slack at 120 MHz, about
+half again above its 90.18 MHz. The worst core path is still the count of free slots on every
+seed, and none of the new registers is on it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source status_crossing.source_value_LUT4_Z_21_B_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.30 Source core.free_count_TRELLIS_FF_Q_4.DI
+Info: 2.34 ns logic, 4.96 ns routing
+Info: Max frequency for clock 'core_clk': 137.01 MHz (PASS at 120.00 MHz)
+```
+
+The worst sys path is a map block RAM output into its bank register on seeds 1 and 2 (5.21 and
+5.63 ns) and the gray decode of the register read into `reg_rdata` on seed 3 (5.31 ns).
+
+| Resource | `b979bc7` | `24ca755` |
+|---|---|---|
+| LUT4, CCU2C (synthesis) | 2,582, 129 | 2,630, 129 |
+| TRELLIS_FF (synthesis) | 2,085 | 2,089 |
+| TRELLIS_DPR16X4 (synthesis) | 29 | 33 |
+| TRELLIS_COMB (placed) | 3,098 | 3,175 |
+| TRELLIS_FF (placed) | 2,087 | 2,091 |
+
+The stamps and flags of the four waiting requests sit in distributed RAM (four DPR16X4). The
+synthesis figures of `b979bc7` come from Yosys on its `evb_core` with the other sources of
+`24ca755`, which are the same. Each nextpnr run took about 57 s, against about 29 s in the
+records above, on a machine shared with other runs.
+
+Hold time is not reported by these runs, and the whole image was not placed with this change.
