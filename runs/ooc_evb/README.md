@@ -184,7 +184,8 @@ tb_event_buffer: FAIL at 224874000: slot 0 frame 32 jet word 1 is 00b43c916b0313
 tb_event_buffer: stopped after 200 errors
 ```
 
-With the error limit lifted, every gap from 3 to 59 cycles failed and 60 to 64 passed. On
+With the error limit lifted, every gap tried from 3 to 59 cycles failed (3 to 52 in steps of 7,
+then every cycle), gaps of 60 to 64 passed, and every turn of the three-list step failed. On
 `24ca755` `make unit-evb` passes in both simulators, and `make mutants-evb` caught all 28 faults
 in 595 s with three runs at a time, the three new faults of the copy included.
 
