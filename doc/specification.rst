@@ -909,7 +909,10 @@ give the next. A record that arrives while its engine's record is still
 pending is an overrun, which sets bit 0 of ``MERGE_STATUS``. The merge
 closes a frame at ``frame_done`` only once every pending record has been
 taken, so records that come in the cycles just before ``frame_done`` still
-belong to their frame. Each record is scaled by the energy scale of its seed eta, the jets of the frame are
+belong to their frame. A frame without records can give its ``frame_done`` two
+cycles after the frame before, while that frame still has records pending,
+and its ``frame_done`` then waits until the frame before is closed. Each
+record is scaled by the energy scale of its seed eta, the jets of the frame are
 sorted by ``{scaled_et, ~eta, ~phi}``, and the eight trigger conditions, the
 jet count and the decision word are formed, all as defined in `Data formats
 and unit interfaces <formats.rst>`_. The merge keeps the sorted jet list of

@@ -154,12 +154,19 @@ against the first 56 only.
 A record waits at most 7 cycles in the batch, because four records pending
 at once leave within four picks, before any engine can give its next. A
 record that arrives while the record of the same engine is still pending
-overwrites it, and ``overrun`` is pulsed and held in ``MERGE_STATUS``. So is
-a ``frame_done`` that arrives while the frame before is still waiting for its
-last records. Records of different engines in consecutive cycles, or in the
-same cycle, are no overrun. The first record of a frame comes at least 15
-cycles after ``frame_done`` of the frame before (Gather in the
-specification), long after that frame has left the batch.
+overwrites it, and ``overrun`` is pulsed and held in ``MERGE_STATUS``.
+Records of different engines in consecutive cycles, or in the same cycle, are
+no overrun. The first record of a frame comes at least 15 cycles after
+``frame_done`` of the frame before (Gather in the specification), long after
+that frame has left the batch.
+
+A frame without records whose last group and ``frame_end`` have come is
+finished in the engines as soon as ``frame_done`` of the frame before has been
+given, so its own ``frame_done`` can follow two cycles later, while records of
+the frame before still wait in the batch. Its ``frame_done`` and frame
+information then wait in a register of their own until the frame before is
+closed, and the two decision entries come in consecutive cycles. A third
+``frame_done`` before the frame before is closed is an overrun.
 
 ``frame_done`` comes at least one cycle after the last record of its frame.
 The decision entry (``decision_valid`` with the 15 lower decision bits, the
@@ -373,7 +380,7 @@ in Icarus too. Each prints its progress and ends with a pass line.
        a reset between frames, and the copies of ``col_valid`` equal to it in
        every cycle
    * - ``tb_jet_merge``
-     - 42 frames against a reference in the testbench: empty and 56-jet
+     - 64 frames against a reference in the testbench: empty and 56-jet
        frames, random energy scales with saturation, the cone-Et clamp, ties
        on scaled Et, a count of zero and an HT sum of zero, groups 9 to 14
        cycles apart with and without ``frame_done`` in the last group, four
@@ -381,8 +388,9 @@ in Icarus too. Each prints its progress and ends with a pass line.
        frames from one engine alone and 8 from four engines at their own
        times (each engine at least 9 cycles apart) with the decision entry
        measured from the last record, records of the four engines in
-       consecutive cycles with no overrun, the lists of the last four frames
-       read back, and an overrun
+       consecutive cycles with no overrun, a frame without records done 2
+       to 12 cycles after a frame with four records pending, the lists of
+       the last four frames read back, and an overrun
    * - ``tb_decision_output``
      - 50 decisions across clocks whose phase drifts, ages 0 to 88 crossings,
        targets across the orbit wrap, three decisions waiting at once, late

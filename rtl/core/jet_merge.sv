@@ -177,16 +177,29 @@ module jet_merge
   // Keep one pending record per engine. The engines give their records in
   // any cycle, at most one each every 9 cycles, so a new record joins those
   // still waiting, and it overruns only when its own engine's record is
-  // still pending.
+  // still pending. A frame without records can be done in the engines two
+  // cycles after the frame before, while records of that frame still wait
+  // here, so its frame_done waits in a register of its own until the frame
+  // before is closed. No record can mix in, because it has none.
+  logic done_now, done_waiting, done_queued;
+
+  assign done_now    = product_valid && product_done;
+  assign done_queued = done_now && (done_left || (pick_done && done_waiting));
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       batch_pending <= '0;
       batch_done    <= 1'b0;
+      done_waiting  <= 1'b0;
       overrun       <= 1'b0;
     end else begin
       batch_pending <= remaining | (product_valid ? product_mask : '0);
-      overrun       <= product_valid && ((product_mask & remaining) != '0 || (product_done && done_left));
-      if (product_valid && product_done)
+      overrun       <= product_valid && ((product_mask & remaining) != '0 || (done_left && done_waiting && product_done));
+      if (done_queued)
+        done_waiting <= 1'b1;
+      else if (pick_done)
+        done_waiting <= 1'b0;
+      if (done_now || (pick_done && done_waiting))
         batch_done <= 1'b1;
       else if (pick_done)
         batch_done <= 1'b0;
@@ -204,10 +217,16 @@ module jet_merge
     end
 
   // carry the frame information with its done marker
+  logic [INFO_W-1:0] waiting_info;
+
   always_ff @(posedge clk) begin
     scale_info   <= group_info;
     product_info <= scale_info;
-    if (product_valid && product_done)
+    if (done_queued)
+      waiting_info <= product_info;
+    if (pick_done && done_waiting)
+      batch_info <= waiting_info;
+    else if (done_now && !done_left)
       batch_info <= product_info;
     if (pick_done)
       insert_info <= batch_info;
@@ -475,11 +494,13 @@ module jet_merge
   // Keep each finished order until its buffer comes round again. The last
   // jet of a frame can still be on its way to the shift when the order is
   // kept, so its rank and index are kept beside it and applied on the read.
+  // The late rank and index are flip-flops, because the rank count into the
+  // write port of distributed RAM was the slowest path of the unit.
   logic [5:0] list_order [0:3][0:CAP-1];
   logic [1:0] slot_buffer [0:3];
   logic [3:0] late_valid;
-  logic [5:0] late_rank  [0:3];
-  logic [5:0] late_index [0:3];
+  (* ram_style = "logic" *) logic [5:0] late_rank  [0:3];
+  (* ram_style = "logic" *) logic [5:0] late_index [0:3];
 
   always_ff @(posedge clk) begin
     if (insert_done) begin

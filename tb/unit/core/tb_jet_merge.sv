@@ -463,6 +463,36 @@ module tb_jet_merge;
     slot = (slot + 1) % 4;
     check(overruns == 0, $sformatf("%0d overruns for records of different engines", overruns));
 
+    // A frame without records can finish in the engines before the frame
+    // ahead of it, so its frame_done can come while that frame is closed.
+    $display("tb_jet_merge: a frame without records done 2 to 12 cycles after a frame with four records pending");
+    for (int gap = 2; gap <= 12; gap++) begin
+      int second;
+      second = (slot + 1) % 4;
+      make_jets(4, 0);
+      expect_frame(slot, 1'b1, 1'b0);
+      jet_valid <= 4'hF;
+      jet_data  <= {jets[3], jets[2], jets[1], jets[0]};
+      @(posedge clk);
+      jet_valid <= '0;
+      present_done(slot);
+      @(posedge clk);
+      frame_done <= 1'b0;
+      repeat (gap - 1) @(posedge clk);
+      jet_total = 0;
+      expect_frame(second, 1'b0, 1'b1);
+      present_done(second);
+      @(posedge clk);
+      frame_done <= 1'b0;
+      repeat (30) @(posedge clk);
+      check(expected_queue.size() == 0, $sformatf("gap %0d: %0d decisions missing", gap, expected_queue.size()));
+      expected_queue.delete();
+      check_list(slot);
+      check_list(second);
+      slot = (slot + 2) % 4;
+    end
+    check(overruns == 0, $sformatf("%0d overruns for a frame done while the one before is closed", overruns));
+
     $display("tb_jet_merge: groups too close are flagged");
     check(overruns == 0, $sformatf("%0d overruns in legal traffic", overruns));
     make_jets(8, 0);
@@ -481,7 +511,7 @@ module tb_jet_merge;
     check(overruns == 1, $sformatf("%0d overruns flagged, expected 1", overruns));
 
     $display("tb_jet_merge: %0d decisions checked", frames_checked);
-    check(frames_checked == 42, $sformatf("%0d decisions, expected 42", frames_checked));
+    check(frames_checked == 64, $sformatf("%0d decisions, expected 64", frames_checked));
     if (errors == 0) $display("tb_jet_merge: 1 passed, 0 failed");
     else             $display("tb_jet_merge: 0 passed, 1 failed (%0d errors)", errors);
     $finish;
