@@ -216,3 +216,44 @@ ports and is not timed out of context. It now holds the rank compare beside
 the muxes and the late entry after them. The run is seed 1 only, and the
 margin is 0.48 ns at 120 MHz against 1.85 ns before. The whole image was
 packed but not placed or routed.
+
+## Merge: a frame_done that waits for the frame before
+
+A frame without records can give its `frame_done` two cycles after the frame before, while
+that frame still has records in the batch. The merge flagged an overrun and gave one decision
+for both frames. In `b330538` such a `frame_done` waits with its frame information in a register
+of its own until the frame before is closed. The new step of `tb_jet_merge`, a frame without
+records done 2 to 12 cycles after a frame with four records pending, fails on the merge of
+`89e7ed6` in Icarus from a gap of 2 cycles:
+
+```
+tb_jet_merge: FAIL at 61954000: decision 4801, expected 2801
+tb_jet_merge: FAIL at 62165000: gap 2: 1 decisions missing
+tb_jet_merge: 0 passed, 1 failed (56 errors)
+```
+
+On `b330538` `make lint-core` and `make unit-core` pass. `make ooc-core-jet_merge` gave
+127.08 MHz on seed 1 (119 s). Seeds 2 and 3 were run on both commits with the same Yosys
+and nextpnr commands, three runs side by side, from a copy of `jet_merge.sv` taken out of
+each commit:
+
+| Seed | `89e7ed6` | `b330538` |
+|---|---|---|
+| 1 | 129.28 MHz, pass | 127.08 MHz, pass |
+| 2 | 115.09 MHz, fail | 120.11 MHz, pass |
+| 3 | 123.72 MHz, pass | 123.69 MHz, pass |
+
+| Resource | `89e7ed6` | `b330538` |
+|---|---|---|
+| LUT4, CCU2C (Yosys) | 2,112, 711 | 2,148, 711 |
+| TRELLIS_FF | 3,991 | 4,057 |
+| TRELLIS_DPR16X4 (Yosys) | 129 | 125 |
+| TRELLIS_COMB (placed) | 4,618 | 4,630 |
+
+The worst path on `89e7ed6` is the rank count into the kept rank of the last jet on every
+seed (8.69 ns on seed 2, 6.51 ns of it routing). On `b330538` it is the decoded rank into the
+index shift on every seed (8.33 ns on seed 2, 5.95 ns of it routing). Neither path passes the
+new register. The unit sits close to its 120 MHz target, and the seed moves it by more than the
+change does: one seed in three missed the target on `89e7ed6` and none on `b330538`.
+
+Not checked: hold time, and the whole image with this change placed and routed.
