@@ -269,8 +269,9 @@ The lane error mask from the deskew must include the lanes that are down.
 The decoder passes ``0x1000`` to ``0x100F`` to the seed unit, ``0x1100`` to
 ``0x11FF`` to the cone engines and ``0x2000`` to ``0x2FFF`` to the calibration,
 and answers the rest of ``0x1000`` to ``0x1FFF`` itself in the next cycle. An
-unknown address, a read of a write-only register and a write to a read-only
-register are answered with ``reg_err``. The bx registers ``0x3000`` to
+unknown address and a write to a read-only register are answered with
+``reg_err``, and a read of a W1P register (``CAL_SWITCH``, ``CORE_CLEAR``,
+``DEC_CLEAR``) returns zero. The bx registers ``0x3000`` to
 ``0x3005`` are answered by ``decision_output``. Every register is listed in
 the register map. The trigger conditions are read back from a 16-word copy in
 distributed RAM that is written with the settings, so that no read

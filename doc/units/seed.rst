@@ -605,7 +605,7 @@ Registers
    :widths: 10 20 8 8 12 8 34
 
 Every other address of the range answers with ``reg_err``, and so does a
-write to a read-only register or a read of ``SEED_CLEAR``. The acknowledge
+write to a read-only register. A read of ``SEED_CLEAR`` returns zero. The acknowledge
 comes in the cycle after the request. A threshold written during a frame
 applies from the next ``frame_start``.
 

@@ -212,10 +212,7 @@ module core_registers
 
         end else begin
           case (reg_addr)
-            ADDR_CAL_SWITCH: begin
-              own_err <= !reg_we;
-              if (reg_we) switch_request <= reg_wdata[0];
-            end
+            ADDR_CAL_SWITCH: if (reg_we) switch_request <= reg_wdata[0];
             ADDR_CAL_STATUS: begin
               own_err   <= reg_we;
               own_rdata <= {30'd0, switch_pending, active_buffer};
@@ -255,7 +252,6 @@ module core_registers
               own_rdata <= {31'd0, overrun_sticky};
             end
             ADDR_CORE_CLEAR: begin
-              own_err <= !reg_we;
               if (reg_we) begin
                 clear_overrun  <= reg_wdata[0];
                 clear_counters <= reg_wdata[1];

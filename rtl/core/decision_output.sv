@@ -331,7 +331,7 @@ module decision_output
       if (reg_req) begin
         case (reg_addr)
           ADDR_DEC_STATUS:    reg_err <= reg_we;
-          ADDR_DEC_CLEAR:     reg_err <= !reg_we;
+          ADDR_DEC_CLEAR:     reg_err <= 1'b0;
           ADDR_DEC_LATE:      reg_err <= reg_we;
           ADDR_DEC_DRIVEN:    reg_err <= reg_we;
           ADDR_DEC_UNSTAMPED: reg_err <= reg_we;

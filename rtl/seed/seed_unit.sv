@@ -303,7 +303,7 @@ module seed_unit
             reg_err   <= reg_we;
             reg_rdata <= lost;
           end
-          ADDR_CLEAR:     reg_err <= !reg_we;
+          ADDR_CLEAR:     reg_rdata <= '0;
           default:        reg_err <= 1'b1;
         endcase
       end

@@ -617,7 +617,7 @@ module tb_seed_unit;
     expect_read(16'h1000, 32'h0000_1234, 1'b0);
     expect_write(16'h1001, 32'h1, 1'b1);
     expect_read(16'h1001, 32'h0, 1'b0);
-    expect_read(16'h1005, 32'h0, 1'b1);
+    expect_read(16'h1005, 32'h0, 1'b0);
     expect_write(16'h1005, 32'h1, 1'b0);
     expect_read(16'h1006, 32'h0, 1'b1);
     expect_read(16'h100F, 32'h0, 1'b1);
