@@ -967,7 +967,7 @@ A central trigger that registers the decision where it samples it and drives
 the accept from a register answers in crossing *d* + 2 at the earliest. *A* is
 46 after configuration, which leaves such a central trigger 44 crossings
 (1.1 us) for its cables and logic. At that value at most 4 slots wait for a
-decision or an accept, as at every *A* from 18 to 89 (section Event buffer
+decision or an accept, as at every *A* up to 62 (section Event buffer
 occupancy).
 The central trigger asserts the accept input for one crossing, and the board
 samples it in the middle of that crossing, on the falling edge of ``bx``. The window of a frame driven in crossing *d* is the
@@ -2092,20 +2092,23 @@ window at *E(d+A+2)* and writes the verdict into the verdict FIFO at
 core cycles of that edge, core takes the verdict in the next cycle and frees
 the slot in the cycle after. The slot is thus free at most 4 core cycles
 (1.8 crossings) after *E(d+A+3)*, 3.8 crossings after the window ends and by
-*t0* + 175.8 + *A*. A verdict that arrives while a jet list is copied into the
-buffer waits until the copy ends, at most *L* + 5 core cycles for a list of
-*L* jets and 61 cycles (27.1 crossings) for 56. A slot is therefore held
-for at most 171.8 + 27.1 + *A* crossings, which is below 199 + *A*, and below
+*t0* + 175.8 + *A*. A verdict waits while a jet list is copied into the
+buffer or waits for its copy (section Event buffer, accept and busy). A copy
+takes *L* + 5 core cycles for a list of *L* jets, 61 cycles for 56. A list
+comes between column 63 of its frame and the schedule bound 180 cycles after
+it, and frames are 162 cycles apart, so the lists of frames *n* and *n* + 2
+are at least 144 cycles apart and at most two copies run or wait at once. A
+verdict therefore waits at most 122 core cycles (54.1 crossings), and a slot
+is held for at most 171.8 + 54.1 + *A* crossings, below 226 + *A*, and below
 172 + *A* when no copy delays its verdict. With a frame every 72 crossings, at
 most
 
 .. code-block:: text
 
-   P = ceil((199 + A) / 72)
+   P = ceil((226 + A) / 72)
 
-slots are waiting for a decision or an accept. *P* is 3 for *A* up to 17, 4
-from 18 to 89 and 5 from 90 to 128. Without the copy it would be 3 up to
-*A* = 44.
+slots are waiting for a decision or an accept. *P* is 4 for *A* up to 62 and
+5 from 63 to 128. Without the copies it would be 3 up to *A* = 44.
 
 When the free count first falls below the busy threshold *T*, at most
 17 - *T* slots are in use. The frames that can still be accepted after that
