@@ -250,10 +250,18 @@ each commit:
 | TRELLIS_DPR16X4 (Yosys) | 129 | 125 |
 | TRELLIS_COMB (placed) | 4,618 | 4,630 |
 
+With the waiting `frame_done` alone, seed 1 gave 113.40 MHz (fail), again on the rank count
+into the write port of the distributed RAM that kept the late rank (8.82 ns, 6.64 ns of it
+routing, 0.80 ns in the RAM's write slice). `b330538` therefore also keeps the late rank and
+index of the four buffers in flip-flops (`ram_style = "logic"`), 48 flip-flops instead of four
+DPR16X4, and the figures below include that.
+
 The worst path on `89e7ed6` is the rank count into the kept rank of the last jet on every
 seed (8.69 ns on seed 2, 6.51 ns of it routing). On `b330538` it is the decoded rank into the
 index shift on every seed (8.33 ns on seed 2, 5.95 ns of it routing). Neither path passes the
 new register. The unit sits close to its 120 MHz target, and the seed moves it by more than the
 change does: one seed in three missed the target on `89e7ed6` and none on `b330538`.
 
-Not checked: hold time, and the whole image with this change placed and routed.
+Not checked: hold time, and the whole image with this change placed and routed. The read of
+the late rank is now a multiplexer of flip-flops instead of a distributed RAM read, on the list
+read path from `list_slot`, which no out-of-context run times.
