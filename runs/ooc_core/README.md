@@ -254,7 +254,7 @@ With the waiting `frame_done` alone, seed 1 gave 113.40 MHz (fail), again on the
 into the write port of the distributed RAM that kept the late rank (8.82 ns, 6.64 ns of it
 routing, 0.80 ns in the RAM's write slice). `b330538` therefore also keeps the late rank and
 index of the four buffers in flip-flops (`ram_style = "logic"`), 48 flip-flops instead of four
-DPR16X4, and the figures below include that.
+DPR16X4, and the figures above include that.
 
 The worst path on `89e7ed6` is the rank count into the kept rank of the last jet on every
 seed (8.69 ns on seed 2, 6.51 ns of it routing). On `b330538` it is the decoded rank into the
