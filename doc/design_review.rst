@@ -439,14 +439,20 @@ Found by the tests
      - Lane 9 carries a bunch counter 2 higher than the other lanes, with a
        good CRC, for two frames. The frame start carries the OR of the
        bunch-counter words of all lanes, so the frame matches no frame sent
-       and the event buffer would store a wrong bunch counter.
+       and the event buffer would store a wrong bunch counter. With the
+       wrong counter on the lowest lane in the frame (lane 0, or lane 1 with
+       lane 0 disabled), the decision moves by the error to crossing
+       *k* + 101 and lanes 1 to 31 are flagged.
      - major
      - The frame takes the bunch counter of the lowest-numbered lane that is
-       present, as the specification already states. Slot 1 of the
-       deskewed slots carries the word of that lane only.
-     - ``short_bunch_mismatch``, ``tb_lane``
-     - exists, passes
-     - closed
+       present, and slot 1 of the deskewed slots carries the word of that
+       lane only. This covers a wrong counter on any other lane. A rule that
+       takes the counter that most lanes carry is not built yet.
+     - ``short_bunch_mismatch``, ``tb_lane``,
+       ``short_bunch_mismatch_lowest``,
+       ``short_bunch_mismatch_lowest_disabled``
+     - exists, the last two fail
+     - open
    * - k
      - Since the lane sides share one trainer, one frame of idle rotations
        reaches column 63 124.6 crossings after its header left the front end,

@@ -115,6 +115,16 @@ What is met:
   in 0.03 % of crossings and the longest reply wait at 20.14 us (`80492b2`), so the accept latency
   of 46 causes both changes since `0aaf982`. The longest wait is a poll reply behind the transmit
   debt of the reply before it, within the transmit rules (`runs/sim_long/`).
+- Defects found after the restructure are mended, each with a test that failed before its fix
+  (`runs/sim_short/`): a jet list that came while the list before was still copied into the
+  event buffer cut that copy short, so a 56-jet frame was read out with 1 record and an older
+  frame's stamp (`short_heavy_after_light`, 109 errors before `24ca755`; lists now queue one
+  request per frame slot). The merge merged a frame without records that finished two cycles
+  after the frame before into one decision (`tb_jet_merge`, fixed on `b330538`). Reads of the
+  pulse registers `SEED_CLEAR`, `CAL_SWITCH`, `CORE_CLEAR` and `DEC_CLEAR` answered with a bus
+  error (`short_pulse_register_reads`, every W1P register of the map, fixed on `892b02d`).
+  `lint-top` waives open pins of the top level only for `transfer_done`, `frame_end` and `late`
+  (`8becd99`).
 - A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
   on `d53f5db`, `0401b54`, `2780dda`, `ff8c720` and, with the restructured clustering, `4d1c9e3`,
   `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
@@ -234,6 +244,9 @@ What is open (the known issues):
 | Seed unit | the restructured unit takes 18,126 logic cells out of context (limit 18,600 in the plan's budget) and reaches 106.03, 98.78, 99.99 and 109.37 MHz on placer seeds 1 to 4 against 120 MHz (`54ab5af`, run record Seed unit out of context). The paths left are the pick's compares into their count copies (10.12 ns on seed 2), the sector 3 bank step, the column cap's rank into its key copy and the tables' compare stage, with about four fifths of each path in routing. Review row 9b stays open |
 | Review findings p to y | rows p to y are closed (`doc/design_review.rst`) |
 | Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` fails on it and is listed as a known miss; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds |
+| Frame bunch counter | the deskew takes a frame's bunch counter from the lowest lane in the frame (specification, section Lane errors), so a wrong counter with a good CRC on that one lane moves the decision by its error and flags every other lane. `short_bunch_mismatch_lowest` and `short_bunch_mismatch_lowest_disabled` show it (decision in k + 101, lanes 1 to 31 flagged) and are listed as known misses; the testbench expects the two-candidate majority rule described in their test-plan rows. A deskew built to that rule passed both scenarios but took 4 more core cycles before slot 2 when a lane disagrees, filled a lane FIFO to 16 of 16 words in the stall run of `unit-lane` and reached 118.64 MHz out of context on seed 1 against 120 (`runs/sim_short/`), so it was not taken |
+| MAC address change | `SYS_MAC_HIGH` and `SYS_MAC_LOW` apply separately, so a readout packet formed between the two writes leaves with half of each address (specification, section Register transport) |
+| Merge margin | the merge meets 120 MHz out of context at 127.08, 120.11 and 123.69 MHz on seeds 1 to 3 after the held `frame_done` (`b330538`, `runs/ooc_core/`), and its hazard (a frame without records done two cycles after a frame whose records are still pending) is shown only in `tb_jet_merge`; no top-level scenario reaches it |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
 | Test harness | the top-level host can still send raw EtherType frames, which no scenario uses |
 | Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The flash model is not attached in the netlist run (`runs/sim_netlist/`) |

@@ -23,6 +23,22 @@ decision keeps 7.2 core cycles of slack. The eleven scenarios that failed the 18
 on the first build pass, and every jet of every frame equals the model's. The table below is that
 run's; the earlier table of `cb2fb96` is in this file's history.
 
+Four scenarios were added on `7560c77` for faults found in the event buffer, the deskew and
+the register decoders, each first run on the RTL before its fix (66 scenarios, 0 unexpected
+failures with the four listed as known misses, `make test JOBS=4`):
+
+| Scenario | Before the fix (`7560c77`) | After |
+|---|---|---|
+| `short_heavy_after_light` | 109 errors: a 56-jet frame followed by a one-jet frame read out with 1 record and stamp `0xb15` where `0xc35` was expected (`jet count 0x1, expected 0x38`) | passes on `a27b02d`, after the list copies queue (`24ca755`) |
+| `short_pulse_register_reads` | `read SEED_CLEAR: operation status 1`, and the same for `CAL_SWITCH`, `CORE_CLEAR` and `DEC_CLEAR` | passes on `a27b02d`, after `892b02d` |
+| `short_bunch_mismatch_lowest` | lanes 1 to 31 flagged, `decision 0x4203 in crossing 11802 matches no frame` (k + 101) | still fails, listed as a known miss |
+| `short_bunch_mismatch_lowest_disabled` | the same with lane 1, decision `0x4001` in k + 101 | still fails, listed as a known miss |
+
+A change of the deskew to a two-candidate majority rule for the frame's bunch counter made
+both bunch-counter scenarios pass, but its extra cycles before slot 1 is given raised a lane
+FIFO to 16 of 16 entries in the stall run of `unit-lane` (14 of 16 before), so it was not
+taken.
+
 ## Results
 
 | Scenario | Frames sent | Checked | Jets | Decisions | Latency (crossings) | Slack (core cycles) | Column 63 to FIFO (cycles) | Result |
