@@ -67,6 +67,18 @@ transfer described below. Because nextpnr does not time paths between clocks,
 the routed delay of each crossing is read from the routed design and bounded
 in the crossing report.
 
+A synchronizer samples a flip-flop of the source clock, an input pin or input
+register, or a PLL lock with no logic between, so that no glitch of a decode can be
+captured. Its first flip-flop carries the attribute ``async_reg``, which
+Yosys keeps in the netlist, and so do the samplers of the crossing-count
+transfer. Every asynchronous reset, and every reset and clock-control input
+of the PLL, ECLKSYNCB, CLKDIVF, DCCA, DELAYF and DDR cells, is driven straight
+from a flip-flop or tied. The flip-flop runs on the clock of the cell where
+the cell has one, and on a clock that does not come through the cell where
+the cell makes clocks. The one exception is the power-on reset of sys, which
+takes the lock of the sys PLL through an inverter, because no clock runs to
+register it.
+
 Lanes and training
 ------------------
 
@@ -947,9 +959,10 @@ bunch clock is lost. No decision is shown, and the central trigger has nothing
 to accept. While only core is in reset, bits 14 to 0 are zero and bit 15 goes
 on showing busy.
 
-Bit 15 follows its source in the core domain 5 to 6 crossings later at the
+Bit 15 follows its sources in the core domain 5 to 6 crossings later at the
 pins, through two synchronizers of two flip-flops, the release register and
-the output register.
+the output register. The two sources, busy of the event buffer and
+``BUSY_CONTROL``, cross on synchronizers of their own and are merged in bx.
 
 Event buffer, accept and busy
 -----------------------------
@@ -1617,8 +1630,11 @@ another, with one exception. A reset of sys also resets rx and both halves of
 every register bridge, because the receive FIFO and the bridges must be reset
 from both sides. The reset sequencer and the clock monitors run on the
 power-on reset of sys, so a reset of sys leaves bx, core, sclk_l and sclk_r
-running. A FIFO between two domains is reset from both sides, and no port
-accepts a transfer while the logic behind it is in reset.
+running. A FIFO between two domains is reset from both sides. Where one of
+the two domains is core, a sys register that is set while either domain is
+requested to reset sets the reset synchronizer of each side, so that both
+pointers are cleared at once. No port accepts a transfer while the logic
+behind it is in reset.
 
 The resets of sys, core, sclk_l and sclk_r reach their registers through
 reset trees. The synchronized reset is the root of its tree, and each branch
@@ -1644,15 +1660,15 @@ and rx resets have few users and no tree.
        path, the register file and each of the four register bridges
    * - core
      - 13
-     - the lane FIFO read sides of the left side, those of the right side,
+     - the ``lane_up`` synchronizers of the left side, those of the right side,
        the deskew, the calibration, the seed unit, each of the four cone
        engines, the round controller of the engines, the merge with the core
        registers and the core side of the decision output, the core side of
        the event buffer, and the core half of the register bridge
    * - sclk_l, sclk_r
      - 6 per side
-     - lanes 0 to 3, 4 to 7, 8 to 11 and 12 to 15 of the side (receivers and
-       FIFO write sides), the transfer, trainer and registers of the side,
+     - lanes 0 to 3, 4 to 7, 8 to 11 and 12 to 15 of the side (receivers),
+       the transfer, trainer and registers of the side,
        and the side's half of its register bridge
 
 Because every branch of a domain is released in the same cycle, the units of

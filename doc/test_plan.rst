@@ -251,6 +251,15 @@ was done.
        missing branch or a missing net fails it.
      - exists
      -
+   * - ``async-inputs``
+     - every synchronizer input and every asynchronous reset or
+       clock-control input of the synthesized image driven straight from a
+       flip-flop in the right clock, or tied (specification, section
+       Clocks). ``async-inputs-test`` runs the check on a small design, which
+       must pass, and on six faulty copies of it, a clock table without one
+       of its clocks and a missing netlist, each of which must fail.
+     - exists
+     -
    * - ``sim-build``, ``sim-short``
      - the top-level testbench on every ``tests/cases/top/short_*.scn``,
        listed below

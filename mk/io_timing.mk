@@ -23,7 +23,7 @@ io-timing:
 # differs from the plan, on a receive pin without its delay and on a tap that
 # differs from the register's reset value
 IO_CHECK_DIR := $(BUILD)/io_timing
-IO_CHECK_RTL := rtl/pkg/regmap_pkg.sv rtl/sys/jet_pll.sv rtl/sys/jet_clocks.sv rtl/sys/sys_rgmii_io.sv tests/cases/io_timing/io_timing_top.sv
+IO_CHECK_RTL := rtl/pkg/regmap_pkg.sv rtl/sys/jet_pll.sv rtl/sys/jet_clocks.sv rtl/sys/sys_reset_sync.sv rtl/sys/sys_rgmii_io.sv tests/cases/io_timing/io_timing_top.sv
 
 io-timing-check:
 	@mkdir -p $(IO_CHECK_DIR) && rm -f $(IO_CHECK_DIR)/*

@@ -204,9 +204,10 @@ stamp[11:0], stamp_valid}``, where the tag ``{stored, slot[3:0]}`` names the
 event buffer slot of the frame. A decision is taken when the FIFO is neither
 full nor in reset and ``decision_hold`` from the event buffer is low, and
 ``decision_taken`` shows it in the same cycle. Its pointers cross in Gray code through two flip-flops on each
-side. Either domain's reset clears both sides. The OR of ``core_rst`` and
-``bx_rst`` asserts a reset synchronizer in each domain, and each side leaves
-reset on its own clock.
+side. Either domain's reset clears both sides. ``fifo_reset_request``, a
+register in sys that is set while core or bx is requested to reset, asserts
+a reset synchronizer in each domain, and each side leaves reset on its own
+clock.
 
 The release logic compares the head of the FIFO with the crossing count in
 every bx cycle. With *D* = 2 (the release register and the ODDRX1F register),
@@ -247,7 +248,9 @@ A write of 0 or of more than 128 is refused with ``reg_err`` and changes
 nothing.
 
 Bit 15 shows ``busy`` after a two-flop synchronizer, so the pin follows the
-input 3 to 4 crossings later. While the bx domain is in reset, the ODDRX1F
+input 3 to 4 crossings later. The top level forms ``busy`` in bx from the busy
+of the event buffer and ``busy_control``, each taken across by a synchronizer
+of its own. While the bx domain is in reset, the ODDRX1F
 registers are cleared by ``bx_rst`` itself and the port shows ``0x0000`` even
 without a running bx clock. While only core is in reset, the port shows busy
 and no decisions.
@@ -344,6 +347,9 @@ takes its zeros only at configuration.
    * - ``bx_clk``, ``bx_rst``, ``bx_count[11:0]``
      - in
      - bx domain and its crossing count
+   * - ``fifo_reset_request``
+     - in
+     - sys register, set while core or bx is requested to reset
    * - ``busy``
      - in
      - asynchronous, synchronized inside

@@ -63,6 +63,10 @@ Ports
    * - ``bx_clk``, ``bx_rst``, ``accept``
      - in
      - bx clock, reset and the accept pin
+   * - ``verdict_reset_request``
+     - in
+     - sys register, set while core or bx is requested to reset, for the
+       reset synchronizers of both sides of the verdict FIFO
    * - ``accept_latency[7:0]``
      - in
      - accept latency *A* from the decision output's register
@@ -299,9 +303,11 @@ both sides.
      - Action
    * - own hold set
      - the part clears all its state, except the records of the slots that
-       sys holds. The verdict FIFO is reset from both sides at once, because
-       its reset is the OR of the two holds, and each side leaves that reset
-       three cycles after it ends.
+       sys holds. The verdict FIFO is reset from both sides at once by
+       ``verdict_reset_request``, a register in sys that is set while core or
+       bx is requested to reset, and each side leaves that reset three cycles
+       after it ends. Neither part takes or gives a verdict while it holds or
+       sees the other's reset, so the FIFO stays empty until both holds end.
    * - sys reset
      - the readout, the queue and the release FIFO are reset, and the mark
        is set
@@ -354,8 +360,8 @@ Clock crossings
      - core, sys
      - two flip-flops
    * - FIFO resets
-     - OR of the two holds (verdicts), the sys reset (queue, releases), each
-       side
+     - the core or bx reset request from sys (verdicts), the sys reset
+       (queue, releases), each side
      - asynchronous assertion, three-stage release (``sys_reset_sync``)
    * - busy, free count and slot states
      - core, sys

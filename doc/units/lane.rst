@@ -184,9 +184,11 @@ pointers through two flops each way. Each pointer is kept as a 5-bit gray
 count only. The RAM address is bit 3 of the binary count (gray bits 4 and 3
 XORed) beside gray bits 2 to 0, which takes 16 different values over any 16
 successive counts, so the write and read sides agree on every word without
-a binary counter. Each side of the FIFO is held in reset while either domain
-is in reset (asserted at once, released on its own clock), so both pointers
-start together.
+a binary counter. Both sides of the FIFO are held in reset while the side or
+core is requested to reset (``fifo_reset_request``, a register in sys),
+asserted at once and released on each side's own clock, so both pointers are
+cleared together. The lanes of a group of four share one synchronizer on each
+side.
 
 The read side keeps its head word and valid flag in registers. The FIFO loads
 the next word from its RAM into the head when the head is empty or is being
@@ -479,6 +481,11 @@ Ports
      - reset of the side, which leaves the side's logic two sclk edges after
        its release (reset tree below), so the register bus takes requests
        from the third edge on
+   * - ``fifo_reset_request``
+     - in
+     - sys
+     - register, set while the side or core is requested to reset, for the
+       reset synchronizers of both sides of the lane FIFOs
    * - ``strobe``, ``strobe_quarter``, ``bx_count[11:0]``
      - in
      - bx
@@ -498,7 +505,7 @@ Ports
    * - ``core_clk``, ``core_rst``
      - in
      - core
-     - read side of the FIFOs
+     - synchronizers of ``lane_up``
    * - ``fifo_read[15:0]``
      - in
      - core
@@ -627,15 +634,14 @@ Resets
        follow the bx reset.
 
 Each side repeats its ``sclk_rst`` in a reset tree of five branches
-(``side_tree``). Branches 0 to 3 reset the receivers and FIFO write sides of
-four lanes each (branch *k* those of lanes 4\ *k* to 4\ *k* + 3), and
+(``side_tree``). Branches 0 to 3 reset the receivers of four lanes each
+(branch *k* those of lanes 4\ *k* to 4\ *k* + 3), and
 branch 4 resets the transfer, the trainer and the side's registers. Every branch asserts with ``sclk_rst`` and releases
 two sclk cycles after it, so the receivers, the trainer and the transfer
 leave reset in the same cycle. In the synthesized image of ``227608d`` each
 lane branch has 275 users and branch 4 has 363 (run record Reset trees for
 core and the lane sides). ``core_rst`` of a side is its own branch of
-the core reset tree and resets the read sides of the side's 16 FIFOs and the
-synchronizers of ``lane_up``. The deskew has another branch of that tree.
+the core reset tree and resets the synchronizers of ``lane_up``. The deskew has another branch of that tree.
 
 Timing and resources
 --------------------

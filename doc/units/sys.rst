@@ -131,13 +131,13 @@ every branch two clock edges after the root.
        ``sys_top`` as ``rst_sys_unit``)
    * - core
      - ``jet_top.core_tree``
-     - 0 and 1 lane FIFO read sides of the left and right side, 2 deskew and
+     - 0 and 1 ``lane_up`` synchronizers of the left and right side, 2 deskew and
        the bx-held synchronizer, 3 calibration, 4 seed unit, 5 to 8 cone
        engines 0 to 3, 9 round controller, 10 merge, core registers and the
        core side of the decision output, 11 core side of the event buffer
    * - sclk_l, sclk_r
      - ``lane_side.side_tree``
-     - 0 to 3 lanes 4\ *k* to 4\ *k* + 3 (receivers and FIFO write sides),
+     - 0 to 3 receivers of lanes 4\ *k* to 4\ *k* + 3,
        4 transfer, trainer and registers
    * - core, sclk_l, sclk_r bridges
      - ``sys_top.core_bridge_tree``, ``sclk_l_bridge_tree``,
@@ -145,10 +145,12 @@ every branch two clock edges after the root.
      - the target half of the bridge and the domain's released flag
 
 The registers of a branch carry ``keep``, because synthesis otherwise merges
-the identical branches back into one net. The bridge trees are instantiated
-in ``sys_top``, where the roots are, and their one branch each is released in
-the same cycle as the branches of the domain's tree, so a domain counts as
-released in sys only when all of its logic is out of reset.
+the identical branches back into one net, and the registers of every reset
+synchronizer carry it too. Each bridge tree is instantiated in ``sys_top``
+with a root of its own, which takes the bridge request of the domain. Its one
+branch is released in the same cycle as the branches of the domain's tree,
+so a domain counts as released in sys only when all of its logic is out of
+reset.
 ``make reset-users`` counts the users of every root and branch in the
 synthesized image and fails when a root feeds anything but its tree's first
 registers.
@@ -163,9 +165,19 @@ registers.
      - sequencer not in its run state, or the soft-reset bit of the domain
    * - rx
      - sys reset, or the soft-reset bit of rx
+   * - bridge halves of bx, core, sclk_l, sclk_r
+     - the request of the domain, or the sys reset
+   * - both sides of the FIFOs between core and bx, sclk_l or sclk_r
+     - the request of either domain
    * - sys
      - power-on reset, or the soft-reset bit of sys after a delay of 2^14
        sys cycles (131 us)
+
+The sequencer forms every request and the PLL reset, edge-clock stop and
+divider reset in registers, one sys cycle after the state, because they set
+reset synchronizers and the control inputs of the clock cells
+asynchronously. A request for the receive FIFO's read side is registered in
+sys as well, from the sys reset and the ready flag of rx.
 
 A soft reset is a write of 1 to the domain's bit of ``SYS_RESET``. It holds
 the request for 63 sys cycles (504 ns, 20 bx cycles). The sys reset waits
@@ -503,7 +515,8 @@ read from the routed design.
        more stages in each branch of the core and sclk trees
    * - domain released
      - each domain, sys
-     - two flip-flops
+     - the reset of the domain's bridge half (of rx, its root) through two
+       flip-flops, inverted in sys
    * - bridge request
      - sys, target
      - toggle through two flip-flops, address and data held stable from
@@ -528,7 +541,14 @@ read from the routed design.
      - two flip-flops
    * - PLL reset, edge-clock stop, divider reset
      - sys, clock cells
-     - asynchronous control inputs of the cells
+     - registers in sys, to asynchronous control inputs of the cells
+   * - bridge and FIFO reset requests
+     - sys, each domain
+     - registers in sys, asynchronous assertion and three-stage release
+       (two for the lane FIFOs) in each domain
+   * - sys reset, for the TXC register
+     - sys, sys90
+     - asynchronous assertion, three-stage release in ``sys90``
    * - ``LOADN``, ``MOVE`` and ``DIRECTION`` of the receive delays
      - sys, RGMII pin cells
      - registers in sys. The tap changes at a time unrelated to the data,

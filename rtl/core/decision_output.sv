@@ -19,6 +19,7 @@ module decision_output
   // bx side
   input  logic                bx_clk,
   input  logic                bx_rst,
+  input  logic                fifo_reset_request,
   input  logic [11:0]         bx_count,
   input  logic                busy,
   output logic [15:0]         decision_port,
@@ -48,21 +49,21 @@ module decision_output
   // ODDRX1F register. The pins change at the bx edge that starts the target.
   localparam int OUTPUT_DELAY = 2;
 
-  // hold each side in reset while either domain is in reset
+  // Hold each side in reset while either domain is in reset
+  // The request is a sys register that is set while core or bx is requested to reset, so
+  // that both sides are cleared at once.
   (* async_reg = "true" *) logic [2:0] write_reset_chain;
   (* async_reg = "true" *) logic [2:0] read_reset_chain;
-  logic either_rst, write_rst, read_rst;
+  logic write_rst, read_rst;
 
-  assign either_rst = core_rst | bx_rst;
-
-  always_ff @(posedge core_clk or posedge either_rst) begin
-    if (either_rst) write_reset_chain <= '1;
-    else            write_reset_chain <= {write_reset_chain[1:0], 1'b0};
+  always_ff @(posedge core_clk or posedge fifo_reset_request) begin
+    if (fifo_reset_request) write_reset_chain <= '1;
+    else                    write_reset_chain <= {write_reset_chain[1:0], 1'b0};
   end
 
-  always_ff @(posedge bx_clk or posedge either_rst) begin
-    if (either_rst) read_reset_chain <= '1;
-    else            read_reset_chain <= {read_reset_chain[1:0], 1'b0};
+  always_ff @(posedge bx_clk or posedge fifo_reset_request) begin
+    if (fifo_reset_request) read_reset_chain <= '1;
+    else                    read_reset_chain <= {read_reset_chain[1:0], 1'b0};
   end
 
   assign write_rst = write_reset_chain[2];

@@ -33,6 +33,7 @@ module event_buffer
   // bx
   input  logic                    bx_clk,
   input  logic                    bx_rst,
+  input  logic                    verdict_reset_request,
   input  logic                    accept,
   output logic                    accept_sample,
   input  logic [7:0]              accept_latency,
@@ -107,16 +108,15 @@ module event_buffer
     .clk(sys_clk), .rst(sys_rst), .d({sys_reset_mark, core_hold}), .q({sys_sees_mark, sys_sees_core})
   );
 
-  // FIFO resets, from both sides, released in each clock. The queue and the
-  // releases carry slots that sys holds, so only a sys reset clears them.
-  logic core_bx_hold;
+  // FIFO resets, from both sides, released in each clock. The verdict request
+  // is a sys register that is set while core or bx is requested to reset. The
+  // queue and the releases carry slots that sys holds, so only a sys reset
+  // clears them.
   logic verdict_write_rst, verdict_read_rst;
   logic handover_core_rst, handover_sys_rst;
 
-  assign core_bx_hold = core_hold | bx_hold;
-
-  sys_reset_sync verdict_write_reset (.clk(bx_clk),   .reset_request(core_bx_hold), .rst(verdict_write_rst));
-  sys_reset_sync verdict_read_reset  (.clk(core_clk), .reset_request(core_bx_hold), .rst(verdict_read_rst));
+  sys_reset_sync verdict_write_reset (.clk(bx_clk),   .reset_request(verdict_reset_request), .rst(verdict_write_rst));
+  sys_reset_sync verdict_read_reset  (.clk(core_clk), .reset_request(verdict_reset_request), .rst(verdict_read_rst));
   sys_reset_sync handover_core_reset (.clk(core_clk), .reset_request(sys_rst),      .rst(handover_core_rst));
   sys_reset_sync handover_sys_reset  (.clk(sys_clk),  .reset_request(sys_rst),      .rst(handover_sys_rst));
 

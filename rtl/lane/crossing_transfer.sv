@@ -24,8 +24,8 @@ module crossing_transfer
   end
 
   // Sample both strobes and the count on both sclk edges
-  logic        rise_a, rise_b, fall_a, fall_b;
-  logic [11:0] rise_count, fall_count;
+  (* async_reg = "true" *) logic        rise_a, rise_b, fall_a, fall_b;
+  (* async_reg = "true" *) logic [11:0] rise_count, fall_count;
 
   always_ff @(posedge clk) begin
     rise_a     <= strobe;
@@ -41,8 +41,10 @@ module crossing_transfer
 
   // Retime into the rising edge, two stages for every sample. Bit j of the
   // samples is the strobe level at point j of the cycle, 2.08 ns apart.
-  logic [3:0]  samples_2, samples_3;
-  logic [11:0] rise_count_2, fall_count_2, rise_count_3, fall_count_3;
+  (* async_reg = "true" *) logic [3:0]  samples_2;
+  (* async_reg = "true" *) logic [11:0] rise_count_2, fall_count_2;
+  logic [3:0]  samples_3;
+  logic [11:0] rise_count_3, fall_count_3;
   logic [1:0]  phase_2, phase_3;
   logic        last_sample;
 

@@ -17,21 +17,6 @@ module lane_fifo #(
   output logic [WIDTH-1:0] read_data
 );
 
-  // Hold both sides in reset while either side is in reset
-  logic write_reset, read_reset;
-
-  sys_reset_sync #(.STAGES(2)) write_reset_sync (
-    .clk(write_clk),
-    .reset_request(write_rst | read_rst),
-    .rst(write_reset)
-  );
-
-  sys_reset_sync #(.STAGES(2)) read_reset_sync (
-    .clk(read_clk),
-    .reset_request(read_rst | write_rst),
-    .rst(read_reset)
-  );
-
   // Count in gray code alone. The RAM address is the low four bits of the
   // binary count with the low three taken from the gray code, which gives
   // every one of 16 successive counts its own word.
@@ -52,7 +37,8 @@ module lane_fifo #(
 
   logic [WIDTH-1:0] memory [16];
   logic [4:0] write_gray, read_gray;
-  logic [4:0] read_gray_1, read_gray_2, write_gray_1, write_gray_2;
+  (* async_reg = "true" *) logic [4:0] read_gray_1, read_gray_2;
+  (* async_reg = "true" *) logic [4:0] write_gray_1, write_gray_2;
   logic       full;
 
   // Write
@@ -61,8 +47,8 @@ module lane_fifo #(
   always_ff @(posedge write_clk)
     if (write && !full) memory[gray_address(write_gray)] <= write_data;
 
-  always_ff @(posedge write_clk or posedge write_reset) begin
-    if (write_reset) begin
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) begin
       write_gray  <= 5'd0;
       read_gray_1 <= 5'd0;
       read_gray_2 <= 5'd0;
@@ -84,8 +70,8 @@ module lane_fifo #(
   assign more = read_gray != write_gray_2;
   assign load = more && (!valid || read);
 
-  always_ff @(posedge read_clk or posedge read_reset) begin
-    if (read_reset) begin
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) begin
       read_gray    <= 5'd0;
       write_gray_1 <= 5'd0;
       write_gray_2 <= 5'd0;

@@ -37,9 +37,11 @@ module lane_rx
 );
 
   // Hold the state the trainer gave this lane
+  // The lane is up in state 6. The flag is a register of its own, because core
+  // takes it through a synchronizer. The state itself is kept for the testbench.
   logic [2:0] state_code;
   logic [6:0] tap;
-  logic       tracking, writing, delay_load, delay_move, delay_down;
+  logic       tracking, writing, delay_keep, delay_move, delay_down;
   logic       stop, stop_wait, restarted;
 
   // Stop a lane in the cycle its retrain bit is written or its enable bit is
@@ -52,10 +54,11 @@ module lane_rx
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state_code <= 3'd0;
+      up         <= 1'b0;
       tap        <= 7'd0;
       tracking   <= 1'b0;
       writing    <= 1'b0;
-      delay_load <= 1'b1;
+      delay_keep <= 1'b0;
       delay_move <= 1'b0;
       delay_down <= 1'b0;
       stop_wait  <= 1'b0;
@@ -63,10 +66,11 @@ module lane_rx
       delay_move <= train_write && train_move;
       if (train_write) begin
         state_code <= train_state;
+        up         <= train_state == 3'd6;
         tap        <= train_tap;
         tracking   <= train_tracking;
         writing    <= train_writing;
-        delay_load <= train_load;
+        delay_keep <= !train_load;
         if (train_move) delay_down <= train_down;
       end
 
@@ -75,13 +79,12 @@ module lane_rx
 
       if (stop || (stop_wait && !restarted)) begin
         state_code <= 3'd1;
+        up         <= 1'b0;
         tracking   <= 1'b0;
         writing    <= 1'b0;
       end
     end
   end
-
-  assign up = state_code == 3'd6;
 
   // Delay the pad and gear it down 4:1
   logic       pad_delayed;
@@ -90,7 +93,7 @@ module lane_rx
   // The defaults (user-defined mode, tap 0 after LOADN) are the ones wanted
   DELAYF delay (
     .A(pad),
-    .LOADN(~delay_load),
+    .LOADN(delay_keep),
     .MOVE(delay_move),
     .DIRECTION(delay_down),
     .Z(pad_delayed),

@@ -7,6 +7,7 @@ module lane_side
 ) (
   input  logic              sclk,
   input  logic              sclk_rst,
+  input  logic              fifo_reset_request,
   input  logic              eclk,
   input  logic [15:0]       lane_pad,
 
@@ -44,6 +45,16 @@ module lane_side
   sys_reset_tree #(.BRANCHES(5)) side_tree (.clk(sclk), .rst(sclk_rst), .branch_rst(branch_rst));
 
   assign control_rst = branch_rst[4];
+
+  // Reset both sides of the lane FIFOs at once, one pair of synchronizers
+  // per four lanes. The request is a sys register that is set while this side
+  // or core is requested to reset.
+  logic [3:0] fifo_write_rst, fifo_read_rst;
+
+  for (genvar g = 0; g < 4; g++) begin : fifo_reset
+    sys_reset_sync #(.STAGES(2)) write_side (.clk(sclk),     .reset_request(fifo_reset_request), .rst(fifo_write_rst[g]));
+    sys_reset_sync #(.STAGES(2)) read_side  (.clk(core_clk), .reset_request(fifo_reset_request), .rst(fifo_read_rst[g]));
+  end
 
   // Configuration registers
   /* verilator lint_off PROCASSINIT */
@@ -160,12 +171,12 @@ module lane_side
       .WIDTH(LANE_ENTRY_W)
     ) fifo (
       .write_clk(sclk),
-      .write_rst(branch_rst[i / 4]),
+      .write_rst(fifo_write_rst[i / 4]),
       .write(write),
       .write_data(write_data),
       .overflow(overflow[i]),
       .read_clk(core_clk),
-      .read_rst(core_rst),
+      .read_rst(fifo_read_rst[i / 4]),
       .read(fifo_read[i]),
       .valid(fifo_valid[i]),
       .more(fifo_more[i]),

@@ -61,7 +61,7 @@ module sys_clock_monitor #(
   endfunction
 
   // Sample the bunch clock pin
-  logic [2:0] bunch_samples;
+  (* async_reg = "true" *) logic [2:0] bunch_samples;
   logic       bunch_edge;
 
   always_ff @(posedge clk or posedge rst) begin

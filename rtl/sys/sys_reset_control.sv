@@ -14,7 +14,7 @@ module sys_reset_control #(
 
   input  logic [4:0]  soft_reset,
   input  logic        sys_reset_request,
-  input  logic [4:0]  domain_released,
+  input  logic [4:0]  domain_reset,
 
   output logic        pll_reset,
   output logic        eclk_stop_l,
@@ -23,6 +23,8 @@ module sys_reset_control #(
   output logic        divider_reset_r,
 
   output logic [4:0]  reset_request,
+  output logic [3:0]  bridge_request,
+  output logic [2:0]  fifo_request,
   output logic [4:0]  domain_ready,
   output logic [1:0]  state,
   output logic [1:0]  locked,
@@ -45,9 +47,14 @@ module sys_reset_control #(
   sys_sync_bit #(.WIDTH(2)) lock_sync (
     .clk(clk), .rst(rst), .d({right_locked, left_locked}), .q(locked)
   );
-  sys_sync_bit #(.WIDTH(5)) released_sync (
-    .clk(clk), .rst(rst), .d(domain_released), .q(released)
+  // Take in each domain's reset and invert it in sys, so that the synchronizer samples a register
+  logic [4:0] in_reset;
+
+  sys_sync_bit #(.WIDTH(5), .RESET_VALUE('1)) released_sync (
+    .clk(clk), .rst(rst), .d(domain_reset), .q(in_reset)
   );
+
+  assign released = ~in_reset;
 
   assign both_locked = &locked;
 
@@ -129,10 +136,22 @@ module sys_reset_control #(
     end
   end
 
-  assign pll_reset       = state == LOST;
-  assign eclk_stop_l     = state != RUN && !(state == SYNC && step == 2'd2);
+  // Register the clock controls
+  // They reach asynchronous inputs of the PLLs, ECLKSYNCB and CLKDIVF cells, and a decode of
+  // the state can pass through a wrong state for an instant when two of its bits change.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pll_reset       <= 1'b1;
+      eclk_stop_l     <= 1'b1;
+      divider_reset_l <= 1'b1;
+    end else begin
+      pll_reset       <= state == LOST;
+      eclk_stop_l     <= state != RUN && !(state == SYNC && step == 2'd2);
+      divider_reset_l <= state != RUN && !(state == SYNC && step != 2'd0);
+    end
+  end
+
   assign eclk_stop_r     = eclk_stop_l;
-  assign divider_reset_l = state != RUN && !(state == SYNC && step != 2'd0);
   assign divider_reset_r = divider_reset_l;
 
   // Stretch the soft resets
@@ -155,12 +174,33 @@ module sys_reset_control #(
   end
 
   // Request and report the domain resets
-  assign reset_request[3:0] = {4{state != RUN}} | stretching[3:0];
-  assign reset_request[4]   = sys_reset_request | stretching[4];
+  // Every request leaves a register, because each one sets reset synchronizers asynchronously.
+  // The bridge halves also follow the sys reset, and a FIFO between core and another domain
+  // is reset from one request on both sides, so that both pointers are cleared at once.
+  localparam int BX     = 0;
+  localparam int CORE   = 1;
+  localparam int SCLK_L = 2;
+  localparam int SCLK_R = 3;
+  localparam int RX     = 4;
+
+  logic [4:0] request_next;
+
+  assign request_next[3:0] = {4{state != RUN}} | stretching[3:0];
+  assign request_next[RX]  = sys_reset_request | stretching[RX];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) domain_ready <= '0;
-    else     domain_ready <= ~reset_request & released;
+    if (rst) begin
+      reset_request  <= '1;
+      bridge_request <= '1;
+      fifo_request   <= '1;
+      domain_ready   <= '0;
+    end else begin
+      reset_request  <= request_next;
+      bridge_request <= request_next[3:0] | {4{sys_reset_request}};
+      fifo_request   <= {request_next[CORE] | request_next[SCLK_R], request_next[CORE] | request_next[SCLK_L],
+                         request_next[CORE] | request_next[BX]};
+      domain_ready   <= ~request_next & released;
+    end
   end
 
   // Flag the lock losses of each PLL and the resets of each domain for their counters

@@ -11,7 +11,8 @@ module sys_reset_sync #(
   (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
   // Assert at once, release on the clock
-  always_ff @(posedge clk or posedge reset_request) begin
+  // Keep every instance, so that synthesis does not merge those with one request into one net.
+  (* keep *) always_ff @(posedge clk or posedge reset_request) begin
     if (reset_request) chain <= '1;
     else               chain <= {chain[STAGES-2:0], 1'b0};
   end

@@ -111,9 +111,14 @@ module sys_rgmii_io
   );
 
   // Forward the clock from the 90-degree phase, so that its edges sit in the middle of the data
+  // Its register is released in its own clock.
+  logic clock_rst;
+
+  sys_reset_sync clock_reset (.clk(sys90_clk), .reset_request(sys_rst), .rst(clock_rst));
+
   ODDRX1F drive_clock (
     .SCLK(sys90_clk),
-    .RST(sys_rst),
+    .RST(clock_rst),
     .D0(1'b1),
     .D1(1'b0),
     .Q(rgmii_txc)

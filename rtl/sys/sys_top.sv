@@ -32,6 +32,7 @@ module sys_top #(
   output logic        rst_core,
   output logic        rst_sclk_l,
   output logic        rst_sclk_r,
+  output logic [2:0]  fifo_reset_request,
 
   input  logic [3:0]  rxd_rise,
   input  logic [3:0]  rxd_fall,
@@ -154,7 +155,8 @@ module sys_top #(
   logic [15:0] bunch_low, bunch_high;
   logic [19:0] settle_cycles;
   logic [4:0]  reset_request;
-  logic [4:0]  domain_released;
+  logic [3:0]  bridge_request;
+  logic [4:0]  domain_reset;
   logic [4:0]  domain_ready;
   logic [1:0]  sequencer_state;
   logic [1:0]  locked;
@@ -187,13 +189,15 @@ module sys_top #(
     .settle_cycles(settle_cycles),
     .soft_reset(reset_pulse[4:0]),
     .sys_reset_request(sys_reset_request),
-    .domain_released(domain_released),
+    .domain_reset(domain_reset),
     .pll_reset(pll_reset),
     .eclk_stop_l(eclk_stop_l),
     .eclk_stop_r(eclk_stop_r),
     .divider_reset_l(divider_reset_l),
     .divider_reset_r(divider_reset_r),
     .reset_request(reset_request),
+    .bridge_request(bridge_request),
+    .fifo_request(fifo_reset_request),
     .domain_ready(domain_ready),
     .state(sequencer_state),
     .locked(locked),
@@ -204,9 +208,8 @@ module sys_top #(
   );
 
   // Synchronize the domain resets
-  // The bridge half in each domain is also reset by a sys reset, and the domain counts
-  // as released only when both are out of reset.
-  logic bx_sys_rst, core_sys_rst, sclk_l_sys_rst, sclk_r_sys_rst;
+  // The bridge half in each domain also follows a sys reset, and the domain counts as
+  // released only when its bridge half is out of reset.
   logic bx_bridge_rst, core_bridge_rst, sclk_l_bridge_rst, sclk_r_bridge_rst;
 
   sys_reset_sync bx_reset     (.clk(bx_clk),   .reset_request(reset_request[BX]),     .rst(rst_bx));
@@ -215,26 +218,21 @@ module sys_top #(
   sys_reset_sync sclk_r_reset (.clk(sclk_r),   .reset_request(reset_request[SCLK_R]), .rst(rst_sclk_r));
   sys_reset_sync rx_reset     (.clk(rx_clk),   .reset_request(reset_request[RX]),     .rst(rst_rx));
 
-  sys_reset_sync bx_sys_reset     (.clk(bx_clk),   .reset_request(sys_reset_request), .rst(bx_sys_rst));
-  sys_reset_sync core_sys_reset   (.clk(core_clk), .reset_request(sys_reset_request), .rst(core_sys_rst));
-  sys_reset_sync sclk_l_sys_reset (.clk(sclk_l),   .reset_request(sys_reset_request), .rst(sclk_l_sys_rst));
-  sys_reset_sync sclk_r_sys_reset (.clk(sclk_r),   .reset_request(sys_reset_request), .rst(sclk_r_sys_rst));
+  // Give the bridge halves of core, sclk_l and sclk_r a root and one branch
+  // like the domain's own tree, so that they leave reset together with the
+  // last branch of the domain and sys sees the domain released only then
+  logic core_bridge_root, sclk_l_bridge_root, sclk_r_bridge_root;
 
-  // Take the bridge halves of core, sclk_l and sclk_r from a branch of the
-  // domain's reset tree, so that sys sees the domain released only when
-  // every branch of the domain is
-  logic core_branch_rst, sclk_l_branch_rst, sclk_r_branch_rst;
+  sys_reset_sync bx_bridge_reset     (.clk(bx_clk),   .reset_request(bridge_request[BX]),     .rst(bx_bridge_rst));
+  sys_reset_sync core_bridge_reset   (.clk(core_clk), .reset_request(bridge_request[CORE]),   .rst(core_bridge_root));
+  sys_reset_sync sclk_l_bridge_reset (.clk(sclk_l),   .reset_request(bridge_request[SCLK_L]), .rst(sclk_l_bridge_root));
+  sys_reset_sync sclk_r_bridge_reset (.clk(sclk_r),   .reset_request(bridge_request[SCLK_R]), .rst(sclk_r_bridge_root));
 
-  sys_reset_tree #(.BRANCHES(1)) core_bridge_tree   (.clk(core_clk), .rst(rst_core),   .branch_rst(core_branch_rst));
-  sys_reset_tree #(.BRANCHES(1)) sclk_l_bridge_tree (.clk(sclk_l),   .rst(rst_sclk_l), .branch_rst(sclk_l_branch_rst));
-  sys_reset_tree #(.BRANCHES(1)) sclk_r_bridge_tree (.clk(sclk_r),   .rst(rst_sclk_r), .branch_rst(sclk_r_branch_rst));
+  sys_reset_tree #(.BRANCHES(1)) core_bridge_tree   (.clk(core_clk), .rst(core_bridge_root),   .branch_rst(core_bridge_rst));
+  sys_reset_tree #(.BRANCHES(1)) sclk_l_bridge_tree (.clk(sclk_l),   .rst(sclk_l_bridge_root), .branch_rst(sclk_l_bridge_rst));
+  sys_reset_tree #(.BRANCHES(1)) sclk_r_bridge_tree (.clk(sclk_r),   .rst(sclk_r_bridge_root), .branch_rst(sclk_r_bridge_rst));
 
-  assign bx_bridge_rst     = rst_bx || bx_sys_rst;
-  assign core_bridge_rst   = core_branch_rst || core_sys_rst;
-  assign sclk_l_bridge_rst = sclk_l_branch_rst || sclk_l_sys_rst;
-  assign sclk_r_bridge_rst = sclk_r_branch_rst || sclk_r_sys_rst;
-
-  assign domain_released = {!rst_rx, !sclk_r_bridge_rst, !sclk_l_bridge_rst, !core_bridge_rst, !bx_bridge_rst};
+  assign domain_reset = {rst_rx, sclk_r_bridge_rst, sclk_l_bridge_rst, core_bridge_rst, bx_bridge_rst};
 
   // Receive front end and its crossing into sys
   logic       fifo_write, fifo_full;
@@ -255,10 +253,15 @@ module sys_top #(
     .fifo_full(fifo_full)
   );
 
-  // Reset the read side whenever the write side is in reset
-  sys_reset_sync fifo_read_reset (
-    .clk(sys_clk), .reset_request(sys_branch_rst[1] || !domain_ready[RX]), .rst(fifo_read_rst)
-  );
+  // Reset the read side whenever sys is in reset or the write side is not ready
+  logic receive_held;
+
+  always_ff @(posedge sys_clk or posedge sys_branch_rst[1]) begin
+    if (sys_branch_rst[1]) receive_held <= 1'b1;
+    else                   receive_held <= !domain_ready[RX];
+  end
+
+  sys_reset_sync fifo_read_reset (.clk(sys_clk), .reset_request(receive_held), .rst(fifo_read_rst));
 
   sys_async_fifo #(
     .WIDTH(10),

@@ -62,6 +62,7 @@ module jet_top
   // Sys domain, resets and register bridges
   logic        rst_sys, rst_rx, rst_bx, rst_core, rst_sclk_l, rst_sclk_r;
   logic [2:0]  rst_sys_unit;
+  logic [2:0]  fifo_reset_request;
   logic [3:0]  rxd_rise, rxd_fall;
   logic        rx_ctl_rise, rx_ctl_fall;
   logic [7:0]  tx_data;
@@ -91,6 +92,11 @@ module jet_top
   logic [31:0] ro_host_ip;
   logic [15:0] ro_host_port;
 
+  // FIFOs reset from both sides, each from one sys register
+  localparam int FIFO_CORE_BX     = 0;
+  localparam int FIFO_CORE_SCLK_L = 1;
+  localparam int FIFO_CORE_SCLK_R = 2;
+
   sys_top #(
     .MONITOR_WINDOW_LOG2(MONITOR_WINDOW_LOG2),
     .BUNCH_LOW_DEFAULT(BUNCH_LOW_DEFAULT),
@@ -104,7 +110,7 @@ module jet_top
     .pll_reset(pll_reset), .eclk_stop_l(eclk_stop_l), .eclk_stop_r(eclk_stop_r),
     .divider_reset_l(divider_reset_l), .divider_reset_r(divider_reset_r),
     .rst_sys(rst_sys), .rst_sys_unit(rst_sys_unit), .rst_rx(rst_rx), .rst_bx(rst_bx), .rst_core(rst_core),
-    .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r),
+    .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r), .fifo_reset_request(fifo_reset_request),
     .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .rx_ctl_rise(rx_ctl_rise), .rx_ctl_fall(rx_ctl_fall),
     .tx_data(tx_data), .tx_en(tx_en), .rx_delay(rx_delay),
     .accept(accept_sample),
@@ -195,7 +201,8 @@ module jet_top
   lane_side #(
     .SIDE(0)
   ) left_side (
-    .sclk(sclk_l), .sclk_rst(rst_sclk_l), .eclk(eclk_l), .lane_pad(lane[15:0]),
+    .sclk(sclk_l), .sclk_rst(rst_sclk_l), .fifo_reset_request(fifo_reset_request[FIFO_CORE_SCLK_L]),
+    .eclk(eclk_l), .lane_pad(lane[15:0]),
     .strobe(strobe), .strobe_quarter(strobe_quarter), .bx_count(bx_count),
     .transfer_done(),
     .reg_req(sclk_l_req), .reg_we(sclk_l_we), .reg_addr(sclk_l_addr), .reg_wdata(sclk_l_wdata),
@@ -208,7 +215,8 @@ module jet_top
   lane_side #(
     .SIDE(1)
   ) right_side (
-    .sclk(sclk_r), .sclk_rst(rst_sclk_r), .eclk(eclk_r), .lane_pad(lane[31:16]),
+    .sclk(sclk_r), .sclk_rst(rst_sclk_r), .fifo_reset_request(fifo_reset_request[FIFO_CORE_SCLK_R]),
+    .eclk(eclk_r), .lane_pad(lane[31:16]),
     .strobe(strobe), .strobe_quarter(strobe_quarter), .bx_count(bx_count),
     .transfer_done(),
     .reg_req(sclk_r_req), .reg_we(sclk_r_we), .reg_addr(sclk_r_addr), .reg_wdata(sclk_r_wdata),
@@ -315,7 +323,8 @@ module jet_top
     .list_stamp(list_stamp), .list_stamp_valid(list_stamp_valid), .list_overflow(list_overflow),
     .decision_valid(decision_valid), .decision_taken(decision_taken), .decision_tag(decision_tag),
     .decision_hold(decision_hold), .busy(buffer_busy),
-    .bx_clk(bx_clk), .bx_rst(rst_bx), .accept(accept), .accept_sample(accept_sample),
+    .bx_clk(bx_clk), .bx_rst(rst_bx), .verdict_reset_request(fifo_reset_request[FIFO_CORE_BX]),
+    .accept(accept), .accept_sample(accept_sample),
     .accept_latency(accept_latency),
     .driven_valid(driven_valid), .driven_tag(driven_tag), .driven_word(driven_word),
     .dropped_valid(dropped_valid), .dropped_tag(dropped_tag),
@@ -340,8 +349,13 @@ module jet_top
   );
 
   // Decision output in bx, registered in the I/O cells
-  logic busy;
-  sys_sync_bit busy_sync (.clk(bx_clk), .rst(rst_bx), .d(buffer_busy || busy_control), .q(busy));
+  // Take both busy sources across on their own and merge them in bx.
+  logic [1:0] busy_sources;
+  logic       busy;
+
+  sys_sync_bit #(.WIDTH(2)) busy_sync (.clk(bx_clk), .rst(rst_bx), .d({busy_control, buffer_busy}), .q(busy_sources));
+
+  assign busy = |busy_sources;
 
   decision_output decisions (
     .core_clk(core_clk), .core_rst(core_branch_rst[CORE_MERGE]),
@@ -349,8 +363,8 @@ module jet_top
     .decision_stamp(decision_stamp), .decision_stamp_valid(decision_stamp_valid),
     .decision_tag(decision_tag), .decision_hold(decision_hold), .decision_taken(decision_taken),
     .lost_count(decision_lost),
-    .bx_clk(bx_clk), .bx_rst(rst_bx), .bx_count(bx_count), .busy(busy),
-    .decision_port(decision), .late(),
+    .bx_clk(bx_clk), .bx_rst(rst_bx), .fifo_reset_request(fifo_reset_request[FIFO_CORE_BX]),
+    .bx_count(bx_count), .busy(busy), .decision_port(decision), .late(),
     .accept_latency(accept_latency), .driven_valid(driven_valid), .driven_tag(driven_tag),
     .driven_word(driven_word), .dropped_valid(dropped_valid), .dropped_tag(dropped_tag),
     .reg_req(bx_req), .reg_we(bx_we), .reg_addr(bx_addr), .reg_wdata(bx_wdata),

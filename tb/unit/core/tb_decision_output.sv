@@ -16,6 +16,10 @@ module tb_decision_output;
   end
 
   logic core_rst = 1'b1, bx_rst = 1'b1;
+  logic fifo_reset_request;
+
+  assign fifo_reset_request = core_rst || bx_rst;
+
   logic decision_valid = 1'b0;
   logic [14:0] decision_word = '0;
   logic [STAMP_W-1:0] decision_stamp = '0;

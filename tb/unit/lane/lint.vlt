@@ -13,3 +13,5 @@ lint_off -rule UNUSEDSIGNAL -file "*lane_side.sv" -match "*value_2*"
 lint_off -rule UNUSEDSIGNAL -file "*deskew.sv" -match "*reg_wdata*"
 // The arrival needs only the age part of the slip, its low two bits.
 lint_off -rule UNUSEDSIGNAL -file "*deskew.sv" -match "*head_slip*"
+// The receiver keeps the state the trainer gave it for tb_lane, which compares it with the status word.
+lint_off -rule UNUSEDSIGNAL -file "*lane_rx.sv" -match "*state_code*"

@@ -104,7 +104,7 @@ module tb_lane;
   wire [31:0] rdata_l, rdata_r, rdata_d;
 
   lane_side #(.SIDE(0)) left (
-    .sclk(sclk_l), .sclk_rst(sclk_l_rst), .eclk(eclk_l), .lane_pad(pad[15:0]),
+    .sclk(sclk_l), .sclk_rst(sclk_l_rst), .fifo_reset_request(sclk_l_rst || core_rst), .eclk(eclk_l), .lane_pad(pad[15:0]),
     .strobe(strobe), .strobe_quarter(strobe_quarter), .bx_count(bx_count), .transfer_done(done_l),
     .reg_req(req_l), .reg_we(we_l), .reg_addr(addr_l), .reg_wdata(wdata_l),
     .reg_ack(ack_l), .reg_rdata(rdata_l), .reg_err(err_l),
@@ -119,7 +119,7 @@ module tb_lane;
   wire strobe_quarter_r = right_strobes_held ? 1'b0 : strobe_quarter;
 
   lane_side #(.SIDE(1)) right (
-    .sclk(sclk_r), .sclk_rst(sclk_r_rst), .eclk(eclk_r), .lane_pad(pad[31:16]),
+    .sclk(sclk_r), .sclk_rst(sclk_r_rst), .fifo_reset_request(sclk_r_rst || core_rst), .eclk(eclk_r), .lane_pad(pad[31:16]),
     .strobe(strobe_r), .strobe_quarter(strobe_quarter_r), .bx_count(bx_count), .transfer_done(done_r),
     .reg_req(req_r), .reg_we(we_r), .reg_addr(addr_r), .reg_wdata(wdata_r),
     .reg_ack(ack_r), .reg_rdata(rdata_r), .reg_err(err_r),

@@ -17,3 +17,6 @@ lint_off -rule PINCONNECTEMPTY -file "*/jet_top.sv" -match "*'late'*"
 lint_off -rule UNUSEDSIGNAL -file "*/jet_top.sv" -match "*'mdio'*"
 // The tap limit flag of the RGMII receive delays is not needed, because the tap logic counts the taps
 lint_off -rule PINCONNECTEMPTY -file "*/sys_rgmii_io.sv" -match "*CFLAG*"
+// The sys reset request is a sys register. It sets the sys reset synchronizer and is also taken
+// into the bridge reset requests, which the sequencer registers in sys.
+lint_off -rule SYNCASYNCNET -file "*/sys_top.sv" -match "*sys_reset_request*"

@@ -24,19 +24,19 @@ module tb_jet_top;
     .clk(dut.core_clk), .root(dut.rst_core), .branch_rst(dut.core_branch_rst)
   );
   tb_tree_check #(.NAME("core bridge"), .BRANCHES(1)) core_bridge_check (
-    .clk(dut.core_clk), .root(dut.rst_core), .branch_rst(dut.system.core_branch_rst)
+    .clk(dut.core_clk), .root(dut.system.core_bridge_root), .branch_rst(dut.system.core_bridge_rst)
   );
   tb_tree_check #(.NAME("left side"), .BRANCHES(5)) left_tree_check (
     .clk(dut.sclk_l), .root(dut.rst_sclk_l), .branch_rst(dut.left_side.branch_rst)
   );
   tb_tree_check #(.NAME("left side bridge"), .BRANCHES(1)) left_bridge_check (
-    .clk(dut.sclk_l), .root(dut.rst_sclk_l), .branch_rst(dut.system.sclk_l_branch_rst)
+    .clk(dut.sclk_l), .root(dut.system.sclk_l_bridge_root), .branch_rst(dut.system.sclk_l_bridge_rst)
   );
   tb_tree_check #(.NAME("right side"), .BRANCHES(5)) right_tree_check (
     .clk(dut.sclk_r), .root(dut.rst_sclk_r), .branch_rst(dut.right_side.branch_rst)
   );
   tb_tree_check #(.NAME("right side bridge"), .BRANCHES(1)) right_bridge_check (
-    .clk(dut.sclk_r), .root(dut.rst_sclk_r), .branch_rst(dut.system.sclk_r_branch_rst)
+    .clk(dut.sclk_r), .root(dut.system.sclk_r_bridge_root), .branch_rst(dut.system.sclk_r_bridge_rst)
   );
 
   // Require at least the given assertions and releases of a tree, and no error

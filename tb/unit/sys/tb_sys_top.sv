@@ -94,7 +94,7 @@ module tb_sys_top;
     .pll_reset(pll_reset), .eclk_stop_l(eclk_stop_l), .eclk_stop_r(eclk_stop_r),
     .divider_reset_l(divider_reset_l), .divider_reset_r(divider_reset_r),
     .rst_sys(rst_sys), .rst_sys_unit(), .rst_rx(rst_rx), .rst_bx(rst_bx), .rst_core(rst_core),
-    .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r),
+    .rst_sclk_l(rst_sclk_l), .rst_sclk_r(rst_sclk_r), .fifo_reset_request(),
     .rxd_rise(rxd_rise), .rxd_fall(rxd_fall), .rx_ctl_rise(rx_ctl_rise), .rx_ctl_fall(rx_ctl_fall),
     .tx_data(tx_data), .tx_en(tx_en), .accept(accept),
     .core_reg_req(core_req), .core_reg_we(core_we), .core_reg_addr(core_addr),
