@@ -163,6 +163,16 @@ transfer). nextpnr does not time paths between clocks, so the crossing report
 of ``make full`` bounds the routed delay of every crossing listed in
 ``constraints/crossings.txt``.
 
+``make async-inputs`` checks the synthesized image against the rules of
+section Clocks of the specification. It takes every flip-flop whose output
+net carries ``async_reg`` as a synchronizer stage, and one whose input does
+not come from a marked flip-flop of its own clock as a first stage. It fails
+on a first stage or an asynchronous input that is driven through logic, on a
+control input driven from the wrong clock, on a flip-flop that samples a
+register of another clock without the mark, and on a clock that is not in
+``constraints/clocks.csv``. A sampler of the one net with a bound of its own
+in ``constraints/crossings.txt`` (``strobe``) is taken as a timed transfer.
+
 In the I/O test design (``make io-timing-check`` on ``62fd0d7``), the outputs
 of the left PLL lie -0.01 to 0.10 ns after the bunch-clock pin edge and those
 of the right PLL 1.64 to 2.00 ns after it, leaving out each PLL's own phase

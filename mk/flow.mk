@@ -222,6 +222,57 @@ reset-users: $(FLOW)/$(TOP).json
 
 TEST_STEPS += reset-users
 
+# Synchronizers and asynchronous inputs of the synthesized image, each driven
+# straight from a register in the right clock. The script must pass the small
+# design of tests/cases/async_inputs and fail on each faulty copy of it in
+# faults.tsv, on a clock table that lacks a clock and on a missing netlist.
+ASYNC_DIR   := $(BUILD)/async_inputs
+ASYNC_CASES := tests/cases/async_inputs
+ASYNC_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: async-inputs async-inputs-test
+
+async-inputs-test:
+	@mkdir -p $(ASYNC_DIR) && rm -f $(ASYNC_DIR)/*
+	@echo "async-inputs-test: the design and $$(wc -l < $(ASYNC_CASES)/faults.tsv) faulty copies"
+	@set -e; cp $(ASYNC_CASES)/async_inputs.sv $(ASYNC_DIR)/good.sv; \
+	  while IFS='	' read -r name edit expected; do \
+	    sed "$$edit" $(ASYNC_CASES)/async_inputs.sv > $(ASYNC_DIR)/$$name.sv; \
+	    if cmp -s $(ASYNC_CASES)/async_inputs.sv $(ASYNC_DIR)/$$name.sv; then \
+	      echo "async-inputs-test: FAIL the edit of $$name changed nothing"; exit 1; fi; \
+	  done < $(ASYNC_CASES)/faults.tsv
+	@for copy in good $$(cut -f1 $(ASYNC_CASES)/faults.tsv); do \
+	  yosys -q -l $(ASYNC_DIR)/$$copy.log -p "read_slang -v $(ASYNC_CELLS) $(ASYNC_DIR)/$$copy.sv --top async_inputs; \
+	    synth_ecp5 -nowidelut -top async_inputs -json $(ASYNC_DIR)/$$copy.json" > /dev/null \
+	    || { echo "async-inputs-test: FAIL $$copy does not synthesize"; tail -5 $(ASYNC_DIR)/$$copy.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/check_async_inputs.py $(ASYNC_DIR)/good.json --clocks $(ASYNC_CASES)/clocks.csv \
+	  > $(ASYNC_DIR)/good.txt 2>&1 || { cat $(ASYNC_DIR)/good.txt; echo "async-inputs-test: FAIL on the good design"; exit 1; }
+	@echo "async-inputs-test: good design: $$(tail -1 $(ASYNC_DIR)/good.txt)"
+	@while IFS='	' read -r name edit expected; do \
+	  if $(PYTHON) scripts/check_async_inputs.py $(ASYNC_DIR)/$$name.json --clocks $(ASYNC_CASES)/clocks.csv \
+	      > $(ASYNC_DIR)/$$name.txt 2>&1; then \
+	    echo "async-inputs-test: FAIL the check passed $$name"; exit 1; fi; \
+	  grep -qF "$$expected" $(ASYNC_DIR)/$$name.txt || \
+	    { cat $(ASYNC_DIR)/$$name.txt; echo "async-inputs-test: FAIL $$name failed without '$$expected'"; exit 1; }; \
+	  echo "async-inputs-test: $$name: $$(grep -m1 -F "$$expected" $(ASYNC_DIR)/$$name.txt | sed 's/^check_async_inputs: //')"; \
+	done < $(ASYNC_CASES)/faults.tsv
+	@sed '/^divided,/d' $(ASYNC_CASES)/clocks.csv > $(ASYNC_DIR)/clocks_short.csv
+	@if $(PYTHON) scripts/check_async_inputs.py $(ASYNC_DIR)/good.json --clocks $(ASYNC_DIR)/clocks_short.csv \
+	  > $(ASYNC_DIR)/clocks_short.txt 2>&1; then echo "async-inputs-test: FAIL the check passed a clock not in the table"; exit 1; fi
+	@grep -q "not in the clock table" $(ASYNC_DIR)/clocks_short.txt
+	@if $(PYTHON) scripts/check_async_inputs.py $(ASYNC_DIR)/absent.json > /dev/null 2>&1; then \
+	  echo "async-inputs-test: FAIL the check passed a missing netlist"; exit 1; fi
+	@echo "async-inputs-test: passed, and the check fails on every faulty copy, a clock not in the table and a missing netlist"
+
+async-inputs: $(FLOW)/$(TOP).json async-inputs-test
+	@$(PYTHON) scripts/check_async_inputs.py $< --crossings constraints/crossings.txt > $(FLOW)/async_inputs.md 2>&1 \
+	  || { grep FAIL $(FLOW)/async_inputs.md | head -40; exit 1; }
+	@grep -E "^\| (synchronizer|reset|EHXPLLL RST|ECLKSYNCB|CLKDIVF RST|timed)" $(FLOW)/async_inputs.md | cut -d'|' -f2-4
+	@echo "async-inputs: $$(tail -1 $(FLOW)/async_inputs.md | sed 's/^check_async_inputs: //'), table in $(FLOW)/async_inputs.md"
+
+TEST_STEPS += async-inputs
+
 # dual-boot flash image with this build as primary, golden and alternate image, and the
 # primary region cut out of it as the update file
 flash-image:

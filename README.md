@@ -25,7 +25,8 @@ model and transport unit tests, the document checks, lint and unit tests of ever
 the register-map and pin-plan checks, the top-level testbench (`sim-short`), a four-state
 power-up run of the whole image in Icarus (`sim-four-state`), the check of the block RAM and
 multiplier models that the netlist run uses (`sim-netlist-models`), synthesis of the whole image, a pack-only nextpnr run with the real pins, and the checks of the flow scripts on
-bad inputs (`flow-check`, `reset-tree-test`), the check of the generated pin tables of the user
+bad inputs (`flow-check`, `reset-tree-test`), the drivers of every synchronizer and asynchronous
+input of the synthesized image (`async-inputs`), the check of the generated pin tables of the user
 guide (`pin-table-check`), the I/O timing extraction on a routed test design of the image's pins
 (`io-timing-check`) and the check of the release target's summary (`release-check`).
 
