@@ -100,9 +100,9 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `8237f9e` 61 of the 62 short scenarios pass and
-  `short_stall_largest_timeout` is a listed known miss (see the known issues), in 327 s with six
-  jobs (`runs/sim_short/`), and the whole of `make test` passed. `.ci/run` on a clean clone of
+  model and the frames sent. In `make test` on `5100378` 64 of the 66 short scenarios pass and
+  the two lowest-lane bunch-counter scenarios are listed known misses (see the known issues), in 564 s with six
+  jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of
   `7714aba` with an empty HOME passed in 857 s (and on `4d1c9e3` in 1,084 s, while four seeds
   were routed beside it).
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720` and, with the restructured
@@ -116,6 +116,13 @@ What is met:
   in 0.03 % of crossings and the longest reply wait at 20.14 us (`80492b2`), so the accept latency
   of 46 causes both changes since `0aaf982`. The longest wait is a poll reply behind the transmit
   debt of the reply before it, within the transmit rules (`runs/sim_long/`).
+- Every synchronizer samples a flip-flop of its source clock, and every asynchronous reset and
+  every reset or clock-control input of the PLL, ECLKSYNCB, CLKDIVF, DCCA, DELAYF and DDR cells
+  is driven from a flip-flop or tied (specification, section Clocks). `async-inputs` in CI checks
+  this on the synthesized image: 16,734 inputs pass on `5100378`, where the netlist of `ffe50af`
+  failed on 724 of 16,776, among them the sequencer's decoded PLL reset and edge-clock controls,
+  the `lane_up` synchronizers and the busy synchronizer into bx. Out of context on seed 1 after
+  the change, sys meets 166 MHz at 174.40 MHz and the lane side 160 MHz at 170.10 MHz.
 - Defects found after the restructure are mended, each with a test that failed before its fix
   (`runs/sim_short/`): a jet list that came while the list before was still copied into the
   event buffer cut that copy short, so a 56-jet frame was read out with 1 record and an older
@@ -244,7 +251,7 @@ What is open (the known issues):
 | RGMII receive margins | a DELAYF on each receive input at tap 62 gives setup and hold margins of 0.13 and 0.14 ns over the assumed PHY delay and `rx` tree, but the delay of a tap (taken as 20 to 30 ps) and of the cell at tap 0 are in no report of the installed tools, so the margins rest on assumed figures until the datasheet's replace them. `SYS_RX_DELAY` moves the tap on a board (`runs/io_timing/`) |
 | Seed unit | the restructured unit takes 18,126 logic cells out of context (limit 18,600 in the plan's budget) and reaches 106.03, 98.78, 99.99 and 109.37 MHz on placer seeds 1 to 4 against 120 MHz (`54ab5af`, run record Seed unit out of context). The paths left are the pick's compares into their count copies (10.12 ns on seed 2), the sector 3 bank step, the column cap's rank into its key copy and the tables' compare stage, with about four fifths of each path in routing. Review row 9b stays open |
 | Review findings p to y | rows p to y are closed (`doc/design_review.rst`) |
-| Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` fails on it and is listed as a known miss; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds |
+| Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` failed on it up to `a27b02d`; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds. Since the synchronizer inputs were registered (`5624f5b`), `short_stall_largest_timeout` passes and is no longer listed as a known miss. Why it passes was not traced, and the pace rule at time-outs of 7 and more was not shown to hold |
 | Frame bunch counter | the deskew takes a frame's bunch counter from the lowest lane in the frame (specification, section Lane errors), so a wrong counter with a good CRC on that one lane moves the decision by its error and flags every other lane. `short_bunch_mismatch_lowest` and `short_bunch_mismatch_lowest_disabled` show it (decision in k + 101, lanes 1 to 31 flagged) and are listed as known misses; the testbench expects the two-candidate majority rule described in their test-plan rows. A deskew built to that rule passed both scenarios but took 4 more core cycles before slot 2 when a lane disagrees, filled a lane FIFO to 16 of 16 words in the stall run of `unit-lane` and reached 118.64 MHz out of context on seed 1 against 120 (`runs/sim_short/`), so it was not taken |
 | MAC address change | `SYS_MAC_HIGH` and `SYS_MAC_LOW` apply separately, so a readout packet formed between the two writes leaves with half of each address (specification, section Register transport) |
 | Merge margin | the merge meets 120 MHz out of context at 127.08, 120.11 and 123.69 MHz on seeds 1 to 3 after the held `frame_done` (`b330538`, `runs/ooc_core/`), and its hazard (a frame without records done two cycles after a frame whose records are still pending) is shown only in `tb_jet_merge`; no top-level scenario reaches it |

@@ -360,3 +360,10 @@ the OR of the slot-1 words for about 120 LUT4 less, but that OR is zero when
 the lowest lane of the frame restarts at slot 1, where the reference is now
 the next lane. The fetch of the header fields and the compares of the 12
 offsets per lane work on every lane in one cycle and were left as they are.
+
+## Registered lane-up flag
+
+On `5100378`, where `lane_rx` gives `up` from a register and the lane FIFOs take their resets
+from one sys request per side, the lane side on placer seed 1 meets sclk 160 MHz at 170.10 MHz
+(core 246.37) and the receiver at 192.23 MHz, against 177.24 MHz for the lane side on
+`81e8d05`. The deskew was not run again on this commit.

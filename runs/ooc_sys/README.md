@@ -463,3 +463,10 @@ path carry only the names that Yosys gave them after ABC, so no source signal is
 context). The readout packetizer, which drives this port from outside `sys_top`, is not part of
 this run. Hold time is not reported by these runs, and the whole image was not placed with this
 change.
+
+## Registered controls and synchronizer inputs
+
+`make ooc-sys OOC_SYS_SEED=1` on `5100378`, after the sequencer's PLL reset, edge-clock
+controls and reset requests were moved into flip-flops and the bridge halves given reset
+roots of their own: sys 174.40 MHz, rx 238.04, core 200.24, bx 244.68, sclk_l 259.13 and
+sclk_r 275.56 MHz, every clock passing. Seeds 2 and 3 were not run on this commit.
