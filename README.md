@@ -76,7 +76,7 @@ entries, and each engine starts its rounds on its own (specification, section Cl
 short top-level runs, the unit tests and the out-of-context runs of the seed unit and the
 engines were made on it or on the commits merged into it, and the long run, the clock-loss run,
 coverage, the netlist smoke test and the planted faults on `4d1c9e3`, which has the same RTL.
-The four-state run is part of `make test` and passed in the CI run of `4d1c9e3`; its record
+The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed as named below. The long run, the clock-loss run, coverage, the netlist smoke test, the planted faults and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `4d1c9e3`; its record
 (`runs/four_state/`) is of `961069c`. Some run
 records name commits of earlier working states that are not in the repository's history (for
 example `e4ef85e` in `runs/full_pnr_signoff/`); their figures stand as recorded and are replaced
@@ -102,9 +102,7 @@ What is met:
   measured pin to pin, and every jet packet and map packet is checked field by field against the
   model and the frames sent. In `make test` on `5100378` 64 of the 66 short scenarios pass and
   the two lowest-lane bunch-counter scenarios are listed known misses (see the known issues), in 564 s with six
-  jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of
-  `7714aba` with an empty HOME passed in 857 s (and on `4d1c9e3` in 1,084 s, while four seeds
-  were routed beside it).
+  jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of `6072ece` with an empty HOME passed in 1,508 s, while other runs shared the machine.
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720` and, with the restructured
   clustering, `4d1c9e3`, `runs/sim_long/`) checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
@@ -251,7 +249,7 @@ What is open (the known issues):
 | RGMII receive margins | a DELAYF on each receive input at tap 62 gives setup and hold margins of 0.13 and 0.14 ns over the assumed PHY delay and `rx` tree, but the delay of a tap (taken as 20 to 30 ps) and of the cell at tap 0 are in no report of the installed tools, so the margins rest on assumed figures until the datasheet's replace them. `SYS_RX_DELAY` moves the tap on a board (`runs/io_timing/`) |
 | Seed unit | the restructured unit takes 18,126 logic cells out of context (limit 18,600 in the plan's budget) and reaches 106.03, 98.78, 99.99 and 109.37 MHz on placer seeds 1 to 4 against 120 MHz (`54ab5af`, run record Seed unit out of context). The paths left are the pick's compares into their count copies (10.12 ns on seed 2), the sector 3 bank step, the column cap's rank into its key copy and the tables' compare stage, with about four fifths of each path in routing. Review row 9b stays open |
 | Review findings p to y | rows p to y are closed (`doc/design_review.rst`) |
-| Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` failed on it up to `a27b02d`; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds. Since the synchronizer inputs were registered (`5624f5b`), `short_stall_largest_timeout` passes and is no longer listed as a known miss. Why it passes was not traced, and the pace rule at time-outs of 7 and more was not shown to hold |
+| Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` failed on it up to `a27b02d`; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds. Since the synchronizer inputs were registered (`5624f5b`), `short_stall_largest_timeout` passes and is no longer listed as a known miss. The deskew did not change, so the likely cause is that the scenario's timing moved and its stalls no longer fall where they meet column 63 at the bound of the pace. This was not confirmed. The pace rule at time-outs of 7 and more is therefore no longer exercised by any scenario |
 | Frame bunch counter | the deskew takes a frame's bunch counter from the lowest lane in the frame (specification, section Lane errors), so a wrong counter with a good CRC on that one lane moves the decision by its error and flags every other lane. `short_bunch_mismatch_lowest` and `short_bunch_mismatch_lowest_disabled` show it (decision in k + 101, lanes 1 to 31 flagged) and are listed as known misses; the testbench expects the two-candidate majority rule described in their test-plan rows. A deskew built to that rule passed both scenarios but took 4 more core cycles before slot 2 when a lane disagrees, filled a lane FIFO to 16 of 16 words in the stall run of `unit-lane` and reached 118.64 MHz out of context on seed 1 against 120 (`runs/sim_short/`), so it was not taken |
 | MAC address change | `SYS_MAC_HIGH` and `SYS_MAC_LOW` apply separately, so a readout packet formed between the two writes leaves with half of each address (specification, section Register transport) |
 | Merge margin | the merge meets 120 MHz out of context at 127.08, 120.11 and 123.69 MHz on seeds 1 to 3 after the held `frame_done` (`b330538`, `runs/ooc_core/`), and its hazard (a frame without records done two cycles after a frame whose records are still pending) is shown only in `tb_jet_merge`; no top-level scenario reaches it |
