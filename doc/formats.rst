@@ -208,8 +208,11 @@ Unit interfaces
 All of these are in the core domain unless named otherwise.
 
 Deskewed slots (deskew to calibration). One cycle with ``slot_valid`` carries
-one slot of all 32 lanes, ``slot`` 0 to 67 in order, as ``slot_word[32][12]``.
-A lane that is down, disabled or missing gives zeros. In the cycle of slot 67
+one slot of all 32 lanes, ``slot`` 0 to 67 in order, as ``slot_word[32][12]``,
+and two slots are at least two cycles apart. A lane that is down, disabled or
+missing gives zeros. Slot 1 carries the bunch counter of the frame in the
+word of lane 0 and zeros in the others, so the OR over the lanes is the bunch
+counter of the frame. In the cycle of slot 67
 the deskew also gives ``frame_status``: the 32-bit lane error mask, the
 bunch-counter mismatch flag, the stamp (12 bits) and whether the stamp is
 valid.

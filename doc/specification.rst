@@ -184,9 +184,24 @@ data for that frame. The causes and their effect are:
 
 The towers of a lane with a CRC error are used as received, because the CRC
 word arrives after the towers have been streamed. A bit set in the mask sets
-the frame error bit of the decision. The bunch counter of a frame is the one
-carried by the lowest-numbered lane that is enabled, aligned and present in
-the frame. A mismatch on another lane sets the bunch-counter mismatch flag.
+the frame error bit of the decision.
+
+The bunch counter of a frame is formed from the lanes that are enabled,
+aligned and present in the frame at slot 1, bit by bit: each bit of it is set
+when more than half of these lanes have that bit set. When more than half of
+these lanes carry the same bunch counter, the frame's bunch counter is that
+counter, whichever lanes carry it, because each of its bits is then carried
+by more than half of the lanes. Every other lane among them carries another
+bunch counter, which sets its bit in the mask and the bunch-counter mismatch
+flag. A lane with a wrong bunch counter, or any set of them short of half of
+the lanes, therefore neither changes the bunch counter of the frame nor takes
+the lanes that agree out of it, whichever lanes they are. When half of these
+lanes or fewer carry the bunch counter so formed, which takes at least half
+of the lanes with wrong counters, or when no lane is present at slot 1, the
+frame has no majority. It is then left unstamped (step 5 of Frame stamp) and
+its decision is not driven, so no set of wrong bunch counters can move a
+decision to another crossing. Its lanes that do not carry the formed counter,
+which may be every lane, are flagged as above.
 
 When a lane loses alignment during a frame, the deskew gives zeros for the
 slots of that lane that it has not yet read. The towers of that row are then
@@ -260,9 +275,15 @@ FIFOs of the other.
 6. A lane outside the frame drops its entries. It also drops a header that
    comes before slot 56 of the frame being read, because that header belongs
    to the same frame.
-7. Slot 2 waits until the bunch counter of every lane in the frame has been
-   compared with that of the frame. A lane with another bunch counter gives
-   zeros from slot 2 on.
+7. Slot 1 leaves the deskew two cycles after it is read, once the bunch
+   counter of the frame has been formed (see Lane errors). It carries that
+   counter in the word of lane 0 and zeros in the words of the other lanes,
+   so the OR of slot 1 over the lanes is the bunch counter of the frame.
+   Slot 2 waits until the bunch counter of every lane in the frame has been
+   compared with that of the frame, which is 4 cycles after the read of slot
+   1 at the earliest and 2 cycles after slot 1 leaves. The wait does not
+   depend on the counters that the lanes carry. A lane with another bunch
+   counter gives zeros from slot 2 on.
 
 Bit *n* of the lane error mask is set when lane *n* is not delivered in the
 frame, has a CRC error, or carries another bunch counter. A lane that is down
@@ -430,9 +451,13 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    L = (arrival - 192 * bunch_counter) mod 684288
 
 1. A lane measures *L* in a frame when it is in the frame, the transfer of
-   its side was done when its header was taken, its CRC is good, and it
-   carries the bunch counter of the frame. The measurement is committed by
-   the sweep of the next frame, so it takes effect from the next frame.
+   its side was done when its header was taken, its CRC is good, it carries
+   the bunch counter of the frame, and the frame has a majority for its bunch
+   counter (see Lane errors). The measurement is committed by the sweep of
+   the next frame, so it takes effect from the next frame. A frame without a
+   majority keeps no measurement, because a latency measured against a wrong
+   bunch counter would move the decisions of later frames by the error of
+   that counter.
 2. If the lane has no stored latency, the measured *L* is stored. If the
    measured *L* lies within 32 sixteenths (2 bits) of the stored latency
    either way, modulo 684,288, the stored latency is kept unchanged. A larger
@@ -447,7 +472,9 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
 
       stamp = (bunch_counter + floor(max(L) / 192)) mod 3564
 
-   where the maximum runs over every lane that has a stored latency, whether
+   where *bunch_counter* is the bunch counter of the frame (see Lane
+   errors), so no lane with a wrong counter moves the stamp while the frame
+   has a majority, and the maximum runs over every lane that has a stored latency, whether
    or not it delivered this frame, and over every lane with an arrival in
    this frame. A lane with an arrival takes part with the *L* of this frame
    when it has no stored latency or when that *L* lies more than 2 bits from
@@ -459,7 +486,8 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    maximum is circular. A latency *a* counts as later than *b* when
    (*a* - *b*) mod 684,288 lies between 1 and 342,143, that is less than half
    an orbit ahead.
-5. The stamp is valid when at least one lane has a stored latency and every
+5. The stamp is valid when the frame has a majority for its bunch counter
+   (see Lane errors), at least one lane has a stored latency, and every
    lane in the frame at slot 1 with the bunch counter of the frame has either
    a stored latency or an arrival. A lane read while the transfer of its side
    is not done has no arrival, and without a stored latency its last word can

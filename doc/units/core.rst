@@ -96,11 +96,11 @@ stamp-valid flag and the bunch-counter mismatch flag. ``frame_slot`` holds its
 value from ``frame_start`` until the next ``frame_start``.
 
 The bunch counter and the multiplicity are taken as the OR of the word over
-all 32 lanes. The deskew gives the bunch word in slot 1 only for the lowest
-lane in the frame and zeros for every other lane, so the OR is the bunch
-counter of that lane, as the specification requires. A lane with another
-bunch counter therefore cannot change the bunch counter of the frame, and
-the deskew sets the mismatch flag for it. A lane that is down delivers zeros,
+all 32 lanes. The deskew gives the bunch counter of the frame in the word of
+lane 0 of slot 1 and zeros for every other lane, so the OR is the bunch
+counter of the frame, formed as the specification requires (section Lane
+errors). A lane with another bunch counter therefore cannot change the bunch
+counter of the frame, and the deskew sets the mismatch flag for it. A lane that is down delivers zeros,
 so the multiplicity is the OR over the lanes that are up.
 
 Merge, scale, sort and trigger

@@ -130,7 +130,7 @@ module deskew
   // Read the lanes of the frame in lock step, at most every second cycle. A
   // lane waits while its FIFO holds no entry for the slot. The head of a lane
   // read in the previous cycle is not judged until it has been replaced.
-  logic [LANES-1:0]   restart, active, waiting, delivered, bunch_lane, read_next;
+  logic [LANES-1:0]   restart, active, waiting, delivered, read_next;
   logic [LANES-1:0]   frame_next, lane_ready;
   logic               ready, issue, leave;
   // Quarter cycles by which the read is behind the pace of the frame, one slot
@@ -144,12 +144,7 @@ module deskew
   logic signed [11:0] overdue_limit;
   logic               overdue_issue, overdue_wait, overdue_start;
 
-  // Find the lowest lane of the frame in groups of four and keep it in a
-  // register, to keep the search off the slot path. The register is a cycle
-  // late, so slot 1 waits a cycle after a lane has left the frame.
   logic [LANES-1:0] in_frame_next;
-  logic [7:0]       group_any, group_below;
-  logic             frame_shrank;
 
   // Start the pace from the last header of the frame, with two exceptions
   // that keep the stalls of one frame from moving the pace of the next.
@@ -196,7 +191,7 @@ module deskew
     lane_ready = present | fifo_more | (~fifo_valid & (~lane_up | {LANES{leave}}));
 
     issue = state == READ && ready && !issued_last && (!at_crc || stamp_ready) &&
-            (!at_tower0 || mismatch_ready) && !(at_bunch && frame_shrank);
+            (!at_tower0 || mismatch_ready);
 
     if (state == READ) read_next = (issue ? active : '0) |
                                    (present & ~in_frame & ~(early ? '0 : head_start));
@@ -216,8 +211,6 @@ module deskew
       in_frame_next = in_frame & ~restart & ~(waiting & ~lane_up);
       if (!issue && waiting != '0 && leave) in_frame_next = in_frame_next & ~waiting;
     end
-    for (int g = 0; g < 8; g++) group_any[g] = |in_frame[4*g +: 4];
-    for (int g = 0; g < 8; g++) group_below[g] = g == 0 ? 1'b0 : |(group_any & ((8'd1 << g) - 8'd1));
 
     // Count the window, and in a frame the cycles that a lane waits
     timer_next  = timer;
@@ -247,8 +240,6 @@ module deskew
       timed_out         <= 1'b0;
       overdue           <= 1'b0;
       in_frame          <= '0;
-      bunch_lane        <= '0;
-      frame_shrank      <= 1'b0;
       window_lanes      <= '0;
       window_up         <= 6'd0;
       closing           <= 1'b0;
@@ -286,11 +277,6 @@ module deskew
                      (state == READ && issue)                  ? overdue_issue : overdue_wait;
       ready       <= (frame_next & ~lane_ready) == '0;
       in_frame    <= in_frame_next;
-      for (int i = 0; i < LANES; i++)
-        bunch_lane[i] <= in_frame[i] && !group_below[i/4] &&
-                         (in_frame[4*(i/4) +: 4] & ((4'd1 << (i % 4)) - 4'd1)) == 4'd0;
-      frame_shrank <= state == READ && ((restart | (waiting & ~lane_up)) != '0 ||
-                                        (!issue && waiting != '0 && leave));
       closing     <= 1'b0;
       deciding    <= 1'b0;
 
@@ -343,6 +329,10 @@ module deskew
     end
   end
 
+  // Form the frame's bunch counter and work out the stamp after slot 1
+  typedef enum logic [2:0] {IDLE, TALLY, MAJORITY, COMPARE, SWEEP, DRAIN, DIVIDE, DONE} work_t;
+  work_t       work;
+
   // Keep frame data for the stamp
   logic [15:0]      header_time [LANES];
   logic [1:0]       header_age [LANES];
@@ -350,7 +340,9 @@ module deskew
   logic [LANES-1:0] done_flag, in_bunch, mismatch, pending_good;
   logic [11:0]      bunch_word [LANES];
   logic             any_mismatch;
-  logic [11:0]      bunch_ref;
+  logic [11:0]      bunch_ref, majority;
+  logic [5:0]       frame_lanes, agree_count;
+  logic             agreed;
   logic [11:0]      stamp;
   logic             stamp_valid;
   logic             frame_end;
@@ -378,7 +370,8 @@ module deskew
         bunch_word[i] <= 12'd0;
       end
     end else begin
-      slot_valid <= issue;
+      // Give slot 1 once the frame's bunch counter is formed
+      slot_valid <= (issue && !at_bunch) || work == MAJORITY;
       if (issue) begin
         slot <= next_slot;
 
@@ -417,18 +410,19 @@ module deskew
     end
   end
 
-  // Give the bunch word of the lowest lane in the frame only, so that the OR
-  // over the lanes in the calibration is the frame's bunch counter. Should
-  // that lane restart at slot 1, the slot carries no bunch word, and the
-  // stamp logic takes the next lane. The words have no reset, because the
-  // core takes them only with slot_valid, and without one the zeroing of a
-  // lane goes into the flip-flops' reset.
-  always_ff @(posedge clk)
+  // Give the frame's bunch counter in the word of lane 0 of slot 1 and zeros
+  // in the others, so that the OR over the lanes in the calibration is the
+  // frame's bunch counter. Slot 1 leaves two cycles after its read, when the
+  // counter is formed, and slot 2 two cycles after it at the earliest. The
+  // words have no reset, because the core takes them only with slot_valid,
+  // and without one the zeroing of a lane goes into the flip-flops' reset.
+  always_ff @(posedge clk) begin
     if (issue)
       for (int i = 0; i < LANES; i++)
-        slot_word[i*RAW_W +: RAW_W] <= (!delivered[i] || (towers_on && mismatch[i]) ||
-                                        (at_bunch && !bunch_lane[i])) ? 12'd0 :
+        slot_word[i*RAW_W +: RAW_W] <= (!delivered[i] || (towers_on && mismatch[i]) || at_bunch) ? 12'd0 :
                                        (at_header ? WORD_HEADER : head_word[i]);
+    if (work == MAJORITY) slot_word[0 +: RAW_W] <= majority;
+  end
 
   // Store the lane latencies. A frame's measurement waits as pending until its
   // CRC word has been checked, and the next frame's sweep commits it.
@@ -437,8 +431,6 @@ module deskew
   logic [LANES-1:0] latency_has, pending_replace;
 
   // Work out the stamp after the bunch counter slot
-  typedef enum logic [2:0] {IDLE, LOWEST, REFERENCE, COMPARE, SWEEP, DRAIN, DIVIDE, DONE} work_t;
-  work_t       work;
   logic [19:0] bunch_sixteenths;
   logic [5:0]  sweep_count;
   logic [4:0]  sweep_index;
@@ -472,14 +464,18 @@ module deskew
   logic [19:0] max_latency;
   logic        max_valid, stored_seen, unmeasured;
 
-  // Take the bunch counter of the lowest lane in the frame
-  logic [LANES-1:0] lowest_lane;
-  logic [11:0]      lowest_bunch;
+  // Form the frame's bunch counter bit by bit: a bit is set when more than
+  // half of the lanes read at slot 1 have it set. When more than half of the
+  // lanes carry one counter, that counter is the result, whichever lanes
+  // carry it. The bits are counted in one cycle and compared in the next.
+  logic [LANES-1:0] bit_lanes [12];
+  logic [5:0]       bit_count [12];
 
   always_comb begin
-    lowest_bunch = 12'd0;
-    for (int i = 0; i < LANES; i++)
-      if (lowest_lane[i]) lowest_bunch = lowest_bunch | bunch_word[i];
+    for (int b = 0; b < 12; b++) begin
+      for (int i = 0; i < LANES; i++) bit_lanes[b][i] = in_bunch[i] && bunch_word[i][b];
+      majority[b] = {bit_count[b], 1'b0} > {1'b0, frame_lanes};
+    end
   end
 
   // Sweep the lanes: arrival of the CRC word end less the tap delay, latency
@@ -541,7 +537,10 @@ module deskew
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       work             <= IDLE;
-      lowest_lane      <= '0;
+      for (int b = 0; b < 12; b++) bit_count[b] <= 6'd0;
+      frame_lanes      <= 6'd0;
+      agree_count      <= 6'd0;
+      agreed           <= 1'b0;
       bunch_ref        <= 12'd0;
       mismatch         <= '0;
       any_mismatch     <= 1'b0;
@@ -588,7 +587,7 @@ module deskew
       // belong to the crossing count before the reset
       if (issue && at_header) clear_seen <= latency_clear;
       else if (latency_clear) clear_seen <= 1'b1;
-      if (issue && at_bunch) work <= LOWEST;
+      if (issue && at_bunch) work <= TALLY;
 
       // Fetch the fields of one lane, a new one every second cycle so that the
       // running maximum has two cycles per lane
@@ -664,7 +663,11 @@ module deskew
       s7_replace <= s6_valid && s6_replace;
       s7_index   <= s6_index;
       s7_latency <= s6_latency;
-      if (s7_valid) pending_replace <= (pending_replace & ~s7_select) | ((s7_replace && !clear_seen) ? s7_select : '0);
+      // A frame without a majority for its bunch counter keeps no
+      // measurement. Its agreement is known from the third sweep cycle, and
+      // the first lane reaches this stage eight cycles after the sweep starts.
+      if (s7_valid) pending_replace <= (pending_replace & ~s7_select) |
+                                       ((s7_replace && !clear_seen && agreed) ? s7_select : '0);
 
       // Keep the latest latency, modulo the orbit
       s8_valid      <= s7_valid && (s7_has || s7_ok);
@@ -679,13 +682,14 @@ module deskew
       if (s8_stored) stored_seen <= 1'b1;
 
       case (work)
-        LOWEST: begin
-          lowest_lane <= in_bunch & (~in_bunch + 1'b1);
-          work        <= REFERENCE;
+        TALLY: begin
+          for (int b = 0; b < 12; b++) bit_count[b] <= count_ones(bit_lanes[b]);
+          frame_lanes <= count_ones(in_bunch);
+          work        <= MAJORITY;
         end
 
-        REFERENCE: begin
-          bunch_ref <= lowest_bunch;
+        MAJORITY: begin
+          bunch_ref <= majority;
           work      <= COMPARE;
         end
 
@@ -701,8 +705,12 @@ module deskew
           work             <= SWEEP;
         end
 
+        // Count the lanes that carry the frame's bunch counter, and note
+        // whether more than half of the lanes of the frame do
         SWEEP: begin
           any_mismatch <= mismatch != '0;
+          agree_count  <= count_ones(in_bunch & ~mismatch);
+          agreed       <= {agree_count, 1'b0} > {1'b0, frame_lanes};
           sweep_count  <= sweep_count + 6'd1;
           if (sweep_count[0]) sweep_select <= {sweep_select[LANES-2:0], sweep_select[LANES-1]};
           if (sweep_count == 6'd63) work <= DRAIN;
@@ -735,7 +743,7 @@ module deskew
           if (!stamp_ready) begin
             stamp       <= ({1'b0, bunch_ref} + {1'b0, quotient} >= 13'(ORBIT_CROSSINGS)) ?
                            bunch_ref + quotient - 12'(ORBIT_CROSSINGS) : bunch_ref + quotient;
-            stamp_valid <= stored_seen && !unmeasured;
+            stamp_valid <= stored_seen && !unmeasured && agreed;
             stamp_ready <= 1'b1;
           end
         end
