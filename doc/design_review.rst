@@ -444,15 +444,18 @@ Found by the tests
        lane 0 disabled), the decision moves by the error to crossing
        *k* + 101 and lanes 1 to 31 are flagged.
      - major
-     - The frame takes the bunch counter of the lowest-numbered lane that is
-       present, and slot 1 of the deskewed slots carries the word of that
-       lane only. This covers a wrong counter on any other lane. A rule that
-       takes the counter that most lanes carry is not built yet.
+     - Each bit of the frame's bunch counter is set when more than half of
+       the lanes read at slot 1 have it set, which is the counter of any
+       majority whichever lanes carry it. Slot 1 carries that counter, the
+       other lanes are flagged, and a frame without a majority is left
+       unstamped and keeps no latency (specification, sections Lane errors
+       and Frame stamp). Slot 2 is read 4 cycles after slot 1 whatever the
+       lanes carry.
      - ``short_bunch_mismatch``, ``tb_lane``,
        ``short_bunch_mismatch_lowest``,
        ``short_bunch_mismatch_lowest_disabled``
-     - exists, the last two fail
-     - open
+     - exists, passes
+     - closed
    * - k
      - Since the lane sides share one trainer, one frame of idle rotations
        reaches column 63 124.6 crossings after its header left the front end,

@@ -478,7 +478,7 @@ the harness, each of which must make its run fail.
        other lanes keep their towers, and the decision must leave in
        crossing *k* + 96 with the frame error bit and the frame's own bunch
        counter in its readout header
-     - exists, fails
+     - exists
      - j
    * - ``short_pll_sweep_a`` to ``_d``
      - right-PLL input delay 0, 1.3, 2.6 and 6.1 ns with each combination of

@@ -100,14 +100,21 @@ module deskew
   logic             mismatch_ready;
   logic             clear_seen;
 
-  // Count set bits as a tree of small adders
+  // Count set bits as a tree of small adders, in groups of four and then
+  // over the groups
+  function automatic logic [23:0] count_quads(input logic [31:0] x);
+    logic [23:0] quads;
+    for (int q = 0; q < 8; q++) quads[3*q +: 3] = 3'(x[4*q]) + 3'(x[4*q+1]) + 3'(x[4*q+2]) + 3'(x[4*q+3]);
+    return quads;
+  endfunction
+
+  function automatic logic [5:0] add_quads(input logic [23:0] quads);
+    return ((6'(quads[0 +: 3]) + 6'(quads[3 +: 3])) + (6'(quads[6 +: 3]) + 6'(quads[9 +: 3]))) +
+           ((6'(quads[12 +: 3]) + 6'(quads[15 +: 3])) + (6'(quads[18 +: 3]) + 6'(quads[21 +: 3])));
+  endfunction
+
   function automatic logic [5:0] count_ones(input logic [31:0] x);
-    logic [2:0] quad [8];
-    logic [5:0] sum;
-    for (int q = 0; q < 8; q++) quad[q] = 3'(x[4*q]) + 3'(x[4*q+1]) + 3'(x[4*q+2]) + 3'(x[4*q+3]);
-    sum = ((6'(quad[0]) + 6'(quad[1])) + (6'(quad[2]) + 6'(quad[3]))) +
-          ((6'(quad[4]) + 6'(quad[5])) + (6'(quad[6]) + 6'(quad[7])));
-    return sum;
+    return add_quads(count_quads(x));
   endfunction
 
   // Close the window two cycles after its end, with the majority rule
@@ -135,12 +142,12 @@ module deskew
   logic               ready, issue, leave;
   // Quarter cycles by which the read is behind the pace of the frame, one slot
   // per 9 quarters from the last header of the frame
-  logic signed [11:0] behind, behind_next, carried, pace_start;
+  logic signed [11:0] behind, behind_next, behind_idle, carried, pace_start;
   logic [7:0]         timer_next;
   // Compare the timer and the pace with the time-out a cycle ahead, to keep
   // both compares off the readiness of the lanes. The pace is compared
   // before the issue is known, for each of the ways that it can step.
-  logic               timed_out, overdue;
+  logic               timed_out, overdue, timed_out_next;
   logic signed [11:0] overdue_limit;
   logic               overdue_issue, overdue_wait, overdue_start;
 
@@ -212,22 +219,36 @@ module deskew
       if (!issue && waiting != '0 && leave) in_frame_next = in_frame_next & ~waiting;
     end
 
-    // Count the window, and in a frame the cycles that a lane waits
-    timer_next  = timer;
-    behind_next = behind < 12'sd2040 ? behind + 12'sd4 : behind;
+    // Count the window, and in a frame the cycles that a lane waits. Each
+    // step of the timer is compared with the time-out before the step is
+    // chosen, to keep the issue off the compare.
+    timer_next     = timer;
+    timed_out_next = timer >= timeout_cycles;
+    behind_idle    = behind < 12'sd2040 ? behind + 12'sd4 : behind;
+    behind_next    = behind_idle;
     case (state)
-      WAIT: timer_next = 8'd0;
+      WAIT: begin
+        timer_next     = 8'd0;
+        timed_out_next = timeout_cycles == 8'd0;
+      end
       WINDOW: begin
-        timer_next = timer + 8'd1;
+        timer_next     = timer + 8'd1;
+        timed_out_next = timer + 8'd1 >= timeout_cycles;
         if (deciding && !abandon) begin
-          timer_next  = 8'd0;
-          behind_next = pace_start;
+          timer_next     = 8'd0;
+          timed_out_next = timeout_cycles == 8'd0;
+          behind_next    = pace_start;
         end
       end
       default: begin
-        if (issue)              behind_next = behind - 12'sd5;
-        if (issue)              timer_next = 8'd0;
-        else if (waiting != '0) timer_next = leave ? 8'd0 : timer + 8'd1;
+        if (issue) behind_next = behind - 12'sd5;
+        if (issue || (waiting != '0 && leave)) begin
+          timer_next     = 8'd0;
+          timed_out_next = timeout_cycles == 8'd0;
+        end else if (waiting != '0) begin
+          timer_next     = timer + 8'd1;
+          timed_out_next = timer + 8'd1 >= timeout_cycles;
+        end
       end
     endcase
   end
@@ -266,13 +287,15 @@ module deskew
       behind      <= behind_next;
       // Work out the pace of the first read cycle while the window closes,
       // two cycles ahead, so that no compare sits before the pace register.
-      // The carried pace has moved on by slots 68 to 71 by then.
-      carried     <= behind_next - 12'sd28;
+      // The carried pace has moved on by slots 68 to 71 by then. It is
+      // taken from the step without an issue, which is the step of every
+      // window cycle before closing, to keep the issue off the subtraction.
+      carried     <= behind_idle - 12'sd28;
       // The kept start is never below the measured one, so the two compares
       // run side by side
       if (closing) pace_start <= carried <= measured_start ? measured_start :
                                  (!held && carried > kept_start) ? kept_start : carried;
-      timed_out   <= timer_next >= timeout_cycles;
+      timed_out   <= timed_out_next;
       overdue     <= (state == WINDOW && deciding && !abandon) ? overdue_start :
                      (state == READ && issue)                  ? overdue_issue : overdue_wait;
       ready       <= (frame_next & ~lane_ready) == '0;
@@ -330,7 +353,7 @@ module deskew
   end
 
   // Form the frame's bunch counter and work out the stamp after slot 1
-  typedef enum logic [2:0] {IDLE, TALLY, MAJORITY, COMPARE, SWEEP, DRAIN, DIVIDE, DONE} work_t;
+  typedef enum logic [3:0] {IDLE, TALLY, SUM, MAJORITY, COMPARE, SWEEP, DRAIN, DIVIDE, DONE} work_t;
   work_t       work;
 
   // Keep frame data for the stamp
@@ -367,7 +390,6 @@ module deskew
         header_time[i] <= 16'd0;
         header_age[i]  <= 2'd0;
         header_tap[i]  <= 7'd0;
-        bunch_word[i] <= 12'd0;
       end
     end else begin
       // Give slot 1 once the frame's bunch counter is formed
@@ -384,10 +406,7 @@ module deskew
         end
 
         if (at_bunch) begin
-          for (int i = 0; i < LANES; i++) begin
-            bunch_word[i] <= head_word[i];
-            header_tap[i] <= head_tap[i];
-          end
+          for (int i = 0; i < LANES; i++) header_tap[i] <= head_tap[i];
           in_bunch <= delivered;
         end
 
@@ -412,8 +431,8 @@ module deskew
 
   // Give the frame's bunch counter in the word of lane 0 of slot 1 and zeros
   // in the others, so that the OR over the lanes in the calibration is the
-  // frame's bunch counter. Slot 1 leaves two cycles after its read, when the
-  // counter is formed, and slot 2 two cycles after it at the earliest. The
+  // frame's bunch counter. Slot 1 leaves three cycles after its read, when
+  // the counter is formed, and slot 2 two cycles after it at the earliest. The
   // words have no reset, because the core takes them only with slot_valid,
   // and without one the zeroing of a lane goes into the flip-flops' reset.
   always_ff @(posedge clk) begin
@@ -423,6 +442,13 @@ module deskew
                                        (at_header ? WORD_HEADER : head_word[i]);
     if (work == MAJORITY) slot_word[0 +: RAW_W] <= majority;
   end
+
+  // Keep the bunch words of the lanes read at slot 1, and zeros for the
+  // others, so that the bits can be counted straight from the flip-flops.
+  // They have no reset, because they are used only after slot 1 is read.
+  always_ff @(posedge clk)
+    if (issue && at_bunch)
+      for (int i = 0; i < LANES; i++) bunch_word[i] <= delivered[i] ? head_word[i] : 12'd0;
 
   // Store the lane latencies. A frame's measurement waits as pending until its
   // CRC word has been checked, and the next frame's sweep commits it.
@@ -467,13 +493,17 @@ module deskew
   // Form the frame's bunch counter bit by bit: a bit is set when more than
   // half of the lanes read at slot 1 have it set. When more than half of the
   // lanes carry one counter, that counter is the result, whichever lanes
-  // carry it. The bits are counted in one cycle and compared in the next.
+  // carry it. The bits are counted in groups of four lanes in one cycle,
+  // added in the next and compared in the third, because a count of 32
+  // lanes in one cycle missed the core clock out of context.
   logic [LANES-1:0] bit_lanes [12];
+  logic [23:0]      bit_quads [12];
+  logic [23:0]      lane_quads;
   logic [5:0]       bit_count [12];
 
   always_comb begin
     for (int b = 0; b < 12; b++) begin
-      for (int i = 0; i < LANES; i++) bit_lanes[b][i] = in_bunch[i] && bunch_word[i][b];
+      for (int i = 0; i < LANES; i++) bit_lanes[b][i] = bunch_word[i][b];
       majority[b] = {bit_count[b], 1'b0} > {1'b0, frame_lanes};
     end
   end
@@ -537,7 +567,11 @@ module deskew
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       work             <= IDLE;
-      for (int b = 0; b < 12; b++) bit_count[b] <= 6'd0;
+      for (int b = 0; b < 12; b++) begin
+        bit_quads[b] <= 24'd0;
+        bit_count[b] <= 6'd0;
+      end
+      lane_quads       <= 24'd0;
       frame_lanes      <= 6'd0;
       agree_count      <= 6'd0;
       agreed           <= 1'b0;
@@ -683,8 +717,14 @@ module deskew
 
       case (work)
         TALLY: begin
-          for (int b = 0; b < 12; b++) bit_count[b] <= count_ones(bit_lanes[b]);
-          frame_lanes <= count_ones(in_bunch);
+          for (int b = 0; b < 12; b++) bit_quads[b] <= count_quads(bit_lanes[b]);
+          lane_quads <= count_quads(in_bunch);
+          work       <= SUM;
+        end
+
+        SUM: begin
+          for (int b = 0; b < 12; b++) bit_count[b] <= add_quads(bit_quads[b]);
+          frame_lanes <= add_quads(lane_quads);
           work        <= MAJORITY;
         end
 

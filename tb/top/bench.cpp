@@ -1732,33 +1732,22 @@ void Bench::schedule(int64_t edge)
     }
 }
 
-// The bunch counter of a frame is the one of two candidates that more lanes in the frame carry: that of the
-// lowest lane in the frame and that of the lowest lane that differs from it. A lane with another counter is a
-// mismatch, and the decision is driven only when more than half of the lanes carry the chosen one. The
-// testbench models only frames in which that is the counter of the header crossing.
+// Each bit of a frame's bunch counter is set when more than half of the lanes in the frame have it set, so a
+// counter that more than half of the lanes carry is the frame's counter. A lane with another counter is a
+// mismatch. The testbench models only frames in which more than half of the lanes carry the counter of the
+// header crossing.
 void Bench::frame_bunch(SentFrame& frame)
 {
     auto present = [&](int l) { return frame.lane_state[l] != LaneState::kDown; };
-    int first = -1, second = -1, lanes = 0;
-    for (int l = 0; l < kLanes; ++l) {
-        if (!present(l))
-            continue;
-        ++lanes;
-        if (first < 0)
-            first = l;
-        else if (second < 0 && frame.lane_bunch[l] != frame.lane_bunch[first])
-            second = l;
-    }
-    if (second < 0)
+    int lanes = 0, carried = 0;
+    for (int l = 0; l < kLanes; ++l)
+        if (present(l)) {
+            ++lanes;
+            carried += frame.lane_bunch[l] == frame.frame.bunch;
+        }
+    if (carried == lanes)
         return;
-    auto carried = [&](int lane) {
-        int count = 0;
-        for (int l = 0; l < kLanes; ++l)
-            count += present(l) && frame.lane_bunch[l] == frame.lane_bunch[lane];
-        return count;
-    };
-    int chosen = carried(second) > carried(first) ? second : first;
-    if (frame.lane_bunch[chosen] != frame.frame.bunch || 2 * carried(chosen) <= lanes) {
+    if (2 * carried <= lanes) {
         char text[160];
         std::snprintf(text, sizeof text, ": the bunch counter %u of the header crossing is not the majority of %d "
                       "lanes, which the testbench does not model", frame.frame.bunch, lanes);

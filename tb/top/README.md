@@ -89,7 +89,7 @@ The bunch counter of a frame is derived from the crossing in which its header le
 
 The model runs on the frame as sent, with the lane error mask that the design reported. For a lane that may be in either state the harness takes that lane's row from the column stream, as the specification asks.
 
-The harness takes the bunch counter of a frame from the counters its lanes carry. Of two candidates, the counter of the lowest lane in the frame and that of the lowest lane that differs from it, the one that more lanes carry is the frame's, and every lane with another counter must be flagged in error with zero towers. A frame whose own counter, that of its header crossing, does not win with more than half of its lanes is not modelled and fails the run. A frame start with a counter that only lanes in error carry is reported and still followed, so that its lanes and its decision are checked too.
+The harness takes the bunch counter of a frame from the counters its lanes carry. A counter that more than half of the lanes in the frame carry is the frame's, and every lane with another counter must be flagged in error with zero towers. A frame in which more than half of its lanes do not carry its own counter, that of its header crossing, is not modelled and fails the run. A frame start with a counter that only lanes in error carry is reported and still followed, so that its lanes and its decision are checked too.
 
 ### Latency
 
