@@ -459,7 +459,7 @@ the lanes, so ``bunch_ref`` is that counter whichever lanes carry it. The
 sweep counts the lanes that carry ``bunch_ref`` (``agree_count``) and sets
 ``agreed`` when they are more than half of the lanes read at slot 1. Without
 it, the stamp is not valid and no latency of the frame is kept. ``agreed`` is
-set in the second sweep cycle, and the first lane reaches the keep stage
+set in the fourth sweep cycle, and the first lane reaches the keep stage
 eight cycles after the sweep starts.
 A lane with another bunch counter gives zeros from slot 2 on. The lane error mask at slot 67 is
 the set of lanes outside the frame, with a CRC error, or with another bunch

@@ -365,6 +365,7 @@ module deskew
   logic             any_mismatch;
   logic [11:0]      bunch_ref, majority;
   logic [5:0]       frame_lanes, agree_count;
+  logic [23:0]      agree_quads;
   logic             agreed;
   logic [11:0]      stamp;
   logic             stamp_valid;
@@ -573,6 +574,7 @@ module deskew
       end
       lane_quads       <= 24'd0;
       frame_lanes      <= 6'd0;
+      agree_quads      <= 24'd0;
       agree_count      <= 6'd0;
       agreed           <= 1'b0;
       bunch_ref        <= 12'd0;
@@ -698,7 +700,7 @@ module deskew
       s7_index   <= s6_index;
       s7_latency <= s6_latency;
       // A frame without a majority for its bunch counter keeps no
-      // measurement. Its agreement is known from the third sweep cycle, and
+      // measurement. Its agreement is known from the fourth sweep cycle, and
       // the first lane reaches this stage eight cycles after the sweep starts.
       if (s7_valid) pending_replace <= (pending_replace & ~s7_select) |
                                        ((s7_replace && !clear_seen && agreed) ? s7_select : '0);
@@ -745,11 +747,12 @@ module deskew
           work             <= SWEEP;
         end
 
-        // Count the lanes that carry the frame's bunch counter, and note
-        // whether more than half of the lanes of the frame do
+        // Count the lanes that carry the frame's bunch counter over three
+        // cycles, and note whether more than half of the lanes of the frame do
         SWEEP: begin
           any_mismatch <= mismatch != '0;
-          agree_count  <= count_ones(in_bunch & ~mismatch);
+          agree_quads  <= count_quads(in_bunch & ~mismatch);
+          agree_count  <= add_quads(agree_quads);
           agreed       <= {agree_count, 1'b0} > {1'b0, frame_lanes};
           sweep_count  <= sweep_count + 6'd1;
           if (sweep_count[0]) sweep_select <= {sweep_select[LANES-2:0], sweep_select[LANES-1]};
