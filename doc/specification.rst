@@ -275,16 +275,15 @@ FIFOs of the other.
 6. A lane outside the frame drops its entries. It also drops a header that
    comes before slot 56 of the frame being read, because that header belongs
    to the same frame.
-7. Slot 1 leaves the deskew three cycles after it is read, once the bunch
+7. Slot 1 leaves the deskew two cycles after it is read, once the bunch
    counter of the frame has been formed (see Lane errors). It carries that
    counter in the word of lane 0 and zeros in the words of the other lanes,
    so the OR of slot 1 over the lanes is the bunch counter of the frame.
    Slot 2 waits until the bunch counter of every lane in the frame has been
-   compared with that of the frame, which is 5 cycles after the read of slot
+   compared with that of the frame, which is 4 cycles after the read of slot
    1 at the earliest and 2 cycles after slot 1 leaves. The wait does not
-   depend on the counters that the lanes carry. Reads gain a quarter cycle
-   per slot on the pace, so they are back on it within a few slots. A lane
-   with another bunch counter gives zeros from slot 2 on.
+   depend on the counters that the lanes carry. A lane with another bunch
+   counter gives zeros from slot 2 on.
 
 Bit *n* of the lane error mask is set when lane *n* is not delivered in the
 frame, has a CRC error, or carries another bunch counter. A lane that is down

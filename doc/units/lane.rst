@@ -442,25 +442,27 @@ The bunch counter of the frame is formed bit by bit from the lanes read at
 slot 1 (``in_bunch``): a bit is set when more than half of these lanes have it
 set. The bunch words are kept with zeros for the lanes not read, so that the
 bits are counted straight from their flip-flops. In the cycle after the read
-of slot 1 (``TALLY``) the deskew counts, for each of the 12 bits and for the
-lanes read, the set bits in each group of four lanes. It adds the groups in
-the next cycle (``SUM``), and in the third (``MAJORITY``) it compares each
-count with half of the lanes, keeps the result as ``bunch_ref`` and gives
-slot 1 with it in the word of lane 0 and zeros in the others. The OR over the
-lanes that the calibration forms is then the bunch counter of the frame. A
-count of 32 lanes in one cycle reached 116 to 127 MHz out of context, against
-120, so the count takes two cycles. In the cycle after ``MAJORITY``
-(``COMPARE``) every lane is compared with ``bunch_ref``, and slot 2 is read in
-the next cycle at the earliest, 5 cycles after slot 1 was read. The wait does
-not depend on the counters that the lanes carry, so the pace of the frame and
-the FIFO depths are the same whatever the lanes carry. When more than half
-of the lanes carry one counter, each of its bits is set in more than half of
-the lanes, so ``bunch_ref`` is that counter whichever lanes carry it. The
-sweep counts the lanes that carry ``bunch_ref`` (``agree_count``) and sets
-``agreed`` when they are more than half of the lanes read at slot 1. Without
-it, the stamp is not valid and no latency of the frame is kept. ``agreed`` is
-set in the fourth sweep cycle, and the first lane reaches the keep stage
-eight cycles after the sweep starts.
+of slot 1 (``TALLY``) the deskew counts, for each of the 12 bits, the lanes
+that have it set, and counts the lanes read. In the next cycle
+(``MAJORITY``) it compares each count with half of the lanes, keeps the
+result as ``bunch_ref`` and gives slot 1 with it in the word of lane 0 and
+zeros in the others. The OR over the lanes that the calibration forms is then
+the bunch counter of the frame. In the cycle after that (``COMPARE``) every
+lane is compared with ``bunch_ref``, and slot 2 is read in the next cycle at
+the earliest, 4 cycles after slot 1 was read. The wait does not depend on the
+counters that the lanes carry, so the pace of the frame and the FIFO depths
+are the same whatever the lanes carry. When more than half of the lanes carry
+one counter, each of its bits is set in more than half of the lanes, so
+``bunch_ref`` is that counter whichever lanes carry it.
+
+The sweep counts the lanes that carry ``bunch_ref`` and sets ``agreed`` when
+they are more than half of the lanes read at slot 1. Without it, the stamp is
+not valid and no latency of the frame is kept. The count is spread over
+three sweep cycles (``agree_quads``, ``agree_count``, ``agreed``), because a
+count of 32 lanes and its compare in one cycle was the worst core path out
+of context. ``agreed`` is set in the fourth sweep cycle, and the first lane
+reaches the keep stage eight cycles after the sweep starts.
+
 A lane with another bunch counter gives zeros from slot 2 on. The lane error mask at slot 67 is
 the set of lanes outside the frame, with a CRC error, or with another bunch
 counter.

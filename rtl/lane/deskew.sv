@@ -353,7 +353,7 @@ module deskew
   end
 
   // Form the frame's bunch counter and work out the stamp after slot 1
-  typedef enum logic [3:0] {IDLE, TALLY, SUM, MAJORITY, COMPARE, SWEEP, DRAIN, DIVIDE, DONE} work_t;
+  typedef enum logic [2:0] {IDLE, TALLY, MAJORITY, COMPARE, SWEEP, DRAIN, DIVIDE, DONE} work_t;
   work_t       work;
 
   // Keep frame data for the stamp
@@ -432,8 +432,8 @@ module deskew
 
   // Give the frame's bunch counter in the word of lane 0 of slot 1 and zeros
   // in the others, so that the OR over the lanes in the calibration is the
-  // frame's bunch counter. Slot 1 leaves three cycles after its read, when
-  // the counter is formed, and slot 2 two cycles after it at the earliest. The
+  // frame's bunch counter. Slot 1 leaves two cycles after its read, when the
+  // counter is formed, and slot 2 two cycles after it at the earliest. The
   // words have no reset, because the core takes them only with slot_valid,
   // and without one the zeroing of a lane goes into the flip-flops' reset.
   always_ff @(posedge clk) begin
@@ -494,12 +494,8 @@ module deskew
   // Form the frame's bunch counter bit by bit: a bit is set when more than
   // half of the lanes read at slot 1 have it set. When more than half of the
   // lanes carry one counter, that counter is the result, whichever lanes
-  // carry it. The bits are counted in groups of four lanes in one cycle,
-  // added in the next and compared in the third, because a count of 32
-  // lanes in one cycle missed the core clock out of context.
+  // carry it. The bits are counted in one cycle and compared in the next.
   logic [LANES-1:0] bit_lanes [12];
-  logic [23:0]      bit_quads [12];
-  logic [23:0]      lane_quads;
   logic [5:0]       bit_count [12];
 
   always_comb begin
@@ -568,11 +564,7 @@ module deskew
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       work             <= IDLE;
-      for (int b = 0; b < 12; b++) begin
-        bit_quads[b] <= 24'd0;
-        bit_count[b] <= 6'd0;
-      end
-      lane_quads       <= 24'd0;
+      for (int b = 0; b < 12; b++) bit_count[b] <= 6'd0;
       frame_lanes      <= 6'd0;
       agree_quads      <= 24'd0;
       agree_count      <= 6'd0;
@@ -719,14 +711,8 @@ module deskew
 
       case (work)
         TALLY: begin
-          for (int b = 0; b < 12; b++) bit_quads[b] <= count_quads(bit_lanes[b]);
-          lane_quads <= count_quads(in_bunch);
-          work       <= SUM;
-        end
-
-        SUM: begin
-          for (int b = 0; b < 12; b++) bit_count[b] <= add_quads(bit_quads[b]);
-          frame_lanes <= add_quads(lane_quads);
+          for (int b = 0; b < 12; b++) bit_count[b] <= count_ones(bit_lanes[b]);
+          frame_lanes <= count_ones(in_bunch);
           work        <= MAJORITY;
         end
 
