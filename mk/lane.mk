@@ -179,7 +179,7 @@ mutant-deskew-stamp: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	@mkdir -p $(LANE_BUILD)/stamp
 	@sed -e "s/s7_value   <= s6_replace ? s6_latency : s6_stored;/s7_value   <= s6_stored;/" \
 	  -e "s/s8_valid      <= s7_valid \&\& (s7_has || s7_ok);/s8_valid      <= s7_valid \&\& s7_has;/" \
-	  -e "s/stamp_valid <= stored_seen \&\& !unmeasured;/stamp_valid <= stored_seen;/" \
+	  -e "s/stamp_valid <= stored_seen \&\& !unmeasured/stamp_valid <= stored_seen/" \
 	  rtl/lane/deskew.sv > $(LANE_BUILD)/stamp/deskew.sv
 	@test $$(diff rtl/lane/deskew.sv $(LANE_BUILD)/stamp/deskew.sv | grep -c "^>") = 3 \
 	  || { echo "mutant-deskew-stamp: the three lines of the rule were not all found"; exit 1; }
