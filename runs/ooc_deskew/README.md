@@ -94,6 +94,54 @@ from the frame register into a register of its own, a cycle late, and slot 1
 waits a cycle after a lane has left the frame, so that the register always
 names a lane of the current frame.
 
+## Bunch counter by majority
+
+The deskew took the bunch counter of a frame from the lowest lane in it, so
+a wrong counter on that lane moved the decision (`short_bunch_mismatch_lowest`,
+decision in *k* + 101). It now sets each bit of the counter when more than half
+of the lanes read at slot 1 have it set, counts the bits in the cycle after
+the read of slot 1 and compares them in the next, in place of the lowest-lane
+search. The sweep counts the lanes that carry the result, and a frame without
+a majority is left unstamped. The same wrapper, command and targets as above
+were used, on three seeds (`make ooc-deskew OOC_DESKEW_SEEDS="1 2 3"`).
+
+| Sources | core seed 1 | seed 2 | seed 3 | Worst core path |
+|---|---|---|---|---|
+| `82f40c4`, lowest lane | 115.83 | 127.37 | 120.95 | pace step into the carried pace (seed 1, 8.63 ns) |
+| `f293d8e`, majority counted from the masked words in one cycle | 118.32 | 114.46 | | bunch words through the mask and the 32-lane count (seed 2, 8.74 ns) |
+| words masked when they are taken | 127.23 | 116.13 | 120.08 | pace step into the carried pace (seed 2, 8.61 ns) |
+| carried pace and time-out compare off the issue | 116.08 | 123.09 | 122.74 | a 32-lane count into its carry chain (seed 1, 8.62 ns) |
+| `18f5956`, bits counted in two cycles, slot 2 a cycle later | 128.04 | 121.27 | 120.32 | the count of agreeing lanes, 7 LUTs and a carry chain (seed 3, 8.31 ns) |
+| `570da61`, agreeing lanes counted over three sweep cycles | 118.79 | 125.02 | 121.73 | not read |
+| `e114098`, bits counted in one cycle again | 127.80 | 131.34 | 130.07 | bunch words into the bit counts (7.61 to 7.83 ns) |
+
+The base `82f40c4` already missed 120 MHz on seed 1, on the pace path that
+the carried pace now takes from the step without an issue. The count of the
+agreeing lanes in one sweep cycle was the path that the two-cycle bit count
+did not remove, and once it was spread over three cycles the bit count fitted
+one cycle, so slot 2 is read 4 cycles after slot 1 as before. The seeds spread
+by up to 11 MHz for one netlist, so steps of a few MHz between rows are within
+that spread. sclk_l and sclk_r met 160 MHz on every row (183.39 to 199.64 MHz
+on `e114098`).
+
+```
+e114098 seed 1: core_clk 127.80 MHz, sclk_l 183.69, sclk_r 192.34
+                7.83 ns (2.18 logic, 5.65 routing) bunch_word[1] -> bit count
+e114098 seed 2: core_clk 131.34 MHz, sclk_l 190.48, sclk_r 187.02
+e114098 seed 3: core_clk 130.07 MHz, sclk_l 199.64, sclk_r 183.39
+82f40c4 seed 1: 8.63 ns (2.33 logic, 6.31 routing) FIFO load -> carried pace
+```
+
+| Sources | LUT4 | CCU2C | COMB | FF |
+|---|---|---|---|---|
+| `82f40c4` | 4,457 | 303 | 6,381 | 4,791 |
+| `e114098` | 4,682 | 372 | 6,852 | 4,838 |
+
+The majority costs 471 COMB cells and 47 flip-flops more than the lowest-lane
+search. `placement.png` is the routed placement of `e114098` on seed 2 (from
+`nextpnr-ecp5 ... --write` with the arguments of `ooc-deskew` and
+`scripts/placement_png.py`).
+
 ## Not checked
 
 Only the deskew and its FIFOs were placed, so the paths from the lane
