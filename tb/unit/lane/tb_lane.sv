@@ -170,13 +170,14 @@ module tb_lane;
     return (gray_to_binary(write_gray) - gray_to_binary(read_gray) + 32) % 32;
   endfunction
 
-  int  fill_worst = 0, fill_lane = 0;
+  int  fill_worst = 0, fill_lane = 0, fill_step = 0;
   real fill_time = 0.0;
 
   task automatic note_fill(input int fill, input int lane);
     if (fill > 12 && fill > fill_worst)
       $display("  lane %0d FIFO fill %0d at %0.3f us, deskew state %0d slot %0d, lane in frame %0d up %0d",
                lane, fill, $realtime / 1.0e6, deskew.state, deskew.next_slot, deskew.in_frame[lane], lane_up[lane]);
+    if (fill > fill_step) fill_step = fill;
     if (fill > fill_worst) begin
       fill_worst = fill;
       fill_lane = lane;
@@ -308,16 +309,40 @@ module tb_lane;
     return (crc_faults_on && mix(k, lane, 999) % 23 == 0) || (lane == crc_lane && k >= crc_first && k <= crc_last);
   endfunction
 
-  // A lane that sends another bunch counter, with a CRC that matches it
-  bit bunch_faults_on = 0;
-  function automatic bit bunch_fault(input int k, input int lane);
-    return bunch_faults_on && lane == 7 && k % 2 == 0;
+  // Bunch counter errors with a CRC that matches them. A lane sends the
+  // counter of its frame XORed with its entry, which is set before the
+  // frame's header leaves the front end.
+  logic [11:0] bunch_error [4096][LANES];
+  initial for (int k = 0; k < 4096; k++) for (int i = 0; i < LANES; i++) bunch_error[k][i] = 12'd0;
+
+  function automatic logic [11:0] lane_bunch(input int k, input int lane);
+    return 12'(bunch_of(k)) ^ bunch_error[k][lane];
+  endfunction
+
+  // Bunch counter of frame k formed bit by bit from the lanes read at slot 1,
+  // and how many of these lanes carry it
+  function automatic logic [11:0] formed_bunch(input int k, input logic [LANES-1:0] lanes_read, output int carried,
+                                               output int count);
+    int          ones [12];
+    logic [11:0] value, word;
+    count = 0;
+    for (int b = 0; b < 12; b++) ones[b] = 0;
+    for (int i = 0; i < LANES; i++)
+      if (lanes_read[i]) begin
+        count++;
+        word = lane_bunch(k, i);
+        for (int b = 0; b < 12; b++) if (word[b]) ones[b]++;
+      end
+    for (int b = 0; b < 12; b++) value[b] = 2 * ones[b] > count;
+    carried = 0;
+    for (int i = 0; i < LANES; i++) if (lanes_read[i] && lane_bunch(k, i) == value) carried++;
+    return value;
   endfunction
 
   function automatic logic [11:0] slot_of(input int k, input int lane, input int s);
     case (s)
       0:  return WORD_HEADER;
-      1:  return 12'(bunch_of(k)) ^ 12'(bunch_fault(k, lane));
+      1:  return lane_bunch(k, lane);
       66: return 12'(k * 7 % 4096);
       default: return tower_of(k, lane, s - 2);
     endcase
@@ -441,25 +466,91 @@ module tb_lane;
   localparam real DELAY_LIMIT = 9.0;
   int          guard_offset = 99, guard_lane = -1;
 
-  function automatic int frame_of_bunch(input int bunch);
-    for (int k = 0; k < 4095; k++)
-      if (bunch_of(k) == bunch && frame_start[k] * BX_PERIOD + fe_origin < $realtime) return k;
-    return -1;
+  // Frame whose slot 67 leaves now. Its CRC words ended a few crossings ago,
+  // and those of the next frame end about 72 crossings later.
+  function automatic int frame_now();
+    int k;
+    k = 0;
+    while (k < 4094 && crc_end(k + 1, 0) < $realtime + 36.0 * BX_PERIOD) k++;
+    return k;
   endfunction
 
+  // Bunch counter of the frame being delivered, as the deskew must form it
+  // from the lanes that it read at slot 1
+  logic [11:0]      frame_bunch = 12'd0;
+  logic [LANES-1:0] bunch_read = '0, bunch_wrong = '0;
+  bit               majority = 0;
+  int               minority_frames = 0, no_majority_frames = 0, same_stamps = 0, stamped_frames = 0;
+  int               clean_offset = -1;
+  logic [LANES-1:0] flagged_seen = '0;
+  logic [LANES-1:0] lane_error_of [4096];
+  bit               stamp_valid_of [4096];
+
+  task automatic form_bunch(input int k);
+    int carried, count;
+    bunch_read = deskew.in_bunch;
+    frame_bunch = formed_bunch(k, bunch_read, carried, count);
+    majority = count > 0 && 2 * carried > count;
+    for (int i = 0; i < LANES; i++) bunch_wrong[i] = bunch_read[i] && lane_bunch(k, i) != frame_bunch;
+  endtask
+
+  // Read of slot 2 after the read of slot 1, over the run (scope 0) and over
+  // one step (scope 1), in frames without (class 0) and with (class 1) a lane
+  // on another bunch counter
+  int wait_least [2][2], wait_most [2][2], wait_frames [2][2];
+
+  task automatic clear_waits(input int scope);
+    for (int c = 0; c < 2; c++) begin
+      wait_least[scope][c] = 99;
+      wait_most[scope][c] = -99;
+      wait_frames[scope][c] = 0;
+    end
+  endtask
+
+  initial begin
+    clear_waits(0);
+    clear_waits(1);
+  end
+
+  task automatic note_wait(input int cycles, input bit wrong);
+    for (int scope = 0; scope < 2; scope++) begin
+      if (cycles < wait_least[scope][wrong]) wait_least[scope][wrong] = cycles;
+      if (cycles > wait_most[scope][wrong]) wait_most[scope][wrong] = cycles;
+      wait_frames[scope][wrong]++;
+    end
+  endtask
+
   // Every slot of a frame must leave by its pace (one slot per 2.25 cycles
-  // from slot 0) plus one time-out and the cycle in which the lanes leave
+  // from slot 0) plus one time-out and the cycle in which the lanes leave.
+  // A slot leaves in the cycle in which the FIFOs take its read, one cycle
+  // after the deskew issues it, except slot 1, which leaves two cycles later
+  // with the bunch counter of the frame. The pace takes the read of slot 1.
   localparam int TIMEOUT = 6;
   int  core_cycle = 0, frames_started = 0;
-  int  slot0_cycle = 0, last_slot_cycle = 0;
+  int  slot0_cycle = 0, last_slot_cycle = 0, last_output = -99, slot_cycle = 0, slot2_wait = 0;
+  int  read_cycle [128];
   int  frame_lateness = 0, frame_gap = 0;
   int  worst_lateness = -99, worst_gap = 0, clean_lateness65 = -99, lateness65 = 0, pace_offset = 0;
   real slot65_time = 0.0;
+  int  frame_number = 0;
 
   always @(posedge core_clk) begin
     #1;
     core_cycle++;
     if (slot_valid) begin
+      check(core_cycle - last_output >= 2, $sformatf("slot %0d leaves %0d cycles after the slot before", slot,
+                                                     core_cycle - last_output));
+      last_output = core_cycle;
+      slot_cycle = core_cycle;
+      if (slot == 7'(SLOT_BUNCH)) begin
+        check(core_cycle - read_cycle[SLOT_BUNCH] == 2, $sformatf("slot 1 leaves %0d cycles after its read",
+                                                                   core_cycle - read_cycle[SLOT_BUNCH]));
+        slot_cycle = read_cycle[SLOT_BUNCH];
+      end
+      if (slot == 7'(SLOT_TOWER0)) begin
+        slot2_wait = read_cycle[SLOT_TOWER0] - read_cycle[SLOT_BUNCH];
+        check(slot2_wait >= 4, $sformatf("slot 2 read %0d cycles after the read of slot 1", slot2_wait));
+      end
       if (slot == 7'd0) begin
         frames_started++;
         slot0_cycle = core_cycle;
@@ -470,11 +561,11 @@ module tb_lane;
         frame_lateness = 0;
         frame_gap = 0;
       end else begin
-        if (core_cycle - slot0_cycle - (9 * int'(slot) + 3) / 4 > frame_lateness)
-          frame_lateness = core_cycle - slot0_cycle - (9 * int'(slot) + 3) / 4;
-        if (core_cycle - last_slot_cycle > frame_gap) frame_gap = core_cycle - last_slot_cycle;
+        if (slot_cycle - slot0_cycle - (9 * int'(slot) + 3) / 4 > frame_lateness)
+          frame_lateness = slot_cycle - slot0_cycle - (9 * int'(slot) + 3) / 4;
+        if (slot_cycle - last_slot_cycle > frame_gap) frame_gap = slot_cycle - last_slot_cycle;
       end
-      last_slot_cycle = core_cycle;
+      last_slot_cycle = slot_cycle;
       if (slot == 7'd65) begin
         slot65_time = $realtime;
         lateness65 = core_cycle - slot0_cycle - 147 + pace_offset;
@@ -489,26 +580,21 @@ module tb_lane;
       for (int i = 0; i < LANES; i++) received[i][slot] = slot_word[i*12 +: 12];
       if (slot == 7'(SLOT_CRC)) begin
         frames_delivered++;
-        if (checking) check_frame();
-        store_latencies();
+        frame_number = frame_now();
+        form_bunch(frame_number);
+        if (checking) check_frame(frame_number);
+        store_latencies(frame_number);
       end
     end
     if (slot_valid && slot == 7'd0) frame_cleared = latency_clear;
     else if (latency_clear)         frame_cleared = 1;
+    if (deskew.issue) read_cycle[deskew.next_slot] = core_cycle + 1;
   end
-
-  // Frame number from the bunch counter of slot 1, as the calibration forms it
-  function automatic int received_frame();
-    logic [11:0] bunch;
-    bunch = 12'd0;
-    for (int i = 0; i < LANES; i++) bunch = bunch | received[i][1];
-    return frame_of_bunch(bunch);
-  endfunction
 
   // A lane is measured when it was read at slot 1 with its transfer done at
   // its header and the frame's bunch counter
-  function automatic bit measured_lane(input int k, input int lane);
-    return deskew.in_bunch[lane] && deskew.done_flag[lane] && !bunch_fault(k, lane);
+  function automatic bit measured_lane(input int lane);
+    return bunch_read[lane] && deskew.done_flag[lane] && !bunch_wrong[lane];
   endfunction
 
   function automatic bit beyond_keep(input real delay, input int lane);
@@ -516,51 +602,42 @@ module tb_lane;
   endfunction
 
   // Store the latency of every lane measured in a good frame for the frames
-  // after it, unless the frame met a latency clear
-  task automatic store_latencies();
-    int  k;
+  // after it, unless the frame met a latency clear or has no majority for its
+  // bunch counter
+  task automatic store_latencies(input int k);
     real delay;
-    k = received_frame();
-    if (k < 0 || frame_cleared) return;
+    if (frame_cleared || !majority) return;
     for (int i = 0; i < LANES; i++) begin
       delay = crc_delay(k, i);
-      if (measured_lane(k, i) && !status_lane_error[i] && (!seen_lane[i] || beyond_keep(delay, i))) begin
+      if (measured_lane(i) && !status_lane_error[i] && (!seen_lane[i] || beyond_keep(delay, i))) begin
         seen_lane[i] = 1;
         stored_delay[i] = delay;
       end
     end
   endtask
 
-  task automatic check_frame();
-    int  k, reference_lane, crossing, expected, bunch_lanes, stamp_lane;
+  task automatic check_frame(input int k);
+    int  crossing, expected, stamp_lane, offset;
     real latest, t, bits_in, delay, tower_delay, nominal;
-    bit  lane_ok, data_ok, expect_error, any_bunch_fault, any_seen, unmeasured, own, stamp_own;
-    int  offset;
-    logic [11:0] bunch;
-    reference_lane = -1;
-    for (int i = 0; i < LANES; i++)
-      if (!status_lane_error[i] && reference_lane < 0) reference_lane = i;
-    if (reference_lane < 0) begin
-      check(0, "frame with every lane in error");
-      return;
-    end
-
-    // Take the bunch counter as the calibration does, from the OR of slot 1
-    bunch = 12'd0;
-    bunch_lanes = 0;
-    for (int i = 0; i < LANES; i++) begin
-      bunch = bunch | received[i][1];
-      if (received[i][1] != 12'd0) bunch_lanes++;
-    end
-    check(bunch_lanes <= 1, $sformatf("slot 1 carries the bunch words of %0d lanes", bunch_lanes));
-    k = frame_of_bunch(bunch);
-    if (k < 0) begin
-      check(0, $sformatf("unknown bunch counter %0d", bunch));
-      return;
-    end
+    bit  lane_ok, data_ok, expect_error, any_seen, unmeasured, own, stamp_own;
+    logic [LANES-1:0] others;
     check(last_frame < 0 || k == last_frame + 1, $sformatf("frame %0d follows frame %0d", k, last_frame));
     last_frame = k;
     frames_checked++;
+
+    // Take the bunch counter from lane 0 of slot 1, the only lane that carries it
+    others = '0;
+    for (int i = 1; i < LANES; i++) others[i] = received[i][SLOT_BUNCH] != 12'd0;
+    check(received[0][SLOT_BUNCH] == frame_bunch, $sformatf("frame %0d slot 1 gives %0d in lane 0, the lanes read form %0d",
+                                                            k, received[0][SLOT_BUNCH], frame_bunch));
+    check(others == '0, $sformatf("frame %0d slot 1 gives words in lanes %h besides lane 0", k, others));
+    check((~bunch_read & ~status_lane_error) == '0, $sformatf("frame %0d lanes %h delivered without being read at slot 1",
+                                                            k, ~bunch_read & ~status_lane_error));
+    if (bunch_wrong != '0 && majority) minority_frames++;
+    if (!majority) no_majority_frames++;
+    flagged_seen = flagged_seen | status_lane_error;
+    lane_error_of[k] = status_lane_error;
+    stamp_valid_of[k] = status_stamp_valid;
 
     // Measure slot 67 against the CRC word of the latest lane at the pins
     latest = 0.0;
@@ -592,30 +669,33 @@ module tb_lane;
                       worst_bound_delay));
     check(delay < DELAY_LIMIT, $sformatf("frame %0d slot 67 comes %0.1f crossings after the last CRC bit", k, delay));
 
-    // Data of every lane without an error bit, and the error bits
-    any_bunch_fault = 0;
+    // Data of every lane without an error bit, and the error bits. Slot 1 is
+    // checked above.
     for (int i = 0; i < LANES; i++) begin
-      expect_error = crc_fault(k, i) || bunch_fault(k, i);
-      if (bunch_fault(k, i)) any_bunch_fault = 1;
+      expect_error = crc_fault(k, i) || bunch_wrong[i];
       if (!status_lane_error[i]) begin
         data_ok = 1;
         for (int s = 0; s < 67; s++)
-          if (received[i][s] != slot_of(k, i, s) && !(s == SLOT_BUNCH && received[i][s] == 12'd0)) data_ok = 0;
+          if (s != SLOT_BUNCH && received[i][s] != slot_of(k, i, s)) data_ok = 0;
         if (received[i][SLOT_CRC] != crc_of(k, i)) data_ok = 0;
         check(data_ok, $sformatf("frame %0d lane %0d data", k, i));
         check(!expect_error, $sformatf("frame %0d lane %0d flags its CRC or bunch counter error", k, i));
-      end else if (bunch_fault(k, i)) begin
+      end else if (bunch_wrong[i]) begin
         lane_ok = 1;
         for (int s = SLOT_TOWER0; s < 68; s++) if (received[i][s] != 12'd0) lane_ok = 0;
-        check(lane_ok, $sformatf("frame %0d lane %0d with a foreign bunch counter gives zero towers", k, i));
+        check(lane_ok, $sformatf("frame %0d lane %0d with another bunch counter gives zeros from slot 2", k, i));
       end else begin
         lane_ok = 1;
-        for (int s = 0; s < 68; s++) if (received[i][s] != 12'd0 && received[i][s] != (s == 67 ? crc_of(k, i) : slot_of(k, i, s))) lane_ok = 0;
+        for (int s = 0; s < 68; s++)
+          if (s != SLOT_BUNCH && received[i][s] != 12'd0 && received[i][s] != (s == 67 ? crc_of(k, i) : slot_of(k, i, s)))
+            lane_ok = 0;
         check(lane_ok, $sformatf("frame %0d lane %0d in error gives zeros or its own words", k, i));
         check(expect_error || disturbed(i), $sformatf("frame %0d lane %0d error without a cause", k, i));
       end
     end
-    check(status_mismatch == any_bunch_fault, $sformatf("frame %0d bunch counter mismatch flag %0d", k, status_mismatch));
+    check(status_mismatch == (bunch_wrong != '0), $sformatf("frame %0d bunch counter mismatch flag %0d, lanes %h on another counter",
+                                                           k, status_mismatch, bunch_wrong));
+    note_wait(slot2_wait, bunch_wrong != '0);
 
     // Stamp against the latest lane with a stored latency, or measured in this
     // frame without one or more than 2 bits from it, which then counts with
@@ -628,21 +708,33 @@ module tb_lane;
     stamp_own = 0;
     nominal = crc_end(k, 0) - crc_delay(k, 0);
     for (int i = 0; i < LANES; i++) begin
-      own = measured_lane(k, i) && (!seen_lane[i] || beyond_keep(crc_delay(k, i), i));
+      own = measured_lane(i) && (!seen_lane[i] || beyond_keep(crc_delay(k, i), i));
       t = own ? crc_end(k, i) : nominal + stored_delay[i];
       if (seen_lane[i]) any_seen = 1;
-      if (deskew.in_bunch[i] && !deskew.done_flag[i] && !bunch_fault(k, i) && !seen_lane[i]) unmeasured = 1;
+      if (bunch_read[i] && !deskew.done_flag[i] && !bunch_wrong[i] && !seen_lane[i]) unmeasured = 1;
       if ((seen_lane[i] || own) && t > latest) begin
         latest = t;
         stamp_lane = i;
         stamp_own = own;
       end
     end
-    check(status_stamp_valid == (any_seen && !unmeasured && !frame_cleared),
-          $sformatf("frame %0d stamp valid %0d, a lane stored %0d, a lane unmeasured %0d, cleared %0d", k,
-                    status_stamp_valid, any_seen, unmeasured, frame_cleared));
-    if (any_seen && unmeasured && !frame_cleared) unmeasured_frames++;
-    if (!any_seen || unmeasured || frame_cleared) return;
+    check(status_stamp_valid == (majority && any_seen && !unmeasured && !frame_cleared),
+          $sformatf("frame %0d stamp valid %0d, majority %0d, a lane stored %0d, a lane unmeasured %0d, cleared %0d", k,
+                    status_stamp_valid, majority, any_seen, unmeasured, frame_cleared));
+    if (majority && any_seen && unmeasured && !frame_cleared) unmeasured_frames++;
+    if (!majority || !any_seen || unmeasured || frame_cleared) return;
+    stamped_frames++;
+
+    // Lanes on another bunch counter leave the stamp where the frame before
+    // without them put it, because no stored latency changes in between
+    offset = (int'(status_stamp) - bunch_of(k) + ORBIT_CROSSINGS) % ORBIT_CROSSINGS;
+    if (bunch_wrong == '0) begin
+      clean_offset = offset;
+    end else if (clean_offset >= 0) begin
+      check(offset == clean_offset, $sformatf("frame %0d with lanes %h on another bunch counter stamped %0d after its counter, the frame before without them %0d",
+                                              k, bunch_wrong, offset, clean_offset));
+      same_stamps++;
+    end
     if (stamp_own && seen_lane[stamp_lane]) replaced_frames++;
     else if (stamp_own)                     joined_frames++;
     // A new latest lane or a replaced latency may take the other side of a crossing edge
@@ -815,6 +907,7 @@ module tb_lane;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     guard_offset = 99;
+    clean_offset = -1;
     #(500000);
     @(posedge core_clk) #1 core_rst = 0;
     reg_access(2, 0, 16'h5000, 32'd0, data, error);
@@ -829,6 +922,7 @@ module tb_lane;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     guard_offset = 99;
+    clean_offset = -1;
     #(1.0e6);
     @(posedge bx_clk) #1 bx_rst = 0;
     bx_reference_time = -1.0;
@@ -897,9 +991,62 @@ module tb_lane;
       if (lanes[2] >= 0) hide_lane(lanes[2], slots[2], cycles[2]);
     join
     while (frames_delivered < target) @(posedge core_clk);
-    check(status_lane_error == held_lanes, $sformatf("held lanes %h leave the frame, lanes in error %h", held_lanes,
-                                                     status_lane_error));
+    check((status_lane_error & ~bunch_wrong) == held_lanes,
+          $sformatf("held lanes %h leave the frame, lanes in error %h", held_lanes, status_lane_error));
     stalling = 0;
+  endtask
+
+  // First frame whose header has not yet left the front end
+  function automatic int next_frame();
+    int k;
+    k = 0;
+    while (fe_origin + frame_start[k] * 12.0 * UI < $realtime + 2.0 * BX_PERIOD) k++;
+    return k;
+  endfunction
+
+  typedef logic [11:0] error_list_t [LANES];
+
+  function automatic error_list_t no_errors();
+    error_list_t errors;
+    for (int i = 0; i < LANES; i++) errors[i] = 12'd0;
+    return errors;
+  endfunction
+
+  task automatic wait_checked(input int k);
+    while (last_frame < k) @(posedge core_clk);
+  endtask
+
+  // Send the bunch counter errors of the list in the given number of frames
+  // from the next one. Every frame must keep its majority and the stamp that
+  // it would have without the errors, and flag exactly the given lanes.
+  task automatic send_minority(input error_list_t errors, input int count, input logic [LANES-1:0] flagged,
+                               input string what);
+    int first, minority_before, same_before;
+    first = next_frame();
+    for (int k = first; k < first + count; k++)
+      for (int i = 0; i < LANES; i++) bunch_error[k][i] = errors[i];
+    wait_checked(first - 1);
+    minority_before = minority_frames;
+    same_before = same_stamps;
+    wait_checked(first + count - 1);
+    for (int k = first; k < first + count; k++)
+      check(lane_error_of[k] == flagged && stamp_valid_of[k],
+            $sformatf("%s: frame %0d flags lanes %h, expected %h, stamp valid %0d", what, k, lane_error_of[k], flagged,
+                      stamp_valid_of[k]));
+    check(minority_frames - minority_before == count && same_stamps - same_before == count,
+          $sformatf("%s: %0d of %0d frames with a majority and a lane on another counter, %0d stamped as without it",
+                    what, minority_frames - minority_before, count, same_stamps - same_before));
+  endtask
+
+  // Read the stored latency of every lane, with its valid bit
+  task automatic read_latencies(output logic [20:0] latencies [LANES]);
+    logic [31:0] data;
+    bit          error;
+    for (int i = 0; i < LANES; i++) begin
+      reg_access(2, 0, 16'h5020 + 16'(i), 32'd0, data, error);
+      check(!error, $sformatf("lane %0d latency reads", i));
+      latencies[i] = data[20:0];
+    end
   endtask
 
   // Only the lane that was lost may have lost alignment on the left side
@@ -973,6 +1120,112 @@ module tb_lane;
     check(unmeasured_frames > unmeasured_before, "a frame with the right lanes read before their transfer is done is unstamped");
     check(joined_frames > joined_before, $sformatf("lane 31 %0.0f crossings late sets the stamp once its transfer is done", crossings));
   endtask
+
+  // Lowest bit that is set, or clear, in a bunch counter
+  function automatic logic [11:0] lowest_one(input logic [11:0] value);
+    return value & (~value + 12'd1);
+  endfunction
+
+  function automatic logic [11:0] lowest_zero(input logic [11:0] value);
+    return lowest_one(~value);
+  endfunction
+
+  // Lanes on other bunch counters: minorities, which leave the frame its
+  // counter and its stamp, and splits without a majority, which leave the
+  // frame unstamped and the stored latencies as they were
+  task automatic bunch_steps();
+    error_list_t      errors;
+    logic [20:0]      stored_before [LANES], stored_after [LANES];
+    logic [LANES-1:0] changed;
+    logic [11:0]      value;
+    int               first, no_majority_before;
+    logic [31:0]      data;
+    bit               error;
+
+    $display("lane 0 on another bunch counter for three frames");
+    errors = no_errors();
+    errors[0] = 12'h002;
+    send_minority(errors, 3, 32'h0000_0001, "lane 0 on another counter");
+
+    $display("lanes 0 to 2 on one other bunch counter, lanes 5, 20 and 31 on three more");
+    errors = no_errors();
+    for (int i = 0; i < 3; i++) errors[i] = 12'h004;
+    errors[5] = 12'h008;
+    errors[20] = 12'h001;
+    errors[31] = 12'h800;
+    send_minority(errors, 1, 32'h8010_0027, "six lanes on four other counters");
+
+    $display("lanes 0 to 14 on one other bunch counter");
+    errors = no_errors();
+    for (int i = 0; i < 15; i++) errors[i] = 12'h004;
+    send_minority(errors, 1, 32'h0000_7FFF, "fifteen lanes on one other counter");
+
+    $display("lanes 0 to 7 and lanes 8 to 14 on two other bunch counters");
+    errors = no_errors();
+    for (int i = 0; i < 15; i++) errors[i] = (i < 8) ? 12'h004 : 12'h006;
+    send_minority(errors, 1, 32'h0000_7FFF, "fifteen lanes on two other counters");
+
+    // Compare the read of slot 2 in frames with and without a lane on another
+    // counter, alternately
+    $display("lane 0 on another bunch counter in every second frame");
+    first = next_frame();
+    for (int k = first; k < first + 6; k += 2) bunch_error[k][0] = 12'h002;
+    wait_checked(first - 1);
+    clear_waits(1);
+    wait_checked(first + 5);
+    $display("slot 2 read %0d to %0d cycles after slot 1 in %0d frames without a lane on another counter, %0d to %0d in %0d with one",
+             wait_least[1][0], wait_most[1][0], wait_frames[1][0], wait_least[1][1], wait_most[1][1], wait_frames[1][1]);
+    check(wait_frames[1][0] == 3 && wait_frames[1][1] == 3 && wait_least[1][0] == wait_least[1][1] &&
+          wait_most[1][0] == wait_most[1][1], "slot 2 is read as early whatever the lanes carry");
+
+    // Split the lanes without a majority in four frames: 16 to 16 with the
+    // bits forming the wrong half's counter, 16 to 16 with the bits forming
+    // the right counter, 10, 12 and 10 with the bits forming the counter of
+    // the 12, and 11, 11 and 10 with the bits forming a counter that no lane
+    // carries
+    $display("frames without a majority for their bunch counter");
+    read_latencies(stored_before);
+    first = next_frame();
+    while (bunch_of(first) == 0) first++;
+    value = 12'(bunch_of(first));
+    for (int i = 0; i < 16; i++) bunch_error[first][i] = lowest_one(value);
+    value = 12'(bunch_of(first + 1));
+    for (int i = 16; i < 32; i++) bunch_error[first + 1][i] = lowest_zero(value);
+    for (int i = 0; i < 32; i++) bunch_error[first + 2][i] = (i < 10) ? 12'h014 : (i < 22) ? 12'h004 : 12'h000;
+    for (int i = 0; i < 32; i++) bunch_error[first + 3][i] = (i < 11) ? 12'h003 : (i < 22) ? 12'h005 : 12'h006;
+    wait_checked(first - 1);
+    no_majority_before = no_majority_frames;
+    wait_checked(first + 4);
+    check(no_majority_frames - no_majority_before == 4, $sformatf("%0d of 4 frames without a majority",
+                                                                 no_majority_frames - no_majority_before));
+    check(lane_error_of[first] == 32'hFFFF_0000 && lane_error_of[first + 1] == 32'hFFFF_0000 &&
+          lane_error_of[first + 2] == 32'hFFC0_03FF && lane_error_of[first + 3] == 32'hFFFF_FFFF,
+          $sformatf("lanes flagged without a majority %h %h %h %h", lane_error_of[first], lane_error_of[first + 1],
+                    lane_error_of[first + 2], lane_error_of[first + 3]));
+    check(!stamp_valid_of[first] && !stamp_valid_of[first + 1] && !stamp_valid_of[first + 2] && !stamp_valid_of[first + 3],
+          "no frame without a majority is stamped");
+    check(stamp_valid_of[first + 4], "the frame after them is stamped");
+    read_latencies(stored_after);
+    changed = '0;
+    for (int i = 0; i < LANES; i++) changed[i] = stored_after[i] != stored_before[i];
+    check(changed == '0, $sformatf("lanes %h changed their stored latency in frames without a majority", changed));
+    check_latencies("after the frames without a majority");
+
+    $display("lane 0 disabled and lane 1 on another bunch counter");
+    reg_access(0, 1, 16'h4000, 32'hFFFE, data, error);
+    check(!error, "lane 0 disabled");
+    while (lane_up[0]) @(posedge core_clk);
+    run_frames(2);
+    errors = no_errors();
+    errors[1] = 12'h006;
+    send_minority(errors, 3, 32'h0000_0003, "lane 1 on another counter without lane 0");
+    reg_access(0, 1, 16'h4000, 32'hFFFF, data, error);
+    check(!error, "lane 0 enabled");
+    wait_for_links(200.0, "lane 0 retrained");
+    run_frames(3);
+    check_latencies("after lane 0 retrained");
+  endtask
+
   real latest_bits;
   logic [31:0] value;
   bit          error;
@@ -1121,17 +1374,41 @@ module tb_lane;
       // so the next frame starts the whole window late and must still fit
       // the lane FIFOs
       $display("the latest lane held at the end of a frame until the next window has closed");
+      fill_step = 0;
       hold_lanes(frames_started + 1, '{21, 5, -1}, '{66, 67, 0}, '{10, 24, 0});
       run_frames(2);
+
+      // Repeat the hold with lane 0 on another bunch counter in the frame that
+      // starts late behind it, where the lane FIFOs fill most
+      $display("the same with lane 0 on another bunch counter");
+      begin
+        int fill_clean, first;
+        fill_clean = fill_step;
+        fill_step = 0;
+        first = next_frame();
+        for (int k = first; k < first + 4; k++) bunch_error[k][0] = 12'h002;
+        hold_lanes(frames_started + 1, '{21, 5, -1}, '{66, 67, 0}, '{10, 24, 0});
+        check(bunch_error[last_frame + 1][0] != 12'd0, "the frame after the hold has lane 0 on another counter");
+        run_frames(2);
+        check(fill_step <= fill_clean && fill_step <= 15,
+              $sformatf("lane FIFO fill %0d with lane 0 on another counter, %0d without", fill_step, fill_clean));
+        $display("lane FIFO fill after the hold %0d with lane 0 on another bunch counter, %0d without", fill_step, fill_clean);
+        run_frames(2);
+      end
     end else begin
-      $display("CRC errors and a foreign bunch counter");
-      read_monitors();
+      $display("CRC errors, and lane 7 on another bunch counter in every second frame");
+      begin
+        int first;
+        first = next_frame();
+        for (int k = first; k < first + 12; k++) if (k % 2 == 0) bunch_error[k][7] = 12'h001;
+      end
       crc_faults_on = 1;
-      bunch_faults_on = 1;
       run_frames(12);
       crc_faults_on = 0;
-      bunch_faults_on = 0;
       run_frames(1);
+
+      bunch_steps();
+      read_monitors();
 
       $display("two lanes stop writing at different slots of one frame");
       stall_lanes(10, 20, 21, 45);
@@ -1159,8 +1436,28 @@ module tb_lane;
       run_frames(3);
       check_latencies("after the right sclk reset");
 
-      $display("core reset alone");
-      core_reset_alone();
+      // Split the lanes 16 to 16 in the frames around a core reset, which
+      // clears the stored latencies, so that no lane may store one until the
+      // split ends
+      $display("core reset alone, with the lanes split 16 to 16 in the frames around it");
+      begin
+        int               first, no_majority_before;
+        logic [20:0]      stored [LANES];
+        logic [LANES-1:0] kept;
+        first = next_frame();
+        for (int k = first; k < first + 10; k++)
+          for (int i = 0; i < 16; i++) bunch_error[k][i] = lowest_one(12'(bunch_of(k)));
+        core_reset_alone();
+        no_majority_before = no_majority_frames;
+        wait_checked(first + 9);
+        read_latencies(stored);
+        for (int i = 0; i < LANES; i++) kept[i] = stored[i][20];
+        $display("%0d frames without a majority after the core reset, lanes %h with a stored latency",
+                 no_majority_frames - no_majority_before, kept);
+        check(no_majority_frames - no_majority_before >= 4 && kept == '0,
+              $sformatf("lanes %h store a latency after %0d frames without a majority since the core reset", kept,
+                        no_majority_frames - no_majority_before));
+      end
       run_frames(6);
       check_latencies("after the core reset");
 
@@ -1183,6 +1480,16 @@ module tb_lane;
              fill_time / 1.0e6);
     $display("worst frame %0d cycles behind its pace, longest wait %0d cycles for one slot, slot 65 of a clean frame at most %0d cycles behind",
              worst_lateness, worst_gap, clean_lateness65);
+    $display("slot 2 read %0d to %0d cycles after slot 1 in %0d frames without a lane on another bunch counter",
+             wait_least[0][0], wait_most[0][0], wait_frames[0][0]);
+    if (wait_frames[0][1] > 0) begin
+      $display("slot 2 read %0d to %0d cycles after slot 1 in %0d frames with one", wait_least[0][1], wait_most[0][1],
+               wait_frames[0][1]);
+      check(wait_least[0][0] == wait_least[0][1] && wait_most[0][0] == wait_most[0][1],
+            "slot 2 is read as early in frames with a lane on another bunch counter as in frames without");
+    end
+    $display("%0d frames with lanes on another bunch counter and a majority, %0d without a majority",
+             minority_frames, no_majority_frames);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane test failed");
     $finish;
@@ -1190,7 +1497,7 @@ module tb_lane;
 
   // Stop a run that hangs
   initial begin
-    #((join_run ? 800.0 : 400.0) * 1.0e6);
+    #((join_run ? 800.0 : 560.0) * 1.0e6);
     $display("time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "lane test timed out");
