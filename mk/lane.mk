@@ -72,7 +72,7 @@ unit-lane-side: $(LANE_BUILD)/side/tb
 	  case $$run in full) args="$(LANE_RUN_FULL)";; short) args="$(LANE_RUN_SHORT)";; *) args="$(LANE_RUN_JOIN)";; esac; \
 	  echo "unit-lane: tb_lane $$run run ($$args)"; \
 	  $(LANE_BUILD)/side/tb $$args > $(LANE_BUILD)/side_$$run.log 2>&1; \
-	  grep -E "^[a-z].* after |worst latency|frames checked|frames stamped|behind its pace|FIFO fill" $(LANE_BUILD)/side_$$run.log | sed "s/^/unit-lane:   /"; \
+	  grep -E "^[a-z].* after |worst latency|frames checked|frames stamped|behind its pace|FIFO fill|slot 2 read|majority" $(LANE_BUILD)/side_$$run.log | sed "s/^/unit-lane:   /"; \
 	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/side_$$run.log; then \
 	    echo "unit-lane: tb_lane $$run: $$(grep '^[0-9]* passed' $(LANE_BUILD)/side_$$run.log)"; \
 	  else echo "unit-lane: tb_lane $$run FAILED"; grep -E "FAIL|passed|limit" $(LANE_BUILD)/side_$$run.log | head -20; failed=1; fi; \
@@ -179,7 +179,7 @@ mutant-deskew-stamp: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	@mkdir -p $(LANE_BUILD)/stamp
 	@sed -e "s/s7_value   <= s6_replace ? s6_latency : s6_stored;/s7_value   <= s6_stored;/" \
 	  -e "s/s8_valid      <= s7_valid \&\& (s7_has || s7_ok);/s8_valid      <= s7_valid \&\& s7_has;/" \
-	  -e "s/stamp_valid <= stored_seen \&\& !unmeasured;/stamp_valid <= stored_seen;/" \
+	  -e "s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/stamp_valid <= stored_seen \&\& agreed;/" \
 	  rtl/lane/deskew.sv > $(LANE_BUILD)/stamp/deskew.sv
 	@test $$(diff rtl/lane/deskew.sv $(LANE_BUILD)/stamp/deskew.sv | grep -c "^>") = 3 \
 	  || { echo "mutant-deskew-stamp: the three lines of the rule were not all found"; exit 1; }
@@ -196,6 +196,45 @@ mutant-deskew-stamp: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	  else echo "mutant-deskew-stamp: the run failed without the stamp checks"; exit 1; fi
 
 .PHONY: mutant-deskew-stamp
+
+# outside CI: the full run must fail on each of four faults of the bunch-counter
+# rule, each caught by its own check: a frame without a majority that keeps its
+# latencies, one that is stamped, a counter bit set by exactly half of the
+# lanes, and slot 1 leaving a cycle late
+BUNCH_MUTANTS := keep stamp half late
+
+mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
+	@mkdir -p $(LANE_BUILD)/bunch
+	@missed=0; \
+	for fault in $(BUNCH_MUTANTS); do \
+	  case $$fault in \
+	    keep)  edit="s/(s7_replace \&\& !clear_seen \&\& agreed)/(s7_replace \&\& !clear_seen)/"; \
+	           expect="changed their stored latency in frames without a majority";; \
+	    stamp) edit="s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/stamp_valid <= stored_seen \&\& !unmeasured;/"; \
+	           expect="stamp valid 1, majority 0";; \
+	    half)  edit="s/majority\[b\] = {bit_count\[b\], 1'b0} > /majority[b] = {bit_count[b], 1'b0} >= /"; \
+	           expect="the lanes read form";; \
+	    late)  edit="s/work == MAJORITY/work == COMPARE/g"; \
+	           expect="slot 1 leaves 3 cycles after its read";; \
+	  esac; \
+	  sed "$$edit" rtl/lane/deskew.sv > $(LANE_BUILD)/bunch/deskew_$$fault.sv; \
+	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/bunch/deskew_$$fault.sv; then \
+	    echo "mutant-deskew-bunch: $$fault: the rule was not found"; missed=1; continue; fi; \
+	  echo "mutant-deskew-bunch: $$fault: verilating tb_lane"; \
+	  verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
+	    rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(LANE_BUILD)/bunch/deskew_$$fault.sv \
+	    $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(LANE_BUILD)/bunch/$$fault -o tb > $(LANE_BUILD)/bunch/$$fault.build.log 2>&1 \
+	    || { tail -20 $(LANE_BUILD)/bunch/$$fault.build.log; exit 1; }; \
+	  $(LANE_BUILD)/bunch/$$fault/tb $(LANE_RUN_FULL) > $(LANE_BUILD)/bunch/$$fault.log 2>&1; \
+	  grep -E "FAIL" $(LANE_BUILD)/bunch/$$fault.log | head -3 | sed "s/^ */mutant-deskew-bunch:   /"; \
+	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/bunch/$$fault.log; then \
+	    echo "mutant-deskew-bunch: $$fault not detected"; missed=1; \
+	  elif grep -q "$$expect" $(LANE_BUILD)/bunch/$$fault.log; then \
+	    echo "mutant-deskew-bunch: $$fault detected, $$(grep -c FAIL $(LANE_BUILD)/bunch/$$fault.log) failures"; \
+	  else echo "mutant-deskew-bunch: $$fault failed without the check \"$$expect\""; missed=1; fi; \
+	done; exit $$missed
+
+.PHONY: mutant-deskew-bunch
 
 # out-of-context timing, outside CI; the input cells become fabric registers
 # because nextpnr places DELAYF and IDDRX2F only behind a real pad
