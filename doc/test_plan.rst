@@ -78,12 +78,37 @@ was done.
        bit, in three runs. The full run (right PLL 3.3 ns late, left divider on
        its second edge) covers training under towers full of idle rotations,
        skew at the limit, a lane 2.5 crossings late, drifting phases, CRC
-       errors, a foreign bunch counter, the latest lane lost and retrained,
-       and a reset of sclk_r, core and bx alone in mid-traffic, after which
-       the scan settings and enable bits of the right side read back as
-       written and are not written again. The short run
+       errors, lanes on other bunch counters, the latest lane lost and
+       retrained, and a reset of sclk_r, core and bx alone in mid-traffic,
+       after which the scan settings and enable bits of the right side read
+       back as written and are not written again. Every frame is checked
+       against the bunch-counter rule (specification, section Lane errors).
+       The testbench forms the counter bit by bit from the lanes read at slot
+       1, expects it in the word of lane 0 of slot 1 and zeros in the other
+       words, expects every lane with another counter to be flagged and to
+       give zeros from slot 2, and expects a stamp and stored latencies only
+       when more than half of the lanes carry the formed counter. The
+       minorities sent are lane 0, lane 1 with lane 0 disabled, six lanes
+       on four other counters, and lanes 0 to 14 on one and on two other
+       counters. Each must flag only those lanes and leave the stamp where
+       the frame before put it. Four frames have no majority (16 to 16
+       twice, 10, 12 and 10, and 11, 11 and 10 lanes forming a counter that
+       no lane carries). They must be unstamped, and the latency registers
+       must read the same before and after them. The frames around the core
+       reset are split 16 to 16, and no lane may store a latency from them.
+       In every frame slot 1 must leave two cycles after its read, slot 2
+       must be read at least 4 cycles after slot 1, and two slots must be at
+       least two cycles apart at the output. The read of slot 2 must come as
+       early in frames with lanes on other counters as in frames without
+       them, which every second frame of one step checks directly. On
+       ``50038a0`` it was 4 cycles in all 227 frames of the full run, 31 of
+       them with lanes on other counters. The short run
        (right PLL 11 ns late, right divider on its second edge) puts the
-       latest lane inside the guard band. Every stamp is compared with the
+       latest lane inside the guard band. It repeats its hold of the latest
+       lane at the skew limit with lane 0 on another counter, and the lane
+       FIFO fill must not exceed the fill of the same hold without it. Both
+       reached 14 of 16 words on ``50038a0``.
+       Every stamp is compared with the
        true arrival, within 0.75 bit. The window word of every lane is
        compared with its status, the retrain count with the retrains caused,
        and the missed-frame count with the frames that the retrain of lanes
@@ -93,7 +118,7 @@ was done.
        and by a right transfer that finishes two frames after a bx reset,
        and replaces its latency by a retrain 3 crossings later.
      - exists
-     - 4, 6, b, x, 11c
+     - 4, 6, b, j, x, 11c
    * - ``unit-lane-transfer``
      - ``tb_transfer`` in Verilator and Icarus: the bx counter, the crossing
        transfer and the clock models over 90 phases of the right PLL in
@@ -860,6 +885,16 @@ These run outside CI. A release needs each of them from a clean checkout.
        ownership, each planted fault caught by its property
      - exists
      - 7, r
+   * - ``make mutant-deskew-pace``, ``make mutant-deskew-carry``,
+       ``make mutant-deskew-stamp``, ``make mutant-deskew-bunch``
+     - ``tb_lane`` on copies of the deskew without the pace rule, with the
+       pace restarted at every frame, stamping from the stored latencies
+       alone, and with four faults of the bunch-counter rule (a frame
+       without a majority that keeps its latencies or is stamped, a counter
+       bit set by exactly half of the lanes, slot 1 leaving a cycle late),
+       each of which must fail on the check named in the target
+     - exists
+     - j
    * - ``make mutants-evb``
      - 23 faults planted in copies of the event buffer and the decision
        output, each failing ``tb_event_buffer``
