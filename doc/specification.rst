@@ -275,7 +275,9 @@ FIFOs of the other.
 6. A lane outside the frame drops its entries. It also drops a header that
    comes before slot 56 of the frame being read, because that header belongs
    to the same frame.
-7. Slot 1 leaves the deskew two cycles after it is read, once the bunch
+7. A slot is read in the cycle in which the FIFOs take the read, one cycle
+   after the deskew decides it, and every slot but slot 1 leaves the deskew
+   in that cycle. Slot 1 leaves two cycles after it is read, once the bunch
    counter of the frame has been formed (see Lane errors). It carries that
    counter in the word of lane 0 and zeros in the words of the other lanes,
    so the OR of slot 1 over the lanes is the bunch counter of the frame.
