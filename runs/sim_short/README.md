@@ -31,13 +31,16 @@ failures with the four listed as known misses, `make test JOBS=4`):
 |---|---|---|
 | `short_heavy_after_light` | 109 errors: a 56-jet frame followed by a one-jet frame read out with 1 record and stamp `0xb15` where `0xc35` was expected (`jet count 0x1, expected 0x38`) | passes on `a27b02d`, after the list copies queue (`24ca755`) |
 | `short_pulse_register_reads` | `read SEED_CLEAR: operation status 1`, and the same for `CAL_SWITCH`, `CORE_CLEAR` and `DEC_CLEAR` | passes on `a27b02d`, after `892b02d` |
-| `short_bunch_mismatch_lowest` | lanes 1 to 31 flagged, `decision 0x4203 in crossing 11802 matches no frame` (k + 101) | still fails, listed as a known miss |
-| `short_bunch_mismatch_lowest_disabled` | the same with lane 1, decision `0x4001` in k + 101 | still fails, listed as a known miss |
+| `short_bunch_mismatch_lowest` | lanes 1 to 31 flagged, `decision 0x4203 in crossing 11802 matches no frame` (k + 101) | passes on `e114098`, after the bunch counter is formed by majority (`f293d8e`) |
+| `short_bunch_mismatch_lowest_disabled` | the same with lane 1, decision `0x4001` in k + 101 | passes on `e114098` |
 
-A change of the deskew to a two-candidate majority rule for the frame's bunch counter made
-both bunch-counter scenarios pass, but its extra cycles before slot 1 is given raised a lane
-FIFO to 16 of 16 entries in the stall run of `unit-lane` (14 of 16 before), so it was not
-taken.
+A first change of the deskew to a two-candidate majority rule for the frame's bunch counter
+made both bunch-counter scenarios pass, but its extra cycles before slot 1 is given raised a
+lane FIFO to 16 of 16 entries in the stall run of `unit-lane` (14 of 16 before), so it was not
+taken. The rule that was taken sets each bit of the counter when more than half of the lanes
+have it set and keeps the slot timing, and the stall run stays at 14 of 16 with or without a
+wrong counter on lane 0. With it, `make test JOBS=4` on `f75cdfb` ran the 66 scenarios with 0
+unexpected failures and no known misses.
 
 ## Results
 
