@@ -2080,7 +2080,8 @@ FIFO depths
        reset value before, the same frame needs 17 words, and at 255, the
        largest value that the register took before, 125. ``tb_lane`` measures
        14 at the skew limit with the latest lane held past the next window
-       (short run on ``a7cfa17``). Beyond the skew limit a lane more than about 5 crossings
+       (short run on ``a7cfa17``), and 14 again with a wrong bunch counter on
+       lane 0 of the held frame (short run on ``4cbdc07``). Beyond the skew limit a lane more than about 5 crossings
        ahead of the latest lane can overflow after a stall at the end of a
        frame. It then leaves the frame and is flagged in the lane error mask,
        and its overflow bit is set (see Lane receivers and deskew, section
