@@ -194,3 +194,14 @@ cycles (43.2 and 156 on `ba9c1fa`). Accepts ran at 102.7 kHz, jet packets at 102
 decisions) and the board's Ethernet load was 79.8 %. The 1,109 register replies began at most
 26.62 us after their request (median 7.18 us, 99 % 17.43 us), the same longest wait as on
 `80492b2`, behind the same debt of the reply before it.
+
+## On the bunch counter by majority
+
+`make sim-long` ran on `cddac1c`, whose deskew forms the bunch counter of a frame by majority
+(RTL of `e114098`), in 1,336 s of wall time beside other runs. It checked 11,208 frames
+against the model with no error, 304,643 jets, and 11,208 decisions each exactly 96 crossings
+after its frame. The smallest decision slack was 55.0 core cycles and the worst column 63 to
+the decision FIFO 144 cycles (55.2 and 144 on `4d1c9e3`). Accepts and jet packets ran at
+102.7 kHz and maps at 10.31 kHz, all 2,071 accepted events were read out, busy was set in
+0.13 % of crossings (21 decisions) and the board's Ethernet load was 79.8 %. `make sim-loss`
+passed on the same commit (133 frames checked, 0 errors).
