@@ -140,12 +140,8 @@ void ReadoutCheck::jet_packet(const std::vector<uint8_t>& payload, double now)
             unstamped_.push_back({event.name, base, event.bx_epoch, seen_stamp});
             compare(event.name + ": jet packet", payload, packet, false);
             ++stats.events;
-            if (maps) {
-                maps_open_ = true;
-                next_part_ = 0;
-                map_event_ = expected;
-                map_name_ = event.name;
-            }
+            if (maps)
+                open_maps(expected, event.name);
             return;
         }
     }
@@ -155,13 +151,18 @@ void ReadoutCheck::jet_packet(const std::vector<uint8_t>& payload, double now)
                                                               event.stamp_valid, (event.driven & 0x8000) != 0);
     compare(event.name + ": jet packet", payload, jetmodel::jet_packet(expected, maps), false);
     ++stats.events;
-    if (maps) {
-        maps_open_ = true;
-        next_part_ = 0;
-        map_event_ = expected;
-        map_name_ = event.name;
-    }
+    if (maps)
+        open_maps(expected, event.name);
     (void)now;
+}
+
+// Expect the map packets of an event from its first part
+void ReadoutCheck::open_maps(const jetmodel::ReadoutEvent& expected, const std::string& name)
+{
+    maps_open_ = true;
+    next_part_ = 0;
+    map_event_ = expected;
+    map_name_ = name;
 }
 
 // Check the stamps held back for the epoch whose offset has just been learned

@@ -75,6 +75,7 @@ private:
         uint16_t stamp = 0;
     };
     void check_unstamped();
+    void open_maps(const jetmodel::ReadoutEvent& expected, const std::string& name);
 
     std::deque<AcceptedEvent> queue_;
     std::vector<Unstamped> unstamped_;
