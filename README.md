@@ -101,7 +101,7 @@ What is met:
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
   model and the frames sent. In `make test` on `f75cdfb` all 66 short scenarios pass with no
-  known misses, in 432 s with four jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of `6072ece` with an empty HOME passed in 1,508 s, while other runs shared the machine.
+  known misses, in 432 s with four jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of `d2b3f40` with an empty HOME passed in 1,122 s (66 scenarios, 0 unexpected failures), while other runs shared the machine.
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720` and, with the restructured
   clustering, `4d1c9e3`, `runs/sim_long/`) checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
