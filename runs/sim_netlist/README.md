@@ -142,3 +142,11 @@ own seed stores and the merge's per-engine intake (44,339 flip-flops). Both scen
 the netlist in 166 s: `short_back_to_back` checked 29 decisions and `short_readout` 26, every one
 96 crossings after its frame at the pins, and `short_readout` read out all 4 accepted events with
 their 2 maps, with every register reply checked at the pins.
+
+## On the bunch counter by majority
+
+`make sim-netlist` ran on `d2b3f40`, whose deskew forms the bunch counter of a frame by majority
+(44,407 flip-flops in the synthesized image). The Verilator build took 611 s. Both scenarios
+passed on the netlist in 140 s: `short_back_to_back` checked 29 decisions and `short_readout`
+26, every one 96 crossings after its frame at the pins. The model check of the netlist primitives
+passed and each of its 4 mutants failed.
