@@ -18,6 +18,10 @@ LANE_RUN_SHORT := +seed=2 +right_delay=11000 +phase_l=0 +phase_r=1 +frames=12 +l
 # lane 31 joining 4 and 7 crossings after the others without a stored latency
 LANE_RUN_JOIN  := +seed=3 +right_delay=6000 +phase_l=1 +phase_r=1 +frames=2 +latest_bits=6 +join
 
+# tb_lane build, with the deskew source given as the argument
+TB_LANE_CC := verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane
+tb_lane_sources = rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(1) $(LANE_MODELS) tb/unit/lane/tb_lane.sv
+
 .PHONY: lint-lane unit-lane unit-lane-primitives unit-lane-side unit-lane-transfer mutants-lane-transfer ooc-lane
 
 lint-lane:
@@ -51,8 +55,7 @@ $(LANE_BUILD)/primitives.vvp: $(LANE_MODELS) tb/unit/lane/tb_primitives.sv
 $(LANE_BUILD)/side/tb: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
 	@mkdir -p $(@D)
 	@echo "unit-lane: verilating tb_lane"
-	@verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
-	  rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(@D) -o tb > $(@D)/build.log 2>&1 \
+	@$(TB_LANE_CC) $(call tb_lane_sources,rtl/lane/deskew.sv) --Mdir $(@D) -o tb > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
 # a run passes only on its own closing line
@@ -141,9 +144,8 @@ mutant-deskew-pace: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE)
 	@sed "s/leave = timed_out || overdue;/leave = timed_out;/" rtl/lane/deskew.sv > $(LANE_BUILD)/pace/deskew.sv
 	@! cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/pace/deskew.sv || { echo "mutant-deskew-pace: the rule was not found"; exit 1; }
 	@echo "mutant-deskew-pace: verilating tb_lane with a deskew without the pace rule"
-	@verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
-	  rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(LANE_BUILD)/pace/deskew.sv \
-	  $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(LANE_BUILD)/pace -o tb > $(LANE_BUILD)/pace/build.log 2>&1 \
+	@$(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/pace/deskew.sv) --Mdir $(LANE_BUILD)/pace -o tb \
+	  > $(LANE_BUILD)/pace/build.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/pace/build.log; exit 1; }
 	@$(LANE_BUILD)/pace/tb $(LANE_RUN_SHORT) > $(LANE_BUILD)/pace/run.log 2>&1; \
 	  grep -E "FAIL|stalled frame" $(LANE_BUILD)/pace/run.log | head -5 | sed "s/^ */mutant-deskew-pace:   /"; \
@@ -160,9 +162,8 @@ mutant-deskew-carry: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	@sed "s/carried <= measured_start ?/1'b1 ?/" rtl/lane/deskew.sv > $(LANE_BUILD)/carry/deskew.sv
 	@! cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/carry/deskew.sv || { echo "mutant-deskew-carry: the rule was not found"; exit 1; }
 	@echo "mutant-deskew-carry: verilating tb_lane with a deskew that restarts the pace of every frame"
-	@verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
-	  rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(LANE_BUILD)/carry/deskew.sv \
-	  $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(LANE_BUILD)/carry -o tb > $(LANE_BUILD)/carry/build.log 2>&1 \
+	@$(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/carry/deskew.sv) --Mdir $(LANE_BUILD)/carry -o tb \
+	  > $(LANE_BUILD)/carry/build.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/carry/build.log; exit 1; }
 	@$(LANE_BUILD)/carry/tb $(LANE_RUN_SHORT) > $(LANE_BUILD)/carry/run.log 2>&1; \
 	  grep -E "FAIL|stalled frame" $(LANE_BUILD)/carry/run.log | tail -4 | sed "s/^ */mutant-deskew-carry:   /"; \
@@ -184,9 +185,8 @@ mutant-deskew-stamp: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	@test $$(diff rtl/lane/deskew.sv $(LANE_BUILD)/stamp/deskew.sv | grep -c "^>") = 3 \
 	  || { echo "mutant-deskew-stamp: the three lines of the rule were not all found"; exit 1; }
 	@echo "mutant-deskew-stamp: verilating tb_lane with a deskew that stamps from the stored latencies alone"
-	@verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
-	  rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(LANE_BUILD)/stamp/deskew.sv \
-	  $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(LANE_BUILD)/stamp -o tb > $(LANE_BUILD)/stamp/build.log 2>&1 \
+	@$(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/stamp/deskew.sv) --Mdir $(LANE_BUILD)/stamp -o tb \
+	  > $(LANE_BUILD)/stamp/build.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/stamp/build.log; exit 1; }
 	@$(LANE_BUILD)/stamp/tb $(LANE_RUN_JOIN) > $(LANE_BUILD)/stamp/run.log 2>&1; \
 	  grep -E "FAIL" $(LANE_BUILD)/stamp/run.log | head -6 | sed "s/^ */mutant-deskew-stamp:   /"; \
@@ -221,9 +221,8 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/bunch/deskew_$$fault.sv; then \
 	    echo "mutant-deskew-bunch: $$fault: the rule was not found"; missed=1; continue; fi; \
 	  echo "mutant-deskew-bunch: $$fault: verilating tb_lane"; \
-	  verilator --binary --timing -j 3 -O3 --timescale 1ps/1ps -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_lane \
-	    rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(filter-out rtl/lane/deskew.sv,$(RTL_LANE)) $(LANE_BUILD)/bunch/deskew_$$fault.sv \
-	    $(LANE_MODELS) tb/unit/lane/tb_lane.sv --Mdir $(LANE_BUILD)/bunch/$$fault -o tb > $(LANE_BUILD)/bunch/$$fault.build.log 2>&1 \
+	  $(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/bunch/deskew_$$fault.sv) --Mdir $(LANE_BUILD)/bunch/$$fault -o tb \
+	    > $(LANE_BUILD)/bunch/$$fault.build.log 2>&1 \
 	    || { tail -20 $(LANE_BUILD)/bunch/$$fault.build.log; exit 1; }; \
 	  $(LANE_BUILD)/bunch/$$fault/tb $(LANE_RUN_FULL) > $(LANE_BUILD)/bunch/$$fault.log 2>&1; \
 	  grep -E "FAIL" $(LANE_BUILD)/bunch/$$fault.log | head -3 | sed "s/^ */mutant-deskew-bunch:   /"; \

@@ -842,24 +842,34 @@ module tb_lane;
     reg_access(bus, 1, 16'h4003 + 16'(bus * 256), 32'd8, data, error);
   endtask
 
-  // Compare every stored lane latency with the true arrival of the last frame
-  task automatic check_latencies(input string what);
+  // Read the stored latency of every lane, with its valid bit
+  task automatic read_latencies(output logic [20:0] latencies [LANES]);
     logic [31:0] data;
     bit          error;
+    for (int i = 0; i < LANES; i++) begin
+      reg_access(2, 0, 16'h5020 + 16'(i), 32'd0, data, error);
+      check(!error, $sformatf("lane %0d latency reads", i));
+      latencies[i] = data[20:0];
+    end
+  endtask
+
+  // Compare every stored lane latency with the true arrival of the last frame
+  task automatic check_latencies(input string what);
+    logic [20:0] latencies [LANES];
     int          crossing, k;
     real         bits_in, truth, measured, difference, worst;
     worst = 0.0;
     k = last_frame;
+    read_latencies(latencies);
     for (int i = 0; i < LANES; i++) begin
-      reg_access(2, 0, 16'h5020 + 16'(i), 32'd0, data, error);
       crossing_at(crc_end(k, i), crossing, bits_in);
       truth = ((crossing - bunch_of(k) + ORBIT_CROSSINGS) % ORBIT_CROSSINGS) * 12.0 + bits_in;
-      measured = data[19:0] / 16.0;
+      measured = latencies[i][19:0] / 16.0;
       difference = measured - truth;
       if (difference > ORBIT_CROSSINGS * 6.0) difference = difference - ORBIT_CROSSINGS * 12.0;
       if (difference < -ORBIT_CROSSINGS * 6.0) difference = difference + ORBIT_CROSSINGS * 12.0;
       if (verbose) $display("  lane %0d latency %0.2f bits, true %0.2f, error %0.2f", i, measured, truth, difference);
-      check(data[20] && difference < latency_tolerance && difference > -latency_tolerance,
+      check(latencies[i][20] && difference < latency_tolerance && difference > -latency_tolerance,
             $sformatf("%s: lane %0d latency %0.2f bits against %0.2f", what, i, measured, truth));
       if (difference > worst) worst = difference;
       if (-difference > worst) worst = -difference;
@@ -1036,17 +1046,6 @@ module tb_lane;
     check(minority_frames - minority_before == count && same_stamps - same_before == count,
           $sformatf("%s: %0d of %0d frames with a majority and a lane on another counter, %0d stamped as without it",
                     what, minority_frames - minority_before, count, same_stamps - same_before));
-  endtask
-
-  // Read the stored latency of every lane, with its valid bit
-  task automatic read_latencies(output logic [20:0] latencies [LANES]);
-    logic [31:0] data;
-    bit          error;
-    for (int i = 0; i < LANES; i++) begin
-      reg_access(2, 0, 16'h5020 + 16'(i), 32'd0, data, error);
-      check(!error, $sformatf("lane %0d latency reads", i));
-      latencies[i] = data[20:0];
-    end
   endtask
 
   // Only the lane that was lost may have lost alignment on the left side
