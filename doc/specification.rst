@@ -198,10 +198,19 @@ the lanes, therefore neither changes the bunch counter of the frame nor takes
 the lanes that agree out of it, whichever lanes they are. When half of these
 lanes or fewer carry the bunch counter so formed, which takes at least half
 of the lanes with wrong counters, or when no lane is present at slot 1, the
-frame has no majority. It is then left unstamped (step 5 of Frame stamp) and
-its decision is not driven, so no set of wrong bunch counters can move a
-decision to another crossing. Its lanes that do not carry the formed counter,
-which may be every lane, are flagged as above.
+frame has no majority. Its lanes that do not carry the formed counter, which
+may be every lane, are flagged as above.
+
+A majority alone does not make the counter right, because a lane alone in a
+frame is its own majority, and so are lanes that all carry the same wrong
+counter. The counter of a frame with a majority is therefore checked against
+the stored latencies of the lanes that carry it (step 6 of Frame stamp). A
+frame without a majority, and a frame whose counter that check does not
+confirm, is left unstamped (step 5 of Frame stamp) and its decision is not
+driven. A wrong counter is therefore never confirmed unless the latency of a
+lane that carries it moved by half a crossing or more in the same frame, and
+short of that no set of wrong bunch counters moves a decision to another
+crossing.
 
 When a lane loses alignment during a frame, the deskew gives zeros for the
 slots of that lane that it has not yet read. The towers of that row are then
@@ -455,11 +464,11 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
 1. A lane measures *L* in a frame when it is in the frame, the transfer of
    its side was done when its header was taken, its CRC is good, it carries
    the bunch counter of the frame, and the frame has a majority for its bunch
-   counter (see Lane errors). The measurement is committed by the sweep of
-   the next frame, so it takes effect from the next frame. A frame without a
-   majority keeps no measurement, because a latency measured against a wrong
-   bunch counter would move the decisions of later frames by the error of
-   that counter.
+   counter (see Lane errors) and keeps its measurements (step 6). The
+   measurement is committed by the sweep of the next frame, so it takes
+   effect from the next frame. A frame without a majority keeps no
+   measurement, because a latency measured against a wrong bunch counter
+   would move the decisions of later frames by the error of that counter.
 2. If the lane has no stored latency, the measured *L* is stored. If the
    measured *L* lies within 32 sixteenths (2 bits) of the stored latency
    either way, modulo 684,288, the stored latency is kept unchanged. A larger
@@ -475,8 +484,8 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
       stamp = (bunch_counter + floor(max(L) / 192)) mod 3564
 
    where *bunch_counter* is the bunch counter of the frame (see Lane
-   errors), so no lane with a wrong counter moves the stamp while the frame
-   has a majority, and the maximum runs over every lane that has a stored latency, whether
+   errors), so no lane with a wrong counter moves the stamp of a frame with
+   a majority and a confirmed counter, and the maximum runs over every lane that has a stored latency, whether
    or not it delivered this frame, and over every lane with an arrival in
    this frame. A lane with an arrival takes part with the *L* of this frame
    when it has no stored latency or when that *L* lies more than 2 bits from
@@ -489,7 +498,8 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    (*a* - *b*) mod 684,288 lies between 1 and 342,143, that is less than half
    an orbit ahead.
 5. The stamp is valid when the frame has a majority for its bunch counter
-   (see Lane errors), at least one lane has a stored latency, and every
+   (see Lane errors), its counter is confirmed (step 6), at least one lane
+   has a stored latency, and every
    lane in the frame at slot 1 with the bunch counter of the frame has either
    a stored latency or an arrival. A lane read while the transfer of its side
    is not done has no arrival, and without a stored latency its last word can
@@ -497,6 +507,41 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    unstamped. This happens after a bx reset when one side's transfer
    finishes a frame later than the other's. The first frame after a reset of
    core or bx has no valid stamp.
+6. The bunch counter of a frame with a majority is confirmed when a lane that
+   carries it and has an arrival in the frame also has a stored latency, and
+   the *L* that this lane measures against the counter lies less than half a
+   crossing (96 sixteenths, 6 bits) from that stored latency either way,
+   modulo 684,288. A lane with a CRC error confirms in the same way. A
+   counter that is wrong by *d* crossings moves the *L* of every lane that
+   carries it by 192 *d* sixteenths, so it is confirmed only when the
+   latency of such a lane also moved by half a crossing or more since it was
+   stored. A stored latency follows its lane to within 2 bits (step 2), and
+   a latency drifts by far less than 4 bits from one frame to the next, so a
+   right counter carried by a lane with a stored latency is confirmed.
+
+   The stored latencies are established by the first frame with a confirmed
+   counter after a reset of core or bx or a write to
+   ``DESKEW_LATENCY_CLEAR``.
+
+   * A frame with a confirmed counter keeps its measurements (steps 1 and 2)
+     and can be stamped (step 5).
+   * Once the stored latencies are established, a frame with a majority whose
+     counter is not confirmed is left unstamped and keeps no measurement. The
+     stored latencies stay as they are until a lane that carries a right
+     counter confirms a frame again. A lane alone in a frame with no stored
+     latency of its own confirms nothing, so its frames are left unstamped
+     while it is alone. A change by half a crossing or more of the latency of
+     every lane with a stored latency cannot be told from a wrong counter,
+     and leaves every frame unstamped until ``DESKEW_LATENCY_CLEAR`` is
+     written.
+   * Before they are established, a frame with a majority whose counter is
+     not confirmed is left unstamped too, but it replaces the stored
+     latencies: every lane that measures *L* in it stores that *L* (from the
+     next frame, as in step 1), and every other lane has no stored latency
+     from then on. The first frame after a clear is such a frame, because no
+     lane has a stored latency yet. A wrong counter in that frame is
+     therefore replaced by the counter of the next frame, rather than leaving
+     later frames unstamped.
 
 The lane that gives the maximum is the lane that sets the stamp in the
 definition of *t_last*.

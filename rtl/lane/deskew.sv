@@ -490,6 +490,11 @@ module deskew
   logic [11:0] quotient;
   logic [19:0] max_latency;
   logic        max_valid, stored_seen, unmeasured;
+  // The frame's counter is confirmed when a lane that carries it measures a
+  // latency within half a crossing of its stored one. The stored latencies
+  // are established by the first confirmed frame after a clear.
+  localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS / 2;
+  logic        confirmed, established;
 
   // Form the frame's bunch counter bit by bit: a bit is set when more than
   // half of the lanes read at slot 1 have it set. When more than half of the
@@ -543,7 +548,7 @@ module deskew
   logic [16:0]        bits_raw;
   logic [23:0]        tap_scaled;
   logic signed [21:0] arrival_raw, latency_raw, stored_difference, s7_difference;
-  logic               s6_near, s6_replace, commit;
+  logic               s6_near, s6_close, s6_replace, commit;
 
   always_comb begin
     bits_raw = {1'b0, s0_time} + 17'(CRC_OFFSET) - 17'(s0_age);
@@ -557,6 +562,9 @@ module deskew
     s6_near = (s6_difference <= 22'sd32 && s6_difference >= -22'sd32) ||
               s6_difference >= 22'(ORBIT_SIXTEENTHS - KEEP_RANGE) ||
               s6_difference <= -22'(ORBIT_SIXTEENTHS - KEEP_RANGE);
+    s6_close = (s6_difference < 22'(CONFIRM_RANGE) && s6_difference > -22'(CONFIRM_RANGE)) ||
+               s6_difference > 22'(ORBIT_SIXTEENTHS - CONFIRM_RANGE) ||
+               s6_difference < -22'(ORBIT_SIXTEENTHS - CONFIRM_RANGE);
     s6_replace = s6_ok && !(s6_has && s6_near);
     s7_difference = 22'(signed'({2'b00, s7_value})) - 22'(signed'({2'b00, max_latency}));
   end
@@ -585,6 +593,8 @@ module deskew
       max_valid        <= 1'b0;
       stored_seen      <= 1'b0;
       unmeasured       <= 1'b0;
+      confirmed        <= 1'b0;
+      established      <= 1'b0;
       stamp            <= 12'd0;
       stamp_valid      <= 1'b0;
       stamp_ready      <= 1'b0;
@@ -696,6 +706,7 @@ module deskew
       // the first lane reaches this stage eight cycles after the sweep starts.
       if (s7_valid) pending_replace <= (pending_replace & ~s7_select) |
                                        ((s7_replace && !clear_seen && agreed) ? s7_select : '0);
+      if (s6_valid && s6_ok && s6_has && s6_close) confirmed <= 1'b1;
 
       // Keep the latest latency, modulo the orbit
       s8_valid      <= s7_valid && (s7_has || s7_ok);
@@ -729,6 +740,7 @@ module deskew
           sweep_select     <= LANES'(1);
           max_valid        <= 1'b0;
           stored_seen      <= 1'b0;
+          confirmed        <= 1'b0;
           drain            <= 4'd0;
           work             <= SWEEP;
         end
@@ -772,8 +784,18 @@ module deskew
           if (!stamp_ready) begin
             stamp       <= ({1'b0, bunch_ref} + {1'b0, quotient} >= 13'(ORBIT_CROSSINGS)) ?
                            bunch_ref + quotient - 12'(ORBIT_CROSSINGS) : bunch_ref + quotient;
-            stamp_valid <= stored_seen && !unmeasured && agreed;
+            stamp_valid <= stored_seen && !unmeasured && agreed && confirmed;
             stamp_ready <= 1'b1;
+            // A confirmed frame keeps its measurements and establishes the
+            // stored latencies. Once they are established, a frame that is
+            // not confirmed keeps nothing. Before that, it replaces them with
+            // its own, so that a wrong counter in the first frame after a
+            // clear does not block the frames after it.
+            if (agreed && !clear_seen) begin
+              if (confirmed)        established     <= 1'b1;
+              else if (established) pending_replace <= '0;
+              else                  latency_has     <= '0;
+            end
           end
         end
 
@@ -783,6 +805,7 @@ module deskew
       if (latency_clear || clear_pulse) begin
         latency_has     <= '0;
         pending_replace <= '0;
+        established     <= 1'b0;
       end
     end
   end
