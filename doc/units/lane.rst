@@ -337,6 +337,25 @@ a transfer that was done at its header. A lane with neither has no arrival,
 and its last word can come after the stamp of the other lanes. The test is
 one AND-OR over the 32 lanes, registered while the sweep drains.
 
+The stamp also needs a confirmed bunch counter. Beside the keep-rule compare,
+stage 6 compares the same difference with half a crossing (96 sixteenths),
+and ``confirmed`` is set when a lane with an arrival and a stored latency
+falls inside it. A counter that is wrong by *d* crossings moves the *L* of
+every lane that carries it by 192 *d* sixteenths, so only a right counter is
+confirmed while the stored latencies belong to right counters. When the
+sweep has drained, ``DONE`` acts on the frame's pending measurements:
+
+* a confirmed frame keeps them and sets ``established``,
+* an unconfirmed frame with ``established`` set drops them
+  (``pending_replace`` is cleared),
+* an unconfirmed frame without ``established`` clears ``latency_has``, so
+  that only its own measurements are stored when the next sweep commits
+  them.
+
+A frame without a majority has no pending measurement and changes neither
+flag. ``latency_clear`` and a write to ``DESKEW_LATENCY_CLEAR`` clear
+``established`` with the stored latencies.
+
 Guard band
 ~~~~~~~~~~
 

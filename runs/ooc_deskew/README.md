@@ -138,9 +138,41 @@ e114098 seed 3: core_clk 130.07 MHz, sclk_l 199.64, sclk_r 183.39
 | `e114098` | 4,682 | 372 | 6,852 | 4,838 |
 
 The majority costs 471 COMB cells and 47 flip-flops more than the lowest-lane
-search. `placement.png` is the routed placement of `e114098` on seed 2 (from
-`nextpnr-ecp5 ... --write` with the arguments of `ooc-deskew` and
-`scripts/placement_png.py`).
+search. The placement pictures are made with `nextpnr-ecp5 ... --write` with
+the arguments of `ooc-deskew` and `scripts/placement_png.py`.
+
+## Bunch counter confirmed by the stored latencies
+
+A majority does not make the counter right when the only lane of a frame, or
+every lane that agrees, carries the same wrong counter, and such a frame's
+decision left 5 crossings late. `0cc8d5c` confirms the counter when a lane that
+carries it measures a latency within half a crossing of its stored one, with a
+second compare beside the keep rule at stage 6 of the sweep, and acts on the
+frame's pending measurements when the sweep has drained. The same wrapper,
+command and targets as above were used.
+
+| Sources | core seed 1 | seed 2 | seed 3 | sclk (MHz) | Worst core path |
+|---|---|---|---|---|---|
+| `e114098` | 127.80 | 131.34 | 130.07 | 183.39 to 199.64 | bunch words into the bit counts |
+| `0cc8d5c` | 133.46 | 124.91 | 125.08 | 168.63 to 199.16 | keep-rule difference into `s7_value` (seed 1), `lane_up` synchronizer into the pace (seed 2), pace into `timed_out_next` (seed 3) |
+
+```
+0cc8d5c seed 1: 7.49 ns (2.67 logic, 4.82 routing) stored_difference -> s7_value
+0cc8d5c seed 2: 8.01 ns (1.66 logic, 6.35 routing) lane[14].up_sync.meta -> behind_next
+0cc8d5c seed 3: 8.00 ns (3.06 logic, 4.93 routing) behind_next -> timed_out_next
+```
+
+None of the three worst paths passes through the new compare or flags, and
+the spread between the seeds is within the one recorded above.
+
+| Sources | LUT4 | CCU2C | COMB | FF |
+|---|---|---|---|---|
+| `e114098` | 4,682 | 372 | 6,852 | 4,838 |
+| `0cc8d5c` | 4,890 | 418 | 7,204 | 4,840 |
+
+The confirmation costs 352 COMB cells, most of them in the four 22-bit
+compares of the half-crossing range, and two flip-flops. `placement.png` is
+now the routed placement of `0cc8d5c` on seed 1.
 
 ## Not checked
 
