@@ -207,9 +207,11 @@ counter. The counter of a frame with a majority is therefore checked against
 the stored latencies of the lanes that carry it (step 6 of Frame stamp). A
 frame without a majority, and a frame whose counter that check does not
 confirm, is left unstamped (step 5 of Frame stamp) and its decision is not
-driven. A wrong counter is therefore never confirmed unless the latency of a
-lane that carries it moved by half a crossing or more in the same frame, and
-short of that no set of wrong bunch counters moves a decision to another
+driven. A wrong counter is confirmed only when the latency of a lane that
+carries it moved by half a crossing or more since it was stored, or when
+every stored latency was measured against counters wrong by the same number
+of crossings, which gives the stamp that right counters give. Short of the
+first case, no set of wrong bunch counters moves a decision to another
 crossing.
 
 When a lane loses alignment during a frame, the deskew gives zeros for the
