@@ -448,6 +448,11 @@ void Bench::parse_line(const std::vector<std::string>& w)
         // follow the deskew time-out, which sets the expected outcome of each stall
         if (!op.expect_error && registers_.count("DESKEW_TIMEOUT") && op.address == registers_.at("DESKEW_TIMEOUT"))
             op.on_read = [this, cycles = int(op.data)](uint32_t) { deskew_timeout_ = cycles; };
+
+        // follow a clear of the stored latencies
+        if (!op.expect_error && (op.data & 1) && registers_.count("DESKEW_LATENCY_CLEAR") &&
+            op.address == registers_.at("DESKEW_LATENCY_CLEAR"))
+            op.on_read = [this](uint32_t) { latency_clear(); };
         ops_.push_back(op);
     } else if (key == "read") {
         need(2);
@@ -1658,7 +1663,8 @@ void Bench::schedule(int64_t edge)
     sent->words = jetmodel::encode_frame(sent->frame);
     sent->source = source_label_;
     sent->checked = checking_;
-    sent->exempt = holding_exempt_;
+    sent->exempt = holding_exempt_ || exempt_next_ > 0;
+    exempt_next_ = std::max(exempt_next_ - 1, 0);
     for (int l = 0; l < kLanes; ++l) {
         LaneState state = LaneState::kGood;
         if (crc_frames_[l] > 0) {
@@ -1732,31 +1738,68 @@ void Bench::schedule(int64_t edge)
     }
 }
 
-// Each bit of a frame's bunch counter is set when more than half of the lanes in the frame have it set, so a
-// counter that more than half of the lanes carry is the frame's counter. A lane with another counter is a
-// mismatch. The testbench models only frames in which more than half of the lanes carry the counter of the
-// header crossing.
+// Each bit of a frame's bunch counter is set when more than half of the lanes read at slot 1 have it set, and
+// the frame has a majority when more than half of them carry that counter. Every lane with another counter is
+// flagged with zero towers.
 void Bench::frame_bunch(SentFrame& frame)
 {
-    auto present = [&](int l) { return frame.lane_state[l] != LaneState::kDown; };
-    int lanes = 0, carried = 0;
-    for (int l = 0; l < kLanes; ++l)
-        if (present(l)) {
+    struct Outcome {
+        uint16_t bunch = 0;
+        bool majority = false;
+        uint32_t others = 0;
+    };
+    auto form = [&](bool with_unsure) {
+        Outcome outcome;
+        int lanes = 0;
+        std::array<int, 12> ones{};
+        for (int l = 0; l < kLanes; ++l) {
+            LaneState state = frame.lane_state[l];
+            if (state == LaneState::kDown || (state == LaneState::kUnsure && !with_unsure))
+                continue;
             ++lanes;
-            carried += frame.lane_bunch[l] == frame.frame.bunch;
+            for (int bit = 0; bit < 12; ++bit)
+                ones[bit] += frame.lane_bunch[l] >> bit & 1;
         }
-    if (carried == lanes)
-        return;
-    if (2 * carried <= lanes) {
-        char text[160];
-        std::snprintf(text, sizeof text, ": the bunch counter %u of the header crossing is not the majority of %d "
-                      "lanes, which the testbench does not model", frame.frame.bunch, lanes);
+        for (int bit = 0; bit < 12; ++bit)
+            if (2 * ones[bit] > lanes)
+                outcome.bunch = uint16_t(outcome.bunch | 1u << bit);
+        int carried = 0;
+        for (int l = 0; l < kLanes; ++l) {
+            LaneState state = frame.lane_state[l];
+            if (state == LaneState::kDown || (state == LaneState::kUnsure && !with_unsure))
+                continue;
+            if (frame.lane_bunch[l] == outcome.bunch)
+                ++carried;
+            else if (state != LaneState::kUnsure)
+                outcome.others |= 1u << l;
+        }
+        outcome.majority = lanes > 0 && 2 * carried > lanes;
+        return outcome;
+    };
+
+    // a lane that may or may not be in the frame must not decide the counter of a checked frame
+    Outcome all = form(true);
+    Outcome sure = form(false);
+    bool split = all.others != 0;
+    for (int l = 0; l < kLanes; ++l)
+        split |= frame.lane_state[l] == LaneState::kUnsure && frame.lane_bunch[l] != all.bunch;
+    if (split && frame.checked && !frame.exempt &&
+        (all.bunch != sure.bunch || all.majority != sure.majority || all.others != sure.others)) {
+        char text[200];
+        std::snprintf(text, sizeof text, ": the bunch counter is %u or %u, depending on lanes that may or may not be "
+                      "in the frame, which the testbench does not model", sure.bunch, all.bunch);
         fail(frame_name(frame) + text);
         frame.exempt = true;
-        return;
     }
+    frame.formed_bunch = all.bunch;
+    frame.majority = all.majority;
+    int offset = (int(all.bunch) - int(frame.frame.bunch)) % jetmodel::kOrbitCrossings;
+    if (offset < 0)
+        offset += jetmodel::kOrbitCrossings;
+    frame.bunch_offset = offset > jetmodel::kOrbitCrossings / 2 ? offset - jetmodel::kOrbitCrossings : offset;
+
     for (int l = 0; l < kLanes; ++l)
-        if (present(l) && frame.lane_bunch[l] != frame.frame.bunch) {
+        if (frame.lane_state[l] != LaneState::kDown && frame.lane_bunch[l] != all.bunch) {
             frame.lane_state[l] = LaneState::kDown;
             frame.expect_mismatch = true;
         }
@@ -1847,15 +1890,16 @@ int Bench::frame_start(int slot, int bunch, double now)
     int64_t edge = crossing_of(now);
     SentFrame* match = nullptr;
     for (auto& frame : frames_)
-        if (!frame->started && frame->frame.bunch == bunch && frame->send_edge + 250 > edge) {
+        if (!frame->started && frame->formed_bunch == bunch && frame->send_edge + 250 > edge) {
             match = frame.get();
             break;
         }
 
-    // a frame that took the counter of a lane in error is still followed, so that its lanes and decision are checked
+    // a frame that took another counter that its lanes carry is still followed, so that its lanes and decision
+    // are checked
     if (!match)
         for (auto& frame : frames_)
-            if (!frame->started && frame->expect_mismatch && frame->send_edge + 250 > edge) {
+            if (!frame->started && frame->send_edge + 250 > edge) {
                 uint32_t lanes = 0;
                 for (int l = 0; l < kLanes; ++l)
                     if (frame->lane_bunch[l] == bunch)
@@ -1863,8 +1907,8 @@ int Bench::frame_start(int slot, int bunch, double now)
                 if (!lanes)
                     continue;
                 match = frame.get();
-                fail(frame_name(*match) + ": frame start with bunch " + std::to_string(bunch) +
-                     ", a counter carried only by " + lane_list(lanes));
+                fail(frame_name(*match) + ": frame start with bunch " + std::to_string(bunch) + ", carried by " +
+                     lane_list(lanes) + ", where the lanes form " + std::to_string(match->formed_bunch));
                 break;
             }
     column_frame_ = match;
@@ -1958,9 +2002,15 @@ void Bench::frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismat
             fail(frame_name(frame) + ": bunch-counter mismatch flagged");
         if (!mismatch && frame.expect_mismatch)
             fail(frame_name(frame) + ": bunch-counter mismatch not flagged");
-        if (!stamp_valid)
-            fail(frame_name(frame) + ": stamp not valid");
     }
+
+    // the stamp, from the counter and the latencies stored before this frame
+    expect_timing(frame);
+    strict = frame.checked && !frame.exempt;
+    if (strict && !stamp_valid && frame.stamp_expected)
+        fail(frame_name(frame) + ": stamp not valid");
+    if (strict && stamp_valid && !frame.stamp_expected)
+        fail(frame_name(frame) + ": stamp valid, where " + frame.unstamped_reason);
 
     // the stalls of one frame may delay it by one deskew time-out in all. The pace reads column 63
     // at most a time-out and a cycle after it is due, and a clean frame reads it 3 cycles early.
@@ -1984,7 +2034,6 @@ void Bench::frame_end(int slot, uint32_t lane_error, int stamp_valid, int mismat
         }
     }
 
-    expect_timing(frame);
     compute_model(frame);
 }
 
@@ -2010,22 +2059,72 @@ void Bench::pins_frame_end(SentFrame& frame)
     compute_model(frame);
 }
 
+// The design keeps each latency against the bunch counter of its frame, so the testbench keeps its own in the
+// same terms: crossings from the header crossing to the true last bit, less the crossings by which the formed
+// counter lies ahead of the header crossing.
 void Bench::expect_timing(SentFrame& frame)
 {
-    // measure each lane that the design measures too, and apply the keep rule
+    // find the lanes with an arrival, of which the lanes delivered in full measure. A flagged lane that
+    // may or may not be in the frame may have an arrival too.
+    std::array<bool, kLanes> arrival{}, measured{}, maybe{};
+    std::array<double, kLanes> own{};
     for (int l = 0; l < kLanes; ++l) {
         LaneState state = frame.lane_state[l];
         bool flagged = frame.lane_error >> l & 1;
-        bool measured = (state == LaneState::kGood || state == LaneState::kUnsure) && !flagged;
-        if (!measured || !frame.last_bit_known[l])
+        bool read = state == LaneState::kCrcError;
+        for (const Stall& stall : frame.stalls)
+            read |= state == LaneState::kStalled && stall.lane == l && stall.slot > jetmodel::kSlotBunch;
+        bool delivered = (state == LaneState::kGood || state == LaneState::kUnsure) && !flagged;
+        if (!frame.last_bit_known[l])
             continue;
-        double latency = position_of(frame.last_bit[l]) - double(frame.send_edge);
-        if (!stored_[l] || std::fabs(latency - latency_[l]) > 2.0 / 12.0) {
-            stored_[l] = true;
-            latency_[l] = latency;
-            ++version_[l];
-        }
+        arrival[l] = delivered || (read && flagged);
+        measured[l] = delivered;
+        maybe[l] = state == LaneState::kUnsure && flagged;
+        own[l] = position_of(frame.last_bit[l]) - double(frame.send_edge) - frame.bunch_offset;
     }
+
+    // confirm the counter by a lane that stays within half a crossing of its stored latency
+    bool confirmed = false, unsure = false;
+    for (int l = 0; l < kLanes; ++l) {
+        bool close = frame.majority && stored_[l] && std::fabs(circular(own[l] - latency_[l])) < 0.5;
+        confirmed |= close && arrival[l];
+        unsure |= close && maybe[l];
+    }
+
+    // take a counter that only such lanes can confirm as confirmed, and leave the frame unchecked
+    if (!confirmed && unsure) {
+        confirmed = true;
+        if (frame.checked && !frame.exempt)
+            std::printf("tb_top: %s %s not checked, because only lanes that may have left it can confirm its "
+                        "bunch counter\n", name_.c_str(), frame_name(frame).c_str());
+        exempt(frame);
+    }
+    if (!frame.majority)
+        frame.unstamped_reason = "the frame has no majority for its bunch counter " +
+                                 std::to_string(frame.formed_bunch);
+    else if (!confirmed)
+        frame.unstamped_reason = "no lane confirms its bunch counter " + std::to_string(frame.formed_bunch) +
+                                 (established_ ? "" : " before the stored latencies are established");
+
+    // keep the measurements of a confirmed frame, new ones only when they move by more than 2 bits
+    if (confirmed) {
+        established_ = true;
+        for (int l = 0; l < kLanes; ++l)
+            if (measured[l] && (!stored_[l] || std::fabs(circular(own[l] - latency_[l])) > 2.0 / 12.0)) {
+                stored_[l] = true;
+                latency_[l] = own[l];
+                ++version_[l];
+            }
+    }
+
+    // before the latencies are established, an unconfirmed frame with a majority replaces all of them
+    if (frame.majority && !confirmed && !established_)
+        for (int l = 0; l < kLanes; ++l) {
+            if (stored_[l] || measured[l])
+                ++version_[l];
+            stored_[l] = measured[l];
+            latency_[l] = measured[l] ? own[l] : latency_[l];
+        }
 
     // A lane read at slot 1 but flagged later (a CRC error, or a stall after slot 1) stores nothing,
     // but its arrival in this frame sets the stamp when it has no stored latency or lies more than
@@ -2033,26 +2132,21 @@ void Bench::expect_timing(SentFrame& frame)
     int reference = -1;
     double position = 0;
     bool own_arrival = false;
-    for (int l = 0; l < kLanes; ++l) {
-        LaneState state = frame.lane_state[l];
-        bool read = state == LaneState::kCrcError;
-        for (const Stall& stall : frame.stalls)
-            read |= state == LaneState::kStalled && stall.lane == l && stall.slot > jetmodel::kSlotBunch;
+    for (int l = 0; l < kLanes && confirmed; ++l) {
         double latency = latency_[l];
-        bool own = false;
-        if (read && (frame.lane_error >> l & 1) && frame.last_bit_known[l]) {
-            double arrival = position_of(frame.last_bit[l]) - double(frame.send_edge);
-            own = !stored_[l] || std::fabs(arrival - latency_[l]) > 2.0 / 12.0;
-            latency = own ? arrival : latency;
+        bool own_latency = false;
+        if (arrival[l] && !measured[l]) {
+            own_latency = !stored_[l] || std::fabs(circular(own[l] - latency_[l])) > 2.0 / 12.0;
+            latency = own_latency ? own[l] : latency;
         }
-        if ((stored_[l] || own) && (reference < 0 || latency > position)) {
+        if ((stored_[l] || own_latency) && (reference < 0 || circular(latency - position) > 0)) {
             reference = l;
             position = latency;
-            own_arrival = own;
+            own_arrival = own_latency;
         }
     }
     frame.timing_ready = true;
-    frame.stamp_expected = reference >= 0 && std::any_of(stored_.begin(), stored_.end(), [](bool s) { return s; });
+    frame.stamp_expected = reference >= 0;
     if (!frame.stamp_expected)
         return;
 
@@ -2061,9 +2155,41 @@ void Bench::expect_timing(SentFrame& frame)
     double guard = kGuardBits / 12.0;
     frame.reference_lane = reference;
     frame.reference_version = own_arrival ? -frame.id - 1 : version_[reference];
-    frame.decision_edge = frame.send_edge + int64_t(whole) + kDecisionDelay;
+    frame.decision_edge = frame.send_edge + int64_t(circular(frame.bunch_offset + whole)) + kDecisionDelay;
     frame.early_allowed = fraction < guard;
     frame.late_allowed = fraction > 1.0 - guard;
+}
+
+// A latency difference in crossings, taken modulo the orbit into the half orbit either way
+double Bench::circular(double crossings)
+{
+    double orbit = jetmodel::kOrbitCrossings;
+    double wrapped = std::fmod(crossings, orbit);
+    if (wrapped > orbit / 2)
+        wrapped -= orbit;
+    if (wrapped <= -orbit / 2)
+        wrapped += orbit;
+    return wrapped;
+}
+
+// A clear meets the frames in flight at an unknown point of their sweep, so they and the frame after them are
+// not checked
+void Bench::latency_clear()
+{
+    stored_.fill(false);
+    established_ = false;
+    for (int& version : version_)
+        ++version;
+    int64_t edge = int64_t(edges_.size()) - 1;
+    int open = 0;
+    for (auto& frame : frames_)
+        if (!frame->decided && frame->send_edge + kInFlight > edge) {
+            exempt(*frame);
+            ++open;
+        }
+    exempt_next_ = open > 0 ? 1 : 0;
+    std::printf("tb_top: %s stored latencies cleared at %.3f us, %d frames in flight not checked\n", name_.c_str(),
+                now() * 1e-6, open + exempt_next_);
 }
 
 void Bench::compute_model(SentFrame& frame)
@@ -2244,8 +2370,10 @@ void Bench::decision_write(int word, int stamp_valid, double now)
             fail(frame_name(frame) + text);
         }
     }
-    if (!stamp_valid)
+    if (!stamp_valid && frame.timing_ready && frame.stamp_expected)
         fail(frame_name(frame) + ": decision written with an invalid stamp");
+    if (stamp_valid && frame.timing_ready && !frame.stamp_expected)
+        fail(frame_name(frame) + ": decision written with a valid stamp, where " + frame.unstamped_reason);
 
     // The FIFO write must precede the bx edge three crossings before the
     // decision crossing, two for the pointer synchronizer and one for release.
@@ -2372,7 +2500,7 @@ void Bench::match_decision(int value, double t, int64_t edge, double output_dela
         // a frame that is not checked may own it, since its lanes were training or disturbed
         bool unknown = false;
         for (auto& frame : frames_)
-            if ((!frame->checked || frame->exempt || !frame->timing_ready || !frame->stamp_expected) &&
+            if ((!frame->checked || frame->exempt || !frame->timing_ready) &&
                 frame->send_edge + 60 < edge && frame->send_edge + 200 > edge)
                 unknown = true;
         if (unknown) {
@@ -2469,9 +2597,17 @@ void Bench::check_missing(int64_t edge)
             continue;
         }
 
+        // an unstamped frame is done once its decision is written, and no crossing may show it
         if (frame->timing_ready && !frame->stamp_expected) {
-            frame->decided = true;
-            fail(frame_name(*frame) + ": no lane has a stored latency, so no decision can be driven");
+            if (frame->written || (pins_only_ && edge > frame->send_edge + kInFlight)) {
+                frame->decided = true;
+                ++stats_.unstamped_frames;
+                std::printf("tb_top: %s %s is expected unstamped, because %s\n", name_.c_str(),
+                            frame_name(*frame).c_str(), frame->unstamped_reason.c_str());
+            } else if (edge > frame->send_edge + kInFlight) {
+                frame->decided = true;
+                fail(frame_name(*frame) + ": the decision of this unstamped frame never reached the output FIFO");
+            }
             continue;
         }
         int64_t due = frame->timing_ready ? frame->decision_edge + (frame->late_allowed ? 1 : 0)
@@ -2537,6 +2673,7 @@ void Bench::reset(int domain, int asserted, double now)
             if (frame->send_edge + kInFlight > edge && !frame->decided)
                 exempt(*frame);
         stored_.fill(false);
+        established_ = false;
         if (domain == kCore) {
             slot_frame_.clear();
             awaiting_write_.clear();
@@ -3174,6 +3311,7 @@ void Bench::offer(SentFrame& frame, int value, int64_t edge, double t)
         AcceptedEvent event;
         event.name = frame_name(frame);
         event.frame = frame.frame;
+        event.frame.bunch = frame.formed_bunch;
         event.frame.raw = frame.column_raw;
         event.status.lane_error_mask = frame.lane_error;
         event.status.bunch_mismatch = frame.expect_mismatch;
@@ -3209,6 +3347,7 @@ void Bench::offer(SentFrame& frame, int value, int64_t edge, double t)
     AcceptedEvent event;
     event.name = frame_name(frame);
     event.frame = frame.frame;
+    event.frame.bunch = frame.formed_bunch;
     event.frame.raw = frame.column_raw;
     event.status.lane_error_mask = frame.lane_error;
     event.status.bunch_mismatch = frame.expect_mismatch;
@@ -3868,6 +4007,8 @@ void Bench::summary(double wall_seconds)
     if (stats_.held_after_stall > 0)
         std::printf("tb_top: %s %d frames reached column 63 while the engines still held a stalled frame\n",
                     name_.c_str(), stats_.held_after_stall);
+    if (stats_.unstamped_frames > 0)
+        std::printf("tb_top: %s %d checked frames expected unstamped\n", name_.c_str(), stats_.unstamped_frames);
     if (stats_.late_end_frames > 0)
         std::printf("tb_top: %s %d frames with jets had their frame end more than %d core cycles after column 63\n",
                     name_.c_str(), stats_.late_end_frames, kFirstGroupCycles);

@@ -62,6 +62,9 @@ struct SentFrame {
     bool exempt = false;
     bool expect_mismatch = false;
     std::array<uint16_t, jetmodel::kLanes> lane_bunch{};  // bunch counter each lane carries
+    uint16_t formed_bunch = 0;                          // bitwise majority of the lanes read at slot 1
+    bool majority = false;                              // more than half of them carry it
+    int bunch_offset = 0;                               // crossings from the header crossing's counter to it
     std::string source;
     std::vector<Stall> stalls;                          // in slot order
     size_t stalls_started = 0;
@@ -88,6 +91,7 @@ struct SentFrame {
     jetmodel::FrameResult model;
     bool timing_ready = false;
     bool stamp_expected = false;
+    std::string unstamped_reason;
     int64_t decision_edge = 0;                          // crossing of the decision at the pins
     bool early_allowed = false;
     bool late_allowed = false;
@@ -138,6 +142,7 @@ struct Stats {
     int late_end_frames = 0;                            // frames with jets whose frame_end followed group 0
     int held_after_stall = 0;                           // frames closed while a stalled frame was in the engines
     int guard_frames = 0;
+    int unstamped_frames = 0;                           // checked frames expected unstamped
     int registers = 0;
 };
 
@@ -261,6 +266,8 @@ private:
 
     // checks
     void expect_timing(SentFrame& frame);
+    static double circular(double crossings);
+    void latency_clear();
     void compute_model(SentFrame& frame);
     void check_jets(SentFrame& frame);
     void check_frame_end(SentFrame& frame);
@@ -346,7 +353,9 @@ private:
     int scan_step_ = 8;
     uint32_t enable_mask_ = 0xFFFFFFFF;
 
-    // stored lane latency, in crossings after the header crossing
+    // stored lane latency, in crossings after the crossing of the frame's bunch counter
+    bool established_ = false;                          // a frame confirmed its counter since the last clear
+    int exempt_next_ = 0;                               // frames to send unchecked after a clear in traffic
     std::array<bool, jetmodel::kLanes> stored_{};
     std::array<double, jetmodel::kLanes> latency_{};
     std::array<int, jetmodel::kLanes> version_{};

@@ -77,6 +77,7 @@ The bunch counter of a frame is derived from the crossing in which its header le
 | decision crossing | the pins change in crossing *k* + 96, where *k* is found from true arrival times as below |
 | single crossing | a decision stays on the pins for exactly one crossing and bits 14 to 0 are zero in every other crossing |
 | lost or duplicated | every checked frame has exactly one decision, and every decision belongs to a frame |
+| stamp | the stamp-valid flag at the frame end and at the output FIFO matches the bunch-counter rule below, and a frame left unstamped shows no decision in any crossing |
 | late flag | the decision output raises its late flag only for the late decisions that the scenario expects (`expect_late`, none unless set), and `DEC_STATUS` bit 0 and `DEC_LATE` read that number at the end, bit 0 as 1 when it is not 0 |
 | schedule | a decision enters the output FIFO at most 180 core cycles after the cycle that carries column 63 of its own frame, whatever the frames before it did |
 | frame end | every jet record of a frame enters the merge after the `frame_end` of that frame |
@@ -89,11 +90,15 @@ The bunch counter of a frame is derived from the crossing in which its header le
 
 The model runs on the frame as sent, with the lane error mask that the design reported. For a lane that may be in either state the harness takes that lane's row from the column stream, as the specification asks.
 
-The harness takes the bunch counter of a frame from the counters its lanes carry. A counter that more than half of the lanes in the frame carry is the frame's, and every lane with another counter must be flagged in error with zero towers. A frame in which more than half of its lanes do not carry its own counter, that of its header crossing, is not modelled and fails the run. A frame start with a counter that only lanes in error carry is reported and still followed, so that its lanes and its decision are checked too.
+The harness forms the bunch counter of a frame as the deskew does, bit by bit from the counters of the lanes read at slot 1. The frame has a majority when more than half of these lanes carry the formed counter, and every lane with another counter must be flagged in error with zero towers, with the bunch-counter mismatch flag. The formed counter need not be that of the header crossing: a lane alone in a frame forms its own counter, right or wrong. A frame start with a counter that the lanes do not form is reported and still followed, so that its lanes and its decision are checked too. A checked frame whose counter depends on a lane that may or may not be in it is not modelled and fails the run.
 
 ### Latency
 
-The harness keeps its own stored latency per lane, from true times: the position of the last bit of the CRC word, in crossings after the header crossing, measured on the bunch-clock edges at the pin. It applies the specification's rule to it: a lane is measured in each frame in which it delivers good data, a new value within 2 bits of the stored one is ignored, and only a reset of bx or core clears it. The frame's decision is expected in crossing *k* + 96, where *k* contains the header crossing plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane that was read at slot 1 but is flagged later (a CRC error, or a stall after slot 1) counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing.
+The harness keeps its own stored latency per lane, from true times: the position of the last bit of the CRC word, in crossings after the header crossing, measured on the bunch-clock edges at the pin. Like the design it keeps the latency against the frame's formed counter, so a counter that is *d* crossings ahead of the header crossing lowers the latency by *d* crossings. A lane has an arrival when it delivers good data, or when it is read at slot 1 and flagged later (a CRC error, or a stall after slot 1).
+
+The frame's counter is confirmed when a lane with an arrival and a stored latency lies less than half a crossing from it. The harness then applies the keep rule: a lane that delivers good data is measured, and a new value within 2 bits of the stored one is ignored. An unconfirmed frame and a frame without a majority are expected unstamped, and they keep no measurement, except that an unconfirmed frame with a majority replaces every stored latency with its own measurements until a confirmed frame has established them. A reset of bx or core and a write of `DESKEW_LATENCY_CLEAR` clear the latencies and their establishment. The frames in flight at a clear, and the frame after them, are not checked, so a scenario writes it while the traffic is off.
+
+A stamped frame's decision is expected in crossing *k* + 96, where *k* contains the crossing of the formed counter plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane with an arrival that is flagged counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing. An unstamped frame must still write its decision into the output FIFO, with the stamp-valid bit clear, and no decision may reach the pins for it.
 
 When that arrival lies within 1.5 bits (3.12 ns) of a crossing edge, the neighbouring crossing on that side is accepted too. The crossing chosen must then stay the same for later frames until the stored latency of that lane changes, which catches a decision that moves across a retrain.
 
