@@ -33,7 +33,7 @@ int domain_of(const std::string& name)
     throw std::runtime_error("unknown domain " + name);
 }
 
-// lanes named by number, "all", "left" or "right"
+// lanes named by number, a range such as "16-25", "all", "left" or "right"
 std::pair<int, int> lanes_of(const std::string& name)
 {
     if (name == "all")
@@ -42,10 +42,12 @@ std::pair<int, int> lanes_of(const std::string& name)
         return {0, 15};
     if (name == "right")
         return {16, kLanes - 1};
-    int lane = std::stoi(name);
-    if (lane < 0 || lane >= kLanes)
-        throw std::runtime_error("no lane " + name);
-    return {lane, lane};
+    size_t dash = name.find('-');
+    int first = std::stoi(name.substr(0, dash));
+    int last = dash == std::string::npos ? first : std::stoi(name.substr(dash + 1));
+    if (first < 0 || last >= kLanes || last < first)
+        throw std::runtime_error("no lanes " + name);
+    return {first, last};
 }
 
 // step that runs a function until it returns true
@@ -608,6 +610,20 @@ void Bench::parse_line(const std::vector<std::string>& w)
             }
             return true;
         }, "bunch counter errors");
+    } else if (key == "bunch_bit") {
+        need(4);
+        auto range = lanes_of(w[1]);
+        int count = int(number(w[2]));
+        int bit = int(number(w[3]));
+        if (bit < 0 || bit > 11)
+            throw std::runtime_error("a bunch counter has bits 0 to 11");
+        action([this, range, count, bit]() {
+            for (int l = range.first; l <= range.second; ++l) {
+                bit_frames_[l] = count;
+                bunch_bit_[l] = bit;
+            }
+            return true;
+        }, "bunch counter bit errors");
     } else if (key == "stall") {
         if (w.size() != 4 && w.size() != 7)
             throw std::runtime_error("stall takes one or two groups of lane, slot and cycles");
@@ -809,6 +825,27 @@ void Bench::parse_line(const std::vector<std::string>& w)
                             "frame\n", name_.c_str(), stats_.held_after_stall);
             return true;
         }, "held after stall");
+    } else if (key == "unstamped") {
+        need(2);
+        if (pins_only_)
+            throw std::runtime_error("'unstamped' needs the writes into the decision FIFO, which the netlist does not show");
+        int count = int(number(w[1]));
+        action([this, count]() {
+            if (stats_.unstamped_frames != count)
+                fail(std::to_string(stats_.unstamped_frames) + " checked frames expected unstamped, where the "
+                     "scenario expects " + std::to_string(count));
+            else
+                std::printf("tb_top: %s %d checked frames expected unstamped, %d decisions written with an invalid "
+                            "stamp since the bx reset\n", name_.c_str(), count, unstamped_writes_);
+            Op read;
+            read.kind = Op::kRegister;
+            read.address = address("DEC_UNSTAMPED");
+            read.compare = true;
+            read.expect = uint32_t(unstamped_writes_);
+            read.what = "read DEC_UNSTAMPED against the decisions written with an invalid stamp";
+            ops_.push_front(read);
+            return true;
+        }, "unstamped");
     } else if (key == "check_decisions") {
         need(2);
         int count = int(number(w[1]));
@@ -1688,6 +1725,15 @@ void Bench::schedule(int64_t edge)
             sent->words[l] = jetmodel::encode_lane(other, l);
             sent->lane_bunch[l] = other.bunch;
         }
+
+        // a bunch counter received with one bit flipped, and so with a CRC error
+        if (bit_frames_[l] > 0) {
+            --bit_frames_[l];
+            sent->words[l][jetmodel::kSlotBunch] ^= uint16_t(1u << bunch_bit_[l]);
+            sent->lane_bunch[l] = sent->words[l][jetmodel::kSlotBunch];
+            if (state == LaneState::kGood)
+                state = LaneState::kCrcError;
+        }
         sent->lane_state[l] = state;
     }
     frame_bunch(*sent);
@@ -2341,6 +2387,7 @@ void Bench::check_jets(SentFrame& frame)
 
 void Bench::decision_write(int word, int stamp_valid, double now)
 {
+    unstamped_writes_ += !stamp_valid;
     if (awaiting_write_.empty())
         return;
     SentFrame& frame = *awaiting_write_.front();
@@ -2674,6 +2721,8 @@ void Bench::reset(int domain, int asserted, double now)
                 exempt(*frame);
         stored_.fill(false);
         established_ = false;
+        if (domain == kBx)
+            unstamped_writes_ = 0;
         if (domain == kCore) {
             slot_frame_.clear();
             awaiting_write_.clear();

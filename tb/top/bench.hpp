@@ -307,6 +307,8 @@ private:
     std::array<int, jetmodel::kLanes> crc_frames_{};
     std::array<int, jetmodel::kLanes> bunch_frames_{};
     std::array<int, jetmodel::kLanes> bunch_shift_{};  // crossings added to the bunch counter of a lane in error
+    std::array<int, jetmodel::kLanes> bit_frames_{};
+    std::array<int, jetmodel::kLanes> bunch_bit_{};    // bit flipped in the bunch counter word, CRC left as sent
     std::deque<std::vector<Stall>> stalls_;             // for the next frames sent, one entry each
     double normal_column_ = -1;                         // column 63 of the last frame without a stall, crossings
     bool trace_next_ = false;
@@ -356,6 +358,7 @@ private:
     // stored lane latency, in crossings after the crossing of the frame's bunch counter
     bool established_ = false;                          // a frame confirmed its counter since the last clear
     int exempt_next_ = 0;                               // frames to send unchecked after a clear in traffic
+    int unstamped_writes_ = 0;                          // decision FIFO writes with an invalid stamp since bx reset
     std::array<bool, jetmodel::kLanes> stored_{};
     std::array<double, jetmodel::kLanes> latency_{};
     std::array<int, jetmodel::kLanes> version_{};

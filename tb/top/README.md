@@ -114,7 +114,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 |---|---|
 | `name`, `limit US` | scenario name and simulated-time limit |
 | `threshold T`, `calibration unity` or `random SEED`, `scan FRAMES STEP` | settings written by `configure` |
-| `lane_delay LANES PS`, `lane_drift LANES PS_PER_US`, `bunch_drift PPM [PS PERIOD]` | timing of the stimulus, where LANES is a number, `left`, `right` or `all` |
+| `lane_delay LANES PS`, `lane_drift LANES PS_PER_US`, `bunch_drift PPM [PS PERIOD]` | timing of the stimulus, where LANES is a number, a range (`16-25`), `left`, `right` or `all` |
 | `pll_delay left or right PS`, `divider left or right PHASE`, `eye LANES WIDTH_PS [JITTER_PS]` | settings of the primitive models |
 | `source generated SEED OCCUPANCY`, `directed NAME...`, `file PATH`, `rotations SEED` | where the next frames come from |
 | `gap N`, `traffic on or off`, `check on or off` | frame spacing, sending, checking |
@@ -123,6 +123,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `read REG [VALUE [MASK]]` or `read REG error`, `write REG VALUE [error]`, `show REG` | register access by name or address on the bus in force, `show` only prints. An access fails when its reply status (bus error or not) differs from what the step expects, without `error` no error |
 | `lane LANES MODE` | `dead` sends random words, `loose` may or may not be in a frame, `missing` must never be, `normal` |
 | `crc LANES N`, `bunch_error LANES N [CROSSINGS]`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits; a bunch counter error sends the counter of CROSSINGS later (2 unless set) with a CRC that matches it |
+| `bunch_bit LANES N BIT` | in the next N frames, flip bit BIT (0 to 11) of the bunch counter word in slot 1 and keep the CRC as sent, so the lane also has a CRC error |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
 | `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every enabled lane is up, then check frames again three frames later |
@@ -131,6 +132,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `settings_check` | read back every setting that the testbench wrote, the lane enable bits and scan registers included, and compare it |
 | `write_guard on or off` | while on, a write to any register from `0x0100` up fails the step |
 | `check_decisions N` | at least N decisions checked since the last recovery |
+| `unstamped N` | fail unless exactly N checked frames were expected unstamped, then compare `DEC_UNSTAMPED` with the writes into the output FIFO with an invalid stamp since the last bx reset. It follows a quiet time with the traffic off, and a run with it is refused on the netlist |
 | `trace on or off` | print the schedule figures of every frame, not only of stalled frames and the frames after them |
 | `deskew_timeout CYCLES` | write `DESKEW_TIMEOUT`, and expect the stalls of the frames sent after it with that time-out. A `write DESKEW_TIMEOUT` answered without an error sets the time-out the same way |
 | `expect_late N` | expect exactly N late decisions in the whole run, wherever the step stands, and refuse the scenario on the netlist |
