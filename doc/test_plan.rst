@@ -327,10 +327,10 @@ Top-level testbench
 The top-level testbench drives the lane pins from the encoder of the model
 through the primitive models of the project, and drives the bunch clock,
 the oscillator and the RGMII receive clock. It checks every lane error
-mask, every raw column, every jet record and decision word, the crossing of
-every decision, the single-crossing rule, the late flag from power-up, the
-schedule, the port during a bx reset, and each register access during and
-after a reset. Each case is a scenario file in ``tests/cases/top`` written by
+mask, every raw column, every jet record and decision word, the stamp and
+the crossing of every decision, the single-crossing rule, the late flag
+from power-up, the schedule, the port during a bx reset, and each register
+access during and after a reset. Each case is a scenario file in ``tests/cases/top`` written by
 ``tb/top/make_scenarios.py``. ``make sim-short`` runs the short scenarios in
 CI, four at a time, and ``make sim-faults`` plants faults in the checkers of
 the harness, each of which must make its run fail.
@@ -503,6 +503,46 @@ the harness, each of which must make its run fail.
        other lanes keep their towers, and the decision must leave in
        crossing *k* + 96 with the frame error bit and the frame's own bunch
        counter in its readout header
+     - exists
+     - j
+   * - ``short_bunch_confirm_alone``,
+       ``short_bunch_confirm_bit``
+     - every lane stores a latency in four frames, then every lane but
+       lane 26 is disabled, so that lane 26 alone forms the counter of each
+       frame. It carries a counter 5 crossings ahead with a good CRC in two
+       frames, or it receives its counter with bit 0 flipped in two frames,
+       bit 2 in one and bit 11 in one (1 ahead, 4 and 2048 behind in this
+       run), each with a CRC error. No lane confirms these counters, so
+       each of these frames must be unstamped, with the stamp-valid bit
+       clear at the frame end and at the output FIFO and no decision in any
+       crossing, and must keep no latency. The clean frames after them must
+       then be stamped in crossing *k* + 96 again, and ``DEC_UNSTAMPED``
+       must count every decision written unstamped. On ``e950970`` these frames were
+       stamped: the decisions left 5 and 1 crossings late, the one 4
+       behind in its right crossing, and the one 2048 behind stayed at the
+       head of the output FIFO, so that the next two decisions were missing.
+     - exists
+     - j
+   * - ``short_bunch_confirm_all``
+     - every lane carries a counter 5 crossings ahead in one frame once the
+       latencies are established, and again in the first frame after a
+       write of ``DESKEW_LATENCY_CLEAR`` with the traffic off. The first
+       frame must be unstamped and keep nothing. The second must be
+       unstamped and replace the latencies, and so must the frame after it,
+       on the right counter, before the next frame is stamped in crossing
+       *k* + 96. On ``e950970`` the frame on the wrong counter after the
+       latencies were established and the first frame on the right counter
+       after the clear were stamped, both in their right crossing.
+     - exists
+     - j
+   * - ``short_bunch_confirm_moved``
+     - every lane retrains one crossing later, with its delay moved while
+       the traffic is off. No stored latency can tell this from a wrong
+       counter, so the four frames after the lanes are up must be
+       unstamped. After a write of ``DESKEW_LATENCY_CLEAR`` the first frame
+       must be unstamped and the next frames stamped in crossing *k* + 96
+       with the new latency. On ``e950970`` the four frames were stamped
+       one crossing later than before, in their right crossing.
      - exists
      - j
    * - ``short_pll_sweep_a`` to ``_d``

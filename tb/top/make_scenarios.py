@@ -333,6 +333,28 @@ def scenarios():
         "frames 4", "bunch_error 0 1 5", "frames 6", "accept 0", "frames 2"]
     cases["short_bunch_mismatch_lowest_disabled"] = prologue("short_bunch_mismatch_lowest_disabled") + readout + [
         "disable 0", "frames 4", "bunch_error 1 1 5", "frames 6", "accept 0", "frames 2"]
+    # lane 26 alone, after every lane has stored a latency, is its own majority: a wrong counter on it with a good
+    # CRC, or one received with bit 0, 2 or 11 flipped, must leave its frames unstamped and keep nothing, so that
+    # its clean frames after them are stamped again
+    alone = ["frames 4", "disable left", "disable 16-25", "disable 27-31", "frames 4",
+             "read DESKEW_LATENCY_26 0x100000 0x100000"]
+    quiet = ["traffic off", "crossings 250"]
+    cases["short_bunch_confirm_alone"] = prologue("short_bunch_confirm_alone") + alone + [
+        "bunch_error 26 2 5", "frames 5"] + quiet + ["unstamped 2"]
+    cases["short_bunch_confirm_bit"] = prologue("short_bunch_confirm_bit") + alone + [
+        "bunch_bit 26 2 0", "frames 4", "bunch_bit 26 1 2", "frames 2", "bunch_bit 26 1 11", "frames 3"] + quiet + [
+        "unstamped 4"]
+    # every lane on the same wrong counter, once the latencies are established and then in the first frame
+    # after a clear, where the next frame, on the right counter, replaces the latencies again unstamped
+    cases["short_bunch_confirm_all"] = prologue("short_bunch_confirm_all") + [
+        "frames 4", "bunch_error all 1 5", "frames 3"] + quiet + [
+        "write DESKEW_LATENCY_CLEAR 1", "bunch_error all 1 5", "traffic on", "frames 5"] + quiet + ["unstamped 3"]
+    # every lane retrains one crossing later, which no stored latency can tell from a wrong counter, so every frame
+    # stays unstamped until a clear lets the next frames store the new latencies. The delay moves while the
+    # traffic is off, so that no frame is cut.
+    cases["short_bunch_confirm_moved"] = prologue("short_bunch_confirm_moved") + ["frames 4"] + quiet + [
+        "lane_delay all " + delay(1), "retrain all", "traffic on", "wait_up 300", "frames 4"] + quiet + [
+        "write DESKEW_LATENCY_CLEAR 1", "traffic on", "frames 4"] + quiet + ["unstamped 5"]
     beyond = ["lane_delay all " + delay(0), "lane_delay 3 " + delay(4.5), "lane_delay 27 " + delay(5.5),
               "lane_delay 14 " + delay(8.5), "lane 3 loose", "lane 27 loose", "lane 14 missing"]
     cases["short_skew_beyond"] = prologue("short_skew_beyond", extra=beyond) + ["frames 12"]
