@@ -100,7 +100,7 @@ The frame's counter is confirmed when a lane with an arrival and a stored latenc
 
 A stamped frame's decision is expected in crossing *k* + 96, where *k* contains the crossing of the formed counter plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane with an arrival that is flagged counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing. An unstamped frame must still write its decision into the output FIFO, with the stamp-valid bit clear, and no decision may reach the pins for it.
 
-When that arrival lies within 1.5 bits (3.12 ns) of a crossing edge, the neighbouring crossing on that side is accepted too. The crossing chosen must then stay the same for later frames until the stored latency of that lane changes, which catches a decision that moves across a retrain.
+When the arrival of the lane that sets the stamp lies within 1.5 bits (3.12 ns) of a crossing edge, the neighbouring crossing on that side is accepted too. The crossing chosen must then stay the same for later frames until the stored latency of that lane changes, which catches a decision that moves across a retrain.
 
 The summary gives the latency in crossings, the largest number of core cycles from column 63 to the decision FIFO, the absolute time from the last bit to the pin change, the output delay (pin change after the bunch-clock edge), and the smallest decision slack. The slack is the time, in core cycles, from the write into the decision FIFO to the bx edge three crossings before the decision crossing, which is the last edge at which the two-flop pointer synchronizer and the release register can still make that crossing.
 
