@@ -77,6 +77,7 @@ The bunch counter of a frame is derived from the crossing in which its header le
 | decision crossing | the pins change in crossing *k* + 96, where *k* is found from true arrival times as below |
 | single crossing | a decision stays on the pins for exactly one crossing and bits 14 to 0 are zero in every other crossing |
 | lost or duplicated | every checked frame has exactly one decision, and every decision belongs to a frame |
+| stamp | the stamp-valid flag at the frame end and at the output FIFO matches the bunch-counter rule below, and a frame left unstamped shows no decision in any crossing |
 | late flag | the decision output raises its late flag only for the late decisions that the scenario expects (`expect_late`, none unless set), and `DEC_STATUS` bit 0 and `DEC_LATE` read that number at the end, bit 0 as 1 when it is not 0 |
 | schedule | a decision enters the output FIFO at most 180 core cycles after the cycle that carries column 63 of its own frame, whatever the frames before it did |
 | frame end | every jet record of a frame enters the merge after the `frame_end` of that frame |
@@ -89,13 +90,17 @@ The bunch counter of a frame is derived from the crossing in which its header le
 
 The model runs on the frame as sent, with the lane error mask that the design reported. For a lane that may be in either state the harness takes that lane's row from the column stream, as the specification asks.
 
-The harness takes the bunch counter of a frame from the counters its lanes carry. A counter that more than half of the lanes in the frame carry is the frame's, and every lane with another counter must be flagged in error with zero towers. A frame in which more than half of its lanes do not carry its own counter, that of its header crossing, is not modelled and fails the run. A frame start with a counter that only lanes in error carry is reported and still followed, so that its lanes and its decision are checked too.
+The harness forms the bunch counter of a frame as the deskew does, bit by bit from the counters of the lanes read at slot 1. The frame has a majority when more than half of these lanes carry the formed counter, and every lane with another counter must be flagged in error with zero towers, with the bunch-counter mismatch flag. The formed counter need not be that of the header crossing: a lane alone in a frame forms its own counter, right or wrong. A frame start with a counter that the lanes do not form is reported and still followed, so that its lanes and its decision are checked too. A checked frame whose counter depends on a lane that may or may not be in it is not modelled and fails the run.
 
 ### Latency
 
-The harness keeps its own stored latency per lane, from true times: the position of the last bit of the CRC word, in crossings after the header crossing, measured on the bunch-clock edges at the pin. It applies the specification's rule to it: a lane is measured in each frame in which it delivers good data, a new value within 2 bits of the stored one is ignored, and only a reset of bx or core clears it. The frame's decision is expected in crossing *k* + 96, where *k* contains the header crossing plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane that was read at slot 1 but is flagged later (a CRC error, or a stall after slot 1) counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing.
+The harness keeps its own stored latency per lane, from true times: the position of the last bit of the CRC word, in crossings after the header crossing, measured on the bunch-clock edges at the pin. Like the design it keeps the latency against the frame's formed counter, so a counter that is *d* crossings ahead of the header crossing lowers the latency by *d* crossings. A lane has an arrival when it delivers good data, or when it is read at slot 1 and flagged later (a CRC error, or a stall after slot 1).
 
-When that arrival lies within 1.5 bits (3.12 ns) of a crossing edge, the neighbouring crossing on that side is accepted too. The crossing chosen must then stay the same for later frames until the stored latency of that lane changes, which catches a decision that moves across a retrain.
+The frame's counter is confirmed when a lane with an arrival and a stored latency lies less than half a crossing from it. The harness then applies the keep rule: a lane that delivers good data is measured, and a new value within 2 bits of the stored one is ignored. An unconfirmed frame and a frame without a majority are expected unstamped, and they keep no measurement, except that an unconfirmed frame with a majority replaces every stored latency with its own measurements until a confirmed frame has established them. A reset of bx or core and a write of `DESKEW_LATENCY_CLEAR` clear the latencies and their establishment. The frames in flight at a clear, and the frame after them, are not checked, so a scenario writes it while the traffic is off.
+
+A stamped frame's decision is expected in crossing *k* + 96, where *k* contains the crossing of the formed counter plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane with an arrival that is flagged counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing. An unstamped frame must still write its decision into the output FIFO, with the stamp-valid bit clear, and no decision may reach the pins for it.
+
+When the arrival of the lane that sets the stamp lies within 1.5 bits (3.12 ns) of a crossing edge, the neighbouring crossing on that side is accepted too. The crossing chosen must then stay the same for later frames until the stored latency of that lane changes, which catches a decision that moves across a retrain.
 
 The summary gives the latency in crossings, the largest number of core cycles from column 63 to the decision FIFO, the absolute time from the last bit to the pin change, the output delay (pin change after the bunch-clock edge), and the smallest decision slack. The slack is the time, in core cycles, from the write into the decision FIFO to the bx edge three crossings before the decision crossing, which is the last edge at which the two-flop pointer synchronizer and the release register can still make that crossing.
 
@@ -109,7 +114,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 |---|---|
 | `name`, `limit US` | scenario name and simulated-time limit |
 | `threshold T`, `calibration unity` or `random SEED`, `scan FRAMES STEP` | settings written by `configure` |
-| `lane_delay LANES PS`, `lane_drift LANES PS_PER_US`, `bunch_drift PPM [PS PERIOD]` | timing of the stimulus, where LANES is a number, `left`, `right` or `all` |
+| `lane_delay LANES PS`, `lane_drift LANES PS_PER_US`, `bunch_drift PPM [PS PERIOD]` | timing of the stimulus, where LANES is a number, a range (`16-25`), `left`, `right` or `all` |
 | `pll_delay left or right PS`, `divider left or right PHASE`, `eye LANES WIDTH_PS [JITTER_PS]` | settings of the primitive models |
 | `source generated SEED OCCUPANCY`, `directed NAME...`, `file PATH`, `rotations SEED` | where the next frames come from |
 | `gap N`, `traffic on or off`, `check on or off` | frame spacing, sending, checking |
@@ -118,6 +123,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `read REG [VALUE [MASK]]` or `read REG error`, `write REG VALUE [error]`, `show REG` | register access by name or address on the bus in force, `show` only prints. An access fails when its reply status (bus error or not) differs from what the step expects, without `error` no error |
 | `lane LANES MODE` | `dead` sends random words, `loose` may or may not be in a frame, `missing` must never be, `normal` |
 | `crc LANES N`, `bunch_error LANES N [CROSSINGS]`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits; a bunch counter error sends the counter of CROSSINGS later (2 unless set) with a CRC that matches it |
+| `bunch_bit LANES N BIT` | in the next N frames, flip bit BIT (0 to 11) of the bunch counter word in slot 1 and keep the CRC as sent, so the lane also has a CRC error |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
 | `wait_return US [scan]` | after a quiet stop, wait with reads only until the domains are out of reset and every enabled lane is up, then check frames again three frames later |
@@ -126,6 +132,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `settings_check` | read back every setting that the testbench wrote, the lane enable bits and scan registers included, and compare it |
 | `write_guard on or off` | while on, a write to any register from `0x0100` up fails the step |
 | `check_decisions N` | at least N decisions checked since the last recovery |
+| `unstamped N` | fail unless exactly N checked frames were expected unstamped, then compare `DEC_UNSTAMPED` with the writes into the output FIFO with an invalid stamp since the last bx reset. It follows a quiet time with the traffic off, and a run with it is refused on the netlist |
 | `trace on or off` | print the schedule figures of every frame, not only of stalled frames and the frames after them |
 | `deskew_timeout CYCLES` | write `DESKEW_TIMEOUT`, and expect the stalls of the frames sent after it with that time-out. A `write DESKEW_TIMEOUT` answered without an error sets the time-out the same way |
 | `expect_late N` | expect exactly N late decisions in the whole run, wherever the step stands, and refuse the scenario on the netlist |
