@@ -1145,3 +1145,24 @@ frame, with a lane at the skew limit and with 56 seeds.
        the rule ``tb_lane`` leaves slot 65 of the held frame at 10.58
        crossings against the 8.59 that the pace allows (``a7cfa17``).
      - closed
+   * - ab
+     - Every lane but lane 26 disabled after all lanes stored a latency, and
+       lane 26 carries a bunch counter 5 crossings ahead with a good CRC.
+       Lane 26 alone is the majority, so the frame takes its counter, and
+       the stored latencies of the disabled lanes put the decision in
+       crossing *k* + 101. A lone lane whose slot 1 arrives with a bit
+       error (and so a CRC error) moves its decision by the error in the
+       same way.
+     - major
+     - The counter of a frame with a majority must be confirmed by a lane
+       that carries it and measures a latency within half a crossing of its
+       stored one. A frame that is not confirmed is left unstamped and, once
+       a confirmed frame has established the stored latencies, keeps no
+       measurement. Before that it replaces them, so that a wrong counter in
+       the first frame after a clear does not hold later frames unstamped
+       (specification, sections Lane errors and Frame stamp, step 6).
+     - ``short_bunch_confirm_alone``, ``short_bunch_confirm_bit``,
+       ``short_bunch_confirm_all``, ``short_bunch_confirm_moved``,
+       ``unit-lane`` (``tb_lane``)
+     - exists, passes
+     - closed

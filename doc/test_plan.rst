@@ -522,7 +522,7 @@ the harness, each of which must make its run fail.
        behind in its right crossing, and the one 2048 behind stayed at the
        head of the output FIFO, so that the next two decisions were missing.
      - exists
-     - j
+     - ab
    * - ``short_bunch_confirm_all``
      - every lane carries a counter 5 crossings ahead in one frame once the
        latencies are established, and again in the first frame after a
@@ -534,7 +534,7 @@ the harness, each of which must make its run fail.
        latencies were established and the first frame on the right counter
        after the clear were stamped, both in their right crossing.
      - exists
-     - j
+     - ab
    * - ``short_bunch_confirm_moved``
      - every lane retrains one crossing later, with its delay moved while
        the traffic is off. No stored latency can tell this from a wrong
@@ -544,7 +544,7 @@ the harness, each of which must make its run fail.
        with the new latency. On ``e950970`` the four frames were stamped
        one crossing later than before, in their right crossing.
      - exists
-     - j
+     - ab
    * - ``short_pll_sweep_a`` to ``_d``
      - right-PLL input delay 0, 1.3, 2.6 and 6.1 ns with each combination of
        divider start phases
