@@ -478,7 +478,9 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    that selects a window one bit away.
 3. The stored latency is kept through a loss of alignment, a retrain, a
    disable, and a reset of sclk_l or sclk_r. A reset of core or bx clears it,
-   and so does a write to ``DESKEW_LATENCY_CLEAR`` (``0x5003``).
+   and so does a write to ``DESKEW_LATENCY_CLEAR`` (``0x5003``). A frame
+   whose read, from slot 0 to slot 67, overlaps a bx reset or that write is
+   left unstamped and keeps no measurement.
 4. The frame stamp is
 
    .. code-block:: text

@@ -490,7 +490,9 @@ A frame whose read overlaps ``latency_clear`` (the bx reset seen in core) is
 given no valid stamp, and its measurements are not kept as pending. Its
 arrival times were taken in the crossing count before the reset, so neither
 can be trusted, and the decision output relies on the first frame after a bx
-reset being unstamped.
+reset being unstamped. A write to ``DESKEW_LATENCY_CLEAR`` during the read
+is treated in the same way, because the frame's sweep would compare some
+lanes with the latencies from before the clear and others with none.
 
 Ports
 -----

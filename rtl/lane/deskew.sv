@@ -622,9 +622,10 @@ module deskew
       end
 
       // Note a bx reset during the frame, whose arrival times and stamp then
-      // belong to the crossing count before the reset
-      if (issue && at_header) clear_seen <= latency_clear;
-      else if (latency_clear) clear_seen <= 1'b1;
+      // belong to the crossing count before the reset, and a latency clear,
+      // which the frame's sweep and pending measurements would straddle
+      if (issue && at_header)                clear_seen <= latency_clear || clear_pulse;
+      else if (latency_clear || clear_pulse) clear_seen <= 1'b1;
       if (issue && at_bunch) work <= TALLY;
 
       // Fetch the fields of one lane, a new one every second cycle so that the
