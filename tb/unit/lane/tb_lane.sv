@@ -315,8 +315,18 @@ module tb_lane;
   logic [11:0] bunch_error [4096][LANES];
   initial for (int k = 0; k < 4096; k++) for (int i = 0; i < LANES; i++) bunch_error[k][i] = 12'd0;
 
+  // Bit errors in slot 1 that the CRC word does not follow, so that the lane
+  // also has a CRC error
+  logic [11:0] bunch_flip [4096][LANES];
+  initial for (int k = 0; k < 4096; k++) for (int i = 0; i < LANES; i++) bunch_flip[k][i] = 12'd0;
+
   function automatic logic [11:0] lane_bunch(input int k, input int lane);
-    return 12'(bunch_of(k)) ^ bunch_error[k][lane];
+    return 12'(bunch_of(k)) ^ bunch_error[k][lane] ^ bunch_flip[k][lane];
+  endfunction
+
+  // Error that puts a lane's counter the given number of crossings off
+  function automatic logic [11:0] shifted_error(input int k, input int crossings);
+    return 12'(bunch_of(k)) ^ 12'((bunch_of(k) + crossings + ORBIT_CROSSINGS) % ORBIT_CROSSINGS);
   endfunction
 
   // Bunch counter of frame k formed bit by bit from the lanes read at slot 1,
@@ -351,7 +361,7 @@ module tb_lane;
   function automatic logic [11:0] crc_of(input int k, input int lane);
     logic [11:0] c;
     c = 12'hFFF;
-    for (int s = 0; s < 67; s++) c = crc_step(c, slot_of(k, lane, s));
+    for (int s = 0; s < 67; s++) c = crc_step(c, s == SLOT_BUNCH ? slot_of(k, lane, s) ^ bunch_flip[k][lane] : slot_of(k, lane, s));
     return crc_fault(k, lane) ? c ^ 12'h001 : c;
   endfunction
 
@@ -450,7 +460,7 @@ module tb_lane;
   bit          seen_lane [LANES];
   real         stored_delay [LANES];
   bit          frame_cleared = 0;
-  int          joined_frames = 0, replaced_frames = 0, unmeasured_frames = 0;
+  int          joined_frames = 0, replaced_frames = 0, unmeasured_frames = 0, unconfirmed_frames = 0;
   bit          checking = 0;
   int          frames_checked = 0;
   int          frames_delivered = 0;
@@ -459,6 +469,8 @@ module tb_lane;
   real         worst_delay = 0.0;
   real         worst_tower_delay = 0.0, worst_stalled_delay = 0.0, worst_bound_delay = 0.0;
   bit          stalling = 0, after_stall = 0;
+  // Frames with lanes disabled, which leave the figures of clean frames alone
+  bit          lanes_disabled = 0;
 
   // Allow the pace bound of slot 67, one time-out and a cycle after its due
   // time, which a clean frame meets about 4 cycles early: 11 cycles or 4.9
@@ -483,8 +495,10 @@ module tb_lane;
   int               minority_frames = 0, no_majority_frames = 0, same_stamps = 0, stamped_frames = 0;
   int               clean_offset = -1;
   logic [LANES-1:0] flagged_seen = '0;
-  logic [LANES-1:0] lane_error_of [4096];
+  logic [LANES-1:0] lane_error_of [4096], read_of [4096];
   bit               stamp_valid_of [4096];
+  logic [11:0]      stamp_of [4096];
+  int               frame_shift = 0;
 
   task automatic form_bunch(input int k);
     int carried, count;
@@ -492,6 +506,8 @@ module tb_lane;
     frame_bunch = formed_bunch(k, bunch_read, carried, count);
     majority = count > 0 && 2 * carried > count;
     for (int i = 0; i < LANES; i++) bunch_wrong[i] = bunch_read[i] && lane_bunch(k, i) != frame_bunch;
+    frame_shift = (int'(frame_bunch) - bunch_of(k) + 2 * ORBIT_CROSSINGS) % ORBIT_CROSSINGS;
+    if (frame_shift > ORBIT_CROSSINGS / 2) frame_shift = frame_shift - ORBIT_CROSSINGS;
   endtask
 
   // Read of slot 2 after the read of slot 1, over the run (scope 0) and over
@@ -533,10 +549,13 @@ module tb_lane;
   int  worst_lateness = -99, worst_gap = 0, clean_lateness65 = -99, lateness65 = 0, pace_offset = 0;
   real slot65_time = 0.0;
   int  frame_number = 0;
+  // Lanes whose commit stage the sweep of the next frame has passed
+  logic [LANES-1:0] swept = '0;
 
   always @(posedge core_clk) begin
     #1;
     core_cycle++;
+    if (deskew.s4_valid) swept[deskew.s4_index] = 1'b1;
     if (slot_valid) begin
       check(core_cycle - last_output >= 2, $sformatf("slot %0d leaves %0d cycles after the slot before", slot,
                                                      core_cycle - last_output));
@@ -569,7 +588,7 @@ module tb_lane;
       if (slot == 7'd65) begin
         slot65_time = $realtime;
         lateness65 = core_cycle - slot0_cycle - 147 + pace_offset;
-        if (!stalling && !after_stall && lateness65 > clean_lateness65) clean_lateness65 = lateness65;
+        if (!stalling && !after_stall && !lanes_disabled && lateness65 > clean_lateness65) clean_lateness65 = lateness65;
       end
       if (slot == 7'(SLOT_CRC)) begin
         check(frame_lateness <= TIMEOUT + 1, $sformatf("frame read %0d cycles behind its pace", frame_lateness));
@@ -579,9 +598,11 @@ module tb_lane;
       end
       for (int i = 0; i < LANES; i++) received[i][slot] = slot_word[i*12 +: 12];
       if (slot == 7'(SLOT_CRC)) begin
+        swept = '0;
         frames_delivered++;
         frame_number = frame_now();
         form_bunch(frame_number);
+        confirm_bunch(frame_number);
         if (checking) check_frame(frame_number);
         store_latencies(frame_number);
       end
@@ -601,17 +622,42 @@ module tb_lane;
     return delay - stored_delay[lane] > 2.0 * UI || stored_delay[lane] - delay > 2.0 * UI;
   endfunction
 
+  // Delay of a lane's last word as the deskew measures it against the
+  // frame's counter, which moves it by a crossing for each crossing that the
+  // counter is off
+  function automatic real counted_delay(input int k, input int lane);
+    return crc_delay(k, lane) - frame_shift * BX_PERIOD;
+  endfunction
+
+  // Confirm the frame's counter by a measured lane whose delay lies within
+  // half a crossing of its stored one
+  bit established = 0, confirmed = 0;
+
+  task automatic confirm_bunch(input int k);
+    real difference;
+    confirmed = 0;
+    for (int i = 0; i < LANES; i++) begin
+      difference = counted_delay(k, i) - stored_delay[i];
+      if (measured_lane(i) && seen_lane[i] && difference < 6.0 * UI && difference > -6.0 * UI) confirmed = 1;
+    end
+  endtask
+
   // Store the latency of every lane measured in a good frame for the frames
   // after it, unless the frame met a latency clear or has no majority for its
-  // bunch counter
+  // bunch counter. Once a confirmed frame has established the latencies, a
+  // frame whose counter is not confirmed keeps nothing. Before that, it
+  // replaces every stored latency with its own measurements.
   task automatic store_latencies(input int k);
     real delay;
-    if (frame_cleared || !majority) return;
+    if (frame_cleared || !majority || (established && !confirmed)) return;
+    if (confirmed) established = 1;
     for (int i = 0; i < LANES; i++) begin
-      delay = crc_delay(k, i);
-      if (measured_lane(i) && !status_lane_error[i] && (!seen_lane[i] || beyond_keep(delay, i))) begin
+      delay = counted_delay(k, i);
+      if (measured_lane(i) && !status_lane_error[i] && (!confirmed || !seen_lane[i] || beyond_keep(delay, i))) begin
         seen_lane[i] = 1;
         stored_delay[i] = delay;
+      end else if (!confirmed) begin
+        seen_lane[i] = 0;
       end
     end
   endtask
@@ -637,7 +683,9 @@ module tb_lane;
     if (!majority) no_majority_frames++;
     flagged_seen = flagged_seen | status_lane_error;
     lane_error_of[k] = status_lane_error;
+    read_of[k] = bunch_read;
     stamp_valid_of[k] = status_stamp_valid;
+    stamp_of[k] = status_stamp;
 
     // Measure slot 67 against the CRC word of the latest lane at the pins
     latest = 0.0;
@@ -654,7 +702,7 @@ module tb_lane;
     end else if (after_stall) begin
       $display("frame %0d after the stall: slot 65 after %0.2f crossings", k, tower_delay);
       if (tower_delay > worst_stalled_delay) worst_stalled_delay = tower_delay;
-    end else begin
+    end else if (!lanes_disabled) begin
       if (tower_delay > worst_tower_delay) worst_tower_delay = tower_delay;
       // The latest slot 65 that the pace allows, one time-out and a cycle late
       if (tower_delay + (TIMEOUT + 1 - lateness65) / 2.25 > worst_bound_delay)
@@ -672,7 +720,7 @@ module tb_lane;
     // Data of every lane without an error bit, and the error bits. Slot 1 is
     // checked above.
     for (int i = 0; i < LANES; i++) begin
-      expect_error = crc_fault(k, i) || bunch_wrong[i];
+      expect_error = crc_fault(k, i) || bunch_wrong[i] || bunch_flip[k][i] != 12'd0;
       if (!status_lane_error[i]) begin
         data_ok = 1;
         for (int s = 0; s < 67; s++)
@@ -708,8 +756,8 @@ module tb_lane;
     stamp_own = 0;
     nominal = crc_end(k, 0) - crc_delay(k, 0);
     for (int i = 0; i < LANES; i++) begin
-      own = measured_lane(i) && (!seen_lane[i] || beyond_keep(crc_delay(k, i), i));
-      t = own ? crc_end(k, i) : nominal + stored_delay[i];
+      own = measured_lane(i) && (!seen_lane[i] || beyond_keep(counted_delay(k, i), i));
+      t = own ? nominal + counted_delay(k, i) : nominal + stored_delay[i];
       if (seen_lane[i]) any_seen = 1;
       if (bunch_read[i] && !deskew.done_flag[i] && !bunch_wrong[i] && !seen_lane[i]) unmeasured = 1;
       if ((seen_lane[i] || own) && t > latest) begin
@@ -718,11 +766,12 @@ module tb_lane;
         stamp_own = own;
       end
     end
-    check(status_stamp_valid == (majority && any_seen && !unmeasured && !frame_cleared),
-          $sformatf("frame %0d stamp valid %0d, majority %0d, a lane stored %0d, a lane unmeasured %0d, cleared %0d", k,
-                    status_stamp_valid, majority, any_seen, unmeasured, frame_cleared));
-    if (majority && any_seen && unmeasured && !frame_cleared) unmeasured_frames++;
-    if (!majority || !any_seen || unmeasured || frame_cleared) return;
+    check(status_stamp_valid == (majority && confirmed && any_seen && !unmeasured && !frame_cleared),
+          $sformatf("frame %0d stamp valid %0d, majority %0d, confirmed %0d, a lane stored %0d, a lane unmeasured %0d, cleared %0d",
+                    k, status_stamp_valid, majority, confirmed, any_seen, unmeasured, frame_cleared));
+    if (majority && !confirmed && !frame_cleared) unconfirmed_frames++;
+    if (majority && confirmed && any_seen && unmeasured && !frame_cleared) unmeasured_frames++;
+    if (!majority || !confirmed || !any_seen || unmeasured || frame_cleared) return;
     stamped_frames++;
 
     // Lanes on another bunch counter leave the stamp where the frame before
@@ -741,6 +790,7 @@ module tb_lane;
     if (stamp_lane != guard_lane || stamp_own) guard_offset = 99;
     guard_lane = stamp_own ? -1 : stamp_lane;
     crossing_at(latest, expected, bits_in);
+    expected = (expected + frame_shift + ORBIT_CROSSINGS) % ORBIT_CROSSINGS;
     if (bits_in > guard_bits && bits_in < 12.0 - guard_bits) begin
       check(status_stamp == 12'(expected), $sformatf("frame %0d stamp %0d, arrival of lane %0d in crossing %0d (%0.2f bits in)",
                                                      k, status_stamp, stamp_lane, expected, bits_in));
@@ -842,28 +892,34 @@ module tb_lane;
     reg_access(bus, 1, 16'h4003 + 16'(bus * 256), 32'd8, data, error);
   endtask
 
-  // Read the stored latency of every lane, with its valid bit
-  task automatic read_latencies(output logic [20:0] latencies [LANES]);
+  // Read the stored latency of every lane, with its valid bit, and note the
+  // lanes read after the sweep of a new frame could commit theirs
+  task automatic read_latencies(output logic [20:0] latencies [LANES], output logic [LANES-1:0] late);
     logic [31:0] data;
     bit          error;
+    late = '0;
     for (int i = 0; i < LANES; i++) begin
       reg_access(2, 0, 16'h5020 + 16'(i), 32'd0, data, error);
       check(!error, $sformatf("lane %0d latency reads", i));
       latencies[i] = data[20:0];
+      late[i] = swept[i];
     end
   endtask
 
-  // Compare every stored lane latency with the true arrival of the last frame
-  task automatic check_latencies(input string what);
-    logic [20:0] latencies [LANES];
+  typedef logic [20:0] latency_list_t [LANES];
+
+  // Compare the stored latencies of the given lanes with the true arrival of
+  // the last frame, measured against a counter the given crossings off
+  task automatic check_values(input latency_list_t latencies, input logic [LANES-1:0] lanes, input int shift,
+                              input string what);
     int          crossing, k;
     real         bits_in, truth, measured, difference, worst;
     worst = 0.0;
     k = last_frame;
-    read_latencies(latencies);
     for (int i = 0; i < LANES; i++) begin
+      if (!lanes[i]) continue;
       crossing_at(crc_end(k, i), crossing, bits_in);
-      truth = ((crossing - bunch_of(k) + ORBIT_CROSSINGS) % ORBIT_CROSSINGS) * 12.0 + bits_in;
+      truth = ((crossing - bunch_of(k) - shift + 2 * ORBIT_CROSSINGS) % ORBIT_CROSSINGS) * 12.0 + bits_in;
       measured = latencies[i][19:0] / 16.0;
       difference = measured - truth;
       if (difference > ORBIT_CROSSINGS * 6.0) difference = difference - ORBIT_CROSSINGS * 12.0;
@@ -875,6 +931,14 @@ module tb_lane;
       if (-difference > worst) worst = -difference;
     end
     $display("%s: worst latency error %0.2f bits", what, worst);
+  endtask
+
+  // Compare every stored lane latency with the true arrival of the last frame
+  task automatic check_latencies(input string what);
+    latency_list_t    latencies;
+    logic [LANES-1:0] late;
+    read_latencies(latencies, late);
+    check_values(latencies, '1, 0, what);
   endtask
 
 
@@ -916,6 +980,7 @@ module tb_lane;
     core_rst = 1;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
+    established = 0;
     guard_offset = 99;
     clean_offset = -1;
     #(500000);
@@ -931,6 +996,7 @@ module tb_lane;
     latency_clear = 1;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
+    established = 0;
     guard_offset = 99;
     clean_offset = -1;
     #(1.0e6);
@@ -1135,7 +1201,7 @@ module tb_lane;
   task automatic bunch_steps();
     error_list_t      errors;
     logic [20:0]      stored_before [LANES], stored_after [LANES];
-    logic [LANES-1:0] changed;
+    logic [LANES-1:0] changed, late;
     logic [11:0]      value;
     int               first, no_majority_before;
     logic [31:0]      data;
@@ -1183,7 +1249,7 @@ module tb_lane;
     // the 12, and 11, 11 and 10 with the bits forming a counter that no lane
     // carries
     $display("frames without a majority for their bunch counter");
-    read_latencies(stored_before);
+    read_latencies(stored_before, late);
     first = next_frame();
     while (bunch_of(first) == 0) first++;
     value = 12'(bunch_of(first));
@@ -1204,7 +1270,7 @@ module tb_lane;
     check(!stamp_valid_of[first] && !stamp_valid_of[first + 1] && !stamp_valid_of[first + 2] && !stamp_valid_of[first + 3],
           "no frame without a majority is stamped");
     check(stamp_valid_of[first + 4], "the frame after them is stamped");
-    read_latencies(stored_after);
+    read_latencies(stored_after, late);
     changed = '0;
     for (int i = 0; i < LANES; i++) changed[i] = stored_after[i] != stored_before[i];
     check(changed == '0, $sformatf("lanes %h changed their stored latency in frames without a majority", changed));
@@ -1223,6 +1289,244 @@ module tb_lane;
     wait_for_links(200.0, "lane 0 retrained");
     run_frames(3);
     check_latencies("after lane 0 retrained");
+  endtask
+
+  // Read the stored latencies once frame k has left the deskew. The sweep of
+  // the next frame commits the measurements of frame k lane by lane, so each
+  // lane must be read before the sweep reaches it.
+  task automatic read_after(input int k, output latency_list_t latencies);
+    logic [LANES-1:0] late;
+    wait_checked(k);
+    check(last_frame == k, $sformatf("the latencies after frame %0d are read before frame %0d", k, last_frame));
+    read_latencies(latencies, late);
+    check(late == '0, $sformatf("the latencies after frame %0d of lanes %h are read before the next sweep commits them", k,
+                                late));
+  endtask
+
+  function automatic logic [LANES-1:0] lanes_changed(input latency_list_t previous, input latency_list_t current);
+    logic [LANES-1:0] changed;
+    for (int i = 0; i < LANES; i++) changed[i] = current[i] != previous[i];
+    return changed;
+  endfunction
+
+  function automatic logic [LANES-1:0] lanes_stored(input latency_list_t latencies);
+    logic [LANES-1:0] stored;
+    for (int i = 0; i < LANES; i++) stored[i] = latencies[i][20];
+    return stored;
+  endfunction
+
+  function automatic int stamp_offset(input int k);
+    return (int'(stamp_of[k]) - bunch_of(k) + ORBIT_CROSSINGS) % ORBIT_CROSSINGS;
+  endfunction
+
+  // Expect a frame unstamped, or stamped the given number of crossings after
+  // its own bunch counter
+  task automatic expect_stamp(input int k, input bit stamped, input int offset, input string what);
+    if (stamped)
+      check(stamp_valid_of[k] && stamp_offset(k) == offset,
+            $sformatf("%s: frame %0d stamp valid %0d, %0d crossings after its counter, expected %0d", what, k,
+                      stamp_valid_of[k], stamp_offset(k), offset));
+    else
+      check(!stamp_valid_of[k], $sformatf("%s: frame %0d must be unstamped", what, k));
+  endtask
+
+  // Expect the stored latencies after frame k unchanged from an earlier read
+  task automatic expect_kept(input int k, input latency_list_t previous, input string what);
+    latency_list_t    current;
+    logic [LANES-1:0] changed;
+    read_after(k, current);
+    changed = lanes_changed(previous, current);
+    check(changed == '0, $sformatf("%s: lanes %h changed their stored latency after frame %0d", what, changed, k));
+  endtask
+
+  // Expect exactly the given lanes to have a stored latency after frame k
+  task automatic expect_stored(input int k, input logic [LANES-1:0] lanes, output latency_list_t current, input string what);
+    read_after(k, current);
+    check(lanes_stored(current) == lanes, $sformatf("%s: lanes %h have a stored latency after frame %0d, expected %h", what,
+                                                  lanes_stored(current), k, lanes));
+  endtask
+
+  task automatic clear_latencies();
+    logic [31:0] data;
+    bit          error;
+    reg_access(2, 1, 16'h5003, 32'd1, data, error);
+    check(!error, "the latency clear is written");
+    for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
+    established = 0;
+    guard_offset = 99;
+    clean_offset = -1;
+  endtask
+
+  task automatic enable_lanes(input logic [LANES-1:0] lanes);
+    logic [31:0] data;
+    bit          error;
+    reg_access(0, 1, 16'h4000, 32'(lanes[15:0]), data, error);
+    check(!error, $sformatf("left lane enable %04h written", lanes[15:0]));
+    reg_access(1, 1, 16'h4100, 32'(lanes[31:16]), data, error);
+    check(!error, $sformatf("right lane enable %04h written", lanes[31:16]));
+  endtask
+
+  // Wait until exactly the given lanes are up. With none up, no frame is
+  // delivered, so the frame order starts again.
+  task automatic wait_lanes(input logic [LANES-1:0] lanes, input string what);
+    real t0;
+    t0 = $realtime;
+    while (lane_up != lanes && $realtime - t0 < 200.0e6) @(posedge core_clk);
+    check(lane_up == lanes, $sformatf("%s: lanes up %h, expected %h", what, lane_up, lanes));
+    $display("%s after %0.1f us (lanes up %h)", what, ($realtime - t0) / 1.0e6, lane_up);
+    if (lanes == '0) begin
+      repeat (300) @(posedge core_clk);
+      last_frame = -1;
+    end
+  endtask
+
+  // First frame delivered from now on, once it has been checked
+  task automatic next_delivered(output int k);
+    int target;
+    target = frames_delivered + 1;
+    while (frames_delivered < target) @(posedge core_clk);
+    k = last_frame;
+  endtask
+
+  // Confirmation of the bunch counter by the stored latencies: frames whose
+  // counter no stored latency confirms are unstamped, keep nothing once the
+  // latencies are established, and replace them all before that. Lane 5 is
+  // the latest lane and sets the stamp.
+  localparam int ALONE = 5, NEWCOMER = 21;
+
+  task automatic confirm_steps();
+    latency_list_t    previous, current, established_read;
+    logic [LANES-1:0] others, late;
+    int               first, right;
+
+    $display("every lane on one wrong bunch counter, 1 and then 32 crossings early");
+    right = clean_offset;
+    check(right >= 0, "a clean frame is stamped before the wrong counters");
+    first = next_frame();
+    for (int i = 0; i < LANES; i++) begin
+      bunch_error[first][i] = shifted_error(first, 1);
+      bunch_error[first + 2][i] = shifted_error(first + 2, -32);
+    end
+    read_after(first - 1, previous);
+    for (int k = first; k < first + 4; k++) begin
+      expect_kept(k, previous, "every lane on one wrong counter");
+      expect_stamp(k, (k - first) % 2 == 1, right, "every lane on one wrong counter");
+    end
+
+    // Lane 21 stays disabled until it is to come up alone without a stored
+    // latency
+    $display("lane %0d disabled", NEWCOMER);
+    lanes_disabled = 1;
+    others = '1;
+    others[NEWCOMER] = 1'b0;
+    enable_lanes(others);
+    wait_lanes(others, "lane 21 down");
+    run_frames(2);
+
+    $display("a latency clear, then every lane 5 crossings late in the first frame");
+    first = next_frame() + 1;
+    for (int i = 0; i < LANES; i++) bunch_error[first][i] = shifted_error(first, 5);
+    wait_checked(first - 1);
+    clear_latencies();
+    expect_stored(first, '0, current, "a wrong first frame after a clear");
+    expect_stamp(first, 0, right, "a wrong first frame after a clear");
+    expect_stored(first + 1, '0, current, "a clean frame against the wrong latencies");
+    expect_stamp(first + 1, 0, right, "a clean frame against the wrong latencies");
+    expect_stored(first + 2, others, established_read, "a clean frame that confirms the latencies of the one before");
+    check_values(established_read, others, 0, "after a wrong first frame after a clear");
+    expect_stamp(first + 2, 1, right, "a clean frame that confirms the latencies of the one before");
+    expect_kept(first + 3, established_read, "the frame after the confirmed one");
+    expect_stamp(first + 3, 1, right, "the frame after the confirmed one");
+
+    // Two wrong frames establish latencies 5 crossings early, and the clean
+    // frames after them stay unstamped until the next clear
+    $display("a latency clear, then every lane 5 crossings late in the first two frames");
+    first = next_frame() + 1;
+    for (int i = 0; i < LANES; i++) begin
+      bunch_error[first][i] = shifted_error(first, 5);
+      bunch_error[first + 1][i] = shifted_error(first + 1, 5);
+    end
+    wait_checked(first - 1);
+    clear_latencies();
+    expect_stored(first, '0, current, "the first of two wrong frames");
+    expect_stamp(first, 0, right, "the first of two wrong frames");
+    expect_stored(first + 1, others, established_read, "the second of two wrong frames");
+    check_values(established_read, others, 5, "after two wrong frames");
+    expect_stamp(first + 1, 1, right, "the second of two wrong frames");
+    for (int k = first + 2; k < first + 5; k++) begin
+      expect_kept(k, established_read, "a clean frame after two wrong frames");
+      expect_stamp(k, 0, right, "a clean frame after two wrong frames");
+    end
+    wait_checked(first + 5);
+    clear_latencies();
+    expect_stored(first + 6, '0, current, "the first clean frame after the next clear");
+    expect_stamp(first + 6, 0, right, "the first clean frame after the next clear");
+    expect_stored(first + 7, others, established_read, "the second clean frame after the next clear");
+    check_values(established_read, others, 0, "after the next clear");
+    expect_stamp(first + 7, 1, right, "the second clean frame after the next clear");
+
+    $display("lane %0d alone, 5 crossings late and early, and with a bit error in its counter", ALONE);
+    enable_lanes(LANES'(1) << ALONE);
+    wait_lanes(LANES'(1) << ALONE, "lane 5 alone");
+    run_frames(2);
+    first = next_frame();
+    while (bunch_of(first + 4) == 0) first++;
+    bunch_error[first][ALONE] = shifted_error(first, 5);
+    bunch_error[first + 2][ALONE] = shifted_error(first + 2, -5);
+    bunch_flip[first + 4][ALONE] = lowest_one(12'(bunch_of(first + 4)));
+    read_after(first - 1, previous);
+    check(lanes_stored(previous) == others, $sformatf("lanes %h have a stored latency before lane 5 is alone",
+                                                    lanes_stored(previous)));
+    for (int k = first; k < first + 6; k++) begin
+      expect_kept(k, previous, "lane 5 alone");
+      expect_stamp(k, (k - first) % 2 == 1, right, "lane 5 alone");
+    end
+    check(lane_error_of[first + 4] == '1, $sformatf("lane 5 with a bit error in its counter flags lanes %h",
+                                                    lane_error_of[first + 4]));
+
+    $display("lane %0d alone without a stored latency", NEWCOMER);
+    enable_lanes(LANES'(1) << NEWCOMER);
+    wait_lanes('0, "lane 5 down");
+    read_latencies(previous, late);
+    wait_lanes(LANES'(1) << NEWCOMER, "lane 21 trained alone");
+    next_delivered(first);
+    read_after(first, current);
+    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 21",
+                                                         lanes_changed(previous, current)));
+    expect_stamp(first, 0, right, "lane 21 alone");
+    for (int k = first + 1; k < first + 3; k++) begin
+      expect_kept(k, previous, "lane 21 alone");
+      expect_stamp(k, 0, right, "lane 21 alone");
+    end
+
+    // Move lane 5 4 bits earlier, which puts its last word into the crossing
+    // before, and retrain it alone
+    $display("lane %0d alone after a retrain 4 bits earlier", ALONE);
+    enable_lanes('0);
+    wait_lanes('0, "lane 21 down");
+    read_latencies(previous, late);
+    cable[ALONE] = cable[ALONE] - 4.0 * UI;
+    enable_lanes(LANES'(1) << ALONE);
+    wait_lanes(LANES'(1) << ALONE, "lane 5 trained alone");
+    next_delivered(first);
+    read_after(first, current);
+    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 5",
+                                                         lanes_changed(previous, current)));
+    expect_stamp(first, 1, right - 1, "lane 5 alone 4 bits earlier");
+    expect_stored(first + 1, others, current, "lane 5 alone 4 bits earlier");
+    check(lanes_changed(previous, current) == LANES'(1) << ALONE,
+          $sformatf("lanes %h changed their stored latency after the first frame of lane 5", lanes_changed(previous, current)));
+    check_values(current, LANES'(1) << ALONE, 0, "lane 5 alone 4 bits earlier");
+    expect_stamp(first + 1, 1, right - 1, "lane 5 alone 4 bits earlier");
+    expect_kept(first + 2, current, "lane 5 alone 4 bits earlier");
+    expect_stamp(first + 2, 1, right - 1, "lane 5 alone 4 bits earlier");
+
+    $display("every lane enabled again");
+    enable_lanes('1);
+    wait_for_links(200.0, "every lane trained again");
+    run_frames(3);
+    lanes_disabled = 0;
+    check_latencies("after every lane trained again");
   endtask
 
   real latest_bits;
@@ -1297,15 +1601,32 @@ module tb_lane;
       check(!error, "the window takes 20 cycles");
       $display("lane 31 retrains 3 crossings later, which replaces its stored latency");
       begin
-        int replaced_before;
+        int               replaced_before, before_frame, offset;
+        latency_list_t    previous, current;
+        logic [LANES-1:0] changed;
+        real              moved;
         replaced_before = replaced_frames;
         lose_lane(31);
         run_frames(2);
+        before_frame = last_frame + 1;
+        read_after(before_frame, previous);
+        offset = stamp_offset(before_frame);
         cable[31] = earliest + 7.0 * BX_PERIOD - 200.0;
         lost[31] = 0;
         wait_for_links(200.0, "lane 31 retrained");
         run_frames(3);
         check(replaced_frames > replaced_before, "a frame is stamped by the replaced latency of lane 31 in the frame that measured it");
+
+        // The other lanes confirm every frame, and lane 31 sets the stamp
+        // with its own latency from the first frame that reads it
+        read_after(last_frame + 1, current);
+        for (int k = before_frame; k <= last_frame; k++)
+          expect_stamp(k, 1, read_of[k][31] ? offset + 3 : offset, "lane 31 3 crossings later");
+        changed = lanes_changed(previous, current);
+        moved = (real'(current[31][19:0]) - real'(previous[31][19:0])) / 16.0;
+        check(changed == 32'h8000_0000 && current[31][20] && moved > 36.0 - 2.0 * latency_tolerance &&
+              moved < 36.0 + 2.0 * latency_tolerance,
+              $sformatf("lanes %h changed their stored latency, lane 31 by %0.2f bits", changed, moved));
       end
       check_latencies("lane 31 7 crossings late");
       join_routes(7.0);
@@ -1442,14 +1763,14 @@ module tb_lane;
       begin
         int               first, no_majority_before;
         logic [20:0]      stored [LANES];
-        logic [LANES-1:0] kept;
+        logic [LANES-1:0] kept, late;
         first = next_frame();
         for (int k = first; k < first + 10; k++)
           for (int i = 0; i < 16; i++) bunch_error[k][i] = lowest_one(12'(bunch_of(k)));
         core_reset_alone();
         no_majority_before = no_majority_frames;
         wait_checked(first + 9);
-        read_latencies(stored);
+        read_latencies(stored, late);
         for (int i = 0; i < LANES; i++) kept[i] = stored[i][20];
         $display("%0d frames without a majority after the core reset, lanes %h with a stored latency",
                  no_majority_frames - no_majority_before, kept);
@@ -1466,11 +1787,13 @@ module tb_lane;
       run_frames(6);
       check_latencies("after the bx reset");
       check_losses();
+      confirm_steps();
     end
 
     $display("%0d frames checked, %0d stamps exact, %0d in the guard band", frames_checked, stamps_exact, stamps_guarded);
     $display("%0d frames stamped by a lane without a stored latency, %0d by a replaced latency, %0d unstamped for a lane without either",
              joined_frames, replaced_frames, unmeasured_frames);
+    $display("%0d frames with a majority for a counter that no stored latency confirms", unconfirmed_frames);
     $display("worst slot 67 delay %0.1f crossings after the last CRC bit", worst_delay);
     $display("worst slot 65 delay %0.2f crossings after the last tower word, %0.2f in or after a frame with a lane stalled, %0.2f allowed by the pace",
              worst_tower_delay, worst_stalled_delay, worst_bound_delay);
@@ -1496,7 +1819,7 @@ module tb_lane;
 
   // Stop a run that hangs
   initial begin
-    #((join_run ? 800.0 : 560.0) * 1.0e6);
+    #((join_run ? 800.0 : 900.0) * 1.0e6);
     $display("time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "lane test timed out");
