@@ -1399,7 +1399,7 @@ module tb_lane;
     logic [LANES-1:0] others, late;
     int               first, right;
 
-    $display("every lane on one wrong bunch counter, 1 and then 32 crossings early");
+    $display("every lane on one wrong bunch counter, 1 crossing ahead and then 32 behind");
     right = clean_offset;
     check(right >= 0, "a clean frame is stamped before the wrong counters");
     first = next_frame();
@@ -1423,7 +1423,7 @@ module tb_lane;
     wait_lanes(others, "lane 21 down");
     run_frames(2);
 
-    $display("a latency clear, then every lane 5 crossings late in the first frame");
+    $display("a latency clear, then every counter 5 crossings ahead in the first frame");
     first = next_frame() + 1;
     for (int i = 0; i < LANES; i++) bunch_error[first][i] = shifted_error(first, 5);
     wait_checked(first - 1);
@@ -1438,9 +1438,9 @@ module tb_lane;
     expect_kept(first + 3, established_read, "the frame after the confirmed one");
     expect_stamp(first + 3, 1, right, "the frame after the confirmed one");
 
-    // Two wrong frames establish latencies 5 crossings early, and the clean
+    // Two wrong frames establish latencies 5 crossings short, and the clean
     // frames after them stay unstamped until the next clear
-    $display("a latency clear, then every lane 5 crossings late in the first two frames");
+    $display("a latency clear, then every counter 5 crossings ahead in the first two frames");
     first = next_frame() + 1;
     for (int i = 0; i < LANES; i++) begin
       bunch_error[first][i] = shifted_error(first, 5);
@@ -1465,7 +1465,7 @@ module tb_lane;
     check_values(established_read, others, 0, "after the next clear");
     expect_stamp(first + 7, 1, right, "the second clean frame after the next clear");
 
-    $display("lane %0d alone, 5 crossings late and early, and with a bit error in its counter", ALONE);
+    $display("lane %0d alone, its counter 5 crossings ahead and behind, with a bit error, and with a CRC error", ALONE);
     enable_lanes(LANES'(1) << ALONE);
     wait_lanes(LANES'(1) << ALONE, "lane 5 alone");
     run_frames(2);
@@ -1474,15 +1474,20 @@ module tb_lane;
     bunch_error[first][ALONE] = shifted_error(first, 5);
     bunch_error[first + 2][ALONE] = shifted_error(first + 2, -5);
     bunch_flip[first + 4][ALONE] = lowest_one(12'(bunch_of(first + 4)));
+    crc_lane = ALONE;
+    crc_first = first + 6;
+    crc_last = first + 6;
     read_after(first - 1, previous);
     check(lanes_stored(previous) == others, $sformatf("lanes %h have a stored latency before lane 5 is alone",
                                                     lanes_stored(previous)));
-    for (int k = first; k < first + 6; k++) begin
+    for (int k = first; k < first + 8; k++) begin
       expect_kept(k, previous, "lane 5 alone");
-      expect_stamp(k, (k - first) % 2 == 1, right, "lane 5 alone");
+      expect_stamp(k, k - first > 4 || (k - first) % 2 == 1, right, "lane 5 alone");
     end
-    check(lane_error_of[first + 4] == '1, $sformatf("lane 5 with a bit error in its counter flags lanes %h",
-                                                    lane_error_of[first + 4]));
+    crc_lane = -1;
+    check(lane_error_of[first + 4] == '1 && lane_error_of[first + 6] == '1,
+          $sformatf("lane 5 with a bit error in its counter flags lanes %h, with a CRC error %h", lane_error_of[first + 4],
+                    lane_error_of[first + 6]));
 
     $display("lane %0d alone without a stored latency", NEWCOMER);
     enable_lanes(LANES'(1) << NEWCOMER);
