@@ -180,7 +180,7 @@ mutant-deskew-stamp: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	@mkdir -p $(LANE_BUILD)/stamp
 	@sed -e "s/s7_value   <= s6_replace ? s6_latency : s6_stored;/s7_value   <= s6_stored;/" \
 	  -e "s/s8_valid      <= s7_valid \&\& (s7_has || s7_ok);/s8_valid      <= s7_valid \&\& s7_has;/" \
-	  -e "s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/stamp_valid <= stored_seen \&\& agreed;/" \
+	  -e "s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed \&\& confirmed;/stamp_valid <= stored_seen \&\& agreed \&\& confirmed;/" \
 	  rtl/lane/deskew.sv > $(LANE_BUILD)/stamp/deskew.sv
 	@test $$(diff rtl/lane/deskew.sv $(LANE_BUILD)/stamp/deskew.sv | grep -c "^>") = 3 \
 	  || { echo "mutant-deskew-stamp: the three lines of the rule were not all found"; exit 1; }
@@ -210,7 +210,7 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	  case $$fault in \
 	    keep)  edit="s/(s7_replace \&\& !clear_seen \&\& agreed)/(s7_replace \&\& !clear_seen)/"; \
 	           expect="changed their stored latency in frames without a majority";; \
-	    stamp) edit="s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/stamp_valid <= stored_seen \&\& !unmeasured;/"; \
+	    stamp) edit="s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed \&\& confirmed;/stamp_valid <= stored_seen \&\& !unmeasured \&\& confirmed;/"; \
 	           expect="stamp valid 1, majority 0";; \
 	    half)  edit="s/majority\[b\] = {bit_count\[b\], 1'b0} > /majority[b] = {bit_count[b], 1'b0} >= /"; \
 	           expect="the lanes read form";; \
@@ -234,6 +234,48 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	done; exit $$missed
 
 .PHONY: mutant-deskew-bunch
+
+# outside CI: the full run must fail on each of five faults of the
+# confirmation of the bunch counter by the stored latencies, each caught by
+# its own check: an unconfirmed frame that is stamped, one that keeps its
+# measurements once the latencies are established, one before that which
+# keeps nothing, or which leaves the lanes that it does not measure their
+# latencies, and a confirmation range of a whole crossing
+CONFIRM_MUTANTS := stamp keep never partial range
+
+mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
+	@mkdir -p $(LANE_BUILD)/confirm
+	@missed=0; \
+	for fault in $(CONFIRM_MUTANTS); do \
+	  case $$fault in \
+	    stamp)   edit="s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed \&\& confirmed;/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/"; \
+	             expect="lane 5 alone: frame [0-9]* must be unstamped";; \
+	    keep)    edit="s/else if (established) pending_replace <= '0;/else if (established) pending_replace <= pending_replace;/"; \
+	             expect="lane 5 alone: lanes 00000020 changed their stored latency";; \
+	    never)   edit="s/else                  latency_has     <= '0;/else                  pending_replace <= '0;/"; \
+	             expect="a clean frame that confirms the latencies of the one before: lanes 00000000 have a stored latency";; \
+	    partial) edit="s/else                  latency_has     <= '0;/else                  latency_has     <= latency_has;/"; \
+	             expect="a clean frame against the wrong latencies: lanes ffdfffff have a stored latency";; \
+	    range)   edit="s/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS \/ 2;/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS;/"; \
+	             expect="every lane on one wrong counter: frame [0-9]* must be unstamped";; \
+	  esac; \
+	  sed "$$edit" rtl/lane/deskew.sv > $(LANE_BUILD)/confirm/deskew_$$fault.sv; \
+	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/confirm/deskew_$$fault.sv; then \
+	    echo "mutant-deskew-confirm: $$fault: the rule was not found"; missed=1; continue; fi; \
+	  echo "mutant-deskew-confirm: $$fault: verilating tb_lane"; \
+	  $(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/confirm/deskew_$$fault.sv) --Mdir $(LANE_BUILD)/confirm/$$fault -o tb \
+	    > $(LANE_BUILD)/confirm/$$fault.build.log 2>&1 \
+	    || { tail -20 $(LANE_BUILD)/confirm/$$fault.build.log; exit 1; }; \
+	  $(LANE_BUILD)/confirm/$$fault/tb $(LANE_RUN_FULL) > $(LANE_BUILD)/confirm/$$fault.log 2>&1; \
+	  grep -E "FAIL" $(LANE_BUILD)/confirm/$$fault.log | head -3 | sed "s/^ */mutant-deskew-confirm:   /"; \
+	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/confirm/$$fault.log; then \
+	    echo "mutant-deskew-confirm: $$fault not detected"; missed=1; \
+	  elif grep -q "$$expect" $(LANE_BUILD)/confirm/$$fault.log; then \
+	    echo "mutant-deskew-confirm: $$fault detected, $$(grep -c FAIL $(LANE_BUILD)/confirm/$$fault.log) failures"; \
+	  else echo "mutant-deskew-confirm: $$fault failed without the check \"$$expect\""; missed=1; fi; \
+	done; exit $$missed
+
+.PHONY: mutant-deskew-confirm
 
 # out-of-context timing, outside CI; the input cells become fabric registers
 # because nextpnr places DELAYF and IDDRX2F only behind a real pad
