@@ -1505,26 +1505,33 @@ module tb_lane;
     end
 
     // Move lane 5 4 bits earlier, which puts its last word into the crossing
-    // before, and retrain it alone
-    $display("lane %0d alone after a retrain 4 bits earlier", ALONE);
+    // before, and retrain it alone. Its counter is 1 crossing behind until
+    // the first frame after it is up, which moves its latency by 8 bits in
+    // all, more than half a crossing and less than a whole one.
+    $display("lane %0d alone after a retrain 4 bits earlier, its counter 1 crossing behind in its first frames", ALONE);
     enable_lanes('0);
     wait_lanes('0, "lane 21 down");
     read_latencies(previous, late);
     cable[ALONE] = cable[ALONE] - 4.0 * UI;
+    first = next_frame();
+    for (int k = first; k < first + 80; k++) bunch_error[k][ALONE] = shifted_error(k, -1);
     enable_lanes(LANES'(1) << ALONE);
     wait_lanes(LANES'(1) << ALONE, "lane 5 trained alone");
-    next_delivered(first);
-    read_after(first, current);
-    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 5",
-                                                         lanes_changed(previous, current)));
-    expect_stamp(first, 1, right - 1, "lane 5 alone 4 bits earlier");
-    expect_stored(first + 1, others, current, "lane 5 alone 4 bits earlier");
-    check(lanes_changed(previous, current) == LANES'(1) << ALONE,
-          $sformatf("lanes %h changed their stored latency after the first frame of lane 5", lanes_changed(previous, current)));
-    check_values(current, LANES'(1) << ALONE, 0, "lane 5 alone 4 bits earlier");
+    check(next_frame() < first + 79, "lane 5 comes up within the frames with its counter behind");
+    first = next_frame();
+    for (int k = first + 1; k < first + 80; k++) bunch_error[k][ALONE] = 12'd0;
+    expect_kept(first, previous, "lane 5 alone 4 bits earlier, its counter 1 crossing behind");
+    expect_stamp(first, 0, right, "lane 5 alone 4 bits earlier, its counter 1 crossing behind");
+    expect_kept(first + 1, previous, "lane 5 alone 4 bits earlier");
     expect_stamp(first + 1, 1, right - 1, "lane 5 alone 4 bits earlier");
-    expect_kept(first + 2, current, "lane 5 alone 4 bits earlier");
+    expect_stored(first + 2, others, current, "lane 5 alone 4 bits earlier");
+    check(lanes_changed(previous, current) == LANES'(1) << ALONE,
+          $sformatf("lanes %h changed their stored latency after the first clean frame of lane 5",
+                    lanes_changed(previous, current)));
+    check_values(current, LANES'(1) << ALONE, 0, "lane 5 alone 4 bits earlier");
     expect_stamp(first + 2, 1, right - 1, "lane 5 alone 4 bits earlier");
+    expect_kept(first + 3, current, "lane 5 alone 4 bits earlier");
+    expect_stamp(first + 3, 1, right - 1, "lane 5 alone 4 bits earlier");
 
     $display("every lane enabled again");
     enable_lanes('1);
