@@ -257,7 +257,7 @@ mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LA
 	    partial) edit="s/else                  latency_has     <= '0;/else                  latency_has     <= latency_has;/"; \
 	             expect="a clean frame against the wrong latencies: lanes ffdfffff have a stored latency";; \
 	    range)   edit="s/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS \/ 2;/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS;/"; \
-	             expect="every lane on one wrong counter: frame [0-9]* must be unstamped";; \
+	             expect="lane 5 alone 4 bits earlier, its counter 1 crossing behind: frame [0-9]* must be unstamped";; \
 	  esac; \
 	  sed "$$edit" rtl/lane/deskew.sv > $(LANE_BUILD)/confirm/deskew_$$fault.sv; \
 	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/confirm/deskew_$$fault.sv; then \
