@@ -116,7 +116,25 @@ was done.
        run makes lane 31 join 4 and 7 crossings after the others without a
        stored latency, by training last, by a CRC error after a core reset
        and by a right transfer that finishes two frames after a bx reset,
-       and replaces its latency by a retrain 3 crossings later.
+       and replaces its latency by a retrain 3 crossings later. That retrain
+       must change the latency register of lane 31 alone and move the stamp
+       by 3 crossings. Every frame is also checked against the confirmation
+       of the counter (specification, section Frame stamp, step 6). A frame
+       with a majority is expected stamped only when a lane that it measures
+       lies within half a crossing of its stored latency, measured against
+       the formed counter. Until a confirmed frame after a reset or a latency
+       clear has established the latencies, an unconfirmed frame replaces
+       them all, and after that it keeps none. The full run ends with cases
+       in which the latency registers are read after every frame, before the
+       next frame commits, and every stamp must repeat the offset of the
+       clean frames: every counter 1 crossing ahead and 32 behind, a latency
+       clear followed by one and by two frames with every counter 5 crossings
+       ahead, lane 5 alone with its counter 5 ahead, 5 behind, with a bit
+       error in slot 1 and with a CRC error, lane 21 alone without a stored
+       latency, and lane 5 alone after a retrain 4 bits earlier. Its first
+       frame after the retrain carries a counter 1 crossing behind, which
+       puts it 8 bits from its stored latency and must leave it unstamped,
+       and the clean frames after it must be stamped one crossing earlier.
      - exists
      - 4, 6, b, j, x, 11c
    * - ``unit-lane-transfer``
@@ -886,13 +904,19 @@ These run outside CI. A release needs each of them from a clean checkout.
      - exists
      - 7, r
    * - ``make mutant-deskew-pace``, ``make mutant-deskew-carry``,
-       ``make mutant-deskew-stamp``, ``make mutant-deskew-bunch``
+       ``make mutant-deskew-stamp``, ``make mutant-deskew-bunch``,
+       ``make mutant-deskew-confirm``
      - ``tb_lane`` on copies of the deskew without the pace rule, with the
        pace restarted at every frame, stamping from the stored latencies
-       alone, and with four faults of the bunch-counter rule (a frame
+       alone, with four faults of the bunch-counter rule (a frame
        without a majority that keeps its latencies or is stamped, a counter
        bit set by exactly half of the lanes, slot 1 leaving a cycle late),
-       each of which must fail on the check named in the target
+       and with five faults of its confirmation (an unconfirmed frame that
+       is stamped, one that keeps its measurements once the latencies are
+       established, one before that which keeps nothing or leaves the lanes
+       that it does not measure their latencies, a confirmation range of a
+       whole crossing), each of which must fail on the check named in the
+       target
      - exists
      - j
    * - ``make mutants-evb``

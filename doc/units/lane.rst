@@ -751,6 +751,15 @@ header (``done_flag``) and the frame's bunch counter. Those two flags are
 read from inside the deskew, so their own logic is checked only through the
 data and error bits of each lane.
 
+The testbench also confirms the counter of every frame as step 6 of Frame
+stamp in the specification requires. It takes each measured delay against
+the formed counter, so a counter *d* crossings ahead makes the delay *d*
+crossings short. The counter is confirmed when a measured lane with a stored
+latency lies within 6 bits of it. A frame with a majority but without that
+must be unstamped. It stores nothing once a confirmed frame has established
+the latencies since the last reset or latency clear, and before that it
+replaces every stored latency with its own measurements.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -764,7 +773,7 @@ data and error bits of each lane.
        a reset of ``sclk_r`` alone, of core alone and of bx alone in
        mid-traffic, a register access in the first cycle after each of the
        sclk and core resets, lanes 10 and 21 stopped from slots 20 and 45 of
-       one frame
+       one frame, and the confirmation steps below
    * - short
      - right PLL 11 ns late, right divider on its second edge, latest lane
        11.6 bits into its crossing (inside the guard band): training, clean
@@ -785,7 +794,10 @@ data and error bits of each lane.
        later, which replaces its latency, and the three routes run again 7
        crossings late with ``DESKEW_WINDOW`` at 20. Each route must give a
        frame stamped by lane 31 in the frame that measured it, and the
-       transfer route a frame left unstamped.
+       transfer route a frame left unstamped. The retrain must change the
+       latency register of lane 31 alone, by 36 bits within 1.5 bits, and
+       every frame from the first that reads lane 31 must be stamped 3
+       crossings later than before.
 
 The full and short runs read the monitor words. The window word of every lane must match
 its status word. In the full run only lane 5, the lane that is lost, may add
@@ -1043,6 +1055,100 @@ from the last point of one cycle to the first point of the next, which leaves
 three quiet cycles between two good crossings. The transfer reran on every
 such move. It now declares the strobe missing after four quiet cycles.
 
+Confirmation of the bunch counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run ends with the cases in the table. After each frame the
+testbench reads all 32 latency registers. Each read must come before the
+sweep of the next frame reaches that lane, because that sweep commits the
+measurements of the frame just read. Every stamp must lie the same number of
+crossings after the frame's own counter as in the clean frames before the
+steps, except where the table says otherwise. Lane 21 is disabled from the
+first latency clear on, so it has no stored latency while the other lanes
+have theirs. Lane 5 is the latest lane and sets the stamp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Case
+     - Frames
+     - Expected
+   * - every lane on one wrong counter
+     - 1 crossing ahead, clean, 32 crossings behind, clean
+     - wrong frames unstamped, clean frames stamped, no register changes
+   * - latency clear, one wrong frame
+     - every counter 5 crossings ahead, then clean
+     - the first two frames unstamped with no latency stored after either,
+       the third stamped with the latencies of the second
+   * - latency clear, two wrong frames
+     - every counter 5 crossings ahead twice, then clean
+     - the second frame confirmed by the latencies of the first, which are
+       5 crossings short, and stamped as the clean frames. The clean frames
+       after it unstamped with the registers unchanged until the next clear,
+       and the second clean frame after that clear stamped.
+   * - lane 5 alone
+     - 5 crossings ahead, clean, 5 behind, clean, a bit error in slot 1,
+       clean, a CRC error, clean
+     - frames with a wrong counter unstamped, the others stamped, no
+       register changes
+   * - lane 21 alone without a stored latency
+     - three clean frames
+     - unstamped, no register changes
+   * - lane 5 alone after a retrain 4 bits earlier
+     - counter 1 crossing behind up to the first frame after lane 5 is
+       up, then three clean frames
+     - the frame with the counter behind, 8 bits from the stored latency,
+       unstamped with no register changes. The clean frames stamped one
+       crossing earlier, and the register of lane 5 alone replaced after the
+       first of them.
+
+On ``607ea80`` the full run checked 317 frames, 21 of them with a majority
+for a counter that no stored latency confirms, and passed 48,170 checks. The
+short and join runs passed 13,024 and 27,388. The cases add about 300 us of
+simulated time to the full run, most of it three trainings, which took
+239 s of the 690 s of ``make unit-lane`` on that commit. With the deskew of
+``e950970``, which has no confirmation, the full run failed 41 checks and
+the short and join runs passed. It stamped every frame with a wrong counter
+that a majority carried, and it stored the latencies of those frames.
+
+``make mutant-deskew-confirm`` (outside CI) builds ``tb_lane`` with five
+faults of the confirmation and passes only when the full run fails on each
+at the check named in the target. On ``607ea80`` the copies failed these
+checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Fault
+     - Check
+     - Failures
+   * - an unconfirmed frame is stamped
+     - lane 5 alone
+     - 29
+   * - an unconfirmed frame keeps its measurements once established
+     - lane 5 alone
+     - 33
+   * - an unconfirmed frame before that keeps nothing
+     - latency clear, one wrong frame
+     - 711
+   * - the replacement leaves the lanes that it does not measure their
+       latencies
+     - latency clear, one wrong frame
+     - 1
+   * - the confirmation range is a whole crossing
+     - lane 5 after the retrain
+     - 48
+
+The fault that leaves the lanes it does not measure their latencies changes
+no stamp in these cases. Only the latency register read after the second
+frame after a clear shows it. A range of a whole crossing is caught only by
+the frame that lies 8 bits from its stored latency, because every other case
+is off by whole crossings. ``make mutant-deskew-stamp`` and ``make
+mutant-deskew-bunch`` were rerun on the same commit and failed 10 checks and
+14, 2, 348 and 654 checks.
+
 Known limits
 ------------
 
@@ -1090,6 +1196,16 @@ Known limits
   multiplicity.
 * The majority rule of the window (a lane far ahead of the others) is not
   exercised by the unit test.
+* Two frames in a row in which every lane carries the same wrong counter,
+  the first of them right after a reset or a latency clear, establish
+  latencies that are off by that counter. Every later frame with the right
+  counter is then unstamped until ``DESKEW_LATENCY_CLEAR`` is written. This
+  follows step 6 of Frame stamp in the specification, and the full run
+  checks it.
+* No test sends a bunch counter of 3564 or more, sets a lane between half a
+  crossing and a crossing from its stored latency while other lanes
+  confirm, or moves a lane alone by half a crossing or more without a
+  wrong counter.
 * ``tb_transfer`` shifts the strobes and the count at random, not the sclk
   edges, and keeps the three paths within 100 ps of a common 500 ps. It does
   not sweep a skew between them up to the 2 ns that the crossing report
