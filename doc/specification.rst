@@ -198,8 +198,9 @@ the lanes, therefore neither changes the bunch counter of the frame nor takes
 the lanes that agree out of it, whichever lanes they are. When half of these
 lanes or fewer carry the bunch counter so formed, which takes at least half
 of the lanes with wrong counters, or when no lane is present at slot 1, the
-frame has no majority. Its lanes that do not carry the formed counter, which
-may be every lane, are flagged as above.
+frame has no majority. A formed counter of 3564 or more, which is outside
+the orbit, also gives the frame no majority. Its lanes that do not carry the
+formed counter, which may be every lane, are flagged as above.
 
 A majority alone does not make the counter right, because a lane alone in a
 frame is its own majority, and so are lanes that all carry the same wrong

@@ -475,7 +475,10 @@ one counter, each of its bits is set in more than half of the lanes, so
 ``bunch_ref`` is that counter whichever lanes carry it.
 
 The sweep counts the lanes that carry ``bunch_ref`` and sets ``agreed`` when
-they are more than half of the lanes read at slot 1. Without it, the stamp is
+they are more than half of the lanes read at slot 1 and ``bunch_ref`` is
+below 3564. A counter beyond the orbit would give latencies outside 0 to
+684,287, which the circular compares of the keep rule and the confirmation
+cannot judge. Without it, the stamp is
 not valid and no latency of the frame is kept. The count is spread over
 three sweep cycles (``agree_quads``, ``agree_count``, ``agreed``), because a
 count of 32 lanes and its compare in one cycle was the worst core path out

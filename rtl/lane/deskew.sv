@@ -364,6 +364,7 @@ module deskew
   logic [11:0]      bunch_word [LANES];
   logic             any_mismatch;
   logic [11:0]      bunch_ref, majority;
+  logic             bunch_in_orbit;
   logic [5:0]       frame_lanes, agree_count;
   logic [23:0]      agree_quads;
   logic             agreed;
@@ -581,6 +582,7 @@ module deskew
       mismatch         <= '0;
       any_mismatch     <= 1'b0;
       bunch_sixteenths <= 20'd0;
+      bunch_in_orbit   <= 1'b0;
       sweep_count      <= 6'd0;
       sweep_select     <= '0;
       s0_select <= '0; s1_select <= '0; s2_select <= '0; s3_select <= '0;
@@ -736,6 +738,7 @@ module deskew
         COMPARE: begin
           for (int i = 0; i < LANES; i++) mismatch[i] <= in_bunch[i] && bunch_word[i] != bunch_ref;
           bunch_sixteenths <= {bunch_ref, 7'd0} + {1'b0, bunch_ref, 6'd0};
+          bunch_in_orbit   <= bunch_ref < 12'(ORBIT_CROSSINGS);
           mismatch_ready   <= 1'b1;
           sweep_count      <= 6'd0;
           sweep_select     <= LANES'(1);
@@ -747,12 +750,14 @@ module deskew
         end
 
         // Count the lanes that carry the frame's bunch counter over three
-        // cycles, and note whether more than half of the lanes of the frame do
+        // cycles, and note whether more than half of the lanes of the frame do.
+        // A counter beyond the orbit gives latencies outside it, which the
+        // circular compares cannot judge, so it counts as no majority.
         SWEEP: begin
           any_mismatch <= mismatch != '0;
           agree_quads  <= count_quads(in_bunch & ~mismatch);
           agree_count  <= add_quads(agree_quads);
-          agreed       <= {agree_count, 1'b0} > {1'b0, frame_lanes};
+          agreed       <= {agree_count, 1'b0} > {1'b0, frame_lanes} && bunch_in_orbit;
           sweep_count  <= sweep_count + 6'd1;
           if (sweep_count[0]) sweep_select <= {sweep_select[LANES-2:0], sweep_select[LANES-1]};
           if (sweep_count == 6'd63) work <= DRAIN;
