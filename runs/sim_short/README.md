@@ -42,6 +42,27 @@ have it set and keeps the slot timing, and the stall run stays at 14 of 16 with 
 wrong counter on lane 0. With it, `make test JOBS=4` on `f75cdfb` ran the 66 scenarios with 0
 unexpected failures and no known misses.
 
+### Bunch counter confirmed by the stored latencies
+
+A lane alone in a frame is its own majority, so a wrong counter on it became the frame's
+counter, and the stored latencies of the lanes that did not deliver moved the decision by the
+error. The deskew now confirms the counter against the stored latency of a lane that carries it
+(`0cc8d5c`, specification, Frame stamp, step 6). The top-level testbench models the rule, and four
+scenarios were added. Each was first run on the deskew of `e950970` with the testbench of
+`0f189cf`, in a copy of the tree that took only `rtl/lane/deskew.sv` from `e950970`.
+
+| Scenario | Deskew of `e950970` | After |
+|---|---|---|
+| `short_bunch_confirm_alone` | 6 errors: lane 26 alone with a counter 5 crossings ahead, `stamp valid, where no lane confirms its bunch counter` twice, and `decision 0x4001 in crossing 12018 matches no frame` (k + 101) | passes on `0f189cf` |
+| `short_bunch_confirm_bit` | 13 errors over 4 frames with one bit of the counter flipped (and a CRC error): decisions 1 crossing late for bit 0, and for bit 11 a decision that stayed at the head of the output FIFO, so two later decisions were missing | passes on `0f189cf` |
+| `short_bunch_confirm_all` | 6 errors: every lane 5 crossings ahead once established, and the first frame on the right counter after a clear, both stamped | passes on `0f189cf` |
+| `short_bunch_confirm_moved` | 12 errors: every lane retrained a crossing later, and 4 frames stamped that no stored latency confirms | passes on `0f189cf` |
+
+`make sim-short` ran the 70 scenarios with 0 unexpected failures on `0f189cf` (596 s, three at a
+time) and on `a44aab2` (570 s, four at a time), which also leaves a frame unstamped when
+`DESKEW_LATENCY_CLEAR` is written during its read. The harness's own planted faults
+(`make sim-faults`) were all caught on `0f189cf` (27 of 27).
+
 ## Results
 
 | Scenario | Frames sent | Checked | Jets | Decisions | Latency (crossings) | Slack (core cycles) | Column 63 to FIFO (cycles) | Result |
