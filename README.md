@@ -194,8 +194,8 @@ What is met:
   on `ba9c1fa`).
 - Out of context, the four restructured engines meet 120 MHz at 126.53 and 122.32 MHz on placer
   seeds 1 and 2 (`efd2206`, `runs/ooc_cone/`), and the deskew with its lane FIFOs, with the
-  bunch counter formed by majority and confirmed by the stored latencies, at core 133.46, 124.91
-  and 125.08 MHz on seeds 1 to 3 (`0cc8d5c`, `runs/ooc_deskew/`, where `82f40c4` missed at
+  bunch counter formed by majority and confirmed by the stored latencies, at core 124.33, 130.84
+  and 127.65 MHz on seeds 1 to 3 (`9c15100`, `runs/ooc_deskew/`, where `82f40c4` missed at
   115.83 MHz on seed 1 before the majority). On
   `ba9c1fa` the deskew reached sclk 164.42 to 191.09 MHz, and tower calibration (136.39 MHz), the
   merge (154.23 MHz, 127.42 after the sorter changes of `51f71ae`), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
