@@ -155,7 +155,7 @@ command and targets as above were used.
 |---|---|---|---|---|---|
 | `e114098` | 127.80 | 131.34 | 130.07 | 183.39 to 199.64 | bunch words into the bit counts |
 | `0cc8d5c` | 133.46 | 124.91 | 125.08 | 168.63 to 199.16 | keep-rule difference into `s7_value` (seed 1), `lane_up` synchronizer into the pace (seed 2), pace into `timed_out_next` (seed 3) |
-| `9c15100`, a latency clear during the read and a counter outside the orbit leave the frame unstamped | 124.33 | 130.84 | 127.65 | 185.43 to 200.68 | FIFO head into the pace (seed 1, 8.04 ns), keep-rule difference (seed 2), bunch words into the bit counts (seed 3) |
+| `9c15100`, a latency clear during the read and a counter outside the orbit leave the frame unstamped | 124.33 | 130.84 | 127.65 | 185.43 to 200.68 | FIFO head into the pace (seed 1, 8.04 ns), stage-6 difference through a compare into a flag gated by `s6_valid` (seed 2, 7.64 ns), bunch words into the bit counts (seed 3) |
 
 ```
 0cc8d5c seed 1: 7.49 ns (2.67 logic, 4.82 routing) stored_difference -> s7_value
@@ -163,8 +163,12 @@ command and targets as above were used.
 0cc8d5c seed 3: 8.00 ns (3.06 logic, 4.93 routing) behind_next -> timed_out_next
 ```
 
-None of the worst paths of either commit passes through the new compare or
-flags, and the spread between the seeds is within the one recorded above.
+No worst path of `0cc8d5c` passes through the new compare or flags. On seed
+2 of `9c15100` the worst path runs from the stage-6 difference through a
+compare's carry chain into a flip-flop gated by `s6_valid`, which is the
+keep rule's replace flag or the new `confirmed`. The report's cell names do
+not tell which, and the path meets 120 MHz either way. The spread between
+the seeds is within the one recorded above.
 
 | Sources | LUT4 | CCU2C | COMB | FF |
 |---|---|---|---|---|
