@@ -541,6 +541,17 @@ the harness, each of which must make its run fail.
        head of the output FIFO, so that the next two decisions were missing.
      - exists
      - ab
+   * - ``short_bunch_confirm_orbit``
+     - lane 26 alone, as above, carries the counter 3564 with a good CRC in
+       one frame and, after a clean frame, 4095 in 50 frames in a row, whose
+       header crossings step through the whole orbit. A counter beyond the orbit gives no majority, so each
+       of these frames must be unstamped with no decision in any crossing and
+       keep nothing, and the clean frames after them must be stamped in
+       crossing *k* + 96. On ``6ccdbfe`` the seven frames that arrived within
+       the first 531 crossings of the orbit were stamped, and a wrong
+       decision and three late flags followed.
+     - exists
+     - ab
    * - ``short_bunch_confirm_all``
      - every lane carries a counter 5 crossings ahead in one frame once the
        latencies are established, and again in the first frame after a

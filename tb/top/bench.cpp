@@ -607,9 +607,24 @@ void Bench::parse_line(const std::vector<std::string>& w)
             for (int l = range.first; l <= range.second; ++l) {
                 bunch_frames_[l] = count;
                 bunch_shift_[l] = shift;
+                bunch_fixed_[l] = -1;
             }
             return true;
         }, "bunch counter errors");
+    } else if (key == "bunch_value") {
+        need(4);
+        auto range = lanes_of(w[1]);
+        int count = int(number(w[2]));
+        int value = int(number(w[3]));
+        if (value < 0 || value > 0xFFF)
+            throw std::runtime_error("a bunch counter word holds 0 to 4095");
+        action([this, range, count, value]() {
+            for (int l = range.first; l <= range.second; ++l) {
+                bunch_frames_[l] = count;
+                bunch_fixed_[l] = value;
+            }
+            return true;
+        }, "bunch counter values");
     } else if (key == "bunch_bit") {
         need(4);
         auto range = lanes_of(w[1]);
@@ -1716,12 +1731,15 @@ void Bench::schedule(int64_t edge)
         if (settled_down || mode_[l] == LaneMode::kMissing)
             state = LaneState::kDown;
 
-        // a lane that carries another bunch counter, with a CRC that matches it
+        // a lane that carries another bunch counter, or a fixed one, with a CRC that matches it
         sent->lane_bunch[l] = sent->frame.bunch;
         if (bunch_frames_[l] > 0) {
             --bunch_frames_[l];
             jetmodel::Frame other = sent->frame;
-            other.bunch = uint16_t((other.bunch + bunch_shift_[l]) % jetmodel::kOrbitCrossings);
+            if (bunch_fixed_[l] >= 0)
+                other.bunch = uint16_t(bunch_fixed_[l]);
+            else
+                other.bunch = uint16_t((other.bunch + bunch_shift_[l]) % jetmodel::kOrbitCrossings);
             sent->words[l] = jetmodel::encode_lane(other, l);
             sent->lane_bunch[l] = other.bunch;
         }
@@ -1785,8 +1803,8 @@ void Bench::schedule(int64_t edge)
 }
 
 // Each bit of a frame's bunch counter is set when more than half of the lanes read at slot 1 have it set, and
-// the frame has a majority when more than half of them carry that counter. Every lane with another counter is
-// flagged with zero towers.
+// the frame has a majority when more than half of them carry that counter and it lies inside the orbit. Every
+// lane with another counter is flagged with zero towers.
 void Bench::frame_bunch(SentFrame& frame)
 {
     struct Outcome {
@@ -1819,7 +1837,7 @@ void Bench::frame_bunch(SentFrame& frame)
             else if (state != LaneState::kUnsure)
                 outcome.others |= 1u << l;
         }
-        outcome.majority = lanes > 0 && 2 * carried > lanes;
+        outcome.majority = lanes > 0 && 2 * carried > lanes && outcome.bunch < jetmodel::kOrbitCrossings;
         return outcome;
     };
 
@@ -2145,7 +2163,9 @@ void Bench::expect_timing(SentFrame& frame)
                         "bunch counter\n", name_.c_str(), frame_name(frame).c_str());
         exempt(frame);
     }
-    if (!frame.majority)
+    if (!frame.majority && frame.formed_bunch >= jetmodel::kOrbitCrossings)
+        frame.unstamped_reason = "its bunch counter " + std::to_string(frame.formed_bunch) + " lies outside the orbit";
+    else if (!frame.majority)
         frame.unstamped_reason = "the frame has no majority for its bunch counter " +
                                  std::to_string(frame.formed_bunch);
     else if (!confirmed)

@@ -344,6 +344,10 @@ def scenarios():
     cases["short_bunch_confirm_bit"] = prologue("short_bunch_confirm_bit") + alone + [
         "bunch_bit 26 2 0", "frames 4", "bunch_bit 26 1 2", "frames 2", "bunch_bit 26 1 11", "frames 3"] + quiet + [
         "unstamped 4"]
+    # lane 26 alone sends the first counter beyond the orbit, then 4095 in 50 frames in a row, whose header
+    # crossings step through the whole orbit, because a counter beyond it can be misjudged at some arrivals only
+    cases["short_bunch_confirm_orbit"] = prologue("short_bunch_confirm_orbit") + alone + [
+        "bunch_value 26 1 3564", "frames 2", "bunch_value 26 50 4095", "frames 53"] + quiet + ["unstamped 51"]
     # every lane on the same wrong counter, once the latencies are established and then in the first frame
     # after a clear, where the next frame, on the right counter, replaces the latencies again unstamped
     cases["short_bunch_confirm_all"] = prologue("short_bunch_confirm_all") + [

@@ -90,7 +90,7 @@ The bunch counter of a frame is derived from the crossing in which its header le
 
 The model runs on the frame as sent, with the lane error mask that the design reported. For a lane that may be in either state the harness takes that lane's row from the column stream, as the specification asks.
 
-The harness forms the bunch counter of a frame as the deskew does, bit by bit from the counters of the lanes read at slot 1. The frame has a majority when more than half of these lanes carry the formed counter, and every lane with another counter must be flagged in error with zero towers, with the bunch-counter mismatch flag. The formed counter need not be that of the header crossing: a lane alone in a frame forms its own counter, right or wrong. A frame start with a counter that the lanes do not form is reported and still followed, so that its lanes and its decision are checked too. A checked frame whose counter depends on a lane that may or may not be in it is not modelled and fails the run.
+The harness forms the bunch counter of a frame as the deskew does, bit by bit from the counters of the lanes read at slot 1. The frame has a majority when more than half of these lanes carry the formed counter and that counter is below 3564, so a lane alone in a frame with a counter beyond the orbit leaves it without one. Every lane with another counter must be flagged in error with zero towers, with the bunch-counter mismatch flag. The formed counter need not be that of the header crossing: a lane alone in a frame forms its own counter, right or wrong. A frame start with a counter that the lanes do not form is reported and still followed, so that its lanes and its decision are checked too. A checked frame whose counter depends on a lane that may or may not be in it is not modelled and fails the run.
 
 ### Latency
 
@@ -123,6 +123,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `read REG [VALUE [MASK]]` or `read REG error`, `write REG VALUE [error]`, `show REG` | register access by name or address on the bus in force, `show` only prints. An access fails when its reply status (bus error or not) differs from what the step expects, without `error` no error |
 | `lane LANES MODE` | `dead` sends random words, `loose` may or may not be in a frame, `missing` must never be, `normal` |
 | `crc LANES N`, `bunch_error LANES N [CROSSINGS]`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits; a bunch counter error sends the counter of CROSSINGS later (2 unless set) with a CRC that matches it |
+| `bunch_value LANES N VALUE` | in the next N frames, send the counter VALUE (0 to 4095) in slot 1 with a CRC that matches it |
 | `bunch_bit LANES N BIT` | in the next N frames, flip bit BIT (0 to 11) of the bunch counter word in slot 1 and keep the CRC as sent, so the lane also has a CRC error |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
 | `reset DOMAIN [quiet]`, `stop_clock US [on_decision] [quiet]`, `set_threshold T` | disturbances, each with its own recovery |
