@@ -307,7 +307,7 @@ private:
     std::array<int, jetmodel::kLanes> crc_frames_{};
     std::array<int, jetmodel::kLanes> bunch_frames_{};
     std::array<int, jetmodel::kLanes> bunch_shift_{};  // crossings added to the bunch counter of a lane in error
-    std::array<int, jetmodel::kLanes> bunch_fixed_{};  // counter sent instead, or -1 to add the shift
+    std::array<int, jetmodel::kLanes> bunch_fixed_{};  // counter sent instead, or -1 to add the shift, set by both bunch steps
     std::array<int, jetmodel::kLanes> bit_frames_{};
     std::array<int, jetmodel::kLanes> bunch_bit_{};    // bit flipped in the bunch counter word, CRC left as sent
     std::deque<std::vector<Stall>> stalls_;             // for the next frames sent, one entry each
