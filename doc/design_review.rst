@@ -1160,9 +1160,13 @@ frame, with a lane at the skew limit and with 56 seeds.
        a confirmed frame has established the stored latencies, keeps no
        measurement. Before that it replaces them, so that a wrong counter in
        the first frame after a clear does not hold later frames unstamped
-       (specification, sections Lane errors and Frame stamp, step 6).
+       (specification, sections Lane errors and Frame stamp, step 6). A
+       formed counter of 3564 or more gives the frame no majority, because
+       its latencies fall outside the orbit and the circular compares
+       misjudged them.
      - ``short_bunch_confirm_alone``, ``short_bunch_confirm_bit``,
        ``short_bunch_confirm_all``, ``short_bunch_confirm_moved``,
-       ``unit-lane`` (``tb_lane``)
+       ``short_bunch_confirm_orbit``, ``unit-lane`` (``tb_lane``),
+       ``make mutant-deskew-confirm``
      - exists, passes
      - closed

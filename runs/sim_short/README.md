@@ -48,7 +48,7 @@ A lane alone in a frame is its own majority, so a wrong counter on it became the
 counter, and the stored latencies of the lanes that did not deliver moved the decision by the
 error. The deskew now confirms the counter against the stored latency of a lane that carries it
 (`0cc8d5c`, specification, Frame stamp, step 6). The top-level testbench models the rule, and four
-scenarios were added. Each was first run on the deskew of `e950970` with the testbench of
+scenarios were added, and a fifth below. Each was first run on the deskew of `e950970` with the testbench of
 `0f189cf`, in a copy of the tree that took only `rtl/lane/deskew.sv` from `e950970`.
 
 | Scenario | Deskew of `e950970` | After |
@@ -57,6 +57,19 @@ scenarios were added. Each was first run on the deskew of `e950970` with the tes
 | `short_bunch_confirm_bit` | 13 errors over 4 frames with one bit of the counter flipped (and a CRC error): decisions 1 crossing late for bit 0, and for bit 11 a decision that stayed at the head of the output FIFO, so two later decisions were missing | passes on `0f189cf` |
 | `short_bunch_confirm_all` | 6 errors: every lane 5 crossings ahead once established, and the first frame on the right counter after a clear, both stamped | passes on `0f189cf` |
 | `short_bunch_confirm_moved` | 12 errors: every lane retrained a crossing later, and 4 frames stamped that no stored latency confirms | passes on `0f189cf` |
+
+A counter of 3564 or more gave latencies outside the orbit, which the circular compares of the
+keep rule and the confirmation misjudged for some arrivals. Such a frame now has no majority
+(`9c15100`). The reasoning behind that commit named a bit-11 flip on a counter between 1517 and
+2047 as a case, which is wrong: that flip moves the counter 2,048 crossings ahead, and the
+wrapped difference (655,360 sixteenths) misses the range. Only counters less than about 1,900
+crossings ahead of the right one, arriving early in the orbit, pass the old compares.
+`short_bunch_confirm_orbit` sends 3564 once and 4095 in 50 frames from lane 26 alone, so that
+the arrivals cover the orbit. On the deskew of `6ccdbfe`, with the testbench of `cd392cc`, it
+failed with 22 errors: seven frames (bunch 2716 to 3148) were stamped, one decision `0x4001` in
+crossing 13752 matched no frame, the decision output counted 3 late decisions, and
+`DEC_UNSTAMPED` read 31 against 45. It passes on `cd392cc`, where the 71 short scenarios ran with
+0 unexpected failures (679 s, three at a time).
 
 `make sim-short` ran the 70 scenarios with 0 unexpected failures on `0f189cf` (596 s, three at a
 time) and on `a44aab2` (570 s, four at a time), which also leaves a frame unstamped when
