@@ -135,6 +135,11 @@ was done.
        frame after the retrain carries a counter 1 crossing behind, which
        puts it 8 bits from its stored latency and must leave it unstamped,
        and the clean frames after it must be stamped one crossing earlier.
+       Every lane, and later lane 5 alone, carries counters beyond the orbit
+       (4095, the frame's own counter plus 3564, and 3564) in frames from the
+       start of an orbit, each followed by a clean frame. These frames have
+       no majority and must be unstamped with no register changes, and the
+       clean frames after them must be stamped as before.
      - exists
      - 4, 6, b, j, x, 11c
    * - ``unit-lane-transfer``
@@ -951,12 +956,12 @@ These run outside CI. A release needs each of them from a clean checkout.
        alone, with four faults of the bunch-counter rule (a frame
        without a majority that keeps its latencies or is stamped, a counter
        bit set by exactly half of the lanes, slot 1 leaving a cycle late),
-       and with five faults of its confirmation (an unconfirmed frame that
+       and with six faults of its confirmation (an unconfirmed frame that
        is stamped, one that keeps its measurements once the latencies are
        established, one before that which keeps nothing or leaves the lanes
        that it does not measure their latencies, a confirmation range of a
-       whole crossing), each of which must fail on the check named in the
-       target
+       whole crossing, a counter beyond the orbit taken as a majority), each
+       of which must fail on the check named in the target
      - exists
      - j
    * - ``make mutants-evb``

@@ -235,13 +235,14 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 
 .PHONY: mutant-deskew-bunch
 
-# outside CI: the full run must fail on each of five faults of the
+# outside CI: the full run must fail on each of six faults of the
 # confirmation of the bunch counter by the stored latencies, each caught by
 # its own check: an unconfirmed frame that is stamped, one that keeps its
 # measurements once the latencies are established, one before that which
 # keeps nothing, or which leaves the lanes that it does not measure their
-# latencies, and a confirmation range of a whole crossing
-CONFIRM_MUTANTS := stamp keep never partial range
+# latencies, a confirmation range of a whole crossing, and a counter beyond
+# the orbit taken as a majority. CONFIRM_MUTANTS=orbit runs one of them.
+CONFIRM_MUTANTS := stamp keep never partial range orbit
 
 mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
 	@mkdir -p $(LANE_BUILD)/confirm
@@ -258,6 +259,8 @@ mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LA
 	             expect="a clean frame against the wrong latencies: lanes ffdfffff have a stored latency";; \
 	    range)   edit="s/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS \/ 2;/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS;/"; \
 	             expect="lane 5 alone 4 bits earlier, its counter 1 crossing behind: frame [0-9]* must be unstamped";; \
+	    orbit)   edit="s/ \&\& bunch_in_orbit;/;/"; \
+	             expect="on counter [0-9]* beyond the orbit: frame [0-9]* must be unstamped";; \
 	  esac; \
 	  sed "$$edit" rtl/lane/deskew.sv > $(LANE_BUILD)/confirm/deskew_$$fault.sv; \
 	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/confirm/deskew_$$fault.sv; then \

@@ -488,7 +488,8 @@ module tb_lane;
   endfunction
 
   // Bunch counter of the frame being delivered, as the deskew must form it
-  // from the lanes that it read at slot 1
+  // from the lanes that it read at slot 1. A counter beyond the orbit gives
+  // the frame no majority.
   logic [11:0]      frame_bunch = 12'd0;
   logic [LANES-1:0] bunch_read = '0, bunch_wrong = '0;
   bit               majority = 0;
@@ -504,7 +505,7 @@ module tb_lane;
     int carried, count;
     bunch_read = deskew.in_bunch;
     frame_bunch = formed_bunch(k, bunch_read, carried, count);
-    majority = count > 0 && 2 * carried > count;
+    majority = count > 0 && 2 * carried > count && frame_bunch < 12'(ORBIT_CROSSINGS);
     for (int i = 0; i < LANES; i++) bunch_wrong[i] = bunch_read[i] && lane_bunch(k, i) != frame_bunch;
     frame_shift = (int'(frame_bunch) - bunch_of(k) + 2 * ORBIT_CROSSINGS) % ORBIT_CROSSINGS;
     if (frame_shift > ORBIT_CROSSINGS / 2) frame_shift = frame_shift - ORBIT_CROSSINGS;
@@ -1394,6 +1395,46 @@ module tb_lane;
   // the latest lane and sets the stamp.
   localparam int ALONE = 5, NEWCOMER = 21;
 
+  // First frame of the next orbit, whose counter and that of the frames
+  // just after it can be sent as the same counter plus 3564
+  function automatic int orbit_start();
+    int k;
+    k = next_frame() + 1;
+    while (bunch_of(k) > bunch_of(k - 1)) k++;
+    return k;
+  endfunction
+
+  // Send counters beyond the orbit on the given lanes from the next orbit:
+  // 4095, the frame's own counter plus 3564, and 3564, each followed by a
+  // clean frame. Each such frame has no majority and must be unstamped, keep
+  // the latency registers and flag only the lanes not given.
+  task automatic send_beyond_orbit(input logic [LANES-1:0] lanes, input int right, input string what);
+    latency_list_t previous;
+    logic [11:0]   beyond [3];
+    int            first, k, no_majority_before;
+    first = orbit_start();
+    beyond[0] = 12'd4095;
+    beyond[1] = 12'(bunch_of(first + 2) + ORBIT_CROSSINGS);
+    beyond[2] = 12'(ORBIT_CROSSINGS);
+    check(bunch_of(first + 2) + ORBIT_CROSSINGS < 4096, $sformatf("%s: counter %0d of frame %0d fits 12 bits beyond the orbit",
+                                                                  what, bunch_of(first + 2), first + 2));
+    for (int n = 0; n < 3; n++)
+      for (int i = 0; i < LANES; i++) if (lanes[i]) bunch_error[first + 2 * n][i] = 12'(bunch_of(first + 2 * n)) ^ beyond[n];
+    read_after(first - 1, previous);
+    no_majority_before = no_majority_frames;
+    for (int n = 0; n < 3; n++) begin
+      k = first + 2 * n;
+      expect_kept(k, previous, $sformatf("%s on counter %0d beyond the orbit", what, beyond[n]));
+      expect_stamp(k, 0, right, $sformatf("%s on counter %0d beyond the orbit", what, beyond[n]));
+      check(lane_error_of[k] == ~lanes, $sformatf("%s on counter %0d beyond the orbit: frame %0d flags lanes %h, expected %h",
+                                                  what, beyond[n], k, lane_error_of[k], ~lanes));
+      expect_kept(k + 1, previous, $sformatf("%s, the clean frame after counter %0d", what, beyond[n]));
+      expect_stamp(k + 1, 1, right, $sformatf("%s, the clean frame after counter %0d", what, beyond[n]));
+    end
+    check(no_majority_frames - no_majority_before == 3, $sformatf("%s: %0d of 3 frames beyond the orbit without a majority",
+                                                                  what, no_majority_frames - no_majority_before));
+  endtask
+
   task automatic confirm_steps();
     latency_list_t    previous, current, established_read;
     logic [LANES-1:0] others, late;
@@ -1412,6 +1453,9 @@ module tb_lane;
       expect_kept(k, previous, "every lane on one wrong counter");
       expect_stamp(k, (k - first) % 2 == 1, right, "every lane on one wrong counter");
     end
+
+    $display("every lane on one counter beyond the orbit: 4095, its own plus 3564, and 3564");
+    send_beyond_orbit('1, right, "every lane");
 
     // Lane 21 stays disabled until it is to come up alone without a stored
     // latency
@@ -1488,6 +1532,9 @@ module tb_lane;
     check(lane_error_of[first + 4] == '1 && lane_error_of[first + 6] == '1,
           $sformatf("lane 5 with a bit error in its counter flags lanes %h, with a CRC error %h", lane_error_of[first + 4],
                     lane_error_of[first + 6]));
+
+    $display("lane %0d alone on a counter beyond the orbit: 4095, its own plus 3564, and 3564", ALONE);
+    send_beyond_orbit(LANES'(1) << ALONE, right, "lane 5 alone");
 
     $display("lane %0d alone without a stored latency", NEWCOMER);
     enable_lanes(LANES'(1) << NEWCOMER);
@@ -1831,7 +1878,7 @@ module tb_lane;
 
   // Stop a run that hangs
   initial begin
-    #((join_run ? 800.0 : 900.0) * 1.0e6);
+    #((join_run ? 800.0 : 1100.0) * 1.0e6);
     $display("time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "lane test timed out");
