@@ -1126,6 +1126,20 @@ have theirs. Lane 5 is the latest lane and sets the stamp.
        unstamped with no register changes. The clean frames stamped one
        crossing earlier, and the register of lane 5 alone replaced after the
        first of them.
+   * - a counter outside the orbit, every lane once the latencies are
+       established, then lane 5 alone
+     - from the start of an orbit, 4095, the frame's own counter plus 3564
+       and 3564, each followed by a clean frame
+     - each of the three frames without a majority, unstamped, with no
+       register changes and only the lanes that do not carry it flagged.
+       The clean frames stamped.
+
+On ``22d7188``, which adds the last case, the full run passed 59,475 checks
+and the short and join runs 13,024 and 27,388, and the deskew of
+``6ccdbfe``, before the orbit rule, failed 4 checks of that case (frames 329
+and 378, each carrying its own counter plus 3564). It left the frames with
+4095 and 3564 unstamped in this run, because their arrivals did not fall
+where its compares misjudge them.
 
 On ``607ea80`` the full run checked 317 frames, 21 of them with a majority
 for a counter that no stored latency confirms, and passed 48,170 checks. The
@@ -1136,10 +1150,11 @@ simulated time to the full run, most of it three trainings, which took
 the short and join runs passed. It stamped every frame with a wrong counter
 that a majority carried, and it stored the latencies of those frames.
 
-``make mutant-deskew-confirm`` (outside CI) builds ``tb_lane`` with five
+``make mutant-deskew-confirm`` (outside CI) builds ``tb_lane`` with six
 faults of the confirmation and passes only when the full run fails on each
-at the check named in the target. On ``607ea80`` the copies failed these
-checks:
+at the check named in the target. The first five copies failed these checks
+on ``607ea80`` and again on the RTL of ``9c15100``, and the sixth on
+``22d7188``:
 
 .. list-table::
    :header-rows: 1
@@ -1164,6 +1179,9 @@ checks:
    * - the confirmation range is a whole crossing
      - lane 5 after the retrain
      - 48
+   * - a counter outside the orbit counts as a majority
+     - a counter outside the orbit
+     - 4
 
 The fault that leaves the lanes it does not measure their latencies changes
 no stamp in these cases. Only the latency register read after the second
