@@ -1153,7 +1153,8 @@ that a majority carried, and it stored the latencies of those frames.
 ``make mutant-deskew-confirm`` (outside CI) builds ``tb_lane`` with six
 faults of the confirmation and passes only when the full run fails on each
 at the check named in the target. The first five copies failed these checks
-on ``607ea80`` and again on the RTL of ``9c15100``, and the sixth on
+on ``607ea80``, and with the same counts in a later run whose copies were
+taken from the deskew of ``a44aab2`` and ``9c15100``. The sixth failed on
 ``22d7188``:
 
 .. list-table::
