@@ -102,8 +102,9 @@ What is met:
   measured pin to pin, and every jet packet and map packet is checked field by field against the
   model and the frames sent. In `make test` on `f75cdfb` all 66 short scenarios pass with no
   known misses, in 432 s with four jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of `d2b3f40` with an empty HOME passed in 1,122 s (66 scenarios, 0 unexpected failures), while other runs shared the machine.
-- The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720` and, with the restructured
-  clustering, `4d1c9e3`, `runs/sim_long/`) checked 11,208
+- The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720`, with the restructured
+  clustering on `4d1c9e3`, and with the confirmed bunch counter on `9c15100`, `runs/sim_long/`)
+  checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.31 kHz while a host polled 64 reads back to back
   (1,106 polls answered, each reply at most 26.62 us after its request). All 2,071 accepted
@@ -158,6 +159,15 @@ What is met:
   it back to back with none lost. A frame that follows a stalled one now keeps the pace of the
   frame before (rule 5 of Deskew), so its stalls and the carried delay add up to one time-out
   (`short_stall_after_stall`, which failed before the rule).
+- A wrong bunch counter no longer moves a decision when the only lane of a frame, or every lane
+  that agrees, carries it (review row ab). The deskew confirms the counter of a frame only when a
+  lane that carries it measures a latency within half a crossing of its stored one, leaves any
+  other frame unstamped, and gives a counter outside the orbit no majority (specification,
+  Frame stamp, step 6). The five `short_bunch_confirm_*` scenarios failed on the deskew before
+  the change, with decisions 5 and 1 crossings late, stamps on unconfirmed frames and late
+  decisions, and pass now. `tb_lane` checks the rule on every frame and failed 41 and 4 checks
+  on the two deskews before it, and `make mutant-deskew-confirm` catches six planted faults
+  (`runs/sim_short/`, design note Lane).
 - A lane that joins a frame without a stored latency, or whose latency that frame replaces, now
   sets that frame's stamp with its own arrival (review row 11c): in `short_lane_join_late` lane
   31 joins 4 and 7 crossings after the others and every decision leaves 96 crossings after the

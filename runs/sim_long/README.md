@@ -205,3 +205,19 @@ the decision FIFO 144 cycles (55.2 and 144 on `4d1c9e3`). Accepts and jet packet
 102.7 kHz and maps at 10.31 kHz, all 2,071 accepted events were read out, busy was set in
 0.13 % of crossings (21 decisions) and the board's Ethernet load was 79.8 %. `make sim-loss`
 passed on the same commit (133 frames checked, 0 errors).
+
+## On the confirmed bunch counter
+
+`make sim-long` ran on `9c15100`, whose deskew also confirms the bunch counter against the stored
+latencies, in 1,394 s of wall time beside other runs. It checked 11,208 frames against the model
+with no error, 304,643 jets, and 11,208 decisions each exactly 96 crossings after its frame, so
+no frame of the run was left unstamped by the confirmation. The smallest decision slack was 55.0
+core cycles and the worst column 63 to the decision FIFO 144 cycles, as on `cddac1c`. Accepts
+and jet packets ran at 102.7 kHz and maps at 10.31 kHz, all 2,071 accepted events were read out,
+busy was set in 0.13 % of crossings (21 decisions) and the board's Ethernet load was 79.8 %.
+
+```
+sim: long_max_occupancy passed in 1394 s (11208 frames checked, 0 errors)
+long_max_occupancy  11385   11208    304643  11208      96 to 96  55.0   144       1394    pass
+sim: long_max_occupancy busy in 0.13 % of crossings, 21 decisions driven with busy, Ethernet load from the board 79.8 % of 1 Gb/s (the specification derives 70.5 % for 56 jets)
+```
