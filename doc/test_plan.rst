@@ -141,7 +141,7 @@ was done.
        no majority and must be unstamped with no register changes, and the
        clean frames after them must be stamped as before.
      - exists
-     - 4, 6, b, j, x, 11c
+     - 4, 6, b, j, x, 11c, ab
    * - ``unit-lane-transfer``
      - ``tb_transfer`` in Verilator and Icarus: the bx counter, the crossing
        transfer and the clock models over 90 phases of the right PLL in
@@ -353,8 +353,8 @@ the oscillator and the RGMII receive clock. It checks every lane error
 mask, every raw column, every jet record and decision word, the stamp and
 the crossing of every decision, the single-crossing rule, the late flag
 from power-up, the schedule, the port during a bx reset, and each register
-access during and after a reset. Each case is a scenario file in ``tests/cases/top`` written by
-``tb/top/make_scenarios.py``. ``make sim-short`` runs the short scenarios in
+access during and after a reset. Each case is a scenario file in
+``tests/cases/top`` written by ``tb/top/make_scenarios.py``. ``make sim-short`` runs the short scenarios in
 CI, four at a time, and ``make sim-faults`` plants faults in the checkers of
 the harness, each of which must make its run fail.
 
@@ -549,9 +549,9 @@ the harness, each of which must make its run fail.
    * - ``short_bunch_confirm_orbit``
      - lane 26 alone, as above, carries the counter 3564 with a good CRC in
        one frame and, after a clean frame, 4095 in 50 frames in a row, whose
-       header crossings step through the whole orbit. A counter beyond the orbit gives no majority, so each
-       of these frames must be unstamped with no decision in any crossing and
-       keep nothing, and the clean frames after them must be stamped in
+       header crossings step through the whole orbit. A counter beyond the
+       orbit gives no majority, so each of these frames must be unstamped
+       with no decision in any crossing and keep nothing, and the clean frames after them must be stamped in
        crossing *k* + 96. On ``6ccdbfe`` the seven frames that arrived within
        the first 531 crossings of the orbit were stamped, and a wrong
        decision and three late flags followed.
@@ -974,7 +974,7 @@ These run outside CI. A release needs each of them from a clean checkout.
        whole crossing, a counter beyond the orbit taken as a majority), each
        of which must fail on the check named in the target
      - exists
-     - j
+     - j, ab
    * - ``make mutants-evb``
      - 23 faults planted in copies of the event buffer and the decision
        output, each failing ``tb_event_buffer``
