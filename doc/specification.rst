@@ -520,7 +520,8 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    counter that is wrong by *d* crossings moves the *L* of every lane that
    carries it by 192 *d* sixteenths, so it is confirmed only when the
    latency of such a lane also moved by half a crossing or more since it was
-   stored. A stored latency follows its lane to within 2 bits (step 2), and
+   stored, or when the stored latencies were measured against counters wrong
+   by the same *d* (see Lane errors). A stored latency follows its lane to within 2 bits (step 2), and
    a latency drifts by far less than 4 bits from one frame to the next, so a
    right counter carried by a lane with a stored latency is confirmed.
 
@@ -546,7 +547,10 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
      from then on. The first frame after a clear is such a frame, because no
      lane has a stored latency yet. A wrong counter in that frame is
      therefore replaced by the counter of the next frame, rather than leaving
-     later frames unstamped.
+     later frames unstamped. Two frames in a row with the same wrong counter
+     after a clear, however, establish latencies that only that wrong
+     counter confirms, and the frames with right counters after them are
+     left unstamped until ``DESKEW_LATENCY_CLEAR`` is written.
 
 The lane that gives the maximum is the lane that sets the stamp in the
 definition of *t_last*.
