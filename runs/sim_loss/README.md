@@ -176,3 +176,12 @@ A run on `ff8c720` gave the same result in 28 s.
 engines' own seed stores) and passed in 45 s of wall time: 133 frames checked with no error,
 every decision 96 crossings after its frame, the domains out of reset at 697.289 us and the
 lanes up at 782.518 us as on `0401b54`, and all 9 accepted events read out with their 5 maps.
+
+## On the confirmed bunch counter
+
+`make sim-loss` ran on `f82ee3d` (the deskew of `9c15100`, which confirms the bunch counter of a
+frame against the stored latencies) and passed in 59 s of wall time beside other runs: 133 frames
+checked with no error, every decision 96 crossings after its frame, and the domains out of reset
+at 697.289 us and the lanes up at 782.518 us as before. The core and bx resets of the return
+clear the stored latencies, so the first frame after them stores its latencies unconfirmed and
+the next one confirms them, as the first frame after any reset did before.
