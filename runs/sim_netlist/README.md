@@ -150,3 +150,12 @@ their 2 maps, with every register reply checked at the pins.
 passed on the netlist in 140 s: `short_back_to_back` checked 29 decisions and `short_readout`
 26, every one 96 crossings after its frame at the pins. The model check of the netlist primitives
 passed and each of its 4 mutants failed.
+
+## On the confirmed bunch counter
+
+`make sim-netlist` ran on `f82ee3d`, whose deskew confirms the bunch counter of a frame against
+the stored latencies (RTL of `9c15100`, 44,410 flip-flops in the synthesized image). Synthesis
+and the Verilator build took most of the 1,461 s of wall time beside other runs. Both scenarios
+passed on the netlist in 207 s: `short_back_to_back` checked 29 decisions and `short_readout`
+26, every one 96 crossings after its frame at the pins. The model check of the netlist primitives
+passed and each of its 4 mutants failed.
