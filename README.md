@@ -76,7 +76,7 @@ entries, and each engine starts its rounds on its own (specification, section Cl
 short top-level runs, the unit tests and the out-of-context runs of the seed unit and the
 engines were made on it or on the commits merged into it, and the long run, the clock-loss run,
 coverage, the netlist smoke test and the planted faults on `4d1c9e3`, which has the same RTL.
-The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed as named below. The long run, the clock-loss run, coverage, the netlist smoke test, the planted faults and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `4d1c9e3`; its record
+The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed. The deskew's confirmation of the bunch counter came in on `0cc8d5c` to `9c15100`, and the long run, the clock-loss run and the netlist smoke test were run again on `9c15100` and `f82ee3d`, which hold all of these changes. Coverage, the planted faults of `make faults` and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `f82ee3d`. Its record
 (`runs/four_state/`) is of `961069c`. Some run
 records name commits of earlier working states that are not in the repository's history (for
 example `e4ef85e` in `runs/full_pnr_signoff/`); their figures stand as recorded and are replaced
@@ -100,8 +100,10 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. In `make test` on `f75cdfb` all 66 short scenarios pass with no
-  known misses, in 432 s with four jobs, and the whole of `make test` passed. `.ci/run` on a clean clone of `d2b3f40` with an empty HOME passed in 1,122 s (66 scenarios, 0 unexpected failures), while other runs shared the machine.
+  model and the frames sent. `.ci/run` on a clean clone of `f82ee3d` with an empty HOME passed
+  in 1,739 s while other runs shared the machine: all 71 short scenarios pass with no known
+  misses (395 s with six jobs), and the whole of `make test` passed. The commits after it change
+  only documents and run records.
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720`, with the restructured
   clustering on `4d1c9e3`, and with the confirmed bunch counter on `9c15100`, `runs/sim_long/`)
   checked 11,208
@@ -132,7 +134,8 @@ What is met:
   `lint-top` waives open pins of the top level only for `transfer_done`, `frame_end` and `late`
   (`8becd99`).
 - A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
-  on `d53f5db`, `0401b54`, `2780dda`, `ff8c720` and, with the restructured clustering, `4d1c9e3`,
+  on `d53f5db`, `0401b54`, `2780dda`, `ff8c720`, with the restructured clustering on `4d1c9e3`,
+  and with the confirmed bunch counter on `f82ee3d`,
   `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
@@ -228,7 +231,8 @@ What is met:
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
 - The synthesized netlist passes the top-level smoke test, also with the restructured clustering
-  (`4d1c9e3`: 29 and 26 decisions and 4 events at the pins). `make sim-netlist` on `ff8c720` ran
+  (`4d1c9e3`: 29 and 26 decisions and 4 events at the pins) and with the confirmed bunch counter
+  (`f82ee3d`: 29 and 26 decisions). `make sim-netlist` on `ff8c720` ran
   `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
   models, and checked 55 frames, every decision 96 crossings after its frame, 4 readout events
   and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.
