@@ -197,6 +197,25 @@ mutant-deskew-stamp: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 
 .PHONY: mutant-deskew-stamp
 
+# build and run tb_lane on the copy of the deskew that $$edit makes for
+# $$fault, inside the fault loop of a mutant target: $(1) names the target and
+# $(2) its folder, and missed is set when the fault is not caught by $$expect
+deskew_mutant_verdict = \
+	  sed "$$edit" rtl/lane/deskew.sv > $(2)/deskew_$$fault.sv; \
+	  if cmp -s rtl/lane/deskew.sv $(2)/deskew_$$fault.sv; then \
+	    echo "$(1): $$fault: the rule was not found"; missed=1; continue; fi; \
+	  echo "$(1): $$fault: verilating tb_lane"; \
+	  $(TB_LANE_CC) $(call tb_lane_sources,$(2)/deskew_$$fault.sv) --Mdir $(2)/$$fault -o tb \
+	    > $(2)/$$fault.build.log 2>&1 \
+	    || { tail -20 $(2)/$$fault.build.log; exit 1; }; \
+	  $(2)/$$fault/tb $(LANE_RUN_FULL) > $(2)/$$fault.log 2>&1; \
+	  grep -E "FAIL" $(2)/$$fault.log | head -3 | sed "s/^ */$(1):   /"; \
+	  if grep -q "^[0-9]* passed, 0 failed" $(2)/$$fault.log; then \
+	    echo "$(1): $$fault not detected"; missed=1; \
+	  elif grep -q "$$expect" $(2)/$$fault.log; then \
+	    echo "$(1): $$fault detected, $$(grep -c FAIL $(2)/$$fault.log) failures"; \
+	  else echo "$(1): $$fault failed without the check \"$$expect\""; missed=1; fi;
+
 # outside CI: the full run must fail on each of four faults of the bunch-counter
 # rule, each caught by its own check: a frame without a majority that keeps its
 # latencies, one that is stamped, a counter bit set by exactly half of the
@@ -217,20 +236,7 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	    late)  edit="s/work == MAJORITY/work == COMPARE/g"; \
 	           expect="slot 1 leaves 3 cycles after its read";; \
 	  esac; \
-	  sed "$$edit" rtl/lane/deskew.sv > $(LANE_BUILD)/bunch/deskew_$$fault.sv; \
-	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/bunch/deskew_$$fault.sv; then \
-	    echo "mutant-deskew-bunch: $$fault: the rule was not found"; missed=1; continue; fi; \
-	  echo "mutant-deskew-bunch: $$fault: verilating tb_lane"; \
-	  $(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/bunch/deskew_$$fault.sv) --Mdir $(LANE_BUILD)/bunch/$$fault -o tb \
-	    > $(LANE_BUILD)/bunch/$$fault.build.log 2>&1 \
-	    || { tail -20 $(LANE_BUILD)/bunch/$$fault.build.log; exit 1; }; \
-	  $(LANE_BUILD)/bunch/$$fault/tb $(LANE_RUN_FULL) > $(LANE_BUILD)/bunch/$$fault.log 2>&1; \
-	  grep -E "FAIL" $(LANE_BUILD)/bunch/$$fault.log | head -3 | sed "s/^ */mutant-deskew-bunch:   /"; \
-	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/bunch/$$fault.log; then \
-	    echo "mutant-deskew-bunch: $$fault not detected"; missed=1; \
-	  elif grep -q "$$expect" $(LANE_BUILD)/bunch/$$fault.log; then \
-	    echo "mutant-deskew-bunch: $$fault detected, $$(grep -c FAIL $(LANE_BUILD)/bunch/$$fault.log) failures"; \
-	  else echo "mutant-deskew-bunch: $$fault failed without the check \"$$expect\""; missed=1; fi; \
+	  $(call deskew_mutant_verdict,mutant-deskew-bunch,$(LANE_BUILD)/bunch) \
 	done; exit $$missed
 
 .PHONY: mutant-deskew-bunch
@@ -262,20 +268,7 @@ mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LA
 	    orbit)   edit="s/ \&\& bunch_in_orbit;/;/"; \
 	             expect="on counter [0-9]* beyond the orbit: frame [0-9]* must be unstamped";; \
 	  esac; \
-	  sed "$$edit" rtl/lane/deskew.sv > $(LANE_BUILD)/confirm/deskew_$$fault.sv; \
-	  if cmp -s rtl/lane/deskew.sv $(LANE_BUILD)/confirm/deskew_$$fault.sv; then \
-	    echo "mutant-deskew-confirm: $$fault: the rule was not found"; missed=1; continue; fi; \
-	  echo "mutant-deskew-confirm: $$fault: verilating tb_lane"; \
-	  $(TB_LANE_CC) $(call tb_lane_sources,$(LANE_BUILD)/confirm/deskew_$$fault.sv) --Mdir $(LANE_BUILD)/confirm/$$fault -o tb \
-	    > $(LANE_BUILD)/confirm/$$fault.build.log 2>&1 \
-	    || { tail -20 $(LANE_BUILD)/confirm/$$fault.build.log; exit 1; }; \
-	  $(LANE_BUILD)/confirm/$$fault/tb $(LANE_RUN_FULL) > $(LANE_BUILD)/confirm/$$fault.log 2>&1; \
-	  grep -E "FAIL" $(LANE_BUILD)/confirm/$$fault.log | head -3 | sed "s/^ */mutant-deskew-confirm:   /"; \
-	  if grep -q "^[0-9]* passed, 0 failed" $(LANE_BUILD)/confirm/$$fault.log; then \
-	    echo "mutant-deskew-confirm: $$fault not detected"; missed=1; \
-	  elif grep -q "$$expect" $(LANE_BUILD)/confirm/$$fault.log; then \
-	    echo "mutant-deskew-confirm: $$fault detected, $$(grep -c FAIL $(LANE_BUILD)/confirm/$$fault.log) failures"; \
-	  else echo "mutant-deskew-confirm: $$fault failed without the check \"$$expect\""; missed=1; fi; \
+	  $(call deskew_mutant_verdict,mutant-deskew-confirm,$(LANE_BUILD)/confirm) \
 	done; exit $$missed
 
 .PHONY: mutant-deskew-confirm
