@@ -213,7 +213,10 @@ carries it moved by half a crossing or more since it was stored, or when
 every stored latency was measured against counters wrong by the same number
 of crossings, which gives the stamp that right counters give. Short of the
 first case, no set of wrong bunch counters moves a decision to another
-crossing.
+crossing. A change that repeats from frame to frame, of the latencies or of
+the counters, replaces the stored latencies at the fourth frame that it
+leaves unconfirmed, and the frames after it are confirmed again without a
+register write (step 6 of Frame stamp).
 
 When a lane loses alignment during a frame, the deskew gives zeros for the
 slots of that lane that it has not yet read. The towers of that row are then
@@ -527,30 +530,42 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
 
    The stored latencies are established by the first frame with a confirmed
    counter after a reset of core or bx or a write to
-   ``DESKEW_LATENCY_CLEAR``.
+   ``DESKEW_LATENCY_CLEAR``. Frames with a majority whose counter is not
+   confirmed are counted in a run, which a frame with a confirmed counter,
+   a reset of core or bx and that write end. Frames without a majority, and
+   frames whose read overlaps a bx reset or that write (step 3), neither add
+   to the run nor end it.
 
    * A frame with a confirmed counter keeps its measurements (steps 1 and 2)
      and can be stamped (step 5).
-   * Once the stored latencies are established, a frame with a majority whose
-     counter is not confirmed is left unstamped and keeps no measurement. The
-     stored latencies stay as they are until a lane that carries a right
-     counter confirms a frame again. A lane alone in a frame with no stored
-     latency of its own confirms nothing, so its frames are left unstamped
-     while it is alone. A change by half a crossing or more of the latency of
-     every lane with a stored latency cannot be told from a wrong counter,
-     and leaves every frame unstamped until ``DESKEW_LATENCY_CLEAR`` is
-     written.
-   * Before they are established, a frame with a majority whose counter is
-     not confirmed is left unstamped too, but it replaces the stored
+   * Once the stored latencies are established, the first three frames of a
+     run are left unstamped and keep no measurement, so a wrong counter in
+     up to three frames in a row changes no stored latency, and the next
+     frame with a right counter is confirmed and stamped.
+   * The fourth frame of a run is taken as the sign of a lasting change, and
+     so is every frame of a run before the stored latencies are established.
+     Such a frame is left unstamped too, but it replaces the stored
      latencies: every lane that measures *L* in it stores that *L* (from the
-     next frame, as in step 1), and every other lane has no stored latency
-     from then on. The first frame after a clear is such a frame, because no
-     lane has a stored latency yet. A wrong counter in that frame is
-     therefore replaced by the counter of the next frame, rather than leaving
-     later frames unstamped. Two frames in a row with the same wrong counter
-     after a clear, however, establish latencies that only that wrong
-     counter confirms, and the frames with right counters after them are
-     left unstamped until ``DESKEW_LATENCY_CLEAR`` is written.
+     next frame, as in step 1), every other lane has no stored latency from
+     then on, and the stored latencies are no longer established. The first
+     frame after a clear is such a frame, because no lane has a stored
+     latency yet, and a wrong counter in it is replaced by the counter of
+     the next frame.
+
+   A lasting change is one that repeats from frame to frame: a move by half
+   a crossing or more of the latency of every lane with a stored latency,
+   a change of the offset of the front ends' bunch counters, frames that
+   carry only lanes without a stored latency, or stored latencies
+   established by two frames in a row with the same wrong counter. After
+   such a change, at most four frames with a majority are left unstamped
+   for want of a confirmed counter. The fourth replaces the stored
+   latencies, and the next frame with the same change and a lane that
+   measured *L* in the fourth is confirmed by them, with no register
+   written. Latencies measured against counters wrong by the same *d* give
+   the stamp that right counters give, so a lasting counter offset is
+   stamped right once they are stored. A wrong counter in the frame that
+   replaces the stored latencies leaves the next frame unconfirmed as well,
+   and that frame replaces them again.
 
 The lane that gives the maximum is the lane that sets the stamp in the
 definition of *t_last*.

@@ -493,9 +493,13 @@ module deskew
   logic        max_valid, stored_seen, unmeasured;
   // The frame's counter is confirmed when a lane that carries it measures a
   // latency within half a crossing of its stored one. The stored latencies
-  // are established by the first confirmed frame after a clear.
-  localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS / 2;
+  // are established by the first confirmed frame after a clear. Frames with
+  // a majority and no confirmation are counted in a run, and the fourth of
+  // a run is taken as a lasting change that replaces the stored latencies.
+  localparam int CONFIRM_RANGE  = CROSSING_SIXTEENTHS / 2;
+  localparam int RELEARN_FRAMES = 4;
   logic        confirmed, established;
+  logic [1:0]  unconfirmed_run;
 
   // Form the frame's bunch counter bit by bit: a bit is set when more than
   // half of the lanes read at slot 1 have it set. When more than half of the
@@ -597,6 +601,7 @@ module deskew
       unmeasured       <= 1'b0;
       confirmed        <= 1'b0;
       established      <= 1'b0;
+      unconfirmed_run  <= 2'd0;
       stamp            <= 12'd0;
       stamp_valid      <= 1'b0;
       stamp_ready      <= 1'b0;
@@ -793,14 +798,25 @@ module deskew
             stamp_valid <= stored_seen && !unmeasured && agreed && confirmed;
             stamp_ready <= 1'b1;
             // A confirmed frame keeps its measurements and establishes the
-            // stored latencies. Once they are established, a frame that is
-            // not confirmed keeps nothing. Before that, it replaces them with
-            // its own, so that a wrong counter in the first frame after a
-            // clear does not block the frames after it.
+            // stored latencies. Once they are established, the first three
+            // unconfirmed frames of a run keep nothing, so that a wrong
+            // counter leaves them as they are. The fourth, and any
+            // unconfirmed frame before they are established, replaces them
+            // with its own, so that a lasting change of the latencies or of
+            // the counters, or a wrong counter in the first frame after a
+            // clear, does not block the frames after it.
             if (agreed && !clear_seen) begin
-              if (confirmed)        established     <= 1'b1;
-              else if (established) pending_replace <= '0;
-              else                  latency_has     <= '0;
+              if (confirmed) begin
+                established     <= 1'b1;
+                unconfirmed_run <= 2'd0;
+              end else if (established && unconfirmed_run != 2'(RELEARN_FRAMES - 1)) begin
+                pending_replace <= '0;
+                unconfirmed_run <= unconfirmed_run + 2'd1;
+              end else begin
+                latency_has     <= '0;
+                established     <= 1'b0;
+                unconfirmed_run <= 2'd0;
+              end
             end
           end
         end
@@ -812,6 +828,7 @@ module deskew
         latency_has     <= '0;
         pending_replace <= '0;
         established     <= 1'b0;
+        unconfirmed_run <= 2'd0;
       end
     end
   end
