@@ -180,6 +180,35 @@ The confirmation costs 352 COMB cells, most of them in the four 22-bit
 compares of the half-crossing range, and two flip-flops. `placement.png` is
 now the routed placement of `0cc8d5c` on seed 1.
 
+## Latencies replaced after a lasting change
+
+`29ff30f` counts the frames with a majority whose counter is not confirmed,
+and the fourth of them in a row replaces the stored latencies, so that a
+lasting change of every latency or of the counter offset is taken up without
+a register write. The run is a 2-bit count, kept in the state that acts on
+the pending measurements when the sweep has drained. The same wrapper,
+command and targets as above were used, on three seeds.
+
+| Sources | core seed 1 | seed 2 | seed 3 | sclk (MHz) | Worst core path |
+|---|---|---|---|---|---|
+| `9c15100` | 124.33 | 130.84 | 127.65 | 185.43 to 200.68 | see above |
+| `29ff30f` | 131.42 | 131.80 | 128.77 | 184.57 to 193.31 | bunch words into the bit counts (seed 1, 7.61 ns), pace into `behind_next` (seeds 2 and 3, 7.59 and 7.77 ns) |
+
+```
+29ff30f seed 1: 7.61 ns (2.18 logic, 5.43 routing) bunch_word[0] -> majority
+29ff30f seed 2: 7.59 ns (2.89 logic, 4.70 routing) read_next -> behind_next
+29ff30f seed 3: 7.77 ns (2.89 logic, 4.88 routing) read_next -> behind_next
+```
+
+| Sources | LUT4 | CCU2C | COMB | FF |
+|---|---|---|---|---|
+| `9c15100` | 4,882 | 423 | 7,210 | 4,841 |
+| `29ff30f` | 4,912 | 423 | 7,240 | 4,843 |
+
+The run costs 30 COMB cells and two flip-flops, and no worst path passes
+through it. `placement.png` is now the routed placement of `29ff30f` on
+seed 1.
+
 ## Not checked
 
 Only the deskew and its FIFOs were placed, so the paths from the lane
