@@ -611,6 +611,17 @@ void Bench::parse_line(const std::vector<std::string>& w)
             }
             return true;
         }, "bunch counter errors");
+    } else if (key == "bunch_move") {
+        need(2);
+        int move = int(number(w[1]));
+        if (move < 0 || move >= jetmodel::kOrbitCrossings)
+            throw std::runtime_error("a bunch counter move adds 0 to 3563 crossings");
+        action([this, move]() {
+            bunch_move_ = move;
+            std::printf("tb_top: %s every lane carries the bunch counter of %d crossings later from the next frame "
+                        "on\n", name_.c_str(), move);
+            return true;
+        }, "bunch counter move");
     } else if (key == "bunch_value") {
         need(4);
         auto range = lanes_of(w[1]);
@@ -861,6 +872,25 @@ void Bench::parse_line(const std::vector<std::string>& w)
             ops_.push_front(read);
             return true;
         }, "unstamped");
+    } else if (key == "unstamped_writes") {
+        need(2);
+        if (pins_only_)
+            throw std::runtime_error("'unstamped_writes' needs the writes into the decision FIFO, which the netlist "
+                                     "does not show");
+        bool mark = w[1] == "mark";
+        int count = mark ? 0 : int(number(w[1]));
+        action([this, mark, count]() {
+            int written = unstamped_writes_ - unstamped_mark_;
+            if (mark)
+                unstamped_mark_ = unstamped_writes_;
+            else if (written != count)
+                fail(std::to_string(written) + " decisions written with an invalid stamp since the mark, where the "
+                     "scenario expects " + std::to_string(count));
+            else
+                std::printf("tb_top: %s %d decisions written with an invalid stamp since the mark\n", name_.c_str(),
+                            written);
+            return true;
+        }, "unstamped writes");
     } else if (key == "check_decisions") {
         need(2);
         int count = int(number(w[1]));
@@ -1732,10 +1762,14 @@ void Bench::schedule(int64_t edge)
             state = LaneState::kDown;
 
         // a lane that carries another bunch counter, or a fixed one, with a CRC that matches it
-        sent->lane_bunch[l] = sent->frame.bunch;
+        jetmodel::Frame carried = sent->frame;
+        carried.bunch = uint16_t((carried.bunch + bunch_move_) % jetmodel::kOrbitCrossings);
+        sent->lane_bunch[l] = carried.bunch;
+        if (bunch_move_)
+            sent->words[l] = jetmodel::encode_lane(carried, l);
         if (bunch_frames_[l] > 0) {
             --bunch_frames_[l];
-            jetmodel::Frame other = sent->frame;
+            jetmodel::Frame other = carried;
             if (bunch_fixed_[l] >= 0)
                 other.bunch = uint16_t(bunch_fixed_[l]);
             else
@@ -1987,6 +2021,7 @@ int Bench::frame_start(int slot, int bunch, double now)
         return 0;
     }
     match->started = true;
+    match->cut_by_clear = in_reset_[kBx];
     match->slot = slot;
     slot_frame_[slot] = match;
     if (match->stalls.empty())
@@ -2147,6 +2182,14 @@ void Bench::expect_timing(SentFrame& frame)
         own[l] = position_of(frame.last_bit[l]) - double(frame.send_edge) - frame.bunch_offset;
     }
 
+    // leave a frame whose read overlaps a bx reset or a clear unstamped, with no measurement and no part in the run
+    if (frame.cut_by_clear) {
+        frame.unstamped_reason = "its read overlaps a bx reset or a latency clear";
+        frame.timing_ready = true;
+        frame.stamp_expected = false;
+        return;
+    }
+
     // confirm the counter by a lane that stays within half a crossing of its stored latency
     bool confirmed = false, unsure = false;
     for (int l = 0; l < kLanes; ++l) {
@@ -2155,22 +2198,50 @@ void Bench::expect_timing(SentFrame& frame)
         unsure |= close && maybe[l];
     }
 
-    // take a counter that only such lanes can confirm as confirmed, and leave the frame unchecked
-    if (!confirmed && unsure) {
+    // take a counter that only such lanes can confirm as confirmed, and leave the frame unchecked. The design
+    // may have counted the frame in the run instead, which the testbench follows as a second run length.
+    bool doubtful = !confirmed && unsure;
+    if (doubtful) {
         confirmed = true;
         if (frame.checked && !frame.exempt)
             std::printf("tb_top: %s %s not checked, because only lanes that may have left it can confirm its "
                         "bunch counter\n", name_.c_str(), frame_name(frame).c_str());
         exempt(frame);
     }
+
+    // count the unconfirmed frames with a majority in a run, which a confirmed frame ends. Before the latencies
+    // are established every frame of a run replaces them, after that the fourth does.
+    bool replace = false;
+    if (frame.majority && !confirmed) {
+        ++unconfirmed_run_;
+        if (doubtful_run_ >= 0)
+            ++doubtful_run_;
+        replace = !established_ || unconfirmed_run_ >= kRelearnFrames;
+    }
+    if (confirmed && doubtful && established_)
+        doubtful_run_ = std::max(doubtful_run_, unconfirmed_run_) + 1;
+    if (confirmed && !doubtful)
+        doubtful_run_ = -1;
+    if (confirmed)
+        unconfirmed_run_ = 0;
+    if (established_ && !replace && doubtful_run_ >= kRelearnFrames) {
+        fail(frame_name(frame) + ": the stored latencies may have been replaced in this frame, depending on a lane "
+             "that may have left an earlier frame, which the testbench does not model");
+        doubtful_run_ = -1;
+    }
+
     if (!frame.majority && frame.formed_bunch >= jetmodel::kOrbitCrossings)
         frame.unstamped_reason = "its bunch counter " + std::to_string(frame.formed_bunch) + " lies outside the orbit";
     else if (!frame.majority)
         frame.unstamped_reason = "the frame has no majority for its bunch counter " +
                                  std::to_string(frame.formed_bunch);
+    else if (!confirmed && !established_)
+        frame.unstamped_reason = "no lane confirms its bunch counter " + std::to_string(frame.formed_bunch) +
+                                 " before the stored latencies are established";
     else if (!confirmed)
         frame.unstamped_reason = "no lane confirms its bunch counter " + std::to_string(frame.formed_bunch) +
-                                 (established_ ? "" : " before the stored latencies are established");
+                                 " in frame " + std::to_string(unconfirmed_run_) + " of a run" +
+                                 (replace ? ", which replaces the stored latencies" : "");
 
     // keep the measurements of a confirmed frame, new ones only when they move by more than 2 bits
     if (confirmed) {
@@ -2183,14 +2254,17 @@ void Bench::expect_timing(SentFrame& frame)
             }
     }
 
-    // before the latencies are established, an unconfirmed frame with a majority replaces all of them
-    if (frame.majority && !confirmed && !established_)
+    // replace every stored latency with the measurements of this frame, and drop their establishment
+    if (replace) {
         for (int l = 0; l < kLanes; ++l) {
             if (stored_[l] || measured[l])
                 ++version_[l];
             stored_[l] = measured[l];
             latency_[l] = measured[l] ? own[l] : latency_[l];
         }
+        established_ = false;
+        doubtful_run_ = -1;
+    }
 
     // A lane read at slot 1 but flagged later (a CRC error, or a stall after slot 1) stores nothing,
     // but its arrival in this frame sets the stamp when it has no stored latency or lies more than
@@ -2244,6 +2318,8 @@ void Bench::latency_clear()
 {
     stored_.fill(false);
     established_ = false;
+    unconfirmed_run_ = 0;
+    doubtful_run_ = -1;
     for (int& version : version_)
         ++version;
     int64_t edge = int64_t(edges_.size()) - 1;
@@ -2251,6 +2327,7 @@ void Bench::latency_clear()
     for (auto& frame : frames_)
         if (!frame->decided && frame->send_edge + kInFlight > edge) {
             exempt(*frame);
+            frame->cut_by_clear |= frame->started && !frame->ended;
             ++open;
         }
     exempt_next_ = open > 0 ? 1 : 0;
@@ -2741,8 +2818,14 @@ void Bench::reset(int domain, int asserted, double now)
                 exempt(*frame);
         stored_.fill(false);
         established_ = false;
-        if (domain == kBx)
+        unconfirmed_run_ = 0;
+        doubtful_run_ = -1;
+        if (domain == kBx) {
             unstamped_writes_ = 0;
+            unstamped_mark_ = 0;
+            for (auto& frame : frames_)
+                frame->cut_by_clear |= frame->started && !frame->ended;
+        }
         if (domain == kCore) {
             slot_frame_.clear();
             awaiting_write_.clear();

@@ -29,6 +29,7 @@ constexpr int kScheduleCycles = 180;                    // column 63 to the deci
 constexpr int kFirstGroupCycles = 15;                   // column 63 to group 0 on the settled seed stream
 constexpr double kSlackMin = 4.5;                       // core cycles before E(k+93)
 constexpr int kDeskewTimeoutReset = 6;                  // core cycles, reset value of DESKEW_TIMEOUT
+constexpr int kRelearnFrames = 4;                       // unconfirmed frame of a run that replaces the latencies
 
 // commands for the SystemVerilog side
 enum Command { kFinish = 0, kWait = 1, kEdges = 2, kRegister = 3, kReset = 4, kPllDelay = 5, kDivider = 6, kBus = 7, kEye = 8,
@@ -74,6 +75,7 @@ struct SentFrame {
     bool started = false;
     int slot = -1;
     bool ended = false;
+    bool cut_by_clear = false;                          // read overlapped a bx reset or a latency clear
     uint32_t lane_error = 0;
     jetmodel::RawMap column_raw{};
     std::array<bool, jetmodel::kPhiCols> column_seen{};
@@ -310,6 +312,7 @@ private:
     std::array<int, jetmodel::kLanes> bunch_fixed_{};  // counter sent instead, or -1 to add the shift, set by both bunch steps
     std::array<int, jetmodel::kLanes> bit_frames_{};
     std::array<int, jetmodel::kLanes> bunch_bit_{};    // bit flipped in the bunch counter word, CRC left as sent
+    int bunch_move_ = 0;                                // crossings added to the counter of every lane
     std::deque<std::vector<Stall>> stalls_;             // for the next frames sent, one entry each
     double normal_column_ = -1;                         // column 63 of the last frame without a stall, crossings
     bool trace_next_ = false;
@@ -358,8 +361,11 @@ private:
 
     // stored lane latency, in crossings after the crossing of the frame's bunch counter
     bool established_ = false;                          // a frame confirmed its counter since the last clear
+    int unconfirmed_run_ = 0;                           // unconfirmed frames with a majority since the last confirmed
+    int doubtful_run_ = -1;                             // the run if a frame taken as confirmed was not, else -1
     int exempt_next_ = 0;                               // frames to send unchecked after a clear in traffic
     int unstamped_writes_ = 0;                          // decision FIFO writes with an invalid stamp since bx reset
+    int unstamped_mark_ = 0;                            // unstamped_writes_ at the last unstamped_writes mark
     std::array<bool, jetmodel::kLanes> stored_{};
     std::array<double, jetmodel::kLanes> latency_{};
     std::array<int, jetmodel::kLanes> version_{};

@@ -96,7 +96,9 @@ The harness forms the bunch counter of a frame as the deskew does, bit by bit fr
 
 The harness keeps its own stored latency per lane, from true times: the position of the last bit of the CRC word, in crossings after the header crossing, measured on the bunch-clock edges at the pin. Like the design it keeps the latency against the frame's formed counter, so a counter that is *d* crossings ahead of the header crossing lowers the latency by *d* crossings. A lane has an arrival when it delivers good data, or when it is read at slot 1 and flagged later (a CRC error, or a stall after slot 1).
 
-The frame's counter is confirmed when a lane with an arrival and a stored latency lies less than half a crossing from it. The harness then applies the keep rule: a lane that delivers good data is measured, and a new value within 2 bits of the stored one is ignored. An unconfirmed frame and a frame without a majority are expected unstamped, and they keep no measurement, except that an unconfirmed frame with a majority replaces every stored latency with its own measurements until a confirmed frame has established them. A reset of bx or core and a write of `DESKEW_LATENCY_CLEAR` clear the latencies and their establishment. The frames in flight at a clear, and the frame after them, are not checked, so a scenario writes it while the traffic is off.
+The frame's counter is confirmed when a lane with an arrival and a stored latency lies less than half a crossing from it. The harness then applies the keep rule: a lane that delivers good data is measured, and a new value within 2 bits of the stored one is ignored. A confirmed frame establishes the stored latencies. An unconfirmed frame and a frame without a majority are expected unstamped. When only a lane that may or may not be in the frame can confirm its counter, the frame is taken as confirmed and is not checked.
+
+Like the deskew, the harness counts the unconfirmed frames with a majority in a run, which a confirmed frame, a reset of bx or core and a write of `DESKEW_LATENCY_CLEAR` end. A frame without a majority, and a frame whose read is under way at a bx reset or at that write, neither adds to the run nor ends it and keeps nothing. Once the latencies are established, the first three frames of a run keep nothing. The fourth replaces every stored latency with the measurements of that frame, so a lane that is not measured in it loses its latency, and the latencies are no longer established. Before they are established, every frame of a run replaces them in the same way. A run fails as not modelled when a frame taken as confirmed above could have been the one that made a later frame the fourth of its run. A reset and a clear also clear the latencies. The frames in flight at a clear, and the frame after them, are not checked, so a scenario writes it while the traffic is off.
 
 A stamped frame's decision is expected in crossing *k* + 96, where *k* contains the crossing of the formed counter plus the largest stored latency. A value stored in a frame counts in that frame already, and a lane with an arrival that is flagged counts with its own arrival when it has no stored latency or lies more than 2 bits from it, but stores nothing. An unstamped frame must still write its decision into the output FIFO, with the stamp-valid bit clear, and no decision may reach the pins for it.
 
@@ -123,6 +125,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `read REG [VALUE [MASK]]` or `read REG error`, `write REG VALUE [error]`, `show REG` | register access by name or address on the bus in force, `show` only prints. An access fails when its reply status (bus error or not) differs from what the step expects, without `error` no error |
 | `lane LANES MODE` | `dead` sends random words, `loose` may or may not be in a frame, `missing` must never be, `normal` |
 | `crc LANES N`, `bunch_error LANES N [CROSSINGS]`, `retrain LANES`, `disable LANES`, `enable LANES` | lane faults and the lane enable bits; a bunch counter error sends the counter of CROSSINGS later (2 unless set) with a CRC that matches it |
+| `bunch_move CROSSINGS` | from the next frame sent, every lane carries the counter of CROSSINGS later (0 to 3563) with a CRC that matches it, as when the front ends' counters move, and `bunch_error` adds its shift to that counter |
 | `bunch_value LANES N VALUE` | in the next N frames, send the counter VALUE (0 to 4095) in slot 1 with a CRC that matches it |
 | `bunch_bit LANES N BIT` | in the next N frames, flip bit BIT (0 to 11) of the bunch counter word in slot 1 and keep the CRC as sent, so the lane also has a CRC error |
 | `load_calibration unity or random SEED`, `switch_calibration` | load the inactive table buffer, then switch to it |
@@ -134,6 +137,7 @@ Scenarios live in `tests/cases/top/` and are written by `make_scenarios.py`. Eac
 | `write_guard on or off` | while on, a write to any register from `0x0100` up fails the step |
 | `check_decisions N` | at least N decisions checked since the last recovery |
 | `unstamped N` | fail unless exactly N checked frames were expected unstamped, then compare `DEC_UNSTAMPED` with the writes into the output FIFO with an invalid stamp since the last bx reset. It follows a quiet time with the traffic off, and a run with it is refused on the netlist |
+| `unstamped_writes mark` or `unstamped_writes N` | note the number of writes into the output FIFO with an invalid stamp, or fail unless exactly N were made since the last mark. The count follows a quiet time with the traffic off, and a run with it is refused on the netlist |
 | `trace on or off` | print the schedule figures of every frame, not only of stalled frames and the frames after them |
 | `deskew_timeout CYCLES` | write `DESKEW_TIMEOUT`, and expect the stalls of the frames sent after it with that time-out. A `write DESKEW_TIMEOUT` answered without an error sets the time-out the same way |
 | `expect_late N` | expect exactly N late decisions in the whole run, wherever the step stands, and refuse the scenario on the netlist |
