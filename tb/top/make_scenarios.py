@@ -353,12 +353,49 @@ def scenarios():
     cases["short_bunch_confirm_all"] = prologue("short_bunch_confirm_all") + [
         "frames 4", "bunch_error all 1 5", "frames 3"] + quiet + [
         "write DESKEW_LATENCY_CLEAR 1", "bunch_error all 1 5", "traffic on", "frames 5"] + quiet + ["unstamped 3"]
-    # every lane retrains one crossing later, which no stored latency can tell from a wrong counter, so every frame
-    # stays unstamped until a clear lets the next frames store the new latencies. The delay moves while the
-    # traffic is off, so that no frame is cut.
+    # every lane retrains one crossing later, which no stored latency can tell from a wrong counter. The fourth
+    # frame with a majority after the move replaces the stored latencies, so the frames after it are stamped with
+    # no register written, and a clear after that leaves one frame unstamped. The delay moves while the traffic is
+    # off, so that no frame is cut.
     cases["short_bunch_confirm_moved"] = prologue("short_bunch_confirm_moved") + ["frames 4"] + quiet + [
-        "lane_delay all " + delay(1), "retrain all", "traffic on", "wait_up 300", "frames 4"] + quiet + [
-        "write DESKEW_LATENCY_CLEAR 1", "traffic on", "frames 4"] + quiet + ["unstamped 5"]
+        "unstamped_writes mark", "lane_delay all " + delay(1), "retrain all", "traffic on", "wait_up 300",
+        "frames 8"] + quiet + [
+        "unstamped_writes 4", "unstamped_writes mark", "write DESKEW_LATENCY_CLEAR 1", "traffic on",
+        "frames 4"] + quiet + ["unstamped_writes 1", "unstamped 2"]
+
+    # Lasting changes that no stored latency confirms: a move of the front ends' counters by 300 crossings
+    # between two frames, every lane arriving one crossing and 3 bits later and retrained, and lanes without
+    # stored latencies that take over from the lanes that have them. Each leaves exactly four frames with a
+    # majority unstamped, the fourth of which replaces the stored latencies, and the frames after it are stamped.
+    # Frames sent while lanes train are not checked, so `unstamped` counts fewer than `unstamped_writes` there.
+    cases["short_bunch_relearn_offset"] = prologue("short_bunch_relearn_offset") + [
+        "frames 4", "unstamped_writes mark", "bunch_move 300", "frames 24"] + quiet + [
+        "unstamped_writes 4", "unstamped 4"]
+    cases["short_bunch_relearn_jump"] = prologue("short_bunch_relearn_jump") + ["frames 4"] + quiet + [
+        "unstamped_writes mark", "lane_delay all " + delay(1.25), "retrain all", "traffic on", "wait_up 300",
+        "frames 24"] + quiet + ["unstamped_writes 4", "unstamped 2"]
+    cases["short_bunch_relearn_lanes"] = prologue("short_bunch_relearn_lanes") + [
+        "frames 4", "disable right", "frames 3"] + quiet + [
+        "unstamped_writes mark", "write DESKEW_LATENCY_CLEAR 1", "traffic on", "frames 5"] + quiet + [
+        "unstamped_writes 1", "unstamped_writes mark", "enable right", "disable left", "traffic on", "wait_up 400",
+        "frames 24"] + quiet + ["unstamped_writes 4", "unstamped 4"]
+
+    # after a clear, two frames with the same counter 300 crossings ahead establish latencies that give the right
+    # stamp, and the right counters after them are relearnt in four frames
+    cases["short_bunch_relearn_clear"] = prologue("short_bunch_relearn_clear") + ["frames 4"] + quiet + [
+        "unstamped_writes mark", "write DESKEW_LATENCY_CLEAR 1", "bunch_error all 2 300", "traffic on",
+        "frames 24"] + quiet + ["unstamped_writes 5", "unstamped 5"]
+
+    # Three wrong counters in a row, the same and then varying, keep the stored latencies, so the next right
+    # counter is stamped at once. A frame without a majority (half of the lanes 5 crossings ahead) neither adds
+    # to the run nor ends it, so the wrong frame after three others and that frame is the fourth of its run and
+    # replaces the latencies. The frame without a majority is written unstamped but not checked, because no
+    # lane carries its formed counter.
+    cases["short_bunch_relearn_three"] = prologue("short_bunch_relearn_three") + [
+        "frames 4", "unstamped_writes mark", "bunch_error all 3 300", "frames 5",
+        "bunch_error all 1 5", "frames 1", "bunch_error all 1 700", "frames 1", "bunch_error all 1 2000", "frames 3",
+        "bunch_error all 3 9", "frames 3", "bunch_error 0-15 1 5", "frames 1", "bunch_error all 1 9",
+        "frames 6"] + quiet + ["unstamped_writes 12", "unstamped 11"]
     beyond = ["lane_delay all " + delay(0), "lane_delay 3 " + delay(4.5), "lane_delay 27 " + delay(5.5),
               "lane_delay 14 " + delay(8.5), "lane 3 loose", "lane 27 loose", "lane 14 missing"]
     cases["short_skew_beyond"] = prologue("short_skew_beyond", extra=beyond) + ["frames 12"]
