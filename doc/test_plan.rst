@@ -572,11 +572,67 @@ the harness, each of which must make its run fail.
    * - ``short_bunch_confirm_moved``
      - every lane retrains one crossing later, with its delay moved while
        the traffic is off. No stored latency can tell this from a wrong
-       counter, so the four frames after the lanes are up must be
-       unstamped. After a write of ``DESKEW_LATENCY_CLEAR`` the first frame
-       must be unstamped and the next frames stamped in crossing *k* + 96
-       with the new latency. On ``e950970`` the four frames were stamped
-       one crossing later than before, in their right crossing.
+       counter, so exactly four frames with a majority must be written
+       unstamped after the move, the fourth of which replaces the stored
+       latencies, and the frames after it must be stamped in crossing
+       *k* + 96 with no register written. After a write of
+       ``DESKEW_LATENCY_CLEAR`` exactly one frame must be unstamped. On
+       ``e950970`` the four frames were stamped one crossing later than
+       before, in their right crossing. On the deskew of ``9d43db5``, which
+       kept nothing in any unconfirmed frame once the latencies were
+       established, every frame stayed unstamped until the clear.
+     - exists
+     - ab
+   * - ``short_bunch_relearn_offset``
+     - the bunch counters of every lane move 300 crossings ahead between
+       two back-to-back frames and stay there. Exactly four frames must be
+       written unstamped, the fourth replacing the latencies, and the next
+       20 frames must be stamped in crossing *k* + 96, as with the counters
+       before the move. On the deskew of ``9d43db5`` every frame after the
+       move stayed unstamped.
+     - exists
+     - ab
+   * - ``short_bunch_relearn_jump``
+     - every lane arrives one crossing and 3 bits later, loses alignment and
+       is retrained through ``LANE_L_RETRAIN`` and ``LANE_R_RETRAIN``, and
+       ``DESKEW_LATENCY_CLEAR`` is not written. The frames sent while the
+       lanes train are not checked, but exactly four frames after the move
+       must be written unstamped, and every checked frame after the fourth
+       must be stamped in crossing *k* + 96, with 24 frames sent after the
+       lanes are up. On the deskew of ``9d43db5`` every frame stayed
+       unstamped.
+     - exists
+     - ab
+   * - ``short_bunch_relearn_lanes``
+     - lanes 0 to 15 alone store and establish latencies after a clear,
+       then lanes 16 to 31 are enabled and lanes 0 to 15 disabled with the
+       traffic off. The right lanes have no stored latency, so exactly four
+       frames must be written unstamped once they carry the frames, and the
+       frames after the fourth must be stamped in crossing *k* + 96. On the
+       deskew of ``9d43db5`` every frame of the right lanes stayed
+       unstamped.
+     - exists
+     - ab
+   * - ``short_bunch_relearn_clear``
+     - the first two frames after a clear carry a counter 300 crossings
+       ahead on every lane, and the frames after them the right counter.
+       The first must be unstamped, the second stamped in its right
+       crossing by latencies measured against the same wrong counter, and
+       exactly four frames on the right counter unstamped before the next
+       is stamped in crossing *k* + 96. On the deskew of ``9d43db5`` every
+       frame on the right counter stayed unstamped.
+     - exists
+     - ab
+   * - ``short_bunch_relearn_three``
+     - once the latencies are established, every lane carries the same
+       wrong counter in three frames in a row, then three different wrong
+       counters in a row, and each time the next right frame must be
+       stamped at once. Then three wrong frames, a frame without a majority
+       (lanes 0 to 15 five crossings ahead) and one more wrong frame, which
+       is the fourth of its run because a frame without a majority neither
+       adds to the run nor ends it. It must replace the latencies, so the
+       next right frame must be unstamped as well. On the deskew of
+       ``9d43db5`` that right frame was stamped.
      - exists
      - ab
    * - ``short_pll_sweep_a`` to ``_d``

@@ -76,6 +76,34 @@ time) and on `a44aab2` (570 s, four at a time), which also leaves a frame unstam
 `DESKEW_LATENCY_CLEAR` is written during its read. The harness's own planted faults
 (`make sim-faults`) were all caught on `0f189cf` (27 of 27).
 
+### Stored latencies relearnt after a lasting change
+
+Once the stored latencies were established, the deskew of `9d43db5` kept nothing in a frame that
+they did not confirm. A lasting change (every latency moved by half a crossing or more, a new
+counter offset of the front ends, or frames carried only by lanes without stored latencies) then
+left every frame unstamped until `DESKEW_LATENCY_CLEAR` was written. The deskew now counts the
+unconfirmed frames with a majority in a run, and the fourth frame of a run replaces the stored
+latencies (`29ff30f`, specification, Frame stamp, step 6). The top-level testbench models the
+run (`8936231`), and five scenarios were added and `short_bunch_confirm_moved` changed
+(`dd62d36`). Each was run with the testbench of `dd62d36` on the deskew of `9d43db5`, built in
+its own folder with only `rtl/lane/deskew.sv` taken from `9d43db5`, and on two copies of the
+current deskew, one that replaces at the third frame of a run and one in which a frame without a
+majority ends the run.
+
+| Scenario | Deskew of `9d43db5` | Third frame replaces | No majority ends the run | Current deskew |
+|---|---|---|---|---|
+| `short_bunch_relearn_offset` | 61 errors, every frame after the move `stamp not valid` | 4 errors | passes | passes |
+| `short_bunch_relearn_jump` | 67 errors, the same after the retrain | 4 errors | passes | passes |
+| `short_bunch_relearn_lanes` | 64 errors, the same once lanes 16 to 31 carry the frames | 4 errors | passes | passes |
+| `short_bunch_relearn_clear` | 55 errors, every frame on the right counter unstamped | 4 errors | passes | passes |
+| `short_bunch_relearn_three` | 4 errors, the right frame after the fourth wrong one stamped, 11 invalid stamps written against 12 | 16 errors | 4 errors | passes |
+| `short_bunch_confirm_moved` | 22 errors, 11 invalid stamps written after the move against 4 | 4 errors | passes | passes |
+
+`make sim-short TB_JOBS=3` ran the 76 scenarios with 0 unexpected failures on the tree of
+`dd62d36` (532 s, three at a time). A frame whose read is under way at a clear or a bx reset is
+modelled as keeping nothing and leaving the run alone, but no scenario checks such a frame,
+because the frames around a clear or a reset are not checked.
+
 ## Results
 
 | Scenario | Frames sent | Checked | Jets | Decisions | Latency (crossings) | Slack (core cycles) | Column 63 to FIFO (cycles) | Result |
