@@ -1145,6 +1145,25 @@ frame, with a lane at the skew limit and with 56 seeds.
        the rule ``tb_lane`` leaves slot 65 of the held frame at 10.58
        crossings against the 8.59 that the pace allows (``a7cfa17``).
      - closed
+
+Found by the bunch-counter cases
+--------------------------------
+
+Both rows come from frames whose bunch counter no lane with a stored latency
+can vouch for: a wrong counter on the only lane of a frame, and a change of
+every latency or of the counter offset that lasts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 22 25 9 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Test
+     - State
    * - ab
      - Every lane but lane 26 disabled after all lanes stored a latency, and
        lane 26 carries a bunch counter 5 crossings ahead with a good CRC.
@@ -1157,9 +1176,10 @@ frame, with a lane at the skew limit and with 56 seeds.
      - The counter of a frame with a majority must be confirmed by a lane
        that carries it and measures a latency within half a crossing of its
        stored one. A frame that is not confirmed is left unstamped and, once
-       a confirmed frame has established the stored latencies, keeps no
-       measurement. Before that it replaces them, so that a wrong counter in
-       the first frame after a clear does not hold later frames unstamped
+       a confirmed frame has established the stored latencies, the first
+       three such frames in a row keep no measurement. Before that, and at
+       the fourth, the frame replaces them (row ac), so that a wrong counter
+       in the first frame after a clear does not hold later frames unstamped
        (specification, sections Lane errors and Frame stamp, step 6). A
        formed counter of 3564 or more gives the frame no majority, because
        its latencies fall outside the orbit and the circular compares
@@ -1168,5 +1188,29 @@ frame, with a lane at the skew limit and with 56 seeds.
        ``short_bunch_confirm_all``, ``short_bunch_confirm_moved``,
        ``short_bunch_confirm_orbit``, ``unit-lane`` (``tb_lane``),
        ``make mutant-deskew-confirm``
+     - exists, passes
+     - closed
+   * - ac
+     - All 32 lanes have established stored latencies, and then every lane's
+       counter moves by 300 crossings between two frames and stays there.
+       The same follows when every lane arrives one crossing and 3 bits
+       later and is retrained, when the frames move to lanes that have no
+       stored latency, and when the first two frames after a clear carry
+       the same wrong counter. No stored latency confirms the frames after
+       the change, and once the latencies are established an unconfirmed
+       frame keeps nothing, so every frame is left unstamped until
+       ``DESKEW_LATENCY_CLEAR`` is written.
+     - major
+     - The unconfirmed frames with a majority are counted in a run, which a
+       confirmed frame, a reset and a clear end. The first three frames of
+       a run keep nothing, so a wrong counter in up to three frames in a row
+       leaves the stored latencies as they are. The fourth replaces them and
+       drops their establishment, so after a lasting change at most four
+       frames are unstamped and the next one is confirmed with no register
+       written (specification, Frame stamp, step 6).
+     - ``short_bunch_relearn_offset``, ``short_bunch_relearn_jump``,
+       ``short_bunch_relearn_lanes``, ``short_bunch_relearn_clear``,
+       ``short_bunch_relearn_three``, ``short_bunch_confirm_moved``,
+       ``unit-lane`` (``tb_lane``), ``make mutant-deskew-confirm``
      - exists, passes
      - closed

@@ -171,6 +171,12 @@ What is met:
   decisions, and pass now. `tb_lane` checks the rule on every frame and failed 41 and 4 checks
   on the two deskews before it, and `make mutant-deskew-confirm` catches six planted faults
   (`runs/sim_short/`, design note Lane).
+- A lasting change of every lane's latency, of the front ends' counter offset, or of the lanes
+  that carry the frames no longer stops every decision until `DESKEW_LATENCY_CLEAR` is written
+  (review row ac). The fourth unconfirmed frame in a row replaces the stored latencies, and the
+  next frame is confirmed and stamped with no register written (specification, Frame stamp,
+  step 6). The five `short_bunch_relearn_*` scenarios and the changed `short_bunch_confirm_moved`
+  failed on the deskew before the change with 4 to 67 errors and pass now (`runs/sim_short/`).
 - A lane that joins a frame without a stored latency, or whose latency that frame replaces, now
   sets that frame's stamp with its own arrival (review row 11c): in `short_lane_join_late` lane
   31 joins 4 and 7 crossings after the others and every decision leaves 96 crossings after the
@@ -207,8 +213,9 @@ What is met:
   on `ba9c1fa`).
 - Out of context, the four restructured engines meet 120 MHz at 126.53 and 122.32 MHz on placer
   seeds 1 and 2 (`efd2206`, `runs/ooc_cone/`), and the deskew with its lane FIFOs, with the
-  bunch counter formed by majority and confirmed by the stored latencies, at core 124.33, 130.84
-  and 127.65 MHz on seeds 1 to 3 (`9c15100`, `runs/ooc_deskew/`, where `82f40c4` missed at
+  bunch counter formed by majority and confirmed by the stored latencies and the run that
+  replaces them, at core 131.42, 131.80 and 128.77 MHz on seeds 1 to 3 (`29ff30f`,
+  `runs/ooc_deskew/`, where `82f40c4` missed at
   115.83 MHz on seed 1 before the majority). On
   `ba9c1fa` the deskew reached sclk 164.42 to 191.09 MHz, and tower calibration (136.39 MHz), the
   merge (154.23 MHz, 127.42 after the sorter changes of `51f71ae`), the readout (166.53 MHz) and the flash controller (175.62 and 172.38 MHz)
@@ -265,7 +272,7 @@ What is open (the known issues):
 | Seed unit | the restructured unit takes 18,126 logic cells out of context (limit 18,600 in the plan's budget) and reaches 106.03, 98.78, 99.99 and 109.37 MHz on placer seeds 1 to 4 against 120 MHz (`54ab5af`, run record Seed unit out of context). The paths left are the pick's compares into their count copies (10.12 ns on seed 2), the sector 3 bank step, the column cap's rank into its key copy and the tables' compare stage, with about four fifths of each path in routing. Review row 9b stays open |
 | Review findings p to y | rows p to y are closed (`doc/design_review.rst`) |
 | Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` failed on it up to `a27b02d`; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds. Since the synchronizer inputs were registered (`5624f5b`), `short_stall_largest_timeout` passes and is no longer listed as a known miss. The deskew did not change, so the likely cause is that the scenario's timing moved and its stalls no longer fall where they meet column 63 at the bound of the pace. This was not confirmed. The pace rule at time-outs of 7 and more is therefore no longer exercised by any scenario |
-| Bunch counter confirmation | a frame's counter is confirmed only by a lane that carries it and has a stored latency within half a crossing of the one it measures (specification, Frame stamp, step 6). A lane alone in a frame without a stored latency of its own therefore gets no decision while it stays alone, and a move of every lane's latency by half a crossing or more leaves every frame unstamped until `DESKEW_LATENCY_CLEAR` is written, with only `DEC_UNSTAMPED` and its sticky bit to show it (`short_bunch_confirm_moved`). The same holds when the first two frames after a reset or a clear carry the same wrong counter, which then establishes the stored latencies (`tb_lane`, full run). A wrong counter on every lane that confirms, in the same frame as a real move of their latency by half a crossing or more, would be confirmed and move the decision. No scenario reaches a latency move near the 96-sixteenth limit, and the top-level testbench cannot judge that boundary from true times |
+| Bunch counter confirmation | a frame's counter is confirmed only by a lane that carries it and has a stored latency within half a crossing of the one it measures (specification, Frame stamp, step 6). After a lasting change of every latency, of the counter offset or of the lanes that carry the frames, the first four frames with a majority are left unstamped, the fourth replacing the stored latencies, with only `DEC_UNSTAMPED` and its sticky bit to show it. Four or more wrong counters in a row replace the stored latencies as well, so the first right frame after them is left unstamped too, and a lane with a stored latency that is absent from the replacing frame loses it. A wrong counter on every lane that confirms, in the same frame as a real move of their latency by half a crossing or more, would be confirmed and move the decision. No scenario reaches a latency move near the 96-sixteenth limit, and the top-level testbench cannot judge that boundary from true times. No scenario checks a frame whose read is under way at a clear or a bx reset, which keeps nothing and leaves the run as it is |
 | MAC address change | `SYS_MAC_HIGH` and `SYS_MAC_LOW` apply separately, so a readout packet formed between the two writes leaves with half of each address (specification, section Register transport) |
 | Merge margin | the merge meets 120 MHz out of context at 127.08, 120.11 and 123.69 MHz on seeds 1 to 3 after the held `frame_done` (`b330538`, `runs/ooc_core/`), and its hazard (a frame without records done two cycles after a frame whose records are still pending) is shown only in `tb_jet_merge`; no top-level scenario reaches it |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
