@@ -221,3 +221,17 @@ sim: long_max_occupancy passed in 1394 s (11208 frames checked, 0 errors)
 long_max_occupancy  11385   11208    304643  11208      96 to 96  55.0   144       1394    pass
 sim: long_max_occupancy busy in 0.13 % of crossings, 21 decisions driven with busy, Ethernet load from the board 79.8 % of 1 Gb/s (the specification derives 70.5 % for 56 jets)
 ```
+
+## With the stored latencies replaced after a lasting change
+
+`make sim-long` ran on `72c3a1a`, whose deskew replaces the stored latencies at the fourth
+unconfirmed frame in a row and whose testbench models that run, in 1,170 s of wall time beside
+other runs. The figures are those of `9c15100`: 11,208 frames checked with no error, 304,643
+jets, 11,208 decisions each exactly 96 crossings after its frame, the smallest slack 55.0 core
+cycles, all 2,071 accepted events read out and busy in 0.13 % of crossings. `make sim-loss`
+passed on the same tree (133 frames checked, 0 errors, `runs/sim_loss/`).
+
+```
+long_max_occupancy  11385   11208    304643  11208      96 to 96  55.0   144       1170    pass
+sim: long_max_occupancy over 20166.4 us: 556.7 kHz of decisions at the pins, 102.7 kHz of accepts, 102.7 kHz of jet packets, 10.31 kHz of maps, 2071 events expected in the readout, 2071 read out, 208 with maps, 0 not read out
+```

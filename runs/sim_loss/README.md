@@ -185,3 +185,10 @@ checked with no error, every decision 96 crossings after its frame, and the doma
 at 697.289 us and the lanes up at 782.518 us as before. The core and bx resets of the return
 clear the stored latencies, so the first frame after them stores its latencies unconfirmed and
 the next one confirms them, as the first frame after any reset did before.
+
+## With the stored latencies replaced after a lasting change
+
+`make sim-loss` ran on `72c3a1a` (the deskew of `29ff30f`, which replaces the stored latencies at
+the fourth unconfirmed frame in a row) and passed in 37 s of wall time beside other runs: 133
+frames checked with no error, every decision 96 crossings after its frame, and the domains out of
+reset at 697.289 us and the lanes up at 782.518 us as before.
