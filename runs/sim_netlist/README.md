@@ -159,3 +159,12 @@ and the Verilator build took most of the 1,461 s of wall time beside other runs.
 passed on the netlist in 207 s: `short_back_to_back` checked 29 decisions and `short_readout`
 26, every one 96 crossings after its frame at the pins. The model check of the netlist primitives
 passed and each of its 4 mutants failed.
+
+## With the stored latencies replaced after a lasting change
+
+`make sim-netlist` ran on `72c3a1a`, whose deskew replaces the stored latencies at the fourth
+unconfirmed frame in a row (RTL of `29ff30f`, 44,412 flip-flops in the synthesized image), in
+1,327 s of wall time beside other runs, 689 s of it for the Verilator build. Both scenarios passed
+on the netlist in 153 s: `short_back_to_back` checked 29 decisions and `short_readout` 26, every
+one 96 crossings after its frame at the pins. The model check of the netlist primitives passed and
+each of its 4 mutants failed.
