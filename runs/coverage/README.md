@@ -251,3 +251,18 @@ below 90 %:
 | `rtl/sys/sys_rgmii_rx.sv` | 46 | 41 | 89.1 |
 
 The uncovered lines of the new engines were not read one by one in this run.
+
+## With the stored latencies replaced after a lasting change
+
+`make coverage TB_JOBS=6` ran on `fa24a81` (the deskew of `29ff30f`) over the 76 short scenarios,
+all passing with no known miss, in 372 s of scenario time: 5,494 of 5,730 lines, 95.9 %, and the
+same 8 files below 90 % as on `4d1c9e3` less `evb_sys.sv` (54 of 59 now). `deskew.sv` has 460 of
+461 lines covered. Its one line missed is the write of `DESKEW_TAP_STEP`, which no scenario
+makes. Every line of the run of unconfirmed frames is covered, the count (`unconfirmed_run`)
+stepping 31 times and the replacement taken 100 times, most of them before the latencies were
+established.
+
+```
+coverage: counts merged from 76 scenarios
+coverage: passed, 95.9 % of 5,730 RTL lines covered
+```
