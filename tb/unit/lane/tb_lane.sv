@@ -633,6 +633,7 @@ module tb_lane;
   // Confirm the frame's counter by a measured lane whose delay lies within
   // half a crossing of its stored one
   bit established = 0, confirmed = 0;
+  int unconfirmed_run = 0, relearned_frames = 0;
 
   task automatic confirm_bunch(input int k);
     real difference;
@@ -645,13 +646,24 @@ module tb_lane;
 
   // Store the latency of every lane measured in a good frame for the frames
   // after it, unless the frame met a latency clear or has no majority for its
-  // bunch counter. Once a confirmed frame has established the latencies, a
-  // frame whose counter is not confirmed keeps nothing. Before that, it
-  // replaces every stored latency with its own measurements.
+  // bunch counter. Such a frame neither adds to a run of unconfirmed frames
+  // nor ends it. A confirmed frame ends the run. Once the latencies are
+  // established, the first three unconfirmed frames of a run keep nothing.
+  // The fourth, and every unconfirmed frame before they are established,
+  // replaces every stored latency with its own measurements and drops the
+  // establishment.
   task automatic store_latencies(input int k);
     real delay;
-    if (frame_cleared || !majority || (established && !confirmed)) return;
-    if (confirmed) established = 1;
+    if (frame_cleared || !majority) return;
+    if (confirmed) begin
+      established = 1;
+      unconfirmed_run = 0;
+    end else begin
+      unconfirmed_run++;
+      if (established && unconfirmed_run < 4) return;
+      if (established) relearned_frames++;
+      established = 0;
+    end
     for (int i = 0; i < LANES; i++) begin
       delay = counted_delay(k, i);
       if (measured_lane(i) && !status_lane_error[i] && (!confirmed || !seen_lane[i] || beyond_keep(delay, i))) begin
@@ -982,6 +994,7 @@ module tb_lane;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     established = 0;
+    unconfirmed_run = 0;
     guard_offset = 99;
     clean_offset = -1;
     #(500000);
@@ -998,6 +1011,7 @@ module tb_lane;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     established = 0;
+    unconfirmed_run = 0;
     guard_offset = 99;
     clean_offset = -1;
     #(1.0e6);
@@ -1352,8 +1366,12 @@ module tb_lane;
     bit          error;
     reg_access(2, 1, 16'h5003, 32'd1, data, error);
     check(!error, "the latency clear is written");
+    // Flag the frame being read, which the write leaves unstamped. Between
+    // frames the next slot 0 takes the flag back.
+    frame_cleared = 1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     established = 0;
+    unconfirmed_run = 0;
     guard_offset = 99;
     clean_offset = -1;
   endtask
@@ -1438,7 +1456,8 @@ module tb_lane;
   task automatic confirm_steps();
     latency_list_t    previous, current, established_read;
     logic [LANES-1:0] others, late;
-    int               first, right;
+    int               first, right, delivered_before, crossing;
+    real              bits_in;
 
     $display("every lane on one wrong bunch counter, 1 crossing ahead and then 32 behind");
     right = clean_offset;
@@ -1482,8 +1501,9 @@ module tb_lane;
     expect_kept(first + 3, established_read, "the frame after the confirmed one");
     expect_stamp(first + 3, 1, right, "the frame after the confirmed one");
 
-    // Two wrong frames establish latencies 5 crossings short, and the clean
-    // frames after them stay unstamped until the next clear
+    // Two wrong frames establish latencies 5 crossings short, which confirm
+    // the second of them. The clean frames after them are a run of
+    // unconfirmed frames whose fourth replaces the latencies.
     $display("a latency clear, then every counter 5 crossings ahead in the first two frames");
     first = next_frame() + 1;
     for (int i = 0; i < LANES; i++) begin
@@ -1501,13 +1521,13 @@ module tb_lane;
       expect_kept(k, established_read, "a clean frame after two wrong frames");
       expect_stamp(k, 0, right, "a clean frame after two wrong frames");
     end
-    wait_checked(first + 5);
-    clear_latencies();
-    expect_stored(first + 6, '0, current, "the first clean frame after the next clear");
-    expect_stamp(first + 6, 0, right, "the first clean frame after the next clear");
-    expect_stored(first + 7, others, established_read, "the second clean frame after the next clear");
-    check_values(established_read, others, 0, "after the next clear");
-    expect_stamp(first + 7, 1, right, "the second clean frame after the next clear");
+    expect_stored(first + 5, '0, current, "the fourth clean frame after two wrong frames");
+    expect_stamp(first + 5, 0, right, "the fourth clean frame after two wrong frames");
+    expect_stored(first + 6, others, established_read, "the fifth clean frame after two wrong frames");
+    check_values(established_read, others, 0, "after the fourth clean frame");
+    expect_stamp(first + 6, 1, right, "the fifth clean frame after two wrong frames");
+    expect_kept(first + 7, established_read, "the sixth clean frame after two wrong frames");
+    expect_stamp(first + 7, 1, right, "the sixth clean frame after two wrong frames");
 
     $display("lane %0d alone, its counter 5 crossings ahead and behind, with a bit error, and with a CRC error", ALONE);
     enable_lanes(LANES'(1) << ALONE);
@@ -1536,28 +1556,13 @@ module tb_lane;
     $display("lane %0d alone on a counter beyond the orbit: 4095, its own plus 3564, and 3564", ALONE);
     send_beyond_orbit(LANES'(1) << ALONE, right, "lane 5 alone");
 
-    $display("lane %0d alone without a stored latency", NEWCOMER);
-    enable_lanes(LANES'(1) << NEWCOMER);
-    wait_lanes('0, "lane 5 down");
-    read_latencies(previous, late);
-    wait_lanes(LANES'(1) << NEWCOMER, "lane 21 trained alone");
-    next_delivered(first);
-    read_after(first, current);
-    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 21",
-                                                         lanes_changed(previous, current)));
-    expect_stamp(first, 0, right, "lane 21 alone");
-    for (int k = first + 1; k < first + 3; k++) begin
-      expect_kept(k, previous, "lane 21 alone");
-      expect_stamp(k, 0, right, "lane 21 alone");
-    end
-
     // Move lane 5 4 bits earlier, which puts its last word into the crossing
     // before, and retrain it alone. Its counter is 1 crossing behind until
     // the first frame after it is up, which moves its latency by 8 bits in
     // all, more than half a crossing and less than a whole one.
     $display("lane %0d alone after a retrain 4 bits earlier, its counter 1 crossing behind in its first frames", ALONE);
     enable_lanes('0);
-    wait_lanes('0, "lane 21 down");
+    wait_lanes('0, "lane 5 down");
     read_latencies(previous, late);
     cable[ALONE] = cable[ALONE] - 4.0 * UI;
     first = next_frame();
@@ -1580,12 +1585,195 @@ module tb_lane;
     expect_kept(first + 3, current, "lane 5 alone 4 bits earlier");
     expect_stamp(first + 3, 1, right - 1, "lane 5 alone 4 bits earlier");
 
+    // Lane 21 alone confirms nothing, so its frames are a run whose fourth
+    // replaces the stored latencies with its own alone
+    $display("lane %0d alone without a stored latency", NEWCOMER);
+    enable_lanes(LANES'(1) << NEWCOMER);
+    wait_lanes('0, "lane 5 down");
+    read_latencies(previous, late);
+    delivered_before = frames_delivered;
+    wait_lanes(LANES'(1) << NEWCOMER, "lane 21 trained alone");
+    next_delivered(first);
+    check(frames_delivered == delivered_before + 1, $sformatf("frame %0d is the first frame of lane 21 alone, %0d were delivered",
+                                                              first, frames_delivered - delivered_before));
+    read_after(first, current);
+    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 21",
+                                                         lanes_changed(previous, current)));
+    expect_stamp(first, 0, right, "lane 21 alone");
+    for (int k = first + 1; k < first + 3; k++) begin
+      expect_kept(k, previous, "lane 21 alone");
+      expect_stamp(k, 0, right, "lane 21 alone");
+    end
+    expect_stored(first + 3, '0, current, "lane 21 alone, its fourth frame");
+    expect_stamp(first + 3, 0, right, "lane 21 alone, its fourth frame");
+    expect_stored(first + 4, LANES'(1) << NEWCOMER, current, "lane 21 alone, its fifth frame");
+    check_values(current, LANES'(1) << NEWCOMER, 0, "lane 21 alone, its fifth frame");
+    for (int k = first + 4; k < first + 6; k++) begin
+      if (k > first + 4) expect_kept(k, current, "lane 21 alone after its fourth frame");
+      crossing_at(crc_end(k, NEWCOMER), crossing, bits_in);
+      check(bits_in > guard_bits && bits_in < 12.0 - guard_bits,
+            $sformatf("lane 21 ends frame %0d %0.2f bits into its crossing, outside the guard band", k, bits_in));
+      expect_stamp(k, 1, (crossing - bunch_of(k) + ORBIT_CROSSINGS) % ORBIT_CROSSINGS, "lane 21 alone after its fourth frame");
+    end
+
     $display("every lane enabled again");
     enable_lanes('1);
     wait_for_links(200.0, "every lane trained again");
     run_frames(3);
     lanes_disabled = 0;
     check_latencies("after every lane trained again");
+  endtask
+
+  // Runs of unconfirmed frames with every lane up. Each wrong counter is
+  // carried by every lane, so each frame either has a majority on it or, by
+  // a split, none.
+  task automatic shift_counters(input int first, input int last, input int crossings);
+    for (int k = first; k <= last; k++)
+      for (int i = 0; i < LANES; i++) bunch_error[k][i] = shifted_error(k, crossings);
+  endtask
+
+  // Split the lanes 16 to 16 in frame k on a counter the given crossings off,
+  // which leaves the frame without a majority
+  task automatic split_counters(input int k, input int crossings);
+    logic [11:0] sent;
+    sent = 12'((bunch_of(k) + crossings + ORBIT_CROSSINGS) % ORBIT_CROSSINGS);
+    check(sent != 12'd0, $sformatf("frame %0d has a counter bit to split on", k));
+    for (int i = 0; i < LANES; i++) bunch_error[k][i] = shifted_error(k, crossings) ^ (i < 16 ? lowest_one(sent) : 12'd0);
+  endtask
+
+  // Expect frames first to last unstamped, or stamped right, with the
+  // latencies read before them kept
+  task automatic expect_run(input int first, input int last, input bit stamped, input latency_list_t previous,
+                            input int right, input string what);
+    for (int k = first; k <= last; k++) begin
+      expect_kept(k, previous, what);
+      expect_stamp(k, stamped, right, what);
+    end
+  endtask
+
+  // Expect the frame first to replace the stored latencies without a stamp,
+  // and the frame after it to be stamped right by the latencies that it
+  // measured against counters the given crossings off, which the frame
+  // after that keeps
+  task automatic expect_replaced(input int first, input int shift, input int right, input string what,
+                                 output latency_list_t current);
+    expect_stored(first, '0, current, $sformatf("%s, the replacing frame", what));
+    expect_stamp(first, 0, right, $sformatf("%s, the replacing frame", what));
+    expect_stored(first + 1, '1, current, $sformatf("%s, the frame after the replacing one", what));
+    check_values(current, '1, shift, $sformatf("%s, the frame after the replacing one", what));
+    expect_stamp(first + 1, 1, right, $sformatf("%s, the frame after the replacing one", what));
+    expect_run(first + 2, first + 2, 1, current, right, $sformatf("%s, the second frame after the replacing one", what));
+  endtask
+
+  // Expect a lasting change from frame first: three frames that keep
+  // nothing, then the fourth that replaces the latencies
+  task automatic expect_relearn(input int first, input latency_list_t previous, input int shift, input int right,
+                                input string what, output latency_list_t current);
+    expect_run(first, first + 2, 0, previous, right, what);
+    expect_replaced(first + 3, shift, right, what, current);
+  endtask
+
+  // Exactly three wrong counters in a row keep nothing, and the next right
+  // counter is stamped at once
+  task automatic three_wrong(input int right);
+    latency_list_t previous;
+    int            first;
+    $display("every counter 2 crossings behind in three frames in a row");
+    first = next_frame();
+    shift_counters(first, first + 2, -2);
+    read_after(first - 1, previous);
+    expect_run(first, first + 2, 0, previous, right, "three frames with every counter 2 crossings behind");
+    expect_run(first + 3, first + 4, 1, previous, right, "the right counters after three wrong ones");
+  endtask
+
+  task automatic relearn_steps();
+    latency_list_t previous, current;
+    int            first, right, no_majority_before;
+
+    right = clean_offset;
+    check(right >= 0, "a clean frame is stamped before the runs of wrong counters");
+
+    // Every counter stays 3 crossings ahead for six frames and then comes
+    // right again, which is a lasting change twice
+    $display("every counter 3 crossings ahead for six frames, then right again");
+    first = next_frame();
+    shift_counters(first, first + 5, 3);
+    read_after(first - 1, previous);
+    expect_relearn(first, previous, 3, right, "every counter 3 crossings ahead", current);
+    expect_relearn(first + 6, current, 0, right, "every counter right again after 3 crossings ahead", current);
+
+    three_wrong(right);
+
+    // A frame without a majority inside three wrong counters must not make
+    // the third of them the fourth of the run
+    $display("two wrong counters, a frame without a majority, a wrong counter, then right counters");
+    first = next_frame();
+    shift_counters(first, first + 3, -3);
+    split_counters(first + 2, -3);
+    no_majority_before = no_majority_frames;
+    read_after(first - 1, previous);
+    expect_run(first, first + 3, 0, previous, right, "three wrong counters around a frame without a majority");
+    expect_run(first + 4, first + 5, 1, previous, right, "right counters after three wrong ones around a frame without a majority");
+    check(no_majority_frames - no_majority_before == 1, $sformatf("%0d of 1 frame without a majority inside three wrong counters",
+                                                                  no_majority_frames - no_majority_before));
+
+    // Frames without a majority inside a lasting change must not end its run
+    $display("every counter 2 crossings ahead for eight frames, the second and fourth without a majority");
+    first = next_frame();
+    shift_counters(first, first + 7, 2);
+    split_counters(first + 1, 2);
+    split_counters(first + 3, 2);
+    no_majority_before = no_majority_frames;
+    read_after(first - 1, previous);
+    expect_run(first, first + 4, 0, previous, right, "four frames 2 crossings ahead around two without a majority");
+    expect_replaced(first + 5, 2, right, "four frames 2 crossings ahead around two without a majority", current);
+    check(no_majority_frames - no_majority_before == 2, $sformatf("%0d of 2 frames without a majority inside the run",
+                                                                  no_majority_frames - no_majority_before));
+    expect_relearn(first + 8, current, 0, right, "every counter right again after 2 crossings ahead", current);
+
+    // A confirmed frame ends the run, so two and three wrong counters on
+    // either side of it keep nothing
+    $display("two wrong counters, a right counter, three wrong counters, then right counters");
+    first = next_frame();
+    shift_counters(first, first + 1, 2);
+    shift_counters(first + 3, first + 5, 2);
+    read_after(first - 1, previous);
+    expect_run(first, first + 1, 0, previous, right, "two wrong counters before a right one");
+    expect_run(first + 2, first + 2, 1, previous, right, "a right counter between wrong ones");
+    expect_run(first + 3, first + 5, 0, previous, right, "three wrong counters after a right one");
+    expect_run(first + 6, first + 7, 1, previous, right, "right counters after three wrong ones");
+
+    // A latency clear during the third frame of a lasting change leaves that
+    // frame unstamped and ends the run. The next frame replaces the cleared
+    // latencies at once.
+    $display("every counter 4 crossings ahead for six frames, a latency clear during the third");
+    first = next_frame();
+    shift_counters(first, first + 5, 4);
+    read_after(first - 1, previous);
+    expect_run(first, first, 0, previous, right, "a clear in a run 4 crossings ahead, the first frame");
+    wait_checked(first + 1);
+    expect_stamp(first + 1, 0, right, "a clear in a run 4 crossings ahead, the second frame");
+    wait_slot(30);
+    check(last_frame == first + 1, $sformatf("the latency clear is written during frame %0d, after frame %0d", first + 2,
+                                             last_frame));
+    clear_latencies();
+    expect_stored(first + 2, '0, current, "a clear in a run 4 crossings ahead, the frame that it overlaps");
+    expect_stamp(first + 2, 0, right, "a clear in a run 4 crossings ahead, the frame that it overlaps");
+    expect_replaced(first + 3, 4, right, "a clear in a run 4 crossings ahead", current);
+    expect_relearn(first + 6, current, 0, right, "every counter right again after a clear in a run", current);
+
+    // A wrong counter in the replacing frame leaves the next frame of the
+    // change unconfirmed too, and that frame replaces the latencies again
+    $display("every counter 3 crossings ahead for seven frames, 7 ahead in the fourth");
+    first = next_frame();
+    shift_counters(first, first + 6, 3);
+    shift_counters(first + 3, first + 3, 7);
+    read_after(first - 1, previous);
+    expect_run(first, first + 2, 0, previous, right, "a run 3 crossings ahead with 7 in its fourth frame");
+    expect_stored(first + 3, '0, current, "a run 3 crossings ahead with 7 in its fourth frame, the fourth frame");
+    expect_stamp(first + 3, 0, right, "a run 3 crossings ahead with 7 in its fourth frame, the fourth frame");
+    expect_replaced(first + 4, 3, right, "a run 3 crossings ahead with 7 in its fourth frame", current);
+    expect_relearn(first + 7, current, 0, right, "every counter right again after 7 ahead in a replacing frame", current);
   endtask
 
   real latest_bits;
@@ -1774,6 +1962,7 @@ module tb_lane;
         $display("lane FIFO fill after the hold %0d with lane 0 on another bunch counter, %0d without", fill_step, fill_clean);
         run_frames(2);
       end
+      three_wrong(clean_offset);
     end else begin
       $display("CRC errors, and lane 7 on another bunch counter in every second frame");
       begin
@@ -1847,12 +2036,14 @@ module tb_lane;
       check_latencies("after the bx reset");
       check_losses();
       confirm_steps();
+      relearn_steps();
     end
 
     $display("%0d frames checked, %0d stamps exact, %0d in the guard band", frames_checked, stamps_exact, stamps_guarded);
     $display("%0d frames stamped by a lane without a stored latency, %0d by a replaced latency, %0d unstamped for a lane without either",
              joined_frames, replaced_frames, unmeasured_frames);
-    $display("%0d frames with a majority for a counter that no stored latency confirms", unconfirmed_frames);
+    $display("%0d frames with a majority for a counter that no stored latency confirms, %0d of them fourth in a run that replaced the established latencies",
+             unconfirmed_frames, relearned_frames);
     $display("worst slot 67 delay %0.1f crossings after the last CRC bit", worst_delay);
     $display("worst slot 65 delay %0.2f crossings after the last tower word, %0.2f in or after a frame with a lane stalled, %0.2f allowed by the pace",
              worst_tower_delay, worst_stalled_delay, worst_bound_delay);
@@ -1878,7 +2069,7 @@ module tb_lane;
 
   // Stop a run that hangs
   initial begin
-    #((join_run ? 800.0 : 1100.0) * 1.0e6);
+    #((join_run ? 800.0 : 1400.0) * 1.0e6);
     $display("time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "lane test timed out");
