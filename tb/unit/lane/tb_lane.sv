@@ -1624,14 +1624,6 @@ module tb_lane;
     check_latencies("after every lane trained again");
   endtask
 
-  // Runs of unconfirmed frames with every lane up. Each wrong counter is
-  // carried by every lane, so each frame either has a majority on it or, by
-  // a split, none.
-  task automatic shift_counters(input int first, input int last, input int crossings);
-    for (int k = first; k <= last; k++)
-      for (int i = 0; i < LANES; i++) bunch_error[k][i] = shifted_error(k, crossings);
-  endtask
-
   // Split the lanes 16 to 16 in frame k on a counter the given crossings off,
   // which leaves the frame without a majority
   task automatic split_counters(input int k, input int crossings);
@@ -1641,139 +1633,116 @@ module tb_lane;
     for (int i = 0; i < LANES; i++) bunch_error[k][i] = shifted_error(k, crossings) ^ (i < 16 ? lowest_one(sent) : 12'd0);
   endtask
 
-  // Expect frames first to last unstamped, or stamped right, with the
-  // latencies read before them kept
-  task automatic expect_run(input int first, input int last, input bit stamped, input latency_list_t previous,
-                            input int right, input string what);
-    for (int k = first; k <= last; k++) begin
-      expect_kept(k, previous, what);
-      expect_stamp(k, stamped, right, what);
+  // Send a run of counters with every lane up and check each frame. The
+  // spec has one word per frame: the crossings by which every counter is
+  // off, then a letter for what the frame must give.
+  //   K  unstamped, the latencies kept
+  //   N  as K, with the lanes split 16 to 16 so that it has no majority
+  //   S  stamped right, the latencies kept
+  //   D  unstamped, every latency dropped
+  //   R  stamped right by the latencies of the frame before, measured
+  //      against its counters
+  //   F  unstamped, no latency, after a clear written just before it
+  //   C  unstamped, no latency, after a clear written during its read
+  // Each run calls this task once, because every call is inlined in the
+  // simulator and the cases would otherwise take minutes to compile.
+  task automatic send_counters(input string what, input string spec, input int right);
+    latency_list_t    reference, current;
+    logic [LANES-1:0] changed, expected;
+    int               shift [$];
+    byte              outcome [$];
+    int               first, k, start, value, splits, no_majority_before;
+    string            word, letter;
+
+    // Take the words apart
+    start = 0;
+    for (int i = 0; i <= spec.len(); i++)
+      if (i == spec.len() || spec[i] == " ") begin
+        if (i > start) begin
+          word = spec.substr(start, i - 1);
+          void'($sscanf(word, "%d%s", value, letter));
+          shift.push_back(value);
+          outcome.push_back(letter[0]);
+        end
+        start = i + 1;
+      end
+    $display("%s: %s", what, spec);
+
+    first = next_frame() + 1;
+    splits = 0;
+    for (int n = 0; n < shift.size(); n++)
+      if (outcome[n] == "N") begin
+        split_counters(first + n, shift[n]);
+        splits++;
+      end else if (shift[n] != 0) begin
+        for (int i = 0; i < LANES; i++) bunch_error[first + n][i] = shifted_error(first + n, shift[n]);
+      end
+    no_majority_before = no_majority_frames;
+    if (outcome[0] == "F") begin
+      wait_checked(first - 1);
+      clear_latencies();
+    end else begin
+      read_after(first - 1, reference);
     end
+
+    for (int n = 0; n < shift.size(); n++) begin
+      k = first + n;
+      if (outcome[n] == "C") begin
+        wait_slot(30);
+        check(last_frame == k - 1, $sformatf("%s: the clear is written during frame %0d, after frame %0d", what, k, last_frame));
+        clear_latencies();
+      end
+
+      // Leave out the register read before a clear in the next frame, so
+      // that the clear comes early in its read
+      if (n + 1 < shift.size() && outcome[n + 1] == "C") begin
+        wait_checked(k);
+      end else begin
+        read_after(k, current);
+        changed = lanes_changed(reference, current);
+        expected = (outcome[n] == "R") ? '1 : '0;
+        if (outcome[n] inside {"K", "N", "S"})
+          check(changed == '0, $sformatf("%s, frame %0d: lanes %h changed their stored latency after frame %0d", what, n + 1,
+                                         changed, k));
+        else
+          check(lanes_stored(current) == expected, $sformatf("%s, frame %0d: lanes %h have a stored latency after frame %0d, expected %h",
+                                                             what, n + 1, lanes_stored(current), k, expected));
+        if (outcome[n] == "R") begin
+          check_values(current, '1, shift[n - 1], $sformatf("%s, frame %0d", what, n + 1));
+          reference = current;
+        end
+      end
+      expect_stamp(k, outcome[n] inside {"S", "R"}, right, $sformatf("%s, frame %0d", what, n + 1));
+    end
+    check(no_majority_frames - no_majority_before == splits, $sformatf("%s: %0d of %0d frames without a majority", what,
+                                                                       no_majority_frames - no_majority_before, splits));
   endtask
 
-  // Expect the frame first to replace the stored latencies without a stamp,
-  // and the frame after it to be stamped right by the latencies that it
-  // measured against counters the given crossings off, which the frame
-  // after that keeps
-  task automatic expect_replaced(input int first, input int shift, input int right, input string what,
-                                 output latency_list_t current);
-    expect_stored(first, '0, current, $sformatf("%s, the replacing frame", what));
-    expect_stamp(first, 0, right, $sformatf("%s, the replacing frame", what));
-    expect_stored(first + 1, '1, current, $sformatf("%s, the frame after the replacing one", what));
-    check_values(current, '1, shift, $sformatf("%s, the frame after the replacing one", what));
-    expect_stamp(first + 1, 1, right, $sformatf("%s, the frame after the replacing one", what));
-    expect_run(first + 2, first + 2, 1, current, right, $sformatf("%s, the second frame after the replacing one", what));
-  endtask
-
-  // Expect a lasting change from frame first: three frames that keep
-  // nothing, then the fourth that replaces the latencies
-  task automatic expect_relearn(input int first, input latency_list_t previous, input int shift, input int right,
-                                input string what, output latency_list_t current);
-    expect_run(first, first + 2, 0, previous, right, what);
-    expect_replaced(first + 3, shift, right, what, current);
-  endtask
-
-  // Exactly three wrong counters in a row keep nothing, and the next right
-  // counter is stamped at once
-  task automatic three_wrong(input int right);
-    latency_list_t previous;
-    int            first;
-    $display("every counter 2 crossings behind in three frames in a row");
-    first = next_frame();
-    shift_counters(first, first + 2, -2);
-    read_after(first - 1, previous);
-    expect_run(first, first + 2, 0, previous, right, "three frames with every counter 2 crossings behind");
-    expect_run(first + 3, first + 4, 1, previous, right, "the right counters after three wrong ones");
-  endtask
-
+  // Lasting changes of the counters, each started from latencies that a
+  // clear and a clean frame set: a counter offset that comes and goes, three
+  // wrong counters and no more, runs broken by frames without a majority,
+  // by a right counter and by a clear, and a wrong counter in the frame that
+  // replaces the latencies
   task automatic relearn_steps();
-    latency_list_t previous, current;
-    int            first, right, no_majority_before;
-
+    string what [7], spec [7];
+    int    right;
     right = clean_offset;
     check(right >= 0, "a clean frame is stamped before the runs of wrong counters");
-
-    // Every counter stays 3 crossings ahead for six frames and then comes
-    // right again, which is a lasting change twice
-    $display("every counter 3 crossings ahead for six frames, then right again");
-    first = next_frame();
-    shift_counters(first, first + 5, 3);
-    read_after(first - 1, previous);
-    expect_relearn(first, previous, 3, right, "every counter 3 crossings ahead", current);
-    expect_relearn(first + 6, current, 0, right, "every counter right again after 3 crossings ahead", current);
-
-    three_wrong(right);
-
-    // A frame without a majority inside three wrong counters must not make
-    // the third of them the fourth of the run
-    $display("two wrong counters, a frame without a majority, a wrong counter, then right counters");
-    first = next_frame();
-    shift_counters(first, first + 3, -3);
-    split_counters(first + 2, -3);
-    no_majority_before = no_majority_frames;
-    read_after(first - 1, previous);
-    expect_run(first, first + 3, 0, previous, right, "three wrong counters around a frame without a majority");
-    expect_run(first + 4, first + 5, 1, previous, right, "right counters after three wrong ones around a frame without a majority");
-    check(no_majority_frames - no_majority_before == 1, $sformatf("%0d of 1 frame without a majority inside three wrong counters",
-                                                                  no_majority_frames - no_majority_before));
-
-    // Frames without a majority inside a lasting change must not end its run
-    $display("every counter 2 crossings ahead for eight frames, the second and fourth without a majority");
-    first = next_frame();
-    shift_counters(first, first + 7, 2);
-    split_counters(first + 1, 2);
-    split_counters(first + 3, 2);
-    no_majority_before = no_majority_frames;
-    read_after(first - 1, previous);
-    expect_run(first, first + 4, 0, previous, right, "four frames 2 crossings ahead around two without a majority");
-    expect_replaced(first + 5, 2, right, "four frames 2 crossings ahead around two without a majority", current);
-    check(no_majority_frames - no_majority_before == 2, $sformatf("%0d of 2 frames without a majority inside the run",
-                                                                  no_majority_frames - no_majority_before));
-    expect_relearn(first + 8, current, 0, right, "every counter right again after 2 crossings ahead", current);
-
-    // A confirmed frame ends the run, so two and three wrong counters on
-    // either side of it keep nothing
-    $display("two wrong counters, a right counter, three wrong counters, then right counters");
-    first = next_frame();
-    shift_counters(first, first + 1, 2);
-    shift_counters(first + 3, first + 5, 2);
-    read_after(first - 1, previous);
-    expect_run(first, first + 1, 0, previous, right, "two wrong counters before a right one");
-    expect_run(first + 2, first + 2, 1, previous, right, "a right counter between wrong ones");
-    expect_run(first + 3, first + 5, 0, previous, right, "three wrong counters after a right one");
-    expect_run(first + 6, first + 7, 1, previous, right, "right counters after three wrong ones");
-
-    // A latency clear during the third frame of a lasting change leaves that
-    // frame unstamped and ends the run. The next frame replaces the cleared
-    // latencies at once.
-    $display("every counter 4 crossings ahead for six frames, a latency clear during the third");
-    first = next_frame();
-    shift_counters(first, first + 5, 4);
-    read_after(first - 1, previous);
-    expect_run(first, first, 0, previous, right, "a clear in a run 4 crossings ahead, the first frame");
-    wait_checked(first + 1);
-    expect_stamp(first + 1, 0, right, "a clear in a run 4 crossings ahead, the second frame");
-    wait_slot(30);
-    check(last_frame == first + 1, $sformatf("the latency clear is written during frame %0d, after frame %0d", first + 2,
-                                             last_frame));
-    clear_latencies();
-    expect_stored(first + 2, '0, current, "a clear in a run 4 crossings ahead, the frame that it overlaps");
-    expect_stamp(first + 2, 0, right, "a clear in a run 4 crossings ahead, the frame that it overlaps");
-    expect_replaced(first + 3, 4, right, "a clear in a run 4 crossings ahead", current);
-    expect_relearn(first + 6, current, 0, right, "every counter right again after a clear in a run", current);
-
-    // A wrong counter in the replacing frame leaves the next frame of the
-    // change unconfirmed too, and that frame replaces the latencies again
-    $display("every counter 3 crossings ahead for seven frames, 7 ahead in the fourth");
-    first = next_frame();
-    shift_counters(first, first + 6, 3);
-    shift_counters(first + 3, first + 3, 7);
-    read_after(first - 1, previous);
-    expect_run(first, first + 2, 0, previous, right, "a run 3 crossings ahead with 7 in its fourth frame");
-    expect_stored(first + 3, '0, current, "a run 3 crossings ahead with 7 in its fourth frame, the fourth frame");
-    expect_stamp(first + 3, 0, right, "a run 3 crossings ahead with 7 in its fourth frame, the fourth frame");
-    expect_replaced(first + 4, 3, right, "a run 3 crossings ahead with 7 in its fourth frame", current);
-    expect_relearn(first + 7, current, 0, right, "every counter right again after 7 ahead in a replacing frame", current);
+    what[0] = "a counter offset of 3 crossings for six frames";
+    spec[0] = "0F 0R 3K 3K 3K 3D 3R 3S 0K 0K 0K 0D 0R 0S";
+    what[1] = "three counters 2 crossings behind";
+    spec[1] = "0F 0R -2K -2K -2K 0S 0S";
+    what[2] = "three counters 3 crossings behind around a frame without a majority";
+    spec[2] = "0F 0R -3K -3K -3N -3K 0S 0S";
+    what[3] = "a counter offset of 2 crossings for eight frames, two without a majority";
+    spec[3] = "0F 0R 2K 2N 2K 2N 2K 2D 2R 2S 0K 0K 0K 0D 0R 0S";
+    what[4] = "a right counter between two and three counters 2 crossings ahead";
+    spec[4] = "0F 0R 2K 2K 0S 2K 2K 2K 0S 0S";
+    what[5] = "a counter offset of 4 crossings for six frames, a clear during the third";
+    spec[5] = "0F 0R 4K 4K 4C 4D 4R 4S 0K 0K 0K 0D 0R 0S";
+    what[6] = "a counter offset of 3 crossings for seven frames, 7 in the fourth";
+    spec[6] = "0F 0R 3K 3K 3K 7D 3D 3R 3S 0K 0K 0K 0D 0R 0S";
+    for (int c = 0; c < 7; c++) send_counters(what[c], spec[c], right);
   endtask
 
   real latest_bits;
@@ -1962,7 +1931,7 @@ module tb_lane;
         $display("lane FIFO fill after the hold %0d with lane 0 on another bunch counter, %0d without", fill_step, fill_clean);
         run_frames(2);
       end
-      three_wrong(clean_offset);
+      send_counters("three counters 2 crossings behind", "-2K -2K -2K 0S 0S", clean_offset);
     end else begin
       $display("CRC errors, and lane 7 on another bunch counter in every second frame");
       begin
