@@ -235,38 +235,51 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 	           expect="the lanes read form";; \
 	    late)  edit="s/work == MAJORITY/work == COMPARE/g"; \
 	           expect="slot 1 leaves 3 cycles after its read";; \
+	    *)     echo "mutant-deskew-bunch: $$fault: no such fault"; missed=1; continue;; \
 	  esac; \
 	  $(call deskew_mutant_verdict,mutant-deskew-bunch,$(LANE_BUILD)/bunch) \
 	done; exit $$missed
 
 .PHONY: mutant-deskew-bunch
 
-# outside CI: the full run must fail on each of six faults of the
+# outside CI: the full run must fail on each of ten faults of the
 # confirmation of the bunch counter by the stored latencies, each caught by
 # its own check: an unconfirmed frame that is stamped, one that keeps its
-# measurements once the latencies are established, one before that which
-# keeps nothing, or which leaves the lanes that it does not measure their
-# latencies, a confirmation range of a whole crossing, and a counter beyond
-# the orbit taken as a majority. CONFIRM_MUTANTS=orbit runs one of them.
-CONFIRM_MUTANTS := stamp keep never partial range orbit
+# measurements in a run once the latencies are established, a replacing
+# frame that keeps nothing, or which leaves the lanes that it does not
+# measure their latencies, a confirmation range of a whole crossing, a
+# counter beyond the orbit taken as a majority, a run that never replaces,
+# one that replaces at its second frame, a confirmed frame that does not end
+# the run, and a replacing frame that leaves the latencies established.
+# CONFIRM_MUTANTS=orbit runs one of them.
+CONFIRM_MUTANTS := stamp keep never partial range orbit norelearn second unended established
 
 mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
 	@mkdir -p $(LANE_BUILD)/confirm
 	@missed=0; \
 	for fault in $(CONFIRM_MUTANTS); do \
 	  case $$fault in \
-	    stamp)   edit="s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed \&\& confirmed;/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/"; \
-	             expect="lane 5 alone: frame [0-9]* must be unstamped";; \
-	    keep)    edit="s/else if (established) pending_replace <= '0;/else if (established) pending_replace <= pending_replace;/"; \
-	             expect="lane 5 alone: lanes 00000020 changed their stored latency";; \
-	    never)   edit="s/else                  latency_has     <= '0;/else                  pending_replace <= '0;/"; \
-	             expect="a clean frame that confirms the latencies of the one before: lanes 00000000 have a stored latency";; \
-	    partial) edit="s/else                  latency_has     <= '0;/else                  latency_has     <= latency_has;/"; \
-	             expect="a clean frame against the wrong latencies: lanes ffdfffff have a stored latency";; \
-	    range)   edit="s/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS \/ 2;/localparam int CONFIRM_RANGE = CROSSING_SIXTEENTHS;/"; \
-	             expect="lane 5 alone 4 bits earlier, its counter 1 crossing behind: frame [0-9]* must be unstamped";; \
-	    orbit)   edit="s/ \&\& bunch_in_orbit;/;/"; \
-	             expect="on counter [0-9]* beyond the orbit: frame [0-9]* must be unstamped";; \
+	    stamp)       edit="s/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed \&\& confirmed;/stamp_valid <= stored_seen \&\& !unmeasured \&\& agreed;/"; \
+	                 expect="lane 5 alone: frame [0-9]* must be unstamped";; \
+	    keep)        edit="/else if (established \&\& unconfirmed_run/{n;s/pending_replace <= '0;/pending_replace <= pending_replace;/;}"; \
+	                 expect="lane 5 alone: lanes 00000020 changed their stored latency";; \
+	    never)       edit="/unconfirmed_run <= unconfirmed_run + 2'd1;/,/latency_has/s/latency_has     <= '0;/pending_replace <= '0;/"; \
+	                 expect="a clean frame that confirms the latencies of the one before: lanes 00000000 have a stored latency";; \
+	    partial)     edit="/unconfirmed_run <= unconfirmed_run + 2'd1;/,/latency_has/s/latency_has     <= '0;/latency_has     <= latency_has;/"; \
+	                 expect="a clean frame against the wrong latencies: lanes ffdfffff have a stored latency";; \
+	    range)       edit="s/localparam int CONFIRM_RANGE  = CROSSING_SIXTEENTHS \/ 2;/localparam int CONFIRM_RANGE  = CROSSING_SIXTEENTHS;/"; \
+	                 expect="lane 5 alone 4 bits earlier, its counter 1 crossing behind: frame [0-9]* must be unstamped";; \
+	    orbit)       edit="s/ \&\& bunch_in_orbit;/;/"; \
+	                 expect="on counter [0-9]* beyond the orbit: frame [0-9]* must be unstamped";; \
+	    norelearn)   edit="s/unconfirmed_run <= unconfirmed_run + 2'd1;/unconfirmed_run <= unconfirmed_run;/"; \
+	                 expect="a counter offset of 3 crossings for six frames, frame 6: lanes ffffffff have a stored latency";; \
+	    second)      edit="s/localparam int RELEARN_FRAMES = 4;/localparam int RELEARN_FRAMES = 2;/"; \
+	                 expect="three counters 2 crossings behind, frame 4: lanes ffffffff changed their stored latency";; \
+	    unended)     edit="/established     <= 1'b1;/{n;s/unconfirmed_run <= 2'd0;/unconfirmed_run <= unconfirmed_run;/;}"; \
+	                 expect="a right counter between two and three counters 2 crossings ahead, frame 7: lanes ffffffff changed";; \
+	    established) edit="/unconfirmed_run <= unconfirmed_run + 2'd1;/,/established/s/established     <= 1'b0;/established     <= established;/"; \
+	                 expect="for seven frames, 7 in the fourth, frame 7: lanes ffffffff have a stored latency";; \
+	    *)           echo "mutant-deskew-confirm: $$fault: no such fault"; missed=1; continue;; \
 	  esac; \
 	  $(call deskew_mutant_verdict,mutant-deskew-confirm,$(LANE_BUILD)/confirm) \
 	done; exit $$missed
