@@ -242,7 +242,7 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 
 .PHONY: mutant-deskew-bunch
 
-# outside CI: the full run must fail on each of ten faults of the
+# outside CI: the full run must fail on each of twelve faults of the
 # confirmation of the bunch counter by the stored latencies, each caught by
 # its own check: an unconfirmed frame that is stamped, one that keeps its
 # measurements in a run once the latencies are established, a replacing
@@ -250,9 +250,10 @@ mutant-deskew-bunch: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE
 # measure their latencies, a confirmation range of a whole crossing, a
 # counter beyond the orbit taken as a majority, a run that never replaces,
 # one that replaces at its second frame, a confirmed frame that does not end
-# the run, and a replacing frame that leaves the latencies established.
+# the run, a replacing frame that leaves the latencies established, and a
+# frame without a majority that adds to the run or ends it.
 # CONFIRM_MUTANTS=orbit runs one of them.
-CONFIRM_MUTANTS := stamp keep never partial range orbit norelearn second unended established
+CONFIRM_MUTANTS := stamp keep never partial range orbit norelearn second unended established adds ends
 
 mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LANE) tb/unit/lane/tb_lane.sv
 	@mkdir -p $(LANE_BUILD)/confirm
@@ -279,6 +280,10 @@ mutant-deskew-confirm: $(LANE_MODELS) rtl/pkg/jet_pkg.sv $(LANE_SHARED) $(RTL_LA
 	                 expect="a right counter between two and three counters 2 crossings ahead, frame 7: lanes ffffffff changed";; \
 	    established) edit="/unconfirmed_run <= unconfirmed_run + 2'd1;/,/established/s/established     <= 1'b0;/established     <= established;/"; \
 	                 expect="for seven frames, 7 in the fourth, frame 7: lanes ffffffff have a stored latency";; \
+	    adds)        edit="s/            if (agreed \&\& !clear_seen) begin/            if (!agreed \&\& !clear_seen \&\& established) unconfirmed_run <= unconfirmed_run + 2'd1;\n&/"; \
+	                 expect="around a frame without a majority, frame 6: lanes ffffffff changed their stored latency";; \
+	    ends)        edit="s/            if (agreed \&\& !clear_seen) begin/            if (!agreed \&\& !clear_seen) unconfirmed_run <= 2'd0;\n&/"; \
+	                 expect="two without a majority, frame 8: lanes ffffffff have a stored latency";; \
 	    *)           echo "mutant-deskew-confirm: $$fault: no such fault"; missed=1; continue;; \
 	  esac; \
 	  $(call deskew_mutant_verdict,mutant-deskew-confirm,$(LANE_BUILD)/confirm) \
