@@ -633,6 +633,7 @@ module tb_lane;
   // Confirm the frame's counter by a measured lane whose delay lies within
   // half a crossing of its stored one
   bit established = 0, confirmed = 0;
+  int unconfirmed_run = 0, relearned_frames = 0;
 
   task automatic confirm_bunch(input int k);
     real difference;
@@ -645,13 +646,24 @@ module tb_lane;
 
   // Store the latency of every lane measured in a good frame for the frames
   // after it, unless the frame met a latency clear or has no majority for its
-  // bunch counter. Once a confirmed frame has established the latencies, a
-  // frame whose counter is not confirmed keeps nothing. Before that, it
-  // replaces every stored latency with its own measurements.
+  // bunch counter. Such a frame neither adds to a run of unconfirmed frames
+  // nor ends it. A confirmed frame ends the run. Once the latencies are
+  // established, the first three unconfirmed frames of a run keep nothing.
+  // The fourth, and every unconfirmed frame before they are established,
+  // replaces every stored latency with its own measurements and drops the
+  // establishment.
   task automatic store_latencies(input int k);
     real delay;
-    if (frame_cleared || !majority || (established && !confirmed)) return;
-    if (confirmed) established = 1;
+    if (frame_cleared || !majority) return;
+    if (confirmed) begin
+      established = 1;
+      unconfirmed_run = 0;
+    end else begin
+      unconfirmed_run++;
+      if (established && unconfirmed_run < 4) return;
+      if (established) relearned_frames++;
+      established = 0;
+    end
     for (int i = 0; i < LANES; i++) begin
       delay = counted_delay(k, i);
       if (measured_lane(i) && !status_lane_error[i] && (!confirmed || !seen_lane[i] || beyond_keep(delay, i))) begin
@@ -982,6 +994,7 @@ module tb_lane;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     established = 0;
+    unconfirmed_run = 0;
     guard_offset = 99;
     clean_offset = -1;
     #(500000);
@@ -998,6 +1011,7 @@ module tb_lane;
     last_frame = -1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     established = 0;
+    unconfirmed_run = 0;
     guard_offset = 99;
     clean_offset = -1;
     #(1.0e6);
@@ -1352,8 +1366,12 @@ module tb_lane;
     bit          error;
     reg_access(2, 1, 16'h5003, 32'd1, data, error);
     check(!error, "the latency clear is written");
+    // Flag the frame being read, which the write leaves unstamped. Between
+    // frames the next slot 0 takes the flag back.
+    frame_cleared = 1;
     for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
     established = 0;
+    unconfirmed_run = 0;
     guard_offset = 99;
     clean_offset = -1;
   endtask
@@ -1438,7 +1456,8 @@ module tb_lane;
   task automatic confirm_steps();
     latency_list_t    previous, current, established_read;
     logic [LANES-1:0] others, late;
-    int               first, right;
+    int               first, right, delivered_before, crossing;
+    real              bits_in;
 
     $display("every lane on one wrong bunch counter, 1 crossing ahead and then 32 behind");
     right = clean_offset;
@@ -1482,8 +1501,9 @@ module tb_lane;
     expect_kept(first + 3, established_read, "the frame after the confirmed one");
     expect_stamp(first + 3, 1, right, "the frame after the confirmed one");
 
-    // Two wrong frames establish latencies 5 crossings short, and the clean
-    // frames after them stay unstamped until the next clear
+    // Two wrong frames establish latencies 5 crossings short, which confirm
+    // the second of them. The clean frames after them are a run of
+    // unconfirmed frames whose fourth replaces the latencies.
     $display("a latency clear, then every counter 5 crossings ahead in the first two frames");
     first = next_frame() + 1;
     for (int i = 0; i < LANES; i++) begin
@@ -1501,13 +1521,13 @@ module tb_lane;
       expect_kept(k, established_read, "a clean frame after two wrong frames");
       expect_stamp(k, 0, right, "a clean frame after two wrong frames");
     end
-    wait_checked(first + 5);
-    clear_latencies();
-    expect_stored(first + 6, '0, current, "the first clean frame after the next clear");
-    expect_stamp(first + 6, 0, right, "the first clean frame after the next clear");
-    expect_stored(first + 7, others, established_read, "the second clean frame after the next clear");
-    check_values(established_read, others, 0, "after the next clear");
-    expect_stamp(first + 7, 1, right, "the second clean frame after the next clear");
+    expect_stored(first + 5, '0, current, "the fourth clean frame after two wrong frames");
+    expect_stamp(first + 5, 0, right, "the fourth clean frame after two wrong frames");
+    expect_stored(first + 6, others, established_read, "the fifth clean frame after two wrong frames");
+    check_values(established_read, others, 0, "after the fourth clean frame");
+    expect_stamp(first + 6, 1, right, "the fifth clean frame after two wrong frames");
+    expect_kept(first + 7, established_read, "the sixth clean frame after two wrong frames");
+    expect_stamp(first + 7, 1, right, "the sixth clean frame after two wrong frames");
 
     $display("lane %0d alone, its counter 5 crossings ahead and behind, with a bit error, and with a CRC error", ALONE);
     enable_lanes(LANES'(1) << ALONE);
@@ -1536,28 +1556,13 @@ module tb_lane;
     $display("lane %0d alone on a counter beyond the orbit: 4095, its own plus 3564, and 3564", ALONE);
     send_beyond_orbit(LANES'(1) << ALONE, right, "lane 5 alone");
 
-    $display("lane %0d alone without a stored latency", NEWCOMER);
-    enable_lanes(LANES'(1) << NEWCOMER);
-    wait_lanes('0, "lane 5 down");
-    read_latencies(previous, late);
-    wait_lanes(LANES'(1) << NEWCOMER, "lane 21 trained alone");
-    next_delivered(first);
-    read_after(first, current);
-    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 21",
-                                                         lanes_changed(previous, current)));
-    expect_stamp(first, 0, right, "lane 21 alone");
-    for (int k = first + 1; k < first + 3; k++) begin
-      expect_kept(k, previous, "lane 21 alone");
-      expect_stamp(k, 0, right, "lane 21 alone");
-    end
-
     // Move lane 5 4 bits earlier, which puts its last word into the crossing
     // before, and retrain it alone. Its counter is 1 crossing behind until
     // the first frame after it is up, which moves its latency by 8 bits in
     // all, more than half a crossing and less than a whole one.
     $display("lane %0d alone after a retrain 4 bits earlier, its counter 1 crossing behind in its first frames", ALONE);
     enable_lanes('0);
-    wait_lanes('0, "lane 21 down");
+    wait_lanes('0, "lane 5 down");
     read_latencies(previous, late);
     cable[ALONE] = cable[ALONE] - 4.0 * UI;
     first = next_frame();
@@ -1580,12 +1585,164 @@ module tb_lane;
     expect_kept(first + 3, current, "lane 5 alone 4 bits earlier");
     expect_stamp(first + 3, 1, right - 1, "lane 5 alone 4 bits earlier");
 
+    // Lane 21 alone confirms nothing, so its frames are a run whose fourth
+    // replaces the stored latencies with its own alone
+    $display("lane %0d alone without a stored latency", NEWCOMER);
+    enable_lanes(LANES'(1) << NEWCOMER);
+    wait_lanes('0, "lane 5 down");
+    read_latencies(previous, late);
+    delivered_before = frames_delivered;
+    wait_lanes(LANES'(1) << NEWCOMER, "lane 21 trained alone");
+    next_delivered(first);
+    check(frames_delivered == delivered_before + 1, $sformatf("frame %0d is the first frame of lane 21 alone, %0d were delivered",
+                                                              first, frames_delivered - delivered_before));
+    read_after(first, current);
+    check(lanes_changed(previous, current) == '0, $sformatf("lanes %h changed their stored latency in the first frame of lane 21",
+                                                         lanes_changed(previous, current)));
+    expect_stamp(first, 0, right, "lane 21 alone");
+    for (int k = first + 1; k < first + 3; k++) begin
+      expect_kept(k, previous, "lane 21 alone");
+      expect_stamp(k, 0, right, "lane 21 alone");
+    end
+    expect_stored(first + 3, '0, current, "lane 21 alone, its fourth frame");
+    expect_stamp(first + 3, 0, right, "lane 21 alone, its fourth frame");
+    expect_stored(first + 4, LANES'(1) << NEWCOMER, current, "lane 21 alone, its fifth frame");
+    check_values(current, LANES'(1) << NEWCOMER, 0, "lane 21 alone, its fifth frame");
+    for (int k = first + 4; k < first + 6; k++) begin
+      if (k > first + 4) expect_kept(k, current, "lane 21 alone after its fourth frame");
+      crossing_at(crc_end(k, NEWCOMER), crossing, bits_in);
+      check(bits_in > guard_bits && bits_in < 12.0 - guard_bits,
+            $sformatf("lane 21 ends frame %0d %0.2f bits into its crossing, outside the guard band", k, bits_in));
+      expect_stamp(k, 1, (crossing - bunch_of(k) + ORBIT_CROSSINGS) % ORBIT_CROSSINGS, "lane 21 alone after its fourth frame");
+    end
+
     $display("every lane enabled again");
     enable_lanes('1);
     wait_for_links(200.0, "every lane trained again");
     run_frames(3);
     lanes_disabled = 0;
     check_latencies("after every lane trained again");
+  endtask
+
+  // Split the lanes 16 to 16 in frame k on a counter the given crossings off,
+  // which leaves the frame without a majority
+  task automatic split_counters(input int k, input int crossings);
+    logic [11:0] sent;
+    sent = 12'((bunch_of(k) + crossings + ORBIT_CROSSINGS) % ORBIT_CROSSINGS);
+    check(sent != 12'd0, $sformatf("frame %0d has a counter bit to split on", k));
+    for (int i = 0; i < LANES; i++) bunch_error[k][i] = shifted_error(k, crossings) ^ (i < 16 ? lowest_one(sent) : 12'd0);
+  endtask
+
+  // Send a run of counters with every lane up and check each frame. The
+  // spec has one word per frame: the crossings by which every counter is
+  // off, then a letter for what the frame must give.
+  //   K  unstamped, the latencies kept
+  //   N  as K, with the lanes split 16 to 16 so that it has no majority
+  //   S  stamped right, the latencies kept
+  //   D  unstamped, every latency dropped
+  //   R  stamped right by the latencies of the frame before, measured
+  //      against its counters
+  //   F  unstamped, no latency, after a clear written just before it
+  //   C  unstamped, no latency, after a clear written during its read
+  // Each run calls this task once, because every call is inlined in the
+  // simulator and the cases would otherwise take minutes to compile.
+  task automatic send_counters(input string what, input string spec, input int right);
+    latency_list_t    reference, current;
+    logic [LANES-1:0] changed, expected;
+    int               shift [$];
+    byte              outcome [$];
+    int               first, k, start, value, splits, no_majority_before;
+    string            word, letter;
+
+    // Take the words apart
+    start = 0;
+    for (int i = 0; i <= spec.len(); i++)
+      if (i == spec.len() || spec[i] == " ") begin
+        if (i > start) begin
+          word = spec.substr(start, i - 1);
+          void'($sscanf(word, "%d%s", value, letter));
+          shift.push_back(value);
+          outcome.push_back(letter[0]);
+        end
+        start = i + 1;
+      end
+    $display("%s: %s", what, spec);
+
+    first = next_frame() + 1;
+    splits = 0;
+    for (int n = 0; n < shift.size(); n++)
+      if (outcome[n] == "N") begin
+        split_counters(first + n, shift[n]);
+        splits++;
+      end else if (shift[n] != 0) begin
+        for (int i = 0; i < LANES; i++) bunch_error[first + n][i] = shifted_error(first + n, shift[n]);
+      end
+    no_majority_before = no_majority_frames;
+    if (outcome[0] == "F") begin
+      wait_checked(first - 1);
+      clear_latencies();
+    end else begin
+      read_after(first - 1, reference);
+    end
+
+    for (int n = 0; n < shift.size(); n++) begin
+      k = first + n;
+      if (outcome[n] == "C") begin
+        wait_slot(30);
+        check(last_frame == k - 1, $sformatf("%s: the clear is written during frame %0d, after frame %0d", what, k, last_frame));
+        clear_latencies();
+      end
+
+      // Leave out the register read before a clear in the next frame, so
+      // that the clear comes early in its read
+      if (n + 1 < shift.size() && outcome[n + 1] == "C") begin
+        wait_checked(k);
+      end else begin
+        read_after(k, current);
+        changed = lanes_changed(reference, current);
+        expected = (outcome[n] == "R") ? '1 : '0;
+        if (outcome[n] inside {"K", "N", "S"})
+          check(changed == '0, $sformatf("%s, frame %0d: lanes %h changed their stored latency after frame %0d", what, n + 1,
+                                         changed, k));
+        else
+          check(lanes_stored(current) == expected, $sformatf("%s, frame %0d: lanes %h have a stored latency after frame %0d, expected %h",
+                                                             what, n + 1, lanes_stored(current), k, expected));
+        if (outcome[n] == "R") begin
+          check_values(current, '1, shift[n - 1], $sformatf("%s, frame %0d", what, n + 1));
+          reference = current;
+        end
+      end
+      expect_stamp(k, outcome[n] inside {"S", "R"}, right, $sformatf("%s, frame %0d", what, n + 1));
+    end
+    check(no_majority_frames - no_majority_before == splits, $sformatf("%s: %0d of %0d frames without a majority", what,
+                                                                       no_majority_frames - no_majority_before, splits));
+  endtask
+
+  // Lasting changes of the counters, each started from latencies that a
+  // clear and a clean frame set: a counter offset that comes and goes, three
+  // wrong counters and no more, runs broken by frames without a majority,
+  // by a right counter and by a clear, and a wrong counter in the frame that
+  // replaces the latencies
+  task automatic relearn_steps();
+    string what [7], spec [7];
+    int    right;
+    right = clean_offset;
+    check(right >= 0, "a clean frame is stamped before the runs of wrong counters");
+    what[0] = "a counter offset of 3 crossings for six frames";
+    spec[0] = "0F 0R 3K 3K 3K 3D 3R 3S 0K 0K 0K 0D 0R 0S";
+    what[1] = "three counters 2 crossings behind";
+    spec[1] = "0F 0R -2K -2K -2K 0S 0S";
+    what[2] = "three counters 3 crossings behind around a frame without a majority";
+    spec[2] = "0F 0R -3K -3K -3N -3K 0S 0S";
+    what[3] = "a counter offset of 2 crossings for eight frames, two without a majority";
+    spec[3] = "0F 0R 2K 2N 2K 2N 2K 2D 2R 2S 0K 0K 0K 0D 0R 0S";
+    what[4] = "a right counter between two and three counters 2 crossings ahead";
+    spec[4] = "0F 0R 2K 2K 0S 2K 2K 2K 0S 0S";
+    what[5] = "a counter offset of 4 crossings for six frames, a clear during the third";
+    spec[5] = "0F 0R 4K 4K 4C 4D 4R 4S 0K 0K 0K 0D 0R 0S";
+    what[6] = "a counter offset of 3 crossings for seven frames, 7 in the fourth";
+    spec[6] = "0F 0R 3K 3K 3K 7D 3D 3R 3S 0K 0K 0K 0D 0R 0S";
+    for (int c = 0; c < 7; c++) send_counters(what[c], spec[c], right);
   endtask
 
   real latest_bits;
@@ -1774,6 +1931,7 @@ module tb_lane;
         $display("lane FIFO fill after the hold %0d with lane 0 on another bunch counter, %0d without", fill_step, fill_clean);
         run_frames(2);
       end
+      send_counters("three counters 2 crossings behind", "-2K -2K -2K 0S 0S", clean_offset);
     end else begin
       $display("CRC errors, and lane 7 on another bunch counter in every second frame");
       begin
@@ -1847,12 +2005,14 @@ module tb_lane;
       check_latencies("after the bx reset");
       check_losses();
       confirm_steps();
+      relearn_steps();
     end
 
     $display("%0d frames checked, %0d stamps exact, %0d in the guard band", frames_checked, stamps_exact, stamps_guarded);
     $display("%0d frames stamped by a lane without a stored latency, %0d by a replaced latency, %0d unstamped for a lane without either",
              joined_frames, replaced_frames, unmeasured_frames);
-    $display("%0d frames with a majority for a counter that no stored latency confirms", unconfirmed_frames);
+    $display("%0d frames with a majority for a counter that no stored latency confirms, %0d of them fourth in a run that replaced the established latencies",
+             unconfirmed_frames, relearned_frames);
     $display("worst slot 67 delay %0.1f crossings after the last CRC bit", worst_delay);
     $display("worst slot 65 delay %0.2f crossings after the last tower word, %0.2f in or after a frame with a lane stalled, %0.2f allowed by the pace",
              worst_tower_delay, worst_stalled_delay, worst_bound_delay);
@@ -1878,7 +2038,7 @@ module tb_lane;
 
   // Stop a run that hangs
   initial begin
-    #((join_run ? 800.0 : 1100.0) * 1.0e6);
+    #((join_run ? 800.0 : 1400.0) * 1.0e6);
     $display("time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "lane test timed out");
