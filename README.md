@@ -76,7 +76,7 @@ entries, and each engine starts its rounds on its own (specification, section Cl
 short top-level runs, the unit tests and the out-of-context runs of the seed unit and the
 engines were made on it or on the commits merged into it, and the long run, the clock-loss run,
 coverage, the netlist smoke test and the planted faults on `4d1c9e3`, which has the same RTL.
-The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed. The deskew's confirmation of the bunch counter came in on `0cc8d5c` to `9c15100`, and the long run, the clock-loss run and the netlist smoke test were run again on `9c15100` and `f82ee3d`, which hold all of these changes. Coverage, the planted faults of `make faults` and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `f82ee3d`. Its record
+The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed. The deskew's confirmation of the bunch counter came in on `0cc8d5c` to `9c15100`, and the run that replaces the stored latencies after a lasting change on `29ff30f`. The long run, the clock-loss run, the netlist smoke test and coverage were run again on `72c3a1a` and `fa24a81`, which hold all of these changes. The planted faults of `make faults` and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `da9469a`. Its record
 (`runs/four_state/`) is of `961069c`. Some run
 records name commits of earlier working states that are not in the repository's history (for
 example `e4ef85e` in `runs/full_pnr_signoff/`); their figures stand as recorded and are replaced
@@ -100,12 +100,13 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. `.ci/run` on a clean clone of `f82ee3d` with an empty HOME passed
-  in 1,739 s while other runs shared the machine: all 71 short scenarios pass with no known
-  misses (395 s with six jobs), and the whole of `make test` passed. The commits after it change
-  only documents and run records.
+  model and the frames sent. `.ci/run` on a clean clone of `da9469a` with an empty HOME passed
+  in 2,148 s while other runs shared the machine: all 76 short scenarios pass with no known
+  misses (489 s), and the whole of `make test` passed. The commits after it change only
+  documents, comments and run records.
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720`, with the restructured
-  clustering on `4d1c9e3`, and with the confirmed bunch counter on `9c15100`, `runs/sim_long/`)
+  clustering on `4d1c9e3`, with the confirmed bunch counter on `9c15100`, and with the latencies
+  replaced after a lasting change on `72c3a1a`, `runs/sim_long/`)
   checked 11,208
   back-to-back frames at the generator's highest occupancy against the model with no error,
   with accepts at 102.7 kHz and maps at 10.31 kHz while a host polled 64 reads back to back
@@ -135,8 +136,8 @@ What is met:
   (`8becd99`).
 - A bunch-clock loss keeps Ethernet and the registers up: in `long_clock_loss` (`make sim-loss`
   on `d53f5db`, `0401b54`, `2780dda`, `ff8c720`, with the restructured clustering on `4d1c9e3`,
-  and with the confirmed bunch counter on `f82ee3d`,
-  `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
+  with the confirmed bunch counter on `f82ee3d`, and with the latencies replaced after a lasting
+  change on `72c3a1a`, `runs/sim_loss/`) the clock stops for 300 us in the crossing of a decision, both
   bunch PLLs lose lock, the decision pins read `0x0000`, the loss is flagged and counted, and
   register traffic in UDP runs through the loss. On return the domains are released after 34.2 us,
   all 32 lanes retrain with no register write, every setting of core and bx reads back as written,
@@ -232,14 +233,15 @@ What is met:
   183.08 MHz on `6f9bb1f` without its abort (`runs/ooc_readout/`), and
   the flash controller 175.62, 172.38 and 179.34 MHz (`runs/ooc_flash/`). Every other clock of
   these runs passes.
-- The 62 short scenarios cover 5,408 of the RTL's 5,653 lines, 95.7 %, against the 90 % of the
-  release (`make coverage` on `4d1c9e3` with the restructured clustering, `runs/coverage/`).
+- The 76 short scenarios cover 5,494 of the RTL's 5,730 lines, 95.9 %, against the 90 % of the
+  release (`make coverage` on `fa24a81`, `runs/coverage/`).
 - From power-up with stopped clocks and unknown registers, Icarus shows no X or Z on any output
   pin after its domain's reset, nor on 44 handshakes inside, while all 32 lanes train and
   decisions leave the pins (`sim-four-state` on `961069c`, `runs/four_state/`).
 - The synthesized netlist passes the top-level smoke test, also with the restructured clustering
-  (`4d1c9e3`: 29 and 26 decisions and 4 events at the pins) and with the confirmed bunch counter
-  (`f82ee3d`: 29 and 26 decisions). `make sim-netlist` on `ff8c720` ran
+  (`4d1c9e3`: 29 and 26 decisions and 4 events at the pins), with the confirmed bunch counter
+  (`f82ee3d`: 29 and 26 decisions) and with the latencies replaced after a lasting change
+  (`72c3a1a`: 29 and 26 decisions). `make sim-netlist` on `ff8c720` ran
   `short_readout` and `short_back_to_back` on the netlist of `make synth` with Yosys's ECP5 cell
   models, and checked 55 frames, every decision 96 crossings after its frame, 4 readout events
   and every register reply at the pins (`runs/sim_netlist/`). It is not a timing simulation.
@@ -280,4 +282,4 @@ What is open (the known issues):
 | Netlist smoke test | runs outside CI, because its Verilator build takes 11 minutes. It sees only the pins, so the lane error masks, column stream, jets into the merge and decision FIFO schedule are checked on the RTL alone, and the 19 scenarios that set or watch something inside the design (PLL delays, divider phases, eyes, stalls, resets, clock stops) do not run on it. The block RAM and multiplier models are the project's own, checked against the RTL in the modes the image uses. The flash model is not attached in the netlist run (`runs/sim_netlist/`) |
 | Counter RAM rule | the event and domain counters of sys share one incrementer over distributed RAM, and a source that fires again before its pending count is taken would lose an event. No source of this design fires that often, and the unit test drives within the rule only (design note Sys) |
 | Deskew slot words | `slot_word` is no longer reset and holds stale data between slots and after a core reset; the core reads it only with `slot_valid`, which is still reset (design note Lane) |
-| Coverage gaps | 9 of 52 RTL files stay below 90 % of their lines on `4d1c9e3`, among them the seed unit's top (70.7 %) and the two engine files (80.5 and 81.8 %) (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |
+| Coverage gaps | 8 of the RTL files stay below 90 % of their lines on `fa24a81`, among them the seed unit's top (72.4 %) and the two engine files (82.3 and 81.8 %) (`runs/coverage/`). The flash controller's failed ends (WEL not set, WIP past its limit) run only in `unit-flash` |
