@@ -1408,9 +1408,10 @@ module tb_lane;
   endtask
 
   // Confirmation of the bunch counter by the stored latencies: frames whose
-  // counter no stored latency confirms are unstamped, keep nothing once the
-  // latencies are established, and replace them all before that. Lane 5 is
-  // the latest lane and sets the stamp.
+  // counter no stored latency confirms are unstamped, keep nothing in the
+  // first three frames of a run once the latencies are established, and
+  // replace them all at the fourth and before that. Lane 5 is the latest
+  // lane and sets the stamp.
   localparam int ALONE = 5, NEWCOMER = 21;
 
   // First frame of the next orbit, whose counter and that of the frames
