@@ -967,12 +967,16 @@ These run outside CI. A release needs each of them from a clean checkout.
        alone, with four faults of the bunch-counter rule (a frame
        without a majority that keeps its latencies or is stamped, a counter
        bit set by exactly half of the lanes, slot 1 leaving a cycle late),
-       and with six faults of its confirmation (an unconfirmed frame that
-       is stamped, one that keeps its measurements once the latencies are
-       established, one before that which keeps nothing or leaves the lanes
-       that it does not measure their latencies, a confirmation range of a
-       whole crossing, a counter beyond the orbit taken as a majority), each
-       of which must fail on the check named in the target
+       and with twelve faults of its confirmation (an unconfirmed frame that
+       is stamped, one that keeps its measurements early in a run once the
+       latencies are established, a replacing frame that keeps nothing or
+       leaves the lanes that it does not measure their latencies, a
+       confirmation range of a whole crossing, a counter beyond the orbit
+       taken as a majority, a run that never replaces or replaces at its
+       second frame, a confirmed frame that does not end the run, a
+       replacing frame that leaves the latencies established, a frame
+       without a majority that adds to the run or ends it), each of which
+       must fail on the check named in the target
      - exists
      - j, ab
    * - ``make mutants-evb``

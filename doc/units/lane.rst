@@ -342,19 +342,24 @@ stage 6 compares the same difference with half a crossing (96 sixteenths),
 and ``confirmed`` is set when a lane with an arrival and a stored latency
 falls inside it. A counter that is wrong by *d* crossings moves the *L* of
 every lane that carries it by 192 *d* sixteenths, so only a right counter is
-confirmed while the stored latencies belong to right counters. When the
-sweep has drained, ``DONE`` acts on the frame's pending measurements:
+confirmed while the stored latencies belong to right counters. The 2-bit
+``unconfirmed_run`` counts the unconfirmed frames of a run. When the sweep
+has drained, ``DONE`` acts on the frame's pending measurements:
 
-* a confirmed frame keeps them and sets ``established``,
-* an unconfirmed frame with ``established`` set drops them
-  (``pending_replace`` is cleared),
-* an unconfirmed frame without ``established`` clears ``latency_has``, so
-  that only its own measurements are stored when the next sweep commits
-  them.
+* a confirmed frame keeps them, sets ``established`` and clears
+  ``unconfirmed_run``,
+* an unconfirmed frame with ``established`` set and ``unconfirmed_run``
+  below 3 drops them (``pending_replace`` is cleared) and adds one to
+  ``unconfirmed_run``,
+* any other unconfirmed frame, which is the fourth of a run or comes before
+  the latencies are established, clears ``latency_has``, ``established``
+  and ``unconfirmed_run``, so that only its own measurements are stored when
+  the next sweep commits them.
 
-A frame without a majority has no pending measurement and changes neither
-flag. ``latency_clear`` and a write to ``DESKEW_LATENCY_CLEAR`` clear
-``established`` with the stored latencies.
+A frame without a majority, and a frame whose read overlaps a clear
+(``clear_seen``), has no pending measurement and changes neither flag nor
+the run. ``latency_clear`` and a write to ``DESKEW_LATENCY_CLEAR`` clear
+``established`` and ``unconfirmed_run`` with the stored latencies.
 
 Guard band
 ~~~~~~~~~~
@@ -780,9 +785,13 @@ stamp in the specification requires. It takes each measured delay against
 the formed counter, so a counter *d* crossings ahead makes the delay *d*
 crossings short. The counter is confirmed when a measured lane with a stored
 latency lies within 6 bits of it. A frame with a majority but without that
-must be unstamped. It stores nothing once a confirmed frame has established
-the latencies since the last reset or latency clear, and before that it
-replaces every stored latency with its own measurements.
+must be unstamped, and it counts in a run that a confirmed frame, a reset
+and a latency clear end. Once a confirmed frame has established the
+latencies since the last reset or latency clear, the first three frames of a
+run store nothing. The fourth, and every frame of a run before the
+latencies are established, replaces every stored latency with its own
+measurements and drops the establishment. Frames without a majority and
+frames whose read overlaps a clear leave the run as it is.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +806,7 @@ replaces every stored latency with its own measurements.
        a reset of ``sclk_r`` alone, of core alone and of bx alone in
        mid-traffic, a register access in the first cycle after each of the
        sclk and core resets, lanes 10 and 21 stopped from slots 20 and 45 of
-       one frame, and the confirmation steps below
+       one frame, and the confirmation and relearn steps below
    * - short
      - right PLL 11 ns late, right divider on its second edge, latest lane
        11.6 bits into its crossing (inside the guard band): training, clean
@@ -805,8 +814,9 @@ replaces every stored latency with its own measurements.
        stopped from slot 58 of a frame, and lanes 10 and 21 stopped from
        slots 20 and 45 of another, time-outs of 12 and 0 refused, lanes 21
        and 5 held at slots 66 and 67 of a frame and lanes 21, 5 and 9 at
-       slots 61, 63 and 64 of the next, and lane 5 held at slot 67 until the
-       next window has closed
+       slots 61, 63 and 64 of the next, lane 5 held at slot 67 until the
+       next window has closed, and three frames in a row with every counter
+       2 crossings behind
    * - join
      - right PLL 6 ns late, both dividers on their second edge, lanes
        spread over 2 ns with the earliest 6 bits into its crossing: lane 31
@@ -1108,17 +1118,15 @@ have theirs. Lane 5 is the latest lane and sets the stamp.
    * - latency clear, two wrong frames
      - every counter 5 crossings ahead twice, then clean
      - the second frame confirmed by the latencies of the first, which are
-       5 crossings short, and stamped as the clean frames. The clean frames
-       after it unstamped with the registers unchanged until the next clear,
-       and the second clean frame after that clear stamped.
+       5 crossings short, and stamped as the clean frames. The first three
+       clean frames after it unstamped with the registers unchanged, the
+       fourth unstamped with no latency stored after it, and the fifth and
+       sixth stamped with the latencies of the fourth.
    * - lane 5 alone
      - 5 crossings ahead, clean, 5 behind, clean, a bit error in slot 1,
        clean, a CRC error, clean
      - frames with a wrong counter unstamped, the others stamped, no
        register changes
-   * - lane 21 alone without a stored latency
-     - three clean frames
-     - unstamped, no register changes
    * - lane 5 alone after a retrain 4 bits earlier
      - counter 1 crossing behind up to the first frame after lane 5 is
        up, then three clean frames
@@ -1126,6 +1134,11 @@ have theirs. Lane 5 is the latest lane and sets the stamp.
        unstamped with no register changes. The clean frames stamped one
        crossing earlier, and the register of lane 5 alone replaced after the
        first of them.
+   * - lane 21 alone without a stored latency
+     - six clean frames
+     - the first three unstamped with no register changes, the fourth
+       unstamped with no latency stored after it, the fifth and sixth
+       stamped at the arrival of lane 21 with its latency alone stored
    * - a counter outside the orbit, every lane once the latencies are
        established, then lane 5 alone
      - from the start of an orbit, 4095, the frame's own counter plus 3564
@@ -1134,7 +1147,79 @@ have theirs. Lane 5 is the latest lane and sets the stamp.
        register changes and only the lanes that do not carry it flagged.
        The clean frames stamped.
 
-On ``22d7188``, which adds the last case, the full run passed 59,475 checks
+The full run then sends the runs of wrong counters in the next table with
+every lane up. Each run starts with a latency clear and two clean frames,
+the first of which stores the latencies that stamp the second, so that a
+deskew that fails one run starts the next one from the same state. Every
+later frame is given by a number, by which every counter is off in
+crossings, and a letter for what it must give:
+
+* K, unstamped with the latency registers unchanged,
+* N, as K in a frame whose lanes are split 16 to 16 so that it has no
+  majority,
+* S, stamped with the registers unchanged,
+* D, unstamped with no latency stored after it,
+* R, stamped, with every latency stored and measured against the counters
+  of the frame before,
+* C, as D for a frame during whose read ``DESKEW_LATENCY_CLEAR`` is written.
+
+Every stamp must lie as many crossings after the frame's own counter as in
+the clean frames just before the runs. The short run sends the second run
+without the clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Run
+     - Frames
+     - Shows
+   * - a counter offset of 3 crossings for six frames
+     - 3K 3K 3K 3D 3R 3S 0K 0K 0K 0D 0R 0S
+     - a lasting offset is stamped right from its fifth frame, and the
+       return to right counters is a lasting change too
+   * - three counters 2 crossings behind
+     - -2K -2K -2K 0S 0S
+     - three wrong counters change no register
+   * - three counters 3 crossings behind around a frame without a majority
+     - -3K -3K -3N -3K 0S 0S
+     - a frame without a majority does not add to the run
+   * - a counter offset of 2 crossings for eight frames, two without a
+       majority
+     - 2K 2N 2K 2N 2K 2D 2R 2S 0K 0K 0K 0D 0R 0S
+     - frames without a majority do not end the run
+   * - a right counter between two and three counters 2 crossings ahead
+     - 2K 2K 0S 2K 2K 2K 0S 0S
+     - a confirmed frame ends the run
+   * - a counter offset of 4 crossings for six frames, a clear during the
+       third
+     - 4K 4K 4C 4D 4R 4S 0K 0K 0K 0D 0R 0S
+     - the clear ends the run, and the first frame after it replaces the
+       latencies
+   * - a counter offset of 3 crossings for seven frames, 7 in the fourth
+     - 3K 3K 3K 7D 3D 3R 3S 0K 0K 0K 0D 0R 0S
+     - after a wrong counter in the replacing frame the next frame replaces
+       the latencies again
+
+On ``4afa234`` the full run checked 493 frames, 70 of them with a majority for
+a counter that no stored latency confirms and 9 of these the fourth of a
+run, and passed 77,553 checks in 1.13 ms of simulated time (302 s). The short
+and join runs passed 14,259 and 27,388, and ``make unit-lane`` took 853 s
+against 676 s on ``29ff30f``, about 390 s of it to compile ``tb_lane``. With the deskew of ``9d43db5``, which
+keeps nothing from any unconfirmed frame once the latencies are established,
+the full run failed 346 checks and the short and join runs passed. It first
+failed at the fourth clean frame after two wrong frames after a clear (36
+checks). From there on the latencies stayed 5 crossings short, and every
+frame with a right counter was unstamped up to the first run of the table,
+which starts with a clear (130 more checks, the fourth to sixth frames of
+lane 21 alone among them). It then failed the offset of 3 crossings (46
+checks), the offset of 2 crossings with frames without a majority (46), the
+right counters after the clear during a run (39) and the run with 7 crossings
+in its fourth frame (47). Both rules give the same result for the other
+three runs and for the clear itself, so only the faults below show those
+checks failing.
+
+On ``22d7188``, which adds the orbit case, the full run passed 59,475 checks
 and the short and join runs 13,024 and 27,388, and the deskew of
 ``6ccdbfe``, before the orbit rule, failed 4 checks of that case (frames 329
 and 378, each carrying its own counter plus 3564). It left the frames with
@@ -1150,12 +1235,10 @@ simulated time to the full run, most of it three trainings, which took
 the short and join runs passed. It stamped every frame with a wrong counter
 that a majority carried, and it stored the latencies of those frames.
 
-``make mutant-deskew-confirm`` (outside CI) builds ``tb_lane`` with six
+``make mutant-deskew-confirm`` (outside CI) builds ``tb_lane`` with twelve
 faults of the confirmation and passes only when the full run fails on each
-at the check named in the target. The first five copies failed these checks
-on ``607ea80``, and with the same counts in a later run whose copies were
-taken from the deskew of ``a44aab2`` and ``9c15100``. The sixth failed on
-``22d7188``:
+at the check named in the target. Every copy failed its check on
+``4ce1394``, with the deskew of ``29ff30f``:
 
 .. list-table::
    :header-rows: 1
@@ -1166,31 +1249,52 @@ taken from the deskew of ``a44aab2`` and ``9c15100``. The sixth failed on
      - Failures
    * - an unconfirmed frame is stamped
      - lane 5 alone
-     - 29
-   * - an unconfirmed frame keeps its measurements once established
+     - 115
+   * - an unconfirmed frame early in a run keeps its measurements once
+       established
      - lane 5 alone
-     - 33
-   * - an unconfirmed frame before that keeps nothing
+     - 191
+   * - a replacing frame keeps nothing
      - latency clear, one wrong frame
-     - 711
-   * - the replacement leaves the lanes that it does not measure their
+     - 1,364
+   * - a replacing frame leaves the lanes that it does not measure their
        latencies
      - latency clear, one wrong frame
-     - 1
+     - 59
    * - the confirmation range is a whole crossing
      - lane 5 after the retrain
-     - 48
+     - 22
    * - a counter outside the orbit counts as a majority
      - a counter outside the orbit
      - 4
+   * - a run never replaces the latencies
+     - offset of 3 crossings
+     - 346
+   * - a run replaces them at its second frame
+     - three counters 2 crossings behind
+     - 109
+   * - a confirmed frame does not end the run
+     - right counter between runs
+     - 35
+   * - a replacing frame leaves the latencies established
+     - 7 crossings in the fourth frame
+     - 47
+   * - a frame without a majority adds to the run
+     - three counters around a frame without a majority
+     - 50
+   * - a frame without a majority ends the run
+     - offset of 2 crossings with frames without a majority
+     - 46
 
-The fault that leaves the lanes it does not measure their latencies changes
-no stamp in these cases. Only the latency register read after the second
-frame after a clear shows it. A range of a whole crossing is caught only by
-the frame that lies 8 bits from its stored latency, because every other case
-is off by whole crossings. ``make mutant-deskew-stamp`` and ``make
-mutant-deskew-bunch`` were rerun on the same commit and failed 10 checks and
-14, 2, 348 and 654 checks.
+A run that never replaces fails the same 346 checks as the deskew of
+``9d43db5``. A replacing frame that leaves the lanes it does not measure
+their latencies changes a stamp only when lane 21 is alone, because the
+stale latency of lane 5 then puts the stamp one crossing after the arrival
+of lane 21. A range of a whole crossing is caught only by the frame that
+lies 8 bits from its stored latency, because every other case is off by
+whole crossings. ``make mutant-deskew-bunch`` was rerun on ``fa5ef51``
+and failed 44, 8, 447 and 1,006 checks. ``make mutant-deskew-stamp`` was
+last run on ``22d7188``, where it failed 10 checks.
 
 Known limits
 ------------
@@ -1239,16 +1343,18 @@ Known limits
   multiplicity.
 * The majority rule of the window (a lane far ahead of the others) is not
   exercised by the unit test.
-* Two frames in a row in which every lane carries the same wrong counter,
-  the first of them right after a reset or a latency clear, establish
-  latencies that are off by that counter. Every later frame with the right
-  counter is then unstamped until ``DESKEW_LATENCY_CLEAR`` is written. This
-  follows step 6 of Frame stamp in the specification, and the full run
-  checks it.
-* No test sends a bunch counter of 3564 or more, sets a lane between half a
-  crossing and a crossing from its stored latency while other lanes
-  confirm, or moves a lane alone by half a crossing or more without a
-  wrong counter.
+* Four unconfirmed frames in a row replace the stored latencies whatever
+  their counters. Two frames with the same wrong counter after a clear leave
+  the next four frames with right counters unstamped, and a wrong counter in
+  the replacing frame leaves the frame after it unstamped too. Four frames
+  of a lane alone without a stored latency drop the latencies of every other
+  lane, which then join without one as after a clear. This follows step 6
+  of Frame stamp in the specification, and the full run checks each case.
+* The relearn is tested with counter offsets, which move the *L* of every
+  lane alike. No test moves the delay of every lane by half a crossing or
+  more, sets a lane between half a crossing and a crossing from its stored
+  latency while other lanes confirm, or moves a lane alone by half a
+  crossing or more without a wrong counter.
 * ``tb_transfer`` shifts the strobes and the count at random, not the sclk
   edges, and keeps the three paths within 100 ps of a common 500 ps. It does
   not sweep a skew between them up to the 2 ns that the crossing report
