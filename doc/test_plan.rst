@@ -122,26 +122,35 @@ was done.
        of the counter (specification, section Frame stamp, step 6). A frame
        with a majority is expected stamped only when a lane that it measures
        lies within half a crossing of its stored latency, measured against
-       the formed counter. Until a confirmed frame after a reset or a latency
-       clear has established the latencies, an unconfirmed frame replaces
-       them all, and after that it keeps none. The full run ends with cases
+       the formed counter. Unconfirmed frames with a majority form a run.
+       Until a confirmed frame has established the latencies, an unconfirmed
+       frame replaces them all. After that the first three frames of a run
+       keep none and the fourth replaces them. The full run ends with cases
        in which the latency registers are read after every frame, before the
        next frame commits, and every stamp must repeat the offset of the
        clean frames: every counter 1 crossing ahead and 32 behind, a latency
        clear followed by one and by two frames with every counter 5 crossings
-       ahead, lane 5 alone with its counter 5 ahead, 5 behind, with a bit
-       error in slot 1 and with a CRC error, lane 21 alone without a stored
-       latency, and lane 5 alone after a retrain 4 bits earlier. Its first
-       frame after the retrain carries a counter 1 crossing behind, which
-       puts it 8 bits from its stored latency and must leave it unstamped,
-       and the clean frames after it must be stamped one crossing earlier.
+       ahead (the two then replaced at the fourth clean frame), lane 5 alone
+       with its counter 5 ahead, 5 behind, with a bit error in slot 1 and
+       with a CRC error, and lane 5 alone after a retrain 4 bits earlier. Its
+       first frame after the retrain carries a counter 1 crossing behind,
+       which puts it 8 bits from its stored latency and must leave it
+       unstamped, and the clean frames after it must be stamped one crossing
+       earlier. Lane 21 alone without a stored latency must be unstamped for
+       four frames, the fourth replacing every latency, and stamped at its
+       own arrival from the fifth. Seven runs of wrong counters, each after a
+       clear, check the run itself: a counter offset for six frames, exactly
+       three wrong frames, three around a frame without a majority, two
+       frames without a majority inside a run, a right counter between two
+       runs, a clear during a run, and a wrong counter in the replacing frame,
+       after which the next frame must replace the latencies again.
        Every lane, and later lane 5 alone, carries counters beyond the orbit
        (4095, the frame's own counter plus 3564, and 3564) in frames from the
        start of an orbit, each followed by a clean frame. These frames have
        no majority and must be unstamped with no register changes, and the
        clean frames after them must be stamped as before.
      - exists
-     - 4, 6, b, j, x, 11c, ab
+     - 4, 6, b, j, x, 11c, ab, ac
    * - ``unit-lane-transfer``
      - ``tb_transfer`` in Verilator and Icarus: the bx counter, the crossing
        transfer and the clock models over 90 phases of the right PLL in
@@ -582,7 +591,7 @@ the harness, each of which must make its run fail.
        kept nothing in any unconfirmed frame once the latencies were
        established, every frame stayed unstamped until the clear.
      - exists
-     - ab
+     - ab, ac
    * - ``short_bunch_relearn_offset``
      - the bunch counters of every lane move 300 crossings ahead between
        two back-to-back frames and stay there. Exactly four frames must be
@@ -591,7 +600,7 @@ the harness, each of which must make its run fail.
        before the move. On the deskew of ``9d43db5`` every frame after the
        move stayed unstamped.
      - exists
-     - ab
+     - ac
    * - ``short_bunch_relearn_jump``
      - every lane arrives one crossing and 3 bits later, loses alignment and
        is retrained through ``LANE_L_RETRAIN`` and ``LANE_R_RETRAIN``, and
@@ -602,7 +611,7 @@ the harness, each of which must make its run fail.
        lanes are up. On the deskew of ``9d43db5`` every frame stayed
        unstamped.
      - exists
-     - ab
+     - ac
    * - ``short_bunch_relearn_lanes``
      - lanes 0 to 15 alone store and establish latencies after a clear,
        then lanes 16 to 31 are enabled and lanes 0 to 15 disabled with the
@@ -612,7 +621,7 @@ the harness, each of which must make its run fail.
        deskew of ``9d43db5`` every frame of the right lanes stayed
        unstamped.
      - exists
-     - ab
+     - ac
    * - ``short_bunch_relearn_clear``
      - the first two frames after a clear carry a counter 300 crossings
        ahead on every lane, and the frames after them the right counter.
@@ -622,7 +631,7 @@ the harness, each of which must make its run fail.
        is stamped in crossing *k* + 96. On the deskew of ``9d43db5`` every
        frame on the right counter stayed unstamped.
      - exists
-     - ab
+     - ac
    * - ``short_bunch_relearn_three``
      - once the latencies are established, every lane carries the same
        wrong counter in three frames in a row, then three different wrong
@@ -634,7 +643,7 @@ the harness, each of which must make its run fail.
        next right frame must be unstamped as well. On the deskew of
        ``9d43db5`` that right frame was stamped.
      - exists
-     - ab
+     - ac
    * - ``short_pll_sweep_a`` to ``_d``
      - right-PLL input delay 0, 1.3, 2.6 and 6.1 ns with each combination of
        divider start phases
@@ -1034,7 +1043,7 @@ These run outside CI. A release needs each of them from a clean checkout.
        without a majority that adds to the run or ends it), each of which
        must fail on the check named in the target
      - exists
-     - j, ab
+     - j, ab, ac
    * - ``make mutants-evb``
      - 23 faults planted in copies of the event buffer and the decision
        output, each failing ``tb_event_buffer``
