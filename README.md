@@ -178,6 +178,9 @@ What is met:
   next frame is confirmed and stamped with no register written (specification, Frame stamp,
   step 6). The five `short_bunch_relearn_*` scenarios and the changed `short_bunch_confirm_moved`
   failed on the deskew before the change with 4 to 67 errors and pass now (`runs/sim_short/`).
+  `tb_lane` checks the run in seven runs of wrong counters and failed 346 checks on the deskew
+  before the change, and `make mutant-deskew-confirm` catches twelve planted faults, six of them
+  in the run (design note Lane).
 - A lane that joins a frame without a stored latency, or whose latency that frame replaces, now
   sets that frame's stamp with its own arrival (review row 11c): in `short_lane_join_late` lane
   31 joins 4 and 7 crossings after the others and every decision leaves 96 crossings after the
@@ -274,7 +277,7 @@ What is open (the known issues):
 | Seed unit | the restructured unit takes 18,126 logic cells out of context (limit 18,600 in the plan's budget) and reaches 106.03, 98.78, 99.99 and 109.37 MHz on placer seeds 1 to 4 against 120 MHz (`54ab5af`, run record Seed unit out of context). The paths left are the pick's compares into their count copies (10.12 ns on seed 2), the sector 3 bank step, the column cap's rank into its key copy and the tables' compare stage, with about four fifths of each path in routing. Review row 9b stays open |
 | Review findings p to y | rows p to y are closed (`doc/design_review.rst`) |
 | Deskew pace bound | with a short stall at slot 58 or 60 and a stall of the whole time-out at slot 65, the deskew reads column 63 one core cycle later than rule 4 of Deskew allows (a time-out and 4 cycles after a clean frame), from a time-out of 7 cycles on (13.0 cycles at 8, 17.0 at 12, 10.0 at 6; the deskew's pace count stood 3.25 cycles ahead in the clean frame and 1.75 cycles more than the time-out behind at the stalled slot, against 3 and 1 in the rule). `short_stall_largest_timeout` failed on it up to `a27b02d`; its decision keeps 7.2 core cycles of slack with the restructured clustering. Within the operating range of 1 to 6 cycles the rule holds. Since the synchronizer inputs were registered (`5624f5b`), `short_stall_largest_timeout` passes and is no longer listed as a known miss. The deskew did not change, so the likely cause is that the scenario's timing moved and its stalls no longer fall where they meet column 63 at the bound of the pace. This was not confirmed. The pace rule at time-outs of 7 and more is therefore no longer exercised by any scenario |
-| Bunch counter confirmation | a frame's counter is confirmed only by a lane that carries it and has a stored latency within half a crossing of the one it measures (specification, Frame stamp, step 6). After a lasting change of every latency, of the counter offset or of the lanes that carry the frames, the first four frames with a majority are left unstamped, the fourth replacing the stored latencies, with only `DEC_UNSTAMPED` and its sticky bit to show it. Four or more wrong counters in a row replace the stored latencies as well, so the first right frame after them is left unstamped too, and a lane with a stored latency that is absent from the replacing frame loses it. A wrong counter on every lane that confirms, in the same frame as a real move of their latency by half a crossing or more, would be confirmed and move the decision. No scenario reaches a latency move near the 96-sixteenth limit, and the top-level testbench cannot judge that boundary from true times. No scenario checks a frame whose read is under way at a clear or a bx reset, which keeps nothing and leaves the run as it is |
+| Bunch counter confirmation | a frame's counter is confirmed only by a lane that carries it and has a stored latency within half a crossing of the one it measures (specification, Frame stamp, step 6). After a lasting change of every latency, of the counter offset or of the lanes that carry the frames, the first four frames with a majority are left unstamped, the fourth replacing the stored latencies, with only `DEC_UNSTAMPED` and its sticky bit to show it. Four or more wrong counters in a row replace the stored latencies as well, so the first right frame after them is left unstamped too, and a lane with a stored latency that is absent from the replacing frame loses it. A wrong counter on every lane that confirms, in the same frame as a real move of their latency by half a crossing or more, would be confirmed and move the decision. No scenario reaches a latency move near the 96-sixteenth limit, and the top-level testbench cannot judge that boundary from true times. No top-level scenario checks a frame whose read is under way at a clear or a bx reset, which keeps nothing and leaves the run as it is. `tb_lane` checks it for a clear only |
 | MAC address change | `SYS_MAC_HIGH` and `SYS_MAC_LOW` apply separately, so a readout packet formed between the two writes leaves with half of each address (specification, section Register transport) |
 | Merge margin | the merge meets 120 MHz out of context at 127.08, 120.11 and 123.69 MHz on seeds 1 to 3 after the held `frame_done` (`b330538`, `runs/ooc_core/`), and its hazard (a frame without records done two cycles after a frame whose records are still pending) is shown only in `tb_jet_merge`; no top-level scenario reaches it |
 | Seed unit coverage | the settle's schedule hazards are checked by the testbench, not interlocked |
