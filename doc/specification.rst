@@ -529,12 +529,12 @@ Each lane has a stored latency, kept in the deskew in sixteenths of a bit:
    right counter carried by a lane with a stored latency is confirmed.
 
    The stored latencies are established by the first frame with a confirmed
-   counter after a reset of core or bx, a write to
-   ``DESKEW_LATENCY_CLEAR`` or a frame that replaces them. Frames with a majority whose counter is not
-   confirmed are counted in a run, which a frame with a confirmed counter,
-   a reset of core or bx and that write end. Frames without a majority, and
-   frames whose read overlaps a bx reset or that write (step 3), neither add
-   to the run nor end it.
+   counter after a reset of core or bx, a write to ``DESKEW_LATENCY_CLEAR``
+   or a frame that replaces them. Frames with a majority whose counter is
+   not confirmed are counted in a run, which a frame with a confirmed
+   counter, a reset of core or bx and that write end. Frames without a
+   majority, and frames whose read overlaps a bx reset or that write
+   (step 3), neither add to the run nor end it.
 
    * A frame with a confirmed counter keeps its measurements (steps 1 and 2)
      and can be stamped (step 5).
