@@ -76,7 +76,7 @@ entries, and each engine starts its rounds on its own (specification, section Cl
 short top-level runs, the unit tests and the out-of-context runs of the seed unit and the
 engines were made on it or on the commits merged into it, and the long run, the clock-loss run,
 coverage, the netlist smoke test and the planted faults on `4d1c9e3`, which has the same RTL.
-The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed. The deskew's confirmation of the bunch counter came in on `0cc8d5c` to `9c15100`, and the run that replaces the stored latencies after a lasting change on `29ff30f`. The long run, the clock-loss run, the netlist smoke test and coverage were run again on `72c3a1a` and `fa24a81`, which hold all of these changes. The planted faults of `make faults` and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `da9469a`. Its record
+The queued list copies of the event buffer, the held `frame_done` of the merge, the pulse-register reads and the registered synchronizer and control inputs came in on `6072ece`, where `make test` passed. The deskew's confirmation of the bunch counter came in on `0cc8d5c` to `9c15100`, and the run that replaces the stored latencies after a lasting change on `29ff30f`. The long run, the clock-loss run, the netlist smoke test and coverage were run again on `72c3a1a` and `fa24a81`, which hold all of these changes. The planted faults of `make faults` and the place and route were not run again on them. The four-state run is part of `make test` and passed in the CI run of `642106b`. Its record
 (`runs/four_state/`) is of `961069c`. Some run
 records name commits of earlier working states that are not in the repository's history (for
 example `e4ef85e` in `runs/full_pnr_signoff/`); their figures stand as recorded and are replaced
@@ -100,9 +100,9 @@ What is met:
   its accept window and busy, the readout in UDP through the RGMII pins, ARP and the register
   transport in UDP. Every frame is compared with the model, every decision's latency is
   measured pin to pin, and every jet packet and map packet is checked field by field against the
-  model and the frames sent. `.ci/run` on a clean clone of `da9469a` with an empty HOME passed
-  in 2,148 s while other runs shared the machine: all 76 short scenarios pass with no known
-  misses (489 s), and the whole of `make test` passed. The commits after it change only
+  model and the frames sent. `.ci/run` on a clean clone of `642106b` with an empty HOME passed
+  in 2,152 s: all 76 short scenarios pass with no known misses (486 s), and the whole of
+  `make test` passed. The commits after it change only
   documents, comments and run records.
 - The 20 ms long run (`make sim-long` on `0401b54`, `2780dda`, `ff8c720`, with the restructured
   clustering on `4d1c9e3`, with the confirmed bunch counter on `9c15100`, and with the latencies
