@@ -985,6 +985,15 @@ module tb_lane;
 
   logic [31:0] window_setting = 32'd12;
 
+  // Forget the stored latencies of the model, their run and the stamp offset
+  task automatic forget_latencies();
+    for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
+    established = 0;
+    unconfirmed_run = 0;
+    guard_offset = 99;
+    clean_offset = -1;
+  endtask
+
   task automatic core_reset_alone();
     logic [31:0] data;
     bit          error;
@@ -992,11 +1001,7 @@ module tb_lane;
     #(777);
     core_rst = 1;
     last_frame = -1;
-    for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
-    established = 0;
-    unconfirmed_run = 0;
-    guard_offset = 99;
-    clean_offset = -1;
+    forget_latencies();
     #(500000);
     @(posedge core_clk) #1 core_rst = 0;
     reg_access(2, 0, 16'h5000, 32'd0, data, error);
@@ -1009,11 +1014,7 @@ module tb_lane;
     bx_rst = 1;
     latency_clear = 1;
     last_frame = -1;
-    for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
-    established = 0;
-    unconfirmed_run = 0;
-    guard_offset = 99;
-    clean_offset = -1;
+    forget_latencies();
     #(1.0e6);
     @(posedge bx_clk) #1 bx_rst = 0;
     bx_reference_time = -1.0;
@@ -1369,11 +1370,7 @@ module tb_lane;
     // Flag the frame being read, which the write leaves unstamped. Between
     // frames the next slot 0 takes the flag back.
     frame_cleared = 1;
-    for (int i = 0; i < LANES; i++) seen_lane[i] = 0;
-    established = 0;
-    unconfirmed_run = 0;
-    guard_offset = 99;
-    clean_offset = -1;
+    forget_latencies();
   endtask
 
   task automatic enable_lanes(input logic [LANES-1:0] lanes);
